@@ -1,0 +1,27 @@
+// Reset synchronizer
+
+module bm_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst
+);
+
+  logic stage1_n;
+  logic stage2_n;
+
+  // Assert at once, release on the second edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_n <= 1'b0;
+      stage2_n <= 1'b0;
+    end else begin
+      stage1_n <= 1'b1;
+      stage2_n <= stage1_n;
+    end
+  end
+
+  // Hold logic out of reset while scan shifts
+  assign rst = ~stage2_n & ~test_mode;
+
+endmodule
