@@ -1,6 +1,292 @@
 Tomatillo-BM plan
 =================
 
+Tomatillo-BM is one packet buffer manager slice of a router network processor.
+It serves one 400 Gb/s port group and 16 MB of external memory: packets of 64
+to 2,048 bytes arrive on a 512-bit AXI4-Stream, each is stored as one or two
+segments, a 64-bit descriptor goes to the traffic manager for each admitted
+packet, and dequeued packets return in order on a second 512-bit stream. The
+block is implemented flat in ASAP7 with 22 SRAM macros and is signed off as
+one level, ``tomatillo_bm``. What is seen at the ports and registers is
+specified in the interface document. This plan gives the design behind it,
+its sizes and margins, the floorplan and the clocking.
+
+Data flow
+---------
+
+You should read the design as two streams that meet in the external memory.
+Every unit supports one 64-byte beat in and one out in every cycle, at every
+packet size. With 64-byte packets this means one enqueue and one dequeue per
+cycle, so every per-packet structure takes one operation of each kind per
+cycle.
+
+On the ingress side, ``bm_ingress`` registers each beat, takes queue and
+length from the first beat and pushes every beat into the staging FIFO. The
+segmenter picks the cover of least waste from the fourteen one- and
+two-segment sums of 64, 128, 512 and 1,024 bytes, following the segmentation
+of the SmartMem thesis, section 3.2.2. It runs before admission, so
+admission knows the packet's whole need: the units of both segments. The
+accounting unit admits the packet when the queue's headroom covers those
+units and the allocator has unreserved segments for both segments, and it
+reserves both in the same cycle. The allocator then hands out the segment
+addresses, the descriptor leaves, and the write lane issues one write per
+segment once the segment's beats are all in staging.
+
+On the egress side, ``bm_dequeue`` accepts a descriptor back from the traffic
+manager, waits while the packet's writes are still pending, reserves the
+packet's beats in the reorder buffer, returns the units to the queue's
+headroom and pushes one read command per segment. The bank scheduler issues
+reads from a window of the oldest commands as bank credits allow and frees
+each segment when its read is issued. The reorder buffer writes returned
+beats at their slots and sends packets on the egress stream in dequeue
+order.
+
+Segments and blocks
+~~~~~~~~~~~~~~~~~~~
+
+The buffer is 4,096 blocks of 4 KB. Following the bitmap and block list
+scheme of the SmartMem thesis, section 4.4, a block serves one pool at a time
+and carries a 64-bit bitmap with one bit per segment: 64 segments of 64
+bytes, 32 of 128, 8 of 512 or 4 of 1,024. Segment ``i`` lies in the block's
+chunk ``i mod 4`` at unit ``(i div 4) x s / 64``, so consecutive segments
+rotate over the four 1 KB chunks. The bank is the low four bits of the chunk
+number XOR the next four, so the 64-byte segments taken in order from one
+block rotate over four banks and successive blocks move to other banks. A
+segment never crosses a bank. The exact mapping is in the interface
+document.
+
+Each pool keeps a current block and a prefetched next block with their
+bitmaps in registers, and a count of unreserved segments in the two. The
+allocation loop finds the lowest free bit of the current block, sets it, and
+applies a free that lands in the current or next block in the same cycle.
+When the current block fills, the next takes its place and a new block is
+fetched, first from the pool's list of partly free blocks and otherwise from
+the free blocks.
+
+A block is in one of four states:
+
+=========== =====================================================================
+State       Meaning
+=========== =====================================================================
+free        Holds no segment and belongs to no pool. Its bitmap is never read
+in use      Current or next block of its pool, bitmap held in registers
+full        Filled and written back, with fewer than ``REUSE_THRESHOLD`` free
+listed      In its pool's list of partly free blocks, waiting to be fetched
+=========== =====================================================================
+
+Frees to blocks other than the current and next go to the free engine. It
+merges frees per bitmap word, which holds four blocks, takes the block's free
+count from the lane that it rewrites, and changes the block's state only
+when a threshold is crossed. A full block is listed once a quarter of its
+segments are free (``REUSE_THRESHOLD`` is 16, 8, 2 or 1 by pool), so a
+fetched block always serves several allocations. A listed block that becomes
+entirely free leaves the list and returns to the free blocks, so that other
+pools can take it. The cycle-by-cycle design of the allocator is given in
+the allocator document.
+
+Hazards and their rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Three hazards follow from the memory channel, and each is closed by a rule:
+
+- A read must not pass the write of its segment. The write lane counts the
+  packets whose writes have all been issued, the descriptor unit counts the
+  admitted packets, and a dequeue waits while its write tag lies between the
+  two. The comparison is modulo 256 and safe, because the staging FIFO holds
+  at most 128 packets, so fewer than 256 writes are ever pending.
+- A reused segment must not be written before its last read. The segment is
+  freed only when its read command is issued, and the controller executes
+  each bank's commands in order, so a later write to the reused segment
+  comes after the read.
+- The reorder buffer must not be overrun. The dequeue reserves the packet's
+  beats before it pushes the reads.
+
+These rules, the free engine and the block hand-over are checked with two
+small Murphi models, which the protocol models document describes.
+
+Sustained rate
+--------------
+
+Every macro is single-ported, so each must be shown to keep up at full rate
+with 64-byte packets, where every packet is one beat and one segment.
+
+===================== ================================== ==========================================
+Macro                 Accesses needed per cycle          How they fit
+===================== ================================== ==========================================
+Staging (4)           One beat written, one beat read    Beat pairs: a 1,024-bit word is written on
+                                                         one cycle and read on the other
+Reorder (8)           One beat written, one beat read    Even and odd slots in separate halves,
+                                                         each half written on one cycle and read on
+                                                         the other, with write buffers to shift phase
+Segment bitmaps (4)   One free to a full block           Frees merged per word, so four frees to one
+                                                         word cost one read-modify-write
+Block descriptors (2) List moves only                    Touched only when a threshold is crossed
+Block state (1)       Fetches and state moves only       A fetch serves 64 allocations in pool 0
+Queue counters (1)    AHB-Lite only                      Admission never reads it
+Command queues (2)    One command pushed, one popped     Two commands per 68-bit word, written on one
+                                                         cycle and read on the other
+===================== ================================== ==========================================
+
+The memory itself needs one write and one read command per cycle at 64-byte
+packets. Each bank serves a command in max(2, beats) cycles, so a run of
+64-byte writes from one block, which uses four banks, needs each credit back
+within 16 cycles at four credits per bank.
+
+Memories
+--------
+
+Every macro is an ASAP7 fakeram behind a wrapper, and every read is
+registered before use. None of them has a write mask, so every partial update
+is a read-modify-write of the whole word.
+
+====================== ============ ===== ================================================
+Role                   Macro        Count Word and address
+====================== ============ ===== ================================================
+Staging                64x256       4     Two beats per 1,024-bit word, 64 words, 128 beats
+Reorder                256x128      8     Four macros per half form one 512-bit beat.
+                                          Address slot[8:1], half slot[0]
+Segment bitmaps        256x256      4     Macro block[1:0], word block[11:4], 64-bit lane
+                                          block[3:2]
+Block descriptors      2048x39      2     Macro block[0], word block[11:1]: pool and the
+                                          previous and next blocks of its list
+Block state            128x64       1     Word block[11:5], two bits per block
+Queue counters         256x64       1     Word queue, limit in bits 18:0
+Bank command queues    256x34       2     Both macros at one address form a 68-bit word
+                                          of two read commands
+====================== ============ ===== ================================================
+
+A read command is 33 bits: pool[1:0], segment[17:0], beats minus one[3:0]
+and reorder slot[8:0]. After a core reset an initialization sweep writes all
+128 block state words as free and all 256 limit words with 4,096, in 256
+cycles, before ``in_tready`` and ``deq_ready`` rise. Bitmap lanes of free
+blocks are never read, so the bitmaps need no sweep.
+
+The fakeram Liberty views are typical-only, so every timing or power figure
+that rests on them is an estimate, and timing takes a 10% derate on them.
+
+Clocks, resets and test
+-----------------------
+
+============ ============================= ============================ ================================
+Mode         ``core_clk``                  ``fabric_clk``               Case analysis
+============ ============================= ============================ ================================
+``func``     1.176 ns, 35 ps setup and     2.0 ns, 60 ps setup and 10   ``test_mode`` = 0, ``scan_en`` = 0
+             10 ps hold uncertainty        ps hold uncertainty
+``shift``    10 ns                         10 ns                        ``test_mode`` = 1, ``scan_en`` = 1
+============ ============================= ============================ ================================
+
+The clocks are asynchronous in ``func``. The AHB-Lite slave is the only logic
+on ``fabric_clk``. It reaches the core through a four-phase request and
+acknowledge handshake, in which the request, the acknowledge and the core's
+ready flag each pass a two-stage synchronizer and the address, data and
+response registers are held stable while the handshake qualifies them. The
+crossings are bounded to one core period in the constraints.
+
+Each reset is asserted asynchronously at its port and released through a
+two-stage synchronizer in its own domain, and all other logic uses
+synchronous reset, so that every other flip-flop can be a scan flip-flop.
+``test_mode`` holds the synchronized resets inactive. Every clock gate's
+enable includes the synchronous reset, so a reset reaches the registers
+behind it. A core reset alone empties the slice. A fabric reset alone leaves
+traffic running, and because the fabric side's address, data and direction
+registers have no reset, an access that it interrupts either completes whole
+or does not happen.
+
+Clock gates are the kit's ICG cells behind ``bm_clock_gate``, on every
+register group of 16 bits or more that has a load enable, with their test
+enable on ``scan_en``. Full scan uses eight chains stitched by location
+after the first global placement. A chain holds flip-flops of one clock
+domain only, and no chain ends on a synchronizer's first stage. The reset
+synchronizers' flip-flops have asynchronous resets and stay out of the
+chains.
+
+The core tree is built from the north-centre clock pin. The SRAM clock pins
+hang on the register tree about 50 ps ahead of the flip-flops that drive
+them, so that their 50 ps input hold is met without hundreds of delay cells.
+
+Floorplan
+---------
+
+======================================= ======================================================
+Item                                    Figure
+======================================= ======================================================
+Macro area                              37,220 um2 (22 macros)
+Core                                    about 435 um by 217 um, 94,400 um2
+Starting utilization                    50%, standard cells and macros over the core
+Standard-cell area at 50%               about 10,000 um2
+North strip without macros              20 um, 8,700 um2
+B0 core and utilization                 435 um by 197 um, 55%
+======================================= ======================================================
+
+The macros take 39% of the core, which leaves about 10,000 um2 of standard
+cells at 50%. That is about 0.2 um2 per cell at 50,000 cells, which matches
+14,000 scan flip-flops of about 0.33 um2 and 36,000 other cells of about
+0.1 um2.
+
+=========== ===================================================== ======
+Edge        Ports                                                 Pins
+=========== ===================================================== ======
+South       ``mem_*``: writes on the west half, reads on the east 1,108
+West        ``in_*``                                              599
+East        ``out_*``, ``deq_*``                                  653
+North       ``desc_*``, ``ahb_*``, clocks, resets, test           178
+=========== ===================================================== ======
+
+West and east pins stay below the B0 line at 195 um, so they keep their
+coordinates when B0 removes the north strip. At a pitch of 0.30 um the west
+pins take 180 um. The east side needs 196 um at that pitch, so its pins are
+spread over two horizontal layers. South pins fit at about 0.39 um on one
+layer.
+
+================ ===========================================================
+Region           Contents
+================ ===========================================================
+South-west       The four staging macros in a 2 by 2 block, pins facing west
+                 toward ingress, with the write lane between them and the
+                 west half of the south edge
+South-east       The eight reorder macros in pairs facing shared channels,
+                 above the east half of the south edge, with egress toward
+                 the east pins
+Centre and north Bitmaps, block descriptors, block state, queue counters and
+                 command queues around the allocator, accounting and
+                 scheduler, below the descriptor and AHB-Lite pins
+================ ===========================================================
+
+Macros keep R0 or MY orientation, so their M4 pins stay horizontal, and
+leave channels of at least 10 um at their pin edges. The power grid uses M1
+and M2 rails, M5 and M6 straps over cells and macros, and M7 straps as the
+block's supply pins. One third of the M7 tracks belongs to the top level for
+buses that cross the block: a routing blockage covers every third strip of
+equal width across the block, and no wire of the block runs there.
+
+Budgets
+-------
+
+============================== ======================================================
+Item                           Figure
+============================== ======================================================
+Cells                          about 50,000 placed: headroom array 17,000, 512-bit
+                               datapaths 11,000, allocator 4,000, scheduler 4,000 at a
+                               window of 16, other control 4,000, hold, tree and
+                               repair buffers 6,000
+Flip-flops                     about 14,000, of which 5,100 are queue headroom
+Logic depth                    about 15 cells at SS between registers
+Threshold voltage              LVT as the main flavour, SLVT on critical paths, at
+                               most 35% of cells
+Static IR drop                 3% of the supply per rail
+============================== ======================================================
+
+``BANK_WINDOW`` moves the total by -3% to +7% (2,300 cells at 8 entries,
+7,600 at 32). It is set within 8 to 32 to come nearest to 50,000 placed
+cells, and the counts are recorded in the run records.
+
+The period leaves about 1,000 ps for logic and wire after 35 ps of
+uncertainty, 5% OCV and the flip-flops' clock-to-output and setup, so about
+15 cells of 65 ps each with wire. The port budgets leave, inside the block,
+611 ps from an ingress pin to its first register, 551 ps for memory inputs
+and 671 ps for egress, dequeue and descriptor inputs, less setup. Outputs
+come straight from registers.
+
 Units
 -----
 
