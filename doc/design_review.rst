@@ -1,0 +1,149 @@
+Tomatillo-BM design review
+==========================
+
+The plan was reviewed against the requirements alone before any design work.
+Three independent readings each worked concrete cases through the whole
+design, one for ordinary operation (O), one for limits, errors and mode
+changes (L) and one for budgets (B). Each finding below was shown with a
+failing case, and the plan carries its fix. No finding eased a requirement.
+
+The testbench runs are named by their plusargs (``+test=NAME``), and the
+protocol models are run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 28 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1
+     - serious
+     - 64-byte packets round robin over 256 queues, then queue 0 alone is
+       dequeued at one per cycle. Every free lands in a different full block
+       of one bitmap macro, and a free that also rewrote block state and a
+       list cost two cycles, so egress fell to half rate.
+     - The free engine merges frees per bitmap word, takes the free count
+       from the rewritten word, and touches block state and lists only when
+       a threshold is crossed.
+     - ``workload`` (drain phase, egress rate figure)
+   * - O2
+     - serious
+     - In the same drain every listed block had one free bit, so each fetch
+       of two or three cycles served one allocation and packets were dropped
+       while the buffer was nearly empty.
+     - A block is listed only once a quarter of its segments are free
+       (``REUSE_THRESHOLD``).
+     - allocator protocol model; ``workload`` drain phase with no buffer
+       drops
+   * - O3
+     - serious
+     - Blocks 20 and 24 share word 1 of bitmap macro 0. The write-back of
+       filled block 24 and a read-modify-write free to block 20 overlap, and
+       the free writes lane 2 back as zeros, so 64 live segments read as
+       free.
+     - Every bitmap access is ordered and forwarded per macro and word.
+     - allocator protocol model; ``single`` (free and write-back in one
+       word); allocator unit test
+   * - O4
+     - serious
+     - One 64-byte packet, then idle ingress. Its beat waits for a partner
+       in the pair register, its write is never issued, its dequeue waits on
+       the tag, and all egress stops.
+     - Staging lets the write lane pop a lone beat from the pair register.
+     - ``single``
+   * - O5
+     - moderate
+     - With back-to-back 64-byte packets the limit macro was read every
+       cycle, so a limit write either cost ingress a beat or never finished.
+     - Headroom lives in flip-flops, admission never reads the macro, and a
+       limit write adds the difference.
+     - ``workload`` (limit writes during traffic); ``ahb``
+   * - L1
+     - serious
+     - Buffer full with one free bit in pool 0 and no next block. Three
+       64-byte packets in three cycles all saw space and were admitted, and
+       a 2,048-byte packet was admitted with one 1,024-byte segment left.
+     - The segmenter runs before admission, the allocator counts unreserved
+       segments in its current and next blocks, and admission reserves the
+       whole need in one cycle.
+     - ``buffer_full``
+   * - L2
+     - serious
+     - A length of 3,000 has no cover, so the reorder buffer waited for 15
+       beats forever, and a length of 0 gave an empty packet.
+     - A length outside 64 to 2,048 drops the packet at its first beat and
+       is counted.
+     - ``lengths`` (0, 63, 2,049 and 4,095)
+   * - L3
+     - serious
+     - A 2,048-byte packet stops after beat 4 without ``tlast``. Its
+       descriptor is out, its dequeue waits on its tag, and all egress stops
+       for as long as the source is silent. Aliased 8-bit tags wait with it.
+     - The ingress timeout pads the packet and counts an error, which bounds
+       every wait. Tags are compared against the range of pending writes.
+     - ``lengths`` (stalled source, then dequeue); ``tag_wrap``; message
+       protocol model
+   * - L4
+     - serious
+     - After a core reset alone, headroom flip-flops behind clock gates saw
+       no enabled edge and kept their values, and block state still read
+       full, so every packet was dropped.
+     - Reset is in every clock gate's enable, and a sweep writes block state
+       and the default limits before the ports open.
+     - ``core_reset``
+   * - L5
+     - serious
+     - A fabric reset one cycle after an AHB-Lite write request: the core
+       sampled address and data after the fabric side had cleared them and
+       wrote queue 0's limit with zero.
+     - The fabric side's address, data and direction registers have no
+       reset, and a new request starts only after the acknowledge falls.
+     - ``fabric_reset``
+   * - L6
+     - moderate
+     - A descriptor returned twice, or kept by the traffic manager across a
+       core reset, frees a segment that another packet already uses.
+     - Integration rule: the traffic manager is reset with ``core_rst_n``
+       and returns each descriptor once. A free of a clear bit is dropped
+       and counted.
+     - ``tag_wrap`` (repeated descriptor); integration notes
+   * - L7
+     - moderate
+     - Push and pop of the read command FIFO hit the same macro in one cycle
+       whenever the pointers differed by an even count.
+     - The two macros form one word of two commands, written on one cycle
+       and read on the other, with a holding register.
+     - ``workload`` (64-byte phase); read FIFO unit test
+   * - B1
+     - serious
+     - ``BANK_WINDOW`` moves the count by only -3% to +7%, while the
+       occupancy array alone synthesizes to 18,000 to 32,000 cells and 3,563
+       macro inputs need hold delay.
+     - The budget lists the headroom array and hold cells, the array is
+       built by hand, SRAM clocks run about 50 ps early, and the window is
+       set after the first placement.
+     - first synthesis and placement cell counts in the run records
+   * - B2
+     - serious
+     - Twenty gates between scan flip-flops at SS with 5% OCV miss 1.176 ns
+       by 347 ps in RVT.
+     - The depth budget is about 15 cells, LVT is the main flavour, and the
+       allocator loop is designed to it.
+     - placed timing at SS within 5% of the period, in the run records
+   * - B3
+     - serious
+     - The scheduler's pick through credit lookup, oldest pick, grant, bank
+       decode and credit update is 17 to 21 cells for 8 to 32 entries.
+     - Registered, one-cycle-conservative per-bank eligibility, one-hot
+       banks, and the write lane's claim registered a cycle ahead.
+     - placed timing at SS for ``BANK_WINDOW`` of 8, 16 and 32, in the run
+       records
+   * - B4
+     - moderate
+     - Evenly spread west and east pins put about 55 and 60 pins in the
+       north 20 um that B0 removes, yet they must keep their A0 coordinates.
+     - West and east pins stay below 195 um.
+     - floorplan check in CI (pin sides and extents)
