@@ -1,0 +1,77 @@
+# Tomatillo-BM build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := place
+
+include flow/config.mk
+include tools/tools.mk
+-include model/murphi/murphi.mk
+-include tb/tb.mk
+
+BUILD := build/flow
+CONFIG := signoff/$(DESIGN).toml
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES += $(RTL_EXTRA)
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
+STAMP = python3 scripts/stamp.py
+
+export DESIGN THREADS RTL_FILES LIBS_SLOW LIBS_FAST LIBS_TYPICAL SYNTH_DONT_USE DONT_USE_CELLS
+export TECH_LEF CELL_LEFS SRAM_LEFS SRAM_MASTERS SETRC TRACKS
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN NORTH_KEEPOUT MACRO_CHANNEL MACRO_HALO
+export PIN_CEILING_WEST_EAST M7_STRIPS TAP_CELL TAP_DISTANCE SCAN_CHAINS PLACE_DENSITY
+
+.PHONY: synth floorplan place ci-flow eqcheck early check-floorplan check-floorplan-fails ci clean-flow FORCE
+FORCE:
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+export SYNTH_DIR
+export SYNTH_SDC := constraints/func.sdc
+
+$(BUILD)/synth.sum: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk -- $(SYNTH_DONT_USE) $(LIBS_SLOW)
+
+$(NETLIST): $(BUILD)/synth.sum
+	@echo "== synthesis"
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@python3 scripts/count_cells.py $@ | tee $(SYNTH_DIR)/cells.txt
+
+synth: $(NETLIST)
+
+# Layout stages, each from the database of the one before
+export FLOW_SDC := constraints/func.sdc
+export NETLIST
+STAGE_COMMON := flow/libraries.tcl flow/open.tcl tools/tools.mk $(SDC_FILES)
+stage_db = $(BUILD)/$(1)/$(DESIGN).odb
+
+# $(call stage,NAME,INPUT,FILES,SETTINGS): run flow/NAME.tcl when the content
+# of its inputs or the values of its settings change
+define stage
+$(BUILD)/$(1).sum: $(2) FORCE
+	@$$(STAMP) $$@ $(2) flow/$(1).tcl $(3) $$(STAGE_COMMON) -- $$(PNR_TOOL) $$(THREADS) $$(LIBS_SLOW) $$(DONT_USE_CELLS) $(4)
+
+$(call stage_db,$(1)): $(BUILD)/$(1).sum
+	@echo "== $(1)"
+	@mkdir -p $(BUILD)/$(1)
+	@start=$$$$(date +%s); \
+	STAGE_DIR=$(BUILD)/$(1) INPUT_DB=$(2) $$(PNR) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/$(1).log; echo "$(1) failed, log in $(BUILD)/$(1)/$(1).log"; exit 1; }; \
+	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(BUILD)/$(1)/runtime.txt
+	@grep -h '^$(1):' $(BUILD)/$(1)/$(1).log || true
+endef
+
+$(eval $(call stage,floorplan,$(NETLIST),flow/macro_plan.py,\
+  $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(NORTH_KEEPOUT) $(MACRO_CHANNEL) $(MACRO_HALO) $(M7_STRIPS)))
+$(eval $(call stage,pins,$(call stage_db,floorplan),flow/pin_plan.py,$(PIN_CEILING_WEST_EAST)))
+$(eval $(call stage,grid,$(call stage_db,pins),,$(TAP_CELL) $(TAP_DISTANCE) $(MACRO_HALO) $(M7_STRIPS)))
+$(eval $(call stage,scan,$(call stage_db,grid),,))
+$(eval $(call stage,global,$(call stage_db,scan),flow/density.tcl,$(PLACE_DENSITY)))
+$(eval $(call stage,stitch,$(call stage_db,global),flow/checks.tcl,$(SCAN_CHAINS)))
+$(eval $(call stage,detail,$(call stage_db,stitch),flow/checks.tcl flow/density.tcl,))
+
+floorplan: $(call stage_db,pins)
+ci-flow: $(call stage_db,stitch)
+place: $(call stage_db,detail)

@@ -1,0 +1,59 @@
+# Flow settings for tomatillo_bm
+
+DESIGN := tomatillo_bm
+THREADS ?= 8
+
+# Platform
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_MASTERS := fakeram7_64x256 fakeram_256x128 fakeram7_256x256 fakeram7_2048x39 \
+                fakeram7_128x64 fakeram_256x64 fakeram7_256x34
+SRAM_LEFS := $(foreach m,$(SRAM_MASTERS),$(LEF_DIR)/$(m).lef)
+SRAM_LIBS := $(foreach m,$(SRAM_MASTERS),$(LIB_DIR)/$(m).lib)
+
+# Liberty by corner, LVT first so that it sets the units
+VT_FLAVOURS := LVT RVT SLVT
+corner_libs = $(foreach vt,$(VT_FLAVOURS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LIBS_SLOW := $(call corner_libs,SS) $(SRAM_LIBS)
+LIBS_TYPICAL := $(call corner_libs,TT) $(SRAM_LIBS)
+LIBS_FAST := $(call corner_libs,FF) $(SRAM_LIBS)
+SETRC := $(PLATFORM_DIR)/setRC.tcl
+TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Cells kept out of the netlist. The thin x1p and xp cells crowd the pins,
+# DFFHQx4 has no scan twin, and the design has no latch or falling edge.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
+
+# Synthesis also leaves scan flip-flops and clock gates to the layout
+# scripts and to the RTL's own wrappers.
+SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF* ICG*
+
+# Floorplan
+CORE_UTILIZATION := 50
+CORE_ASPECT := 2.0
+CORE_MARGIN := 1.08
+NORTH_KEEPOUT := 20
+MACRO_CHANNEL := 10
+MACRO_HALO := 2
+PIN_CEILING_WEST_EAST := 195
+
+# Top-level M7 reservation: every third of this many strips is blocked
+M7_STRIPS := 15
+
+# Power grid
+TAP_CELL := TAPCELL_ASAP7_75t_L
+TAP_DISTANCE := 25
+
+# Scan
+SCAN_CHAINS := 8
+
+# Placement
+PLACE_DENSITY := 0.62

@@ -1,0 +1,71 @@
+# Taps and power grid
+
+set design $::env(DESIGN)
+set out $::env(STAGE_DIR)
+source flow/libraries.tcl
+read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
+
+# Cut rows around the SRAMs and place taps
+set halo $::env(MACRO_HALO)
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid: rails on M1 and M2, straps on M5 and M6 over cells and SRAMs
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 straps are the block's supply pins. They stay in the two free strips of
+# every three, so that the reserved M7 third carries no supply wire.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set strip [expr {double([$die dx]) / $::env(M7_STRIPS) / $dbu}]
+set strap 0.544
+set first [expr {($strip - $strap) / 2 - double([$core xMin] - [$die xMin]) / $dbu}]
+add_pdn_stripe -grid core -layer M7 -width $strap -pitch [expr {3 * $strip}] -offset $first -nets VDD
+add_pdn_stripe -grid core -layer M7 -width $strap -pitch [expr {3 * $strip}] -offset [expr {$first + $strip}] -nets VSS
+
+# Vias down the stack. The M6 to M7 cuts are spread to meet the V6 spacing rule.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SRAM supply pins on M4 meet the M5 straps above them
+define_pdn_grid -name sram -voltage_domains CORE -macro -default -orient {R0 MY} -halo $halo
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# Check that every SRAM reaches both supplies
+set unreached {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {[[$term getMTerm] getSigType] in {POWER GROUND} && ($net eq "NULL" || [llength [$net getSWires]] == 0)} {
+      lappend unreached "[$inst getName]/[[$term getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unreached]} {
+  error "grid: supply pins without a grid: [lrange $unreached 0 9]"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+puts "grid: [llength [[$block findNet VDD] getSWires]] VDD and [llength [[$block findNet VSS] getSWires]] VSS wire sets"
+
+write_db $out/$design.odb
+write_def $out/$design.def

@@ -1,0 +1,5 @@
+# Slow-corner libraries
+
+foreach lib $::env(LIBS_SLOW) {
+  read_liberty $lib
+}
