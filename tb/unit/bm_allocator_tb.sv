@@ -1,0 +1,902 @@
+// Allocator unit testbench
+
+`timescale 1ns / 1ps
+
+module bm_allocator_tb;
+
+  localparam int SEGMENTS_TOTAL = 262144;
+  localparam int BLOCKS         = 4096;
+
+  logic        clk = 1'b0;
+  logic        rst;
+  logic        init_done;
+  logic [3:0]  pool_free_one;
+  logic [3:0]  pool_free_two;
+  logic        reserve_valid;
+  logic [1:0]  reserve_pool_a;
+  logic        reserve_two;
+  logic [1:0]  reserve_pool_b;
+  logic        alloc_valid;
+  logic [1:0]  alloc_pool;
+  logic        alloc_done;
+  logic [17:0] alloc_segment;
+  logic        free_valid;
+  logic [1:0]  free_pool;
+  logic [17:0] free_segment;
+  logic        free_ready;
+  logic        ev_free_clear;
+
+  always #0.588 clk = ~clk;
+
+  bm_allocator dut (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (1'b0),
+    .init_done      (init_done),
+    .pool_free_one  (pool_free_one),
+    .pool_free_two  (pool_free_two),
+    .reserve_valid  (reserve_valid),
+    .reserve_pool_a (reserve_pool_a),
+    .reserve_two    (reserve_two),
+    .reserve_pool_b (reserve_pool_b),
+    .alloc_valid    (alloc_valid),
+    .alloc_pool     (alloc_pool),
+    .alloc_done     (alloc_done),
+    .alloc_segment  (alloc_segment),
+    .free_valid     (free_valid),
+    .free_pool      (free_pool),
+    .free_segment   (free_segment),
+    .free_ready     (free_ready),
+    .ev_free_clear  (ev_free_clear)
+  );
+
+  // Reference state
+  bit            allocated [SEGMENTS_TOTAL];
+  int            freed_at [SEGMENTS_TOTAL];
+  int            block_pool [BLOCKS];
+  int            block_count [BLOCKS];
+  logic [17:0]   live [$];
+  int            live_pool [$];
+  logic [17:0]   log_segment [4][$];
+
+  int            cycle;
+  int            errors;
+  int            misses;
+  int            clears_expected;
+  int            clears_seen;
+
+  // Stimulus of the traffic loop
+  int            want_pool;
+  bit            want_two;
+  bit            second_pending;
+  int            second_pool;
+  logic [17:0]   free_queue [$];
+  int            free_queue_pool [$];
+  bit            request_valid [4];
+  int            request_pool [4];
+
+  // Counters of one measured phase
+  int            alloc_stalls;
+  int            free_stalls;
+  int            frees_sent;
+  int            allocs_sent;
+
+  // Segment index of an offset, by pool
+  function automatic int index_of(input logic [5:0] offset, input int pool);
+    case (pool)
+      0:       return {offset[3:0], offset[5:4]};
+      1:       return {offset[3:1], offset[5:4]};
+      2:       return {offset[3], offset[5:4]};
+      default: return int'(offset[5:4]);
+    endcase
+  endfunction
+
+  function automatic logic [5:0] offset_of(input int index, input int pool);
+    logic [5:0] position;
+
+    position = 6'(index);
+    case (pool)
+      0:       return {position[1:0], position[5:2]};
+      1:       return {position[1:0], position[4:2], 1'b0};
+      2:       return {position[1:0], position[2], 3'b0};
+      default: return {position[1:0], 4'b0};
+    endcase
+  endfunction
+
+  function automatic int width_of(input int pool);
+    return 64 >> ((pool == 0) ? 0 : (pool == 1) ? 1 : (pool == 2) ? 3 : 4);
+  endfunction
+
+  function automatic bit offset_fits(input logic [5:0] offset, input int pool);
+    case (pool)
+      0:       return 1'b1;
+      1:       return offset[0] == 1'b0;
+      2:       return offset[2:0] == 3'b0;
+      default: return offset[3:0] == 4'b0;
+    endcase
+  endfunction
+
+  function automatic bit listed_before(input logic [11:0] blocks [$], input logic [11:0] block);
+    foreach (blocks[position]) begin
+      if (blocks[position] == block) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic clear_model();
+    for (int segment = 0; segment < SEGMENTS_TOTAL; segment++) begin
+      allocated[segment] = 1'b0;
+      freed_at[segment]  = -1000;
+    end
+    for (int block = 0; block < BLOCKS; block++) begin
+      block_pool[block]  = -1;
+      block_count[block] = 0;
+    end
+    live.delete();
+    live_pool.delete();
+    free_queue.delete();
+    free_queue_pool.delete();
+    for (int pool = 0; pool < 4; pool++) begin
+      log_segment[pool].delete();
+    end
+    for (int stage = 0; stage < 4; stage++) begin
+      request_valid[stage] = 1'b0;
+    end
+    second_pending = 1'b0;
+  endtask
+
+  // Check an allocation against the reference
+  task automatic take_allocation(input logic [17:0] segment, input int pool, input int requested);
+    int block;
+
+    block = int'(segment[17:6]);
+    if (!offset_fits(segment[5:0], pool)) begin
+      fail($sformatf("segment %05h does not fit pool %0d", segment, pool));
+    end
+    if (allocated[segment]) begin
+      fail($sformatf("segment %05h handed out twice", segment));
+    end else if (freed_at[segment] >= requested) begin
+      fail($sformatf("segment %05h handed out before its free took effect", segment));
+    end
+    if (block_count[block] > 0 && block_pool[block] != pool) begin
+      fail($sformatf("block %0d serves pools %0d and %0d", block, block_pool[block], pool));
+    end
+    allocated[segment]  = 1'b1;
+    block_pool[block]   = pool;
+    block_count[block]  = block_count[block] + 1;
+    live.push_back(segment);
+    live_pool.push_back(pool);
+    log_segment[pool].push_back(segment);
+  endtask
+
+  // One clock cycle of traffic: check outputs, then drive this cycle's inputs
+  task automatic step();
+    if (alloc_done !== request_valid[1]) begin
+      fail($sformatf("alloc_done is %b, expected %b", alloc_done, request_valid[1]));
+    end
+    if (alloc_done === 1'b1 && request_valid[1]) begin
+      take_allocation(alloc_segment, request_pool[1], cycle - 2);
+    end
+    if (ev_free_clear === 1'b1) begin
+      clears_seen++;
+    end
+
+    reserve_valid  = 1'b0;
+    reserve_two    = 1'b0;
+    reserve_pool_a = '0;
+    reserve_pool_b = '0;
+    alloc_valid    = 1'b0;
+    alloc_pool     = '0;
+    free_valid     = 1'b0;
+    free_pool      = '0;
+    free_segment   = '0;
+
+    if (second_pending) begin
+      alloc_valid    = 1'b1;
+      alloc_pool     = 2'(second_pool);
+      second_pending = 1'b0;
+      allocs_sent++;
+    end else if (want_pool >= 0) begin
+      if (want_two ? pool_free_two[want_pool] : pool_free_one[want_pool]) begin
+        reserve_valid  = 1'b1;
+        reserve_pool_a = 2'(want_pool);
+        reserve_two    = want_two;
+        reserve_pool_b = 2'(want_pool);
+        alloc_valid    = 1'b1;
+        alloc_pool     = 2'(want_pool);
+        second_pending = want_two;
+        second_pool    = want_pool;
+        allocs_sent++;
+      end else begin
+        alloc_stalls++;
+      end
+    end
+
+    if (free_queue.size() > 0) begin
+      if (free_ready) begin
+        logic [17:0] segment;
+        int          pool;
+        int          block;
+
+        segment      = free_queue.pop_front();
+        pool         = free_queue_pool.pop_front();
+        block        = int'(segment[17:6]);
+        free_valid   = 1'b1;
+        free_pool    = 2'(pool);
+        free_segment = segment;
+        frees_sent++;
+        if (allocated[segment]) begin
+          allocated[segment] = 1'b0;
+          freed_at[segment]  = cycle;
+          block_count[block] = block_count[block] - 1;
+        end else begin
+          clears_expected++;
+        end
+      end else begin
+        free_stalls++;
+      end
+    end
+
+    request_valid[1] = request_valid[0];
+    request_pool[1]  = request_pool[0];
+    request_valid[0] = alloc_valid;
+    request_pool[0]  = int'(alloc_pool);
+
+    @(posedge clk);
+    #0.1;
+    cycle++;
+  endtask
+
+  task automatic idle(input int cycles);
+    for (int count = 0; count < cycles; count++) begin
+      step();
+    end
+  endtask
+
+  task automatic start_phase();
+    alloc_stalls = 0;
+    free_stalls  = 0;
+    frees_sent   = 0;
+    allocs_sent  = 0;
+  endtask
+
+  // Queue the free of a live segment, found by position in the live list
+  task automatic queue_free_of(input logic [17:0] segment, input int pool);
+    free_queue.push_back(segment);
+    free_queue_pool.push_back(pool);
+    for (int position = 0; position < live.size(); position++) begin
+      if (live[position] == segment) begin
+        live.delete(position);
+        live_pool.delete(position);
+        break;
+      end
+    end
+  endtask
+
+  task automatic free_all_live();
+    while (live.size() > 0) begin
+      free_queue.push_back(live.pop_front());
+      free_queue_pool.push_back(live_pool.pop_front());
+    end
+    while (free_queue.size() > 0) begin
+      step();
+    end
+  endtask
+
+  task automatic allocate(input int pool, input int count, input int gap = 1);
+    want_two = 1'b0;
+    for (int sent = 0; sent < count; ) begin
+      want_pool = pool;
+      if (pool_free_one[pool]) begin
+        sent++;
+      end
+      step();
+      want_pool = -1;
+      for (int wait_cycles = 1; wait_cycles < gap; wait_cycles++) begin
+        step();
+      end
+    end
+    want_pool = -1;
+    idle(3);
+  endtask
+
+  task automatic check_clears(input string where);
+    if (clears_seen != clears_expected) begin
+      fail($sformatf("%s: %0d frees of clear bits reported, %0d expected", where, clears_seen, clears_expected));
+    end
+  endtask
+
+  // Every block other than the six held by pools 0 to 2 must serve pool 3
+  task automatic audit(input string where);
+    int capacity;
+    int quiet;
+
+    free_all_live();
+    idle(400);
+    capacity  = 0;
+    quiet     = 0;
+    want_pool = 3;
+    want_two  = 1'b0;
+    while (quiet < 400) begin
+      if (pool_free_one[3]) begin
+        capacity++;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+      step();
+    end
+    want_pool = -1;
+    idle(4);
+    if (capacity != 4 * (BLOCKS - 6)) begin
+      fail($sformatf("%s: pool 3 reached %0d segments, expected %0d", where, capacity, 4 * (BLOCKS - 6)));
+    end else begin
+      $display("  %s: pool 3 reached all %0d segments", where, capacity);
+    end
+    free_all_live();
+    idle(400);
+    check_clears(where);
+  endtask
+
+  task automatic reset_dut();
+    rst            = 1'b1;
+    reserve_valid  = 1'b0;
+    alloc_valid    = 1'b0;
+    free_valid     = 1'b0;
+    repeat (4) begin
+      @(posedge clk);
+      #0.1;
+      cycle++;
+    end
+    clear_model();
+    rst = 1'b0;
+    @(posedge clk);
+    #0.1;
+    cycle++;
+  endtask
+
+  task automatic wait_ready(input string where);
+    int waited;
+
+    waited = 0;
+    while (!init_done) begin
+      if (free_ready) begin
+        fail($sformatf("%s: free_ready high before init_done", where));
+      end
+      step();
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("%s: init_done never rose", where));
+        $fatal(1, "BENCH FAIL");
+      end
+    end
+    if (waited < 128) begin
+      fail($sformatf("%s: init_done after %0d cycles, before the 128-word sweep", where, waited));
+    end
+    if (pool_free_two != 4'hf) begin
+      fail($sformatf("%s: pool_free_two is %b at init_done", where, pool_free_two));
+    end
+    $display("  %s: init_done after %0d cycles", where, waited);
+  endtask
+
+  function automatic logic [255:0] bitmap_word(input int macro, input int word);
+    case (macro)
+      0:       return dut.u_bitmap0.u_macro.mem[word];
+      1:       return dut.u_bitmap1.u_macro.mem[word];
+      2:       return dut.u_bitmap2.u_macro.mem[word];
+      default: return dut.u_bitmap3.u_macro.mem[word];
+    endcase
+  endfunction
+
+  task automatic report(input string name, input int failures_before);
+    if (errors == failures_before) begin
+      $display("TEST %s PASS", name);
+    end else begin
+      $display("TEST %s FAIL (%0d errors)", name, errors - failures_before);
+      misses++;
+    end
+  endtask
+
+  // Sequential allocation over block boundaries, for each pool
+  task automatic test_sequential();
+    int errors_before;
+    int gaps [4] = '{1, 2, 5, 11};
+
+    errors_before = errors;
+    $display("TEST sequential: three blocks and a few segments in each pool, at its highest rate");
+    reset_dut();
+    wait_ready("sequential");
+    for (int pool = 0; pool < 4; pool++) begin
+      int width;
+      int count;
+
+      width = width_of(pool);
+      count = 3 * width + 3;
+      start_phase();
+      allocate(pool, count, gaps[pool]);
+      if (alloc_stalls != 0) begin
+        fail($sformatf("pool %0d stalled %0d cycles", pool, alloc_stalls));
+      end
+      for (int position = 0; position < count; position++) begin
+        logic [17:0] segment;
+        int          index;
+
+        segment = log_segment[pool][position];
+        index   = index_of(segment[5:0], pool);
+        if (index != position % width) begin
+          fail($sformatf("pool %0d allocation %0d took index %0d", pool, position, index));
+        end
+        if (position % width != 0 && segment[17:6] != log_segment[pool][position - 1][17:6]) begin
+          fail($sformatf("pool %0d left its block after %0d segments", pool, position % width));
+        end
+        if (position % width == 0 && position > 0 && segment[17:6] == log_segment[pool][position - 1][17:6]) begin
+          fail($sformatf("pool %0d kept a full block", pool));
+        end
+      end
+    end
+    audit("sequential");
+    report("sequential", errors_before);
+  endtask
+
+  // A free and an allocation in one block and one cycle
+  task automatic test_same_cycle();
+    int          errors_before;
+    logic [17:0] block_segment;
+    logic [11:0] block;
+
+    errors_before = errors;
+    $display("TEST same_cycle: free and allocation meet in the current block");
+    reset_dut();
+    wait_ready("same_cycle");
+    allocate(1, 5);
+    block = log_segment[1][0][17:6];
+
+    // Free index 2 in the cycle of the next allocation
+    want_pool = 1;
+    queue_free_of({block, offset_of(2, 1)}, 1);
+    step();
+    want_pool = -1;
+    idle(3);
+    block_segment = log_segment[1][5];
+    if (block_segment != {block, offset_of(5, 1)}) begin
+      fail($sformatf("allocation beside the free took %05h", block_segment));
+    end
+    allocate(1, 1);
+    if (log_segment[1][6] != {block, offset_of(2, 1)}) begin
+      fail($sformatf("freed index 2 not handed out next, got %05h", log_segment[1][6]));
+    end
+
+    // Fill the block, and free one of its segments as it fills
+    allocate(1, 25);
+    want_pool = 1;
+    step();
+    want_pool = -1;
+    queue_free_of({block, offset_of(9, 1)}, 1);
+    step();
+    idle(3);
+    allocate(1, 1);
+    if (log_segment[1][log_segment[1].size() - 1] != {block, offset_of(9, 1)}) begin
+      fail($sformatf("block retired although a free reached it, next got %05h",
+                     log_segment[1][log_segment[1].size() - 1]));
+    end
+    audit("same_cycle");
+    report("same_cycle", errors_before);
+  endtask
+
+  // A free to a full block and the write-back of its neighbour in one bitmap word
+  task automatic test_one_word();
+    int errors_before;
+
+    errors_before = errors;
+    $display("TEST one_word: free and write-back meet in one bitmap word, at each offset");
+    for (int offset = -2; offset <= 8; offset++) begin
+      int          neighbour;
+      int          filling;
+      logic [17:0] freed;
+      logic [255:0] word;
+      int          macro;
+      int          word_index;
+
+      reset_dut();
+      wait_ready("one_word");
+
+      // Fill pool 3 blocks until one shares a word with an earlier full one
+      neighbour = -1;
+      filling   = -1;
+      while (filling < 0) begin
+        allocate(3, 1);
+        for (int earlier = 0; earlier < log_segment[3].size() - 4; earlier += 4) begin
+          logic [11:0] full_block;
+          logic [11:0] this_block;
+
+          full_block = log_segment[3][earlier][17:6];
+          this_block = log_segment[3][log_segment[3].size() - 1][17:6];
+          if (full_block[1:0] == this_block[1:0] && full_block[11:4] == this_block[11:4]
+              && full_block != this_block && block_count[full_block] == 4) begin
+            neighbour = int'(full_block);
+            filling   = int'(this_block);
+          end
+        end
+      end
+
+      // Fill the rest of that block, and free into the neighbour around its retirement
+      want_pool = 3;
+      for (int count = 0; count < 16; count++) begin
+        if (count == offset + 3) begin
+          freed = {12'(neighbour), offset_of(1, 3)};
+          queue_free_of(freed, 3);
+        end
+        if (block_count[filling] == 4) begin
+          want_pool = -1;
+        end
+        step();
+      end
+      want_pool = -1;
+      idle(40);
+
+      macro      = neighbour % 4;
+      word_index = neighbour / 16;
+      word       = bitmap_word(macro, word_index);
+      if (word[64 * ((neighbour / 4) % 4) +: 4] != 4'b1101) begin
+        fail($sformatf("offset %0d: lane of block %0d holds %b", offset, neighbour,
+                       word[64 * ((neighbour / 4) % 4) +: 4]));
+      end
+      if (word[64 * ((filling / 4) % 4) +: 4] != 4'b1111) begin
+        fail($sformatf("offset %0d: lane of written-back block %0d holds %b", offset, filling,
+                       word[64 * ((filling / 4) % 4) +: 4]));
+      end
+    end
+    audit("one_word");
+    report("one_word", errors_before);
+  endtask
+
+  // Drain: one free a cycle into full blocks of one macro, four to a word, beside full-rate allocation
+  task automatic test_drain();
+    int          errors_before;
+    int          words [$];
+    logic [11:0] blocks [$];
+
+    errors_before = errors;
+    $display("TEST drain: frees four to a word in one macro, one a cycle, beside allocation");
+    reset_dut();
+    wait_ready("drain");
+    allocate(0, 64 * 512);
+
+    // Words of macro 0 whose four lanes are full pool 0 blocks
+    for (int word = 0; word < 256; word++) begin
+      bit full;
+
+      full = 1'b1;
+      for (int lane = 0; lane < 4; lane++) begin
+        int block;
+
+        block = word * 16 + lane * 4;
+        if (block_pool[block] != 0 || block_count[block] != 64) begin
+          full = 1'b0;
+        end
+      end
+      if (full) begin
+        words.push_back(word);
+      end
+    end
+    $display("  drain: %0d words of macro 0 hold four full blocks", words.size());
+    if (words.size() < 16) begin
+      fail("too few full words for the drain");
+    end
+
+    // Eight rounds stay below the reuse threshold
+    start_phase();
+    for (int round = 0; round < 8; round++) begin
+      foreach (words[position]) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          logic [11:0] block;
+
+          block = 12'(words[position] * 16 + lane * 4);
+          queue_free_of({block, offset_of(round, 0)}, 0);
+        end
+      end
+    end
+    want_pool = 0;
+    while (free_queue.size() > 0) begin
+      step();
+    end
+    want_pool = -1;
+    $display("  drain: %0d frees in %0d cycles, free_ready low in %0d of them, allocation held %0d cycles",
+             frees_sent, frees_sent + free_stalls, free_stalls, alloc_stalls);
+    if (free_stalls * 100 > frees_sent) begin
+      fail($sformatf("free_ready low in %0d cycles of %0d", free_stalls, frees_sent + free_stalls));
+    end
+    if (alloc_stalls != 0) begin
+      fail($sformatf("allocation held for %0d cycles", alloc_stalls));
+    end
+    idle(50);
+    check_clears("drain");
+
+    // Cross the threshold, then see the pool take listed blocks back
+    start_phase();
+    for (int round = 8; round < 24; round++) begin
+      foreach (words[position]) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          logic [11:0] block;
+
+          block = 12'(words[position] * 16 + lane * 4);
+          queue_free_of({block, offset_of(round, 0)}, 0);
+        end
+      end
+    end
+    for (int position = 0; position < words.size(); position++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        blocks.push_back(12'(words[position] * 16 + lane * 4));
+      end
+    end
+    log_segment[0].delete();
+    want_pool = 0;
+    while (free_queue.size() > 0) begin
+      step();
+    end
+    $display("  crossing: %0d frees in %0d cycles, free_ready low in %0d of them",
+             frees_sent, frees_sent + free_stalls, free_stalls);
+    allocate(0, 64 * 40);
+    want_pool = -1;
+    begin
+      int          reused;
+      int          fewest;
+      int          taken [logic [11:0]];
+      logic [11:0] order [$];
+
+      // The last two blocks may still be in the slots
+      foreach (log_segment[0][position]) begin
+        logic [11:0] block;
+
+        block = log_segment[0][position][17:6];
+        if (!taken.exists(block)) begin
+          taken[block] = 0;
+          order.push_back(block);
+        end
+        taken[block] = taken[block] + 1;
+      end
+      reused = 0;
+      fewest = 64;
+      for (int position = 0; position + 2 < order.size(); position++) begin
+        if (listed_before(blocks, order[position])) begin
+          reused++;
+          if (taken[order[position]] < fewest) begin
+            fewest = taken[order[position]];
+          end
+        end
+      end
+      $display("  reuse: %0d listed blocks fetched again, the fewest served %0d allocations", reused, fewest);
+      if (reused == 0) begin
+        fail("no listed block was fetched again");
+      end
+      if (fewest < 16) begin
+        fail($sformatf("a fetched listed block served only %0d allocations", fewest));
+      end
+    end
+    audit("drain");
+    report("drain", errors_before);
+  endtask
+
+  // Run out of blocks, then recover with one free
+  task automatic test_exhaust();
+    int          errors_before;
+    int          taken;
+    int          quiet;
+    logic [17:0] victim;
+
+    errors_before = errors;
+    $display("TEST exhaust: pool 3 takes every block, then one free brings one segment back");
+    reset_dut();
+    wait_ready("exhaust");
+    taken = 0;
+    quiet = 0;
+    want_pool = 3;
+    while (quiet < 400) begin
+      if (pool_free_one[3]) begin
+        taken++;
+        quiet = 0;
+      end else begin
+        quiet++;
+        if (pool_free_two[3]) begin
+          fail("pool_free_two high while pool_free_one is low");
+        end
+      end
+      step();
+    end
+    want_pool = -1;
+    idle(4);
+    if (taken != 4 * (BLOCKS - 6)) begin
+      fail($sformatf("pool 3 took %0d segments, expected %0d", taken, 4 * (BLOCKS - 6)));
+    end
+    if (pool_free_one[2:0] != 3'b111) begin
+      fail("the other pools lost their blocks");
+    end
+
+    // One free lists its block, and the pool fetches it
+    victim = log_segment[3][100];
+    queue_free_of(victim, 3);
+    quiet = 0;
+    while (!pool_free_one[3] && quiet < 200) begin
+      step();
+      quiet++;
+    end
+    if (!pool_free_one[3]) begin
+      fail("a freed segment never came back");
+    end
+    allocate(3, 1);
+    if (log_segment[3][log_segment[3].size() - 1] != victim) begin
+      fail("the segment handed out is not the freed one");
+    end
+    idle(100);
+    if (pool_free_one[3]) begin
+      fail("pool 3 shows space after taking the only freed segment");
+    end
+    free_all_live();
+    idle(400);
+    audit("exhaust");
+    report("exhaust", errors_before);
+  endtask
+
+  // Repeated frees, in a slot and in the bitmap macro
+  task automatic test_repeat();
+    int          errors_before;
+    logic [17:0] twice;
+    logic [11:0] full_block;
+
+    errors_before = errors;
+    $display("TEST repeat: frees of clear bits are counted and change nothing");
+    reset_dut();
+    wait_ready("repeat");
+    allocate(2, 3);
+    twice = log_segment[2][1];
+    queue_free_of(twice, 2);
+    free_queue.push_back(twice);
+    free_queue_pool.push_back(2);
+    idle(10);
+    allocate(2, 2);
+    if (log_segment[2][3] != twice) begin
+      fail("the freed segment was not handed out once more");
+    end
+
+    // In a full block: apart, and back to back so that they merge
+    allocate(0, 64 * 6);
+    full_block = log_segment[0][10][17:6];
+    queue_free_of({full_block, offset_of(7, 0)}, 0);
+    idle(20);
+    free_queue.push_back({full_block, offset_of(7, 0)});
+    free_queue_pool.push_back(0);
+    queue_free_of({full_block, offset_of(8, 0)}, 0);
+    free_queue.push_back({full_block, offset_of(8, 0)});
+    free_queue_pool.push_back(0);
+    free_queue.push_back({full_block, offset_of(8, 0)});
+    free_queue_pool.push_back(0);
+    idle(30);
+    $display("  repeat: %0d frees of clear bits expected, %0d reported", clears_expected, clears_seen);
+    check_clears("repeat");
+    audit("repeat");
+    report("repeat", errors_before);
+  endtask
+
+  // Random traffic of every pool, in random free order
+  task automatic test_random();
+    int errors_before;
+
+    errors_before = errors;
+    $display("TEST random: mixed pools, two-segment reservations and random frees");
+    reset_dut();
+    wait_ready("random");
+    start_phase();
+    for (int count = 0; count < 60000; count++) begin
+      if ($urandom_range(0, 3) != 0) begin
+        want_pool = $urandom_range(0, 3);
+        want_two  = $urandom_range(0, 5) == 0;
+      end else begin
+        want_pool = -1;
+      end
+      if (live.size() > 3000 || (live.size() > 0 && $urandom_range(0, 2) != 0)) begin
+        int position;
+
+        position = $urandom_range(0, live.size() - 1);
+        if (free_queue.size() < 4) begin
+          free_queue.push_back(live[position]);
+          free_queue_pool.push_back(live_pool[position]);
+          live.delete(position);
+          live_pool.delete(position);
+        end
+      end
+      step();
+      if (second_pending) begin
+        want_pool = -1;
+        step();
+      end
+    end
+    want_pool = -1;
+    want_two  = 1'b0;
+    idle(4);
+    $display("  random: %0d allocations, %0d frees, free_ready low in %0d cycles",
+             allocs_sent, frees_sent, free_stalls);
+    free_all_live();
+    idle(400);
+    audit("random");
+    report("random", errors_before);
+  endtask
+
+  // Core reset in mid-traffic, then an allocation in the first open cycle
+  task automatic test_reset();
+    int errors_before;
+
+    errors_before = errors;
+    $display("TEST reset: reset in mid-traffic, sweep, allocation in the first cycle");
+    reset_dut();
+    wait_ready("reset");
+    for (int count = 0; count < 3000; count++) begin
+      want_pool = count % 4;
+      if (live.size() > 500) begin
+        free_queue.push_back(live.pop_front());
+        free_queue_pool.push_back(live_pool.pop_front());
+      end
+      step();
+    end
+    want_pool = -1;
+    reset_dut();
+    if (init_done || pool_free_one != 4'b0 || alloc_done) begin
+      fail("outputs not cleared by the reset");
+    end
+    wait_ready("reset");
+    want_pool = 0;
+    step();
+    want_pool = -1;
+    idle(3);
+    if (log_segment[0].size() != 1) begin
+      fail("no allocation in the first cycle after init_done");
+    end
+    audit("reset");
+    report("reset", errors_before);
+  endtask
+
+  // Watchdog
+  initial begin
+    #50ms;
+    $display("BENCH FAIL: watchdog");
+    $fatal(1, "watchdog");
+  end
+
+  initial begin
+    rst             = 1'b1;
+    want_pool       = -1;
+    want_two        = 1'b0;
+    cycle           = 0;
+    errors          = 0;
+    misses          = 0;
+    clears_expected = 0;
+    clears_seen     = 0;
+    reserve_valid   = 1'b0;
+    alloc_valid     = 1'b0;
+    free_valid      = 1'b0;
+
+    test_sequential();
+    test_same_cycle();
+    test_one_word();
+    test_drain();
+    test_exhaust();
+    test_repeat();
+    test_random();
+    test_reset();
+
+    if (errors == 0) begin
+      $display("BENCH PASS after %0d cycles", cycle);
+    end else begin
+      $display("BENCH FAIL: %0d tests missed, %0d errors", misses, errors);
+      $fatal(1, "allocator unit tests failed");
+    end
+    $finish;
+  end
+
+endmodule
