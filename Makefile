@@ -75,3 +75,42 @@ $(eval $(call stage,detail,$(call stage_db,stitch),flow/checks.tcl flow/density.
 floorplan: $(call stage_db,pins)
 ci-flow: $(call stage_db,stitch)
 place: $(call stage_db,detail)
+
+# Equivalence of the last netlist of the CI flow with the RTL
+eqcheck: $(call stage_db,stitch)
+	$(EQUIVALENCE) $(BUILD)/stitch/$(DESIGN).v $(SYNTH_DIR)/stages $(BUILD)/eqcheck
+
+# Early sign-off of the constraints and taps on the CI flow's layout
+early: $(call stage_db,stitch)
+	signoff run $(CONFIG) --early $(BUILD)/stitch/$(DESIGN).def
+
+# Floorplan and scan targets on the CI flow's layout
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) \
+  --flow flow/global.tcl flow/detail.tcl --limits signoff/$(DESIGN).limits.toml
+
+check-floorplan: $(call stage_db,stitch)
+	$(CHECK_FLOORPLAN) $(BUILD)/stitch/$(DESIGN).def
+
+# The check must fail on a layout that breaks the targets
+check-floorplan-fails:
+	@echo "== check-floorplan on a broken layout, expected to fail"
+	@mkdir -p $(BUILD)
+	@if $(CHECK_FLOORPLAN) tests/cases/floorplan_bad.def > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	  cat $(BUILD)/check_floorplan_bad.log; echo "check-floorplan passed a broken layout"; exit 1; fi
+	@for finding in 'is turned R180' 'in_tdata\[0\] is on the east edge' 'mem_wdata\[0\] is not on the west half' \
+	  'core_clk is on M7' 'M7 blockages 0 of' 'scan chains, not 8'; do \
+	  grep -q "$$finding" $(BUILD)/check_floorplan_bad.log || { cat $(BUILD)/check_floorplan_bad.log; \
+	  echo "check-floorplan missed: $$finding"; exit 1; }; done
+	@echo "check-floorplan-fails: the broken layout was refused as expected"
+
+# Continuous integration
+ci:
+	signoff run $(CONFIG) --only lock,design,bench
+	$(MAKE) ci-flow
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fails
+
+clean-flow:
+	rm -rf $(BUILD)

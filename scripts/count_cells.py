@@ -37,7 +37,7 @@ def main():
     for master, count in masters.items():
         kinds[kind(master)] += count
         suffix = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
-        if suffix:
+        if suffix and kind(master) != "physical":
             flavours[suffix.group(1)] += count
     cells = sum(count for k, count in kinds.items() if k not in ("sram", "physical"))
     standard = sum(flavours.values())

@@ -6,6 +6,28 @@ synth = "build/flow/synth/tomatillo_bm.v"
 def = "build/flow/final/tomatillo_bm.def"
 gds = "build/flow/final/tomatillo_bm.gds"
 
+# Kit SRAMs
+[[macro]]
+name = "fakeram7_64x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_128x64"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x34"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -13,3 +35,109 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted at once and released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "test_mode holds both synchronized resets inactive while the chains shift"
+
+# AHB-Lite request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.waiting"]
+reason = "the request of the four-phase handshake, taken into the core through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.xfer_ack"]
+reason = "the acknowledge of the four-phase handshake, taken into the fabric through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.core_ready"]
+reason = "a level that changes only at reset and initialization, taken into the fabric through a two-stage synchronizer"
+
+# AHB-Lite address, data and response
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.xfer_addr", "u_ahb_slave.xfer_write", "u_ahb_slave.xfer_wdata"]
+reason = "held from before the request rises until the acknowledge falls, and read by the core only behind its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.xfer_rdata", "u_core_regs.xfer_error"]
+reason = "held from before the acknowledge rises until the request falls, and read by the fabric only behind its synchronized acknowledge"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after the first global placement"
+
+# Port budgets in the mode that the limits leave open: functional ports keep
+# their functional budgets while the chains shift, and scan ports get half the
+# period of each functional clock.
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "mem_*"
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "deq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "desc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.588]
