@@ -15,3 +15,4 @@ REFERENCE = $(SYNTH_TOOL) ref
 
 # Simulation
 SIM_TOOL := poppy
+EQUIVALENCE := tools/equivalence.sh
