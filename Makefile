@@ -21,7 +21,7 @@ export TECH_LEF CELL_LEFS SRAM_LEFS SRAM_MASTERS SETRC TRACKS
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN NORTH_KEEPOUT MACRO_CHANNEL MACRO_HALO
 export PIN_CEILING_WEST_EAST M7_STRIPS TAP_CELL TAP_DISTANCE SCAN_CHAINS PLACE_DENSITY
 
-.PHONY: synth floorplan place ci-flow eqcheck early check-floorplan check-floorplan-fails ci clean-flow FORCE
+.PHONY: synth floorplan place ci-flow eqcheck early check-floorplan check-floorplan-fails check-flow-fails ci clean-flow FORCE
 FORCE:
 
 # Synthesis
@@ -111,6 +111,18 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
+	$(MAKE) check-flow-fails
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# A stage must stop on a constraint that names nothing
+check-flow-fails: $(call stage_db,global)
+	@echo "== stitch with a constraint that names a missing port, expected to fail"
+	@mkdir -p $(BUILD)/broken_stitch
+	@if STAGE_DIR=$(BUILD)/broken_stitch INPUT_DB=$(call stage_db,global) FLOW_SDC=tests/cases/constraints_missing_port.sdc \
+	  $(PNR) flow/stitch.tcl > $(BUILD)/broken_stitch/stitch.log 2>&1; then \
+	  echo "the stitch stage passed a constraint that names nothing"; exit 1; fi
+	@grep -q 'constraints: .*out_tstrb' $(BUILD)/broken_stitch/stitch.log || { tail -5 $(BUILD)/broken_stitch/stitch.log; \
+	  echo "the stitch stage failed for another reason"; exit 1; }
+	@echo "check-flow-fails: the missing port stopped the stage as expected"
