@@ -36,7 +36,9 @@ cp -r "$stages" "$work/in/stages"
 # Job: functional mode with scan held off, both clocks
 quoted() { printf "'%s', " "$@" | sed 's/, $//'; }
 cat > "$work/job.yaml" <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$DESIGN'
 verilog_design2_top: '$DESIGN'
 liberty_files: [$(quoted $LIBS_SLOW)]
