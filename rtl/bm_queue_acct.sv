@@ -278,8 +278,14 @@ module bm_queue_acct (
     end
   end
 
-  assign admit         = decide_packet && fits && buffer_ok;
-  assign decide_result = decide_headroom + (admit ? decide_admitted_change : decide_refused_change);
+  // Add both outcomes ahead of the decision, which comes late
+  logic [19:0] admitted_result;
+  logic [19:0] refused_result;
+
+  assign admitted_result = decide_headroom + decide_admitted_change;
+  assign refused_result  = decide_headroom + decide_refused_change;
+  assign admit           = decide_packet && fits && buffer_ok;
+  assign decide_result   = admit ? admitted_result : refused_result;
 
   assign adm_valid      = decide_packet;
   assign adm_admit      = admit;
