@@ -831,9 +831,10 @@ module bm_allocator_tb;
   // Core reset in mid-traffic, then an allocation in the first open cycle
   task automatic test_reset();
     int errors_before;
+    int quiet;
 
     errors_before = errors;
-    $display("TEST reset: reset in mid-traffic, sweep, allocation in the first cycle");
+    $display("TEST reset: reset with every block owned and traffic running, sweep, allocation in the first cycle");
     reset_dut();
     wait_ready("reset");
     for (int count = 0; count < 3000; count++) begin
@@ -842,6 +843,20 @@ module bm_allocator_tb;
         free_queue.push_back(live.pop_front());
         free_queue_pool.push_back(live_pool.pop_front());
       end
+      step();
+    end
+
+    // Own every block, so that a word left out of the sweep would stay owned
+    quiet     = 0;
+    want_pool = 3;
+    while (quiet < 400) begin
+      quiet = pool_free_one[3] ? 0 : quiet + 1;
+      step();
+    end
+    for (int count = 0; count < 20; count++) begin
+      want_pool = count % 4;
+      free_queue.push_back(live.pop_front());
+      free_queue_pool.push_back(live_pool.pop_front());
       step();
     end
     want_pool = -1;
