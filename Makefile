@@ -36,7 +36,9 @@ $(BUILD)/synth.sum: FORCE
 $(NETLIST): $(BUILD)/synth.sum
 	@echo "== synthesis"
 	@mkdir -p $(SYNTH_DIR)
-	$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@start=$$(date +%s); \
+	$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	echo "synthesis: $$(( $$(date +%s) - start )) s" | tee $(SYNTH_DIR)/runtime.txt
 	@python3 scripts/count_cells.py $@ | tee $(SYNTH_DIR)/cells.txt
 
 synth: $(NETLIST)
@@ -66,7 +68,7 @@ endef
 $(eval $(call stage,floorplan,$(NETLIST),flow/macro_plan.py,\
   $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(NORTH_KEEPOUT) $(MACRO_CHANNEL) $(MACRO_HALO) $(M7_STRIPS)))
 $(eval $(call stage,pins,$(call stage_db,floorplan),flow/pin_plan.py,$(PIN_CEILING_WEST_EAST)))
-$(eval $(call stage,grid,$(call stage_db,pins),,$(TAP_CELL) $(TAP_DISTANCE) $(MACRO_HALO) $(M7_STRIPS)))
+$(eval $(call stage,grid,$(call stage_db,pins),flow/checks.tcl,$(TAP_CELL) $(TAP_DISTANCE) $(MACRO_HALO) $(M7_STRIPS)))
 $(eval $(call stage,scan,$(call stage_db,grid),,))
 $(eval $(call stage,global,$(call stage_db,scan),flow/density.tcl,$(PLACE_DENSITY)))
 $(eval $(call stage,stitch,$(call stage_db,global),flow/checks.tcl,$(SCAN_CHAINS)))
@@ -98,7 +100,8 @@ check-floorplan-fails:
 	@if $(CHECK_FLOORPLAN) tests/cases/floorplan_bad.def > $(BUILD)/check_floorplan_bad.log 2>&1; then \
 	  cat $(BUILD)/check_floorplan_bad.log; echo "check-floorplan passed a broken layout"; exit 1; fi
 	@for finding in 'is turned R180' 'in_tdata\[0\] is on the east edge' 'mem_wdata\[0\] is not on the west half' \
-	  'core_clk is on M7' 'M7 blockages 0 of' 'scan chains, not 8'; do \
+	  'core_clk is on M7' 'M7 blockages 0 of' 'scan chains, not 8' 'takes data from another domain' \
+	  'rows reach into an SRAM halo'; do \
 	  grep -q "$$finding" $(BUILD)/check_floorplan_bad.log || { cat $(BUILD)/check_floorplan_bad.log; \
 	  echo "check-floorplan missed: $$finding"; exit 1; }; done
 	@echo "check-floorplan-fails: the broken layout was refused as expected"

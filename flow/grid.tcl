@@ -2,9 +2,7 @@
 
 set design $::env(DESIGN)
 set out $::env(STAGE_DIR)
-source flow/libraries.tcl
-read_db $::env(INPUT_DB)
-set block [ord::get_db_block]
+source flow/open.tcl
 
 # Cut rows around the SRAMs and place taps
 set halo $::env(MACRO_HALO)
@@ -47,25 +45,20 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# Check that every SRAM reaches both supplies
-set unreached {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {[[$term getMTerm] getSigType] in {POWER GROUND} && ($net eq "NULL" || [llength [$net getSWires]] == 0)} {
-      lappend unreached "[$inst getName]/[[$term getMTerm] getName]"
+# Every SRAM and cell on both supplies, the grid in one piece
+set cells_legal 0
+source flow/checks.tcl
+set m7_straps 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
+        incr m7_straps
+      }
     }
   }
 }
-if {[llength $unreached]} {
-  error "grid: supply pins without a grid: [lrange $unreached 0 9]"
-}
-check_power_grid -net VDD
-check_power_grid -net VSS
-puts "grid: [llength [[$block findNet VDD] getSWires]] VDD and [llength [[$block findNet VSS] getSWires]] VSS wire sets"
+puts "grid: $m7_straps M7 supply straps"
 
 write_db $out/$design.odb
 write_def $out/$design.def

@@ -105,9 +105,12 @@ def main():
     parser.add_argument("--flow", nargs="+", default=[], help="flow scripts that set the routing layers")
     parser.add_argument("--limits", required=True, help="limits file with the top routing layer")
     args = parser.parse_args()
-    settings = {name: float(os.environ[name]) for name in
-                ("CORE_UTILIZATION", "CORE_ASPECT", "NORTH_KEEPOUT", "MACRO_CHANNEL", "MACRO_HALO",
-                 "PIN_CEILING_WEST_EAST", "M7_STRIPS", "SCAN_CHAINS", "CORE_MARGIN")}
+    names = ("CORE_UTILIZATION", "CORE_ASPECT", "NORTH_KEEPOUT", "MACRO_CHANNEL", "MACRO_HALO",
+             "PIN_CEILING_WEST_EAST", "M7_STRIPS", "SCAN_CHAINS", "CORE_MARGIN")
+    missing = [name for name in names if name not in os.environ]
+    if missing:
+        sys.exit(f"check-floorplan: FAIL, the flow settings {' '.join(missing)} are not set (run it from make)")
+    settings = {name: float(os.environ[name]) for name in names}
 
     print(f"check-floorplan: reading {args.def_file}")
     sizes, directions, classes = read_lef(args.lef)
@@ -249,6 +252,20 @@ def main():
                 return None
         return None
 
+    def cone_registers(inst, pin, depth):
+        net = pin_net.get((inst, pin))
+        if net not in drivers or depth == 0:
+            return set()
+        source = drivers[net][0]
+        master = components[source]["master"]
+        if master.startswith(("SDF", "DFF", "ASYNC")) or classes.get(master) == "BLOCK":
+            return {source}
+        found = set()
+        for pin_name, direction in directions.get(master, {}).items():
+            if direction == "INPUT":
+                found |= cone_registers(source, pin_name, depth - 1)
+        return found
+
     scan_cells = {name for name, c in components.items() if c["master"].startswith("SDFH")}
     chained = set()
     chains = 0
@@ -280,7 +297,10 @@ def main():
         for buffer in ends:
             out_net = pin_net.get((buffer, "Y")) if components[buffer]["master"].startswith("BUF") else out_net
         check.expect(out_net == f"scan_out[{index}]", f"chain {index} does not end on scan_out[{index}]")
-        check.expect("stage1" not in tail, f"chain {index} ends on a synchronizer's first stage {tail}")
+        domain = clock_root(tail)
+        foreign = [source for source in cone_registers(tail, "D", 4)
+                   if not classes.get(components[source]["master"]) == "BLOCK" and clock_root(source) != domain]
+        check.expect(not foreign, f"chain {index} ends on {tail}, which takes data from another domain")
         print(f"  chain {index}: {len(members)} flip-flops on {domains.pop()}")
     check.expect(chains == settings["SCAN_CHAINS"], f"{chains} scan chains, not {settings['SCAN_CHAINS']:.0f}")
     check.expect(scan_cells == chained, f"{len(scan_cells - chained)} scan flip-flops are in no chain")
