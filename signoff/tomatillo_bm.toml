@@ -6,27 +6,34 @@ synth = "build/flow/synth/tomatillo_bm.v"
 def = "build/flow/final/tomatillo_bm.def"
 gds = "build/flow/final/tomatillo_bm.gds"
 
-# Kit SRAMs
+# Kit SRAMs with the project's simulation models
 [[macro]]
 name = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.v"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_256x256"
+model = ["sim/models/fakeram7_256x256.v"]
 
 [[macro]]
 name = "fakeram7_2048x39"
+model = ["sim/models/fakeram7_2048x39.v"]
 
 [[macro]]
 name = "fakeram7_128x64"
+model = ["sim/models/fakeram7_128x64.v"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_256x34"
+model = ["sim/models/fakeram7_256x34.v"]
 
 [[mode]]
 name = "func"
