@@ -1,0 +1,71 @@
+// Bank credit counters
+
+module bm_bank_credit (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [3:0]  cfg_credits,
+  input  logic [15:0] mem_credit,
+  input  logic        claim_want,
+  input  logic [3:0]  claim_bank,
+  output logic        claim_grant,
+  input  logic [15:0] read_bank,
+  output logic [15:0] read_ok_fresh,
+  output logic [15:0] read_ok_repeat
+);
+
+  logic [15:0] credit_return;
+  logic [15:0] claim_hot;
+  logic [15:0] writable;
+  logic [15:0] write_taken;
+  logic [15:0] one_free;
+  logic [15:0] two_free;
+  logic [3:0]  outstanding [16];
+
+  // Register the returned credits at the port
+  always_ff @(posedge clk) begin
+    if (rst)
+      credit_return <= '0;
+    else
+      credit_return <= mem_credit;
+  end
+
+  // Decode the write lane's claim
+  always_comb begin
+    claim_hot = '0;
+    claim_hot[claim_bank] = claim_want;
+  end
+
+  // Grant the write ahead of reads
+  assign writable = two_free | (one_free & ~read_bank);
+  assign write_taken = claim_hot & writable;
+  assign claim_grant = |write_taken;
+
+  // Reserve the claimed bank's credit against reads
+  assign read_ok_fresh = (claim_hot & two_free) | (~claim_hot & one_free);
+  assign read_ok_repeat = ~claim_hot & two_free;
+
+  // Count commands per bank and flag the free credits
+  // The flags leave out the read picked in the cycle before, which the
+  // scheduler adds back through read_ok_repeat.
+  for (genvar bank = 0; bank < 16; bank++) begin : g_bank
+    logic [4:0] count_next;
+
+    assign count_next = 5'(outstanding[bank])
+                      + 5'(read_bank[bank])
+                      + 5'(write_taken[bank])
+                      - 5'(credit_return[bank]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        outstanding[bank] <= '0;
+        one_free[bank] <= 1'b0;
+        two_free[bank] <= 1'b0;
+      end else begin
+        outstanding[bank] <= count_next[3:0];
+        one_free[bank] <= count_next < 5'(cfg_credits);
+        two_free[bank] <= count_next + 5'd1 < 5'(cfg_credits);
+      end
+    end
+  end
+
+endmodule
