@@ -5,9 +5,8 @@ set out $::env(STAGE_DIR)
 source flow/open.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Repair slew, load and fanout, the scan enable tree among them, then setup
+# Repair setup, then legalize
 estimate_parasitics -placement
-repair_design
 repair_timing -setup
 detailed_placement
 optimize_mirroring

@@ -206,6 +206,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $record
 global_connect
 
+# Buffer the scan enable and the new chain nets along with every other net
+# over its slew, load or fanout limit
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+repair_design
+set scan_enable_loads [llength [[$block findNet scan_en] getITerms]]
+puts "stitch: scan_en drives $scan_enable_loads pins after buffering"
+if {$scan_enable_loads > 64} {
+  error "stitch: scan_en was left unbuffered"
+}
+
 set cells_legal 0
 source flow/checks.tcl
 
