@@ -15,11 +15,11 @@ ifeq ($(origin NETLIST),command line)
 CHECK_NETLIST := $(NETLIST)
 endif
 
-.PHONY: checks checks-fail xcheck xcheck-fault
+.PHONY: checks checks-fail xcheck xcheck-fault scan-shift scan-shift-fails
 
-checks: xcheck
+checks: xcheck scan-shift
 
-checks-fail: xcheck-fault
+checks-fail: xcheck-fault scan-shift-fails
 
 # Kit cell models in all three flavours
 KIT_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -64,3 +64,41 @@ xcheck-fault:
 	  > $(XCHECK_FAULT_DIR)/files.f
 	@$(RUN_CHECK) --expect-fail "in_tready unknown" $(XCHECK_FAULT_DIR)/xcheck.log XCHECK $(XCHECK_TIMEOUT) -- \
 	  $(call four_state_sim,$(XCHECK_FAULT_DIR)/files.f,xcheck_tb)
+
+# Scan shift through every chain of the stitched netlist, or NETLIST=path
+SCAN_NETLIST = $(or $(CHECK_NETLIST),build/flow/stitch/$(CHECK_TOP).v)
+SCAN_TRACE_TIMEOUT := 600
+SCAN_SHIFT_TIMEOUT := 1800
+
+# $(call trace_chains,FOLDER,NETLIST,EXPECTED_FAILURE)
+trace_chains = $(RUN_CHECK) $(if $(3),--expect-fail "$(3)") $(1)/trace.log "SCAN CHAINS" $(SCAN_TRACE_TIMEOUT) -- \
+  python3 checks/scan_chains.py $(2) --top $(CHECK_TOP) --include $(1)/chains.svh
+
+# $(call shift_chains,FOLDER,NETLIST,EXPECTED_FAILURE)
+define shift_chains
+printf '%s\n' $(2) $(CELL_MODELS) $(SIM_MODELS) checks/scan_shift_tb.sv > $(1)/files.f
+$(RUN_CHECK) $(if $(3),--expect-fail "$(3)") $(1)/shift.log "SCAN SHIFT" $(SCAN_SHIFT_TIMEOUT) -- \
+  $(call four_state_sim,$(1)/files.f,scan_shift_tb,$(1)) $(SIM_NETLIST_OPTIONS)
+endef
+
+scan-shift: $(CELL_MODELS)
+	@echo "== scan chains of $(SCAN_NETLIST)"
+	@$(call require,SCAN CHAINS,$(SCAN_NETLIST))
+	@rm -rf $(CHECKS)/scan
+	@mkdir -p $(CHECKS)/scan
+	@$(call trace_chains,$(CHECKS)/scan,$(SCAN_NETLIST))
+	@echo "== scan shift of $(SCAN_NETLIST)"
+	@$(call shift_chains,$(CHECKS)/scan,$(SCAN_NETLIST))
+
+# The trace must refuse a cut link, and the shift a flip-flop that does not shift
+scan-shift-fails: $(CELL_MODELS)
+	@$(call require,SCAN CHAINS,$(SCAN_NETLIST))
+	@rm -rf $(CHECKS)/scan_cut $(CHECKS)/scan_stuck
+	@mkdir -p $(CHECKS)/scan_cut $(CHECKS)/scan_stuck
+	@echo "== scan chains with tests/cases/scan_link_cut.txt, expected to fail"
+	@python3 checks/scan_chains.py $(SCAN_NETLIST) --faults tests/cases/scan_link_cut.txt -o $(CHECKS)/scan_cut/$(CHECK_TOP).v
+	@$(call trace_chains,$(CHECKS)/scan_cut,$(CHECKS)/scan_cut/$(CHECK_TOP).v,breaks after)
+	@echo "== scan shift with tests/cases/scan_enable_stuck.txt, expected to fail"
+	@python3 checks/scan_chains.py $(SCAN_NETLIST) --faults tests/cases/scan_enable_stuck.txt -o $(CHECKS)/scan_stuck/$(CHECK_TOP).v
+	@$(call trace_chains,$(CHECKS)/scan_stuck,$(CHECKS)/scan_stuck/$(CHECK_TOP).v)
+	@$(call shift_chains,$(CHECKS)/scan_stuck,$(CHECKS)/scan_stuck/$(CHECK_TOP).v,did not return their pattern)
