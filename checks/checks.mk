@@ -16,10 +16,11 @@ CHECK_NETLIST := $(NETLIST)
 endif
 
 .PHONY: checks checks-fail xcheck xcheck-fault scan-shift scan-shift-fails
+.PHONY: slvt-share slvt-share-fails utilization utilization-fails
 
-checks: xcheck scan-shift
+checks: xcheck scan-shift slvt-share utilization
 
-checks-fail: xcheck-fault scan-shift-fails
+checks-fail: xcheck-fault scan-shift-fails slvt-share-fails utilization-fails
 
 # Kit cell models in all three flavours
 KIT_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -102,3 +103,50 @@ scan-shift-fails: $(CELL_MODELS)
 	@python3 checks/scan_chains.py $(SCAN_NETLIST) --faults tests/cases/scan_enable_stuck.txt -o $(CHECKS)/scan_stuck/$(CHECK_TOP).v
 	@$(call trace_chains,$(CHECKS)/scan_stuck,$(CHECKS)/scan_stuck/$(CHECK_TOP).v)
 	@$(call shift_chains,$(CHECKS)/scan_stuck,$(CHECKS)/scan_stuck/$(CHECK_TOP).v,did not return their pattern)
+
+# SLVT share of the standard cells, from a DEF or a netlist
+SLVT_INPUT ?= build/flow/final/$(CHECK_TOP).def
+SLVT_LIMIT := 35
+
+# $(call slvt_share,LOG,INPUT,EXPECTED_FAILURE)
+slvt_share = $(RUN_CHECK) $(if $(3),--expect-fail "$(3)") $(1) "SLVT SHARE" 300 -- \
+  python3 checks/slvt_share.py $(2) --top $(CHECK_TOP) --limit $(SLVT_LIMIT)
+
+slvt-share:
+	@echo "== slvt-share of $(SLVT_INPUT)"
+	@$(call slvt_share,$(CHECKS)/slvt_share.log,$(SLVT_INPUT))
+
+slvt-share-fails:
+	@mkdir -p $(CHECKS)/slvt_fails
+	@echo "== slvt-share on tests/cases/slvt_over.def, expected to fail"
+	@$(call slvt_share,$(CHECKS)/slvt_fails/over.log,tests/cases/slvt_over.def,SLVT 40.0% of 10 standard cells)
+	@echo "== slvt-share on a missing DEF, expected to fail"
+	@$(call slvt_share,$(CHECKS)/slvt_fails/missing.log,$(CHECKS)/slvt_fails/missing.def,No such file)
+	@echo "== slvt-share on a component without its master, expected to fail"
+	@sed 's/^\(    - u_pick_4\) .*/\1 ;/' tests/cases/slvt_over.def > $(CHECKS)/slvt_fails/unparsed.def
+	@$(call slvt_share,$(CHECKS)/slvt_fails/unparsed.log,$(CHECKS)/slvt_fails/unparsed.def,unparsed component)
+
+# Standard-cell and SRAM area over the core, from the floorplan's DEF
+UTILIZATION_DEF ?= build/flow/floorplan/$(CHECK_TOP).def
+UTILIZATION_TARGET := 50
+UTILIZATION_TOLERANCE := 1
+UTILIZATION_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+
+# $(call utilization,LOG,DEF,EXPECTED_FAILURE)
+utilization = $(RUN_CHECK) $(if $(3),--expect-fail "$(3)") $(1) UTILIZATION 300 -- \
+  python3 checks/utilization.py $(2) --lef $(UTILIZATION_LEFS) \
+  --target $(UTILIZATION_TARGET) --tolerance $(UTILIZATION_TOLERANCE)
+
+utilization:
+	@echo "== utilization of $(UTILIZATION_DEF)"
+	@$(call utilization,$(CHECKS)/utilization.log,$(UTILIZATION_DEF))
+
+utilization-fails:
+	@mkdir -p $(CHECKS)/utilization_fails
+	@echo "== utilization on tests/cases/utilization_over.def, expected to fail"
+	@$(call utilization,$(CHECKS)/utilization_fails/over.log,tests/cases/utilization_over.def,55.0% of the core)
+	@echo "== utilization on a missing DEF, expected to fail"
+	@$(call utilization,$(CHECKS)/utilization_fails/missing.log,$(CHECKS)/utilization_fails/missing.def,No such file)
+	@echo "== utilization on a row without its site, expected to fail"
+	@sed 's/^\(ROW ROW_3\) asap7sc7p5t/\1/' tests/cases/utilization_over.def > $(CHECKS)/utilization_fails/unparsed.def
+	@$(call utilization,$(CHECKS)/utilization_fails/unparsed.log,$(CHECKS)/utilization_fails/unparsed.def,unparsed row)
