@@ -267,6 +267,25 @@ def main():
         return found
 
     scan_cells = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    port_nets = {net for net, terms in design["nets"].items() if any(inst == "PIN" for inst, _ in terms)}
+
+    def reach(net):
+        """Pins and ports that a net reaches through buffers and inverters."""
+        pins, ports, seen, todo = [], set(), set(), [net]
+        while todo:
+            net = todo.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            if net in port_nets:
+                ports.add(net)
+            for inst, pin in loads.get(net, []):
+                if inst != "PIN" and re.match(r"(BUF|INV|HB)", components[inst]["master"]):
+                    todo.append(pin_net.get((inst, "Y")))
+                else:
+                    pins.append((inst, pin))
+        return pins, ports
+
     chained = set()
     chains = 0
     for index in range(int(settings["SCAN_CHAINS"]) + 2):
@@ -275,28 +294,21 @@ def main():
             continue
         members = []
         while True:
-            nexts = [inst for inst, pin in loads.get(net, []) if pin == "SI"]
-            if len(nexts) != 1:
-                break
-            if nexts[0] in chained:
+            pins, ports = reach(net)
+            nexts = [inst for inst, pin in pins if pin == "SI"]
+            if len(nexts) != 1 or nexts[0] in chained:
                 break
             members.append(nexts[0])
             chained.add(nexts[0])
             net = pin_net.get((nexts[0], "QN"))
-            if net is None:
-                break
         if not members:
             continue
         chains += 1
         domains = {clock_root(inst) for inst in members}
         check.expect(len(domains) == 1 and None not in domains,
                      f"chain {index} mixes clock domains {sorted(map(str, domains))}")
+        check.expect(f"scan_out[{index}]" in ports, f"chain {index} does not end on scan_out[{index}]")
         tail = members[-1]
-        ends = {buffer for buffer, pin in loads.get(pin_net.get((tail, "QN")), [])}
-        out_net = None
-        for buffer in ends:
-            out_net = pin_net.get((buffer, "Y")) if components[buffer]["master"].startswith("BUF") else out_net
-        check.expect(out_net == f"scan_out[{index}]", f"chain {index} does not end on scan_out[{index}]")
         domain = clock_root(tail)
         foreign = [source for source in cone_registers(tail, "D", 4)
                    if not classes.get(components[source]["master"]) == "BLOCK" and clock_root(source) != domain]
