@@ -93,6 +93,11 @@ module bm_backend #(
   logic [32:0] fifo_cmd;
   logic        fifo_pop;
 
+  // Drive the write data from the staging output register
+  // Each beat reaches that register a fixed three cycles after its pop, so
+  // the write lane times mem_wvalid to it and stage_pop_valid is not needed.
+  assign mem_wdata = stage_pop_data;
+
   // The write lane takes the second segment's presence and pool from the
   // beats and the first pool, and the write tag from the order of the jobs,
   // so job_two, job_pool_b and job_tag are left unread.
@@ -108,8 +113,6 @@ module bm_backend #(
     .job_seg_b       (job_seg_b),
     .job_space_ok    (job_space_ok),
     .stage_pop       (stage_pop),
-    .stage_pop_valid (stage_pop_valid),
-    .stage_pop_data  (stage_pop_data),
     .stage_avail     (stage_avail),
     .claim_want      (claim_want),
     .claim_bank      (claim_bank),
@@ -118,7 +121,6 @@ module bm_backend #(
     .mem_wr_bank     (mem_wr_bank),
     .mem_wr_addr     (mem_wr_addr),
     .mem_wr_beats    (mem_wr_beats),
-    .mem_wdata       (mem_wdata),
     .mem_wvalid      (mem_wvalid),
     .mem_wlast       (mem_wlast),
     .written_tag     (written_tag)

@@ -17,6 +17,7 @@ module bm_bank_credit (
   logic [15:0] claim_hot;
   logic [15:0] writable;
   logic [15:0] write_taken;
+  logic [15:0] within_limit;
   logic [15:0] one_free;
   logic [15:0] two_free;
   logic [3:0]  outstanding [16];
@@ -36,13 +37,30 @@ module bm_bank_credit (
   end
 
   // Grant the write ahead of reads
-  assign writable = two_free | (one_free & ~read_bank);
+  // A credit returned in this cycle is not yet in the flags, so it moves
+  // each test down by one flag.
+  for (genvar bank = 0; bank < 16; bank++) begin : g_eligible
+    always_comb begin
+      if (credit_return[bank])
+        writable[bank] = read_bank[bank] ? one_free[bank] : within_limit[bank];
+      else
+        writable[bank] = read_bank[bank] ? two_free[bank] : one_free[bank];
+    end
+
+    // Reserve the claimed bank's credit against reads
+    always_comb begin
+      if (credit_return[bank]) begin
+        read_ok_fresh[bank] = claim_hot[bank] ? one_free[bank] : within_limit[bank];
+        read_ok_repeat[bank] = claim_hot[bank] ? two_free[bank] : one_free[bank];
+      end else begin
+        read_ok_fresh[bank] = claim_hot[bank] ? two_free[bank] : one_free[bank];
+        read_ok_repeat[bank] = !claim_hot[bank] && two_free[bank];
+      end
+    end
+  end
+
   assign write_taken = claim_hot & writable;
   assign claim_grant = |write_taken;
-
-  // Reserve the claimed bank's credit against reads
-  assign read_ok_fresh = (claim_hot & two_free) | (~claim_hot & one_free);
-  assign read_ok_repeat = ~claim_hot & two_free;
 
   // Count commands per bank and flag the free credits
   // The flags leave out the read picked in the cycle before, which the
@@ -58,10 +76,12 @@ module bm_bank_credit (
     always_ff @(posedge clk) begin
       if (rst) begin
         outstanding[bank] <= '0;
-        one_free[bank] <= 1'b0;
-        two_free[bank] <= 1'b0;
+        within_limit[bank] <= 1'b1;
+        one_free[bank] <= cfg_credits >= 4'd1;
+        two_free[bank] <= cfg_credits >= 4'd2;
       end else begin
         outstanding[bank] <= count_next[3:0];
+        within_limit[bank] <= count_next <= 5'(cfg_credits);
         one_free[bank] <= count_next < 5'(cfg_credits);
         two_free[bank] <= count_next + 5'd1 < 5'(cfg_credits);
       end

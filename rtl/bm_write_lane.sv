@@ -16,8 +16,6 @@ module bm_write_lane (
 
   // Staging
   output logic         stage_pop,
-  input  logic         stage_pop_valid,
-  input  logic [511:0] stage_pop_data,
   input  logic [7:0]   stage_avail,
 
   // Bank credit
@@ -30,7 +28,6 @@ module bm_write_lane (
   output logic [3:0]   mem_wr_bank,
   output logic [13:0]  mem_wr_addr,
   output logic [3:0]   mem_wr_beats,
-  output logic [511:0] mem_wdata,
   output logic         mem_wvalid,
   output logic         mem_wlast,
   output logic [7:0]   written_tag
@@ -311,52 +308,33 @@ module bm_write_lane (
 
   assign stage_pop = pops_left != 5'd0;
 
-  // Track each pop until its beat returns
-  logic [2:0] pop_keep;
-  logic [2:0] pop_last;
+  // Flag each beat as it leaves staging
+  // A popped beat appears on the staging output register exactly three
+  // cycles after its pop, and that register drives mem_wdata, so the valid
+  // and last flags are registered here to line up with it.
+  logic [1:0] pop_keep;
+  logic [1:0] pop_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pop_keep <= '0;
       pop_last <= '0;
-    end else begin
-      pop_keep <= {pop_keep[1:0], stage_pop && !active_drop};
-      pop_last <= {pop_last[1:0], pops_left == 5'd1};
-    end
-  end
-
-  // Send the write data
-  logic beat_send;
-  logic data_clk;
-
-  assign beat_send = stage_pop_valid && pop_keep[2];
-
-  bm_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (beat_send || rst),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge data_clk)
-    mem_wdata <= stage_pop_data;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
       mem_wvalid <= 1'b0;
       mem_wlast <= 1'b0;
     end else begin
-      mem_wvalid <= beat_send;
-      mem_wlast <= beat_send && pop_last[2];
+      pop_keep <= {pop_keep[0], stage_pop && !active_drop};
+      pop_last <= {pop_last[0], pops_left == 5'd1};
+      mem_wvalid <= pop_keep[1];
+      mem_wlast <= pop_keep[1] && pop_last[1];
     end
   end
 
   // Delay the command to one cycle ahead of its first beat
-  logic [2:0]  command_valid;
-  logic [2:0]  command_last;
-  logic [3:0]  command_bank [3];
-  logic [13:0] command_addr [3];
-  logic [3:0]  command_beats [3];
+  logic [1:0]  command_valid;
+  logic [1:0]  command_last;
+  logic [3:0]  command_bank [2];
+  logic [13:0] command_addr [2];
+  logic [3:0]  command_beats [2];
   logic        command_clk;
 
   always_ff @(posedge clk) begin
@@ -364,8 +342,8 @@ module bm_write_lane (
       command_valid <= '0;
       command_last <= '0;
     end else begin
-      command_valid <= {command_valid[1:0], go && !chunk_drop};
-      command_last <= {command_last[1:0], chunk_last};
+      command_valid <= {command_valid[0], go && !chunk_drop};
+      command_last <= {command_last[0], chunk_last};
     end
   end
 
@@ -376,22 +354,19 @@ module bm_write_lane (
     command_bank[1] <= command_bank[0];
     command_addr[1] <= command_addr[0];
     command_beats[1] <= command_beats[0];
-    command_bank[2] <= command_bank[1];
-    command_addr[2] <= command_addr[1];
-    command_beats[2] <= command_beats[1];
   end
 
   bm_clock_gate u_command_gate (
     .clk         (clk),
-    .enable      (command_valid[2] || rst),
+    .enable      (command_valid[1] || rst),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );
 
   always_ff @(posedge command_clk) begin
-    mem_wr_bank <= command_bank[2];
-    mem_wr_addr <= command_addr[2];
-    mem_wr_beats <= command_beats[2];
+    mem_wr_bank <= command_bank[1];
+    mem_wr_addr <= command_addr[1];
+    mem_wr_beats <= command_beats[1];
   end
 
   // Count the packets whose writes are all issued
@@ -400,8 +375,8 @@ module bm_write_lane (
       mem_wr_valid <= 1'b0;
       written_tag <= '0;
     end else begin
-      mem_wr_valid <= command_valid[2];
-      written_tag <= written_tag + 8'(command_valid[2] && command_last[2]);
+      mem_wr_valid <= command_valid[1];
+      written_tag <= written_tag + 8'(command_valid[1] && command_last[1]);
     end
   end
 
