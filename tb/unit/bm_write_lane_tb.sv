@@ -66,8 +66,6 @@ module bm_write_lane_tb;
     .job_seg_b       (job_seg_b),
     .job_space_ok    (job_space_ok),
     .stage_pop       (stage_pop),
-    .stage_pop_valid (stage_pop_valid),
-    .stage_pop_data  (stage_pop_data),
     .stage_avail     (stage_avail),
     .claim_want      (claim_want),
     .claim_bank      (claim_bank),
@@ -76,11 +74,13 @@ module bm_write_lane_tb;
     .mem_wr_bank     (mem_wr_bank),
     .mem_wr_addr     (mem_wr_addr),
     .mem_wr_beats    (mem_wr_beats),
-    .mem_wdata       (mem_wdata),
     .mem_wvalid      (mem_wvalid),
     .mem_wlast       (mem_wlast),
     .written_tag     (written_tag)
   );
+
+  // Write data comes from the staging output register, as in the back end
+  assign mem_wdata = stage_pop_data;
 
   bm_bank_credit u_credit (
     .clk            (clk),
