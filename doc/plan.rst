@@ -81,8 +81,8 @@ when a threshold is crossed. A full block is listed once a quarter of its
 segments are free (``REUSE_THRESHOLD`` is 16, 8, 2 or 1 by pool), so a
 fetched block always serves several allocations. A listed block that becomes
 entirely free leaves the list and returns to the free blocks, so that other
-pools can take it. The cycle-by-cycle design of the allocator is given in
-the allocator document.
+pools can take it. The allocator's pipeline is given cycle by cycle in the
+Allocator section below.
 
 Hazards and their rules
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -102,7 +102,7 @@ Three hazards follow from the memory channel, and each is closed by a rule:
   beats before it pushes the reads.
 
 These rules, the free engine and the block hand-over are checked with two
-small Murphi models, which the protocol models document describes.
+small Murphi models, which the Protocol models section below describes.
 
 Sustained rate
 --------------
@@ -450,3 +450,7 @@ acknowledge with ``bm_sync``, and the slave also synchronizes ``core_ready``.
 (``bm_sram_queue``, ``u_queue_sram``), sweeps the default limits into it after
 reset, and raises ``core_ready`` once its sweep and the allocator's have
 finished.
+
+.. include:: allocator.rst
+
+.. include:: protocol_models.rst
