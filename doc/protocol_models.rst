@@ -13,9 +13,9 @@ fetch a list head while a free to it is pending, where the model hands the
 waiting frees to the fetch. The design's free engine has a four-entry merge
 queue with ``free_ready`` as back-pressure, which the model leaves out. The
 design adds frees and newly loaded blocks to the unreserved count one or two
-cycles late, where the model adds them at once. Each difference makes the
-design more conservative than the model, so the model's results still bound
-it, but the model does not prove the merge queue's limit or its back-pressure.
+cycles late, where the model adds them at once. Each difference delays an action
+that the model takes at once. The model checks none of the three, and the
+allocator's unit testbench and the top-level runs are all that cover them.
 
 Decisions
 ---------
