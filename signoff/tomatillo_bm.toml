@@ -1,10 +1,14 @@
 include = "signoff/tomatillo_bm.limits.toml"
 design = "design.json"
 
+# The layout stage to judge: final for sign-off, an earlier one while working
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth/tomatillo_bm.v"
-def = "build/flow/final/tomatillo_bm.def"
-gds = "build/flow/final/tomatillo_bm.gds"
+def = "build/flow/$stage/tomatillo_bm.def"
+gds = "build/flow/$stage/tomatillo_bm.gds"
 
 # Kit SRAMs with the project's simulation models
 [[macro]]
@@ -80,7 +84,7 @@ reason = "held from before the request rises until the acknowledge falls, and re
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core_regs.xfer_rdata", "u_core_regs.xfer_error"]
+from = ["u_core_regs.xfer_rdata"]
 reason = "held from before the acknowledge rises until the request falls, and read by the fabric only behind its synchronized acknowledge"
 
 # Scan
