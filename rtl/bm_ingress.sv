@@ -44,28 +44,30 @@ module bm_ingress (
   // Decode the first beat
   logic [11:0] length;
   logic        length_ok;
-  logic [5:0]  length_beats;
+  logic [5:0]  first_remaining;
 
-  assign length       = in_tuser[11:0];
-  assign length_ok    = (length[11:6] != 6'd0) && (!length[11] || length[10:0] == 11'd0);
-  assign length_beats = length[11:6] + {5'd0, length[5:0] != 6'd0};
+  assign length          = in_tuser[11:0];
+  assign length_ok       = (length[11:6] != 6'd0) && (!length[11] || length[10:0] == 11'd0);
+  assign first_remaining = length[11:6] - {5'd0, length[5:0] == 6'd0};
 
   // Classify this cycle
   logic take;
   logic first;
   logic take_beat;
+  logic last_by_length;
   logic push_pad;
   logic idle;
   logic timeout;
-  logic [5:0] beats_left;
+  logic [5:0] left_after;
 
-  assign take       = in_tvalid && in_tready;
-  assign first      = state == START;
-  assign take_beat  = take && (state == BODY || (first && length_ok));
-  assign push_pad   = state == PAD && !stage_almost_full;
-  assign idle       = state == BODY && in_tready && !in_tvalid;
-  assign timeout    = idle && timer == 16'd1;
-  assign beats_left = first ? length_beats : remaining;
+  assign take           = in_tvalid && in_tready;
+  assign first          = state == START;
+  assign take_beat      = take && (state == BODY || (first && length_ok));
+  assign last_by_length = first ? length[11:0] == 12'd64 : remaining == 6'd1;
+  assign push_pad       = state == PAD && !stage_almost_full;
+  assign idle           = state == BODY && in_tready && !in_tvalid;
+  assign timeout        = idle && timer == 16'd1;
+  assign left_after     = first ? first_remaining : remaining - 6'd1;
 
   // Step the packet state
   always_comb begin
@@ -73,15 +75,15 @@ module bm_ingress (
     remaining_next         = remaining;
     discard_after_pad_next = discard_after_pad;
     if (take_beat) begin
-      if (beats_left == 6'd1) begin
+      if (last_by_length) begin
         state_next = in_tlast ? START : DISCARD;
       end else if (in_tlast) begin
         state_next             = PAD;
-        remaining_next         = beats_left - 6'd1;
+        remaining_next         = left_after;
         discard_after_pad_next = 1'b0;
       end else begin
         state_next     = BODY;
-        remaining_next = beats_left - 6'd1;
+        remaining_next = left_after;
       end
     end else if (take && first) begin
       state_next = in_tlast ? START : DISCARD;
@@ -112,11 +114,11 @@ module bm_ingress (
     end
   end
 
-  // Count idle cycles down from the timeout
+  // Count idle cycles down from the timeout, reloaded by every beat
   always_ff @(posedge clk) begin
     if (rst) begin
       timer <= 16'd0;
-    end else if (take_beat && beats_left != 6'd1 && !in_tlast) begin
+    end else if (take) begin
       timer <= cfg_timeout;
     end else if (idle && timer != 16'd0) begin
       timer <= timer - 16'd1;
@@ -153,7 +155,7 @@ module bm_ingress (
       pkt_valid       <= take && first && length_ok;
       ev_rx_packet    <= take && first;
       ev_drop_length  <= take && first && !length_ok;
-      ev_length_error <= (take_beat && (beats_left == 6'd1) != in_tlast) || timeout;
+      ev_length_error <= (take_beat && last_by_length != in_tlast) || timeout;
     end
   end
 

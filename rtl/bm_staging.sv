@@ -41,7 +41,9 @@ module bm_staging (
   assign pop_word = pop && !high_pending && words_unclaimed != 7'd0;
   assign pop_pair = pop && !high_pending && words_unclaimed == 7'd0;
 
-  // Write a pair in the cycle its second beat arrives
+  // Write a pair in the cycle its second beat arrives. A read that meets the
+  // write goes one cycle later, which is free because writes never follow
+  // each other.
   logic write;
   logic read;
   logic pair_load;
@@ -141,10 +143,9 @@ module bm_staging (
     pair_beat <= push_data;
   end
 
-  // Capture the word read in the cycle before, or a lone beat.
-  // Lone beats alternate between the halves, so that back-to-back lone pops
-  // never overwrite each other, and a lone pop after a word uses the low half
-  // while the high half still waits for its pop.
+  // Capture the word read in the cycle before, or a lone beat. Lone beats
+  // alternate between the halves so that back-to-back lone pops do not
+  // overwrite each other, and the first one after a word takes the low half.
   logic lone_low;
   logic lone_high;
   logic low_clk;
