@@ -244,6 +244,12 @@ module bm_ingress_tb;
     // The rest of the stalled packet is discarded up to its tlast
     for (int i = 6; i <= 16; i++) send_beat(beat_data(packet_id, i), i == 16, 20'($urandom), 0);
     send_packet(9, 256, 4, 4, 0, 0);
+    // Every beat restarts the count, so gaps just under the timeout are kept
+    send_packet(17, 640, 1, 0, 0, 0, 1);
+    for (int i = 2; i <= 10; i++) begin
+      repeat (19) @(negedge clk);
+      send_beat(beat_data(packet_id, i), i == 10, 20'($urandom), 0);
+    end
     check_counts("timeout");
 
     $display("ingress: no timeout while in_tready is low or the timeout is off");
