@@ -18,7 +18,7 @@ STAMP = python3 scripts/stamp.py
 
 export DESIGN THREADS RTL_FILES LIBS_SLOW LIBS_FAST LIBS_TYPICAL SYNTH_DONT_USE DONT_USE_CELLS
 export TECH_LEF CELL_LEFS SRAM_LEFS SRAM_MASTERS SETRC TRACKS
-export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN NORTH_KEEPOUT MACRO_CHANNEL MACRO_HALO
+export CORE_UTILIZATION B0_UTILIZATION CORE_ASPECT CORE_MARGIN NORTH_KEEPOUT MACRO_CHANNEL MACRO_HALO
 export PIN_CEILING_WEST_EAST M7_STRIPS TAP_CELL TAP_DISTANCE SCAN_CHAINS PLACE_DENSITY
 
 .PHONY: synth floorplan place ci-flow eqcheck early check-floorplan check-floorplan-fails check-flow-fails ci clean-flow FORCE
@@ -66,7 +66,7 @@ $(call stage_db,$(1)): $(BUILD)/$(1).sum
 endef
 
 $(eval $(call stage,floorplan,$(NETLIST),flow/macro_plan.py,\
-  $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(NORTH_KEEPOUT) $(MACRO_CHANNEL) $(MACRO_HALO) $(M7_STRIPS)))
+  $(CORE_UTILIZATION) $(B0_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(NORTH_KEEPOUT) $(MACRO_CHANNEL) $(MACRO_HALO) $(M7_STRIPS)))
 $(eval $(call stage,pins,$(call stage_db,floorplan),flow/pin_plan.py,$(PIN_CEILING_WEST_EAST)))
 $(eval $(call stage,grid,$(call stage_db,pins),flow/checks.tcl,$(TAP_CELL) $(TAP_DISTANCE) $(MACRO_HALO) $(M7_STRIPS)))
 $(eval $(call stage,scan,$(call stage_db,grid),,))
@@ -74,7 +74,7 @@ $(eval $(call stage,global,$(call stage_db,scan),flow/density.tcl,$(PLACE_DENSIT
 $(eval $(call stage,stitch,$(call stage_db,global),flow/checks.tcl,$(SCAN_CHAINS)))
 $(eval $(call stage,detail,$(call stage_db,stitch),flow/checks.tcl flow/density.tcl,))
 
-floorplan: $(call stage_db,pins)
+floorplan: $(call stage_db,grid)
 ci-flow: $(call stage_db,stitch)
 place: $(call stage_db,detail)
 
@@ -108,7 +108,7 @@ check-floorplan-fails:
 
 # Continuous integration
 ci:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/ci
 	$(MAKE) ci-flow
 	$(MAKE) eqcheck
 	$(MAKE) early

@@ -40,7 +40,10 @@ SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF* ICG*
 CORE_UTILIZATION := 50
 CORE_ASPECT := 2.0
 CORE_MARGIN := 1.08
+# The B0 stepping gives a full-width north strip to the traffic manager, at a
+# starting utilization of B0_UTILIZATION. No SRAM may sit in that strip.
 NORTH_KEEPOUT := 20
+B0_UTILIZATION := 55
 MACRO_CHANNEL := 10
 MACRO_HALO := 2
 PIN_CEILING_WEST_EAST := 195

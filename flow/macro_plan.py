@@ -29,7 +29,10 @@ class Plan:
         self.height = (y1 - y0) / self.dbu
         self.channel = float(os.environ["MACRO_CHANNEL"]) + 2.0
         self.halo = float(os.environ["MACRO_HALO"])
-        self.ceiling = self.height - float(os.environ["NORTH_KEEPOUT"])
+        # The B0 cut takes the share of the height that lifts utilization to
+        # its B0 figure, and the SRAMs keep a halo below it
+        cut = self.height * (1 - float(os.environ["CORE_UTILIZATION"]) / float(os.environ["B0_UTILIZATION"]))
+        self.ceiling = self.height - max(float(os.environ["NORTH_KEEPOUT"]), cut) - self.halo
         self.groups = {}
         for macro in facts["macros"]:
             macro["w"] = macro["width"] / self.dbu

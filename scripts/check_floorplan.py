@@ -105,7 +105,7 @@ def main():
     parser.add_argument("--flow", nargs="+", default=[], help="flow scripts that set the routing layers")
     parser.add_argument("--limits", required=True, help="limits file with the top routing layer")
     args = parser.parse_args()
-    names = ("CORE_UTILIZATION", "CORE_ASPECT", "NORTH_KEEPOUT", "MACRO_CHANNEL", "MACRO_HALO",
+    names = ("CORE_UTILIZATION", "B0_UTILIZATION", "CORE_ASPECT", "NORTH_KEEPOUT", "MACRO_CHANNEL", "MACRO_HALO",
              "PIN_CEILING_WEST_EAST", "M7_STRIPS", "SCAN_CHAINS", "CORE_MARGIN")
     missing = [name for name in names if name not in os.environ]
     if missing:
@@ -141,6 +141,9 @@ def main():
 
     # SRAM orientation, keep-outs and channels
     print("check-floorplan: SRAM placement")
+    north_strip = max(settings["NORTH_KEEPOUT"],
+                      height * (1 - settings["CORE_UTILIZATION"] / settings["B0_UTILIZATION"]))
+    print(f"  north strip {north_strip:.1f} um")
     boxes = {}
     for name, macro in macros.items():
         w, h = sizes[macro["master"]]
@@ -149,8 +152,7 @@ def main():
             continue
         check.expect(orient in ("R0", "MY"), f"{name} is turned {orient}")
         boxes[name] = (macro["x"], macro["y"], macro["x"] + w, macro["y"] + h, orient)
-        check.expect(macro["y"] + h <= core[3] - settings["NORTH_KEEPOUT"] + 1e-3,
-                     f"{name} reaches into the north strip")
+        check.expect(macro["y"] + h <= core[3] - north_strip + 1e-3, f"{name} reaches into the north strip")
         check.expect(core[0] <= macro["x"] and macro["x"] + w <= core[2] and core[1] <= macro["y"],
                      f"{name} leaves the core")
     channel = settings["MACRO_CHANNEL"]
