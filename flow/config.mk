@@ -30,7 +30,9 @@ TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Cells kept out of the netlist. The thin x1p and xp cells crowd the pins,
 # DFFHQx4 has no scan twin, and the design has no latch or falling edge.
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
+# FAx1 is barred because its sum output took 250 ps at SS in the free
+# engine's counts, where adders built from gates met the period.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* FAx1*
 
 # Synthesis also leaves scan flip-flops and clock gates to the layout
 # scripts and to the RTL's own wrappers.
