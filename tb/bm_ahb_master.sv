@@ -1,0 +1,155 @@
+// AHB-Lite master
+
+module bm_ahb_master
+  import bm_tb_pkg::*;
+(
+  input  logic        hclk,
+  input  logic        hresetn,
+  output logic        ahb_hsel,
+  output logic [15:0] ahb_haddr,
+  output logic [1:0]  ahb_htrans,
+  output logic        ahb_hwrite,
+  output logic [2:0]  ahb_hsize,
+  output logic [31:0] ahb_hwdata,
+  input  logic [31:0] ahb_hrdata,
+  input  logic        ahb_hreadyout,
+  input  logic        ahb_hresp
+);
+
+  localparam logic [1:0] HTRANS_IDLE   = 2'b00;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam int WAIT_LIMIT = 2000;
+
+  int     errors;
+  longint transfers;
+  longint unsigned rng;
+  bit     busy;
+
+  task automatic fail(input string message);
+    errors++;
+    $error("ahb: %s", message);
+  endtask
+
+  task automatic drive_idle();
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= HTRANS_IDLE;
+    ahb_haddr <= 16'(rng_below(rng, 1 << 16));
+    ahb_hwrite <= 1'b0;
+    ahb_hsize <= 3'd2;
+  endtask
+
+  task automatic drive_address(input ahb_request_t request);
+    ahb_hsel <= request.select;
+    ahb_htrans <= HTRANS_NONSEQ;
+    ahb_haddr <= request.addr;
+    ahb_hwrite <= request.write;
+    ahb_hsize <= request.size;
+  endtask
+
+  // Wait out a data phase, checking the two-cycle ERROR response
+  task automatic finish_data(inout ahb_response_t response);
+    bit first_error;
+    first_error = 0;
+    forever begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        response.aborted = 1;
+        return;
+      end
+      if (ahb_hreadyout) begin
+        if (ahb_hresp && !first_error) fail("ERROR response without its first, waiting cycle");
+        if (!ahb_hresp && first_error) fail("OKAY response after the first cycle of an ERROR");
+        response.error = ahb_hresp;
+        response.rdata = ahb_hrdata;
+        return;
+      end
+      if (ahb_hresp) first_error = 1;
+      else if (first_error) fail("ERROR response withdrawn before it ended");
+      response.waits++;
+      if (response.waits > WAIT_LIMIT) begin
+        fail("transfer never ended");
+        response.aborted = 1;
+        return;
+      end
+    end
+  endtask
+
+  // Wait for the address phase to be taken
+  task automatic finish_address(inout ahb_response_t response);
+    forever begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        response.aborted = 1;
+        return;
+      end
+      if (ahb_hreadyout) return;
+      response.waits++;
+      if (response.waits > WAIT_LIMIT) begin
+        fail("HREADY never rose for an address phase");
+        response.aborted = 1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic transfer(input ahb_request_t request, output ahb_response_t response);
+    busy = 1;
+    response.rdata = '0;
+    response.error = 0;
+    response.aborted = 0;
+    response.waits = 0;
+    @(negedge hclk);
+    if (!hresetn) begin
+      response.aborted = 1;
+      busy = 0;
+      return;
+    end
+    drive_address(request);
+    finish_address(response);
+    @(negedge hclk);
+    drive_idle();
+    ahb_hwdata <= request.write ? request.wdata : 32'(rng_next(rng));
+    if (!response.aborted && request.select) finish_data(response);
+    if (response.aborted) begin
+      @(negedge hclk);
+      drive_idle();
+    end
+    transfers++;
+    busy = 0;
+  endtask
+
+  // Two transfers back to back, the second address phase in the first data phase
+  task automatic transfer_pair(input ahb_request_t first, input ahb_request_t second,
+                               output ahb_response_t first_response, output ahb_response_t second_response);
+    busy = 1;
+    first_response = '{rdata: '0, error: 0, aborted: 0, waits: 0};
+    second_response = '{rdata: '0, error: 0, aborted: 0, waits: 0};
+    @(negedge hclk);
+    drive_address(first);
+    finish_address(first_response);
+    @(negedge hclk);
+    drive_address(second);
+    ahb_hwdata <= first.write ? first.wdata : 32'(rng_next(rng));
+    if (!first_response.aborted) finish_data(first_response);
+    @(negedge hclk);
+    drive_idle();
+    ahb_hwdata <= second.write ? second.wdata : 32'(rng_next(rng));
+    if (!first_response.aborted && !second_response.aborted) finish_data(second_response);
+    transfers += 2;
+    busy = 0;
+  endtask
+
+  initial begin
+    errors = 0;
+    transfers = 0;
+    busy = 0;
+    rng = rng_seed(1, 5);
+    ahb_hsel = 0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_haddr = '0;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+  end
+
+endmodule

@@ -1,0 +1,338 @@
+// Memory controller model
+
+module bm_memory_model
+  import bm_tb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         mem_wr_valid,
+  input  logic [3:0]   mem_wr_bank,
+  input  logic [13:0]  mem_wr_addr,
+  input  logic [3:0]   mem_wr_beats,
+  input  logic         mem_rd_valid,
+  input  logic [3:0]   mem_rd_bank,
+  input  logic [13:0]  mem_rd_addr,
+  input  logic [3:0]   mem_rd_beats,
+  input  logic [8:0]   mem_rd_tag,
+  output logic [15:0]  mem_credit,
+  input  logic [511:0] mem_wdata,
+  input  logic         mem_wvalid,
+  input  logic         mem_wlast,
+  output logic [511:0] mem_rdata,
+  output logic         mem_rvalid,
+  output logic         mem_rlast,
+  output logic [8:0]   mem_rtag
+);
+
+  typedef struct {
+    bit          write;
+    logic [13:0] addr;
+    int          beats;
+    logic [8:0]  tag;
+    longint      id;
+    longint      arrival;
+  } command_t;
+
+  typedef struct {
+    longint     id;
+    logic [8:0] tag;
+    int         beats;
+    bit         ready;
+    longint     ready_cycle;
+  } return_t;
+
+  // Settings from the test
+  int credit_limit;
+  longint unsigned rng;
+
+  // Bank state
+  command_t bank_queue [16][$];
+  command_t active [16];
+  bit       busy [16];
+  longint   end_cycle [16];
+  int       outstanding [16];
+  logic [15:0] credit_now;
+  logic [15:0] credit_drive;
+
+  // Write data stream
+  longint write_id;
+  int     write_left;
+  int     write_index;
+  longint write_from;
+  logic [511:0] write_beats [longint];
+  int     write_received [longint];
+
+  // Read returns, in command order
+  return_t returns [$];
+  logic [511:0] read_beats [longint];
+  bit     streaming;
+  int     stream_beat;
+  logic [511:0] next_rdata;
+  logic   next_rvalid;
+  logic   next_rlast;
+  logic [8:0] next_rtag;
+
+  // Contents
+  logic [511:0] memory [BUFFER_UNITS];
+  bit     written [BUFFER_UNITS];
+
+  longint cycle;
+  longint next_id;
+  bit     armed;
+  bit     in_reset;
+  int     errors;
+  longint write_count;
+  longint read_count;
+
+  task automatic fail(input string message);
+    errors++;
+    $error("memory: %s (cycle %0d)", message, cycle);
+  endtask
+
+  // Reset every queue and flag
+  task automatic clear();
+    for (int b = 0; b < 16; b++) begin
+      bank_queue[b].delete();
+      busy[b] = 0;
+      outstanding[b] = 0;
+    end
+    credit_now = '0;
+    credit_drive = '0;
+    write_left = 0;
+    write_beats.delete();
+    write_received.delete();
+    returns.delete();
+    read_beats.delete();
+    streaming = 0;
+    next_rvalid = 0;
+    next_rlast = 0;
+    next_rdata = '0;
+    next_rtag = '0;
+    for (int i = 0; i < BUFFER_UNITS; i++) written[i] = 0;
+    credit_limit = DEFAULT_CREDITS;
+  endtask
+
+  function automatic bit idle();
+    bit result;
+    result = (returns.size() == 0) && !streaming && (write_left == 0);
+    for (int b = 0; b < 16; b++)
+      if (busy[b] || bank_queue[b].size() != 0) result = 0;
+    return result;
+  endfunction
+
+  // Slots of two reads overlap modulo 512
+  function automatic bit slots_overlap(logic [8:0] tag_a, int beats_a, logic [8:0] tag_b, int beats_b);
+    int distance;
+    distance = (int'(tag_b) - int'(tag_a) + 512) % 512;
+    if (distance < beats_a) return 1;
+    distance = (int'(tag_a) - int'(tag_b) + 512) % 512;
+    return distance < beats_b;
+  endfunction
+
+  task automatic take_write_data();
+    if (mem_wvalid) begin
+      if (write_left == 0 || cycle < write_from) begin
+        fail("write data beat with no write command");
+      end else begin
+        write_beats[write_id * 16 + write_index] = mem_wdata;
+        write_received[write_id] = write_received[write_id] + 1;
+        write_index++;
+        write_left--;
+        if (mem_wlast != (write_left == 0))
+          fail($sformatf("mem_wlast is %0b on beat %0d of a write", mem_wlast, write_index));
+      end
+    end else if (write_left > 0 && cycle >= write_from) begin
+      fail("gap in write data");
+      write_left = 0;
+    end
+  endtask
+
+  task automatic complete_services();
+    for (int b = 0; b < 16; b++) begin
+      if (busy[b] && end_cycle[b] == cycle) begin
+        if (active[b].write) begin
+          if (write_received[active[b].id] != active[b].beats)
+            fail($sformatf("write to bank %0d got %0d of %0d beats by the end of its service",
+                           b, write_received[active[b].id], active[b].beats));
+          for (int k = 0; k < active[b].beats; k++)
+            memory[unit_index(4'(b), active[b].addr + 14'(k))] = write_beats[active[b].id * 16 + k];
+          for (int k = 0; k < active[b].beats; k++)
+            write_beats.delete(active[b].id * 16 + k);
+          write_received.delete(active[b].id);
+        end
+        busy[b] = 0;
+        credit_drive[b] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic take_commands();
+    int wanted [16];
+    command_t command;
+
+    for (int b = 0; b < 16; b++) wanted[b] = 0;
+    if (mem_wr_valid) wanted[mem_wr_bank]++;
+    if (mem_rd_valid) wanted[mem_rd_bank]++;
+
+    // Check credits before this cycle's returns count
+    for (int b = 0; b < 16; b++)
+      if (wanted[b] != 0 && outstanding[b] + wanted[b] > credit_limit)
+        fail($sformatf("%0d command(s) to bank %0d with %0d outstanding and MEM_CREDITS %0d",
+                       wanted[b], b, outstanding[b], credit_limit));
+
+    for (int b = 0; b < 16; b++)
+      if (credit_now[b]) outstanding[b]--;
+
+    // Write first, so a read to the same bank runs after it
+    if (mem_wr_valid) begin
+      if (write_left != 0)
+        fail("write command before the last data beat of the write before it");
+      if (int'(mem_wr_addr[3:0]) + int'(mem_wr_beats) > 15)
+        fail($sformatf("write at bank %0d address 0x%0h of %0d beats crosses its chunk",
+                       mem_wr_bank, mem_wr_addr, mem_wr_beats + 1));
+      command.write = 1;
+      command.addr = mem_wr_addr;
+      command.beats = int'(mem_wr_beats) + 1;
+      command.tag = '0;
+      command.id = next_id++;
+      command.arrival = cycle;
+      bank_queue[mem_wr_bank].push_back(command);
+      outstanding[mem_wr_bank]++;
+      write_id = command.id;
+      write_left = command.beats;
+      write_index = 0;
+      write_from = cycle + 1;
+      write_received[command.id] = 0;
+      for (int k = 0; k < command.beats; k++)
+        written[unit_index(mem_wr_bank, mem_wr_addr + 14'(k))] = 1;
+      write_count++;
+    end
+
+    if (mem_rd_valid) begin
+      return_t entry;
+      if (int'(mem_rd_addr[3:0]) + int'(mem_rd_beats) > 15)
+        fail($sformatf("read at bank %0d address 0x%0h of %0d beats crosses its chunk",
+                       mem_rd_bank, mem_rd_addr, mem_rd_beats + 1));
+      for (int k = 0; k <= int'(mem_rd_beats); k++)
+        if (!written[unit_index(mem_rd_bank, mem_rd_addr + 14'(k))])
+          fail($sformatf("read of bank %0d address 0x%0h, never written since reset",
+                         mem_rd_bank, mem_rd_addr + 14'(k)));
+      foreach (returns[i])
+        if (slots_overlap(returns[i].tag, returns[i].beats, mem_rd_tag, int'(mem_rd_beats) + 1))
+          fail($sformatf("read tag %0d of %0d beats overlaps tag %0d of a read in flight",
+                         mem_rd_tag, mem_rd_beats + 1, returns[i].tag));
+      command.write = 0;
+      command.addr = mem_rd_addr;
+      command.beats = int'(mem_rd_beats) + 1;
+      command.tag = mem_rd_tag;
+      command.id = next_id++;
+      command.arrival = cycle;
+      bank_queue[mem_rd_bank].push_back(command);
+      outstanding[mem_rd_bank]++;
+      entry.id = command.id;
+      entry.tag = mem_rd_tag;
+      entry.beats = command.beats;
+      entry.ready = 0;
+      entry.ready_cycle = 0;
+      returns.push_back(entry);
+      read_count++;
+    end
+  endtask
+
+  task automatic start_services();
+    for (int b = 0; b < 16; b++) begin
+      if (!busy[b] && bank_queue[b].size() != 0 && bank_queue[b][0].arrival < cycle) begin
+        active[b] = bank_queue[b].pop_front();
+        busy[b] = 1;
+        end_cycle[b] = cycle + ((active[b].beats > 2) ? active[b].beats : 2) - 1;
+        if (!active[b].write) begin
+          int latency;
+          // A read into an empty return pipe takes the longest latency, so that later
+          // random latencies never open a gap in the return stream.
+          latency = (returns.size() == 1 && !streaming) ? 40 : 24 + rng_below(rng, 17);
+          for (int k = 0; k < active[b].beats; k++)
+            read_beats[active[b].id * 16 + k] = memory[unit_index(4'(b), active[b].addr + 14'(k))];
+          foreach (returns[i]) begin
+            if (returns[i].id == active[b].id) begin
+              returns[i].ready = 1;
+              returns[i].ready_cycle = cycle + latency - 1;
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic stream_returns();
+    next_rvalid = 0;
+    next_rlast = 0;
+    if (!streaming && returns.size() != 0 && returns[0].ready && cycle >= returns[0].ready_cycle) begin
+      streaming = 1;
+      stream_beat = 0;
+    end
+    if (streaming) begin
+      next_rvalid = 1;
+      next_rdata = read_beats[returns[0].id * 16 + stream_beat];
+      next_rtag = returns[0].tag;
+      read_beats.delete(returns[0].id * 16 + stream_beat);
+      stream_beat++;
+      if (stream_beat == returns[0].beats) begin
+        next_rlast = 1;
+        streaming = 0;
+        void'(returns.pop_front());
+      end
+    end
+  endtask
+
+  initial begin
+    cycle = 0;
+    next_id = 0;
+    armed = 0;
+    in_reset = 0;
+    errors = 0;
+    write_count = 0;
+    read_count = 0;
+    rng = rng_seed(1, 3);
+    mem_credit = '0;
+    mem_rvalid = 0;
+    mem_rlast = 0;
+    mem_rdata = '0;
+    mem_rtag = '0;
+    clear();
+  end
+
+  // Sample at the rising edge
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      if (!in_reset) clear();
+      in_reset = 1;
+      armed = 1;
+    end else if (armed) begin
+      in_reset = 0;
+      credit_drive = '0;
+      take_write_data();
+      complete_services();
+      take_commands();
+      start_services();
+      stream_returns();
+      credit_now = credit_drive;
+    end
+  end
+
+  // Drive at the falling edge
+  always @(negedge clk) begin
+    if (!rst_n || !armed) begin
+      mem_credit <= '0;
+      mem_rvalid <= 1'b0;
+      mem_rlast <= 1'b0;
+    end else begin
+      mem_credit <= credit_now;
+      mem_rvalid <= next_rvalid;
+      mem_rlast <= next_rlast;
+      mem_rdata <= next_rdata;
+      mem_rtag <= next_rtag;
+    end
+  end
+
+endmodule

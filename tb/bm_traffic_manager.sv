@@ -1,0 +1,196 @@
+// Traffic manager model
+
+module bm_traffic_manager
+  import bm_tb_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [63:0] desc_data,
+  input  logic        desc_valid,
+  output logic        desc_ready,
+  output logic [63:0] deq_data,
+  output logic        deq_valid,
+  input  logic        deq_ready
+);
+
+  // Settings from the test
+  int  ready_mode;
+  int  ready_percent;
+  int  ready_run_min;
+  int  ready_run_max;
+  bit  hold_all;
+  bit  hold_queue [256];
+  int  only_queue;
+  int  delay_max;
+  bit  pick_random;
+  int  return_percent;
+  int  return_budget;
+  int  keep_back;
+  longint unsigned rng;
+
+  // Held descriptors, per queue in arrival order
+  logic [63:0] fifo_data [256][$];
+  longint      fifo_time [256][$];
+  logic [63:0] inject [$];
+  int          stored;
+  longint      received;
+  longint      returned;
+
+  bit          presenting;
+  logic [63:0] present_data;
+  bit          ready_next;
+  int          run_left;
+  longint      cycle;
+  bit          armed;
+
+  task automatic flush();
+    for (int q = 0; q < 256; q++) begin
+      fifo_data[q].delete();
+      fifo_time[q].delete();
+    end
+    inject.delete();
+    stored = 0;
+    presenting = 0;
+  endtask
+
+  task automatic release_all();
+    hold_all = 0;
+    only_queue = -1;
+    return_budget = -1;
+    keep_back = 0;
+    for (int q = 0; q < 256; q++) hold_queue[q] = 0;
+  endtask
+
+  task automatic inject_desc(input logic [63:0] desc);
+    inject.push_back(desc);
+  endtask
+
+  function automatic int held_count(int queue);
+    return fifo_data[queue].size();
+  endfunction
+
+  function automatic bit eligible(int queue);
+    if (fifo_data[queue].size() == 0) return 0;
+    if (hold_queue[queue]) return 0;
+    if (only_queue >= 0 && queue != only_queue) return 0;
+    return cycle >= fifo_time[queue][0];
+  endfunction
+
+  // Pick the next queue to dequeue, or -1
+  function automatic int pick();
+    int chosen;
+    int candidates;
+    longint oldest;
+    if (hold_all || stored == 0 || return_budget == 0 || stored <= keep_back) return -1;
+    if (rng_below(rng, 100) >= return_percent) return -1;
+    if (only_queue >= 0) return eligible(only_queue) ? only_queue : -1;
+    chosen = -1;
+    candidates = 0;
+    oldest = 0;
+    for (int q = 0; q < 256; q++) begin
+      if (eligible(q)) begin
+        candidates++;
+        if (pick_random) begin
+          if (rng_below(rng, candidates) == 0) chosen = q;
+        end else if (chosen < 0 || fifo_time[q][0] < oldest) begin
+          chosen = q;
+          oldest = fifo_time[q][0];
+        end
+      end
+    end
+    return chosen;
+  endfunction
+
+  function automatic bit next_ready();
+    case (ready_mode)
+      READY_ALWAYS: return 1;
+      READY_NEVER: return 0;
+      READY_RANDOM: return rng_below(rng, 100) < ready_percent;
+      default: begin
+        if (run_left == 0) begin
+          run_left = ready_run_min + rng_below(rng, ready_run_max - ready_run_min + 1);
+          return !ready_next;
+        end
+        run_left--;
+        return ready_next;
+      end
+    endcase
+  endfunction
+
+  initial begin
+    ready_mode = READY_ALWAYS;
+    ready_percent = 100;
+    ready_run_min = 1;
+    ready_run_max = 1;
+    hold_all = 0;
+    only_queue = -1;
+    delay_max = 0;
+    pick_random = 0;
+    return_percent = 100;
+    return_budget = -1;
+    keep_back = 0;
+    rng = rng_seed(1, 2);
+    for (int q = 0; q < 256; q++) hold_queue[q] = 0;
+    flush();
+    received = 0;
+    returned = 0;
+    ready_next = 0;
+    run_left = 0;
+    cycle = 0;
+    armed = 0;
+    desc_ready = 0;
+    deq_valid = 0;
+    deq_data = '0;
+  end
+
+  // Sample at the rising edge
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      flush();
+      armed = 1;
+      ready_next = 0;
+    end else if (armed) begin
+      if (desc_valid && desc_ready) begin
+        int queue;
+        queue = int'(desc_data[63:56]);
+        fifo_data[queue].push_back(desc_data);
+        fifo_time[queue].push_back(cycle + rng_below(rng, delay_max + 1));
+        stored++;
+        received++;
+      end
+
+      if (deq_valid && deq_ready) begin
+        presenting = 0;
+        returned++;
+      end
+
+      if (!presenting) begin
+        if (inject.size() != 0) begin
+          present_data = inject.pop_front();
+          presenting = 1;
+        end else begin
+          int queue;
+          queue = pick();
+          if (queue >= 0) begin
+            present_data = fifo_data[queue].pop_front();
+            void'(fifo_time[queue].pop_front());
+            stored--;
+            presenting = 1;
+            if (return_budget > 0) return_budget--;
+          end
+        end
+      end
+
+      ready_next = next_ready();
+    end
+  end
+
+  // Drive at the falling edge
+  always @(negedge clk) begin
+    desc_ready <= rst_n && armed && ready_next;
+    deq_valid <= rst_n && armed && presenting;
+    deq_data <= present_data;
+  end
+
+endmodule

@@ -1,0 +1,1101 @@
+// Tomatillo-BM testbench
+
+module tomatillo_bm_tb;
+  import bm_tb_pkg::*;
+
+  localparam real FABRIC_PERIOD = 2.0;
+  localparam int  DRAIN_PER_QUEUE = 128;
+
+  // Clocks and resets
+  logic core_clk;
+  logic fabric_clk;
+  logic core_rst_n;
+  logic fabric_rst_n;
+  real  core_period;
+
+  // Ports
+  logic [511:0] in_tdata;
+  logic [63:0]  in_tkeep;
+  logic         in_tlast;
+  logic [19:0]  in_tuser;
+  logic         in_tvalid;
+  logic         in_tready;
+  logic [511:0] out_tdata;
+  logic [63:0]  out_tkeep;
+  logic         out_tlast;
+  logic [7:0]   out_tuser;
+  logic         out_tvalid;
+  logic         out_tready;
+  logic [63:0]  deq_data;
+  logic         deq_valid;
+  logic         deq_ready;
+  logic [63:0]  desc_data;
+  logic         desc_valid;
+  logic         desc_ready;
+  logic         mem_wr_valid;
+  logic [3:0]   mem_wr_bank;
+  logic [13:0]  mem_wr_addr;
+  logic [3:0]   mem_wr_beats;
+  logic         mem_rd_valid;
+  logic [3:0]   mem_rd_bank;
+  logic [13:0]  mem_rd_addr;
+  logic [3:0]   mem_rd_beats;
+  logic [8:0]   mem_rd_tag;
+  logic [15:0]  mem_credit;
+  logic [511:0] mem_wdata;
+  logic         mem_wvalid;
+  logic         mem_wlast;
+  logic [511:0] mem_rdata;
+  logic         mem_rvalid;
+  logic         mem_rlast;
+  logic [8:0]   mem_rtag;
+  logic         ahb_hsel;
+  logic [15:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic         scan_en;
+  logic         test_mode;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  // The block is the only slave on its AHB-Lite segment
+  assign ahb_hready = ahb_hreadyout;
+  assign scan_en = 1'b0;
+  assign test_mode = 1'b0;
+  assign scan_in = '0;
+
+  tomatillo_bm dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .in_tdata      (in_tdata),
+    .in_tkeep      (in_tkeep),
+    .in_tlast      (in_tlast),
+    .in_tuser      (in_tuser),
+    .in_tvalid     (in_tvalid),
+    .in_tready     (in_tready),
+    .out_tdata     (out_tdata),
+    .out_tkeep     (out_tkeep),
+    .out_tlast     (out_tlast),
+    .out_tuser     (out_tuser),
+    .out_tvalid    (out_tvalid),
+    .out_tready    (out_tready),
+    .deq_data      (deq_data),
+    .deq_valid     (deq_valid),
+    .deq_ready     (deq_ready),
+    .desc_data     (desc_data),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .mem_wr_valid  (mem_wr_valid),
+    .mem_wr_bank   (mem_wr_bank),
+    .mem_wr_addr   (mem_wr_addr),
+    .mem_wr_beats  (mem_wr_beats),
+    .mem_rd_valid  (mem_rd_valid),
+    .mem_rd_bank   (mem_rd_bank),
+    .mem_rd_addr   (mem_rd_addr),
+    .mem_rd_beats  (mem_rd_beats),
+    .mem_rd_tag    (mem_rd_tag),
+    .mem_credit    (mem_credit),
+    .mem_wdata     (mem_wdata),
+    .mem_wvalid    (mem_wvalid),
+    .mem_wlast     (mem_wlast),
+    .mem_rdata     (mem_rdata),
+    .mem_rvalid    (mem_rvalid),
+    .mem_rlast     (mem_rlast),
+    .mem_rtag      (mem_rtag),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  bm_ingress_source u_source (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .in_tdata  (in_tdata),
+    .in_tkeep  (in_tkeep),
+    .in_tlast  (in_tlast),
+    .in_tuser  (in_tuser),
+    .in_tvalid (in_tvalid),
+    .in_tready (in_tready)
+  );
+
+  bm_egress_sink u_sink (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .out_tready (out_tready)
+  );
+
+  bm_traffic_manager u_tm (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .desc_data  (desc_data),
+    .desc_valid (desc_valid),
+    .desc_ready (desc_ready),
+    .deq_data   (deq_data),
+    .deq_valid  (deq_valid),
+    .deq_ready  (deq_ready)
+  );
+
+  bm_memory_model u_memory (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .mem_wr_valid (mem_wr_valid),
+    .mem_wr_bank  (mem_wr_bank),
+    .mem_wr_addr  (mem_wr_addr),
+    .mem_wr_beats (mem_wr_beats),
+    .mem_rd_valid (mem_rd_valid),
+    .mem_rd_bank  (mem_rd_bank),
+    .mem_rd_addr  (mem_rd_addr),
+    .mem_rd_beats (mem_rd_beats),
+    .mem_rd_tag   (mem_rd_tag),
+    .mem_credit   (mem_credit),
+    .mem_wdata    (mem_wdata),
+    .mem_wvalid   (mem_wvalid),
+    .mem_wlast    (mem_wlast),
+    .mem_rdata    (mem_rdata),
+    .mem_rvalid   (mem_rvalid),
+    .mem_rlast    (mem_rlast),
+    .mem_rtag     (mem_rtag)
+  );
+
+  bm_ahb_master u_ahb (
+    .hclk          (fabric_clk),
+    .hresetn       (fabric_rst_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp)
+  );
+
+  bm_scoreboard u_scoreboard (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .in_tdata     (in_tdata),
+    .in_tlast     (in_tlast),
+    .in_tuser     (in_tuser),
+    .in_tvalid    (in_tvalid),
+    .in_tready    (in_tready),
+    .out_tdata    (out_tdata),
+    .out_tkeep    (out_tkeep),
+    .out_tlast    (out_tlast),
+    .out_tuser    (out_tuser),
+    .out_tvalid   (out_tvalid),
+    .out_tready   (out_tready),
+    .deq_data     (deq_data),
+    .deq_valid    (deq_valid),
+    .deq_ready    (deq_ready),
+    .desc_data    (desc_data),
+    .desc_valid   (desc_valid),
+    .desc_ready   (desc_ready),
+    .mem_wr_valid (mem_wr_valid),
+    .mem_wr_bank  (mem_wr_bank),
+    .mem_wr_addr  (mem_wr_addr),
+    .mem_wr_beats (mem_wr_beats),
+    .mem_wdata    (mem_wdata),
+    .mem_wvalid   (mem_wvalid),
+    .mem_rd_valid (mem_rd_valid),
+    .mem_rd_bank  (mem_rd_bank),
+    .mem_rd_addr  (mem_rd_addr),
+    .mem_rd_beats (mem_rd_beats)
+  );
+
+  string  test;
+  int     seed;
+  longint watchdog_cycles;
+  int     errors;
+  longint unsigned rng;
+  int     limit_value [256];
+  int     credits_value;
+  bit     background_stop;
+
+  // Progress and failures
+  task automatic note(input string message);
+    $display("[%0d] %s: %s", u_scoreboard.cycle, test, message);
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    $error("%s: %s (cycle %0d)", test, message, u_scoreboard.cycle);
+  endtask
+
+  function automatic int total_errors();
+    return errors + u_scoreboard.errors + u_memory.errors + u_ahb.errors;
+  endfunction
+
+  function automatic longint now();
+    return u_scoreboard.cycle;
+  endfunction
+
+  // Step to the middle of the next core cycle, after every model has sampled
+  task automatic tick(input int count = 1);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic int random_below(input int bound);
+    return rng_below(rng, bound);
+  endfunction
+
+  function automatic int random_length(input int low, input int high);
+    return low + rng_below(rng, high - low + 1);
+  endfunction
+
+  function automatic int mixed_length();
+    case (rng_below(rng, 4))
+      0: return 64;
+      1: return 576;
+      2: return 1500;
+      default: return 2048;
+    endcase
+  endfunction
+
+  // Resets
+  task automatic assert_core_reset();
+    #(core_period * 0.37);
+    core_rst_n = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    #(core_period * 0.29);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ready(input string what);
+    longint start;
+    start = now();
+    while (!in_tready) begin
+      tick();
+      if (now() - start > 2000) begin
+        fail($sformatf("in_tready still low %0d cycles after %s", now() - start, what));
+        return;
+      end
+    end
+    note($sformatf("in_tready rose %0d cycles after %s", now() - start, what));
+  endtask
+
+  task automatic start_up();
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    tick(20);
+    #(0.41);
+    fabric_rst_n = 1'b1;
+    release_core_reset();
+    wait_ready("reset");
+    expect_read(REG_STATUS, 32'h1, "STATUS after reset");
+  endtask
+
+  // Register access
+  task automatic access(input bit write, input logic [15:0] addr, input logic [2:0] size,
+                        input logic [31:0] wdata, output ahb_response_t response);
+    ahb_request_t request;
+    request.write = write;
+    request.addr = addr;
+    request.size = size;
+    request.wdata = wdata;
+    request.select = 1;
+    u_ahb.transfer(request, response);
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] value);
+    ahb_response_t response;
+    access(0, addr, 3'd2, '0, response);
+    if (response.error || response.aborted)
+      fail($sformatf("read of 0x%04h ended with %s", addr, response.aborted ? "no response" : "ERROR"));
+    value = response.rdata;
+  endtask
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] value);
+    ahb_response_t response;
+    access(1, addr, 3'd2, value, response);
+    if (response.error || response.aborted)
+      fail($sformatf("write of 0x%08h to 0x%04h ended with %s", value, addr,
+                     response.aborted ? "no response" : "ERROR"));
+  endtask
+
+  task automatic expect_read(input logic [15:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if (value !== expected) fail($sformatf("%s reads 0x%08h, expected 0x%08h", what, value, expected));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [15:0] addr, input logic [2:0] size,
+                              input logic [31:0] wdata, input string what);
+    ahb_response_t response;
+    access(write, addr, size, wdata, response);
+    if (!response.error) fail($sformatf("%s ended with OKAY, expected ERROR", what));
+  endtask
+
+  function automatic logic [15:0] limit_addr(input int queue);
+    return REG_LIMIT + 16'(4 * queue);
+  endfunction
+
+  // Change a queue limit, keeping both values possible until the change has settled
+  task automatic limit_write(input int queue, input int value);
+    int old_value;
+    int new_value;
+    old_value = limit_value[queue];
+    new_value = value & 32'h7FFFF;
+    u_scoreboard.limit_low[queue] = (old_value < new_value) ? old_value : new_value;
+    u_scoreboard.limit_high[queue] = (old_value < new_value) ? new_value : old_value;
+    reg_write(limit_addr(queue), 32'(value));
+    tick(24);
+    limit_value[queue] = new_value;
+    u_scoreboard.limit_low[queue] = new_value;
+    u_scoreboard.limit_high[queue] = new_value;
+  endtask
+
+  task automatic credits_write(input int value);
+    if (value > credits_value) u_memory.credit_limit = value;
+    reg_write(REG_CREDITS, 32'(value));
+    tick(16);
+    credits_value = value;
+    u_memory.credit_limit = value;
+  endtask
+
+  // Change the timeout only while no packet is in progress
+  task automatic timeout_write(input int value);
+    reg_write(REG_TIMEOUT, 32'(value));
+    tick(16);
+    u_scoreboard.timeout_cycles = value;
+  endtask
+
+  task automatic reset_settings();
+    for (int q = 0; q < 256; q++) limit_value[q] = DEFAULT_LIMIT;
+    credits_value = DEFAULT_CREDITS;
+  endtask
+
+  // Traffic manager and sink set-ups
+  task automatic prompt_traffic_manager(input int delay, input bit reorder);
+    u_tm.release_all();
+    u_tm.ready_mode = READY_ALWAYS;
+    u_tm.delay_max = delay;
+    u_tm.pick_random = reorder;
+    u_tm.return_percent = 100;
+  endtask
+
+  // Wait until every packet that is not held by the traffic manager has left
+  task automatic wait_quiet(input longint limit, input string what);
+    longint start;
+    start = now();
+    forever begin
+      tick();
+      if (!u_source.busy() && u_scoreboard.ingress_idle() && u_scoreboard.egress.size() == 0
+          && u_scoreboard.live_desc.size() == u_tm.stored && !u_tm.presenting && u_memory.idle()
+          && now() - u_scoreboard.last_activity > 100)
+        break;
+      if (now() - start > limit) begin
+        fail($sformatf("%s did not drain in %0d cycles: source %0d packets, %0d to egress, %0d live descriptors, %0d held",
+                       what, limit, u_source.backlog(), u_scoreboard.egress.size(),
+                       u_scoreboard.live_desc.size(), u_tm.stored));
+        break;
+      end
+    end
+    u_scoreboard.settle();
+  endtask
+
+  task automatic wait_until_sent(input longint count, input longint limit, input string what);
+    longint start;
+    start = now();
+    while (u_scoreboard.tx < count) begin
+      tick();
+      if (now() - start > limit) begin
+        fail($sformatf("%s: %0d of %0d packets sent after %0d cycles", what, u_scoreboard.tx, count, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_source(input longint limit, input string what);
+    longint start;
+    start = now();
+    while (u_source.busy()) begin
+      tick();
+      if (now() - start > limit) begin
+        fail($sformatf("%s: the source still holds %0d packets after %0d cycles", what, u_source.backlog(), limit));
+        return;
+      end
+    end
+  endtask
+
+  // Beats per 1,000 cycles over a window
+  task automatic measure(input int cycles, output int ingress_rate, output int egress_rate);
+    longint in_start;
+    longint out_start;
+    in_start = u_scoreboard.in_beats;
+    out_start = u_scoreboard.out_beats;
+    tick(cycles);
+    ingress_rate = int'((u_scoreboard.in_beats - in_start) * 1000 / cycles);
+    egress_rate = int'((u_scoreboard.out_beats - out_start) * 1000 / cycles);
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    logic [31:0] drop_queue;
+    u_scoreboard.settle();
+    reg_read(REG_RX, value);
+    u_scoreboard.check_counter("RX", value, u_scoreboard.rx);
+    reg_read(REG_ADMITTED, value);
+    u_scoreboard.check_counter("ADMITTED", value, u_scoreboard.admitted);
+    reg_read(REG_DROPLEN, value);
+    u_scoreboard.check_counter("DROPLEN", value, u_scoreboard.drop_length);
+    reg_read(REG_DROPQ, drop_queue);
+    reg_read(REG_DROPBUF, value);
+    u_scoreboard.check_drops(drop_queue, value);
+    reg_read(REG_LENERR, value);
+    u_scoreboard.check_counter("LENERR", value, u_scoreboard.length_error);
+    reg_read(REG_FREECLR, value);
+    u_scoreboard.check_counter("FREECLR", value, u_scoreboard.free_clear);
+    reg_read(REG_TX, value);
+    u_scoreboard.check_counter("TX", value, u_scoreboard.tx);
+    note($sformatf("counters: RX %0d, ADMITTED %0d, DROPLEN %0d, DROPQ+DROPBUF %0d, LENERR %0d, FREECLR %0d, TX %0d",
+                   u_scoreboard.rx, u_scoreboard.admitted, u_scoreboard.drop_length,
+                   u_scoreboard.drop_queue + u_scoreboard.drop_buffer + u_scoreboard.drop_either,
+                   u_scoreboard.length_error, u_scoreboard.free_clear, u_scoreboard.tx));
+  endtask
+
+  task automatic send_odd(input int queue, input int length, input int send_beats, input bit last_flag);
+    send_t packet;
+    packet.queue = queue;
+    packet.length = length;
+    packet.send_beats = send_beats;
+    packet.last_flag = last_flag;
+    packet.stall_after = -1;
+    packet.stall_cycles = 0;
+    packet.gap_before = 0;
+    u_source.send(packet);
+  endtask
+
+  task automatic send_stalled(input int queue, input int length, input int stall_after, input int stall_cycles);
+    send_t packet;
+    packet.queue = queue;
+    packet.length = length;
+    packet.send_beats = beats_of(length);
+    packet.last_flag = 1;
+    packet.stall_after = stall_after;
+    packet.stall_cycles = stall_cycles;
+    packet.gap_before = 0;
+    u_source.send(packet);
+  endtask
+
+  // Sustained rate, O1 drain and O5 limit writes
+  task automatic test_workload();
+    int in_mixed;
+    int out_mixed;
+    int in_fill;
+    int unused;
+    int out_drain;
+    int written [8];
+    int queues [8];
+    longint first;
+    longint base;
+    longint drain;
+
+    start_up();
+    prompt_traffic_manager(4, 1);
+    note("mixed traffic of 64, 576, 1,500 and 2,048-byte packets over all 256 queues");
+    for (int i = 0; i < 400; i++) u_source.send_packet(random_below(256), mixed_length());
+    tick(1500);
+    fork
+      measure(2000, in_mixed, out_mixed);
+      begin
+        tick(200);
+        for (int i = 0; i < 8; i++) begin
+          queues[i] = random_below(256);
+          written[i] = DEFAULT_LIMIT + random_below(1000);
+          limit_write(queues[i], written[i]);
+        end
+      end
+    join
+    if (!u_source.busy()) fail("bench: the traffic ended inside the measuring window");
+    note($sformatf("steady state: %0d ingress and %0d egress beats per 1,000 cycles, 8 limit writes",
+                   in_mixed, out_mixed));
+    wait_quiet(40000, "mixed traffic");
+    for (int i = 0; i < 8; i++)
+      expect_read(limit_addr(queues[i]), 32'(limit_value[queues[i]]), $sformatf("LIMIT[%0d]", queues[i]));
+
+    note($sformatf("drain pattern: %0d 64-byte packets round robin over 256 queues, all held",
+                   DRAIN_PER_QUEUE * 256));
+    u_tm.hold_all = 1;
+    for (int i = 0; i < DRAIN_PER_QUEUE * 256; i++) u_source.send_packet(i % 256, 64);
+    tick(1000);
+    measure(2000, in_fill, unused);
+    note($sformatf("drain fill: %0d ingress beats per 1,000 cycles", in_fill));
+    wait_source(2 * DRAIN_PER_QUEUE * 256, "drain fill");
+    while (u_tm.stored < DRAIN_PER_QUEUE * 256 && now() - u_scoreboard.last_activity < 1000) tick();
+
+    note("queue 0 alone dequeued at one per cycle");
+    u_tm.delay_max = 0;
+    u_tm.only_queue = 0;
+    u_tm.hold_all = 0;
+    base = u_scoreboard.out_beats;
+    drain = now();
+    while (u_scoreboard.out_beats == base && now() - drain < 2000) tick();
+    first = now();
+    while (u_scoreboard.out_beats < base + DRAIN_PER_QUEUE && now() - drain < 20000) tick();
+    out_drain = int'((u_scoreboard.out_beats - base) * 1000 / (now() - first + 1));
+    note($sformatf("queue 0 drain: %0d beats in %0d cycles, %0d per 1,000 cycles",
+                   u_scoreboard.out_beats - base, now() - first + 1, out_drain));
+
+    note("remaining queues dequeued");
+    u_tm.release_all();
+    wait_quiet(200000, "drain");
+    check_counters();
+
+    $display("FIGURE ingress_beats_per_kcycle %0d", (in_mixed < in_fill) ? in_mixed : in_fill);
+    $display("FIGURE egress_beats_per_kcycle %0d", (out_mixed < out_drain) ? out_mixed : out_drain);
+  endtask
+
+  // Descriptor latency on an idle slice
+  task automatic test_latency();
+    int lengths [$];
+    lengths = '{64, 65, 127, 128, 129, 192, 193, 256, 257, 320, 512, 513, 576, 577, 640, 641,
+                704, 1024, 1025, 1088, 1089, 1152, 1153, 1500, 1536, 1537, 2047, 2048};
+    start_up();
+    prompt_traffic_manager(0, 0);
+    u_scoreboard.measure_latency = 1;
+    note($sformatf("%0d packets, one at a time", lengths.size()));
+    foreach (lengths[i]) begin
+      u_source.send_packet(random_below(256), lengths[i]);
+      wait_until_sent(i + 1, 2000, $sformatf("packet of %0d bytes", lengths[i]));
+      tick(16);
+    end
+    wait_quiet(2000, "latency packets");
+    check_counters();
+    note($sformatf("worst descriptor latency %0d cycles over %0d packets",
+                   u_scoreboard.worst_latency, u_scoreboard.latency_count));
+    $display("FIGURE descriptor_latency_cycles %0d", u_scoreboard.worst_latency);
+  endtask
+
+  // Core reset alone in mid-traffic and mid-access (L4)
+  task automatic test_core_reset();
+    ahb_response_t response;
+    logic [31:0] value;
+    longint ready_cycle;
+
+    start_up();
+    prompt_traffic_manager(8, 1);
+    timeout_write(500);
+    credits_write(3);
+    limit_write(9, 100);
+
+    note("queue 3 filled to its limit and held");
+    u_tm.hold_queue[3] = 1;
+    for (int i = 0; i < 129; i++) u_source.send_packet(3, 2048);
+    for (int i = 0; i < 300; i++) u_source.send_packet(10 + random_below(240), random_length(64, 2048));
+    tick(6000);
+    if (u_scoreboard.out_beats == 0 || !u_source.busy()) fail("bench: no traffic in flight at the reset");
+
+    note("core reset during traffic and during a limit write");
+    fork
+      access(1, limit_addr(20), 3'd2, 32'd77, response);
+      begin
+        #(2.5 * FABRIC_PERIOD);
+        assert_core_reset();
+      end
+    join
+    if (response.aborted) fail("a limit write met by the core reset never ended");
+    note($sformatf("limit write met by the reset ended with %s", response.error ? "ERROR" : "OKAY"));
+    u_source.clear();
+    tick(10);
+    expect_error(0, REG_ID, 3'd2, '0, "read of ID during core reset");
+    tick(20);
+
+    reset_settings();
+    u_source.send_packet(3, 2048);
+    release_core_reset();
+    tick(40);
+    expect_error(0, REG_STATUS, 3'd2, '0, "read of STATUS during the initialization sweep");
+    while (!in_tready && now() - u_scoreboard.release_cycle < 2000) tick();
+    ready_cycle = now();
+    note($sformatf("in_tready rose %0d cycles after the reset", ready_cycle - u_scoreboard.release_cycle));
+    fork
+      expect_read(REG_STATUS, 32'h1, "STATUS in the first cycle after the sweep");
+      begin
+        tick();
+        if (u_scoreboard.rx != 1 || u_scoreboard.packets[u_scoreboard.packets.size() - 1].first_cycle != ready_cycle + 1)
+          fail("the first ingress beat was not taken in the first cycle in_tready was high");
+      end
+    join
+
+    expect_read(REG_TIMEOUT, DEFAULT_TIMEOUT, "TIMEOUT after core reset");
+    expect_read(REG_CREDITS, DEFAULT_CREDITS, "CREDITS after core reset");
+    expect_read(limit_addr(9), DEFAULT_LIMIT, "LIMIT[9] after core reset");
+    expect_read(limit_addr(20), DEFAULT_LIMIT, "LIMIT[20] after core reset");
+    expect_read(REG_DROPQ, 0, "DROPQ after core reset");
+
+    note("queue 3 filled again: 128 packets fit its headroom, the next is dropped");
+    for (int i = 0; i < 128; i++) u_source.send_packet(3, 2048);
+    for (int i = 0; i < 300; i++) u_source.send_packet(10 + random_below(240), random_length(64, 2048));
+    wait_source(30000, "traffic after reset");
+    u_tm.hold_queue[3] = 0;
+    wait_quiet(40000, "traffic after reset");
+    check_counters();
+  endtask
+
+  // Fabric reset alone in the middle of limit writes (L5)
+  task automatic test_fabric_reset();
+    ahb_response_t response;
+    logic [31:0] value;
+
+    start_up();
+    prompt_traffic_manager(4, 1);
+    u_source.gap_percent = 10;
+    u_source.gap_max = 4;
+    background_stop = 0;
+    note("traffic to queues 100 to 199 throughout");
+    fork
+      while (!background_stop) begin
+        if (u_source.backlog() < 3) u_source.send_packet(100 + random_below(100), random_length(64, 1500));
+        tick();
+      end
+    join_none
+
+    for (int k = 0; k < 10; k++) begin
+      int queue;
+      int new_value;
+      queue = 10 + k;
+      new_value = 20 + k;
+      u_scoreboard.limit_low[queue] = new_value;
+      u_scoreboard.limit_high[queue] = DEFAULT_LIMIT;
+      fork
+        access(1, limit_addr(queue), 3'd2, 32'(new_value), response);
+        begin
+          #(FABRIC_PERIOD * (0.6 + 1.1 * k));
+          fabric_rst_n = 1'b0;
+          #(FABRIC_PERIOD * 2.7);
+          fabric_rst_n = 1'b1;
+        end
+      join
+
+      // First access once the reset has passed its two-stage synchronizer
+      @(posedge fabric_clk);
+      @(posedge fabric_clk);
+      reg_read(limit_addr(queue), value);
+      if (value != DEFAULT_LIMIT && value != new_value)
+        fail($sformatf("LIMIT[%0d] reads %0d after a write of %0d met a fabric reset", queue, value, new_value));
+      note($sformatf("fabric reset %0d: the write was %0s, LIMIT[%0d] reads %0d", k,
+                     response.aborted ? "cut off" : "answered", queue, value));
+      limit_value[queue] = int'(value);
+      u_scoreboard.limit_low[queue] = int'(value);
+      u_scoreboard.limit_high[queue] = int'(value);
+      expect_read(limit_addr(0), DEFAULT_LIMIT, "LIMIT[0]");
+      expect_read(REG_TIMEOUT, DEFAULT_TIMEOUT, "TIMEOUT");
+
+      // Headroom must follow the limit that reads back
+      u_tm.hold_queue[queue] = 1;
+      for (int i = 0; i < 40; i++) u_source.send_packet(queue, 64);
+      tick(200);
+    end
+
+    background_stop = 1;
+    for (int q = 10; q < 20; q++) u_tm.hold_queue[q] = 0;
+    wait_quiet(40000, "traffic");
+    check_counters();
+  endtask
+
+  // Buffer full with egress held (L1)
+  task automatic test_buffer_full();
+    int rate;
+    int unused;
+    int capacity;
+    int sent;
+
+    start_up();
+    prompt_traffic_manager(0, 0);
+    for (int q = 0; q < 16; q++) limit_write(q, 32'h7FFFF);
+    u_tm.hold_all = 1;
+    capacity = BUFFER_UNITS / 8;
+    note($sformatf("%0d packets of 320 bytes into 16 queues with egress held", capacity + 400));
+    for (int i = 0; i < capacity + 400; i++) u_source.send_packet(i % 16, 320);
+    while (u_source.packets_sent < capacity + 100 && now() < 2 * 5 * (capacity + 400)) tick();
+    measure(1000, rate, unused);
+    note($sformatf("buffer full: %0d ingress beats per 1,000 cycles while packets are dropped, %0d dropped so far",
+                   rate, u_scoreboard.drop_buffer + u_scoreboard.drop_either));
+    if (rate < 990) fail($sformatf("in_tready fell for dropped packets: %0d beats in 1,000 cycles", rate));
+
+    note("mixed sizes at the full point");
+    u_source.send_packet(100, 64);
+    u_source.send_packet(101, 64);
+    u_source.send_packet(102, 64);
+    u_source.send_packet(103, 2048);
+    u_source.send_packet(104, 128);
+    u_source.send_packet(105, 1500);
+    u_source.send_packet(106, 1024);
+    u_source.send_packet(107, 192);
+    wait_quiet(20000, "buffer fill");
+    if (u_scoreboard.drop_buffer + u_scoreboard.drop_either == 0) fail("no packet was dropped for buffer space");
+
+    note("4,096 oldest packets released");
+    sent = int'(u_scoreboard.tx);
+    u_tm.return_budget = 4096;
+    u_tm.hold_all = 0;
+    wait_until_sent(sent + 4096, 60000, "release");
+    note("400 new packets must be admitted");
+    for (int i = 0; i < 400; i++) u_source.send_packet(200, 320);
+    wait_source(10000, "refill");
+    tick(100);
+    u_tm.return_budget = -1;
+    u_tm.only_queue = 200;
+    wait_until_sent(sent + 4096 + 400, 20000, "refill");
+    wait_quiet(20000, "refill");
+    check_counters();
+  endtask
+
+  // Length rules, early and late tlast, timeout (L2, L3)
+  task automatic test_lengths();
+    start_up();
+    prompt_traffic_manager(2, 1);
+    note("every beat count from 1 to 32");
+    for (int beats = 1; beats <= 32; beats++) begin
+      u_source.send_packet(random_below(256), 64 * beats);
+      u_source.send_packet(random_below(256), 64 * (beats - 1) + 1 + random_below(63));
+    end
+    note("lengths 0, 1, 63, 2,049, 2,050 and 4,095");
+    send_odd(50, 0, 1, 1);
+    send_odd(51, 1, 2, 1);
+    send_odd(52, 63, 1, 1);
+    send_odd(53, 2049, 33, 1);
+    send_odd(54, 2050, 1, 1);
+    send_odd(55, 4095, 64, 1);
+    u_source.send_packet(56, 64);
+    note("early tlast");
+    send_odd(60, 1500, 10, 1);
+    send_odd(61, 128, 1, 1);
+    send_odd(62, 2048, 1, 1);
+    send_odd(63, 576, 8, 1);
+    note("late tlast");
+    send_odd(70, 576, 14, 1);
+    send_odd(71, 64, 3, 1);
+    send_odd(72, 2048, 40, 1);
+    u_source.send_packet(73, 1500);
+    wait_quiet(20000, "length cases");
+
+    note("stall past INGRESS_TIMEOUT 256, dequeued while it waits");
+    send_stalled(40, 2048, 4, 400);
+    u_source.send_packet(41, 256);
+    wait_quiet(20000, "timeout case");
+    note("stall shorter than the timeout");
+    send_stalled(42, 2048, 6, 200);
+    wait_quiet(20000, "short stall");
+
+    timeout_write(64);
+    note("INGRESS_TIMEOUT 64: stalls of 120 and 40 cycles");
+    send_stalled(43, 1500, 3, 120);
+    send_stalled(44, 1500, 3, 40);
+    wait_quiet(20000, "timeout 64");
+    timeout_write(0);
+    note("INGRESS_TIMEOUT 0: a stall of 600 cycles");
+    send_stalled(45, 1500, 3, 600);
+    wait_quiet(20000, "timeout off");
+    timeout_write(DEFAULT_TIMEOUT);
+    check_counters();
+  endtask
+
+  // Tag wrap with one descriptor held back, then a repeated descriptor (L3, L6)
+  task automatic test_tag_wrap();
+    logic [63:0] held;
+    int held_id;
+
+    start_up();
+    prompt_traffic_manager(6, 1);
+    u_tm.hold_queue[250] = 1;
+    note("620 packets pass one descriptor held back");
+    for (int i = 0; i < 3; i++) u_source.send_packet(random_below(100), random_length(64, 512));
+    u_source.send_packet(250, 1500);
+    for (int i = 0; i < 620; i++) u_source.send_packet(random_below(100), random_length(64, 512));
+    wait_until_sent(623, 60000, "packets behind the held descriptor");
+    wait_quiet(20000, "packets behind the held descriptor");
+    if (u_tm.held_count(250) != 1) fail("bench: the held descriptor is missing");
+
+    note("held descriptor released");
+    held_id = -1;
+    for (int i = 0; i < u_scoreboard.packets.size(); i++)
+      if (u_scoreboard.packets[i].queue == 250) held_id = i;
+    held = u_scoreboard.packets[held_id].desc;
+    u_tm.hold_queue[250] = 0;
+    wait_quiet(20000, "held descriptor");
+    expect_read(REG_FREECLR, 0, "FREECLR before the repeat");
+
+    note("held descriptor returned a second time");
+    u_scoreboard.expect_repeat(held);
+    u_tm.inject_desc(held);
+    wait_quiet(20000, "repeated descriptor");
+    check_counters();
+  endtask
+
+  // Long back-pressure on egress and descriptors
+  task automatic test_backpressure();
+    start_up();
+    prompt_traffic_manager(40, 1);
+    u_tm.return_percent = 70;
+    u_tm.ready_mode = READY_BURSTY;
+    u_tm.ready_run_min = 20;
+    u_tm.ready_run_max = 600;
+    u_sink.ready_mode = READY_BURSTY;
+    u_sink.ready_run_min = 20;
+    u_sink.ready_run_max = 800;
+    u_source.gap_percent = 15;
+    u_source.gap_max = 6;
+    note("900 packets under bursty egress and descriptor back-pressure");
+    for (int i = 0; i < 900; i++) u_source.send_packet(random_below(256), random_length(64, 2048));
+    wait_source(120000, "back-pressure traffic");
+    u_sink.ready_mode = READY_RANDOM;
+    u_sink.ready_percent = 50;
+    u_tm.ready_mode = READY_RANDOM;
+    u_tm.ready_percent = 30;
+    note("300 packets under random back-pressure");
+    for (int i = 0; i < 300; i++) u_source.send_packet(random_below(256), random_length(64, 2048));
+    wait_quiet(120000, "back-pressure traffic");
+    check_counters();
+  endtask
+
+  // Register map, errors, pipelined transfers, limits and headroom
+  task automatic test_ahb();
+    ahb_request_t first;
+    ahb_request_t second;
+    ahb_response_t first_response;
+    ahb_response_t second_response;
+    logic [31:0] value;
+    logic [31:0] previous;
+
+    start_up();
+    prompt_traffic_manager(0, 0);
+    note("reset values");
+    expect_read(REG_ID, ID_VALUE, "ID");
+    expect_read(REG_STATUS, 32'h1, "STATUS");
+    expect_read(REG_TIMEOUT, DEFAULT_TIMEOUT, "TIMEOUT");
+    expect_read(REG_CREDITS, DEFAULT_CREDITS, "CREDITS");
+    for (logic [15:0] addr = REG_RX; addr <= REG_TX; addr += 4)
+      expect_read(addr, 0, $sformatf("counter at 0x%04h", addr));
+    expect_read(limit_addr(0), DEFAULT_LIMIT, "LIMIT[0]");
+    expect_read(limit_addr(1), DEFAULT_LIMIT, "LIMIT[1]");
+    expect_read(limit_addr(128), DEFAULT_LIMIT, "LIMIT[128]");
+    expect_read(limit_addr(255), DEFAULT_LIMIT, "LIMIT[255]");
+
+    note("read-write registers and their unnamed bits");
+    reg_write(REG_TIMEOUT, 32'hFFFF_0123);
+    expect_read(REG_TIMEOUT, 32'h0123, "TIMEOUT");
+    timeout_write(DEFAULT_TIMEOUT);
+    u_memory.credit_limit = 15;
+    reg_write(REG_CREDITS, 32'hFFFF_FFF6);
+    expect_read(REG_CREDITS, 32'h6, "CREDITS");
+    credits_value = 6;
+    credits_write(DEFAULT_CREDITS);
+    limit_write(5, 32'hFFFF_FFFF);
+    expect_read(limit_addr(5), 32'h7FFFF, "LIMIT[5]");
+    limit_write(5, DEFAULT_LIMIT);
+    expect_read(limit_addr(5), DEFAULT_LIMIT, "LIMIT[5]");
+
+    note("writes to read-only registers");
+    for (logic [15:0] addr = REG_ID; addr <= REG_TX; addr += 4) begin
+      if (addr == REG_TIMEOUT || addr == REG_CREDITS) continue;
+      expect_error(1, addr, 3'd2, 32'h5A5A_5A5A, $sformatf("write to read-only 0x%04h", addr));
+    end
+    expect_read(REG_ID, ID_VALUE, "ID after a write");
+    expect_read(REG_RX, 0, "RX after a write");
+
+    note("bad sizes, misaligned and unmapped addresses");
+    expect_error(0, REG_ID, 3'd0, '0, "byte read");
+    expect_error(0, REG_ID, 3'd1, '0, "halfword read");
+    expect_error(0, REG_ID, 3'd3, '0, "doubleword read");
+    expect_error(1, REG_TIMEOUT, 3'd0, 32'h11, "byte write");
+    expect_error(1, limit_addr(2), 3'd1, 32'h11, "halfword write");
+    expect_error(0, 16'h0001, 3'd2, '0, "misaligned read");
+    expect_error(0, 16'h0006, 3'd2, '0, "misaligned read");
+    expect_error(1, 16'h100A, 3'd2, 32'h11, "misaligned write");
+    expect_error(0, 16'h0030, 3'd2, '0, "read of unmapped 0x0030");
+    expect_error(0, 16'h0FFC, 3'd2, '0, "read of unmapped 0x0FFC");
+    expect_error(0, 16'h1400, 3'd2, '0, "read of unmapped 0x1400");
+    expect_error(0, 16'h8000, 3'd2, '0, "read of unmapped 0x8000");
+    expect_error(1, 16'h1400, 3'd2, 32'h11, "write to unmapped 0x1400");
+    expect_read(REG_TIMEOUT, DEFAULT_TIMEOUT, "TIMEOUT after bad writes");
+    expect_read(limit_addr(2), DEFAULT_LIMIT, "LIMIT[2] after a bad write");
+
+    note("transfer to another slave and pipelined transfers");
+    first = '{write: 1, addr: REG_TIMEOUT, size: 3'd2, wdata: 32'd999, select: 0};
+    u_ahb.transfer(first, first_response);
+    expect_read(REG_TIMEOUT, DEFAULT_TIMEOUT, "TIMEOUT after a transfer to another slave");
+    first = '{write: 1, addr: REG_TIMEOUT, size: 3'd2, wdata: 32'd300, select: 1};
+    second = '{write: 0, addr: REG_TIMEOUT, size: 3'd2, wdata: 32'd0, select: 1};
+    u_ahb.transfer_pair(first, second, first_response, second_response);
+    if (first_response.error || second_response.error || second_response.rdata != 300)
+      fail($sformatf("pipelined write and read of TIMEOUT: %0b %0b, read %0d",
+                     first_response.error, second_response.error, second_response.rdata));
+    first = '{write: 0, addr: REG_ID, size: 3'd0, wdata: 32'd0, select: 1};
+    second = '{write: 0, addr: REG_ID, size: 3'd2, wdata: 32'd0, select: 1};
+    u_ahb.transfer_pair(first, second, first_response, second_response);
+    if (!first_response.error || second_response.error || second_response.rdata != ID_VALUE)
+      fail("a bad-size read followed at once by a good read");
+    timeout_write(DEFAULT_TIMEOUT);
+
+    note("headroom follows limit writes on queue 7");
+    u_tm.hold_queue[7] = 1;
+    limit_write(7, 10);
+    for (int i = 0; i < 12; i++) u_source.send_packet(7, 64);
+    wait_quiet(2000, "limit 10");
+    limit_write(7, 15);
+    for (int i = 0; i < 6; i++) u_source.send_packet(7, 64);
+    wait_quiet(2000, "limit 15");
+    limit_write(7, 5);
+    for (int i = 0; i < 3; i++) u_source.send_packet(7, 64);
+    wait_quiet(2000, "limit 5");
+    u_tm.return_budget = 11;
+    u_tm.hold_queue[7] = 0;
+    wait_until_sent(11, 2000, "11 of queue 7");
+    wait_quiet(2000, "partial release");
+    u_tm.hold_queue[7] = 1;
+    u_tm.return_budget = -1;
+    for (int i = 0; i < 2; i++) u_source.send_packet(7, 64);
+    wait_quiet(2000, "headroom 1");
+    limit_write(8, 31);
+    u_source.send_packet(8, 2048);
+    wait_quiet(2000, "limit 31");
+    limit_write(8, 32);
+    u_source.send_packet(8, 2048);
+    wait_quiet(2000, "queue 8");
+    u_tm.release_all();
+    wait_quiet(4000, "headroom cases");
+    limit_write(7, DEFAULT_LIMIT);
+    limit_write(8, DEFAULT_LIMIT);
+    check_counters();
+
+    note("accesses during traffic");
+    prompt_traffic_manager(4, 1);
+    for (int i = 0; i < 400; i++) u_source.send_packet(20 + random_below(200), random_length(64, 2048));
+    previous = 0;
+    for (int i = 0; i < 12; i++) begin
+      reg_read(REG_RX, value);
+      if (value < previous || longint'(value) > u_scoreboard.rx)
+        fail($sformatf("RX read %0d during traffic, after %0d, with %0d first beats seen", value, previous, u_scoreboard.rx));
+      previous = value;
+      reg_read(REG_TX, value);
+      if (longint'(value) > u_scoreboard.tx)
+        fail($sformatf("TX read %0d during traffic, with %0d packets seen", value, u_scoreboard.tx));
+      limit_write(230 + i, 100 + i);
+      expect_read(limit_addr(230 + i), 100 + i, "LIMIT during traffic");
+      credits_write(1 + i % 4);
+      reg_write(REG_TIMEOUT, 32'(DEFAULT_TIMEOUT + i));
+      tick(100);
+    end
+    credits_write(DEFAULT_CREDITS);
+    reg_write(REG_TIMEOUT, DEFAULT_TIMEOUT);
+    wait_quiet(40000, "traffic with accesses");
+    check_counters();
+  endtask
+
+  // Lone packet (O4), then a free meeting a block fill in one bitmap word (O3)
+  task automatic test_single();
+    start_up();
+    prompt_traffic_manager(0, 0);
+    note("one 64-byte packet, then idle ingress");
+    u_source.send_packet(17, 64);
+    wait_until_sent(1, 1000, "lone 64-byte packet");
+    tick(200);
+    note("one 192-byte packet, then idle ingress");
+    u_source.send_packet(18, 192);
+    wait_until_sent(2, 1000, "lone 192-byte packet");
+    tick(200);
+    note("one 1,500-byte packet, then idle ingress");
+    u_source.send_packet(19, 1500);
+    wait_until_sent(3, 1000, "lone 1,500-byte packet");
+    wait_quiet(1000, "lone packets");
+
+    note("64-byte stream with dequeues 256 packets behind, so frees meet block fills");
+    u_tm.keep_back = 256;
+    for (int i = 0; i < 6000; i++) u_source.send_packet(i % 64, 64);
+    for (int step = 0; step < 12; step++) begin
+      tick(500);
+      u_tm.keep_back = 250 + random_below(13);
+    end
+    wait_source(20000, "word stream");
+    u_tm.keep_back = 0;
+    wait_quiet(20000, "word stream");
+    note($sformatf("%0d frees landed within 4 cycles of a block fill in the same bitmap word",
+                   u_scoreboard.word_meetings));
+    if (u_scoreboard.word_meetings == 0) fail("bench: no free met a block fill in one bitmap word");
+    check_counters();
+  endtask
+
+  // Clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.176;
+    core_clk = 1'b0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    fabric_clk = 1'b0;
+    #(0.337);
+    forever #(FABRIC_PERIOD / 2.0) fabric_clk = ~fabric_clk;
+  end
+
+  // Watchdog
+  initial begin
+    watchdog_cycles = 0;
+    wait (watchdog_cycles > 0);
+    while (u_scoreboard.cycle < watchdog_cycles) @(posedge core_clk);
+    $display("BENCH FAIL: watchdog after %0d core cycles of %s", watchdog_cycles, test);
+    $finish;
+  end
+
+  // Run the test that the plusargs name
+  initial begin
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    errors = 0;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    #(0.01);
+    rng = rng_seed(seed, 0);
+    u_source.rng = rng_seed(seed, 1);
+    u_tm.rng = rng_seed(seed, 2);
+    u_memory.rng = rng_seed(seed, 3);
+    u_sink.rng = rng_seed(seed, 4);
+    u_ahb.rng = rng_seed(seed, 5);
+    reset_settings();
+    $display("%s: seed %0d, core clock %0.3f ns, fabric clock %0.3f ns", test, seed, core_period, FABRIC_PERIOD);
+
+    case (test)
+      "workload":     begin watchdog_cycles = 400000; test_workload(); end
+      "latency":      begin watchdog_cycles = 60000;  test_latency(); end
+      "core_reset":   begin watchdog_cycles = 120000; test_core_reset(); end
+      "fabric_reset": begin watchdog_cycles = 120000; test_fabric_reset(); end
+      "buffer_full":  begin watchdog_cycles = 400000; test_buffer_full(); end
+      "lengths":      begin watchdog_cycles = 100000; test_lengths(); end
+      "tag_wrap":     begin watchdog_cycles = 120000; test_tag_wrap(); end
+      "backpressure": begin watchdog_cycles = 300000; test_backpressure(); end
+      "ahb":          begin watchdog_cycles = 150000; test_ahb(); end
+      "single":       begin watchdog_cycles = 100000; test_single(); end
+      default: fail($sformatf("no test named %s", test));
+    endcase
+
+    tick(10);
+    note($sformatf("%0d checks failed", total_errors()));
+    if (total_errors() == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in %s", total_errors(), test);
+    $finish;
+  end
+
+endmodule
