@@ -87,6 +87,10 @@ module bm_desc_out_tb;
       sent.delete();
       jobs.delete();
       descriptors.delete();
+      admitted  = 0;
+      promised  = 0;
+      hold_want = 1'b1;
+      held      = 1'b0;
     end else begin
       // admit_hold follows the promised count and job space of the cycle before
       if (admit_hold != hold_want) begin
@@ -308,6 +312,39 @@ module bm_desc_out_tb;
     $display("desc_out: tags wrap");
     for (int i = 0; i < 300; i++) decide(1'b1, 1);
     report("tag wrap");
+
+    $display("desc_out: reset in mid-traffic, then a decision in the first cycle after it");
+    fork
+      begin
+        for (int i = 0; i < 100; i++) begin
+          wait_for_room();
+          decide($urandom_range(3) != 0, $urandom_range(3) == 0 ? $urandom_range(8, 1) : 1);
+        end
+      end
+      begin
+        repeat (60) @(negedge clk);
+        desc_ready <= 1'b0;
+        repeat (40) @(negedge clk);
+        rst <= 1'b1;
+        repeat (3) @(negedge clk);
+        rst <= 1'b0;
+        desc_ready <= 1'b1;
+      end
+    join
+    rst <= 1'b1;
+    repeat (3) @(negedge clk);
+    rst <= 1'b0;
+    decide(1'b1, 3);
+    repeat (8) @(negedge clk);
+    desc_ready <= 1'b0;
+    repeat (5) decide(1'b1, 1);
+    repeat (10) @(negedge clk);
+    desc_ready <= 1'b1;
+    report("reset");
+    if (latency_checked < 33) begin
+      $display("  the decision right after reset gave no descriptor in time");
+      errors++;
+    end
 
     $display("desc_out: at most %0d descriptors promised at once", most_promised);
     if (sent.size() != 0 || descriptors.size() != 0) begin

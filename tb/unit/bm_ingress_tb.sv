@@ -44,6 +44,7 @@ module bm_ingress_tb;
   int pushes = 0;
   int last_beat_cycle = 0;
   int first_pad_cycle = -1;
+  logic reset_before = 1'b1;
   logic ready_before = 1'b0;
   logic full_before = 1'b0;
   logic blocked_before = 1'b0;
@@ -55,7 +56,15 @@ module bm_ingress_tb;
   // Check every cycle at the edge that ends it
   always @(posedge clk) begin
     cycle++;
-    if (!rst) begin
+    if (rst) begin
+      expect_push.delete();
+      expect_packet.delete();
+      expect_packet_cycle.delete();
+      if (in_tready && reset_before) begin
+        $display("  cycle %0d: in_tready high during reset", cycle);
+        errors++;
+      end
+    end else begin
       if (in_tvalid && in_tready) begin
         last_beat_cycle = cycle;
         if (driving_first && (driving_user[11:0] >= 12'd64 && driving_user[11:0] <= 12'd2048)) begin
@@ -105,6 +114,7 @@ module bm_ingress_tb;
       seen_drop_length  += int'(ev_drop_length);
       seen_length_error += int'(ev_length_error);
     end
+    reset_before   = rst;
     ready_before   = in_tready;
     full_before    = stage_almost_full;
     blocked_before = stage_almost_full || admit_hold || !core_ready;
@@ -297,6 +307,33 @@ module bm_ingress_tb;
     admit_hold        <= 1'b0;
     core_ready        <= 1'b1;
     check_counts("back-pressure");
+
+    $display("ingress: reset in mid-packet, then a packet as soon as in_tready rises");
+    // The source is reset with the slice, so it drops the packet it was sending
+    fork
+      send_packet(18, 2048, 32, 32, 0, 0);
+      repeat (10) @(negedge clk);
+    join_any
+    disable fork;
+    rst       <= 1'b1;
+    in_tvalid <= 1'b0;
+    repeat (3) @(negedge clk);
+    rst <= 1'b0;
+    repeat (5) @(negedge clk);
+    expect_push.delete();
+    expect_packet.delete();
+    expect_packet_cycle.delete();
+    rst <= 1'b1;
+    repeat (3) @(negedge clk);
+    rst <= 1'b0;
+    seen_rx = 0;
+    seen_drop_length = 0;
+    seen_length_error = 0;
+    expect_rx = 0;
+    expect_drop_length = 0;
+    expect_length_error = 0;
+    send_packet(19, 200, 4, 4, 0, 0);
+    check_counts("reset");
 
     $display("ingress: %0d pushes checked", pushes);
     if (errors == 0) begin

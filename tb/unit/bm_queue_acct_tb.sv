@@ -462,6 +462,39 @@ module bm_queue_acct_tb;
     end
     compare_array("all queues");
 
+    // Reset in mid-traffic: every queue returns to its default headroom even
+    // behind its clock gate, and a packet in the first cycle after reset is decided
+    $display("queue_acct: reset in mid-traffic");
+    for (int i = 0; i < 200; i++) begin
+      @(negedge clk);
+      send_packet($urandom_range(255), $urandom_range(2048, 64));
+      send_credit($urandom_range(255), $urandom_range(32, 1));
+      if (i == 100) offer_limit(5, 7);
+      if (i == 150) rst <= 1'b1;
+      if (i == 153) rst <= 1'b0;
+    end
+    quiet();
+    foreach (limit[q]) begin
+      limit[q] = 4096;
+      outstanding[q] = 0;
+    end
+    compare_array("reset");
+    begin
+      int decided;
+      decided = decisions;
+      rst <= 1'b1;
+      repeat (3) @(negedge clk);
+      rst <= 1'b0;
+      send_packet(5, 2048);
+      quiet();
+      repeat (5) @(negedge clk);
+      if (decisions != decided + 1 || admitted == 0) begin
+        $display("  the packet right after reset was not decided");
+        errors++;
+      end
+    end
+    compare_array("first cycle after reset");
+
     $display("queue_acct: %0d decisions, %0d admitted, %0d queue drops, %0d buffer drops, %0d with changes in flight",
              decisions, admitted, dropped_queue, dropped_buffer, uncertain);
     if (errors == 0) begin

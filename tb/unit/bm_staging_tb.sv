@@ -29,7 +29,11 @@ module bm_staging_tb;
 
   always @(posedge clk) begin
     cycle++;
-    if (!rst) begin
+    if (rst) begin
+      stored.delete();
+      owed.delete();
+      owed_cycle.delete();
+    end else begin
       if (int'(avail) != stored.size()) begin
         $display("  cycle %0d: avail %0d, want %0d", cycle, avail, stored.size());
         errors++;
@@ -229,6 +233,31 @@ module bm_staging_tb;
     join
     drain();
     report("segment bursts");
+
+    $display("staging: reset in mid-traffic, then a push and pop right after it");
+    fork
+      run(200, 80, 50, 1);
+      begin
+        repeat (120) @(negedge clk);
+        rst <= 1'b1;
+        repeat (3) @(negedge clk);
+        rst <= 1'b0;
+      end
+    join
+    drain();
+    @(negedge clk);
+    rst <= 1'b1;
+    repeat (3) @(negedge clk);
+    rst <= 1'b0;
+    push <= 1'b1;
+    push_data <= next_beat();
+    @(negedge clk);
+    push <= 1'b0;
+    pop <= 1'b1;
+    @(negedge clk);
+    pop <= 1'b0;
+    repeat (6) @(negedge clk);
+    report("reset");
 
     $display("staging: most beats stored %0d", most);
     if (owed.size() != 0 || stored.size() != 0) begin
