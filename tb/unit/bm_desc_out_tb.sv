@@ -42,11 +42,12 @@ module bm_desc_out_tb;
   logic [1:0]  request_pool = '0;
   logic [17:0] serial = 18'd100;
 
+  // The allocator shares the core reset
   always @(posedge clk) begin
-    alloc_done    <= request_valid;
+    alloc_done    <= request_valid && !rst;
     alloc_segment <= request_valid ? {serial[15:0], request_pool} : 18'($urandom);
     if (request_valid) serial <= serial + 18'd1;
-    request_valid <= alloc_valid;
+    request_valid <= alloc_valid && !rst;
     request_pool  <= alloc_pool;
   end
 
