@@ -5,9 +5,10 @@ set out $::env(STAGE_DIR)
 source flow/open.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Repair setup, then legalize
+# Repair setup, then legalize. Cones are not rebuilt, because a rebuild
+# merged ten allocator registers that sign-off pairs with the RTL by name.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_remap
 detailed_placement
 optimize_mirroring
 check_placement -verbose

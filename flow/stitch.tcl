@@ -207,10 +207,11 @@ close $record
 global_connect
 
 # Buffer the scan enable and the new chain nets along with every other net
-# over its slew, load or fanout limit
+# over its slew, load or fanout limit. The scan enable is held by case
+# analysis, which repair passes over unless told.
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 set scan_enable_loads [llength [[$block findNet scan_en] getITerms]]
 puts "stitch: scan_en drives $scan_enable_loads pins after buffering"
 if {$scan_enable_loads > 64} {
