@@ -267,19 +267,26 @@ The traffic manager returns each descriptor unchanged and exactly once, on
 free a segment that already holds another packet. The traffic manager is
 reset with ``core_rst_n``.
 
-A dequeue that is accepted returns the packet's units to its queue's
-headroom. The packet then leaves on the egress stream, in the order in which
-the dequeues were accepted, with ``out_tuser`` set to its queue and the beats
+The block takes a descriptor whenever ``deq_valid`` and ``deq_ready`` are
+both high, and holds it in a one-entry stage. The held dequeue waits there
+until every write command of its packet has been issued and the reorder
+buffer has room for the packet. It then returns the packet's units to its
+queue's headroom and pushes the packet's read commands, so no read of a
+packet is issued before the last of its write commands. ``deq_ready`` is a
+flip-flop, low during a core reset and its sweep and while a dequeue is held.
+A dequeue of a packet that is still arriving therefore waits, and every later
+dequeue waits behind it. The ingress timeout bounds that wait.
+
+The packet then leaves on the egress stream, in the order in which the
+dequeues were taken, with ``out_tuser`` set to its queue and the beats
 exactly as they arrived (pad beats are zeros). Bytes whose ``out_tkeep`` bit
 is low carry no defined value. Each segment is freed when its read command is
 issued to memory. A free of a segment that is already free is dropped and
 counts in FREE_CLEAR.
 
-``deq_ready`` is low during a core reset and its sweep, while the reorder
-buffer has no room for the packet, and while the packet's own writes to
-memory have not all been issued. A dequeue of a packet that is still arriving
-therefore waits, and every later dequeue waits behind it. The ingress timeout
-bounds that wait.
+Because the units return when the held dequeue leaves its wait, an admission
+decision for the same queue that falls between the handshake and the first
+read command of the packet may see the headroom before or after the return.
 
 Memory channel
 --------------
