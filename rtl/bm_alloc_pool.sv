@@ -9,9 +9,10 @@ module bm_alloc_pool #(
   input  logic                   scan_en,
 
   // Reservations and allocation
+  input  logic                   reserve_valid,
   input  logic [1:0]             reserve_count,
   input  logic                   alloc,
-  output logic [INDEX_WIDTH-1:0] alloc_index,
+  output logic [5:0]             alloc_offset,
   output logic [11:0]            alloc_block,
   output logic                   pool_free_one,
   output logic                   pool_free_two,
@@ -63,8 +64,10 @@ module bm_alloc_pool #(
   logic [1:0][WIDTH-1:0]       free_one_hot;
   logic [1:0][INDEX_WIDTH-1:0] free_position;
 
+  // A slot that is not active reads as full, because its bitmap is set at reset
+  // and an empty or fetching slot is never picked while the count is honoured
   for (genvar slot = 0; slot < 2; slot++) begin : g_find
-    assign view[slot] = (state[slot] == ACTIVE) ? ~bitmap[slot] : '0;
+    assign view[slot] = ~bitmap[slot];
 
     bm_find_first #(
       .WIDTH       (WIDTH),
@@ -78,11 +81,13 @@ module bm_alloc_pool #(
   end
 
   // Pick the current slot unless it is full
-  logic pick;
+  logic                   pick;
+  logic [INDEX_WIDTH-1:0] index;
 
-  assign pick        = has_free[current] ? current : spare;
-  assign alloc_index = free_position[pick];
-  assign alloc_block = block[pick];
+  assign pick         = has_free[current] ? current : spare;
+  assign index        = free_position[pick];
+  assign alloc_block  = block[pick];
+  assign alloc_offset = {index[1:0], 4'((6'(index) >> 2) << (6 - INDEX_WIDTH))};
 
   // Match the free against both slots
   logic [1:0] match;
@@ -199,11 +204,17 @@ module bm_alloc_pool #(
       );
 
       always_ff @(posedge bitmap_clk) begin
-        value <= bitmap_next;
+        if (rst) begin
+          value <= '1;
+        end else begin
+          value <= bitmap_next;
+        end
       end
     end else begin : g_plain
       always_ff @(posedge clk) begin
-        if (load || set || apply[slot]) begin
+        if (rst) begin
+          value <= '1;
+        end else if (load || set || apply[slot]) begin
           value <= bitmap_next;
         end
       end
@@ -214,7 +225,8 @@ module bm_alloc_pool #(
   logic       free_added;
   logic [6:0] load_added;
   logic [7:0] count;
-  logic [7:0] count_next;
+  logic [7:0] count_kept;
+  logic [7:0] count_taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -232,17 +244,23 @@ module bm_alloc_pool #(
     end
   end
 
-  assign count_next = count - 8'(reserve_count) + 8'(free_added) + 8'(load_added);
+  // Work out both outcomes, because the reservation strobe arrives late
+  assign count_kept  = count + 8'(free_added) + 8'(load_added);
+  assign count_taken = count_kept - 8'(reserve_count);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count         <= '0;
       pool_free_one <= 1'b0;
       pool_free_two <= 1'b0;
+    end else if (reserve_valid) begin
+      count         <= count_taken;
+      pool_free_one <= count_taken >= 8'd1;
+      pool_free_two <= count_taken >= 8'd2;
     end else begin
-      count         <= count_next;
-      pool_free_one <= count_next >= 8'd1;
-      pool_free_two <= count_next >= 8'd2;
+      count         <= count_kept;
+      pool_free_one <= count_kept >= 8'd1;
+      pool_free_two <= count_kept >= 8'd2;
     end
   end
 

@@ -110,7 +110,7 @@ module bm_allocator (
 
   // Pools
   logic [3:0]       pool_alloc;
-  logic [3:0][5:0]  pool_index;
+  logic [3:0][5:0]  pool_offset;
   logic [3:0][11:0] pool_block;
   logic [3:0]       need_block;
   logic [3:0]       slots_active;
@@ -132,13 +132,10 @@ module bm_allocator (
     localparam int INDEX_WIDTH = (pool == 0) ? 6 : (pool == 1) ? 5 : (pool == 2) ? 3 : 2;
 
     logic [1:0]             reserve_count;
-    logic [INDEX_WIDTH-1:0] index;
     logic [WIDTH-1:0]       bitmap;
 
-    assign reserve_count = 2'(reserve_valid && reserve_pool_a == 2'(pool))
-                         + 2'(reserve_valid && reserve_two && reserve_pool_b == 2'(pool));
+    assign reserve_count = 2'(reserve_pool_a == 2'(pool)) + 2'(reserve_two && reserve_pool_b == 2'(pool));
     assign pool_alloc[pool]    = request_valid && request_pool == 2'(pool);
-    assign pool_index[pool]    = 6'(index);
     assign retire_bitmap[pool] = 64'(bitmap);
 
     bm_alloc_pool #(
@@ -148,9 +145,10 @@ module bm_allocator (
       .clk           (clk),
       .rst           (rst),
       .scan_en       (scan_en),
+      .reserve_valid (reserve_valid),
       .reserve_count (reserve_count),
       .alloc         (pool_alloc[pool]),
-      .alloc_index   (index),
+      .alloc_offset  (pool_offset[pool]),
       .alloc_block   (pool_block[pool]),
       .pool_free_one (pool_free_one[pool]),
       .pool_free_two (pool_free_two[pool]),
@@ -178,21 +176,6 @@ module bm_allocator (
   end
 
   // Register the allocated segment
-  logic [5:0]  picked_index;
-  logic [11:0] picked_block;
-  logic [5:0]  picked_offset;
-
-  assign picked_index = pool_index[request_pool];
-  assign picked_block = pool_block[request_pool];
-
-  always_comb begin
-    case (request_pool)
-      2'd0:    picked_offset = {picked_index[1:0], picked_index[5:2]};
-      2'd1:    picked_offset = {picked_index[1:0], picked_index[4:2], 1'b0};
-      2'd2:    picked_offset = {picked_index[1:0], picked_index[2], 3'b0};
-      default: picked_offset = {picked_index[1:0], 4'b0};
-    endcase
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -204,7 +187,7 @@ module bm_allocator (
 
   always_ff @(posedge clk) begin
     if (request_valid) begin
-      alloc_segment <= {picked_block, picked_offset};
+      alloc_segment <= {pool_block[request_pool], pool_offset[request_pool]};
     end
   end
 
@@ -232,6 +215,7 @@ module bm_allocator (
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
+    .free_waiting  (head_valid),
     .free_valid    (head_valid && !slot_hit),
     .free_block    (head_block),
     .free_index    (head_index),
@@ -385,16 +369,19 @@ module bm_allocator (
   end
 
   // Report frees of clear bits one a cycle
+  logic       slot_clear;
   logic [4:0] clear_pending;
   logic [4:0] clear_total;
 
-  assign clear_total = clear_pending + 5'(|pool_clear) + 5'(clear_count);
+  assign clear_total = clear_pending + 5'(slot_clear) + 5'(clear_count);
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      slot_clear    <= 1'b0;
       clear_pending <= '0;
       ev_free_clear <= 1'b0;
     end else begin
+      slot_clear    <= |pool_clear;
       clear_pending <= clear_total - 5'(clear_total != '0);
       ev_free_clear <= clear_total != '0;
     end

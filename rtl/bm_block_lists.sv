@@ -48,6 +48,7 @@ module bm_block_lists (
   localparam logic [1:0] MOVE_NONE    = 2'd0;
   localparam logic [1:0] MOVE_LIST    = 2'd1;
   localparam logic [1:0] MOVE_RELEASE = 2'd2;
+  localparam logic [1:0] MOVE_UNLINK  = 2'd3;
 
   typedef enum logic [4:0] {
     SWEEP,
@@ -56,13 +57,11 @@ module bm_block_lists (
     POP_LINK,
     SEARCH_READ,
     SEARCH_CAPTURE,
+    SEARCH_PICK,
     SEARCH_CLAIM,
-    LIST_TAIL,
     LIST_BLOCK,
-    RELEASE_READ,
     RELEASE_CAPTURE,
     RELEASE_WRITE,
-    UNLINK_READ,
     UNLINK_CAPTURE,
     UNLINK_WRITE,
     UNLINK_TAIL,
@@ -74,6 +73,7 @@ module bm_block_lists (
   step_t             step;
   logic [6:0]        sweep_word;
   logic              prefer_moves;
+  logic              summary_load;
 
   // Pool lists
   logic [3:0]        list_valid;
@@ -97,13 +97,16 @@ module bm_block_lists (
   assign job_is_tail = job_block == tail[job_pool];
 
   // Next lane of the oldest crossing record
-  logic [3:0] lanes_done;
-  logic [3:0] lanes_left;
-  logic       lane_found;
-  logic [1:0] lane_next;
+  logic [3:0]  lanes_done;
+  logic [3:0]  lanes_left;
+  logic        lane_found;
+  logic [1:0]  lane_next;
+  logic [1:0]  kind_next;
+  logic [1:0]  pool_next;
+  logic [11:0] block_next;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lanes_left
-    assign lanes_left[lane] = move_valid && move_kind[lane] != MOVE_NONE && !lanes_done[lane];
+    assign lanes_left[lane] = move_valid && !move_done && move_kind[lane] != MOVE_NONE && !lanes_done[lane];
   end
 
   bm_find_first #(
@@ -116,10 +119,17 @@ module bm_block_lists (
     .index   (lane_next)
   );
 
+  assign kind_next  = move_kind[lane_next];
+  assign pool_next  = move_pool[lane_next];
+  assign block_next = {move_word, lane_next, move_macro};
+
   // Pools waiting for a block, from their list or from the free blocks
   logic [127:0] summary;
+  logic         summary_any;
+  logic [6:0]   summary_lowest;
   logic         summary_found;
   logic [6:0]   summary_first;
+  logic         summary_settled;
   logic [3:0]   pop_wanted;
   logic [3:0]   refill_wanted;
   logic         refill_found;
@@ -131,13 +141,28 @@ module bm_block_lists (
     .INDEX_WIDTH (7)
   ) u_summary (
     .bits    (summary),
-    .found   (summary_found),
+    .found   (summary_any),
     .one_hot (),
-    .index   (summary_first)
+    .index   (summary_lowest)
   );
 
+  // Register the search, and skip it in the cycle after a summary change
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      summary_found   <= 1'b0;
+      summary_settled <= 1'b0;
+    end else begin
+      summary_found   <= summary_any;
+      summary_settled <= !summary_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    summary_first <= summary_lowest;
+  end
+
   assign pop_wanted    = need_block & list_valid & {4{!fetch_valid}};
-  assign refill_wanted = pop_wanted | (need_block & ~list_valid & {4{summary_found}});
+  assign refill_wanted = pop_wanted | (need_block & ~list_valid & {4{summary_found && summary_settled}});
 
   bm_find_first #(
     .WIDTH       (4),
@@ -152,14 +177,21 @@ module bm_block_lists (
   // Alternate between crossings and refills
   logic start_move;
   logic start_refill;
+  logic start_list;
+  logic first_in_list;
 
-  assign start_move   = step == IDLE && lane_found && (prefer_moves || !refill_found);
-  assign start_refill = step == IDLE && refill_found && !start_move;
+  assign start_move    = step == IDLE && lane_found && (prefer_moves || !refill_found);
+  assign start_refill  = step == IDLE && refill_found && !start_move;
+  assign start_list    = start_move && kind_next == MOVE_LIST;
+  assign first_in_list = start_list && !list_valid[pool_next];
 
   // Free block of a captured state word
   logic [31:0] field_free;
+  logic [31:0] field_first;
+  logic [4:0]  field_first_index;
   logic [31:0] field_one_hot;
   logic [4:0]  field_index;
+  logic        field_others;
 
   for (genvar field = 0; field < 32; field++) begin : g_field_free
     assign field_free[field] = state_word[2*field +: 2] == 2'b00;
@@ -171,9 +203,17 @@ module bm_block_lists (
   ) u_field (
     .bits    (field_free),
     .found   (),
-    .one_hot (field_one_hot),
-    .index   (field_index)
+    .one_hot (field_first),
+    .index   (field_first_index)
   );
+
+  always_ff @(posedge clk) begin
+    if (step == SEARCH_PICK) begin
+      field_one_hot <= field_first;
+      field_index   <= field_first_index;
+      field_others  <= (field_free & ~field_first) != '0;
+    end
+  end
 
   logic [63:0] claimed_word;
   logic [63:0] released_word;
@@ -188,7 +228,6 @@ module bm_block_lists (
 
   assign check_block = head[job_pool];
   assign pop_taken   = step == POP && !check_busy;
-
   assign claim_block = (step == POP) ? head[job_pool] : {search_word, field_index};
 
   for (genvar pool = 0; pool < 4; pool++) begin : g_claim
@@ -213,7 +252,7 @@ module bm_block_lists (
     end
   end
 
-  // Block state port
+  // Block state port, first read in the cycle that starts a release or an unlink
   always_comb begin
     state_ce    = 1'b0;
     state_we    = 1'b0;
@@ -226,6 +265,10 @@ module bm_block_lists (
         state_addr  = sweep_word;
         state_wdata = '0;
       end
+      IDLE: begin
+        state_ce   = start_move && kind_next != MOVE_LIST;
+        state_addr = block_next[11:5];
+      end
       SEARCH_READ: begin
         state_ce   = 1'b1;
         state_addr = search_word;
@@ -235,9 +278,6 @@ module bm_block_lists (
         state_we    = 1'b1;
         state_addr  = search_word;
         state_wdata = claimed_word;
-      end
-      RELEASE_READ, UNLINK_READ: begin
-        state_ce = 1'b1;
       end
       RELEASE_WRITE, UNLINK_WRITE: begin
         state_ce = 1'b1;
@@ -261,12 +301,19 @@ module bm_block_lists (
     desc_block = job_block;
     desc_wdata = '0;
     case (step)
+      IDLE: begin
+        desc_read  = start_move && kind_next == MOVE_UNLINK;
+        desc_write = start_list && list_valid[pool_next];
+        desc_block = desc_write ? tail[pool_next] : block_next;
+        desc_wdata = {15'd0, tail_previous[pool_next], block_next};
+      end
       POP: begin
         desc_read  = 1'b1;
         desc_block = head[job_pool];
       end
-      UNLINK_READ: begin
-        desc_read = 1'b1;
+      LIST_BLOCK: begin
+        desc_write = 1'b1;
+        desc_wdata = {15'd0, tail[job_pool], 12'd0};
       end
       UNLINK_WRITE: begin
         desc_read  = !job_is_head;
@@ -275,15 +322,6 @@ module bm_block_lists (
       UNLINK_NEXT: begin
         desc_read  = 1'b1;
         desc_block = next_block;
-      end
-      LIST_TAIL: begin
-        desc_write = list_valid[job_pool];
-        desc_block = tail[job_pool];
-        desc_wdata = {15'd0, tail_previous[job_pool], job_block};
-      end
-      LIST_BLOCK: begin
-        desc_write = 1'b1;
-        desc_wdata = {15'd0, tail[job_pool], 12'd0};
       end
       UNLINK_WRITE_PREVIOUS: begin
         desc_write = 1'b1;
@@ -314,25 +352,29 @@ module bm_block_lists (
 
   assign desc_data = desc_side ? desc_rdata[1] : desc_rdata[0];
 
-  // Finish a crossing and drop the record after its last lane
-  logic job_done;
+  // Finish a crossing, and drop the record in the cycle after its last lane
+  logic       job_done;
+  logic [1:0] done_lane;
 
-  assign job_done = (step == LIST_TAIL && !list_valid[job_pool])
-                 || step == LIST_BLOCK
-                 || step == RELEASE_WRITE
-                 || (step == UNLINK_WRITE && job_is_head)
-                 || step == UNLINK_TAIL
-                 || step == UNLINK_WRITE_NEXT;
-
-  assign move_done = job_done && (lanes_left & ~(4'b0001 << job_lane)) == '0;
+  assign job_done  = first_in_list
+                  || step == LIST_BLOCK
+                  || step == RELEASE_WRITE
+                  || (step == UNLINK_WRITE && job_is_head)
+                  || step == UNLINK_TAIL
+                  || step == UNLINK_WRITE_NEXT;
+  assign done_lane = (step == IDLE) ? lane_next : job_lane;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lanes_done <= '0;
-    end else if (move_done) begin
-      lanes_done <= '0;
-    end else if (job_done) begin
-      lanes_done[job_lane] <= 1'b1;
+      move_done  <= 1'b0;
+    end else begin
+      move_done <= job_done && (lanes_left & ~(4'b0001 << done_lane)) == '0;
+      if (move_done) begin
+        lanes_done <= '0;
+      end else if (job_done) begin
+        lanes_done[done_lane] <= 1'b1;
+      end
     end
   end
 
@@ -355,10 +397,10 @@ module bm_block_lists (
         IDLE: begin
           if (start_move) begin
             prefer_moves <= 1'b0;
-            case (move_kind[lane_next])
-              MOVE_LIST:    step <= LIST_TAIL;
-              MOVE_RELEASE: step <= RELEASE_READ;
-              default:      step <= UNLINK_READ;
+            case (kind_next)
+              MOVE_LIST:    step <= first_in_list ? IDLE : LIST_BLOCK;
+              MOVE_RELEASE: step <= RELEASE_CAPTURE;
+              default:      step <= UNLINK_CAPTURE;
             endcase
           end else if (start_refill) begin
             prefer_moves <= 1'b1;
@@ -367,11 +409,9 @@ module bm_block_lists (
         end
         POP:                   step <= pop_taken ? POP_LINK : IDLE;
         SEARCH_READ:           step <= SEARCH_CAPTURE;
-        SEARCH_CAPTURE:        step <= SEARCH_CLAIM;
-        LIST_TAIL:             step <= list_valid[job_pool] ? LIST_BLOCK : IDLE;
-        RELEASE_READ:          step <= RELEASE_CAPTURE;
+        SEARCH_CAPTURE:        step <= SEARCH_PICK;
+        SEARCH_PICK:           step <= SEARCH_CLAIM;
         RELEASE_CAPTURE:       step <= RELEASE_WRITE;
-        UNLINK_READ:           step <= UNLINK_CAPTURE;
         UNLINK_CAPTURE:        step <= UNLINK_WRITE;
         UNLINK_WRITE:          step <= job_is_head ? IDLE : (job_is_tail ? UNLINK_TAIL : UNLINK_NEXT);
         UNLINK_NEXT:           step <= UNLINK_WRITE_PREVIOUS;
@@ -384,8 +424,8 @@ module bm_block_lists (
   // Job registers
   always_ff @(posedge clk) begin
     if (start_move) begin
-      job_pool  <= move_pool[lane_next];
-      job_block <= {move_word, lane_next, move_macro};
+      job_pool  <= pool_next;
+      job_block <= block_next;
       job_lane  <= lane_next;
     end else if (start_refill) begin
       job_pool    <= refill_pool;
@@ -424,7 +464,6 @@ module bm_block_lists (
 
   // Free words, with one bit per state word
   logic summary_clk;
-  logic summary_load;
 
   assign summary_load = step == SEARCH_CLAIM || step == RELEASE_WRITE || step == UNLINK_WRITE;
 
@@ -439,7 +478,7 @@ module bm_block_lists (
     if (rst) begin
       summary <= '1;
     end else if (step == SEARCH_CLAIM) begin
-      summary[search_word] <= (field_free & ~field_one_hot) != '0;
+      summary[search_word] <= field_others;
     end else begin
       summary[job_block[11:5]] <= 1'b1;
     end
@@ -450,8 +489,8 @@ module bm_block_lists (
     if (rst) begin
       list_valid <= '0;
     end else begin
-      if (step == LIST_TAIL && !list_valid[job_pool]) begin
-        list_valid[job_pool] <= 1'b1;
+      if (first_in_list) begin
+        list_valid[pool_next] <= 1'b1;
       end
       if (step == POP_LINK && job_is_tail) begin
         list_valid[job_pool] <= 1'b0;
@@ -463,13 +502,11 @@ module bm_block_lists (
   end
 
   always_ff @(posedge clk) begin
+    if (first_in_list) begin
+      head[pool_next] <= block_next;
+      tail[pool_next] <= block_next;
+    end
     case (step)
-      LIST_TAIL: begin
-        if (!list_valid[job_pool]) begin
-          head[job_pool] <= job_block;
-          tail[job_pool] <= job_block;
-        end
-      end
       LIST_BLOCK: begin
         tail_previous[job_pool] <= tail[job_pool];
         tail[job_pool]          <= job_block;

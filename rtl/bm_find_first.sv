@@ -10,15 +10,34 @@ module bm_find_first #(
   output logic [INDEX_WIDTH-1:0] index
 );
 
-  assign found   = |bits;
-  assign one_hot = bits & ~(bits - WIDTH'(1));
+  localparam int SPAN = 1 << INDEX_WIDTH;
 
-  // Encode the one-hot position
+  logic [SPAN-1:0]                  padded;
+  logic [SPAN-1:0]                  below;
+  logic [INDEX_WIDTH:0][SPAN-1:0]   spread;
+
+  assign padded = SPAN'(bits);
+
+  // Mark every position above a set bit, doubling the reach at each level
+  assign spread[0] = padded << 1;
+
+  for (genvar level = 0; level < INDEX_WIDTH; level++) begin : g_level
+    assign spread[level + 1] = spread[level] | (spread[level] << (1 << level));
+  end
+
+  assign below = spread[INDEX_WIDTH];
+
+  assign found   = |bits;
+  assign one_hot = bits & ~below[WIDTH-1:0];
+
+  // Encode by halves, so that each index bit is a tree of its own
   always_comb begin
-    index = '0;
-    for (int position = 0; position < WIDTH; position++) begin
-      if (one_hot[position]) begin
-        index = index | INDEX_WIDTH'(position);
+    for (int bit_number = 0; bit_number < INDEX_WIDTH; bit_number++) begin
+      index[bit_number] = 1'b0;
+      for (int position = 0; position < SPAN; position++) begin
+        if (position[bit_number] && padded[position] && !below[position]) begin
+          index[bit_number] = 1'b1;
+        end
       end
     end
   end

@@ -5,7 +5,8 @@ module bm_free_engine (
   input  logic                  rst,
   input  logic                  scan_en,
 
-  // Frees that miss every slot
+  // Frees that miss every slot, and the word of any free waiting at F1
+  input  logic                  free_waiting,
   input  logic                  free_valid,
   input  logic [11:0]           free_block,
   input  logic [5:0]            free_index,
@@ -53,7 +54,7 @@ module bm_free_engine (
 );
 
   localparam int ENTRIES = 4;
-  localparam int RECORDS = 5;
+  localparam int RECORDS = 8;
 
   localparam logic [1:0] OP_FREE   = 2'd0;
   localparam logic [1:0] OP_RETIRE = 2'd1;
@@ -64,9 +65,10 @@ module bm_free_engine (
   localparam logic [1:0] MOVE_RELEASE = 2'd2;
   localparam logic [1:0] MOVE_UNLINK  = 2'd3;
 
-  // Merge queue, oldest entry first
+  // Merge queue entries, each with the entries older than itself
   logic [ENTRIES-1:0]                 queue_valid;
   logic [ENTRIES-1:0]                 queue_fresh;
+  logic [ENTRIES-1:0][ENTRIES-1:0]    queue_older;
   logic [ENTRIES-1:0][1:0]            queue_macro;
   logic [ENTRIES-1:0][7:0]            queue_word;
   logic [ENTRIES-1:0][2:0]            queue_count;
@@ -75,7 +77,7 @@ module bm_free_engine (
   logic [ENTRIES-1:0][3:0][1:0]       queue_free_lane;
   logic [ENTRIES-1:0][3:0][5:0]       queue_free_index;
 
-  // Port pipeline: read, capture, modify, account
+  // Port pipeline: read, capture, modify, account, record
   logic                               read_valid;
   logic [1:0]                         read_op;
   logic [1:0]                         read_macro;
@@ -106,11 +108,13 @@ module bm_free_engine (
   logic [7:0]                         modify_word;
   logic [1:0]                         modify_lane;
   logic [1:0]                         modify_pool;
-  logic [2:0]                         modify_count;
   logic [3:0]                         modify_lanes;
   logic [3:0][1:0]                    modify_lane_pool;
-  logic [3:0][1:0]                    modify_free_lane;
-  logic [3:0][5:0]                    modify_free_index;
+  logic [3:0]                         modify_retire_lane;
+  logic [3:0][3:0]                    modify_free_lane;
+  logic [3:0][7:0]                    modify_free_high;
+  logic [3:0][7:0]                    modify_free_low;
+  logic [3:0][2:0]                    modify_lane_frees;
   logic [255:0]                       modify_data;
 
   logic                               account_valid;
@@ -122,22 +126,28 @@ module bm_free_engine (
   logic [3:0]                         account_lanes;
   logic [3:0][1:0]                    account_lane_pool;
   logic [3:0][2:0]                    account_frees;
-  logic [3:0][3:0][4:0]               account_old;
-  logic [3:0][3:0][4:0]               account_new;
+  logic [3:0][7:0][3:0]               account_old;
+  logic [3:0][7:0][3:0]               account_new;
+
+  logic                               record_valid;
+  logic [1:0]                         record_next_macro;
+  logic [7:0]                         record_next_word;
+  logic [3:0][1:0]                    record_next_kind;
+  logic [3:0][1:0]                    record_next_pool;
 
   // Move queue, oldest record first
-  logic [2:0]                         move_count;
+  logic [3:0]                         move_count;
   logic [RECORDS-1:0][1:0]            record_macro;
   logic [RECORDS-1:0][7:0]            record_word;
   logic [RECORDS-1:0][3:0][1:0]       record_kind;
   logic [RECORDS-1:0][3:0][1:0]       record_pool;
 
-  // Count the writes that may still add a record
+  // Hold back writes while the move queue could overflow
   logic [2:0] writes_in_flight;
   logic       move_room;
 
   always_comb begin
-    writes_in_flight = '0;
+    writes_in_flight = 3'(record_valid);
     if (read_valid && read_op != OP_FETCH) begin
       writes_in_flight = writes_in_flight + 3'd1;
     end
@@ -152,9 +162,9 @@ module bm_free_engine (
     end
   end
 
-  assign move_room = 4'(move_count) + 4'(writes_in_flight) < 4'(RECORDS);
+  assign move_room = move_count + 4'(writes_in_flight) < 4'(RECORDS);
 
-  // Words that a read started in the next cycle must avoid
+  // A read started next cycle must avoid the macro written then and a word still to be written
   function automatic logic port_blocked(input logic [1:0] macro);
     return capture_valid && capture_op != OP_FETCH && capture_macro == macro;
   endfunction
@@ -163,15 +173,17 @@ module bm_free_engine (
     return read_valid && read_op != OP_FETCH && read_macro == macro && read_word == word;
   endfunction
 
-  // Select one operation for the port
+  // Select one operation: fetch, then write-back, then the oldest ready entry
   logic                 fetch_ready;
   logic [3:0]           retire_ready;
   logic [ENTRIES-1:0]   entry_ready;
   logic [ENTRIES-1:0]   entry_select;
   logic [3:0]           retire_select;
   logic                 entry_taken;
+  logic                 retire_taken;
 
   assign fetch_ready = fetch_valid && !port_blocked(fetch_block[1:0]);
+  assign fetch_issue = fetch_ready;
 
   for (genvar pool = 0; pool < 4; pool++) begin : g_retire_ready
     assign retire_ready[pool] = retire_valid[pool] && move_room
@@ -179,178 +191,145 @@ module bm_free_engine (
                              && !word_blocked(retire_block[pool][1:0], retire_block[pool][11:4]);
   end
 
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry_ready
-    logic older_same_word;
-
-    always_comb begin
-      older_same_word = 1'b0;
-      for (int older = 0; older < entry; older++) begin
-        if (queue_valid[older] && queue_macro[older] == queue_macro[entry]
-            && queue_word[older] == queue_word[entry]) begin
-          older_same_word = 1'b1;
-        end
-      end
-    end
-
-    assign entry_ready[entry] = queue_valid[entry] && move_room && !older_same_word
-                             && (queue_count[entry] == 3'd4 || !queue_fresh[entry])
-                             && !port_blocked(queue_macro[entry])
-                             && !word_blocked(queue_macro[entry], queue_word[entry]);
-  end
-
   always_comb begin
-    fetch_issue   = fetch_ready;
     retire_select = '0;
-    entry_select  = '0;
     if (!fetch_ready) begin
       for (int pool = 3; pool >= 0; pool--) begin
         if (retire_ready[pool]) begin
           retire_select = 4'b0001 << pool;
         end
       end
-      if (retire_select == '0) begin
-        for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-          if (entry_ready[entry]) begin
-            entry_select = ENTRIES'(1) << entry;
-          end
-        end
-      end
     end
   end
 
   assign retire_issue = retire_select;
-  assign entry_taken  = |entry_select;
+  assign retire_taken = retire_select != '0;
 
-  // Merge the free into an entry of its word, or open a new one
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry_ready
+    logic [ENTRIES-1:0] same_word;
+
+    for (genvar other = 0; other < ENTRIES; other++) begin : g_same_word
+      assign same_word[other] = queue_valid[other] && queue_macro[other] == queue_macro[entry]
+                             && queue_word[other] == queue_word[entry];
+    end
+
+    // Hold an entry that may take the free at F1 in this cycle
+    assign entry_ready[entry] = queue_valid[entry] && move_room
+                             && (same_word & queue_older[entry]) == '0
+                             && (queue_count[entry] == 3'd4 || !queue_fresh[entry] || !free_waiting
+                                 || queue_macro[entry] != free_block[1:0] || queue_word[entry] != free_block[11:4])
+                             && !port_blocked(queue_macro[entry])
+                             && !word_blocked(queue_macro[entry], queue_word[entry]);
+
+    assign entry_select[entry] = !fetch_ready && !retire_taken && entry_ready[entry]
+                              && (entry_ready & queue_older[entry]) == '0;
+  end
+
+  assign entry_taken = entry_select != '0;
+
+  // Merge the free into the entry of its word that took a free last cycle, which
+  // is never selected, or open an entry in a free place
   logic [1:0]         free_macro;
   logic [7:0]         free_word;
   logic [1:0]         free_lane;
-  logic [ENTRIES-1:0] merge_match;
   logic [ENTRIES-1:0] merge_select;
+  logic [ENTRIES-1:0] open_select;
   logic               merge;
-  logic [2:0]         queue_used;
-  logic               open_entry;
+  logic               offer;
 
-  assign free_macro = free_block[1:0];
-  assign free_word  = free_block[11:4];
-  assign free_lane  = free_block[3:2];
+  assign free_macro  = free_block[1:0];
+  assign free_word   = free_block[11:4];
+  assign free_lane   = free_block[3:2];
+  assign free_accept = queue_valid != '1;
+  assign offer       = free_valid && free_accept;
 
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_merge_match
-    assign merge_match[entry] = free_valid && queue_valid[entry] && !entry_select[entry]
-                             && queue_macro[entry] == free_macro && queue_word[entry] == free_word
-                             && queue_count[entry] != 3'd4;
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_merge_select
+    assign merge_select[entry] = offer && queue_valid[entry] && queue_fresh[entry]
+                              && queue_macro[entry] == free_macro && queue_word[entry] == free_word
+                              && queue_count[entry] != 3'd4;
   end
 
-  always_comb begin
-    merge_select = '0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (merge_match[entry]) begin
-        merge_select = ENTRIES'(1) << entry;
-      end
-    end
-    queue_used = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      queue_used = queue_used + 3'(queue_valid[entry]);
-    end
-  end
+  assign merge = merge_select != '0;
 
-  assign merge       = |merge_select;
-  assign open_entry  = free_valid && !merge && (queue_used != 3'(ENTRIES) || entry_taken);
-  assign free_accept = free_valid && (merge || open_entry);
-
-  // Build the next queue: merge in place, close the gap, append at the end
-  logic [ENTRIES-1:0]             next_valid;
-  logic [ENTRIES-1:0]             next_fresh;
-  logic [ENTRIES-1:0][1:0]        next_macro;
-  logic [ENTRIES-1:0][7:0]        next_word;
-  logic [ENTRIES-1:0][2:0]        next_count;
-  logic [ENTRIES-1:0][3:0]        next_lanes;
-  logic [ENTRIES-1:0][3:0][1:0]   next_lane_pool;
-  logic [ENTRIES-1:0][3:0][1:0]   next_free_lane;
-  logic [ENTRIES-1:0][3:0][5:0]   next_free_index;
-
-  always_comb begin
-    logic [ENTRIES-1:0] kept;
-    int                 slot;
-
-    kept            = queue_valid & ~entry_select;
-    next_valid      = '0;
-    next_fresh      = '0;
-    next_macro      = queue_macro;
-    next_word       = queue_word;
-    next_count      = queue_count;
-    next_lanes      = queue_lanes;
-    next_lane_pool  = queue_lane_pool;
-    next_free_lane  = queue_free_lane;
-    next_free_index = queue_free_index;
-    slot            = 0;
-
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (kept[entry]) begin
-        next_valid[slot]      = 1'b1;
-        next_macro[slot]      = queue_macro[entry];
-        next_word[slot]       = queue_word[entry];
-        next_count[slot]      = queue_count[entry];
-        next_lanes[slot]      = queue_lanes[entry];
-        next_lane_pool[slot]  = queue_lane_pool[entry];
-        next_free_lane[slot]  = queue_free_lane[entry];
-        next_free_index[slot] = queue_free_index[entry];
-        if (merge_select[entry]) begin
-          next_fresh[slot]                              = 1'b1;
-          next_count[slot]                              = queue_count[entry] + 3'd1;
-          next_lanes[slot][free_lane]                   = 1'b1;
-          next_lane_pool[slot][free_lane]               = free_pool;
-          next_free_lane[slot][queue_count[entry][1:0]]  = free_lane;
-          next_free_index[slot][queue_count[entry][1:0]] = free_index;
-        end
-        slot = slot + 1;
-      end
-    end
-
-    if (open_entry) begin
-      next_valid[slot]              = 1'b1;
-      next_fresh[slot]              = 1'b1;
-      next_macro[slot]              = free_macro;
-      next_word[slot]               = free_word;
-      next_count[slot]              = 3'd1;
-      next_lanes[slot]              = 4'b0001 << free_lane;
-      next_lane_pool[slot]          = {4{free_pool}};
-      next_free_lane[slot][0]       = free_lane;
-      next_free_index[slot][0]      = free_index;
-    end
-  end
+  bm_find_first #(
+    .WIDTH       (ENTRIES),
+    .INDEX_WIDTH (2)
+  ) u_open (
+    .bits    (~queue_valid & {ENTRIES{offer && !merge}}),
+    .found   (),
+    .one_hot (open_select),
+    .index   ()
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_valid <= '0;
       queue_fresh <= '0;
     end else begin
-      queue_valid <= next_valid;
-      queue_fresh <= next_fresh;
+      queue_valid <= (queue_valid & ~entry_select) | open_select;
+      queue_fresh <= merge_select | open_select;
     end
   end
 
-  logic queue_clk;
+  // A new entry is younger than every entry still in the queue
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (open_select[entry]) begin
+        queue_older[entry] <= queue_valid & ~entry_select;
+      end else begin
+        queue_older[entry] <= queue_older[entry] & ~open_select;
+      end
+    end
+  end
 
-  bm_clock_gate u_queue_gate (
-    .clk         (clk),
-    .enable      (rst || entry_taken || free_accept),
-    .test_enable (scan_en),
-    .gated_clk   (queue_clk)
-  );
+  // Write each entry in place
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic                 entry_clk;
+    logic [1:0]           macro;
+    logic [7:0]           word;
+    logic [2:0]           count;
+    logic [3:0]           lanes;
+    logic [3:0][1:0]      lane_pool;
+    logic [3:0][1:0]      free_lanes;
+    logic [3:0][5:0]      free_indexes;
 
-  always_ff @(posedge queue_clk) begin
-    queue_macro      <= next_macro;
-    queue_word       <= next_word;
-    queue_count      <= next_count;
-    queue_lanes      <= next_lanes;
-    queue_lane_pool  <= next_lane_pool;
-    queue_free_lane  <= next_free_lane;
-    queue_free_index <= next_free_index;
+    assign queue_macro[entry]      = macro;
+    assign queue_word[entry]       = word;
+    assign queue_count[entry]      = count;
+    assign queue_lanes[entry]      = lanes;
+    assign queue_lane_pool[entry]  = lane_pool;
+    assign queue_free_lane[entry]  = free_lanes;
+    assign queue_free_index[entry] = free_indexes;
+
+    bm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst || merge_select[entry] || open_select[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (open_select[entry]) begin
+        macro           <= free_macro;
+        word            <= free_word;
+        count           <= 3'd1;
+        lanes           <= 4'b0001 << free_lane;
+        lane_pool       <= {4{free_pool}};
+        free_lanes[0]   <= free_lane;
+        free_indexes[0] <= free_index;
+      end else begin
+        count                        <= count + 3'd1;
+        lanes[free_lane]             <= 1'b1;
+        lane_pool[free_lane]         <= free_pool;
+        free_lanes[count[1:0]]       <= free_lane;
+        free_indexes[count[1:0]]     <= free_index;
+      end
+    end
   end
 
   // Load the read stage with the selected operation
-  logic [1:0] retire_pool;
+  logic [1:0]  retire_pool;
+  logic [11:0] selected_block;
 
   always_comb begin
     retire_pool = '0;
@@ -361,63 +340,47 @@ module bm_free_engine (
     end
   end
 
+  assign selected_block = fetch_ready ? fetch_block : retire_block[retire_pool];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= fetch_issue || |retire_select || entry_taken;
+      read_valid <= fetch_ready || retire_taken || entry_taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_issue) begin
-      read_op         <= OP_FETCH;
-      read_macro      <= fetch_block[1:0];
-      read_word       <= fetch_block[11:4];
-      read_lane       <= fetch_block[3:2];
-      read_pool       <= fetch_pool;
-      read_lanes      <= 4'b0001 << fetch_block[3:2];
-      read_lane_pool  <= {4{fetch_pool}};
-      read_count      <= '0;
-    end else if (|retire_select) begin
-      read_op         <= OP_RETIRE;
-      read_macro      <= retire_block[retire_pool][1:0];
-      read_word       <= retire_block[retire_pool][11:4];
-      read_lane       <= retire_block[retire_pool][3:2];
-      read_pool       <= retire_pool;
-      read_lanes      <= 4'b0001 << retire_block[retire_pool][3:2];
-      read_lane_pool  <= {4{retire_pool}};
-      read_count      <= '0;
-    end else begin
-      read_op         <= OP_FREE;
-      read_macro      <= '0;
-      read_word       <= '0;
-      read_lane       <= '0;
-      read_pool       <= '0;
-      read_lanes      <= '0;
-      read_lane_pool  <= '0;
-      read_count      <= '0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (entry_select[entry]) begin
-          read_macro     <= queue_macro[entry];
-          read_word      <= queue_word[entry];
-          read_lanes     <= queue_lanes[entry];
-          read_lane_pool <= queue_lane_pool[entry];
-          read_count     <= queue_count[entry];
-        end
-      end
-    end
+    read_op         <= fetch_ready ? OP_FETCH : (retire_taken ? OP_RETIRE : OP_FREE);
+    read_macro      <= selected_block[1:0];
+    read_word       <= selected_block[11:4];
+    read_lane       <= selected_block[3:2];
+    read_pool       <= fetch_ready ? fetch_pool : retire_pool;
+    read_lanes      <= 4'b0001 << selected_block[3:2];
+    read_lane_pool  <= {4{fetch_ready ? fetch_pool : retire_pool}};
+    read_count      <= '0;
     read_free_lane  <= '0;
     read_free_index <= '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (entry_select[entry]) begin
-        read_free_lane  <= queue_free_lane[entry];
-        read_free_index <= queue_free_index[entry];
+    if (!fetch_ready && !retire_taken) begin
+      read_macro     <= '0;
+      read_word      <= '0;
+      read_lanes     <= '0;
+      read_lane_pool <= '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (entry_select[entry]) begin
+          read_macro      <= queue_macro[entry];
+          read_word       <= queue_word[entry];
+          read_lanes      <= queue_lanes[entry];
+          read_lane_pool  <= queue_lane_pool[entry];
+          read_count      <= queue_count[entry];
+          read_free_lane  <= queue_free_lane[entry];
+          read_free_index <= queue_free_index[entry];
+        end
       end
     end
   end
 
-  // Advance the capture and modify stages
+  // Capture stage: decode the positions to change while the macro reads
   always_ff @(posedge clk) begin
     if (rst) begin
       capture_valid <= 1'b0;
@@ -439,16 +402,40 @@ module bm_free_engine (
     capture_lane_pool  <= read_lane_pool;
     capture_free_lane  <= read_free_lane;
     capture_free_index <= read_free_index;
+
     modify_op          <= capture_op;
     modify_macro       <= capture_macro;
     modify_word        <= capture_word;
     modify_lane        <= capture_lane;
     modify_pool        <= capture_pool;
-    modify_count       <= capture_count;
     modify_lanes       <= capture_lanes;
     modify_lane_pool   <= capture_lane_pool;
-    modify_free_lane   <= capture_free_lane;
-    modify_free_index  <= capture_free_index;
+    modify_retire_lane <= (capture_op == OP_RETIRE) ? 4'b0001 << capture_lane : 4'b0000;
+    for (int index = 0; index < 4; index++) begin
+      if (capture_op == OP_FREE && 3'(index) < capture_count) begin
+        modify_free_lane[index] <= 4'b0001 << capture_free_lane[index];
+      end else begin
+        modify_free_lane[index] <= 4'b0000;
+      end
+      modify_free_high[index] <= 8'b0000_0001 << capture_free_index[index][5:3];
+      modify_free_low[index]  <= 8'b0000_0001 << capture_free_index[index][2:0];
+    end
+  end
+
+  // Frees per lane
+  logic [3:0][2:0] capture_lane_frees;
+
+  always_comb begin
+    capture_lane_frees = '0;
+    for (int index = 0; index < 4; index++) begin
+      if (capture_op == OP_FREE && 3'(index) < capture_count) begin
+        capture_lane_frees[capture_free_lane[index]] = capture_lane_frees[capture_free_lane[index]] + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    modify_lane_frees <= capture_lane_frees;
   end
 
   // Register the word read in the cycle before
@@ -465,27 +452,27 @@ module bm_free_engine (
     modify_data <= bitmap_rdata[capture_macro];
   end
 
-  // Apply the frees or the retired bitmap to the word
+  // Modify stage: clear the freed bits, or put the retired bitmap into its lane
   logic [3:0][63:0] old_lanes;
   logic [3:0][63:0] new_lanes;
-  logic [3:0][2:0]  lane_frees;
+  logic [63:0]      retired;
   logic             modify_write;
 
   assign old_lanes    = modify_data;
+  assign retired      = retire_bitmap[modify_pool];
   assign modify_write = modify_valid && modify_op != OP_FETCH;
 
-  always_comb begin
-    new_lanes  = old_lanes;
-    lane_frees = '0;
-    if (modify_op == OP_RETIRE) begin
-      new_lanes[modify_lane] = retire_bitmap[modify_pool];
-    end else if (modify_op == OP_FREE) begin
-      for (int index = 0; index < 4; index++) begin
-        if (3'(index) < modify_count) begin
-          new_lanes[modify_free_lane[index]][modify_free_index[index]] = 1'b0;
-          lane_frees[modify_free_lane[index]] = lane_frees[modify_free_lane[index]] + 3'd1;
-        end
-      end
+  for (genvar lane = 0; lane < 4; lane++) begin : g_new_lane
+    for (genvar position = 0; position < 64; position++) begin : g_bit
+      logic cleared;
+
+      assign cleared = (modify_free_lane[0][lane] && modify_free_high[0][position / 8] && modify_free_low[0][position % 8])
+                    || (modify_free_lane[1][lane] && modify_free_high[1][position / 8] && modify_free_low[1][position % 8])
+                    || (modify_free_lane[2][lane] && modify_free_high[2][position / 8] && modify_free_low[2][position % 8])
+                    || (modify_free_lane[3][lane] && modify_free_high[3][position / 8] && modify_free_low[3][position % 8]);
+
+      assign new_lanes[lane][position] = modify_retire_lane[lane] ? retired[position]
+                                       : old_lanes[lane][position] && !cleared;
     end
   end
 
@@ -507,9 +494,9 @@ module bm_free_engine (
 
   assign load_bitmap = old_lanes[modify_lane];
 
-  // Count free segments per 16-bit group, before and after
-  logic [3:0][3:0][4:0] old_groups;
-  logic [3:0][3:0][4:0] new_groups;
+  // Count free segments per 8-bit group, before and after
+  logic [3:0][7:0][3:0] old_groups;
+  logic [3:0][7:0][3:0] new_groups;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_count
     logic [63:0] segments;
@@ -523,14 +510,14 @@ module bm_free_engine (
       endcase
     end
 
-    for (genvar group = 0; group < 4; group++) begin : g_group
+    for (genvar group = 0; group < 8; group++) begin : g_group
       bm_group_count u_old (
-        .bits  (~old_lanes[lane][16*group +: 16] & segments[16*group +: 16]),
+        .bits  (~old_lanes[lane][8*group +: 8] & segments[8*group +: 8]),
         .count (old_groups[lane][group])
       );
 
       bm_group_count u_new (
-        .bits  (~new_lanes[lane][16*group +: 16] & segments[16*group +: 16]),
+        .bits  (~new_lanes[lane][8*group +: 8] & segments[8*group +: 8]),
         .count (new_groups[lane][group])
       );
     end
@@ -552,37 +539,40 @@ module bm_free_engine (
     account_pool      <= modify_pool;
     account_lanes     <= modify_lanes;
     account_lane_pool <= modify_lane_pool;
-    account_frees     <= lane_frees;
+    account_frees     <= modify_lane_frees;
     account_old       <= old_groups;
     account_new       <= new_groups;
   end
 
-  // Find each lane's crossing from its counts before and after
+  // Account stage: each lane's crossing from its counts before and after
   logic [3:0][6:0] old_free;
   logic [3:0][6:0] new_free;
   logic [3:0][1:0] lane_kind;
   logic [3:0][2:0] lane_clear;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_crossing
+    logic [1:0] pool;
     logic [6:0] segments;
     logic [6:0] threshold;
-    logic [1:0] pool;
+    logic [6:0] prior_free;
 
     assign pool           = account_lane_pool[lane];
-    assign segments       = 7'd64 >> ((pool == 2'd0) ? 0 : (pool == 2'd1) ? 1 : (pool == 2'd2) ? 3 : 4);
+    assign segments       = (pool == 2'd0) ? 7'd64 : (pool == 2'd1) ? 7'd32 : (pool == 2'd2) ? 7'd8 : 7'd4;
     assign threshold      = segments >> 2;
-    assign old_free[lane] = 7'(account_old[lane][0]) + 7'(account_old[lane][1])
-                          + 7'(account_old[lane][2]) + 7'(account_old[lane][3]);
-    assign new_free[lane] = 7'(account_new[lane][0]) + 7'(account_new[lane][1])
-                          + 7'(account_new[lane][2]) + 7'(account_new[lane][3]);
+    assign old_free[lane] = ((7'(account_old[lane][0]) + 7'(account_old[lane][1]))
+                           + (7'(account_old[lane][2]) + 7'(account_old[lane][3])))
+                          + ((7'(account_old[lane][4]) + 7'(account_old[lane][5]))
+                           + (7'(account_old[lane][6]) + 7'(account_old[lane][7])));
+    assign new_free[lane] = ((7'(account_new[lane][0]) + 7'(account_new[lane][1]))
+                           + (7'(account_new[lane][2]) + 7'(account_new[lane][3])))
+                          + ((7'(account_new[lane][4]) + 7'(account_new[lane][5]))
+                           + (7'(account_new[lane][6]) + 7'(account_new[lane][7])));
 
     // A retired block counts as full before its write-back
-    always_comb begin
-      logic [6:0] prior_free;
+    assign prior_free = (account_op == OP_RETIRE) ? 7'd0 : old_free[lane];
 
-      prior_free       = (account_op == OP_RETIRE) ? 7'd0 : old_free[lane];
+    always_comb begin
       lane_kind[lane] = MOVE_NONE;
-      lane_clear[lane] = '0;
       if (account_valid && account_op != OP_FETCH && account_lanes[lane]) begin
         if (new_free[lane] == segments && prior_free != segments) begin
           lane_kind[lane] = (prior_free < threshold) ? MOVE_RELEASE : MOVE_UNLINK;
@@ -590,18 +580,27 @@ module bm_free_engine (
           lane_kind[lane] = MOVE_LIST;
         end
       end
-      if (account_valid && account_op == OP_FREE) begin
-        lane_clear[lane] = account_frees[lane] - 3'(new_free[lane] - prior_free);
-      end
     end
+
+    assign lane_clear[lane] = (account_valid && account_op == OP_FREE)
+                            ? account_frees[lane] - 3'(new_free[lane] - prior_free) : 3'd0;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      clear_count <= '0;
+      clear_count  <= '0;
+      record_valid <= 1'b0;
     end else begin
-      clear_count <= lane_clear[0] + lane_clear[1] + lane_clear[2] + lane_clear[3];
+      clear_count  <= lane_clear[0] + lane_clear[1] + lane_clear[2] + lane_clear[3];
+      record_valid <= lane_kind != '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    record_next_macro <= account_macro;
+    record_next_word  <= account_word;
+    record_next_kind  <= lane_kind;
+    record_next_pool  <= account_lane_pool;
   end
 
   for (genvar pool = 0; pool < 4; pool++) begin : g_add
@@ -611,15 +610,11 @@ module bm_free_engine (
   assign add_count = old_free[account_lane];
 
   // Queue the record of the word's crossings
-  logic record_push;
-
-  assign record_push = |lane_kind;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       move_count <= '0;
     end else begin
-      move_count <= move_count + 3'(record_push) - 3'(move_done);
+      move_count <= move_count + 4'(record_valid) - 4'(move_done);
     end
   end
 
@@ -635,7 +630,7 @@ module bm_free_engine (
     shifted_word  = record_word;
     shifted_kind  = record_kind;
     shifted_pool  = record_pool;
-    tail          = move_count;
+    tail          = 3'(move_count);
     if (move_done) begin
       for (int record = 0; record < RECORDS - 1; record++) begin
         shifted_macro[record] = record_macro[record + 1];
@@ -643,19 +638,19 @@ module bm_free_engine (
         shifted_kind[record]  = record_kind[record + 1];
         shifted_pool[record]  = record_pool[record + 1];
       end
-      tail = move_count - 3'd1;
+      tail = 3'(move_count - 4'd1);
     end
-    if (record_push) begin
-      shifted_macro[tail] = account_macro;
-      shifted_word[tail]  = account_word;
-      shifted_kind[tail]  = lane_kind;
-      shifted_pool[tail]  = account_lane_pool;
+    if (record_valid) begin
+      shifted_macro[tail] = record_next_macro;
+      shifted_word[tail]  = record_next_word;
+      shifted_kind[tail]  = record_next_kind;
+      shifted_pool[tail]  = record_next_pool;
     end
   end
 
   bm_clock_gate u_record_gate (
     .clk         (clk),
-    .enable      (rst || record_push || move_done),
+    .enable      (rst || record_valid || move_done),
     .test_enable (scan_en),
     .gated_clk   (record_clk)
   );
@@ -667,7 +662,7 @@ module bm_free_engine (
     record_pool  <= shifted_pool;
   end
 
-  assign move_valid = move_count != 3'd0;
+  assign move_valid = move_count != 4'd0;
   assign move_macro = record_macro[0];
   assign move_word  = record_word[0];
   assign move_kind  = record_kind[0];
@@ -682,32 +677,30 @@ module bm_free_engine (
   assign check_word  = check_block[11:4];
   assign check_lane  = check_block[3:2];
 
+  function automatic logic holds_free(input logic valid, input logic [1:0] op, input logic [1:0] macro,
+                                      input logic [7:0] word, input logic [3:0] lanes);
+    return valid && op == OP_FREE && macro == check_macro && word == check_word && lanes[check_lane];
+  endfunction
+
   always_comb begin
     check_busy = free_valid && free_block == check_block;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (queue_valid[entry] && queue_macro[entry] == check_macro && queue_word[entry] == check_word
-          && queue_lanes[entry][check_lane]) begin
+      if (holds_free(queue_valid[entry], OP_FREE, queue_macro[entry], queue_word[entry], queue_lanes[entry])) begin
         check_busy = 1'b1;
       end
     end
-    if (read_valid && read_op == OP_FREE && read_macro == check_macro && read_word == check_word
-        && read_lanes[check_lane]) begin
+    if (holds_free(read_valid, read_op, read_macro, read_word, read_lanes)
+        || holds_free(capture_valid, capture_op, capture_macro, capture_word, capture_lanes)
+        || holds_free(modify_valid, modify_op, modify_macro, modify_word, modify_lanes)
+        || holds_free(account_valid, account_op, account_macro, account_word, account_lanes)) begin
       check_busy = 1'b1;
     end
-    if (capture_valid && capture_op == OP_FREE && capture_macro == check_macro
-        && capture_word == check_word && capture_lanes[check_lane]) begin
-      check_busy = 1'b1;
-    end
-    if (modify_valid && modify_op == OP_FREE && modify_macro == check_macro
-        && modify_word == check_word && modify_lanes[check_lane]) begin
-      check_busy = 1'b1;
-    end
-    if (account_valid && account_op == OP_FREE && account_macro == check_macro
-        && account_word == check_word && account_lanes[check_lane]) begin
+    if (record_valid && record_next_macro == check_macro && record_next_word == check_word
+        && record_next_kind[check_lane] != MOVE_NONE) begin
       check_busy = 1'b1;
     end
     for (int record = 0; record < RECORDS; record++) begin
-      if (3'(record) < move_count && record_macro[record] == check_macro
+      if (4'(record) < move_count && record_macro[record] == check_macro
           && record_word[record] == check_word && record_kind[record][check_lane] != MOVE_NONE) begin
         check_busy = 1'b1;
       end
