@@ -71,8 +71,7 @@ module bm_backend #(
   output logic         ev_tx_packet
 );
 
-  logic        claim_want;
-  logic [3:0]  claim_bank;
+  logic [15:0] claim_hot;
   logic        claim_grant;
   logic [15:0] read_bank;
   logic [15:0] read_ok_fresh;
@@ -114,8 +113,7 @@ module bm_backend #(
     .job_space_ok    (job_space_ok),
     .stage_pop       (stage_pop),
     .stage_avail     (stage_avail),
-    .claim_want      (claim_want),
-    .claim_bank      (claim_bank),
+    .claim_hot       (claim_hot),
     .claim_grant     (claim_grant),
     .mem_wr_valid    (mem_wr_valid),
     .mem_wr_bank     (mem_wr_bank),
@@ -131,8 +129,7 @@ module bm_backend #(
     .rst            (rst),
     .cfg_credits    (cfg_credits),
     .mem_credit     (mem_credit),
-    .claim_want     (claim_want),
-    .claim_bank     (claim_bank),
+    .claim_hot      (claim_hot),
     .claim_grant    (claim_grant),
     .read_bank      (read_bank),
     .read_ok_fresh  (read_ok_fresh),

@@ -5,8 +5,7 @@ module bm_bank_credit (
   input  logic        rst,
   input  logic [3:0]  cfg_credits,
   input  logic [15:0] mem_credit,
-  input  logic        claim_want,
-  input  logic [3:0]  claim_bank,
+  input  logic [15:0] claim_hot,
   output logic        claim_grant,
   input  logic [15:0] read_bank,
   output logic [15:0] read_ok_fresh,
@@ -14,7 +13,6 @@ module bm_bank_credit (
 );
 
   logic [15:0] credit_return;
-  logic [15:0] claim_hot;
   logic [15:0] writable;
   logic [15:0] write_taken;
   logic [15:0] within_limit;
@@ -28,12 +26,6 @@ module bm_bank_credit (
       credit_return <= '0;
     else
       credit_return <= mem_credit;
-  end
-
-  // Decode the write lane's claim
-  always_comb begin
-    claim_hot = '0;
-    claim_hot[claim_bank] = claim_want;
   end
 
   // Grant the write ahead of reads

@@ -19,8 +19,7 @@ module bm_write_lane (
   input  logic [7:0]   stage_avail,
 
   // Bank credit
-  output logic         claim_want,
-  output logic [3:0]   claim_bank,
+  output logic [15:0]  claim_hot,
   input  logic         claim_grant,
 
   // Memory writes
@@ -254,6 +253,8 @@ module bm_write_lane (
   logic       next_ready_after_go;
   logic       want_next;
   logic       want_drop;
+  logic [3:0] want_bank;
+  logic [15:0] want_hot;
 
   assign owed_now = 8'(pops_left);
   assign owed_after_go = 8'(pops_left) + 8'd1;
@@ -279,17 +280,23 @@ module bm_write_lane (
     end
   end
 
+  // Register the claimed bank one-hot for the credit unit
+  assign want_bank = advance ? next_bank : chunk_bank;
+
+  always_comb begin
+    want_hot = '0;
+    want_hot[want_bank] = want_next && !want_drop;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       want <= 1'b0;
-      claim_want <= 1'b0;
+      claim_hot <= '0;
     end else begin
       want <= want_next;
-      claim_want <= want_next && !want_drop;
+      claim_hot <= want_hot;
     end
   end
-
-  assign claim_bank = chunk_bank;
 
   // Pop the segment's beats
   logic active_drop;
