@@ -24,8 +24,7 @@ module bm_write_lane_tb;
   logic [17:0]  job_seg_b;
   logic         job_space_ok;
 
-  logic         claim_want;
-  logic [3:0]   claim_bank;
+  logic [15:0]  claim_hot;
   logic         claim_grant;
   logic [15:0]  read_ok_fresh;
   logic [15:0]  read_ok_repeat;
@@ -67,8 +66,7 @@ module bm_write_lane_tb;
     .job_space_ok    (job_space_ok),
     .stage_pop       (stage_pop),
     .stage_avail     (stage_avail),
-    .claim_want      (claim_want),
-    .claim_bank      (claim_bank),
+    .claim_hot       (claim_hot),
     .claim_grant     (claim_grant),
     .mem_wr_valid    (mem_wr_valid),
     .mem_wr_bank     (mem_wr_bank),
@@ -87,8 +85,7 @@ module bm_write_lane_tb;
     .rst            (rst),
     .cfg_credits    (cfg_credits),
     .mem_credit     (mem_credit),
-    .claim_want     (claim_want),
-    .claim_bank     (claim_bank),
+    .claim_hot      (claim_hot),
     .claim_grant    (claim_grant),
     .read_bank      (16'd0),
     .read_ok_fresh  (read_ok_fresh),
