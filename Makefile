@@ -33,11 +33,16 @@ export SYNTH_SDC := constraints/func.sdc
 $(BUILD)/synth.sum: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk -- $(SYNTH_DONT_USE) $(LIBS_SLOW)
 
+# Synthesis reads a copy of the RTL, which the equivalence check reads too,
+# so that both stay on one version while the sources move on.
+SYNTH_RTL := $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+
 $(NETLIST): $(BUILD)/synth.sum
 	@echo "== synthesis"
-	@mkdir -p $(SYNTH_DIR)
+	@rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl
+	@cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	@start=$$(date +%s); \
-	$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	RTL_FILES="$(SYNTH_RTL)" $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	echo "synthesis: $$(( $$(date +%s) - start )) s" | tee $(SYNTH_DIR)/runtime.txt
 	@python3 scripts/count_cells.py $@ | tee $(SYNTH_DIR)/cells.txt
 
@@ -80,7 +85,7 @@ place: $(call stage_db,detail)
 
 # Equivalence of the last netlist of the CI flow with the RTL
 eqcheck: $(call stage_db,stitch)
-	$(EQUIVALENCE) $(BUILD)/stitch/$(DESIGN).v $(SYNTH_DIR)/stages $(BUILD)/eqcheck
+	RTL_FILES="$(SYNTH_RTL)" $(EQUIVALENCE) $(BUILD)/stitch/$(DESIGN).v $(SYNTH_DIR)/stages $(BUILD)/eqcheck
 
 # Early sign-off of the constraints and taps on the CI flow's layout
 early: $(call stage_db,stitch)
