@@ -486,6 +486,27 @@ module bm_allocator_tb;
       fail($sformatf("block retired although a free reached it, next got %05h",
                      log_segment[1][log_segment[1].size() - 1]));
     end
+
+    // Fill the next block, freeing one of its segments in the cycle of its last allocation
+    begin
+      logic [11:0] second;
+
+      allocate(1, 32 - 1);
+      second = log_segment[1][log_segment[1].size() - 1][17:6];
+      want_pool = 1;
+      queue_free_of({second, offset_of(4, 1)}, 1);
+      step();
+      want_pool = -1;
+      idle(3);
+      if (log_segment[1][log_segment[1].size() - 1][17:6] != second) begin
+        fail("the last allocation left its block");
+      end
+      allocate(1, 1);
+      if (log_segment[1][log_segment[1].size() - 1] != {second, offset_of(4, 1)}) begin
+        fail($sformatf("free beside the last allocation was lost, next got %05h",
+                       log_segment[1][log_segment[1].size() - 1]));
+      end
+    end
     audit("same_cycle");
     report("same_cycle", errors_before);
   endtask
@@ -538,6 +559,28 @@ module bm_allocator_tb;
         end
         step();
       end
+      idle(40);
+
+      // Free into the filled block and its neighbour in each of the three cycles after it fills
+      allocate(3, 4);
+      begin
+        logic [11:0] filled;
+        logic [11:0] partner;
+
+        filled  = log_segment[3][log_segment[3].size() - 1][17:6];
+        partner = filled ^ 12'h004;
+        if (block_pool[partner] == 3 && block_count[partner] == 4) begin
+          want_pool = 3;
+          step();
+          want_pool = -1;
+          queue_free_of({filled, offset_of(0, 3)}, 3);
+          step();
+          queue_free_of({partner, offset_of(2, 3)}, 3);
+          step();
+          queue_free_of({filled, offset_of(3, 3)}, 3);
+          step();
+        end
+      end
       want_pool = -1;
       idle(40);
 
@@ -555,6 +598,80 @@ module bm_allocator_tb;
     end
     audit("one_word");
     report("one_word", errors_before);
+  endtask
+
+  // A free to the list head in the cycles around its fetch
+  task automatic test_list_head();
+    int errors_before;
+
+    errors_before = errors;
+    $display("TEST list_head: free to the list head just before the pool fetches it, at each offset");
+    for (int offset = 0; offset <= 10; offset++) begin
+      logic [11:0] head_block;
+      logic [11:0] current_block;
+      int          handed;
+
+      reset_dut();
+      wait_ready("list_head");
+      allocate(3, 4 * 6);
+      head_block = log_segment[3][0][17:6];
+
+      // List the first block, then run the current block out and free into the head meanwhile
+      queue_free_of({head_block, offset_of(0, 3)}, 3);
+      idle(30);
+      current_block = log_segment[3][log_segment[3].size() - 1][17:6];
+      want_pool = 3;
+      for (int count = 0; count < 24; count++) begin
+        if (count == offset) begin
+          queue_free_of({head_block, offset_of(2, 3)}, 3);
+        end
+        step();
+      end
+      want_pool = -1;
+      allocate(3, 12);
+      handed = 0;
+      foreach (log_segment[3][position]) begin
+        if (log_segment[3][position] == {head_block, offset_of(0, 3)}
+            || log_segment[3][position] == {head_block, offset_of(2, 3)}) begin
+          handed++;
+        end
+      end
+      if (handed != 4) begin
+        fail($sformatf("offset %0d: the list head's two freed segments were handed out %0d times in all",
+                       offset, handed - 2));
+      end
+    end
+    audit("list_head");
+    report("list_head", errors_before);
+  endtask
+
+  // Two merged frees lift a full block past the threshold
+  task automatic test_merged_threshold();
+    int          errors_before;
+    logic [11:0] full_block;
+    int          reused;
+
+    errors_before = errors;
+    $display("TEST merged_threshold: two frees in consecutive cycles lift a full block past the threshold");
+    reset_dut();
+    wait_ready("merged_threshold");
+    allocate(2, 8 * 4);
+    full_block = log_segment[2][0][17:6];
+    queue_free_of({full_block, offset_of(5, 2)}, 2);
+    queue_free_of({full_block, offset_of(6, 2)}, 2);
+    idle(30);
+    allocate(2, 8 * 3);
+    reused = 0;
+    for (int position = 8 * 4; position < log_segment[2].size(); position++) begin
+      if (log_segment[2][position][17:6] == full_block) begin
+        reused++;
+      end
+    end
+    if (reused != 2) begin
+      fail($sformatf("the block lifted past the threshold served %0d allocations, expected 2", reused));
+    end
+    audit("merged_threshold");
+    report("merged_threshold", errors_before);
   endtask
 
   // Drain: one free a cycle into full blocks of one macro, four to a word, beside full-rate allocation
@@ -899,6 +1016,8 @@ module bm_allocator_tb;
     test_sequential();
     test_same_cycle();
     test_one_word();
+    test_list_head();
+    test_merged_threshold();
     test_drain();
     test_exhaust();
     test_repeat();
