@@ -655,15 +655,15 @@ module bm_allocator_tb;
     $display("TEST merged_threshold: two frees in consecutive cycles lift a full block past the threshold");
     reset_dut();
     wait_ready("merged_threshold");
-    allocate(2, 8 * 4);
-    full_block = log_segment[2][0][17:6];
-    queue_free_of({full_block, offset_of(5, 2)}, 2);
-    queue_free_of({full_block, offset_of(6, 2)}, 2);
+    allocate(3, 4 * 4);
+    full_block = log_segment[3][0][17:6];
+    queue_free_of({full_block, offset_of(1, 3)}, 3);
+    queue_free_of({full_block, offset_of(2, 3)}, 3);
     idle(30);
-    allocate(2, 8 * 3);
+    allocate(3, 4 * 3);
     reused = 0;
-    for (int position = 8 * 4; position < log_segment[2].size(); position++) begin
-      if (log_segment[2][position][17:6] == full_block) begin
+    for (int position = 4 * 4; position < log_segment[3].size(); position++) begin
+      if (log_segment[3][position][17:6] == full_block) begin
         reused++;
       end
     end
