@@ -3,11 +3,11 @@ Allocator
 
 Each pool owns two slots, and each slot holds one block with its bitmap in
 flip-flops (64, 32, 8 or 4 bits for pools 0 to 3). One slot is current and
-the other is next. A set bit is a segment in use. The pool's count of
-unreserved segments is the free bits of its active slots less the
-reservations not yet allocated. Reservations are taken off at once, while
-frees and newly loaded blocks are added one or two cycles late, so the
-count never exceeds what the slots hold. ``pool_free_one`` and
+the other is next. A set bit is a segment in use, and a bitmap reads as full
+after reset. The pool's count of unreserved segments is the free bits of its
+active slots less the reservations not yet allocated. Reservations are taken
+off at once, while frees and newly loaded blocks are added one or two cycles
+late, so the count never exceeds what the slots hold. ``pool_free_one`` and
 ``pool_free_two`` are registered from the count after this cycle's
 reservations.
 
@@ -30,23 +30,23 @@ F1      The head free is compared with the blocks of all eight slots
 At F1 a free to an active slot clears the bit and adds one to the count in
 the next cycle. A free to a retiring slot clears the bit and adds nothing.
 A free to a slot that is still fetching waits at F1. Every other free goes
-to the merge queue. A free whose bit is already clear, in a slot or in the
-bitmap macro, raises ``ev_free_clear`` and changes nothing.
+to the merge queue, and waits at F1 while all four entries are in use. A
+free whose bit is already clear, in a slot or in the bitmap macro, raises
+``ev_free_clear`` and changes nothing.
 
 The current slot is retired when it is full, the next slot is active and no
-free clears a bit of the current slot in that cycle. The slots swap roles,
-and the retired block is written back. A pool asks for a new block once its
-next slot is empty.
+free clears a bit of the current slot in that cycle. The slots then swap
+roles, the retired block is written back, and the pool asks for a new block.
 
 Bitmap port
 -----------
 
 The merge queue holds four entries of one bitmap word each, with up to four
-frees. A free joins an entry of its macro and word, or opens a new entry.
-An entry that took a free in the previous cycle waits, unless it is full, so
-that a run of frees to one word costs a single read-modify-write. One
-operation a cycle is selected, in the order fetch, write-back, oldest queue
-entry.
+frees. A free joins the entry of its word that took a free in the previous
+cycle, or opens a new entry. Such an entry is held back while the free at F1
+is for its word, unless it is full, so that a run of frees to one word costs
+a single read-modify-write. One operation a cycle is selected, in the order
+fetch, write-back, oldest ready entry.
 
 ===== ======== =================================================================
 Stage Name     Work
@@ -55,16 +55,17 @@ P0    select   Skips a word whose write is still ahead in P1, a macro that P2
                writes in the next cycle, and a write when the move queue could
                overflow
 P1    read     The macro reads the word
-P2    capture  The word is registered
+P2    capture  The word is registered, and the bits to change are decoded
 P3    modify   A write-back puts the slot's bitmap into its lane, frees clear
                their bits, and the word is written. A fetch loads its lane
-               into the slot. Free bits are counted per 16-bit group
+               into the slot. Free bits are counted per 8-bit group
 P4    account  Free counts before and after give each lane's crossing, the
                frees that found a clear bit, and a fetched block's count
 ===== ======== =================================================================
 
 A free to a retiring slot waits at F1 only in the cycle in which P3 writes
-that slot's lane.
+that slot's lane. The crossings of one word are registered as one record
+and join the move queue of eight records in the cycle after P4.
 
 Block lifecycle
 ---------------
@@ -74,30 +75,27 @@ macro holds two bits per block. The allocator writes only free (``00``) and
 owned (``11``), because the slots, the lists and the bitmap counts already
 tell a full, listed or in-use block apart.
 
-====================== ========================================= =============================
-Move                   Cause                                     Memory work
-====================== ========================================= =============================
-free to in use         Free block search for an empty slot       State word read and written
-listed to in use       Pop of the list head for an empty slot    Head descriptor read, bitmap
-                                                                 lane read through P0 to P3
-in use to full         Write-back in P3                          None beyond the bitmap word
-full to listed         Count rises from below to at least the    Two descriptor writes
-                       threshold
-listed to free         Count reaches all segments                Descriptors read and written,
-                                                                 state word written
-full to free           Count reaches all segments from below     State word read and written
+====================== ========================================= =========================== ======
+Move                   Cause                                     Memory work                 Cycles
+====================== ========================================= =========================== ======
+free to in use         Free block search for an empty slot       State word read and written 5
+listed to in use       Pop of the list head for an empty slot    Head descriptor read, lane  3
+                                                                 read through P0 to P3
+in use to full         Write-back in P3                          Bitmap word only            0
+full to listed         Count rises from below to at least the    Two descriptor writes, none 2 or 1
+                       threshold                                 into an empty list
+listed to free         Count reaches all segments                Descriptors read and        3 to 6
+                                                                 written, state word written
+full to free           Count reaches all segments from below     State word read and written 3
                        the threshold
-====================== ========================================= =============================
+====================== ========================================= =========================== ======
 
-P4 queues the moves of one word as one record in the five-entry move queue.
-The block engine takes them in order, one at a time. After a core reset it
-first writes all 128 state words as free. ``init_done`` rises once that
-sweep is done and all eight slots are active.
-
-A block search takes the lowest word that holds a free block, from a
-128-bit summary register that tracks every state write, and the lowest
-free block in that word. A fetched free block needs no bitmap read, and its
-slot is loaded with all segments free.
+The block engine does one move at a time, taking crossings and refills in
+turn, and the cycles above are its own. After a core reset it first writes
+all 128 state words as free, and ``init_done`` rises once all eight slots
+are then active. A search takes the lowest free block of the lowest word
+that a registered 128-bit summary marks, and loads the slot with all
+segments free, without a bitmap read.
 
 Lists
 -----
@@ -114,3 +112,11 @@ The head is popped only while no free to it is at F1, in the merge queue,
 in P1 to P4 or in the move queue. Its bitmap lane then holds every free
 that was taken before, and no crossing of that block can reach the move
 queue after the pop.
+
+Rates
+-----
+
+Frees at one a cycle, four to a bitmap word, use half of one macro's port.
+Frees to different words cost one read-modify-write each, at up to one a
+cycle over the four macros. A long run of crossings faster than about one
+in three cycles fills the move queue and holds frees back at F1.
