@@ -28,8 +28,8 @@ F1      The head free is compared with the blocks of all eight slots
 ======= ================================================================
 
 At F1 a free to an active slot clears the bit and adds one to the count in
-the next cycle. A free to a retiring slot clears the bit and adds nothing.
-A free to a slot that is still fetching waits at F1. Every other free goes
+the next cycle, a free to a retiring slot clears the bit and adds nothing,
+and a free to a slot that is still fetching waits. Every other free goes
 to the merge queue, and waits at F1 while all four entries are in use. A
 free whose bit is already clear, in a slot or in the bitmap macro, raises
 ``ev_free_clear`` and changes nothing.
@@ -109,9 +109,8 @@ tail write no descriptor. Removing a block from the middle reads and writes
 both neighbours.
 
 The head is popped only while no free to it is at F1, in the merge queue,
-in P1 to P4 or in the move queue. Its bitmap lane then holds every free
-that was taken before, and no crossing of that block can reach the move
-queue after the pop.
+in P1 to P4 or in the move queue, so its lane holds every earlier free and
+no crossing of it can reach the move queue after the pop.
 
 Rates
 -----
