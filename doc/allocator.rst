@@ -43,10 +43,9 @@ Bitmap port
 
 The merge queue holds four entries of one bitmap word each, with up to four
 frees. A free joins the entry of its word that took a free in the previous
-cycle, or opens a new entry. Such an entry is held back while the free at F1
-is for its word, unless it is full, so that a run of frees to one word costs
-a single read-modify-write. One operation a cycle is selected, in the order
-fetch, write-back, oldest ready entry.
+cycle, or opens one. Such an entry is held back while the free at F1 is for
+its word, unless it is full, so a run of frees to one word costs one
+read-modify-write. P0 takes a fetch, a write-back or the oldest ready entry.
 
 ===== ======== =================================================================
 Stage Name     Work
