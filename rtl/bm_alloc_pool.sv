@@ -64,8 +64,9 @@ module bm_alloc_pool #(
   logic [1:0][WIDTH-1:0]       free_one_hot;
   logic [1:0][INDEX_WIDTH-1:0] free_position;
 
-  // A slot that is not active reads as full, because its bitmap is set at reset
-  // and an empty or fetching slot is never picked while the count is honoured
+  // No state gate is needed here. The current slot reads as full after reset,
+  // and the next slot is picked only while it is active, because the count
+  // covers active slots alone.
   for (genvar slot = 0; slot < 2; slot++) begin : g_find
     assign view[slot] = ~bitmap[slot];
 
