@@ -8,6 +8,7 @@ include flow/config.mk
 include tools/tools.mk
 -include model/murphi/murphi.mk
 -include tb/tb.mk
+-include checks/checks.mk
 
 BUILD := build/flow
 CONFIG := signoff/$(DESIGN).toml
@@ -120,6 +121,8 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
 	$(MAKE) check-flow-fails
+	$(MAKE) xcheck scan-shift utilization
+	$(MAKE) checks-fail
 
 clean-flow:
 	rm -rf $(BUILD)
