@@ -74,6 +74,10 @@ full        Filled and written back, with fewer than ``REUSE_THRESHOLD`` free
 listed      In its pool's list of partly free blocks, waiting to be fetched
 =========== =====================================================================
 
+Only the free state is stored in the block state macro. The other three
+follow from the pool's slots, its list and the block's bitmap count, so a
+fetch or a write-back needs no state read-modify-write.
+
 Frees to blocks other than the current and next go to the free engine. It
 merges frees per bitmap word, which holds four blocks, takes the block's free
 count from the lane that it rewrites, and changes the block's state only
@@ -147,9 +151,10 @@ Reorder                256x128      8     Four macros per half form one 512-bit 
                                           Address slot[8:1], half slot[0]
 Segment bitmaps        256x256      4     Macro block[1:0], word block[11:4], 64-bit lane
                                           block[3:2]
-Block descriptors      2048x39      2     Macro block[0], word block[11:1]: pool and the
-                                          previous and next blocks of its list
-Block state            128x64       1     Word block[11:5], two bits per block
+Block descriptors      2048x39      2     Macro block[0], word block[11:1]: previous
+                                          block in bits 23:12, next in bits 11:0
+Block state            128x64       1     Word block[11:5], two bits per block: free
+                                          (00) or owned by a pool (11)
 Queue counters         256x64       1     Word queue, limit in bits 18:0
 Bank command queues    256x34       2     Both macros at one address form a 68-bit word
                                           of two read commands
@@ -358,7 +363,9 @@ reserved segment, returns ``alloc_segment`` with ``alloc_done`` exactly 2
 cycles later. ``free_valid`` with ``free_pool`` and ``free_segment`` frees a
 segment and is given only while ``free_ready`` (registered) is high. A free of
 a segment that is already free raises ``ev_free_clear``. ``init_done`` rises
-once the block state sweep after reset has finished. ``bm_bank_mapper`` maps
+once the block state sweep after reset has finished and every pool's two
+slots hold a block, about 175 cycles after reset, which the 256-cycle limit
+sweep covers. ``bm_bank_mapper`` maps
 a segment address to ``bank`` and ``address`` as the interface describes, and
 is combinational.
 
