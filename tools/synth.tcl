@@ -16,8 +16,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the design and the functional constraints
-read_rtl -top $design {*}$::env(RTL_FILES)
+# Read the design and the functional constraints. A configuration named in
+# SYNTH_CONFIG binds parameters below the top without touching the RTL.
+set rtl_options {}
+if {[info exists ::env(SYNTH_CONFIG)] && $::env(SYNTH_CONFIG) ne ""} {
+  lappend rtl_options -config $::env(SYNTH_CONFIG)
+}
+read_rtl -top $design {*}$rtl_options {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Build
