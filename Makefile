@@ -22,7 +22,7 @@ export TECH_LEF CELL_LEFS SRAM_LEFS SRAM_MASTERS SETRC TRACKS
 export CORE_UTILIZATION B0_UTILIZATION CORE_ASPECT CORE_MARGIN NORTH_KEEPOUT MACRO_CHANNEL MACRO_HALO
 export PIN_CEILING_WEST_EAST M7_STRIPS TAP_CELL TAP_DISTANCE SCAN_CHAINS PLACE_DENSITY
 
-.PHONY: synth floorplan place ci-flow eqcheck early check-floorplan check-floorplan-fails check-flow-fails ci clean-flow FORCE
+.PHONY: unit-slack synth floorplan place ci-flow eqcheck early check-floorplan check-floorplan-fails check-flow-fails ci clean-flow FORCE
 FORCE:
 
 # Synthesis
@@ -31,8 +31,13 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 export SYNTH_DIR
 export SYNTH_SDC := constraints/func.sdc
 
+# A SystemVerilog configuration in RTL_EXTRA, named here, can set a unit's
+# parameters for a trial build in a folder of its own (BUILD=...)
+SYNTH_CONFIG ?=
+export SYNTH_CONFIG
+
 $(BUILD)/synth.sum: FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk -- $(SYNTH_DONT_USE) $(LIBS_SLOW)
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk -- $(SYNTH_DONT_USE) $(LIBS_SLOW) $(SYNTH_CONFIG)
 
 # Synthesis reads a copy of the RTL, which the equivalence check reads too,
 # so that both stay on one version while the sources move on.
@@ -137,3 +142,7 @@ check-flow-fails: $(call stage_db,global)
 	@grep -q 'constraints: .*out_tstrb' $(BUILD)/broken_stitch/stitch.log || { tail -5 $(BUILD)/broken_stitch/stitch.log; \
 	  echo "the stitch stage failed for another reason"; exit 1; }
 	@echo "check-flow-fails: the missing port stopped the stage as expected"
+
+# Worst placed setup slack into and out of one unit, as UNIT=u_backend.u_bank_scheduler
+unit-slack: $(call stage_db,detail)
+	@INPUT_DB=$(call stage_db,detail) UNIT=$(UNIT) $(PNR) scripts/unit_slack.tcl 2>&1 | grep -E '^(unit_slack|Error)'
