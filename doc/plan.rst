@@ -285,6 +285,36 @@ Static IR drop                 3% of the supply per rail
 7,600 at 32). It is set within 8 to 32 to come nearest to 50,000 placed
 cells, and the counts are recorded in the run records.
 
+The first placement of the full design counted far more than planned, and the
+window cannot close the gap. The figures below come from the window run
+record (flow at commit ``b1208f1``, SS, ideal clocks), and the unit figures
+from each unit synthesized alone, so they do not add up exactly.
+
+==================================== ============ ==================================
+Item                                 Planned      Measured
+==================================== ============ ==================================
+Cells after placement (window 16)    50,000       87,204, plus 17,500 taps and
+                                                  end caps
+Cells after placement (8 and 32)     -3% to +7%   -3.5% and +8.3%
+Flip-flops                           14,000       25,211
+Buffers and inverters after          6,000        21,766
+placement
+Reorder buffer and egress            part of      about 28,000 (9,660 flip-flops)
+                                     11,000
+Headroom array and admission         17,000       19,581
+Allocator                            4,000        about 15,000 (free engine 10,000)
+Bank scheduler at 16                 4,000        4,090
+==================================== ============ ==================================
+
+Three things account for the gap. The reorder buffer's write buffers, packet
+records and egress skid entries hold 9,660 flip-flops, where the plan counted
+the 512-bit datapaths as logic only. The free engine computes exact free
+counts per lane before and after each merged write, which the plan's 4,000
+cells for the whole allocator did not cover. And about 12,000 of the
+flip-flops have no scan cell with a true output in the kit, so each takes an
+inverter. The window therefore stays at 16, the design is neither padded nor
+cut, and the planned size is the figure that is corrected here.
+
 The period leaves about 1,000 ps for logic and wire after 35 ps of
 uncertainty, 5% OCV and the flip-flops' clock-to-output and setup, so about
 15 cells of 65 ps each with wire. The port budgets leave, inside the block,
