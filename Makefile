@@ -21,8 +21,9 @@ export DESIGN THREADS RTL_FILES LIBS_SLOW LIBS_FAST LIBS_TYPICAL SYNTH_DONT_USE 
 export TECH_LEF CELL_LEFS SRAM_LEFS SRAM_MASTERS SETRC TRACKS
 export CORE_UTILIZATION B0_UTILIZATION CORE_ASPECT CORE_MARGIN NORTH_KEEPOUT MACRO_CHANNEL MACRO_HALO
 export PIN_CEILING_WEST_EAST M7_STRIPS TAP_CELL TAP_DISTANCE SCAN_CHAINS PLACE_DENSITY
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER HOLD_CELLS SETUP_MARGIN HOLD_MARGIN
 
-.PHONY: unit-slack synth floorplan place ci-flow eqcheck early check-floorplan check-floorplan-fails check-flow-fails ci clean-flow FORCE
+.PHONY: unit-slack clock-report synth floorplan place cts ci-flow eqcheck early check-floorplan check-floorplan-fails check-flow-fails ci clean-flow FORCE
 FORCE:
 
 # Synthesis
@@ -84,10 +85,13 @@ $(eval $(call stage,scan,$(call stage_db,grid),,))
 $(eval $(call stage,global,$(call stage_db,scan),flow/density.tcl,$(PLACE_DENSITY)))
 $(eval $(call stage,stitch,$(call stage_db,global),flow/checks.tcl,$(SCAN_CHAINS)))
 $(eval $(call stage,detail,$(call stage_db,stitch),flow/checks.tcl flow/density.tcl,))
+$(eval $(call stage,cts,$(call stage_db,detail),flow/chain_order.tcl flow/checks.tcl flow/density.tcl scripts/clock_report.tcl,\
+  $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_BUFFER) $(HOLD_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN)))
 
 floorplan: $(call stage_db,grid)
 ci-flow: $(call stage_db,stitch)
 place: $(call stage_db,detail)
+cts: $(call stage_db,cts)
 
 # Equivalence of the last netlist of the CI flow with the RTL
 eqcheck: $(call stage_db,stitch)
@@ -146,3 +150,10 @@ check-flow-fails: $(call stage_db,global)
 # Worst placed setup slack into and out of one unit, as UNIT=u_backend.u_bank_scheduler
 unit-slack: $(call stage_db,detail)
 	@INPUT_DB=$(call stage_db,detail) UNIT=$(UNIT) $(PNR) scripts/unit_slack.tcl 2>&1 | grep -E '^(unit_slack|Error)'
+
+# Clock tree figures of a stage from the tree on, as CLOCK_STAGE=route
+CLOCK_STAGE ?= cts
+clock-report: $(call stage_db,$(CLOCK_STAGE))
+	@REPORT_DIR=$(BUILD)/$(CLOCK_STAGE) INPUT_DB=$(call stage_db,$(CLOCK_STAGE)) $(PNR) scripts/clock_report.tcl 2>&1 \
+	  | grep -E '^(clocks|Error)'
+	@echo "table in $(BUILD)/$(CLOCK_STAGE)/clocks.rpt"

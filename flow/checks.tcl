@@ -5,6 +5,24 @@ with_output_to_variable setup_log {
   check_setup -verbose
 }
 puts -nonewline $setup_log
+
+# Once port delays name a reference pin on the tree, the layout tool lists
+# input ports that drive nothing as unconstrained endpoints. Such a port has
+# no path to constrain, so it is taken off the list, and any other entry stops
+# the stage.
+if {[regexp {Warning: There are [0-9]+ unconstrained endpoints\.\n((?:  [^\n]*\n?)*)} $setup_log section names]} {
+  set others {}
+  foreach name [split [string trim $names] \n] {
+    set name [string trim $name]
+    set port [$block findBTerm $name]
+    if {$port eq "NULL" || [$port getIoType] ne "INPUT" || [llength [[$port getNet] getITerms]]} {
+      lappend others $name
+    }
+  }
+  if {![llength $others]} {
+    set setup_log [string map [list $section {}] $setup_log]
+  }
+}
 if {[regexp {Warning: [^\n]*} $setup_log first]} {
   error "checks: $first"
 }

@@ -62,3 +62,19 @@ SCAN_CHAINS := 8
 
 # Placement
 PLACE_DENSITY := 0.62
+
+# Clock tree
+CTS_BUFFERS := BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
+CTS_MAX_SKEW := 30
+# Each SRAM clock pin gets a buffer of its own, fed from the tree net that
+# leads the registers driving the SRAM by about this much (ps) at FF, where
+# the SRAMs' 50 ps input hold binds. The lead is about 1.6 times as long at SS.
+SRAM_CLOCK_LEAD := 40
+SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
+
+# Timing repair from the clock tree on. The kit's HB delay cells, barred
+# elsewhere as thin cells, are freed for hold repair.
+HOLD_CELLS := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+SETUP_MARGIN := 10
+HOLD_MARGIN := 5
