@@ -268,9 +268,11 @@ free a segment that already holds another packet. The traffic manager is
 reset with ``core_rst_n``.
 
 The block takes a descriptor whenever ``deq_valid`` and ``deq_ready`` are
-both high, and holds the taken descriptors in order in a small stage of its
-own. A held dequeue waits there until every write command of its packet has
-been issued and the reorder buffer has room for the packet. It then returns the packet's units to its
+both high, and holds the taken descriptors in order in a stage of up to three
+entries. Taking a descriptor does not depend on its packet's writes. The
+oldest held dequeue waits until every write command of its packet has been
+issued and the reorder buffer has room for the packet, and the ones behind it
+wait in order. It then returns the packet's units to its
 queue's headroom and pushes the packet's read commands, so no read of a
 packet is issued before the last of its write commands. ``deq_ready`` is a
 flip-flop, low during a core reset and its sweep and while the stage is full.
