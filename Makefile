@@ -1,6 +1,7 @@
 # Tomatillo-BM build
 
 SHELL := /bin/bash
+.DELETE_ON_ERROR:
 .SHELLFLAGS := -eu -o pipefail -c
 .DEFAULT_GOAL := place
 
@@ -22,8 +23,9 @@ export TECH_LEF CELL_LEFS SRAM_LEFS SRAM_MASTERS SETRC TRACKS
 export CORE_UTILIZATION B0_UTILIZATION CORE_ASPECT CORE_MARGIN NORTH_KEEPOUT MACRO_CHANNEL MACRO_HALO
 export PIN_CEILING_WEST_EAST M7_STRIPS TAP_CELL TAP_DISTANCE SCAN_CHAINS PLACE_DENSITY
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER HOLD_CELLS SETUP_MARGIN HOLD_MARGIN
+export ROUTE_ADJUSTMENTS FILL_CELLS RCX_RULES
 
-.PHONY: unit-slack clock-report synth floorplan place cts ci-flow eqcheck early check-floorplan check-floorplan-fails check-flow-fails ci clean-flow FORCE
+.PHONY: unit-slack clock-report synth floorplan place cts route ci-flow eqcheck early check-floorplan check-floorplan-fails check-flow-fails ci clean-flow FORCE
 FORCE:
 
 # Synthesis
@@ -87,11 +89,14 @@ $(eval $(call stage,stitch,$(call stage_db,global),flow/checks.tcl,$(SCAN_CHAINS
 $(eval $(call stage,detail,$(call stage_db,stitch),flow/checks.tcl flow/density.tcl,))
 $(eval $(call stage,cts,$(call stage_db,detail),flow/chain_order.tcl flow/checks.tcl flow/density.tcl scripts/clock_report.tcl,\
   $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_BUFFER) $(HOLD_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN)))
+$(eval $(call stage,route,$(call stage_db,cts),flow/checks.tcl scripts/clock_report.tcl $(RCX_RULES),\
+  $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(HOLD_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN)))
 
 floorplan: $(call stage_db,grid)
 ci-flow: $(call stage_db,stitch)
 place: $(call stage_db,detail)
 cts: $(call stage_db,cts)
+route: $(call stage_db,route)
 
 # Equivalence of the last netlist of the CI flow with the RTL
 eqcheck: $(call stage_db,stitch)

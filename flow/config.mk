@@ -78,3 +78,14 @@ SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
 HOLD_CELLS := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 SETUP_MARGIN := 10
 HOLD_MARGIN := 5
+
+# Routing. The congestion map of the first global route put its hot spots on
+# the SRAM pin channels, where M2 and M3 carry the pin access, and over the
+# bitmap row, where M6 is the only horizontal layer left above the SRAMs. Pin
+# layers keep the most room for detailed routing and the top two the least.
+ROUTE_ADJUSTMENTS := M2 0.5 M3 0.3 M4-M5 0.25 M6-M7 0.1
+# Decap cells take most of the fill, so that the rows need about a tenth of
+# the instances that the filler cells alone would.
+FILL_CELLS := $(foreach size,x10 x6 x4 x2 x1,$(foreach vt,L R SL,DECAP$(size)_ASAP7_75t_$(vt))) \
+              $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules

@@ -91,15 +91,6 @@ class Plan:
         for left, right in zip(even, odd):
             x = self.pair(left, right, x, base, "reorder") + BACK_GAP
 
-        # Bitmaps: two pairs above the reorder buffer, under the north strip
-        bitmaps = self.group("fakeram7_256x256", 4)
-        pair_width = 2 * bitmaps[0]["w"] + self.channel
-        x = east - 2 * pair_width - BACK_GAP
-        bitmaps_left = x
-        y = self.ceiling - bitmaps[0]["h"]
-        x = self.pair(bitmaps[0], bitmaps[1], x, y, "bitmaps") + BACK_GAP
-        self.pair(bitmaps[2], bitmaps[3], x, y, "bitmaps")
-
         # Read command queues: one pair between the descriptors and the reorder buffer
         commands = self.group("fakeram7_256x34", 2)
         pair_width = 2 * commands[0]["w"] + self.channel
@@ -113,8 +104,24 @@ class Plan:
         self.put(queue, x, self.ceiling - queue["h"], "R0", "queue counters")
         x += queue["w"] + self.channel
         self.put(state, x, self.ceiling - state["h"], "R0", "block state")
-        if x + state["w"] + BACK_GAP > bitmaps_left:
-            sys.exit("macro_plan: block state runs into the bitmaps")
+        state_right = x + state["w"] + BACK_GAP
+
+        # Bitmaps: a row above the reorder buffer, under the north strip, each
+        # with a channel of its own on the west toward the allocator, and the
+        # room left east of the block state shared out among these channels.
+        # Two 256x256 pin edges in one shared channel overflowed at global
+        # route, and so did channels of the plain width that buses to the
+        # eastern bitmaps cross.
+        bitmaps = self.group("fakeram7_256x256", 4)
+        channel = (east - state_right) / 4 - bitmaps[0]["w"]
+        if channel < self.channel:
+            sys.exit(f"macro_plan: bitmap channels of {channel:.1f} um are below {self.channel:.1f} um")
+        x = state_right
+        y = self.ceiling - bitmaps[0]["h"]
+        for macro in bitmaps:
+            x += channel
+            self.put(macro, x, y, "R0", "bitmaps")
+            x += macro["w"]
 
     def box(self, macro, grow=0.0):
         return (macro["x"] - grow, macro["y"] - grow,

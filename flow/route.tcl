@@ -1,0 +1,89 @@
+# Global and detailed routing
+
+set design $::env(DESIGN)
+set out $::env(STAGE_DIR)
+set fast_corner 1
+set ::clock_tree_built 1
+source flow/open.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+
+# Set layer adjustments
+foreach {layers share} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $share
+}
+
+# Route globally and stop on any overflow
+with_output_to_variable route_log {
+  global_route -congestion_report_file $out/congestion.rpt -verbose
+}
+puts -nonewline $route_log
+if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed} $route_log -> edges]} {
+  error "route: global route overflows on $edges gcell edges, see $out/congestion.rpt"
+}
+puts "route: global route without overflow"
+
+# Repair setup and hold on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_remap -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Check antennas. The kit's LEF states no antenna rules, so a count above
+# zero means that the rules have changed and repair must be set up.
+set antennas [check_antennas -report_file $out/antennas.rpt]
+puts "route: $antennas antenna violations"
+if {$antennas} {
+  error "route: $antennas antenna violations, see $out/antennas.rpt"
+}
+
+# Route in detail and count what is left
+proc route_and_count {report_file} {
+  detailed_route -output_drc $report_file -verbose 1
+  set markers 0
+  if {[file exists $report_file]} {
+    set report [open $report_file]
+    set markers [regexp -all -line {^violation type} [read $report]]
+    close $report
+  }
+  puts "route: $markers router violations"
+  if {$markers} {
+    error "route: $markers router violations, see $report_file"
+  }
+}
+route_and_count $out/drc.rpt
+
+# Fill the rows, largest cells first, and route again to see that the fill
+# broke no spacing to the wires
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+route_and_count $out/drc_filled.rpt
+set cells_legal 1
+source flow/checks.tcl
+
+write_db $out/$design.odb
+write_def $out/$design.def
+write_verilog $out/$design.v
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/hold.rpt
+report_checks -path_delay max -scenes slow -format end -group_path_count 1 -digits 1
+report_checks -path_delay min -scenes fast -format end -group_path_count 1 -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+source scripts/clock_report.tcl
