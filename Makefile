@@ -25,7 +25,7 @@ export PIN_CEILING_WEST_EAST M7_STRIPS TAP_CELL TAP_DISTANCE SCAN_CHAINS PLACE_D
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER HOLD_CELLS SETUP_MARGIN HOLD_MARGIN
 export ROUTE_ADJUSTMENTS FILL_CELLS RCX_RULES
 
-.PHONY: unit-slack clock-report synth floorplan place cts route ci-flow eqcheck early check-floorplan check-floorplan-fails check-flow-fails ci clean-flow FORCE
+.PHONY: unit-slack clock-report synth floorplan place cts route final gds layout-image signoff ci-flow eqcheck early check-floorplan check-floorplan-fails check-flow-fails ci clean-flow FORCE
 FORCE:
 
 # Synthesis
@@ -91,12 +91,49 @@ $(eval $(call stage,cts,$(call stage_db,detail),flow/chain_order.tcl flow/checks
   $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_BUFFER) $(HOLD_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN)))
 $(eval $(call stage,route,$(call stage_db,cts),flow/checks.tcl scripts/clock_report.tcl $(RCX_RULES),\
   $(ROUTE_ADJUSTMENTS) $(FILL_CELLS) $(HOLD_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN)))
+$(eval $(call stage,final,$(call stage_db,route),flow/checks.tcl,))
 
 floorplan: $(call stage_db,grid)
 ci-flow: $(call stage_db,stitch)
 place: $(call stage_db,detail)
 cts: $(call stage_db,cts)
 route: $(call stage_db,route)
+
+# GDS from the final DEF with the kit's cell layouts. The SRAMs have no
+# layout in the kit and stay empty cells.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FINAL_DEF := $(BUILD)/final/$(DESIGN).def
+FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
+FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL_GDS): $(call stage_db,final) scripts/gds_merge.py
+	@echo "== gds"
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py $(FINAL_DEF) --top $(DESIGN) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --gds $(CELL_GDS) --empty $(SRAM_MASTERS) -o $@ \
+	  2>&1 | grep -v '^Warning' | tee $(BUILD)/final/gds.log
+
+final: $(FINAL_GDS)
+gds: $(FINAL_GDS)
+
+# Sign-off: every stage to GDS, the sign-off command on the whole
+# configuration, then the project's own checks on the final netlist and
+# layout. Every step runs, and the target fails at the end if any failed.
+signoff: $(FINAL_GDS)
+	@failed=""; \
+	signoff run $(CONFIG) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory xcheck NETLIST=$(FINAL_NETLIST) || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST) || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory slvt-share || failed="$$failed slvt-share"; \
+	$(MAKE) --no-print-directory utilization || failed="$$failed utilization"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: the sign-off command and the project's checks passed"
+
+# The README's picture, from the final DEF
+LAYOUT_IMAGE_WIDTH := 900
+layout-image: $(call stage_db,final)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=doc/layout.png LAYOUT_IMAGE_WIDTH=$(LAYOUT_IMAGE_WIDTH) \
+	  openroad -no_init -no_splash -exit scripts/layout_image.tcl 2>&1 | grep -E '^(layout_image|Error|\[ERROR)'
 
 # Equivalence of the last netlist of the CI flow with the RTL
 eqcheck: $(call stage_db,stitch)
