@@ -67,13 +67,29 @@
   "bench": {
     "top": "tomatillo_bm_tb",
     "files": [
+      "tb/bm_tb_pkg.sv",
+      "tb/bm_memory_model.sv",
+      "tb/bm_traffic_manager.sv",
+      "tb/bm_egress_sink.sv",
+      "tb/bm_ingress_source.sv",
+      "tb/bm_ahb_master.sv",
+      "tb/bm_scoreboard.sv",
       "tb/tomatillo_bm_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=buffer_full",
+      "+test=lengths",
+      "+test=tag_wrap",
+      "+test=backpressure",
+      "+test=ahb",
+      "+test=single"
     ]
   },
   "spec": "doc/plan.rst",

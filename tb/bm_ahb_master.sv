@@ -21,13 +21,33 @@ module bm_ahb_master
   localparam int WAIT_LIMIT = 2000;
 
   int     errors;
+  int     failures [string];
   longint transfers;
   longint unsigned rng;
   bit     busy;
 
+  // Requests from the test, served in order
+  ahb_request_t  request;
+  ahb_request_t  second_request;
+  ahb_response_t response;
+  ahb_response_t second_response;
+  bit            pair;
+  int            requested;
+  int            served;
+
+  task automatic report_failures();
+    foreach (failures[kind]) $display("failed %0d times: ahb: %s", failures[kind], kind);
+  endtask
+
+  // Print the first few failures of each kind, count them all
   task automatic fail(input string message);
+    string kind;
+    kind = message_kind(message);
     errors++;
-    $error("ahb: %s", message);
+    if (!failures.exists(kind)) failures[kind] = 0;
+    failures[kind]++;
+    if (failures[kind] <= 3) $display("ERROR %s", $sformatf("ahb: %s", message));
+    if (failures[kind] == 3) $display("ERROR ahb: further failures of this kind are counted, not printed");
   endtask
 
   task automatic drive_idle();
@@ -143,6 +163,9 @@ module bm_ahb_master
     errors = 0;
     transfers = 0;
     busy = 0;
+    requested = 0;
+    served = 0;
+    pair = 0;
     rng = rng_seed(1, 5);
     ahb_hsel = 0;
     ahb_htrans = HTRANS_IDLE;
@@ -150,6 +173,12 @@ module bm_ahb_master
     ahb_hwrite = 0;
     ahb_hsize = 3'd2;
     ahb_hwdata = '0;
+    forever begin
+      wait (requested != served);
+      if (pair) transfer_pair(request, second_request, response, second_response);
+      else transfer(request, response);
+      served++;
+    end
   end
 
 endmodule

@@ -39,6 +39,7 @@ module bm_memory_model
     int         beats;
     bit         ready;
     longint     ready_cycle;
+    longint     finish;
   } return_t;
 
   // Settings from the test
@@ -67,6 +68,7 @@ module bm_memory_model
   logic [511:0] read_beats [longint];
   bit     streaming;
   int     stream_beat;
+  longint stream_end;
   logic [511:0] next_rdata;
   logic   next_rvalid;
   logic   next_rlast;
@@ -79,14 +81,26 @@ module bm_memory_model
   longint cycle;
   longint next_id;
   bit     armed;
+  bit     debug;
   bit     in_reset;
   int     errors;
+  int     failures [string];
   longint write_count;
   longint read_count;
 
+  task automatic report_failures();
+    foreach (failures[kind]) $display("failed %0d times: memory: %s", failures[kind], kind);
+  endtask
+
+  // Print the first few failures of each kind, count them all
   task automatic fail(input string message);
+    string kind;
+    kind = message_kind(message);
     errors++;
-    $error("memory: %s (cycle %0d)", message, cycle);
+    if (!failures.exists(kind)) failures[kind] = 0;
+    failures[kind]++;
+    if (failures[kind] <= 3) $display("ERROR %s", $sformatf("memory: %s (cycle %0d)", message, cycle));
+    if (failures[kind] == 3) $display("ERROR memory: further failures of this kind are counted, not printed");
   endtask
 
   // Reset every queue and flag
@@ -217,10 +231,15 @@ module bm_memory_model
         if (!written[unit_index(mem_rd_bank, mem_rd_addr + 14'(k))])
           fail($sformatf("read of bank %0d address 0x%0h, never written since reset",
                          mem_rd_bank, mem_rd_addr + 14'(k)));
-      foreach (returns[i])
-        if (slots_overlap(returns[i].tag, returns[i].beats, mem_rd_tag, int'(mem_rd_beats) + 1))
-          fail($sformatf("read tag %0d of %0d beats overlaps tag %0d of a read in flight",
+      // Slots of beats that the block had not yet received when it issued this read
+      // must not be given out again.
+      foreach (returns[i]) begin
+        int done;
+        done = (i == 0 && streaming && stream_beat > 1) ? stream_beat - 1 : 0;
+        if (slots_overlap(returns[i].tag + 9'(done), returns[i].beats - done, mem_rd_tag, int'(mem_rd_beats) + 1))
+          fail($sformatf("read tag %0d of %0d beats overlaps slots still awaited by the read of tag %0d",
                          mem_rd_tag, mem_rd_beats + 1, returns[i].tag));
+      end
       command.write = 0;
       command.addr = mem_rd_addr;
       command.beats = int'(mem_rd_beats) + 1;
@@ -234,6 +253,7 @@ module bm_memory_model
       entry.beats = command.beats;
       entry.ready = 0;
       entry.ready_cycle = 0;
+      entry.finish = 0;
       returns.push_back(entry);
       read_count++;
     end
@@ -247,17 +267,36 @@ module bm_memory_model
         end_cycle[b] = cycle + ((active[b].beats > 2) ? active[b].beats : 2) - 1;
         if (!active[b].write) begin
           int latency;
-          // A read into an empty return pipe takes the longest latency, so that later
-          // random latencies never open a gap in the return stream.
-          latency = (returns.size() == 1 && !streaming) ? 40 : 24 + rng_below(rng, 17);
+          int position;
+          position = -1;
+          foreach (returns[i]) if (returns[i].id == active[b].id) position = i;
+
+          // A read into an empty return pipe takes the longest latency, and one that
+          // others wait behind the shortest. Any other takes a random latency, but no
+          // more than keeps the return stream free of gaps, so that the model itself
+          // never costs the block a beat.
+          latency = 24 + rng_below(rng, 17);
+          if (position == 0 && !streaming) begin
+            latency = (returns.size() == 1) ? 40 : 24;
+          end else if (position == 0) begin
+            if (latency > stream_end + 2 - cycle) latency = stream_end + 2 - cycle;
+          end else if (returns[position - 1].ready) begin
+            if (latency > returns[position - 1].finish + 2 - cycle)
+              latency = returns[position - 1].finish + 2 - cycle;
+          end
+          if (latency < 24) latency = 24;
+
           for (int k = 0; k < active[b].beats; k++)
             read_beats[active[b].id * 16 + k] = memory[unit_index(4'(b), active[b].addr + 14'(k))];
-          foreach (returns[i]) begin
-            if (returns[i].id == active[b].id) begin
-              returns[i].ready = 1;
-              returns[i].ready_cycle = cycle + latency - 1;
-            end
-          end
+          returns[position].ready = 1;
+          returns[position].ready_cycle = cycle + latency - 1;
+          returns[position].finish = returns[position].ready_cycle + active[b].beats - 1;
+          if (position > 0 && returns[position - 1].ready
+              && returns[position - 1].finish >= returns[position].ready_cycle)
+            returns[position].finish = returns[position - 1].finish + active[b].beats;
+          if (debug)
+            $display("memtrace %0d start read bank %0d arrival %0d latency %0d ready %0d position %0d of %0d",
+                     cycle, b, active[b].arrival, latency, returns[position].ready_cycle, position, returns.size());
         end
       end
     end
@@ -269,6 +308,7 @@ module bm_memory_model
     if (!streaming && returns.size() != 0 && returns[0].ready && cycle >= returns[0].ready_cycle) begin
       streaming = 1;
       stream_beat = 0;
+      stream_end = cycle + returns[0].beats - 1;
     end
     if (streaming) begin
       next_rvalid = 1;
@@ -288,6 +328,7 @@ module bm_memory_model
     cycle = 0;
     next_id = 0;
     armed = 0;
+    debug = $test$plusargs("trace");
     in_reset = 0;
     errors = 0;
     write_count = 0;

@@ -31,7 +31,10 @@ module bm_scoreboard
   input logic         mem_rd_valid,
   input logic [3:0]   mem_rd_bank,
   input logic [13:0]  mem_rd_addr,
-  input logic [3:0]   mem_rd_beats
+  input logic [3:0]   mem_rd_beats,
+  input logic         mem_rvalid,
+  input logic         mem_rlast,
+  input logic [8:0]   mem_rtag
 );
 
   // Cycles either side of a first beat in which a dequeue may or may not count
@@ -63,6 +66,7 @@ module bm_scoreboard
   int limit_low [256];
   int limit_high [256];
   bit measure_latency;
+  bit trace;
 
   // Packets since the start, and their beats
   packet_t      packets [$];
@@ -101,6 +105,7 @@ module bm_scoreboard
 
   // Egress
   egress_t  egress [$];
+  int       unwritten [$];
   int       egress_beat;
   bit       out_hold;
   logic [511:0] out_prev_data;
@@ -139,11 +144,22 @@ module bm_scoreboard
   bit     in_reset;
   longint release_cycle;
   int     errors;
+  int     failures [string];
   longint resets;
 
+  task automatic report_failures();
+    foreach (failures[kind]) $display("failed %0d times: scoreboard: %s", failures[kind], kind);
+  endtask
+
+  // Print the first few failures of each kind, count them all
   task automatic fail(input string message);
+    string kind;
+    kind = message_kind(message);
     errors++;
-    $error("scoreboard: %s (cycle %0d)", message, cycle);
+    if (!failures.exists(kind)) failures[kind] = 0;
+    failures[kind]++;
+    if (failures[kind] <= 3) $display("ERROR %s", $sformatf("scoreboard: %s (cycle %0d)", message, cycle));
+    if (failures[kind] == 3) $display("ERROR scoreboard: further failures of this kind are counted, not printed");
   endtask
 
   // Empty everything that a core reset empties
@@ -174,6 +190,7 @@ module bm_scoreboard
     repeat_list.delete();
     write_left = 0;
     egress.delete();
+    unwritten.delete();
     egress_beat = 0;
     out_hold = 0;
     desc_hold = 0;
@@ -567,6 +584,14 @@ module bm_scoreboard
     return write_seen.exists(key) && write_seen[key].cycle >= since;
   endfunction
 
+  function automatic bit all_written(int id);
+    cover_t layout;
+    layout = cover_of(packets[id].beats);
+    if (!written_since(seg_unit(packets[id].desc[43:26], 0), packets[id].first_cycle)) return 0;
+    if (layout.two && !written_since(seg_unit(packets[id].desc[25:8], 0), packets[id].first_cycle)) return 0;
+    return 1;
+  endfunction
+
   task automatic dequeues();
     logic [63:0] desc;
     logic [17:0] seg_a;
@@ -590,9 +615,14 @@ module bm_scoreboard
       live_desc.delete(int'(seg_a));
       layout = cover_of(packets[id].beats);
       packets[id].dequeued = 1;
-      if (!written_since(seg_unit(seg_a, 0), packets[id].first_cycle)
-          || (layout.two && !written_since(seg_unit(seg_b, 0), packets[id].first_cycle)))
-        fail($sformatf("packet %0d dequeued before all of its writes were issued", id));
+
+      // The dequeue stage holds at most three taken descriptors, so no more
+      // than three dequeued packets may be waiting for their writes at a time.
+      while (unwritten.size() != 0 && all_written(unwritten[0])) void'(unwritten.pop_front());
+      if (!all_written(id)) unwritten.push_back(id);
+      if (unwritten.size() > 3)
+        fail($sformatf("packet %0d dequeued while %0d packets dequeued before it still wait for their writes",
+                       id, unwritten.size() - 1));
       read_expect[seg_unit(seg_a, 0)] = id * 2;
       if (layout.two) read_expect[seg_unit(seg_b, 0)] = id * 2 + 1;
       entry.id = id;
@@ -727,6 +757,17 @@ module bm_scoreboard
     out_prev_user = out_tuser;
   endtask
 
+  // Port events, printed with +trace
+  task automatic trace_ports();
+    if (in_tvalid && in_tready) $display("trace %0d in user %05h last %0b", cycle, in_tuser, in_tlast);
+    if (desc_valid) $display("trace %0d desc %016h ready %0b", cycle, desc_data, desc_ready);
+    if (deq_valid && deq_ready) $display("trace %0d deq %016h", cycle, deq_data);
+    if (mem_wr_valid) $display("trace %0d write bank %0d addr %04h beats %0d", cycle, mem_wr_bank, mem_wr_addr, mem_wr_beats + 1);
+    if (mem_rd_valid) $display("trace %0d read bank %0d addr %04h beats %0d", cycle, mem_rd_bank, mem_rd_addr, mem_rd_beats + 1);
+    if (out_tvalid && out_tready) $display("trace %0d out user %0d last %0b", cycle, out_tuser, out_tlast);
+    if (mem_rvalid) $display("trace %0d read data tag %0d last %0b", cycle, mem_rtag, mem_rlast);
+  endtask
+
   task automatic housekeeping();
     while (unclassified.size() != 0 && packets[unclassified[0]].first_cycle + WINDOW <= cycle)
       classify(unclassified.pop_front());
@@ -778,6 +819,7 @@ module bm_scoreboard
     errors = 0;
     resets = 0;
     measure_latency = 0;
+    trace = $test$plusargs("trace");
     worst_latency = 0;
     latency_count = 0;
     word_meetings = 0;
@@ -808,6 +850,7 @@ module bm_scoreboard
       if (in_tvalid && in_tready || desc_valid || deq_valid && deq_ready || out_tvalid
           || mem_wr_valid || mem_rd_valid || mem_wvalid)
         last_activity = cycle;
+      if (trace) trace_ports();
       writes();
       ingress();
       descriptors();

@@ -181,6 +181,15 @@ package bm_tb_pkg;
     return {8'(queue), 12'(length), seg_a, seg_b, tag};
   endfunction
 
+  // A failure message without its numbers, so that repeats of one check can be told apart
+  function automatic string message_kind(string message);
+    string kind;
+    kind = "";
+    for (int i = 0; i < message.len(); i++)
+      if (!(message[i] inside {["0":"9"]})) kind = {kind, string'(message[i])};
+    return kind;
+  endfunction
+
   // Random numbers (xorshift), kept per model so that runs repeat
   function automatic longint unsigned rng_next(inout longint unsigned state);
     longint unsigned x;

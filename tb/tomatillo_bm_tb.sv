@@ -219,13 +219,17 @@ module tomatillo_bm_tb;
     .mem_rd_valid (mem_rd_valid),
     .mem_rd_bank  (mem_rd_bank),
     .mem_rd_addr  (mem_rd_addr),
-    .mem_rd_beats (mem_rd_beats)
+    .mem_rd_beats (mem_rd_beats),
+    .mem_rvalid   (mem_rvalid),
+    .mem_rlast    (mem_rlast),
+    .mem_rtag     (mem_rtag)
   );
 
   string  test;
   int     seed;
   longint watchdog_cycles;
   int     errors;
+  int     failures [string];
   longint unsigned rng;
   int     limit_value [256];
   int     credits_value;
@@ -237,8 +241,12 @@ module tomatillo_bm_tb;
   endtask
 
   task automatic fail(input string message);
+    string kind;
+    kind = message_kind(message);
     errors++;
-    $error("%s: %s (cycle %0d)", test, message, u_scoreboard.cycle);
+    if (!failures.exists(kind)) failures[kind] = 0;
+    failures[kind]++;
+    if (failures[kind] <= 3) $display("ERROR %s: %s (cycle %0d)", test, message, u_scoreboard.cycle);
   endtask
 
   function automatic int total_errors();
@@ -306,7 +314,26 @@ module tomatillo_bm_tb;
     expect_read(REG_STATUS, 32'h1, "STATUS after reset");
   endtask
 
-  // Register access
+  // Register access, through the master's own process
+  task automatic serve(input ahb_request_t request, output ahb_response_t response);
+    u_ahb.request = request;
+    u_ahb.pair = 0;
+    u_ahb.requested++;
+    wait (u_ahb.served == u_ahb.requested);
+    response = u_ahb.response;
+  endtask
+
+  task automatic serve_pair(input ahb_request_t first, input ahb_request_t second,
+                            output ahb_response_t first_response, output ahb_response_t second_response);
+    u_ahb.request = first;
+    u_ahb.second_request = second;
+    u_ahb.pair = 1;
+    u_ahb.requested++;
+    wait (u_ahb.served == u_ahb.requested);
+    first_response = u_ahb.response;
+    second_response = u_ahb.second_response;
+  endtask
+
   task automatic access(input bit write, input logic [15:0] addr, input logic [2:0] size,
                         input logic [31:0] wdata, output ahb_response_t response);
     ahb_request_t request;
@@ -315,7 +342,7 @@ module tomatillo_bm_tb;
     request.size = size;
     request.wdata = wdata;
     request.select = 1;
-    u_ahb.transfer(request, response);
+    serve(request, response);
   endtask
 
   task automatic reg_read(input logic [15:0] addr, output logic [31:0] value);
@@ -514,6 +541,10 @@ module tomatillo_bm_tb;
 
     start_up();
     prompt_traffic_manager(4, 1);
+
+    // Keep a backlog of descriptors, so that egress is never starved by packets
+    // that are still arriving and the window measures the block alone.
+    u_tm.keep_back = 48;
     note("mixed traffic of 64, 576, 1,500 and 2,048-byte packets over all 256 queues");
     for (int i = 0; i < 400; i++) u_source.send_packet(random_below(256), mixed_length());
     tick(1500);
@@ -531,6 +562,7 @@ module tomatillo_bm_tb;
     if (!u_source.busy()) fail("bench: the traffic ended inside the measuring window");
     note($sformatf("steady state: %0d ingress and %0d egress beats per 1,000 cycles, 8 limit writes",
                    in_mixed, out_mixed));
+    u_tm.keep_back = 0;
     wait_quiet(40000, "mixed traffic");
     for (int i = 0; i < 8; i++)
       expect_read(limit_addr(queues[i]), 32'(limit_value[queues[i]]), $sformatf("LIMIT[%0d]", queues[i]));
@@ -731,8 +763,8 @@ module tomatillo_bm_tb;
     for (int i = 0; i < capacity + 400; i++) u_source.send_packet(i % 16, 320);
     while (u_source.packets_sent < capacity + 100 && now() < 2 * 5 * (capacity + 400)) tick();
     measure(1000, rate, unused);
-    note($sformatf("buffer full: %0d ingress beats per 1,000 cycles while packets are dropped, %0d dropped so far",
-                   rate, u_scoreboard.drop_buffer + u_scoreboard.drop_either));
+    note($sformatf("buffer full: %0d ingress beats per 1,000 cycles, %0d packets still without a descriptor",
+                   rate, u_scoreboard.awaiting.size()));
     if (rate < 990) fail($sformatf("in_tready fell for dropped packets: %0d beats in 1,000 cycles", rate));
 
     note("mixed sizes at the full point");
@@ -935,17 +967,17 @@ module tomatillo_bm_tb;
 
     note("transfer to another slave and pipelined transfers");
     first = '{write: 1, addr: REG_TIMEOUT, size: 3'd2, wdata: 32'd999, select: 0};
-    u_ahb.transfer(first, first_response);
+    serve(first, first_response);
     expect_read(REG_TIMEOUT, DEFAULT_TIMEOUT, "TIMEOUT after a transfer to another slave");
     first = '{write: 1, addr: REG_TIMEOUT, size: 3'd2, wdata: 32'd300, select: 1};
     second = '{write: 0, addr: REG_TIMEOUT, size: 3'd2, wdata: 32'd0, select: 1};
-    u_ahb.transfer_pair(first, second, first_response, second_response);
+    serve_pair(first, second, first_response, second_response);
     if (first_response.error || second_response.error || second_response.rdata != 300)
       fail($sformatf("pipelined write and read of TIMEOUT: %0b %0b, read %0d",
                      first_response.error, second_response.error, second_response.rdata));
     first = '{write: 0, addr: REG_ID, size: 3'd0, wdata: 32'd0, select: 1};
     second = '{write: 0, addr: REG_ID, size: 3'd2, wdata: 32'd0, select: 1};
-    u_ahb.transfer_pair(first, second, first_response, second_response);
+    serve_pair(first, second, first_response, second_response);
     if (!first_response.error || second_response.error || second_response.rdata != ID_VALUE)
       fail("a bad-size read followed at once by a good read");
     timeout_write(DEFAULT_TIMEOUT);
@@ -1038,6 +1070,21 @@ module tomatillo_bm_tb;
     check_counters();
   endtask
 
+  task automatic finish_run();
+    note($sformatf("%0d checks failed", total_errors()));
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      foreach (failures[kind]) $display("failed %0d times: %s: %s", failures[kind], test, kind);
+      u_scoreboard.report_failures();
+      u_memory.report_failures();
+      u_ahb.report_failures();
+      $display("BENCH FAIL: %0d checks failed in %s", total_errors(), test);
+      $error("%0d checks failed in %s", total_errors(), test);
+    end
+    $finish;
+  endtask
+
   // Clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.176;
@@ -1055,8 +1102,13 @@ module tomatillo_bm_tb;
   initial begin
     watchdog_cycles = 0;
     wait (watchdog_cycles > 0);
-    while (u_scoreboard.cycle < watchdog_cycles) @(posedge core_clk);
+    while (u_scoreboard.cycle < watchdog_cycles && total_errors() < 20000) @(posedge core_clk);
+    if (total_errors() >= 20000) begin
+      note("stopped after 20,000 failed checks");
+      finish_run();
+    end
     $display("BENCH FAIL: watchdog after %0d core cycles of %s", watchdog_cycles, test);
+    $error("watchdog");
     $finish;
   end
 
@@ -1092,10 +1144,7 @@ module tomatillo_bm_tb;
     endcase
 
     tick(10);
-    note($sformatf("%0d checks failed", total_errors()));
-    if (total_errors() == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors in %s", total_errors(), test);
-    $finish;
+    finish_run();
   end
 
 endmodule
