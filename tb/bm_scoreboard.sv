@@ -37,7 +37,7 @@ module bm_scoreboard
   input logic [8:0]   mem_rtag
 );
 
-  // Cycles either side of a first beat in which a dequeue may or may not count
+  // Cycles of pipeline between an event at a port and its effect on admission
   localparam int WINDOW = 16;
   localparam int SWEEP_CYCLES = 256;
   localparam int PARSE_IDLE = 0;
@@ -48,6 +48,7 @@ module bm_scoreboard
     longint cycle;
     int     queue;
     int     units;
+    longint number;
   } dequeue_t;
 
   typedef struct {
@@ -84,6 +85,9 @@ module bm_scoreboard
   longint   admitted_maybe [256];
   longint   dequeued_old [256];
   dequeue_t recent [$];
+  longint   first_read [longint];
+  longint   dequeue_count;
+  longint   dequeue_number [int];
   longint   live_sure;
   longint   live_maybe;
   int       block_live [4096];
@@ -176,6 +180,8 @@ module bm_scoreboard
       limit_high[q] = DEFAULT_LIMIT;
     end
     recent.delete();
+    first_read.delete();
+    dequeue_number.delete();
     live_sure = 0;
     live_maybe = 0;
     for (int b = 0; b < 4096; b++) block_live[b] = 0;
@@ -333,10 +339,12 @@ module bm_scoreboard
     first = packets[id].first_cycle;
     dequeued_sure = dequeued_old[queue];
     dequeued_all = dequeued_old[queue];
+    // Units return between the dequeue handshake and the packet's first read
     foreach (recent[i]) begin
       if (recent[i].queue == queue) begin
         dequeued_all += recent[i].units;
-        if (recent[i].cycle < first - WINDOW) dequeued_sure += recent[i].units;
+        if (first_read.exists(recent[i].number) && first_read[recent[i].number] < first - WINDOW)
+          dequeued_sure += recent[i].units;
       end
     end
     occupancy_max = admitted_sure[queue] + admitted_maybe[queue] - dequeued_sure;
@@ -607,6 +615,7 @@ module bm_scoreboard
     event_record.cycle = cycle;
     event_record.queue = int'(desc[63:56]);
     event_record.units = packet_units(beats_of(int'(desc[55:44])));
+    event_record.number = dequeue_count++;
 
     if (live_desc.exists(int'(seg_a)) && packets[live_desc[int'(seg_a)]].desc == desc) begin
       int id;
@@ -625,6 +634,8 @@ module bm_scoreboard
                        id, unwritten.size() - 1));
       read_expect[seg_unit(seg_a, 0)] = id * 2;
       if (layout.two) read_expect[seg_unit(seg_b, 0)] = id * 2 + 1;
+      dequeue_number[seg_unit(seg_a, 0)] = event_record.number;
+      if (layout.two) dequeue_number[seg_unit(seg_b, 0)] = event_record.number;
       entry.id = id;
       entry.repeated = 0;
       entry.desc = desc;
@@ -643,6 +654,8 @@ module bm_scoreboard
       layout = cover_of(beats);
       repeat_reads[seg_unit(seg_a, 0)] = 1;
       if (layout.two) repeat_reads[seg_unit(seg_b, 0)] = 1;
+      dequeue_number[seg_unit(seg_a, 0)] = event_record.number;
+      if (layout.two) dequeue_number[seg_unit(seg_b, 0)] = event_record.number;
       entry.id = -1;
       entry.repeated = 1;
       entry.desc = desc;
@@ -669,6 +682,10 @@ module bm_scoreboard
     int key;
     if (!mem_rd_valid) return;
     key = unit_index(mem_rd_bank, mem_rd_addr);
+    if (dequeue_number.exists(key)) begin
+      if (!first_read.exists(dequeue_number[key])) first_read[dequeue_number[key]] = cycle;
+      dequeue_number.delete(key);
+    end
     if (read_expect.exists(key)) begin
       int id;
       int index;
@@ -693,6 +710,8 @@ module bm_scoreboard
                        id, mem_rd_beats + 1, index, beats));
       if (!written_since(key, packets[id].first_cycle))
         fail($sformatf("packet %0d: read issued before the write of its segment %0d", id, index));
+      else if (!all_written(id))
+        fail($sformatf("packet %0d: read of segment %0d issued before the last write of the packet", id, index));
       for (int k = 0; k < pool_units(pool); k++) owner[seg_unit(segment, k)] = -1;
       live_sure -= pool_units(pool);
       block_change(segment, -pool_units(pool));
@@ -773,8 +792,10 @@ module bm_scoreboard
       classify(unclassified.pop_front());
     while (awaiting.size() != 0 && packets[awaiting[0]].cls == CLASS_DROP)
       resolve_drop(awaiting.pop_front());
-    while (recent.size() != 0 && recent[0].cycle < cycle - 4 * WINDOW) begin
+    while (recent.size() != 0 && first_read.exists(recent[0].number)
+           && first_read[recent[0].number] < cycle - 4 * WINDOW) begin
       dequeued_old[recent[0].queue] += recent[0].units;
+      first_read.delete(recent[0].number);
       void'(recent.pop_front());
     end
   endtask
@@ -826,6 +847,7 @@ module bm_scoreboard
     in_beats = 0;
     out_beats = 0;
     parse_id = 0;
+    dequeue_count = 0;
     write_owner = -1;
     write_offset = 0;
     write_index = 0;
