@@ -7,21 +7,36 @@ or two segments in 16 MB of external memory, sends a descriptor to the
 traffic manager for every admitted packet, and returns dequeued packets in
 order on a second 512-bit stream.
 
-The design is not signed off. The open items stand in `signoff/pending`.
+![Layout of tomatillo_bm](doc/layout.png)
+
+The design is not signed off. No whole sign-off run has finished yet, and the
+open items stand in `signoff/pending`. The RTL is not frozen.
 
 ## Targets
 
+Figures marked (est.) rest on the typical-only SRAM views. Runs are named by
+commit: the CI run is `make ci` on a clean clone of `42cbba8`, the placement
+figures come from the window record at `b1208f1` (`runs/window.rst`), and the
+routed figures from the routing stage at `68e4c1b`, timed by the flow itself
+rather than by sign-off.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) | not yet measured | |
-| Fabric clock | 500 MHz | not yet measured | |
-| Ingress rate | 1,000 beats per 1,000 cycles | not yet measured | |
-| Egress rate | 1,000 beats per 1,000 cycles | not yet measured | |
-| Descriptor latency | at most 8 cycles | not yet measured | |
-| Placed cells | about 50,000 | not yet measured | |
-| SLVT share | at most 35% of cells | not yet measured | |
-| Starting utilization | 50% | not yet measured | |
-| Static IR drop | 3% per rail | not yet measured | |
+| Core clock, setup at SS | 1.176 ns, slack at least 0 | +31.7 ps placed, +44.6 ps routed (est.) | `b1208f1`, `68e4c1b` |
+| Hold at FF | slack at least 0 | +8.1 ps routed (est.) | `68e4c1b` |
+| Ingress rate | 1,000 beats per 1,000 cycles | 1,000 | CI, `+test=workload` |
+| Egress rate | 1,000 beats per 1,000 cycles | 1,000 | CI, `+test=workload` |
+| Descriptor latency | at most 8 cycles | 7 | CI, `+test=latency` |
+| Placed cells | about 50,000 (ceiling 100,000) | 87,204 | `b1208f1` |
+| SLVT share | at most 35% of cells | 1.7% placed | `b1208f1` |
+| Starting utilization | 50% | 50.0% | CI, floorplan |
+| Routing | no overflow, no violation | 0 and 0 | `68e4c1b` |
+| Static IR drop | 3% per rail | not measured | |
+| DRC and LVS | no class beyond a stock block's | not measured | |
+
+The placed cell count is far above the planned 50,000, and `doc/plan.rst`
+(Budgets) gives the figures and the reasons. The design is flat, one level,
+so no timing across a hierarchy is needed.
 
 ## Documents
 
@@ -34,12 +49,14 @@ The design is not signed off. The open items stand in `signoff/pending`.
 ## Building
 
 You need the ASAP7 platform of the installed flow scripts, the synthesis,
-layout, simulation and equivalence tools listed in `tools/README.rst`, and
-the machine's `signoff` command, which is the project's sign-off.
+layout, simulation and equivalence tools listed in `tools/README.rst` (which
+also says which tool runs each step), Verilator, KLayout, and the machine's
+`signoff` command, which is the project's sign-off. `make model` also needs
+the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the lock, design and testbench, the layout through global placement, equivalence of its netlist with the RTL, the early sign-off and the floorplan check |
+| `make ci` | The test command: sign-off of the lock, design, testbench and mutants, the layout through scan stitching, equivalence of its netlist with the RTL, the early sign-off, the floorplan and scan check, and the project's own checks, each also shown failing on a bad input |
 | `make model` | The Murphi protocol models (outside CI) |
 | `make signoff` | Every stage to GDS, then the whole sign-off |
 
