@@ -45,6 +45,90 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# Keep every M7 strap out of the strips reserved for the top level
+set reserved {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend reserved $box
+  }
+}
+set trespass 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      foreach box $reserved {
+        if {[$wire xMin] < [$box xMax] && [$box xMin] < [$wire xMax]} {
+          incr trespass
+        }
+      }
+    }
+  }
+}
+if {$trespass} {
+  error "grid: $trespass M7 supply straps run in the reserved strips"
+}
+puts "grid: no M7 strap in the [llength $reserved] reserved strips"
+
+# Find each SRAM supply stripe on M4 and see that an M4 to M5 cut of its net lands on it
+proc bottom_layer {wire} {
+  set via [$wire getTechVia]
+  if {$via eq "NULL"} {
+    set via [$wire getBlockVia]
+  }
+  return [[$via getBottomLayer] getName]
+}
+set stripes 0
+set unreached {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set outline [$inst getBBox]
+  set transform [$inst getTransform]
+  foreach net {VDD VSS} {
+    set cuts {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] && [$wire xMin] < [$outline xMax] && [$outline xMin] < [$wire xMax]
+            && [$wire yMin] < [$outline yMax] && [$outline yMin] < [$wire yMax] && [bottom_layer $wire] eq "M4"} {
+          lappend cuts [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+      }
+    }
+    foreach mpin [[$master findMTerm $net] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "M4"} {
+          continue
+        }
+        set box [odb::Rect]
+        $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        $transform apply $box
+        incr stripes
+        set met 0
+        foreach cut $cuts {
+          lassign $cut x0 y0 x1 y1
+          if {$x0 < [$box xMax] && [$box xMin] < $x1 && $y0 < [$box yMax] && [$box yMin] < $y1} {
+            set met 1
+            break
+          }
+        }
+        if {!$met} {
+          lappend unreached "[$inst getName]/$net"
+        }
+      }
+    }
+  }
+}
+if {[llength $unreached]} {
+  error "grid: [llength $unreached] of $stripes SRAM supply stripes have no cut, as on [lindex $unreached 0]"
+}
+puts "grid: all $stripes SRAM supply stripes on M4 meet the M5 straps"
+
 # Every SRAM and cell on both supplies, the grid in one piece
 set cells_legal 0
 source flow/checks.tcl
