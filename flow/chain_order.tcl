@@ -31,8 +31,13 @@ set relinked 0
 set removed 0
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 
-  # Trace the chain from its scan input to its scan output
+  # Trace the chain from its scan input, after the port's buffer, to its scan output
   set scan_in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach term [$scan_in_net getITerms] {
+    if {[[$term getInst] isDoNotTouch]} {
+      set scan_in_net [[[$term getInst] findITerm Y] getNet]
+    }
+  }
   set members {}
   set net $scan_in_net
   while {[set inst [next_scan_flop $net]] ne ""} {
@@ -54,7 +59,8 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   }
   set order [concat {*}[dict values $leaves] [list $last]]
 
-  # Take the old links apart, with the buffers and inverters that fed them alone
+  # Take the old links apart, with the buffers and inverters that fed them
+  # alone, but for port buffers
   foreach inst $members {
     set input [$inst findITerm SI]
     set net [$input getNet]
@@ -69,7 +75,8 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
           incr loads
         }
       }
-      if {$loads || $driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      if {$loads || $driver eq "" || [[$driver getInst] isDoNotTouch]
+          || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
         break
       }
       set buffer [$driver getInst]

@@ -86,6 +86,11 @@ HOLD_MARGIN := 5
 ROUTE_ADJUSTMENTS := M2 0.5 M3 0.3 M4-M5 0.25 M6-M7 0.1
 # Decap cells take most of the fill, so that the rows need about a tenth of
 # the instances that the filler cells alone would.
+# Sign-off's extraction read hold at FF 12 ps worse and slew at SS up to
+# 15 ps over the 320 ps limit, against the flow's own figures on the routed
+# block, so the last repair keeps that much in hand.
+ROUTE_HOLD_MARGIN := 15
+ROUTE_SLEW_MARGIN := 10
 FILL_CELLS := $(foreach size,x10 x6 x4 x2 x1,$(foreach vt,L R SL,DECAP$(size)_ASAP7_75t_$(vt))) \
               $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules

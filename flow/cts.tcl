@@ -11,6 +11,24 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # is for the thin lower layers and more than doubles the tree's delay.
 set_wire_rc -clock -layer M5
 
+# Put a buffer on every signal port that has none, and keep each port's
+# buffer through the repairs, which would otherwise rebuild it. Sign-off asks
+# for a buffer between each port and the logic behind it.
+buffer_ports -inputs -outputs
+set port_buffers {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    lappend port_buffers [$inst getName]
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "cts: [llength $port_buffers] port buffers kept"
+
 # Take the SRAM clock pins off the core clock before the tree is built. The
 # tree builder would balance them as sinks of their own.
 set clock_net [[$block findBTerm core_clk] getNet]

@@ -12,6 +12,7 @@ ROW_HEIGHT = 0.270
 # Bands kept for logic between macros and pins
 SOUTH_BAND = 24.0     # write lane, read data registers and memory pins
 EAST_BAND = 24.0      # egress registers and east pins
+STAGING_CHANNEL = 16.0  # ingress port buffers and each staging column's pin channel
 BACK_GAP = 6.0        # between macro edges without pins, two halos and a row
 CENTRE_GAP = 20.0     # staging to block descriptors, for the write lane's control
 
@@ -64,15 +65,18 @@ class Plan:
         base = SOUTH_BAND
         east = self.width - EAST_BAND
 
-        # Staging: 2 by 2 in the south-west, pins west toward ingress
+        # Staging: 2 by 2 in the south-west, pins west toward ingress. Each
+        # column's channel also takes the ingress port buffers or the other
+        # column's traffic, and one of the plain width overflowed at global
+        # route once the ports were buffered.
         staging = self.group("fakeram7_64x256", 4)
         width, height = staging[0]["w"], staging[0]["h"]
         for index, macro in enumerate(staging):
             column, row = index % 2, index // 2
-            x = self.channel + column * (width + self.channel)
+            x = STAGING_CHANNEL + column * (width + STAGING_CHANNEL)
             y = base + row * (height + BACK_GAP)
             self.put(macro, x, y, "R0", "staging")
-        staging_right = self.channel + 2 * width + self.channel
+        staging_right = 2 * (STAGING_CHANNEL + width)
 
         # Block descriptors: one pair west of centre, full height
         descriptors = self.group("fakeram7_2048x39", 2)

@@ -24,13 +24,17 @@ if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed} $route_log -> edges]} {
 }
 puts "route: global route without overflow"
 
-# Repair setup and hold on the global routes
+# Repair limits, setup and hold on the global routes. The scan enable is
+# held by case analysis, which leaves its tree with no slew to repair, so it
+# is set free for the repair of limits.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_remap -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 detailed_placement
 check_placement -verbose
