@@ -73,6 +73,7 @@ module bm_scoreboard
   packet_t      packets [$];
   logic [511:0] beat_store [$];
   int           awaiting [$];
+  int           dropped [$];
   int           unclassified [$];
 
   // Ingress parser
@@ -169,6 +170,7 @@ module bm_scoreboard
   // Empty everything that a core reset empties
   task automatic core_reset();
     awaiting.delete();
+    dropped.delete();
     unclassified.delete();
     parse_state = PARSE_IDLE;
     stall = 0;
@@ -378,8 +380,31 @@ module bm_scoreboard
       classify(unclassified.pop_front());
   endtask
 
+  task automatic drop_unexpected(input int id);
+    fail($sformatf("packet %0d (queue %0d, %0d bytes) was dropped, though it had headroom and buffer space",
+                   id, packets[id].queue, packets[id].length));
+    packets[id].resolved = 1;
+    admitted_sure[packets[id].queue] -= packets[id].units;
+    live_sure -= packets[id].units;
+    drop_either++;
+  endtask
+
+  task automatic admit_unexpected(input int id, input logic [63:0] desc);
+    fail($sformatf("packet %0d (queue %0d, %0d bytes) was admitted, though the rules drop it",
+                   id, packets[id].queue, packets[id].length));
+    if (packets[id].can_queue && packets[id].can_buffer) drop_either--;
+    else if (packets[id].can_queue) drop_queue--;
+    else if (packets[id].can_buffer) drop_buffer--;
+    admitted_sure[packets[id].queue] += packets[id].units;
+    live_sure += packets[id].units;
+    packets[id].cls = CLASS_ADMIT;
+    resolve_admit(id, desc);
+  endtask
+
   task automatic resolve_drop(input int id);
     packets[id].resolved = 1;
+    dropped.push_back(id);
+    if (dropped.size() > 32) void'(dropped.pop_front());
     if (packets[id].cls == CLASS_MAYBE) begin
       admitted_maybe[packets[id].queue] -= packets[id].units;
       live_maybe -= packets[id].units;
@@ -509,6 +534,27 @@ module bm_scoreboard
       if (packets[id].cls == CLASS_MAYBE) begin
         resolve_drop(awaiting.pop_front());
         continue;
+      end
+      // Find the packet further on or among those already dropped, so that one
+      // wrong decision costs one failure and the books stay in step
+      for (int k = 1; k < awaiting.size() && k < 16; k++) begin
+        classify_through(awaiting[k]);
+        if (packets[awaiting[k]].queue == queue && packets[awaiting[k]].length == length) begin
+          for (int j = 0; j < k; j++) begin
+            id = awaiting.pop_front();
+            if (packets[id].cls == CLASS_ADMIT) drop_unexpected(id);
+            else resolve_drop(id);
+          end
+          resolve_admit(awaiting.pop_front(), desc);
+          return;
+        end
+      end
+      for (int k = dropped.size() - 1; k >= 0; k--) begin
+        id = dropped[k];
+        if (packets[id].queue == queue && packets[id].length == length && !packets[id].admitted) begin
+          admit_unexpected(id, desc);
+          return;
+        end
       end
       fail($sformatf("descriptor 0x%016h (queue %0d, %0d bytes) for packet %0d of queue %0d, %0d bytes",
                      desc, queue, length, id, packets[id].queue, packets[id].length));

@@ -184,9 +184,18 @@ package bm_tb_pkg;
   // A failure message without its numbers, so that repeats of one check can be told apart
   function automatic string message_kind(string message);
     string kind;
+    int i;
     kind = "";
-    for (int i = 0; i < message.len(); i++)
-      if (!(message[i] inside {["0":"9"]})) kind = {kind, string'(message[i])};
+    i = 0;
+    while (i < message.len()) begin
+      if (message[i] == "0" && i + 1 < message.len() && message[i + 1] == "x") begin
+        i += 2;
+        while (i < message.len() && message[i] inside {["0":"9"], ["a":"f"], ["A":"F"]}) i++;
+      end else begin
+        if (!(message[i] inside {["0":"9"]})) kind = {kind, string'(message[i])};
+        i++;
+      end
+    end
     return kind;
   endfunction
 
