@@ -88,6 +88,7 @@
       "+test=lengths",
       "+test=tag_wrap",
       "+test=backpressure",
+      "+test=backpressure +seed=2",
       "+test=ahb",
       "+test=single"
     ]
