@@ -10,27 +10,31 @@ order on a second 512-bit stream.
 ![Layout of tomatillo_bm](doc/layout.png)
 
 The design is not signed off. No whole sign-off run has finished yet, and the
-open items stand in `signoff/pending`. The RTL is not frozen.
+open items stand in `signoff/pending`: a testbench run that drops 2,048-byte
+packets for buffer space after a long back-pressure, the mutants that it
+stops, and DRC. The RTL is not frozen.
 
 ## Targets
 
 Figures marked (est.) rest on the typical-only SRAM views. Runs are named by
 commit: the CI run is `make ci` on a clean clone of `42cbba8`, the placement
 figures come from the window record at `b1208f1` (`runs/window.rst`), and the
-routed figures from the routing stage at `68e4c1b`, timed by the flow itself
-rather than by sign-off.
+routed figures from the routing stage at `c71390c`, timed by the flow itself
+rather than by sign-off. `runs/runs.rst` lists every run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.176 ns, slack at least 0 | +31.7 ps placed, +44.6 ps routed (est.) | `b1208f1`, `68e4c1b` |
-| Hold at FF | slack at least 0 | +8.1 ps routed (est.) | `68e4c1b` |
+| Core clock, setup at SS | 1.176 ns, slack at least 0 | +31.7 ps placed, +31.1 ps routed (est.) | `b1208f1`, `c71390c` |
+| Hold at FF | slack at least 0 | +15.0 ps routed (est.) | `c71390c` |
 | Ingress rate | 1,000 beats per 1,000 cycles | 1,000 | CI, `+test=workload` |
 | Egress rate | 1,000 beats per 1,000 cycles | 1,000 | CI, `+test=workload` |
 | Descriptor latency | at most 8 cycles | 7 | CI, `+test=latency` |
 | Placed cells | about 50,000 (ceiling 100,000) | 87,204 | `b1208f1` |
 | SLVT share | at most 35% of cells | 1.7% placed | `b1208f1` |
 | Starting utilization | 50% | 50.0% | CI, floorplan |
-| Routing | no overflow, no violation | 0 and 0 | `68e4c1b` |
+| Routing | no overflow, no violation | 0 and 0 | `68e4c1b`, `c71390c` |
+| Testbench | every run passes | 10 of 11 (`+test=backpressure +seed=2` fails) | CI, `5abcfd0` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 22 of 30, 14 of 20 | `615ebb2` |
 | Static IR drop | 3% per rail | not measured | |
 | DRC and LVS | no class beyond a stock block's | not measured | |
 
