@@ -136,7 +136,6 @@ module bm_scoreboard
   longint last_activity;
   longint in_beats;
   longint out_beats;
-  longint in_beats_total;
   int     worst_latency;
   int     latency_count;
   longint word_meetings;

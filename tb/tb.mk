@@ -27,16 +27,17 @@ sim: $(TB_BENCH)
 	@failed=0; total=0; \
 	for run in $(TB_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); \
-	  log=$(TB_DIR)/$$(echo $$run | tr -c 'A-Za-z0-9_=\n' '_').log; \
+	  name=$$(echo $$run | tr -d '+'); \
+	  log=$(TB_DIR)/$$(echo $$name | tr -c 'A-Za-z0-9_=\n' '_').log; \
 	  start=$$(date +%s.%N); \
 	  status=0; $(TB_BENCH) $$args +period_ns=$(TB_PERIOD) > $$log 2>&1 || status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  total=$$(echo "$$total + $$seconds" | bc); \
 	  last=$$(grep -v -E '^(FIGURE |SIGNOFF |- |$$)' $$log | tail -1); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E '%Error|%Fatal|BENCH FAIL' $$log; then \
-	    printf '%-24s pass  %6.1f s\n' "$$run" "$$seconds"; \
+	    printf '%-28s pass  %6.1f s\n' "$$name" "$$seconds"; \
 	  else \
-	    printf '%-24s FAIL  %6.1f s  %s\n' "$$run" "$$seconds" "$$(grep -m 1 -E '%Error|BENCH FAIL' $$log || echo "$$last")"; \
+	    printf '%-28s FAIL  %6.1f s  %s\n' "$$name" "$$seconds" "$$(grep -m 1 -E '^ERROR|%Error|BENCH FAIL' $$log || echo "$$last")"; \
 	    failed=$$((failed + 1)); \
 	  fi; \
 	done; \

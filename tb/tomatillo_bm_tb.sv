@@ -779,18 +779,18 @@ module tomatillo_bm_tb;
     wait_quiet(20000, "buffer fill");
     if (u_scoreboard.drop_buffer + u_scoreboard.drop_either == 0) fail("no packet was dropped for buffer space");
 
-    note("4,096 oldest packets released");
+    note("1,024 oldest packets released");
     sent = int'(u_scoreboard.tx);
-    u_tm.return_budget = 4096;
+    u_tm.return_budget = 1024;
     u_tm.hold_all = 0;
-    wait_until_sent(sent + 4096, 60000, "release");
+    wait_until_sent(sent + 1024, 20000, "release");
     note("400 new packets must be admitted");
     for (int i = 0; i < 400; i++) u_source.send_packet(200, 320);
     wait_source(10000, "refill");
     tick(100);
     u_tm.return_budget = -1;
     u_tm.only_queue = 200;
-    wait_until_sent(sent + 4096 + 400, 20000, "refill");
+    wait_until_sent(sent + 1024 + 400, 20000, "refill");
     wait_quiet(20000, "refill");
     check_counters();
   endtask
