@@ -91,7 +91,7 @@ $(eval $(call stage,cts,$(call stage_db,detail),flow/chain_order.tcl flow/checks
   $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_BUFFER) $(HOLD_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN)))
 $(eval $(call stage,route,$(call stage_db,cts),flow/checks.tcl scripts/clock_report.tcl $(RCX_RULES),\
   $(ROUTE_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) $(FILL_CELLS) $(HOLD_CELLS) $(SETUP_MARGIN)))
-$(eval $(call stage,final,$(call stage_db,route),flow/checks.tcl,))
+$(eval $(call stage,final,$(call stage_db,route),flow/checks.tcl,$(FILL_CELLS) $(TAP_CELL)))
 
 floorplan: $(call stage_db,grid)
 ci-flow: $(call stage_db,stitch)
@@ -119,15 +119,18 @@ gds: $(FINAL_GDS)
 # Sign-off: every stage to GDS, the sign-off command on the whole
 # configuration, then the project's own checks on the final netlist and
 # layout. Every step runs, and the target fails at the end if any failed.
+# The sign-off command has a line of its own, so that make -n, which runs the
+# lines that call make, only prints it.
+SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
 signoff: $(FINAL_GDS)
-	@failed=""; \
-	signoff run $(CONFIG) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory xcheck NETLIST=$(FINAL_NETLIST) || failed="$$failed xcheck"; \
-	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST) || failed="$$failed scan-shift"; \
-	$(MAKE) --no-print-directory slvt-share || failed="$$failed slvt-share"; \
-	$(MAKE) --no-print-directory utilization || failed="$$failed utilization"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: the sign-off command and the project's checks passed"
+	@rm -f $(SIGNOFF_MISSES)
+	signoff run $(CONFIG) || echo "signoff" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory xcheck NETLIST=$(FINAL_NETLIST) || echo "xcheck" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST) || echo "scan-shift" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory slvt-share || echo "slvt-share" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory utilization || echo "utilization" >> $(SIGNOFF_MISSES)
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_MISSES))"; exit 1; fi
+	@echo "make signoff: the sign-off command and the project's checks passed"
 
 # The README's picture, from the final DEF
 LAYOUT_IMAGE_WIDTH := 900
