@@ -21,7 +21,7 @@ Memory controller   Accept at least MEM_CREDITS commands per bank, execute
                     of a read issued in the same cycle, return one credit per
                     completed command, never interleave read bursts, and be
                     reset with ``core_rst_n``
-Configuration bus   Issue 32-bit AHB-Lite accesses only, and expect several
+Configuration bus   Use 32-bit AHB-Lite accesses only, and expect several
                     wait states on every access to the block
 =================== ===========================================================
 

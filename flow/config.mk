@@ -69,7 +69,7 @@ CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
 CTS_MAX_SKEW := 30
 # Each SRAM clock pin gets a buffer of its own, fed from the tree net that
 # leads the registers driving the SRAM by about this much (ps) at FF, where
-# the SRAMs' 50 ps input hold binds. The lead is about 1.6 times as long at SS.
+# the SRAMs' 50 ps input hold binds. The clock lead is about 1.6 times as long at SS.
 SRAM_CLOCK_LEAD := 40
 SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
 

@@ -120,7 +120,7 @@ foreach term $sram_pins {
 }
 global_connect
 
-# Feed each SRAM buffer from the tree net that gives the lead. A tap's
+# Feed each SRAM buffer from the tree net that gives the clock lead. A tap's
 # estimated arrival at the SRAM is its own arrival, the wire to the buffer
 # and the delay behind the buffer. That delay is measured on each try and
 # used to pick the next, and a tap within 5 ps of the aim is kept.
@@ -169,7 +169,7 @@ foreach term $sram_pins buffer $sram_buffers {
 }
 estimate_parasitics -placement
 
-# Measure the lead that each SRAM got
+# Measure the clock lead that each SRAM got
 set leads {}
 foreach term $sram_pins buffer $sram_buffers {
   set inst [$term getInst]

@@ -21,14 +21,14 @@ on its own check::
 
 A fakeram clock pin takes 25 fF, as much as fifty flip-flops, and four
 reorder SRAMs had landed on one leaf net. The next run gave each SRAM a
-``BUFx4`` of its own beside its pin, and the lead still ranged from -40 to
+``BUFx4`` of its own beside its pin, and the clock lead still ranged from -40 to
 +53 ps. The path report showed the cause::
 
    25.65   89.45  133.34 1521.58 ^ sram_clock_buffer_0/Y (BUFx4_ASAP7_75t_L)
 
 The buffer became a ``BUFx12f``, and the tap is now chosen in up to eight
 tries, each measuring the delay behind the buffer and using it to pick the
-next tap. The lead is aimed at the fast corner, where the SRAMs' 50 ps input
+next tap. The clock lead is aimed at the fast corner, where the SRAMs' 50 ps input
 hold binds, because a lead of 50 ps at SS shrank to 4 to 31 ps at FF and left
 1,361 delay cells on SRAM inputs. Aimed at 50 ps at FF, the SRAM inputs
 needed no delay cell, and setup into the SRAMs kept 46 ps, so the final aim
