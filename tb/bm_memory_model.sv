@@ -44,6 +44,10 @@ module bm_memory_model
 
   // Settings from the test
   int credit_limit;
+  bit any_order;
+  longint reordered;
+  int hold_bank;
+  longint hold_until;
   longint unsigned rng;
 
   // Bank state
@@ -261,6 +265,7 @@ module bm_memory_model
 
   task automatic start_services();
     for (int b = 0; b < 16; b++) begin
+      if (b == hold_bank && cycle < hold_until) continue;
       if (!busy[b] && bank_queue[b].size() != 0 && bank_queue[b][0].arrival < cycle) begin
         active[b] = bank_queue[b].pop_front();
         busy[b] = 1;
@@ -305,6 +310,24 @@ module bm_memory_model
   task automatic stream_returns();
     next_rvalid = 0;
     next_rlast = 0;
+
+    // Out of command order, the burst that has waited longest goes first
+    if (any_order && !streaming) begin
+      int chosen;
+      chosen = -1;
+      foreach (returns[i])
+        if (returns[i].ready && cycle >= returns[i].ready_cycle
+            && (chosen < 0 || returns[i].ready_cycle < returns[chosen].ready_cycle))
+          chosen = i;
+      if (chosen > 0) begin
+        return_t entry;
+        reordered++;
+        entry = returns[chosen];
+        returns.delete(chosen);
+        returns.push_front(entry);
+      end
+    end
+
     if (!streaming && returns.size() != 0 && returns[0].ready && cycle >= returns[0].ready_cycle) begin
       streaming = 1;
       stream_beat = 0;
@@ -334,6 +357,10 @@ module bm_memory_model
     write_count = 0;
     read_count = 0;
     rng = rng_seed(1, 3);
+    any_order = 0;
+    reordered = 0;
+    hold_bank = -1;
+    hold_until = 0;
     mem_credit = '0;
     mem_rvalid = 0;
     mem_rlast = 0;

@@ -1070,6 +1070,37 @@ module tomatillo_bm_tb;
     check_counters();
   endtask
 
+  // Directed tests from the protocol models' counterexamples
+  task automatic test_protocol();
+    start_up();
+    prompt_traffic_manager(0, 0);
+    note("descriptors returned at once while the last beat is held back");
+    send_stalled(30, 128, 1, 100);
+    send_stalled(31, 576, 8, 100);
+    send_stalled(32, 1088, 16, 60);
+    send_stalled(33, 1500, 23, 100);
+    send_stalled(34, 2048, 31, 100);
+    wait_quiet(10000, "held-back last beats");
+
+    note("bank 5 holds its credits for 1,500 cycles while 64-byte packets flow");
+    u_memory.hold_bank = 5;
+    u_memory.hold_until = now() + 1500;
+    for (int i = 0; i < 2500; i++) u_source.send_packet(random_below(256), 64);
+    wait_source(20000, "bank 5 held");
+    wait_quiet(20000, "bank 5 held");
+    u_memory.hold_bank = -1;
+
+    note("read bursts returned out of command order");
+    u_memory.any_order = 1;
+    prompt_traffic_manager(4, 1);
+    for (int i = 0; i < 600; i++) u_source.send_packet(random_below(256), random_length(64, 2048));
+    wait_quiet(40000, "bursts out of order");
+    note($sformatf("%0d bursts returned ahead of an older one", u_memory.reordered));
+    if (u_memory.reordered == 0) fail("bench: no burst was returned out of command order");
+    u_memory.any_order = 0;
+    check_counters();
+  endtask
+
   task automatic finish_run();
     note($sformatf("%0d checks failed", total_errors()));
     if (total_errors() == 0) begin
@@ -1140,6 +1171,7 @@ module tomatillo_bm_tb;
       "backpressure": begin watchdog_cycles = 300000; test_backpressure(); end
       "ahb":          begin watchdog_cycles = 150000; test_ahb(); end
       "single":       begin watchdog_cycles = 100000; test_single(); end
+      "protocol":     begin watchdog_cycles = 100000; test_protocol(); end
       default: fail($sformatf("no test named %s", test));
     endcase
 
