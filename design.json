@@ -90,7 +90,8 @@
       "+test=backpressure",
       "+test=backpressure +seed=2",
       "+test=ahb",
-      "+test=single"
+      "+test=single",
+      "+test=protocol"
     ]
   },
   "spec": "doc/plan.rst",
