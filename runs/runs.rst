@@ -4,9 +4,12 @@ Runs
 Each row is one run that decided something, by the commit it ran on. Setup
 is the worst slack at SS and hold the worst at FF (or over SS and FF where
 the stage repairs both), both from the flow's own timing unless the row says
-sign-off. Stages before the clock tree use ideal clocks. A dash means that
-the stage does not produce the figure. The records beside this table give
-the cause and the fix of each change.
+sign-off. Stages before the clock tree use ideal clocks, and the routed rows
+use the flow's own extraction. Overflow counts gcell edges over their
+adjusted capacity. Cells leave out taps, fill and decap cells, and the core
+is 448.04 um by 224.10 um in every layout run. A dash means that the stage
+does not produce the figure. The records beside this table give the cause
+and the fix of each change.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +41,15 @@ the cause and the fix of each change.
      - \-
      - about 87,000
      - commit message
+   * - ``b86c3b6``
+     - Paired bitmaps, first placement
+     - detailed placement
+     - +31.7 ps, 0
+     - \-
+     - \-
+     - \-
+     - 87,204
+     - window
    * - ``b1208f1``
      - Window of 16
      - detailed placement
@@ -56,8 +68,62 @@ the cause and the fix of each change.
      - \-
      - 84,157 and 94,461
      - window
+   * - ``b1208f1`` + a
+     - SRAM clock pins straight on tree nets
+     - clock tree, stopped
+     - SRAM clock lead -172.8 ps
+     - \-
+     - \-
+     - \-
+     - \-
+     - clock tree
+   * - ``b1208f1`` + b
+     - A BUFx4 for each SRAM clock pin
+     - clock tree, stopped
+     - SRAM clock lead -40.2 ps
+     - \-
+     - \-
+     - \-
+     - \-
+     - clock tree
+   * - ``b1208f1`` + c
+     - BUFx12f SRAM buffers, hold margin 15 ps
+     - clock tree, stopped
+     - 78 unconstrained ports
+     - 11,045 hold cells
+     - \-
+     - \-
+     - \-
+     - clock tree
+   * - ``b1208f1`` + d
+     - Hold margin 5 ps
+     - clock tree
+     - +42.0 ps, 0
+     - +5.5 ps
+     - \-
+     - \-
+     - 95,312
+     - clock tree
+   * - ``b1208f1`` + e
+     - Scan chains ordered by clock leaf
+     - clock tree
+     - +30.9 ps, 0
+     - +5.5 ps
+     - \-
+     - \-
+     - 91,812
+     - clock tree
+   * - ``b1208f1`` + f
+     - SRAM clock lead 50 ps at FF
+     - clock tree
+     - +20.7 ps, 0
+     - +5.5 ps
+     - \-
+     - \-
+     - 90,546
+     - clock tree
    * - ``e02b211``
-     - Clock trees, SRAM lead 40 ps at FF
+     - Clock trees, SRAM clock lead 40 ps at FF
      - clock tree
      - +34.1 ps, 0
      - +5.5 ps
@@ -65,33 +131,105 @@ the cause and the fix of each change.
      - \-
      - 90,485
      - clock tree
+   * - ``e02b211``
+     - Paired bitmaps, no layer adjustment
+     - global route
+     - \-
+     - \-
+     - 0, tightest 120%
+     - \-
+     - 90,485
+     - global route
+   * - ``e02b211`` + g
+     - Paired bitmaps, 0.25 on every layer
+     - global route
+     - \-
+     - \-
+     - 100
+     - \-
+     - 90,485
+     - global route
+   * - ``e02b211`` + h
+     - Bitmaps facing west, 0.25 on every layer
+     - global route
+     - \-
+     - \-
+     - 86
+     - \-
+     - 90,251
+     - global route
+   * - ``e02b211`` + i
+     - Bitmaps facing west, adjustments by layer
+     - global route
+     - \-
+     - \-
+     - 1
+     - \-
+     - 90,251
+     - global route
    * - ``68e4c1b``
      - Bitmap channels widened
-     - detailed route
+     - detailed route and fill
      - +44.6 ps, 0
      - +8.1 ps
      - 0
      - 0 (router)
-     - about 92,700
+     - 92,812
      - global route
    * - ``5d0ef59``
      - Whole sign-off, stopped in DRC
-     - sign-off
-     - not reached
-     - not reached
+     - sign-off timing
+     - +85.8 ps (func SS)
+     - -4.5 ps (func FF)
      - \-
      - 12,782 markers in the windows checked
+     - 92,812
+     - sign-off
+   * - ``5d0ef59`` + j
+     - Hold 15 ps and slew 10% in hand after global route
+     - detailed route and fill
+     - +45.6 ps, 0
+     - +15.0 ps
+     - 0
+     - 0 (router)
+     - 92,739
+     - sign-off
+   * - ``5d0ef59`` + j
+     - Sign-off slack and electrical
+     - sign-off timing
+     - +85.3 ps (func SS)
+     - +3.2 ps (func FF)
      - \-
-     - pending list
+     - \-
+     - 92,739
+     - sign-off; 21 slew misses, 541 ports without a buffer
+   * - ``5d0ef59`` + k
+     - Port buffers with 12 um staging channels
+     - global route
+     - \-
+     - \-
+     - 1
+     - \-
+     - \-
+     - sign-off
    * - ``c71390c``
      - Port buffers, scan after them, hold and slew margins
-     - detailed route
+     - detailed route, fill and GDS
      - +31.1 ps, 0
      - +15.0 ps
      - 0
      - 0 (router)
-     - about 93,000
-     - commit message
+     - 95,679
+     - sign-off
+   * - ``c71390c``
+     - Sign-off slack and electrical
+     - sign-off timing
+     - +51.6 ps (func SS)
+     - +10.9 ps (func FF)
+     - \-
+     - \-
+     - 95,679
+     - sign-off; both checks pass
    * - ``42cbba8``
      - CI on a clean clone
      - stitch, early sign-off
@@ -111,5 +249,25 @@ the cause and the fix of each change.
      - \-
      - pending list
 
-Not checked: no whole sign-off run has finished, so no row carries
-sign-off's slack, IR drop, LVS or a complete DRC count.
+A row whose commit carries a letter ran on changes that were not committed
+as they stood. Each change went into the commit that followed it:
+
+a. SRAM clock pins hung straight on tree nets.
+b. A ``BUFx4`` of its own for each SRAM clock pin.
+c. ``BUFx12f`` SRAM buffers, the tap measured on each try, hold margin 15 ps.
+d. Hold margin 5 ps, and ports that drive nothing dropped from the
+   constraint check.
+e. Scan chains ordered by clock leaf.
+f. SRAM clock lead aimed at 50 ps at FF.
+g. Layer adjustment 0.25 on every layer.
+h. Bitmap SRAMs facing west, each with its own channel.
+i. As h, with the adjustments set by layer.
+j. Hold margin 15 ps and slew margin 10% after global route.
+k. As j, with a kept buffer on every port and staging channels of 12 um.
+
+Runs before ``9c9297c`` are not in the table, and of the placement runs
+before ``b86c3b6`` only the figure in the message of ``1a48455`` survives:
+their logs were overwritten by later runs of the same stages.
+
+Not checked: no whole sign-off run has finished, so no row carries sign-off's
+clock check, IR drop, LVS or a complete DRC count.

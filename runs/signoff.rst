@@ -54,6 +54,15 @@ The port buffers crowded the 12 um pin channels of the staging SRAMs, and the
 global route overflowed on one edge there, which widening those channels to
 16 um removed.
 
+On ``c71390c``, ``--only slack,electrical`` passed both checks::
+
+   PASS  electrical   13 of 13 items passed, 614 s
+   PASS  slack        42 of 42 items passed, 619 s
+   figures: period_ns=1.176 setup_slack_ns=0.051557 hold_slack_ns=0.010888
+
+The port buffers cost the worst input path (``in_tuser[4]``) about 34 ps of
+setup at SS, which still leaves +51.6 ps.
+
 Results
 -------
 
@@ -62,9 +71,10 @@ Figure                              ``68e4c1b``      15 ps hold       ``c71390c`
 =================================== ================ ================ =================
 Flow setup at SS, routed            +44.6 ps         +45.6 ps         +31.1 ps
 Flow hold, routed                   +8.1 ps          +15.0 ps         +15.0 ps
-Sign-off setup, func SS             +85.8 ps         +85.3 ps         see ``runs.rst``
-Sign-off hold, func FF              -4.5 ps          +3.2 ps          see ``runs.rst``
-Sign-off slew misses at SS          48               21               see ``runs.rst``
+Sign-off setup, func SS             +85.8 ps         +85.3 ps         +51.6 ps
+Sign-off hold, func FF              -4.5 ps          +3.2 ps          +10.9 ps
+Sign-off slew misses at SS          48               21               0
+Sign-off port buffers               not run          541 missing      pass
 Ports without a buffer (flow count) 1,198            1,198            2
 Cells                               92,812           92,739           95,679
 =================================== ================ ================ =================
