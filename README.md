@@ -26,6 +26,7 @@ rather than by sign-off. `runs/runs.rst` lists every run.
 |---|---|---|---|
 | Core clock, setup at SS | 1.176 ns, slack at least 0 | +31.7 ps placed, +31.1 ps routed (est.) | `b1208f1`, `c71390c` |
 | Hold at FF | slack at least 0 | +15.0 ps routed (est.) | `c71390c` |
+| Sign-off slack, every mode and corner | at least 0 | setup +51.6 ps at SS, hold +10.9 ps at FF (est.) | `signoff run --only slack,electrical` on `c71390c` |
 | Ingress rate | 1,000 beats per 1,000 cycles | 1,000 | CI, `+test=workload` |
 | Egress rate | 1,000 beats per 1,000 cycles | 1,000 | CI, `+test=workload` |
 | Descriptor latency | at most 8 cycles | 7 | CI, `+test=latency` |
@@ -33,7 +34,7 @@ rather than by sign-off. `runs/runs.rst` lists every run.
 | SLVT share | at most 35% of cells | 1.7% placed | `b1208f1` |
 | Starting utilization | 50% | 50.0% | CI, floorplan |
 | Routing | no overflow, no violation | 0 and 0 | `68e4c1b`, `c71390c` |
-| Testbench | every run passes | 10 of 11 (`+test=backpressure +seed=2` fails) | CI, `5abcfd0` |
+| Testbench | every run passes | 11 of 12 (`+test=backpressure +seed=2` fails) | CI, `74fdf24` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 22 of 30, 14 of 20 | `615ebb2` |
 | Static IR drop | 3% per rail | not measured | |
 | DRC and LVS | no class beyond a stock block's | not measured | |
