@@ -159,7 +159,20 @@ module bm_ahb_master
     busy = 0;
   endtask
 
+  // The slave is idle during a fabric reset, from the first edge after assertion
+  int reset_edges;
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      if (reset_edges > 0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        fail($sformatf("HREADYOUT %b and HRESP %b during a fabric reset", ahb_hreadyout, ahb_hresp));
+      reset_edges++;
+    end else begin
+      reset_edges = 0;
+    end
+  end
+
   initial begin
+    reset_edges = 0;
     errors = 0;
     transfers = 0;
     busy = 0;

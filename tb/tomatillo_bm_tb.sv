@@ -270,6 +270,11 @@ module tomatillo_bm_tb;
     return low + rng_below(rng, high - low + 1);
   endfunction
 
+  // Shortest valid length of a beat count
+  function automatic int shortest(input int beats);
+    return (beats == 1) ? 64 : 64 * (beats - 1) + 1;
+  endfunction
+
   function automatic int mixed_length();
     case (rng_below(rng, 4))
       0: return 64;
@@ -677,11 +682,22 @@ module tomatillo_bm_tb;
     expect_read(limit_addr(20), DEFAULT_LIMIT, "LIMIT[20] after core reset");
     expect_read(REG_DROPQ, 0, "DROPQ after core reset");
 
+    // Queues whose limits were written before the reset must have the default again
+    note("queues 9 and 20 take four 2,048-byte packets each");
+    u_tm.hold_queue[9] = 1;
+    u_tm.hold_queue[20] = 1;
+    for (int i = 0; i < 4; i++) begin
+      u_source.send_packet(9, 2048);
+      u_source.send_packet(20, 2048);
+    end
+
     note("queue 3 filled again: 128 packets fit its headroom, the next is dropped");
     for (int i = 0; i < 128; i++) u_source.send_packet(3, 2048);
     for (int i = 0; i < 300; i++) u_source.send_packet(10 + random_below(240), random_length(64, 2048));
     wait_source(30000, "traffic after reset");
     u_tm.hold_queue[3] = 0;
+    u_tm.hold_queue[9] = 0;
+    u_tm.hold_queue[20] = 0;
     wait_quiet(40000, "traffic after reset");
     check_counters();
   endtask
@@ -802,8 +818,22 @@ module tomatillo_bm_tb;
     note("every beat count from 1 to 32");
     for (int beats = 1; beats <= 32; beats++) begin
       u_source.send_packet(random_below(256), 64 * beats);
-      u_source.send_packet(random_below(256), 64 * (beats - 1) + 1 + random_below(63));
+      u_source.send_packet(random_below(256), random_length(shortest(beats), 64 * beats - 1));
     end
+    wait_quiet(20000, "beat counts");
+
+    // Two packets fit a limit of twice their units and the third is dropped,
+    // which holds every row of the segmentation table to its units
+    note("units of every beat count, through the headroom of queues 100 to 131");
+    for (int beats = 1; beats <= 32; beats++) begin
+      limit_write(99 + beats, 2 * packet_units(beats));
+      u_tm.hold_queue[99 + beats] = 1;
+      for (int i = 0; i < 3; i++) u_source.send_packet(99 + beats, random_length(shortest(beats), 64 * beats));
+    end
+    wait_quiet(20000, "units of every beat count");
+    for (int q = 100; q < 132; q++) u_tm.hold_queue[q] = 0;
+    wait_quiet(20000, "units of every beat count");
+
     note("lengths 0, 1, 63, 2,049, 2,050 and 4,095");
     send_odd(50, 0, 1, 1);
     send_odd(51, 1, 2, 1);
@@ -900,6 +930,15 @@ module tomatillo_bm_tb;
     note("300 packets under random back-pressure");
     for (int i = 0; i < 300; i++) u_source.send_packet(random_below(256), random_length(64, 2048));
     wait_quiet(120000, "back-pressure traffic");
+
+    // Single-beat packets fill the reorder buffer one slot at a time
+    note("egress held until the reorder buffer is full");
+    prompt_traffic_manager(0, 0);
+    u_sink.ready_mode = READY_NEVER;
+    for (int i = 0; i < 700; i++) u_source.send_packet(random_below(256), 64);
+    tick(3000);
+    u_sink.ready_mode = READY_ALWAYS;
+    wait_quiet(20000, "reorder buffer full");
     check_counters();
   endtask
 
@@ -1013,6 +1052,25 @@ module tomatillo_bm_tb;
     limit_write(8, DEFAULT_LIMIT);
     check_counters();
 
+    // Every queue is filled to a small limit and must drop the packet beyond it
+    note("headroom of every queue, at limits of 1 to 4 units");
+    u_tm.hold_all = 1;
+    for (int q = 0; q < 256; q++) begin
+      limit_write(q, 1 + q % 4);
+      for (int i = 0; i <= 1 + q % 4; i++) u_source.send_packet(q, 64);
+    end
+    wait_quiet(20000, "headroom of every queue");
+    u_tm.release_all();
+    wait_quiet(20000, "headroom of every queue");
+    check_counters();
+
+    note("core reset to restore the limits");
+    assert_core_reset();
+    tick(20);
+    reset_settings();
+    release_core_reset();
+    wait_ready("core reset");
+
     note("accesses during traffic");
     prompt_traffic_manager(4, 1);
     for (int i = 0; i < 400; i++) u_source.send_packet(20 + random_below(200), random_length(64, 2048));
@@ -1082,13 +1140,15 @@ module tomatillo_bm_tb;
     send_stalled(34, 2048, 31, 100);
     wait_quiet(10000, "held-back last beats");
 
-    note("bank 5 holds its credits for 1,500 cycles while 64-byte packets flow");
+    note("bank 5 holds its credits for 1,500 cycles while 64-byte packets flow, MEM_CREDITS 2");
+    credits_write(2);
     u_memory.hold_bank = 5;
     u_memory.hold_until = now() + 1500;
     for (int i = 0; i < 2500; i++) u_source.send_packet(random_below(256), 64);
     wait_source(20000, "bank 5 held");
     wait_quiet(20000, "bank 5 held");
     u_memory.hold_bank = -1;
+    credits_write(DEFAULT_CREDITS);
 
     note("read bursts returned out of command order");
     u_memory.any_order = 1;
