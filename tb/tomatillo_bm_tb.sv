@@ -931,11 +931,13 @@ module tomatillo_bm_tb;
     for (int i = 0; i < 300; i++) u_source.send_packet(random_below(256), random_length(64, 2048));
     wait_quiet(120000, "back-pressure traffic");
 
-    // Single-beat packets fill the reorder buffer one slot at a time
+    // Sixty-three 8-beat packets take 504 slots and single-beat packets the rest,
+    // so that a reservation of the 513th slot would overwrite the oldest beat
     note("egress held until the reorder buffer is full");
     prompt_traffic_manager(0, 0);
     u_sink.ready_mode = READY_NEVER;
-    for (int i = 0; i < 700; i++) u_source.send_packet(random_below(256), 64);
+    for (int i = 0; i < 63; i++) u_source.send_packet(random_below(256), 512);
+    for (int i = 0; i < 40; i++) u_source.send_packet(random_below(256), 64);
     tick(3000);
     u_sink.ready_mode = READY_ALWAYS;
     wait_quiet(20000, "reorder buffer full");
