@@ -16,11 +16,20 @@ Traffic manager     Return each descriptor unchanged and exactly once, on the
                     dequeue port, and be reset with ``core_rst_n``. A repeated
                     descriptor, or one kept across a core reset, frees a
                     segment that may already hold another packet.
+Ingress source      Carry queue and length in ``in_tuser`` on the first beat
+                    of every packet, and be reset with ``core_rst_n``, so that
+                    after a core reset it starts again on a first beat. A beat
+                    from the middle of a packet that the reset cut off would be
+                    read as the first beat of a new packet
 Memory controller   Accept at least MEM_CREDITS commands per bank, execute
                     each bank's commands in arrival order with a write ahead
                     of a read issued in the same cycle, return one credit per
-                    completed command, never interleave read bursts, and be
-                    reset with ``core_rst_n``
+                    completed command within 2 x MEM_CREDITS cycles of the
+                    command's issue, never interleave read bursts, and be
+                    reset with ``core_rst_n``. Full rate at 64-byte packets
+                    needs that return time when reads and writes fall in the
+                    same four banks. A controller that needs up to 16 cycles
+                    holds eight commands per bank and is run at MEM_CREDITS 8
 Configuration bus   Use 32-bit AHB-Lite accesses only, and expect several
                     wait states on every access to the block
 =================== ===========================================================

@@ -399,8 +399,10 @@ lists, credits, the reorder buffer, counters and configuration registers
 return to their reset values, and packets in flight are lost. After the
 release, an initialization sweep of 256 cycles writes the block state and
 the default limits, and then ``in_tready`` and ``deq_ready`` may rise and
-STATUS.READY reads 1. The traffic manager and the memory controller are reset
-with ``core_rst_n``. An AHB-Lite access that the core reset meets ends with
+STATUS.READY reads 1. The traffic manager, the memory controller and the
+ingress source are reset with ``core_rst_n``, and the source starts again on
+the first beat of a packet. The slice takes the first beat after the
+initialization sweep as a packet's first beat. An AHB-Lite access that the core reset meets ends with
 ERROR, unless the core had already completed it.
 
 A fabric reset alone returns the AHB-Lite slave to idle and leaves traffic,

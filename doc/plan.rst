@@ -132,9 +132,15 @@ Command queues (2)    One command pushed, one popped     Two commands per 68-bit
 ===================== ================================== ==========================================
 
 The memory itself needs one write and one read command per cycle at 64-byte
-packets. Each bank serves a command in max(2, beats) cycles, so a run of
-64-byte writes from one block, which uses four banks, needs each credit back
-within 16 cycles at four credits per bank.
+packets. A run of 64-byte segments from one block uses four banks, and when
+reads trail writes by a multiple of 64 blocks they use the same four banks,
+because the bank depends only on block[5:0] and the chunk. Those four banks
+then take two commands per cycle between them, one every two cycles each,
+which is exactly what a bank serves at max(2, beats) cycles a command. With
+MEM_CREDITS credits per bank, every credit must therefore come back within
+2 x MEM_CREDITS cycles of its command's issue: 8 cycles at the reset value of
+4. A controller that needs up to 16 cycles must hold eight commands per bank,
+and MEM_CREDITS is then set to 8.
 
 Memories
 --------
