@@ -98,8 +98,8 @@ module bm_backend #(
   assign mem_wdata = stage_pop_data;
 
   // The write lane takes the second segment's presence and pool from the
-  // beats and the first pool, and the write tag from the order of the jobs,
-  // so job_two, job_pool_b and job_tag are left unread.
+  // beats and the first pool, and counts its tags in job order, so job_two
+  // and job_pool_b are left unread.
   bm_write_lane u_write_lane (
     .clk             (clk),
     .rst             (rst),
@@ -137,27 +137,30 @@ module bm_backend #(
   );
 
   bm_dequeue u_dequeue (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .core_ready   (core_ready),
-    .deq_data     (deq_data),
-    .deq_valid    (deq_valid),
-    .deq_ready    (deq_ready),
-    .written_tag  (written_tag),
-    .tag_next     (tag_next),
-    .rob_tail     (rob_tail),
-    .rob_free     (rob_free),
-    .rob_info_ok  (rob_info_ok),
-    .rob_reserve  (rob_reserve),
-    .rob_beats    (rob_beats),
-    .rob_queue    (rob_queue),
-    .rob_length   (rob_length),
-    .credit_valid (credit_valid),
-    .credit_queue (credit_queue),
-    .credit_units (credit_units),
-    .cmd_push     (cmd_push),
-    .cmd_data     (cmd_data)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .core_ready    (core_ready),
+    .deq_data      (deq_data),
+    .deq_valid     (deq_valid),
+    .deq_ready     (deq_ready),
+    .written_tag   (written_tag),
+    .tag_next      (tag_next),
+    .owner_write   (job_push && !job_drop),
+    .owner_tag     (job_tag),
+    .owner_segment (job_seg_a),
+    .rob_tail      (rob_tail),
+    .rob_free      (rob_free),
+    .rob_info_ok   (rob_info_ok),
+    .rob_reserve   (rob_reserve),
+    .rob_beats     (rob_beats),
+    .rob_queue     (rob_queue),
+    .rob_length    (rob_length),
+    .credit_valid  (credit_valid),
+    .credit_queue  (credit_queue),
+    .credit_units  (credit_units),
+    .cmd_push      (cmd_push),
+    .cmd_data      (cmd_data)
   );
 
   bm_read_fifo u_read_fifo (

@@ -14,6 +14,9 @@ module bm_dequeue (
   // Write progress
   input  logic [7:0]  written_tag,
   input  logic [7:0]  tag_next,
+  input  logic        owner_write,
+  input  logic [7:0]  owner_tag,
+  input  logic [17:0] owner_segment,
 
   // Reorder buffer
   input  logic [8:0]  rob_tail,
@@ -33,6 +36,9 @@ module bm_dequeue (
   output logic        cmd_push,
   output logic [32:0] cmd_data
 );
+
+  localparam int OWNERS = 32;
+  localparam int OWNER_BITS = $clog2(OWNERS);
 
   // Two waiting descriptors ahead of the held one
   // The second place takes the descriptor that arrives in the cycle in which
@@ -190,26 +196,54 @@ module bm_dequeue (
     hold_tag <= wait_data[0][7:0];
   end
 
+  // First segment of the newest packet of each tag
+  // The write lane's job queue limit keeps at most 31 packets pending, so no
+  // entry is overwritten while its packet is still pending.
+  logic [17:0] owner_entry [OWNERS];
+
+  for (genvar index = 0; index < OWNERS; index++) begin : g_owner
+    logic        owner_clk;
+    logic [17:0] stored;
+
+    bm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((owner_write && owner_tag[OWNER_BITS-1:0] == OWNER_BITS'(index)) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (owner_clk)
+    );
+
+    always_ff @(posedge owner_clk)
+      stored <= owner_segment;
+
+    assign owner_entry[index] = stored;
+  end
+
   // Check the write tag a cycle ahead
-  // A tag outside the pending range stays outside it, because a packet
-  // whose writes are all issued never becomes pending again, so the
-  // registered answer is safe to use in the next cycle.
-  logic [7:0] pending_count;
-  logic [7:0] hold_distance;
-  logic [7:0] wait_distance;
-  logic       tag_clear;
+  // A tag in the pending range belongs to this descriptor only if the
+  // pending packet of that tag starts at the same segment, because a segment
+  // is freed only when the read of its packet is issued. Once clear, the
+  // held descriptor stays clear, because its packet never becomes pending
+  // again, even when a newer packet takes the same tag.
+  logic [7:0]  pending_count;
+  logic [7:0]  hold_distance;
+  logic [7:0]  wait_distance;
+  logic [17:0] wait_owner;
+  logic        wait_pending;
+  logic        tag_clear;
 
   assign pending_count = tag_next - written_tag;
   assign hold_distance = hold_tag - written_tag;
   assign wait_distance = wait_data[0][7:0] - written_tag;
+  assign wait_owner = owner_entry[wait_data[0][OWNER_BITS-1:0]];
+  assign wait_pending = wait_distance < pending_count && wait_owner == wait_data[0][43:26];
 
   always_ff @(posedge clk) begin
     if (rst)
       tag_clear <= 1'b0;
     else if (hold_load)
-      tag_clear <= wait_distance >= pending_count;
+      tag_clear <= !wait_pending;
     else
-      tag_clear <= hold_distance >= pending_count;
+      tag_clear <= tag_clear || hold_distance >= pending_count;
   end
 
   // Reserve the reorder slots and push the first segment
