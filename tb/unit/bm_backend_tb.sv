@@ -237,12 +237,33 @@ module bm_backend_tb;
     packet_count++;
   endtask
 
+  // Admission as the front end times it: a packet is decided only while
+  // job_space_ok was high five cycles before, takes its tag at once, and
+  // its job and descriptor follow three cycles later.
+  typedef struct {
+    bit          valid;
+    bit          admit;
+    int          beats;
+    packet_t     packet;
+    logic [7:0]  tag;
+  } decision_t;
+
+  logic [4:0]   space_history;
+  decision_t    decided [2];
+
   always @(posedge clk) begin
+    decision_t decision;
     stage_push <= 1'b0;
     job_push <= 1'b0;
+    decision.valid = 1'b0;
     if (rst) begin
       tag_next <= '0;
+      space_history <= '0;
+      decided[0].valid <= 1'b0;
+      decided[1].valid <= 1'b0;
     end else begin
+      space_history <= {space_history[3:0], job_space_ok};
+
       if (beat_queue.size() != 0 && !stage_almost_full && cycle % ingress_gap == 0) begin
         stage_push <= 1'b1;
         stage_push_data <= beat_queue.pop_front();
@@ -250,15 +271,14 @@ module bm_backend_tb;
       end
 
       // Admit when both segments are free, as the allocator would
-      if (arrivals.size() != 0 && arrivals[0].first_beat < beats_pushed && job_space_ok) begin
+      if (arrivals.size() != 0 && arrivals[0].first_beat < beats_pushed && space_history[4]) begin
         arrival_t arrival;
         packet_t packet;
-        int beats;
         int row;
         bit admit;
         arrival = arrivals.pop_front();
-        beats = (arrival.length + 63) / 64;
-        row = row_of(beats);
+        decision.beats = (arrival.length + 63) / 64;
+        row = row_of(decision.beats);
         packet.packet = arrival.packet;
         packet.length = arrival.length;
         packet.queue = arrival.queue;
@@ -275,28 +295,57 @@ module bm_backend_tb;
             packet.seg_b = pool_free[packet.pool_b].pop_front();
             segment_used[packet.seg_b] = 1'b1;
           end
-        end
-        job_push <= 1'b1;
-        job_drop <= !admit;
-        job_beats <= 6'(beats);
-        job_pool_a <= 2'(packet.pool_a);
-        job_seg_a <= packet.seg_a;
-        job_two <= packet.pool_b >= 0;
-        job_pool_b <= 2'(packet.pool_b);
-        job_seg_b <= packet.seg_b;
-        job_tag <= tag_next;
-        if (admit) begin
-          held_t held;
-          held.data = {8'(packet.queue), 12'(packet.length), packet.seg_a, packet.seg_b, tag_next};
-          held.ready_at = cycle + return_delay;
-          held.packet = packet.packet;
-          packets[packet.packet] = packet;
-          traffic_manager.push_back(held);
           tag_next <= tag_next + 8'd1;
           admitted++;
         end else begin
           dropped++;
         end
+        decision.valid = 1'b1;
+        decision.admit = admit;
+        decision.packet = packet;
+        decision.tag = tag_next;
+      end
+      decided[0] <= decision;
+      decided[1] <= decided[0];
+
+      // Push the job, and hand the descriptor to the traffic manager
+      if (decided[1].valid) begin
+        packet_t packet;
+        packet = decided[1].packet;
+        job_push <= 1'b1;
+        job_drop <= !decided[1].admit;
+        job_beats <= 6'(decided[1].beats);
+        job_pool_a <= 2'(packet.pool_a);
+        job_seg_a <= packet.seg_a;
+        job_two <= packet.pool_b >= 0;
+        job_pool_b <= 2'(packet.pool_b);
+        job_seg_b <= packet.seg_b;
+        job_tag <= decided[1].tag;
+        if (decided[1].admit) begin
+          held_t held;
+          held.data = {8'(packet.queue), 12'(packet.length), packet.seg_a, packet.seg_b, decided[1].tag};
+          held.ready_at = cycle + 1 + return_delay;
+          held.packet = packet.packet;
+          packets[packet.packet] = packet;
+          traffic_manager.push_back(held);
+        end
+      end
+    end
+  end
+
+  // The pending count must stay within the dequeue's owner table
+  int most_pending = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      int pending;
+      pending = int'(8'(tag_next - dut.written_tag));
+      if (pending > most_pending)
+        most_pending = pending;
+      assert (pending <= 32)
+      else begin
+        $error("cycle %0d: %0d packets pending, more than the owner table holds", cycle, pending);
+        errors++;
       end
     end
   end
@@ -362,6 +411,7 @@ module bm_backend_tb;
   int           sending_beat = 0;
   int           commands_read = 0;
   int           commands_written = 0;
+  bit           mem_hold = 1'b0;
 
   always @(posedge clk) begin
     logic [15:0] credit;
@@ -457,7 +507,7 @@ module bm_backend_tb;
             credit[bank] = 1'b1;
           end
         end
-        if (bank_busy[bank] == 0 && bank_queue[bank].size() != 0) begin
+        if (bank_busy[bank] == 0 && bank_queue[bank].size() != 0 && !mem_hold) begin
           command_t next;
           next = bank_queue[bank][0];
           // A write starts once all of its data has arrived
@@ -639,6 +689,16 @@ module bm_backend_tb;
     end
     wait_drained(4000);
 
+    $display("back end: memory holds every command while 64-byte packets keep arriving");
+    mem_hold = 1'b1;
+    for (int index = 0; index < 600; index++)
+      add_packet(64, index % 256);
+    repeat (800) @(posedge clk);
+    $display("  %0d packets pending at most, %0d written and %0d read", most_pending, commands_written,
+             commands_read);
+    mem_hold = 1'b0;
+    wait_drained(8000);
+
     $display("back end: mixed sizes, stalls and out-of-order dequeues");
     shuffle = 1'b1;
     free_stall = 1'b1;
@@ -653,6 +713,7 @@ module bm_backend_tb;
 
     $display("  %0d packets admitted, %0d dropped for space, %0d out, %0d frees, %0d credits",
              admitted, dropped, egress_packets, frees, credits_seen);
+    $display("  at most %0d packets pending at once", most_pending);
     if (frees != commands_read || credits_seen != admitted) begin
       $error("%0d frees for %0d reads, %0d credits for %0d packets", frees, commands_read, credits_seen, admitted);
       errors++;

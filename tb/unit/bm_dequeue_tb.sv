@@ -13,6 +13,9 @@ module bm_dequeue_tb;
   logic        deq_ready;
   logic [7:0]  written_tag;
   logic [7:0]  tag_next;
+  logic        owner_write;
+  logic [7:0]  owner_tag;
+  logic [17:0] owner_segment;
   logic [8:0]  rob_tail;
   logic [9:0]  rob_free;
   logic        rob_info_ok;
@@ -27,27 +30,30 @@ module bm_dequeue_tb;
   logic [32:0] cmd_data;
 
   bm_dequeue dut (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (1'b0),
-    .core_ready   (core_ready),
-    .deq_data     (deq_data),
-    .deq_valid    (deq_valid),
-    .deq_ready    (deq_ready),
-    .written_tag  (written_tag),
-    .tag_next     (tag_next),
-    .rob_tail     (rob_tail),
-    .rob_free     (rob_free),
-    .rob_info_ok  (rob_info_ok),
-    .rob_reserve  (rob_reserve),
-    .rob_beats    (rob_beats),
-    .rob_queue    (rob_queue),
-    .rob_length   (rob_length),
-    .credit_valid (credit_valid),
-    .credit_queue (credit_queue),
-    .credit_units (credit_units),
-    .cmd_push     (cmd_push),
-    .cmd_data     (cmd_data)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (1'b0),
+    .core_ready    (core_ready),
+    .deq_data      (deq_data),
+    .deq_valid     (deq_valid),
+    .deq_ready     (deq_ready),
+    .written_tag   (written_tag),
+    .tag_next      (tag_next),
+    .owner_write   (owner_write),
+    .owner_tag     (owner_tag),
+    .owner_segment (owner_segment),
+    .rob_tail      (rob_tail),
+    .rob_free      (rob_free),
+    .rob_info_ok   (rob_info_ok),
+    .rob_reserve   (rob_reserve),
+    .rob_beats     (rob_beats),
+    .rob_queue     (rob_queue),
+    .rob_length    (rob_length),
+    .credit_valid  (credit_valid),
+    .credit_queue  (credit_queue),
+    .credit_units  (credit_units),
+    .cmd_push      (cmd_push),
+    .cmd_data      (cmd_data)
   );
 
   int errors = 0;
@@ -90,6 +96,52 @@ module bm_dequeue_tb;
     seg_b = 18'(index * 13 + 2);
     return {8'(queue), 12'(length), seg_a, seg_b, 8'(tag)};
   endfunction
+
+  function automatic logic [63:0] descriptor_at(int queue, int length, logic [7:0] tag,
+                                                logic [17:0] seg_a, logic [17:0] seg_b);
+    return {8'(queue), 12'(length), seg_a, seg_b, tag};
+  endfunction
+
+  // First segment of the newest packet of each tag, as the descriptor unit writes it
+  logic [17:0] owner_of [256];
+
+  initial begin
+    foreach (owner_of[tag])
+      owner_of[tag] = '1;
+    owner_write = 1'b0;
+    owner_tag = '0;
+    owner_segment = '0;
+  end
+
+  task automatic own(input logic [7:0] tag, input logic [17:0] segment);
+    @(negedge clk);
+    owner_write <= 1'b1;
+    owner_tag <= tag;
+    owner_segment <= segment;
+    owner_of[tag] = segment;
+    @(negedge clk);
+    owner_write <= 1'b0;
+  endtask
+
+  // Admit one packet with the next tag; its writes stay pending
+  task automatic admit(input logic [17:0] segment);
+    @(negedge clk);
+    owner_write <= 1'b1;
+    owner_tag <= tag_next;
+    owner_segment <= segment;
+    owner_of[tag_next] = segment;
+    tag_next <= tag_next + 8'd1;
+    @(negedge clk);
+    owner_write <= 1'b0;
+  endtask
+
+  // Admit packets whose writes are issued at once
+  task automatic admit_written(input int count, input logic [17:0] first_segment);
+    for (int number = 0; number < count; number++) begin
+      admit(first_segment + 18'(number));
+      written_tag <= tag_next;
+    end
+  endtask
 
   always @(posedge clk) begin
     if (rst) begin
@@ -186,8 +238,8 @@ module bm_dequeue_tb;
           end
           distance = entry[7:0] - written_tag;
           pending = tag_next - written_tag;
-          if (distance < pending) begin
-            $error("cycle %0d: tag %0d reserved while pending (written %0d, next %0d)",
+          if (distance < pending && owner_of[entry[7:0]] == entry[43:26]) begin
+            $error("cycle %0d: tag %0d reserved while its packet is pending (written %0d, next %0d)",
                    cycle, entry[7:0], written_tag, tag_next);
             errors++;
           end
@@ -226,6 +278,7 @@ module bm_dequeue_tb;
     int index;
     int reserved_before;
     int span;
+    int start;
 
     core_ready = 1'b0;
     written_tag = 8'd0;
@@ -279,6 +332,9 @@ module bm_dequeue_tb;
     written_tag <= 8'd3;
     tag_next <= 8'd6;
     reserved_before = reserves;
+    own(8'd3, 18'h3f003);
+    own(8'd4, 18'(index * 7 + 1));
+    own(8'd5, 18'h3f005);
     send_queue.push_back(descriptor(1, 128, 4, index++));
     send_queue.push_back(descriptor(2, 64, 2, index++));
     send_queue.push_back(descriptor(3, 64, 1, index++));
@@ -300,6 +356,10 @@ module bm_dequeue_tb;
     written_tag <= 8'd250;
     tag_next <= 8'd4;
     reserved_before = reserves;
+    for (int tag = 250; tag < 260; tag++)
+      own(8'(tag), 18'h3f000 + 18'(tag));
+    own(8'd255, 18'((index + 1) * 7 + 1));
+    own(8'd2, 18'((index + 2) * 7 + 1));
     send_queue.push_back(descriptor(5, 64, 249, index++));
     send_queue.push_back(descriptor(6, 64, 255, index++));
     send_queue.push_back(descriptor(7, 64, 2, index++));
@@ -360,6 +420,122 @@ module bm_dequeue_tb;
     rob_info_enable = 1'b1;
     rob_drain = 1'b1;
     wait_reserved(reserved_before + 500, 100);
+    repeat (4) @(posedge clk);
+    if (expect_commands.size() != 0 || expect_credits.size() != 0) begin
+      $error("%0d read commands and %0d credits missing", expect_commands.size(), expect_credits.size());
+      errors++;
+    end
+
+    $display("dequeue: an old packet whose tag a newer pending packet holds");
+    // A 64-byte packet takes tag 7 and is written. 256 admissions later a
+    // 2,048-byte packet takes tag 7, and its writes stay pending while its
+    // beats come 200 cycles apart.
+    @(negedge clk);
+    written_tag <= 8'd7;
+    tag_next <= 8'd7;
+    admit_written(256, 18'h20000);
+    admit(18'h30000);
+    reserve_cycles.delete();
+    reserved_before = reserves;
+    start = cycle;
+    send_queue.push_back(descriptor_at(1, 64, 8'd7, 18'h20000, 18'd0));
+    for (int count = 1; count < 100; count++)
+      send_queue.push_back(descriptor_at(2, 64, 8'(7 + count), 18'h20000 + 18'(count), 18'd0));
+    wait_reserved(reserved_before + 100, 400);
+    if (reserve_cycles.size() == 100) begin
+      span = reserve_cycles[$] - reserve_cycles[0] + 1;
+      $display("  100 reservations over %0d cycles, the first %0d cycles after it was offered, tag 7 pending",
+               span, reserve_cycles[0] - start);
+      if (span != 100 || reserve_cycles[0] - start > 6) begin
+        $error("the old packet or those behind it waited for the newer packet's writes");
+        errors++;
+      end
+    end
+    if (written_tag != 8'd7 || tag_next != 8'd8) begin
+      $error("tag 7 was not pending throughout");
+      errors++;
+    end
+    release_rob();
+
+    $display("dequeue: the pending packet's own descriptor waits for its writes");
+    reserved_before = reserves;
+    send_queue.push_back(descriptor_at(3, 2048, 8'd7, 18'h30000, 18'h30010));
+    for (int count = 0; count < 3; count++)
+      send_queue.push_back(descriptor_at(4, 64, 8'(107 + count), 18'h20000 + 18'(100 + count), 18'd0));
+    repeat (6200) @(posedge clk);
+    $display("  %0d reserved, deq_ready %b after 6,200 cycles", reserves - reserved_before, deq_ready);
+    if (reserves != reserved_before || deq_ready) begin
+      $error("the pending packet or a dequeue behind it went ahead of its writes");
+      errors++;
+    end
+    @(negedge clk);
+    written_tag <= 8'd8;
+    wait_reserved(reserved_before + 4, 50);
+    release_rob();
+
+    $display("dequeue: a released descriptor stays released when its tag is taken again");
+    rob_capacity = 0;
+    reserved_before = reserves;
+    admit(18'h30100);
+    send_queue.push_back(descriptor_at(5, 64, 8'd8, 18'h30100, 18'd0));
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    written_tag <= 8'd9;
+    admit_written(255, 18'h21000);
+    admit(18'h30200);
+    repeat (4) @(posedge clk);
+    if (reserves != reserved_before) begin
+      $error("a dequeue was reserved without reorder room");
+      errors++;
+    end
+    @(negedge clk);
+    rob_capacity = 512;
+    wait_reserved(reserved_before + 1, 10);
+    release_rob();
+
+    $display("dequeue: 32 pending packets, as many as the owner table holds");
+    @(negedge clk);
+    written_tag <= 8'd200;
+    tag_next <= 8'd200;
+    for (int count = 0; count < 32; count++)
+      admit(18'h31000 + 18'(count));
+    repeat (2) @(posedge clk);
+    $display("  %0d pending", 8'(tag_next - written_tag));
+    reserve_cycles.delete();
+    reserved_before = reserves;
+    for (int count = 0; count < 32; count++)
+      send_queue.push_back(descriptor_at(6, 64, 8'(200 + count), 18'h21000 + 18'(191 + count), 18'd0));
+    wait_reserved(reserved_before + 32, 100);
+    if (reserve_cycles.size() == 32) begin
+      span = reserve_cycles[$] - reserve_cycles[0] + 1;
+      $display("  32 older packets of the pending tags reserved over %0d cycles", span);
+      if (span != 32) begin
+        $error("older packets of the pending tags waited");
+        errors++;
+      end
+    end
+    release_rob();
+    reserved_before = reserves;
+    for (int count = 0; count < 32; count++)
+      send_queue.push_back(descriptor_at(7, 64, 8'(200 + count), 18'h31000 + 18'(count), 18'd0));
+    repeat (50) @(posedge clk);
+    if (reserves != reserved_before) begin
+      $error("a pending packet was reserved before its writes");
+      errors++;
+    end
+    for (int count = 0; count < 32; count++) begin
+      @(negedge clk);
+      written_tag <= 8'(201 + count);
+      repeat (4) @(posedge clk);
+      if (reserves != reserved_before + count + 1) begin
+        $error("tag %0d: %0d of the pending packets reserved once its writes were issued",
+               200 + count, reserves - reserved_before);
+        errors++;
+      end
+    end
+    release_rob();
+    $display("  each of the 32 was reserved after its own writes");
+
     repeat (4) @(posedge clk);
     if (expect_commands.size() != 0 || expect_credits.size() != 0) begin
       $error("%0d read commands and %0d credits missing", expect_commands.size(), expect_credits.size());
