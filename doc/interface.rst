@@ -274,7 +274,9 @@ oldest held dequeue waits until every write command of its packet has been
 issued and the reorder buffer has room for the packet, and the ones behind it
 wait in order. It then returns the packet's units to its
 queue's headroom and pushes the packet's read commands, so no read of a
-packet is issued before the last of its write commands. ``deq_ready`` is a
+packet is issued before the last of its write commands. A dequeue does not
+wait for the writes of any other packet, even a newer one that carries the
+same write tag. ``deq_ready`` is a
 flip-flop, low during a core reset and its sweep and while the stage is full.
 A dequeue of a packet that is still arriving therefore waits, and every later
 dequeue waits behind it. The ingress timeout bounds that wait.

@@ -95,9 +95,16 @@ Three hazards follow from the memory channel, and each is closed by a rule:
 
 - A read must not pass the write of its segment. The write lane counts the
   packets whose writes have all been issued, the descriptor unit counts the
-  admitted packets, and a dequeue waits while its write tag lies between the
-  two. The comparison is modulo 256 and safe, because the staging FIFO holds
-  at most 128 packets, so fewer than 256 writes are ever pending.
+  admitted packets, and the tags between the two are pending. A dequeue
+  waits only while its own packet is pending, which is when its tag is
+  pending and the pending packet of that tag starts at the same segment.
+  The tag alone is not enough, because a descriptor can stay in the traffic
+  manager for far more than 256 admissions, and a newer packet with the same
+  8-bit tag may then still be arriving. The segment makes the check exact,
+  because a segment is freed only when the read of its packet is issued, so
+  no pending packet can start at the first segment of a packet that is
+  still to be dequeued. The Write tags section below gives the table that
+  holds these segments.
 - A reused segment must not be written before its last read. The segment is
   freed only when its read command is issued, and the controller executes
   each bank's commands in order, so a later write to the reused segment
@@ -430,9 +437,9 @@ stream.
 - ``bm_bank_credit`` keeps each bank's outstanding commands against
   ``cfg_credits``, takes the write lane's claim a cycle ahead, and gives the
   scheduler registered per-bank eligibility flags.
-- ``bm_dequeue`` takes a descriptor from ``deq_data``, waits while its tag is
-  pending, reserves its beats in the reorder buffer, sends its units back
-  with ``credit_valid``, and pushes one read command per segment.
+- ``bm_dequeue`` takes a descriptor from ``deq_data``, waits while its own
+  packet is pending, reserves its beats in the reorder buffer, sends its
+  units back with ``credit_valid``, and pushes one read command per segment.
 - ``bm_read_fifo`` is the read command FIFO of 512 entries in the two
   ``bm_sram_command`` (``u_sram0``, ``u_sram1``), which together hold two
   commands a word, with a one-command holding register on the push side.
@@ -472,6 +479,43 @@ each that starts on an odd slot, and it issues any window entry but the
 oldest only while the count stays within plus or minus 2. Issued in dequeue
 order, the slots are contiguous and the count never leaves plus or minus 1.
 An egress read of a slot waits until that slot's beat is in the SRAM.
+
+Write tags
+~~~~~~~~~~
+
+``bm_dequeue`` keeps an owner table of 32 entries of 18 bits, indexed by
+the low five bits of the write tag. Each entry holds the first segment of
+the newest admitted packet with that tag. It is written from the write job
+of an admitted packet (``job_push`` without ``job_drop``, ``job_tag`` and
+``job_seg_a``), in the cycle in which the descriptor enters the output
+register, so before the descriptor can appear on ``desc_data``.
+
+The tag check is registered a cycle ahead of its use, for the descriptor
+that will be held in the next cycle. A descriptor that moves into the held
+place waits if its tag lies in the pending range and the table's entry for
+the tag holds its first segment. A held descriptor that has been found clear
+stays clear, because its packet never becomes pending again, even when a
+newer packet takes the same tag while it waits for reorder room. Only the
+waiting place therefore reads the table, and ``deq_ready`` stays a
+flip-flop with one descriptor taken per cycle.
+
+No entry may be overwritten while its packet is pending, so the table must
+be at least as deep as the number of pending packets, and at most 31 are
+pending. A packet is admitted only if ``job_space_ok`` was high five cycles
+before (a cycle each through ``admit_hold`` and ``in_tready`` and three
+through ingress and admission), when the job queue held at most 20 jobs.
+The packets pending just after that admission are those 20, the head job
+and the job being issued at that time, the 3 packets then between admission
+and the job queue, and the 6 admitted from that cycle on, this one included,
+31 in all. A packet whose last
+write command had already been issued is counted as written within three
+cycles, so it is not among them. The depth must be a power of two for the
+index to follow the tag across its wrap, so 32 is the smallest. If the job
+queue limit or the path from ``job_space_ok`` to admission changes, this
+bound must be worked out again.
+
+The table costs 576 flip-flops behind 32 clock gates, a 32-way read
+multiplexer of 18 bits and an 18-bit comparator.
 
 Configuration
 ~~~~~~~~~~~~~
