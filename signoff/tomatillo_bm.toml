@@ -47,6 +47,24 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Inputs that the function never reads
+[[allow]]
+what = "unread_input"
+names = ["in_tkeep"]
+reason = "the length in in_tuser is authoritative, so the byte enables of the ingress stream are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite NONSEQ and SEQ transfers are served alike, so only htrans[1] is decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+         "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
+         "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the widest writable register field is a queue limit of 19 bits, and unnamed register bits ignore writes"
+
 # Resets
 [[crossing]]
 scheme = "reset"
