@@ -81,9 +81,11 @@ protocol models are run by ``make model``.
      - serious
      - A 2,048-byte packet stops after beat 4 without ``tlast``. Its
        descriptor is out, its dequeue waits on its tag, and all egress stops
-       for as long as the source is silent. Aliased 8-bit tags wait with it.
+       for as long as the source is silent.
      - The ingress timeout pads the packet and counts an error, which bounds
-       every wait. Tags are compared against the range of pending writes.
+       every wait. A dequeue waits only while its tag is in the range of
+       pending writes and the pending packet of that tag has its first
+       segment, so an older packet whose tag was reused does not wait.
      - ``lengths`` (stalled source, then dequeue); ``tag_wrap``; message
        protocol model
    * - L4
