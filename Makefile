@@ -187,7 +187,7 @@ check-floorplan-fails:
 
 # Continuous integration
 ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) ci-flow
 	$(MAKE) eqcheck
 	$(MAKE) early

@@ -61,7 +61,7 @@ the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the lock, design, testbench and mutants, the layout through scan stitching, equivalence of its netlist with the RTL, the early sign-off, the floorplan and scan check, and the project's own checks, each also shown failing on a bad input |
+| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, the layout through scan stitching, equivalence of its netlist with the RTL, the early sign-off, the floorplan and scan check, and the project's own checks, each also shown failing on a bad input |
 | `make model` | The Murphi protocol models (outside CI) |
 | `make signoff` | Every stage to GDS, then the whole sign-off |
 
