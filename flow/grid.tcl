@@ -23,15 +23,21 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps are the block's supply pins. They stay in the two free strips of
-# every three, so that the reserved M7 third carries no supply wire.
+# every three, so that the reserved M7 third carries no supply wire. Each free
+# strip gets two straps of each net, because with one strap of a net every
+# 90 um the east edge, beside a reserved strip, dropped 4.5% of VDD.
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set strip [expr {double([$die dx]) / $::env(M7_STRIPS) / $dbu}]
 set strap 0.544
-set first [expr {($strip - $strap) / 2 - double([$core xMin] - [$die xMin]) / $dbu}]
-add_pdn_stripe -grid core -layer M7 -width $strap -pitch [expr {3 * $strip}] -offset $first -nets VDD
-add_pdn_stripe -grid core -layer M7 -width $strap -pitch [expr {3 * $strip}] -offset [expr {$first + $strip}] -nets VSS
+set core_offset [expr {double([$core xMin] - [$die xMin]) / $dbu}]
+foreach free {0 1} {
+  foreach {quarter net} {0 VDD 1 VSS 2 VDD 3 VSS} {
+    set offset [expr {($free + (2 * $quarter + 1) / 8.0) * $strip - $strap / 2 - $core_offset}]
+    add_pdn_stripe -grid core -layer M7 -width $strap -pitch [expr {3 * $strip}] -offset $offset -nets $net
+  }
+}
 
 # Vias down the stack. The M6 to M7 cuts are spread to meet the V6 spacing rule.
 add_pdn_connect -grid core -layers {M1 M2}

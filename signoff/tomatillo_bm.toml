@@ -1,6 +1,10 @@
 include = "signoff/tomatillo_bm.limits.toml"
 design = "design.json"
 
+# The timing audit asks the timer once for each of the 2,456 ports, about a
+# second each at this size, and did not finish in the default hour
+patience = 3
+
 # The layout stage to judge: final for sign-off, an earlier one while working
 [vars]
 stage = "final"

@@ -1,0 +1,87 @@
+First whole sign-off run
+========================
+
+``make signoff`` ran on a new machine from a clean build of ``8a295b7``:
+every stage from synthesis to GDS, then ``signoff run
+signoff/tomatillo_bm.toml`` over both modes and all corners, then the
+project's own checks. The layout matched the earlier ``c71390c`` run to the
+picosecond (flow setup +31.1 ps, hold +15.0 ps, no overflow, no router
+violation). The sign-off command finished after 5,001 s with its verdict::
+
+   SIGNOFF FAIL tomatillo_bm (not signed off): 18 passed; failed: gatesim,
+   structure, ir, drc, clocks, sdc, constrained, exceptions, record; open:
+   bench, mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks that follow it (xcheck, scan shift through every
+chain on the final netlist, SLVT share, utilization) all passed.
+
+Results
+-------
+
+=========== ======= ==============================================================
+Check       Verdict Figure or cause
+=========== ======= ==============================================================
+design      pass
+bench       open    ``test=backpressure,seed=2`` fails (the listed allocator fault)
+coverage    pass    lines 99.9%, branches 99.7%
+mutants     open    cannot run while that bench run fails
+gatesim     fail    the same run fails on the synthesized and the final netlist,
+                    from three random starts and from all ones; the other 22
+                    items pass
+size        pass    78,562 cells synthesized
+equiv, rtl  pass
+structure   fail    78 unread inputs not listed
+crossings   pass    68 crossings
+placement   pass    95,761 placed cells, utilization 53.9% with repair cells
+macros      pass
+grid        pass
+routing     pass    0 router violations
+power       pass    116.4 mW on the workload, 95.7 mW of it in the SRAMs (est.)
+ir          fail    VDD drops 4.45% (31.2 mV) at the east edge (448.8, 80.7),
+                    limit 3%
+drc         fail    no marker beyond the stock classes in 212 of 1,058 windows,
+                    so the pending row for DRC covered nothing
+lvs         pass
+slack       pass    setup +51.6 ps (func SS), hold +10.9 ps (func FF)
+electrical  pass
+clocks,     error   the timing audit had not finished after 60 minutes
+sdc,
+constrained,
+exceptions
+goals       pass    1,000 and 1,000 beats per kcycle, descriptor latency 7
+record      error   no row in ``runs/signoff.csv`` yet
+=========== ======= ==============================================================
+
+Causes and fixes
+----------------
+
+Unread inputs. ``in_tkeep`` is ignored because the length is authoritative,
+``ahb_htrans[0]`` does not matter because NONSEQ and SEQ transfers are served
+alike, and ``ahb_hwdata[31:19]`` lie above the widest writable field (a
+queue limit of 19 bits). The configuration now lists them under
+``[[allow]]`` with those reasons.
+
+IR drop. The block had one M7 supply strap of each net every 90 um, and the
+east edge lies in a strip reserved for the top level, 73 um from the nearest
+VDD strap, so its current crossed that distance on M6. The grid now puts two
+straps of each net in every free strip. On the same netlist this adds 7,199
+M6 to M7 vias (16,137 to 23,336) and still routed without overflow, and
+``signoff run --only power,ir`` on that layout read::
+
+   PASS  ir           2 of 2 items passed, 2042 s
+       drop/VDD: 1.3361 % (at most 3), 9.35 mV at output16469 (448.848, 94.23)
+       drop/VSS: 1.0134 % (at most 3), 7.09 mV at sram_clock_buffer_10 (347.544, 108.54)
+
+DRC. The deck ran on 212 windows, a fifth of the die. Its 82,535 markers
+all lie in rules that stock blocks break too (supply via arrays, cell
+abutment, M4 and M5 wire rules that the technology LEF does not give the
+router), so the pending row was removed. Other windows have not been checked.
+
+Timing audit. The checks clocks, sdc, constrained and exceptions share one
+timer session for each mode, which asks the timer about every port. The
+functional session had reported 394 of the 2,456 ports after about 50
+minutes and was stopped by the time-out. Timed alone with the same netlist,
+parasitics and constraints, one path search from a single input port took
+1.2 s, and 0.9 to 1.4 s with the clock-to-clock exceptions taken out, so the
+exceptions are not the cause. The configuration now sets ``patience = 3``,
+which triples every time-out.
