@@ -230,6 +230,33 @@ and the fix of each change.
      - \-
      - 95,679
      - sign-off; both checks pass
+   * - ``8a295b7``
+     - Clean build on a new machine, then the whole sign-off
+     - detailed route, fill, GDS and sign-off
+     - +31.1 ps, 0 (flow); +51.6 ps (func SS, sign-off)
+     - +15.0 ps (flow); +10.9 ps (func FF, sign-off)
+     - 0
+     - 0 beyond stock classes in 212 windows
+     - 95,761 placed
+     - whole sign-off; IR drop 4.45%
+   * - ``8a295b7`` + l
+     - Two M7 straps of each net in every free strip
+     - detailed route, fill, GDS, sign-off power and IR
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - whole sign-off; IR drop 1.34%
+   * - ``f7f6f7d`` + l
+     - Dequeue owner table merged
+     - global route, stopped
+     - \-
+     - \-
+     - 3 gcell edges, by 1 or 2 tracks
+     - \-
+     - \-
+     - congestion report only
    * - ``42cbba8``
      - CI on a clean clone
      - stitch, early sign-off
@@ -264,10 +291,13 @@ h. Bitmap SRAMs facing west, each with its own channel.
 i. As h, with the adjustments set by layer.
 j. Hold margin 15 ps and slew margin 10% after global route.
 k. As j, with a kept buffer on every port and staging channels of 12 um.
+l. Two M7 straps of each net in every free strip, committed in ``3c9321d``.
 
 Runs before ``9c9297c`` are not in the table, and of the placement runs
 before ``b86c3b6`` only the figure in the message of ``1a48455`` survives:
 their logs were overwritten by later runs of the same stages.
 
-Not checked: no whole sign-off run has finished, so no row carries sign-off's
-clock check, IR drop, LVS or a complete DRC count.
+Not checked: the whole sign-off run of ``8a295b7`` finished, but its timing
+audit (the checks clocks, sdc, constrained and exceptions) stopped at its
+time-out, so no row carries sign-off's clock check. DRC ran on 212 of the
+die's 1,058 windows.
