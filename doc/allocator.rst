@@ -1,15 +1,21 @@
 Allocator
 =========
 
-Each pool owns two slots, and each slot holds one block with its bitmap in
-flip-flops (64, 32, 8 or 4 bits for pools 0 to 3). One slot is current and
-the other is next. A set bit is a segment in use, and a bitmap reads as full
-after reset. The pool's count of unreserved segments is the free bits of its
-active slots less the reservations not yet allocated. Reservations are taken
-off at once, while frees and newly loaded blocks are added one or two cycles
-late, so the count never exceeds what the slots hold. ``pool_free_one`` and
-``pool_free_two`` are registered from the count after this cycle's
-reservations.
+Each pool owns two slots, and pool 3 owns three. A slot holds one block with
+its bitmap in flip-flops (64, 32, 8 or 4 bits for pools 0 to 3). One slot is
+current and another is next. Pool 3's third slot holds a listed block ready
+for the change after next. A set bit is a segment in use, and a bitmap reads
+as full after reset.
+
+The pool's count of unreserved segments is the free bits of its active slots
+less the reservations not yet allocated. Reservations are taken off at once
+and frees are added a cycle late, so the count never exceeds what the slots
+hold. A fetched block is always a listed one and holds at least
+``REUSE_THRESHOLD`` free segments. Those are added in the cycle after its lane
+is read, the earliest count from which a reservation's allocation finds the
+lane in the slot, and the rest two cycles after the lane is loaded.
+``pool_free_one`` and ``pool_free_two`` are registered from the count after
+this cycle's reservations.
 
 Allocation and free
 -------------------
@@ -19,24 +25,32 @@ Cycle   Work
 ======= ================================================================
 A0      ``alloc_valid`` and ``alloc_pool`` are registered
 A1      The pool takes the lowest zero of its current slot, or of the next
-        slot if the current one is full, and sets it. A free applied in the
-        same cycle is not visible to this pick
+        slot if the current one is full (in pool 3, of the third if both
+        are full), and sets it. A free applied in the same cycle is not
+        visible to this pick
 A2      ``alloc_done`` and ``alloc_segment`` leave from flip-flops
 F0      A free enters a two-entry buffer. ``free_ready`` is high while the
         buffer holds at most one free after this cycle
-F1      The head free is compared with the blocks of all eight slots
+F1      The head free is compared with the blocks of all nine slots and
+        the four write-back registers
 ======= ================================================================
 
 At F1 a free to an active slot clears the bit and adds one to the count in
-the next cycle, a free to a retiring slot clears the bit and adds nothing,
-and a free to a slot that is still fetching waits. Every other free goes
-to the merge queue, and waits at F1 while all four entries are in use. A
-free whose bit is already clear, in a slot or in the bitmap macro, raises
-``ev_free_clear`` and changes nothing.
+the next cycle. A free to a slot that is still fetching, or to a block that
+waits for its write-back, waits at F1. Every other free goes to the merge
+queue, and waits at F1 while all four entries are in use. A free whose bit
+is already clear, in a slot or in the bitmap macro, raises ``ev_free_clear``
+and changes nothing.
 
-The current slot is retired when it is full, the next slot is active and no
-free clears a bit of the current slot in that cycle. The slots then swap
-roles, the retired block is written back, and the pool asks for a new block.
+The current slot is retired when it is full, the next slot is active, no
+free reaches the current slot in that cycle and no earlier write-back of the
+pool is waiting. The next slot becomes current (in pool 3 the third becomes
+next), the block goes to the pool's write-back register, and the emptied slot
+asks for a block in the next cycle. A full next slot is retired on the same
+terms while the current one still has room. That happens when a free reaches
+the current block in the cycle in which a two-segment reservation fills it
+and the next block, and without it the pool would keep a full next block and
+refuse every two-segment packet.
 
 Bitmap port
 -----------
@@ -51,20 +65,22 @@ read-modify-write. P0 takes a fetch, a write-back or the oldest ready entry.
 Stage Name     Work
 ===== ======== =================================================================
 P0    select   Skips a word whose write is still ahead in P1, a macro that P2
-               writes in the next cycle, and a write when the move queue could
-               overflow
-P1    read     The macro reads the word
+               writes in the next cycle, and a merge entry when the move queue
+               could overflow
+P1    read     The macro reads the word. A fetch adds ``REUSE_THRESHOLD`` to
+               its pool's count in the next cycle
 P2    capture  The word is registered, and the bits to change are decoded
-P3    modify   A write-back puts the slot's bitmap into its lane, frees clear
+P3    modify   A write-back marks every segment of its lane in use, frees clear
                their bits, and the word is written. A fetch loads its lane
                into the slot. Free bits are counted per 8-bit group
 P4    account  Free counts before and after give each lane's crossing, the
                frees that found a clear bit, and a fetched block's count
 ===== ======== =================================================================
 
-A free to a retiring slot waits at F1 only in the cycle in which P3 writes
-that slot's lane. The crossings of one word are registered as one record
-and join the move queue of eight records in the cycle after P4.
+A block is written back only when it is full and frees to it wait until the
+write-back is issued, so a write-back crosses no threshold and needs no room
+in the move queue. The crossings of one word are registered as one record and
+join the move queue of eight records in the cycle after P4.
 
 Block lifecycle
 ---------------
@@ -78,7 +94,7 @@ tell a full, listed or in-use block apart.
 Move                   Cause                                     Memory work                 Cycles
 ====================== ========================================= =========================== ======
 free to in use         Free block search for an empty slot       State word read and written 5
-listed to in use       Pop of the list head for an empty slot    Head descriptor read, lane  3
+listed to in use       Pop of the list head for an empty slot    Head descriptor read, lane  2
                                                                  read through P0 to P3
 in use to full         Write-back in P3                          Bitmap word only            0
 full to listed         Count rises from below to at least the    Two descriptor writes, none 2 or 1
@@ -89,12 +105,11 @@ full to free           Count reaches all segments from below     State word read
                        the threshold
 ====================== ========================================= =========================== ======
 
-The block engine does one move at a time, taking crossings and refills in
-turn, and the cycles above are its own. After a core reset it first writes
-all 128 state words as free, and ``init_done`` rises once all eight slots
-are then active. A search takes the lowest free block of the lowest word
-that a registered 128-bit summary marks, and loads the slot with all
-segments free, without a bitmap read.
+After a core reset the block engine first writes all 128 state words as
+free, and ``init_done`` rises once every pool's current and next slots are
+active. A search takes the lowest free block of the lowest word that a
+registered 128-bit summary marks, and loads the slot with all segments free,
+without a bitmap read.
 
 Lists
 -----
@@ -109,7 +124,66 @@ both neighbours.
 
 The head is popped only while no free to it is at F1, in the merge queue,
 in P1 to P4 or in the move queue, so its lane holds every earlier free and
-no crossing of it can reach the move queue after the pop.
+no crossing of it can reach the move queue after the pop. While frees to the
+head are still in flight, a next slot takes a free block instead, and pool
+3's third slot waits.
+
+Refills
+-------
+
+The block engine does one job at a time, and the cycles in the lifecycle
+table are its own. Refills come before crossings. A pop is chosen a cycle
+ahead, lowest pool first, so that its head is checked for frees in flight in
+the cycle that claims it. Searches come after pops, lowest pool first, and
+crossings after both. Pool 3's third slot asks for a listed block only while
+the pool's count is 2 or less, so that listed blocks otherwise stay in the
+list and gather frees.
+
+A pool needs its refills fastest when its packets arrive at one beat a cycle
+and its listed blocks hold exactly ``REUSE_THRESHOLD`` free segments. Fresh
+blocks hold four times as many segments and give four times the time. Count
+from the cycle ``r`` in which a reservation takes the current block's last
+segment. The block is retired at ``r + 2``, and the slot asks for a block at
+``r + 3`` and is claimed at ``r + 3 + D``, where ``D`` is the engine's delay.
+The fetch is issued a cycle later and read a cycle after that, so admission
+sees the block's first ``REUSE_THRESHOLD`` segments at ``r + 7 + D``. That must
+be no later than the first reservation that the pool's other segments cannot
+cover:
+
+====== =================== =================================== ========= ==========
+Pool   Segments after r    Fastest packets for the pool        Needed by Largest D
+====== =================== =================================== ========= ==========
+0      16                  1 beat, one segment                 r + 17    10
+1      7 or 8              2 beats, or 4 beats for two         r + 16    9
+2      2                   8 beats                             r + 24    17
+3      2, in two slots     11 beats, or 25 beats for two       r + 22    15
+====== =================== =================================== ========= ==========
+
+With two slots, pool 3 would need the refill by ``r + 11``, when a packet of
+two 1,024-byte segments follows one of 11 beats. The write-back, the pop and
+the fetch cannot be done in that time, so pool 3 keeps a third slot.
+
+``D`` is 1 with the engine idle. A job that starts in the cycle in which the
+slot asks holds the refill for at most 6 cycles (an unlink from the middle of
+a list, the longest job), and a fetch that meets writes to its bitmap macro
+is issued up to 2 cycles late. Crossings and frees therefore delay a refill by
+at most 8 cycles, within every pool's largest ``D``. A busy head costs a next
+slot 2 more cycles for the search that replaces the pop. Each pop of a lower
+pool that waits at the same time adds 2 cycles, or 4 if its own fetch meets
+writes:
+
+====== ========================= ================================= ==========
+Pool   D, crossings and frees    D, with every lower pool waiting  Largest D
+====== ========================= ================================= ==========
+0      8                         8                                 10
+1      8                         10 to 12                          9
+2      8                         12 to 16                          17
+3      8                         14 to 20                          15
+====== ========================= ================================= ==========
+
+Pools 1 and 3 can miss the bound by up to 3 and 5 cycles when lower pools
+change block within a few cycles of them, during the longest job, with
+fetches that meet writes. No run covers that case.
 
 Rates
 -----

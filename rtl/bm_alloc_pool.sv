@@ -2,7 +2,8 @@
 
 module bm_alloc_pool #(
   parameter int WIDTH       = 64,
-  parameter int INDEX_WIDTH = 6
+  parameter int INDEX_WIDTH = 6,
+  parameter int SLOTS       = 2
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -26,48 +27,50 @@ module bm_alloc_pool #(
   output logic                   free_clear,
 
   // Block hand-over
-  output logic                   need_block,
+  output logic                   need_pop,
+  output logic                   need_search,
   output logic                   slots_active,
   input  logic                   claim_fetch,
   input  logic                   claim_free,
   input  logic [11:0]            claim_block,
+  input  logic                   early_valid,
   input  logic                   load_valid,
   input  logic [WIDTH-1:0]       load_bitmap,
   input  logic                   add_valid,
   input  logic [6:0]             add_count,
 
-  // Write-back of the retired slot
+  // Write-back of a filled block
   output logic                   retire_valid,
   output logic [11:0]            retire_block,
-  output logic [WIDTH-1:0]       retire_bitmap,
-  input  logic                   retire_issue,
-  input  logic                   retire_write
+  input  logic                   retire_issue
 );
 
-  localparam logic [2:0] EMPTY    = 3'd0;
-  localparam logic [2:0] FETCHING = 3'd1;
-  localparam logic [2:0] ACTIVE   = 3'd2;
-  localparam logic [2:0] RETIRING = 3'd3;
-  localparam logic [2:0] WRITING  = 3'd4;
+  localparam logic [1:0] EMPTY    = 2'd0;
+  localparam logic [1:0] FETCHING = 2'd1;
+  localparam logic [1:0] ACTIVE   = 2'd2;
 
-  logic [1:0][2:0]       state;
-  logic [1:0][11:0]      block;
-  logic [1:0][WIDTH-1:0] bitmap;
-  logic                  current;
-  logic                  spare;
+  localparam int ROLE_WIDTH = (SLOTS == 3) ? 2 : 1;
+  localparam int THRESHOLD  = WIDTH / 4;
 
-  assign spare = ~current;
+  logic [SLOTS-1:0][1:0]       state;
+  logic [SLOTS-1:0][11:0]      block;
+  logic [SLOTS-1:0][WIDTH-1:0] bitmap;
+
+  // Slot roles. A third slot, when present, is refilled after the next one
+  logic [ROLE_WIDTH-1:0] current;
+  logic [ROLE_WIDTH-1:0] next;
+  logic [ROLE_WIDTH-1:0] last;
 
   // Find the lowest free segment of each slot
-  logic [1:0][WIDTH-1:0]       view;
-  logic [1:0]                   has_free;
-  logic [1:0][WIDTH-1:0]       free_one_hot;
-  logic [1:0][INDEX_WIDTH-1:0] free_position;
+  logic [SLOTS-1:0][WIDTH-1:0]       view;
+  logic [SLOTS-1:0]                   has_free;
+  logic [SLOTS-1:0][WIDTH-1:0]       free_one_hot;
+  logic [SLOTS-1:0][INDEX_WIDTH-1:0] free_position;
 
-  // No state gate is needed here. The current slot reads as full after reset,
-  // and the next slot is picked only while it is active, because the count
-  // covers active slots alone.
-  for (genvar slot = 0; slot < 2; slot++) begin : g_find
+  // No state gate is needed here. A slot reads as full after reset, and a
+  // reservation counts only segments that are in an active slot by the time
+  // its allocation arrives.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_find
     assign view[slot] = ~bitmap[slot];
 
     bm_find_first #(
@@ -82,106 +85,169 @@ module bm_alloc_pool #(
   end
 
   // Pick the current slot unless it is full
-  logic                   pick;
+  logic [ROLE_WIDTH-1:0]  pick;
   logic [INDEX_WIDTH-1:0] index;
 
-  assign pick         = has_free[current] ? current : spare;
+  if (SLOTS == 3) begin : g_pick_three
+    assign pick = has_free[current] ? current : (has_free[next] ? next : last);
+  end else begin : g_pick_two
+    assign pick = has_free[current] ? current : next;
+  end
+
   assign index        = free_position[pick];
   assign alloc_block  = block[pick];
   assign alloc_offset = {index[1:0], 4'((6'(index) >> 2) << (6 - INDEX_WIDTH))};
 
-  // Match the free against both slots
-  logic [1:0] match;
-  logic [1:0] apply;
-  logic       bit_used;
+  // Match the free against every slot and the block waiting for its write-back.
+  // A hit clears the bit whether or not it is set, so the bit select stays out
+  // of the bitmap update and the retire decisions: a full slot has every bit set.
+  logic [SLOTS-1:0] match;
+  logic [SLOTS-1:0] hit;
+  logic [SLOTS-1:0] waiting;
+  logic [SLOTS-1:0] used;
+  logic             retire_match;
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_match
-    assign match[slot] = free_valid && state[slot] != EMPTY && block[slot] == free_block;
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_match
+    assign match[slot]   = free_valid && state[slot] != EMPTY && block[slot] == free_block;
+    assign waiting[slot] = match[slot] && state[slot] == FETCHING;
+    assign hit[slot]     = match[slot] && state[slot] == ACTIVE;
+    assign used[slot]    = match[slot] && bitmap[slot][free_index];
   end
 
-  assign bit_used  = match[1] ? bitmap[1][free_index] : bitmap[0][free_index];
-  assign free_hit  = |match;
-  assign free_wait = (match[0] && (state[0] == FETCHING || (state[0] == WRITING && retire_write)))
-                  || (match[1] && (state[1] == FETCHING || (state[1] == WRITING && retire_write)));
+  assign retire_match = free_valid && retire_valid && retire_block == free_block;
+  assign free_hit     = match != '0 || retire_match;
+  assign free_wait    = waiting != '0 || retire_match;
 
   // A free of a clear bit changes nothing
-  for (genvar slot = 0; slot < 2; slot++) begin : g_apply
-    assign apply[slot] = match[slot] && !free_wait && state[slot] != FETCHING && bitmap[slot][free_index];
-  end
+  assign free_clear = free_hit && !free_wait && used == '0;
 
-  assign free_clear = free_hit && !free_wait && !bit_used;
+  // Retire a full current slot once the next one is active, or a full next
+  // slot while the current one still has room. One write-back waits at a time.
+  logic advance;
+  logic retire_next;
 
-  // Retire a full current slot once the next one is active
-  logic swap;
-
-  assign swap = !has_free[current] && !apply[current] && state[spare] == ACTIVE;
+  assign advance     = !has_free[current] && !hit[current] && state[next] == ACTIVE && !retire_valid;
+  assign retire_next = has_free[current] && !has_free[next] && !hit[next] && state[next] == ACTIVE
+                    && !retire_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      current <= 1'b0;
-    end else if (swap) begin
-      current <= spare;
+      retire_valid <= 1'b0;
+    end else if (retire_issue) begin
+      retire_valid <= 1'b0;
+    end else if ((advance && state[current] == ACTIVE) || retire_next) begin
+      retire_valid <= 1'b1;
     end
   end
 
-  // Slot states
-  for (genvar slot = 0; slot < 2; slot++) begin : g_state
-    logic is_spare;
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      retire_block <= block[current];
+    end else if (retire_next) begin
+      retire_block <= block[next];
+    end
+  end
 
-    assign is_spare = (slot == 1) ? spare : current;
+  // Rotate the roles
+  if (SLOTS == 3) begin : g_roles_three
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        current <= 2'd0;
+        next    <= 2'd1;
+        last    <= 2'd2;
+      end else if (advance) begin
+        current <= next;
+        next    <= last;
+        last    <= current;
+      end else if (retire_next) begin
+        next <= last;
+        last <= next;
+      end
+    end
+  end else begin : g_roles_two
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        current <= 1'b0;
+      end else if (advance) begin
+        current <= next;
+      end
+    end
+
+    assign next = ~current;
+    assign last = next;
+  end
+
+  // Claims fill the next slot first. Loads arrive in claim order.
+  logic [ROLE_WIDTH-1:0] target;
+  logic [ROLE_WIDTH-1:0] load_target;
+
+  assign target      = (state[next] == EMPTY) ? next : last;
+  assign load_target = (state[next] == FETCHING) ? next : last;
+
+  // A third slot takes a listed block only once the count could not cover a
+  // packet, so that listed blocks otherwise stay in the list and gather frees
+  logic [7:0] count;
+  logic       count_short;
+
+  assign count_short  = count <= 8'd2;
+  assign need_search  = state[next] == EMPTY;
+  assign need_pop     = state[next] == EMPTY || (state[last] == EMPTY && (SLOTS == 2 || count_short));
+  assign slots_active = state[current] == ACTIVE && state[next] == ACTIVE;
+
+  // Slot states
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_state
+    logic claimed;
+    logic loaded;
+
+    assign claimed = target == ROLE_WIDTH'(slot);
+    assign loaded  = load_valid && load_target == ROLE_WIDTH'(slot);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         state[slot] <= EMPTY;
-      end else if (swap && !is_spare && state[slot] == ACTIVE) begin
-        state[slot] <= RETIRING;
-      end else if (is_spare) begin
+      end else if ((advance && current == ROLE_WIDTH'(slot)) || (retire_next && next == ROLE_WIDTH'(slot))) begin
+        state[slot] <= EMPTY;
+      end else begin
         case (state[slot])
-          EMPTY:    state[slot] <= claim_free ? ACTIVE : (claim_fetch ? FETCHING : EMPTY);
-          FETCHING: state[slot] <= load_valid ? ACTIVE : FETCHING;
-          RETIRING: state[slot] <= retire_issue ? WRITING : RETIRING;
-          WRITING:  state[slot] <= retire_write ? EMPTY : WRITING;
+          EMPTY:    state[slot] <= (claimed && claim_free) ? ACTIVE : ((claimed && claim_fetch) ? FETCHING : EMPTY);
+          FETCHING: state[slot] <= loaded ? ACTIVE : FETCHING;
           default:  state[slot] <= state[slot];
         endcase
       end
     end
 
     always_ff @(posedge clk) begin
-      if (is_spare && (claim_free || claim_fetch)) begin
+      if (claimed && (claim_free || claim_fetch)) begin
         block[slot] <= claim_block;
       end
     end
   end
-
-  assign need_block    = state[spare] == EMPTY;
-  assign slots_active  = state[0] == ACTIVE && state[1] == ACTIVE;
-  assign retire_valid  = state[spare] == RETIRING;
-  assign retire_block  = block[spare];
-  assign retire_bitmap = bitmap[spare];
 
   // Slot bitmaps
   logic [WIDTH-1:0] free_mask;
 
   assign free_mask = WIDTH'(1) << free_index;
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_bitmap
-    logic             is_spare;
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_bitmap
     logic             set;
+    logic             cleared;
+    logic             loaded;
     logic             load;
     logic [WIDTH-1:0] bitmap_next;
 
-    assign is_spare = (slot == 1) ? spare : current;
-    assign set      = alloc && pick == slot;
-    assign load     = is_spare && (claim_free || load_valid);
+    assign set     = alloc && pick == ROLE_WIDTH'(slot);
+    assign cleared = claim_free && target == ROLE_WIDTH'(slot);
+    assign loaded  = load_valid && load_target == ROLE_WIDTH'(slot);
+    assign load    = cleared || loaded;
 
     always_comb begin
-      if (is_spare && load_valid) begin
+      if (loaded) begin
         bitmap_next = load_bitmap;
-      end else if (is_spare && claim_free) begin
+      end else if (cleared) begin
         bitmap_next = '0;
       end else begin
         bitmap_next = bitmap[slot];
-        if (apply[slot]) begin
+        if (hit[slot]) begin
           bitmap_next = bitmap_next & ~free_mask;
         end
         if (set) begin
@@ -199,7 +265,7 @@ module bm_alloc_pool #(
 
       bm_clock_gate u_gate (
         .clk         (clk),
-        .enable      (rst || load || set || apply[slot]),
+        .enable      (rst || load || set || hit[slot]),
         .test_enable (scan_en),
         .gated_clk   (bitmap_clk)
       );
@@ -215,17 +281,19 @@ module bm_alloc_pool #(
       always_ff @(posedge clk) begin
         if (rst) begin
           value <= '1;
-        end else if (load || set || apply[slot]) begin
+        end else if (load || set || hit[slot]) begin
           value <= bitmap_next;
         end
       end
     end
   end
 
-  // Count of unreserved segments, with frees and loads added a cycle late
+  // Count of unreserved segments. A fetched block is a listed one, so it holds
+  // at least THRESHOLD free segments: those are added as its lane is read,
+  // early enough to be reserved for an allocation that finds the lane loaded,
+  // and the rest once the lane has been counted.
   logic       free_added;
-  logic [6:0] load_added;
-  logic [7:0] count;
+  logic [7:0] load_added;
   logic [7:0] count_kept;
   logic [7:0] count_taken;
 
@@ -234,19 +302,15 @@ module bm_alloc_pool #(
       free_added <= 1'b0;
       load_added <= '0;
     end else begin
-      free_added <= (apply[0] && state[0] == ACTIVE) || (apply[1] && state[1] == ACTIVE);
-      if (claim_free) begin
-        load_added <= 7'(WIDTH);
-      end else if (add_valid) begin
-        load_added <= add_count;
-      end else begin
-        load_added <= '0;
-      end
+      free_added <= (hit & used) != '0;
+      load_added <= (claim_free ? 8'(WIDTH) : 8'd0)
+                  + (early_valid ? 8'(THRESHOLD) : 8'd0)
+                  + (add_valid ? 8'(add_count) - 8'(THRESHOLD) : 8'd0);
     end
   end
 
   // Work out both outcomes, because the reservation strobe arrives late
-  assign count_kept  = count + 8'(free_added) + 8'(load_added);
+  assign count_kept  = count + 8'(free_added) + load_added;
   assign count_taken = count_kept - 8'(reserve_count);
 
   always_ff @(posedge clk) begin

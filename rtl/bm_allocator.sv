@@ -112,35 +112,37 @@ module bm_allocator (
   logic [3:0]       pool_alloc;
   logic [3:0][5:0]  pool_offset;
   logic [3:0][11:0] pool_block;
-  logic [3:0]       need_block;
+  logic [3:0]       need_pop;
+  logic [3:0]       need_search;
   logic [3:0]       slots_active;
   logic [3:0]       claim_fetch;
   logic [3:0]       claim_free;
   logic [11:0]      claim_block;
+  logic [3:0]       early_valid;
   logic [3:0]       load_valid;
   logic [63:0]      load_bitmap;
   logic [3:0]       add_valid;
   logic [6:0]       add_count;
   logic [3:0]       retire_valid;
   logic [3:0][11:0] retire_block;
-  logic [3:0][63:0] retire_bitmap;
   logic [3:0]       retire_issue;
-  logic [3:0]       retire_write;
 
+  // Pool 3 changes block with every segment when its listed blocks hold one
+  // free segment, so it keeps a third block ready from its list
   for (genvar pool = 0; pool < 4; pool++) begin : g_pool
     localparam int WIDTH       = (pool == 0) ? 64 : (pool == 1) ? 32 : (pool == 2) ? 8 : 4;
     localparam int INDEX_WIDTH = (pool == 0) ? 6 : (pool == 1) ? 5 : (pool == 2) ? 3 : 2;
+    localparam int SLOTS       = (pool == 3) ? 3 : 2;
 
-    logic [1:0]             reserve_count;
-    logic [WIDTH-1:0]       bitmap;
+    logic [1:0] reserve_count;
 
-    assign reserve_count = 2'(reserve_pool_a == 2'(pool)) + 2'(reserve_two && reserve_pool_b == 2'(pool));
-    assign pool_alloc[pool]    = request_valid && request_pool == 2'(pool);
-    assign retire_bitmap[pool] = 64'(bitmap);
+    assign reserve_count    = 2'(reserve_pool_a == 2'(pool)) + 2'(reserve_two && reserve_pool_b == 2'(pool));
+    assign pool_alloc[pool] = request_valid && request_pool == 2'(pool);
 
     bm_alloc_pool #(
       .WIDTH       (WIDTH),
-      .INDEX_WIDTH (INDEX_WIDTH)
+      .INDEX_WIDTH (INDEX_WIDTH),
+      .SLOTS       (SLOTS)
     ) u_pool (
       .clk           (clk),
       .rst           (rst),
@@ -158,20 +160,20 @@ module bm_allocator (
       .free_hit      (pool_hit[pool]),
       .free_wait     (pool_wait[pool]),
       .free_clear    (pool_clear[pool]),
-      .need_block    (need_block[pool]),
+      .need_pop      (need_pop[pool]),
+      .need_search   (need_search[pool]),
       .slots_active  (slots_active[pool]),
       .claim_fetch   (claim_fetch[pool]),
       .claim_free    (claim_free[pool]),
       .claim_block   (claim_block),
+      .early_valid   (early_valid[pool]),
       .load_valid    (load_valid[pool]),
       .load_bitmap   (load_bitmap[WIDTH-1:0]),
       .add_valid     (add_valid[pool]),
       .add_count     (add_count),
       .retire_valid  (retire_valid[pool]),
       .retire_block  (retire_block[pool]),
-      .retire_bitmap (bitmap),
-      .retire_issue  (retire_issue[pool]),
-      .retire_write  (retire_write[pool])
+      .retire_issue  (retire_issue[pool])
     );
   end
 
@@ -223,13 +225,12 @@ module bm_allocator (
     .free_accept   (engine_accept),
     .retire_valid  (retire_valid),
     .retire_block  (retire_block),
-    .retire_bitmap (retire_bitmap),
     .retire_issue  (retire_issue),
-    .retire_write  (retire_write),
     .fetch_valid   (fetch_valid),
     .fetch_block   (fetch_block),
     .fetch_pool    (fetch_pool),
     .fetch_issue   (fetch_issue),
+    .early_valid   (early_valid),
     .load_valid    (load_valid),
     .load_bitmap   (load_bitmap),
     .add_valid     (add_valid),
@@ -304,7 +305,8 @@ module bm_allocator (
     .rst         (rst),
     .scan_en     (scan_en),
     .sweep_done  (sweep_done),
-    .need_block  (need_block),
+    .need_pop    (need_pop),
+    .need_search (need_search),
     .claim_fetch (claim_fetch),
     .claim_free  (claim_free),
     .claim_block (claim_block),

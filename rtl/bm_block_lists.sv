@@ -6,8 +6,9 @@ module bm_block_lists (
   input  logic              scan_en,
   output logic              sweep_done,
 
-  // Blocks for empty slots
-  input  logic [3:0]        need_block,
+  // Blocks for empty slots: from the list or, for a next slot, from the free blocks
+  input  logic [3:0]        need_pop,
+  input  logic [3:0]        need_search,
   output logic [3:0]        claim_fetch,
   output logic [3:0]        claim_free,
   output logic [11:0]       claim_block,
@@ -53,7 +54,6 @@ module bm_block_lists (
   typedef enum logic [4:0] {
     SWEEP,
     IDLE,
-    POP,
     POP_LINK,
     SEARCH_READ,
     SEARCH_CAPTURE,
@@ -72,7 +72,6 @@ module bm_block_lists (
 
   step_t             step;
   logic [6:0]        sweep_word;
-  logic              prefer_moves;
   logic              summary_load;
 
   // Pool lists
@@ -123,18 +122,14 @@ module bm_block_lists (
   assign pool_next  = move_pool[lane_next];
   assign block_next = {move_word, lane_next, move_macro};
 
-  // Pools waiting for a block, from their list or from the free blocks
+  // Words with a free block, searched a cycle ahead
   logic [127:0] summary;
   logic         summary_any;
   logic [6:0]   summary_lowest;
   logic         summary_found;
   logic [6:0]   summary_first;
   logic         summary_settled;
-  logic [3:0]   pop_wanted;
-  logic [3:0]   refill_wanted;
-  logic         refill_found;
-  logic [3:0]   refill_one_hot;
-  logic [1:0]   refill_pool;
+  logic         summary_ready;
 
   bm_find_first #(
     .WIDTH       (128),
@@ -161,29 +156,91 @@ module bm_block_lists (
     summary_first <= summary_lowest;
   end
 
-  assign pop_wanted    = need_block & list_valid & {4{!fetch_valid}};
-  assign refill_wanted = pop_wanted | (need_block & ~list_valid & {4{summary_found && summary_settled}});
+  assign summary_ready = summary_found && summary_settled;
+
+  // Pop candidate, lowest pool first, chosen a cycle ahead so that its head
+  // can be checked for frees in flight in the cycle that takes it
+  logic [3:0] pop_held;
+  logic [3:0] pop_wanted;
+  logic       pop_found;
+  logic [1:0] pop_first;
+  logic       pop_ready;
+  logic [1:0] pop_pool;
+  logic       pop_live;
+  logic       pop_busy;
+
+  assign pop_wanted = need_pop & list_valid & ~pop_held;
 
   bm_find_first #(
     .WIDTH       (4),
     .INDEX_WIDTH (2)
-  ) u_refill (
-    .bits    (refill_wanted),
-    .found   (refill_found),
-    .one_hot (refill_one_hot),
-    .index   (refill_pool)
+  ) u_pop (
+    .bits    (pop_wanted),
+    .found   (pop_found),
+    .one_hot (),
+    .index   (pop_first)
   );
 
-  // Alternate between crossings and refills
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pop_ready <= 1'b0;
+    end else begin
+      pop_ready <= pop_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pop_pool <= pop_first;
+  end
+
+  assign pop_live = step == IDLE && pop_ready && need_pop[pop_pool] && list_valid[pop_pool] && !pop_held[pop_pool];
+  assign pop_busy = pop_live && check_busy;
+
+  // Searches for next slots, lowest pool first
+  logic [3:0] search_wanted;
+  logic       search_found;
+  logic [1:0] search_first;
+  logic [1:0] search_pool;
+
+  assign search_wanted = need_search & ~list_valid & {4{summary_ready}};
+
+  bm_find_first #(
+    .WIDTH       (4),
+    .INDEX_WIDTH (2)
+  ) u_search (
+    .bits    (search_wanted),
+    .found   (search_found),
+    .one_hot (),
+    .index   (search_first)
+  );
+
+  // Refills come before crossings. A pop whose head still has frees in flight
+  // is held back for one job, and a next slot then takes a free block instead.
+  logic start_pop;
+  logic start_fallback;
+  logic start_search;
   logic start_move;
-  logic start_refill;
   logic start_list;
   logic first_in_list;
 
-  assign start_move    = step == IDLE && lane_found && (prefer_moves || !refill_found);
-  assign start_refill  = step == IDLE && refill_found && !start_move;
-  assign start_list    = start_move && kind_next == MOVE_LIST;
-  assign first_in_list = start_list && !list_valid[pool_next];
+  assign start_pop      = pop_live && !check_busy && !fetch_valid;
+  assign start_fallback = pop_busy && need_search[pop_pool] && summary_ready;
+  assign start_search   = start_fallback || (step == IDLE && !pop_live && search_found);
+  assign start_move     = step == IDLE && !pop_live && !search_found && lane_found;
+  assign start_list     = start_move && kind_next == MOVE_LIST;
+  assign first_in_list  = start_list && !list_valid[pool_next];
+  assign search_pool    = start_fallback ? pop_pool : search_first;
+
+  // Hold a busy pop until the next idle cycle without a live pop
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pop_held <= '0;
+    end else if (pop_busy) begin
+      pop_held[pop_pool] <= 1'b1;
+    end else if (step == IDLE && !pop_live) begin
+      pop_held <= '0;
+    end
+  end
 
   // Free block of a captured state word
   logic [31:0] field_free;
@@ -223,22 +280,19 @@ module bm_block_lists (
     assign released_word[2*field +: 2] = (job_block[4:0] == 5'(field)) ? 2'b00 : state_word[2*field +: 2];
   end
 
-  // Pop only when no free to the head is in flight
-  logic pop_taken;
-
-  assign check_block = head[job_pool];
-  assign pop_taken   = step == POP && !check_busy;
-  assign claim_block = (step == POP) ? head[job_pool] : {search_word, field_index};
+  // Claim the list head in the cycle that checks it
+  assign check_block = head[pop_pool];
+  assign claim_block = start_pop ? head[pop_pool] : {search_word, field_index};
 
   for (genvar pool = 0; pool < 4; pool++) begin : g_claim
-    assign claim_fetch[pool] = pop_taken && job_pool == 2'(pool);
+    assign claim_fetch[pool] = start_pop && pop_pool == 2'(pool);
     assign claim_free[pool]  = step == SEARCH_CLAIM && job_pool == 2'(pool);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_valid <= 1'b0;
-    end else if (pop_taken) begin
+    end else if (start_pop) begin
       fetch_valid <= 1'b1;
     end else if (fetch_issue) begin
       fetch_valid <= 1'b0;
@@ -246,9 +300,9 @@ module bm_block_lists (
   end
 
   always_ff @(posedge clk) begin
-    if (pop_taken) begin
-      fetch_block <= head[job_pool];
-      fetch_pool  <= job_pool;
+    if (start_pop) begin
+      fetch_block <= head[pop_pool];
+      fetch_pool  <= pop_pool;
     end
   end
 
@@ -302,14 +356,10 @@ module bm_block_lists (
     desc_wdata = '0;
     case (step)
       IDLE: begin
-        desc_read  = start_move && kind_next == MOVE_UNLINK;
+        desc_read  = pop_live || (start_move && kind_next == MOVE_UNLINK);
         desc_write = start_list && list_valid[pool_next];
-        desc_block = desc_write ? tail[pool_next] : block_next;
+        desc_block = pop_live ? head[pop_pool] : (desc_write ? tail[pool_next] : block_next);
         desc_wdata = {15'd0, tail_previous[pool_next], block_next};
-      end
-      POP: begin
-        desc_read  = 1'b1;
-        desc_block = head[job_pool];
       end
       LIST_BLOCK: begin
         desc_write = 1'b1;
@@ -381,10 +431,9 @@ module bm_block_lists (
   // Step through the jobs
   always_ff @(posedge clk) begin
     if (rst) begin
-      step         <= SWEEP;
-      sweep_word   <= '0;
-      sweep_done   <= 1'b0;
-      prefer_moves <= 1'b0;
+      step       <= SWEEP;
+      sweep_word <= '0;
+      sweep_done <= 1'b0;
     end else begin
       case (step)
         SWEEP: begin
@@ -395,19 +444,18 @@ module bm_block_lists (
           end
         end
         IDLE: begin
-          if (start_move) begin
-            prefer_moves <= 1'b0;
+          if (start_pop) begin
+            step <= POP_LINK;
+          end else if (start_search) begin
+            step <= SEARCH_READ;
+          end else if (start_move) begin
             case (kind_next)
               MOVE_LIST:    step <= first_in_list ? IDLE : LIST_BLOCK;
               MOVE_RELEASE: step <= RELEASE_CAPTURE;
               default:      step <= UNLINK_CAPTURE;
             endcase
-          end else if (start_refill) begin
-            prefer_moves <= 1'b1;
-            step         <= ((pop_wanted & refill_one_hot) != '0) ? POP : SEARCH_READ;
           end
         end
-        POP:                   step <= pop_taken ? POP_LINK : IDLE;
         SEARCH_READ:           step <= SEARCH_CAPTURE;
         SEARCH_CAPTURE:        step <= SEARCH_PICK;
         SEARCH_PICK:           step <= SEARCH_CLAIM;
@@ -423,15 +471,16 @@ module bm_block_lists (
 
   // Job registers
   always_ff @(posedge clk) begin
-    if (start_move) begin
+    if (start_pop) begin
+      job_pool  <= pop_pool;
+      job_block <= head[pop_pool];
+    end else if (start_search) begin
+      job_pool    <= search_pool;
+      search_word <= summary_first;
+    end else if (start_move) begin
       job_pool  <= pool_next;
       job_block <= block_next;
       job_lane  <= lane_next;
-    end else if (start_refill) begin
-      job_pool    <= refill_pool;
-      search_word <= summary_first;
-    end else if (step == POP) begin
-      job_block <= head[job_pool];
     end
   end
 

@@ -13,18 +13,17 @@ module bm_free_engine (
   input  logic [1:0]            free_pool,
   output logic                  free_accept,
 
-  // Write-backs of retired slots
+  // Write-backs of filled blocks
   input  logic [3:0]            retire_valid,
   input  logic [3:0][11:0]      retire_block,
-  input  logic [3:0][63:0]      retire_bitmap,
   output logic [3:0]            retire_issue,
-  output logic [3:0]            retire_write,
 
   // Fetch of a listed block
   input  logic                  fetch_valid,
   input  logic [11:0]           fetch_block,
   input  logic [1:0]            fetch_pool,
   output logic                  fetch_issue,
+  output logic [3:0]            early_valid,
   output logic [3:0]            load_valid,
   output logic [63:0]           load_bitmap,
   output logic [3:0]            add_valid,
@@ -142,22 +141,23 @@ module bm_free_engine (
   logic [RECORDS-1:0][3:0][1:0]       record_kind;
   logic [RECORDS-1:0][3:0][1:0]       record_pool;
 
-  // Hold back writes while the move queue could overflow
+  // Hold back frees while the move queue could overflow. A write-back puts a
+  // whole lane of a full block, which crosses no threshold.
   logic [2:0] writes_in_flight;
   logic       move_room;
 
   always_comb begin
     writes_in_flight = 3'(record_valid);
-    if (read_valid && read_op != OP_FETCH) begin
+    if (read_valid && read_op == OP_FREE) begin
       writes_in_flight = writes_in_flight + 3'd1;
     end
-    if (capture_valid && capture_op != OP_FETCH) begin
+    if (capture_valid && capture_op == OP_FREE) begin
       writes_in_flight = writes_in_flight + 3'd1;
     end
-    if (modify_valid && modify_op != OP_FETCH) begin
+    if (modify_valid && modify_op == OP_FREE) begin
       writes_in_flight = writes_in_flight + 3'd1;
     end
-    if (account_valid && account_op != OP_FETCH) begin
+    if (account_valid && account_op == OP_FREE) begin
       writes_in_flight = writes_in_flight + 3'd1;
     end
   end
@@ -186,7 +186,7 @@ module bm_free_engine (
   assign fetch_issue = fetch_ready;
 
   for (genvar pool = 0; pool < 4; pool++) begin : g_retire_ready
-    assign retire_ready[pool] = retire_valid[pool] && move_room
+    assign retire_ready[pool] = retire_valid[pool]
                              && !port_blocked(retire_block[pool][1:0])
                              && !word_blocked(retire_block[pool][1:0], retire_block[pool][11:4]);
   end
@@ -452,14 +452,26 @@ module bm_free_engine (
     modify_data <= bitmap_rdata[capture_macro];
   end
 
-  // Modify stage: clear the freed bits, or put the retired bitmap into its lane
+  // Segments of each lane's pool
+  logic [3:0][63:0] lane_segments;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_segments
+    always_comb begin
+      case (modify_lane_pool[lane])
+        2'd0:    lane_segments[lane] = {64{1'b1}};
+        2'd1:    lane_segments[lane] = {32'd0, {32{1'b1}}};
+        2'd2:    lane_segments[lane] = {56'd0, 8'hff};
+        default: lane_segments[lane] = {60'd0, 4'hf};
+      endcase
+    end
+  end
+
+  // Modify stage: clear the freed bits, or mark every segment of a written-back block in use
   logic [3:0][63:0] old_lanes;
   logic [3:0][63:0] new_lanes;
-  logic [63:0]      retired;
   logic             modify_write;
 
   assign old_lanes    = modify_data;
-  assign retired      = retire_bitmap[modify_pool];
   assign modify_write = modify_valid && modify_op != OP_FETCH;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_new_lane
@@ -471,7 +483,7 @@ module bm_free_engine (
                     || (modify_free_lane[2][lane] && modify_free_high[2][position / 8] && modify_free_low[2][position % 8])
                     || (modify_free_lane[3][lane] && modify_free_high[3][position / 8] && modify_free_low[3][position % 8]);
 
-      assign new_lanes[lane][position] = modify_retire_lane[lane] ? retired[position]
+      assign new_lanes[lane][position] = modify_retire_lane[lane] ? lane_segments[lane][position]
                                        : old_lanes[lane][position] && !cleared;
     end
   end
@@ -488,8 +500,8 @@ module bm_free_engine (
   assign bitmap_wdata = new_lanes;
 
   for (genvar pool = 0; pool < 4; pool++) begin : g_slot_ports
-    assign retire_write[pool] = modify_valid && modify_op == OP_RETIRE && modify_pool == 2'(pool);
-    assign load_valid[pool]   = modify_valid && modify_op == OP_FETCH && modify_pool == 2'(pool);
+    assign early_valid[pool] = read_valid && read_op == OP_FETCH && read_pool == 2'(pool);
+    assign load_valid[pool]  = modify_valid && modify_op == OP_FETCH && modify_pool == 2'(pool);
   end
 
   assign load_bitmap = old_lanes[modify_lane];
@@ -499,25 +511,14 @@ module bm_free_engine (
   logic [3:0][7:0][3:0] new_groups;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_count
-    logic [63:0] segments;
-
-    always_comb begin
-      case (modify_lane_pool[lane])
-        2'd0:    segments = {64{1'b1}};
-        2'd1:    segments = {32'd0, {32{1'b1}}};
-        2'd2:    segments = {56'd0, 8'hff};
-        default: segments = {60'd0, 4'hf};
-      endcase
-    end
-
     for (genvar group = 0; group < 8; group++) begin : g_group
       bm_group_count u_old (
-        .bits  (~old_lanes[lane][8*group +: 8] & segments[8*group +: 8]),
+        .bits  (~old_lanes[lane][8*group +: 8] & lane_segments[lane][8*group +: 8]),
         .count (old_groups[lane][group])
       );
 
       bm_group_count u_new (
-        .bits  (~new_lanes[lane][8*group +: 8] & segments[8*group +: 8]),
+        .bits  (~new_lanes[lane][8*group +: 8] & lane_segments[lane][8*group +: 8]),
         .count (new_groups[lane][group])
       );
     end
@@ -554,7 +555,6 @@ module bm_free_engine (
     logic [1:0] pool;
     logic [6:0] segments;
     logic [6:0] threshold;
-    logic [6:0] prior_free;
 
     assign pool           = account_lane_pool[lane];
     assign segments       = (pool == 2'd0) ? 7'd64 : (pool == 2'd1) ? 7'd32 : (pool == 2'd2) ? 7'd8 : 7'd4;
@@ -568,22 +568,19 @@ module bm_free_engine (
                           + ((7'(account_new[lane][4]) + 7'(account_new[lane][5]))
                            + (7'(account_new[lane][6]) + 7'(account_new[lane][7])));
 
-    // A retired block counts as full before its write-back
-    assign prior_free = (account_op == OP_RETIRE) ? 7'd0 : old_free[lane];
-
     always_comb begin
       lane_kind[lane] = MOVE_NONE;
-      if (account_valid && account_op != OP_FETCH && account_lanes[lane]) begin
-        if (new_free[lane] == segments && prior_free != segments) begin
-          lane_kind[lane] = (prior_free < threshold) ? MOVE_RELEASE : MOVE_UNLINK;
-        end else if (new_free[lane] >= threshold && prior_free < threshold) begin
+      if (account_valid && account_op == OP_FREE && account_lanes[lane]) begin
+        if (new_free[lane] == segments && old_free[lane] != segments) begin
+          lane_kind[lane] = (old_free[lane] < threshold) ? MOVE_RELEASE : MOVE_UNLINK;
+        end else if (new_free[lane] >= threshold && old_free[lane] < threshold) begin
           lane_kind[lane] = MOVE_LIST;
         end
       end
     end
 
     assign lane_clear[lane] = (account_valid && account_op == OP_FREE)
-                            ? account_frees[lane] - 3'(new_free[lane] - prior_free) : 3'd0;
+                            ? account_frees[lane] - 3'(new_free[lane] - old_free[lane]) : 3'd0;
   end
 
   always_ff @(posedge clk) begin
