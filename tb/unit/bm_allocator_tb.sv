@@ -395,6 +395,60 @@ module bm_allocator_tb;
     endcase
   endfunction
 
+  // Descriptor, state field and bitmap lane of one block
+  function automatic logic [38:0] descriptor(input int block);
+    if (block % 2 == 1) begin
+      return dut.u_block_desc1.u_macro.mem[block / 2];
+    end
+    return dut.u_block_desc0.u_macro.mem[block / 2];
+  endfunction
+
+  function automatic logic [1:0] state_field(input int block);
+    logic [63:0] word;
+
+    word = dut.u_block_state.u_macro.mem[block / 32];
+    return word[2 * (block % 32) +: 2];
+  endfunction
+
+  function automatic logic [63:0] lane_of(input int block);
+    logic [255:0] word;
+
+    word = bitmap_word(block % 4, block / 16);
+    return word[64 * ((block / 4) % 4) +: 64];
+  endfunction
+
+  // Claims of the block engine, and the blocks that pools hold
+  bit          held [BLOCKS];
+  int          claim_block_log [$];
+  int          claim_pool_log [$];
+  bit          claim_fetch_log [$];
+
+  always @(negedge clk) begin
+    if (rst) begin
+      foreach (held[block]) begin
+        held[block] = 1'b0;
+      end
+      claim_block_log.delete();
+      claim_pool_log.delete();
+      claim_fetch_log.delete();
+    end else begin
+      for (int pool = 0; pool < 4; pool++) begin
+        if (dut.retire_issue[pool]) begin
+          held[dut.retire_block[pool]] = 1'b0;
+        end
+        if (dut.claim_fetch[pool] || dut.claim_free[pool]) begin
+          if (held[dut.claim_block]) begin
+            fail($sformatf("block %0d claimed for pool %0d while a pool still holds it", dut.claim_block, pool));
+          end
+          held[dut.claim_block] = 1'b1;
+          claim_block_log.push_back(int'(dut.claim_block));
+          claim_pool_log.push_back(pool);
+          claim_fetch_log.push_back(dut.claim_fetch[pool]);
+        end
+      end
+    end
+  end
+
   task automatic report(input string name, input int failures_before);
     if (errors == failures_before) begin
       $display("TEST %s PASS", name);
@@ -993,6 +1047,326 @@ module bm_allocator_tb;
     report("reset", errors_before);
   endtask
 
+  // Offer one packet's reservation in this cycle, as admission would, and
+  // count it as refused when the pool cannot cover it
+  task automatic offer(input int pool, input bit two, inout int refused);
+    if (two ? pool_free_two[pool] : pool_free_one[pool]) begin
+      want_pool = pool;
+      want_two  = two;
+    end else begin
+      refused++;
+    end
+    step();
+    want_pool = -1;
+    want_two  = 1'b0;
+  endtask
+
+  // Pool 3 on listed blocks of one free segment each, with a one-segment packet
+  // of 11 beats and then a two-segment packet of 25 beats, beside a stream of
+  // frees that lists and unlinks pool 2 blocks
+  task automatic test_listed_rate();
+    int          errors_before;
+    int          refused;
+    logic [17:0] pool2_live [$];
+
+    errors_before = errors;
+    $display("TEST listed_rate: pool 3 on listed blocks of one free segment, packets 11 and 25 beats apart, beside crossings");
+    reset_dut();
+    wait_ready("listed_rate");
+    allocate(3, 4 * 40);
+    allocate(2, 8 * 12);
+
+    // List 34 full pool 3 blocks with one free segment each
+    for (int position = 0; position < 4 * 34; position += 4) begin
+      queue_free_of(log_segment[3][position + 1], 3);
+    end
+    while (free_queue.size() > 0) begin
+      step();
+    end
+    idle(300);
+
+    // Free the full pool 2 blocks one segment every third cycle during the run
+    for (int position = 0; position < 8 * 10; position++) begin
+      pool2_live.push_back(log_segment[2][position]);
+    end
+    refused = 0;
+    start_phase();
+    for (int round = 0; round < 10; round++) begin
+      for (int beat = 0; beat < 36; beat++) begin
+        if (beat % 3 == 0 && pool2_live.size() > 0) begin
+          queue_free_of(pool2_live.pop_front(), 2);
+        end
+        if (beat == 0) begin
+          offer(3, 1'b0, refused);
+        end else if (beat == 11) begin
+          offer(3, 1'b1, refused);
+        end else begin
+          step();
+        end
+      end
+    end
+    idle(20);
+    $display("  listed_rate: %0d of 20 reservations refused, %0d frees sent beside them", refused, frees_sent);
+    if (refused != 0) begin
+      fail($sformatf("pool 3 refused %0d reservations while its listed blocks held free segments", refused));
+    end
+    audit("listed_rate");
+    report("listed_rate", errors_before);
+  endtask
+
+  // Pool 3's current and next blocks hold one free segment each. A two-segment
+  // reservation takes both, and a free reaches the current block around the
+  // cycle in which it fills. The full next block must not stay in place.
+  task automatic test_full_next();
+    int errors_before;
+
+    errors_before = errors;
+    $display("TEST full_next: a free reaches the current block as a double fills it and the next block, at each offset");
+    for (int offset = 0; offset <= 3; offset++) begin
+      int          refused;
+      int          waited;
+      logic [17:0] first;
+      logic [17:0] second;
+
+      reset_dut();
+      wait_ready("full_next");
+      allocate(3, 4 * 4);
+      first  = log_segment[3][0];
+      second = log_segment[3][4];
+      queue_free_of(log_segment[3][1], 3);
+      queue_free_of(log_segment[3][5], 3);
+      idle(60);
+      allocate(3, 8);
+      idle(30);
+      if (!pool_free_two[3] || dut.g_pool[3].u_pool.count != 8'd2) begin
+        fail($sformatf("offset %0d: pool 3 count is %0d before the double, expected 2", offset,
+                       dut.g_pool[3].u_pool.count));
+      end
+
+      // The double, and a free into the first listed block offset cycles later
+      refused = 0;
+      if (offset == 0) begin
+        queue_free_of({first[17:6], offset_of(2, 3)}, 3);
+      end
+      offer(3, 1'b1, refused);
+      for (int count = 1; count <= 3; count++) begin
+        if (count == offset) begin
+          queue_free_of({first[17:6], offset_of(2, 3)}, 3);
+        end
+        step();
+      end
+      idle(40);
+
+      // Another double must find room without a single in between
+      waited = 0;
+      while (!pool_free_two[3] && waited < 200) begin
+        step();
+        waited++;
+      end
+      if (refused != 0 || !pool_free_two[3]) begin
+        fail($sformatf("offset %0d: no room for a double %0d cycles after the free, pool 3 count %0d",
+                       offset, waited + 40, dut.g_pool[3].u_pool.count));
+      end else begin
+        offer(3, 1'b1, refused);
+        idle(4);
+      end
+      if (second[17:6] == first[17:6]) begin
+        fail("the two listed blocks are one block");
+      end
+    end
+    audit("full_next");
+    report("full_next", errors_before);
+  endtask
+
+  // Three listed pool 2 blocks A, B and C. B empties and leaves the middle of the list.
+  task automatic test_list_unlink();
+    int          errors_before;
+    int          block_a;
+    int          block_b;
+    int          block_c;
+    int          fetched [$];
+    int          first_claim;
+    bit          found_free;
+    logic [38:0] word;
+
+    errors_before = errors;
+    $display("TEST list_unlink: the middle block of three in a list empties, and the list pops the other two");
+    reset_dut();
+    wait_ready("list_unlink");
+    allocate(2, 8 * 6);
+    block_a = int'(log_segment[2][0][17:6]);
+    block_b = int'(log_segment[2][8][17:6]);
+    block_c = int'(log_segment[2][16][17:6]);
+
+    // List A, B and C in that order with two free segments each
+    for (int position = 0; position < 24; position += 8) begin
+      queue_free_of(log_segment[2][position], 2);
+      queue_free_of(log_segment[2][position + 1], 2);
+    end
+    idle(100);
+    if (dut.u_block_lists.head[2] != 12'(block_a) || dut.u_block_lists.tail[2] != 12'(block_c)
+        || descriptor(block_a)[11:0] != 12'(block_b) || descriptor(block_b)[23:12] != 12'(block_a)
+        || descriptor(block_b)[11:0] != 12'(block_c) || descriptor(block_c)[23:12] != 12'(block_b)) begin
+      fail($sformatf("list of %0d, %0d, %0d not linked in order", block_a, block_b, block_c));
+    end
+
+    // Free B's other six segments
+    for (int position = 10; position < 16; position++) begin
+      queue_free_of(log_segment[2][position], 2);
+    end
+    idle(100);
+    word = descriptor(block_a);
+    if (word[11:0] != 12'(block_c)) begin
+      fail($sformatf("A (%0d) links forward to %0d, expected C (%0d)", block_a, word[11:0], block_c));
+    end
+    word = descriptor(block_c);
+    if (word[23:12] != 12'(block_a)) begin
+      fail($sformatf("C (%0d) links back to %0d, expected A (%0d)", block_c, word[23:12], block_a));
+    end
+    if (dut.u_block_lists.head[2] != 12'(block_a) || dut.u_block_lists.tail[2] != 12'(block_c)) begin
+      fail($sformatf("list runs from %0d to %0d, expected A (%0d) to C (%0d)", dut.u_block_lists.head[2],
+                     dut.u_block_lists.tail[2], block_a, block_c));
+    end
+    if (state_field(block_b) != 2'b00) begin
+      fail($sformatf("B (%0d) reads %b in the block state, expected free", block_b, state_field(block_b)));
+    end
+
+    // Run out the two slots and the list, then one free block
+    first_claim = claim_block_log.size();
+    allocate(2, 8 + 8 + 2 + 2 + 8);
+    for (int position = first_claim; position < claim_block_log.size(); position++) begin
+      if (claim_pool_log[position] == 2 && claim_fetch_log[position]) begin
+        fetched.push_back(claim_block_log[position]);
+      end
+      if (claim_block_log[position] == block_b && claim_fetch_log[position]) begin
+        fail($sformatf("B (%0d) was fetched as a listed block", block_b));
+      end
+    end
+    if (fetched.size() != 2 || fetched[0] != block_a || fetched[1] != block_c) begin
+      fail($sformatf("pool 2 fetched %p from its list, expected A (%0d) then C (%0d)", fetched, block_a, block_c));
+    end
+    found_free = 1'b0;
+    for (int position = first_claim; position < claim_block_log.size(); position++) begin
+      if (claim_block_log[position] == block_b && !claim_fetch_log[position]) begin
+        found_free = 1'b1;
+      end
+    end
+    if (!found_free) begin
+      fail($sformatf("B (%0d) was not taken again as the lowest free block", block_b));
+    end
+    $display("  list_unlink: A %0d, B %0d, C %0d; pool 2 fetched %p", block_a, block_b, block_c, fetched);
+    audit("list_unlink");
+    report("list_unlink", errors_before);
+  endtask
+
+  // A listed pool 2 block is fetched as the next block, and a free reaches it
+  // while its lane is still in flight or once it is in the slot
+  task automatic test_fetch_free();
+    int errors_before;
+
+    errors_before = errors;
+    $display("TEST fetch_free: a free to a listed block during its fetch and after it, then fill, write-back and release");
+    for (int late = 0; late < 2; late++) begin
+      int          block;
+      int          slot;
+      int          waited;
+      int          taken;
+      logic [17:0] freed;
+      logic [63:0] lane;
+
+      reset_dut();
+      wait_ready("fetch_free");
+      allocate(2, 8 * 6);
+      block = int'(log_segment[2][0][17:6]);
+      queue_free_of(log_segment[2][0], 2);
+      queue_free_of(log_segment[2][1], 2);
+      idle(60);
+
+      // Allocate until the pool claims the block for its next slot
+      freed = log_segment[2][5];
+      waited = 0;
+      want_two = 1'b0;
+      while (!(dut.claim_fetch[2] && dut.claim_block == 12'(block)) && waited < 400) begin
+        want_pool = pool_free_one[2] ? 2 : -1;
+        step();
+        waited++;
+      end
+      want_pool = -1;
+      if (waited >= 400) begin
+        fail($sformatf("case %0d: block %0d was never fetched", late, block));
+        continue;
+      end
+      if (late == 1) begin
+        idle(12);
+      end
+      queue_free_of(freed, 2);
+      step();
+      if (late == 0 && !(dut.head_valid && dut.head_block == 12'(block) && dut.pool_wait[2])) begin
+        fail($sformatf("case 0: the free to block %0d does not wait at F1 while its lane is fetched", block));
+      end
+      idle(12);
+
+      // The freed segment and the two listed ones read as free in the slot
+      slot = -1;
+      for (int index = 0; index < 2; index++) begin
+        if (dut.g_pool[2].u_pool.block[index] == 12'(block) && dut.g_pool[2].u_pool.state[index] == 2) begin
+          slot = index;
+        end
+      end
+      if (slot < 0) begin
+        fail($sformatf("case %0d: block %0d is not active in a pool 2 slot", late, block));
+      end else if (dut.g_pool[2].u_pool.bitmap[slot] != 8'b1101_1100) begin
+        fail($sformatf("case %0d: slot bitmap of block %0d is %b, expected 11011100", late, block,
+                       dut.g_pool[2].u_pool.bitmap[slot]));
+      end
+
+      // Fill it: its three free segments are handed out again, then it is written back
+      taken = log_segment[2].size();
+      allocate(2, 8 + 3 + 2);
+      waited = 0;
+      for (int position = taken; position < log_segment[2].size(); position++) begin
+        if (int'(log_segment[2][position][17:6]) == block) begin
+          waited++;
+        end
+      end
+      if (waited != 3) begin
+        fail($sformatf("case %0d: block %0d served %0d allocations after its fetch, expected 3", late, block, waited));
+      end
+      idle(20);
+      lane = lane_of(block);
+      if (lane[7:0] != 8'hff || block_count[block] != 8) begin
+        fail($sformatf("case %0d: written-back lane of block %0d is %b with %0d live segments", late, block,
+                       lane[7:0], block_count[block]));
+      end
+
+      // Free the segment handed out again, and the lane shows it free
+      for (int position = taken; position < log_segment[2].size(); position++) begin
+        if (log_segment[2][position] == freed) begin
+          queue_free_of(freed, 2);
+        end
+      end
+      idle(30);
+      lane = lane_of(block);
+      if (lane[5] != 1'b0 || lane[7:0] != 8'b1101_1111) begin
+        fail($sformatf("case %0d: lane of block %0d is %b after its segment 5 was freed again", late, block, lane[7:0]));
+      end
+
+      // Free every other segment, and the block is free
+      for (int index = 0; index < 8; index++) begin
+        if (allocated[{12'(block), offset_of(index, 2)}]) begin
+          queue_free_of({12'(block), offset_of(index, 2)}, 2);
+        end
+      end
+      idle(60);
+      if (block_count[block] != 0 || state_field(block) != 2'b00 || lane_of(block)[7:0] != 8'h00) begin
+        fail($sformatf("case %0d: block %0d has %0d live segments, state %b, lane %b after its last free", late,
+                       block, block_count[block], state_field(block), lane_of(block)[7:0]));
+      end
+    end
+    audit("fetch_free");
+    report("fetch_free", errors_before);
+  endtask
+
   // Watchdog
   initial begin
     #50ms;
@@ -1023,6 +1397,10 @@ module bm_allocator_tb;
     test_repeat();
     test_random();
     test_reset();
+    test_listed_rate();
+    test_full_next();
+    test_list_unlink();
+    test_fetch_free();
 
     if (errors == 0) begin
       $display("BENCH PASS after %0d cycles", cycle);
