@@ -35,9 +35,12 @@ protocol models are run by ``make model``.
        of two or three cycles served one allocation and packets were dropped
        while the buffer was nearly empty.
      - A block is listed only once a quarter of its segments are free
-       (``REUSE_THRESHOLD``).
+       (``REUSE_THRESHOLD``). Pool 3, whose listed blocks may hold a single
+       free segment, keeps a third slot, and a filled block waits in a
+       write-back register so that its slot is refilled at once.
      - allocator protocol model; ``workload`` drain phase with no buffer
-       drops
+       drops; ``backpressure`` with seed 2; the allocator unit bench's
+       refill pace on one-segment listed blocks
    * - O3
      - serious
      - Blocks 20 and 24 share word 1 of bitmap macro 0. The write-back of

@@ -56,12 +56,15 @@ segment never crosses a bank. The exact mapping is in the interface
 document.
 
 Each pool keeps a current block and a prefetched next block with their
-bitmaps in registers, and a count of unreserved segments in the two. The
-allocation loop finds the lowest free bit of the current block, sets it, and
-applies a free that lands in the current or next block in the same cycle.
-When the current block fills, the next takes its place and a new block is
-fetched, first from the pool's list of partly free blocks and otherwise from
-the free blocks.
+bitmaps in registers, and a count of unreserved segments in them. Pool 3
+keeps a third block, because its blocks hold only four segments and a listed
+block may add a single one. The allocation loop finds the lowest free bit of
+the current block, sets it, and applies a free that lands in any of the
+pool's blocks in the same cycle. When the current block fills, the next takes
+its place, the filled block waits in a write-back register, and a new block
+is fetched at once, first from the pool's list of partly free blocks and
+otherwise from the free blocks. The Allocator section below gives the refill
+bound of each pool.
 
 A block is in one of four states:
 
@@ -83,7 +86,8 @@ merges frees per bitmap word, which holds four blocks, takes the block's free
 count from the lane that it rewrites, and changes the block's state only
 when a threshold is crossed. A full block is listed once a quarter of its
 segments are free (``REUSE_THRESHOLD`` is 16, 8, 2 or 1 by pool), so a
-fetched block always serves several allocations. A listed block that becomes
+fetched block serves several allocations in pools 0 to 2 and at least one in
+pool 3. A listed block that becomes
 entirely free leaves the list and returns to the free blocks, so that other
 pools can take it. The allocator's pipeline is given cycle by cycle in the
 Allocator section below.

@@ -8,13 +8,17 @@ The message model carries one-segment packets through admission, the write lane,
 The allocator model runs one pool cycle by cycle with its current and next registers, the unreserved count, a bitmap macro whose read data is used two cycles after the read, the free engine, block state, the list and the free-block search. It has three blocks of three segments, two blocks per bitmap word and a ``REUSE_THRESHOLD`` of 2. It checks that no allocated segment reads as free (so none is handed out twice), that every segment is free or allocated, that every reservation finds a segment and that no state is stuck. With four segments per block the run was stopped after 15 minutes at 19 million states, so blocks were cut to three. It leaves out the other pools, the timing of list moves and block search, and any limit on the buffer of the free engine.
 
 The allocator model follows the plan's stated stalls and bypasses, and the
-allocator design above differs from it in three places. The design refuses to
-fetch a list head while a free to it is pending, where the model hands the
-waiting frees to the fetch. The design's free engine has a four-entry merge
-queue with ``free_ready`` as back-pressure, which the model leaves out. The
-design adds frees and newly loaded blocks to the unreserved count one or two
-cycles late, where the model adds them at once. Each difference delays an action
-that the model takes at once. The model checks none of the three, and the
+allocator design above differs from it in four places. The design refuses to
+pop a list head while a free to it is pending (it then takes a free block for
+a next slot), where the model hands the waiting frees to the fetch. The
+design's free engine has a four-entry merge queue with ``free_ready`` as
+back-pressure, which the model leaves out. The design adds frees to the
+unreserved count a cycle late and a fetched block's segments one and two
+cycles after its read, where the model adds them at once. The design moves a
+filled block to a write-back register and gives pool 3 a third slot, which
+the model, with its one pool of current and next registers, does not have.
+Each difference delays an action that the model takes at once or adds a
+register that it lacks. The model checks none of the four, and the
 allocator's unit testbench and the top-level runs are all that cover them.
 
 Decisions
