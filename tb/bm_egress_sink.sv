@@ -13,7 +13,9 @@ module bm_egress_sink
   int ready_percent;
   int ready_run_min;
   int ready_run_max;
-  longint unsigned rng;
+  // Public, so that Verilator keeps the random state between cycles instead of
+  // turning it into a local that starts from zero in every clocked evaluation
+  longint unsigned rng /*verilator public*/;
 
   bit ready_next;
   int run_left;

@@ -26,7 +26,9 @@ module bm_traffic_manager
   int  return_percent;
   int  return_budget;
   int  keep_back;
-  longint unsigned rng;
+  // Public, so that Verilator keeps the random state between cycles instead of
+  // turning it into a local that starts from zero in every clocked evaluation
+  longint unsigned rng /*verilator public*/;
 
   // Held descriptors, per queue in arrival order
   logic [63:0] fifo_data [256][$];
