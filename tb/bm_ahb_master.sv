@@ -26,6 +26,14 @@ module bm_ahb_master
   longint unsigned rng;
   bit     busy;
 
+  // Writes driven while the slave is in reset, from the test
+  bit          noise;
+  logic [15:0] noise_addr [4];
+  logic [31:0] noise_data [4];
+  int          noise_index;
+  int          released_edges;
+  event        address_taken;
+
   // Requests from the test, served in order
   ahb_request_t  request;
   ahb_request_t  second_request;
@@ -50,7 +58,28 @@ module bm_ahb_master
     if (failures[kind] == 3) $display("ERROR ahb: further failures of this kind are counted, not printed");
   endtask
 
+  // Another write on every edge of a fabric reset and the first edge after it,
+  // then an idle transfer with the slave selected on the second edge, which the
+  // slave still spends in reset because its reset passes two synchronizer stages
+  function automatic bit noise_window();
+    return noise && (!hresetn || released_edges < 2);
+  endfunction
+
+  task automatic drive_noise();
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= (!hresetn || released_edges == 0) ? HTRANS_NONSEQ : HTRANS_IDLE;
+    ahb_haddr <= noise_addr[noise_index % 4];
+    ahb_hwrite <= 1'b1;
+    ahb_hsize <= 3'd2;
+    ahb_hwdata <= noise_data[noise_index % 4];
+    noise_index++;
+  endtask
+
   task automatic drive_idle();
+    if (noise_window()) begin
+      drive_noise();
+      return;
+    end
     ahb_hsel <= 1'b0;
     ahb_htrans <= HTRANS_IDLE;
     ahb_haddr <= 16'(rng_below(rng, 1 << 16));
@@ -126,9 +155,10 @@ module bm_ahb_master
     end
     drive_address(request);
     finish_address(response);
+    if (!response.aborted) -> address_taken;
     @(negedge hclk);
     drive_idle();
-    ahb_hwdata <= request.write ? request.wdata : 32'(rng_next(rng));
+    if (!noise_window()) ahb_hwdata <= request.write ? request.wdata : 32'(rng_next(rng));
     if (!response.aborted && request.select) finish_data(response);
     if (response.aborted) begin
       @(negedge hclk);
@@ -166,13 +196,24 @@ module bm_ahb_master
       if (reset_edges > 0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
         fail($sformatf("HREADYOUT %b and HRESP %b during a fabric reset", ahb_hreadyout, ahb_hresp));
       reset_edges++;
+      released_edges = 0;
     end else begin
       reset_edges = 0;
+      if (released_edges < 1000) released_edges++;
     end
+  end
+
+  // Start the other writes at the first falling edge of a reset, even in the
+  // middle of a transfer, which then ends as cut off
+  always @(negedge hclk) begin
+    if (noise_window() && (!busy || !hresetn)) drive_noise();
   end
 
   initial begin
     reset_edges = 0;
+    released_edges = 1000;
+    noise = 0;
+    noise_index = 0;
     errors = 0;
     transfers = 0;
     busy = 0;

@@ -757,6 +757,62 @@ module tomatillo_bm_tb;
       tick(200);
     end
 
+    // The master drives other writes through each reset, so that a slave that
+    // loads address or data during the reset would hand the core a wrong write.
+    // The resets start every 0.5 ns from the address phase of a limit write, so
+    // one of them falls in the cycle after the request to the core rises.
+    note("fabric resets with writes of zero, TIMEOUT, LIMIT[0] and LIMIT[31] on the bus");
+    u_ahb.noise_addr = '{16'h0000, REG_TIMEOUT, limit_addr(31), limit_addr(0)};
+    u_ahb.noise_data = '{32'h0, 32'h0, 32'h0000_0321, 32'h0000_0ABC};
+    u_ahb.noise = 1;
+    for (int k = 0; k < 20; k++) begin
+      int queue;
+      int new_value;
+      int follow;
+      queue = 40 + k;
+      new_value = 100 + k;
+      follow = 60 + k;
+      fork
+        access(1, limit_addr(queue), 3'd2, 32'(new_value), response);
+        begin
+          @(u_ahb.address_taken);
+          #(0.25 + 0.5 * k);
+          fabric_rst_n = 1'b0;
+          #(FABRIC_PERIOD * 2.7);
+          fabric_rst_n = 1'b1;
+        end
+      join
+
+      // First access once the reset has passed its synchronizer, a write on every other reset
+      @(posedge fabric_clk);
+      @(posedge fabric_clk);
+      if (k % 2 == 1) begin
+        reg_write(limit_addr(follow), 32'(200 + k));
+        expect_read(limit_addr(follow), 32'(200 + k), "limit written right after a fabric reset");
+      end
+      reg_read(limit_addr(queue), value);
+      if (value != DEFAULT_LIMIT && value != new_value)
+        fail($sformatf("LIMIT[%0d] reads %0d after a write of %0d met a fabric reset with other writes on the bus",
+                       queue, value, new_value));
+      note($sformatf("fabric reset %0.2f ns after the address phase: the write was %0s, LIMIT[%0d] reads %0d",
+                     0.25 + 0.5 * k, response.aborted ? "cut off" : "answered", queue, value));
+      limit_value[queue] = int'(value);
+      expect_read(REG_TIMEOUT, DEFAULT_TIMEOUT, "TIMEOUT after a fabric reset with other writes");
+      expect_read(REG_CREDITS, DEFAULT_CREDITS, "CREDITS after a fabric reset with other writes");
+      expect_read(limit_addr(0), DEFAULT_LIMIT, "LIMIT[0] after a fabric reset with other writes");
+      expect_read(limit_addr(31), DEFAULT_LIMIT, "LIMIT[31] after a fabric reset with other writes");
+      expect_read(REG_ID, ID_VALUE, "ID after a fabric reset with other writes");
+    end
+    u_ahb.noise = 0;
+    note($sformatf("%0d other transfers driven during the resets", u_ahb.noise_index));
+    if (u_ahb.noise_index == 0) fail("bench: no other transfer was driven during a fabric reset");
+
+    // Earlier resets must not have moved a limit that read back
+    for (int q = 40; q < 60; q++)
+      expect_read(limit_addr(q), 32'(limit_value[q]), $sformatf("LIMIT[%0d] at the end", q));
+    for (int k = 1; k < 20; k += 2)
+      expect_read(limit_addr(60 + k), 32'(200 + k), $sformatf("LIMIT[%0d] at the end", 60 + k));
+
     background_stop = 1;
     for (int q = 10; q < 20; q++) u_tm.hold_queue[q] = 0;
     wait_quiet(40000, "traffic");
