@@ -700,6 +700,37 @@ module tomatillo_bm_tb;
     u_tm.hold_queue[20] = 0;
     wait_quiet(40000, "traffic after reset");
     check_counters();
+
+    // The source is reset with core_rst_n and starts again on a first beat, so the
+    // first packet after the sweep must be taken whole and not as the rest of the cut one
+    prompt_traffic_manager(0, 0);
+    note("core reset after 10 of 32 beats, in a pause of the source");
+    send_stalled(60, 2048, 10, 150);
+    u_source.send_packet(61, 2048);
+    pulse_core_reset_after(10);
+    wait_until_sent(1, 2000, "first packet after a reset in a paused packet");
+    wait_quiet(2000, "first packet after a reset in a paused packet");
+    check_counters();
+
+    note("core reset while beat 11 of 32 is offered");
+    u_source.send_packet(62, 2048);
+    u_source.send_packet(63, 1500);
+    pulse_core_reset_after(10);
+    wait_until_sent(1, 2000, "first packet after a reset in a flowing packet");
+    wait_quiet(2000, "first packet after a reset in a flowing packet");
+    check_counters();
+  endtask
+
+  // Pulse the core reset for three cycles once the source has sent this many more beats
+  task automatic pulse_core_reset_after(input int beats);
+    longint start;
+    start = u_source.beats_sent;
+    while (u_source.beats_sent < start + beats) tick();
+    assert_core_reset();
+    tick(3);
+    reset_settings();
+    release_core_reset();
+    wait_ready("a three-cycle core reset");
   endtask
 
   // Fabric reset alone in the middle of limit writes (L5)
