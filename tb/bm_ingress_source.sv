@@ -47,6 +47,7 @@ module bm_ingress_source
     packet.stall_after = -1;
     packet.stall_cycles = 0;
     packet.gap_before = 0;
+    packet.later_user = -1;
     pending.push_back(packet);
   endtask
 
@@ -70,6 +71,7 @@ module bm_ingress_source
     user_next = 20'(rng_below(rng, 1 << 20));
     keep_next = '1;
     if (beat_index == 0) user_next = {8'(current.queue), 12'(current.length)};
+    else if (current.later_user >= 0) user_next = 20'(current.later_user);
     last_next = current.last_flag && (beat_index == current.send_beats - 1);
     if (beat_index == current.send_beats - 1 && current.send_beats == beats_of(current.length)
         && current.length > 0)

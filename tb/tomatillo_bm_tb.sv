@@ -516,6 +516,7 @@ module tomatillo_bm_tb;
     packet.stall_after = -1;
     packet.stall_cycles = 0;
     packet.gap_before = 0;
+    packet.later_user = -1;
     u_source.send(packet);
   endtask
 
@@ -528,6 +529,21 @@ module tomatillo_bm_tb;
     packet.stall_after = stall_after;
     packet.stall_cycles = stall_cycles;
     packet.gap_before = 0;
+    packet.later_user = -1;
+    u_source.send(packet);
+  endtask
+
+  task automatic send_late_rest(input int queue, input int length, input int stall_after, input int stall_cycles,
+                                input logic [19:0] later_user);
+    send_t packet;
+    packet.queue = queue;
+    packet.length = length;
+    packet.send_beats = beats_of(length);
+    packet.last_flag = 1;
+    packet.stall_after = stall_after;
+    packet.stall_cycles = stall_cycles;
+    packet.gap_before = 0;
+    packet.later_user = int'(later_user);
     u_source.send(packet);
   endtask
 
@@ -945,6 +961,16 @@ module tomatillo_bm_tb;
     send_stalled(40, 2048, 4, 400);
     u_source.send_packet(41, 256);
     wait_quiet(20000, "timeout case");
+
+    // The rest of a timed-out packet must be discarded up to its tlast even when
+    // each of its beats would be a good first beat for another queue
+    note("rest of timed-out packets with the queue and length of a new packet on every beat");
+    send_late_rest(46, 2048, 4, 400, {8'd47, 12'd64});
+    u_source.send_packet(48, 256);
+    send_late_rest(49, 1500, 7, 400, {8'd58, 12'd1088});
+    u_source.send_packet(59, 64);
+    wait_quiet(20000, "rest of timed-out packets");
+
     note("stall shorter than the timeout");
     send_stalled(42, 2048, 6, 200);
     wait_quiet(20000, "short stall");
