@@ -47,6 +47,7 @@ module bm_ingress_source
     packet.stall_after = -1;
     packet.stall_cycles = 0;
     packet.gap_before = 0;
+    packet.beat_gap = 0;
     packet.later_user = -1;
     pending.push_back(packet);
   endtask
@@ -118,6 +119,8 @@ module bm_ingress_source
           packets_sent++;
         end else if (beat_index == current.stall_after) begin
           wait_cycles = current.stall_cycles;
+        end else if (current.beat_gap > 0) begin
+          wait_cycles = current.beat_gap;
         end
       end
 

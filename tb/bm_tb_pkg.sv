@@ -73,6 +73,7 @@ package bm_tb_pkg;
     int stall_after;
     int stall_cycles;
     int gap_before;
+    int beat_gap;
     int later_user;
   } send_t;
 

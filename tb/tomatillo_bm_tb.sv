@@ -516,6 +516,7 @@ module tomatillo_bm_tb;
     packet.stall_after = -1;
     packet.stall_cycles = 0;
     packet.gap_before = 0;
+    packet.beat_gap = 0;
     packet.later_user = -1;
     u_source.send(packet);
   endtask
@@ -529,6 +530,7 @@ module tomatillo_bm_tb;
     packet.stall_after = stall_after;
     packet.stall_cycles = stall_cycles;
     packet.gap_before = 0;
+    packet.beat_gap = 0;
     packet.later_user = -1;
     u_source.send(packet);
   endtask
@@ -543,6 +545,7 @@ module tomatillo_bm_tb;
     packet.stall_after = stall_after;
     packet.stall_cycles = stall_cycles;
     packet.gap_before = 0;
+    packet.beat_gap = 0;
     packet.later_user = int'(later_user);
     u_source.send(packet);
   endtask
@@ -992,6 +995,9 @@ module tomatillo_bm_tb;
   task automatic test_tag_wrap();
     logic [63:0] held;
     int held_id;
+    int old_tag;
+    longint sent;
+    longint start;
 
     start_up();
     prompt_traffic_manager(6, 1);
@@ -1018,6 +1024,61 @@ module tomatillo_bm_tb;
     u_tm.inject_desc(held);
     wait_quiet(20000, "repeated descriptor");
     check_counters();
+
+    // A dequeue waits only for its own packet's writes, so a descriptor held over
+    // 256 admissions must not wait for a newer packet that has the same tag
+    note("64-byte packet held while 255 pass, then a 2,048-byte packet with its tag and beats 200 cycles apart");
+    prompt_traffic_manager(0, 0);
+    u_tm.hold_queue[251] = 1;
+    u_tm.hold_queue[252] = 1;
+    u_tm.hold_queue[253] = 1;
+    old_tag = u_scoreboard.tag_count % 256;
+    sent = u_scoreboard.tx;
+    u_source.send_packet(251, 64);
+    for (int i = 0; i < 5; i++) u_source.send_packet(252, random_length(64, 512));
+    for (int i = 0; i < 250; i++) u_source.send_packet(random_below(100), 64);
+    send_spaced(253, 2048, 200);
+    wait_until_sent(sent + 250, 3000, "packets between the held one and the slow one");
+    start = now();
+    while (u_tm.held_count(253) == 0 && now() - start < 1000) tick();
+    if (u_tm.held_count(253) == 0) fail("bench: no descriptor for the slow packet");
+    else if (u_tm.fifo_data[253][0][7:0] != 8'(old_tag))
+      fail($sformatf("bench: the slow packet has tag %0d, not the held packet's %0d",
+                     u_tm.fifo_data[253][0][7:0], old_tag));
+    tick(400);
+
+    note("held packets released while the slow packet's writes are pending");
+    start = now();
+    u_tm.hold_queue[251] = 0;
+    u_tm.hold_queue[252] = 0;
+    while (u_scoreboard.tx < sent + 256 && now() - start < 500) tick();
+    note($sformatf("%0d of 6 held packets left in %0d cycles", u_scoreboard.tx - sent - 250, now() - start));
+    if (u_scoreboard.tx < sent + 256)
+      fail($sformatf("%0d of 6 held packets left in 500 cycles while a pending write shared the oldest one's tag",
+                     u_scoreboard.tx - sent - 250));
+    if (!u_source.busy()) fail("bench: the slow packet ended before the held packets were judged");
+
+    // The rest of the slow packet may come at full rate once the held packets are judged
+    note("slow packet finished at full rate and dequeued");
+    u_source.current.beat_gap = 0;
+    wait_source(10000, "slow packet");
+    u_tm.hold_queue[253] = 0;
+    wait_quiet(20000, "slow packet");
+    check_counters();
+  endtask
+
+  task automatic send_spaced(input int queue, input int length, input int beat_gap);
+    send_t packet;
+    packet.queue = queue;
+    packet.length = length;
+    packet.send_beats = beats_of(length);
+    packet.last_flag = 1;
+    packet.stall_after = -1;
+    packet.stall_cycles = 0;
+    packet.gap_before = 0;
+    packet.beat_gap = beat_gap;
+    packet.later_user = -1;
+    u_source.send(packet);
   endtask
 
   // Long back-pressure on egress and descriptors
