@@ -143,6 +143,12 @@ module bm_scoreboard
   int     fill_block [int];
   longint free_cycle [int];
   int     free_block [int];
+  longint next_block_frees;
+  int     pool_block [4];
+  longint pool_since [4];
+  int     pool_epoch [4];
+  int     early_frees [4][4096];
+  int     early_epoch [4][4096];
 
   bit     armed;
   bit     in_reset;
@@ -215,6 +221,36 @@ module bm_scoreboard
     fill_block.delete();
     free_cycle.delete();
     free_block.delete();
+    for (int p = 0; p < 4; p++) begin
+      pool_block[p] = -1;
+      pool_since[p] = 0;
+      pool_epoch[p] = 0;
+      for (int b = 0; b < 4096; b++) early_epoch[p][b] = -1;
+    end
+  endtask
+
+  // Frees to the block that a pool allocates from next, counted once that block
+  // takes over. A free more than 16 cycles after the block before it took over
+  // found it in the prefetched next slot.
+  task automatic note_allocation(input logic [17:0] segment, input logic [1:0] pool);
+    int block;
+    block = int'(segment[17:6]);
+    if (block == pool_block[pool]) return;
+    if (early_epoch[pool][block] == pool_epoch[pool]) next_block_frees += early_frees[pool][block];
+    pool_epoch[pool]++;
+    pool_block[pool] = block;
+    pool_since[pool] = cycle;
+  endtask
+
+  task automatic note_pool_free(input logic [17:0] segment, input logic [1:0] pool);
+    int block;
+    block = int'(segment[17:6]);
+    if (block == pool_block[pool] || cycle - pool_since[pool] <= 16) return;
+    if (early_epoch[pool][block] != pool_epoch[pool]) begin
+      early_epoch[pool][block] = pool_epoch[pool];
+      early_frees[pool][block] = 0;
+    end
+    early_frees[pool][block]++;
   endtask
 
   // Packets admitted and not yet sent, including those the traffic manager holds
@@ -443,6 +479,7 @@ module bm_scoreboard
       owner[unit] = id;
     end
     block_change(segment, pool_units(pool));
+    note_allocation(segment, pool);
     key = seg_unit(segment, 0);
     if (orphan_write.exists(key)) begin
       if (orphan_write[key].cycle >= packets[id].first_cycle) begin
@@ -536,7 +573,7 @@ module bm_scoreboard
       end
       // Find the packet further on or among those already dropped, so that one
       // wrong decision costs one failure and the books stay in step
-      for (int k = 1; k < awaiting.size() && k < 16; k++) begin
+      for (int k = 1; k < awaiting.size() && k < 1024; k++) begin
         classify_through(awaiting[k]);
         if (packets[awaiting[k]].queue == queue && packets[awaiting[k]].length == length) begin
           for (int j = 0; j < k; j++) begin
@@ -761,6 +798,7 @@ module bm_scoreboard
       live_sure -= pool_units(pool);
       block_change(segment, -pool_units(pool));
       note_free(segment);
+      note_pool_free(segment, pool);
     end else if (repeat_reads.exists(key)) begin
       repeat_reads.delete(key);
       if (owner[key] >= 0)
@@ -889,6 +927,7 @@ module bm_scoreboard
     worst_latency = 0;
     latency_count = 0;
     word_meetings = 0;
+    next_block_frees = 0;
     in_beats = 0;
     out_beats = 0;
     parse_id = 0;

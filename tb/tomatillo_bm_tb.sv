@@ -875,19 +875,64 @@ module tomatillo_bm_tb;
     int unused;
     int capacity;
     int sent;
+    logic [31:0] admitted_before;
+    logic [31:0] admitted_after;
+    longint start;
+    longint fill_start;
 
     start_up();
     prompt_traffic_manager(0, 0);
+
+    // Blocks freed while their pool still allocates nearby are listed, fetched as
+    // the next block and freed further there. A free lost on the way leaves a
+    // block that never returns, which the fill below would miss.
+    note("64-byte stream dequeued at a quarter of its rate four blocks behind, so blocks are fetched while still being freed");
+    u_tm.keep_back = 256;
+    for (int i = 0; i < 2000; i++) u_source.send_packet(16 + i % 64, 64);
+    start = now();
+    while (u_source.busy() && now() - start < 10000) begin
+      u_tm.return_budget = 1;
+      tick(4);
+    end
+    if (u_source.busy()) fail("64-byte reuse stream: the source still holds packets after 10,000 cycles");
+    u_tm.return_budget = -1;
+    u_tm.keep_back = 0;
+    wait_quiet(10000, "64-byte reuse stream");
+    note($sformatf("%0d frees landed in the block that its pool allocated from next", u_scoreboard.next_block_frees));
+
+    note("320-byte stream dequeued four blocks behind in random queue order");
+    u_tm.pick_random = 1;
+    u_tm.keep_back = 32;
+    for (int i = 0; i < 400; i++) u_source.send_packet(16 + i % 64, 320);
+    wait_source(10000, "320-byte reuse stream");
+    u_tm.keep_back = 0;
+    wait_quiet(10000, "320-byte reuse stream");
+    u_tm.pick_random = 0;
+    if (u_scoreboard.next_block_frees == 0) fail("bench: no free landed in a prefetched next block");
+
     for (int q = 0; q < 16; q++) limit_write(q, 32'h7FFFF);
     u_tm.hold_all = 1;
     capacity = BUFFER_UNITS / 8;
+    reg_read(REG_ADMITTED, admitted_before);
+    start = now();
+    fill_start = u_source.packets_sent;
     note($sformatf("%0d packets of 320 bytes into 16 queues with egress held", capacity + 400));
     for (int i = 0; i < capacity + 400; i++) u_source.send_packet(i % 16, 320);
-    while (u_source.packets_sent < capacity + 100 && now() < 2 * 5 * (capacity + 400)) tick();
+    while (u_source.packets_sent - fill_start < capacity + 100 && now() - start < 2 * 5 * (capacity + 400)) tick();
     measure(1000, rate, unused);
     note($sformatf("buffer full: %0d ingress beats per 1,000 cycles, %0d packets still without a descriptor",
                    rate, u_scoreboard.awaiting.size()));
     if (rate < 990) fail($sformatf("in_tready fell for dropped packets: %0d beats in 1,000 cycles", rate));
+
+    // With every block free but the other pools' current and next blocks, pool 2
+    // has 4,090 blocks of eight segments
+    wait_source(5000, "buffer fill");
+    tick(50);
+    reg_read(REG_ADMITTED, admitted_after);
+    note($sformatf("the fill admitted %0d packets of 320 bytes", admitted_after - admitted_before));
+    if (admitted_after - admitted_before != (4096 - 6) * 8)
+      fail($sformatf("the fill admitted %0d packets of 320 bytes, the free buffer holds %0d",
+                     admitted_after - admitted_before, (4096 - 6) * 8));
 
     note("mixed sizes at the full point");
     u_source.send_packet(100, 64);
