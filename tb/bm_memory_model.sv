@@ -31,6 +31,7 @@ module bm_memory_model
     logic [8:0]  tag;
     longint      id;
     longint      arrival;
+    bit          timed_credit;
   } command_t;
 
   typedef struct {
@@ -48,6 +49,7 @@ module bm_memory_model
   longint reordered;
   int hold_bank;
   longint hold_until;
+  int credit_delay;
   longint unsigned rng;
 
   // Bank state
@@ -58,6 +60,9 @@ module bm_memory_model
   int       outstanding [16];
   logic [15:0] credit_now;
   logic [15:0] credit_drive;
+  longint   credit_due [16][$];
+  longint   last_write [16];
+  longint   shared_reads;
 
   // Write data stream
   longint write_id;
@@ -111,8 +116,10 @@ module bm_memory_model
   task automatic clear();
     for (int b = 0; b < 16; b++) begin
       bank_queue[b].delete();
+      credit_due[b].delete();
       busy[b] = 0;
       outstanding[b] = 0;
+      last_write[b] = -100;
     end
     credit_now = '0;
     credit_drive = '0;
@@ -134,7 +141,7 @@ module bm_memory_model
     bit result;
     result = (returns.size() == 0) && !streaming && (write_left == 0);
     for (int b = 0; b < 16; b++)
-      if (busy[b] || bank_queue[b].size() != 0) result = 0;
+      if (busy[b] || bank_queue[b].size() != 0 || credit_due[b].size() != 0) result = 0;
     return result;
   endfunction
 
@@ -179,9 +186,22 @@ module bm_memory_model
           write_received.delete(active[b].id);
         end
         busy[b] = 0;
+        if (!active[b].timed_credit) credit_drive[b] = 1'b1;
+      end
+
+      // A bank returns at most one credit a cycle, so a credit that falls due
+      // together with another goes out a cycle later
+      if (!credit_drive[b] && credit_due[b].size() != 0 && credit_due[b][0] <= cycle) begin
         credit_drive[b] = 1'b1;
+        void'(credit_due[b].pop_front());
       end
     end
+  endtask
+
+  // Queue the credit of a command taken now
+  task automatic credit_at_arrival(inout command_t command, input int bank);
+    command.timed_credit = credit_delay > 0;
+    if (command.timed_credit) credit_due[bank].push_back(cycle + credit_delay);
   endtask
 
   task automatic take_commands();
@@ -214,6 +234,8 @@ module bm_memory_model
       command.tag = '0;
       command.id = next_id++;
       command.arrival = cycle;
+      credit_at_arrival(command, int'(mem_wr_bank));
+      last_write[mem_wr_bank] = cycle;
       bank_queue[mem_wr_bank].push_back(command);
       outstanding[mem_wr_bank]++;
       write_id = command.id;
@@ -250,6 +272,8 @@ module bm_memory_model
       command.tag = mem_rd_tag;
       command.id = next_id++;
       command.arrival = cycle;
+      credit_at_arrival(command, int'(mem_rd_bank));
+      if (cycle - last_write[mem_rd_bank] <= 8) shared_reads++;
       bank_queue[mem_rd_bank].push_back(command);
       outstanding[mem_rd_bank]++;
       entry.id = command.id;
@@ -361,6 +385,8 @@ module bm_memory_model
     reordered = 0;
     hold_bank = -1;
     hold_until = 0;
+    credit_delay = 0;
+    shared_reads = 0;
     mem_credit = '0;
     mem_rvalid = 0;
     mem_rlast = 0;

@@ -67,6 +67,25 @@ module bm_traffic_manager
     inject.push_back(desc);
   endtask
 
+  // Present at once the held descriptors of a queue whose first segment lies in
+  // a block of one bank group (block bits 1:0 xor 5:4)
+  task automatic release_group(input int queue, input int group);
+    int index;
+    index = 0;
+    while (index < fifo_data[queue].size()) begin
+      logic [11:0] block;
+      block = fifo_data[queue][index][43:32];
+      if (int'(block[1:0] ^ block[5:4]) == group) begin
+        inject.push_back(fifo_data[queue][index]);
+        fifo_data[queue].delete(index);
+        fifo_time[queue].delete(index);
+        stored--;
+      end else begin
+        index++;
+      end
+    end
+  endtask
+
   function automatic int held_count(int queue);
     return fifo_data[queue].size();
   endfunction

@@ -559,9 +559,17 @@ module tomatillo_bm_tb;
     int out_drain;
     int written [8];
     int queues [8];
+    int in_same;
+    int out_same;
+    int in_late_4;
+    int out_late_4;
+    int in_late_8;
+    int out_late_8;
     longint first;
     longint base;
     longint drain;
+    longint start;
+    int held;
 
     start_up();
     prompt_traffic_manager(4, 1);
@@ -619,8 +627,90 @@ module tomatillo_bm_tb;
     wait_quiet(200000, "drain");
     check_counters();
 
+    // A block's four banks are one bank group (block bits 1:0 xor 5:4). Freed
+    // blocks are reused at once, so the distance between reads and writes alone
+    // does not put them in one group. The blocks of groups 1 to 3 among the lowest
+    // 80 are filled and held, and so are pool 0's current and next blocks, so
+    // that the 64-byte stream reuses blocks of group 0 alone and each of its four
+    // banks takes a write and a read every four cycles.
+    note("blocks of bank groups 1 to 3 filled and held, then a 64-byte stream with 512 descriptors held back");
+    prompt_traffic_manager(0, 0);
+    for (int q = 200; q < 205; q++) u_tm.hold_queue[q] = 1;
+    for (int i = 0; i < 640; i++) u_source.send_packet(200 + i % 4, 320);
+    wait_quiet(20000, "bank group fill");
+    for (int q = 200; q < 204; q++) u_tm.release_group(q, 0);
+    wait_quiet(20000, "bank group 0 freed");
+    for (int i = 0; i < 128; i++) u_source.send_packet(204, 64);
+    wait_quiet(20000, "pool 0 blocks held");
+    held = u_tm.stored;
+    u_tm.keep_back = held + 512;
+    background_stop = 0;
+    fork
+      begin
+        int queue;
+        queue = 0;
+        while (!background_stop) begin
+          if (u_source.backlog() < 16)
+            for (int i = 0; i < 16; i++) u_source.send_packet(queue++ % 192, 64);
+          tick();
+        end
+      end
+    join_none
+    start = now();
+    while (u_tm.stored < held + 512 && now() - start < 4000) tick();
+    if (u_tm.stored < held + 512) fail($sformatf("bench: the traffic manager holds only %0d descriptors", u_tm.stored));
+    tick(500);
+    measure_shared(2000, in_same, out_same);
+    note($sformatf("model's credit return, MEM_CREDITS 4: %0d ingress and %0d egress beats per 1,000 cycles",
+                   in_same, out_same));
+    if (in_same < 1000 || out_same < 1000)
+      fail($sformatf("reads and writes on the same banks: %0d ingress and %0d egress beats per 1,000 cycles",
+                     in_same, out_same));
+
+    note("each credit returned 12 cycles after its command arrives");
+    credits_write(8);
+    u_memory.credit_delay = 12;
+    tick(300);
+    measure_shared(1000, in_late_8, out_late_8);
+    note($sformatf("credit after 12 cycles, MEM_CREDITS 8: %0d ingress and %0d egress beats per 1,000 cycles",
+                   in_late_8, out_late_8));
+    credits_write(DEFAULT_CREDITS);
+    tick(300);
+    measure_shared(1000, in_late_4, out_late_4);
+    note($sformatf("credit after 12 cycles, MEM_CREDITS 4: %0d ingress and %0d egress beats per 1,000 cycles",
+                   in_late_4, out_late_4));
+    u_memory.credit_delay = 0;
+
+    background_stop = 1;
+    u_tm.release_all();
+    wait_quiet(40000, "shared banks");
+    check_counters();
+
     $display("FIGURE ingress_beats_per_kcycle %0d", (in_mixed < in_fill) ? in_mixed : in_fill);
     $display("FIGURE egress_beats_per_kcycle %0d", (out_mixed < out_drain) ? out_mixed : out_drain);
+    $display("FIGURE same_bank_ingress_beats_per_kcycle %0d", in_same);
+    $display("FIGURE same_bank_egress_beats_per_kcycle %0d", out_same);
+    $display("FIGURE same_bank_credit_after_12_credits_4_ingress_beats_per_kcycle %0d", in_late_4);
+    $display("FIGURE same_bank_credit_after_12_credits_4_egress_beats_per_kcycle %0d", out_late_4);
+    $display("FIGURE same_bank_credit_after_12_credits_8_ingress_beats_per_kcycle %0d", in_late_8);
+    $display("FIGURE same_bank_credit_after_12_credits_8_egress_beats_per_kcycle %0d", out_late_8);
+  endtask
+
+  // Measure a window and check that most reads went to a bank that a write used just before
+  task automatic measure_shared(input int cycles, output int ingress_rate, output int egress_rate);
+    longint shared_start;
+    longint reads_start;
+    longint reads;
+    int held_start;
+    shared_start = u_memory.shared_reads;
+    reads_start = u_memory.read_count;
+    held_start = u_tm.stored;
+    measure(cycles, ingress_rate, egress_rate);
+    reads = u_memory.read_count - reads_start;
+    note($sformatf("%0d of %0d reads went to a bank written in the 8 cycles before, descriptors held %0d then %0d",
+                   u_memory.shared_reads - shared_start, reads, held_start, u_tm.stored));
+    if (reads == 0 || 2 * (u_memory.shared_reads - shared_start) < reads)
+      fail("bench: reads and writes did not share their banks");
   endtask
 
   // Descriptor latency on an idle slice
