@@ -4,7 +4,7 @@ module tomatillo_bm_tb;
   import bm_tb_pkg::*;
 
   localparam real FABRIC_PERIOD = 2.0;
-  localparam int  DRAIN_PER_QUEUE = 128;
+  localparam int  DRAIN_PER_QUEUE = 96;
 
   // Clocks and resets
   logic core_clk;
