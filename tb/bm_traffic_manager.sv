@@ -26,7 +26,9 @@ module bm_traffic_manager
   int  return_percent;
   int  return_budget;
   int  keep_back;
-  longint unsigned rng;
+  // Public, so that Verilator keeps the random state between cycles instead of
+  // turning it into a local that starts from zero in every clocked evaluation
+  longint unsigned rng /*verilator public*/;
 
   // Held descriptors, per queue in arrival order
   logic [63:0] fifo_data [256][$];
@@ -63,6 +65,25 @@ module bm_traffic_manager
 
   task automatic inject_desc(input logic [63:0] desc);
     inject.push_back(desc);
+  endtask
+
+  // Present at once the held descriptors of a queue whose first segment lies in
+  // a block of one bank group (block bits 1:0 xor 5:4)
+  task automatic release_group(input int queue, input int group);
+    int index;
+    index = 0;
+    while (index < fifo_data[queue].size()) begin
+      logic [11:0] block;
+      block = fifo_data[queue][index][43:32];
+      if (int'(block[1:0] ^ block[5:4]) == group) begin
+        inject.push_back(fifo_data[queue][index]);
+        fifo_data[queue].delete(index);
+        fifo_time[queue].delete(index);
+        stored--;
+      end else begin
+        index++;
+      end
+    end
   endtask
 
   function automatic int held_count(int queue);

@@ -4,7 +4,7 @@ module tomatillo_bm_tb;
   import bm_tb_pkg::*;
 
   localparam real FABRIC_PERIOD = 2.0;
-  localparam int  DRAIN_PER_QUEUE = 128;
+  localparam int  DRAIN_PER_QUEUE = 96;
 
   // Clocks and resets
   logic core_clk;
@@ -516,6 +516,8 @@ module tomatillo_bm_tb;
     packet.stall_after = -1;
     packet.stall_cycles = 0;
     packet.gap_before = 0;
+    packet.beat_gap = 0;
+    packet.later_user = -1;
     u_source.send(packet);
   endtask
 
@@ -528,6 +530,23 @@ module tomatillo_bm_tb;
     packet.stall_after = stall_after;
     packet.stall_cycles = stall_cycles;
     packet.gap_before = 0;
+    packet.beat_gap = 0;
+    packet.later_user = -1;
+    u_source.send(packet);
+  endtask
+
+  task automatic send_late_rest(input int queue, input int length, input int stall_after, input int stall_cycles,
+                                input logic [19:0] later_user);
+    send_t packet;
+    packet.queue = queue;
+    packet.length = length;
+    packet.send_beats = beats_of(length);
+    packet.last_flag = 1;
+    packet.stall_after = stall_after;
+    packet.stall_cycles = stall_cycles;
+    packet.gap_before = 0;
+    packet.beat_gap = 0;
+    packet.later_user = int'(later_user);
     u_source.send(packet);
   endtask
 
@@ -540,9 +559,17 @@ module tomatillo_bm_tb;
     int out_drain;
     int written [8];
     int queues [8];
+    int in_same;
+    int out_same;
+    int in_late_4;
+    int out_late_4;
+    int in_late_8;
+    int out_late_8;
     longint first;
     longint base;
     longint drain;
+    longint start;
+    int held;
 
     start_up();
     prompt_traffic_manager(4, 1);
@@ -600,8 +627,90 @@ module tomatillo_bm_tb;
     wait_quiet(200000, "drain");
     check_counters();
 
+    // A block's four banks are one bank group (block bits 1:0 xor 5:4). Freed
+    // blocks are reused at once, so the distance between reads and writes alone
+    // does not put them in one group. The blocks of groups 1 to 3 among the lowest
+    // 80 are filled and held, and so are pool 0's current and next blocks, so
+    // that the 64-byte stream reuses blocks of group 0 alone and each of its four
+    // banks takes a write and a read every four cycles.
+    note("blocks of bank groups 1 to 3 filled and held, then a 64-byte stream with 512 descriptors held back");
+    prompt_traffic_manager(0, 0);
+    for (int q = 200; q < 205; q++) u_tm.hold_queue[q] = 1;
+    for (int i = 0; i < 640; i++) u_source.send_packet(200 + i % 4, 320);
+    wait_quiet(20000, "bank group fill");
+    for (int q = 200; q < 204; q++) u_tm.release_group(q, 0);
+    wait_quiet(20000, "bank group 0 freed");
+    for (int i = 0; i < 128; i++) u_source.send_packet(204, 64);
+    wait_quiet(20000, "pool 0 blocks held");
+    held = u_tm.stored;
+    u_tm.keep_back = held + 512;
+    background_stop = 0;
+    fork
+      begin
+        int queue;
+        queue = 0;
+        while (!background_stop) begin
+          if (u_source.backlog() < 16)
+            for (int i = 0; i < 16; i++) u_source.send_packet(queue++ % 192, 64);
+          tick();
+        end
+      end
+    join_none
+    start = now();
+    while (u_tm.stored < held + 512 && now() - start < 4000) tick();
+    if (u_tm.stored < held + 512) fail($sformatf("bench: the traffic manager holds only %0d descriptors", u_tm.stored));
+    tick(500);
+    measure_shared(2000, in_same, out_same);
+    note($sformatf("model's credit return, MEM_CREDITS 4: %0d ingress and %0d egress beats per 1,000 cycles",
+                   in_same, out_same));
+    if (in_same < 1000 || out_same < 1000)
+      fail($sformatf("reads and writes on the same banks: %0d ingress and %0d egress beats per 1,000 cycles",
+                     in_same, out_same));
+
+    note("each credit returned 12 cycles after its command arrives");
+    credits_write(8);
+    u_memory.credit_delay = 12;
+    tick(300);
+    measure_shared(1000, in_late_8, out_late_8);
+    note($sformatf("credit after 12 cycles, MEM_CREDITS 8: %0d ingress and %0d egress beats per 1,000 cycles",
+                   in_late_8, out_late_8));
+    credits_write(DEFAULT_CREDITS);
+    tick(300);
+    measure_shared(1000, in_late_4, out_late_4);
+    note($sformatf("credit after 12 cycles, MEM_CREDITS 4: %0d ingress and %0d egress beats per 1,000 cycles",
+                   in_late_4, out_late_4));
+    u_memory.credit_delay = 0;
+
+    background_stop = 1;
+    u_tm.release_all();
+    wait_quiet(40000, "shared banks");
+    check_counters();
+
     $display("FIGURE ingress_beats_per_kcycle %0d", (in_mixed < in_fill) ? in_mixed : in_fill);
     $display("FIGURE egress_beats_per_kcycle %0d", (out_mixed < out_drain) ? out_mixed : out_drain);
+    $display("FIGURE same_bank_ingress_beats_per_kcycle %0d", in_same);
+    $display("FIGURE same_bank_egress_beats_per_kcycle %0d", out_same);
+    $display("FIGURE same_bank_credit_after_12_credits_4_ingress_beats_per_kcycle %0d", in_late_4);
+    $display("FIGURE same_bank_credit_after_12_credits_4_egress_beats_per_kcycle %0d", out_late_4);
+    $display("FIGURE same_bank_credit_after_12_credits_8_ingress_beats_per_kcycle %0d", in_late_8);
+    $display("FIGURE same_bank_credit_after_12_credits_8_egress_beats_per_kcycle %0d", out_late_8);
+  endtask
+
+  // Measure a window and check that most reads went to a bank that a write used just before
+  task automatic measure_shared(input int cycles, output int ingress_rate, output int egress_rate);
+    longint shared_start;
+    longint reads_start;
+    longint reads;
+    int held_start;
+    shared_start = u_memory.shared_reads;
+    reads_start = u_memory.read_count;
+    held_start = u_tm.stored;
+    measure(cycles, ingress_rate, egress_rate);
+    reads = u_memory.read_count - reads_start;
+    note($sformatf("%0d of %0d reads went to a bank written in the 8 cycles before, descriptors held %0d then %0d",
+                   u_memory.shared_reads - shared_start, reads, held_start, u_tm.stored));
+    if (reads == 0 || 2 * (u_memory.shared_reads - shared_start) < reads)
+      fail("bench: reads and writes did not share their banks");
   endtask
 
   // Descriptor latency on an idle slice
@@ -700,6 +809,37 @@ module tomatillo_bm_tb;
     u_tm.hold_queue[20] = 0;
     wait_quiet(40000, "traffic after reset");
     check_counters();
+
+    // The source is reset with core_rst_n and starts again on a first beat, so the
+    // first packet after the sweep must be taken whole and not as the rest of the cut one
+    prompt_traffic_manager(0, 0);
+    note("core reset after 10 of 32 beats, in a pause of the source");
+    send_stalled(60, 2048, 10, 150);
+    u_source.send_packet(61, 2048);
+    pulse_core_reset_after(10);
+    wait_until_sent(1, 2000, "first packet after a reset in a paused packet");
+    wait_quiet(2000, "first packet after a reset in a paused packet");
+    check_counters();
+
+    note("core reset while beat 11 of 32 is offered");
+    u_source.send_packet(62, 2048);
+    u_source.send_packet(63, 1500);
+    pulse_core_reset_after(10);
+    wait_until_sent(1, 2000, "first packet after a reset in a flowing packet");
+    wait_quiet(2000, "first packet after a reset in a flowing packet");
+    check_counters();
+  endtask
+
+  // Pulse the core reset for three cycles once the source has sent this many more beats
+  task automatic pulse_core_reset_after(input int beats);
+    longint start;
+    start = u_source.beats_sent;
+    while (u_source.beats_sent < start + beats) tick();
+    assert_core_reset();
+    tick(3);
+    reset_settings();
+    release_core_reset();
+    wait_ready("a three-cycle core reset");
   endtask
 
   // Fabric reset alone in the middle of limit writes (L5)
@@ -757,6 +897,62 @@ module tomatillo_bm_tb;
       tick(200);
     end
 
+    // The master drives other writes through each reset, so that a slave that
+    // loads address or data during the reset would hand the core a wrong write.
+    // The resets start every 0.5 ns from the address phase of a limit write, so
+    // one of them falls in the cycle after the request to the core rises.
+    note("fabric resets with writes of zero, TIMEOUT, LIMIT[0] and LIMIT[31] on the bus");
+    u_ahb.noise_addr = '{16'h0000, REG_TIMEOUT, limit_addr(31), limit_addr(0)};
+    u_ahb.noise_data = '{32'h0, 32'h0, 32'h0000_0321, 32'h0000_0ABC};
+    u_ahb.noise = 1;
+    for (int k = 0; k < 20; k++) begin
+      int queue;
+      int new_value;
+      int follow;
+      queue = 40 + k;
+      new_value = 100 + k;
+      follow = 60 + k;
+      fork
+        access(1, limit_addr(queue), 3'd2, 32'(new_value), response);
+        begin
+          @(u_ahb.address_taken);
+          #(0.25 + 0.5 * k);
+          fabric_rst_n = 1'b0;
+          #(FABRIC_PERIOD * 2.7);
+          fabric_rst_n = 1'b1;
+        end
+      join
+
+      // First access once the reset has passed its synchronizer, a write on every other reset
+      @(posedge fabric_clk);
+      @(posedge fabric_clk);
+      if (k % 2 == 1) begin
+        reg_write(limit_addr(follow), 32'(200 + k));
+        expect_read(limit_addr(follow), 32'(200 + k), "limit written right after a fabric reset");
+      end
+      reg_read(limit_addr(queue), value);
+      if (value != DEFAULT_LIMIT && value != new_value)
+        fail($sformatf("LIMIT[%0d] reads %0d after a write of %0d met a fabric reset with other writes on the bus",
+                       queue, value, new_value));
+      note($sformatf("fabric reset %0.2f ns after the address phase: the write was %0s, LIMIT[%0d] reads %0d",
+                     0.25 + 0.5 * k, response.aborted ? "cut off" : "answered", queue, value));
+      limit_value[queue] = int'(value);
+      expect_read(REG_TIMEOUT, DEFAULT_TIMEOUT, "TIMEOUT after a fabric reset with other writes");
+      expect_read(REG_CREDITS, DEFAULT_CREDITS, "CREDITS after a fabric reset with other writes");
+      expect_read(limit_addr(0), DEFAULT_LIMIT, "LIMIT[0] after a fabric reset with other writes");
+      expect_read(limit_addr(31), DEFAULT_LIMIT, "LIMIT[31] after a fabric reset with other writes");
+      expect_read(REG_ID, ID_VALUE, "ID after a fabric reset with other writes");
+    end
+    u_ahb.noise = 0;
+    note($sformatf("%0d other transfers driven during the resets", u_ahb.noise_index));
+    if (u_ahb.noise_index == 0) fail("bench: no other transfer was driven during a fabric reset");
+
+    // Earlier resets must not have moved a limit that read back
+    for (int q = 40; q < 60; q++)
+      expect_read(limit_addr(q), 32'(limit_value[q]), $sformatf("LIMIT[%0d] at the end", q));
+    for (int k = 1; k < 20; k += 2)
+      expect_read(limit_addr(60 + k), 32'(200 + k), $sformatf("LIMIT[%0d] at the end", 60 + k));
+
     background_stop = 1;
     for (int q = 10; q < 20; q++) u_tm.hold_queue[q] = 0;
     wait_quiet(40000, "traffic");
@@ -769,19 +965,64 @@ module tomatillo_bm_tb;
     int unused;
     int capacity;
     int sent;
+    logic [31:0] admitted_before;
+    logic [31:0] admitted_after;
+    longint start;
+    longint fill_start;
 
     start_up();
     prompt_traffic_manager(0, 0);
+
+    // Blocks freed while their pool still allocates nearby are listed, fetched as
+    // the next block and freed further there. A free lost on the way leaves a
+    // block that never returns, which the fill below would miss.
+    note("64-byte stream dequeued at a quarter of its rate four blocks behind, so blocks are fetched while still being freed");
+    u_tm.keep_back = 256;
+    for (int i = 0; i < 2000; i++) u_source.send_packet(16 + i % 64, 64);
+    start = now();
+    while (u_source.busy() && now() - start < 10000) begin
+      u_tm.return_budget = 1;
+      tick(4);
+    end
+    if (u_source.busy()) fail("64-byte reuse stream: the source still holds packets after 10,000 cycles");
+    u_tm.return_budget = -1;
+    u_tm.keep_back = 0;
+    wait_quiet(10000, "64-byte reuse stream");
+    note($sformatf("%0d frees landed in the block that its pool allocated from next", u_scoreboard.next_block_frees));
+
+    note("320-byte stream dequeued four blocks behind in random queue order");
+    u_tm.pick_random = 1;
+    u_tm.keep_back = 32;
+    for (int i = 0; i < 400; i++) u_source.send_packet(16 + i % 64, 320);
+    wait_source(10000, "320-byte reuse stream");
+    u_tm.keep_back = 0;
+    wait_quiet(10000, "320-byte reuse stream");
+    u_tm.pick_random = 0;
+    if (u_scoreboard.next_block_frees == 0) fail("bench: no free landed in a prefetched next block");
+
     for (int q = 0; q < 16; q++) limit_write(q, 32'h7FFFF);
     u_tm.hold_all = 1;
     capacity = BUFFER_UNITS / 8;
+    reg_read(REG_ADMITTED, admitted_before);
+    start = now();
+    fill_start = u_source.packets_sent;
     note($sformatf("%0d packets of 320 bytes into 16 queues with egress held", capacity + 400));
     for (int i = 0; i < capacity + 400; i++) u_source.send_packet(i % 16, 320);
-    while (u_source.packets_sent < capacity + 100 && now() < 2 * 5 * (capacity + 400)) tick();
+    while (u_source.packets_sent - fill_start < capacity + 100 && now() - start < 2 * 5 * (capacity + 400)) tick();
     measure(1000, rate, unused);
     note($sformatf("buffer full: %0d ingress beats per 1,000 cycles, %0d packets still without a descriptor",
                    rate, u_scoreboard.awaiting.size()));
     if (rate < 990) fail($sformatf("in_tready fell for dropped packets: %0d beats in 1,000 cycles", rate));
+
+    // With every block free but the other pools' current and next blocks, pool 2
+    // has 4,090 blocks of eight segments
+    wait_source(5000, "buffer fill");
+    tick(50);
+    reg_read(REG_ADMITTED, admitted_after);
+    note($sformatf("the fill admitted %0d packets of 320 bytes", admitted_after - admitted_before));
+    if (admitted_after - admitted_before != (4096 - 6) * 8)
+      fail($sformatf("the fill admitted %0d packets of 320 bytes, the free buffer holds %0d",
+                     admitted_after - admitted_before, (4096 - 6) * 8));
 
     note("mixed sizes at the full point");
     u_source.send_packet(100, 64);
@@ -858,6 +1099,16 @@ module tomatillo_bm_tb;
     send_stalled(40, 2048, 4, 400);
     u_source.send_packet(41, 256);
     wait_quiet(20000, "timeout case");
+
+    // The rest of a timed-out packet must be discarded up to its tlast even when
+    // each of its beats would be a good first beat for another queue
+    note("rest of timed-out packets with the queue and length of a new packet on every beat");
+    send_late_rest(46, 2048, 4, 400, {8'd47, 12'd64});
+    u_source.send_packet(48, 256);
+    send_late_rest(49, 1500, 7, 400, {8'd58, 12'd1088});
+    u_source.send_packet(59, 64);
+    wait_quiet(20000, "rest of timed-out packets");
+
     note("stall shorter than the timeout");
     send_stalled(42, 2048, 6, 200);
     wait_quiet(20000, "short stall");
@@ -879,6 +1130,9 @@ module tomatillo_bm_tb;
   task automatic test_tag_wrap();
     logic [63:0] held;
     int held_id;
+    int old_tag;
+    longint sent;
+    longint start;
 
     start_up();
     prompt_traffic_manager(6, 1);
@@ -905,6 +1159,61 @@ module tomatillo_bm_tb;
     u_tm.inject_desc(held);
     wait_quiet(20000, "repeated descriptor");
     check_counters();
+
+    // A dequeue waits only for its own packet's writes, so a descriptor held over
+    // 256 admissions must not wait for a newer packet that has the same tag
+    note("64-byte packet held while 255 pass, then a 2,048-byte packet with its tag and beats 200 cycles apart");
+    prompt_traffic_manager(0, 0);
+    u_tm.hold_queue[251] = 1;
+    u_tm.hold_queue[252] = 1;
+    u_tm.hold_queue[253] = 1;
+    old_tag = u_scoreboard.tag_count % 256;
+    sent = u_scoreboard.tx;
+    u_source.send_packet(251, 64);
+    for (int i = 0; i < 5; i++) u_source.send_packet(252, random_length(64, 512));
+    for (int i = 0; i < 250; i++) u_source.send_packet(random_below(100), 64);
+    send_spaced(253, 2048, 200);
+    wait_until_sent(sent + 250, 3000, "packets between the held one and the slow one");
+    start = now();
+    while (u_tm.held_count(253) == 0 && now() - start < 1000) tick();
+    if (u_tm.held_count(253) == 0) fail("bench: no descriptor for the slow packet");
+    else if (u_tm.fifo_data[253][0][7:0] != 8'(old_tag))
+      fail($sformatf("bench: the slow packet has tag %0d, not the held packet's %0d",
+                     u_tm.fifo_data[253][0][7:0], old_tag));
+    tick(400);
+
+    note("held packets released while the slow packet's writes are pending");
+    start = now();
+    u_tm.hold_queue[251] = 0;
+    u_tm.hold_queue[252] = 0;
+    while (u_scoreboard.tx < sent + 256 && now() - start < 500) tick();
+    note($sformatf("%0d of 6 held packets left in %0d cycles", u_scoreboard.tx - sent - 250, now() - start));
+    if (u_scoreboard.tx < sent + 256)
+      fail($sformatf("%0d of 6 held packets left in 500 cycles while a pending write shared the oldest one's tag",
+                     u_scoreboard.tx - sent - 250));
+    if (!u_source.busy()) fail("bench: the slow packet ended before the held packets were judged");
+
+    // The rest of the slow packet may come at full rate once the held packets are judged
+    note("slow packet finished at full rate and dequeued");
+    u_source.current.beat_gap = 0;
+    wait_source(10000, "slow packet");
+    u_tm.hold_queue[253] = 0;
+    wait_quiet(20000, "slow packet");
+    check_counters();
+  endtask
+
+  task automatic send_spaced(input int queue, input int length, input int beat_gap);
+    send_t packet;
+    packet.queue = queue;
+    packet.length = length;
+    packet.send_beats = beats_of(length);
+    packet.last_flag = 1;
+    packet.stall_after = -1;
+    packet.stall_cycles = 0;
+    packet.gap_before = 0;
+    packet.beat_gap = beat_gap;
+    packet.later_user = -1;
+    u_source.send(packet);
   endtask
 
   // Long back-pressure on egress and descriptors
