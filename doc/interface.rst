@@ -233,6 +233,13 @@ both. A packet refused for headroom counts in DROP_QUEUE, and one refused for
 buffer space in DROP_BUFFER. A dropped packet still enters the block and is
 discarded inside it, so ``in_tready`` is not lowered for it.
 
+Unreserved segments are counted only in the blocks that each pool holds in
+registers, so a packet can be refused while free blocks remain. A pool
+refills an emptied block fast enough for full rate (the plan's Allocator
+section gives the bound), so a packet is refused for buffer space only when
+the buffer's free space, less 512 units and a quarter of every partly used
+block, is below the packet's units.
+
 Headroom is kept per queue as the queue's limit less its occupancy, in units.
 It falls when a packet is admitted, rises when the packet's descriptor is
 accepted on the dequeue port, and moves by the difference when the queue's
@@ -408,7 +415,9 @@ initialization sweep as a packet's first beat. An AHB-Lite access that the core 
 ERROR, unless the core had already completed it.
 
 A fabric reset alone returns the AHB-Lite slave to idle and leaves traffic,
-counters and registers as they are. An access that the fabric reset
+counters and registers as they are. After ``fabric_rst_n`` is released, the
+slave ignores the bus for two rising edges of ``fabric_clk`` and takes an
+access whose address phase is at the third. An access that the fabric reset
 interrupts either completes whole or does not happen, and the next access
 starts once the interrupted handshake has finished.
 
