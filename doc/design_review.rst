@@ -152,3 +152,71 @@ protocol models are run by ``make model``.
        north 20 um that B0 removes, yet they must keep their A0 coordinates.
      - West and east pins stay below 195 um.
      - floorplan check in CI (pin sides and extents)
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave six more cases.
+Each has a directed test, run on the design as it stood and again after any
+fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 30 27
+
+   * - ID
+     - Failing case
+     - Outcome
+     - Covered by
+   * - R1
+     - A pool's list holds A, B and C, and the last live segment of B is
+       freed. With one write per list move, A would still point to B after
+       B became free, and two pools could then allocate from B.
+     - Already handled. The lists link both ways, and the block engine does
+       one list job at a time: an unlink rewrites both neighbours before any
+       other list job or free-block search starts.
+     - allocator unit bench (three listed blocks, the middle one freed)
+   * - R2
+     - A free reaches a partly free block that was fetched as the next
+       block. Applied only in the bitmap macro, it would be lost when the
+       slot's copy is written back, and the block could never become free
+       again.
+     - Already handled. A free is compared with every slot and write-back
+       register of every pool, and one to a block still being fetched waits
+       until its lane is in the slot.
+     - allocator unit bench (free during and after the fetch);
+       ``buffer_full`` (reuse streams, then a fill that must admit exactly
+       32,720 packets of 320 bytes)
+   * - R3
+     - A fabric reset one cycle after a limit write's request rises would
+       let the unreset address and data registers load whatever is on the
+       bus, and the core would then write a wrong value to a wrong
+       register.
+     - Already handled. The address and direction registers load only on an
+       address phase outside the fabric reset, the data register only in the
+       data phase that follows it, and none of them is clock-gated.
+     - ``fabric_reset`` (twenty resets 0.25 to 9.75 ns after the address
+       phase, with other writes driven on the bus)
+   * - R4
+     - After a core reset or an ingress timeout, the rest of a packet could
+       be taken as a new packet.
+     - Settled in the specification. The ingress source is reset with
+       ``core_rst_n`` and starts again on a first beat, and the beats left
+       after a timeout are discarded up to their ``tlast``.
+     - ``core_reset`` (reset with 10 of 32 beats in); ``lengths`` (late beats
+       that carry a valid first-beat ``in_tuser``)
+   * - R5
+     - An old packet whose 8-bit tag was reused by a slow pending packet
+       waits behind it, and so does every dequeue after it.
+     - Fixed. A dequeue waits only when its tag is pending and the pending
+       packet of that tag has its first segment (an owner table of 32
+       entries).
+     - ``tag_wrap`` (six held packets leave within 500 cycles); dequeue unit
+       bench
+   * - R6
+     - With reads 64 blocks behind writes, both streams use the same four
+       banks, which then take two commands per cycle. The credit budget
+       counted one.
+     - The budget is corrected to 2 x MEM_CREDITS cycles for each credit
+       (8 at the reset value) in the plan and the integration notes.
+     - ``workload`` (reads and writes on the same four banks)
