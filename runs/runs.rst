@@ -257,6 +257,15 @@ and the fix of each change.
      - \-
      - \-
      - congestion report only
+   * - ``dced795``
+     - Allocator fix and owner table, clean build, whole sign-off
+     - detailed route, fill, GDS and sign-off
+     - +42.3 ps, 0 (flow); +74.1 ps (func SS, sign-off)
+     - +15.0 ps (flow); +7.5 ps (func FF, sign-off)
+     - 0
+     - 0 beyond stock classes in 212 windows
+     - 96,388 placed
+     - whole sign-off; IR drop 1.04%
    * - ``42cbba8``
      - CI on a clean clone
      - stitch, early sign-off
@@ -297,7 +306,7 @@ Runs before ``9c9297c`` are not in the table, and of the placement runs
 before ``b86c3b6`` only the figure in the message of ``1a48455`` survives:
 their logs were overwritten by later runs of the same stages.
 
-Not checked: the whole sign-off run of ``8a295b7`` finished, but its timing
-audit (the checks clocks, sdc, constrained and exceptions) stopped at its
-time-out, so no row carries sign-off's clock check. DRC ran on 212 of the
-die's 1,058 windows.
+Not checked: the whole sign-off run of ``8a295b7`` stopped its timing audit
+(the checks clocks, sdc, constrained and exceptions) at the time-out, and the
+run of ``dced795`` finished it. DRC ran on 212 of the die's 1,058 windows in
+both.

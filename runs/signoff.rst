@@ -108,7 +108,9 @@ M2.S.6         1       same place
 Not checked
 -----------
 
-The clocks check has not given a figure on any layout yet. The flow's own
+Before the whole runs of ``runs/whole_signoff.rst``, the clocks check had not
+given a figure on any layout. The second whole run (``dced795``) passed it,
+with the core port registers within 27.4 ps of the mean at SS. The flow's own
 report (``make clock-report CLOCK_STAGE=route``) puts the port registers of
 ``c71390c`` within 33.6 ps of the mean at SS, against a limit of 58.8 ps.
 The DRC classes above were not yet traced to their cause, and DRC, LVS,

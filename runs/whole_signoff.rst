@@ -85,3 +85,51 @@ parasitics and constraints, one path search from a single input port took
 1.2 s, and 0.9 to 1.4 s with the clock-to-clock exceptions taken out, so the
 exceptions are not the cause. The configuration now sets ``patience = 3``,
 which triples every time-out.
+
+Second whole run
+----------------
+
+``make signoff`` ran again from a clean build of ``dced795``, which holds the
+allocator fix, the dequeue's owner table, the unread-input list, the denser
+M7 straps and ``patience = 3``. The flow reached GDS with setup +42.3 ps and
+hold +15.0 ps in its own timing, no overflow and no router violation, in
+96,388 placed cells. The sign-off command ended after 5,645 s::
+
+   SIGNOFF FAIL tomatillo_bm (not signed off): 27 passed; failed: mutants,
+   record; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: setup_slack_ns=0.074123 hold_slack_ns=0.007515 power_mw=116.41
+
+Both failures were bookkeeping. The pending row for mutants, read when the
+run started, covered nothing once the back-pressure run passed (26 of 30
+caught, 14 of 20 in control logic, at the bars), and the row was removed in
+``440b73f``. ``runs/signoff.csv`` did not exist yet, and was then written by
+``signoff run --record`` on the same layout.
+
+The timing audit finished this time, in about 85 minutes of its 180, and
+the checks that share it passed::
+
+   PASS  exceptions   3 of 3 items passed, 5637 s
+   PASS  clocks       16 of 16 items passed, 5640 s
+   PASS  constrained  19 of 19 items passed, 5641 s
+   PASS  sdc          23 of 23 items passed, 5645 s
+       port_skew/func/SS/core_clk 0.027439 ns (at most 0.0588), 0 of 2490 port registers over
+
+=================================== ================ ================
+Figure                              ``8a295b7``      ``dced795``
+=================================== ================ ================
+Setup, func SS                      +51.6 ps         +74.1 ps
+Hold, func FF                       +10.9 ps         +7.5 ps
+Setup, shift SS                     +762.2 ps        +695.9 ps
+IR drop, VDD                        4.45%            1.04%
+DRC beyond stock rules              0                0 (82,064 stock markers)
+Placed cells                        95,761           96,388
+Synthesized cells                   78,562           79,241
+Flip-flops                          25,211           25,864
+Coverage, lines and branches        99.9%, 99.7%     99.6%, 99.4%
+Mutants caught                      not run          26 of 30, 14 of 20
+Power on the workload (est.)        116.4 mW         116.4 mW
+=================================== ================ ================
+
+Not checked in this run: DRC covered 212 of the 1,058 windows. The bench
+that this run used was the one of ``dced795``, before the directed tests of
+the second review were merged.
