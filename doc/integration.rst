@@ -28,8 +28,9 @@ Memory controller   Accept at least MEM_CREDITS commands per bank, execute
                     command's issue, never interleave read bursts, and be
                     reset with ``core_rst_n``. Full rate at 64-byte packets
                     needs that return time when reads and writes fall in the
-                    same four banks. A controller that needs up to 16 cycles
-                    holds eight commands per bank and is run at MEM_CREDITS 8
+                    same four banks. A slower controller needs simulation
+                    with the block, because a larger MEM_CREDITS did not
+                    make up for a slower return in the testbench
 Configuration bus   Use 32-bit AHB-Lite accesses only, and expect several
                     wait states on every access to the block
 =================== ===========================================================
