@@ -218,5 +218,8 @@ fix.
        banks, which then take two commands per cycle. The credit budget
        counted one.
      - The budget is corrected to 2 x MEM_CREDITS cycles for each credit
-       (8 at the reset value) in the plan and the integration notes.
-     - ``workload`` (reads and writes on the same four banks)
+       (8 at the reset value) in the plan and the integration notes. Still
+       open: in that pattern one egress beat is lost (999 beats per 1,000
+       cycles), because a reorder-buffer half flags the wanted slot a cycle
+       late when it waits behind a higher slot of the same half.
+     - ``workload`` (reads and writes on the same four banks), failing

@@ -9,35 +9,54 @@ order on a second 512-bit stream.
 
 ![Layout of tomatillo_bm](doc/layout.png)
 
-The design is not signed off. No whole sign-off run has finished yet, and the
-open items stand in `signoff/pending`: a testbench run that drops 2,048-byte
-packets for buffer space after a long back-pressure, the mutants that it
-stops, and DRC. The RTL is not frozen.
+The design is not signed off. The first whole sign-off run (`8a295b7`) ran
+every check in both modes and ended SIGNOFF FAIL with 18 checks passed; its
+record is `runs/whole_signoff.rst`. The fixes that it called for are in, and
+a second whole run (`dced795`, whose bench predates the directed tests of the
+second review) passed 27 checks, among them bench, coverage,
+gatesim, equivalence, structure, crossings, clocks, sdc, slack, electrical,
+power, IR drop, DRC and LVS. Its two failures were bookkeeping: a pending row
+for mutants that no longer covered anything, and the missing
+`runs/signoff.csv`, both mended since. What stays open stands in
+`signoff/pending`:
+
+- The workload run's phase with reads and writes on the same four banks
+  loses one egress beat in its first 1,000 cycles (999 against 1,000). A
+  reorder-buffer half flags the wanted slot a cycle late when it waits behind
+  a higher slot of the same half in its write buffer. While that run fails,
+  the mutants cannot run, and the gate-level runs of it fail too.
+
+## RTL freeze
+
+The RTL is frozen at `aa52ddc`, after the allocator and dequeue changes that
+the sign-off run and the tests called for. From there on, an RTL change needs
+a reason from a report, a review finding or a failing test, named in its
+commit message.
 
 ## Targets
 
 Figures marked (est.) rest on the typical-only SRAM views. Runs are named by
-commit: the CI run is `make ci` on a clean clone of `42cbba8`, the placement
-figures come from the window record at `b1208f1` (`runs/window.rst`), and the
-routed figures from the routing stage at `c71390c`, timed by the flow itself
-rather than by sign-off. `runs/runs.rst` lists every run.
+commit, and `runs/runs.rst` lists every run. Routed figures come from the
+flow's own timing unless the row names sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.176 ns, slack at least 0 | +31.7 ps placed, +31.1 ps routed (est.) | `b1208f1`, `c71390c` |
-| Hold at FF | slack at least 0 | +15.0 ps routed (est.) | `c71390c` |
-| Sign-off slack, every mode and corner | at least 0 | setup +51.6 ps at SS, hold +10.9 ps at FF (est.) | `signoff run --only slack,electrical` on `c71390c` |
-| Ingress rate | 1,000 beats per 1,000 cycles | 1,000 | CI, `+test=workload` |
-| Egress rate | 1,000 beats per 1,000 cycles | 1,000 | CI, `+test=workload` |
-| Descriptor latency | at most 8 cycles | 7 | CI, `+test=latency` |
-| Placed cells | about 50,000 (ceiling 100,000) | 87,204 | `b1208f1` |
-| SLVT share | at most 35% of cells | 1.7% placed | `b1208f1` |
+| Core clock, setup at SS | 1.176 ns, slack at least 0 | +58.8 ps placed, +42.3 ps routed (est.) | `make final` at `dced795` |
+| Hold at FF | slack at least 0 | +15.0 ps routed (est.) | `make final` at `dced795` |
+| Sign-off slack, every mode and corner | at least 0 | setup +74.1 ps at SS, hold +7.5 ps at FF (est.) | whole sign-off at `dced795` |
+| Ingress rate | 1,000 beats per 1,000 cycles | 1,000 | `+test=workload` at `678150f` |
+| Egress rate | 1,000 beats per 1,000 cycles | 1,000 | `+test=workload` at `678150f` |
+| Descriptor latency | at most 8 cycles | 7 | `+test=latency` at `678150f` |
+| Placed cells | about 50,000 (ceiling 100,000) | 87,679 placed, 96,305 routed | `make final` at `dced795` |
+| SLVT share | at most 35% of cells | 4.5% routed | `make final` at `dced795` |
 | Starting utilization | 50% | 50.0% | CI, floorplan |
-| Routing | no overflow, no violation | 0 and 0 | `68e4c1b`, `c71390c` |
-| Testbench | every run passes | 11 of 12 (`+test=backpressure +seed=2` fails) | CI, `74fdf24` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 22 of 30, 14 of 20 | `615ebb2` |
-| Static IR drop | 3% per rail | not measured | |
-| DRC and LVS | no class beyond a stock block's | not measured | |
+| Routing | no overflow, no violation | 0 and 0 | `make final` at `dced795` |
+| Testbench | every run passes | 11 of 12 (`+test=workload` fails in its same-bank phase) | `make sim` at `678150f` |
+| Coverage | 90% of lines and branches | 99.9% and 99.7% | whole sign-off at `8a295b7` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 | `signoff run --only bench,mutants` at `aa52ddc` |
+| Static IR drop | 3% per rail | 1.04% on VDD, 1.04% on VSS (est.) | whole sign-off at `dced795` |
+| DRC | no rule beyond a stock block's | none in 212 of 1,058 windows | whole sign-off at `dced795` |
+| LVS | pass | pass | whole sign-off at `dced795` |
 
 The placed cell count is far above the planned 50,000, and `doc/plan.rst`
 (Budgets) gives the figures and the reasons. The design is flat, one level,
@@ -49,7 +68,8 @@ so no timing across a hierarchy is needed.
 - `doc/interface.rst`: ports, registers and the memory channel, as seen from outside
 - `doc/integration.rst`: what the chip must provide
 - `doc/design_review.rst`: the review findings and the tests that cover them
-- `runs/`: the run table and a record of each run that decided something
+- `runs/`: the run table and a record of each run that decided something,
+  the whole sign-off runs in `runs/whole_signoff.rst`
 
 ## Building
 
@@ -63,6 +83,9 @@ the Debian package `rumur`.
 |---|---|
 | `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, the layout through scan stitching, equivalence of its netlist with the RTL, the early sign-off, the floorplan and scan check, and the project's own checks, each also shown failing on a bad input |
 | `make model` | The Murphi protocol models (outside CI) |
-| `make signoff` | Every stage to GDS, then the whole sign-off |
+| `make sim` | The twelve testbench runs in Verilator |
+| `make signoff` | Every stage to GDS, then the whole sign-off and the project's own checks on the final netlist and layout |
+| `make views` | The hand-off views: GDS, LEF, SPEF, a timing model for each corner, the netlist and the SDC, in `build/flow/views` |
+| `make clock-report CLOCK_STAGE=route` | Insertion delay, spread and port registers against the mean arrival, from the routed layout |
 
 `build/` holds every result and may be a link to a cache folder.
