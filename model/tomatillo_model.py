@@ -233,6 +233,16 @@ def unpack_descriptor(descriptor):
     return queue, length, segments, tag
 
 
+def dequeue_waits(descriptor, pending):
+    """True while the descriptor's own packet still has writes to issue.
+
+    pending lists (tag, first segment) of the packets whose writes are not all
+    issued. A tag alone is not enough, because an older packet's tag can be
+    reused by a newer packet that is still arriving."""
+    _, _, segments, tag = unpack_descriptor(descriptor)
+    return (tag, segments[0]) in pending
+
+
 def egress_keep(length, beat, beats):
     if beat < beats - 1:
         return (1 << 64) - 1
@@ -264,6 +274,14 @@ def self_test(seed):
                 check(bank == last_bank, "segment crosses a bank")
     banks = {bank_map(segment_address(5, 0, index))[0] for index in range(8)}
     check(len(banks) == 4, "64-byte segments of one block use %d banks" % len(banks))
+
+    print("model: dequeue wait by tag and first segment")
+    old = pack_descriptor(3, 64, [segment_address(9, 0, 0)], 7)
+    slow = pack_descriptor(4, 2048, [segment_address(12, 3, 0), segment_address(12, 3, 1)], 7)
+    pending = [(7, segment_address(12, 3, 0))]
+    check(not dequeue_waits(old, pending), "an old packet waits behind a newer one of its tag")
+    check(dequeue_waits(slow, pending), "a pending packet does not wait for its own writes")
+    check(not dequeue_waits(slow, []), "a packet waits with no write pending")
 
     print("model: random traffic")
     generator = random.Random(seed)
