@@ -102,8 +102,11 @@ hold +15.0 ps in its own timing, no overflow and no router violation, in
 Both failures were bookkeeping. The pending row for mutants, read when the
 run started, covered nothing once the back-pressure run passed (26 of 30
 caught, 14 of 20 in control logic, at the bars), and the row was removed in
-``440b73f``. ``runs/signoff.csv`` did not exist yet, and was then written by
-``signoff run --record`` on the same layout.
+``440b73f``. ``runs/signoff.csv`` did not exist yet. ``signoff run --only
+size,placement,slack,power,ir --record`` on the same layout, with the bench of
+``c6471b9``, wrote the seven figures of size, placement and slack. Power and
+IR drop ended in ERROR there, because the workload run that gives their
+activity now fails in its same-bank phase on the final netlist too.
 
 The timing audit finished this time, in about 85 minutes of its 180, and
 the checks that share it passed::

@@ -24,7 +24,9 @@ for mutants that no longer covered anything, and the missing
   loses one egress beat in its first 1,000 cycles (999 against 1,000). A
   reorder-buffer half flags the wanted slot a cycle late when it waits behind
   a higher slot of the same half in its write buffer. While that run fails,
-  the mutants cannot run, and the gate-level runs of it fail too.
+  the mutants cannot run, and the gate-level runs of it fail too. Power and
+  IR drop take their activity from that run, so they cannot run either; their
+  figures below come from the second whole run, before the phase was added.
 
 ## RTL freeze
 
