@@ -24,9 +24,10 @@ for mutants that no longer covered anything, and the missing
   loses one egress beat in its first 1,000 cycles (999 against 1,000). A
   reorder-buffer half flags the wanted slot a cycle late when it waits behind
   a higher slot of the same half in its write buffer. While that run fails,
-  the mutants cannot run, and the gate-level runs of it fail too. Power and
-  IR drop take their activity from that run, so they cannot run either; their
-  figures below come from the second whole run, before the phase was added.
+  coverage and the mutants cannot run, and the gate-level runs of it fail
+  too. Power and IR drop take their activity from that run, so they cannot
+  run either. Their figures below, like coverage's, come from the second
+  whole run, before the phase was added.
 
 ## RTL freeze
 
@@ -54,7 +55,7 @@ flow's own timing unless the row names sign-off.
 | Starting utilization | 50% | 50.0% | CI, floorplan |
 | Routing | no overflow, no violation | 0 and 0 | `make final` at `dced795` |
 | Testbench | every run passes | 11 of 12 (`+test=workload` fails in its same-bank phase) | `make sim` at `678150f` |
-| Coverage | 90% of lines and branches | 99.9% and 99.7% | whole sign-off at `8a295b7` |
+| Coverage | 90% of lines and branches | 99.6% and 99.4% | whole sign-off at `dced795` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 | `signoff run --only bench,mutants` at `aa52ddc` |
 | Static IR drop | 3% per rail | 1.04% on VDD, 1.04% on VSS (est.) | whole sign-off at `dced795` |
 | DRC | no rule beyond a stock block's | none in 212 of 1,058 windows | whole sign-off at `dced795` |
