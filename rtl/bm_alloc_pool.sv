@@ -84,18 +84,42 @@ module bm_alloc_pool #(
     );
   end
 
+  // Read slots by role from copies padded to every role code
+  // A role register of pool 3 is two bits wide for three slots. Code 3 never
+  // occurs, and the padding reads it as an empty, full slot, so that no read
+  // passes the end of an array and synthesis and simulation agree.
+  localparam int ROLES = 1 << ROLE_WIDTH;
+
+  logic [ROLES-1:0]                   has_free_of;
+  logic [ROLES-1:0][INDEX_WIDTH-1:0] position_of;
+  logic [ROLES-1:0][11:0]             block_of;
+  logic [ROLES-1:0]                   hit_of;
+  logic [ROLES-1:0][1:0]              state_of;
+
+  if (ROLES > SLOTS) begin : g_padded
+    assign has_free_of = {1'b0, has_free};
+    assign position_of = {{INDEX_WIDTH{1'b0}}, free_position};
+    assign block_of    = {12'd0, block};
+    assign state_of    = {EMPTY, state};
+  end else begin : g_exact
+    assign has_free_of = has_free;
+    assign position_of = free_position;
+    assign block_of    = block;
+    assign state_of    = state;
+  end
+
   // Pick the current slot unless it is full
   logic [ROLE_WIDTH-1:0]  pick;
   logic [INDEX_WIDTH-1:0] index;
 
   if (SLOTS == 3) begin : g_pick_three
-    assign pick = has_free[current] ? current : (has_free[next] ? next : last);
+    assign pick = has_free_of[current] ? current : (has_free_of[next] ? next : last);
   end else begin : g_pick_two
-    assign pick = has_free[current] ? current : next;
+    assign pick = has_free_of[current] ? current : next;
   end
 
-  assign index        = free_position[pick];
-  assign alloc_block  = block[pick];
+  assign index        = position_of[pick];
+  assign alloc_block  = block_of[pick];
   assign alloc_offset = {index[1:0], 4'((6'(index) >> 2) << (6 - INDEX_WIDTH))};
 
   // Match the free against every slot and the block waiting for its write-back.
@@ -114,6 +138,12 @@ module bm_alloc_pool #(
     assign used[slot]    = match[slot] && bitmap[slot][free_index];
   end
 
+  if (ROLES > SLOTS) begin : g_padded_hit
+    assign hit_of = {1'b0, hit};
+  end else begin : g_exact_hit
+    assign hit_of = hit;
+  end
+
   assign retire_match = free_valid && retire_valid && retire_block == free_block;
   assign free_hit     = match != '0 || retire_match;
   assign free_wait    = waiting != '0 || retire_match;
@@ -126,8 +156,8 @@ module bm_alloc_pool #(
   logic advance;
   logic retire_next;
 
-  assign advance     = !has_free[current] && !hit[current] && state[next] == ACTIVE && !retire_valid;
-  assign retire_next = has_free[current] && !has_free[next] && !hit[next] && state[next] == ACTIVE
+  assign advance     = !has_free_of[current] && !hit_of[current] && state_of[next] == ACTIVE && !retire_valid;
+  assign retire_next = has_free_of[current] && !has_free_of[next] && !hit_of[next] && state_of[next] == ACTIVE
                     && !retire_valid;
 
   always_ff @(posedge clk) begin
@@ -135,16 +165,16 @@ module bm_alloc_pool #(
       retire_valid <= 1'b0;
     end else if (retire_issue) begin
       retire_valid <= 1'b0;
-    end else if ((advance && state[current] == ACTIVE) || retire_next) begin
+    end else if ((advance && state_of[current] == ACTIVE) || retire_next) begin
       retire_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      retire_block <= block[current];
+      retire_block <= block_of[current];
     end else if (retire_next) begin
-      retire_block <= block[next];
+      retire_block <= block_of[next];
     end
   end
 
@@ -181,8 +211,8 @@ module bm_alloc_pool #(
   logic [ROLE_WIDTH-1:0] target;
   logic [ROLE_WIDTH-1:0] load_target;
 
-  assign target      = (state[next] == EMPTY) ? next : last;
-  assign load_target = (state[next] == FETCHING) ? next : last;
+  assign target      = (state_of[next] == EMPTY) ? next : last;
+  assign load_target = (state_of[next] == FETCHING) ? next : last;
 
   // A third slot takes a listed block only once the count could not cover a
   // packet, so that listed blocks otherwise stay in the list and gather frees
@@ -190,9 +220,9 @@ module bm_alloc_pool #(
   logic       count_short;
 
   assign count_short  = count <= 8'd2;
-  assign need_search  = state[next] == EMPTY;
-  assign need_pop     = state[next] == EMPTY || (state[last] == EMPTY && (SLOTS == 2 || count_short));
-  assign slots_active = state[current] == ACTIVE && state[next] == ACTIVE;
+  assign need_search  = state_of[next] == EMPTY;
+  assign need_pop     = state_of[next] == EMPTY || (state_of[last] == EMPTY && (SLOTS == 2 || count_short));
+  assign slots_active = state_of[current] == ACTIVE && state_of[next] == ACTIVE;
 
   // Slot states
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_state
