@@ -266,6 +266,24 @@ and the fix of each change.
      - 0 beyond stock classes in 212 windows
      - 96,388 placed
      - whole sign-off; IR drop 1.04%
+   * - ``48a5d34``
+     - CI on a clean clone, equivalence of the stitched netlist
+     - scan stitching, equivalence
+     - inconclusive after 18 minutes, no relation found between registers
+     - \-
+     - \-
+     - \-
+     - \-
+     - commit message of ``6b9872a``
+   * - ``6b9872a``
+     - Pool slots read by role from padded copies
+     - scan stitching, equivalence
+     - equivalent in 37 s
+     - \-
+     - \-
+     - \-
+     - 79,221 synthesized
+     - commit message
    * - ``42cbba8``
      - CI on a clean clone
      - stitch, early sign-off
