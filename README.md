@@ -34,7 +34,11 @@ for mutants that no longer covered anything, and the missing
 The RTL is frozen at `aa52ddc`, after the allocator and dequeue changes that
 the sign-off run and the tests called for. From there on, an RTL change needs
 a reason from a report, a review finding or a failing test, named in its
-commit message.
+commit message. One change has followed: `bm_alloc_pool` reads its slots by
+role from copies padded to every role code, because out-of-range reads left
+the equivalence check inconclusive. It has been through synthesis, scan
+stitching, equivalence and the testbench, not yet through layout and
+sign-off, whose figures here come from `dced795`.
 
 ## Targets
 
