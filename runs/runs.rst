@@ -284,6 +284,33 @@ and the fix of each change.
      - \-
      - 79,221 synthesized
      - commit message
+   * - ``aa52ddc``
+     - Mutants with every run passing
+     - sign-off bench and mutants
+     - 26 of 30 caught, 14 of 20 in control
+     - \-
+     - \-
+     - \-
+     - \-
+     - whole sign-off (second run)
+   * - ``678150f`` + m
+     - Same-bank phase split into 1,000-cycle windows, then traced at the ports
+     - testbench
+     - 999, 1,000, 1,000, 1,000 egress beats per kcycle
+     - \-
+     - \-
+     - \-
+     - \-
+     - same bank
+   * - ``f9d8a09``
+     - CI on a clean clone
+     - stitch, equivalence, early sign-off
+     - equivalent; bench, coverage and mutants open as listed
+     - \-
+     - \-
+     - \-
+     - \-
+     - README
    * - ``42cbba8``
      - CI on a clean clone
      - stitch, early sign-off
@@ -319,6 +346,8 @@ i. As h, with the adjustments set by layer.
 j. Hold margin 15 ps and slew margin 10% after global route.
 k. As j, with a kept buffer on every port and staging channels of 12 um.
 l. Two M7 straps of each net in every free strip, committed in ``3c9321d``.
+m. A scratch copy of the testbench that measures the same-bank phase in
+   four windows and prints the port signals each cycle; not committed.
 
 Runs before ``9c9297c`` are not in the table, and of the placement runs
 before ``b86c3b6`` only the figure in the message of ``1a48455`` survives:

@@ -56,7 +56,7 @@ flow's own timing unless the row names sign-off.
 | Descriptor latency | at most 8 cycles | 7 | `+test=latency` at `678150f` |
 | Placed cells | about 50,000 (ceiling 100,000) | 87,679 placed, 96,305 routed | `make final` at `dced795` |
 | SLVT share | at most 35% of cells | 4.5% routed | `make final` at `dced795` |
-| Starting utilization | 50% | 50.0% | CI, floorplan |
+| Starting utilization | 50% | 50.0% | `make ci` on a clean clone of `f9d8a09` |
 | Routing | no overflow, no violation | 0 and 0 | `make final` at `dced795` |
 | Testbench | every run passes | 11 of 12 (`+test=workload` fails in its same-bank phase) | `make sim` at `678150f` |
 | Coverage | 90% of lines and branches | 99.6% and 99.4% | whole sign-off at `dced795` |
