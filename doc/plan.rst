@@ -492,6 +492,10 @@ each that starts on an odd slot, and it issues any window entry but the
 oldest only while the count stays within plus or minus 2. Issued in dequeue
 order, the slots are contiguous and the count never leaves plus or minus 1.
 An egress read of a slot waits until that slot's beat is in the SRAM.
+Each half writes the beat of the slot at its read pointer first, whether the
+beat arrives in that cycle or waits in the write buffer, and otherwise the
+lowest buffered entry, then the arriving beat. A beat that reaches its half
+by the cycle before the half's egress turn is therefore read on that turn.
 
 Write tags
 ~~~~~~~~~~

@@ -23,31 +23,73 @@ module bm_reorder_half (
 
   logic [3:0][511:0] buffer_data;
   logic [3:0][7:0]   buffer_address;
-  logic [1:0]        buffer_head;
-  logic [1:0]        buffer_tail;
-  logic [2:0]        buffer_count;
+  logic [3:0]        buffer_valid;
+  logic [3:0]        buffer_wanted;
+  logic [3:0]        buffer_first;
+  logic [3:0]        buffer_free;
+  logic [3:0]        buffer_take;
+  logic [3:0]        select_entry;
+  logic [3:0]        buffer_load;
   logic              buffer_any;
   logic              buffer_push;
-  logic              buffer_pop;
 
+  logic              beat_wanted;
+  logic              wanted;
   logic              write_pending;
   logic              write;
+  logic              write_beat;
+  logic              select_beat;
   logic [7:0]        write_address;
   logic [511:0]      write_data;
 
   logic [7:0]        read_pointer;
   logic [255:0]      filled;
 
-  // Choose the write, oldest buffered beat first
-  assign buffer_any    = (buffer_count != 3'd0);
+  // Find the wanted slot among the buffered and incoming beats
+  for (genvar entry = 0; entry < 4; entry++) begin : g_match
+    assign buffer_wanted[entry] = buffer_valid[entry] & (buffer_address[entry] == read_pointer);
+  end
+
+  assign beat_wanted = beat_valid & (beat_address == read_pointer);
+  assign wanted      = beat_wanted | (buffer_wanted != 4'd0);
+
+  // Choose the write: the wanted slot first, then the lowest buffered entry,
+  // then the incoming beat
+  // The wanted slot is written ahead of older beats so that egress can read
+  // it on the half's next turn.
+  // The selection does not wait for the read, which only decides whether
+  // the write takes place.
+  assign buffer_first  = buffer_valid & (~buffer_valid + 4'd1);
+  assign buffer_any    = (buffer_valid != 4'd0);
+  assign select_beat   = beat_wanted | ~buffer_any;
+  assign select_entry  = select_beat ? 4'd0 : (wanted ? buffer_wanted : buffer_first);
   assign write_pending = buffer_any | beat_valid;
   assign write         = write_pending & ~read;
-  assign write_address = buffer_any ? buffer_address[buffer_head] : beat_address;
-  assign write_data    = buffer_any ? buffer_data[buffer_head] : beat_data;
+  assign write_beat    = write & select_beat;
+  assign buffer_take   = {4{write}} & select_entry;
 
-  // Buffer a beat that meets a read or waits behind older ones
-  assign buffer_push = beat_valid & (read | buffer_any);
-  assign buffer_pop  = write & buffer_any;
+  always_comb begin
+    write_address = '0;
+    write_data    = '0;
+    if (select_beat) begin
+      write_address = beat_address;
+      write_data    = beat_data;
+    end
+    for (int entry = 0; entry < 4; entry++) begin
+      if (select_entry[entry]) begin
+        write_address = write_address | buffer_address[entry];
+        write_data    = write_data | buffer_data[entry];
+      end
+    end
+  end
+
+  // Buffer an incoming beat that is not written this cycle
+  // It takes the lowest entry that is free or written this cycle. The
+  // scheduler's parity count keeps at most four beats waiting.
+  assign buffer_push = beat_valid & ~write_beat;
+
+  assign buffer_free = ~buffer_valid | buffer_take;
+  assign buffer_load = buffer_free & (~buffer_free + 4'd1);
 
   // Drive the SRAM
   assign sram_ce    = read | write_pending;
@@ -63,7 +105,7 @@ module bm_reorder_half (
 
     bm_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((buffer_push & (buffer_tail == entry)) | rst),
+      .enable      ((buffer_push & buffer_load[entry]) | rst),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -77,19 +119,12 @@ module bm_reorder_half (
     assign buffer_address[entry] = entry_address;
   end
 
-  // Move buffer pointers
+  // Mark buffer entries taken and freed
   always_ff @(posedge clk) begin
-    if (rst) begin
-      buffer_head  <= 2'd0;
-      buffer_tail  <= 2'd0;
-      buffer_count <= 3'd0;
-    end else begin
-      if (buffer_pop)
-        buffer_head <= buffer_head + 2'd1;
-      if (buffer_push)
-        buffer_tail <= buffer_tail + 2'd1;
-      buffer_count <= buffer_count + {2'd0, buffer_push} - {2'd0, buffer_pop};
-    end
+    if (rst)
+      buffer_valid <= 4'd0;
+    else
+      buffer_valid <= (buffer_valid & ~buffer_take) | ({4{buffer_push}} & buffer_load);
   end
 
   // Mark slots written and read
@@ -119,7 +154,7 @@ module bm_reorder_half (
     if (rst)
       ready <= 1'b0;
     else
-      ready <= ~read & (filled[read_pointer] | (write_pending & (write_address == read_pointer)));
+      ready <= ~read & (filled[read_pointer] | wanted);
   end
 
 endmodule

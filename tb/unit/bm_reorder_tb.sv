@@ -355,14 +355,15 @@ module bm_reorder_tb;
 
   // Watch the write buffers and the egress reads
   task automatic watch_internals();
-    if (dut.u_half_even.buffer_push && !dut.u_half_even.buffer_pop && dut.u_half_even.buffer_count == 3'd4)
+    // A beat to buffer with no entry free or written this cycle is lost
+    if (dut.u_half_even.buffer_push && dut.u_half_even.buffer_load == 4'd0)
       fail("even write buffer overflows");
-    if (dut.u_half_odd.buffer_push && !dut.u_half_odd.buffer_pop && dut.u_half_odd.buffer_count == 3'd4)
+    if (dut.u_half_odd.buffer_push && dut.u_half_odd.buffer_load == 4'd0)
       fail("odd write buffer overflows");
-    if (int'(dut.u_half_even.buffer_count) > buffer_peak[0])
-      buffer_peak[0] = int'(dut.u_half_even.buffer_count);
-    if (int'(dut.u_half_odd.buffer_count) > buffer_peak[1])
-      buffer_peak[1] = int'(dut.u_half_odd.buffer_count);
+    if ($countones(dut.u_half_even.buffer_valid) > buffer_peak[0])
+      buffer_peak[0] = $countones(dut.u_half_even.buffer_valid);
+    if ($countones(dut.u_half_odd.buffer_valid) > buffer_peak[1])
+      buffer_peak[1] = $countones(dut.u_half_odd.buffer_valid);
     if (dut.u_half_even.read && dut.u_half_even.beat_valid)
       collisions++;
     if (dut.u_half_odd.read && dut.u_half_odd.beat_valid)
@@ -496,7 +497,7 @@ module bm_reorder_tb;
     end
     check(rob_free == 10'd512, $sformatf("rob_free %0d after the test", rob_free));
     check(out_tvalid == 1'b0, "beat left over after the test");
-    check(dut.u_half_even.buffer_count == 3'd0 && dut.u_half_odd.buffer_count == 3'd0, "write buffer left full");
+    check(dut.u_half_even.buffer_valid == 4'd0 && dut.u_half_odd.buffer_valid == 4'd0, "write buffer left full");
     if (count_bubbles)
       check(bubbles == 0, $sformatf("%0d egress bubbles with out_tready high", bubbles));
     $display("test %s: %0d beats in %0d cycles from the first beat, %0d collisions, write buffer peak %0d even %0d odd",
