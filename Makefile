@@ -23,9 +23,9 @@ export TECH_LEF CELL_LEFS SRAM_LEFS SRAM_MASTERS SETRC TRACKS
 export CORE_UTILIZATION B0_UTILIZATION CORE_ASPECT CORE_MARGIN NORTH_KEEPOUT MACRO_CHANNEL MACRO_HALO
 export PIN_CEILING_WEST_EAST M7_STRIPS TAP_CELL TAP_DISTANCE SCAN_CHAINS PLACE_DENSITY
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER HOLD_CELLS SETUP_MARGIN HOLD_MARGIN
-export ROUTE_ADJUSTMENTS ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN FILL_CELLS RCX_RULES
+export ROUTE_ADJUSTMENTS ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN ECO_HOLD_MARGIN FILL_CELLS RCX_RULES
 
-.PHONY: views unit-slack clock-report synth floorplan place cts route final gds layout-image signoff ci-flow eqcheck early check-floorplan check-floorplan-fails check-flow-fails ci clean-flow FORCE
+.PHONY: views unit-slack clock-report synth floorplan place cts route eco final gds layout-image signoff ci-flow eqcheck early check-floorplan check-floorplan-fails check-flow-fails ci clean-flow FORCE
 FORCE:
 
 # Synthesis
@@ -89,15 +89,18 @@ $(eval $(call stage,stitch,$(call stage_db,global),flow/checks.tcl,$(SCAN_CHAINS
 $(eval $(call stage,detail,$(call stage_db,stitch),flow/checks.tcl flow/density.tcl,))
 $(eval $(call stage,cts,$(call stage_db,detail),flow/chain_order.tcl flow/checks.tcl flow/density.tcl scripts/clock_report.tcl,\
   $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_BUFFER) $(HOLD_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN)))
-$(eval $(call stage,route,$(call stage_db,cts),flow/checks.tcl scripts/clock_report.tcl $(RCX_RULES),\
+$(eval $(call stage,route,$(call stage_db,cts),flow/checks.tcl flow/route_count.tcl scripts/clock_report.tcl $(RCX_RULES),\
   $(ROUTE_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) $(FILL_CELLS) $(HOLD_CELLS) $(SETUP_MARGIN)))
-$(eval $(call stage,final,$(call stage_db,route),flow/checks.tcl,$(FILL_CELLS) $(TAP_CELL)))
+$(eval $(call stage,eco,$(call stage_db,route),flow/checks.tcl flow/route_count.tcl $(RCX_RULES),\
+  $(ECO_HOLD_MARGIN) $(HOLD_CELLS) $(FILL_CELLS)))
+$(eval $(call stage,final,$(call stage_db,eco),flow/checks.tcl,$(FILL_CELLS) $(TAP_CELL)))
 
 floorplan: $(call stage_db,grid)
 ci-flow: $(call stage_db,stitch)
 place: $(call stage_db,detail)
 cts: $(call stage_db,cts)
 route: $(call stage_db,route)
+eco: $(call stage_db,eco)
 
 # GDS from the final DEF with the kit's cell layouts. The SRAMs have no
 # layout in the kit and stay empty cells.
