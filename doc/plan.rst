@@ -229,6 +229,12 @@ The core tree is built from the north-centre clock pin. The SRAM clock pins
 hang on the register tree about 50 ps ahead of the flip-flops that drive
 them, so that their 50 ps input hold is met without hundreds of delay cells.
 
+Hold is repaired at both corners after the clock tree and again on the global
+routes, with 15 ps of margin. Timing both corners in one session reads the
+port budgets against a mean clock arrival that lies between the corners, so
+the routed block then goes through a hold ECO that times FF alone on
+extracted wires, as sign-off does, and adds delay cells with 5 ps of margin.
+
 Floorplan
 ---------
 
