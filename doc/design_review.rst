@@ -217,9 +217,13 @@ fix.
      - With reads 64 blocks behind writes, both streams use the same four
        banks, which then take two commands per cycle. The credit budget
        counted one.
-     - The budget is corrected to 2 x MEM_CREDITS cycles for each credit
-       (8 at the reset value) in the plan and the integration notes. Still
-       open: in that pattern one egress beat is lost (999 beats per 1,000
-       cycles), because a reorder-buffer half flags the wanted slot a cycle
-       late when it waits behind a higher slot of the same half.
-     - ``workload`` (reads and writes on the same four banks), failing
+     - The budget is corrected in the plan and the integration notes: each
+       credit is back within 2 x MEM_CREDITS - 3 cycles of its command on
+       the port (5 at the reset value), the block taking three cycles of the
+       round trip itself. A reorder-buffer half now writes the slot that
+       egress wants ahead of older buffered beats, because it flagged that
+       slot a cycle late and lost an egress beat (999 per 1,000 cycles).
+       The pattern leaves no cycle to spare, so a start-up loss is not made
+       up (999 at seed 6).
+     - ``workload`` (reads and writes on the same four banks, 1,000 beats
+       per 1,000 cycles); reorder unit bench

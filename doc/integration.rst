@@ -24,8 +24,9 @@ Ingress source      Carry queue and length in ``in_tuser`` on the first beat
 Memory controller   Accept at least MEM_CREDITS commands per bank, execute
                     each bank's commands in arrival order with a write ahead
                     of a read issued in the same cycle, return one credit per
-                    completed command within 2 x MEM_CREDITS cycles of the
-                    command's issue, never interleave read bursts, and be
+                    completed command within 2 x MEM_CREDITS - 3 cycles of
+                    the cycle in which the command is on the port (5 at the
+                    reset value), never interleave read bursts, and be
                     reset with ``core_rst_n``. Full rate at 64-byte packets
                     needs that return time when reads and writes fall in the
                     same four banks. A slower controller needs simulation

@@ -148,13 +148,21 @@ reads trail writes by a multiple of 64 blocks they use the same four banks,
 because the bank depends only on block[5:0] and the chunk. Those four banks
 then take two commands per cycle between them, one every two cycles each,
 which is exactly what a bank serves at max(2, beats) cycles a command. With
-MEM_CREDITS credits per bank, every credit must therefore come back within
-2 x MEM_CREDITS cycles of its command's issue: 8 cycles at the reset value of
-4. The memory model returns a credit when the bank completes its command,
-which meets this. Note that more credits do not simply buy a slower return:
-with each credit returned a fixed 12 cycles after its command, the workload
-run measures about 920 beats per 1,000 cycles at MEM_CREDITS 8 and 470 at 4
-in the same-bank pattern.
+MEM_CREDITS credits per bank, every credit must therefore be free for the
+bank's next command within 2 x MEM_CREDITS cycles. The block takes three of
+those cycles itself. A command is on the port two cycles after the
+scheduler picks it, and a credit that ``mem_credit`` returns in one cycle can
+be picked against in the next. The controller must therefore return each
+credit within 2 x MEM_CREDITS - 3 cycles of the cycle in which its command is
+on the port, which is 5 cycles at the reset value of 4. The memory model
+returns a credit when the bank completes its command. Because the four banks
+are then busy in every cycle, nothing is left to spare, and a beat lost to a
+disturbance is not made up (the workload run reads 1,000 beats per 1,000
+cycles at seed 1, and 999 at seed 6 after a start-up loss). More credits do
+not simply buy a slower return either: with each credit returned a fixed 12
+cycles after its command, the workload run measures about 920 beats per
+1,000 cycles at MEM_CREDITS 8, where a trace shows every bank holding 7 or 8
+commands, and 470 at 4.
 
 Memories
 --------
