@@ -504,6 +504,144 @@ module bm_reorder_tb;
              name, beats_out - start_beats, cycle - first_beat_cycle, collisions, buffer_peak[0], buffer_peak[1]);
   endtask
 
+  // Return one-beat packets just in time for their egress turns, with the
+  // wanted slot of one half arriving a cycle behind a higher slot of that half
+  task automatic run_turn(string name, int parity, int distance, int slack);
+    localparam int SLOTS = 40;
+    localparam int BACKLOG = 16;
+    localparam int BACKLOG_AT = 60;
+    localparam int RELEASE = 100;
+    // A slot read in cycle t leaves on egress from cycle t + 2, through the
+    // SRAM read register and the output register.
+    localparam int READ_TO_OUT = 2;
+
+    int wanted;
+    int higher;
+    int order[$];
+    int serial_of[SLOTS];
+    int turn[SLOTS];
+    int returned[SLOTS];
+    int return_slot[int];
+    int stream_start;
+    int margin;
+    int margin_min;
+    int slot;
+    int now;
+    int start_beats;
+
+    wanted = 24 + parity;
+    higher = wanted + distance;
+    $display("test %s: slot %0d behind slot %0d, %0d cycles of slack", name, wanted, higher, slack);
+    test_start = cycle;
+    start_beats = beats_out;
+    packets_sent = 0;
+    packets_total = SLOTS;
+    apply_reset(3);
+    for (int index = 0; index < SLOTS; index++)
+      sizes.push_back(1);
+
+    // Order the returns: backlog, the higher slot ahead of the wanted one, the rest
+    for (int index = BACKLOG; index < SLOTS; index++)
+      if (index != higher)
+        order.push_back(index);
+    for (int index = 0; index < order.size(); index++)
+      if (order[index] == wanted) begin
+        order.insert(index, higher);
+        break;
+      end
+
+    // Time the stream so that the wanted slot reaches its half slack cycles
+    // before the last cycle that the rule allows
+    for (int index = 0; index < SLOTS; index++)
+      turn[index] = RELEASE + index - READ_TO_OUT;
+    foreach (order[index])
+      if (order[index] == wanted)
+        stream_start = turn[wanted] - 1 - slack - 1 - index;
+    for (int index = 0; index < BACKLOG; index++)
+      returned[index] = BACKLOG_AT + index;
+    foreach (order[index])
+      returned[order[index]] = stream_start + index;
+
+    // Check the schedule against the rule before running it
+    margin_min = SLOTS;
+    for (int index = 0; index < SLOTS; index++) begin
+      margin = turn[index] - 1 - (returned[index] + 1);
+      check(margin >= 0, $sformatf("slot %0d scheduled %0d cycles late", index, -margin));
+      if (index >= BACKLOG && margin < margin_min)
+        margin_min = margin;
+      return_slot[returned[index]] = index;
+    end
+    check(margin_min == 0 || slack != 0, "no slot scheduled on its deadline");
+
+    forever begin
+      now = cycle - test_start;
+      check_state();
+      watch_internals();
+      out_tready = (now >= RELEASE);
+
+      // Expect an unbroken stream from the release
+      if (now >= RELEASE && now < RELEASE + SLOTS) begin
+        slot = now - RELEASE;
+        check(out_tvalid, $sformatf("slot %0d missed its egress turn with %0d cycles of margin",
+                                    slot, turn[slot] - 2 - returned[slot]));
+      end
+      check_egress();
+
+      // Reserve one slot a cycle
+      drive_dequeue();
+      if (rob_reserve)
+        serial_of[pending[$].tag] = int'(pending[$].serial);
+      pending.delete();
+
+      // See each returned beat reach its half a cycle after the port
+      if (return_slot.exists(now - 1)) begin
+        slot = return_slot[now - 1];
+        if (slot % 2 == 0)
+          check(dut.u_half_even.beat_valid && dut.u_half_even.beat_address == 8'(slot / 2),
+                $sformatf("slot %0d not at the even half", slot));
+        else
+          check(dut.u_half_odd.beat_valid && dut.u_half_odd.beat_address == 8'(slot / 2),
+                $sformatf("slot %0d not at the odd half", slot));
+      end
+
+      // Return this cycle's beat
+      mem_rvalid = 1'b0;
+      mem_rlast  = 1'bx;
+      mem_rtag   = 'x;
+      mem_rdata  = 'x;
+      if (return_slot.exists(now)) begin
+        slot = return_slot[now];
+        mem_rvalid = 1'b1;
+        mem_rlast  = 1'b1;
+        mem_rtag   = 9'(slot);
+        mem_rdata  = beat_data(serial_of[slot], 0);
+      end
+
+      if (now > RELEASE && packets_sent >= packets_total && expected.size() == 0)
+        break;
+      if (now > RELEASE + 4 * SLOTS) begin
+        fail($sformatf("test %s timed out with %0d packets still expected", name, expected.size()));
+        break;
+      end
+      @(negedge clk);
+      cycle++;
+    end
+
+    // Check that every slot is free again
+    mem_rvalid = 1'b0;
+    repeat (4) begin
+      @(negedge clk);
+      cycle++;
+      check_state();
+      watch_internals();
+      check_egress();
+    end
+    check(rob_free == 10'd512, $sformatf("rob_free %0d after the test", rob_free));
+    check(out_tvalid == 1'b0, "beat left over after the test");
+    check(dut.u_half_even.buffer_valid == 4'd0 && dut.u_half_odd.buffer_valid == 4'd0, "write buffer left full");
+    $display("test %s: %0d beats, %0d cycles of least margin after the backlog", name, beats_out - start_beats, margin_min);
+  endtask
+
   // Defaults for a test: full rate, in order
   task automatic set_defaults();
     beats_min = 1;
@@ -615,6 +753,18 @@ module bm_reorder_tb;
         fill_peak = (buffer_peak[1] > fill_peak) ? buffer_peak[1] : fill_peak;
       end
       check(fill_peak == 3, $sformatf("directed write buffer peak %0d, expected 3", fill_peak));
+    end
+
+    // Wanted slot one cycle behind a higher slot of its half, in both halves
+    if (selected("half_turn")) begin
+      for (int parity = 0; parity < 2; parity++)
+        for (int distance = 2; distance <= 6; distance += 2)
+          for (int slack = 0; slack < 3; slack++) begin
+            string half;
+            half = (parity == 0) ? "even" : "odd";
+            set_defaults();
+            run_turn($sformatf("half_turn_%s_distance%0d_slack%0d", half, distance, slack), parity, distance, slack);
+          end
     end
 
     // Long back-pressure that fills every slot, then every record
