@@ -144,6 +144,8 @@ module bm_scoreboard
   longint free_cycle [int];
   int     free_block [int];
   longint next_block_frees;
+  longint whole_block_frees;
+  longint whole_start [int];
   int     pool_block [4];
   longint pool_since [4];
   int     pool_epoch [4];
@@ -760,6 +762,16 @@ module bm_scoreboard
     free_block[word] = block;
   endtask
 
+  // Full blocks whose every unit is freed within four cycles
+  task automatic note_whole_block(input logic [17:0] segment, input int units);
+    int block;
+    block = int'(segment[17:6]);
+    if (block_live[block] + units == BLOCK_UNITS)
+      whole_start[block] = cycle;
+    else if (block_live[block] == 0 && whole_start.exists(block) && cycle - whole_start[block] <= 3)
+      whole_block_frees++;
+  endtask
+
   task automatic reads();
     int key;
     if (!mem_rd_valid) return;
@@ -797,6 +809,7 @@ module bm_scoreboard
       for (int k = 0; k < pool_units(pool); k++) owner[seg_unit(segment, k)] = -1;
       live_sure -= pool_units(pool);
       block_change(segment, -pool_units(pool));
+      note_whole_block(segment, pool_units(pool));
       note_free(segment);
       note_pool_free(segment, pool);
     end else if (repeat_reads.exists(key)) begin
@@ -928,6 +941,7 @@ module bm_scoreboard
     latency_count = 0;
     word_meetings = 0;
     next_block_frees = 0;
+    whole_block_frees = 0;
     in_beats = 0;
     out_beats = 0;
     parse_id = 0;

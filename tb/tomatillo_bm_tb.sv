@@ -969,6 +969,8 @@ module tomatillo_bm_tb;
     logic [31:0] admitted_after;
     longint start;
     longint fill_start;
+    longint whole_before;
+    int whole;
 
     start_up();
     prompt_traffic_manager(0, 0);
@@ -999,6 +1001,28 @@ module tomatillo_bm_tb;
     wait_quiet(10000, "320-byte reuse stream");
     u_tm.pick_random = 0;
     if (u_scoreboard.next_block_frees == 0) fail("bench: no free landed in a prefetched next block");
+
+    // Four frees to one block in a row merge into one bitmap write, which takes
+    // the block from full straight back to free. Batches of 16 packets fit the
+    // empty reorder buffer, so their reads and frees are not paced by egress.
+    // The blocks fill the lowest state words, so a lost free or a word not
+    // marked as holding a free block again shows in the fill below.
+    note("128 packets of 2,048 bytes held, then dequeued 16 at a time, so each block's four segments are freed together");
+    u_tm.hold_all = 1;
+    for (int i = 0; i < 128; i++) u_source.send_packet(80 + i % 16, 2048);
+    wait_quiet(10000, "2,048-byte stream held");
+    sent = int'(u_scoreboard.tx);
+    whole_before = u_scoreboard.whole_block_frees;
+    u_tm.hold_all = 0;
+    for (int batch = 1; batch <= 8; batch++) begin
+      u_tm.return_budget = 16;
+      wait_until_sent(sent + 16 * batch, 2000, $sformatf("batch %0d of 2,048-byte packets", batch));
+    end
+    u_tm.return_budget = -1;
+    wait_quiet(10000, "2,048-byte stream");
+    whole = int'(u_scoreboard.whole_block_frees - whole_before);
+    note($sformatf("%0d of 64 blocks had all four segments freed within 4 cycles", whole));
+    if (whole < 32) fail($sformatf("bench: only %0d blocks had their four segments freed together", whole));
 
     for (int q = 0; q < 16; q++) limit_write(q, 32'h7FFFF);
     u_tm.hold_all = 1;
