@@ -1388,16 +1388,18 @@ module tomatillo_bm_tb;
     check_counters();
 
     // Every queue is filled to a small limit and must drop the packet beyond it.
-    // One packet per queue goes first, so that each queue's headroom is read from
-    // its register and not passed on from the packet before, and the rest follow
-    // back to back. The limits are odd because a headroom bit that reads inverted
-    // can cancel out over one-unit packets from an even limit.
-    note("headroom of every queue, at limits of 1, 3, 5 and 7 units, one packet per queue first");
+    // One packet per queue goes first and one more after the drop, so that each
+    // queue's headroom is also read from its register and not passed on from the
+    // packet before, and the rest follow back to back. The limits are odd because
+    // a headroom bit that reads inverted can cancel out over one-unit packets
+    // from an even limit.
+    note("headroom of every queue, at limits of 1, 3, 5 and 7 units, with one packet per queue before and after");
     u_tm.hold_all = 1;
     for (int q = 0; q < 256; q++) limit_write(q, 1 + 2 * (q % 4));
     for (int q = 0; q < 256; q++) u_source.send_packet(q, 64);
     for (int q = 0; q < 256; q++)
       for (int i = 0; i < 1 + 2 * (q % 4); i++) u_source.send_packet(q, 64);
+    for (int q = 0; q < 256; q++) u_source.send_packet(q, 64);
     wait_quiet(20000, "headroom of every queue");
     u_tm.release_all();
     wait_quiet(20000, "headroom of every queue");
