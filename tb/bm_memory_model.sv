@@ -48,6 +48,7 @@ module bm_memory_model
   bit any_order;
   longint reordered;
   int hold_bank;
+  bit hold_every;
   longint hold_until;
   int credit_delay;
   longint unsigned rng;
@@ -289,7 +290,7 @@ module bm_memory_model
 
   task automatic start_services();
     for (int b = 0; b < 16; b++) begin
-      if (b == hold_bank && cycle < hold_until) continue;
+      if ((b == hold_bank || hold_every) && cycle < hold_until) continue;
       if (!busy[b] && bank_queue[b].size() != 0 && bank_queue[b][0].arrival < cycle) begin
         active[b] = bank_queue[b].pop_front();
         busy[b] = 1;
@@ -384,6 +385,7 @@ module bm_memory_model
     any_order = 0;
     reordered = 0;
     hold_bank = -1;
+    hold_every = 0;
     hold_until = 0;
     credit_delay = 0;
     shared_reads = 0;

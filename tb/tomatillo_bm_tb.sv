@@ -1491,6 +1491,20 @@ module tomatillo_bm_tb;
     u_memory.hold_bank = -1;
     credits_write(DEFAULT_CREDITS);
 
+    // A lower MEM_CREDITS applies at once, so a bank that still holds more
+    // commands than the new value takes no command until its count is below it
+    note("every bank holds its credits for 400 cycles under 64-byte packets, and MEM_CREDITS falls from 4 to 1 meanwhile");
+    u_memory.hold_every = 1;
+    u_memory.hold_until = now() + 400;
+    for (int i = 0; i < 1200; i++) u_source.send_packet(random_below(256), 64);
+    tick(200);
+    credits_write(1);
+    while (now() < u_memory.hold_until) tick();
+    u_memory.hold_every = 0;
+    wait_source(40000, "credits lowered");
+    wait_quiet(40000, "credits lowered");
+    credits_write(DEFAULT_CREDITS);
+
     note("read bursts returned out of command order");
     u_memory.any_order = 1;
     prompt_traffic_manager(4, 1);
