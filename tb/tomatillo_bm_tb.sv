@@ -969,6 +969,8 @@ module tomatillo_bm_tb;
     logic [31:0] admitted_after;
     longint start;
     longint fill_start;
+    longint whole_before;
+    int whole;
 
     start_up();
     prompt_traffic_manager(0, 0);
@@ -999,6 +1001,28 @@ module tomatillo_bm_tb;
     wait_quiet(10000, "320-byte reuse stream");
     u_tm.pick_random = 0;
     if (u_scoreboard.next_block_frees == 0) fail("bench: no free landed in a prefetched next block");
+
+    // Four frees to one block in a row merge into one bitmap write, which takes
+    // the block from full straight back to free. Batches of 16 packets fit the
+    // empty reorder buffer, so their reads and frees are not paced by egress.
+    // The blocks fill the lowest state words, so a lost free or a word not
+    // marked as holding a free block again shows in the fill below.
+    note("128 packets of 2,048 bytes held, then dequeued 16 at a time, so each block's four segments are freed together");
+    u_tm.hold_all = 1;
+    for (int i = 0; i < 128; i++) u_source.send_packet(80 + i % 16, 2048);
+    wait_quiet(10000, "2,048-byte stream held");
+    sent = int'(u_scoreboard.tx);
+    whole_before = u_scoreboard.whole_block_frees;
+    u_tm.hold_all = 0;
+    for (int batch = 1; batch <= 8; batch++) begin
+      u_tm.return_budget = 16;
+      wait_until_sent(sent + 16 * batch, 2000, $sformatf("batch %0d of 2,048-byte packets", batch));
+    end
+    u_tm.return_budget = -1;
+    wait_quiet(10000, "2,048-byte stream");
+    whole = int'(u_scoreboard.whole_block_frees - whole_before);
+    note($sformatf("%0d of 64 blocks had all four segments freed within 4 cycles", whole));
+    if (whole < 32) fail($sformatf("bench: only %0d blocks had their four segments freed together", whole));
 
     for (int q = 0; q < 16; q++) limit_write(q, 32'h7FFFF);
     u_tm.hold_all = 1;
@@ -1363,13 +1387,19 @@ module tomatillo_bm_tb;
     limit_write(8, DEFAULT_LIMIT);
     check_counters();
 
-    // Every queue is filled to a small limit and must drop the packet beyond it
-    note("headroom of every queue, at limits of 1 to 4 units");
+    // Every queue is filled to a small limit and must drop the packet beyond it.
+    // One packet per queue goes first and one more after the drop, so that each
+    // queue's headroom is also read from its register and not passed on from the
+    // packet before, and the rest follow back to back. The limits are odd because
+    // a headroom bit that reads inverted can cancel out over one-unit packets
+    // from an even limit.
+    note("headroom of every queue, at limits of 1, 3, 5 and 7 units, with one packet per queue before and after");
     u_tm.hold_all = 1;
-    for (int q = 0; q < 256; q++) begin
-      limit_write(q, 1 + q % 4);
-      for (int i = 0; i <= 1 + q % 4; i++) u_source.send_packet(q, 64);
-    end
+    for (int q = 0; q < 256; q++) limit_write(q, 1 + 2 * (q % 4));
+    for (int q = 0; q < 256; q++) u_source.send_packet(q, 64);
+    for (int q = 0; q < 256; q++)
+      for (int i = 0; i < 1 + 2 * (q % 4); i++) u_source.send_packet(q, 64);
+    for (int q = 0; q < 256; q++) u_source.send_packet(q, 64);
     wait_quiet(20000, "headroom of every queue");
     u_tm.release_all();
     wait_quiet(20000, "headroom of every queue");
@@ -1459,6 +1489,20 @@ module tomatillo_bm_tb;
     wait_source(20000, "bank 5 held");
     wait_quiet(20000, "bank 5 held");
     u_memory.hold_bank = -1;
+    credits_write(DEFAULT_CREDITS);
+
+    // A lower MEM_CREDITS applies at once, so a bank that still holds more
+    // commands than the new value takes no command until its count is below it
+    note("every bank holds its credits for 400 cycles under 64-byte packets, and MEM_CREDITS falls from 4 to 1 meanwhile");
+    u_memory.hold_every = 1;
+    u_memory.hold_until = now() + 400;
+    for (int i = 0; i < 1200; i++) u_source.send_packet(random_below(256), 64);
+    tick(200);
+    credits_write(1);
+    while (now() < u_memory.hold_until) tick();
+    u_memory.hold_every = 0;
+    wait_source(40000, "credits lowered");
+    wait_quiet(40000, "credits lowered");
     credits_write(DEFAULT_CREDITS);
 
     note("read bursts returned out of command order");
