@@ -574,12 +574,22 @@ module tomatillo_bm_tb;
     start_up();
     prompt_traffic_manager(4, 1);
 
-    // Keep a backlog of descriptors, so that egress is never starved by packets
-    // that are still arriving and the window measures the block alone.
+    // Keep a backlog of descriptors, so that dequeues do not wait on packets that
+    // are still arriving. The traffic manager then releases one descriptor per
+    // arrival, so egress in the window follows the lengths of the packets it
+    // picks and can read below full rate.
     u_tm.keep_back = 48;
     note("mixed traffic of 64, 576, 1,500 and 2,048-byte packets over all 256 queues");
     for (int i = 0; i < 400; i++) u_source.send_packet(random_below(256), mixed_length());
-    tick(1500);
+
+    // Wait for the backlog, then let egress settle
+    start = now();
+    while (u_tm.stored < u_tm.keep_back && now() - start < 2000) tick();
+    if (u_tm.stored < u_tm.keep_back)
+      fail($sformatf("bench: the traffic manager holds only %0d of %0d descriptors", u_tm.stored, u_tm.keep_back));
+    note($sformatf("traffic manager holds %0d descriptors after %0d cycles", u_tm.stored, now() - start));
+    tick(500);
+
     fork
       measure(2000, in_mixed, out_mixed);
       begin
