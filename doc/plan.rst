@@ -471,9 +471,11 @@ stream.
   ``bm_sram_command`` (``u_sram0``, ``u_sram1``), which together hold two
   commands a word, with a one-command holding register on the push side.
 - ``bm_bank_scheduler`` holds a window of ``BANK_WINDOW`` (16) commands from
-  the FIFO head and issues, each cycle, the oldest whose bank is eligible and
-  whose reorder-buffer parity fits. It frees the segment when the read is
-  issued.
+  the FIFO head and issues, each cycle, one whose bank is eligible and
+  whose reorder-buffer parity fits. Among those it takes the oldest that is
+  the window's oldest entry or whose first beat continues the parity of the
+  returned stream, and otherwise the oldest. It frees the segment when the
+  read is issued.
 - ``bm_reorder`` holds 512 beats in eight ``bm_sram_reorder``
   (``u_sram_even0`` to ``u_sram_even3`` and ``u_sram_odd0`` to
   ``u_sram_odd3``), even slots in one half and odd slots in the other, writes
