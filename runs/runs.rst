@@ -329,6 +329,70 @@ and the fix of each change.
      - \-
      - \-
      - pending list
+   * - ``10695fc``
+     - Reorder half writes the wanted slot first
+     - testbench
+     - 12 of 12 runs pass; same-bank egress 1,000
+     - \-
+     - \-
+     - \-
+     - \-
+     - same bank
+   * - ``10695fc`` + n
+     - Same-bank phase at seed 6, traced
+     - testbench
+     - 998 egress beats per kcycle, one read-credit stall and a 3-cycle return gap
+     - \-
+     - \-
+     - \-
+     - \-
+     - same bank
+   * - ``10695fc``
+     - Layout of the reorder fix, whole sign-off stopped at slack
+     - detailed route, fill, GDS and sign-off
+     - +57.0 ps, 0 (flow)
+     - +15.0 ps (flow); -3.9 ps (func FF, sign-off), 4 endpoints
+     - 0
+     - \-
+     - 94,100 routed
+     - whole sign-off (third run)
+   * - ``10695fc`` + o
+     - Route hold margin 25 ps
+     - detailed route
+     - +57.0 ps (flow)
+     - +23.9 ps (flow)
+     - 0
+     - 0
+     - 15,393 hold buffers, against 1,567
+     - whole sign-off (third run)
+   * - ``8a2a0d5``
+     - Hold ECO at FF alone on extracted wires
+     - ECO, detailed route, fill
+     - \-
+     - -21.4 ps before, +12.0 ps after (FF alone); 211 cells
+     - \-
+     - 0
+     - \-
+     - commit message
+   * - ``087f3bf``
+     - Whole sign-off with the hold ECO
+     - detailed route, fill, ECO, GDS and sign-off
+     - +97.0 ps (func SS, sign-off)
+     - +3.5 ps (func FF, sign-off)
+     - 0
+     - 0 beyond stock classes in 212 windows
+     - 79,273 synthesized, 94,311 routed
+     - whole sign-off (third run); only the record check failed
+   * - ``fb07ceb``
+     - Sharper tests for the surviving mutants
+     - sign-off lock, design, bench, mutants
+     - 27 of 30 caught, 17 of 20 in control
+     - \-
+     - \-
+     - \-
+     - \-
+     - commit messages of ``c9a1e4f`` to ``2198744``; the two later tests
+       were checked on hand-mutated scratch copies of the RTL only
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
@@ -348,6 +412,9 @@ k. As j, with a kept buffer on every port and staging channels of 12 um.
 l. Two M7 straps of each net in every free strip, committed in ``3c9321d``.
 m. A scratch copy of the testbench that measures the same-bank phase in
    four windows and prints the port signals each cycle; not committed.
+n. A scratch build of the testbench that dumps a waveform over a window of
+   cycles; not committed.
+o. ``ROUTE_HOLD_MARGIN`` of 25 in a copy of the build folder; not adopted.
 
 Runs before ``9c9297c`` are not in the table, and of the placement runs
 before ``b86c3b6`` only the figure in the message of ``1a48455`` survives:

@@ -136,3 +136,48 @@ Power on the workload (est.)        116.4 mW         116.4 mW
 Not checked in this run: DRC covered 212 of the 1,058 windows. The bench
 that this run used was the one of ``dced795``, before the directed tests of
 the second review were merged.
+
+Third whole run
+---------------
+
+The reorder fix of ``10695fc`` made every bench run pass, so the pending list
+was emptied and ``make signoff`` ran on the layout of that RTL. It was
+stopped after 45 minutes, once slack had failed on hold at FF::
+
+   fail hold/func/FF: -0.003869 ns (at least 0), deq_data[39] to
+   u_backend.u_dequeue.g_wait[1].stored[39]$_DFF_P_/D; 4 of 55704
+   endpoints miss
+
+The flow's own timing, with both corners in one session, read +15.0 ps
+there. The capture register sits behind a clock gate and an extra leaf
+buffer, about 37 ps after the mean arrival that the port budgets count from.
+Timed at FF alone on extracted wires, with the constraints read again once
+the wires were known, the routed block read -21.4 ps on 16 input-port
+endpoints. A hold ECO stage (``8a2a0d5``) now does that on the routed
+database and adds delay cells at a margin of 5 ps: 211 cells, +12.0 ps in
+its own timing, no router violation. Raising the route stage's hold margin
+from 15 to 25 ps instead was tried on a copy of the build and added 13,826
+hold buffers, which would have broken the cell ceiling.
+
+``make signoff`` then ran on ``087f3bf`` with the ECO in the flow. The
+sign-off command ended after 6,809 s::
+
+   SIGNOFF FAIL tomatillo_bm (not signed off): 28 passed; failed: record;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the design passed, among them bench, coverage, mutants,
+gatesim, power, IR drop, slack, DRC, LVS and the timing audit. The record
+check failed because 15 of the run's figures, the bench figures among them,
+were not yet in ``runs/signoff.csv``, which only ``--record`` writes. The
+project's own checks passed. Figures from its summary line::
+
+   setup_slack_ns=0.097039 hold_slack_ns=0.003509 power_mw=118.81
+   synth_cells=79273 bench_egress_beats_per_kcycle=1000
+   bench_same_bank_egress_beats_per_kcycle=1000 bench_descriptor_latency_cycles=7
+
+Seven mutants survived, all of them on the list left after the second run:
+three in the general draw (27 of 30 caught: the scheduler's parity
+preference, the bank credit ``within_limit`` flag and a headroom value bit)
+and four in the control draw (16 of 20: the reset values of ``mem_wlast``
+and ``read_done``, and the block lists' ``summary_load`` and ``job_lane``).
+The bench of ``087f3bf`` did not yet hold the sharper tests merged after it.
