@@ -86,6 +86,28 @@ module bm_traffic_manager
     end
   endtask
 
+  // Present every held descriptor in turn, taking queues in a random order but
+  // each queue's own descriptors in arrival order
+  task automatic release_stock();
+    int queues [$];
+    for (int q = 0; q < 256; q++)
+      if (fifo_data[q].size() != 0) queues.push_back(q);
+    while (queues.size() != 0) begin
+      int index;
+      int queue;
+      index = rng_below(rng, queues.size());
+      queue = queues[index];
+      inject.push_back(fifo_data[queue].pop_front());
+      void'(fifo_time[queue].pop_front());
+      stored--;
+      if (fifo_data[queue].size() == 0) queues.delete(index);
+    end
+  endtask
+
+  function automatic int stock_left();
+    return inject.size();
+  endfunction
+
   function automatic int held_count(int queue);
     return fifo_data[queue].size();
   endfunction

@@ -482,6 +482,44 @@ module tomatillo_bm_tb;
     egress_rate = int'((u_scoreboard.out_beats - out_start) * 1000 / cycles);
   endtask
 
+  // Count the cycles of a window in which each dequeue and egress signal is
+  // high, and show the first cycles in which no egress beat moved
+  task automatic watch_window(input int cycles, output int offered);
+    int deq_valid_count;
+    int deq_ready_count;
+    int read_count;
+    int return_count;
+    int out_valid_count;
+    int out_ready_count;
+    int missed;
+    deq_valid_count = 0;
+    deq_ready_count = 0;
+    read_count = 0;
+    return_count = 0;
+    out_valid_count = 0;
+    out_ready_count = 0;
+    missed = 0;
+    repeat (cycles) begin
+      @(posedge core_clk);
+      deq_valid_count += int'(deq_valid);
+      deq_ready_count += int'(deq_ready);
+      read_count += int'(mem_rd_valid);
+      return_count += int'(mem_rvalid);
+      out_valid_count += int'(out_tvalid);
+      out_ready_count += int'(out_tready);
+      if (!(out_tvalid && out_tready)) begin
+        missed++;
+        if (missed <= 4)
+          note($sformatf("no egress beat: deq_valid %b, deq_ready %b, mem_rd_valid %b, mem_rvalid %b, out_tvalid %b, out_tready %b",
+                         deq_valid, deq_ready, mem_rd_valid, mem_rvalid, out_tvalid, out_tready));
+      end
+    end
+    offered = deq_valid_count;
+    note($sformatf("cycles high of %0d: deq_valid %0d, deq_ready %0d, mem_rd_valid %0d, mem_rvalid %0d, out_tvalid %0d, out_tready %0d, %0d without an egress beat",
+                   cycles, deq_valid_count, deq_ready_count, read_count, return_count, out_valid_count,
+                   out_ready_count, missed));
+  endtask
+
   task automatic check_counters();
     logic [31:0] value;
     logic [31:0] drop_queue;
@@ -570,28 +608,29 @@ module tomatillo_bm_tb;
     longint drain;
     longint start;
     int held;
+    int stock;
+    int offered;
 
     start_up();
     prompt_traffic_manager(4, 1);
 
-    // Keep a backlog of descriptors, so that dequeues do not wait on packets that
-    // are still arriving. The traffic manager then releases one descriptor per
-    // arrival, so egress in the window follows the lengths of the packets it
-    // picks and can read below full rate.
-    u_tm.keep_back = 48;
-    note("mixed traffic of 64, 576, 1,500 and 2,048-byte packets over all 256 queues");
+    // Store a stock of descriptors whose packets are all written before the
+    // window opens, so that no dequeue in it waits on a packet still arriving
+    note("stock of 400 mixed packets of 64, 576, 1,500 and 2,048 bytes over all 256 queues, all held");
+    u_tm.hold_all = 1;
     for (int i = 0; i < 400; i++) u_source.send_packet(random_below(256), mixed_length());
+    wait_quiet(20000, "stock");
+    stock = u_tm.stored;
 
-    // Wait for the backlog, then let egress settle
-    start = now();
-    while (u_tm.stored < u_tm.keep_back && now() - start < 2000) tick();
-    if (u_tm.stored < u_tm.keep_back)
-      fail($sformatf("bench: the traffic manager holds only %0d of %0d descriptors", u_tm.stored, u_tm.keep_back));
-    note($sformatf("traffic manager holds %0d descriptors after %0d cycles", u_tm.stored, now() - start));
+    // Offer the stock back to back while new mixed traffic arrives and is held
+    u_tm.release_stock();
+    note($sformatf("%0d stored descriptors offered back to back, 400 new mixed packets held as they arrive", stock));
+    for (int i = 0; i < 400; i++) u_source.send_packet(random_below(256), mixed_length());
     tick(500);
 
     fork
       measure(2000, in_mixed, out_mixed);
+      watch_window(2000, offered);
       begin
         tick(200);
         for (int i = 0; i < 8; i++) begin
@@ -602,9 +641,11 @@ module tomatillo_bm_tb;
       end
     join
     if (!u_source.busy()) fail("bench: the traffic ended inside the measuring window");
-    note($sformatf("steady state: %0d ingress and %0d egress beats per 1,000 cycles, 8 limit writes",
-                   in_mixed, out_mixed));
-    u_tm.keep_back = 0;
+    if (u_tm.stock_left() == 0) fail("bench: the stock of stored descriptors ran out inside the measuring window");
+    if (offered < 2000) fail($sformatf("bench: the traffic manager offered a dequeue in only %0d of 2000 cycles", offered));
+    note($sformatf("steady state: %0d ingress and %0d egress beats per 1,000 cycles, %0d stored descriptors left, 8 limit writes",
+                   in_mixed, out_mixed, u_tm.stock_left()));
+    u_tm.release_all();
     wait_quiet(40000, "mixed traffic");
     for (int i = 0; i < 8; i++)
       expect_read(limit_addr(queues[i]), 32'(limit_value[queues[i]]), $sformatf("LIMIT[%0d]", queues[i]));
