@@ -5,6 +5,7 @@ module tomatillo_bm_tb;
 
   localparam real FABRIC_PERIOD = 2.0;
   localparam int  DRAIN_PER_QUEUE = 96;
+  localparam int  FULL_RATE = 1000;
 
   // Clocks and resets
   logic core_clk;
@@ -672,6 +673,9 @@ module tomatillo_bm_tb;
     out_drain = int'((u_scoreboard.out_beats - base) * 1000 / (now() - first + 1));
     note($sformatf("queue 0 drain: %0d beats in %0d cycles, %0d per 1,000 cycles",
                    u_scoreboard.out_beats - base, now() - first + 1, out_drain));
+    if (u_scoreboard.out_beats - base < DRAIN_PER_QUEUE || out_drain < FULL_RATE)
+      fail($sformatf("queue 0 drain: %0d of %0d beats at %0d per 1,000 cycles, expected %0d",
+                     u_scoreboard.out_beats - base, DRAIN_PER_QUEUE, out_drain, FULL_RATE));
 
     note("remaining queues dequeued");
     u_tm.release_all();
