@@ -28,7 +28,8 @@ protocol models are run by ``make model``.
      - The free engine merges frees per bitmap word, takes the free count
        from the rewritten word, and touches block state and lists only when
        a threshold is crossed.
-     - ``workload`` (drain phase, egress rate figure)
+     - ``workload`` (drain phase, queue 0 checked at 96 beats in 96 cycles,
+       and the egress rate figure)
    * - O2
      - serious
      - In the same drain every listed block had one free bit, so each fetch

@@ -1,0 +1,56 @@
+Mixed-traffic window
+====================
+
+The workload run's mixed-traffic window used to let the traffic manager
+release one held descriptor for each that arrived. Over seeds 1 to 20 the
+block was ready for a dequeue in at least 1,970 of the 2,000 cycles, the
+traffic manager offered one in only 103 to 140, and egress read 864 to 1,000
+beats per 1,000 cycles (1,000 at the judged seed 1). The window measured the
+testbench, not the block.
+
+From ``95217f3`` the run stores 400 mixed packets first, waits until they
+are written, and then offers them back to back while 400 new packets arrive
+at full rate. The run fails if the stock runs out in the window or if a
+dequeue is not offered in every cycle, and each of these checks, like the
+new check of the queue 0 drain at 96 beats in 96 cycles, was seen to fail
+on a scratch change.
+
+Results over seeds 1 to 20 of the workload run, from the testbench binary of
+that branch:
+
+======================== ==================================================
+Figure                   Result
+======================== ==================================================
+Ingress                  1,000 on every seed
+Egress                   1,000 on 17 seeds; 982 (seed 2), 985 (seed 5),
+                         987 (seed 16)
+deq_valid in the window  2,000 of 2,000 cycles on every seed
+deq_ready in the window  102 to 125 cycles
+======================== ==================================================
+
+Seed 7 failed, in the same-bank phase (999), which moved between seeds with
+the change of the random stream (``runs/same_bank.rst``).
+
+Cause
+-----
+
+The waveforms of seeds 2, 5 and 16 show the same stall. With a dequeue
+offered in every cycle, all 512 reorder slots stay reserved and the memory's
+return stream runs full, about 390 cycles of returns behind the newest read.
+The scheduler issues a younger read when the oldest one's bank has no
+credit, and every beat so issued returns ahead of the oldest. In seed 2 the
+one-beat read of slot 412 was issued at cycle 7,164, after the reads of
+slots 413 to 497, because bank 7 had taken five reads of 57 beats in all
+between cycles 7,137 and 7,149. Slot 412 came back at 7,629, behind 85
+beats, and egress stopped from 7,548 to 7,632. In that time the ports read
+``deq_valid`` high, ``deq_ready`` low, ``mem_rd_valid`` low, ``mem_rvalid``
+high, ``out_tvalid`` low and ``out_tready`` high. Each stall began 400 to
+700 cycles after the stock was offered, and none fell after the first 35
+cycles of a window.
+
+Not fixed. The return stream and egress both run at one beat per cycle in
+this traffic, so each beat that the scheduler issues ahead of a stalled
+oldest read costs an egress beat. A fix would bound how far reads may run
+ahead of the oldest unissued read while the return stream is full, in the
+scheduler, and needs layout and sign-off again. The testbench judges the
+figure only at seed 1, as the sign-off limit does.
