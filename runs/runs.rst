@@ -393,6 +393,24 @@ and the fix of each change.
      - \-
      - commit messages of ``c9a1e4f`` to ``2198744``; the two later tests
        were checked on hand-mutated scratch copies of the RTL only
+   * - ``95217f3``
+     - Mixed-traffic window with a dequeue offered every cycle, seeds 1 to 20
+     - testbench
+     - egress 1,000 at 17 seeds, 982 to 987 at seeds 2, 5 and 16
+     - \-
+     - \-
+     - \-
+     - \-
+     - mixed window
+   * - ``44d5020``
+     - CI on a clean clone
+     - stitch, equivalence, early sign-off
+     - bench 12 of 12; coverage 99.6%, 99.4%; mutants 28 of 30, 17 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - README
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:

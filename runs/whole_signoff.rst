@@ -18,39 +18,39 @@ chain on the final netlist, SLVT share, utilization) all passed.
 Results
 -------
 
-=========== ======= ==============================================================
-Check       Verdict Figure or cause
-=========== ======= ==============================================================
-design      pass
-bench       open    ``test=backpressure,seed=2`` fails (the listed allocator fault)
-coverage    pass    lines 99.9%, branches 99.7%
-mutants     open    cannot run while that bench run fails
-gatesim     fail    the same run fails on the synthesized and the final netlist,
-                    from three random starts and from all ones; the other 22
-                    items pass
-size        pass    78,562 cells synthesized
-equiv, rtl  pass
-structure   fail    78 unread inputs not listed
-crossings   pass    68 crossings
-placement   pass    95,761 placed cells, utilization 53.9% with repair cells
-macros      pass
-grid        pass
-routing     pass    0 router violations
-power       pass    116.4 mW on the workload, 95.7 mW of it in the SRAMs (est.)
-ir          fail    VDD drops 4.45% (31.2 mV) at the east edge (448.8, 80.7),
-                    limit 3%
-drc         fail    no marker beyond the stock classes in 212 of 1,058 windows,
-                    so the pending row for DRC covered nothing
-lvs         pass
-slack       pass    setup +51.6 ps (func SS), hold +10.9 ps (func FF)
-electrical  pass
-clocks,     error   the timing audit had not finished after 60 minutes
+============= ======= ==============================================================
+Check         Verdict Figure or cause
+============= ======= ==============================================================
+design        pass
+bench         open    ``test=backpressure,seed=2`` fails (the listed allocator fault)
+coverage      pass    lines 99.9%, branches 99.7%
+mutants       open    cannot run while that bench run fails
+gatesim       fail    the same run fails on the synthesized and the final netlist,
+                      from three random starts and from all ones; the other 22
+                      items pass
+size          pass    78,562 cells synthesized
+equiv, rtl    pass
+structure     fail    78 unread inputs not listed
+crossings     pass    68 crossings
+placement     pass    95,761 placed cells, utilization 53.9% with repair cells
+macros        pass
+grid          pass
+routing       pass    0 router violations
+power         pass    116.4 mW on the workload, 95.7 mW of it in the SRAMs (est.)
+ir            fail    VDD drops 4.45% (31.2 mV) at the east edge (448.8, 80.7),
+                      limit 3%
+drc           fail    no marker beyond the stock classes in 212 of 1,058 windows,
+                      so the pending row for DRC covered nothing
+lvs           pass
+slack         pass    setup +51.6 ps (func SS), hold +10.9 ps (func FF)
+electrical    pass
+clocks,       error   the timing audit had not finished after 60 minutes
 sdc,
 constrained,
 exceptions
-goals       pass    1,000 and 1,000 beats per kcycle, descriptor latency 7
-record      error   no row in ``runs/signoff.csv`` yet
-=========== ======= ==============================================================
+goals         pass    1,000 and 1,000 beats per kcycle, descriptor latency 7
+record        error   no row in ``runs/signoff.csv`` yet
+============= ======= ==============================================================
 
 Causes and fixes
 ----------------
@@ -181,3 +181,41 @@ preference, the bank credit ``within_limit`` flag and a headroom value bit)
 and four in the control draw (16 of 20: the reset values of ``mem_wlast``
 and ``read_done``, and the block lists' ``summary_load`` and ``job_lane``).
 The bench of ``087f3bf`` did not yet hold the sharper tests merged after it.
+
+Surviving mutants
+-----------------
+
+The clean-clone CI of ``44d5020``, with the sharper tests merged, caught 28
+of 30 mutants and 17 of 20 in control logic. The five that survived, and
+what each changes:
+
+=============================================== ===========================================
+Mutant                                          What it changes
+=============================================== ===========================================
+``bm_bank_scheduler.sv:187``, the parity        The scheduler takes the oldest candidate,
+preference stuck at 0                           which the plan also allows. Only the read
+                                                order changes, and with it the 12-cycle
+                                                credit figures, which are printed, not
+                                                judged.
+``bm_bank_credit.sv:76``, ``within_limit``      Bank 8 alone cannot use a credit returned
+inverted                                        in the same cycle, and keeps going over a
+                                                lowered MEM_CREDITS. The bench loads one
+                                                bank group under a credit hold, and bank 8
+                                                is not in it. A test that spreads reads
+                                                over all banks under the hold is not
+                                                written.
+``bm_write_lane.sv:326``, reset value of        ``mem_wlast`` is high only during core
+``mem_wlast`` inverted                          reset, with ``mem_wvalid`` low and the
+                                                controller in reset. The interface gives
+                                                it a meaning only on a beat.
+``bm_staging.sv:107``, reset value of           The capture registers load the idle SRAM's
+``read_done`` inverted                          output once more, one cycle later, and the
+                                                first pop replaces it before any use.
+``bm_block_lists.sv:480``, ``start_move``       ``job_lane`` is read only during a
+stuck at 1                                      crossing job, and throughout one it equals
+                                                the job's own lane.
+=============================================== ===========================================
+
+These reasons come from reading the RTL and from runs of hand-mutated
+scratch copies, whose twelve bench logs matched the unmutated run's. They
+were not proved.
