@@ -402,6 +402,15 @@ and the fix of each change.
      - \-
      - \-
      - mixed window
+   * - ``c18cdce``
+     - Whole sign-off with ``--record``
+     - sign-off
+     - +97.0 ps (func SS, sign-off)
+     - +3.5 ps (func FF, sign-off)
+     - 0
+     - 0 beyond stock classes in 212 windows
+     - 79,273 synthesized
+     - whole sign-off (fourth run); SIGNOFF PASS
    * - ``44d5020``
      - CI on a clean clone
      - stitch, equivalence, early sign-off

@@ -182,6 +182,35 @@ and four in the control draw (16 of 20: the reset values of ``mem_wlast``
 and ``read_done``, and the block lists' ``summary_load`` and ``job_lane``).
 The bench of ``087f3bf`` did not yet hold the sharper tests merged after it.
 
+Fourth whole run
+----------------
+
+``signoff run signoff/tomatillo_bm.toml --record`` ran on ``c18cdce``, the
+same layout as the third run with the pending list emptied. It wrote the 22
+figures to ``runs/signoff.csv`` and ended after 6,706 s::
+
+   SIGNOFF PASS tomatillo_bm: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+=================================== ================ ================
+Figure                              ``087f3bf``      ``c18cdce``
+=================================== ================ ================
+Setup, func SS                      +97.0 ps         +97.0 ps
+Hold, func FF                       +3.5 ps          +3.5 ps
+IR drop, VDD and VSS                \-               1.01%, 1.14%
+DRC beyond stock rules              0                0 (85,994 stock markers)
+Synthesized cells                   79,273           79,273
+Power on the workload (est.)        118.8 mW         118.5 mW
+Same-bank egress, beats per kcycle  1,000            1,000
+=================================== ================ ================
+
+Not checked in this run: DRC covered 212 of the 1,058 windows, and the IR
+figures of the third run were not kept. The project's own checks did not run
+with it, because it called the sign-off command alone; they passed on the
+same layout in the third run. The testbench of this run is the one of
+``c18cdce``, before the mixed-traffic window and the last two mutant tests
+were merged; the clean-clone CI of ``44d5020`` ran the merged bench.
+
 Surviving mutants
 -----------------
 
