@@ -377,11 +377,13 @@ and the fix of each change.
    * - ``087f3bf``
      - Whole sign-off with the hold ECO
      - detailed route, fill, ECO, GDS and sign-off
-     - +97.0 ps (func SS, sign-off)
-     - +3.5 ps (func FF, sign-off)
+     - +66.3 ps placed, +57.0 ps routed, 0 (flow); +97.0 ps (func SS,
+       sign-off)
+     - +15.0 ps routed, +12.0 ps at FF alone after the ECO (flow); +3.5 ps
+       (func FF, sign-off)
      - 0
      - 0 beyond stock classes in 212 windows
-     - 79,273 synthesized, 94,311 routed
+     - 79,273 synthesized, 87,451 placed, 94,311 routed; SLVT 5.1%
      - whole sign-off (third run); only the record check failed
    * - ``fb07ceb``
      - Sharper tests for the surviving mutants
@@ -410,16 +412,27 @@ and the fix of each change.
      - 0
      - 0 beyond stock classes in 212 windows
      - 79,273 synthesized
-     - whole sign-off (fourth run); SIGNOFF PASS
+     - whole sign-off (fourth run); SIGNOFF PASS; IR drop 1.01% VDD, 1.14%
+       VSS; 118.5 mW; workload 1,000 and 1,000, latency 7
    * - ``44d5020``
      - CI on a clean clone
      - stitch, equivalence, early sign-off
-     - bench 12 of 12; coverage 99.6%, 99.4%; mutants 28 of 30, 17 of 20
+     - bench 12 of 12 (workload 1,000 and 1,000, latency 7); coverage
+       99.6%, 99.4%; mutants 28 of 30, 17 of 20; utilization 50.0%
      - \-
      - \-
      - \-
      - \-
      - README
+   * - ``74d6701``
+     - CI on a clean clone, before landing
+     - stitch, equivalence, early sign-off
+     - passed in 35 minutes; bench, coverage and mutants pass, equivalent
+     - \-
+     - \-
+     - \-
+     - \-
+     - closing commit message
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:

@@ -1,3 +1,4 @@
+# Hand-written bad layout for the floorplan check to refuse: an SRAM turned R180, ports on the wrong edges, the clock pin on M7, no M7 blockage, fewer than eight scan chains with one taking data from another clock domain, and rows inside an SRAM halo
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,3 +1,4 @@
+# Hand-written bad layout for the SLVT share check to refuse: four SLVT cells among ten
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

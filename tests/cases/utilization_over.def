@@ -1,3 +1,4 @@
+# Hand-written bad layout for the utilization check to refuse: cells over 55% of a small core
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
