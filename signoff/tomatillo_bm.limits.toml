@@ -112,3 +112,8 @@ min = 1000
 [[goal]]
 figure = "bench_descriptor_latency_cycles"
 max = 8
+
+# Outline at the starting utilization of 50%, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 103000
