@@ -228,3 +228,54 @@ fix.
        up (999 at seed 6).
      - ``workload`` (reads and writes on the same four banks, 1,000 beats
        per 1,000 cycles); reorder unit bench
+
+Scheduler review
+----------------
+
+The bank scheduler's rule against reads running ahead of a waiting oldest
+read was read against the requirements and the plan by a reviewer with no
+part in it, who worked the cases below through a cycle model of the memory
+as the plan gives it. The rule under review let any entry pass the oldest
+while fewer than 128 read beats were outstanding, and only the oldest issue
+above that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 28 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - Five 16-beat reads to bank A, then seven 16-beat reads to banks 1 to
+       7, at MEM_CREDITS 4. The fifth read to A waits for a credit while
+       the count is 64, so four younger 16-beat reads pass it. The memory
+       returns in command order, so they come back ahead of it and egress
+       stops for 64 cycles, although the count never reached 128.
+     - Only bursts of one or two beats may pass the oldest entry, so a pass
+       costs egress at most two beats. The count of outstanding beats was
+       then dropped: with it, the same-bank phase lost a beat at seeds 1,
+       6, 7 and 19 (998 or 999), without it at 6, 7 and 19, and the mixed
+       window read 1,000 at every seed either way.
+     - ``make rate-seeds`` (mixed window and drain at seeds 1 to 20); no
+       directed test of this case yet
+   * - S2
+     - minor
+     - Slots 0, 1 and 3 in a bank with no credit, slots 2 and 4 elsewhere.
+       Slots 2 and 4 pass, then slot 0 issues as the oldest, which is exempt
+       from the parity bound, and the count reaches plus 3 where the plan
+       said plus or minus 1.
+     - The plan states plus or minus 3 and that the bound against the write
+       buffer's 4 entries is not proved. The case was possible before the
+       rule too.
+     - The testbench's scoreboard (a lost beat); no directed test
+   * - S3
+     - minor
+     - The threshold of 128 beats was derived at MEM_CREDITS 4 alone. At 8
+       one bank can hold 128 beats, and at 0 no command is ever issued.
+     - The threshold is gone with S1's fix. A MEM_CREDITS of 0 stops the
+       memory channel, which the interface now states.
+     - None

@@ -354,7 +354,8 @@ Address         Name       Access Reset      Function
 0x0008          TIMEOUT    RW     256        Bits 15:0, INGRESS_TIMEOUT in
                                              cycles, 0 turns the timeout off
 0x000C          CREDITS    RW     4          Bits 3:0, MEM_CREDITS, commands per
-                                             bank. A change applies at once
+                                             bank. A change applies at once.
+                                             0 stops every command
 0x0010          RX         RO     0          Packets whose first beat arrived
 0x0014          ADMITTED   RO     0          Packets admitted
 0x0018          DROPLEN    RO     0          DROP_LENGTH

@@ -346,8 +346,18 @@ the 512-bit datapaths as logic only. The free engine computes exact free
 counts per lane before and after each merged write, which the plan's 4,000
 cells for the whole allocator did not cover. And about 12,000 of the
 flip-flops have no scan cell with a true output in the kit, so each takes an
-inverter. The window therefore stays at 16, the design is neither padded nor
-cut, and the planned size is the figure that is corrected here.
+inverter. The design is neither padded nor cut, and the planned size is the
+figure that is corrected here.
+
+The window is set to 8, the smallest accepted size, because it places the
+fewest cells and keeps full rate. The seed regression of the workload run
+(``make rate-seeds``, seeds 1 to 20) reads 1,000 ingress and 1,000 egress
+beats per 1,000 cycles in the mixed-traffic window and the drain at every
+seed with windows of 8, 16 and 32, and the three sizes give the same
+figures at every seed, in the same-bank phase too. With reads passing the
+oldest only in bursts of one or two beats (Back end), a deeper window finds
+no more reads worth issuing early. The run record of the bank scheduler
+window gives the figures.
 
 The period leaves about 1,000 ps for logic and wire after 35 ps of
 uncertainty, 5% OCV and the flip-flops' clock-to-output and setup, so about
@@ -470,12 +480,13 @@ stream.
 - ``bm_read_fifo`` is the read command FIFO of 512 entries in the two
   ``bm_sram_command`` (``u_sram0``, ``u_sram1``), which together hold two
   commands a word, with a one-command holding register on the push side.
-- ``bm_bank_scheduler`` holds a window of ``BANK_WINDOW`` (16) commands from
+- ``bm_bank_scheduler`` holds a window of ``BANK_WINDOW`` (8) commands from
   the FIFO head and issues, each cycle, one whose bank is eligible and
   whose reorder-buffer parity fits. Among those it takes the oldest that is
   the window's oldest entry or whose first beat continues the parity of the
-  returned stream, and otherwise the oldest. It frees the segment when the
-  read is issued.
+  returned stream, and otherwise the oldest. An entry other than the oldest
+  may be issued only if its burst has one or two beats (below). It frees the
+  segment when the read is issued.
 - ``bm_reorder`` holds 512 beats in eight ``bm_sram_reorder``
   (``u_sram_even0`` to ``u_sram_even3`` and ``u_sram_odd0`` to
   ``u_sram_odd3``), even slots in one half and odd slots in the other, writes
@@ -508,6 +519,35 @@ each that starts on an odd slot, and it issues any window entry but the
 oldest only while the count stays within plus or minus 2. Issued in dequeue
 order, the slots are contiguous and the count never leaves plus or minus 1.
 An egress read of a slot waits until that slot's beat is in the SRAM.
+
+Reads leave the window out of order only in short bursts. At full rate the
+return stream and egress both carry one beat a cycle, and the memory returns
+reads in the order of their commands. A younger read issued while the oldest
+waits for a credit in its bank therefore returns ahead of the oldest, and
+egress, which sends in slot order, stops for as many cycles as the younger
+read has beats, unless the stream would have been idle anyway. Only bursts
+of one or two beats may pass the oldest entry, so a pass costs egress at
+most two beats, and at most 14 in one wait of the oldest with a window of 8.
+Short bursts are the ones that keep four banks busy in a run of 64-byte
+packets, where a bank without a credit must be passed. Long bursts gain
+nothing by passing: with 16-beat reads piled on one bank, four 16-beat
+reads to other banks issued past the waiting oldest would stop egress for
+64 cycles.
+
+Before this limit, the mixed-traffic window of the workload run with a
+dequeue offered in every cycle read 982 to 987 egress beats per 1,000 cycles
+at three of 20 seeds, because reads issued past a waiting one stopped egress
+for up to 85 cycles. With it, every seed from 1 to 20 reads 1,000 there and
+in the drain.
+
+Issued in slot order, bursts tile the slots, so the parity count moves by
+one and back. Because the oldest entry is exempt from the parity bound, a
+wait of the oldest can still take the count to plus or minus 3: two
+one-beat bursts pass it at plus 1 and plus 2, and the oldest then issues at
+plus 3. This was possible before the limit too. A write buffer that
+overflowed would lose a returned beat, which the testbench's scoreboard
+reports, and no run has shown one, but the bound of 3 against the buffer's
+4 entries has not been proved.
 Each half writes the beat of the slot at its read pointer first, whether the
 beat arrives in that cycle or waits in the write buffer, and otherwise the
 lowest buffered entry, then the arriving beat. A beat that reaches its half

@@ -1,7 +1,7 @@
 // Back end: writes, dequeue, reads and egress
 
 module bm_backend #(
-  parameter int BANK_WINDOW = 16
+  parameter int BANK_WINDOW = 8
 ) (
   input  logic         clk,
   input  logic         rst,

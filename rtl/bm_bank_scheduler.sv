@@ -1,7 +1,7 @@
 // Bank scheduler
 
 module bm_bank_scheduler #(
-  parameter int BANK_WINDOW = 16
+  parameter int BANK_WINDOW = 8
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -40,12 +40,14 @@ module bm_bank_scheduler #(
   logic [32:0]  entry_cmd [W];
   logic [W-1:0] entry_odd;
   logic [W-1:0] entry_start_odd;
+  logic [W-1:0] entry_short;
   logic [W-1:0] grant;
   logic [W-1:0] grant_last;
 
   for (genvar index = 0; index < W; index++) begin : g_fields
     assign entry_odd[index] = !entry_cmd[index][9];
     assign entry_start_odd[index] = entry_cmd[index][0];
+    assign entry_short[index] = entry_cmd[index][12:10] == 3'd0;
   end
 
   // Clear the entry picked in the cycle before
@@ -166,6 +168,9 @@ module bm_bank_scheduler #(
   assign next_parity = picked_last ? picked_end_parity : return_parity;
 
   // Qualify each entry by bank credit, parity bound and age
+  // Only bursts of one or two beats may pass the oldest entry. The memory
+  // returns reads in command order, so every beat issued ahead of a waiting
+  // oldest entry can delay egress by a cycle.
   logic [W-1:0] oldest;
   logic [W-1:0] bank_ok;
   logic [W-1:0] fits;
@@ -183,7 +188,7 @@ module bm_bank_scheduler #(
                                       : |(entry_bank[row] & read_ok_fresh);
     assign fits[row] = entry_odd[row] ? (entry_start_odd[row] ? can_minus : can_plus) : can_even;
     assign continues[row] = entry_start_odd[row] == next_parity;
-    assign candidate[row] = free_room && live[row] && bank_ok[row] && (oldest[row] || fits[row]);
+    assign candidate[row] = free_room && live[row] && bank_ok[row] && (oldest[row] || (fits[row] && entry_short[row]));
     assign preferred[row] = candidate[row] && (oldest[row] || continues[row]);
   end
 

@@ -42,10 +42,10 @@ The scheduler's worst path at 16 and 32 entries is its own pick loop
    unit_slack: into u_backend.u_bank_scheduler 55.4 ps,
      u_backend.u_bank_credit.credit_return[12]$_SDFF_PP0_/QN -> u_backend.u_bank_scheduler.grant_last[12]$_SDFF_PP0_/D
 
-Decision
---------
+Decision at the first placement
+-------------------------------
 
-The window stays at 16. The window moves the placed total by -3.5% to +8.3%,
+The window stayed at 16. The window moves the placed total by -3.5% to +8.3%,
 close to the plan's -3% to +7%, and every size meets the period with the
 scheduler at least 55 ps clear. No size comes near 50,000 cells. The design
 places about 87,000 cells whatever the window, because it has 25,000
@@ -54,9 +54,47 @@ planned size is what needs correcting, not the window. Eight entries would
 save 3,000 cells with half the commands to pick from, and their effect on
 the sustained rate has not been simulated.
 
+Rate at 8, 16 and 32
+--------------------
+
+Once the scheduler let only bursts of one or two beats pass the oldest
+entry, with a further rule that stopped every pass from 128 outstanding
+read beats on, the workload run was simulated at each size over seeds 1 to
+20. Each bench was built from a copy
+of that RTL with the parameter's default changed (the committed sources
+untouched), without C++ optimisation to shorten the build, and run with
+``+test=workload +seed=N``.
+
+================================ ========== ========== ==========
+Figure, seeds 1 to 20            8          16         32
+================================ ========== ========== ==========
+Ingress, fill and mixed window   1,000 all  1,000 all  1,000 all
+Egress, mixed window and drain   1,000 all  1,000 all  1,000 all
+Same-bank phase, egress          999 at 1,  999 at 1,  999 at 1,
+                                 6, 7;      6, 7;      6, 7;
+                                 998 at 19  998 at 19  998 at 19
+================================ ========== ========== ==========
+
+The three sizes gave the same figures at every seed. The rule on
+outstanding beats was then dropped (see the design review, S1), and the
+window of 8 without it read 1,000 in the mixed window and the drain at
+every seed, and in the same-bank phase 999 at seeds 6 and 7 and 998 at
+seed 19. The
+same-bank phase, where four banks are busy in every cycle, is discussed in
+its own run record.
+
+Decision
+~~~~~~~~
+
+The window is set to 8. It places about 3,000 fewer cells than 16, and it
+keeps full rate in the mixed window and the drain at every seed, as 16 and
+32 do. Passing the oldest entry is now limited to short bursts, so the
+extra entries of a deeper window found nothing more to issue.
+
 Not checked
 -----------
 
-The sustained rate was not simulated at 8 or 32 entries. The figures rest on
-the fakeram views, which are typical-only, so slacks through SRAMs are
+The rate at 8 and 32 entries rests on the workload run alone, at 20 seeds;
+the other testbench runs were not repeated at those sizes. The figures rest
+on the fakeram views, which are typical-only, so slacks through SRAMs are
 estimates.
