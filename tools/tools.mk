@@ -15,4 +15,7 @@ REFERENCE = $(SYNTH_TOOL) ref
 
 # Simulation
 SIM_TOOL := poppy
+
+# Compiled unit testbenches, built with Verilator's options
+SIM_BUILD = $(SIM_TOOL) verilate
 EQUIVALENCE := tools/equivalence.sh
