@@ -9,6 +9,7 @@ include flow/config.mk
 include tools/tools.mk
 -include model/murphi/murphi.mk
 -include tb/tb.mk
+-include tb/unit/unit.mk
 -include checks/checks.mk
 
 BUILD := build/flow
@@ -199,6 +200,8 @@ ci:
 	$(MAKE) check-flow-fails
 	$(MAKE) xcheck scan-shift utilization
 	$(MAKE) checks-fail
+	$(MAKE) unit-fails
+	$(MAKE) unit
 
 clean-flow:
 	rm -rf $(BUILD)

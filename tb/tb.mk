@@ -10,7 +10,7 @@ TB_FILES := tb/bm_tb_pkg.sv tb/bm_memory_model.sv tb/bm_traffic_manager.sv tb/bm
 TB_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 TB_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: sim
+.PHONY: sim sim-top
 
 $(TB_BENCH): $(TB_RTL) $(TB_MODELS) $(TB_FILES) tb/tb.mk design.json
 	@echo "== testbench build"
@@ -22,8 +22,15 @@ $(TB_BENCH): $(TB_RTL) $(TB_MODELS) $(TB_FILES) tb/tb.mk design.json
 	  $(TB_MODELS) $(TB_RTL) $(TB_FILES) > $(TB_DIR)/build.log 2>&1 \
 	  || { grep -m 20 '%Error' $(TB_DIR)/build.log; exit 1; }
 
+# Run the top-level runs, then the unit testbenches, and fail if either fails
+sim:
+	@status=0; \
+	$(MAKE) --no-print-directory sim-top || status=1; \
+	$(MAKE) --no-print-directory unit || status=1; \
+	exit $$status
+
 # Run every run of design.json; a run passes only on a last line of BENCH PASS
-sim: $(TB_BENCH)
+sim-top: $(TB_BENCH)
 	@failed=0; total=0; \
 	for run in $(TB_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); \

@@ -1,0 +1,48 @@
+#!/bin/bash
+# Unit testbench run
+#
+# Usage: run_bench.sh TIMEOUT_S LOG_STEM NAME -- BENCH PLUSARGS...
+# Writes LOG_STEM.log and LOG_STEM.verdict and prints one verdict line. A run
+# passes only when the bench exits with 0, prints a PASS line and prints no
+# FAIL, %Error or %Fatal line.
+
+set -uo pipefail
+
+timeout_s=$1
+stem=$2
+name=$3
+shift 4
+
+log=$stem.log
+rm -f "$stem.verdict"
+
+# Run the bench with a time limit
+start=$(date +%s.%N)
+status=0
+timeout "$timeout_s" "$@" > "$log" 2>&1 || status=$?
+seconds=$(echo "$(date +%s.%N) - $start" | bc)
+
+# Judge the log
+reason=""
+if [ $status -eq 124 ]; then
+  reason="timed out after $timeout_s s"
+elif grep -q -E '(^|[^A-Za-z])FAIL([^A-Za-z]|$)|%Error|%Fatal' "$log"; then
+  reason=$(grep -m 1 -E '(^|[^A-Za-z])FAIL([^A-Za-z]|$)|%Error|%Fatal' "$log")
+elif [ $status -ne 0 ]; then
+  reason="exit status $status"
+elif ! grep -q -E '(^|[^A-Za-z])PASS([^A-Za-z]|$)' "$log"; then
+  reason="no PASS line"
+fi
+
+# Report the named tests of the bench, then the run
+tests=$(grep -E '^TEST .*(PASS|FAIL)' "$log" | sed 's/^/      /')
+if [ -z "$reason" ]; then
+  verdict=pass
+  line=$(printf '%-4s  %-42s %6.1f s' pass "$name" "$seconds")
+else
+  verdict=FAIL
+  line=$(printf '%-4s  %-42s %6.1f s  %s' FAIL "$name" "$seconds" "$reason")
+fi
+printf '%s\n%s' "$line" "${tests:+$tests
+}"
+echo "$verdict $name" > "$stem.verdict"

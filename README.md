@@ -98,9 +98,10 @@ the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, the layout through scan stitching, equivalence of its netlist with the RTL, the early sign-off, the floorplan and scan check, and the project's own checks, each also shown failing on a bad input |
+| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, the layout through scan stitching, equivalence of its netlist with the RTL, the early sign-off, the floorplan and scan check, the project's own checks and the unit testbenches, each check also shown failing on a bad input |
 | `make model` | The Murphi protocol models (outside CI) |
-| `make sim` | The twelve testbench runs in Verilator |
+| `make sim` | The twelve top-level testbench runs in Verilator, then `make unit` |
+| `make unit` | The unit testbenches of `tb/unit`, built by the simulator four at a time, with a verdict for each run and the time of the whole target |
 | `make signoff` | Every stage to GDS, then the whole sign-off and the project's own checks on the final netlist and layout |
 | `make views` | The hand-off views: GDS, LEF, SPEF, a timing model for each corner, the netlist and the SDC, in `build/flow/views` |
 | `make clock-report CLOCK_STAGE=route` | Insertion delay, spread and port registers against the mean arrival, from the routed layout |
