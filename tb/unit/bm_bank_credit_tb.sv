@@ -43,6 +43,20 @@ module bm_bank_credit_tb;
   int return_rate = 2;
   logic [15:0] credit_seen = '0;
   logic [3:0]  limit_seen = 4'd4;
+  logic [15:0] held = '0;
+  int          commands [16];
+
+  // Refuse a command to a bank whose outstanding count has reached MEM_CREDITS
+  task automatic take_check(input int bank, input string kind);
+    int outstanding;
+    outstanding = taken[bank] - returned[bank];
+    if (outstanding >= int'(limit_seen)) begin
+      $error("cycle %0d: %s to bank %0d with %0d outstanding and MEM_CREDITS %0d",
+             cycle, kind, bank, outstanding, limit_seen);
+      errors++;
+    end
+    commands[bank]++;
+  endtask
 
   always @(posedge clk) begin
     logic [15:0] read_ok;
@@ -87,6 +101,7 @@ module bm_bank_credit_tb;
 
       // Take the write and pick one read, as the scheduler does
       if (claim_grant) begin
+        take_check(int'(claim_bank), "write");
         taken[claim_bank]++;
         issued[claim_bank]++;
         writes++;
@@ -99,6 +114,7 @@ module bm_bank_credit_tb;
           int bank;
           bank = (start + step) % 16;
           if (pick == '0 && read_ok[bank]) begin
+            take_check(bank, "read");
             pick[bank] = 1'b1;
             taken[bank]++;
             issued[bank]++;
@@ -117,7 +133,7 @@ module bm_bank_credit_tb;
       limit_seen = cfg_credits;
       credit = '0;
       for (int bank = 0; bank < 16; bank++) begin
-        if (issued[bank] > credited[bank] && $urandom_range(return_rate - 1) == 0) begin
+        if (issued[bank] > credited[bank] && !held[bank] && $urandom_range(return_rate - 1) == 0) begin
           credit[bank] = 1'b1;
           credited[bank]++;
         end
@@ -129,34 +145,123 @@ module bm_bank_credit_tb;
     end
   end
 
+  // Run one test alone with +test=NAME
+  function automatic bit selected(string name);
+    string chosen;
+    if (!$value$plusargs("test=%s", chosen))
+      return 1'b1;
+    return chosen == name;
+  endfunction
+
+  // Check the commands that each bank took since a snapshot
+  task automatic expect_commands(input int snapshot [16], input logic [15:0] banks, input string when);
+    for (int bank = 0; bank < 16; bank++) begin
+      int count;
+      count = commands[bank] - snapshot[bank];
+      if (banks[bank] && count < 10) begin
+        $error("cycle %0d: bank %0d took %0d commands %s", cycle, bank, count, when);
+        errors++;
+      end
+      if (!banks[bank] && count != 0) begin
+        $error("cycle %0d: held bank %0d took %0d commands %s", cycle, bank, count, when);
+        errors++;
+      end
+    end
+  endtask
+
   initial begin
+    int snapshot [16];
+
     cfg_credits = 4'd4;
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst <= 1'b0;
 
-    $display("bank credit: four credits, reads and writes on all banks");
-    repeat (3000) @(posedge clk);
-
-    $display("bank credit: one credit, a read in every cycle");
-    @(negedge clk);
-    cfg_credits <= 4'd1;
-    pick_rate = 1;
-    repeat (3000) @(posedge clk);
-
-    $display("bank credit: credits lowered and raised under load");
-    for (int round = 0; round < 40; round++) begin
-      @(negedge clk);
-      cfg_credits <= 4'($urandom_range(6));
-      return_rate = 1 + $urandom_range(5);
-      repeat (100) @(posedge clk);
+    if (selected("four_credits")) begin
+      $display("bank credit: four credits, reads and writes on all banks");
+      repeat (3000) @(posedge clk);
     end
 
-    $display("bank credit: fifteen credits");
-    @(negedge clk);
-    cfg_credits <= 4'd15;
-    return_rate = 8;
-    repeat (3000) @(posedge clk);
+    if (selected("one_credit")) begin
+      $display("bank credit: one credit, a read in every cycle");
+      @(negedge clk);
+      cfg_credits <= 4'd1;
+      pick_rate = 1;
+      repeat (3000) @(posedge clk);
+    end
+
+    if (selected("lowered")) begin
+      $display("bank credit: credits lowered and raised under load");
+      for (int round = 0; round < 40; round++) begin
+        @(negedge clk);
+        cfg_credits <= 4'($urandom_range(6));
+        return_rate = 1 + $urandom_range(5);
+        repeat (100) @(posedge clk);
+      end
+    end
+
+    if (selected("fifteen")) begin
+      $display("bank credit: fifteen credits");
+      @(negedge clk);
+      cfg_credits <= 4'd15;
+      return_rate = 8;
+      repeat (3000) @(posedge clk);
+    end
+
+    // Withhold the credits of every bank while reads and writes go to all
+    // sixteen, then lower MEM_CREDITS before the release, so that each bank
+    // must wait until its count is below the new value
+    if (selected("credit_hold")) begin
+      $display("bank credit: every bank filled under a credit hold at four credits");
+      @(negedge clk);
+      cfg_credits <= 4'd4;
+      pick_rate = 1;
+      return_rate = 1;
+      repeat (100) @(posedge clk);
+      @(negedge clk);
+      held = '1;
+      repeat (200) @(posedge clk);
+      for (int bank = 0; bank < 16; bank++) begin
+        if (taken[bank] - returned[bank] != 4) begin
+          $error("bank %0d holds %0d commands under the hold, not 4", bank, taken[bank] - returned[bank]);
+          errors++;
+        end
+      end
+
+      $display("bank credit: MEM_CREDITS lowered to 1 during the hold, then every bank released");
+      @(negedge clk);
+      cfg_credits <= 4'd1;
+      snapshot = commands;
+      repeat (50) @(posedge clk);
+      expect_commands(snapshot, '0, "during the hold");
+      @(negedge clk);
+      held = '0;
+      return_rate = 3;
+      snapshot = commands;
+      repeat (600) @(posedge clk);
+      expect_commands(snapshot, '1, "after the release at one credit");
+
+      $display("bank credit: each bank released alone at four credits");
+      @(negedge clk);
+      held = '1;
+      cfg_credits <= 4'd4;
+      return_rate = 1;
+      repeat (100) @(posedge clk);
+      for (int bank = 0; bank < 16; bank++) begin
+        @(negedge clk);
+        snapshot = commands;
+        held[bank] = 1'b0;
+        repeat (40) @(posedge clk);
+        @(negedge clk);
+        held[bank] = 1'b1;
+        repeat (20) @(posedge clk);
+        expect_commands(snapshot, 16'd1 << bank, $sformatf("while bank %0d alone was released", bank));
+      end
+      @(negedge clk);
+      held = '0;
+      repeat (100) @(posedge clk);
+      $display("  every bank stopped at its limit under the hold and took commands again once released");
+    end
 
     $display("  %0d writes, %0d reads, %0d reads held for the three-credit case", writes, reads, conservative);
     if (errors != 0)
@@ -166,7 +271,7 @@ module bm_bank_credit_tb;
   end
 
   initial begin
-    #100000;
+    #200000;
     $fatal(1, "bm_bank_credit_tb: FAIL, watchdog");
   end
 

@@ -331,6 +331,78 @@ module bm_bank_scheduler_tb #(
     bank_frozen[0] = 1'b0;
     wait_issued(next_id, 300);
 
+    // Among the eligible entries the oldest that is the window's oldest entry
+    // or whose first beat continues the parity of the returned stream goes
+    // first, and only otherwise the oldest. The window's oldest entry is held
+    // on bank 0, and the two entries under test become eligible in one cycle
+    // because their banks return their credits together.
+    for (int parity = 0; parity < 2; parity++) begin
+      int older_slot;
+      int younger_slot;
+
+      if (parity == 0)
+        $display("bank scheduler: return stream continuing on an even slot, older entry on an odd one");
+      else
+        $display("bank scheduler: return stream continuing on an odd slot, older entry on an even one");
+      wait_issued(next_id, 300);
+
+      // Bring the parity count back to zero with one-beat bursts
+      while (balance != 0) begin
+        add_command(12, 1, balance > 0 ? 201 : 200);
+        wait_issued(next_id, 100);
+      end
+      for (int waited = 0; waited < 500 && outstanding.sum() != 0; waited++)
+        @(posedge clk);
+      @(negedge clk);
+      cfg_credits <= 4'd1;
+      repeat (20) @(posedge clk);
+
+      // Take the only credit of banks 0, 9 and 10 and keep it
+      bank_frozen[0] = 1'b1;
+      bank_frozen[9] = 1'b1;
+      bank_frozen[10] = 1'b1;
+      issued_before = issued;
+      add_command(0, 2, 100);
+      add_command(9, 2, 102);
+      add_command(10, 2, 104);
+      wait_issued(issued_before + 3, 100);
+
+      // Leave the window's oldest entry waiting, and set the return parity
+      add_command(0, 2, 106);
+      add_command(11, 2, 120 + parity);
+      wait_issued(issued_before + 4, 100);
+
+      // Load the older entry on the other parity, then the younger one
+      older_slot = 131 - parity;
+      younger_slot = 140 + parity;
+      add_command(9, 2, older_slot);
+      add_command(10, 2, younger_slot);
+      repeat (20) @(posedge clk);
+      if (issued != issued_before + 4) begin
+        $error("a read passed a bank without credit");
+        errors++;
+      end
+
+      // Return both credits in one cycle
+      issue_tags.delete();
+      bank_frozen[9] = 1'b0;
+      bank_frozen[10] = 1'b0;
+      repeat (30) @(posedge clk);
+      $display("  issued slot %0d, then slot %0d", issue_tags.size() > 0 ? issue_tags[0] : -1,
+               issue_tags.size() > 1 ? issue_tags[1] : -1);
+      if (issue_tags.size() != 2 || issue_tags[0] != younger_slot || issue_tags[1] != older_slot) begin
+        $error("slot %0d, which continues the return parity, did not go ahead of the older slot %0d",
+               younger_slot, older_slot);
+        errors++;
+      end
+
+      // Release the window's oldest entry
+      bank_frozen[0] = 1'b0;
+      wait_issued(next_id, 300);
+      @(negedge clk);
+      cfg_credits <= 4'd4;
+    end
+
     $display("bank scheduler: preference for the parity of the return stream");
     repeat (20) @(posedge clk);
     add_command(11, 1, 13);
