@@ -67,6 +67,7 @@ module bm_allocator_tb;
 
   // Stimulus of the traffic loop
   int            want_pool;
+  int            want_pool_b = -1;
   bit            want_two;
   bit            second_pending;
   int            second_pool;
@@ -204,15 +205,27 @@ module bm_allocator_tb;
       second_pending = 1'b0;
       allocs_sent++;
     end else if (want_pool >= 0) begin
-      if (want_two ? pool_free_two[want_pool] : pool_free_one[want_pool]) begin
+      int pool_b;
+      bit room;
+
+      // A second segment of another pool needs one free segment in each
+      pool_b = (want_pool_b >= 0) ? want_pool_b : want_pool;
+      if (!want_two) begin
+        room = pool_free_one[want_pool];
+      end else if (pool_b == want_pool) begin
+        room = pool_free_two[want_pool];
+      end else begin
+        room = pool_free_one[want_pool] && pool_free_one[pool_b];
+      end
+      if (room) begin
         reserve_valid  = 1'b1;
         reserve_pool_a = 2'(want_pool);
         reserve_two    = want_two;
-        reserve_pool_b = 2'(want_pool);
+        reserve_pool_b = 2'(pool_b);
         alloc_valid    = 1'b1;
         alloc_pool     = 2'(want_pool);
         second_pending = want_two;
-        second_pool    = want_pool;
+        second_pool    = pool_b;
         allocs_sent++;
       end else begin
         alloc_stalls++;
@@ -1050,7 +1063,18 @@ module bm_allocator_tb;
   // Offer one packet's reservation in this cycle, as admission would, and
   // count it as refused when the pool cannot cover it
   task automatic offer(input int pool, input bit two, inout int refused);
-    if (two ? pool_free_two[pool] : pool_free_one[pool]) begin
+    int pool_b;
+    bit room;
+
+    pool_b = (want_pool_b >= 0) ? want_pool_b : pool;
+    if (!two) begin
+      room = pool_free_one[pool];
+    end else if (pool_b == pool) begin
+      room = pool_free_two[pool];
+    end else begin
+      room = pool_free_one[pool] && pool_free_one[pool_b];
+    end
+    if (room) begin
       want_pool = pool;
       want_two  = two;
     end else begin
@@ -1367,9 +1391,308 @@ module bm_allocator_tb;
     report("fetch_free", errors_before);
   endtask
 
+  // Refill delay D of one pool: from the cycle in which a slot asks for a
+  // block to the cycle before its fetch is issued, or to the claim of a free
+  // block, which needs no fetch. The monitor also notes what held the refill.
+  // The block engine's steps from UNLINK_CAPTURE on belong to an unlink
+  localparam int UNLINK_STEP = 10;
+
+  bit          refill_watch;
+  int          refill_pool;
+  int          refill_asked;
+  int          refill_claimed;
+  bit          refill_unlink;
+  logic [3:0]  refill_lower;
+  int          refill_fetch_waits;
+  int          refill_count;
+  int          refill_worst;
+  string       refill_worst_note;
+
+  task automatic refill_done(input int delay);
+    refill_count++;
+    if (delay > refill_worst) begin
+      refill_worst = delay;
+      refill_worst_note = $sformatf("claim after %0d, %0d cycles of fetches held by bitmap writes, lower pools asking %b, %s",
+                                    refill_claimed - refill_asked, refill_fetch_waits, refill_lower,
+                                    refill_unlink ? "a list unlink" : "no unlink");
+    end
+    refill_asked   = -1;
+    refill_claimed = -1;
+  endtask
+
+  always @(negedge clk) begin
+    if (rst || !refill_watch) begin
+      refill_asked   = -1;
+      refill_claimed = -1;
+    end else begin
+      if (refill_asked >= 0) begin
+        refill_lower |= dut.need_pop & ((4'b0001 << refill_pool) - 4'b0001);
+        if (int'(dut.u_block_lists.step) >= UNLINK_STEP)
+          refill_unlink = 1'b1;
+        if (dut.fetch_valid && !dut.fetch_issue)
+          refill_fetch_waits++;
+      end
+      if (refill_claimed >= 0) begin
+        if (dut.fetch_issue && dut.fetch_pool == 2'(refill_pool)) begin
+          refill_done(cycle - refill_asked - 1);
+        end
+      end else if (refill_asked >= 0 && !dut.need_pop[refill_pool]) begin
+        refill_asked = -1;
+      end else if (refill_asked >= 0 && dut.claim_fetch[refill_pool]) begin
+        refill_claimed = cycle;
+      end else if (refill_asked >= 0 && dut.claim_free[refill_pool]) begin
+        refill_claimed = cycle;
+        refill_done(cycle - refill_asked);
+      end else if (refill_asked < 0 && dut.need_pop[refill_pool]) begin
+        refill_asked       = cycle;
+        refill_unlink      = int'(dut.u_block_lists.step) >= UNLINK_STEP;
+        refill_lower       = dut.need_pop & ((4'b0001 << refill_pool) - 4'b0001);
+        refill_fetch_waits = 0;
+      end
+    end
+  end
+
+  // Free segments in a pool's current slot
+  function automatic int current_free(input int pool);
+    case (pool)
+      0:       return 64 - $countones(dut.g_pool[0].u_pool.bitmap[dut.g_pool[0].u_pool.current]);
+      1:       return 32 - $countones(dut.g_pool[1].u_pool.bitmap[dut.g_pool[1].u_pool.current]);
+      2:       return 8 - $countones(dut.g_pool[2].u_pool.bitmap[dut.g_pool[2].u_pool.current]);
+      default: return 4 - $countones(dut.g_pool[3].u_pool.bitmap[dut.g_pool[3].u_pool.current]);
+    endcase
+  endfunction
+
+  // Refill bound of pools 1 and 3 when the lower pools change block beside
+  // them, a middle unlink starts and fetches meet bitmap writes. Packets come
+  // at one beat a cycle. The target pool's packets come at its fastest on
+  // listed blocks that hold exactly REUSE_THRESHOLD free segments, and every
+  // pool is left one segment in its current block. A burst of lower pool
+  // packets, some of two pools at once, comes just before or after the
+  // target's block change. The burst, the release of a middle pool 2 block
+  // and a stream of frees to full blocks in the macros of the list heads are
+  // swept.
+  task automatic test_refill_bound();
+    int    errors_before;
+    int    limits [4] = '{10, 9, 17, 15};
+    int    measured [4] = '{0, 9, 0, 9};
+    int    worst [4];
+    int    refused_total [4];
+    int    trials [4];
+    string worst_case [4];
+
+    errors_before = errors;
+    $display("TEST refill_bound: pools 1 and 3 refill beside lower pool block changes, a middle unlink and bitmap writes");
+    for (int target = 1; target < 4; target += 2) begin
+      worst[target] = 0;
+      refused_total[target] = 0;
+      trials[target] = 0;
+      for (int writes = 0; writes < 4; writes++) begin
+        for (int burst_at = 0; burst_at < 2; burst_at++) begin
+          for (int order = 0; order < ((target == 1) ? 2 : 5); order++) begin
+            for (int unlink_at = -20; unlink_at <= 4; unlink_at++) begin
+              int          refused;
+              int          middle;
+              int          busy_until;
+              int          packet;
+              int          burst_pool_a [$];
+              int          burst_pool_b [$];
+              int          burst_beats [$];
+              logic [17:0] middle_rest [$];
+              logic [17:0] word_frees [$];
+
+              reset_dut();
+              refill_watch = 1'b0;
+              while (!init_done) begin
+                step();
+              end
+
+              // List pool 0 blocks with 16 free, pool 1 blocks with 8 and pool 3 blocks with 1
+              allocate(0, 64 * 7);
+              allocate(1, 32 * 12);
+              allocate(3, 4 * 20);
+              for (int block = 0; block < 5; block++) begin
+                for (int index = 0; index < 16; index++) begin
+                  queue_free_of(log_segment[0][64 * block + index], 0);
+                end
+              end
+              for (int block = 0; block < 10; block++) begin
+                for (int index = 0; index < 8; index++) begin
+                  queue_free_of(log_segment[1][32 * block + index], 1);
+                end
+              end
+              for (int block = 0; block < 18; block++) begin
+                queue_free_of(log_segment[3][4 * block], 3);
+              end
+
+              // List six pool 2 blocks with two free each, and keep the other
+              // six segments of the fifth to release it from the list's middle
+              allocate(2, 8 * 60);
+              for (int block = 0; block < 6; block++) begin
+                queue_free_of(log_segment[2][8 * block], 2);
+                queue_free_of(log_segment[2][8 * block + 1], 2);
+              end
+              for (int index = 2; index < 8; index++) begin
+                middle_rest.push_back(log_segment[2][32 + index]);
+              end
+              middle = int'(log_segment[2][32][17:6]);
+              while (free_queue.size() > 0) begin
+                step();
+              end
+              idle(120);
+
+              // Run out the fresh blocks in the slots, so that every slot holds a listed block
+              allocate(0, 128);
+              allocate(1, 64);
+              allocate(2, 16);
+              allocate(3, 12);
+              idle(20);
+
+              // Leave every pool one segment in its current block
+              for (int pool = 0; pool < 4; pool++) begin
+                for (int guard = 0; guard < 80 && current_free(pool) > 1; guard++) begin
+                  allocate(pool, 1);
+                end
+              end
+              idle(20);
+              if (!dut.u_block_lists.list_valid[2] || dut.u_block_lists.head[2] == 12'(middle)
+                  || dut.u_block_lists.tail[2] == 12'(middle)) begin
+                fail($sformatf("pool 2 block %0d is not in the middle of its list", middle));
+              end
+
+              // One free to each full pool 2 block in the bitmap macros of the
+              // list heads that the pools fetch next. Each block stays full.
+              for (int block = 6; block < 58; block++) begin
+                logic [11:0] full_block;
+                full_block = log_segment[2][8 * block][17:6];
+                for (int pool = 0; pool <= target; pool++) begin
+                  if (dut.u_block_lists.head[pool][1:0] == full_block[1:0] && word_frees.size() < 30) begin
+                    word_frees.push_back(log_segment[2][8 * block + 7]);
+                    break;
+                  end
+                end
+              end
+
+              // Lower burst: pools, second pool or -1, and beats of each packet
+              case ((target == 1) ? order : order + 2)
+                0: begin
+                  burst_pool_a = '{0};      burst_pool_b = '{-1};     burst_beats = '{1};
+                end
+                1: begin
+                  burst_pool_a = '{0};      burst_pool_b = '{-1};     burst_beats = '{1};
+                end
+                2: begin
+                  burst_pool_a = '{1};      burst_pool_b = '{0};      burst_beats = '{3};
+                end
+                3: begin
+                  burst_pool_a = '{2, 1};   burst_pool_b = '{0, -1};  burst_beats = '{9, 2};
+                end
+                4: begin
+                  burst_pool_a = '{2, 1};   burst_pool_b = '{-1, 0};  burst_beats = '{8, 3};
+                end
+                5: begin
+                  burst_pool_a = '{2, 0};   burst_pool_b = '{1, -1};  burst_beats = '{10, 1};
+                end
+                default: begin
+                  burst_pool_a = '{1, 0};   burst_pool_b = '{-1, -1}; burst_beats = '{2, 1};
+                end
+              endcase
+
+              // Packets at one beat a cycle. The target's first packet takes a
+              // second segment of a lower pool in orders 1 of pool 1 (pool 0,
+              // three beats) and 2 of pool 3 (pool 2, 24 beats).
+              refill_pool  = target;
+              refill_count = 0;
+              refill_worst = 0;
+              refill_watch = 1'b1;
+              refused      = 0;
+              packet       = 0;
+              busy_until   = 0;
+              for (int beat = -24; beat < 100; beat++) begin
+                if (beat == unlink_at) begin
+                  foreach (middle_rest[index]) begin
+                    queue_free_of(middle_rest[index], 2);
+                  end
+                end
+                if (writes > 0 && beat >= 6 * writes - 18 && word_frees.size() > 0) begin
+                  queue_free_of(word_frees.pop_front(), 2);
+                end
+                if (beat < 0 || beat < busy_until) begin
+                  step();
+                end else if (packet == burst_at && burst_beats.size() > 0) begin
+                  busy_until  = beat + burst_beats.pop_front();
+                  want_pool   = burst_pool_a.pop_front();
+                  want_pool_b = burst_pool_b.pop_front();
+                  want_two    = want_pool_b >= 0;
+                  step();
+                  want_pool   = -1;
+                  want_pool_b = -1;
+                  want_two    = 1'b0;
+                end else begin
+                  bit two;
+                  int pool_b;
+
+                  if (target == 1) begin
+                    two    = packet == 0 && order == 1;
+                    pool_b = two ? 0 : 1;
+                    busy_until = beat + (two ? 3 : 2);
+                  end else if (packet == 0 && order == 2) begin
+                    two    = 1'b1;
+                    pool_b = 2;
+                    busy_until = beat + 24;
+                  end else begin
+                    two    = packet % 2 == 1;
+                    pool_b = 3;
+                    busy_until = beat + (two ? 25 : 11);
+                  end
+                  packet++;
+                  if (dut.u_block_lists.list_valid[target]) begin
+                    want_pool_b = pool_b;
+                    offer(target, two, refused);
+                    want_pool_b = -1;
+                  end else begin
+                    step();
+                  end
+                end
+              end
+              refill_watch = 1'b0;
+              idle(40);
+              trials[target]++;
+              refused_total[target] += refused;
+              if (refill_worst > worst[target]) begin
+                worst[target] = refill_worst;
+                worst_case[target] = $sformatf("bitmap writes from beat %0d, burst after %0d packets, order %0d, release at %0d: %s",
+                                               (writes > 0) ? 6 * writes - 18 : 999, burst_at, order, unlink_at, refill_worst_note);
+              end
+            end
+          end
+        end
+      end
+      $display("  refill_bound: pool %0d, largest D %0d in %0d cases against the plan's %0d, %0d reservations refused",
+               target, worst[target], trials[target], limits[target], refused_total[target]);
+      $display("  refill_bound: pool %0d worst case: %s", target, worst_case[target]);
+      if (refused_total[target] != 0) begin
+        fail($sformatf("pool %0d refused %0d reservations while its list held free segments",
+                       target, refused_total[target]));
+      end
+      if (worst[target] > measured[target]) begin
+        fail($sformatf("pool %0d refill took D = %0d, beyond the %0d measured before", target,
+                       worst[target], measured[target]));
+      end
+    end
+    report("refill_bound", errors_before);
+  endtask
+
+  // Run one test alone with +test=NAME
+  function automatic bit selected(string name);
+    string chosen;
+    if (!$value$plusargs("test=%s", chosen))
+      return 1'b1;
+    return chosen == name;
+  endfunction
+
   // Watchdog
   initial begin
-    #50ms;
+    #200ms;
     $display("BENCH FAIL: watchdog");
     $fatal(1, "watchdog");
   end
@@ -1387,20 +1710,21 @@ module bm_allocator_tb;
     alloc_valid     = 1'b0;
     free_valid      = 1'b0;
 
-    test_sequential();
-    test_same_cycle();
-    test_one_word();
-    test_list_head();
-    test_merged_threshold();
-    test_drain();
-    test_exhaust();
-    test_repeat();
-    test_random();
-    test_reset();
-    test_listed_rate();
-    test_full_next();
-    test_list_unlink();
-    test_fetch_free();
+    if (selected("sequential")) test_sequential();
+    if (selected("same_cycle")) test_same_cycle();
+    if (selected("one_word")) test_one_word();
+    if (selected("list_head")) test_list_head();
+    if (selected("merged_threshold")) test_merged_threshold();
+    if (selected("drain")) test_drain();
+    if (selected("exhaust")) test_exhaust();
+    if (selected("repeat")) test_repeat();
+    if (selected("random")) test_random();
+    if (selected("reset")) test_reset();
+    if (selected("listed_rate")) test_listed_rate();
+    if (selected("full_next")) test_full_next();
+    if (selected("list_unlink")) test_list_unlink();
+    if (selected("fetch_free")) test_fetch_free();
+    if (selected("refill_bound")) test_refill_bound();
 
     if (errors == 0) begin
       $display("BENCH PASS after %0d cycles", cycle);
