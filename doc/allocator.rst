@@ -183,7 +183,10 @@ Pool   D, crossings and frees    D, with every lower pool waiting  Largest D
 
 Pools 1 and 3 can miss the bound by up to 3 and 5 cycles when lower pools
 change block within a few cycles of them, during the longest job, with
-fetches that meet writes. No run covers that case.
+fetches that meet writes. The allocator unit testbench's ``refill_bound``
+test builds that case with packets at one beat a cycle in 1,400
+arrangements, and measures a largest ``D`` of 9 for both pools, with no
+reservation refused and no allocation late (``make unit`` on ``d1891a7``).
 
 Rates
 -----
