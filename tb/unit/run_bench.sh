@@ -1,13 +1,9 @@
 #!/bin/bash
 # Unit testbench run
-#
-# Usage: run_bench.sh TIMEOUT_S LOG_STEM NAME -- BENCH PLUSARGS...
-# Writes LOG_STEM.log and LOG_STEM.verdict and prints one verdict line. A run
-# passes only when the bench exits with 0, prints a PASS line and prints no
-# FAIL, %Error or %Fatal line.
 
 set -uo pipefail
 
+# Take the time limit, the log stem and the name, then the bench after --
 timeout_s=$1
 stem=$2
 name=$3
@@ -22,7 +18,8 @@ status=0
 timeout "$timeout_s" "$@" > "$log" 2>&1 || status=$?
 seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
-# Judge the log
+# Judge the log: a pass needs exit status 0, a PASS line and no FAIL, %Error
+# or %Fatal line
 reason=""
 if [ $status -eq 124 ]; then
   reason="timed out after $timeout_s s"
