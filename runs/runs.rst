@@ -433,6 +433,17 @@ and the fix of each change.
      - \-
      - \-
      - closing commit message
+   * - ``d1891a7``
+     - Unit testbenches under ``make unit``, with the credit hold, parity
+       preference and refill bound tests
+     - unit testbenches
+     - 29 of 30 runs pass, ``ack_margin`` fails; refill D 9 for pools 1
+       and 3
+     - \-
+     - \-
+     - \-
+     - \-
+     - unit benches
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
