@@ -13,10 +13,11 @@ log=$stem.log
 rm -f "$stem.verdict"
 
 # Run the bench with a time limit
-start=$(date +%s.%N)
+start=$(date +%s%N)
 status=0
 timeout "$timeout_s" "$@" > "$log" 2>&1 || status=$?
-seconds=$(echo "$(date +%s.%N) - $start" | bc)
+milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
+seconds=$(printf '%d.%d' $((milliseconds / 1000)) $(((milliseconds % 1000) / 100)))
 
 # Judge the log: a pass needs exit status 0, a PASS line and no FAIL, %Error
 # or %Fatal line
