@@ -125,9 +125,19 @@ free segments, and no allocation was late. With every pop one cycle slower
 in a scratch copy of the block engine, the test fails with ``D`` of 10 and
 11 and still refuses nothing.
 
-Not run
--------
+The whole simulation target
+---------------------------
 
-``make sim`` was started on ``4d7eb4f``, and its top-level build had not
-finished when this record was written. The sign-off's mutant run was not
-repeated.
+``make sim`` was started on the changes that became ``4d7eb4f`` and reached
+its unit runs with the benches of ``9cba689``. The top-level runs all pass,
+and the target then fails on the ``ack_margin`` miss alone::
+
+   testbench: 0 of 12 runs failed, 28.1 s in all
+   unit: 1 of 30 runs failed, 35 s in all
+
+It took 1,467 s in all, nearly all of it the top-level build, which the
+change to ``tb/tb.mk`` forced and which ran beside other jobs on the loaded
+machine.
+
+Not run: the sign-off's mutant run was not repeated, and ``make ci`` was
+not run.
