@@ -53,6 +53,12 @@ Bench                                  Runs   Verdict
 The ack_margin miss
 -------------------
 
+``make unit`` lists this run in ``UNIT_LISTED_MISSES``. It still runs every
+time and is printed as ``MISS ... (listed)``, and the target fails if it
+ever passes, so that the list stays true. The delay of 3 ns lies beyond the
+bound that the crossing is signed off to, so the run is kept as a margin
+test and the slave is not changed for it.
+
 The ``ack_margin`` run delays the acknowledge from the core by 3 ns, beyond
 the constraints' bound of one core period on the crossing. It fails in the
 fabric reset trials::

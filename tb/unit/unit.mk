@@ -115,6 +115,12 @@ $(foreach run,$(UNIT_ALL_RUNS),$(eval $(call unit_run,$(run))))
 
 .PHONY: unit unit-fails
 
+# Runs that fail and stay in as listed misses (signoff/pending, key unit).
+# ack_margin delays the core's acknowledge by 3 ns, past the crossing's
+# bound of one core period that sign-off holds the layout to. A listed run
+# that passes fails the target, so that the list is kept true.
+UNIT_LISTED_MISSES := bm_ahb_slave_tb/ack_margin
+
 # Build and run every bench, UNIT_THREADS at a time, then list the misses.
 # A run without a verdict file did not build or did not finish.
 unit:
@@ -123,15 +129,21 @@ unit:
 	rm -f $(foreach run,$(UNIT_RUNS),$(call unit_verdict,$(run))); \
 	$(MAKE) --no-print-directory -k -j $(UNIT_THREADS) $(foreach run,$(UNIT_RUNS),$(call unit_verdict,$(run))) \
 	  2>&1 | grep --line-buffered -v -E '^make(\[[0-9]+\])?: (\*\*\*|Target)' || true; \
-	failed=0; \
+	failed=0; listed=0; \
 	for run in $(foreach run,$(UNIT_RUNS),$(call unit_build_of,$(run))/$(call unit_name_of,$(run))); do \
 	  if [ ! -f $(UNIT_DIR)/$$run.verdict ]; then \
 	    echo "FAIL  $$run: no verdict, the bench did not build or run"; failed=$$((failed + 1)); \
+	  elif echo " $(UNIT_LISTED_MISSES) " | grep -q " $$run "; then \
+	    if grep -q '^pass ' $(UNIT_DIR)/$$run.verdict; then \
+	      echo "FAIL  $$run passes but is listed as a miss"; failed=$$((failed + 1)); \
+	    else \
+	      echo "MISS  $$(cut -d' ' -f2- $(UNIT_DIR)/$$run.verdict) (listed)"; listed=$$((listed + 1)); \
+	    fi; \
 	  elif ! grep -q '^pass ' $(UNIT_DIR)/$$run.verdict; then \
 	    echo "FAIL  $$(cut -d' ' -f2- $(UNIT_DIR)/$$run.verdict)"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	echo "unit: $$failed of $(words $(UNIT_RUNS)) runs failed, $$(( $$(date +%s) - start )) s in all"; \
+	echo "unit: $$failed of $(words $(UNIT_RUNS)) runs failed, $$listed listed misses, $$(( $$(date +%s) - start )) s in all"; \
 	[ $$failed -eq 0 ]
 
 # The runner must refuse a bench without a PASS line and one that does not build
