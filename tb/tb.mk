@@ -43,3 +43,4 @@ sim: $(TB_BENCH)
 	done; \
 	printf 'testbench: %d of %d runs failed, %.1f s in all\n' $$failed $(words $(TB_RUNS)) $$total; \
 	[ $$failed -eq 0 ]
+include tb/rate.mk

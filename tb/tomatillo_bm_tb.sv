@@ -741,6 +741,9 @@ module tomatillo_bm_tb;
     wait_quiet(40000, "shared banks");
     check_counters();
 
+    // Give each phase's rate apart for the seed regression
+    $display("rate: mixed ingress %0d egress %0d, drain ingress %0d egress %0d, same-bank ingress %0d egress %0d",
+             in_mixed, out_mixed, in_fill, out_drain, in_same, out_same);
     $display("FIGURE ingress_beats_per_kcycle %0d", (in_mixed < in_fill) ? in_mixed : in_fill);
     $display("FIGURE egress_beats_per_kcycle %0d", (out_mixed < out_drain) ? out_mixed : out_drain);
     $display("FIGURE same_bank_ingress_beats_per_kcycle %0d", in_same);
