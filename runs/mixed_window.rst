@@ -54,3 +54,30 @@ oldest read costs an egress beat. A fix would bound how far reads may run
 ahead of the oldest unissued read while the return stream is full, in the
 scheduler, and needs layout and sign-off again. The testbench judges the
 figure only at seed 1, as the sign-off limit does.
+
+Seed regression
+---------------
+
+``make rate-seeds`` runs the workload at the seeds of
+``tests/cases/rate_seeds.txt`` (1 to 20), four at a time, and fails when any
+seed reads below 1,000 ingress or egress beats per 1,000 cycles in the mixed
+window or the queue 0 drain, or when a run crashes, times out, fails another
+check or prints no rate line. The same-bank figures are listed and not
+judged. ``BENCH=path`` runs another bench binary, and ``BANK_WINDOW=N``
+builds one in ``build/tb_window_N`` from a copy of the RTL with that window
+default. ``make rate-seeds-fails`` checks that a stand-in bench with a planted
+miss at eight seeds is refused for each of them.
+
+On ``7275d2e`` (the RTL of main at ``7eea199``), 28 s on 4 jobs, the target
+fails on the three seeds of the stall above::
+
+   seed  mixed in  mixed out  drain in  drain out  same in  same out  verdict
+      2      1000        982      1000       1000     1000      1000  FAIL: mixed egress 982
+      5      1000        985      1000       1000     1000      1000  FAIL: mixed egress 985
+      7      1000       1000      1000       1000     1000       999  pass (same-bank below full rate, listed)
+     16      1000        987      1000       1000     1000      1000  FAIL: mixed egress 987
+   rate-seeds: 3 of 20 seeds failed (2 5 16); same-bank below full rate, not judged, at seeds 7
+
+The other 16 seeds read 1,000 in every column. The drain reads 1,000 ingress
+and egress beats at every seed. The target was not run with ``BANK_WINDOW``
+set, so the window sizes of 8 and 32 remain unsimulated.

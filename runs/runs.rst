@@ -433,6 +433,16 @@ and the fix of each change.
      - \-
      - \-
      - closing commit message
+   * - ``7275d2e``
+     - ``make rate-seeds``, workload at seeds 1 to 20
+     - testbench
+     - fails at seeds 2, 5 and 16 (mixed egress 982, 985, 987); drain 1,000
+       at every seed; same-bank egress 999 at seed 7, not judged
+     - \-
+     - \-
+     - \-
+     - \-
+     - mixed window
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
