@@ -89,11 +89,11 @@ $(eval $(call stage,stitch,$(call stage_db,global),flow/checks.tcl,$(SCAN_CHAINS
 $(eval $(call stage,detail,$(call stage_db,stitch),flow/checks.tcl flow/density.tcl,))
 $(eval $(call stage,cts,$(call stage_db,detail),flow/chain_order.tcl flow/checks.tcl flow/density.tcl scripts/clock_report.tcl,\
   $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_BUFFER) $(HOLD_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN)))
-$(eval $(call stage,route,$(call stage_db,cts),flow/checks.tcl flow/route_count.tcl scripts/clock_report.tcl $(RCX_RULES),\
+$(eval $(call stage,route,$(call stage_db,cts),flow/checks.tcl flow/extracted.tcl flow/route_count.tcl scripts/clock_report.tcl $(RCX_RULES),\
   $(ROUTE_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) $(FILL_CELLS) $(HOLD_CELLS) $(SETUP_MARGIN)))
-$(eval $(call stage,eco,$(call stage_db,route),flow/checks.tcl flow/route_count.tcl $(RCX_RULES),\
+$(eval $(call stage,eco,$(call stage_db,route),flow/checks.tcl flow/extracted.tcl flow/route_count.tcl $(RCX_RULES),\
   $(ECO_HOLD_MARGIN) $(HOLD_CELLS) $(FILL_CELLS)))
-$(eval $(call stage,final,$(call stage_db,eco),flow/checks.tcl,$(FILL_CELLS) $(TAP_CELL)))
+$(eval $(call stage,final,$(call stage_db,eco),flow/checks.tcl flow/extracted.tcl $(RCX_RULES),$(FILL_CELLS) $(TAP_CELL)))
 
 floorplan: $(call stage_db,grid)
 ci-flow: $(call stage_db,stitch)

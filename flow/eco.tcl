@@ -5,16 +5,12 @@ set out $::env(STAGE_DIR)
 set fast_corner_alone 1
 set ::clock_tree_built 1
 source flow/open.tcl
+source flow/extracted.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Time hold at FF alone on extracted wires, as sign-off does. The port budgets
-# count from the mean clock arrival, so the constraints are read again once
-# the wires are known. Timed with both corners in one session, the routed
-# block read up to 20 ps better on input ports than sign-off did.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+# Time hold at FF alone on extracted wires, as sign-off does
+time_extracted $out/$design.spef
 with_output_to_variable slack { report_worst_slack -min -digits 1 }
 puts "eco: before the ECO, [string trim $slack] ps at FF"
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/hold_before.rpt
@@ -72,9 +68,7 @@ source flow/checks.tcl
 write_db $out/$design.odb
 
 # Hold at FF on the wires as routed
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+time_extracted $out/$design.spef
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/hold.rpt
 with_output_to_variable slack { report_worst_slack -min -digits 1 }
 puts "eco: after the ECO, [string trim $slack] ps at FF"

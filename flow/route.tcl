@@ -5,6 +5,7 @@ set out $::env(STAGE_DIR)
 set fast_corner 1
 set ::clock_tree_built 1
 source flow/open.tcl
+source flow/extracted.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
@@ -69,8 +70,8 @@ write_db $out/$design.odb
 write_def $out/$design.def
 write_verilog $out/$design.v
 
-# Timing on extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Time both corners on extracted wires
+time_extracted $out/$design.spef
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/hold.rpt
 report_checks -path_delay max -scenes slow -format end -group_path_count 1 -digits 1
