@@ -91,9 +91,10 @@ ROUTE_ADJUSTMENTS := M2 0.5 M3 0.3 M4-M5 0.25 M6-M7 0.1
 # block, so the last repair keeps that much in hand.
 ROUTE_HOLD_MARGIN := 15
 ROUTE_SLEW_MARGIN := 10
-# The hold ECO times FF alone on extracted wires, which sign-off matched to
-# within a few ps
-ECO_HOLD_MARGIN := 5
+# On the layout of 087f3bf the flow's extraction read hold at FF up to 3.5 ps
+# better than sign-off did over its thousand worst endpoints, so the hold ECO
+# keeps 4 ps in hand.
+ECO_HOLD_MARGIN := 4
 FILL_CELLS := $(foreach size,x10 x6 x4 x2 x1,$(foreach vt,L R SL,DECAP$(size)_ASAP7_75t_$(vt))) \
               $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
