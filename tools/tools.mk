@@ -9,6 +9,12 @@ SYNTH = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 PNR_TOOL := laypnr
 PNR = $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS)
 
+# Pad only the ends that miss the hold ECO's margin. By default laypnr's hold
+# repair also keeps slack in hand at ends that meet it, which took 673 delay
+# cells for 14 ends in the ECO of the routed block.
+ECO_HOLD_OPTIONS := -hold_missed_only
+export ECO_HOLD_OPTIONS
+
 # Equivalence
 EQUIV_TOOL := eqcheck
 REFERENCE = $(SYNTH_TOOL) ref
