@@ -92,7 +92,7 @@ $(eval $(call stage,cts,$(call stage_db,detail),flow/chain_order.tcl flow/checks
 $(eval $(call stage,route,$(call stage_db,cts),flow/checks.tcl flow/extracted.tcl flow/route_count.tcl scripts/clock_report.tcl $(RCX_RULES),\
   $(ROUTE_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) $(FILL_CELLS) $(HOLD_CELLS) $(SETUP_MARGIN)))
 $(eval $(call stage,eco,$(call stage_db,route),flow/checks.tcl flow/extracted.tcl flow/route_count.tcl $(RCX_RULES),\
-  $(ECO_HOLD_MARGIN) $(HOLD_CELLS) $(FILL_CELLS)))
+  $(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS) $(HOLD_CELLS) $(FILL_CELLS)))
 $(eval $(call stage,final,$(call stage_db,eco),flow/checks.tcl flow/extracted.tcl $(RCX_RULES),$(FILL_CELLS) $(TAP_CELL)))
 
 floorplan: $(call stage_db,grid)

@@ -29,7 +29,7 @@ remove_fillers
 global_route -start_incremental
 set before [cell_places $block]
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 detailed_placement
 check_placement -verbose
