@@ -83,10 +83,11 @@ HOLD_MARGIN := 5
 # the SRAM pin channels, where M2 and M3 carry the pin access, and over the
 # bitmap row, where M6 is the only horizontal layer left above the SRAMs. Pin
 # layers keep the most room for detailed routing and the top two the least.
-# M3 is held back by a quarter, as M4 and M5 are: at 0.3 the global route of
-# the scheduler change kept one overflow on M3 at the west pin edge of the
-# north-east staging SRAM, and at 0.25 it routed clean.
-ROUTE_ADJUSTMENTS := M2 0.5 M3 0.25 M4-M5 0.25 M6-M7 0.1
+# The SRAM pins are on M4, and the last overflows of the global route sat on
+# the west pin edges of the staging SRAMs (x about 61 um). With M3 at 0.3 or
+# 0.2 and M4 and M5 at 0.25, one or two edges stayed over capacity there;
+# with M4 and M5 at 0.2 the route was clean.
+ROUTE_ADJUSTMENTS := M2 0.45 M3 0.25 M4-M5 0.2 M6-M7 0.1
 # Decap cells take most of the fill, so that the rows need about a tenth of
 # the instances that the filler cells alone would.
 # Sign-off's extraction read hold at FF 12 ps worse and slew at SS up to
