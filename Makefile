@@ -25,7 +25,7 @@ export PIN_CEILING_WEST_EAST M7_STRIPS TAP_CELL TAP_DISTANCE SCAN_CHAINS PLACE_D
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER HOLD_CELLS SETUP_MARGIN HOLD_MARGIN
 export ROUTE_ADJUSTMENTS ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN ECO_HOLD_MARGIN FILL_CELLS RCX_RULES
 
-.PHONY: views unit-slack clock-report synth floorplan place cts route eco final gds layout-image signoff ci-flow eqcheck early check-floorplan check-floorplan-fails check-flow-fails ci clean-flow FORCE
+.PHONY: unit-slack clock-report synth floorplan place cts route eco final gds layout-image signoff ci-flow eqcheck early check-floorplan check-floorplan-fails check-flow-fails ci clean-flow FORCE
 FORCE:
 
 # Synthesis
@@ -119,24 +119,7 @@ $(FINAL_GDS): $(call stage_db,final) scripts/gds_merge.py
 final: $(FINAL_GDS)
 gds: $(FINAL_GDS)
 
-# Hand-off views beside the GDS: LEF, SPEF and a timing model of each corner,
-# every corner in a session of its own. The netlist and SDC come from the
-# final stage.
-VIEWS_DIR := $(BUILD)/views
-VIEW_FILES := $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib
-
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(call stage_db,final) flow/views.tcl
-	@echo "== views, $* corner"
-	@mkdir -p $(VIEWS_DIR)
-	STAGE_DIR=$(VIEWS_DIR) INPUT_DB=$(call stage_db,final) VIEW_CORNER=$* $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
-	@grep '^views:' $(VIEWS_DIR)/views_$*.log
-
-$(VIEWS_DIR)/$(DESIGN)_fast.lib: $(VIEWS_DIR)/$(DESIGN)_slow.lib
-
-views: $(FINAL_GDS) $(VIEW_FILES)
-	@cp $(FINAL_GDS) $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).sdc $(VIEWS_DIR)/
-	@ls $(VIEWS_DIR)
+include flow/views.mk
 
 # Sign-off: every stage to GDS, the sign-off command on the whole
 # configuration, then the project's own checks on the final netlist and
