@@ -42,6 +42,19 @@ view_session = echo "== views $(1), $(2)"; \
   grep -h '^views:' $(VIEWS)/$(1)/logs/$(2).log || true
 upper = $(subst a,A,$(subst b,B,$(1)))
 
+# $(call view_checks,FOLDER,DEF,LOG): check a folder of views against its
+# netlist and the routed DEF, and read each mode's constraints back on the
+# netlist. Every check runs, and the last line fails if any did.
+view_checks = status=0; \
+  python3 scripts/check_views.py $(1) --design $(DESIGN) --def $(2) --clocks $(VIEW_CLOCKS) \
+    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) > $(3) 2>&1 || status=1; \
+  for mode in $(VIEW_MODES); do \
+    CHECK_SDC=$(1)/$(DESIGN)_$$mode.sdc CHECK_NETLIST=$(1)/$(DESIGN).v \
+      $(PNR) scripts/check_sdc.tcl > $(3).$$mode 2>&1 || status=1; \
+    grep -h -E '^(views:|Error)' $(3).$$mode >> $(3) || echo "views: SDC $$mode: no result" >> $(3); \
+  done; \
+  [ $$status -eq 0 ]
+
 # $(call revision_views,REVISION)
 define revision_views
 $(1)_DIR := $(VIEWS)/$(1)
@@ -84,21 +97,16 @@ $$(VIEW_MODES:%=$$($(1)_DIR)/$(DESIGN)_%.sdc): $$($(1)_DIR)/$(DESIGN)_%.sdc: $$(
   $$(VIEW_CORNERS:%=$$($(1)_DIR)/$(DESIGN)_%.spef)
 	@$$(call view_session,$(1),$$*,flow/views_sdc.tcl,VIEW_MODE=$$*)
 
-# Check every view against the netlist and the layout, and read each mode's
-# constraints back on the netlist
-$$($(1)_DIR)/check.txt: $$($(1)_VIEW_FILES) $$($(1)_DIR)/inputs/$(DESIGN).def.sum scripts/check_views.py scripts/check_sdc.tcl
+# Check every view against the netlist and the layout, and list the port
+# timing that the models carry
+$$($(1)_DIR)/check.txt: $$($(1)_VIEW_FILES) $$($(1)_DIR)/inputs/$(DESIGN).def.sum scripts/check_views.py scripts/check_sdc.tcl \
+  scripts/view_budgets.py
 	@echo "== views $(1), checks"
 	@start=$$$$(date +%s); \
-	python3 scripts/check_views.py $$($(1)_DIR) --design $(DESIGN) --def $$($(1)_FINAL_DIR)/$(DESIGN).def \
-	  --clocks $$(VIEW_CLOCKS) --corners $$(VIEW_CORNERS) --modes $$(VIEW_MODES) > $$($(1)_DIR)/check.part 2>&1 \
+	$$(call view_checks,$$($(1)_DIR),$$($(1)_FINAL_DIR)/$(DESIGN).def,$$($(1)_DIR)/check.part) \
 	  || { cat $$($(1)_DIR)/check.part; exit 1; }; \
-	for mode in $$(VIEW_MODES); do \
-	  CHECK_SDC=$$($(1)_DIR)/$(DESIGN)_$$$$mode.sdc CHECK_NETLIST=$$($(1)_DIR)/$(DESIGN).v \
-	    $$(PNR) scripts/check_sdc.tcl > $$($(1)_DIR)/logs/check_$$$$mode.log 2>&1 \
-	    || { cat $$($(1)_DIR)/check.part; tail -5 $$($(1)_DIR)/logs/check_$$$$mode.log; echo "VIEWS CHECK FAIL: SDC $$$$mode"; exit 1; }; \
-	  grep -h '^views:' $$($(1)_DIR)/logs/check_$$$$mode.log >> $$($(1)_DIR)/check.part; \
-	done; \
 	echo "$(1) checks: $$$$(( $$$$(date +%s) - start )) s" > $$($(1)_DIR)/logs/checks.time
+	@python3 scripts/view_budgets.py $$(VIEW_CORNERS:%=$$($(1)_DIR)/$(DESIGN)_%.lib) >> $$($(1)_DIR)/check.part
 	@mv $$($(1)_DIR)/check.part $$@
 	@cat $$@
 	@cat $$($(1)_DIR)/logs/*.time | tee $$($(1)_DIR)/runtime.txt
@@ -113,3 +121,19 @@ endef
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call revision_views,$(revision))))
 
 pin-tables: $(VIEW_REVISIONS:%=doc/pins_%.csv)
+
+# The checks must refuse each fault of the list, made in a copy of A0's views
+VIEW_FAULTS := tests/cases/views_faults.txt
+
+views-check-fails: $(a0_DIR)/check.txt scripts/view_faults.py
+	@echo "== views checks on the faults of $(VIEW_FAULTS), each expected to fail"
+	@python3 scripts/view_faults.py $(VIEW_FAULTS) --views $(a0_DIR) --design $(DESIGN) -o $(VIEWS)/faults
+	@for folder in $$(ls -d $(VIEWS)/faults/* | sort -V); do \
+	  finding=$$(cat $$folder/finding.txt); \
+	  if $(call view_checks,$$folder,$(A0_FINAL)/$(DESIGN).def,$$folder/check.log); then \
+	    cat $$folder/check.log; echo "views-check-fails: $$folder passed"; exit 1; fi; \
+	  grep -qF -- "$$finding" $$folder/check.log \
+	    || { cat $$folder/check.log; echo "views-check-fails: $$folder failed without '$$finding'"; exit 1; }; \
+	  echo "views-check-fails: $$folder refused: $$finding"; \
+	done
+	@echo "views-check-fails: every fault was refused as expected"

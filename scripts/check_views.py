@@ -195,8 +195,8 @@ def check_lef(checks, name, lef, design, ports, layout):
         problems.append(f"M7 obstructions and pins cover {blocked:.0f} um2 of the {free:.0f} um2 outside the strips")
     widths = sorted({round(strip[2] - strip[0], 3) for strip in reserved})
     checks.result(name.replace("pins", "M7"), problems,
-                  f"{len(reserved)} reserved strips of {', '.join(map(str, widths))} um open, "
-                  f"{blocked:.0f} of {size[0] * size[1]:.0f} um2 blocked, no block metal in the strips")
+                  f"{len(reserved)} reserved strips of {', '.join(map(str, widths))} um, "
+                  f"{blocked:.0f} of {size[0] * size[1]:.0f} um2 blocked by obstructions and pins")
 
 
 def read_liberty(path):
