@@ -83,7 +83,7 @@ so no timing across a hierarchy is needed.
 
 - `doc/plan.rst`: the specification, with the floorplan and clocking
 - `doc/interface.rst`: ports, registers and the memory channel, as seen from outside
-- `doc/integration.rst`: what the chip must provide
+- `doc/integration.rst`: the outline, pins, views and port timing of both revisions, and what the chip must provide
 - `doc/design_review.rst`: the review findings and the tests that cover them
 - `runs/`: the run table and a record of each run that decided something,
   the whole sign-off runs in `runs/whole_signoff.rst`
@@ -102,7 +102,7 @@ the Debian package `rumur`.
 | `make model` | The Murphi protocol models (outside CI) |
 | `make sim` | The twelve testbench runs in Verilator |
 | `make signoff` | Every stage to GDS, then the whole sign-off and the project's own checks on the final netlist and layout |
-| `make views` | The hand-off views: GDS, LEF, SPEF, a timing model for each corner, the netlist and the SDC, in `build/flow/views` |
+| `make views` | The hand-off views of A0 and B0, each checked: GDS, LEF, the netlist, a timing model and SPEF for each corner and an SDC for each mode, in `build/views/a0` and `build/views/b0` |
 | `make clock-report CLOCK_STAGE=route` | Insertion delay, spread and port registers against the mean arrival, from the routed layout |
 
 `build/` holds every result and may be a link to a cache folder.
