@@ -23,7 +23,7 @@ VIEW_INPUTS := odb def v gds
 b0-final:
 	@targets=$$($(MAKE) --no-print-directory -pRrq -f $(firstword $(MAKEFILE_LIST)) : 2>/dev/null || true); \
 	if grep -q '^$(B0_GOAL):' <<< "$$targets"; then \
-	  $(MAKE) --no-print-directory $(B0_GOAL); \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(B0_GOAL); \
 	else \
 	  echo "views: no target $(B0_GOAL), so B0 is taken from $(B0_FINAL) as it stands"; \
 	fi
