@@ -16,7 +16,6 @@ B0_FINAL := build/b0/final
 B0_GOAL := b0
 A0_MADE_BY := $(FINAL_GDS)
 B0_MADE_BY := b0-final
-VIEW_INPUTS := odb def v gds
 
 .PHONY: views $(addprefix views-,$(VIEW_REVISIONS)) b0-final pin-tables views-check-fails
 
