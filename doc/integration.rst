@@ -10,7 +10,7 @@ you need to place one of either revision and what the chip must provide for
 it to work as the interface document specifies.
 
 Figures marked A0 come from ``make views`` and ``make pin-tables`` on commit
-``2fb4a21``. B0 had not been run when this page was written, so its figures
+``1248211``. B0 had not been run when this page was written, so its figures
 are derived and marked as such.
 
 Views

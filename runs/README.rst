@@ -19,6 +19,8 @@ Record               Subject
                      the layer adjustments
 ``signoff.rst``      Sign-off's timing and electrical checks on the routed
                      block, the repairs that followed, and the DRC classes
+``views.rst``        The hand-off views of both revisions, the reserved M7
+                     strips in the abstract and the slow model's wires
 ==================== =========================================================
 
 Figures are in ps at SS for setup and over both corners for hold, unless a

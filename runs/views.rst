@@ -1,0 +1,93 @@
+Hand-off views of A0 and B0
+===========================
+
+The views were built with ``make views THREADS=8`` on ``1248211``, from an
+empty ``build/views`` and the routed database of ``make final``. B0's script
+had not landed, so B0's views were built on a stand-in, a copy of A0's final
+files in ``build/b0/final``. Every B0 figure below is therefore A0's, and says
+nothing of B0's own layout.
+
+Reserved M7 strips in the abstract
+----------------------------------
+
+``write_abstract_lef -bloat_occupied_layers`` blocks every layer that the
+block uses over the whole die. M7 carries the supply straps and some signal
+wires in the free strips, so the abstract blocked all of M7, the five
+reserved strips included, although the routing blockages keep the block's
+metal out of them::
+
+   LAYER M7 ;
+    RECT  0 0 451.17 226.8 ;
+
+The abstract is now written the same way and its M7 obstruction is replaced
+by the free strips less the supply pins, 125 rectangles around 40 pin shapes.
+The strips come from the database's M7 blockages. The check reads the same
+strips from the routed DEF, finds no M7 obstruction or pin shape in them, and
+finds no M7 wire or M6 to M7 cut of the DEF's 21,121 routing lines on M7
+inside them. The nearest block metal stands 0.07 to 0.20 um outside a strip
+edge. OpenROAD reads the new abstract as a block of 2,540 terms and 137
+obstructions.
+
+Timing model of the slow corner
+-------------------------------
+
+The earlier views extracted the wires once, in the slow session, and wrote
+the SPEF, but that session never read the SPEF back. The timer sees no
+extracted wires until then, so the slow model was timed without wires. The
+fast session read the slow session's SPEF. Both sessions also read the
+constraints before any wires were known, so the registers that the port
+budgets count from were chosen on unwired timing.
+
+Each corner session now extracts, writes and reads its own SPEF, and reads
+the constraints after it. The kit's rules hold one model, so both SPEFs carry
+191.458 pF, and the new fast model is the same as the old one to the figure.
+The slow model moved as follows (first table entries, SS).
+
+=================================== ========= =========
+Figure                              Before    After
+=================================== ========= =========
+``core_clk`` latest register        247.7 ps  372.1 ps
+``core_clk`` earliest register      114.1 ps  227.5 ps
+``fabric_clk`` latest register      48.7 ps   60.3 ps
+Ingress setup, worst                228.3 ps  146.5 ps
+Ingress clock to output, latest     336.7 ps  608.5 ps
+Egress clock to output, latest      378.0 ps  762.3 ps
+Memory clock to output, latest      423.9 ps  605.0 ps
+=================================== ========= =========
+
+The constraints of each mode are written out in a session with both corners
+and both SPEFs loaded, where the mean-arrival helper picks one register that
+is right at both corners. On A0 that is
+``u_queue_acct.u_array.g_queue[136].value[8]`` for ``core_clk`` (+0.02 ps
+from the mean at SS and at FF) and ``u_ahb_slave.ack_low_seen`` for
+``fabric_clk`` (-0.03 ps at SS, +0.06 ps at FF). In a slow session alone, on
+unwired timing, the mean was 207.3 ps, against 344.5 ps with the wires.
+
+Checks and times
+----------------
+
+Every check passed on both folders, and ``make views-check-fails``, run on
+``2fb4a21``, saw each of the seven faults of its list refused. The netlist has 2,538 port bits and
+98,937 nets, of which 95,012 have two or more connections.
+
+======================= ====== ======
+Step                    A0     B0
+======================= ====== ======
+LEF                     2 s    2 s
+Slow corner             39 s   39 s
+Fast corner             38 s   39 s
+Functional constraints  24 s   28 s
+Shift constraints       22 s   24 s
+Checks                  31 s   38 s
+======================= ====== ======
+
+The whole target took 366 s for both revisions, with the copies of GDS and
+netlist and the content stamps of the flow's stages. The machine was shared
+with other runs, and an earlier build of each revision alone took 163 s
+(A0) and 144 s (B0). A second ``make views`` rebuilt nothing and took 20 to
+41 s, most of it in hashing the routed files. ``make views-check-fails``
+took 5 minutes. Each session ran on four threads.
+
+OpenROAD read the abstract and both timing models, and KLayout the GDS, once
+by hand. Not checked: B0's own views, and any top-level flow placing or timing
+the block from its views. The abstract carries no antenna figures.
