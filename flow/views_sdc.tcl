@@ -24,8 +24,8 @@ if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\][^\n]*} $sdc_log first]} {
 }
 set_propagated_clock [all_clocks]
 
-# Name the register that each budget counts from, and see that it sits at
-# the mean clock arrival at both corners
+# Name the register that each budget counts from, and report how far it
+# sits from the mean clock arrival at each corner
 proc reference_of {variable} {
   set clock [lindex [set ::$variable] 1]
   set pin [lindex [set ::$variable] 3]

@@ -282,12 +282,14 @@ def read_spef(path):
 
 def check_spef(checks, name, path, design, terminals, totals):
     spef_design, nets, total = read_spef(path)
-    wanted = {net for net, count in terminals.items() if count >= 2}
+    wanted = set(terminals)
+    connected = {net for net, count in terminals.items() if count >= 2}
     problems = [] if spef_design == design else [f"SPEF is of design {spef_design}"]
     problems += [f"SPEF lacks net {net}" for net in sorted(wanted - nets)]
+    problems += [f"SPEF has net {net}, which the netlist lacks" for net in sorted(nets - wanted)]
     totals[name] = total
-    checks.result(name, problems, f"{len(wanted & nets)} of {len(wanted)} connected nets, "
-                                  f"{len(nets)} in all, total {total:.3f} pF")
+    checks.result(name, problems, f"{len(wanted & nets)} of {len(wanted)} nets, "
+                                  f"{len(connected & nets)} of them connected twice or more, total {total:.3f} pF")
 
 
 def check_file(checks, name, path, magic):
