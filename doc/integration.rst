@@ -9,7 +9,7 @@ edge to the traffic manager and raises the starting utilization from 50% to
 you need to place one of either revision and what the chip must provide for
 it to work as the interface document specifies.
 
-Figures marked A0 come from ``make views`` and ``make pin-tables`` on commit
+The A0 figures come from ``make views`` and ``make pin-tables`` on commit
 ``1248211``. B0 had not been run when this page was written, so its figures
 are derived and marked as such.
 
@@ -36,19 +36,19 @@ File                                Contents
 =================================== =======================================================
 
 The checks compare every view with the netlist and the routed DEF. The LEF
-must have exactly the netlist's 2,538 signal ports with their directions, and
-VDD and VSS on M7. The Liberty must have every port, setup, hold and
-clock-to-output arcs of both clocks, and clock tree paths on both clock pins.
-The SPEF must cover every net with two or more connections (95,012 of its
-98,937 nets). Each mode's SDC is read back in a session with the netlist, and
-any warning fails it. ``make views-check-fails`` shows each check refusing
-a fault made in a copy of the A0 views.
+must have the netlist's 2,538 signal ports with their directions, and VDD and
+VSS on M7. The Liberty must have every port, setup, hold and clock-to-output
+arcs of both clocks, and clock tree paths on both clock pins. The SPEF must
+hold exactly the netlist's 98,937 nets. Each mode's SDC is read back in a
+session with the netlist, and any warning fails it. ``make
+views-check-fails`` shows each check refusing a fault made in a copy of the
+A0 views.
 
 The kit's extraction rules hold a single model, so the slow and the fast SPEF
 carry the same parasitics (191.458 pF in all on A0), and the two timing
-models differ only by the corner of the cell libraries. The timing models leave out the
-crossing bounds between the clocks, which are ``-to`` exceptions and stay
-inside the block.
+models differ only by the corner of the cell libraries. The timing models
+leave out the crossing bounds between the clocks, which are ``-to``
+exceptions and stay inside the block.
 
 Each SDC holds the mode's constraints and the shared interface constraints
 in one file. Port budgets count from the mean clock arrival at the

@@ -66,9 +66,10 @@ unwired timing, the mean was 207.3 ps, against 344.5 ps with the wires.
 Checks and times
 ----------------
 
-Every check passed on both folders, and ``make views-check-fails``, run on
-``2fb4a21``, saw each of the seven faults of its list refused. The netlist has 2,538 port bits and
-98,937 nets, of which 95,012 have two or more connections.
+Every check passed on both folders, and ``make views-check-fails`` saw each
+of the seven faults of its list refused, last on the stricter SPEF check of
+the commit after this record's run. The netlist has 2,538 port bits and
+98,937 nets, and each SPEF holds exactly those nets.
 
 ======================= ====== ======
 Step                    A0     B0
