@@ -175,7 +175,9 @@ Reset               Domain         Effect
                                    during the reset and for about 260 cycles after its release
                                    while the initialization sweep runs, and every AHB-Lite
                                    access ends with ERROR until the sweep has finished
-``fabric_rst_n``    ``fabric_clk`` Resets the AHB-Lite slave alone and leaves traffic running
+``fabric_rst_n``    ``fabric_clk`` Resets the AHB-Lite slave alone and leaves traffic running. An
+                                   access that it interrupts either completes whole or does not
+                                   happen
 =================== ============== ===========================================================
 
 Hold ``core_rst_n`` low for at least two ``core_clk`` cycles. The traffic
