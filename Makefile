@@ -128,13 +128,15 @@ include flow/views.mk
 # The sign-off command has a line of its own, so that make -n, which runs the
 # lines that call make, only prints it.
 SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
+SIGNOFF_FLAGS ?=
 signoff: $(FINAL_GDS)
 	@rm -f $(SIGNOFF_MISSES)
-	signoff run $(CONFIG) || echo "signoff" >> $(SIGNOFF_MISSES)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || echo "signoff" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory xcheck NETLIST=$(FINAL_NETLIST) || echo "xcheck" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST) || echo "scan-shift" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory slvt-share || echo "slvt-share" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory utilization || echo "utilization" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory rate-seeds || echo "rate-seeds" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_MISSES))"; exit 1; fi
 	@echo "make signoff: the sign-off command and the project's checks passed"
 

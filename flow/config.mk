@@ -96,9 +96,9 @@ ROUTE_ADJUSTMENTS := M2 0.45 M3 0.25 M4-M5 0.2 M6-M7 0.1
 ROUTE_HOLD_MARGIN := 15
 ROUTE_SLEW_MARGIN := 10
 # On the layout of 087f3bf the flow's extraction read hold at FF up to 3.5 ps
-# better than sign-off did over its thousand worst endpoints, so the hold ECO
-# keeps 4 ps in hand.
-ECO_HOLD_MARGIN := 4
+# better than sign-off did over its thousand worst endpoints. That difference
+# is measured on one layout only, so the hold ECO keeps twice it in hand.
+ECO_HOLD_MARGIN := 8
 FILL_CELLS := $(foreach size,x10 x6 x4 x2 x1,$(foreach vt,L R SL,DECAP$(size)_ASAP7_75t_$(vt))) \
               $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
