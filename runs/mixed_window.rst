@@ -48,12 +48,10 @@ high, ``out_tvalid`` low and ``out_tready`` high. Each stall began 400 to
 700 cycles after the stock was offered, and none fell after the first 35
 cycles of a window.
 
-Not fixed. The return stream and egress both run at one beat per cycle in
-this traffic, so each beat that the scheduler issues ahead of a stalled
-oldest read costs an egress beat. A fix would bound how far reads may run
-ahead of the oldest unissued read while the return stream is full, in the
-scheduler, and needs layout and sign-off again. The testbench judges the
-figure only at seed 1, as the sign-off limit does.
+The return stream and egress both run at one beat per cycle in this
+traffic, and the memory returns reads in command order, so each beat that
+the scheduler issues ahead of a waiting oldest read costs an egress beat.
+The fix is in the next section but one.
 
 Seed regression
 ---------------
@@ -81,3 +79,39 @@ fails on the three seeds of the stall above::
 The other 16 seeds read 1,000 in every column. The drain reads 1,000 ingress
 and egress beats at every seed. The target was not run with ``BANK_WINDOW``
 set, so the window sizes of 8 and 32 remain unsimulated.
+
+Fix
+---
+
+The scheduler now lets only bursts of one or two beats pass its oldest
+entry, and its window is 8 (``c74e063``, ``doc/plan.rst``, Back end). A
+first form of the rule also stopped every pass from 128 outstanding read
+beats on, and passed any burst below that; the scheduler's review (S1 in
+``doc/design_review.rst``) showed four 16-beat reads passing a waiting read
+at a count of 64 and stopping egress for 64 cycles, so long bursts lost the
+right to pass and the count was dropped. Scratch benches of each form, built
+without C++ optimisation from copies of the RTL, read:
+
+=============================== ============== ================= =============
+Form, seeds 1 to 20             Mixed egress   Same-bank egress  Note
+=============================== ============== ================= =============
+Before (``12f8888``)            982, 985, 987  999 at 7          window 16
+                                at 2, 5, 16
+Oldest only from 128 beats      1,000 all      999 at 1, 6, 7;   windows 8,
+                                               998 at 19         16, 32 alike
+Short bursts only, and 128      1,000 all      as above          window 16
+Oldest only, always             1,000 all      997 to 998 all,   window 16
+                                               991 at 19
+Short bursts only (adopted)     1,000 all      999 at 6, 7;      window 8
+                                               998 at 19
+=============================== ============== ================= =============
+
+``make rate-seeds`` on the committed RTL (``95769f2``, window 8, 32 s on 4
+jobs) passes::
+
+   rate-seeds: 0 of 20 seeds failed; same-bank below full rate, not judged, at seeds 6 7 19
+
+Every seed reads 1,000 ingress and egress beats in the mixed window and the
+drain. The same-bank phase reads 999 at seeds 6 and 7 and 998 at seed 19
+(``runs/same_bank.rst``). ``make sim`` passes its 12 runs on the same
+commit, and the unit testbenches pass with the one listed miss.
