@@ -279,3 +279,56 @@ above that.
      - The threshold is gone with S1's fix. A MEM_CREDITS of 0 stops the
        memory channel, which the interface now states.
      - None
+
+B0 outline review
+-----------------
+
+The B0 section of the plan was read against the requirements by a reviewer
+with no part in it, who worked the cases below on A0's routed DEF and
+netlist (the layout of ``087f3bf``). Delay figures in the failing cases are
+the reviewer's estimates, not timing runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 28 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B0-1
+     - serious
+     - The strip's 13,678 cells legalized one by one with every other cell
+       locked: 2,019 of their 2,324 um2 lie at x 50 to 250 um, where the
+       rows within 20 um south of the new edge have 1,219 um2 free, and the
+       SRAMs reaching y 203 um with their halos close the area to the east.
+       Cells move 44 um on average and up to 78 um, the strip's 159 port
+       buffers 61 um from their pins, and the band at y 165 to 205 um fills
+       from 54% to 87%.
+     - Every cell within 60 um of the new edge is placed again from A0's
+       placement by an incremental global placement, with the port buffers
+       held at their pins, then legalized.
+     - B0 record (``runs/b0.rst``); the B0 sign-off run
+   * - B0-2
+     - moderate
+     - 70 of the 1,050 clock tree cells lie in the strip, both roots among
+       them. Moved unequally by 30 to 70 um while their sinks stay, they
+       change the skew at the port registers that sign-off reads.
+     - Both clock trees are built again after the cells are placed, and
+       each SRAM keeps A0's clock lead.
+     - B0 record; the B0 sign-off's clock and port checks
+   * - B0-3
+     - minor
+     - The queue counter SRAM's top lies 1.968 um below B0's core edge, not
+       2.01 um, so its 2 um halo crosses the edge by 32 nm.
+     - The figure is corrected in the plan. No site is lost.
+     - The B0 sign-off's placement check
+   * - B0-4
+     - minor
+     - A0's M5 straps end 23 nm above the top rail of their own net, not
+       9 nm above the top rail, so a cut at one height leaves a VDD stub over
+       the VSS rail and cuts the VSS straps inside their via pads.
+     - Each strap is trimmed to the last rail of its own net, in A0's
+       pattern.
+     - The B0 sign-off's grid, DRC and LVS checks
