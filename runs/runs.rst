@@ -443,6 +443,26 @@ and the fix of each change.
      - \-
      - \-
      - mixed window
+   * - ``8f8bb3a`` + p
+     - Same-bank phase traced at seeds 1 to 20
+     - testbench
+     - egress 999 at seed 7, 1,000 at the others; the model holds at most 2
+       of a bank's 4 credits when the oldest read is passed over
+     - \-
+     - \-
+     - \-
+     - \-
+     - same bank
+   * - ``8f8bb3a`` + q
+     - Same-bank phase at MEM_CREDITS 5 and with the specified bank time
+     - testbench
+     - 1,000 at every seed with 5 credits; 986 to 991 with the specified bank
+       time at 4 credits, 1,000 at 5
+     - \-
+     - \-
+     - \-
+     - \-
+     - same bank
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
@@ -465,6 +485,11 @@ m. A scratch copy of the testbench that measures the same-bank phase in
 n. A scratch build of the testbench that dumps a waveform over a window of
    cycles; not committed.
 o. ``ROUTE_HOLD_MARGIN`` of 25 in a copy of the build folder; not adopted.
+p. A scratch build of the testbench that prints the memory ports, the
+   model's banks, the credit counts, the scheduler and the write lane each
+   cycle of the same-bank phase; not committed.
+q. As p, with plusargs for MEM_CREDITS in the same-bank phase and for a model
+   that keeps a bank for exactly max(2, beats) cycles; not committed.
 
 Runs before ``9c9297c`` are not in the table, and of the placement runs
 before ``b86c3b6`` only the figure in the message of ``1a48455`` survives:
