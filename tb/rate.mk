@@ -7,8 +7,8 @@ RATE_SCRIPT := tb/rate_seeds.py
 
 .PHONY: rate-seeds rate-seeds-fails
 
-# Build a bench of its own from a copy of the RTL whose BANK_WINDOW default
-# is N, when BANK_WINDOW=N is given; the sources stay untouched
+# Build a bench of its own for BANK_WINDOW=N, from a copy of the RTL with
+# that window default, so that the sources stay untouched
 ifneq ($(BANK_WINDOW),)
 ifeq ($(shell echo '$(BANK_WINDOW)' | grep -E '^[0-9]+$$'),)
 $(error BANK_WINDOW must be a whole number, not $(BANK_WINDOW))
@@ -41,7 +41,7 @@ rate-seeds: $(BENCH)
 	python3 $(RATE_SCRIPT) --bench $(BENCH) --seeds $(RATE_SEEDS) --jobs $(RATE_JOBS) \
 	  --timeout $(RATE_TIMEOUT) --period $(TB_PERIOD) --out $(RATE_DIR)
 
-# The regression must refuse a stand-in bench that reports each kind of miss
+# Check that the regression refuses a stand-in bench with each kind of miss
 RATE_BAD_BENCH := tests/cases/rate_bench_bad.sh
 RATE_BAD_DIR := build/rate_bad
 

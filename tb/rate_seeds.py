@@ -87,7 +87,7 @@ def judge(seed, output, status, timeout):
         if result["figures"]["same_out"] < FULL_RATE or result["figures"]["same_in"] < FULL_RATE:
             result["notes"].append("same-bank below full rate, listed")
 
-    # Any other failed check makes the figures untrustworthy
+    # Refuse the figures of a run that failed any other check
     for count, unit, kind in FAILED_LINE.findall(output):
         if not f"{unit}: {kind}".startswith(RATE_KINDS):
             result["misses"].append(f"{unit} check failed {count} times: {kind.strip()}")
