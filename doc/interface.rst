@@ -334,7 +334,17 @@ a reused segment.
 The testbench's memory model serves each bank one command at a time, taking
 max(2, beats) cycles for each, and returns the command's credit when it
 completes. Read data starts 24 to 40 cycles after the read's service starts,
-at one beat per cycle, in command order across banks.
+at one beat per cycle, in command order across banks. Note that the model
+starts a bank's next command in the cycle in which the one before completes,
+so back-to-back one-beat commands start one cycle apart, not two.
+
+Full rate with reads and writes on the same four banks (reads trailing
+writes by a multiple of 64 blocks) needs every credit back within
+2 x MEM_CREDITS - 3 cycles of its command on the port. At the reset value of
+4 the block itself misses that budget by a cycle on writes, and loses up to
+two egress beats per 1,000 cycles in that traffic (999 or 998 at three of
+20 seeds of the workload run). A MEM_CREDITS of 5, where the controller
+accepts it, gave full rate at every seed.
 
 Registers
 ---------

@@ -155,10 +155,25 @@ scheduler picks it, and a credit that ``mem_credit`` returns in one cycle can
 be picked against in the next. The controller must therefore return each
 credit within 2 x MEM_CREDITS - 3 cycles of the cycle in which its command is
 on the port, which is 5 cycles at the reset value of 4. The memory model
-returns a credit when the bank completes its command. Because the four banks
-are then busy in every cycle, nothing is left to spare, and a beat lost to a
-disturbance is not made up (the workload run reads 1,000 beats per 1,000
-cycles at seed 1, and 999 at seed 6 after a start-up loss). More credits do
+returns a credit when the bank completes its command.
+
+The block does not keep to its own share of that budget for writes. The
+write lane takes a write's credit when it starts the staging pops, three
+cycles before the command is on the port, so a write holds its credit for
+four of the block's cycles where the budget allows three. At four credits
+a bank that takes a write and a read every four cycles then has most of
+its credits inside the block, the scheduler sometimes passes over its
+oldest read, and two such passes close together cost an egress beat. The
+seed regression on ``95769f2`` reads 999 same-bank egress beats per 1,000
+cycles at seeds 6 and 7 and 998 at seed 19, and 1,000 at the other 17. With
+a fifth credit a scratch copy of the testbench read 1,000 at every seed.
+This is not fixed: the write lane would have to take its credit a cycle
+later, after its pops have begun, or MEM_CREDITS would have to reset to 5,
+which changes what the memory controller must accept. The testbench's
+memory model also starts a bank's next command in the cycle in which the one
+before completes, so two one-beat commands start one cycle apart, not two.
+With the bank time made exactly max(2, beats), the same scratch copy read
+986 to 991 at four credits and 1,000 at five (``runs/same_bank.rst``). More credits do
 not simply buy a slower return either: with each credit returned a fixed 12
 cycles after its command, the workload run measures about 920 beats per
 1,000 cycles at MEM_CREDITS 8, where a trace shows every bank holding 7 or 8
