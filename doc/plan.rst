@@ -238,10 +238,15 @@ hang on the register tree about 50 ps ahead of the flip-flops that drive
 them, so that their 50 ps input hold is met without hundreds of delay cells.
 
 Hold is repaired at both corners after the clock tree and again on the global
-routes, with 15 ps of margin. Timing both corners in one session reads the
-port budgets against a mean clock arrival that lies between the corners, so
-the routed block then goes through a hold ECO that times FF alone on
-extracted wires, as sign-off does, and adds delay cells with 5 ps of margin.
+routes, with 15 ps of margin. The routed block then goes through a hold ECO
+that times FF alone on its extracted wires, as sign-off does, with the port
+budgets taken again on those wires, and adds delay cells with 4 ps of margin.
+The margin comes from the layout of ``087f3bf``: over sign-off's thousand
+worst hold endpoints at FF, the flow's own extraction read hold at most
+3.5 ps better than sign-off did in its run on ``c18cdce`` (run record "Flow
+timing against sign-off timing"). Because the flow's extraction gives 7% more
+capacitance than sign-off's, expect setup at SS to read 4 to 6 ps worse in
+the flow than at sign-off.
 
 Floorplan
 ---------

@@ -8,18 +8,21 @@ The records beside it give, for the runs that changed the flow, the failing
 paths or report lines, the diagnosis, the fix and the figures before and
 after.
 
-==================== =========================================================
-Record               Subject
-==================== =========================================================
-``window.rst``       Cell counts and scheduler slack at ``BANK_WINDOW`` of 8,
-                     16 and 32
-``clock_tree.rst``   SRAM clock lead, hold cells and scan chain order at the
-                     clock tree stage
-``global_route.rst`` Overflow at the bitmap channels, the floorplan fix and
-                     the layer adjustments
-``signoff.rst``      Sign-off's timing and electrical checks on the routed
-                     block, the repairs that followed, and the DRC classes
-==================== =========================================================
+========================== =========================================================
+Record                     Subject
+========================== =========================================================
+``window.rst``             Cell counts and scheduler slack at ``BANK_WINDOW`` of 8,
+                           16 and 32
+``clock_tree.rst``         SRAM clock lead, hold cells and scan chain order at the
+                           clock tree stage
+``global_route.rst``       Overflow at the bitmap channels, the floorplan fix and
+                           the layer adjustments
+``signoff.rst``            Sign-off's timing and electrical checks on the routed
+                           block, the repairs that followed, and the DRC classes
+``timing_correlation.rst`` The flow's timing of the routed block against sign-off's,
+                           the causes of the difference and the ECO hold margin
+========================== =========================================================
+
 
 Figures are in ps at SS for setup and over both corners for hold, unless a
 column says otherwise. Flow figures come from the stage logs under

@@ -433,6 +433,38 @@ and the fix of each change.
      - \-
      - \-
      - closing commit message
+   * - ``4948dfa``
+     - Flow timing on its own extraction, in sessions on the final database
+       of ``087f3bf``
+     - timing only
+     - +92.6 ps with both corners (flow); +97.0 ps (func SS, sign-off of
+       ``c18cdce``)
+     - +5.9 ps at FF alone (flow); +3.5 ps (func FF, sign-off of
+       ``c18cdce``)
+     - \-
+     - \-
+     - \-
+     - timing correlation
+   * - ``63d92a7``
+     - Rebuild with the ECO timed on its extraction, margin 4 ps
+     - synthesis to GDS, sign-off ``--only timing``
+     - +92.6 ps, 0 (flow); +98.4 ps (func SS, sign-off)
+     - -3.1 ps routed, -2.5 ps before and +14.4 ps after the ECO (flow);
+       +13.8 ps (func FF, sign-off)
+     - 0
+     - 0 router violations
+     - 673 ECO delay cells
+     - timing correlation; sign-off stopped in its timing audit
+   * - ``450946f``
+     - Rebuild with the ECO padding only the ends that miss its margin
+     - synthesis to GDS, sign-off ``--only timing``
+     - +92.6 ps, 0 (flow); +97.0 ps (func SS, sign-off)
+     - -2.5 ps before and +4.5 ps after the ECO (flow); +3.1 ps (func FF,
+       sign-off)
+     - 0
+     - 0 router violations
+     - 14 ECO delay cells
+     - timing correlation; sign-off stopped in its timing audit
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
