@@ -38,14 +38,15 @@ sign-off's SPEF, and 1.6% less resistance. The options ``-cc_model``,
 ``-context_depth`` and ``-coupling_threshold`` changed neither figure, and
 neither did setting the cut layers' resistance before extraction, as
 sign-off does.
-On ``mem_rdata[247]``, the net of the worst hold path, the router reads
-2.68 fF and sign-off 2.48 fF. On that path, timed at FF in one session with
-either SPEF, the router's wires make the data path 2.2 ps longer and put the capture clock
-6.9 ps earlier and the reference register 5.4 ps earlier, so that the path
-read +5.9 ps against +2.2 ps on sign-off's SPEF::
 
-   own SPEF        204.3 reference   252.3 data at D   230.3 capture clock
-   sign-off SPEF   209.7 reference   255.5 data at D   237.2 capture clock
+On ``mem_rdata[247]``, the net of the worst hold path, the router reads
+2.68 fF and sign-off 2.48 fF. On that path, timed at FF with either SPEF, the
+router's wires make the data path 2.2 ps longer and bring the capture clock
+6.9 ps and the reference register 5.4 ps earlier, so that the path reads
++5.9 ps against +2.2 ps (arrivals in ps)::
+
+   router's SPEF   reference 204.3   data at D 252.3   capture clock 230.3
+   sign-off SPEF   reference 209.7   data at D 255.5   capture clock 237.2
 
 The rest was checked and is not a cause. Sign-off's constraints as read
 (``effective.sdc``) hold exactly the flow's derates (5% early and late on
