@@ -99,7 +99,7 @@ hold endpoints (0.6 ps better on average), and setup at SS between 34 ps
 worse and 16 ps better on its thousand worst setup endpoints (12 ps worse on
 average). The setup spread follows the reference register: at SS the router's
 extraction puts its chosen register at 371.4 ps, 8.7 ps ahead of sign-off's,
-and its 7% more capacitance slows every clock and data path.
+which moves every port path.
 
 Fix
 ---
@@ -115,8 +115,8 @@ ECO adds.
 The ECO's hold margin is 4 ps (``63d92a7``), from the 3.5 ps by which the
 flow's hold at FF can read better than sign-off's.
 
-On its extracted wires the ECO then started from -2.5 ps on 14 endpoints,
-and its repair inserted 673 delay cells and left +14.4 ps. By default the
+On its extracted wires the ECO then started from -2.5 ps, with 14 endpoints
+under its margin, and its repair inserted 673 delay cells and left +14.4 ps. By default the
 router's hold repair also keeps slack in hand at ends that already meet the
 margin, and the 673 cells sat on some 600 endpoints, nearly all the
 ``mem_rdata`` to ``return_data`` paths. The tool set's option to pad only
@@ -207,7 +207,8 @@ Both sign-off runs on the rebuilt layouts were stopped in their timing audit
 (the checks clocks, sdc, constrained and exceptions), after electrical,
 parasitics, corners and slack had passed. The constraints did not change, so
 these checks were left to the next whole run. The shift mode and TT were not
-compared.
+compared. The router reported no violation after the ECO, and DRC, LVS and
+the other sign-off checks were not run on the rebuilt layouts.
 
 Open
 ----
@@ -218,5 +219,6 @@ setup at SS reads 4 to 6 ps worse in the flow than at sign-off. No option of
 
 The route stage still repairs on its global-route estimates with the port
 budgets taken when the stage opens, before any wire is known. On the layout
-of ``087f3bf`` that put its reference register 64 ps late at SS. Its hold
-repair at 15 ps of margin is what the ECO then completes.
+of ``087f3bf`` that put its reference register 64 ps late at SS. It was left
+as it is, because the ECO now corrects hold on extracted wires and setup
+keeps over 90 ps.
