@@ -8,7 +8,31 @@ The records beside it give, for the runs that changed the flow, the failing
 paths or report lines, the diagnosis, the fix and the figures before and
 after.
 
-===================== ==================================================
+========================== =========================================================
+Record                     Subject
+========================== =========================================================
+``window.rst``             Cell counts and scheduler slack at ``BANK_WINDOW`` of 8,
+                           16 and 32, the rate at each and the choice of 8
+``clock_tree.rst``         SRAM clock lead, hold cells and scan chain order at the
+                           clock tree stage
+``global_route.rst``       Overflow at the bitmap channels, the floorplan fix and
+                           the layer adjustments
+``signoff.rst``            Sign-off's timing and electrical checks on the routed
+                           block, the repairs that followed, and the DRC classes
+``whole_signoff.rst``      The whole sign-off runs, their verdicts and the
+                           surviving mutants
+``timing_correlation.rst`` The flow's timing of the routed block against sign-off's,
+                           the causes of the difference and the ECO hold margin
+``mixed_window.rst``       The mixed-traffic window, the scheduler's stall, its fix
+                           and the seed regression
+``same_bank.rst``          The same-bank phase and the cause of its lost beats
+``unit_benches.rst``       The unit testbenches under ``make unit``, the
+                           ``ack_margin`` miss, the mutant tests and the measured
+                           refill delay
+``views.rst``              The hand-off views of both revisions, the reserved M7
+                           strips in the abstract and the slow model's wires
+========================== =========================================================
+
 Figures are in ps at SS for setup and over both corners for hold, unless a
 column says otherwise. Flow figures come from the stage logs under
 ``build/flow/<stage>/``, on estimated wires up to the clock tree stage and on
