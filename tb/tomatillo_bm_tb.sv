@@ -1613,7 +1613,101 @@ module tomatillo_bm_tb;
     $finish;
   end
 
-  // Run the test that the plusargs name
+  // Run each test in an initial block of its own, so that Verilator makes a
+  // separate function of each. With all the tests in one block, one function
+  // took 18 of the bench build's 19 minutes to compile.
+  bit test_started = 1'b0;
+  bit test_done = 1'b0;
+
+  initial begin
+    wait (test_started);
+    if (test == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "latency") begin
+      test_latency();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "core_reset") begin
+      test_core_reset();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "fabric_reset") begin
+      test_fabric_reset();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "buffer_full") begin
+      test_buffer_full();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "lengths") begin
+      test_lengths();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "tag_wrap") begin
+      test_tag_wrap();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "backpressure") begin
+      test_backpressure();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "ahb") begin
+      test_ahb();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "single") begin
+      test_single();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "protocol") begin
+      test_protocol();
+      test_done = 1'b1;
+    end
+  end
+
+  // Start the test that the plusargs name
   initial begin
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
@@ -1631,19 +1725,24 @@ module tomatillo_bm_tb;
     $display("%s: seed %0d, core clock %0.3f ns, fabric clock %0.3f ns", test, seed, core_period, FABRIC_PERIOD);
 
     case (test)
-      "workload":     begin watchdog_cycles = 400000; test_workload(); end
-      "latency":      begin watchdog_cycles = 60000;  test_latency(); end
-      "core_reset":   begin watchdog_cycles = 120000; test_core_reset(); end
-      "fabric_reset": begin watchdog_cycles = 120000; test_fabric_reset(); end
-      "buffer_full":  begin watchdog_cycles = 400000; test_buffer_full(); end
-      "lengths":      begin watchdog_cycles = 100000; test_lengths(); end
-      "tag_wrap":     begin watchdog_cycles = 120000; test_tag_wrap(); end
-      "backpressure": begin watchdog_cycles = 300000; test_backpressure(); end
-      "ahb":          begin watchdog_cycles = 150000; test_ahb(); end
-      "single":       begin watchdog_cycles = 100000; test_single(); end
-      "protocol":     begin watchdog_cycles = 100000; test_protocol(); end
-      default: fail($sformatf("no test named %s", test));
+      "workload":     watchdog_cycles = 400000;
+      "latency":      watchdog_cycles = 60000;
+      "core_reset":   watchdog_cycles = 120000;
+      "fabric_reset": watchdog_cycles = 120000;
+      "buffer_full":  watchdog_cycles = 400000;
+      "lengths":      watchdog_cycles = 100000;
+      "tag_wrap":     watchdog_cycles = 120000;
+      "backpressure": watchdog_cycles = 300000;
+      "ahb":          watchdog_cycles = 150000;
+      "single":       watchdog_cycles = 100000;
+      "protocol":     watchdog_cycles = 100000;
+      default: begin
+        fail($sformatf("no test named %s", test));
+        test_done = 1'b1;
+      end
     endcase
+    test_started = 1'b1;
+    wait (test_done);
 
     tick(10);
     finish_run();
