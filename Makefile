@@ -25,7 +25,7 @@ export PIN_CEILING_WEST_EAST M7_STRIPS TAP_CELL TAP_DISTANCE SCAN_CHAINS PLACE_D
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER HOLD_CELLS SETUP_MARGIN HOLD_MARGIN
 export ROUTE_ADJUSTMENTS ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN ECO_HOLD_MARGIN FILL_CELLS RCX_RULES
 
-.PHONY: views unit-slack clock-report synth floorplan place cts route eco final gds layout-image signoff ci-flow eqcheck early check-floorplan check-floorplan-fails check-flow-fails ci clean-flow FORCE
+.PHONY: views unit-slack clock-report synth floorplan place cts route eco final gds layout-image signoff ci-flow equivalence early check-floorplan check-floorplan-fails check-flow-fails ci clean-flow FORCE
 FORCE:
 
 # Synthesis
@@ -161,8 +161,8 @@ layout-image: $(call stage_db,final)
 	  openroad -no_init -no_splash -exit scripts/layout_image.tcl 2>&1 | grep -E '^(layout_image|Error|\[ERROR)'
 
 # Equivalence of the last netlist of the CI flow with the RTL
-eqcheck: $(call stage_db,stitch)
-	RTL_FILES="$(SYNTH_RTL)" $(EQUIVALENCE) $(BUILD)/stitch/$(DESIGN).v $(SYNTH_DIR)/stages $(BUILD)/eqcheck
+equivalence: $(call stage_db,stitch)
+	RTL_FILES="$(SYNTH_RTL)" $(EQUIVALENCE) $(BUILD)/stitch/$(DESIGN).v $(SYNTH_DIR)/stages $(BUILD)/equivalence
 
 # Early sign-off of the constraints and taps on the CI flow's layout
 early: $(call stage_db,stitch)
@@ -192,7 +192,7 @@ check-floorplan-fails:
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) ci-flow
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
