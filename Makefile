@@ -25,7 +25,8 @@ export PIN_CEILING_WEST_EAST M7_STRIPS TAP_CELL TAP_DISTANCE SCAN_CHAINS PLACE_D
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER HOLD_CELLS SETUP_MARGIN HOLD_MARGIN
 export ROUTE_ADJUSTMENTS ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN ECO_HOLD_MARGIN FILL_CELLS RCX_RULES
 
-.PHONY: views unit-slack clock-report synth floorplan place cts route eco final gds layout-image signoff ci-flow equivalence early check-floorplan check-floorplan-fails check-flow-fails ci clean-flow FORCE
+.PHONY: views unit-slack clock-report synth floorplan place cts route eco final gds layout-image density-image signoff
+.PHONY: ci-flow equivalence early check-floorplan check-floorplan-fails check-flow-fails ci clean-flow FORCE
 FORCE:
 
 # Synthesis
@@ -154,11 +155,20 @@ signoff: $(FINAL_GDS)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_MISSES))"; exit 1; fi
 	@echo "make signoff: the sign-off command and the project's checks passed"
 
-# The README's picture, from the final DEF
-LAYOUT_IMAGE_WIDTH := 900
-layout-image: $(call stage_db,final)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=doc/layout.png LAYOUT_IMAGE_WIDTH=$(LAYOUT_IMAGE_WIDTH) \
-	  openroad -no_init -no_splash -exit scripts/layout_image.tcl 2>&1 | grep -E '^(layout_image|Error|\[ERROR)'
+# The README's picture, drawn plainly from the final DEF or from LAYOUT_DEF
+LAYOUT_DEF ?= $(FINAL_DEF)
+LAYOUT_IMAGE_WIDTH := 600
+
+$(FINAL_DEF): $(call stage_db,final)
+
+layout-image: $(LAYOUT_DEF) scripts/layout_image.py
+	$(KLAYOUT_PYTHON) scripts/layout_image.py $(LAYOUT_DEF) --top $(DESIGN) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) \
+	  --macros $(SRAM_MASTERS) --width $(LAYOUT_IMAGE_WIDTH) -o doc/layout.png 2>&1 | grep -v '^Warning'
+
+# Placement density over the same layout, kept with the runs
+density-image: $(LAYOUT_DEF) scripts/density_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DEF) DENSITY_IMAGE=runs/density.png DENSITY_IMAGE_WIDTH=900 \
+	  openroad -no_init -no_splash -exit scripts/density_image.tcl 2>&1 | grep -E '^(density_image|Error|\[ERROR)'
 
 # Equivalence of the last netlist of the CI flow with the RTL
 equivalence: $(call stage_db,stitch)

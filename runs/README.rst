@@ -21,6 +21,10 @@ Record               Subject
                      block, the repairs that followed, and the DRC classes
 ==================== =========================================================
 
+``density.png`` is the placement density map of the signed-off A0 layout,
+drawn by ``make density-image`` from its final DEF. It is generated, and
+``scripts/density_image.tcl`` is its generator.
+
 Figures are in ps at SS for setup and over both corners for hold, unless a
 column says otherwise. Flow figures come from the stage logs under
 ``build/flow/<stage>/``, on estimated wires up to the clock tree stage and on

@@ -9,6 +9,13 @@ order on a second 512-bit stream.
 
 ![Layout of tomatillo_bm](doc/layout.png)
 
+The picture is the signed-off A0 layout, 451 by 227 um. The SRAM macros are
+blue, the standard cells grey, the signal pins orange along the edges, and
+the five M7 strips that the top level reserves for its buses are hatched.
+`make layout-image` draws it from the final DEF, or from the DEF that you
+name as `LAYOUT_DEF=path`. The placement density map of the same layout is
+in `runs/density.png`, drawn by `make density-image`.
+
 The design is signed off. The whole sign-off run of `c18cdce`, `signoff run
 signoff/tomatillo_bm.toml --record` over both modes and every corner, ended
 SIGNOFF PASS with 28 checks passed, among them bench, coverage, mutants,
@@ -102,6 +109,7 @@ the Debian package `rumur`.
 | `make model` | The Murphi protocol models (outside CI) |
 | `make sim` | The twelve testbench runs in Verilator |
 | `make signoff` | Every stage to GDS, then the whole sign-off and the project's own checks on the final netlist and layout |
+| `make layout-image` | The picture above, from the final DEF or `LAYOUT_DEF` |
 | `make views` | The hand-off views: GDS, LEF, SPEF, a timing model for each corner, the netlist and the SDC, in `build/flow/views` |
 | `make clock-report CLOCK_STAGE=route` | Insertion delay, spread and port registers against the mean arrival, from the routed layout |
 
