@@ -199,16 +199,69 @@ check-floorplan-fails:
 	@echo "check-floorplan-fails: the broken layout was refused as expected"
 
 # Continuous integration
+#
+# The sign-off command's function group needs only the sources and takes
+# longest, so it starts at once, beside the flow to the stitch stage and the
+# checks that need no layout. The steps that read the stitched layout start
+# when the flow ends. Every step runs through scripts/ci_step.sh, which keeps
+# its log in build/ci and prints it when the step ends, and ci fails at the
+# end if any step failed or could not start.
+#
+# Threads on the 15 cores: the function group's three bench builds compile at
+# -j 4 each in their first minutes, the flow and the equivalence check take
+# THREADS (8), and the project's checks CHECK_THREADS (2) each.
+CI_DIR := build/ci
+
+# Each step is a target ci-step-NAME below. A further suite, such as the unit
+# testbenches, joins as a target of its own and a name in this list.
+CI_STEPS := function flow rtl-checks equivalence early floorplan flow-fails layout-checks
+CI_STEP = scripts/ci_step.sh $(CI_DIR)
+
+# Nested runs of make take one target at a time, as the checks expect
+SUBMAKE = $(MAKE) --no-print-directory -j1
+
+.PHONY: ci-steps $(addprefix ci-step-,$(CI_STEPS))
+
 ci:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) ci-flow
-	$(MAKE) equivalence
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-fails
-	$(MAKE) check-flow-fails
-	$(MAKE) xcheck scan-shift utilization
-	$(MAKE) checks-fail
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) ci-steps || status=$$?; \
+	failed=""; missing=""; \
+	for step in $(CI_STEPS); do \
+	  if [ ! -f $(CI_DIR)/$$step.status ]; then missing="$$missing $$step"; \
+	  elif [ "$$(cut -d' ' -f1 $(CI_DIR)/$$step.status)" != 0 ]; then failed="$$failed $$step"; fi; \
+	done; \
+	echo "ci: $(words $(CI_STEPS)) steps in $$(( $$(date +%s) - start )) s; failed:$${failed:- none}; not run:$${missing:- none}"; \
+	[ $$status -eq 0 ] && [ -z "$$failed$$missing" ]
+
+ci-steps: $(addprefix ci-step-,$(CI_STEPS))
+
+# Steps from the sources
+ci-step-function:
+	@$(CI_STEP) function -- signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+ci-step-flow:
+	@$(CI_STEP) flow -- $(SUBMAKE) ci-flow
+
+ci-step-rtl-checks:
+	@$(CI_STEP) rtl-checks -- $(SUBMAKE) xcheck xcheck-fault slvt-share-fails utilization-fails check-floorplan-fails
+
+# Steps on the stitched layout
+ci-step-equivalence: ci-step-flow
+	@$(CI_STEP) equivalence -- $(SUBMAKE) equivalence
+
+ci-step-early: ci-step-flow
+	@$(CI_STEP) early -- $(SUBMAKE) early
+
+ci-step-floorplan: ci-step-flow
+	@$(CI_STEP) floorplan -- $(SUBMAKE) check-floorplan
+
+ci-step-flow-fails: ci-step-flow
+	@$(CI_STEP) flow-fails -- $(SUBMAKE) check-flow-fails
+
+ci-step-layout-checks: ci-step-flow
+	@$(CI_STEP) layout-checks -- $(SUBMAKE) scan-shift scan-shift-fails utilization
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -105,7 +105,8 @@ the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, the layout through scan stitching, equivalence of its netlist with the RTL, the early sign-off, the floorplan and scan check, and the project's own checks, each also shown failing on a bad input |
+| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, the layout through scan stitching, equivalence of its netlist with the RTL, the early sign-off, the floorplan and scan check, and the project's own checks, each also shown failing on a bad input. The steps run side by side, and each keeps its log in `build/ci` |
+| `make equivalence` | Equivalence of the stitched netlist with the RTL |
 | `make model` | The Murphi protocol models (outside CI) |
 | `make sim` | The twelve testbench runs in Verilator |
 | `make signoff` | Every stage to GDS, then the whole sign-off and the project's own checks on the final netlist and layout |
