@@ -19,6 +19,8 @@ Record               Subject
                      the layer adjustments
 ``signoff.rst``      Sign-off's timing and electrical checks on the routed
                      block, the repairs that followed, and the DRC classes
+``ci_time.rst``      CI time, the testbench's build and the steps that run
+                     side by side
 ==================== =========================================================
 
 ``density.png`` is the placement density map of the signed-off A0 layout,

@@ -433,6 +433,24 @@ and the fix of each change.
      - \-
      - \-
      - closing commit message
+   * - ``7eea199``
+     - CI in the build folder, steps one after another, five cores
+     - stitch, equivalence, early sign-off
+     - passed in 4,099 s on a shared machine; function group 3,231 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci_time.rst``
+   * - ``e45ec21``
+     - CI in the build folder, steps side by side, five cores
+     - stitch, equivalence, early sign-off
+     - passed in 1,883 s on a shared machine; function group 1,877 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci_time.rst``
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
