@@ -26,7 +26,8 @@ export PIN_CEILING_WEST_EAST M7_STRIPS TAP_CELL TAP_DISTANCE SCAN_CHAINS PLACE_D
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER HOLD_CELLS SETUP_MARGIN HOLD_MARGIN
 export ROUTE_ADJUSTMENTS ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN ECO_HOLD_MARGIN FILL_CELLS RCX_RULES
 
-.PHONY: unit-slack clock-report synth floorplan place cts route eco final gds layout-image signoff ci-flow eqcheck early check-floorplan check-floorplan-fails check-flow-fails ci clean-flow FORCE
+.PHONY: views unit-slack clock-report synth floorplan place cts route eco final gds layout-image density-image signoff
+.PHONY: ci-flow equivalence early check-floorplan check-floorplan-fails check-flow-fails ci clean-flow FORCE
 FORCE:
 
 # Synthesis
@@ -140,15 +141,24 @@ signoff: $(FINAL_GDS)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_MISSES))"; exit 1; fi
 	@echo "make signoff: the sign-off command and the project's checks passed"
 
-# The README's picture, from the final DEF
-LAYOUT_IMAGE_WIDTH := 900
-layout-image: $(call stage_db,final)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=doc/layout.png LAYOUT_IMAGE_WIDTH=$(LAYOUT_IMAGE_WIDTH) \
-	  openroad -no_init -no_splash -exit scripts/layout_image.tcl 2>&1 | grep -E '^(layout_image|Error|\[ERROR)'
+# The README's picture, drawn plainly from the final DEF or from LAYOUT_DEF
+LAYOUT_DEF ?= $(FINAL_DEF)
+LAYOUT_IMAGE_WIDTH := 600
+
+$(FINAL_DEF): $(call stage_db,final)
+
+layout-image: $(LAYOUT_DEF) scripts/layout_image.py
+	$(KLAYOUT_PYTHON) scripts/layout_image.py $(LAYOUT_DEF) --top $(DESIGN) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) \
+	  --macros $(SRAM_MASTERS) --width $(LAYOUT_IMAGE_WIDTH) -o doc/layout.png 2>&1 | grep -v '^Warning'
+
+# Placement density over the same layout, kept with the runs
+density-image: $(LAYOUT_DEF) scripts/density_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DEF) DENSITY_IMAGE=runs/density.png DENSITY_IMAGE_WIDTH=900 \
+	  openroad -no_init -no_splash -exit scripts/density_image.tcl 2>&1 | grep -E '^(density_image|Error|\[ERROR)'
 
 # Equivalence of the last netlist of the CI flow with the RTL
-eqcheck: $(call stage_db,stitch)
-	RTL_FILES="$(SYNTH_RTL)" $(EQUIVALENCE) $(BUILD)/stitch/$(DESIGN).v $(SYNTH_DIR)/stages $(BUILD)/eqcheck
+equivalence: $(call stage_db,stitch)
+	RTL_FILES="$(SYNTH_RTL)" $(EQUIVALENCE) $(BUILD)/stitch/$(DESIGN).v $(SYNTH_DIR)/stages $(BUILD)/equivalence
 
 # Early sign-off of the constraints and taps on the CI flow's layout
 early: $(call stage_db,stitch)
@@ -175,18 +185,72 @@ check-floorplan-fails:
 	@echo "check-floorplan-fails: the broken layout was refused as expected"
 
 # Continuous integration
+#
+# The sign-off command's function group needs only the sources and takes
+# longest, so it starts at once, beside the flow to the stitch stage and the
+# checks that need no layout. The steps that read the stitched layout start
+# when the flow ends. Every step runs through scripts/ci_step.sh, which keeps
+# its log in build/ci and prints it when the step ends, and ci fails at the
+# end if any step failed or could not start.
+#
+# Threads on the 15 cores: the function group's three bench builds compile at
+# -j 4 each in their first minutes, the flow and the equivalence check take
+# THREADS (8), and the project's checks CHECK_THREADS (2) each.
+CI_DIR := build/ci
+
+# Each step is a target ci-step-NAME below. A further suite, such as the unit
+# testbenches, joins as a target of its own and a name in this list.
+CI_STEPS := function flow rtl-checks equivalence early floorplan flow-fails layout-checks unit
+CI_STEP = scripts/ci_step.sh $(CI_DIR)
+
+# Nested runs of make take one target at a time, as the checks expect
+SUBMAKE = $(MAKE) --no-print-directory -j1
+
+.PHONY: ci-steps $(addprefix ci-step-,$(CI_STEPS))
+
 ci:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) ci-flow
-	$(MAKE) eqcheck
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-fails
-	$(MAKE) check-flow-fails
-	$(MAKE) xcheck scan-shift utilization
-	$(MAKE) checks-fail
-	$(MAKE) unit-fails
-	$(MAKE) unit
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) ci-steps || status=$$?; \
+	failed=""; missing=""; \
+	for step in $(CI_STEPS); do \
+	  if [ ! -f $(CI_DIR)/$$step.status ]; then missing="$$missing $$step"; \
+	  elif [ "$$(cut -d' ' -f1 $(CI_DIR)/$$step.status)" != 0 ]; then failed="$$failed $$step"; fi; \
+	done; \
+	echo "ci: $(words $(CI_STEPS)) steps in $$(( $$(date +%s) - start )) s; failed:$${failed:- none}; not run:$${missing:- none}"; \
+	[ $$status -eq 0 ] && [ -z "$$failed$$missing" ]
+
+ci-steps: $(addprefix ci-step-,$(CI_STEPS))
+
+# Steps from the sources
+ci-step-function:
+	@$(CI_STEP) function -- signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+ci-step-flow:
+	@$(CI_STEP) flow -- $(SUBMAKE) ci-flow
+
+ci-step-rtl-checks:
+	@$(CI_STEP) rtl-checks -- $(SUBMAKE) xcheck xcheck-fault slvt-share-fails utilization-fails check-floorplan-fails
+
+ci-step-unit:
+	@$(CI_STEP) unit -- $(SUBMAKE) unit-fails unit
+
+# Steps on the stitched layout
+ci-step-equivalence: ci-step-flow
+	@$(CI_STEP) equivalence -- $(SUBMAKE) equivalence
+
+ci-step-early: ci-step-flow
+	@$(CI_STEP) early -- $(SUBMAKE) early
+
+ci-step-floorplan: ci-step-flow
+	@$(CI_STEP) floorplan -- $(SUBMAKE) check-floorplan
+
+ci-step-flow-fails: ci-step-flow
+	@$(CI_STEP) flow-fails -- $(SUBMAKE) check-flow-fails
+
+ci-step-layout-checks: ci-step-flow
+	@$(CI_STEP) layout-checks -- $(SUBMAKE) scan-shift scan-shift-fails utilization
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -9,6 +9,13 @@ order on a second 512-bit stream.
 
 ![Layout of tomatillo_bm](doc/layout.png)
 
+The picture is the signed-off A0 layout, 451 by 227 um. The SRAM macros are
+blue, the standard cells grey, the signal pins orange along the edges, and
+the five M7 strips that the top level reserves for its buses are hatched.
+`make layout-image` draws it from the final DEF, or from the DEF that you
+name as `LAYOUT_DEF=path`. The placement density map of the same layout is
+in `runs/density.png`, drawn by `make density-image`.
+
 The design is signed off. The whole sign-off run of `c18cdce`, `signoff run
 signoff/tomatillo_bm.toml --record` over both modes and every corner, ended
 SIGNOFF PASS with 28 checks passed, among them bench, coverage, mutants,
@@ -98,11 +105,13 @@ the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, the layout through scan stitching, equivalence of its netlist with the RTL, the early sign-off, the floorplan and scan check, the project's own checks and the unit testbenches, each check also shown failing on a bad input |
+| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, the layout through scan stitching, equivalence of its netlist with the RTL, the early sign-off, the floorplan and scan check, the project's own checks and the unit testbenches, each also shown failing on a bad input. The steps run side by side, and each keeps its log in `build/ci` |
+| `make equivalence` | Equivalence of the stitched netlist with the RTL |
 | `make model` | The Murphi protocol models (outside CI) |
 | `make sim` | The twelve top-level testbench runs in Verilator, then `make unit` |
 | `make unit` | The unit testbenches of `tb/unit`, built by the simulator four at a time, with a verdict for each run and the time of the whole target |
 | `make signoff` | Every stage to GDS, then the whole sign-off and the project's own checks on the final netlist and layout |
+| `make layout-image` | The picture above, from the final DEF or `LAYOUT_DEF` |
 | `make views` | The hand-off views of A0 and B0, each checked: GDS, LEF, the netlist, a timing model and SPEF for each corner and an SDC for each mode, in `build/views/a0` and `build/views/b0` |
 | `make clock-report CLOCK_STAGE=route` | Insertion delay, spread and port registers against the mean arrival, from the routed layout |
 
