@@ -77,8 +77,8 @@ fails on the three seeds of the stall above::
    rate-seeds: 3 of 20 seeds failed (2 5 16); same-bank below full rate, not judged, at seeds 7
 
 The other 16 seeds read 1,000 in every column. The drain reads 1,000 ingress
-and egress beats at every seed. The target was not run with ``BANK_WINDOW``
-set, so the window sizes of 8 and 32 remain unsimulated.
+and egress beats at every seed. The runs at other window sizes are in the
+bank scheduler window record.
 
 Fix
 ---

@@ -83,6 +83,19 @@ seed 19. The
 same-bank phase, where four banks are busy in every cycle, is discussed in
 its own run record.
 
+``make rate-seeds`` then ran on the committed RTL of ``95769f2`` at each
+size (``BANK_WINDOW=16`` and ``32`` build their own benches from copies of
+the RTL). All three pass, and they read the same figures at every seed:
+
+================================ ========== ========== ==========
+Figure, seeds 1 to 20            8          16         32
+================================ ========== ========== ==========
+Mixed window and drain           1,000 all  1,000 all  1,000 all
+Same-bank phase, egress          999 at 6,  999 at 6,  999 at 6,
+                                 7; 998     7; 998     7; 998
+                                 at 19      at 19      at 19
+================================ ========== ========== ==========
+
 Decision
 ~~~~~~~~
 
