@@ -79,5 +79,7 @@ fails on the three seeds of the stall above::
    rate-seeds: 3 of 20 seeds failed (2 5 16); same-bank below full rate, not judged, at seeds 7
 
 The other 16 seeds read 1,000 in every column. The drain reads 1,000 ingress
-and egress beats at every seed. The target was not run with ``BANK_WINDOW``
-set, so the window sizes of 8 and 32 remain unsimulated.
+and egress beats at every seed. ``make rate-seeds BANK_WINDOW=8`` and
+``BANK_WINDOW=32`` on ``330d8b4`` print the same table to the last figure, so
+neither the stall nor the same-bank beat depends on the window size. Each of
+those builds took about 22 minutes on 4 threads.

@@ -443,6 +443,15 @@ and the fix of each change.
      - \-
      - \-
      - mixed window
+   * - ``330d8b4``
+     - ``make rate-seeds`` at ``BANK_WINDOW`` 8 and 32
+     - testbench
+     - the same table as at 16 at both sizes
+     - \-
+     - \-
+     - \-
+     - \-
+     - mixed window
    * - ``8f8bb3a`` + p
      - Same-bank phase traced at seeds 1 to 20
      - testbench
