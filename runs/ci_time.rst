@@ -70,6 +70,12 @@ Verdict                    passed         passed
 The function group of ``e45ec21`` passed with the same five surviving
 mutants as the CI of ``12f8888``, and the bench and coverage passed.
 
+``.ci/run`` on a clean clone of ``20f4301``, pinned to six cores with
+``THREADS=6`` and the machine still shared, passed in 1,416 s. Its bench
+passed after 469 s, its function group ended after 1,411 s, and its early
+sign-off took 882 s. Every step passed, with the same five surviving
+mutants.
+
 Not measured: a run on 15 idle cores, as CI has. On those, the CI of
 ``12f8888`` spent 4.3 minutes on mutants after its bench and 6.6 on the
 early sign-off. From these figures, an estimate only, the function group

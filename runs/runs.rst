@@ -451,6 +451,15 @@ and the fix of each change.
      - \-
      - \-
      - ``ci_time.rst``
+   * - ``20f4301``
+     - CI on a clean clone, steps side by side, six cores
+     - stitch, equivalence, early sign-off
+     - passed in 1,416 s on a shared machine; function group 1,411 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci_time.rst``
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
