@@ -254,7 +254,6 @@ Core                                    about 435 um by 217 um, 94,400 um2
 Starting utilization                    50%, standard cells and macros over the core
 Standard-cell area at 50%               about 10,000 um2
 North strip without macros              20 um, 8,700 um2
-B0 core and utilization                 435 um by 197 um, 55%
 ======================================= ======================================================
 
 The macros take 39% of the core, which leaves about 10,000 um2 of standard
@@ -297,6 +296,125 @@ and M2 rails, M5 and M6 straps over cells and macros, and M7 straps as the
 block's supply pins. One third of the M7 tracks belongs to the top level for
 buses that cross the block: a routing blockage covers every third strip of
 equal width across the block, and no wire of the block runs there.
+
+B0 outline
+----------
+
+In the B0 stepping the traffic manager to the north takes a full-width strip
+along the north edge. B0 is made from A0's routed and signed-off database by
+``make b0``, which cuts the strip off, moves the north pins down with the
+edge and repairs what the cut touches. The netlist stays A0's, up to the
+buffers and sizes that the repair changes, so B0 is proved equivalent to the
+A0 RTL and signed off at A0's targets. The A0 figures below come from the
+layout of commit ``087f3bf`` (``make final``).
+
+Outline
+~~~~~~~
+
+Starting utilization is measured as the floorplan stage measures it: the
+area of every cell of the synthesized netlist and of every SRAM, over the
+core that the rows span. A0's floorplan holds 13,173.1 um2 of cells and
+37,219.7 um2 of SRAMs, 50,392.8 um2 in all, in a core of 832 rows, which is
+49.96%. B0 keeps the core's width and its south edge, so the core height
+that gives 55% is 50,392.8 / (0.55 x 449.01) = 204.06 um, or 755.76 rows of
+0.27 um. B0 keeps the nearest whole number of rows, 756, and the strip takes
+the other 76 rows, 20.52 um.
+
+===================== ======================= =======================
+Item                  A0                      B0
+===================== ======================= =======================
+Rows                  832                     756
+Core                  449.01 um by 224.64 um  449.01 um by 204.12 um
+Die                   451.17 um by 226.80 um  451.17 um by 206.28 um
+Die area              102,325 um2             93,067 um2
+Starting utilization  49.96%                  54.98%
+===================== ======================= =======================
+
+One row moves the utilization by 0.073 points at 55%, so a snap to the
+nearest row leaves it within 0.037 points of the aim, and the B0 check
+accepts 55% within 0.04 points. The highest SRAM top (the queue counters)
+lies 202.11 um above the core's south edge, 2.01 um below B0's core edge,
+so every SRAM keeps its 2 um halo and none of them moves.
+
+Cells, taps and fill
+~~~~~~~~~~~~~~~~~~~~
+
+The strip holds 13,678 of A0's placed cells with 2,324 um2, 14% of the
+standard-cell area, as well as 822 taps and 34,217 fill cells. Fill is taken
+out everywhere and placed again at the end. The taps of the removed rows are
+deleted, and those of the kept rows stay. Each other cell of the strip is put
+on the top row that remains, at its own x, and is legalized while every other
+cell is locked, so it takes the nearest free sites south of the new edge and
+no cell outside the strip moves. The repairs that follow size and add cells,
+and only those cells move in the legalization after them.
+
+Standard-cell area is counted over every placed cell but fill, decap cells
+and taps, because B0 deletes the taps of the strip. A0 has 16,497.6 um2 in
+94,394 such cells, so B0 may hold at most 16,827.6 um2 (2% more).
+
+Clock tree and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock trees are not built again. Their buffers in the strip move with the
+other cells, their nets are routed again, and the skew that this changes is
+repaired with the data paths. Slew and capacitance, then setup and hold, are
+repaired at SS and FF on the global routes with A0's margins. The routed
+block then goes through A0's hold ECO, which times FF alone on extracted
+wires as sign-off does.
+
+Power grid and M7
+~~~~~~~~~~~~~~~~~
+
+The power grid is trimmed, not built again, so that it stays exactly A0's
+south of the new edge. Every supply wire and via that lies wholly in the
+strip is removed. Straps that cross the new edge are cut 9 nm (half a rail)
+above the top rail, which is where A0's straps end above its own top rail,
+and the M7 supply pins are cut to the same length. The M7 blockages keep
+their x, so the reserved third of the M7 tracks stays reserved, and they end
+at the new die edge.
+
+Pins and routing
+~~~~~~~~~~~~~~~~
+
+===== ===== ================================================================
+Edge  Pins  B0
+===== ===== ================================================================
+North 178   Moved down by exactly 20.52 um, with x, layer (M5), shape and
+            order kept
+West  599   A0's coordinates
+East  653   A0's coordinates
+South 1,108 A0's coordinates
+===== ===== ================================================================
+
+The wires of every net that reaches into the strip, of every north pin and
+of every cell that moved are removed. These nets are routed again by an
+incremental global route and a detailed route around A0's other wires. Global
+routing must end with no overflow and the router with no violations.
+
+Steps
+~~~~~
+
+``make b0`` runs these steps in order:
+
+#. Read A0's routed database and its constraints at SS and FF.
+#. Work out the rows to keep from A0's floorplan and the moves of the north
+   pins from A0's pins.
+#. Take out the fill and delete the taps of the strip.
+#. Remove the wires of the nets that reach into the strip or end on a north
+   pin.
+#. Remove the strip's rows, shrink the die, move the north pins, and trim
+   the power grid and the M7 blockages.
+#. Place the strip's cells south of the new edge.
+#. Repair slew, capacitance, setup and hold at both corners on the global
+   routes, and legalize the changed cells.
+#. Route the changed nets, fill the rows, route again and run the stage
+   checks.
+#. Run A0's hold ECO, then write the database, DEF, netlist, SDC and GDS.
+
+B0 has a sign-off configuration of its own with A0's limits and its own die
+area goal. Its frozen start is A0's final DEF, and it holds B0 to A0's ports,
+logic and north pin order. The project's B0 checks compare utilization,
+standard-cell area and pins with A0's layouts as this section states.
 
 Budgets
 -------
