@@ -98,3 +98,65 @@ def read_lef(paths):
     if not sizes:
         raise LayoutError("no MACRO sizes in " + " ".join(paths))
     return sizes, sites
+
+
+PIN_START = re.compile(r"^-\s+(\S+)\s+\+\s+NET\s+(\S+)")
+PIN_LAYER = re.compile(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+PIN_PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\b")
+PIN_USE = re.compile(r"\+\s+USE\s+(\S+)")
+
+
+def read_pins(path):
+    """Units, die and the pins of a DEF, each with its layer and shapes in place."""
+    units = None
+    die = None
+    pins = {}
+    expected = None
+    in_pins = False
+    pending = ""
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if in_pins:
+            if words[:2] == ["END", "PINS"]:
+                if pending.strip():
+                    raise LayoutError(f"{path}:{number}: pin statement without ';' before END")
+                in_pins = False
+                break
+            pending += line
+            if ";" not in line:
+                continue
+            statement, pending = pending.split(";", 1)[0].strip(), ""
+            start = PIN_START.match(statement)
+            shapes = PIN_LAYER.findall(statement)
+            place = PIN_PLACEMENT.search(statement)
+            if not start or not shapes or not place:
+                raise LayoutError(f"{path}:{number}: unparsed pin: {statement[:100]}")
+            x, y = int(place.group(2)), int(place.group(3))
+            use = PIN_USE.search(statement)
+            pins[start.group(1)] = {
+                "name": start.group(1), "use": use.group(1) if use else "SIGNAL",
+                "layers": sorted({layer for layer, *_ in shapes}),
+                "boxes": sorted((layer, x + int(x0), y + int(y0), x + int(x1), y + int(y1))
+                                for layer, x0, y0, x1, y1 in shapes),
+            }
+        elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            units = int(words[3])
+        elif words[:1] == ["DIEAREA"]:
+            numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+            if len(numbers) != 4:
+                raise LayoutError(f"{path}:{number}: only rectangular die areas are read: {line.strip()}")
+            die = tuple(numbers)
+        elif words[:1] == ["PINS"]:
+            expected = int(words[1])
+            in_pins = True
+    if units is None:
+        raise LayoutError(f"{path} has no UNITS DISTANCE MICRONS")
+    if die is None:
+        raise LayoutError(f"{path} has no DIEAREA")
+    if expected is None:
+        raise LayoutError(f"{path} has no PINS section")
+    if in_pins:
+        raise LayoutError(f"{path} ends inside its PINS section")
+    if expected != len(pins):
+        raise LayoutError(f"{path} announces {expected} pins but lists {len(pins)}")
+    return {"units": units, "die": die, "pins": pins}

@@ -20,32 +20,47 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and SRAM LEFs")
     parser.add_argument("--target", type=float, required=True, help="starting utilization in percent")
     parser.add_argument("--tolerance", type=float, required=True, help="allowed distance from the target in points")
+    parser.add_argument("--area-from", metavar="DEF", help="layout whose cells and SRAMs are counted, as the "
+                        "floorplan of the starting netlist; the core is still that of the first DEF")
     args = parser.parse_args()
 
     print(f"utilization: reading {len(args.lef)} LEFs and {args.def_file}")
     try:
         sizes, sites = read_lef(args.lef)
         layout = read_def(args.def_file)
+        if args.area_from:
+            print(f"utilization: counting the cells and SRAMs of {args.area_from}")
+            counted = read_def(args.area_from)
+        else:
+            counted = layout
     except (LayoutError, OSError) as error:
         print(f"utilization: {error}")
         sys.exit("UTILIZATION FAIL")
     units = layout["units"]
 
     # Area by kind, in square microns
-    unknown = sorted({c["master"] for c in layout["components"]} - set(sizes))
+    unknown = sorted({c["master"] for c in layout["components"] + counted["components"]} - set(sizes))
     if unknown:
         print(f"utilization: no LEF size for {', '.join(unknown[:5])}")
         sys.exit("UTILIZATION FAIL")
     macro_area = cell_area = 0.0
     macros = cells = fill = 0
-    boxes = []
-    for component in layout["components"]:
+    for component in counted["components"]:
         width, height = sizes[component["master"]]
         if FILL.match(component["master"]):
             fill += 1
         elif component["master"].startswith("fakeram"):
             macros += 1
             macro_area += width * height
+        else:
+            cells += 1
+            cell_area += width * height
+
+    # SRAMs of the layout as placed
+    boxes = []
+    for component in layout["components"]:
+        width, height = sizes[component["master"]]
+        if component["master"].startswith("fakeram"):
             if component["x"] is None:
                 print(f"utilization: SRAM {component['name']} is not placed")
                 sys.exit("UTILIZATION FAIL")
@@ -53,9 +68,6 @@ def main():
                 width, height = height, width
             x, y = component["x"] / units, component["y"] / units
             boxes.append((x, y, x + width, y + height))
-        else:
-            cells += 1
-            cell_area += width * height
 
     # Core as the extent of the rows and the SRAMs placed in it
     for site, x, y, across, up, step_x, step_y in layout["rows"]:
@@ -80,7 +92,8 @@ def main():
     utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
     print(f"utilization: {cells} standard cells {cell_area:.1f} um2, {macros} SRAMs {macro_area:.1f} um2, "
           f"{fill} fill cells left out")
-    print(f"utilization: {utilization:.1f}% of the core, target {args.target:g}% within {args.tolerance:g} points")
+    digits = 2 if args.tolerance < 0.1 else 1
+    print(f"utilization: {utilization:.{digits}f}% of the core, target {args.target:g}% within {args.tolerance:g} points")
     if abs(utilization - args.target) > args.tolerance:
         sys.exit("UTILIZATION FAIL")
     print("UTILIZATION PASS")
