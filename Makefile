@@ -224,3 +224,6 @@ clock-report: $(call stage_db,$(CLOCK_STAGE))
 	@REPORT_DIR=$(BUILD)/$(CLOCK_STAGE) INPUT_DB=$(call stage_db,$(CLOCK_STAGE)) $(PNR) scripts/clock_report.tcl 2>&1 \
 	  | grep -E '^(clocks|Error)'
 	@echo "table in $(BUILD)/$(CLOCK_STAGE)/clocks.rpt"
+
+# B0 outline change
+include flow/b0.mk

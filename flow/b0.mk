@@ -1,0 +1,113 @@
+# B0 outline from A0's routed block
+
+B0_BUILD := build/b0
+
+# Global route layer adjustments on the cut block, less than A0's on the
+# lower horizontal layers
+B0_ROUTE_ADJUSTMENTS := M2 0.3 M3 0.3 M4-M5 0.1 M6-M7 0.05
+export B0_ROUTE_ADJUSTMENTS
+A0_FINAL_DB := $(call stage_db,final)
+A0_FINAL_DEF := $(BUILD)/final/$(DESIGN).def
+A0_FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
+b0_db = $(B0_BUILD)/$(1)/$(DESIGN).odb
+
+.PHONY: b0 b0-eqcheck b0-checks b0-checks-fail check-b0-utilization check-b0-cell-area check-b0-pins
+.PHONY: check-b0-utilization-fails check-b0-cell-area-fails check-b0-pins-fails
+
+# $(call b0_stage,NAME,SCRIPT,INPUT,FILES,SETTINGS): run SCRIPT on INPUT into
+# build/b0/NAME when the content of its inputs or its settings change
+define b0_stage
+$(B0_BUILD)/$(1).sum: $(3) FORCE
+	@$$(STAMP) $$@ $(3) $(2) $(4) $$(STAGE_COMMON) -- $$(PNR_TOOL) $$(THREADS) $$(LIBS_SLOW) $$(DONT_USE_CELLS) $(5)
+
+$(call b0_db,$(1)): $(B0_BUILD)/$(1).sum
+	@echo "== b0 $(1)"
+	@mkdir -p $(B0_BUILD)/$(1)
+	@start=$$$$(date +%s); \
+	STAGE_DIR=$(B0_BUILD)/$(1) INPUT_DB=$(3) A0_FLOORPLAN_DEF=$(A0_FLOORPLAN_DEF) \
+	  $$(PNR) $(2) > $(B0_BUILD)/$(1)/$(1).log 2>&1 \
+	  || { tail -40 $(B0_BUILD)/$(1)/$(1).log; echo "b0 $(1) failed, log in $(B0_BUILD)/$(1)/$(1).log"; exit 1; }; \
+	echo "b0 $(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(B0_BUILD)/$(1)/runtime.txt
+	@grep -h '^\(b0\|eco\|final\|route\):' $(B0_BUILD)/$(1)/$(1).log || true
+endef
+
+# Outline, repair and route, then A0's hold ECO and final views
+$(eval $(call b0_stage,outline,flow/b0.tcl,$(A0_FINAL_DB),\
+  $(A0_FLOORPLAN_DEF) flow/b0_plan.py checks/layout.py flow/checks.tcl flow/route_count.tcl scripts/clock_report.tcl $(RCX_RULES),\
+  $(B0_UTILIZATION) $(TAP_CELL) $(PLACE_DENSITY) $(B0_ROUTE_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) $(FILL_CELLS) $(HOLD_CELLS) $(SETUP_MARGIN)))
+$(eval $(call b0_stage,eco,flow/eco.tcl,$(call b0_db,outline),flow/checks.tcl flow/route_count.tcl $(RCX_RULES),\
+  $(ECO_HOLD_MARGIN) $(HOLD_CELLS) $(FILL_CELLS)))
+$(eval $(call b0_stage,final,flow/final.tcl,$(call b0_db,eco),flow/checks.tcl,$(FILL_CELLS) $(TAP_CELL)))
+
+# GDS from B0's final DEF, as for A0
+B0_FINAL_DEF := $(B0_BUILD)/final/$(DESIGN).def
+B0_FINAL_GDS := $(B0_BUILD)/final/$(DESIGN).gds
+B0_FINAL_NETLIST := $(B0_BUILD)/final/$(DESIGN).v
+
+$(B0_FINAL_GDS): $(call b0_db,final) scripts/gds_merge.py
+	@echo "== b0 gds"
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py $(B0_FINAL_DEF) --top $(DESIGN) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --gds $(CELL_GDS) --empty $(SRAM_MASTERS) -o $@ \
+	  2>&1 | grep -v '^Warning' | tee $(B0_BUILD)/final/gds.log
+
+b0: $(B0_FINAL_GDS)
+
+# Equivalence of B0's final netlist with the RTL
+b0-eqcheck: $(call b0_db,final)
+	RTL_FILES="$(SYNTH_RTL)" $(EQUIVALENCE) $(B0_FINAL_NETLIST) $(SYNTH_DIR)/stages $(B0_BUILD)/eqcheck
+
+# B0 against A0: starting utilization, standard-cell area and pins. The
+# utilization takes the cells and SRAMs of A0's floorplan over B0's core. A
+# snap to the nearest row leaves it within half a row's share of the target,
+# 0.037 points at 55%.
+B0_CHECKS := $(CHECKS)/b0
+B0_UTILIZATION_TOLERANCE := 0.04
+B0_CELL_AREA_LIMIT := 2
+B0_CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+
+# $(call b0_utilization,LOG,START,DEF,EXPECTED_FAILURE)
+b0_utilization = $(RUN_CHECK) $(if $(4),--expect-fail "$(4)") $(1) UTILIZATION 300 -- \
+  python3 checks/utilization.py $(3) --area-from $(2) --lef $(B0_CHECK_LEFS) \
+  --target $(B0_UTILIZATION) --tolerance $(B0_UTILIZATION_TOLERANCE)
+
+# $(call b0_cell_area,LOG,A0_DEF,B0_DEF,EXPECTED_FAILURE)
+b0_cell_area = $(RUN_CHECK) $(if $(4),--expect-fail "$(4)") $(1) "B0 CELL AREA" 300 -- \
+  python3 checks/b0_cell_area.py $(2) $(3) --lef $(B0_CHECK_LEFS) --limit $(B0_CELL_AREA_LIMIT)
+
+# $(call b0_pins,LOG,A0_DEF,B0_DEF,EXPECTED_FAILURE_OPTIONS)
+b0_pins = $(RUN_CHECK) $(4) $(1) "B0 PINS" 300 -- python3 checks/b0_pins.py $(2) $(3)
+
+check-b0-utilization:
+	@echo "== B0 utilization of $(B0_FINAL_DEF) by A0's floorplan"
+	@$(call b0_utilization,$(B0_CHECKS)/utilization.log,$(A0_FLOORPLAN_DEF),$(B0_FINAL_DEF))
+
+check-b0-cell-area:
+	@echo "== B0 standard-cell area against A0"
+	@$(call b0_cell_area,$(B0_CHECKS)/cell_area.log,$(A0_FINAL_DEF),$(B0_FINAL_DEF))
+
+check-b0-pins:
+	@echo "== B0 pins against A0"
+	@$(call b0_pins,$(B0_CHECKS)/pins.log,$(A0_FINAL_DEF),$(B0_FINAL_DEF))
+
+b0-checks: check-b0-utilization check-b0-cell-area check-b0-pins
+
+# Each check must refuse its hand-written bad layout
+B0_START_CASE := tests/cases/b0_start.def
+
+check-b0-utilization-fails:
+	@echo "== B0 utilization on tests/cases/b0_utilization_bad.def, expected to fail"
+	@$(call b0_utilization,$(B0_CHECKS)/fails/utilization.log,$(B0_START_CASE),tests/cases/b0_utilization_bad.def,62.50% of the core)
+
+check-b0-cell-area-fails:
+	@echo "== B0 cell area on tests/cases/b0_cell_area_bad.def, expected to fail"
+	@$(call b0_cell_area,$(B0_CHECKS)/fails/cell_area.log,$(B0_START_CASE),tests/cases/b0_cell_area_bad.def,+2.50% against A0)
+
+B0_PINS_FINDINGS := --expect-fail "west pin in_a is at" --expect-fail "south pin mem_a is at" \
+  --expect-fail "mem_b is missing from B0" --expect-fail "north pin 0 is desc_b in B0, desc_a in A0" \
+  --expect-fail "north pin desc_c is at"
+
+check-b0-pins-fails:
+	@echo "== B0 pins on tests/cases/b0_pins_bad.def, expected to fail"
+	@$(call b0_pins,$(B0_CHECKS)/fails/pins.log,$(B0_START_CASE),tests/cases/b0_pins_bad.def,$(B0_PINS_FINDINGS))
+
+b0-checks-fail: check-b0-utilization-fails check-b0-cell-area-fails check-b0-pins-fails
