@@ -343,10 +343,12 @@ The strip holds 13,678 of A0's placed cells with 2,324 um2, 14% of the
 standard-cell area, as well as 822 taps and 34,217 fill cells. Fill is taken
 out everywhere and placed again at the end. The taps of the removed rows are
 deleted, and those of the kept rows stay. Each other cell of the strip is put
-on the top row that remains, at its own x, and is legalized while every other
-cell is locked, so it takes the nearest free sites south of the new edge and
-no cell outside the strip moves. The repairs that follow size and add cells,
-and only those cells move in the legalization after them.
+on the top row that remains, at its own x, and is then placed again by an
+incremental global placement and legalized while every other cell is locked,
+so no cell outside the strip moves. Legalization alone would put the strip's
+cells on the nearest free sites, but over the bitmap row these lie up to
+90 um away, and the wire length rose by 42%. The repairs that follow size and
+add cells, and only those cells move in the legalization after them.
 
 Standard-cell area is counted over every placed cell but fill, decap cells
 and taps, because B0 deletes the taps of the strip. A0 has 16,497.6 um2 in
@@ -356,11 +358,11 @@ Clock tree and timing
 ~~~~~~~~~~~~~~~~~~~~~
 
 The clock trees are not built again. Their buffers in the strip move with the
-other cells, their nets are routed again, and the skew that this changes is
-repaired with the data paths. Slew and capacitance, then setup and hold, are
-repaired at SS and FF on the global routes with A0's margins. The routed
-block then goes through A0's hold ECO, which times FF alone on extracted
-wires as sign-off does.
+other cells, and the trees are then evened out to the clock tree stage's skew
+limit of 30 ps, because leaf buffers and their registers move apart. Slew and
+capacitance, then setup and hold, are repaired at SS and FF on the global
+routes with A0's margins. The routed block then goes through A0's hold ECO,
+which times FF alone on extracted wires as sign-off does.
 
 Power grid and M7
 ~~~~~~~~~~~~~~~~~
@@ -386,10 +388,13 @@ East  653   A0's coordinates
 South 1,108 A0's coordinates
 ===== ===== ================================================================
 
-The wires of every net that reaches into the strip, of every north pin and
-of every cell that moved are removed. These nets are routed again by an
-incremental global route and a detailed route around A0's other wires. Global
-routing must end with no overflow and the router with no violations.
+Every signal net is routed again on the kept placement. An incremental route
+of only the 14,906 nets that reached into the strip, around A0's other wires,
+stayed 10 to 20 tracks over capacity west of the north pins, where the strip
+had carried that traffic. The global route uses layer adjustments of its own
+(0.3 on M2 and M3, 0.1 on M4 and M5, 0.05 on M6 and M7), because A0's left
+43 gcell edges over in the corridor above the block descriptors. The router
+must end with no violations.
 
 Steps
 ~~~~~
@@ -400,15 +405,14 @@ Steps
 #. Work out the rows to keep from A0's floorplan and the moves of the north
    pins from A0's pins.
 #. Take out the fill and delete the taps of the strip.
-#. Remove the wires of the nets that reach into the strip or end on a north
-   pin.
+#. Remove every signal wire.
 #. Remove the strip's rows, shrink the die, move the north pins, and trim
    the power grid and the M7 blockages.
-#. Place the strip's cells south of the new edge.
+#. Place the strip's cells south of the new edge and even out the clock
+   trees.
 #. Repair slew, capacitance, setup and hold at both corners on the global
    routes, and legalize the changed cells.
-#. Route the changed nets, fill the rows, route again and run the stage
-   checks.
+#. Route in detail, fill the rows, route again and run the stage checks.
 #. Run A0's hold ECO, then write the database, DEF, netlist, SDC and GDS.
 
 B0 has a sign-off configuration of its own with A0's limits and its own die

@@ -239,6 +239,13 @@ set moved_cells [llength $strip_cells]
 puts [format "b0: %d cells moved out of the strip, %.1f um on average, %.1f um at most" \
   $moved_cells [expr {$moved_cells ? $total / $moved_cells : 0}] $farthest]
 
+# Even out the clock trees, whose leaf buffers and registers in the strip
+# moved by up to 200 um. Without it the core tree's spread at SS doubled to
+# 120 ps, and its port registers lay 64 ps from their mean against 59.
+source $::env(B0_CLOCK_REPAIR)
+detailed_placement
+check_placement -verbose
+
 # Route globally. The layer adjustments are B0's own, because with A0's the
 # corridor over the block descriptors, which takes the strip's traffic west
 # of the north pins, overflowed by 43 tracks. With these one M2 edge west of

@@ -19,6 +19,8 @@ Record               Subject
                      the layer adjustments
 ``signoff.rst``      Sign-off's timing and electrical checks on the routed
                      block, the repairs that followed, and the DRC classes
+``b0.rst``           The B0 outline cut from A0's routed block: placement of
+                     the strip's cells, routing and the B0 checks
 ==================== =========================================================
 
 Figures are in ps at SS for setup and over both corners for hold, unless a

@@ -433,6 +433,16 @@ and the fix of each change.
      - \-
      - \-
      - closing commit message
+   * - ``1f53598``
+     - B0 outline on A0's routed block of ``087f3bf``
+     - cut, placement, repair, full reroute, fill, ECO, GDS
+     - -158.0 ps before repair, +53.0 ps after (flow)
+     - -26.6 ps before, +15.0 ps routed, +12.3 ps at FF alone after the ECO
+       (flow)
+     - 1 edge, one track over, let through
+     - 0
+     - 95,387 routed (16,570.8 um2, +0.44% on A0)
+     - ``b0.rst``
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
