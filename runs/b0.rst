@@ -105,14 +105,21 @@ Setup after the routing stage            +53.0 ps             +55.6 ps
 Hold after the routing stage             +15.0 ps             +15.0 ps
 Global route overflow after repair       2 edges              5 edges
 Router violations                        0                    0
+Hold at FF alone after the hold ECO      +12.3 ps             +5.2 ps
+Standard-cell area against A0            +0.44%               +0.22%
 ======================================== ==================== ====================
+
+The B0 checks pass on both layouts (``make b0-checks``, with
+``B0_BUILD=build/b0_clock`` for the second).
 
 Not run
 -------
 
-Sign-off ran on the layout of ``1f53598``, without the clock repair, in the
-groups placement, macros, grid, routing, frozen and goals
-(``build/signoff/b0_try1``). Sign-off's timing group, the whole B0 sign-off,
-and the B0 checks and equivalence on the layout with the clock repair were
-not run. The global route overflow is not 0, and stays a miss until the
+Sign-off was started on the layout of ``1f53598``, without the clock repair,
+in the groups placement, macros, grid, routing, frozen and goals
+(``build/signoff/b0_try1``). Placement (4 items), grid (7) and macros (31)
+passed. Routing, frozen and goals had not finished when this record was
+written, and neither had the equivalence check of that layout's netlist
+(``make b0-eqcheck``). Sign-off's timing group, the whole B0 sign-off, and
+sign-off and equivalence on the layout with the clock repair were not run. The global route overflow is not 0, and stays a miss until the
 corridor west of the block descriptors is given more room.
