@@ -433,6 +433,27 @@ and the fix of each change.
      - \-
      - \-
      - closing commit message
+   * - ``d1891a7``
+     - Unit testbenches under ``make unit``, with the credit hold, parity
+       preference and refill bound tests
+     - unit testbenches
+     - 29 of 30 runs pass, ``ack_margin`` fails; refill D 9 for pools 1
+       and 3
+     - \-
+     - \-
+     - \-
+     - \-
+     - unit benches
+   * - ``7275d2e``
+     - ``make rate-seeds``, workload at seeds 1 to 20
+     - testbench
+     - fails at seeds 2, 5 and 16 (mixed egress 982, 985, 987); drain 1,000
+       at every seed; same-bank egress 999 at seed 7, not judged
+     - \-
+     - \-
+     - \-
+     - \-
+     - mixed window
    * - ``1f53598``
      - B0 outline on A0's routed block of ``087f3bf``
      - cut, placement, repair, full reroute, fill, ECO, GDS
