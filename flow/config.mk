@@ -83,10 +83,11 @@ HOLD_MARGIN := 5
 # the SRAM pin channels, where M2 and M3 carry the pin access, and over the
 # bitmap row, where M6 is the only horizontal layer left above the SRAMs. Pin
 # layers keep the most room for detailed routing and the top two the least.
-# M3 is held back by a quarter, as M4 and M5 are: at 0.3 the global route of
-# the scheduler change kept one overflow on M3 at the west pin edge of the
-# north-east staging SRAM, and at 0.25 it routed clean.
-ROUTE_ADJUSTMENTS := M2 0.5 M3 0.25 M4-M5 0.25 M6-M7 0.1
+# The SRAM pins are on M4, and the last overflows of the global route sat on
+# the west pin edges of the staging SRAMs (x about 61 um). With M3 at 0.3 or
+# 0.2 and M4 and M5 at 0.25, one or two edges stayed over capacity there;
+# with M4 and M5 at 0.2 the route was clean.
+ROUTE_ADJUSTMENTS := M2 0.45 M3 0.25 M4-M5 0.2 M6-M7 0.1
 # Decap cells take most of the fill, so that the rows need about a tenth of
 # the instances that the filler cells alone would.
 # Sign-off's extraction read hold at FF 12 ps worse and slew at SS up to
@@ -94,9 +95,10 @@ ROUTE_ADJUSTMENTS := M2 0.5 M3 0.25 M4-M5 0.25 M6-M7 0.1
 # block, so the last repair keeps that much in hand.
 ROUTE_HOLD_MARGIN := 15
 ROUTE_SLEW_MARGIN := 10
-# The hold ECO times FF alone on extracted wires, which sign-off matched to
-# within a few ps
-ECO_HOLD_MARGIN := 5
+# On the layout of 087f3bf the flow's extraction read hold at FF up to 3.5 ps
+# better than sign-off did over its thousand worst endpoints, so the hold ECO
+# keeps 4 ps in hand.
+ECO_HOLD_MARGIN := 4
 FILL_CELLS := $(foreach size,x10 x6 x4 x2 x1,$(foreach vt,L R SL,DECAP$(size)_ASAP7_75t_$(vt))) \
               $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules

@@ -24,6 +24,8 @@ Record                Subject
                       refill delay
 ``b0.rst``            The B0 outline cut from A0's routed block: placement of
                       the strip's cells, routing and the B0 checks
+``views.rst``         The hand-off views: the abstract's M7 strips and the
+                      slow timing model on extracted wires
 ===================== =========================================================
 
 Figures are in ps at SS for setup and over both corners for hold, unless a
