@@ -2,14 +2,10 @@
 
 B0_BUILD := build/b0
 
-# Global route layer adjustments on the cut block, less than A0's on the
-# lower horizontal layers
-B0_ROUTE_ADJUSTMENTS := M2 0.3 M3 0.3 M4-M5 0.1 M6-M7 0.05
-export B0_ROUTE_ADJUSTMENTS
+# Cells within this distance (um) of the new north edge are placed again
+B0_FREE_BAND := 60
+export B0_FREE_BAND
 
-# Clock tree repair once the strip's cells are placed again
-B0_CLOCK_REPAIR := tools/clock_repair.tcl
-export B0_CLOCK_REPAIR
 A0_FINAL_DB := $(call stage_db,final)
 A0_FINAL_DEF := $(BUILD)/final/$(DESIGN).def
 A0_FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
@@ -37,11 +33,11 @@ endef
 
 # Outline, repair and route, then A0's hold ECO and final views
 $(eval $(call b0_stage,outline,flow/b0.tcl,$(A0_FINAL_DB),\
-  $(A0_FLOORPLAN_DEF) flow/b0_plan.py checks/layout.py $(B0_CLOCK_REPAIR) flow/checks.tcl flow/route_count.tcl scripts/clock_report.tcl $(RCX_RULES),\
-  $(B0_UTILIZATION) $(TAP_CELL) $(PLACE_DENSITY) $(CTS_MAX_SKEW) $(B0_ROUTE_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) $(FILL_CELLS) $(HOLD_CELLS) $(SETUP_MARGIN)))
-$(eval $(call b0_stage,eco,flow/eco.tcl,$(call b0_db,outline),flow/checks.tcl flow/route_count.tcl $(RCX_RULES),\
-  $(ECO_HOLD_MARGIN) $(HOLD_CELLS) $(FILL_CELLS)))
-$(eval $(call b0_stage,final,flow/final.tcl,$(call b0_db,eco),flow/checks.tcl,$(FILL_CELLS) $(TAP_CELL)))
+  $(A0_FLOORPLAN_DEF) flow/b0_plan.py checks/layout.py flow/checks.tcl flow/extracted.tcl flow/route_count.tcl scripts/clock_report.tcl $(RCX_RULES),\
+  $(B0_UTILIZATION) $(TAP_CELL) $(MACRO_HALO) $(B0_FREE_BAND) $(PLACE_DENSITY) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(ROUTE_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) $(FILL_CELLS) $(HOLD_CELLS) $(SETUP_MARGIN)))
+$(eval $(call b0_stage,eco,flow/eco.tcl,$(call b0_db,outline),flow/checks.tcl flow/extracted.tcl flow/route_count.tcl $(RCX_RULES),\
+  $(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS) $(HOLD_CELLS) $(FILL_CELLS)))
+$(eval $(call b0_stage,final,flow/final.tcl,$(call b0_db,eco),flow/checks.tcl flow/extracted.tcl $(RCX_RULES),$(FILL_CELLS) $(TAP_CELL)))
 
 # GDS from B0's final DEF, as for A0
 B0_FINAL_DEF := $(B0_BUILD)/final/$(DESIGN).def

@@ -5,12 +5,60 @@ set out $::env(STAGE_DIR)
 set fast_corner 1
 set ::clock_tree_built 1
 source flow/open.tcl
+source flow/extracted.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
+
+# Mean early arrival of the registers that feed an SRAM's inputs
+proc feeding_arrival {inst} {
+  set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  set sum 0.0
+  set count 0
+  foreach pin [get_fanin -to $inputs -startpoints_only] {
+    if {![get_property $pin is_register_clock]} {
+      continue
+    }
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_memory] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "b0: no register feeds [$inst getName]"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Early arrival at an SRAM's clock pin
+proc sram_arrival {term} {
+  get_property [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] arrival_min_rise
+}
+
+# Measure the clock lead of each SRAM in A0, which the rebuilt trees keep
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match sram_clock_buffer_* [$inst getName]]} {
+    continue
+  }
+  foreach term [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[[$term getInst] getMaster] isBlock]} {
+      lappend sram_clocks [list $inst $term]
+    }
+  }
+}
+estimate_parasitics -placement
+set a0_leads [dict create]
+foreach pair $sram_clocks {
+  lassign $pair buffer term
+  dict set a0_leads [$buffer getName] [expr {[feeding_arrival [$term getInst]] - [sram_arrival $term]}]
+}
+puts "b0: [llength $sram_clocks] SRAM clock buffers, A0's clock lead measured"
 
 # Write the outline and the signal pins for the B0 plan
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -121,10 +169,12 @@ foreach term [$block getBTerms] {
 }
 place_north_pins
 set moved_pins 0
+set north_moved [dict create]
 foreach term [$block getBTerms] {
   set shape [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
   lassign [dict get $before [$term getName]] layer x0 y0 x1 y1
   if {$y1 == $die_top + $strip} {
+    dict set north_moved [$term getName] 1
     set y0 [expr {$y0 - $strip}]
     set y1 [expr {$y1 - $strip}]
     incr moved_pins
@@ -151,9 +201,49 @@ foreach obstruction [$block getObstructions] {
 puts "b0: $trimmed blockages end at the new die edge"
 
 # Trim the supply grid. Shapes and vias above the top rail go. A strap that
-# crosses the new edge ends as far above the new top rail as A0's ended
-# above its own, which is the strip's height lower, because both top rails
-# are of the same net.
+# crosses the new edge keeps the end that A0's strap has. An M5 strap ends on
+# the via pad of the last rail of its own net, which can be a row lower in B0
+# than the strip's height, because the kept rows need not be even. A strap
+# that A0 ran past its own last rail to the core edge ends as far past B0's.
+set a0_core_top [expr {$cut + $strip}]
+set half_row [expr {$row_height / 2}]
+foreach net {VDD VSS} {
+  set rails {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M1" && [$box dx] > [$box dy]} {
+        lappend rails [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  dict set rails_of $net [lsort -integer -unique $rails]
+}
+
+# Last rail of a net at or below a height
+proc last_rail {rails height} {
+  set found ""
+  foreach rail $rails {
+    if {$rail <= $height} {
+      set found $rail
+    }
+  }
+  if {$found eq ""} {
+    error "b0: no rail below $height"
+  }
+  return $found
+}
+
+# New top of a strap or supply pin of a net that crosses the new edge
+proc strap_top {net top} {
+  global rails_of cut a0_core_top half_row
+  set rails [dict get $rails_of $net]
+  set past [expr {$top - [last_rail $rails $top]}]
+  if {$past <= $half_row} {
+    return [expr {[last_rail $rails $cut] + $past}]
+  }
+  return [expr {$cut + $top - $a0_core_top}]
+}
+
 set removed 0
 set cut_straps 0
 foreach net {VDD VSS} {
@@ -169,12 +259,14 @@ foreach net {VDD VSS} {
       if {[$box yMin] >= $cut} {
         odb::dbSBox_destroy $box
         incr removed
-      } elseif {[$box yMax] > $cut + $row_height / 2} {
+      } elseif {[$box yMax] > $cut + $half_row} {
         if {[$box dy] <= [$box dx]} {
           error "b0: a $net shape on [[$box getTechLayer] getName] at [$box yMin] crosses the new edge"
         }
+        set top [strap_top $net [$box yMax]]
+        dict set strap_ends "$net [[$box getTechLayer] getName]" [format %.3f [expr {double($top) / $dbu}]]
         odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] \
-          [expr {[$box yMax] - $strip}] [$box getWireShapeType] [$box getDirection] [$box getWidth]
+          $top [$box getWireShapeType] [$box getDirection] [$box getWidth]
         odb::dbSBox_destroy $box
         incr cut_straps
       }
@@ -183,7 +275,9 @@ foreach net {VDD VSS} {
   foreach pin [[$block findBTerm $net] getBPins] {
     foreach box [$pin getBoxes] {
       if {[$box yMax] > $die_top} {
-        odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - $strip}]
+        set top [strap_top $net [$box yMax]]
+        dict set strap_ends "$net pin [[$box getTechLayer] getName]" [format %.3f [expr {double($top) / $dbu}]]
+        odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] $top
         odb::dbBox_destroy $box
         incr cut_straps
       }
@@ -191,76 +285,362 @@ foreach net {VDD VSS} {
   }
 }
 puts "b0: grid trimmed, $removed shapes and vias removed, $cut_straps straps and supply pins cut"
+dict for {what top} $strap_ends {
+  puts "b0: $what straps end at $top um"
+}
 
-# Place the strip's cells again south of the edge with every other cell
-# locked. Legalization alone put them on the nearest free sites, up to 90 um
-# off over the bitmap row, and the global route then overflowed along the
-# north edge, so they are spread by an incremental global placement first.
-set strip_cells {}
-set locked {}
+# Report the room between the SRAMs and the new core edge
+set highest 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMax] > $highest} {
+      set highest [$box yMax]
+      set top_sram [$inst getName]
+    }
+  }
+}
+set room [expr {double($cut - $highest) / $dbu}]
+if {$room < 0} {
+  error "b0: $top_sram reaches above the new core edge"
+}
+puts [format "b0: %s is the highest SRAM, %.3f um below the core edge, halo %s um" $top_sram $room $::env(MACRO_HALO)]
+
+# Standard-cell area and its share of the free rows in a band below the
+# edge, over the whole width and in the fullest window of 50 um
+proc band_density {low high} {
+  global block dbu
+  set core [$block getCoreArea]
+  set window [expr {50 * $dbu}]
+  set step [expr {10 * $dbu}]
+  set blocked {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set halo [expr {int($::env(MACRO_HALO) * $dbu)}]
+      lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [$master getName] eq $::env(TAP_CELL)} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set y_mid [expr {$y + [$master getHeight] / 2}]
+    if {$y_mid >= $low && $y_mid < $high} {
+      lappend cells [list [expr {$x + [$master getWidth] / 2}] [expr {double([$master getWidth]) * [$master getHeight]}]]
+    }
+  }
+  set results {}
+  set worst 0.0
+  for {set x0 [$core xMin]} {$x0 < [$core xMax]} {incr x0 $step} {
+    set x1 [expr {min($x0 + $window, [$core xMax])}]
+    set free [expr {double($x1 - $x0) * ($high - $low)}]
+    foreach box $blocked {
+      lassign $box bx0 by0 bx1 by1
+      set dx [expr {min($x1, $bx1) - max($x0, $bx0)}]
+      set dy [expr {min($high, $by1) - max($low, $by0)}]
+      if {$dx > 0 && $dy > 0} {
+        set free [expr {$free - double($dx) * $dy}]
+      }
+    }
+    set used 0.0
+    foreach cell $cells {
+      lassign $cell x area
+      if {$x >= $x0 && $x < $x1} {
+        set used [expr {$used + $area}]
+      }
+    }
+    if {$free > 0.25 * $window * ($high - $low) && $used / $free > $worst} {
+      set worst [expr {$used / $free}]
+    }
+  }
+  set used 0.0
+  foreach cell $cells {
+    set used [expr {$used + [lindex $cell 1]}]
+  }
+  set free [expr {double([$core dx]) * ($high - $low)}]
+  foreach box $blocked {
+    lassign $box bx0 by0 bx1 by1
+    set dx [expr {min([$core xMax], $bx1) - max([$core xMin], $bx0)}]
+    set dy [expr {min($high, $by1) - max($low, $by0)}]
+    if {$dx > 0 && $dy > 0} {
+      set free [expr {$free - double($dx) * $dy}]
+    }
+  }
+  return [list [expr {100 * $used / $free}] [expr {100 * $worst}]]
+}
+
+# Measure the band below the new edge as A0 has it
+set band [expr {40 * $dbu}]
+lassign [band_density [expr {$cut - $band}] $cut] band_mean band_peak
+puts [format "b0: A0's cells fill %.0f%% of the band 40 um below the new edge, %.0f%% in its fullest 50 um" $band_mean $band_peak]
+
+# Find the port buffers, which stay beside their pins
+set port_buffers [dict create]
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    dict set port_buffers [$inst getName] $port
+  }
+}
+
+# Distance from each port buffer to its pin, in um on average
+proc port_buffer_distance {} {
+  global block dbu port_buffers
+  set total 0.0
+  dict for {name port} $port_buffers {
+    lassign [[$block findInst $name] getLocation] x y
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set total [expr {$total + abs($x - ([$pin xMin] + [$pin xMax]) / 2) + abs($y - ([$pin yMin] + [$pin yMax]) / 2)}]
+  }
+  return [expr {$total / [dict size $port_buffers] / $dbu}]
+}
+set a0_port_distance [port_buffer_distance]
+
+# Note where every standard cell starts
 set start [dict create]
+set strip_cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
     continue
   }
   dict set start [$inst getName] [$inst getLocation]
-  if {[[$inst getBBox] yMax] > $cut} {
-    lappend strip_cells $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[[$inst getBBox] yMax] > $cut && ![dict exists $port_buffers [$inst getName]]} {
+    lappend strip_cells [$inst getName]
+  }
+}
+
+# Move the north port buffers down with their pins, and hold every port
+# buffer where it is while the other cells are placed
+set north_buffers 0
+dict for {name port} $port_buffers {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  if {[dict exists $north_moved [$port getName]]} {
+    $inst setLocation $x [expr {$y - $strip}]
+    incr north_buffers
+  }
+  $inst setPlacementStatus FIRM
+}
+puts "b0: $north_buffers north port buffers moved down with their pins, [dict size $port_buffers] held"
+
+# Place the cells within B0_FREE_BAND of the new edge again, from A0's
+# placement, with every cell farther south locked. The strip's cells start on
+# the top row at their own x. Placing only these, with all others locked,
+# crowded them into the rows under the edge, and the global route then
+# overflowed there. Placing every cell again moved the whole block by 26 um
+# on average and overflowed at the pin edge of the second bitmap, which A0's
+# placement routes.
+set free_from [expr {$cut - int($::env(B0_FREE_BAND) * $dbu)}]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock] && [[$inst getBBox] yMax] <= $free_from} {
+    $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-foreach inst $locked {
-  $inst setPlacementStatus LOCKED
-}
-foreach inst $strip_cells {
+foreach name $strip_cells {
+  set inst [$block findInst $name]
   lassign [$inst getLocation] x y
   $inst setLocation $x [expr {$cut - [[$inst getMaster] getHeight]}]
-  $inst setPlacementStatus PLACED
 }
-global_placement -incremental -routability_driven -density $::env(PLACE_DENSITY)
+puts "b0: cells more than $::env(B0_FREE_BAND) um below the edge locked, [llength $locked] of them"
+global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+dict for {name port} $port_buffers {
+  [$block findInst $name] setPlacementStatus PLACED
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# Measure how far the strip's cells went
-set total 0.0
-set farthest 0.0
-foreach inst $strip_cells {
-  lassign [dict get $start [$inst getName]] x0 y0
+# Measure how far the cells went and how full the band is now
+set all_moves {}
+set strip_moves {}
+dict for {name location} $start {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  lassign $location x0 y0
   lassign [$inst getLocation] x1 y1
   set distance [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
-  set total [expr {$total + $distance}]
-  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > 0} {
+    lappend all_moves $distance
+  }
 }
-set moved_cells [llength $strip_cells]
-puts [format "b0: %d cells moved out of the strip, %.1f um on average, %.1f um at most" \
-  $moved_cells [expr {$moved_cells ? $total / $moved_cells : 0}] $farthest]
+foreach name $strip_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  lassign [dict get $start $name] x0 y0
+  lassign [$inst getLocation] x1 y1
+  lappend strip_moves [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+}
+foreach {label moves} [list "cells moved" $all_moves "strip cells moved" $strip_moves] {
+  set moves [lsort -real $moves]
+  set count [llength $moves]
+  set sum 0.0
+  foreach move $moves {
+    set sum [expr {$sum + $move}]
+  }
+  puts [format "b0: %d %s, %.1f um on average, %.1f um at the 90th percentile, %.1f um at most" \
+    $count $label [expr {$sum / $count}] [lindex $moves [expr {int(0.9 * ($count - 1))}]] [lindex $moves end]]
+}
+lassign [band_density [expr {$cut - $band}] $cut] band_mean band_peak
+puts [format "b0: cells fill %.0f%% of the band 40 um below the edge, %.0f%% in its fullest 50 um" $band_mean $band_peak]
+puts [format "b0: port buffers %.1f um from their pins on average, %.1f um in A0" [port_buffer_distance] $a0_port_distance]
 
-# Even out the clock trees, whose leaf buffers and registers in the strip
-# moved by up to 200 um. Without it the core tree's spread at SS doubled to
-# 120 ps, and its port registers lay 64 ps from their mean against 59.
-source $::env(B0_CLOCK_REPAIR)
+# Build both clock trees again on the new placement, with the SRAM buffers
+# set aside. The trees' cells in the strip, roots
+# included, moved 30 to 70 um while their registers stayed, and evening out
+# the old trees left the core clock's spread near twice A0's.
+set old_buffers 0
+set old_gates 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    incr old_buffers
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    incr old_gates
+  }
+}
+foreach pair $sram_clocks {
+  [[lindex $pair 0] findITerm A] disconnect
+}
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -max_skew $::env(CTS_MAX_SKEW)
+report_cts -out_file $out/cts.rpt
+set_propagated_clock [all_clocks]
+set new_buffers 0
+set new_gates 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    incr new_buffers
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    incr new_gates
+  }
+}
+puts "b0: clock trees rebuilt, $old_buffers tree buffers in A0, $new_buffers now"
+if {$new_gates != $old_gates} {
+  error "b0: $new_gates clock gates after the tree was built, $old_gates before"
+}
+
+# Collect the ungated nets of the core tree, from the port down through its buffers
+set clock_net [[$block findBTerm core_clk] getNet]
+set tree_nets [list $clock_net]
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  foreach term [[lindex $tree_nets $index] getITerms] {
+    set inst [$term getInst]
+    if {[$term getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL"} {
+        lappend tree_nets $net
+      }
+    }
+  }
+}
+estimate_parasitics -placement
+set taps {}
+foreach net [lrange $tree_nets 1 end] {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      lassign [$term getAvgXY] found x y
+      set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+      lappend taps [list $net [get_property [get_pins $name] arrival_min_rise] $x $y]
+    }
+  }
+}
+
+# Hang each SRAM buffer on the tree net that gives it A0's clock lead, as
+# the clock tree stage picks it, trying up to eight nets
+set wire_ps_per_um2 0.0017
+foreach pair $sram_clocks {
+  lassign $pair buffer term
+  set input [$buffer findITerm A]
+  set target [expr {[feeding_arrival [$term getInst]] - [dict get $a0_leads [$buffer getName]]}]
+  lassign [$input getAvgXY] found buffer_x buffer_y
+  set behind 25.0
+  set tried {}
+  set best ""
+  for {set try 0} {$try < 8} {incr try} {
+    set pick ""
+    foreach tap $taps {
+      lassign $tap net arrival x y
+      if {$net in $tried} {
+        continue
+      }
+      set distance [expr {double(abs($x - $buffer_x) + abs($y - $buffer_y)) / $dbu}]
+      set wire [expr {$wire_ps_per_um2 * $distance * $distance}]
+      set miss [expr {abs($arrival + $wire + $behind - $target)}]
+      if {$pick eq "" || $miss < [lindex $pick 0]} {
+        set pick [list $miss $net $arrival $wire]
+      }
+    }
+    lassign $pick estimate net arrival wire
+    lappend tried $net
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    estimate_parasitics -placement
+    set got [sram_arrival $term]
+    set behind [expr {$got - $arrival - $wire}]
+    set miss [expr {abs($got - $target)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $net]
+    }
+    if {$miss <= 5} {
+      break
+    }
+  }
+  $input disconnect
+  $input connect [lindex $best 1]
+}
+estimate_parasitics -placement
+
+# Compare each SRAM's clock lead with A0's
+set worst_change 0.0
+set least_lead ""
+foreach pair $sram_clocks {
+  lassign $pair buffer term
+  set lead [expr {[feeding_arrival [$term getInst]] - [sram_arrival $term]}]
+  set change [expr {$lead - [dict get $a0_leads [$buffer getName]]}]
+  if {abs($change) > abs($worst_change)} {
+    set worst_change $change
+  }
+  if {$least_lead eq "" || $lead < $least_lead} {
+    set least_lead $lead
+  }
+}
+puts [format "b0: SRAM clock lead at least %.1f ps, at most %.1f ps off A0's" $least_lead $worst_change]
+if {$least_lead < 0} {
+  error "b0: an SRAM is clocked after the registers that feed it"
+}
 detailed_placement
 check_placement -verbose
 
-# Route globally. The layer adjustments are B0's own, because with A0's the
-# corridor over the block descriptors, which takes the strip's traffic west
-# of the north pins, overflowed by 43 tracks. With these one M2 edge west of
-# the descriptors stays one track over its adjusted capacity with free tracks
-# left, so the route is let through and the count is reported.
-foreach {layers share} $::env(B0_ROUTE_ADJUSTMENTS) {
+# Route globally with A0's layer adjustments and stop on any overflow
+foreach {layers share} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $share
 }
 with_output_to_variable route_log {
-  global_route -congestion_report_file $out/congestion.rpt -congestion_iterations 100 -allow_congestion -verbose
+  global_route -congestion_report_file $out/congestion.rpt -verbose
 }
 puts -nonewline $route_log
-set edges 0
-regexp {GRT-9010\] ([0-9]+) gcell edges exceed} $route_log -> edges
-puts "b0: global route overflow on $edges gcell edges"
+if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed} $route_log -> edges]} {
+  error "b0: global route overflows on $edges gcell edges, see $out/congestion.rpt"
+}
+puts "b0: global route without overflow"
 estimate_parasitics -global_routing
 with_output_to_variable slack { report_worst_slack -max -digits 1 }
 puts "b0: before repair, [string trim $slack] ps"
@@ -325,9 +705,10 @@ with_output_to_variable route_log {
   global_route -end_incremental
 }
 puts -nonewline $route_log
-set edges 0
-regexp {GRT-9010\] ([0-9]+) gcell edges exceed} $route_log -> edges
-puts "b0: global route overflow on $edges gcell edges after the repair"
+if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed} $route_log -> edges]} {
+  error "b0: global route overflows on $edges gcell edges after the repair"
+}
+puts "b0: global route without overflow after the repair"
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -354,8 +735,8 @@ write_db $out/$design.odb
 write_def $out/$design.def
 write_verilog $out/$design.v
 
-# Timing on extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Time both corners on extracted wires
+time_extracted $out/$design.spef
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/hold.rpt
 report_checks -path_delay max -scenes slow -format end -group_path_count 1 -digits 1
