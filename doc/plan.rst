@@ -303,77 +303,107 @@ B0 outline
 In the B0 stepping the traffic manager to the north takes a full-width strip
 along the north edge. B0 is made from A0's routed and signed-off database by
 ``make b0``, which cuts the strip off, moves the north pins down with the
-edge and repairs what the cut touches. The netlist stays A0's, up to the
-buffers and sizes that the repair changes, so B0 is proved equivalent to the
-A0 RTL and signed off at A0's targets. The A0 figures below come from the
-layout of commit ``087f3bf`` (``make final``).
+edge, places the cells near the edge again, builds the clock trees again and
+routes the block. The netlist stays A0's, up to the buffers and sizes that
+the repairs change, so B0 is proved equivalent to the A0 RTL and signed off
+at A0's targets. The script measures everything it needs from A0's
+databases, so a new A0 gives a new B0 with no change. The worked figures
+below are those of the A0 layout built by ``make final`` on ``b5685d0``
+(``BANK_WINDOW`` of 8, 829 rows).
 
 Outline
 ~~~~~~~
 
 Starting utilization is measured as the floorplan stage measures it: the
 area of every cell of the synthesized netlist and of every SRAM, over the
-core that the rows span. A0's floorplan holds 13,173.1 um2 of cells and
-37,219.7 um2 of SRAMs, 50,392.8 um2 in all, in a core of 832 rows, which is
-49.96%. B0 keeps the core's width and its south edge, so the core height
-that gives 55% is 50,392.8 / (0.55 x 449.01) = 204.06 um, or 755.76 rows of
-0.27 um. B0 keeps the nearest whole number of rows, 756, and the strip takes
+core that the rows span. A0's floorplan holds 12,855.6 um2 of cells and
+37,219.7 um2 of SRAMs, 50,075.3 um2 in all, in a core of 829 rows, which is
+49.99%. B0 keeps the core's width and its south edge, so the core height
+that gives 55% is 50,075.3 / (0.55 x 447.55) = 203.43 um, or 753.45 rows of
+0.27 um. B0 keeps the nearest whole number of rows, 753, and the strip takes
 the other 76 rows, 20.52 um.
 
 ===================== ======================= =======================
 Item                  A0                      B0
 ===================== ======================= =======================
-Rows                  832                     756
-Core                  449.01 um by 224.64 um  449.01 um by 204.12 um
-Die                   451.17 um by 226.80 um  451.17 um by 206.28 um
-Die area              102,325 um2             93,067 um2
-Starting utilization  49.96%                  54.98%
+Rows                  829                     753
+Core                  447.55 um by 223.83 um  447.55 um by 203.31 um
+Die                   449.71 um by 225.99 um  449.71 um by 205.47 um
+Die area              101,630 um2             92,402 um2
+Starting utilization  49.99%                  55.03%
 ===================== ======================= =======================
 
 One row moves the utilization by 0.073 points at 55%, so a snap to the
 nearest row leaves it within 0.037 points of the aim, and the B0 check
-accepts 55% within 0.04 points. The highest SRAM top (the queue counters)
-lies 202.11 um above the core's south edge, 2.01 um below B0's core edge,
-so every SRAM keeps its 2 um halo and none of them moves.
+accepts 55% within 0.04 points. The highest SRAMs (the bitmaps) end 1.830 um
+below B0's core edge, so no SRAM moves. Their 2 um halos reach 0.17 um past
+the edge, where there are no rows, and the script stops if any SRAM reaches
+past the edge itself. On the earlier A0 of ``087f3bf`` the highest SRAM was
+the queue counters', 1.968 um below the edge.
 
 Cells, taps and fill
 ~~~~~~~~~~~~~~~~~~~~
 
-The strip holds 13,678 of A0's placed cells with 2,324 um2, 14% of the
-standard-cell area, as well as 822 taps and 34,217 fill cells. Fill is taken
-out everywhere and placed again at the end. The taps of the removed rows are
-deleted, and those of the kept rows stay. Each other cell of the strip is put
-on the top row that remains, at its own x, and is then placed again by an
-incremental global placement and legalized while every other cell is locked,
-so no cell outside the strip moves. Legalization alone would put the strip's
-cells on the nearest free sites, but over the bitmap row these lie up to
-90 um away, and the wire length rose by 42%. The repairs that follow size and
-add cells, and only those cells move in the legalization after them.
+The strip holds 17,921 of A0's placed cells besides the 160 buffers of the
+north pins, and 821 taps. Fill is taken out everywhere and placed again at
+the end. The taps of the removed rows are
+deleted, and those of the kept rows stay.
+
+The port buffers are placed first, because sign-off reads their paths. The
+buffers of the north pins move down with their pins by the strip's height,
+and every port buffer is held in place while the other cells are placed.
+Each other cell of the strip is put on the top row that remains, at its own
+x. Every cell within ``B0_FREE_BAND`` (60 um) of the new edge is then placed
+again by an incremental global placement from A0's placement, with every
+cell farther south locked, and legalized. The script reports how far the
+cells moved and how full the band 40 um below the edge is before and after.
+
+Two other placements were tried on A0 of ``087f3bf`` and dropped. With only
+the strip's cells free, they moved 45.6 um on average and up to 199.5 um,
+and the band's cells rose from 36% to 54% of its free area, and from 61% to
+84% in its fullest 50 um, west of the SRAMs of the queue counters, block
+state and bitmaps. The global route then overflowed along the edge. With every cell free, the whole block moved 26 um on
+average, and the global route overflowed at the west pin edge of
+``u_bitmap1``, the tightest spot of A0's own route. On the A0 of
+``b5685d0`` no band from 60 um to the whole core has yet routed globally
+without overflow (B0 run record).
 
 Standard-cell area is counted over every placed cell but fill, decap cells
-and taps, because B0 deletes the taps of the strip. A0 has 16,497.6 um2 in
-94,394 such cells, so B0 may hold at most 16,827.6 um2 (2% more).
+and taps, because B0 deletes the taps of the strip. The A0 of ``087f3bf``
+has 16,497.6 um2 in 94,394 such cells, so its B0 may hold at most
+16,827.6 um2 (2% more).
 
-Clock tree and timing
-~~~~~~~~~~~~~~~~~~~~~
+Clock trees and timing
+~~~~~~~~~~~~~~~~~~~~~~
 
-The clock trees are not built again. Their buffers in the strip move with the
-other cells, and the trees are then evened out to the clock tree stage's skew
-limit of 30 ps, because leaf buffers and their registers move apart. Slew and
-capacitance, then setup and hold, are repaired at SS and FF on the global
-routes with A0's margins. The routed block then goes through A0's hold ECO,
-which times FF alone on extracted wires as sign-off does.
+70 of A0's 1,050 clock tree cells lie in the strip, the roots of both
+trees among them, and the cells that move take their leaves with them.
+Evening out the standing trees could not take that back (the core clock's
+spread at SS stayed near twice A0's). Both trees are therefore built again
+on the new placement, with the clock tree stage's buffers, root buffer and
+skew limit of 30 ps. The clock gates stay as they are, and the script stops
+if their count changes. Each SRAM clock buffer is first taken off its tree
+and then hung on the tree net that gives the SRAM the clock lead that it had
+in A0, as the clock tree stage picks it. The scan chains keep A0's order.
+
+Slew and capacitance, then setup and hold, are repaired at SS and FF on the
+global routes with A0's margins. The routed block then goes through A0's
+hold ECO, which times FF alone on extracted wires as sign-off does.
 
 Power grid and M7
 ~~~~~~~~~~~~~~~~~
 
 The power grid is trimmed, not built again, so that it stays exactly A0's
 south of the new edge. Every supply wire and via that lies wholly in the
-strip is removed. Straps that cross the new edge are cut 9 nm (half a rail)
-above the top rail, which is where A0's straps end above its own top rail,
-and the M7 supply pins are cut to the same length. The M7 blockages keep
-their x, so the reserved third of the M7 tracks stays reserved, and they end
-at the new die edge.
+strip is removed. A strap that crosses the new edge keeps the end that
+A0's strap has relative to the rails. In A0 each M5 strap ends 23 nm above
+the last rail of its own net (the via pad), and the M7 straps and supply
+pins end 9 nm above the core edge, on the top rail. For 753 rows that puts
+the M5 ends at 204.413 um (VDD) and 204.143 um (VSS) and the M7 ends at
+204.399 um. The last rail of a net is found in the kept rows, so an odd
+number of removed rows moves the ends of one net by a row, not by the strip.
+The M7 blockages keep their x, so the reserved third of the M7 tracks stays
+reserved, and they end at the new die edge.
 
 Pins and routing
 ~~~~~~~~~~~~~~~~
@@ -388,30 +418,30 @@ East  653   A0's coordinates
 South 1,108 A0's coordinates
 ===== ===== ================================================================
 
-Every signal net is routed again on the kept placement. An incremental route
-of only the 14,906 nets that reached into the strip, around A0's other wires,
-stayed 10 to 20 tracks over capacity west of the north pins, where the strip
-had carried that traffic. The global route uses layer adjustments of its own
-(0.3 on M2 and M3, 0.1 on M4 and M5, 0.05 on M6 and M7), because A0's left
-43 gcell edges over in the corridor above the block descriptors. The router
-must end with no violations.
+Every signal net is routed again, because cells move across the whole band,
+and the global route uses A0's layer adjustments. As in A0's routing stage,
+the script stops before detailed routing if any gcell edge is over its
+adjusted capacity, after the first global route and again after the repairs.
+The router must end with no violations.
 
 Steps
 ~~~~~
 
 ``make b0`` runs these steps in order:
 
-#. Read A0's routed database and its constraints at SS and FF.
+#. Read A0's routed database and its constraints at SS and FF, and measure
+   each SRAM's clock lead.
 #. Work out the rows to keep from A0's floorplan and the moves of the north
    pins from A0's pins.
 #. Take out the fill and delete the taps of the strip.
 #. Remove every signal wire.
 #. Remove the strip's rows, shrink the die, move the north pins, and trim
    the power grid and the M7 blockages.
-#. Place the strip's cells south of the new edge and even out the clock
-   trees.
-#. Repair slew, capacitance, setup and hold at both corners on the global
-   routes, and legalize the changed cells.
+#. Move the port buffers of the north pins, then place the cells near the
+   edge again.
+#. Build both clock trees again and hang the SRAM clock buffers on them.
+#. Route globally, repair slew, capacitance, setup and hold at both corners
+   on the global routes, and legalize the changed cells.
 #. Route in detail, fill the rows, route again and run the stage checks.
 #. Run A0's hold ECO, then write the database, DEF, netlist, SDC and GDS.
 

@@ -1,125 +1,180 @@
 B0 outline
 ==========
 
-B0 is cut from A0's routed block of commit ``087f3bf`` by ``make b0``. The
-figures below come from the logs under ``build/b0/<stage>/`` and from the B0
-checks (``make b0-checks``), run on A0's build of ``087f3bf``. Setup is the
-worst slack at SS and hold the worst over SS and FF from the flow's own
-timing, unless a row says FF alone.
+B0 is cut from A0's routed block by ``make b0``. The first runs below used
+the A0 of commit ``087f3bf`` (832 rows). The later ones used the A0 that
+``make final`` built on ``b5685d0`` (``BANK_WINDOW`` of 8, 829 rows), copied
+into ``build/flow``. Figures come from the logs under ``build/<dir>/<stage>/``,
+named in each table. Setup is the worst slack at SS and hold the worst over
+SS and FF from the flow's own timing, unless a row says FF alone.
 
-Placement of the strip's cells
-------------------------------
+First B0 layout and the review of its placement
+-----------------------------------------------
 
-The first try legalized the 13,678 cells of the strip from the top row that
-remains, with every other cell locked. They went to the nearest free sites,
-and over the bitmap row these lay far off::
+The first script (``1f53598`` and ``9933127``) placed only the strip's
+cells again, with every other cell locked, evened out the standing clock
+trees with the layout tool's own repair, and let the global route through
+with overflow (``build/b0_1f53598``, ``build/b0_clock``). The strip's cells
+moved 45.6 um on average and up to 199.5 um, and the band 40 um below the
+new edge went from 36% to 54% of its free area, and from 61% to 84% in its
+fullest 50 um, west of the SRAM row. The clock repair could not undo what
+the moves did to the trees::
 
-   [WARNING DPL-9537] On the routed layout 12759 cell(s) moved over 12 rows, u_allocator.u_free_engine.g_entry\[3\].free_indexes\[18\]$_DFFE_PP_ by 85.7 um, since no place was free nearer.
-   delta HPWL                   42 %
+   [WARNING CTS-0929] The skew of core_clk is 208.3 ps (219.9 before), over -max_skew.
 
-The global route then failed on congestion along the new north edge. The
-script now places these cells by an incremental global placement, with the
-others still locked, before legalizing them. They move 45.6 um on average and
-199.5 um at most, and the wire length of the whole block rises by 4% over
-A0's.
+The core clock's spread at SS stayed at 116.3 ps against A0's 61.3 ps, and
+the global route ended 1 to 5 gcell edges over its adjusted capacity.
 
-Routing
--------
+Placement near the new edge
+---------------------------
 
-With A0's other wires kept, the global route of the 14,906 nets that reached
-into the strip stayed over capacity on the same few edges through 100
-rounds, beside the block descriptors' shared channel and along the new north
-edge west of the north pins::
+The script now holds the port buffers at their pins (those of the north
+pins move down with them), and places the cells within ``B0_FREE_BAND`` of
+the new edge again by an incremental global placement, with every cell
+farther south locked. The strip's cells start on the top row at their own x.
+The runs below compare the band with a placement of every cell, all with A0's
+layer adjustments, on the two A0s.
 
-   [INFO GRT-9010] 18 gcell edges exceed the adjusted capacity by 20 tracks; all have free tracks.
+==================================== ============ ============ ============= ============
+Run (``build/<dir>``)                Cells moved  Strip cells  Band 40 um    Global route
+                                     (mean)       (mean)       (fullest)     overflow
+==================================== ============ ============ ============= ============
+``087f3bf``, every cell              25.8 um      45.3 um      61%           4 edges
+(``b0_spread``)
+``087f3bf``, band 60 um              35.0 um      43.1 um      59%           6 edges
+(``b0_band60``)
+``087f3bf``, band 40 um              36.8 um      44.3 um      61%           3 edges
+(``b0_band40``)
+``b5685d0``, band 60 um (``b0``)     50.2 um      57.0 um      59%           9 edges
+``b5685d0``, band 120 um             39.6 um      57.6 um      60%           2 edges
+(``b0_new120``)
+``b5685d0``, every cell              38.6 um      63.9 um      59%           11 edges
+(``b0_new1000``)
+==================================== ============ ============ ============= ============
 
-That was with A0's layer adjustments. With B0's own (0.3 on M2 and M3, 0.1
-on M4 and M5, 0.05 on M6 and M7) it was still 10 edges over, so every signal
-net is now routed again on the kept placement. A full global route with A0's
-adjustments left 43 edges over, in a column of gcells at x = 109 um above the
-block descriptors, and with B0's adjustments one M2 edge stayed one track
-over::
+The band is the one 40 um below the new edge, which A0's cells fill to 61%
+(``087f3bf``) and 49% (``b5685d0``) in its fullest 50 um. Every placement
+keeps it below the 84% of the first script, and none crowds the edge. The
+port buffers lie 2.2 um from their pins on average, against 3.1 um in A0.
 
-   comment: capacity:17 usage:18 congestion:1
-   bbox = (108.8700, 195.5100) - (109.4400, 196.0800) on Layer -
+Global route
+------------
 
-An M2 adjustment of 0.2 gave the same capacity as 0.3. The route is let
-through with this overflow, and the router closes it with no violation.
+The script now stops before detailed routing on any overflow, after the
+first global route and again after the repairs, as A0's routing stage does.
+No run has passed that yet. On the A0 of ``087f3bf`` the last edges sat at
+the west pin edge of ``u_bitmap1``, which is also the tightest spot of that
+A0's own route::
 
-Results
--------
+   [INFO GRT-9011] Tightest area (297.5, 139.1) (299.8, 141.4) um: 124% of what detailed routing can fill; 1.9% of the die is above 100%.
 
-======================================== =================== =====================
-Figure                                   A0 (``make final``) B0 (``make b0``)
-======================================== =================== =====================
-Die                                      451.17 x 226.80 um  451.17 x 206.28 um
-Core                                     449.01 x 224.64 um  449.01 x 204.12 um
-Starting utilization                     49.96%              54.98%
-Standard cells (no fill, decap or taps)  94,394, 16,497.6    95,387, 16,570.8 um2
-                                         um2                 (+0.44%)
-Cells moved out of the strip             \-                  13,678
-Global route overflow (gcell edges)      0                   1, then 2 after repair
-Router violations                        0                   0
-Setup before repair (global routes)      \-                  -158.0 ps
-Hold before repair (global routes)       \-                  -26.6 ps
-Setup after the routing stage            +57.0 ps            +53.0 ps
-Hold after the routing stage             +15.0 ps            +15.0 ps
-Hold at FF alone after the hold ECO      +12.0 ps            +12.3 ps
-Core clock spread at SS                  61.3 ps             120.0 ps
-Port registers from their mean at SS     30.1 ps             63.8 ps (limit 58.8)
-======================================== =================== =====================
+On the A0 of ``b5685d0`` the edges move from run to run, and most lie at
+SRAM pin edges and in the 1.83 um between the bitmaps' tops and the new
+edge, where the halos leave no rows. The whole block is fuller than A0's.
+A0 routed globally with 0.4% of its die above what detailed routing can
+fill and 1,394,889 um of wire. Its B0 of band 60 um needed 1,517,284 um
+(+8.8%) in 91% of the area, with 5.7% of the die above 100%::
 
-The B0 column is from commit ``1f53598``. The repair on the global routes
-added 108 buffers for slew and capacitance, resized 2,652 cells and added
-885 hold buffers. The routing stage's timing after extraction equals its
-estimate on the global routes, because the layout tool keeps its estimates
-until the extraction is read back as SPEF (``LPN-0014``), as in A0's routing
-stage. Sign-off's own timing is the measure.
+   [INFO GRT-9010] 9 gcell edges exceed the adjusted capacity by 9 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (344.3, 132.2) (346.6, 134.5) um: 120% of what detailed routing can fill; 5.7% of the die is above 100%.
 
-The B0 checks passed on this layout: starting utilization 54.98% (55% within
-0.04 points), standard-cell area +0.44% (limit +2%), and every west, east and
-south pin where A0 has it, with all 178 north pins moved down 20.52 um in
-A0's order and spacing. Each check refused its hand-written bad layout
-(``make b0-checks-fail``).
+Bitmaps reach to 1.83 um under the edge, so the strip's cells above them
+have no rows near their old place and move 57 um on average, and the
+east-west wires that the strip carried over the bitmap row now share M6
+with the row's own traffic.
+
+Neither the router's rounds nor layer adjustments closed the last edges.
+``-congestion_iterations 100`` ended in the same state as the default,
+after 21 to 23 rounds. Adjustments below A0's only moved the edges:
+
+=================================================== ========= ============
+Adjustments (M2, M3, M4 and M5, M6 and M7)          Band      Overflow
+=================================================== ========= ============
+A0's: 0.45, 0.25, 0.2, 0.1                          60 um     9 edges
+A0's                                                120 um    2 edges
+0.4, 0.2, 0.15, 0.05                                60 um     3 edges
+0.4, 0.2, 0.15, 0.05                                120 um    2 edges
+0.4, 0.2, 0.15, 0                                   60 um     1 edge
+0.4, 0.2, 0.15, 0                                   120 um    4 edges
+=================================================== ========= ============
+
+Pressing the band and the strip together into the band, each cell keeping
+its x and order, before the incremental placement gave 21 and 22 edges,
+and legalizing that pressed start without a global placement raised the
+wire length by 30% and filled the fullest 50 um of the band to 91%. These
+changes and the lower adjustments were not kept. The script keeps A0's
+adjustments and a band of 60 um.
 
 Clock trees
 -----------
 
-The clock spread doubled because leaf buffers and their registers left the
-strip apart, and the port registers then lay outside the 58.8 ps that the
-clock report holds them to. The trees are now evened out after the cells are
-placed again, bounded by the clock tree stage's 30 ps. The layout tool's own
-estimate shows how little of the spread that can take back::
-
-   [WARNING CTS-0929] The skew of core_clk is 208.3 ps (219.9 before), over -max_skew.
-
-The run of this change (``make b0 B0_BUILD=build/b0_clock``, on ``3b5bfb4``
-with the change to the script before it was committed) gave:
+Both trees are now built again on the new placement with the clock tree
+stage's settings, and the SRAM clock buffers are hung on the tree nets that
+give each SRAM A0's clock lead. The tree builder's own figures for the core
+clock match those of A0's clock tree stage:
 
 ======================================== ==================== ====================
-Figure                                   Without the repair   With the repair
+Figure (tree builder, placement wires)   A0 (``b5685d0``)     B0, band 60 um
+                                         ``build/flow/cts``   ``build/b0``
 ======================================== ==================== ====================
-Core clock spread at SS                  120.0 ps             116.3 ps
-Port registers from their mean at SS     63.8 ps              56.3 ps (limit 58.8)
-Setup after the routing stage            +53.0 ps             +55.6 ps
-Hold after the routing stage             +15.0 ps             +15.0 ps
-Global route overflow after repair       2 edges              5 edges
-Router violations                        0                    0
-Hold at FF alone after the hold ECO      +12.3 ps             +5.2 ps
-Standard-cell area against A0            +0.44%               +0.22%
+Latency                                  352.2 to 371.4 ps    349.3 to 369.0 ps
+Skew, and what routing may add           19.2 ps, 24.5 ps     19.7 ps, 24.4 ps
+Registers apart by the timer             71.7 ps              74.0 ps
+Tree buffers                             1,086                1,240
+Least SRAM clock lead                    \-                   22.0 ps, at most
+                                                              11.2 ps less than A0's
 ======================================== ==================== ====================
 
-The B0 checks pass on both layouts (``make b0-checks``, with
-``B0_BUILD=build/b0_clock`` for the second).
+No B0 with the new trees has been routed, so the clock report's spread and
+port register figures are not measured for it.
+
+Power grid
+----------
+
+The straps now end relative to the rails of their own net. The run on the
+A0 of ``b5685d0`` reported::
+
+   b0: VDD M7 straps end at 204.399 um
+   b0: VDD M5 straps end at 204.413 um
+   b0: VSS M5 straps end at 204.143 um
+   b0: u_allocator.u_bitmap0.u_macro is the highest SRAM, 1.830 um below the core edge, halo 2 um
+
+and on that of ``087f3bf`` the M5 ends at 204.953 um (VDD) and 205.223 um
+(VSS) and the M7 ends at 205.209 um, which are the ends of the first
+script.
+
+Results
+-------
+
+The routed B0 of the first script (``1f53598`` with the clock repair of
+``9933127``, on the A0 of ``087f3bf``) stays the last routed B0:
+
+======================================== =================== =====================
+Figure                                   A0 (``087f3bf``)    B0 (``build/b0_clock``)
+======================================== =================== =====================
+Die                                      451.17 x 226.80 um  451.17 x 206.28 um
+Starting utilization                     49.96%              54.98%
+Standard cells (no fill, decap or taps)  16,497.6 um2        +0.22%
+Strip cells moved                        \-                  13,678, 45.6 um mean,
+                                                             199.5 um at most
+Global route overflow (gcell edges)      0                   1, then 5 after repair
+Router violations                        0                   0
+Setup after the routing stage            +57.0 ps            +55.6 ps
+Hold at FF alone after the hold ECO      +12.0 ps            +5.2 ps
+Core clock spread at SS                  61.3 ps             116.3 ps
+Port registers from their mean at SS     30.1 ps             56.3 ps (limit 58.8)
+======================================== =================== =====================
+
+The A0 of ``b5685d0`` reads +82.4 ps setup and +8.0 ps hold after its final
+stage, 61.9 ps of core clock spread at SS and 22.9 ps for its port
+registers (``build/flow/route/clocks.rpt``).
 
 Not run
 -------
 
-Sign-off was started on the layout of ``1f53598``, without the clock repair,
-in the groups placement, macros, grid, routing, frozen and goals
-(``build/signoff/b0_try1``). Placement (4 items), grid (7) and macros (31)
-passed. Routing, frozen and goals had not finished when this record was
-written, and neither had the equivalence check of that layout's netlist
-(``make b0-eqcheck``). Sign-off's timing group, the whole B0 sign-off, and
-sign-off and equivalence on the layout with the clock repair were not run. The global route overflow is not 0, and stays a miss until the
-corridor west of the block descriptors is given more room.
+No B0 has been built to the end on the A0 of ``b5685d0``, so its router
+violations, timing, clock spread and port registers, the B0 checks
+(``make b0-checks``), sign-off's timing group and the equivalence check
+(``make b0-eqcheck``) were not run on it. On the routed B0 of the first
+script, sign-off's placement, grid and macros groups passed and its other
+groups were not run. The global route overflow stays a miss.

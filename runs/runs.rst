@@ -464,6 +464,26 @@ and the fix of each change.
      - 0
      - 95,387 routed (16,570.8 um2, +0.44% on A0)
      - ``b0.rst``
+   * - ``3680b2b``
+     - B0 on A0's routed block of ``b5685d0``, cells within 60 um of the
+       edge placed again, clock trees built again
+     - global route, stopped on overflow
+     - \-
+     - \-
+     - 9 edges, one track over each
+     - \-
+     - 33,414 moved, 50.2 um on average
+     - ``b0.rst``
+   * - ``3680b2b``
+     - The same with ``B0_FREE_BAND`` of 120 um and of the whole core, and
+       with layer adjustments down to 0.05 below A0's (not kept)
+     - global route, stopped on overflow
+     - \-
+     - \-
+     - 1 to 11 edges
+     - \-
+     - \-
+     - ``b0.rst``
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:

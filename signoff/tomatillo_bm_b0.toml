@@ -21,7 +21,8 @@ start = "build/flow/final/tomatillo_bm.def"
 keep = ["ports", "logic", "pin_order"]
 reason = "B0 cuts a full-width strip off A0's north edge and moves the north pins down with it"
 
-# B0's own outline, 451.17 um by 206.28 um
+# B0's own outline, 449.71 um by 205.47 um on the A0 of b5685d0 and 451.17 um
+# by 206.28 um on that of 087f3bf
 [[goal]]
 figure = "die_area_um2"
 max = 93100
