@@ -101,8 +101,11 @@ A0's                                                120 um    2 edges
 Pressing the band and the strip together into the band, each cell keeping
 its x and order, before the incremental placement gave 21 and 22 edges,
 and legalizing that pressed start without a global placement raised the
-wire length by 30% and filled the fullest 50 um of the band to 91%. These
-changes and the lower adjustments were not kept. The script keeps A0's
+wire length by 30% and filled the fullest 50 um of the band to 91%. A
+placement density of 0.5 in place of A0's 0.62 spread the cells further
+(65 um on average for the band of 60 um) and gave 10 and 21 edges with 15%
+and 24% more wire than A0. These changes and the lower adjustments were not
+kept. The script keeps A0's
 adjustments and a band of 60 um.
 
 Clock trees
