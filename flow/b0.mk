@@ -3,7 +3,7 @@
 B0_BUILD := build/b0
 
 # Cells within this distance (um) of the new north edge are placed again
-B0_FREE_BAND := 60
+B0_FREE_BAND := 120
 export B0_FREE_BAND
 
 A0_FINAL_DB := $(call stage_db,final)

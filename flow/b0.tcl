@@ -629,12 +629,15 @@ if {$least_lead < 0} {
 detailed_placement
 check_placement -verbose
 
-# Route globally with A0's layer adjustments and stop on any overflow
+# Route globally with A0's layer adjustments and stop on any overflow. The
+# router takes no nets first for timing, because with them routed first
+# one to eleven edges stayed one track over, and the repairs that follow
+# deal with timing.
 foreach {layers share} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $share
 }
 with_output_to_variable route_log {
-  global_route -congestion_report_file $out/congestion.rpt -verbose
+  global_route -congestion_report_file $out/congestion.rpt -critical_nets_percentage 0 -verbose
 }
 puts -nonewline $route_log
 if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed} $route_log -> edges]} {
