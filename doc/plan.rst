@@ -353,7 +353,7 @@ The port buffers are placed first, because sign-off reads their paths. The
 buffers of the north pins move down with their pins by the strip's height,
 and every port buffer is held in place while the other cells are placed.
 Each other cell of the strip is put on the top row that remains, at its own
-x. Every cell within ``B0_FREE_BAND`` (60 um) of the new edge is then placed
+x. Every cell within ``B0_FREE_BAND`` (120 um) of the new edge is then placed
 again by an incremental global placement from A0's placement, with every
 cell farther south locked, and legalized. The script reports how far the
 cells moved and how full the band 40 um below the edge is before and after.
@@ -365,8 +365,8 @@ and the band's cells rose from 36% to 54% of its free area, and from 61% to
 state and bitmaps. The global route then overflowed along the edge. With every cell free, the whole block moved 26 um on
 average, and the global route overflowed at the west pin edge of
 ``u_bitmap1``, the tightest spot of A0's own route. On the A0 of
-``b5685d0`` no band from 60 um to the whole core has yet routed globally
-without overflow (B0 run record).
+``b5685d0`` the band of 120 um routes globally without overflow, but the
+route after the repairs does not yet (B0 run record).
 
 Standard-cell area is counted over every placed cell but fill, decap cells
 and taps, because B0 deletes the taps of the strip. The A0 of ``087f3bf``
@@ -419,7 +419,8 @@ South 1,108 A0's coordinates
 ===== ===== ================================================================
 
 Every signal net is routed again, because cells move across the whole band,
-and the global route uses A0's layer adjustments. As in A0's routing stage,
+and the global route uses A0's layer adjustments. It takes no nets first for
+timing, which the repairs after it deal with. As in A0's routing stage,
 the script stops before detailed routing if any gcell edge is over its
 adjusted capacity, after the first global route and again after the repairs.
 The router must end with no violations.

@@ -104,9 +104,29 @@ and legalizing that pressed start without a global placement raised the
 wire length by 30% and filled the fullest 50 um of the band to 91%. A
 placement density of 0.5 in place of A0's 0.62 spread the cells further
 (65 um on average for the band of 60 um) and gave 10 and 21 edges with 15%
-and 24% more wire than A0. These changes and the lower adjustments were not
-kept. The script keeps A0's
-adjustments and a band of 60 um.
+and 24% more wire than A0. These changes and the lower adjustments were
+not kept.
+
+With A0's adjustments and no nets routed first for timing
+(``-critical_nets_percentage 0``, on ``735084d`` with the change of ``152c681``),
+the band of 60 um still ended 3 edges over (``build/b0_crit60``), but the
+band of 120 um routed globally without overflow (``build/b0_crit120``)::
+
+   [INFO GRT-9011] Tightest area (273.6, 187.0) (275.9, 189.2) um: 120% of what detailed routing can fill; 6.0% of the die is above 100%.
+   b0: global route without overflow
+
+The script now uses both. The repairs that follow then stopped it. With the
+trees built again, the hold repair found 1,948 failing endpoints and added
+4,155 hold buffers, and the route after the repairs ended over capacity::
+
+   [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 622. Rerouting them with the nets around the congestion, in up to 3 passes.
+   [INFO GRT-9010] 25 gcell edges exceed the adjusted capacity by 25 tracks; all have free tracks.
+
+A0 repairs hold at the clock tree stage first, with a margin of 5 ps and on
+the placement's wires, before its route and its 15 ps margin. B0 repairs
+all of it at once on the global routes. Hold repair right after the trees
+are built, before the global route, is the next change to try, and the
+standard-cell area must then be checked against the specification's 2%.
 
 Clock trees
 -----------
@@ -175,7 +195,9 @@ registers (``build/flow/route/clocks.rpt``).
 Not run
 -------
 
-No B0 has been built to the end on the A0 of ``b5685d0``, so its router
+No B0 has been built to the end on the A0 of ``b5685d0``. The last run
+(``build/b0_crit120``, the script of the latest commit) stopped at the route
+after the repairs, so its router
 violations, timing, clock spread and port registers, the B0 checks
 (``make b0-checks``), sign-off's timing group and the equivalence check
 (``make b0-eqcheck``) were not run on it. On the routed B0 of the first

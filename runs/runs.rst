@@ -484,6 +484,16 @@ and the fix of each change.
      - \-
      - \-
      - ``b0.rst``
+   * - ``152c681``
+     - B0 on A0's routed block of ``b5685d0``, band of 120 um, no nets
+       routed first for timing
+     - repair on the global routes, stopped on overflow after it
+     - -104.8 ps before repair (flow)
+     - -55.8 ps before repair, 4,155 hold buffers added (flow)
+     - 0, then 25 edges after the repairs
+     - \-
+     - 56,337 moved, 39.6 um on average
+     - ``b0.rst``
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
