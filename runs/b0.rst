@@ -122,11 +122,16 @@ trees built again, the hold repair found 1,948 failing endpoints and added
    [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 622. Rerouting them with the nets around the congestion, in up to 3 passes.
    [INFO GRT-9010] 25 gcell edges exceed the adjusted capacity by 25 tracks; all have free tracks.
 
+``make b0 THREADS=8`` on ``152c681`` (``B0_BUILD=build/b0_final``) gave
+the same figures, line for line.
+
 A0 repairs hold at the clock tree stage first, with a margin of 5 ps and on
-the placement's wires, before its route and its 15 ps margin. B0 repairs
-all of it at once on the global routes. Hold repair right after the trees
-are built, before the global route, is the next change to try, and the
-standard-cell area must then be checked against the specification's 2%.
+the placement's wires, before its route and its 15 ps margin. Repairing
+setup and hold in B0 in the same way, right after the trees are built
+(``build/b0_hold``, not kept), added 1,408 hold buffers there, and the first
+global route then ended 2 edges over. The hold repair of the rebuilt trees
+and the route after it remain the open work, and the standard-cell area
+must be checked against the specification's 2% once B0 routes.
 
 Clock trees
 -----------
