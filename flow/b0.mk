@@ -16,7 +16,7 @@ A0_FINAL_DEF := $(BUILD)/final/$(DESIGN).def
 A0_FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
 b0_db = $(B0_BUILD)/$(1)/$(DESIGN).odb
 
-.PHONY: b0 b0-eqcheck b0-checks b0-checks-fail check-b0-utilization check-b0-cell-area check-b0-pins
+.PHONY: b0 b0-equivalence b0-checks b0-checks-fail check-b0-utilization check-b0-cell-area check-b0-pins
 .PHONY: check-b0-utilization-fails check-b0-cell-area-fails check-b0-pins-fails
 
 # $(call b0_stage,NAME,SCRIPT,INPUT,FILES,SETTINGS): run SCRIPT on INPUT into
@@ -58,8 +58,8 @@ $(B0_FINAL_GDS): $(call b0_db,final) scripts/gds_merge.py
 b0: $(B0_FINAL_GDS)
 
 # Equivalence of B0's final netlist with the RTL
-b0-eqcheck: $(call b0_db,final)
-	RTL_FILES="$(SYNTH_RTL)" $(EQUIVALENCE) $(B0_FINAL_NETLIST) $(SYNTH_DIR)/stages $(B0_BUILD)/eqcheck
+b0-equivalence: $(call b0_db,final)
+	RTL_FILES="$(SYNTH_RTL)" $(EQUIVALENCE) $(B0_FINAL_NETLIST) $(SYNTH_DIR)/stages $(B0_BUILD)/equivalence
 
 # B0 against A0: starting utilization, standard-cell area and pins. The
 # utilization takes the cells and SRAMs of A0's floorplan over B0's core. A

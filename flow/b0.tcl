@@ -432,6 +432,48 @@ dict for {name port} $port_buffers {
 }
 puts "b0: $north_buffers north port buffers moved down with their pins, [dict size $port_buffers] held"
 
+# Hold A0's clock trees too. Their cells in the strip, roots included, move
+# down by the strip's height, as the clock pins do, so that every branch
+# below a moved cell gets the same extra wire and the trees stay balanced.
+# Built again on the new placement, the trees clocked one SRAM 38.6 ps off
+# A0's lead, and hold repair then added over 4,000 delay cells.
+set tree_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $port_buffers $name] || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  if {[[$output getNet] getSigType] eq "CLOCK" || [string match clkbuf_* $name] || [string match ICG* $master]} {
+    lappend tree_cells $inst
+  }
+}
+foreach pair $sram_clocks {
+  if {[lindex $pair 0] ni $tree_cells} {
+    lappend tree_cells [lindex $pair 0]
+  }
+}
+set tree_moved 0
+foreach inst $tree_cells {
+  lassign [$inst getLocation] x y
+  if {[[$inst getBBox] yMax] > $cut} {
+    $inst setLocation $x [expr {$y - $strip}]
+    incr tree_moved
+  }
+  $inst setPlacementStatus FIRM
+}
+set free_strip_cells {}
+foreach name $strip_cells {
+  if {[[$block findInst $name] getPlacementStatus] ne "FIRM"} {
+    lappend free_strip_cells $name
+  }
+}
+puts "b0: [llength $tree_cells] clock tree cells held, $tree_moved of them moved down with the edge"
+
 # Place the cells within B0_FREE_BAND of the new edge again, from A0's
 # placement, with every cell farther south locked. The strip's cells start on
 # the top row at their own x. Placing only these, with all others locked,
@@ -447,7 +489,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-foreach name $strip_cells {
+foreach name $free_strip_cells {
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y
   $inst setLocation $x [expr {$cut - [[$inst getMaster] getHeight]}]
@@ -456,6 +498,9 @@ puts "b0: cells more than $::env(B0_FREE_BAND) um below the edge locked, [llengt
 global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 dict for {name port} $port_buffers {
   [$block findInst $name] setPlacementStatus PLACED
+}
+foreach inst $tree_cells {
+  $inst setPlacementStatus PLACED
 }
 detailed_placement
 foreach inst $locked {
@@ -501,111 +546,7 @@ lassign [band_density [expr {$cut - $band}] $cut] band_mean band_peak
 puts [format "b0: cells fill %.0f%% of the band 40 um below the edge, %.0f%% in its fullest 50 um" $band_mean $band_peak]
 puts [format "b0: port buffers %.1f um from their pins on average, %.1f um in A0" [port_buffer_distance] $a0_port_distance]
 
-# Build both clock trees again on the new placement, with the SRAM buffers
-# set aside. The trees' cells in the strip, roots
-# included, moved 30 to 70 um while their registers stayed, and evening out
-# the old trees left the core clock's spread near twice A0's.
-set old_buffers 0
-set old_gates 0
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]]} {
-    incr old_buffers
-  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-    incr old_gates
-  }
-}
-foreach pair $sram_clocks {
-  [[lindex $pair 0] findITerm A] disconnect
-}
-estimate_parasitics -placement
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -max_skew $::env(CTS_MAX_SKEW)
-report_cts -out_file $out/cts.rpt
 set_propagated_clock [all_clocks]
-set new_buffers 0
-set new_gates 0
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]]} {
-    incr new_buffers
-  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-    incr new_gates
-  }
-}
-puts "b0: clock trees rebuilt, $old_buffers tree buffers in A0, $new_buffers now"
-if {$new_gates != $old_gates} {
-  error "b0: $new_gates clock gates after the tree was built, $old_gates before"
-}
-
-# Collect the ungated nets of the core tree, from the port down through its buffers
-set clock_net [[$block findBTerm core_clk] getNet]
-set tree_nets [list $clock_net]
-for {set index 0} {$index < [llength $tree_nets]} {incr index} {
-  foreach term [[lindex $tree_nets $index] getITerms] {
-    set inst [$term getInst]
-    if {[$term getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
-      set net [[$inst findITerm Y] getNet]
-      if {$net ne "NULL"} {
-        lappend tree_nets $net
-      }
-    }
-  }
-}
-estimate_parasitics -placement
-set taps {}
-foreach net [lrange $tree_nets 1 end] {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      lassign [$term getAvgXY] found x y
-      set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
-      lappend taps [list $net [get_property [get_pins $name] arrival_min_rise] $x $y]
-    }
-  }
-}
-
-# Hang each SRAM buffer on the tree net that gives it A0's clock lead, as
-# the clock tree stage picks it, trying up to eight nets
-set wire_ps_per_um2 0.0017
-foreach pair $sram_clocks {
-  lassign $pair buffer term
-  set input [$buffer findITerm A]
-  set target [expr {[feeding_arrival [$term getInst]] - [dict get $a0_leads [$buffer getName]]}]
-  lassign [$input getAvgXY] found buffer_x buffer_y
-  set behind 25.0
-  set tried {}
-  set best ""
-  for {set try 0} {$try < 8} {incr try} {
-    set pick ""
-    foreach tap $taps {
-      lassign $tap net arrival x y
-      if {$net in $tried} {
-        continue
-      }
-      set distance [expr {double(abs($x - $buffer_x) + abs($y - $buffer_y)) / $dbu}]
-      set wire [expr {$wire_ps_per_um2 * $distance * $distance}]
-      set miss [expr {abs($arrival + $wire + $behind - $target)}]
-      if {$pick eq "" || $miss < [lindex $pick 0]} {
-        set pick [list $miss $net $arrival $wire]
-      }
-    }
-    lassign $pick estimate net arrival wire
-    lappend tried $net
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $net
-    estimate_parasitics -placement
-    set got [sram_arrival $term]
-    set behind [expr {$got - $arrival - $wire}]
-    set miss [expr {abs($got - $target)}]
-    if {$best eq "" || $miss < [lindex $best 0]} {
-      set best [list $miss $net]
-    }
-    if {$miss <= 5} {
-      break
-    }
-  }
-  $input disconnect
-  $input connect [lindex $best 1]
-}
 estimate_parasitics -placement
 
 # Compare each SRAM's clock lead with A0's
@@ -627,7 +568,7 @@ if {$least_lead < 0} {
   error "b0: an SRAM is clocked after the registers that feed it"
 }
 
-# Repair setup and hold on the new trees, as the clock tree stage does
+# Repair setup and hold on the new placement, as the clock tree stage does
 estimate_parasitics -placement
 repair_timing -setup -skip_remap -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
@@ -672,8 +613,13 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_remap -setup_margin $::env(SETUP_MARGIN)
+
+# Repair hold on the global routes with the clock tree stage's margin, not
+# the routing stage's. At 15 ps the repair added 3,462 delay cells and left
+# 13 edges over capacity, and the hold ECO that follows times FF on the
+# extracted wires with its own margin.
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 # Legalize the new and resized cells with the unchanged ones locked

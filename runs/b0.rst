@@ -205,6 +205,6 @@ No B0 has been built to the end on the A0 of ``b5685d0``. The last run
 after the repairs, so its router
 violations, timing, clock spread and port registers, the B0 checks
 (``make b0-checks``), sign-off's timing group and the equivalence check
-(``make b0-eqcheck``) were not run on it. On the routed B0 of the first
+(``make b0-equivalence``) were not run on it. On the routed B0 of the first
 script, sign-off's placement, grid and macros groups passed and its other
 groups were not run. The global route overflow stays a miss.
