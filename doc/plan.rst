@@ -275,7 +275,6 @@ Core                                    about 435 um by 217 um, 94,400 um2
 Starting utilization                    50%, standard cells and macros over the core
 Standard-cell area at 50%               about 10,000 um2
 North strip without macros              20 um, 8,700 um2
-B0 core and utilization                 435 um by 197 um, 55%
 ======================================= ======================================================
 
 The macros take 39% of the core, which leaves about 10,000 um2 of standard
@@ -318,6 +317,160 @@ and M2 rails, M5 and M6 straps over cells and macros, and M7 straps as the
 block's supply pins. One third of the M7 tracks belongs to the top level for
 buses that cross the block: a routing blockage covers every third strip of
 equal width across the block, and no wire of the block runs there.
+
+B0 outline
+----------
+
+In the B0 stepping the traffic manager to the north takes a full-width strip
+along the north edge. B0 is made from A0's routed and signed-off database by
+``make b0``, which cuts the strip off, moves the north pins down with the
+edge, places the cells near the edge again, builds the clock trees again and
+routes the block. The netlist stays A0's, up to the buffers and sizes that
+the repairs change, so B0 is proved equivalent to the A0 RTL and signed off
+at A0's targets. The script measures everything it needs from A0's
+databases, so a new A0 gives a new B0 with no change. The worked figures
+below are those of the A0 layout built by ``make final`` on ``b5685d0``
+(``BANK_WINDOW`` of 8, 829 rows).
+
+Outline
+~~~~~~~
+
+Starting utilization is measured as the floorplan stage measures it: the
+area of every cell of the synthesized netlist and of every SRAM, over the
+core that the rows span. A0's floorplan holds 12,855.6 um2 of cells and
+37,219.7 um2 of SRAMs, 50,075.3 um2 in all, in a core of 829 rows, which is
+49.99%. B0 keeps the core's width and its south edge, so the core height
+that gives 55% is 50,075.3 / (0.55 x 447.55) = 203.43 um, or 753.45 rows of
+0.27 um. B0 keeps the nearest whole number of rows, 753, and the strip takes
+the other 76 rows, 20.52 um.
+
+===================== ======================= =======================
+Item                  A0                      B0
+===================== ======================= =======================
+Rows                  829                     753
+Core                  447.55 um by 223.83 um  447.55 um by 203.31 um
+Die                   449.71 um by 225.99 um  449.71 um by 205.47 um
+Die area              101,630 um2             92,402 um2
+Starting utilization  49.99%                  55.03%
+===================== ======================= =======================
+
+One row moves the utilization by 0.073 points at 55%, so a snap to the
+nearest row leaves it within 0.037 points of the aim, and the B0 check
+accepts 55% within 0.04 points. The highest SRAMs (the bitmaps) end 1.830 um
+below B0's core edge, so no SRAM moves. Their 2 um halos reach 0.17 um past
+the edge, where there are no rows, and the script stops if any SRAM reaches
+past the edge itself. On the earlier A0 of ``087f3bf`` the highest SRAM was
+the queue counters', 1.968 um below the edge.
+
+Cells, taps and fill
+~~~~~~~~~~~~~~~~~~~~
+
+The strip holds 17,921 of A0's placed cells besides the 160 buffers of the
+north pins, and 821 taps. Fill is taken out everywhere and placed again at
+the end. The taps of the removed rows are
+deleted, and those of the kept rows stay.
+
+The port buffers are placed first, because sign-off reads their paths. The
+buffers of the north pins move down with their pins by the strip's height,
+and every port buffer is held in place while the other cells are placed.
+Each other cell of the strip is put on the top row that remains, at its own
+x. Every cell within ``B0_FREE_BAND`` (120 um) of the new edge is then placed
+again by an incremental global placement from A0's placement, with every
+cell farther south locked, and legalized. The script reports how far the
+cells moved and how full the band 40 um below the edge is before and after.
+
+Two other placements were tried on A0 of ``087f3bf`` and dropped. With only
+the strip's cells free, they moved 45.6 um on average and up to 199.5 um,
+and the band's cells rose from 36% to 54% of its free area, and from 61% to
+84% in its fullest 50 um, west of the SRAMs of the queue counters, block
+state and bitmaps. The global route then overflowed along the edge. With every cell free, the whole block moved 26 um on
+average, and the global route overflowed at the west pin edge of
+``u_bitmap1``, the tightest spot of A0's own route. On the A0 of
+``b5685d0`` the band of 120 um routes globally without overflow, but the
+route after the repairs does not yet (B0 run record).
+
+Standard-cell area is counted over every placed cell but fill, decap cells
+and taps, because B0 deletes the taps of the strip. The A0 of ``087f3bf``
+has 16,497.6 um2 in 94,394 such cells, so its B0 may hold at most
+16,827.6 um2 (2% more).
+
+Clock trees and timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+70 of A0's 1,050 clock tree cells lie in the strip, the roots of both
+trees among them, and the cells that move take their leaves with them.
+Evening out the standing trees could not take that back (the core clock's
+spread at SS stayed near twice A0's). Both trees are therefore built again
+on the new placement, with the clock tree stage's buffers, root buffer and
+skew limit of 30 ps. The clock gates stay as they are, and the script stops
+if their count changes. Each SRAM clock buffer is first taken off its tree
+and then hung on the tree net that gives the SRAM the clock lead that it had
+in A0, as the clock tree stage picks it. The scan chains keep A0's order.
+
+Slew and capacitance, then setup and hold, are repaired at SS and FF on the
+global routes with A0's margins. The routed block then goes through A0's
+hold ECO, which times FF alone on extracted wires as sign-off does.
+
+Power grid and M7
+~~~~~~~~~~~~~~~~~
+
+The power grid is trimmed, not built again, so that it stays exactly A0's
+south of the new edge. Every supply wire and via that lies wholly in the
+strip is removed. A strap that crosses the new edge keeps the end that
+A0's strap has relative to the rails. In A0 each M5 strap ends 23 nm above
+the last rail of its own net (the via pad), and the M7 straps and supply
+pins end 9 nm above the core edge, on the top rail. For 753 rows that puts
+the M5 ends at 204.413 um (VDD) and 204.143 um (VSS) and the M7 ends at
+204.399 um. The last rail of a net is found in the kept rows, so an odd
+number of removed rows moves the ends of one net by a row, not by the strip.
+The M7 blockages keep their x, so the reserved third of the M7 tracks stays
+reserved, and they end at the new die edge.
+
+Pins and routing
+~~~~~~~~~~~~~~~~
+
+===== ===== ================================================================
+Edge  Pins  B0
+===== ===== ================================================================
+North 178   Moved down by exactly 20.52 um, with x, layer (M5), shape and
+            order kept
+West  599   A0's coordinates
+East  653   A0's coordinates
+South 1,108 A0's coordinates
+===== ===== ================================================================
+
+Every signal net is routed again, because cells move across the whole band,
+and the global route uses A0's layer adjustments. It takes no nets first for
+timing, which the repairs after it deal with. As in A0's routing stage,
+the script stops before detailed routing if any gcell edge is over its
+adjusted capacity, after the first global route and again after the repairs.
+The router must end with no violations.
+
+Steps
+~~~~~
+
+``make b0`` runs these steps in order:
+
+#. Read A0's routed database and its constraints at SS and FF, and measure
+   each SRAM's clock lead.
+#. Work out the rows to keep from A0's floorplan and the moves of the north
+   pins from A0's pins.
+#. Take out the fill and delete the taps of the strip.
+#. Remove every signal wire.
+#. Remove the strip's rows, shrink the die, move the north pins, and trim
+   the power grid and the M7 blockages.
+#. Move the port buffers of the north pins, then place the cells near the
+   edge again.
+#. Build both clock trees again and hang the SRAM clock buffers on them.
+#. Route globally, repair slew, capacitance, setup and hold at both corners
+   on the global routes, and legalize the changed cells.
+#. Route in detail, fill the rows, route again and run the stage checks.
+#. Run A0's hold ECO, then write the database, DEF, netlist, SDC and GDS.
+
+B0 has a sign-off configuration of its own with A0's limits and its own die
+area goal. Its frozen start is A0's final DEF, and it holds B0 to A0's ports,
+logic and north pin order. The project's B0 checks compare utilization,
+standard-cell area and pins with A0's layouts as this section states.
 
 Budgets
 -------

@@ -31,6 +31,8 @@ Record                     Subject
                            refill delay
 ``views.rst``              The hand-off views of both revisions, the reserved M7
                            strips in the abstract and the slow model's wires
+``b0.rst``                 The B0 outline runs against A0: cut, placement, clock
+                           trees, routing, checks and sign-off
 ``ci_time.rst``            The time of ``make ci``, before and after its steps ran
                            side by side and the bench build was split
 ========================== =========================================================

@@ -542,6 +542,46 @@ and the fix of each change.
      - \-
      - \-
      - ``ci_time.rst``
+   * - ``1f53598``
+     - B0 outline on A0's routed block of ``087f3bf``
+     - cut, placement, repair, full reroute, fill, ECO, GDS
+     - -158.0 ps before repair, +53.0 ps after (flow)
+     - -26.6 ps before, +15.0 ps routed, +12.3 ps at FF alone after the ECO
+       (flow)
+     - 1 edge, one track over, let through
+     - 0
+     - 95,387 routed (16,570.8 um2, +0.44% on A0)
+     - ``b0.rst``
+   * - ``3680b2b``
+     - B0 on A0's routed block of ``b5685d0``, cells within 60 um of the
+       edge placed again, clock trees built again
+     - global route, stopped on overflow
+     - \-
+     - \-
+     - 9 edges, one track over each
+     - \-
+     - 33,414 moved, 50.2 um on average
+     - ``b0.rst``
+   * - ``3680b2b``
+     - The same with ``B0_FREE_BAND`` of 120 um and of the whole core, and
+       with layer adjustments down to 0.05 below A0's (not kept)
+     - global route, stopped on overflow
+     - \-
+     - \-
+     - 1 to 11 edges
+     - \-
+     - \-
+     - ``b0.rst``
+   * - ``152c681``
+     - B0 on A0's routed block of ``b5685d0``, band of 120 um, no nets
+       routed first for timing
+     - repair on the global routes, stopped on overflow after it
+     - -104.8 ps before repair (flow)
+     - -55.8 ps before repair, 4,155 hold buffers added (flow)
+     - 0, then 25 edges after the repairs
+     - \-
+     - 56,337 moved, 39.6 um on average
+     - ``b0.rst``
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:

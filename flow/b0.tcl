@@ -1,0 +1,710 @@
+# B0 outline
+
+set design $::env(DESIGN)
+set out $::env(STAGE_DIR)
+set fast_corner 1
+set ::clock_tree_built 1
+source flow/open.tcl
+source flow/extracted.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Mean early arrival of the registers that feed an SRAM's inputs
+proc feeding_arrival {inst} {
+  set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  set sum 0.0
+  set count 0
+  foreach pin [get_fanin -to $inputs -startpoints_only] {
+    if {![get_property $pin is_register_clock]} {
+      continue
+    }
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_memory] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "b0: no register feeds [$inst getName]"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Early arrival at an SRAM's clock pin
+proc sram_arrival {term} {
+  get_property [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] arrival_min_rise
+}
+
+# Measure the clock lead of each SRAM in A0, which the rebuilt trees keep
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match sram_clock_buffer_* [$inst getName]]} {
+    continue
+  }
+  foreach term [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[[$term getInst] getMaster] isBlock]} {
+      lappend sram_clocks [list $inst $term]
+    }
+  }
+}
+estimate_parasitics -placement
+set a0_leads [dict create]
+foreach pair $sram_clocks {
+  lassign $pair buffer term
+  dict set a0_leads [$buffer getName] [expr {[feeding_arrival [$term getInst]] - [sram_arrival $term]}]
+}
+puts "b0: [llength $sram_clocks] SRAM clock buffers, A0's clock lead measured"
+
+# Write the outline and the signal pins for the B0 plan
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ports {}
+foreach term [$block getBTerms] {
+  if {[[$term getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set shape [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+  lappend ports "\{\"name\": \"[$term getName]\", \"layer\": \"[[$shape getTechLayer] getName]\",\
+    \"box\": \[[$shape xMin], [$shape yMin], [$shape xMax], [$shape yMax]\]\}"
+}
+set facts [open $out/outline_facts.json w]
+puts $facts "\{\"dbu\": $dbu, \"row_height\": $row_height,"
+puts $facts " \"die\": \[[$die xMin], [$die yMin], [$die xMax], [$die yMax]\],"
+puts $facts " \"core\": \[[$core xMin], [$core yMin], [$core xMax], [$core yMax]\],"
+puts $facts " \"ports\": \[\n  [join $ports ",\n  "]\n \]\}"
+close $facts
+
+# Work out the rows to keep and the pin moves
+exec python3 flow/b0_plan.py $out/outline_facts.json $::env(A0_FLOORPLAN_DEF) $out/outline_plan.tcl \
+  $out/outline_plan.json >@ stdout
+source $out/outline_plan.tcl
+set cut [expr {[$core yMin] + $kept_rows * $row_height}]
+set die_top [expr {[$die yMax] - $strip}]
+
+# Take out the fill, and the taps of the rows that go
+remove_fillers
+set taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TAP_CELL) && [[$inst getBBox] yMax] > $cut} {
+    odb::dbInst_destroy $inst
+    incr taps
+  }
+}
+puts "b0: $taps taps deleted in the strip"
+
+# Remove every signal wire. With A0's other wires kept, the global route of
+# the 14,906 nets that reach into the strip stayed 10 to 20 tracks over
+# capacity along the new north edge west of the north pins, where the strip
+# had carried their traffic, so every signal net is routed again on the kept
+# placement.
+set unrouted 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+puts "b0: wires of $unrouted signal nets removed"
+
+# Remove the strip's rows and shrink the die
+set removed 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > $cut} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+set outline [odb::Rect]
+$outline init [$die xMin] [$die yMin] [$die xMax] $die_top
+$block setDieArea $outline
+set outline [odb::Rect]
+$outline init [$core xMin] [$core yMin] [$core xMax] $cut
+$block setCoreArea $outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set top_row 0
+foreach row [$block getRows] {
+  set top_row [expr {max($top_row, [[$row getBBox] yMax])}]
+}
+if {$top_row != $cut} {
+  error "b0: the rows end at $top_row, not at $cut"
+}
+puts [format "b0: %d row pieces removed, die %.2f x %.2f um, core %.2f x %.2f um" $removed \
+  [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
+  [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
+
+# End the horizontal tracks inside the new die. The router shifted some
+# track grids of A0, so the grids are cut rather than made again.
+foreach grid [$block getTrackGrids] {
+  set layer [$grid getTechLayer]
+  set across {}
+  for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} {
+    lappend across [$grid getGridPatternX $index]
+  }
+  set along {}
+  for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
+    lassign [$grid getGridPatternY $index] origin count step
+    lappend along [list $origin [expr {min($count, ($die_top - $origin) / $step + 1)}] $step]
+  }
+  odb::dbTrackGrid_destroy $grid
+  set grid [odb::dbTrackGrid_create $block $layer]
+  foreach pattern $across {
+    $grid addGridPatternX {*}$pattern
+  }
+  foreach pattern $along {
+    $grid addGridPatternY {*}$pattern
+  }
+}
+
+# Move the north pins down with the edge, and see that each keeps its shape
+set before [dict create]
+foreach term [$block getBTerms] {
+  set shape [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+  dict set before [$term getName] [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+}
+place_north_pins
+set moved_pins 0
+set north_moved [dict create]
+foreach term [$block getBTerms] {
+  set shape [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+  lassign [dict get $before [$term getName]] layer x0 y0 x1 y1
+  if {$y1 == $die_top + $strip} {
+    dict set north_moved [$term getName] 1
+    set y0 [expr {$y0 - $strip}]
+    set y1 [expr {$y1 - $strip}]
+    incr moved_pins
+  }
+  set now [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  if {$now ne [list $layer $x0 $y0 $x1 $y1]} {
+    error "b0: pin [$term getName] is at $now, not at [list $layer $x0 $y0 $x1 $y1]"
+  }
+}
+puts "b0: $moved_pins north pins moved down [expr {double($strip) / $dbu}] um, all others in place"
+
+# End the M7 blockages at the new die edge
+set trimmed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box yMax] > $die_top} {
+    set layer [$box getTechLayer]
+    lassign [list [$box xMin] [$box yMin] [$box xMax]] x0 y0 x1
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $die_top
+    incr trimmed
+  }
+}
+puts "b0: $trimmed blockages end at the new die edge"
+
+# Trim the supply grid. Shapes and vias above the top rail go. A strap that
+# crosses the new edge keeps the end that A0's strap has. An M5 strap ends on
+# the via pad of the last rail of its own net, which can be a row lower in B0
+# than the strip's height, because the kept rows need not be even. A strap
+# that A0 ran past its own last rail to the core edge ends as far past B0's.
+set a0_core_top [expr {$cut + $strip}]
+set half_row [expr {$row_height / 2}]
+foreach net {VDD VSS} {
+  set rails {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M1" && [$box dx] > [$box dy]} {
+        lappend rails [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  dict set rails_of $net [lsort -integer -unique $rails]
+}
+
+# Last rail of a net at or below a height
+proc last_rail {rails height} {
+  set found ""
+  foreach rail $rails {
+    if {$rail <= $height} {
+      set found $rail
+    }
+  }
+  if {$found eq ""} {
+    error "b0: no rail below $height"
+  }
+  return $found
+}
+
+# New top of a strap or supply pin of a net that crosses the new edge
+proc strap_top {net top} {
+  global rails_of cut a0_core_top half_row
+  set rails [dict get $rails_of $net]
+  set past [expr {$top - [last_rail $rails $top]}]
+  if {$past <= $half_row} {
+    return [expr {[last_rail $rails $cut] + $past}]
+  }
+  return [expr {$cut + $top - $a0_core_top}]
+}
+
+set removed 0
+set cut_straps 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        if {([$box yMin] + [$box yMax]) / 2 > $cut} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+        continue
+      }
+      if {[$box yMin] >= $cut} {
+        odb::dbSBox_destroy $box
+        incr removed
+      } elseif {[$box yMax] > $cut + $half_row} {
+        if {[$box dy] <= [$box dx]} {
+          error "b0: a $net shape on [[$box getTechLayer] getName] at [$box yMin] crosses the new edge"
+        }
+        set top [strap_top $net [$box yMax]]
+        dict set strap_ends "$net [[$box getTechLayer] getName]" [format %.3f [expr {double($top) / $dbu}]]
+        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] \
+          $top [$box getWireShapeType] [$box getDirection] [$box getWidth]
+        odb::dbSBox_destroy $box
+        incr cut_straps
+      }
+    }
+  }
+  foreach pin [[$block findBTerm $net] getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box yMax] > $die_top} {
+        set top [strap_top $net [$box yMax]]
+        dict set strap_ends "$net pin [[$box getTechLayer] getName]" [format %.3f [expr {double($top) / $dbu}]]
+        odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] $top
+        odb::dbBox_destroy $box
+        incr cut_straps
+      }
+    }
+  }
+}
+puts "b0: grid trimmed, $removed shapes and vias removed, $cut_straps straps and supply pins cut"
+dict for {what top} $strap_ends {
+  puts "b0: $what straps end at $top um"
+}
+
+# Report the room between the SRAMs and the new core edge
+set highest 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMax] > $highest} {
+      set highest [$box yMax]
+      set top_sram [$inst getName]
+    }
+  }
+}
+set room [expr {double($cut - $highest) / $dbu}]
+if {$room < 0} {
+  error "b0: $top_sram reaches above the new core edge"
+}
+puts [format "b0: %s is the highest SRAM, %.3f um below the core edge, halo %s um" $top_sram $room $::env(MACRO_HALO)]
+
+# Standard-cell area and its share of the free rows in a band below the
+# edge, over the whole width and in the fullest window of 50 um
+proc band_density {low high} {
+  global block dbu
+  set core [$block getCoreArea]
+  set window [expr {50 * $dbu}]
+  set step [expr {10 * $dbu}]
+  set blocked {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set halo [expr {int($::env(MACRO_HALO) * $dbu)}]
+      lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [$master getName] eq $::env(TAP_CELL)} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set y_mid [expr {$y + [$master getHeight] / 2}]
+    if {$y_mid >= $low && $y_mid < $high} {
+      lappend cells [list [expr {$x + [$master getWidth] / 2}] [expr {double([$master getWidth]) * [$master getHeight]}]]
+    }
+  }
+  set results {}
+  set worst 0.0
+  for {set x0 [$core xMin]} {$x0 < [$core xMax]} {incr x0 $step} {
+    set x1 [expr {min($x0 + $window, [$core xMax])}]
+    set free [expr {double($x1 - $x0) * ($high - $low)}]
+    foreach box $blocked {
+      lassign $box bx0 by0 bx1 by1
+      set dx [expr {min($x1, $bx1) - max($x0, $bx0)}]
+      set dy [expr {min($high, $by1) - max($low, $by0)}]
+      if {$dx > 0 && $dy > 0} {
+        set free [expr {$free - double($dx) * $dy}]
+      }
+    }
+    set used 0.0
+    foreach cell $cells {
+      lassign $cell x area
+      if {$x >= $x0 && $x < $x1} {
+        set used [expr {$used + $area}]
+      }
+    }
+    if {$free > 0.25 * $window * ($high - $low) && $used / $free > $worst} {
+      set worst [expr {$used / $free}]
+    }
+  }
+  set used 0.0
+  foreach cell $cells {
+    set used [expr {$used + [lindex $cell 1]}]
+  }
+  set free [expr {double([$core dx]) * ($high - $low)}]
+  foreach box $blocked {
+    lassign $box bx0 by0 bx1 by1
+    set dx [expr {min([$core xMax], $bx1) - max([$core xMin], $bx0)}]
+    set dy [expr {min($high, $by1) - max($low, $by0)}]
+    if {$dx > 0 && $dy > 0} {
+      set free [expr {$free - double($dx) * $dy}]
+    }
+  }
+  return [list [expr {100 * $used / $free}] [expr {100 * $worst}]]
+}
+
+# Measure the band below the new edge as A0 has it
+set band [expr {40 * $dbu}]
+lassign [band_density [expr {$cut - $band}] $cut] band_mean band_peak
+puts [format "b0: A0's cells fill %.0f%% of the band 40 um below the new edge, %.0f%% in its fullest 50 um" $band_mean $band_peak]
+
+# Find the port buffers, which stay beside their pins
+set port_buffers [dict create]
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    dict set port_buffers [$inst getName] $port
+  }
+}
+
+# Distance from each port buffer to its pin, in um on average
+proc port_buffer_distance {} {
+  global block dbu port_buffers
+  set total 0.0
+  dict for {name port} $port_buffers {
+    lassign [[$block findInst $name] getLocation] x y
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set total [expr {$total + abs($x - ([$pin xMin] + [$pin xMax]) / 2) + abs($y - ([$pin yMin] + [$pin yMax]) / 2)}]
+  }
+  return [expr {$total / [dict size $port_buffers] / $dbu}]
+}
+set a0_port_distance [port_buffer_distance]
+
+# Note where every standard cell starts
+set start [dict create]
+set strip_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  dict set start [$inst getName] [$inst getLocation]
+  if {[[$inst getBBox] yMax] > $cut && ![dict exists $port_buffers [$inst getName]]} {
+    lappend strip_cells [$inst getName]
+  }
+}
+
+# Move the north port buffers down with their pins, and hold every port
+# buffer where it is while the other cells are placed
+set north_buffers 0
+dict for {name port} $port_buffers {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  if {[dict exists $north_moved [$port getName]]} {
+    $inst setLocation $x [expr {$y - $strip}]
+    incr north_buffers
+  }
+  $inst setPlacementStatus FIRM
+}
+puts "b0: $north_buffers north port buffers moved down with their pins, [dict size $port_buffers] held"
+
+# Hold A0's clock trees too. Their cells in the strip, roots included, move
+# down by the strip's height, as the clock pins do, so that every branch
+# below a moved cell gets the same extra wire and the trees stay balanced.
+# Built again on the new placement, the trees clocked one SRAM 38.6 ps off
+# A0's lead, and hold repair then added over 4,000 delay cells.
+set tree_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $port_buffers $name] || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  if {[[$output getNet] getSigType] eq "CLOCK" || [string match clkbuf_* $name] || [string match ICG* $master]} {
+    lappend tree_cells $inst
+  }
+}
+foreach pair $sram_clocks {
+  if {[lindex $pair 0] ni $tree_cells} {
+    lappend tree_cells [lindex $pair 0]
+  }
+}
+set tree_moved 0
+foreach inst $tree_cells {
+  lassign [$inst getLocation] x y
+  if {[[$inst getBBox] yMax] > $cut} {
+    $inst setLocation $x [expr {$y - $strip}]
+    incr tree_moved
+  }
+  $inst setPlacementStatus FIRM
+}
+set free_strip_cells {}
+foreach name $strip_cells {
+  if {[[$block findInst $name] getPlacementStatus] ne "FIRM"} {
+    lappend free_strip_cells $name
+  }
+}
+puts "b0: [llength $tree_cells] clock tree cells held, $tree_moved of them moved down with the edge"
+
+# Place the cells within B0_FREE_BAND of the new edge again, from A0's
+# placement, with every cell farther south locked. The strip's cells start on
+# the top row at their own x. Placing only these, with all others locked,
+# crowded them into the rows under the edge, and the global route then
+# overflowed there. Placing every cell again moved the whole block by 26 um
+# on average and overflowed at the pin edge of the second bitmap, which A0's
+# placement routes.
+set free_from [expr {$cut - int($::env(B0_FREE_BAND) * $dbu)}]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock] && [[$inst getBBox] yMax] <= $free_from} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach name $free_strip_cells {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  $inst setLocation $x [expr {$cut - [[$inst getMaster] getHeight]}]
+}
+puts "b0: cells more than $::env(B0_FREE_BAND) um below the edge locked, [llength $locked] of them"
+global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+dict for {name port} $port_buffers {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+foreach inst $tree_cells {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Measure how far the cells went and how full the band is now
+set all_moves {}
+set strip_moves {}
+dict for {name location} $start {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  lassign $location x0 y0
+  lassign [$inst getLocation] x1 y1
+  set distance [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+  if {$distance > 0} {
+    lappend all_moves $distance
+  }
+}
+foreach name $strip_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  lassign [dict get $start $name] x0 y0
+  lassign [$inst getLocation] x1 y1
+  lappend strip_moves [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+}
+foreach {label moves} [list "cells moved" $all_moves "strip cells moved" $strip_moves] {
+  set moves [lsort -real $moves]
+  set count [llength $moves]
+  set sum 0.0
+  foreach move $moves {
+    set sum [expr {$sum + $move}]
+  }
+  puts [format "b0: %d %s, %.1f um on average, %.1f um at the 90th percentile, %.1f um at most" \
+    $count $label [expr {$sum / $count}] [lindex $moves [expr {int(0.9 * ($count - 1))}]] [lindex $moves end]]
+}
+lassign [band_density [expr {$cut - $band}] $cut] band_mean band_peak
+puts [format "b0: cells fill %.0f%% of the band 40 um below the edge, %.0f%% in its fullest 50 um" $band_mean $band_peak]
+puts [format "b0: port buffers %.1f um from their pins on average, %.1f um in A0" [port_buffer_distance] $a0_port_distance]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Compare each SRAM's clock lead with A0's
+set worst_change 0.0
+set least_lead ""
+foreach pair $sram_clocks {
+  lassign $pair buffer term
+  set lead [expr {[feeding_arrival [$term getInst]] - [sram_arrival $term]}]
+  set change [expr {$lead - [dict get $a0_leads [$buffer getName]]}]
+  if {abs($change) > abs($worst_change)} {
+    set worst_change $change
+  }
+  if {$least_lead eq "" || $lead < $least_lead} {
+    set least_lead $lead
+  }
+}
+puts [format "b0: SRAM clock lead at least %.1f ps, at most %.1f ps off A0's" $least_lead $worst_change]
+if {$least_lead < 0} {
+  error "b0: an SRAM is clocked after the registers that feed it"
+}
+
+# Repair setup and hold on the new placement, as the clock tree stage does
+estimate_parasitics -placement
+repair_timing -setup -skip_remap -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+detailed_placement
+check_placement -verbose
+
+# Route globally with A0's layer adjustments. The router takes no nets first
+# for timing, because with them routed first one to eleven edges stayed one
+# track over, and the repairs that follow deal with timing. B0 holds A0's
+# wiring in 9% less area, and no placement or layer setting tried brought
+# the last few edges under capacity (runs/b0.rst), so up to
+# B0_OVERFLOW_EDGES edges may stay over, and the detailed router must then
+# end with no violation.
+foreach {layers share} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $share
+}
+with_output_to_variable route_log {
+  global_route -congestion_report_file $out/congestion.rpt -critical_nets_percentage 0 -verbose
+}
+puts -nonewline $route_log
+set edges 0
+regexp {GRT-9010\] ([0-9]+) gcell edges exceed} $route_log -> edges
+if {$edges > $::env(B0_OVERFLOW_EDGES)} {
+  error "b0: global route overflows on $edges gcell edges, see $out/congestion.rpt"
+}
+puts "b0: global route over capacity on $edges gcell edges"
+estimate_parasitics -global_routing
+with_output_to_variable slack { report_worst_slack -max -digits 1 }
+puts "b0: before repair, [string trim $slack] ps"
+with_output_to_variable slack { report_worst_slack -min -digits 1 }
+puts "b0: before repair, [string trim $slack] ps"
+
+# Repair limits, setup and hold on the global routes as the routing stage does
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_remap -setup_margin $::env(SETUP_MARGIN)
+
+# Repair hold on the global routes with the clock tree stage's margin, not
+# the routing stage's. At 15 ps the repair added 3,462 delay cells and left
+# 13 edges over capacity, and the hold ECO that follows times FF on the
+# extracted wires with its own margin.
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+
+# Legalize the new and resized cells with the unchanged ones locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net of a cell that legalization moved
+set shifted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] eq [$inst getLocation]} {
+    continue
+  }
+  incr shifted
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "b0: $shifted cells moved in legalization after the repair"
+with_output_to_variable route_log {
+  global_route -end_incremental
+}
+puts -nonewline $route_log
+set edges 0
+regexp {GRT-9010\] ([0-9]+) gcell edges exceed} $route_log -> edges
+if {$edges > $::env(B0_OVERFLOW_EDGES)} {
+  error "b0: global route overflows on $edges gcell edges after the repair"
+}
+puts "b0: global route over capacity on $edges gcell edges after the repair"
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Check antennas, as in the routing stage
+set antennas [check_antennas -report_file $out/antennas.rpt]
+puts "b0: $antennas antenna violations"
+if {$antennas} {
+  error "b0: $antennas antenna violations, see $out/antennas.rpt"
+}
+
+# Route in detail, fill the rows and route again
+source flow/route_count.tcl
+route_and_count $out/drc.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+route_and_count $out/drc_filled.rpt
+set cells_legal 1
+source flow/checks.tcl
+
+write_db $out/$design.odb
+write_def $out/$design.def
+write_verilog $out/$design.v
+
+# Time both corners on extracted wires
+time_extracted $out/$design.spef
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/hold.rpt
+report_checks -path_delay max -scenes slow -format end -group_path_count 1 -digits 1
+report_checks -path_delay min -scenes fast -format end -group_path_count 1 -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+source scripts/clock_report.tcl
