@@ -123,23 +123,45 @@ gds: $(FINAL_GDS)
 
 include flow/views.mk
 
-# Sign-off: every stage to GDS, the sign-off command on the whole
-# configuration, then the project's own checks on the final netlist and
-# layout. Every step runs, and the target fails at the end if any failed.
-# The sign-off command has a line of its own, so that make -n, which runs the
-# lines that call make, only prints it.
+# Sign-off of both revisions: A0 and B0 to GDS, the sign-off command on each
+# configuration, the project's own checks on each final netlist and layout,
+# B0's checks against A0, and the seed regression. Every step runs, and the
+# target fails at the end if any failed. The two sign-off runs go one after
+# the other, because one run takes most of the machine's memory. Each
+# sign-off command has a line of its own, so that make -n, which runs the
+# lines that call make, only prints it. SIGNOFF_FLAGS passes --record or
+# --release to both runs.
 SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL_GDS)
+B0_CONFIG := signoff/$(DESIGN)_b0.toml
+B0_CHECK_DIR := build/checks/b0
+
+.PHONY: signoff-a0 signoff-b0
+
+signoff:
 	@rm -f $(SIGNOFF_MISSES)
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || echo "signoff" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory xcheck NETLIST=$(FINAL_NETLIST) || echo "xcheck" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST) || echo "scan-shift" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory slvt-share || echo "slvt-share" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory utilization || echo "utilization" >> $(SIGNOFF_MISSES)
+	@mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory signoff-a0 || true
+	$(MAKE) --no-print-directory signoff-b0 || true
 	$(MAKE) --no-print-directory rate-seeds || echo "rate-seeds" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_MISSES))"; exit 1; fi
-	@echo "make signoff: the sign-off command and the project's checks passed"
+	@echo "make signoff: both revisions' sign-off and the project's checks passed"
+
+signoff-a0: $(FINAL_GDS)
+	@mkdir -p $(BUILD)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || echo "signoff A0" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory xcheck NETLIST=$(FINAL_NETLIST) || echo "xcheck" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST) || echo "scan-shift A0" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory slvt-share || echo "slvt-share A0" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory utilization || echo "utilization A0" >> $(SIGNOFF_MISSES)
+
+signoff-b0: $(B0_FINAL_GDS)
+	@mkdir -p $(BUILD)
+	signoff run $(B0_CONFIG) $(SIGNOFF_FLAGS) || echo "signoff B0" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(B0_FINAL_NETLIST) CHECKS=$(B0_CHECK_DIR) || echo "scan-shift B0" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory slvt-share SLVT_INPUT=$(B0_FINAL_DEF) CHECKS=$(B0_CHECK_DIR) || echo "slvt-share B0" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory b0-checks || echo "b0-checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory b0-equivalence || echo "b0-equivalence" >> $(SIGNOFF_MISSES)
 
 # The README's picture, drawn plainly from the final DEF or from LAYOUT_DEF
 LAYOUT_DEF ?= $(FINAL_DEF)
