@@ -315,8 +315,11 @@ the reviewer's estimates, not timing runs.
      - 70 of the 1,050 clock tree cells lie in the strip, both roots among
        them. Moved unequally by 30 to 70 um while their sinks stay, they
        change the skew at the port registers that sign-off reads.
-     - Both clock trees are built again after the cells are placed, and
-       each SRAM keeps A0's clock lead.
+     - A0's trees are kept and held while the cells are placed again, and
+       their cells in the strip, both roots among them, move down by the
+       strip's height with the clock pins, so every branch below them gets
+       the same extra wire. Trees built again were tried and dropped: they
+       needed over 3,000 more hold delay cells and broke the 2% area budget.
      - B0 record; the B0 sign-off's clock and port checks
    * - B0-3
      - minor

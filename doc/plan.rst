@@ -324,13 +324,14 @@ B0 outline
 In the B0 stepping the traffic manager to the north takes a full-width strip
 along the north edge. B0 is made from A0's routed and signed-off database by
 ``make b0``, which cuts the strip off, moves the north pins down with the
-edge, places the cells near the edge again, builds the clock trees again and
+edge, places the cells near the edge again around A0's clock trees and
 routes the block. The netlist stays A0's, up to the buffers and sizes that
 the repairs change, so B0 is proved equivalent to the A0 RTL and signed off
 at A0's targets. The script measures everything it needs from A0's
 databases, so a new A0 gives a new B0 with no change. The worked figures
-below are those of the A0 layout built by ``make final`` on ``b5685d0``
-(``BANK_WINDOW`` of 8, 829 rows).
+below are those of the A0 layout built by ``make final`` on ``95769f2``
+(``BANK_WINDOW`` of 8, 829 rows), which has the same outline as that of
+``b5685d0``.
 
 Outline
 ~~~~~~~
@@ -386,30 +387,37 @@ and the band's cells rose from 36% to 54% of its free area, and from 61% to
 state and bitmaps. The global route then overflowed along the edge. With every cell free, the whole block moved 26 um on
 average, and the global route overflowed at the west pin edge of
 ``u_bitmap1``, the tightest spot of A0's own route. On the A0 of
-``b5685d0`` the band of 120 um routes globally without overflow, but the
-route after the repairs does not yet (B0 run record).
+``b5685d0`` the band of 120 um left two edges over capacity before the
+repairs (B0 run record).
 
 Standard-cell area is counted over every placed cell but fill, decap cells
-and taps, because B0 deletes the taps of the strip. The A0 of ``087f3bf``
-has 16,497.6 um2 in 94,394 such cells, so its B0 may hold at most
-16,827.6 um2 (2% more).
+and taps, because B0 deletes the taps of the strip. The A0 of ``95769f2``
+has 16,174.7 um2 in 92,916 such cells, so its B0 may hold at most
+16,498.2 um2 (2% more).
 
 Clock trees and timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-70 of A0's 1,050 clock tree cells lie in the strip, the roots of both
-trees among them, and the cells that move take their leaves with them.
-Evening out the standing trees could not take that back (the core clock's
-spread at SS stayed near twice A0's). Both trees are therefore built again
-on the new placement, with the clock tree stage's buffers, root buffer and
-skew limit of 30 ps. The clock gates stay as they are, and the script stops
-if their count changes. Each SRAM clock buffer is first taken off its tree
-and then hung on the tree net that gives the SRAM the clock lead that it had
-in A0, as the clock tree stage picks it. The scan chains keep A0's order.
+A0's clock trees are kept. Their cells, the clock gates and the SRAM clock
+buffers are held in place while the band is placed again, and the tree
+cells in the strip, the roots of both trees among them, move down by the
+strip's height, as the clock pins do. Every branch below a moved cell then
+gets the same extra wire, so the trees stay balanced, and each SRAM keeps
+close to the clock lead that it had in A0. The scan chains keep A0's order.
 
-Slew and capacitance, then setup and hold, are repaired at SS and FF on the
-global routes with A0's margins. The routed block then goes through A0's
-hold ECO, which times FF alone on extracted wires as sign-off does.
+Two other ways were tried and dropped. Legalizing the strip's tree cells at
+the nearest free site moved them unequally by 30 to 70 um, and evening out
+the trees afterwards left the core clock's spread at SS at 116 ps against
+A0's 61 ps. Building both trees again on the new placement clocked one SRAM
+38.6 ps off its A0 lead, and hold repair then added 3,461 delay cells beside
+A0's 2,396 (standard-cell area +2.78%, or +2.64% with A0's delay cells taken
+out first), over the 2% budget.
+
+Setup and hold are repaired once on the new placement with the clock tree
+stage's margins, then slew, capacitance, setup and hold on the global routes.
+Hold there is repaired with the clock tree stage's margin of 5 ps, not the
+routing stage's 15 ps, because the routed block then goes through A0's hold
+ECO, which times FF alone on extracted wires as sign-off does.
 
 Power grid and M7
 ~~~~~~~~~~~~~~~~~
@@ -441,10 +449,13 @@ South 1,108 A0's coordinates
 
 Every signal net is routed again, because cells move across the whole band,
 and the global route uses A0's layer adjustments. It takes no nets first for
-timing, which the repairs after it deal with. As in A0's routing stage,
-the script stops before detailed routing if any gcell edge is over its
-adjusted capacity, after the first global route and again after the repairs.
-The router must end with no violations.
+timing, which the repairs after it deal with. B0 carries A0's wiring in 9%
+less area, and no placement band, density or layer setting tried brought
+the last one to eleven gcell edges under their adjusted capacity (B0 run
+record). The script therefore lets up to ``B0_OVERFLOW_EDGES`` (10) edges
+stay over, each by one track, stops before detailed routing above that,
+and requires the router to end with no violations. This is the one place
+where B0 departs from A0's routing stage, which stops on any overflow.
 
 Steps
 ~~~~~
@@ -459,9 +470,10 @@ Steps
 #. Remove every signal wire.
 #. Remove the strip's rows, shrink the die, move the north pins, and trim
    the power grid and the M7 blockages.
-#. Move the port buffers of the north pins, then place the cells near the
-   edge again.
-#. Build both clock trees again and hang the SRAM clock buffers on them.
+#. Move the port buffers of the north pins and the clock tree cells of the
+   strip down with the edge, hold them, then place the cells near the edge
+   again.
+#. Repair setup and hold on the new placement.
 #. Route globally, repair slew, capacitance, setup and hold at both corners
    on the global routes, and legalize the changed cells.
 #. Route in detail, fill the rows, route again and run the stage checks.

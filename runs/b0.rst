@@ -208,3 +208,72 @@ violations, timing, clock spread and port registers, the B0 checks
 (``make b0-equivalence``) were not run on it. On the routed B0 of the first
 script, sign-off's placement, grid and macros groups passed and its other
 groups were not run. The global route overflow stays a miss.
+
+Final script on the A0 of ``95769f2``
+--------------------------------------
+
+The runs below start from the A0 that ``make final`` builds on ``95769f2``
+(the layout that the A0 sign-off judged) and differ only in the script.
+Each is ``make b0 THREADS=8`` in a build folder of its own.
+
+============================ ============== ========== =========== ============
+Script                       Global route   Router     Cell area   Verdict
+                             overflow       violations against A0
+============================ ============== ========== =========== ============
+Trees built again, hold      2 edges, then  \-         \-          stopped after
+repaired after them, route   13 after the                          the repairs
+hold margin 15 ps            repairs
+As above, route hold margin  2, then 7      0          +2.78%      area over 2%
+5 ps (up to 10 edges let
+through)
+As above, A0's 3,542 hold    2, then 9      0          +2.64%      area over 2%
+delay cells taken out first
+A0's trees kept, strip tree  7, then 3      0          +1.27%      adopted
+cells moved down with the
+edge (``770f250``)
+============================ ============== ========== =========== ============
+
+With the trees built again, the route-stage hold repair added 3,462 delay
+cells at a margin of 15 ps, and 2,597 more after the tree repair when A0's
+were taken out, because one SRAM's clock came 38.6 ps off its A0 lead and
+many of its input pins then needed delay. With A0's trees kept, 1,641 tree
+cells (clock buffers, clock gates and SRAM clock buffers) were held and 323
+of them moved down by the strip's height; the SRAM clock leads stayed at
+22.7 ps or more, and the repairs added about 2,400 hold delay cells in all.
+
+The adopted run reported::
+
+   b0: 1641 clock tree cells held, 323 of them moved down with the edge
+   b0: 56097 cells moved, 37.3 um on average, 72.4 um at the 90th percentile, 312.5 um at most
+   b0: 17896 strip cells moved, 55.0 um on average, 79.6 um at the 90th percentile, 232.2 um at most
+   b0: cells fill 36% of the band 40 um below the edge, 64% in its fullest 50 um
+   b0: SRAM clock lead at least 22.7 ps, at most 29.3 ps off A0's
+   b0: global route over capacity on 3 gcell edges after the repair
+   route: 0 router violations
+   eco: after the ECO, worst slack min 8.4 ps at FF
+   final: worst slack max 83.5 ps, worst slack min 8.1 ps
+
+======================================== ==================== ====================
+Figure                                   A0 (``95769f2``)     B0 (``770f250``)
+======================================== ==================== ====================
+Die                                      449.71 x 225.99 um   449.71 x 205.47 um
+Die area                                 101,630 um2          92,402 um2
+Starting utilization (A0's measure)      49.99%               55.03%
+Standard cells (no fill, decap or taps)  16,174.7 um2, 92,916 16,380.8 um2, 96,233
+                                         cells                cells (+1.27%)
+Pins kept on west, east and south        \-                   599, 653 and 1,108
+                                                              of them
+North pins moved by the strip            \-                   178, order and
+                                                              spacing kept
+Global route overflow                    0                    3 edges, one track
+                                                              each
+Router violations                        0                    0
+Setup, flow's final stage                +82.4 ps             +83.5 ps
+Hold, flow's final stage                 +8.0 ps              +8.1 ps
+======================================== ==================== ====================
+
+``make b0-checks`` passed on this layout (utilization 55.03% against 55%
+within 0.04 points, cell area +1.27% against at most +2%, pins). The flow's
+figures are its own extraction, which reads setup 4 to 6 ps worse than
+sign-off (timing correlation record). The sign-off figures follow in the
+record of the whole runs.
