@@ -122,6 +122,7 @@ final: $(FINAL_GDS)
 gds: $(FINAL_GDS)
 
 include flow/views.mk
+include flow/b0.mk
 
 # Sign-off of both revisions: A0 and B0 to GDS, the sign-off command on each
 # configuration, the project's own checks on each final netlist and layout,
@@ -300,4 +301,3 @@ clock-report: $(call stage_db,$(CLOCK_STAGE))
 	@echo "table in $(BUILD)/$(CLOCK_STAGE)/clocks.rpt"
 
 # B0 outline change
-include flow/b0.mk
