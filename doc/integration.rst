@@ -9,9 +9,10 @@ edge to the traffic manager and raises the starting utilization from 50% to
 you need to place one of either revision and what the chip must provide for
 it to work as the interface document specifies.
 
-The A0 figures come from ``make views`` and ``make pin-tables`` on commit
-``1248211``. B0 had not been run when this page was written, so its figures
-are derived and marked as such.
+The figures on this page are measured on the layouts of both revisions. A0
+is the layout of commit ``95769f2`` (BANK_WINDOW 8), and B0 is the B0 script
+of commit ``770f250`` run on that A0. Both were built by ``make final``,
+``make b0``, ``make views`` and ``make pin-tables`` at commit ``fa639d1``.
 
 Views
 -----
@@ -39,23 +40,25 @@ The checks compare every view with the netlist and the routed DEF. The LEF
 must have the netlist's 2,538 signal ports with their directions, and VDD and
 VSS on M7. The Liberty must have every port, setup, hold and clock-to-output
 arcs of both clocks, and clock tree paths on both clock pins. The SPEF must
-hold exactly the netlist's 98,937 nets. Each mode's SDC is read back in a
-session with the netlist, and any warning fails it. ``make
-views-check-fails`` shows each check refusing a fault made in a copy of the
-A0 views.
+hold exactly the netlist's nets, which are 97,459 on A0 and 100,776 on B0.
+Each mode's SDC is read back in a session with the netlist, and any warning
+fails it. ``make views-check-fails`` shows each check refusing a fault made
+in a copy of the A0 views.
 
 The kit's extraction rules hold a single model, so the slow and the fast SPEF
-carry the same parasitics (191.458 pF in all on A0), and the two timing
-models differ only by the corner of the cell libraries. The timing models
-leave out the crossing bounds between the clocks, which are ``-to``
+carry the same parasitics (199.181 pF in all on A0 and 234.042 pF on B0),
+and the two timing models differ only by the corner of the cell libraries.
+The timing models leave out the crossing bounds between the clocks, which are ``-to``
 exceptions and stay inside the block.
 
 Each SDC holds the mode's constraints and the shared interface constraints
 in one file. Port budgets count from the mean clock arrival at the
 registers, and the SDC names the register that stands for that arrival in
-each domain, chosen on the routed block with both corners' parasitics. On A0
-these registers lie within 0.1 ps of the mean at SS and at FF. The SDC ends
-with ``set_propagated_clock``, since it describes the routed block.
+each domain, chosen on the routed block with both corners' parasitics. These
+registers lie within 0.1 ps of the mean at SS and at FF on A0. On B0 they
+lie within 0.5 ps, and the ``fabric_clk`` register is the farthest, 0.42 ps
+from the mean at SS. The SDC ends with ``set_propagated_clock``, since it
+describes the routed block.
 
 The netlist also lists the block's fill, decap and tap cells, which have no
 ports.
@@ -63,22 +66,21 @@ ports.
 Outline
 -------
 
-=================== ============================= =========================================
-Item                A0                            B0 (derived, see below)
-=================== ============================= =========================================
-Die                 451.17 um by 226.80 um        451.17 um by 206.28 um
-Core                449.01 um by 224.64 um,       449.01 um by 204.12 um, 756 rows
-                    832 rows of 0.27 um
+=================== ============================= =============================
+Item                A0                            B0
+=================== ============================= =============================
+Die                 449.71 um by 225.99 um        449.71 um by 205.47 um
+Core                447.55 um by 223.83 um,       447.55 um by 203.31 um,
+                    829 rows of 0.27 um           753 rows of 0.27 um
 Core origin         (1.08, 1.08) um               (1.08, 1.08) um
-Starting            50.0%                         55%
+Starting            49.99%                        55.03%
 utilization
-=================== ============================= =========================================
+=================== ============================= =============================
 
-The B0 figures in this table are not measured yet and must be replaced by
-those of the B0 script's run. They follow from A0's floorplan, which counts
-13,173 um2 of standard cells and 37,220 um2 of SRAMs. At 55% these need
-91,624 um2 of core, which at A0's core width of 449.01 um is 204.06 um, or
-756 rows. The north strip is then 224.64 - 204.12 = 20.52 um high.
+B0 keeps A0's width and core origin and loses the 76 rows under the north
+strip, which is 20.52 um high. Both utilization figures count the 50,075 um2
+of standard cells and SRAMs in A0's floorplan, on A0's core and on B0's
+core.
 
 Pins
 ----
@@ -87,24 +89,24 @@ Every signal pin is a 0.024 um by 0.084 um shape at the die edge. The west
 and east pins are on M4 and the north and south pins on M5. No signal pin is
 on M7.
 
-=========== ====== ===== ====================================================== =======================
-Edge        Pins   Layer Ports, in order along the edge                         A0 span
-=========== ====== ===== ====================================================== =======================
-North       178    M5    From the west: ``scan_in``, scan enable, test mode,    x 123.56 to 300.59 um
-                         fabric reset and clock, ``ahb_*``, core clock and
-                         reset, ``desc_*``, ``scan_out``
-East        653    M4    From the south: ``out_t*``, then ``deq_*``             y 3.13 to 194.84 um
-South       1,108  M5    From the west: write commands and ``mem_wdata`` up     x 3.18 to 447.95 um
-                         to x = 215.39 um, then read commands, credits and
-                         read data
-West        599    M4    From the south: ``in_t*``                              y 3.18 to 194.84 um
-=========== ====== ===== ====================================================== =======================
+=========== ====== ===== ================================================= ====================== ======================
+Edge        Pins   Layer Ports, in order along the edge                    A0 centres             B0 centres
+=========== ====== ===== ================================================= ====================== ======================
+North       178    M5    From the west: ``scan_in``, scan enable, test     x 122.84 to 299.87 um, x 122.84 to 299.87 um,
+                         mode, fabric reset and clock, ``ahb_*``, core     y 225.95 um            y 205.43 um
+                         clock and reset, ``desc_*``, ``scan_out``
+East        653    M4    From the south: ``out_t*``, then ``deq_*``        y 3.13 to 194.84 um    As A0
+South       1,108  M5    From the west: write commands and ``mem_wdata``   x 3.18 to 446.51 um    As A0
+                         up to x = 214.67 um, then read commands, credits
+                         and read data
+West        599    M4    From the south: ``in_t*``                         y 3.18 to 194.84 um    As A0
+=========== ====== ===== ================================================= ====================== ======================
 
-``doc/pins_a0.csv`` gives every pin's edge, layer and centre. It is generated
-from the routed DEF by ``scripts/pin_table.py`` (``make pin-tables``), and
-``doc/pins_b0.csv`` is generated the same way once B0 has run.
+``doc/pins_a0.csv`` and ``doc/pins_b0.csv`` give every pin's edge, layer and
+centre in each revision. They are generated from the routed DEFs by
+``scripts/pin_table.py`` (``make pin-tables``).
 
-In B0 the north pins move down with the north edge, by the height of the
+In B0 the north pins move down with the north edge, by the 20.52 um of the
 strip, and keep their x coordinates, order and spacing. The west, east and
 south pins keep their A0 coordinates. The west and east pins stay below
 195 um, so they lie outside the strip that B0 removes. Only the north
@@ -113,56 +115,61 @@ connections change at the top level.
 Top-level M7 tracks
 -------------------
 
-The die's width is divided into 15 strips of equal width, 30.078 um each.
-Every third strip, counted from the west edge, is left to the top level for
-the port-group-to-HBM buses that cross the block. That is one third of the
-M7 tracks, about 470 tracks of 64 nm pitch in each strip. The strips run the
-full height of the die.
+The die's width is divided into 15 strips of equal width, 29.98 um each
+(449.712 um / 15, rounded down to the nanometre). Every third strip,
+counted from the west edge, is left to the top level for the
+port-group-to-HBM buses that cross the block. That is one third of the M7
+tracks, about 468 tracks of 64 nm pitch in each strip. The strips run the
+full height of the die, 225.99 um on A0 and 205.47 um on B0.
 
 ======= ============================
 Strip   x (um)
 ======= ============================
-1       60.156 to 90.234
-2       150.390 to 180.468
-3       240.624 to 270.702
-4       330.858 to 360.936
-5       421.092 to 451.170 (east edge)
+1       59.96 to 89.94
+2       149.90 to 179.88
+3       239.84 to 269.82
+4       329.78 to 359.76
+5       419.72 to 449.70
 ======= ============================
 
-The block has no M7 metal in these strips, which the checks confirm against
-the routed DEF, and the LEF leaves them open. The LEF blocks the rest of M7
-around the supply pins. The strips keep their x positions in B0 and end at
-its north edge.
+The fifth strip ends 0.012 um short of the east edge because of the
+rounding. The block has no M7 metal in these strips, which the checks
+confirm against the routed DEF, and the LEF leaves them open. The LEF
+blocks the rest of M7 around the supply pins. The strips keep their x
+positions in B0 and end at its north edge.
 
 Supply pins
 -----------
 
-VDD and VSS are M7 straps, 20 of each, 0.544 um wide, running from
-y = 1.071 um to 225.729 um on A0. They stand only in the two free strips of
-each group of three. Each pair of free strips, starting at x = 0, 90.234,
-180.468, 270.702 and 360.936 um, holds eight straps 7.519 um apart, the
-first with its west edge 3.216 um from the start of the pair, in the order
-VDD, VSS, VDD, VSS. The top level connects to them from M8. Static IR drop
-inside the block is held to 3% of the supply per rail, and the chip's own
-drop adds to it, so the chip's grid must keep its share of the total budget.
+VDD and VSS are M7 straps, 20 of each, 0.544 um wide. They run from
+y = 1.071 um to 224.919 um on A0 and to 204.399 um on B0, and have the same
+x positions in both revisions. They stand only in the two free strips of
+each group of three. Each pair of free strips holds eight straps 7.495 um
+apart, in the order VDD, VSS, VDD, VSS, with the west edge of the first at
+x = 3.204, 93.146, 183.088, 273.030 and 362.972 um. The top level connects
+to them from M8. Static IR drop inside the block is held to 3% of the supply
+per rail, and the chip's own drop adds to it, so the chip's grid must keep
+its share of the total budget.
 
 Clocks and resets
 -----------------
 
 ``core_clk`` runs at 850 MHz and ``fabric_clk`` at 500 MHz, asynchronous to
-each other. Both clock pins are on the north edge, at x = 225.56 um for
-``core_clk`` and x = 134.60 um for ``fabric_clk``. The timing models carry the
-insertion delay of each clock tree from its pin, at an input transition of
-0 ps and without a driver.
+each other. Both clock pins are on the north edge, at x = 224.84 um for
+``core_clk`` and x = 133.84 um for ``fabric_clk`` in both revisions. The
+timing models carry the insertion delay of each clock tree from its pin to
+the earliest and the latest register, at an input transition of 0 ps and
+without a driver, and the minimum period of each clock.
 
-=============== ====== ========================== ========================== ================
-Clock           Corner Earliest register (ps)     Latest register (ps)       Minimum period
-=============== ====== ========================== ========================== ================
-``core_clk``    SS     227.5                      372.1                      1,068.6 ps
-``core_clk``    FF     156.6                      241.4                      591.8 ps
-``fabric_clk``  SS     56.5                       60.3                       529.3 ps
-``fabric_clk``  FF     36.9                       39.3                       290.8 ps
-=============== ====== ========================== ========================== ================
+=============== ====== ================== ================== ============== ==============
+Clock           Corner A0 insertion (ps)  B0 insertion (ps)  A0 minimum     B0 minimum
+                                                             period (ps)    period (ps)
+=============== ====== ================== ================== ============== ==============
+``core_clk``    SS     233.6 to 362.2     227.2 to 386.5     1,091.2        1,090.6
+``core_clk``    FF     155.8 to 229.5     150.3 to 259.9     609.1          622.4
+``fabric_clk``  SS     56.6 to 61.3       58.1 to 67.7       610.4          691.1
+``fabric_clk``  FF     35.8 to 39.5       36.7 to 42.2       316.8          350.8
+=============== ====== ================== ================== ============== ==============
 
 Both resets may be asserted at any time. Each is asserted asynchronously
 and released through a two-stage synchronizer in its own domain, so its pin
@@ -188,10 +195,11 @@ Port timing
 -----------
 
 Inputs and outputs are budgeted against the mean clock arrival at the
-registers, which is 344.5 ps at SS and 220.5 ps at FF for
-``core_clk`` and 82.4 ps and 47.6 ps for ``fabric_clk``, with the
-constraints' BUFx4 driver on the clock pin. Every input is registered at
-once and every output comes from a register.
+registers of their domain, with the constraints' BUFx4 driver on the clock
+pin. The SDC of each revision refers the budgets to a register at that
+mean (see Views). The views do not report the mean itself, so this page
+does not give it. Every input is registered at once and every output comes
+from a register.
 
 =============================== =============== ===================
 Interface                       Edge            Outside delay
@@ -205,29 +213,48 @@ Scan chains                     north           5 ns of 10 ns, shift mode
 =============================== =============== ===================
 
 The timing models give the same budgets as times from the clock edge at the
-clock pin. The table lists the worst arc of each interface, from the
-first entry of each table (0 ps transition on both pins, no load). Setup and
-clock-to-output are from the SS model and hold and the earliest output from
-the FF model.
+clock pin. The tables list the worst arc of each interface, from the first
+entry of each table (0 ps transition on both pins, no load). Setup and the
+latest output are from the SS model and the earliest output from the FF
+model. Hold is given from both models, because the top level checks hold at
+both corners.
 
-=============== ============== ========== ========== ================= =================
-Interface       Clock          Setup (ps) Hold (ps)  Output, latest    Output, earliest
-                                                     (ps)              (ps)
-=============== ============== ========== ========== ================= =================
-Ingress         ``core_clk``   146.5      178.5      608.5             332.8
-Egress          ``core_clk``   127.4      165.7      762.3             286.9
-Dequeue         ``core_clk``   90.5       182.9      588.1             324.1
-Descriptors     ``core_clk``   215.3      160.8      672.9             274.1
-Memory          ``core_clk``   -40.5      186.6      605.0             271.8
-AHB-Lite        ``fabric_clk`` 335.9      9.1        233.3             92.7
-Scan            ``core_clk``   -50.1      171.3      583.5             281.0
-Scan            ``fabric_clk`` 57.8       8.8        230.1             117.8
-=============== ============== ========== ========== ================= =================
+.. table:: A0 port timing
+
+   =============== ============== ========== ========== ========== ============== ==============
+   Interface       Clock          Setup (ps) Hold, SS   Hold, FF   Output, latest Output,
+                                             (ps)       (ps)       (ps)           earliest (ps)
+   =============== ============== ========== ========== ========== ============== ==============
+   Ingress         ``core_clk``   176.2      255.8      171.8      621.0          344.2
+   Egress          ``core_clk``   102.9      237.2      168.6      768.0          260.8
+   Dequeue         ``core_clk``   192.8      286.1      180.0      656.3          354.8
+   Descriptors     ``core_clk``   228.6      214.9      156.1      711.2          270.3
+   Memory          ``core_clk``   -4.9       255.0      174.3      637.6          264.4
+   AHB-Lite        ``fabric_clk`` 306.1      2.0        10.5       416.4          109.7
+   Scan            ``core_clk``   -72.9      259.1      165.1      603.0          268.1
+   Scan            ``fabric_clk`` 69.4       -19.9      2.9        290.8          144.4
+   =============== ============== ========== ========== ========== ============== ==============
+
+.. table:: B0 port timing
+
+   =============== ============== ========== ========== ========== ============== ==============
+   Interface       Clock          Setup (ps) Hold, SS   Hold, FF   Output, latest Output,
+                                             (ps)       (ps)       (ps)           earliest (ps)
+   =============== ============== ========== ========== ========== ============== ==============
+   Ingress         ``core_clk``   168.3      282.1      178.9      604.6          334.9
+   Egress          ``core_clk``   101.4      239.1      171.9      795.5          263.3
+   Dequeue         ``core_clk``   143.9      250.0      165.4      688.7          373.0
+   Descriptors     ``core_clk``   220.6      219.3      159.2      748.7          281.9
+   Memory          ``core_clk``   3.3        237.6      170.1      647.9          266.9
+   AHB-Lite        ``fabric_clk`` 354.8      7.5        14.9       391.1          114.8
+   Scan            ``core_clk``   29.4       225.1      161.9      647.8          316.8
+   Scan            ``fabric_clk`` 71.5       -19.5      3.8        350.1          177.6
+   =============== ============== ========== ========== ========== ============== ==============
 
 The hold figures are large because every input meets a register right after
 the clock tree's insertion delay. A top level whose launching registers are
 clocked near the block's mean arrival meets them with the SDC's zero minimum
-delay. Note that the B0 models have not been measured on B0's own layout.
+delay.
 
 Neighbours
 ----------
