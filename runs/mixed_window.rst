@@ -95,4 +95,26 @@ at a count of 64 and stopping egress for 64 cycles, so long bursts lost the
 right to pass and the count was dropped. Scratch benches of each form, built
 without C++ optimisation from copies of the RTL, read:
 
-=============================== ============== ================= ======
+=============================== ============== ================= =============
+Form, seeds 1 to 20             Mixed egress   Same-bank egress  Note
+=============================== ============== ================= =============
+Before (``12f8888``)            982, 985, 987  999 at 7          window 16
+                                at 2, 5, 16
+Oldest only from 128 beats      1,000 all      999 at 1, 6, 7;   windows 8,
+                                               998 at 19         16, 32 alike
+Short bursts only, and 128      1,000 all      as above          window 16
+Oldest only, always             1,000 all      997 to 998 all,   window 16
+                                               991 at 19
+Short bursts only (adopted)     1,000 all      999 at 6, 7;      window 8
+                                               998 at 19
+=============================== ============== ================= =============
+
+``make rate-seeds`` on the committed RTL (``95769f2``, window 8, 32 s on 4
+jobs) passes::
+
+   rate-seeds: 0 of 20 seeds failed; same-bank below full rate, not judged, at seeds 6 7 19
+
+Every seed reads 1,000 ingress and egress beats in the mixed window and the
+drain. The same-bank phase reads 999 at seeds 6 and 7 and 998 at seed 19
+(``runs/same_bank.rst``). ``make sim`` passes its 12 runs on the same
+commit, and the unit testbenches pass with the one listed miss.

@@ -582,6 +582,44 @@ and the fix of each change.
      - \-
      - 56,337 moved, 39.6 um on average
      - ``b0.rst``
+   * - ``95769f2``
+     - A0 with the scheduler of ``c74e063``, window 8, extraction read back,
+       hold ECO at 8 ps
+     - synthesis to GDS (``make final``)
+     - +82.4 ps, 0 (flow)
+     - +8.0 ps, +8.7 ps at FF alone after the ECO (flow)
+     - 0
+     - 0 router violations
+     - 77,533 synthesized, 92,916 routed
+     - whole sign-off
+   * - ``95769f2``
+     - Whole A0 sign-off, ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+       clone
+     - sign-off, project checks, seed regression
+     - +79.5 ps (func SS, sign-off)
+     - +6.2 ps (func FF, sign-off)
+     - \-
+     - 0 beyond stock in 207 of 1,035 windows
+     - 16,174.7 um2
+     - ``whole_signoff.rst``
+   * - ``fa7718d``
+     - CI on a clean clone with an empty HOME, steps side by side
+     - stitch, equivalence, early sign-off, unit testbenches
+     - passed in 11 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci_time.rst``
+   * - ``770f250``
+     - B0 on the A0 of ``95769f2``, A0's clock trees kept
+     - cut to GDS (``make b0``)
+     - +83.5 ps (flow)
+     - +8.1 ps, +8.4 ps at FF alone after the ECO (flow)
+     - 3 edges, one track each, let through
+     - 0 router violations
+     - 96,233 routed, 16,380.8 um2 (+1.27%)
+     - ``b0.rst``
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:

@@ -248,3 +248,51 @@ stuck at 1                                      crossing job, and throughout one
 These reasons come from reading the RTL and from runs of hand-mutated
 scratch copies, whose twelve bench logs matched the unmutated run's. They
 were not proved.
+
+Fifth whole run: A0 on its final RTL
+------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a clean clone of
+``95769f2``, the A0 freeze: the scheduler of ``c74e063`` with a window of 8,
+the flow's extraction read back for timing and the hold ECO at 8 ps. It
+rebuilt every stage from synthesis, and its final DEF was byte for byte the
+one built in the working tree. The sign-off command ran beside the B0
+layout runs and, from its 87th minute, beside the B0 sign-off, and ended
+after 9,981 s::
+
+   SIGNOFF PASS tomatillo_bm: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+=================================== ================ ================
+Figure                              ``c18cdce``      ``95769f2``
+=================================== ================ ================
+Setup, func SS                      +97.0 ps         +79.5 ps
+Hold, func FF                       +3.5 ps          +6.2 ps
+Hold, func SS                       \-               +18.8 ps
+Setup, shift SS                     \-               +767.3 ps
+IR drop, worst rail                 1.14%            1.09%
+DRC beyond stock rules              0                0 (79,366 stock markers)
+Synthesized cells                   79,273           77,533
+Die area                            102,325 um2      101,630 um2
+Power on the workload (est.)        118.5 mW         118.2 mW
+Coverage, lines and branches        99.6%, 99.4%     99.6%, 99.4%
+Mutants caught, all and control     93.3%, 85%       93.3%, 85%
+=================================== ================ ================
+
+The flow's own final stage had read +82.4 ps of setup and +8.0 ps of hold
+(+8.7 ps at FF alone after the ECO), so sign-off read setup 2.9 ps and hold
+2.5 ps below the flow on this layout, inside the ECO's margin of 8 ps.
+
+Five mutants survived, as in the CI of ``44d5020`` but for one: the reset
+value of the scheduler's ``within_minus_2_2`` flag took the place of the
+parity preference. The others are the bank credit's ``within_limit``, and
+the reset values of ``mem_wlast`` and ``read_done`` and the block lists'
+``job_lane``, explained in the table above. The unit testbenches catch the
+``within_limit`` and parity preference mutants (``runs/unit_benches.rst``),
+but the sign-off's mutant run uses the top-level testbench alone.
+
+Not checked in this run: DRC covered 207 of the 1,035 windows. The run used
+the testbench of ``95769f2``. The testbench was then restructured so that
+each test runs in an initial block of its own (``1c04082``), with the same
+output for every run; the B0 sign-off below ran the restructured testbench
+on the same RTL.
