@@ -320,7 +320,9 @@ the reviewer's estimates, not timing runs.
        strip's height with the clock pins, so every branch below them gets
        the same extra wire. Trees built again were tried and dropped: they
        needed over 3,000 more hold delay cells and broke the 2% area budget.
-     - B0 record; the B0 sign-off's clock and port checks
+     - The B0 sign-off's clock check fails on this fix: the moved tree cells
+       drive longer wires, and clock slew at TT reaches 153.6 ps against
+       60 ps (listed in the pending list)
    * - B0-3
      - minor
      - The queue counter SRAM's top lies 1.968 um below B0's core edge, not

@@ -275,5 +275,7 @@ Hold, flow's final stage                 +8.0 ps              +8.1 ps
 ``make b0-checks`` passed on this layout (utilization 55.03% against 55%
 within 0.04 points, cell area +1.27% against at most +2%, pins). The flow's
 figures are its own extraction, which reads setup 4 to 6 ps worse than
-sign-off (timing correlation record). The sign-off figures follow in the
-record of the whole runs.
+sign-off (timing correlation record). The whole B0 sign-off of ``fa639d1``
+then passed every check but one: clock slew at TT reached 153.6 ps against
+60 ps on 1,295 clock pins, because the tree cells moved down with the edge
+drive longer wires (record of the whole runs).

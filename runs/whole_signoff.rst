@@ -296,3 +296,51 @@ the testbench of ``95769f2``. The testbench was then restructured so that
 each test runs in an initial block of its own (``1c04082``), with the same
 output for every run; the B0 sign-off below ran the restructured testbench
 on the same RTL.
+
+First whole B0 run
+------------------
+
+``make signoff-b0 SIGNOFF_FLAGS="--record -j 10"`` ran on a clean clone of
+``fa639d1``. It rebuilt A0 and then B0 by the script of ``770f250`` (A0's
+clock trees kept, their cells in the strip moved down with the edge), and
+ran the sign-off command with ``signoff/tomatillo_bm_b0.toml`` beside the
+end of the A0 run. The command ended after 7,163 s::
+
+   SIGNOFF FAIL tomatillo_bm_b0 (not signed off): 28 passed; failed: clocks;
+   not applicable: antenna, rebuilt, levels, faults, record
+   fail slew/func/TT: 153.59 ps (at most 60), u_allocator.u_free_engine.clear_count[2]$_SDFF_PP0_/CLK; 1295 of 25266 pins over
+   fail slew/shift/TT: 153.59 ps (at most 60), u_allocator.u_free_engine.clear_count[2]$_SDFF_PP0_/CLK; 1295 of 25266 pins over
+
+Every other check passed, frozen among them (ports, logic and north pin
+order against A0's final DEF: 5,854 cells added, 2,537 removed, 6,858
+resized, 58,370 moved, 88,018 nets routed again). The project's checks on
+B0 passed in the same run: scan shift through every chain of B0's netlist,
+SLVT share, B0's utilization, cell area and pins against A0, and the
+equivalence of B0's final netlist with the RTL.
+
+=================================== ================ ================
+Figure                              A0 (``95769f2``) B0 (``fa639d1``)
+=================================== ================ ================
+Setup, func SS                      +79.5 ps         +81.8 ps
+Hold, func FF                       +6.2 ps          +8.9 ps
+Hold, func SS                       +18.8 ps         +23.3 ps
+IR drop, worst rail                 1.09%            1.31%
+DRC beyond stock rules              0 of 207 windows 0 of 189 windows
+Die area                            101,630 um2      92,402 um2
+Power on the workload (est.)        118.2 mW         119.0 mW
+Coverage, lines and branches        99.6%, 99.4%     99.6%, 99.4%
+Mutants caught, all and control     93.3%, 85%       93.3%, 85%
+Clock slew at TT, worst             within 60 ps     153.6 ps
+=================================== ================ ================
+
+Cause. B0 keeps A0's clock trees and moves the 323 tree cells that stood
+in the strip, the roots among them, down by the strip's height, while
+their sinks stay where the placement puts them. Those buffers then drive
+longer wires than the tree builder sized them for, and the script repairs
+slew on data nets only (the clock nets are left to the tree). The flow's
+own timing does not report clock slew at TT, so the miss showed first in
+sign-off. The two items stand in ``signoff/pending``. A fix would repair
+the clock nets of the moved branches after the placement (resizing or
+buffering the moved tree cells), and then needs the B0 layout and its
+sign-off again. Not run: a second B0 sign-off, and ``--release`` on either
+configuration.
