@@ -304,7 +304,10 @@ First whole B0 run
 ``fa639d1``. It rebuilt A0 and then B0 by the script of ``770f250`` (A0's
 clock trees kept, their cells in the strip moved down with the edge), and
 ran the sign-off command with ``signoff/tomatillo_bm_b0.toml`` beside the
-end of the A0 run. The command ended after 7,163 s::
+end of the A0 run. With both runs, free memory fell to 2 GB, and the B0
+command's own process was stopped twice, for about five and two minutes,
+until memory was free again; its tools kept running. The command ended
+after 7,163 s::
 
    SIGNOFF FAIL tomatillo_bm_b0 (not signed off): 28 passed; failed: clocks;
    not applicable: antenna, rebuilt, levels, faults, record
