@@ -198,7 +198,7 @@ check-floorplan: $(call stage_db,stitch)
 check-floorplan-fails:
 	@echo "== check-floorplan on a broken layout, expected to fail"
 	@mkdir -p $(BUILD)
-	@if $(CHECK_FLOORPLAN) tests/cases/floorplan_bad.def > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	@if $(CHECK_FLOORPLAN) tests/cases/floorplan_bad_def.txt > $(BUILD)/check_floorplan_bad.log 2>&1; then \
 	  cat $(BUILD)/check_floorplan_bad.log; echo "check-floorplan passed a broken layout"; exit 1; fi
 	@for finding in 'is turned R180' 'in_tdata\[0\] is on the east edge' 'mem_wdata\[0\] is not on the west half' \
 	  'core_clk is on M7' 'M7 blockages 0 of' 'scan chains, not 8' 'takes data from another domain' \

@@ -97,22 +97,22 @@ check-b0-pins:
 b0-checks: check-b0-utilization check-b0-cell-area check-b0-pins
 
 # Each check must refuse its hand-written bad layout
-B0_START_CASE := tests/cases/b0_start.def
+B0_START_CASE := tests/cases/b0_start_def.txt
 
 check-b0-utilization-fails:
-	@echo "== B0 utilization on tests/cases/b0_utilization_bad.def, expected to fail"
-	@$(call b0_utilization,$(B0_CHECKS)/fails/utilization.log,$(B0_START_CASE),tests/cases/b0_utilization_bad.def,62.50% of the core)
+	@echo "== B0 utilization on tests/cases/b0_utilization_bad_def.txt, expected to fail"
+	@$(call b0_utilization,$(B0_CHECKS)/fails/utilization.log,$(B0_START_CASE),tests/cases/b0_utilization_bad_def.txt,62.50% of the core)
 
 check-b0-cell-area-fails:
-	@echo "== B0 cell area on tests/cases/b0_cell_area_bad.def, expected to fail"
-	@$(call b0_cell_area,$(B0_CHECKS)/fails/cell_area.log,$(B0_START_CASE),tests/cases/b0_cell_area_bad.def,+2.50% against A0)
+	@echo "== B0 cell area on tests/cases/b0_cell_area_bad_def.txt, expected to fail"
+	@$(call b0_cell_area,$(B0_CHECKS)/fails/cell_area.log,$(B0_START_CASE),tests/cases/b0_cell_area_bad_def.txt,+2.50% against A0)
 
 B0_PINS_FINDINGS := --expect-fail "west pin in_a is at" --expect-fail "south pin mem_a is at" \
   --expect-fail "mem_b is missing from B0" --expect-fail "north pin 0 is desc_b in B0, desc_a in A0" \
   --expect-fail "north pin desc_c is at"
 
 check-b0-pins-fails:
-	@echo "== B0 pins on tests/cases/b0_pins_bad.def, expected to fail"
-	@$(call b0_pins,$(B0_CHECKS)/fails/pins.log,$(B0_START_CASE),tests/cases/b0_pins_bad.def,$(B0_PINS_FINDINGS))
+	@echo "== B0 pins on tests/cases/b0_pins_bad_def.txt, expected to fail"
+	@$(call b0_pins,$(B0_CHECKS)/fails/pins.log,$(B0_START_CASE),tests/cases/b0_pins_bad_def.txt,$(B0_PINS_FINDINGS))
 
 b0-checks-fail: check-b0-utilization-fails check-b0-cell-area-fails check-b0-pins-fails

@@ -42,7 +42,7 @@ proc reference_of {variable} {
 }
 
 # Copy the mode's files into one, with every budget's reference register
-# written out and the sign-off helper left out
+# written out and the sign-off command's own procedures left out
 proc inline_sdc {path} {
   set source [open $path]
   set text {}

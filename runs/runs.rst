@@ -620,6 +620,45 @@ and the fix of each change.
      - 0 router violations
      - 96,233 routed, 16,380.8 um2 (+1.27%)
      - ``b0.rst``
+   * - ``95769f2``
+     - ``make rate-seeds`` at windows 8, 16 and 32, seeds 1 to 20
+     - testbench
+     - 1,000 in the mixed window and the drain at every seed and window;
+       same-bank egress 999 at seeds 6 and 7, 998 at 19, listed
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``mixed_window.rst``, ``window.rst``
+   * - ``fa639d1``
+     - Whole B0 sign-off, ``make signoff-b0 SIGNOFF_FLAGS=--record`` on a
+       clean clone
+     - sign-off, B0 checks, equivalence
+     - +81.8 ps (func SS, sign-off); fails clock slew at TT, 153.6 ps
+       against 60 ps
+     - +8.9 ps (func FF, sign-off)
+     - \-
+     - 0 beyond stock in 189 of 945 windows
+     - 16,380.8 um2
+     - ``whole_signoff.rst``
+   * - ``fa639d1``
+     - ``make views`` on the A0 of ``95769f2`` and its B0
+     - hand-off views of both revisions
+     - every view check passed, 6.5 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``views.rst``
+   * - ``8adce5d``
+     - CI on a clean clone with an empty HOME
+     - stitch, equivalence, early sign-off, unit testbenches
+     - passed in 11 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci_time.rst``
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:

@@ -56,7 +56,7 @@ Memory clock to output, latest      423.9 ps  605.0 ps
 =================================== ========= =========
 
 The constraints of each mode are written out in a session with both corners
-and both SPEFs loaded, where the mean-arrival helper picks one register that
+and both SPEFs loaded, where the mean-arrival procedure picks one register that
 is right at both corners. On A0 that is
 ``u_queue_acct.u_array.g_queue[136].value[8]`` for ``core_clk`` (+0.02 ps
 from the mean at SS and at FF) and ``u_ahb_slave.ack_low_seen`` for
@@ -92,3 +92,18 @@ took 5 minutes. Each session ran on four threads.
 OpenROAD read the abstract and both timing models, and KLayout the GDS, once
 by hand. Not checked: B0's own views, and any top-level flow placing or timing
 the block from its views. The abstract carries no antenna figures.
+
+Both revisions' own layouts
+---------------------------
+
+``make views THREADS=8`` then ran in the working tree of ``fa639d1`` on the
+A0 of ``95769f2`` and the B0 that ``make b0`` cut from it, in 6.5 minutes
+for both. Every check passed on both revisions. B0's own checks read::
+
+   views: LEF pins PASS: 2538 signal pins for 2538 ports, supplies VDD, VSS
+   views: SPEF slow PASS: 100776 of 100776 nets, 96183 of them connected twice or more, total 234.042 pF
+   views: Liberty slow PASS: ... insertion at 0 ps slew core_clk 227.2 to 386.5 ps, fabric_clk 58.1 to 67.7 ps
+   VIEWS CHECK PASS
+
+The integration notes give both revisions' figures from this run. Not
+checked: any top-level flow placing or timing the block from these views.

@@ -37,7 +37,10 @@ which compares a run's figures with the record and needs a run of its own
 after the recorded one, has not been run on either configuration. The
 hand-off views of both revisions build and check with `make views`. The
 runs are recorded in `runs/whole_signoff.rst` and their figures in
-`runs/signoff.csv`. CI passed on a clean clone of `fa7718d` in 11 minutes.
+`runs/signoff.csv`. CI passed on clean clones of `fa7718d` and `8adce5d`,
+in 11 minutes each. `signoff/pending` lists every open item with its figure:
+the two B0 clock slew items, the `ack_margin` unit run and the same-bank
+shortfall.
 
 ## A0 freeze
 
@@ -86,7 +89,7 @@ commit, and `runs/runs.rst` lists every run.
 | Coverage | 90% of lines and branches | 99.6% and 99.4% | 99.6% and 99.4% |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
 | Scan shift, xcheck | every chain shifts, no unknown control output | pass, pass | pass, same RTL |
-| CI | passes on a clean clone | passed in 11 minutes on `fa7718d` | \- |
+| CI | passes on a clean clone | passed in 11 minutes on `8adce5d` | \- |
 
 The placed cell count is far above the planned 50,000, and `doc/plan.rst`
 (Budgets) gives the figures and the reasons. The design is flat, one level,
@@ -96,18 +99,18 @@ so no timing across a hierarchy is needed.
 
 - The same-bank phase of the workload run, where reads and writes share
   four banks that are then busy in every cycle, reads 999 egress beats per
-  1,000 cycles at seeds 6 and 7 and 998 at seed 19 of the seed regression
-  (1,000 at the other 17, and at the judged seed 1). The cause is in the
+  1,000 cycles at seeds 6 and 7 and 998 at seed 19 (`make rate-seeds` on
+  `95769f2`; 1,000 at the other 17, and at the judged seed 1). The cause is in the
   block: the write lane holds each write's credit a cycle longer than the
   block's share of the credit budget. It is not fixed, because the fix
   changes the write lane or the reset value of MEM_CREDITS (5 gave full
-  rate at every seed), and either needs layout and sign-off again
+  rate at every seed in a scratch copy of the testbench on `8f8bb3a`), and either needs layout and sign-off again
   (`runs/same_bank.rst`, `doc/plan.rst` Sustained rate). The regression lists
-  these figures and does not fail on them.
+  these figures and does not fail on them, and they stand in `signoff/pending`.
 - The testbench's memory model starts a bank's next command in the cycle in
   which the one before completes, so back-to-back one-beat commands start a
   cycle apart, not two as the interface specifies. With the specified bank
-  time, a scratch copy read 986 to 991 same-bank beats at four credits and
+  time, a scratch copy of the testbench on `8f8bb3a` read 986 to 991 same-bank beats at four credits and
   1,000 at five. The model is not corrected, because the corrected model
   fails the same-bank check at every seed until the block is fixed.
 - The sign-off's mutant run, which uses the top-level testbench alone, still
@@ -121,13 +124,14 @@ so no timing across a hierarchy is needed.
   in `make unit` as a listed miss and stands in `signoff/pending`
   (`runs/unit_benches.rst`).
 - B0's global route leaves up to 10 gcell edges one track over capacity
-  for the detailed router to resolve (3 in the final run, with no router
-  violation), where A0's routing stage allows none (`runs/b0.rst`).
+  for the detailed router to resolve (3 in the run of `770f250`, with no
+  router violation), where A0's routing stage allows none (`runs/b0.rst`).
 - The scheduler's parity count can reach plus or minus 3 while a reorder
   half's write buffer holds 4 beats; no run has overflowed it, but the
   bound is not proved (design review S2).
 - The flow's extraction gives about 7% more capacitance than sign-off's, so
-  the flow reads setup 4 to 6 ps worse and hold up to 3.5 ps better; the hold
+  the flow reads setup 4 to 6 ps worse and hold up to 3.5 ps better (layout
+  of `087f3bf`); the hold
   ECO keeps 8 ps in hand (`runs/timing_correlation.rst`).
 - DRC is judged by the sign-off command on a sample of windows (207 of
   1,035 for A0 and 189 of 945 for B0).
