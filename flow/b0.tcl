@@ -549,6 +549,318 @@ puts [format "b0: port buffers %.1f um from their pins on average, %.1f um in A0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock pins of the registers, SRAMs and clock gates
+proc clock_pins {} {
+  return [concat [all_registers -clock_pins] [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == CLK"]]
+}
+
+# Worst slew at a clock pin, in ps, at the slow corner
+proc worst_clock_slew {} {
+  set worst 0.0
+  foreach pin [clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Sinks of a clock net with their places in um: a list of {iterm x y}
+proc clock_sinks {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend sinks [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+  return $sinks
+}
+
+# Farthest sink of a clock net from its driver, in um along x and y
+proc clock_reach {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set output [$inst getFirstOutput]
+  lassign [$output getAvgXY] ok x0 y0
+  set reach 0.0
+  foreach sink [clock_sinks [$output getNet]] {
+    lassign $sink iterm x y
+    set reach [expr {max($reach, abs($x - $x0 / double($dbu)) + abs($y - $y0 / double($dbu)))}]
+  }
+  return $reach
+}
+
+# Centre a cell on a point in um; detailed placement legalizes it
+proc centre_cell {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  $inst setLocation [expr {int($x * $dbu) - [$master getWidth] / 2}] [expr {int($y * $dbu) - [$master getHeight] / 2}]
+}
+
+# Leaf drivers of the clock trees: buffers and clock gates whose clock net
+# ends only at registers and clock gates. Leaf buffers are grouped by the
+# net that drives them; the SRAMs' clock buffers and nets with a port stay.
+set leaf_groups [dict create]
+set gate_leaves {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set is_buffer [string match BUF* $master]
+  if {[[$inst getMaster] isBlock] || !($is_buffer || [string match ICG* $master])} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set leaf 1
+  foreach sink [clock_sinks $net] {
+    set sink_master [[lindex $sink 0] getInst]
+    set sink_master [$sink_master getMaster]
+    if {[$sink_master isBlock] || [string match BUF* [$sink_master getName]] || [string match INV* [$sink_master getName]]} {
+      set leaf 0
+      break
+    }
+  }
+  if {!$leaf} {
+    continue
+  }
+  if {$is_buffer} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        dict lappend leaf_groups [[$iterm getNet] getName] $inst
+      }
+    }
+  } else {
+    lappend gate_leaves $inst
+  }
+}
+
+# Share the sinks of each group of leaf buffers out again by place, when one
+# of them reaches farther than B0_LEAF_REACH: the sinks fall into as many
+# clusters as there are buffers, each at most a quarter over the mean, and
+# each buffer moves to the middle of its cluster. Every sink keeps its depth
+# in the tree, and no cell is added. The clusters come from ten rounds of
+# nearest-centre assignment, the nearest pairs first.
+proc share_sinks {buffers} {
+  set sinks {}
+  set centres {}
+  foreach buffer $buffers {
+    set own [clock_sinks [[$buffer getFirstOutput] getNet]]
+    set sx 0.0
+    set sy 0.0
+    foreach sink $own {
+      lappend sinks $sink
+      set sx [expr {$sx + [lindex $sink 1]}]
+      set sy [expr {$sy + [lindex $sink 2]}]
+    }
+    lappend centres [list [expr {$sx / [llength $own]}] [expr {$sy / [llength $own]}]]
+  }
+  set count [llength $buffers]
+  set limit [expr {int(ceil(1.25 * [llength $sinks] / $count))}]
+  for {set round 0} {$round < 10} {incr round} {
+    set pairs {}
+    set index 0
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      set cluster 0
+      foreach centre $centres {
+        lassign $centre cx cy
+        lappend pairs [list [expr {abs($x - $cx) + abs($y - $cy)}] $index $cluster]
+        incr cluster
+      }
+      incr index
+    }
+    set owner [lrepeat [llength $sinks] -1]
+    set sizes [lrepeat $count 0]
+    foreach pair [lsort -real -index 0 $pairs] {
+      lassign $pair distance index cluster
+      if {[lindex $owner $index] < 0 && [lindex $sizes $cluster] < $limit} {
+        lset owner $index $cluster
+        lset sizes $cluster [expr {[lindex $sizes $cluster] + 1}]
+      }
+    }
+    if {[lsearch -exact $sizes 0] >= 0} {
+      return 0
+    }
+    set sums [lrepeat $count {0.0 0.0}]
+    foreach sink $sinks cluster $owner {
+      lassign [lindex $sums $cluster] sx sy
+      lset sums $cluster [list [expr {$sx + [lindex $sink 1]}] [expr {$sy + [lindex $sink 2]}]]
+    }
+    set centres {}
+    foreach sum $sums size $sizes {
+      lappend centres [list [expr {[lindex $sum 0] / $size}] [expr {[lindex $sum 1] / $size}]]
+    }
+  }
+  foreach sink $sinks cluster $owner {
+    set iterm [lindex $sink 0]
+    set net [[[lindex $buffers $cluster] getFirstOutput] getNet]
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  foreach buffer $buffers centre $centres {
+    centre_cell $buffer {*}$centre
+  }
+  return 1
+}
+
+# A clock gate, or a buffer that has no other in its group, moves to the
+# middle of its own sinks. Clock gates move first, so that the leaf buffers
+# that drive them share them out where they then stand; a clock gate on a net
+# that also drives buffers, such as an SRAM's clock buffer, stays.
+proc centre_on_sinks {inst} {
+  set sx 0.0
+  set sy 0.0
+  set sinks [clock_sinks [[$inst getFirstOutput] getNet]]
+  foreach sink $sinks {
+    set sx [expr {$sx + [lindex $sink 1]}]
+    set sy [expr {$sy + [lindex $sink 2]}]
+  }
+  centre_cell $inst [expr {$sx / [llength $sinks]}] [expr {$sy / [llength $sinks]}]
+}
+puts [format "b0: worst clock pin slew %.1f ps at SS before the clock repair" [worst_clock_slew]]
+set leaf_nets [dict create]
+dict for {parent buffers} $leaf_groups {
+  foreach buffer $buffers {
+    dict set leaf_nets [[[$buffer getFirstOutput] getNet] getName] 1
+  }
+}
+proc clock_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return [[$iterm getNet] getName]
+    }
+  }
+  return ""
+}
+set moved_drivers 0
+foreach inst $gate_leaves {
+  if {[dict exists $leaf_nets [clock_input_net $inst]] && [clock_reach $inst] > $::env(B0_LEAF_REACH)} {
+    centre_on_sinks $inst
+    incr moved_drivers
+  }
+}
+
+set shared_groups 0
+set shared_buffers 0
+dict for {parent buffers} $leaf_groups {
+  set reach 0.0
+  foreach buffer $buffers {
+    set reach [expr {max($reach, [clock_reach $buffer])}]
+  }
+  if {$reach <= $::env(B0_LEAF_REACH)} {
+    continue
+  }
+  if {[llength $buffers] > 1 && [share_sinks $buffers]} {
+    incr shared_groups
+    incr shared_buffers [llength $buffers]
+    continue
+  }
+  foreach buffer $buffers {
+    if {[clock_reach $buffer] > $::env(B0_LEAF_REACH)} {
+      centre_on_sinks $buffer
+      incr moved_drivers
+    }
+  }
+}
+
+puts "b0: sinks shared out again under $shared_buffers leaf buffers of $shared_groups groups, $moved_drivers other leaf drivers moved to their sinks"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# What is still slow gets more drive. In A0 the leaf nets under the band span
+# 5 to 40 um; placed again, 68 of them spanned 43 to 119 um, and B0's first
+# sign-off read clock slew at TT of 153.6 ps against the specification's
+# 60 ps. Tuning the standing trees (repair_clock_tree) left the slew as it
+# was, and subtrees under every slow net, with no sharing first, took 1,266
+# to 2,639 clock buffers, 4.8% more cell area at 1,688 (B0 run record).
+proc slow_clock_nets {} {
+  set nets {}
+  foreach pin [clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::env(B0_CLOCK_SLEW_FAR)} {
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  return [dict keys $nets]
+}
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# A clock gate that drives a slow net takes the strongest size of its Vt.
+# Then each net that is still slow gets a subtree from the tree builder,
+# without the non-default rule, which left the global route 33 to 55 edges
+# over capacity along the new edge. A net that also drives buffers, such as
+# an SRAM's clock buffer, keeps A0's tree, because a subtree there took one
+# SRAM's clock lead from 22.7 to 1.1 ps. The slow pins left on such nets
+# are clock gates' clock pins, which the sign-off's clock slew check does not
+# count among the register clock pins; A0's own read up to 57 ps at TT.
+set far_nets [slow_clock_nets]
+puts [format "b0: worst clock pin slew %.1f ps at SS after the leaves were shared out, %d nets over %s ps" \
+  [worst_clock_slew] [llength $far_nets] $::env(B0_CLOCK_SLEW_FAR)]
+set upsized 0
+set db [ord::get_db]
+foreach name $far_nets {
+  set driver [clock_driver [$block findNet $name]]
+  set master [[$driver getMaster] getName]
+  if {[regexp {^ICGx[0-9A-Z]+(_ASAP7_75t_[A-Z]+)$} $master -> vt] && $master ne "ICGx8DC$vt"} {
+    $driver swapMaster [$db findMaster "ICGx8DC$vt"]
+    incr upsized
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set far_nets {}
+foreach name [slow_clock_nets] {
+  set net [$block findNet $name]
+  set buffered 0
+  foreach sink [clock_sinks $net] {
+    if {[string match BUF* [[[[lindex $sink 0] getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    puts "b0: slow clock net $name drives buffers and keeps its tree"
+  } else {
+    lappend far_nets $name
+  }
+}
+puts [format "b0: %d clock gates upsized, worst clock pin slew %.1f ps at SS, %d nets over %s ps" \
+  $upsized [worst_clock_slew] [llength $far_nets] $::env(B0_CLOCK_SLEW_FAR)]
+foreach name $far_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      puts [format "b0: slow clock net %s, driver %s, %d sinks, reach %.1f um" $name \
+        [[$driver getMaster] getName] [llength [clock_sinks [$block findNet $name]]] [clock_reach $driver]]
+    }
+  }
+}
+if {[llength $far_nets]} {
+  clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+    -clk_nets $far_nets -max_slew $::env(B0_CLOCK_SLEW) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+  set_propagated_clock [all_clocks]
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+puts [format "b0: worst clock pin slew %.1f ps at SS after the clock repair" [worst_clock_slew]]
+
 # Compare each SRAM's clock lead with A0's
 set worst_change 0.0
 set least_lead ""
