@@ -270,7 +270,7 @@ ci-step-floorplan: ci-step-flow
 	@$(CI_STEP) floorplan -- $(SUBMAKE) check-floorplan
 
 ci-step-flow-fails: ci-step-flow
-	@$(CI_STEP) flow-fails -- $(SUBMAKE) check-flow-fails
+	@$(CI_STEP) flow-fails -- $(SUBMAKE) check-flow-fails b0-checks-fail
 
 ci-step-layout-checks: ci-step-flow
 	@$(CI_STEP) layout-checks -- $(SUBMAKE) scan-shift scan-shift-fails utilization

@@ -21,7 +21,8 @@ export B0_CLOCK_SLEW
 B0_LEAF_REACH := 30
 export B0_LEAF_REACH
 
-# Clock nets with a pin slower than this at the slow corner get a subtree (ps)
+# Clock nets with a pin slower than this at the slow corner, on placement
+# wires, get a stronger clock gate, a split leaf buffer or a subtree (ps)
 B0_CLOCK_SLEW_FAR := 55
 export B0_CLOCK_SLEW_FAR
 
@@ -31,7 +32,7 @@ A0_FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
 b0_db = $(B0_BUILD)/$(1)/$(DESIGN).odb
 
 .PHONY: b0 b0-equivalence b0-checks b0-checks-fail check-b0-utilization check-b0-cell-area check-b0-pins
-.PHONY: check-b0-utilization-fails check-b0-cell-area-fails check-b0-pins-fails
+.PHONY: check-b0-utilization-fails check-b0-cell-area-fails check-b0-pins-fails check-b0-port-registers-fails
 
 # $(call b0_stage,NAME,SCRIPT,INPUT,FILES,SETTINGS): run SCRIPT on INPUT into
 # build/b0/NAME when the content of its inputs or its settings change
@@ -52,7 +53,7 @@ endef
 
 # Outline, repair and route, then A0's hold ECO and final views
 $(eval $(call b0_stage,outline,flow/b0.tcl,$(A0_FINAL_DB),\
-  $(A0_FLOORPLAN_DEF) flow/b0_plan.py checks/layout.py flow/checks.tcl flow/extracted.tcl flow/route_count.tcl scripts/clock_report.tcl $(RCX_RULES),\
+  $(A0_FLOORPLAN_DEF) flow/b0_plan.py checks/layout.py flow/checks.tcl flow/extracted.tcl flow/route_count.tcl scripts/clock_report.tcl flow/port_check.tcl $(RCX_RULES),\
   $(B0_UTILIZATION) $(TAP_CELL) $(MACRO_HALO) $(B0_FREE_BAND) $(B0_OVERFLOW_EDGES) $(B0_LEAF_REACH) $(B0_CLOCK_SLEW) $(B0_CLOCK_SLEW_FAR) $(HOLD_MARGIN) $(PLACE_DENSITY) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(ROUTE_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) $(FILL_CELLS) $(HOLD_CELLS) $(SETUP_MARGIN)))
 $(eval $(call b0_stage,eco,flow/eco.tcl,$(call b0_db,outline),flow/checks.tcl flow/extracted.tcl flow/route_count.tcl $(RCX_RULES),\
   $(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS) $(HOLD_CELLS) $(FILL_CELLS)))
@@ -129,4 +130,12 @@ check-b0-pins-fails:
 	@echo "== B0 pins on tests/cases/b0_pins_bad_def.txt, expected to fail"
 	@$(call b0_pins,$(B0_CHECKS)/fails/pins.log,$(B0_START_CASE),tests/cases/b0_pins_bad_def.txt,$(B0_PINS_FINDINGS))
 
-b0-checks-fail: check-b0-utilization-fails check-b0-cell-area-fails check-b0-pins-fails
+# The outline stage's port register check must refuse a clock report whose
+# port registers lie beyond the bound
+check-b0-port-registers-fails:
+	@echo "== B0 port register check on tests/cases/clocks_port_bad_rpt.txt, expected to fail"
+	@$(RUN_CHECK) --expect-fail "core_clk at slow 111.2 ps" --expect-fail "core_clk at fast 67.1 ps" \
+	  $(B0_CHECKS)/fails/port_registers.log "PORT CHECK" 60 -- \
+	  tclsh checks/port_check_case.tcl tests/cases/clocks_port_bad_rpt.txt core_clk 1176 fabric_clk 2000
+
+b0-checks-fail: check-b0-utilization-fails check-b0-cell-area-fails check-b0-pins-fails check-b0-port-registers-fails

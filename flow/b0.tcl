@@ -650,6 +650,7 @@ foreach inst [$block getInsts] {
 proc share_sinks {buffers} {
   set sinks {}
   set centres {}
+  set empty 0
   foreach buffer $buffers {
     set own [clock_sinks [[$buffer getFirstOutput] getNet]]
     set sx 0.0
@@ -659,7 +660,39 @@ proc share_sinks {buffers} {
       set sx [expr {$sx + [lindex $sink 1]}]
       set sy [expr {$sy + [lindex $sink 2]}]
     }
-    lappend centres [list [expr {$sx / [llength $own]}] [expr {$sy / [llength $own]}]]
+    if {[llength $own]} {
+      lappend centres [list [expr {$sx / [llength $own]}] [expr {$sy / [llength $own]}]]
+    } else {
+      incr empty
+    }
+  }
+  if {![llength $sinks]} {
+    return 0
+  }
+  # A buffer without sinks, such as a new one, starts at the sink farthest
+  # from the centres so far
+  for {} {$empty > 0} {incr empty -1} {
+    set far ""
+    set far_distance -1.0
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      set nearest ""
+      foreach centre $centres {
+        lassign $centre cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest eq ""} {
+        set nearest 0.0
+      }
+      if {$nearest > $far_distance} {
+        set far_distance $nearest
+        set far [list $x $y]
+      }
+    }
+    lappend centres $far
   }
   set count [llength $buffers]
   set limit [expr {int(ceil(1.25 * [llength $sinks] / $count))}]
@@ -720,6 +753,9 @@ proc centre_on_sinks {inst} {
   set sx 0.0
   set sy 0.0
   set sinks [clock_sinks [[$inst getFirstOutput] getNet]]
+  if {![llength $sinks]} {
+    return
+  }
   foreach sink $sinks {
     set sx [expr {$sx + [lindex $sink 1]}]
     set sy [expr {$sy + [lindex $sink 2]}]
@@ -818,7 +854,7 @@ set db [ord::get_db]
 foreach name $far_nets {
   set driver [clock_driver [$block findNet $name]]
   set master [[$driver getMaster] getName]
-  if {[regexp {^ICGx[0-9A-Z]+(_ASAP7_75t_[A-Z]+)$} $master -> vt] && $master ne "ICGx8DC$vt"} {
+  if {[regexp {^ICGx[0-9A-Za-z]+(_ASAP7_75t_[A-Z]+)$} $master -> vt] && $master ne "ICGx8DC$vt"} {
     $driver swapMaster [$db findMaster "ICGx8DC$vt"]
     incr upsized
   }
@@ -826,6 +862,7 @@ foreach name $far_nets {
 detailed_placement
 estimate_parasitics -placement
 set far_nets {}
+set split_nets {}
 foreach name [slow_clock_nets] {
   set net [$block findNet $name]
   set buffered 0
@@ -834,12 +871,59 @@ foreach name [slow_clock_nets] {
       set buffered 1
     }
   }
+  set driver [clock_driver $net]
   if {$buffered} {
     puts "b0: slow clock net $name drives buffers and keeps its tree"
+  } elseif {[string match BUF* [[$driver getMaster] getName]]} {
+    lappend split_nets $name
   } else {
     lappend far_nets $name
   }
 }
+
+# A slow net driven by a leaf buffer is split among new buffers of the same
+# master on the same driving net, one for each B0_LEAF_REACH of the sinks'
+# extent and at most four in all, so that its registers keep their depth in
+# the tree. Subtrees there put 54 port registers of the dequeue interface
+# 111 ps after the clock's mean arrival at SS, against the limit of 58.8 ps.
+set split_buffers 0
+foreach name $split_nets {
+  set net [$block findNet $name]
+  set driver [clock_driver $net]
+  set xs {}
+  set ys {}
+  foreach sink [clock_sinks $net] {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set pieces [expr {min(4, max(2, int(ceil($extent / $::env(B0_LEAF_REACH)))))}]
+  set input_net [$block findNet [clock_input_net $driver]]
+  set buffers [list $driver]
+  for {set piece 1} {$piece < $pieces} {incr piece} {
+    set split_name "b0_clock_split_$split_buffers"
+    set inst [odb::dbInst_create $block [$driver getMaster] $split_name]
+    set output_net [odb::dbNet_create $block "${split_name}_net"]
+    $output_net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $output_net
+    $inst setLocation {*}[$driver getLocation]
+    $inst setPlacementStatus PLACED
+    lappend buffers $inst
+    incr split_buffers
+  }
+  if {![share_sinks $buffers]} {
+    foreach inst [lrange $buffers 1 end] {
+      set output_net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+    }
+    puts "b0: the sinks of $name could not be shared among [llength $buffers] buffers"
+    lappend far_nets $name
+  }
+}
+global_connect
+puts "b0: [llength $split_nets] slow nets of leaf buffers split among $split_buffers new buffers"
 puts [format "b0: %d clock gates upsized, worst clock pin slew %.1f ps at SS, %d nets over %s ps" \
   $upsized [worst_clock_slew] [llength $far_nets] $::env(B0_CLOCK_SLEW_FAR)]
 foreach name $far_nets {
@@ -1020,3 +1104,16 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 source scripts/clock_report.tcl
+
+# B0 keeps the port registers within A0's bound of the mean clock arrival,
+# which the repair of the clock leaves can break
+source flow/port_check.tcl
+set periods {}
+foreach clock [all_clocks] {
+  dict set periods [get_name $clock] [get_property $clock period]
+}
+set port_misses [port_register_misses $out/clocks.rpt $periods {slow fast}]
+if {[llength $port_misses]} {
+  error "b0: port registers too far from the mean clock arrival: [join $port_misses {, }]"
+}
+puts "b0: port registers of both clocks within their bound of the mean arrival at both corners"
