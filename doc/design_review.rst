@@ -320,9 +320,10 @@ the reviewer's estimates, not timing runs.
        strip's height with the clock pins, so every branch below them gets
        the same extra wire. Trees built again were tried and dropped: they
        needed over 3,000 more hold delay cells and broke the 2% area budget.
-     - The B0 sign-off's clock check fails on this fix: the moved tree cells
-       drive longer wires, and clock slew at TT reaches 153.6 ps against
-       60 ps (listed in the pending list)
+     - The first B0 sign-off's clock check failed on this fix, at clock
+       slew at TT of 153.6 ps against 60 ps: the band's placement moved the
+       registers away from their held leaf buffers and clock gates. The
+       clock leaf repair below answers it; the whole B0 sign-off judges it
    * - B0-3
      - minor
      - The queue counter SRAM's top lies 1.968 um below B0's core edge, not
@@ -337,3 +338,92 @@ the reviewer's estimates, not timing runs.
      - Each strap is trimmed to the last rail of its own net, in A0's
        pattern.
      - The B0 sign-off's grid, DRC and LVS checks
+
+B0 clock leaf review
+--------------------
+
+The repair of B0's clock leaves (plan, B0 outline, Clock trees and timing)
+was read against the requirements, the script and the run record by a
+reviewer with no part in it, who worked the cases below on the logs and the
+final DEF of the layout of ``b9ef1ab``. It ran no timing or sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 28 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B0-5
+     - serious
+     - The subtrees are one to three levels deep, so their registers do not
+       keep their depth. The stage's own clock report read the
+       ``core_clk`` port registers within 111.2 ps of the mean at SS and
+       67.1 ps at FF, against 58.8 ps (36.6 and 19.2 ps before the
+       repair), and nothing stopped the run. A timing of that layout put 54
+       dequeue port registers, under subtrees of two leaf buffers of the
+       dequeue wait buffer, 111 ps after the mean. The pending rows had
+       been taken off before any sign-off had judged the repair.
+     - A slow leaf buffer's net is split among new buffers of its master on
+       the same driving net; only clock gates' nets get subtrees. The stage
+       stops when a port register lies beyond the bound. The release run
+       started on the unreviewed layout was stopped before its sign-off.
+     - The outline stage's port check; the whole B0 sign-off (clocks)
+   * - B0-6
+     - moderate
+     - Moving a group's leaf buffers to their clusters lengthens the net
+       that drives them, and the script measures slew only at register and
+       clock gate pins. ``clknet_leaf_69_core_clk`` spans about 51 by 33 um
+       after the moves.
+     - Not changed: the port check catches the latency that a long driving
+       net adds at port registers, and sign-off's clock slew check judges
+       the register pins. A bound on a cluster's distance from its driver
+       is not made.
+     - The whole B0 sign-off (clocks)
+   * - B0-7
+     - moderate
+     - The plan and the script disagreed: the script kept A0's tree on any
+       net with a buffer among its sinks, not only an SRAM's; it moved a
+       clock gate only when a leaf buffer clocks it; and the setting
+       ``B0_CLOCK_SLEW_FAR`` also decides upsizing.
+     - The plan now says what the script does, and the setting's comment
+       names all three uses.
+     - Reading
+   * - B0-8
+     - minor
+     - Clusters are capped by sink count alone, and the nearest-pair filling
+       sends the last sinks to any cluster with room:
+       ``clknet_leaf_1__028755_`` (BUFx8, 22 sinks) still reached 143.4 um
+       after sharing.
+     - Such a net is now split among new buffers (B0-5).
+     - The outline stage's log (slow nets and splits)
+   * - B0-9
+     - minor
+     - One empty cluster sends a whole group to the fallback, and a leaf
+       buffer without sinks would divide by zero and stop the stage.
+     - A buffer without sinks starts its cluster at the sink farthest from
+       the other centres, and a driver without sinks is not moved.
+     - None: no such buffer arose in the runs
+   * - B0-10
+     - minor
+     - The upsizing pattern missed ``ICGx5p33DC`` and ``ICGx6p67DC`` (13 in
+       the layout), and upsizing runs once.
+     - The pattern takes the lower-case sizes. A gate still slow after
+       upsizing gets a subtree, as before.
+     - The outline stage's log
+   * - B0-11
+     - minor
+     - Whether the sign-off's frozen "logic" comparison takes a clock gate
+       swapped to ``ICGx8DC`` as a size change was not judged; A0 already
+       uses 100 of them.
+     - None needed if it does.
+     - The whole B0 sign-off (frozen)
+   * - B0-12
+     - minor
+     - Cell area was +1.99% against the limit of 2%, 1.2 um2 to spare, so an
+       A0 with a few more cells would break it.
+     - With slow leaf buffers split rather than given subtrees (B0-5) it is
+       +1.73%, 44 um2 to spare; still listed among the open weaknesses.
+     - ``make b0-checks``

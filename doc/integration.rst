@@ -11,8 +11,9 @@ it to work as the interface document specifies.
 
 The figures on this page are measured on the layouts of both revisions. A0
 is the layout of commit ``95769f2`` (BANK_WINDOW 8), and B0 is the B0 script
-of commit ``770f250`` run on that A0. Both were built by ``make final``,
-``make b0``, ``make views`` and ``make pin-tables`` at commit ``fa639d1``.
+of commit ``3e9ca9b`` run on that A0. A0's views were built by ``make views``
+at commit ``fa639d1``, and B0's by ``make views`` at ``3e9ca9b``; the pin
+tables come from ``make pin-tables`` on the same layouts.
 
 Views
 -----
@@ -40,13 +41,13 @@ The checks compare every view with the netlist and the routed DEF. The LEF
 must have the netlist's 2,538 signal ports with their directions, and VDD and
 VSS on M7. The Liberty must have every port, setup, hold and clock-to-output
 arcs of both clocks, and clock tree paths on both clock pins. The SPEF must
-hold exactly the netlist's nets, which are 97,459 on A0 and 100,776 on B0.
+hold exactly the netlist's nets, which are 97,459 on A0 and 100,837 on B0.
 Each mode's SDC is read back in a session with the netlist, and any warning
 fails it. ``make views-check-fails`` shows each check refusing a fault made
 in a copy of the A0 views.
 
 The kit's extraction rules hold a single model, so the slow and the fast SPEF
-carry the same parasitics (199.181 pF in all on A0 and 234.042 pF on B0),
+carry the same parasitics (199.181 pF in all on A0 and 232.511 pF on B0),
 and the two timing models differ only by the corner of the cell libraries.
 The timing models leave out the crossing bounds between the clocks, which are ``-to``
 exceptions and stay inside the block.
@@ -56,8 +57,8 @@ in one file. Port budgets count from the mean clock arrival at the
 registers, and the SDC names the register that stands for that arrival in
 each domain, chosen on the routed block with both corners' parasitics. These
 registers lie within 0.1 ps of the mean at SS and at FF on A0. On B0 they
-lie within 0.5 ps, and the ``fabric_clk`` register is the farthest, 0.42 ps
-from the mean at SS. The SDC ends with ``set_propagated_clock``, since it
+lie within 0.7 ps, and the ``fabric_clk`` register is the farthest, 0.67 ps
+from the mean at FF. The SDC ends with ``set_propagated_clock``, since it
 describes the routed block.
 
 The netlist also lists the block's fill, decap and tap cells, which have no
@@ -165,10 +166,10 @@ without a driver, and the minimum period of each clock.
 Clock           Corner A0 insertion (ps)  B0 insertion (ps)  A0 minimum     B0 minimum
                                                              period (ps)    period (ps)
 =============== ====== ================== ================== ============== ==============
-``core_clk``    SS     233.6 to 362.2     227.2 to 386.5     1,091.2        1,090.6
-``core_clk``    FF     155.8 to 229.5     150.3 to 259.9     609.1          622.4
-``fabric_clk``  SS     56.6 to 61.3       58.1 to 67.7       610.4          691.1
-``fabric_clk``  FF     35.8 to 39.5       36.7 to 42.2       316.8          350.8
+``core_clk``    SS     233.6 to 362.2     222.7 to 416.7     1,091.2        1,073.3
+``core_clk``    FF     155.8 to 229.5     146.7 to 262.4     609.1          611.4
+``fabric_clk``  SS     56.6 to 61.3       55.8 to 65.4       610.4          685.3
+``fabric_clk``  FF     35.8 to 39.5       34.7 to 42.5       316.8          350.4
 =============== ====== ================== ================== ============== ==============
 
 Both resets may be asserted at any time. Each is asserted asynchronously
@@ -241,14 +242,14 @@ both corners.
    Interface       Clock          Setup (ps) Hold, SS   Hold, FF   Output, latest Output,
                                              (ps)       (ps)       (ps)           earliest (ps)
    =============== ============== ========== ========== ========== ============== ==============
-   Ingress         ``core_clk``   168.3      282.1      178.9      604.6          334.9
-   Egress          ``core_clk``   101.4      239.1      171.9      795.5          263.3
-   Dequeue         ``core_clk``   143.9      250.0      165.4      688.7          373.0
-   Descriptors     ``core_clk``   220.6      219.3      159.2      748.7          281.9
-   Memory          ``core_clk``   3.3        237.6      170.1      647.9          266.9
-   AHB-Lite        ``fabric_clk`` 354.8      7.5        14.9       391.1          114.8
-   Scan            ``core_clk``   29.4       225.1      161.9      647.8          316.8
-   Scan            ``fabric_clk`` 71.5       -19.5      3.8        350.1          177.6
+   Ingress         ``core_clk``   170.8      260.8      176.5      590.3          326.6
+   Egress          ``core_clk``   97.2       234.2      166.6      760.0          262.8
+   Dequeue         ``core_clk``   150.7      264.5      178.3      728.4          396.1
+   Descriptors     ``core_clk``   225.1      209.3      151.3      736.5          277.6
+   Memory          ``core_clk``   0.2        257.4      176.5      654.5          269.5
+   AHB-Lite        ``fabric_clk`` 342.0      -3.9       6.1        393.2          113.4
+   Scan            ``core_clk``   -29.6      263.1      171.9      652.5          312.5
+   Scan            ``fabric_clk`` 74.4       -22.9      1.7        251.8          131.3
    =============== ============== ========== ========== ========== ============== ==============
 
 The hold figures are large because every input meets a register right after

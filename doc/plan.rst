@@ -405,6 +405,35 @@ strip's height, as the clock pins do. Every branch below a moved cell then
 gets the same extra wire, so the trees stay balanced, and each SRAM keeps
 close to the clock lead that it had in A0. The scan chains keep A0's order.
 
+The band's placement moves the registers, however, while their leaf buffers
+and clock gates stay: the leaf nets under the band, 5 to 40 um across in
+A0, spanned 43 to 119 um, and B0's first sign-off read clock slew at TT of
+153.6 ps against 60 ps. The leaves are therefore repaired after the
+placement, keeping every register at its depth in the tree where it can:
+
+#. A clock gate whose farthest register lies over ``B0_LEAF_REACH`` (30 um)
+   away moves to the middle of its registers, if a leaf buffer clocks it.
+   Gates clocked by the root's branches or by another gate stay.
+#. The leaf buffers under one driving net share their sinks out again by
+   place, one cluster each, and each moves to the middle of its cluster.
+   A lone leaf buffer, or a group whose clusters do not all fill, moves to
+   the middle of its own sinks.
+#. A clock gate that still drives a net over ``B0_CLOCK_SLEW_FAR`` (55 ps at
+   SS on placement wires) takes ``ICGx8DC`` of its own Vt.
+#. A leaf buffer whose net is still slow is split: new buffers of its
+   master on the same driving net take a share of its sinks each, so the
+   registers keep their depth.
+#. A clock gate's net that is still slow gets a subtree from the tree
+   builder, without the non-default rule. A net that also drives a buffer
+   keeps A0's tree; among these is the net of an SRAM's clock buffer, whose
+   lead a subtree took from 22.7 to 1.1 ps.
+
+The stage stops if a port register then lies farther from its clock's mean
+arrival than A0's bound (58.8 ps for ``core_clk``): subtrees under leaf
+buffers had put 54 port registers of the dequeue interface 111 ps late. The
+run record gives the ways tried before: evening out the trees, and subtrees
+under every slow net, which cost up to 4.8% in cell area.
+
 Two other ways were tried and dropped. Legalizing the strip's tree cells at
 the nearest free site moved them unequally by 30 to 70 um, and evening out
 the trees afterwards left the core clock's spread at SS at 116 ps against
@@ -473,10 +502,16 @@ Steps
 #. Move the port buffers of the north pins and the clock tree cells of the
    strip down with the edge, hold them, then place the cells near the edge
    again.
+#. Repair the clock leaves: move far clock gates to their registers, share
+   the sinks of each group of leaf buffers out by place, upsize clock gates
+   that still drive slow nets, split slow leaf buffers among new ones at
+   the same depth, and give the gates' nets still slow a subtree.
 #. Repair setup and hold on the new placement.
 #. Route globally, repair slew, capacitance, setup and hold at both corners
    on the global routes, and legalize the changed cells.
-#. Route in detail, fill the rows, route again and run the stage checks.
+#. Route in detail, fill the rows, route again and run the stage checks,
+   and stop if a port register lies beyond A0's bound from its clock's
+   mean arrival.
 #. Run A0's hold ECO, then write the database, DEF, netlist, SDC and GDS.
 
 B0 has a sign-off configuration of its own with A0's limits and its own die

@@ -279,3 +279,129 @@ sign-off (timing correlation record). The whole B0 sign-off of ``fa639d1``
 then passed every check but one: clock slew at TT reached 153.6 ps against
 60 ps on 1,295 clock pins, because the tree cells moved down with the edge
 drive longer wires (record of the whole runs).
+
+Clock slew repair
+-----------------
+
+The whole B0 sign-off of ``fa639d1`` failed on clock slew at TT (153.6 ps
+against 60 ps on 1,295 register clock pins). The cause is not the tree
+cells that moved down with the edge: a listing of every clock net's
+farthest sink (driver to sink, along x and y) on A0's and B0's final
+databases showed that the leaf nets under the band span 5 to 40 um in A0
+and 43 to 119 um in B0. The band's placement moved the registers, and
+their leaf buffers and clock gates, held in place, then drive them over
+long wires. A timing of B0's final database at TT in a scratch session
+read 145.6 ps at the same pin (sign-off 153.6 ps) and 151.0 ps at SS, so
+the wire, not the corner, makes the slew.
+
+The runs below start from the A0 of ``95769f2`` rebuilt in the working
+tree, each with its own build folder under ``/var/cache``; the script
+prints the worst clock pin slew at SS on placement wires before and after
+the repair (``outline.log``), and the cell area is ``make b0-checks``'s
+measure. Each row is a run of ``make b0`` on uncommitted changes to the
+script of ``961e557`` (letters r to w in the run table).
+
+=================================== ========== ============ ============ ==========
+Repair after the band's placement   Slew at SS Clock        Cell area    Verdict
+(run table letter)                  after      buffers      against A0
+                                    (before    added
+                                    207.9 ps)
+=================================== ========== ============ ============ ==========
+``repair_clock_tree -max_slew 45``  207.9 ps   0            \-           no change
+(r), with or without
+``-skip_register_spreading`` in
+the band's placement
+Subtrees from the tree builder      45.0 and   not counted  \-           global
+under every net over 45 or 35 ps,   36.2 ps                              route 55
+aimed there, with its non-default                                        and 33
+rule (s)                                                                 edges over
+The same without the rule, over     36.2, 45.0 2,639, 1,688 +4.80% at    area over
+35, 45 and 60 ps (t)                and 59.9   and 1,266    1,688        2%
+                                    ps
+Leaf buffers share their sinks,     59.9 ps    161          +1.63%       a clock
+drivers move to their sinks,                                             gate pin
+subtrees on the 45 nets left over                                        at 62.1
+60 ps at register pins (u)                                               ps at TT
+As above, clock gates moved first   67.8 ps    235          +2.77%       SRAM lead
+and their pins counted (v)                                               1.1 ps
+As above, slow clock gates          78.9 and   196 and      +2.15% and   port
+upsized, no subtree on a net that   76.0 ps    168          +1.99%       registers
+drives buffers, subtrees over 50                                         111.2 ps
+and 55 ps (w)                                                            at 55 ps
+Slow leaf buffers split at their    84.1 ps    29 split,    +1.73%       adopted
+depth, subtrees on clock gates'                81 in                     (``3e9ca9b``)
+nets alone, port check                         subtrees
+The same over 55 ps with a reach    76.0 ps    149 and      +1.90% and   setup +42.1
+of 20 and of 40 um (w)                         209          +2.12%       ps, area
+                                                                         over 2%
+=================================== ========== ============ ============ ==========
+
+``repair_clock_tree`` evens out skew and changed 1,103 clock cells and
+connections, but left every slew as it was. Subtrees under each slow net
+fixed the slew but cost up to 2,639 buffers. With the non-default rule
+that the tree builder gives its upper levels, the global route ran 33 and
+55 edges over capacity along the new edge (against 6 to 8 without it).
+
+The repair of ``b9ef1ab`` (row w at 55 ps) was then reviewed (design review,
+B0 clock leaf review). Its subtrees are one to three levels deep, and the
+stage's own clock report, which nothing then checked, read the
+``core_clk`` port registers within 111.2 ps of the mean at SS and 67.1 ps
+at FF against 58.8 ps; a timing of that layout put 54 port registers of
+the dequeue interface, under subtrees of two leaf buffers of its wait
+buffer, 111 ps after the mean. A whole B0 sign-off with ``--release`` had
+been started on it and was stopped while it still built the layout.
+
+The adopted repair (``3e9ca9b``) keeps every register at its depth in the
+tree where it can:
+
+#. A clock gate whose farthest register lies more than ``B0_LEAF_REACH``
+   (30 um) away moves to the middle of its registers, if a leaf buffer
+   clocks it (196 gates and lone leaf buffers moved).
+#. Leaf buffers under one driving net, when one of them reaches farther
+   than 30 um, share their sinks out again: as many clusters as buffers,
+   each at most a quarter over the mean, from ten rounds of nearest-centre
+   assignment with the nearest pairs first, and each buffer moves to the
+   middle of its cluster (643 leaf buffers of 165 groups). No cell is
+   added.
+#. A clock gate that still drives a net over ``B0_CLOCK_SLEW_FAR`` (55 ps
+   at SS on placement wires) takes ``ICGx8DC`` of its own Vt (106 gates).
+#. A leaf buffer whose net is still over 55 ps is split among new buffers
+   of its master on the same driving net, one for each 30 um of its sinks'
+   extent and at most four in all (12 nets, 29 new buffers), so that its
+   registers keep their depth.
+#. A clock gate's net still over 55 ps gets a subtree from the tree
+   builder, aimed at ``B0_CLOCK_SLEW`` (40 ps), without the non-default
+   rule (21 nets, 81 buffers). A net that also drives a buffer keeps A0's
+   tree: a subtree on the net of an SRAM's clock buffer took that SRAM's
+   clock lead from 22.7 to 1.1 ps. The pins left slow there are clock
+   gates' clock pins (84.1 ps at SS on placement wires), which the
+   sign-off's clock slew check does not count among the 25,266 register
+   clock pins: A0's own gate on that net read 57.2 ps at TT in the scratch
+   timing while A0's sign-off passed with 31.7 ps at worst.
+#. After routing, the stage stops if a port register lies farther from its
+   clock's mean arrival than A0's bound (``flow/port_check.tcl``, shown
+   refusing the clock report of ``b9ef1ab`` by ``make
+   check-b0-port-registers-fails``).
+
+Its run in ``build/b0`` of the working tree, on the A0 rebuilt there with
+a final DEF byte for byte that of the A0 release run's clean clone::
+
+   b0: sinks shared out again under 643 leaf buffers of 165 groups, 196 other leaf drivers moved to their sinks
+   b0: 12 slow nets of leaf buffers split among 29 new buffers
+   b0: 106 clock gates upsized, worst clock pin slew 152.2 ps at SS, 21 nets over 55 ps
+   b0: worst clock pin slew 84.1 ps at SS after the clock repair
+   b0: SRAM clock lead at least 21.2 ps, at most 16.6 ps off A0's
+   b0: global route over capacity on 3 gcell edges after the repair
+   route: 0 router violations
+   clocks: core_clk at slow: 25193 registers, insertion 337.4 ps, spread 112.0 ps, 2489 port registers within 49.8 ps of the mean (limit 58.8 ps)
+   clocks: core_clk at fast: 25193 registers, insertion 214.9 ps, spread 67.3 ps, 2489 port registers within 30.7 ps of the mean (limit 58.8 ps)
+   b0: port registers of both clocks within their bound of the mean arrival at both corners
+   eco: after the ECO, worst slack min 8.2 ps at FF
+   final: worst slack max 81.7 ps, worst slack min 7.7 ps
+
+``make b0-checks`` passed on it: utilization 55.03%, cell area 16,454.1 um2
+in 96,294 cells against A0's 16,174.7 um2, +1.73% against the limit of 2%,
+and the pins. ``make b0-equivalence`` passed. The scratch timing at TT read
+44.5 ps at worst on a register clock pin
+(``u_queue_acct.u_array.g_queue[27].value[4]``), against 145.6 ps before
+the repair; the sign-off's own figures are in the record of the whole runs.

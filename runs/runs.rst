@@ -659,6 +659,93 @@ and the fix of each change.
      - \-
      - \-
      - ``ci_time.rst``
+   * - ``961e557``
+     - Whole A0 sign-off with ``--release``, ``make signoff-a0
+       SIGNOFF_FLAGS=--release`` on a clean clone
+     - sign-off with the release bars, the record compared, project checks
+     - +79.5 ps (func SS, sign-off)
+     - +6.2 ps (func FF, sign-off)
+     - \-
+     - 0 beyond stock in 207 of 1,035 windows
+     - 16,174.7 um2
+     - ``whole_signoff.rst``
+   * - ``961e557r``
+     - B0 with ``repair_clock_tree`` after the band's placement
+     - placement repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - clock slew 207.9 ps at SS before and after
+     - ``b0.rst``
+   * - ``961e557s``
+     - B0 with subtrees under every slow clock net, non-default rule
+     - global route, stopped on overflow
+     - \-
+     - \-
+     - 55 and 33 edges
+     - \-
+     - \-
+     - ``b0.rst``
+   * - ``961e557t``
+     - As s without the non-default rule, over 35, 45 and 60 ps
+     - cut to GDS (45 ps); the others were stopped by hand in detailed routing
+     - +58.9 ps at 45 ps (flow)
+     - +9.3 ps (flow)
+     - 6 to 8 edges
+     - 0 router violations
+     - +4.80% at 45 ps (1,688 clock buffers)
+     - ``b0.rst``
+   * - ``961e557u``
+     - B0 leaf buffers share their sinks, drivers move, subtrees over 60 ps
+     - cut to GDS
+     - +78.6 ps (flow)
+     - +8.0 ps (flow)
+     - 1 edge
+     - 0 router violations
+     - +1.63%
+     - ``b0.rst``
+   * - ``961e557v``
+     - As u, clock gates moved first and their pins counted
+     - cut to GDS
+     - +80.2 ps (flow)
+     - +8.4 ps (flow)
+     - 3 edges
+     - 0 router violations
+     - +2.77%
+     - ``b0.rst``
+   * - ``961e557w``
+     - As v, slow clock gates upsized, no subtree on a net that drives
+       buffers; subtrees over 50 and 55 ps, and over 55 ps with reaches of
+       20 and 40 um
+     - cut to GDS
+     - +70.1, +75.5, +42.1 and +69.2 ps (flow)
+     - +8.4, +7.7, +8.1 and +7.4 ps (flow)
+     - 6, 3, 2 and 1 edges
+     - 0 router violations
+     - +2.15%, +1.99%, +1.90% and +2.12%
+     - ``b0.rst``
+   * - ``b9ef1ab``
+     - B0 with the clock repair of w (over 55 ps, reach 30 um)
+     - cut to GDS (``make b0``), ``make b0-checks``, ``make b0-equivalence``;
+       port registers 111.2 ps from the mean at SS (design review B0-5)
+     - +75.5 ps (flow)
+     - +7.7 ps, +8.5 ps at FF alone after the ECO (flow)
+     - 3 edges, one track each, let through
+     - 0 router violations
+     - 96,837 routed, 16,497.0 um2 (+1.99%)
+     - ``b0.rst``
+   * - ``3e9ca9b``
+     - B0 with slow leaf buffers split at their depth and the port register
+       check
+     - cut to GDS (``make b0``), ``make b0-checks``, ``make b0-equivalence``;
+       port registers within 49.8 ps of the mean at SS
+     - +81.7 ps (flow)
+     - +7.7 ps, +8.2 ps at FF alone after the ECO (flow)
+     - 3 edges, one track each, let through
+     - 0 router violations
+     - 96,294 routed, 16,454.1 um2 (+1.73%)
+     - ``b0.rst``
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
@@ -686,6 +773,13 @@ p. A scratch build of the testbench that prints the memory ports, the
    cycle of the same-bank phase; not committed.
 q. As p, with plusargs for MEM_CREDITS in the same-bank phase and for a model
    that keeps a bank for exactly max(2, beats) cycles; not committed.
+r. ``repair_clock_tree`` after the band's placement in ``flow/b0.tcl``.
+s. Subtrees from the tree builder under every slow clock net, in place of r.
+t. As s, with ``-apply_ndr none``.
+u. Leaf buffers sharing their sinks and drivers moving to them before t.
+v. As u, with clock gates moved first and their clock pins counted.
+w. As v, with slow clock gates upsized and nets that drive buffers left
+   out of the subtrees; committed in ``b9ef1ab`` at 55 ps and 30 um.
 
 Runs before ``9c9297c`` are not in the table, and of the placement runs
 before ``b86c3b6`` only the figure in the message of ``1a48455`` survives:

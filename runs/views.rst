@@ -107,3 +107,20 @@ for both. Every check passed on both revisions. B0's own checks read::
 
 The integration notes give both revisions' figures from this run. Not
 checked: any top-level flow placing or timing the block from these views.
+
+B0 after the clock leaf repair
+------------------------------
+
+``make views THREADS=8`` ran again in the working tree of ``3e9ca9b``, after
+``make b0`` had cut B0 with the clock leaf repair. A0's views were up to
+date and were not rebuilt. B0's were rebuilt in about 100 s of sessions,
+and every check passed::
+
+   views: LEF pins PASS: 2538 signal pins for 2538 ports, supplies VDD, VSS
+   views: Liberty slow PASS: ... insertion at 0 ps slew core_clk 222.7 to 416.7 ps, fabric_clk 55.8 to 65.4 ps
+   views: SPEF slow PASS: 100837 of 100837 nets, 96239 of them connected twice or more, total 232.511 pF
+   VIEWS CHECK PASS
+
+The integration notes give B0's figures from this run. The repair added
+clock buffers and a later tree branch under some clock gates, so B0's
+``core_clk`` insertion now reaches 416.7 ps at SS against 386.5 ps before.

@@ -347,3 +347,27 @@ the clock nets of the moved branches after the placement (resizing or
 buffering the moved tree cells), and then needs the B0 layout and its
 sign-off again. Not run: a second B0 sign-off, and ``--release`` on either
 configuration.
+
+A0 release run
+--------------
+
+``make signoff-a0 THREADS=8 SIGNOFF_FLAGS=--release`` ran on a clean clone
+of ``961e557``, whose A0 RTL and scripts are those of the A0 freeze
+``95769f2``; only the testbench's structure, the B0 and views scripts and
+documents had changed. It rebuilt A0 from synthesis, and the sign-off
+command, alone on the machine but for B0 layout runs, ended after 7,232 s
+with the release bars applied and the figures compared with the record of
+``95769f2``::
+
+   SIGNOFF PASS tomatillo_bm: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+The record check passed on all 24 figures, and every figure equalled the
+recorded run's: setup +79.5 ps at func SS, hold +6.2 ps at func FF, IR drop
+1.09%, power 118.2 mW (est.), clock slew at TT 31.7 ps at worst, coverage
+99.6% and 99.4%, mutants 28 of 30 and 17 of 20, DRC 0 beyond the stock
+rules in 207 of 1,035 windows. The project's checks in the same target
+passed: xcheck, scan shift through all 8 chains, SLVT share 4.5%,
+utilization 50.0%. The report is in ``build/signoff/tomatillo_bm`` of that
+clone, which is not kept.
+
