@@ -235,3 +235,41 @@ and 990. Those phases were not traced. The mismatch between the model's bank tim
 here and not corrected, because correcting it fails the same-bank check at
 every seed. The traces were taken at the window of 16 alone, and the phase
 reads the same at 8 and 32 (``make rate-seeds BANK_WINDOW=N``).
+
+Second attempt, in the RTL alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change to the write lane and the bank credit, inside the interface as
+specified (no new port, MEM_CREDITS and its reset value as they are), was
+tried on a branch from ``581ddbc`` and is not on main:
+
+#. A write's first staging pop comes in the cycle of its credit, so that
+   the write takes its credit two cycles before its command is on the port,
+   as a read does (``bm_write_lane``).
+#. A read is refused the last credit of the bank that the write lane's next
+   segment will claim (``bm_bank_credit``, a new input from the write lane).
+
+============================== ===============================================
+RTL                            Same-bank egress below 1,000 (``make
+                               rate-seeds``, seeds 1 to 20, window 8)
+============================== ===============================================
+``581ddbc`` (main)             999 at seeds 6 and 7, 998 at seed 19
+Step 1 alone                   999 at seeds 1, 6, 7 and 19
+Steps 1 and 2                  999 at seeds 7 and 19
+============================== ===============================================
+
+With both steps the mixed window and the drain stayed at 1,000 at every
+seed, at windows 8 and 16, and the twelve top-level runs and the unit
+testbenches passed (``ack_margin`` failing as its listed miss). Traces of
+a scratch testbench showed the rest of the loss: two writes in a row to one
+bank, in step with that bank's reads, need five credits for a moment, and
+the oldest read is then passed over by two places, one more than the
+reorder buffer absorbs. The phase that returns each credit 12 cycles late
+read 943 to 962 at MEM_CREDITS 8 (918 to 926 on main).
+
+Not adopted: it still misses two seeds; its staging pop now comes from the
+credit grant in the same cycle, a path that was not synthesized or timed;
+the bank credit and scheduler unit testbenches leave the new input
+unconnected; and any RTL change needs A0's and B0's layouts and sign-offs
+again. Not tried: slipping the second of two writes to one bank instead of
+the read.
