@@ -746,6 +746,27 @@ and the fix of each change.
      - 0 router violations
      - 96,294 routed, 16,454.1 um2 (+1.73%)
      - ``b0.rst``
+   * - ``581ddbc``
+     - CI on a clean clone with an empty HOME
+     - stitch, equivalence, early sign-off, unit testbenches, the B0 checks'
+       failures
+     - passed in 11 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``3e9ca9b``
+     - Whole B0 sign-off with ``--release``, ``make signoff-b0
+       SIGNOFF_FLAGS=--release`` on a clean clone
+     - sign-off with the release bars, the record compared, B0 checks,
+       equivalence
+     - +81.2 ps (func SS, sign-off); clock slew at TT 42.9 ps
+     - +6.1 ps (func FF, sign-off)
+     - \-
+     - 0 beyond stock in 189 of 945 windows
+     - 16,454.1 um2
+     - ``whole_signoff.rst``
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:

@@ -371,3 +371,48 @@ passed: xcheck, scan shift through all 8 chains, SLVT share 4.5%,
 utilization 50.0%. The report is in ``build/signoff/tomatillo_bm`` of that
 clone, which is not kept.
 
+B0 release run
+--------------
+
+``make signoff-b0 THREADS=8 SIGNOFF_FLAGS=--release`` ran on a clean clone
+of ``3e9ca9b``, with B0's clock leaf repair and the port register check
+(``runs/b0.rst``). It rebuilt A0 from synthesis, with a final DEF byte for
+byte that of the A0 release run, then cut B0 from it, and B0's final DEF
+equalled the one built in the working tree. The sign-off command ran alone
+on the machine and ended after 5,439 s, with the release bars applied and
+the figures compared with B0's record of ``fa639d1``::
+
+   SIGNOFF PASS tomatillo_bm_b0: 30 passed; not applicable: antenna,
+   rebuilt, levels, faults
+
+The record check passed on all 24 figures; the largest moves were setup
+(81.2 against 81.8 ps), hold (6.1 against 8.9 ps, within 23.5 ps), cell
+area (+0.45%) and wire length (-0.9%). The project's checks in the same
+target passed: scan shift through all 8 chains of B0's netlist, SLVT share
+4.8%, B0's utilization (55.03%), cell area (+1.73%) and pins against A0,
+and the equivalence of B0's final netlist with the RTL.
+
+=================================== ================ ================
+Figure                              B0 (``fa639d1``) B0 (``3e9ca9b``)
+=================================== ================ ================
+Setup, func SS                      +81.8 ps         +81.2 ps
+Hold, func FF                       +8.9 ps          +6.1 ps
+Hold, func SS                       +23.3 ps         +20.8 ps
+Clock slew at TT, worst             153.6 ps         42.9 ps (limit 60)
+Port registers from the mean, SS    38.0 ps          49.3 ps (limit 58.8)
+IR drop, worst rail                 1.31%            1.32%
+DRC beyond stock rules              0 of 189 windows 0 of 189 windows
+Power on the workload (est.)        119.0 mW         119.2 mW
+Standard-cell area                  16,380.8 um2     16,454.1 um2
+Frozen against A0                   ports, logic,    ports, logic,
+                                    pin order: 0     pin order: 0
+                                    changes          changes
+Verdict                             FAIL (clocks)    PASS, release
+=================================== ================ ================
+
+The worst clock slew is on ``u_queue_acct.u_array.g_queue[163].value[0]``,
+and the port register farthest from the mean is
+``u_backend.u_dequeue.g_wait[0].stored[49]``, 49.3 ps late at SS, 9.5 ps
+inside the bound. Not checked in this run: DRC covered 189 of the 945
+windows.
+

@@ -10,42 +10,55 @@ which gives a full-width strip along A0's north edge to the traffic manager.
 
 ![Layout of tomatillo_bm, revision A0](doc/layout.png)
 
-## Status
+## Status: release 1.0
 
-A0 is signed off; B0 is not. A0 is the block at `95769f2`: `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone rebuilt it from synthesis to GDS
-and ended SIGNOFF PASS with 28 checks passed, among them bench, coverage,
-mutants, gate simulation, equivalence, crossings, slack in both modes at
-every corner, power, IR drop, DRC, LVS and the timing audit. The project's
-own checks (xcheck, scan shift through every chain, SLVT share,
-utilization) and the seed regression passed in the same run.
+Release 1.0 is the layout of both revisions at `3e9ca9b`. Each passed the
+whole sign-off with the release bars (`signoff run --release`), which apply
+every check, compare the run's figures with the record in
+`runs/signoff.csv` and let no item stand open:
 
-B0 is cut from that A0 by `make b0` (`flow/b0.tcl`). `make signoff-b0
-SIGNOFF_FLAGS=--record` on a clean clone of `fa639d1` rebuilt A0 and B0 and
-ended SIGNOFF FAIL: 28 checks passed, the frozen check against A0's ports,
-logic and north pin order among them, and the clocks check failed on clock
-slew at TT, 153.6 ps against 60 ps on 1,295 of 25,266 clock pins. B0 keeps
-A0's clock trees and moves their cells in the north strip down with the
-edge, and those buffers now drive longer wires. The two items stand in
-`signoff/pending`; the fix, a repair of the moved branches' clock nets, needs
-B0's layout and its sign-off again. B0's own checks against A0 (starting
-utilization 55%, standard-cell area, pins) and the equivalence of its final
-netlist with the RTL passed.
+- A0: `make signoff-a0 SIGNOFF_FLAGS=--release` on a clean clone of
+  `961e557` rebuilt A0 from synthesis to GDS and ended SIGNOFF PASS with 29
+  checks passed, among them bench, coverage, mutants, gate simulation,
+  equivalence, crossings, slack in both modes at every corner, clocks,
+  power, IR drop, DRC, LVS, the timing audit and the record (24 figures,
+  each equal to the recorded run of the A0 freeze `95769f2`). The project's
+  own checks (xcheck, scan shift through every chain, SLVT share,
+  utilization) passed in the same run. A0's RTL and scripts are the same at
+  `961e557` and `3e9ca9b`, and the B0 run below rebuilt A0's final DEF byte
+  for byte.
+- B0: `make signoff-b0 SIGNOFF_FLAGS=--release` on a clean clone of
+  `3e9ca9b` rebuilt A0, cut B0 from it with `make b0` (`flow/b0.tcl`), and
+  ended SIGNOFF PASS with 30 checks passed, the frozen check against A0's
+  ports, logic and north pin order and B0's die area goal among them. B0's
+  own checks against A0 (starting utilization 55.03%, standard-cell area
+  +1.73%, pins), scan shift and SLVT share on B0's netlist and layout, and
+  the equivalence of B0's final netlist with the RTL passed in the same run.
 
-Release 1.0 is not declared. B0 has not passed, and `signoff run --release`,
-which compares a run's figures with the record and needs a run of its own
-after the recorded one, has not been run on either configuration. The
-hand-off views of both revisions build and check with `make views`. The
-runs are recorded in `runs/whole_signoff.rst` and their figures in
-`runs/signoff.csv`. CI passed on clean clones of `fa7718d` and `8adce5d`,
-in 11 minutes each. `signoff/pending` lists every open item with its figure:
-the two B0 clock slew items, the `ack_margin` unit run and the same-bank
-shortfall.
+B0's first whole sign-off (`fa639d1`) had failed on clock slew at TT,
+153.6 ps against 60 ps: the cells that B0 places again near its new edge
+had moved the registers 43 to 119 um away from their leaf buffers and clock
+gates. `flow/b0.tcl` now repairs the clock leaves after that placement
+(`runs/b0.rst`, Clock slew repair), and B0's worst clock slew at TT is
+42.9 ps.
+
+The hand-off views of both revisions build and check with `make views`
+(`doc/integration.rst`). The runs are recorded in `runs/whole_signoff.rst`
+and their figures in `runs/signoff.csv`. CI passed on a clean clone of
+`581ddbc` in 11 minutes.
+
+Closed in release 1.0: every check of the sign-off command on both
+revisions, B0's outline, pins, area and equivalence against A0, and the
+hand-off views. Open: two items in `signoff/pending`, outside the sign-off
+command's checks, each with its figure and cause: the same-bank phase of
+the workload reads 999 or 998 egress beats per 1,000 cycles at three of
+the 20 seeds, which two attempts have not closed, and the `ack_margin` unit
+run fails as a listed miss. The other weaknesses below stay open too.
 
 ## A0 freeze
 
 A0 is frozen at `95769f2`, the commit whose RTL, testbench and scripts the
-whole A0 sign-off above ran on. From there on, A0's RTL and scripts change
+whole A0 sign-off ran on. From there on, A0's RTL and scripts change
 only with a reason from a report, a review finding or a failing test, named
 in the commit message. Since then the testbench's tests each run in an
 initial block of their own, which shortened its build and changes no run's
@@ -67,29 +80,34 @@ seed regression and the scheduler's review).
 Figures marked (est.) rest on the typical-only SRAM views. Runs are named by
 commit, and `runs/runs.rst` lists every run.
 
-| Target | Limit | A0 (`95769f2`) | B0 (`fa639d1`) |
+| Target | Limit | A0 (release run, `961e557`) | B0 (release run, `3e9ca9b`) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | FAIL: 28 checks passed, clocks failed (slew at TT 153.6 ps against 60 ps) |
-| Setup slack, sign-off, func SS | at least 0 | +79.5 ps (est.) | +81.8 ps (est.) |
-| Hold slack, sign-off, func FF | at least 0 | +6.2 ps (est.) | +8.9 ps (est.) |
-| Static IR drop, worst rail | 3% | 1.09% (est.) | 1.31% (est.) |
+| Sign-off verdict | SIGNOFF PASS | PASS with `--release`, 29 checks | PASS with `--release`, 30 checks |
+| Record of the main figures | within 2% of `runs/signoff.csv` | 24 of 24 (record of `95769f2`) | 24 of 24 (record of `fa639d1`) |
+| Setup slack, sign-off, func SS | at least 0 | +79.5 ps (est.) | +81.2 ps (est.) |
+| Hold slack, sign-off, func FF | at least 0 | +6.2 ps (est.) | +6.1 ps (est.) |
+| Clock slew at TT, worst register clock pin | at most 60 ps | 31.7 ps | 42.9 ps |
+| Port registers from the mean clock arrival, `core_clk` at SS | at most 58.8 ps | 24.3 ps | 49.3 ps |
+| Static IR drop, worst rail | 3% | 1.09% (est.) | 1.32% (est.) |
 | DRC | no rule beyond a stock block's | 0 in 207 of 1,035 windows | 0 in 189 of 945 windows |
 | LVS | pass | pass | pass |
 | Equivalence with the A0 RTL | proved | sign-off equiv and rtl, `make equivalence` | sign-off equiv and rtl, `make b0-equivalence` |
+| Frozen against A0 (ports, logic, north pin order) | no change | \- | 0 changes |
 | Ingress and egress rate, judged seed | 1,000 beats per 1,000 cycles | 1,000 and 1,000 | 1,000 and 1,000 |
-| Rate over seeds 1 to 20 (mixed window, drain) | 1,000 beats per 1,000 cycles | 1,000 at every seed (`make rate-seeds`, windows 8, 16 and 32) | same RTL |
+| Rate over seeds 1 to 20 (mixed window, drain) | 1,000 beats per 1,000 cycles | 1,000 at every seed (`make rate-seeds` on `95769f2`, windows 8, 16 and 32) | same RTL |
+| Same-bank phase over seeds 1 to 20 | 1,000 beats per 1,000 cycles | open: 999 at seeds 6 and 7, 998 at 19 (`make rate-seeds` on `95769f2`) | same RTL |
 | Descriptor latency | at most 8 cycles | 7 | 7 |
 | Die area | A0 at most 103,000 um2, B0 at most 93,100 um2 | 101,630 um2 | 92,402 um2 |
 | Starting utilization | A0 50%, B0 55% | 50.0% | 55.03% (`make b0-checks`) |
-| Standard-cell area against A0 | at most +2% | \- | +1.27% (`make b0-checks`) |
+| Standard-cell area against A0 | at most +2% | \- | +1.73% (`make b0-checks`) |
 | Pins on the kept edges | west, east and south at A0's coordinates, north in order and spacing | \- | 599, 653 and 1,108 kept, 178 moved by 20.52 um (`make b0-checks`) |
-| SLVT share | at most 35% of cells | 4.5% | 5.0% |
-| Placed cells | about 50,000 (ceiling 100,000) | 92,916 routed | 96,233 routed |
-| Power on the workload | none set | 118.2 mW (est.) | 119.0 mW (est.) |
+| SLVT share | at most 35% of cells | 4.5% | 4.8% |
+| Placed cells | about 50,000 (ceiling 100,000) | 92,916 routed | 96,294 routed |
+| Power on the workload | none set | 118.2 mW (est.) | 119.2 mW (est.) |
 | Coverage | 90% of lines and branches | 99.6% and 99.4% | 99.6% and 99.4% |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
 | Scan shift, xcheck | every chain shifts, no unknown control output | pass, pass | pass, same RTL |
-| CI | passes on a clean clone | passed in 11 minutes on `8adce5d` | \- |
+| CI | passes on a clean clone | passed in 11 minutes on `581ddbc` | \- |
 
 The placed cell count is far above the planned 50,000, and `doc/plan.rst`
 (Budgets) gives the figures and the reasons. The design is flat, one level,
@@ -105,7 +123,9 @@ so no timing across a hierarchy is needed.
   block's share of the credit budget. It is not fixed, because the fix
   changes the write lane or the reset value of MEM_CREDITS (5 gave full
   rate at every seed in a scratch copy of the testbench on `8f8bb3a`), and either needs layout and sign-off again
-  (`runs/same_bank.rst`, `doc/plan.rst` Sustained rate). The regression lists
+  (`runs/same_bank.rst`, `doc/plan.rst` Sustained rate). A second attempt
+  in the RTL alone, inside the specified credits, read 999 at seeds 7 and
+  19 and was not adopted (`runs/same_bank.rst`). The regression lists
   these figures and does not fail on them, and they stand in `signoff/pending`.
 - The testbench's memory model starts a bank's next command in the cycle in
   which the one before completes, so back-to-back one-beat commands start a
@@ -124,8 +144,19 @@ so no timing across a hierarchy is needed.
   in `make unit` as a listed miss and stands in `signoff/pending`
   (`runs/unit_benches.rst`).
 - B0's global route leaves up to 10 gcell edges one track over capacity
-  for the detailed router to resolve (3 in the run of `770f250`, with no
+  for the detailed router to resolve (3 in the run of `3e9ca9b`, with no
   router violation), where A0's routing stage allows none (`runs/b0.rst`).
+- B0's clock leaves are repaired after its band is placed again
+  (`runs/b0.rst`, Clock slew repair). Six slow nets that also drive
+  buffers, among them the net of an SRAM's clock buffer, keep A0's tree;
+  the slowest clock pin left reads 84.1 ps at SS on placement wires, and a
+  scratch timing of the routed layout at TT reads 64.7 ps at a clock gate's
+  clock pin and 44.5 ps at worst on a register clock pin. The sign-off's
+  clock slew check counts register clock pins only, and the same gate pin
+  reads 57.2 ps at TT in A0. The nets that drive moved leaf buffers are not
+  measured for slew (design review B0-6).
+- B0's standard-cell area is +1.73% against A0 (`make b0-checks` on
+  `3e9ca9b`), 44 um2 under the 2% budget.
 - The scheduler's parity count can reach plus or minus 3 while a reorder
   half's write buffer holds 4 beats; no run has overflowed it, but the
   bound is not proved (design review S2).
@@ -135,9 +166,10 @@ so no timing across a hierarchy is needed.
   ECO keeps 8 ps in hand (`runs/timing_correlation.rst`).
 - DRC is judged by the sign-off command on a sample of windows (207 of
   1,035 for A0 and 189 of 945 for B0).
-- The A0 sign-off ran the testbench of `95769f2`. The testbench was then
-  restructured for build time with the same output for every run, and the
-  B0 sign-off ran the restructured one on the same RTL.
+- The recorded A0 run of `95769f2` ran the testbench of that commit. The
+  testbench was then restructured for build time with the same output for
+  every run, and both release runs ran the restructured one on the same
+  RTL; every A0 figure came out equal.
 
 ## Documents
 
@@ -162,7 +194,7 @@ the Debian package `rumur`.
 | `make final` | A0 from synthesis to its routed database, DEF, netlist and GDS in `build/flow/final` |
 | `make b0` | B0 cut from A0's routed database, to its database, DEF, netlist and GDS in `build/b0/final` |
 | `make signoff` | Both revisions to GDS, the whole sign-off on each configuration (`signoff/tomatillo_bm.toml`, `signoff/tomatillo_bm_b0.toml`), the project's own checks on each final netlist and layout, B0's checks against A0 and its equivalence, and the seed regression; `make signoff-a0` and `make signoff-b0` run one revision; `SIGNOFF_FLAGS` passes `--record` or `--release` |
-| `make b0-checks` | B0 against A0: starting utilization 55%, standard-cell area at most 2% more, and the pins |
+| `make b0-checks` | B0 against A0: starting utilization 55%, standard-cell area at most 2% more, and the pins; `make b0-checks-fail` shows each of them, and the B0 stage's port register check, refusing a bad input |
 | `make equivalence`, `make b0-equivalence` | Equivalence of the stitched A0 netlist, or of B0's final netlist, with the RTL |
 | `make sim` | The twelve top-level testbench runs in Verilator, then `make unit` |
 | `make unit` | The unit testbenches of `tb/unit`, built by the simulator four at a time, with a verdict for each run and the time of the whole target |
