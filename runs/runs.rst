@@ -767,6 +767,25 @@ and the fix of each change.
      - 0 beyond stock in 189 of 945 windows
      - 16,454.1 um2
      - ``whole_signoff.rst``
+   * - ``0f976d5``
+     - ``make views`` in the clean clone of the B0 release run
+     - hand-off views of both revisions
+     - every view check passed, about 7.5 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``views.rst``
+   * - ``0f976d5``
+     - CI on a clean clone with an empty HOME
+     - stitch, equivalence, early sign-off, unit testbenches, the B0 checks'
+       failures
+     - passed in 10 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:

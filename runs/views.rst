@@ -124,3 +124,17 @@ and every check passed::
 The integration notes give B0's figures from this run. The repair added
 clock buffers and a later tree branch under some clock gates, so B0's
 ``core_clk`` insertion now reaches 416.7 ps at SS against 386.5 ps before.
+
+Both revisions from a clean checkout
+------------------------------------
+
+``make views THREADS=8`` ran in the clean clone of ``3e9ca9b`` in which the
+B0 release run had rebuilt A0 and B0 from synthesis, after that clone was
+brought to ``0f976d5`` (documents only). It built A0's GDS and every view
+of both revisions in about 7.5 minutes, beside a CI run, and every check
+passed on both; each figure equalled the working tree's::
+
+   views: SPEF slow PASS: 97459 of 97459 nets, 93222 of them connected twice or more, total 199.181 pF
+   VIEWS CHECK PASS
+   views: SPEF slow PASS: 100837 of 100837 nets, 96239 of them connected twice or more, total 232.511 pF
+   VIEWS CHECK PASS

@@ -45,7 +45,9 @@ gates. `flow/b0.tcl` now repairs the clock leaves after that placement
 The hand-off views of both revisions build and check with `make views`
 (`doc/integration.rst`). The runs are recorded in `runs/whole_signoff.rst`
 and their figures in `runs/signoff.csv`. CI passed on a clean clone of
-`581ddbc` in 11 minutes.
+`581ddbc` in 11 minutes and on `0f976d5` in 10. `make views` built and
+checked both revisions' views in the clean clone of the B0 release run,
+brought to `0f976d5` (`runs/views.rst`).
 
 Closed in release 1.0: every check of the sign-off command on both
 revisions, B0's outline, pins, area and equivalence against A0, and the
@@ -107,7 +109,7 @@ commit, and `runs/runs.rst` lists every run.
 | Coverage | 90% of lines and branches | 99.6% and 99.4% | 99.6% and 99.4% |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
 | Scan shift, xcheck | every chain shifts, no unknown control output | pass, pass | pass, same RTL |
-| CI | passes on a clean clone | passed in 11 minutes on `581ddbc` | \- |
+| CI | passes on a clean clone | passed in 10 minutes on `0f976d5` | \- |
 
 The placed cell count is far above the planned 50,000, and `doc/plan.rst`
 (Budgets) gives the figures and the reasons. The design is flat, one level,
