@@ -118,12 +118,12 @@ slvt-share:
 
 slvt-share-fails:
 	@mkdir -p $(CHECKS)/slvt_fails
-	@echo "== slvt-share on tests/cases/slvt_over.def, expected to fail"
-	@$(call slvt_share,$(CHECKS)/slvt_fails/over.log,tests/cases/slvt_over.def,SLVT 40.0% of 10 standard cells)
+	@echo "== slvt-share on tests/cases/slvt_over_def.txt, expected to fail"
+	@$(call slvt_share,$(CHECKS)/slvt_fails/over.log,tests/cases/slvt_over_def.txt,SLVT 40.0% of 10 standard cells)
 	@echo "== slvt-share on a missing DEF, expected to fail"
 	@$(call slvt_share,$(CHECKS)/slvt_fails/missing.log,$(CHECKS)/slvt_fails/missing.def,No such file)
 	@echo "== slvt-share on a component without its master, expected to fail"
-	@sed 's/^\(    - u_pick_4\) .*/\1 ;/' tests/cases/slvt_over.def > $(CHECKS)/slvt_fails/unparsed.def
+	@sed 's/^\(    - u_pick_4\) .*/\1 ;/' tests/cases/slvt_over_def.txt > $(CHECKS)/slvt_fails/unparsed.def
 	@$(call slvt_share,$(CHECKS)/slvt_fails/unparsed.log,$(CHECKS)/slvt_fails/unparsed.def,unparsed component)
 
 # Standard-cell and SRAM area over the core, from the floorplan's DEF
@@ -143,10 +143,10 @@ utilization:
 
 utilization-fails:
 	@mkdir -p $(CHECKS)/utilization_fails
-	@echo "== utilization on tests/cases/utilization_over.def, expected to fail"
-	@$(call utilization,$(CHECKS)/utilization_fails/over.log,tests/cases/utilization_over.def,55.0% of the core)
+	@echo "== utilization on tests/cases/utilization_over_def.txt, expected to fail"
+	@$(call utilization,$(CHECKS)/utilization_fails/over.log,tests/cases/utilization_over_def.txt,55.0% of the core)
 	@echo "== utilization on a missing DEF, expected to fail"
 	@$(call utilization,$(CHECKS)/utilization_fails/missing.log,$(CHECKS)/utilization_fails/missing.def,No such file)
 	@echo "== utilization on a row without its site, expected to fail"
-	@sed 's/^\(ROW ROW_3\) asap7sc7p5t/\1/' tests/cases/utilization_over.def > $(CHECKS)/utilization_fails/unparsed.def
+	@sed 's/^\(ROW ROW_3\) asap7sc7p5t/\1/' tests/cases/utilization_over_def.txt > $(CHECKS)/utilization_fails/unparsed.def
 	@$(call utilization,$(CHECKS)/utilization_fails/unparsed.log,$(CHECKS)/utilization_fails/unparsed.def,unparsed row)

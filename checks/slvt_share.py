@@ -28,7 +28,8 @@ def main():
     # Masters of every cell
     print(f"slvt_share: reading {args.input}")
     try:
-        if args.input.endswith(".def"):
+        # A hand-written layout in tests/cases is a DEF kept under a text name
+        if args.input.endswith((".def", "_def.txt")):
             masters = Counter(component["master"] for component in read_def(args.input)["components"])
         elif args.input.endswith((".v", ".sv")):
             masters = Counter(master for master, _pins in Netlist(args.input, args.top).cells.values())

@@ -786,6 +786,27 @@ and the fix of each change.
      - \-
      - \-
      - \-
+   * - ``581ddbcx``
+     - Same-bank phase, second attempt in the RTL alone (write credit with
+       the first staging pop, a read refused the write's next credit)
+     - ``make rate-seeds`` at windows 8 and 16, ``make sim``
+     - same-bank egress 999 at seeds 7 and 19, 1,000 at the others; every
+       other run passed, ``ack_margin`` its listed miss
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``same_bank.rst``
+   * - ``6fdfc8e``
+     - CI on a clean clone with an empty HOME
+     - stitch, equivalence, early sign-off, unit testbenches, the B0 checks'
+       failures
+     - passed in 10 minutes, 9 steps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
@@ -820,6 +841,8 @@ u. Leaf buffers sharing their sinks and drivers moving to them before t.
 v. As u, with clock gates moved first and their clock pins counted.
 w. As v, with slow clock gates upsized and nets that drive buffers left
    out of the subtrees; committed in ``b9ef1ab`` at 55 ps and 30 um.
+x. The write lane and bank credit change of the same-bank record's second
+   attempt, on a branch that was deleted; not on main.
 
 Runs before ``9c9297c`` are not in the table, and of the placement runs
 before ``b86c3b6`` only the figure in the message of ``1a48455`` survives:

@@ -40,13 +40,13 @@ B0's first whole sign-off (`fa639d1`) had failed on clock slew at TT,
 had moved the registers 43 to 119 um away from their leaf buffers and clock
 gates. `flow/b0.tcl` now repairs the clock leaves after that placement
 (`runs/b0.rst`, Clock slew repair), and B0's worst clock slew at TT is
-42.9 ps.
+42.9 ps in the release run of `3e9ca9b`.
 
 The hand-off views of both revisions build and check with `make views`
 (`doc/integration.rst`). The runs are recorded in `runs/whole_signoff.rst`
 and their figures in `runs/signoff.csv`. CI passed on a clean clone of
-`581ddbc` in 11 minutes and on `0f976d5` in 10. `make views` built and
-checked both revisions' views in the clean clone of the B0 release run,
+`581ddbc` in 11 minutes, on `0f976d5` in 10 and on `6fdfc8e` in 10.
+`make views` built and checked both revisions' views in the clean clone of the B0 release run,
 brought to `0f976d5` (`runs/views.rst`).
 
 Closed in release 1.0: every check of the sign-off command on both
@@ -109,7 +109,7 @@ commit, and `runs/runs.rst` lists every run.
 | Coverage | 90% of lines and branches | 99.6% and 99.4% | 99.6% and 99.4% |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
 | Scan shift, xcheck | every chain shifts, no unknown control output | pass, pass | pass, same RTL |
-| CI | passes on a clean clone | passed in 10 minutes on `0f976d5` | \- |
+| CI | passes on a clean clone | passed in 10 minutes on `6fdfc8e` | \- |
 
 The placed cell count is far above the planned 50,000, and `doc/plan.rst`
 (Budgets) gives the figures and the reasons. The design is flat, one level,
@@ -127,7 +127,8 @@ so no timing across a hierarchy is needed.
   rate at every seed in a scratch copy of the testbench on `8f8bb3a`), and either needs layout and sign-off again
   (`runs/same_bank.rst`, `doc/plan.rst` Sustained rate). A second attempt
   in the RTL alone, inside the specified credits, read 999 at seeds 7 and
-  19 and was not adopted (`runs/same_bank.rst`). The regression lists
+  19 (`make rate-seeds` on a change to `581ddbc` that is not on main) and
+  was not adopted (`runs/same_bank.rst`). The regression lists
   these figures and does not fail on them, and they stand in `signoff/pending`.
 - The testbench's memory model starts a bank's next command in the cycle in
   which the one before completes, so back-to-back one-beat commands start a
@@ -137,22 +138,23 @@ so no timing across a hierarchy is needed.
   fails the same-bank check at every seed until the block is fixed.
 - The sign-off's mutant run, which uses the top-level testbench alone, still
   leaves the bank credit's `within_limit` mutant and the scheduler's parity
-  preference mutant alive. The unit testbenches catch both (`make unit`),
-  and the other survivors change reset values that no port shows
+  preference mutant alive, in both release runs (`961e557` and
+  `3e9ca9b`). The unit testbenches catch both (`make unit`), and the other
+  survivors change reset values that no port shows
   (`runs/whole_signoff.rst`).
 - The unit run `ack_margin` of the AHB-Lite slave fails: it delays the
   core's acknowledge by 3 ns, past the crossing's signed-off bound of one
   core period, and a stale acknowledge then ends the next access. It runs
-  in `make unit` as a listed miss and stands in `signoff/pending`
-  (`runs/unit_benches.rst`).
+  in `make unit` as a listed miss (again in the CI of `6fdfc8e`) and
+  stands in `signoff/pending` (`runs/unit_benches.rst`).
 - B0's global route leaves up to 10 gcell edges one track over capacity
   for the detailed router to resolve (3 in the run of `3e9ca9b`, with no
   router violation), where A0's routing stage allows none (`runs/b0.rst`).
 - B0's clock leaves are repaired after its band is placed again
-  (`runs/b0.rst`, Clock slew repair). Six slow nets that also drive
-  buffers, among them the net of an SRAM's clock buffer, keep A0's tree;
-  the slowest clock pin left reads 84.1 ps at SS on placement wires, and a
-  scratch timing of the routed layout at TT reads 64.7 ps at a clock gate's
+  (`runs/b0.rst`, Clock slew repair). In `make b0` on `3e9ca9b`, six slow
+  nets that also drive buffers, among them the net of an SRAM's clock
+  buffer, keep A0's tree; the slowest clock pin left reads 84.1 ps at SS on
+  placement wires, and a scratch timing of that routed layout at TT reads 64.7 ps at a clock gate's
   clock pin and 44.5 ps at worst on a register clock pin. The sign-off's
   clock slew check counts register clock pins only, and the same gate pin
   reads 57.2 ps at TT in A0. The nets that drive moved leaf buffers are not
@@ -167,7 +169,8 @@ so no timing across a hierarchy is needed.
   of `087f3bf`); the hold
   ECO keeps 8 ps in hand (`runs/timing_correlation.rst`).
 - DRC is judged by the sign-off command on a sample of windows (207 of
-  1,035 for A0 and 189 of 945 for B0).
+  1,035 for A0 and 189 of 945 for B0, in the release runs of `961e557` and
+  `3e9ca9b`).
 - The recorded A0 run of `95769f2` ran the testbench of that commit. The
   testbench was then restructured for build time with the same output for
   every run, and both release runs ran the restructured one on the same
