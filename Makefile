@@ -123,6 +123,7 @@ gds: $(FINAL_GDS)
 
 include flow/views.mk
 include flow/b0.mk
+include flow/b1.mk
 
 # Sign-off of both revisions: A0 and B0 to GDS, the sign-off command on each
 # configuration, the project's own checks on each final netlist and layout,
