@@ -23,6 +23,7 @@ b1-src:
 	  echo "b1-src: applied $$patch"; done
 	@rsync -r --checksum --delete --exclude /build $(B1_BUILD)/src.new/ $(B1_SRC)/
 	@rm -rf $(B1_BUILD)/src.new
+	@mkdir -p $(B1_SRC)/build
 	@python3 scripts/b1_design.py $(B1_SRC)/design.json $(B1_SRC) $(B1_DESIGN)
 
 # Targets of the project on the patched copy, each in the copy's own build folder
