@@ -427,3 +427,70 @@ final DEF of the layout of ``b9ef1ab``. It ran no timing or sign-off.
      - With slow leaf buffers split rather than given subtrees (B0-5) it is
        +1.73%, 44 um2 to spare; still listed among the open weaknesses.
      - ``make b0-checks``
+
+B1 review
+---------
+
+The B1 section of the plan, with its patch plan, was read before the RTL
+changed by a reviewer with no part in it, who worked the cases below by hand
+from the plan, the interface and the RTL of B0, and the rate cases in a
+four-bank cycle model of its own. No simulation, synthesis or sign-off was
+run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 28 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1-1
+     - serious
+     - The claim that 4 credits cannot carry same-bank traffic at full rate
+       rests on the controller starting a command two cycles after it is on
+       the port, which the Memory channel section did not state. Against a
+       controller one cycle faster, which meets the stated contract, the
+       reviewer's model gave no stall in 160 runs at 4 credits once the
+       write lane takes its credit with its first staging pop. The stated
+       rule of a credit back within 2 x MEM_CREDITS - 3 cycles is met by
+       the testbench's model while full rate is missed.
+     - The interface states the controller's latency that the block is
+       built for, and the plan derives the budget against it with the
+       reviewer's window argument, naming the steps that are only
+       asserted. B1 keeps the write lane, and the same-bank shortfall at
+       4 credits stays listed with the derivation as its cause.
+     - ``make rate-seeds`` on B1 (the same-bank phase at 4 credits listed,
+       at 5 credits judged)
+   * - B1-2
+     - serious
+     - A fabric reset in the cycle in which the request rises left
+       ``waiting`` set, because it no longer takes the reset, while
+       ``xfer_wdata`` took whatever the master drove during the reset. The
+       core would then carry out a write that the master never made, such
+       as CREDITS = 0, which stops every memory command.
+     - The set term of ``waiting`` and the loads of ``xfer_addr``,
+       ``xfer_write`` and ``xfer_wdata`` are qualified with the fabric
+       reset, as the address phase already was.
+     - ``reset_alone``
+   * - B1-3
+     - minor
+     - The request register takes no fabric reset and is cleared by the
+       core's ready flag. If ``fabric_clk`` started only after the core's
+       sweep had ended, a request from power-up could carry out a write
+       with random address and data. Neither the sign-off's crossing check
+       nor the project's X check sees it.
+     - The interface (Resets) and the integration notes require
+       ``fabric_clk`` to run for at least three cycles while the core is in
+       reset or its sweep.
+     - None: the rule is on the chip, and no run starts the clocks late
+   * - B1-4
+     - minor
+     - A core reset just after the acknowledge rises leaves a pulse of one
+       core cycle, which the slave's synchronizer misses about 4 times in
+       10, and the slave then answers ERROR for an access that the core had
+       completed. The interface promised OKAY in that case.
+     - The interface allows either answer, with the registers at their
+       reset values either way. No RTL change.
+     - ``reset_alone``

@@ -422,15 +422,25 @@ the default limits, and then ``in_tready`` and ``deq_ready`` may rise and
 STATUS.READY reads 1. The traffic manager, the memory controller and the
 ingress source are reset with ``core_rst_n``, and the source starts again on
 the first beat of a packet. The slice takes the first beat after the
-initialization sweep as a packet's first beat. An AHB-Lite access that the core reset meets ends with
-ERROR, unless the core had already completed it.
+initialization sweep as a packet's first beat. An AHB-Lite access that the
+core reset meets ends with ERROR. One that the core had already completed,
+with its acknowledge raised just before the reset, may end with either OKAY
+or ERROR, and the registers then read their reset values either way.
+
+``fabric_clk`` must run for at least three cycles while the core is in reset
+or in its initialization sweep. The slave clears a request left from power-up
+only when it sees the core's ready flag low.
 
 A fabric reset alone returns the AHB-Lite slave to idle and leaves traffic,
 counters and registers as they are. After ``fabric_rst_n`` is released, the
 slave ignores the bus for two rising edges of ``fabric_clk`` and takes an
 access whose address phase is at the third. An access that the fabric reset
 interrupts either completes whole or does not happen, and the next access
-starts once the interrupted handshake has finished.
+starts once the interrupted handshake has finished. A0 and B0 keep this rule
+while the acknowledge reaches the slave within one core period, the
+constraints' bound. In B1 the slave keeps a raised request across its own
+reset until the core acknowledges it, so the rule holds at any crossing
+delay, and an access whose request was raised always completes whole.
 
 Test
 ----
