@@ -2,17 +2,23 @@
 
 MURPHI_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD ?= $(abspath $(MURPHI_DIR)/../../build/model)
-MODELS := bm_messages bm_allocator
+MODELS := bm_messages bm_allocator bm_handshake
 RUMUR ?= rumur
 MODEL_THREADS ?= 4
 MODEL_CC ?= gcc
 MODEL_CFLAGS := -O2 -mcx16
 
-# The message model states deadlock as a liveness property. The allocator
-# model uses the checker's stuttering test instead, because a liveness proof
-# over its state space takes longer than the search itself.
+# The message and handshake models state deadlock as a liveness property.
+# The allocator model uses the checker's stuttering test instead, because a
+# liveness proof over its state space takes longer than the search itself.
 MODEL_DEADLOCK_bm_messages := off
 MODEL_DEADLOCK_bm_allocator := stuttering
+MODEL_DEADLOCK_bm_handshake := off
+
+# Search the handshake's fault variants with one thread. Today's design and
+# some variants reach two checks at about the same depth, and the search
+# order of several threads would change which one a run ends on.
+MODEL_FAULT_THREADS_bm_handshake := 1
 
 # Fault variants as model:fault:check, each run must fail on that check
 MODEL_FAULTS := \
@@ -25,7 +31,20 @@ MODEL_FAULTS := \
   bm_allocator:2:conservation \
   bm_allocator:3:reservation \
   bm_allocator:4:deadlock \
-  bm_allocator:5:conservation
+  bm_allocator:5:conservation \
+  bm_handshake:1:acknowledge \
+  bm_handshake:2:request \
+  bm_handshake:3:acknowledge \
+  bm_handshake:4:acknowledge \
+  bm_handshake:5:request \
+  bm_handshake:6:acknowledge \
+  bm_handshake:7:deadlock \
+  bm_handshake:8:writes \
+  bm_handshake:9:reads \
+  bm_handshake:10:wdata \
+  bm_handshake:11:request \
+  bm_handshake:12:wdata \
+  bm_handshake:13:request
 
 model_field = $(word $(2),$(subst :, ,$(1)))
 MODEL_FAULT_NAMES := $(foreach f,$(MODEL_FAULTS),$(call model_field,$(f),1)_fault$(call model_field,$(f),2))
@@ -65,7 +84,7 @@ $(MODEL_BUILD)/$(1)_fault$(2).m: $(MURPHI_DIR)/$(1).m
 	mv $$@.tmp $$@
 
 $(MODEL_BUILD)/$(1)_fault$(2).c: $(MODEL_BUILD)/$(1)_fault$(2).m
-	$$(RUMUR) --quiet --threads $$(MODEL_THREADS) --deadlock-detection $$(MODEL_DEADLOCK_$(1)) --output $$@ $$<
+	$$(RUMUR) --quiet --threads $$(or $$(MODEL_FAULT_THREADS_$(1)),$$(MODEL_THREADS)) --deadlock-detection $$(MODEL_DEADLOCK_$(1)) --output $$@ $$<
 endef
 
 $(foreach f,$(MODEL_FAULTS),$(eval $(call model_fault_rules,$(call model_field,$(f),1),$(call model_field,$(f),2))))
