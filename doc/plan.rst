@@ -826,6 +826,285 @@ acknowledge with ``bm_sync``, and the slave also synchronizes ``core_ready``.
 reset, and raises ``core_ready`` once its sweep and the allocator's have
 finished.
 
+B1 revision
+-----------
+
+B1 is a functional ECO on B0's routed database. It changes the AHB-Lite
+slave so that a reset of either clock domain alone can no longer let a stale
+request or acknowledge start or end another access, and it records what the
+memory channel's credits can carry against the specified bank time. A0 and
+B0 keep their RTL.
+
+Credit budget at the specified bank time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface gives the bank time, max(2, beats) cycles, one command at a
+time per bank, and the credit's return at completion. It does not give the
+latency from the port to the start of service. This derivation takes that of
+the testbench's memory model: a command on the port in cycle ``N`` is taken at
+the end of ``N``, served from ``N`` + 2 at the earliest, and its credit is on
+``mem_credit`` in the last cycle of its service. The table follows one credit
+through a one-beat read picked in cycle ``P`` and a one-beat write whose claim
+is granted in cycle ``G``, at a bank with nothing waiting.
+
+============================================== ============ =============== ===============
+Event                                          Read         Write, B0       Write, first pop
+============================================== ============ =============== ===============
+Credit taken (pick or claim grant)             ``P``        ``G``           ``G``
+First staging pop                                           ``G`` + 1       ``G``
+Command on the port                            ``P`` + 2    ``G`` + 3       ``G`` + 2
+Service                                        ``P`` + 4,   ``G`` + 5,      ``G`` + 4,
+                                               ``P`` + 5    ``G`` + 6       ``G`` + 5
+Credit on ``mem_credit``                       ``P`` + 5    ``G`` + 6       ``G`` + 5
+Credit usable for the next pick or grant       ``P`` + 6    ``G`` + 7       ``G`` + 6
+============================================== ============ =============== ===============
+
+In same-bank traffic each of the four banks takes a write and a read every
+four cycles and serves one command every two cycles, so it is busy in every
+cycle and cannot make up a cycle that it loses. Once the banks are busy,
+number the commands of one bank in the order in which it serves them. Command
+``k`` starts its service at ``S_k = S_0 + 2k``. At 4 credits it can only use
+the credit of command ``k`` - 4, which is usable from ``S_k`` - 6, and it must
+be picked by ``S_k`` - 4 to reach its service in time if it is a read, and by
+``S_k`` - 5 if it is a B0 write. The pick cycle less twice the command's
+number, ``t_k - 2k``, must therefore stay within three values for reads and
+two for B0's writes.
+
+In-order streams do not keep to that window. Segment ``i`` of a block lies in
+bank ``(i mod 4) xor block[3:2]`` within the block's bank group, so a stream of
+64-byte segments visits the four banks in one order for 64 cycles and then in
+another, and at the change a bank's next command in that stream comes 1 to 7
+cycles after its last one instead of 4. The write and read streams change
+blocks at unrelated times. Once all 16 pairs of write and read block orders
+have occurred, ``t_k - 2k`` of a bank spreads over at least four values at the
+best of the four phases of one stream against the other, and over five or six
+at the others (computed over 20 random block sequences and all 64 offsets of
+the read stream in its block). Four values do not fit into three, so at 4
+credits a pick must wait from time to time, its stream stops for a cycle,
+and the lost cycle is never made up. The budget rule of the Sustained rate
+section (every credit back within 2 x MEM_CREDITS - 3 cycles of its command
+on the port) does not decide this: the model returns each credit 3 cycles
+after the port, within the 5 that the rule allows, and full rate is still
+missed.
+
+A controller that serves one cycle earlier, from ``N`` + 1, moves the latest
+pick of a read to ``S_k`` - 3 and the window to four values. With the write's
+credit taken at its first staging pop, so that a write reaches the port two
+cycles after its grant as a read does, the best phase then fits, and the
+streams settle into it after a few stalls at start-up. B0's write lane keeps
+a window of three for writes and still misses.
+
+Four steps were checked. The bank load follows by arithmetic. The round
+trips of 6 cycles for a read and 7 for a B0 write were read in the RTL, from
+``grant`` through ``grant_last`` to ``mem_rd_valid``, from ``go`` through
+``command_valid`` to ``mem_wr_valid``, and back through ``credit_return`` in
+``bm_bank_credit``. The offsets of 1 to 7 cycles follow from the mapping, and
+the spread of ``t_k - 2k`` was computed as above. These steps are only
+asserted:
+
+- Writes cannot be reordered. This is a property of B0's staging FIFO, whose
+  beats leave in order, not of the memory contract. A write that stops delays
+  every later one, and the write port has no spare cycle, so the lag stays in
+  staging, which holds 112 beats before ``in_tready`` falls.
+- A read passed twice returns two slots late and costs an egress beat that is
+  never made up (Back end). Reads that pass the oldest entry once are
+  absorbed.
+- No schedule that looks ahead was tried. A cycle model of one bank group
+  outside the project, at the model's latency, tried greedy policies that
+  take each credit as soon as it is free: writes or reads first, a read
+  chosen by age or by the bank that runs out of work first, and at most one
+  pass per read. At 4 credits every policy stalled, at best 3.6 write and 5.0
+  read stalls per 1,000 cycles with the first-pop write, and none stalled at
+  5 credits.
+
+B1 keeps the write lane, the bank credit and the scheduler as they are and
+the reset value of MEM_CREDITS at 4. Against the latency that B1 is verified
+with, no in-order schedule reaches full rate at 4 credits, and the first-pop
+write only narrows the miss. It would also add a combinational path from the
+bank credit flags through ``claim_grant`` and ``go`` into the staging macros'
+chip enable and pointers, about twelve gate levels on ``core_clk`` that A0 and
+B0 do not have, which a functional ECO on a routed layout cannot time before
+it is built. If the chip's controller starts service one cycle after the
+port, the first-pop write is the change that gives full rate at 4 credits,
+and it belongs in a revision whose synthesis times that path. Until the
+controller's latency is known, full rate in same-bank traffic needs
+MEM_CREDITS 5 and a controller that accepts 5 commands per bank. Software can
+write 5 to CREDITS, and the same-bank shortfall stays listed with this
+derivation as its cause.
+
+AHB-Lite handshake across one-domain resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request is ``u_ahb_slave.waiting`` (``xfer_req``) and the acknowledge
+``u_core_regs.xfer_ack``, each taken into the other domain through a
+two-stage ``bm_sync``. An access goes through these steps:
+
+#. Idle: request and acknowledge low. A new access loads its fields at one
+   edge and raises the request at the next (below).
+#. Request raised: the slave has raised the request and the core has not yet
+   seen it.
+#. Request seen: the core has taken the access and is carrying it out.
+#. Acknowledge raised: the core has finished the access.
+#. Acknowledge seen: the slave answers the bus and lowers the request.
+#. Request dropped: the core has not yet seen the request low.
+#. Acknowledge dropped: the core has lowered the acknowledge and the slave
+   has not yet seen it low.
+
+In B0 a fabric reset lowers the request at once. At steps 2 and 3 the core
+can then finish the access while its synchronized request is still high, and
+it raises its acknowledge for one or two core cycles after the request has
+fallen. That pulse reaches the slave or not, depending on the crossing's
+delay. With the acknowledge 3 ns late it arrives after the slave has seen the
+acknowledge low during its next request, and it ends that access. No rule on
+two wires can tell that pulse from a real acknowledge once the slave has
+forgotten its request, so in B1 the slave does not forget it.
+
+In B1 the request belongs to the handshake, not to the bus access. The slave
+raises it for an access and lowers it only when it sees the acknowledge high
+or the core's ready flag low. A fabric reset returns the bus side to idle
+and leaves the request alone, so the interrupted access finishes its
+four-phase handshake on its own. A new access loads the address, direction
+and data that the core reads while the request and the synchronized
+acknowledge are both low, and raises its request at the next edge. Only the
+access that raised a request takes its acknowledge as its answer. The loaded
+fields stay as they are until the acknowledge is seen, and an address phase
+that comes in the meantime is kept in a register of its own and waits in
+wait states.
+
+Neither the load nor the rise happens while the fabric reset is asserted,
+because the master, which the same reset stops, may no longer drive the
+access's data. The reset is asserted asynchronously, so at the edge where it
+arrives the flip-flops that sample it can see it differently. The load and
+the rise therefore happen at different edges. A reset that arrives at the
+load edge is settled high at the next one, so the request does not rise and
+the access does not happen, whatever the fields took. A reset that arrives
+at the rise edge meets the request register alone. Either the request stays
+low and the access does not happen, or it rises with the fields taken a cycle
+earlier from a valid bus, and the access completes whole as at step 2.
+
+The rise also needs the synchronized ready flag high. A load in the first
+two fabric edges after ``core_ready`` falls still sees the flag high, and a
+request raised from it at the next edge would be lowered only at the edge
+after. A core reset with a sweep of only three fabric edges could then end
+with that request still synchronized high in the core, which would take it
+with the next access's fields. With the flag in the rise, such an access
+ends with ERROR and raises no request.
+
+The table gives what each side does when one domain alone is reset at each
+step.
+
+=============== ================================================ ================================================
+Step            Fabric reset alone                               Core reset alone
+=============== ================================================ ================================================
+1 Idle          The slave returns to idle. The core sees         ``core_ready`` is low for the reset and the
+                nothing.                                         256-cycle sweep. The slave ends every access in
+                                                                 that time with ERROR and raises no request
+1 Load and      At the load edge: no request rises, the access   The load and the rise both need ready high. An
+rise            does not happen. At the rise edge: the request   access whose rise sees ready low ends with
+                stays low and the access does not happen, or it  ERROR, and a request that rises as the core is
+                rises with the fields loaded a cycle before, and reset is answered as at step 2
+                the access completes whole as at step 2
+2 Request       The bus access ends without an answer. The       The core's request synchronizer is reset and
+raised          request stays high, the core takes the access,   the core takes no access until ready. The slave
+                carries it out whole and raises the              sees ready low, ends the access with ERROR and
+                acknowledge, and the slave lowers the request    lowers the request, long before the sweep ends
+                when it sees it
+3 Request       As at step 2. The access completes whole         The access is lost, as the reset loses every
+seen                                                             register. The slave ends it with ERROR as at
+                                                                 step 2
+4 Acknowledge   The request stays high until the slave sees the  The reset lowers the acknowledge. The slave
+raised          acknowledge, then falls, and the core lowers     ends the access with OKAY if its synchronizer
+                the acknowledge                                  caught the acknowledge, otherwise with ERROR.
+                                                                 The registers read their reset values either way
+5 Acknowledge   The request is already low. The next request     The access has its answer. Every later access
+seen            waits until the acknowledge is seen low          ends with ERROR until ready rises
+6 Request       As at step 5                                     As at step 5
+dropped
+7 Acknowledge   As at step 5                                     As at step 5
+dropped
+=============== ================================================ ================================================
+
+After a fabric reset the slave ignores the bus for two rising edges and takes
+the address phase at the third, as before. If the interrupted handshake has
+not finished by then, the access gets wait states until the request and the
+acknowledge are both low, and then runs as usual. An access that a fabric
+reset interrupts therefore completes whole once its request was raised, and
+does not happen if the reset came before that. Every access takes one
+fabric cycle more than in B0, for the edge between the load and the rise.
+
+Every step of the fabric reset's column is a plain four-phase handshake, so
+its outcome depends neither on the delay of the request or the acknowledge
+nor on the ratio of the two clocks. The core reset's
+column relies on one bound only: the slave must see ``core_ready`` low before
+the core's sweep ends, 256 core cycles (301 ns) after the reset. A stale
+acknowledge left by a core reset then reaches the slave while every access
+ends with ERROR and no request is raised.
+
+The request register takes no fabric reset, so it must be cleared at power-up
+by the core's ready flag. At power-up ``fabric_clk`` must therefore run for at
+least three cycles while ``core_ready`` is low, counted from the first
+``core_clk`` edge in reset to the end of the sweep: two for the ready
+synchronizer and one for the request, which clears at the first fabric edge
+at which the synchronized ready flag reads low. Edges before the core clock
+runs do not count, because ``core_ready`` is not yet low then. A request left high from
+power-up would otherwise reach the core when it becomes ready, with address,
+direction and data that no reset has set, and the core would carry it out.
+
+No crossing signal is renamed or added. The request stays in
+``u_ahb_slave.waiting``, the acknowledge in ``u_core_regs.xfer_ack``, and the
+held address, direction and data in ``u_ahb_slave.xfer_addr``,
+``xfer_write`` and ``xfer_wdata``. These three now load one fabric edge
+before the request rises, the address and direction from the new address
+register, and hold until the acknowledge is seen, so the sign-off's reason
+for them (held from before the request rises until the acknowledge falls)
+stays true.
+
+Patch
+~~~~~
+
+Only ``bm_ahb_slave`` changes. The core side already answers a four-phase
+handshake, and its drop of an access whose request falls early is now used
+only by a core reset, which clears it anyway.
+
+========================= ==============================================================
+Register                  Change
+========================= ==============================================================
+``waiting``               Request. Set from ``loaded`` outside the fabric reset while
+                          the synchronized ready flag is high. Cleared when the
+                          acknowledge or a low ready flag is seen, and not by the
+                          fabric reset
+``loaded``                New. The cycle between the load of the fields and the rise
+                          of the request. Taken from ``start`` when the request and the
+                          synchronized acknowledge are low and ready is high, cleared
+                          by the fabric reset. It goes on to the ERROR answer if ready
+                          reads low at the rise
+``idle``, ``start``,      Bus side of the access. ``start`` waits for the handshake to
+``error_cycle``,          be free. The data phase that waits for the core is the state
+``response_error``        in which none of ``idle``, ``start``, ``loaded`` and
+                          ``error_cycle`` is set, so it needs no register
+``ack_low_seen``          Removed, because a new request is raised only after the
+                          acknowledge is seen low
+``address_hold``,         New, no reset. Address and direction of the last address
+``write_hold``            phase. Synthesis keeps only the bits that the core reads
+                          (``haddr`` bits 12 and 9:2), as it does for ``xfer_addr``
+``xfer_addr``,            Loaded from ``address_hold`` and ``write_hold`` as ``loaded``
+``xfer_write``            is set, outside the fabric reset
+``xfer_wdata``            Loaded at that edge only, so that a write still waiting for
+                          its acknowledge keeps its data
+``ahb_hrdata``            Loaded when the access that raised the request sees its
+                          acknowledge
+========================= ==============================================================
+
+The patch adds 11 flip-flops (``address_hold`` bits 12 and 9:2,
+``write_hold`` and ``loaded``) and removes one (``ack_low_seen``), all on
+``fabric_clk``. The registers whose fan-in changes are the state registers
+``waiting``, ``idle``, ``start``, ``error_cycle`` and ``response_error``, 9
+bits of ``xfer_addr``, ``xfer_write``, the 19 bits of ``xfer_wdata`` that the
+core reads and the 32 bits of ``ahb_hrdata``. Every new path lies in the
+fabric domain, whose period is 2.0 ns: one gate level more in front of the
+state registers and a two-input multiplexer in front of ``xfer_addr`` and
+``xfer_write``. No ``core_clk`` path changes, and no port changes.
+
 .. include:: allocator.rst
 
 .. include:: protocol_models.rst
