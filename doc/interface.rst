@@ -331,20 +331,26 @@ segment is freed only when its read is issued. With per-bank order this
 keeps each read behind the write of its data and ahead of any later write to
 a reused segment.
 
-The testbench's memory model serves each bank one command at a time, taking
-max(2, beats) cycles for each, and returns the command's credit when it
-completes. Read data starts 24 to 40 cycles after the read's service starts,
-at one beat per cycle, in command order across banks. Note that the model
-starts a bank's next command in the cycle in which the one before completes,
-so back-to-back one-beat commands start one cycle apart, not two.
+The block is built for a controller that takes a command in the cycle
+after it is on the port and starts its service in the cycle after that at
+the earliest. A bank serves one command at a time, for max(2, beats) cycles,
+so back-to-back one-beat commands to one bank start two cycles apart. The
+credit returns in the last cycle of the service. A command on the port in
+cycle N to an idle bank is served in cycles N + 2 and N + 3 and returns its
+credit in N + 3. B1's testbench models the memory this way, with read data
+starting 24 to 40 cycles after the read's service starts, one beat per
+cycle, in command order across banks. The testbench of A0 and B0 started a
+bank's next command in the cycle in which the one before completed, one
+cycle early.
 
-Full rate with reads and writes on the same four banks (reads trailing
-writes by a multiple of 64 blocks) needs every credit back within
-2 x MEM_CREDITS - 3 cycles of its command on the port. At the reset value of
-4 the block itself misses that budget by a cycle on writes, and loses up to
-two egress beats per 1,000 cycles in that traffic (999 or 998 at three of
-20 seeds of the workload run). A MEM_CREDITS of 5, where the controller
-accepts it, gave full rate at every seed.
+Reads and writes on the same four banks (reads trailing writes by a multiple
+of 64 blocks) keep every one of those banks busy in every cycle. Against
+such a controller, full rate in that traffic needs MEM_CREDITS 5, and a
+controller that accepts 5 commands per bank can be given them by writing 5
+to CREDITS. At the reset value of 4 the block gives 985 to 991 ingress and
+989 to 994 egress beats per 1,000 cycles in that traffic (``make
+b1-rate-seeds``, seeds 1 to 20), and full rate in all other traffic of the
+workload run. The plan (B1 revision) derives the budget.
 
 Registers
 ---------
