@@ -470,10 +470,14 @@ run for the review.
        ``xfer_wdata`` took whatever the master drove during the reset. The
        core would then carry out a write that the master never made, such
        as CREDITS = 0, which stops every memory command.
-     - The set term of ``waiting`` and the loads of ``xfer_addr``,
-       ``xfer_write`` and ``xfer_wdata`` are qualified with the fabric
-       reset, as the address phase already was.
-     - ``reset_alone``
+     - The loads of ``xfer_addr``, ``xfer_write`` and ``xfer_wdata`` take
+       the fabric reset at one edge, and the request rises at the next, also
+       qualified with the reset. Both terms at one edge, as first proposed,
+       can send a request with the previous access's fields when the
+       asynchronous reset reaches some flip-flops of that edge and not
+       others (handshake model, faults 10 to 12).
+     - The AHB-Lite slave's unit bench (the master drops its write data at
+       a fabric reset), ``reset_alone``, and ``make model``
    * - B1-3
      - minor
      - The request register takes no fabric reset and is cleared by the
@@ -493,4 +497,5 @@ run for the review.
        completed. The interface promised OKAY in that case.
      - The interface allows either answer, with the registers at their
        reset values either way. No RTL change.
-     - ``reset_alone``
+     - The AHB-Lite slave's unit bench (a core reset just after the
+       acknowledge rises must end OKAY with its data or ERROR)
