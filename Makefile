@@ -125,14 +125,14 @@ include flow/views.mk
 include flow/b0.mk
 include flow/b1.mk
 
-# Sign-off of both revisions: A0 and B0 to GDS, the sign-off command on each
-# configuration, the project's own checks on each final netlist and layout,
-# B0's checks against A0, and the seed regression. Every step runs, and the
-# target fails at the end if any failed. The two sign-off runs go one after
-# the other, because one run takes most of the machine's memory. Each
-# sign-off command has a line of its own, so that make -n, which runs the
-# lines that call make, only prints it. SIGNOFF_FLAGS passes --record or
-# --release to both runs.
+# Sign-off of every revision: A0, B0 and B1 to GDS, the sign-off command on
+# each configuration, the project's own checks on each final netlist and
+# layout, B0's checks against A0 and B1's against B0, and the seed regression
+# of both RTL versions. Every step runs, and the target fails at the end if
+# any failed. The sign-off runs go one after the other, because one run takes
+# most of the machine's memory. Each sign-off command has a line of its own,
+# so that make -n, which runs the lines that call make, only prints it.
+# SIGNOFF_FLAGS passes --record or --release to every run.
 SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
 SIGNOFF_FLAGS ?=
 B0_CONFIG := signoff/$(DESIGN)_b0.toml
@@ -145,9 +145,11 @@ signoff:
 	@mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory signoff-a0 || true
 	$(MAKE) --no-print-directory signoff-b0 || true
+	$(MAKE) --no-print-directory signoff-b1 || true
 	$(MAKE) --no-print-directory rate-seeds || echo "rate-seeds" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory b1-rate-seeds || echo "b1-rate-seeds" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_MISSES))"; exit 1; fi
-	@echo "make signoff: both revisions' sign-off and the project's checks passed"
+	@echo "make signoff: every revision's sign-off and the project's checks passed"
 
 signoff-a0: $(FINAL_GDS)
 	@mkdir -p $(BUILD)
@@ -224,7 +226,7 @@ CI_DIR := build/ci
 
 # Each step is a target ci-step-NAME below. A further suite, such as the unit
 # testbenches, joins as a target of its own and a name in this list.
-CI_STEPS := function flow rtl-checks equivalence early floorplan flow-fails layout-checks unit
+CI_STEPS := function function-b1 flow rtl-checks equivalence early floorplan flow-fails layout-checks unit
 CI_STEP = scripts/ci_step.sh $(CI_DIR)
 
 # Nested runs of make take one target at a time, as the checks expect
@@ -251,6 +253,14 @@ ci-steps: $(addprefix ci-step-,$(CI_STEPS))
 ci-step-function:
 	@$(CI_STEP) function -- signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
+# B1's patched sources and its bench, on B1's own configuration
+ci-step-function-b1:
+	@$(CI_STEP) function-b1 -- $(SUBMAKE) b1-function
+
+.PHONY: b1-function
+b1-function: b1-src
+	signoff run signoff/$(DESIGN)_b1.toml --only lock,design,bench --out build/signoff/ci_b1
+
 ci-step-flow:
 	@$(CI_STEP) flow -- $(SUBMAKE) ci-flow
 
@@ -271,7 +281,7 @@ ci-step-floorplan: ci-step-flow
 	@$(CI_STEP) floorplan -- $(SUBMAKE) check-floorplan
 
 ci-step-flow-fails: ci-step-flow
-	@$(CI_STEP) flow-fails -- $(SUBMAKE) check-flow-fails b0-checks-fail
+	@$(CI_STEP) flow-fails -- $(SUBMAKE) check-flow-fails b0-checks-fail b1-checks-fail
 
 ci-step-layout-checks: ci-step-flow
 	@$(CI_STEP) layout-checks -- $(SUBMAKE) scan-shift scan-shift-fails utilization
