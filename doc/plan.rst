@@ -1105,6 +1105,39 @@ fabric domain, whose period is 2.0 ns: one gate level more in front of the
 state registers and a two-input multiplexer in front of ``xfer_addr`` and
 ``xfer_write``. No ``core_clk`` path changes, and no port changes.
 
+Layout
+~~~~~~
+
+B1 is made from B0's routed database and keeps its ports, pins, pin order,
+outline, placement and clock trees, apart from the cells that the patch and
+the clock pin repair change. The patched RTL is synthesized with A0's
+script and settings, and its netlist is compared with A0's endpoint by
+endpoint. Cones that differ are copied into B0's database, the old cells
+that nothing else reads are removed, and the new cells are placed with
+every other cell locked. The changed nets are routed again, and their
+repair times B0's unchanged nets on B0's own parasitics, so that it has no
+reason to touch them. B0's hold ECO and final stage then run as they are.
+
+The sign-off configuration bounds the change by the patch's size. The patch
+adds 117 cells (106 logic cells and 11 registers) and changes the pins of
+289 nets. The repair of the patched paths may add as many cells again, and
+the clock pin repair adds at most one buffer to each of B0's 9 slow clock
+nets in each of its 3 rounds, so at most 2 x 117 + 27 = 261 cells are
+added. The router may move two neighbours of each changed net, so at most
+3 x 289 = 867 nets are routed again.
+
+Every clock pin of a register, clock gate or SRAM must read at most 60 ps
+at TT, the limit that sign-off applies to register clock pins. B0 has three
+clock gate pins over it, at worst 73.0 ps on the flow's extraction. The
+repair first gives a slow net's driver a stronger cell. Where that is not
+enough, it adds a buffer of the leaf buffer's own cell on the leaf buffer's
+input net, halfway to the far slow pins, so that the registers keep their
+depth in the tree and the port registers stay within their bound of the
+mean arrival. It runs once before the reroute, on placement estimates, and
+once after, on the routed wires. Clock buffer inputs inside the tree and the
+nets that drive moved leaf buffers are measured and listed, not judged.
+B1 also keeps B0's bound of at most 2% more standard-cell area than A0.
+
 .. include:: allocator.rst
 
 .. include:: protocol_models.rst

@@ -1,7 +1,7 @@
-# Hand-off views of both revisions
+# Hand-off views of each revision
 
 VIEWS := build/views
-VIEW_REVISIONS := a0 b0
+VIEW_REVISIONS := a0 b0 b1
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
 VIEW_CLOCKS := core_clk fabric_clk
@@ -9,13 +9,15 @@ VIEW_THREADS := 4
 export VIEW_THREADS
 
 # Routed layouts of each revision. B0 is made by its own target from A0's
-# routed database. While the Makefile has no such target, the files already
-# in B0_FINAL are taken as they stand.
+# routed database, and B1 by its own from B0's. While the Makefile has no B0
+# target, the files already in B0_FINAL are taken as they stand.
 A0_FINAL := $(BUILD)/final
 B0_FINAL := build/b0/final
 B0_GOAL := b0
 A0_MADE_BY := $(FINAL_GDS)
 B0_MADE_BY := b0-final
+B1_FINAL := build/b1/final
+B1_MADE_BY := b1
 
 .PHONY: views $(addprefix views-,$(VIEW_REVISIONS)) b0-final pin-tables views-check-fails
 
