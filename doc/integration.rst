@@ -1,25 +1,31 @@
 Tomatillo-BM integration notes
 ==============================
 
-Tomatillo-BM is delivered as a hard block, ``tomatillo_bm``, in two
+Tomatillo-BM is delivered as a hard block, ``tomatillo_bm``, in three
 revisions. A0 is the block as it was first closed. B0 is made from A0's
 routed database by a script that gives a full-width strip along the north
 edge to the traffic manager and raises the starting utilization from 50% to
-55%. The chip places eight blocks, one per port group. This page gives what
-you need to place one of either revision and what the chip must provide for
-it to work as the interface document specifies.
+55%. B1 is B0 with a functional ECO to the AHB-Lite slave, made on B0's
+routed database, so that a reset of one clock domain alone can no longer
+let a stale request or acknowledge start or end another register access.
+B1 has B0's outline and pins. The chip places eight blocks, one per port
+group. This page gives what you need to place one of any revision and what
+the chip must provide for it to work as the interface document specifies.
 
-The figures on this page are measured on the layouts of both revisions. A0
+The figures on this page are measured on the layouts of every revision. A0
 is the layout of commit ``95769f2`` (BANK_WINDOW 8), and B0 is the B0 script
 of commit ``3e9ca9b`` run on that A0. A0's views were built by ``make views``
 at commit ``fa639d1``, and B0's by ``make views`` at ``3e9ca9b``; the pin
-tables come from ``make pin-tables`` on the same layouts.
+tables come from ``make pin-tables`` on the same layouts. B1 is the ECO of
+commit ``37318a8`` on that B0, and its views were built by ``make views`` at
+the same commit.
 
 Views
 -----
 
-``make views`` builds the views of both revisions, each in a folder of its
-own (``build/views/a0`` and ``build/views/b0``), and checks them. A view is
+``make views`` builds the views of every revision, each in a folder of its
+own (``build/views/a0``, ``build/views/b0`` and ``build/views/b1``), and
+checks them. A view is
 rebuilt when the content of its inputs changes.
 
 =================================== =======================================================
@@ -41,13 +47,15 @@ The checks compare every view with the netlist and the routed DEF. The LEF
 must have the netlist's 2,538 signal ports with their directions, and VDD and
 VSS on M7. The Liberty must have every port, setup, hold and clock-to-output
 arcs of both clocks, and clock tree paths on both clock pins. The SPEF must
-hold exactly the netlist's nets, which are 97,459 on A0 and 100,837 on B0.
+hold exactly the netlist's nets, which are 97,459 on A0, 100,837 on B0 and
+100,933 on B1.
 Each mode's SDC is read back in a session with the netlist, and any warning
 fails it. ``make views-check-fails`` shows each check refusing a fault made
 in a copy of the A0 views.
 
 The kit's extraction rules hold a single model, so the slow and the fast SPEF
-carry the same parasitics (199.181 pF in all on A0 and 232.511 pF on B0),
+carry the same parasitics (199.181 pF in all on A0, 232.511 pF on B0 and
+233.326 pF on B1),
 and the two timing models differ only by the corner of the cell libraries.
 The timing models leave out the crossing bounds between the clocks, which are ``-to``
 exceptions and stay inside the block.
@@ -58,8 +66,9 @@ registers, and the SDC names the register that stands for that arrival in
 each domain, chosen on the routed block with both corners' parasitics. These
 registers lie within 0.1 ps of the mean at SS and at FF on A0. On B0 they
 lie within 0.7 ps, and the ``fabric_clk`` register is the farthest, 0.67 ps
-from the mean at FF. The SDC ends with ``set_propagated_clock``, since it
-describes the routed block.
+from the mean at FF. On B1 they lie within 0.9 ps, the ``fabric_clk``
+register again the farthest, 0.86 ps from the mean at FF. The SDC ends with
+``set_propagated_clock``, since it describes the routed block.
 
 The netlist also lists the block's fill, decap and tap cells, which have no
 ports.
@@ -79,7 +88,7 @@ utilization
 =================== ============================= =============================
 
 B0 keeps A0's width and core origin and loses the 76 rows under the north
-strip, which is 20.52 um high. Both utilization figures count the 50,075 um2
+strip, which is 20.52 um high. B1 has B0's die, core and rows. Both utilization figures count the 50,075 um2
 of standard cells and SRAMs in A0's floorplan, on A0's core and on B0's
 core.
 
@@ -111,7 +120,9 @@ In B0 the north pins move down with the north edge, by the 20.52 um of the
 strip, and keep their x coordinates, order and spacing. The west, east and
 south pins keep their A0 coordinates. The west and east pins stay below
 195 um, so they lie outside the strip that B0 removes. Only the north
-connections change at the top level.
+connections change at the top level. B1's pins are B0's, every one at the
+same place on the same layer (``make check-b1-pins``, and
+``doc/pins_b1.csv``), so a B0 top level takes B1 without a change.
 
 Top-level M7 tracks
 -------------------
@@ -121,7 +132,7 @@ The die's width is divided into 15 strips of equal width, 29.98 um each
 counted from the west edge, is left to the top level for the
 port-group-to-HBM buses that cross the block. That is one third of the M7
 tracks, about 468 tracks of 64 nm pitch in each strip. The strips run the
-full height of the die, 225.99 um on A0 and 205.47 um on B0.
+full height of the die, 225.99 um on A0 and 205.47 um on B0 and B1.
 
 ======= ============================
 Strip   x (um)
@@ -137,14 +148,14 @@ The fifth strip ends 0.012 um short of the east edge because of the
 rounding. The block has no M7 metal in these strips, which the checks
 confirm against the routed DEF, and the LEF leaves them open. The LEF
 blocks the rest of M7 around the supply pins. The strips keep their x
-positions in B0 and end at its north edge.
+positions in B0 and B1 and end at their north edge.
 
 Supply pins
 -----------
 
 VDD and VSS are M7 straps, 20 of each, 0.544 um wide. They run from
-y = 1.071 um to 224.919 um on A0 and to 204.399 um on B0, and have the same
-x positions in both revisions. They stand only in the two free strips of
+y = 1.071 um to 224.919 um on A0 and to 204.399 um on B0 and B1, and have the same
+x positions in every revision. They stand only in the two free strips of
 each group of three. Each pair of free strips holds eight straps 7.495 um
 apart, in the order VDD, VSS, VDD, VSS, with the west edge of the first at
 x = 3.204, 93.146, 183.088, 273.030 and 362.972 um. The top level connects
@@ -157,20 +168,25 @@ Clocks and resets
 
 ``core_clk`` runs at 850 MHz and ``fabric_clk`` at 500 MHz, asynchronous to
 each other. Both clock pins are on the north edge, at x = 224.84 um for
-``core_clk`` and x = 133.84 um for ``fabric_clk`` in both revisions. The
+``core_clk`` and x = 133.84 um for ``fabric_clk`` in every revision. The
 timing models carry the insertion delay of each clock tree from its pin to
 the earliest and the latest register, at an input transition of 0 ps and
 without a driver, and the minimum period of each clock.
 
-=============== ====== ================== ================== ============== ==============
-Clock           Corner A0 insertion (ps)  B0 insertion (ps)  A0 minimum     B0 minimum
-                                                             period (ps)    period (ps)
-=============== ====== ================== ================== ============== ==============
-``core_clk``    SS     233.6 to 362.2     222.7 to 416.7     1,091.2        1,073.3
-``core_clk``    FF     155.8 to 229.5     146.7 to 262.4     609.1          611.4
-``fabric_clk``  SS     56.6 to 61.3       55.8 to 65.4       610.4          685.3
-``fabric_clk``  FF     35.8 to 39.5       34.7 to 42.5       316.8          350.4
-=============== ====== ================== ================== ============== ==============
+=============== ====== ============== ============== ============== ========== ========== ==========
+Clock           Corner A0 insertion    B0 insertion   B1 insertion   A0 minimum B0 minimum B1 minimum
+                       (ps)            (ps)           (ps)           period     period     period
+                                                                     (ps)       (ps)       (ps)
+=============== ====== ============== ============== ============== ========== ========== ==========
+``core_clk``    SS     233.6 to 362.2 222.7 to 416.7 222.7 to 424.5 1,091.2    1,073.3    1,073.3
+``core_clk``    FF     155.8 to 229.5 146.7 to 262.4 146.7 to 269.0 609.1      611.4      614.4
+``fabric_clk``  SS     56.6 to 61.3   55.8 to 65.4   55.8 to 71.8   610.4      685.3      1,037.7
+``fabric_clk``  FF     35.8 to 39.5   34.7 to 42.5   34.7 to 46.2   316.8      350.4      527.3
+=============== ====== ============== ============== ============== ========== ========== ==========
+
+B1's ``fabric_clk`` minimum period is longer than B0's. The patch changes
+only logic of the ``fabric_clk`` domain, so one of its new paths sets it;
+which one was not looked into. It is about half of the 2.0 ns period.
 
 Both resets may be asserted at any time. Each is asserted asynchronously
 and released through a two-stage synchronizer in its own domain, so its pin
@@ -185,8 +201,16 @@ Reset               Domain         Effect
                                    access ends with ERROR until the sweep has finished
 ``fabric_rst_n``    ``fabric_clk`` Resets the AHB-Lite slave alone and leaves traffic running. An
                                    access that it interrupts either completes whole or does not
-                                   happen
+                                   happen. In A0 and B0 this holds while the core's acknowledge
+                                   reaches the slave within one core period. In B1 it holds at
+                                   any crossing delay, and a raised request is always completed
 =================== ============== ===========================================================
+
+``fabric_clk`` must run for at least three cycles while the core is in
+reset or in its initialization sweep, so that the slave clears a request
+left from power-up before the core can take it. B1 needs this, because its
+request register takes no fabric reset. With both clocks running from
+power-up the sweep alone gives about 150 fabric cycles.
 
 Hold ``core_rst_n`` low for at least two ``core_clk`` cycles. The traffic
 manager, the ingress source and the memory controller must be reset with
@@ -252,6 +276,25 @@ both corners.
    Scan            ``fabric_clk`` 74.4       -22.9      1.7        251.8          131.3
    =============== ============== ========== ========== ========== ============== ==============
 
+.. table:: B1 port timing
+
+   =============== ============== ========== ========== ========== ============== ==============
+   Interface       Clock          Setup (ps) Hold, SS   Hold, FF   Output, latest Output,
+                                             (ps)       (ps)       (ps)           earliest (ps)
+   =============== ============== ========== ========== ========== ============== ==============
+   Ingress         ``core_clk``   170.4      260.9      175.1      591.1          326.9
+   Egress          ``core_clk``   114.6      236.1      177.2      777.5          280.3
+   Dequeue         ``core_clk``   150.9      264.5      178.3      728.2          396.0
+   Descriptors     ``core_clk``   224.8      209.7      151.6      738.6          277.7
+   Memory          ``core_clk``   -15.7      250.1      179.3      639.0          263.5
+   AHB-Lite        ``fabric_clk`` 429.7      14.9       20.3       394.7          131.5
+   Scan            ``core_clk``   -27.3      262.3      171.3      651.1          312.8
+   Scan            ``fabric_clk`` 84.3       -30.2      -3.0       252.1          131.4
+   =============== ============== ========== ========== ========== ============== ==============
+
+B1 keeps B0's port budgets. Its figures differ from B0's by the patched
+slave, the rerouted nets and the clock pin repair.
+
 The hold figures are large because every input meets a register right after
 the clock tree's insertion delay. A top level whose launching registers are
 clocked near the block's mean arrival meets them with the SDC's zero minimum
@@ -275,14 +318,22 @@ Ingress source      Carry queue and length in ``in_tuser`` on the first beat
 Memory controller   Accept at least MEM_CREDITS commands per bank, execute
                     each bank's commands in arrival order with a write ahead
                     of a read issued in the same cycle, return one credit per
-                    completed command within 2 x MEM_CREDITS - 3 cycles of
-                    the cycle in which the command is on the port (5 at the
-                    reset value), never interleave read bursts, and be
-                    reset with ``core_rst_n``. Full rate at 64-byte packets
-                    needs that return time when reads and writes fall in the
-                    same four banks. A slower controller needs simulation
-                    with the block, because a larger MEM_CREDITS did not
-                    make up for a slower return in the testbench
+                    completed command, never interleave read bursts, and be
+                    reset with ``core_rst_n``. The block is built for a bank
+                    that serves a command from the second cycle after it is
+                    on the port, for max(2, beats) cycles, and returns its
+                    credit in the last cycle of the service. Against such a
+                    controller, reads and writes on the same four banks need
+                    MEM_CREDITS 5 for full rate, and the reset value of 4
+                    gives 985 to 991 ingress and 989 to 994 egress beats per
+                    1,000 cycles in that traffic (B1's testbench; A0's and
+                    B0's modelled a faster bank). Where the controller
+                    accepts 5 commands per bank, write 5 to CREDITS after
+                    reset. A controller that returns credits later needs
+                    simulation with the block, because a larger MEM_CREDITS
+                    did not make up for a slower return in the testbench
 Configuration bus   Use 32-bit AHB-Lite accesses only, and expect several
-                    wait states on every access to the block
+                    wait states on every access to the block, one more in B1
+                    than in B0. Keep ``fabric_clk`` running through a core
+                    reset (see Clocks and resets)
 =================== ===========================================================
