@@ -138,3 +138,18 @@ passed on both; each figure equalled the working tree's::
    VIEWS CHECK PASS
    views: SPEF slow PASS: 100837 of 100837 nets, 96239 of them connected twice or more, total 232.511 pF
    VIEWS CHECK PASS
+
+B1
+--
+
+``make views-b1 THREADS=8`` ran in the working tree on B1's layout of
+``21f41af`` (the views rule of ``37318a8``), beside the B1 sign-off. Each
+corner and each mode had a session of its own, about 2.5 minutes in all, and
+every check passed::
+
+   views: Liberty slow PASS: 2538 of 2538 ports (1274 in, 1264 out), core_clk 4755 arcs, fabric_clk 159 arcs, insertion at 0 ps slew core_clk 222.7 to 424.5 ps, fabric_clk 55.8 to 71.8 ps
+   views: SPEF slow PASS: 100933 of 100933 nets, 96335 of them connected twice or more, total 233.326 pF
+   VIEWS CHECK PASS
+
+The integration notes give B1's figures from this run. The A0 and B0 views
+were not rebuilt on this machine.
