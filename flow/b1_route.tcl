@@ -13,7 +13,7 @@ foreach {layers share} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $share
 }
 
-# Signal nets with pins that have no wire, which the router must route
+# Nets of two pins or more without a wire, which the router must route
 proc unrouted_nets {} {
   global block
   set nets {}
@@ -51,6 +51,7 @@ with_output_to_variable route_log {
   global_route -end_incremental
 }
 puts -nonewline $route_log
+
 # Every pin of a net to route must lie in its guides or in the next gcell
 proc uncovered_nets {nets} {
   global block
