@@ -219,9 +219,10 @@ check-floorplan-fails:
 # its log in build/ci and prints it when the step ends, and ci fails at the
 # end if any step failed or could not start.
 #
-# Threads on the 15 cores: the function group's three bench builds compile at
-# -j 4 each in their first minutes, the flow and the equivalence check take
-# THREADS (8), and the project's checks CHECK_THREADS (2) each.
+# Threads on the 15 cores: the function group's three bench builds and B1's
+# bench build compile at -j 4 each in their first minutes, the flow and the
+# equivalence check take THREADS (8), and the project's checks CHECK_THREADS
+# (2) each.
 CI_DIR := build/ci
 
 # Each step is a target ci-step-NAME below. A further suite, such as the unit
