@@ -29,10 +29,12 @@ Record                     Subject
 ``unit_benches.rst``       The unit testbenches under ``make unit``, the
                            ``ack_margin`` miss, the mutant tests and the measured
                            refill delay
-``views.rst``              The hand-off views of both revisions, the reserved M7
+``views.rst``              The hand-off views of every revision, the reserved M7
                            strips in the abstract and the slow model's wires
 ``b0.rst``                 The B0 outline runs against A0: cut, placement, clock
                            trees, routing, checks and sign-off
+``b1.rst``                 The B1 functional ECO on B0: the netlist comparison,
+                           the clock pin repair, the reroute and the checks
 ``ci_time.rst``            The time of ``make ci``, before and after its steps ran
                            side by side and the bench build was split
 ========================== =========================================================

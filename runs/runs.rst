@@ -807,6 +807,36 @@ and the fix of each change.
      - \-
      - \-
      - \-
+   * - ``bb1001f``
+     - B1's RTL and testbench patches, specified bank time
+     - ``make b1-sim``, ``make b1-rate-seeds``
+     - 12 of 12 top-level and 36 of 36 unit runs passed; every seed passed,
+       same-bank at 4 credits listed (985 to 991 in, 989 to 994 out), 1,000
+       at 5
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``b1.rst``
+   * - ``21f41af``
+     - B1 by ECO on B0's routed block (``make b1``)
+     - final
+     - +80.6 ps, hold +6.5 ps (hold ECO +8.1 ps at FF)
+     - +6.5 ps
+     - 145 in the reroute's global route, 0 router violations
+     - \-
+     - 96,390
+     - ``b1.rst``
+   * - ``fd98797``
+     - A0 and B0 rebuilt from synthesis in a clean clone
+     - final (A0 and B0)
+     - final DEFs byte for byte those of the working tree's rebuild at
+       ``a2e772d``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
