@@ -821,10 +821,10 @@ and the fix of each change.
    * - ``21f41af``
      - B1 by ECO on B0's routed block (``make b1``)
      - final
-     - +80.6 ps, hold +6.5 ps (hold ECO +8.1 ps at FF)
-     - +6.5 ps
-     - 145 in the reroute's global route, 0 router violations
-     - \-
+     - +80.6 ps
+     - +6.5 ps (+8.1 ps at FF after the hold ECO)
+     - 145 in the reroute's global route
+     - 0 router violations
      - 96,390
      - ``b1.rst``
    * - ``fd98797``
