@@ -461,8 +461,9 @@ run for the review.
        reviewer's window argument, naming the steps that are only
        asserted. B1 keeps the write lane, and the same-bank shortfall at
        4 credits stays listed with the derivation as its cause.
-     - ``make rate-seeds`` on B1 (the same-bank phase at 4 credits listed,
-       at 5 credits judged)
+     - ``make b1-rate-seeds`` (the same-bank phase at 4 credits listed, at
+       5 credits judged), and the memory model's ``+service_latency=1`` for
+       a controller one cycle faster
    * - B1-2
      - serious
      - A fabric reset in the cycle in which the request rises left
