@@ -416,3 +416,49 @@ and the port register farthest from the mean is
 inside the bound. Not checked in this run: DRC covered 189 of the 945
 windows.
 
+
+First whole B1 run
+------------------
+
+``make signoff-b1 THREADS=8 SIGNOFF_FLAGS=--record`` ran in the working
+tree at ``da58b2e``, on the B1 layout that ``make b1`` had built from the
+patches of ``bb1001f`` (final DEF byte for byte the one that a clean clone
+of ``1907514`` rebuilt), beside a CI run, B1's views and the layout build of a clean clone. The sign-off
+command ended after 4,477 s, most of it the timing audit::
+
+   SIGNOFF PASS tomatillo_bm_b1: 29 passed; not applicable: antenna,
+   rebuilt, levels, faults, record
+
+It wrote B1's 24 figures into ``runs/signoff.csv``. The frozen check held
+ports, pins, pin order, outline, placement and clock trees to B0's routed
+DEF with 233 cells added, 137 removed, 13 resized and 7 moved, all within
+the 201 cells listed, and 788 nets routed again. The bench ran B1's twelve
+runs with the memory at the specified bank time, and the mutant run caught
+30 of 30 mutants in the first draw and 18 of 20 in control logic. The two
+survivors change the reset values of ``u_backend.u_write_lane.mem_wlast``
+and ``u_staging.read_done``, which no port shows after reset, as in A0 and
+B0. The project's checks in the same target passed: scan shift through all
+8 chains (the ``fabric_clk`` chain now 81 flip-flops), SLVT share 4.8%, B1's
+pins against B0, the frozen except list against both layouts, cell area
++1.81% against A0, every register, clock gate and SRAM clock pin at most
+45.6 ps at TT, and the equivalence of B1's final netlist with the patched
+RTL.
+
+=================================== ================ ================
+Figure                              B0 (``3e9ca9b``) B1 (``da58b2e``)
+=================================== ================ ================
+Setup, func SS                      +81.2 ps         +79.4 ps
+Hold, func FF                       +6.1 ps          +5.8 ps
+Hold, func SS                       +20.8 ps         +20.6 ps
+Clock slew at TT, worst register    42.9 ps          41.5 ps (limit 60)
+Port registers from the mean, SS    49.3 ps          47.7 ps (limit 58.8)
+IR drop, worst rail                 1.32%            1.32%
+DRC beyond stock rules              0 of 189 windows 0 of 189 windows
+Power on the workload (est.)        119.2 mW         119.6 mW
+Standard-cell area                  16,454.1 um2     16,468.0 um2
+Same-bank beats, 4 and 5 credits    1,000 (faster    985 and 989; 1,000
+                                    bank model)      and 1,000
+Verdict                             PASS, release    PASS, record
+=================================== ================ ================
+
+Not checked in this run: DRC covered 189 of the 945 windows.

@@ -5,23 +5,29 @@ processor, implemented flat in ASAP7 at 850 MHz with 22 SRAM macros. It takes
 packets of 64 to 2,048 bytes from a 512-bit AXI4-Stream, stores each as one
 or two segments in 16 MB of external memory, sends a descriptor to the
 traffic manager for every admitted packet, and returns dequeued packets in
-order on a second 512-bit stream. It comes in three revisions: A0; B0, which gives a full-width strip along
-A0's north edge to the traffic manager; and B1, a functional ECO on B0's
-routed block that makes the AHB-Lite register handshake safe against a
-reset of either clock domain alone.
+order on a second 512-bit stream. It comes in three revisions: A0; B0,
+which gives a full-width strip along A0's north edge to the traffic
+manager; and B1, a functional ECO on B0's routed block that makes the
+AHB-Lite register handshake safe against a reset of either clock domain
+alone.
 
 ![Layout of tomatillo_bm, revision A0](doc/layout.png)
 
 ## Status: release 1.1
 
 Release 1.1 is B1, made by `make b1` from B0's routed database and the
-patches in `eco/` at B1_COMMIT, beside A0 and B0 exactly as released in
+patches in `eco/` at `5300b96`, beside A0 and B0 exactly as released in
 1.0. B1's RTL patch touches only the AHB-Lite slave. Its testbench patch
 serves the memory at the bank time that the interface specifies, with
 new runs for one-domain resets, credit limits and read order.
 
 - B1: B1_RELEASE_TEXT
-- B1 was recorded first: B1_RECORD_TEXT
+- B1 was recorded first: `make signoff-b1 THREADS=8 SIGNOFF_FLAGS=--record`
+  in the working tree at `da58b2e` ended SIGNOFF PASS with 29 checks in
+  4,477 s and wrote B1's 24 figures to `runs/signoff.csv`. The project's
+  checks in the same target passed: scan shift through every chain, SLVT
+  share, B1's pins, frozen except list, cell area and clock pins, and the
+  equivalence of B1's final netlist with the patched RTL.
 - A0 and B0 keep their RTL, testbench and scripts. On this machine `make b0`
   rebuilt both from synthesis twice, in the working tree at `a2e772d` and
   in a clean clone of `fd98797`, with byte-identical final DEFs. The release
@@ -41,7 +47,8 @@ Closed in release 1.1, in B1:
   `ack_margin` passes at 1,176 ps, 2, 3 and 5 ns of acknowledge delay
   (`make b1-unit`), the top-level run `reset_alone` resets each domain alone
   across an access, and the protocol model of the handshake passes with B1's
-  slave and finds both faults of the old one (`make model`).
+  slave and finds both faults of the old one (`make model`, `make
+  model-faults`).
 - The testbench's memory model serves each bank max(2, beats) cycles a
   command, as specified. Every B1 rate figure is taken with it.
 - The bank credit's `within_limit` and the scheduler's parity preference
@@ -70,7 +77,9 @@ initial block of their own, which shortened its build and changes no run's
 output (`runs/ci_time.rst`), and the unit testbenches and the seed
 regression run in `make sim`, CI and `make signoff`. B0 is a script on A0's
 routed database (`flow/b0.tcl`, `make b0`), and A0's RTL and scripts stay as
-they are, so `make` still rebuilds A0.
+they are, so `make` still rebuilds A0. B1's RTL and testbench changes are
+patches in `eco/`, which `make b1` applies to a copy under `build/b1/src`,
+so the sources of A0 and B0 stay as they were released.
 
 Earlier freezes: the RTL was first frozen at `aa52ddc`. Three RTL changes
 followed, each with its reason: `bm_alloc_pool` reads its slots by role from
@@ -85,18 +94,18 @@ seed regression and the scheduler's review).
 Figures marked (est.) rest on the typical-only SRAM views. Runs are named by
 commit, and `runs/runs.rst` lists every run.
 
-| Target | Limit | A0 (release run, `961e557`) | B0 (release run, `3e9ca9b`) | B1 (B1_RUN) |
+| Target | Limit | A0 (release run, `961e557`) | B0 (release run, `3e9ca9b`) | B1 (record run on `da58b2e`; release run below) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS with `--release`, 29 checks | PASS with `--release`, 30 checks | B1_VERDICT |
-| Record of the main figures | within 2% of `runs/signoff.csv` | 24 of 24 (record of `95769f2`) | 24 of 24 (record of `fa639d1`) | B1_RECORD |
-| Setup slack, sign-off, func SS | at least 0 | +79.5 ps (est.) | +81.2 ps (est.) | B1_SETUP (est.) |
-| Hold slack, sign-off, func FF | at least 0 | +6.2 ps (est.) | +6.1 ps (est.) | B1_HOLD (est.) |
-| Clock slew at TT, worst register clock pin | at most 60 ps | 31.7 ps | 42.9 ps | B1_SLEW |
+| Record of the main figures | within 2% of `runs/signoff.csv` | 24 of 24 (record of `95769f2`) | 24 of 24 (record of `fa639d1`) | written by the record run (24 figures) |
+| Setup slack, sign-off, func SS | at least 0 | +79.5 ps (est.) | +81.2 ps (est.) | +79.4 ps (est.) |
+| Hold slack, sign-off, func FF | at least 0 | +6.2 ps (est.) | +6.1 ps (est.) | +5.8 ps (est.) |
+| Clock slew at TT, worst register clock pin | at most 60 ps | 31.7 ps | 42.9 ps | 41.5 ps |
 | Clock slew at TT, worst register, clock gate or SRAM clock pin (project's clock report) | at most 60 ps | \- | 73.0 ps at a clock gate (`make b1-clock-report` on B0's final database; not judged for B0) | 45.6 ps (`make check-b1-clock-pins`) |
-| Port registers from the mean clock arrival, `core_clk` at SS | at most 58.8 ps | 24.3 ps | 49.3 ps | B1_SKEW |
-| Static IR drop, worst rail | 3% | 1.09% (est.) | 1.32% (est.) | B1_IR (est.) |
-| DRC | no rule beyond a stock block's | 0 in 207 of 1,035 windows | 0 in 189 of 945 windows | B1_DRC |
-| LVS | pass | pass | pass | B1_LVS |
+| Port registers from the mean clock arrival, `core_clk` at SS | at most 58.8 ps | 24.3 ps | 49.3 ps | 47.7 ps |
+| Static IR drop, worst rail | 3% | 1.09% (est.) | 1.32% (est.) | 1.32% (est.) |
+| DRC | no rule beyond a stock block's | 0 in 207 of 1,035 windows | 0 in 189 of 945 windows | 0 in 189 of 945 windows |
+| LVS | pass | pass | pass | pass |
 | Equivalence | proved against its RTL | A0 RTL: sign-off equiv and rtl, `make equivalence` | A0 RTL: sign-off equiv and rtl, `make b0-equivalence` | patched RTL: sign-off equiv and rtl, `make b1-equivalence` |
 | Frozen against the start | no change but those listed | \- | against A0 (ports, logic, north pin order): 0 changes | against B0 (ports, pins, pin order, outline, placement, clock trees): 0 changes beyond the 201 cells listed |
 | Cells added, nets rerouted by the ECO | at most 261 and 867 (plan, B1 revision) | \- | \- | 233 and 788 |
@@ -109,13 +118,13 @@ commit, and `runs/runs.rst` lists every run.
 | Starting utilization | A0 50%, B0 55% | 50.0% | 55.03% (`make b0-checks`) | B0's floorplan |
 | Standard-cell area against A0 | at most +2% | \- | +1.73% (`make b0-checks`) | +1.81% (`make check-b1-cell-area`) |
 | Pins on the kept edges | west, east and south at A0's coordinates, north in order and spacing | \- | 599, 653 and 1,108 kept, 178 moved by 20.52 um (`make b0-checks`) | all 2,538 equal to B0's (`make check-b1-pins`) |
-| SLVT share | at most 35% of cells | 4.5% | 4.8% | B1_SLVT |
+| SLVT share | at most 35% of cells | 4.5% | 4.8% | 4.8% |
 | Placed cells | about 50,000 (ceiling 100,000) | 92,916 routed | 96,294 routed | 96,390 routed |
-| Power on the workload | none set | 118.2 mW (est.) | 119.2 mW (est.) | B1_POWER (est.) |
-| Coverage | 90% of lines and branches | 99.6% and 99.4% | 99.6% and 99.4% | B1_COVERAGE |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | B1_MUTANTS |
-| Scan shift, xcheck | every chain shifts, no unknown control output | pass, pass | pass, same RTL | B1_SCAN |
-| CI | passes on a clean clone | passed in 10 minutes on `6fdfc8e` | \- | B1_CI |
+| Power on the workload | none set | 118.2 mW (est.) | 119.2 mW (est.) | 119.6 mW (est.) |
+| Coverage | 90% of lines and branches | 99.6% and 99.4% | 99.6% and 99.4% | 99.7% and 99.7% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 30 of 30, 18 of 20 |
+| Scan shift, xcheck | every chain shifts, no unknown control output | pass, pass | pass, same RTL | pass (8 chains), pass (`make xcheck` on the patched copy) |
+| CI | passes on a clean clone | passed in 10 minutes on `6fdfc8e` | \- | B1's lock, design and bench in CI, passed in 12 minutes on `1048b48` |
 
 The placed cell count is far above the planned 50,000, and `doc/plan.rst`
 (Budgets) gives the figures and the reasons. The design is flat, one level,
@@ -148,7 +157,7 @@ so no timing across a hierarchy is needed.
 - A core reset just after the core has acknowledged an access may end it
   with ERROR although the core completed it (design review B1-4), as the
   interface now allows.
-- B1's mutant run: B1_MUTANT_WEAKNESS
+- B1's mutant run: the two survivors of its control draw change the reset values of `u_backend.u_write_lane.mem_wlast` and `u_staging.read_done`, which no port shows, as in A0 and B0 (`runs/whole_signoff.rst`). The `within_limit` and parity preference mutants of A0's and B0's draws were not drawn for B1; the runs `credit_limit` and `read_order` were seen to fail on hand-made copies of both, which were not committed.
 - In B1, 71 clock buffer inputs inside the tree read over 60 ps at TT, at
   worst 135.7 ps on the trunk to the SRAM clock buffers, and 237 nets that
   drive moved or new leaf buffers reach 118.1 ps (`make
@@ -171,7 +180,7 @@ so no timing across a hierarchy is needed.
   of `087f3bf`); the hold ECO keeps 8 ps in hand
   (`runs/timing_correlation.rst`).
 - DRC is judged by the sign-off command on a sample of windows (207 of
-  1,035 for A0 and 189 of 945 for B0 in their release runs, B1_DRC_SAMPLE
+  1,035 for A0 and 189 of 945 for B0 in their release runs, and 189 of 945
   for B1).
 - The recorded A0 run of `95769f2` ran the testbench of that commit. The
   testbench was then restructured for build time with the same output for
