@@ -219,15 +219,16 @@ check-floorplan-fails:
 # its log in build/ci and prints it when the step ends, and ci fails at the
 # end if any step failed or could not start.
 #
-# Threads on the 15 cores: the function group's three bench builds and B1's
-# bench build compile at -j 4 each in their first minutes, the flow and the
+# Threads on the 15 cores: the function group's three bench builds, B1's
+# bench build and the two mutant bench builds (one after the other) compile
+# at -j 4 each in their first minutes, the flow and the
 # equivalence check take THREADS (8), and the project's checks CHECK_THREADS
 # (2) each.
 CI_DIR := build/ci
 
 # Each step is a target ci-step-NAME below. A further suite, such as the unit
 # testbenches, joins as a target of its own and a name in this list.
-CI_STEPS := function function-b1 flow rtl-checks equivalence early floorplan flow-fails layout-checks unit
+CI_STEPS := function function-b1 b1-mutants flow rtl-checks equivalence early floorplan flow-fails layout-checks unit
 CI_STEP = scripts/ci_step.sh $(CI_DIR)
 
 # Nested runs of make take one target at a time, as the checks expect
@@ -261,6 +262,10 @@ ci-step-function-b1:
 .PHONY: b1-function
 b1-function: b1-src
 	signoff run signoff/$(DESIGN)_b1.toml --only lock,design,bench --out build/signoff/ci_b1
+
+# B1's bench on the two mutants that A0's and B0's sign-off left alive
+ci-step-b1-mutants:
+	@$(CI_STEP) b1-mutants -- $(SUBMAKE) b1-mutants-fail
 
 ci-step-flow:
 	@$(CI_STEP) flow -- $(SUBMAKE) ci-flow

@@ -30,6 +30,28 @@ b1-src:
 b1-sim b1-sim-top b1-unit b1-rate-seeds b1-synth: b1-src
 	$(MAKE) --no-print-directory -C $(B1_SRC) $(patsubst b1-%,%,$@) THREADS=$(THREADS)
 
+# B1's bench must fail on the two mutants that the sign-off's mutant run of
+# A0 and B0 left alive, each planted in a copy of the patched sources, as
+# MUTANT:RUN:FINDING
+B1_MUTANTS := within_limit:credit_limit:to_bank_8_with parity:read_order:reads_past_a_waiting_oldest_issued_in_the_order
+.PHONY: b1-mutants-fail
+
+b1-mutants-fail: b1-src
+	@for entry in $(B1_MUTANTS); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; finding=$$(echo $${rest#*:} | tr '_' ' '); \
+	  copy=$(B1_BUILD)/mutant_$$name; \
+	  echo "== B1 bench on the $$name mutant, +test=$$run expected to fail"; \
+	  rm -rf $$copy && mkdir -p $$copy && rsync -r --exclude /build $(B1_SRC)/ $$copy/ && mkdir -p $$copy/build; \
+	  patch -p1 -s -d $$copy < tests/cases/b1_mutant_$$name.patch || { echo "b1-mutants-fail: the $$name mutant does not apply"; exit 1; }; \
+	  $(MAKE) --no-print-directory -C $$copy build/tb/obj/bench > $$copy/build.log 2>&1 \
+	    || { tail -20 $$copy/build.log; echo "b1-mutants-fail: the $$name mutant's bench did not build"; exit 1; }; \
+	  if $$copy/build/tb/obj/bench +test=$$run +period_ns=$(TB_PERIOD) > $$copy/run.log 2>&1; then \
+	    tail -5 $$copy/run.log; echo "b1-mutants-fail: +test=$$run passed on the $$name mutant"; exit 1; fi; \
+	  grep -q "$$finding" $$copy/run.log \
+	    || { tail -20 $$copy/run.log; echo "b1-mutants-fail: +test=$$run failed on the $$name mutant without '$$finding'"; exit 1; }; \
+	  echo "b1-mutants-fail: +test=$$run refused the $$name mutant: $$(grep -m 1 "$$finding" $$copy/run.log)"; \
+	done
+
 # Stages of the functional ECO on B0's routed block, each from the database
 # of the one before: the patch of the changed cones, the placement of the new
 # cells, the reroute with its repairs, then B0's hold ECO and final views
