@@ -52,7 +52,8 @@ Closed in release 1.1, in B1:
 - The testbench's memory model serves each bank max(2, beats) cycles a
   command, as specified. Every B1 rate figure is taken with it.
 - The bank credit's `within_limit` and the scheduler's parity preference
-  are visible at the ports in B1's bench (`credit_limit`, `read_order`).
+  are visible at the ports in B1's bench: `credit_limit` and `read_order`
+  fail on each mutant (`make b1-mutants-fail`, in CI).
 - Every register, clock gate and SRAM clock pin of B1 reads at most
   45.6 ps at TT (`make check-b1-clock-pins`), and the nets that drive moved
   leaf buffers are measured.
@@ -157,7 +158,7 @@ so no timing across a hierarchy is needed.
 - A core reset just after the core has acknowledged an access may end it
   with ERROR although the core completed it (design review B1-4), as the
   interface now allows.
-- B1's mutant run: the two survivors of its control draw change the reset values of `u_backend.u_write_lane.mem_wlast` and `u_staging.read_done`, which no port shows, as in A0 and B0 (`runs/whole_signoff.rst`). The `within_limit` and parity preference mutants of A0's and B0's draws were not drawn for B1; the runs `credit_limit` and `read_order` were seen to fail on hand-made copies of both, which were not committed.
+- B1's mutant run: the two survivors of its control draw change the reset values of `u_backend.u_write_lane.mem_wlast` and `u_staging.read_done`, which no port shows, as in A0 and B0 (`runs/whole_signoff.rst`). The `within_limit` and parity preference mutants that survived A0's and B0's draws were not drawn for B1; `make b1-mutants-fail` (in CI) plants each in a copy of B1's sources and shows `credit_limit` and `read_order` failing on them.
 - In B1, 71 clock buffer inputs inside the tree read over 60 ps at TT, at
   worst 135.7 ps on the trunk to the SRAM clock buffers, and 237 nets that
   drive moved or new leaf buffers reach 118.1 ps (`make
@@ -218,7 +219,7 @@ the Debian package `rumur`.
 | `make sim` | The twelve top-level testbench runs in Verilator, then `make unit` |
 | `make unit` | The unit testbenches of `tb/unit`, built by the simulator four at a time, with a verdict for each run and the time of the whole target |
 | `make rate-seeds` | The workload run at seeds 1 to 20, failing on any seed below full rate in the mixed window or the drain; `BANK_WINDOW=N` builds a bench with another window |
-| `make b1-sim`, `make b1-unit`, `make b1-rate-seeds` | The same targets on B1's patched RTL and testbench |
+| `make b1-sim`, `make b1-unit`, `make b1-rate-seeds` | The same targets on B1's patched RTL and testbench; `make b1-mutants-fail` shows B1's bench refusing the two mutants that A0's and B0's sign-off left alive |
 | `make model` | The Murphi protocol models, the AHB-Lite handshake among them (outside CI); `make model-faults` shows each check catching its fault |
 | `make views` | The hand-off views of A0, B0 and B1, each checked: GDS, LEF, the netlist, a timing model and SPEF for each corner and an SDC for each mode, in `build/views/a0`, `build/views/b0` and `build/views/b1` |
 | `make pin-tables` | The pin tables `doc/pins_a0.csv`, `doc/pins_b0.csv` and `doc/pins_b1.csv` from the final DEFs |
