@@ -837,6 +837,44 @@ and the fix of each change.
      - \-
      - \-
      - \-
+   * - ``1907514``
+     - B1 and A0 and B0 rebuilt from synthesis in a clean clone
+     - final (A0, B0, B1)
+     - final DEFs byte for byte those of the working tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``da58b2e``
+     - B1's first whole sign-off, ``make signoff-b1 SIGNOFF_FLAGS=--record``
+     - sign-off
+     - +79.4 ps (sign-off)
+     - +5.8 ps (sign-off)
+     - \-
+     - 0 in 189 of 945 windows
+     - 96,390
+     - ``whole_signoff.rst``
+   * - ``1048b48``
+     - CI on a clean clone with an empty HOME
+     - stitch, equivalence, early sign-off, unit testbenches, B1's lock,
+       design and bench, the B0 and B1 checks' failures
+     - passed in 12 minutes, 10 steps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``cf2c626``
+     - CI on a clean clone with an empty HOME, B1's record in
+       ``runs/signoff.csv``
+     - as above
+     - passed in 11 minutes, 10 steps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
