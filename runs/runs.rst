@@ -875,6 +875,27 @@ and the fix of each change.
      - \-
      - \-
      - \-
+   * - ``238ac17``
+     - CI on a clean clone with an empty HOME, with B1's mutant step
+     - as above, and ``make b1-mutants-fail``
+     - failed: the steps function-b1 and b1-mutants built B1's patched copy
+       in one scratch folder at once, and function-b1 stopped; the other 10
+       steps passed, in 12 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``931d0d0``
+     - CI on a clean clone with an empty HOME, the patched copy built under
+       a lock
+     - as above
+     - passed in 10 minutes, 11 steps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:

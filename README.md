@@ -125,7 +125,7 @@ commit, and `runs/runs.rst` lists every run.
 | Coverage | 90% of lines and branches | 99.6% and 99.4% | 99.6% and 99.4% | 99.7% and 99.7% |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 30 of 30, 18 of 20 |
 | Scan shift, xcheck | every chain shifts, no unknown control output | pass, pass | pass, same RTL | pass (8 chains), pass (`make xcheck` on the patched copy) |
-| CI | passes on a clean clone | passed in 10 minutes on `6fdfc8e` | \- | B1's lock, design and bench in CI, passed in 12 minutes on `1048b48` |
+| CI | passes on a clean clone | passed in 10 minutes on `6fdfc8e` | \- | B1's lock, design, bench and mutant runs in CI, passed in 10 minutes on `931d0d0` |
 
 The placed cell count is far above the planned 50,000, and `doc/plan.rst`
 (Budgets) gives the figures and the reasons. The design is flat, one level,
