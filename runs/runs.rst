@@ -896,6 +896,16 @@ and the fix of each change.
      - \-
      - \-
      - \-
+   * - ``5300b96``
+     - B1 release run on a clean clone, ``make signoff-b1
+       SIGNOFF_FLAGS=--release``
+     - sign-off
+     - +79.4 ps (sign-off)
+     - +5.8 ps (sign-off)
+     - \-
+     - 0 in 189 of 945 windows
+     - 96,390
+     - ``whole_signoff.rst``
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:

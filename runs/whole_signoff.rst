@@ -462,3 +462,24 @@ Verdict                             PASS, release    PASS, record
 =================================== ================ ================
 
 Not checked in this run: DRC covered 189 of the 945 windows.
+
+B1 release run
+--------------
+
+``make signoff-b1 THREADS=8 SIGNOFF_FLAGS=--release`` ran on a clean clone
+of ``5300b96``, which holds B1's record. It rebuilt A0, B0 and B1 from
+synthesis, with final DEFs byte for byte those of the working tree, and the
+sign-off command ended after 4,367 s, with the release bars applied and the
+figures compared with B1's record of ``da58b2e``::
+
+   SIGNOFF PASS tomatillo_bm_b1: 30 passed; not applicable: antenna,
+   rebuilt, levels, faults
+
+The record check passed on all 26 items, and every main figure equalled the
+record run's: setup +79.4 ps at func SS, hold +5.8 ps at func FF, clock
+slew 41.5 ps at TT, port registers within 47.7 ps of the mean, IR drop
+1.32%, power 119.6 mW (est.) and cell area 16,468.0 um2. The project's
+checks in the same target passed: scan shift, SLVT share, B1's pins, frozen
+except list, cell area and clock pins, and the equivalence of B1's final
+netlist with the patched RTL. Not checked in this run: DRC covered 189 of
+the 945 windows.
