@@ -25,7 +25,7 @@ new runs for one-domain resets, credit limits and read order.
   of `5300b96` rebuilt A0, B0 and B1 from synthesis to GDS, with final DEFs
   byte for byte those of the working tree, and ended SIGNOFF PASS with
   30 checks passed in 4,367 s, the record compared (26 of 26
-  figures) and nothing left open. Among them are bench, coverage, mutants,
+  figures) and no sign-off item left open. Among them are bench, coverage, mutants,
   gate simulation, equivalence with the patched RTL, crossings, frozen
   against B0's routed DEF, slack in both modes at every corner, clocks,
   power, IR drop, DRC, LVS and the timing audit. The project's checks in
