@@ -6,6 +6,52 @@ B0's routed database by ``make b1``. B0's placement, pins, outline and clock
 trees stay, except for the cells that the patch and the clock pin repair
 change. The plan (B1 revision) gives the RTL change and its reasons.
 
+RTL and testbench runs
+----------------------
+
+The runs below decided the RTL patch. Rates are ingress and egress beats per
+1,000 cycles of the workload's same-bank phase, at seeds 1 to 20, with the
+memory served max(2, beats) cycles a command from two cycles after the port.
+
+============================================= ==================================
+Run                                           Same-bank phase
+============================================= ==================================
+B0's RTL, 4 credits (bench of ``40a3c21``)    985 to 991 in, 989 to 994 out
+B1's RTL, 4 credits (``make b1-rate-seeds``   985 to 991 in, 989 to 994 out
+on ``bb1001f``)
+B1's RTL, 5 credits (same run)                1,000 and 1,000 at every seed
+Write credit with the first staging pop, 4    995 and 996 (995 and 994 at
+credits (scratch build y)                     seed 6, 1,000 at seed 7)
+B0's write lane, controller one cycle faster  1,000 at seeds 1 to 6, 999 egress
+(``+service_latency=1``, scratch build z)     at 7 to 20
+First-pop write, controller one cycle faster  1,000 and 1,000 at every seed
+(scratch build z)
+============================================= ==================================
+
+The mixed window and the drain read 1,000 in every one of these runs. The
+scratch builds were not committed, and their new path was not synthesized.
+
+``make b1-sim`` on ``bb1001f`` passed 12 of 12 top-level runs and 36 of 36
+unit runs, ``ack_margin`` at 1,176 ps, 2, 3 and 5 ns among them. The same
+unit bench on A0's and B0's slave fails at 3 and 5 ns.
+
+``make model`` and ``make model-faults`` on ``1da3c75`` passed: the
+handshake model holds 363,408 states (7 s) with B1's slave, and each of the
+23 fault runs of the three models ends on its own check. An earlier version
+of the model found that the slave of ``2caa7fd`` raised its request without
+looking at the ready flag, so that with three fabric edges in the core's
+reset and sweep the core could take it with the next access's fields. The
+patch of ``3221cba`` added the ready flag to the rise (fault 13 keeps the
+old rise).
+
+``make b1-mutants-fail`` on ``0710333`` planted the bank credit's
+``within_limit`` of bank 8 inverted and the scheduler's parity preference
+stuck at 0 in copies of B1's sources; ``credit_limit`` and ``read_order``
+failed on them::
+
+   ERROR memory: 1 command(s) to bank 8 with 2 outstanding and MEM_CREDITS 2 (cycle 1824)
+   ERROR read_order: reads past a waiting oldest issued in the order P1 P2, expected P2 P1 (cycle 1509)
+
 How the patch is found
 ----------------------
 

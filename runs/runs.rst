@@ -906,6 +906,61 @@ and the fix of each change.
      - 0 in 189 of 945 windows
      - 96,390
      - ``whole_signoff.rst``
+   * - ``1da3c75``
+     - Protocol models with the AHB-Lite handshake
+     - ``make model``, ``make model-faults``
+     - every model passed, 23 of 23 fault runs caught on their checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``b1.rst``
+   * - ``bb1001fy``
+     - Same-bank phase, write credit taken with the first staging pop
+     - ``make rate-seeds`` at the specified bank time
+     - 995 in and 996 out at 4 credits
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``b1.rst``
+   * - ``bb1001fz``
+     - Same-bank phase, controller one cycle faster
+     - ``make rate-seeds``
+     - B0's write lane 999 egress at seeds 7 to 20; first-pop write 1,000
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``b1.rst``
+   * - ``2ab2ae4``
+     - B1's clock pin repair alone on B0's routed block (``make
+       b1-clock-trial``, ``b1-clock-trial-hold``)
+     - route and hold ECO
+     - +81.6 ps
+     - +8.1 ps after the hold ECO
+     - 0
+     - 0 router violations
+     - area +1.79% against A0
+     - ``b1.rst``
+   * - ``21f41af``
+     - B1's views (``make views-b1``)
+     - views
+     - every check passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``views.rst``
+   * - ``0710333``
+     - B1's bench on the two surviving mutants (``make b1-mutants-fail``)
+     - simulation
+     - both mutants refused
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``b1.rst``
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
@@ -942,6 +997,10 @@ w. As v, with slow clock gates upsized and nets that drive buffers left
    out of the subtrees; committed in ``b9ef1ab`` at 55 ps and 30 um.
 x. The write lane and bank credit change of the same-bank record's second
    attempt, on a branch that was deleted; not on main.
+y. The write lane of ``bb1001f`` taking each write's credit with its first
+   staging pop, in a scratch copy; not committed.
+z. The memory model's ``+service_latency=1``, with B0's write lane and with
+   that of y, in scratch copies; not committed.
 
 Runs before ``9c9297c`` are not in the table, and of the placement runs
 before ``b86c3b6`` only the figure in the message of ``1a48455`` survives:

@@ -38,8 +38,9 @@ new runs for one-domain resets, credit limits and read order.
   share, B1's pins, frozen except list, cell area and clock pins, and the
   equivalence of B1's final netlist with the patched RTL.
 - A0 and B0 keep their RTL, testbench and scripts. On this machine `make b0`
-  rebuilt both from synthesis twice, in the working tree at `a2e772d` and
-  in a clean clone of `fd98797`, with byte-identical final DEFs. The release
+  rebuilt both from synthesis three times, in the working tree at `a2e772d`
+  and in clean clones of `fd98797` and `1907514`, with byte-identical final
+  DEFs. The release
   runs' own DEFs were not kept, and the stage logs give the figures recorded
   for the release layouts (`runs/b0.rst`).
 
@@ -54,28 +55,32 @@ Closed in release 1.1, in B1:
 - The AHB-Lite handshake: after a fabric reset the slave keeps its request
   until the core answers it, so no stale acknowledge ends the next access.
   `ack_margin` passes at 1,176 ps, 2, 3 and 5 ns of acknowledge delay
-  (`make b1-unit`), the top-level run `reset_alone` resets each domain alone
-  across an access, and the protocol model of the handshake passes with B1's
-  slave and finds both faults of the old one (`make model`, `make
-  model-faults`).
+  (`make b1-sim` on `bb1001f`), the top-level run `reset_alone` resets each
+  domain alone across an access (both release runs' bench), and the
+  protocol model of the handshake passes with B1's slave and finds both
+  faults of the old one (`make model` and `make model-faults` on
+  `1da3c75`).
 - The testbench's memory model serves each bank max(2, beats) cycles a
-  command, as specified. Every B1 rate figure is taken with it.
+  command, as specified. Every B1 rate figure is taken with it (`make
+  b1-rate-seeds` on `bb1001f`, the B1 sign-off runs' bench).
 - The bank credit's `within_limit` and the scheduler's parity preference
   are visible at the ports in B1's bench: `credit_limit` and `read_order`
-  fail on each mutant (`make b1-mutants-fail`, in CI).
+  fail on each mutant (`make b1-mutants-fail` on `0710333`, and in the CI
+  of `931d0d0`).
 - Every register, clock gate and SRAM clock pin of B1 reads at most
-  45.6 ps at TT (`make check-b1-clock-pins`), and the nets that drive moved
-  leaf buffers are measured.
-- B1's pins are B0's, every one (`make check-b1-pins`).
+  45.6 ps at TT (`make check-b1-clock-pins` in the release run of
+  `5300b96`), and the nets that drive moved leaf buffers are measured.
+- B1's pins are B0's, every one (`make check-b1-pins`, same run).
 
 Open: same-bank traffic at MEM_CREDITS 4 stays below full rate against the
 specified bank time (985 to 991 ingress and 989 to 994 egress beats per
-1,000 cycles in B1), because at 4 credits each bank's command must be picked
+1,000 cycles in B1, `make b1-rate-seeds` on `bb1001f`), because at 4 credits each bank's command must be picked
 within three cycles, which in-order streams cannot keep at a block change.
 The plan (B1 revision) derives it, and full rate holds at MEM_CREDITS 5,
 which a controller that accepts 5 commands per bank can be given. It stands
-in `signoff/pending` with the `ack_margin` row of A0 and B0, and the other
-weaknesses below stay open too.
+in `signoff/pending` with the `ack_margin` row of A0 and B0 and the row of
+B1's unjudged clock buffer inputs, and the other weaknesses below stay open
+too.
 
 ## A0 freeze
 
@@ -111,7 +116,7 @@ commit, and `runs/runs.rst` lists every run.
 | Setup slack, sign-off, func SS | at least 0 | +79.5 ps (est.) | +81.2 ps (est.) | +79.4 ps (est.) |
 | Hold slack, sign-off, func FF | at least 0 | +6.2 ps (est.) | +6.1 ps (est.) | +5.8 ps (est.) |
 | Clock slew at TT, worst register clock pin | at most 60 ps | 31.7 ps | 42.9 ps | 41.5 ps |
-| Clock slew at TT, worst register, clock gate or SRAM clock pin (project's clock report) | at most 60 ps | \- | 73.0 ps at a clock gate (`make b1-clock-report` on B0's final database; not judged for B0) | 45.6 ps (`make check-b1-clock-pins`) |
+| Clock slew at TT, worst register, clock gate or SRAM clock pin (project's clock report) | at most 60 ps | \- | 73.0 ps at a clock gate (`make b1-clock-report` of `2ab2ae4` on B0's final database; not judged for B0) | 45.6 ps (`make check-b1-clock-pins`) |
 | Port registers from the mean clock arrival, `core_clk` at SS | at most 58.8 ps | 24.3 ps | 49.3 ps | 47.7 ps |
 | Static IR drop, worst rail | 3% | 1.09% (est.) | 1.32% (est.) | 1.32% (est.) |
 | DRC | no rule beyond a stock block's | 0 in 207 of 1,035 windows | 0 in 189 of 945 windows | 0 in 189 of 945 windows |
@@ -122,7 +127,7 @@ commit, and `runs/runs.rst` lists every run.
 | Ingress and egress rate, judged seed | 1,000 beats per 1,000 cycles | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 (specified bank time) |
 | Rate over seeds 1 to 20 (mixed window, drain) | 1,000 beats per 1,000 cycles | 1,000 at every seed (`make rate-seeds` on `95769f2`, windows 8, 16 and 32) | same RTL | 1,000 at every seed (`make b1-rate-seeds` on `bb1001f`, specified bank time) |
 | Same-bank phase over seeds 1 to 20 | 1,000 beats per 1,000 cycles | open: 999 at seeds 6 and 7, 998 at 19 (`make rate-seeds` on `95769f2`, faster bank model) | same RTL | at MEM_CREDITS 5: 1,000 at every seed; at 4: open, 985 to 991 in and 989 to 994 out, derived (`make b1-rate-seeds` on `bb1001f`) |
-| `ack_margin` (acknowledge 1,176 ps, 2, 3 and 5 ns late) | passes | open: fails at 3 ns | same RTL | passes at all four (`make b1-unit` on `bb1001f`) |
+| `ack_margin` (acknowledge 1,176 ps, 2, 3 and 5 ns late) | passes | open: fails at 3 ns, a listed miss (`make unit` in the CI of `931d0d0`) | same RTL | passes at all four (`make b1-sim` on `bb1001f`) |
 | Descriptor latency | at most 8 cycles | 7 | 7 | 7 |
 | Die area | A0 at most 103,000 um2, B0 and B1 at most 93,100 um2 | 101,630 um2 | 92,402 um2 | 92,402 um2 |
 | Starting utilization | A0 50%, B0 55% | 50.0% | 55.03% (`make b0-checks`) | B0's floorplan |
@@ -133,7 +138,7 @@ commit, and `runs/runs.rst` lists every run.
 | Power on the workload | none set | 118.2 mW (est.) | 119.2 mW (est.) | 119.6 mW (est.) |
 | Coverage | 90% of lines and branches | 99.6% and 99.4% | 99.6% and 99.4% | 99.7% and 99.7% |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 30 of 30, 18 of 20 |
-| Scan shift, xcheck | every chain shifts, no unknown control output | pass, pass | pass, same RTL | pass (8 chains), pass (`make xcheck` on the patched copy) |
+| Scan shift, xcheck | every chain shifts, no unknown control output | pass, pass | pass, same RTL | pass (8 chains), pass (`make xcheck` on the patched copy of `bb1001f`) |
 | CI | passes on a clean clone | passed in 10 minutes on `6fdfc8e` | \- | B1's lock, design, bench and mutant runs in CI, passed in 10 minutes on `931d0d0` |
 
 The placed cell count is far above the planned 50,000, and `doc/plan.rst`
@@ -150,7 +155,8 @@ so no timing across a hierarchy is needed.
   a fresh review checked it for in-order streams (design review B1-1); that
   no schedule that looks ahead could do better is asserted, not proved.
   Taking the write's credit with its first staging pop read 995 and 996 in
-  a scratch build, and 1,000 only against a controller one cycle faster;
+  a scratch build on `bb1001f`, and 1,000 only against a controller one
+  cycle faster (runs y and z of `runs/runs.rst`);
   it is not adopted, since it still misses against the specified latency
   and adds an untimed path of about twelve gates. A0 and B0, on their
   faster bank model, read 999 at seeds 6 and 7 and 998 at 19 (`make
@@ -171,17 +177,19 @@ so no timing across a hierarchy is needed.
 - In B1, 71 clock buffer inputs inside the tree read over 60 ps at TT, at
   worst 135.7 ps on the trunk to the SRAM clock buffers, and 237 nets that
   drive moved or new leaf buffers reach 118.1 ps (`make
-  check-b1-clock-pins`). The limit applies to register, clock gate and SRAM
+  check-b1-clock-pins` in the release run of `5300b96`). The limit applies to register, clock gate and SRAM
   clock pins, which all pass; A0 has 15 such buffer inputs, at worst 98.7 ps.
+  The figure stands in `signoff/pending`.
 - B1's standard-cell area is +1.81% against A0, 30 um2 under the 2% budget
-  (`make check-b1-cell-area`), and its goal of at most 261 cells added is
-  met by 233. A later ECO on B1 has little room.
+  (`make check-b1-cell-area` in the release run of `5300b96`), and its
+  goal of at most 261 cells added is met by 233 (same run). A later ECO on B1 has little room.
 - B1's reroute reads 145 gcell edges over their adjusted capacity in global
-  routing around the rerouted nets, and B0's up to 10 (3 in the run of
+  routing around the rerouted nets (`make b1` on `21f41af`), and B0's up to 10 (3 in the run of
   `3e9ca9b`); the detailed router resolves them with no violation in both
   (`runs/b1.rst`, `runs/b0.rst`).
 - B1's `fabric_clk` minimum period is 1,037.7 ps at SS against B0's 685.3
-  ps, within the 2.0 ns period; the path was not looked into.
+  ps (B1's views of `21f41af`, B0's of `3e9ca9b`), within the 2.0 ns
+  period; the path was not looked into.
 - The scheduler's parity count can reach plus or minus 3 while a reorder
   half's write buffer holds 4 beats; no run has overflowed it, but the
   bound is not proved (design review S2).
