@@ -71,9 +71,14 @@ SCAN_NETLIST = $(or $(CHECK_NETLIST),build/flow/stitch/$(CHECK_TOP).v)
 SCAN_TRACE_TIMEOUT := 600
 SCAN_SHIFT_TIMEOUT := 1800
 
+# The reset synchronizers release asynchronously and are the only flip-flops
+# allowed off the chains
+SCAN_UNSCANNED := u_core_reset.stage* u_fabric_reset.stage*
+
 # $(call trace_chains,FOLDER,NETLIST,EXPECTED_FAILURE)
 trace_chains = $(RUN_CHECK) $(if $(3),--expect-fail "$(3)") $(1)/trace.log "SCAN CHAINS" $(SCAN_TRACE_TIMEOUT) -- \
-  python3 checks/scan_chains.py $(2) --top $(CHECK_TOP) --include $(1)/chains.svh
+  python3 checks/scan_chains.py $(2) --top $(CHECK_TOP) --include $(1)/chains.svh \
+  $(foreach pattern,$(SCAN_UNSCANNED),--unscanned '$(pattern)')
 
 # $(call shift_chains,FOLDER,NETLIST,EXPECTED_FAILURE)
 define shift_chains
@@ -91,14 +96,18 @@ scan-shift: $(CELL_MODELS)
 	@echo "== scan shift of $(SCAN_NETLIST)"
 	@$(call shift_chains,$(CHECKS)/scan,$(SCAN_NETLIST))
 
-# The trace must refuse a cut link, and the shift a flip-flop that does not shift
+# The trace must refuse a cut link and a flip-flop without scan, and the shift
+# a flip-flop that does not shift
 scan-shift-fails: $(CELL_MODELS)
 	@$(call require,SCAN CHAINS,$(SCAN_NETLIST))
-	@rm -rf $(CHECKS)/scan_cut $(CHECKS)/scan_stuck
-	@mkdir -p $(CHECKS)/scan_cut $(CHECKS)/scan_stuck
+	@rm -rf $(CHECKS)/scan_cut $(CHECKS)/scan_plain $(CHECKS)/scan_stuck
+	@mkdir -p $(CHECKS)/scan_cut $(CHECKS)/scan_plain $(CHECKS)/scan_stuck
 	@echo "== scan chains with tests/cases/scan_link_cut.txt, expected to fail"
 	@python3 checks/scan_chains.py $(SCAN_NETLIST) --faults tests/cases/scan_link_cut.txt -o $(CHECKS)/scan_cut/$(CHECK_TOP).v
 	@$(call trace_chains,$(CHECKS)/scan_cut,$(CHECKS)/scan_cut/$(CHECK_TOP).v,breaks after)
+	@echo "== scan chains with tests/cases/scan_flop_unscanned.txt, expected to fail"
+	@python3 checks/scan_chains.py $(SCAN_NETLIST) --faults tests/cases/scan_flop_unscanned.txt -o $(CHECKS)/scan_plain/$(CHECK_TOP).v
+	@$(call trace_chains,$(CHECKS)/scan_plain,$(CHECKS)/scan_plain/$(CHECK_TOP).v,flip-flops without scan outside the allowed)
 	@echo "== scan shift with tests/cases/scan_enable_stuck.txt, expected to fail"
 	@python3 checks/scan_chains.py $(SCAN_NETLIST) --faults tests/cases/scan_enable_stuck.txt -o $(CHECKS)/scan_stuck/$(CHECK_TOP).v
 	@$(call trace_chains,$(CHECKS)/scan_stuck,$(CHECKS)/scan_stuck/$(CHECK_TOP).v)

@@ -2,6 +2,7 @@
 """Scan chains of a stitched netlist."""
 
 import argparse
+import fnmatch
 import pathlib
 import re
 import sys
@@ -137,9 +138,15 @@ def trace(netlist):
     loose = [name for name, (master, _pins) in netlist.cells.items() if scan_flop(master) and name not in owner]
     if loose:
         raise NetlistError(f"{len(loose)} scan flip-flops are on no chain, such as {', '.join(loose[:3])}")
+    return chains
+
+
+def plain_flops(netlist, unscanned):
+    """Flip-flops without scan, and those of them that no allowed pattern names."""
     plain = sorted(name for name, (master, _pins) in netlist.cells.items()
                    if re.match(r"(DFF|ASYNC_DFF|DHL|DLL)", master))
-    return chains, plain
+    stray = [name for name in plain if not any(fnmatch.fnmatchcase(name, pattern) for pattern in unscanned)]
+    return plain, stray
 
 
 def write_include(chains, path):
@@ -167,6 +174,15 @@ def inject(netlist_path, faults_path, output_path):
         if len(words) != 3:
             sys.exit(f"scan_chains: {faults_path}:{number}: expected CELL PIN NET, got: {line}")
         cell, pin, net = words
+        # Swap the master of a cell on a line whose pin is "master"
+        if pin == "master":
+            header = re.search(rf"^(\s*)\w+(\s+\\?{re.escape(cell)}\s*\()", text, re.M)
+            if not header:
+                sys.exit(f"scan_chains: {faults_path}:{number}: no cell {cell} in {netlist_path}")
+            text = text[:header.start()] + header.group(1) + net + header.group(2) + text[header.end():]
+            print(f"scan_chains: {cell} is now a {net}")
+            count += 1
+            continue
         header = re.search(rf"^\s*\w+\s+\\?{re.escape(cell)}\s*\(", text, re.M)
         if not header:
             sys.exit(f"scan_chains: {faults_path}:{number}: no cell {cell} in {netlist_path}")
@@ -189,6 +205,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--top", default="tomatillo_bm")
     parser.add_argument("--include", help="chain table for the testbench")
+    parser.add_argument("--unscanned", action="append", default=[], metavar="PATTERN",
+                        help="flip-flops allowed without scan, as a name pattern")
     parser.add_argument("--faults", help="write a copy with these faults instead of tracing")
     parser.add_argument("-o", "--output", help="the faulty copy")
     args = parser.parse_args()
@@ -205,7 +223,13 @@ def main():
     try:
         netlist = Netlist(args.netlist, args.top)
         print(f"scan_chains: {len(netlist.cells)} cells read in {time.time() - start:.1f} s, tracing")
-        chains, plain = trace(netlist)
+        plain, stray = plain_flops(netlist, args.unscanned)
+        print(f"scan_chains: {len(plain)} flip-flops without scan: {', '.join(plain) if plain else 'none'}")
+        if stray:
+            print(f"scan_chains: {len(stray)} flip-flops without scan outside the allowed "
+                  f"{', '.join(args.unscanned) or 'none'}: {', '.join(stray[:10])}")
+            sys.exit("SCAN CHAINS FAIL")
+        chains = trace(netlist)
     except (NetlistError, OSError) as error:
         print(f"scan_chains: {error}")
         sys.exit("SCAN CHAINS FAIL")
@@ -218,8 +242,7 @@ def main():
         print(f"scan_chains: {chain['index']:>5} {chain['clock'] or '-':<11} {len(chain['flops']):>7} "
               f"{polarity:<9} {first}")
     total = sum(len(chain["flops"]) for chain in chains)
-    print(f"scan_chains: {total} scan flip-flops on {len(chains)} chains, "
-          f"{len(plain)} flip-flops without scan: {', '.join(plain) if plain else 'none'}")
+    print(f"scan_chains: {total} scan flip-flops on {len(chains)} chains")
 
     # The testbench drives core_clk and fabric_clk only
     unknown = [chain["index"] for chain in chains if chain["clock"] not in CLOCKS]
