@@ -30,6 +30,8 @@ module bm_reorder_half (
   logic [3:0]        buffer_take;
   logic [3:0]        select_entry;
   logic [3:0]        buffer_load;
+  logic [3:0]        buffer_valid_next;
+  logic              buffer_room;
   logic              buffer_any;
   logic              buffer_push;
 
@@ -84,12 +86,14 @@ module bm_reorder_half (
   end
 
   // Buffer an incoming beat that is not written this cycle
-  // It takes the lowest entry that is free or written this cycle. The
-  // scheduler's parity count keeps at most four beats waiting.
+  // It takes the lowest entry that is free or written this cycle.
   assign buffer_push = beat_valid & ~write_beat;
 
   assign buffer_free = ~buffer_valid | buffer_take;
   assign buffer_load = buffer_free & (~buffer_free + 4'd1);
+
+  assign buffer_valid_next = (buffer_valid & ~buffer_take) | ({4{buffer_push}} & buffer_load);
+  assign buffer_room       = (buffer_valid_next != 4'b1111);
 
   // Drive the SRAM
   assign sram_ce    = read | write_pending;
@@ -124,7 +128,7 @@ module bm_reorder_half (
     if (rst)
       buffer_valid <= 4'd0;
     else
-      buffer_valid <= (buffer_valid & ~buffer_take) | ({4{buffer_push}} & buffer_load);
+      buffer_valid <= buffer_valid_next;
   end
 
   // Mark slots written and read
@@ -150,11 +154,14 @@ module bm_reorder_half (
   // Look up the next slot, including this cycle's write
   // A read moves the pointer, so the flag is cleared for one cycle. Egress
   // reads the other half in that cycle, so no read is lost.
+  // The flag is also held low while all four buffer entries are taken. A
+  // read would block the write, and a beat arriving beside it would find no
+  // entry, because the memory's returns cannot be held back.
   always_ff @(posedge clk) begin
     if (rst)
       ready <= 1'b0;
     else
-      ready <= ~read & (filled[read_pointer] | wanted);
+      ready <= ~read & buffer_room & (filled[read_pointer] | wanted);
   end
 
 endmodule
