@@ -214,14 +214,15 @@ module bm_alloc_pool #(
   assign target      = (state_of[next] == EMPTY) ? next : last;
   assign load_target = (state_of[next] == FETCHING) ? next : last;
 
-  // A third slot takes a listed block only once the count could not cover a
-  // packet, so that listed blocks otherwise stay in the list and gather frees
+  // A third slot asks for a block only once the count could not cover a
+  // packet, so that listed blocks otherwise stay in the list and gather frees.
+  // Every slot that asks takes a free block when the list cannot serve it.
   logic [7:0] count;
   logic       count_short;
 
   assign count_short  = count <= 8'd2;
-  assign need_search  = state_of[next] == EMPTY;
   assign need_pop     = state_of[next] == EMPTY || (state_of[last] == EMPTY && (SLOTS == 2 || count_short));
+  assign need_search  = need_pop;
   assign slots_active = state_of[current] == ACTIVE && state_of[next] == ACTIVE;
 
   // Slot states

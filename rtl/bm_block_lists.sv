@@ -6,7 +6,7 @@ module bm_block_lists (
   input  logic              scan_en,
   output logic              sweep_done,
 
-  // Blocks for empty slots: from the list or, for a next slot, from the free blocks
+  // Blocks for empty slots: from the list, or from the free blocks
   input  logic [3:0]        need_pop,
   input  logic [3:0]        need_search,
   output logic [3:0]        claim_fetch,
@@ -196,7 +196,7 @@ module bm_block_lists (
   assign pop_live = step == IDLE && pop_ready && need_pop[pop_pool] && list_valid[pop_pool] && !pop_held[pop_pool];
   assign pop_busy = pop_live && check_busy;
 
-  // Searches for next slots, lowest pool first
+  // Searches for slots that the list cannot serve, lowest pool first
   logic [3:0] search_wanted;
   logic       search_found;
   logic [1:0] search_first;
@@ -215,7 +215,7 @@ module bm_block_lists (
   );
 
   // Refills come before crossings. A pop whose head still has frees in flight
-  // is held back for one job, and a next slot then takes a free block instead.
+  // is held back for one job, and the slot then takes a free block instead.
   logic start_pop;
   logic start_fallback;
   logic start_search;

@@ -1149,6 +1149,8 @@ module bm_allocator_tb;
     for (int offset = 0; offset <= 3; offset++) begin
       int          refused;
       int          waited;
+      int          current_free;
+      int          next_free;
       logic [17:0] first;
       logic [17:0] second;
 
@@ -1162,9 +1164,11 @@ module bm_allocator_tb;
       idle(60);
       allocate(3, 8);
       idle(30);
-      if (!pool_free_two[3] || dut.g_pool[3].u_pool.count != 8'd2) begin
-        fail($sformatf("offset %0d: pool 3 count is %0d before the double, expected 2", offset,
-                       dut.g_pool[3].u_pool.count));
+      current_free = $countones(~dut.g_pool[3].u_pool.bitmap[dut.g_pool[3].u_pool.current]);
+      next_free    = $countones(~dut.g_pool[3].u_pool.bitmap[dut.g_pool[3].u_pool.next]);
+      if (!pool_free_two[3] || current_free != 1 || next_free != 1) begin
+        fail($sformatf("offset %0d: pool 3's current and next blocks hold %0d and %0d free segments before the double, expected 1 each",
+                       offset, current_free, next_free));
       end
 
       // The double, and a free into the first listed block offset cycles later
