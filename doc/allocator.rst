@@ -3,8 +3,8 @@ Allocator
 
 Each pool owns two slots, and pool 3 owns three. A slot holds one block with
 its bitmap in flip-flops (64, 32, 8 or 4 bits for pools 0 to 3). One slot is
-current and another is next. Pool 3's third slot holds a listed block ready
-for the change after next. A set bit is a segment in use, and a bitmap reads
+current and another is next. Pool 3's third slot holds a block ready for
+the change after next. A set bit is a segment in use, and a bitmap reads
 as full after reset.
 
 The pool's count of unreserved segments is the free bits of its active slots
@@ -125,8 +125,7 @@ both neighbours.
 The head is popped only while no free to it is at F1, in the merge queue,
 in P1 to P4 or in the move queue, so its lane holds every earlier free and
 no crossing of it can reach the move queue after the pop. While frees to the
-head are still in flight, a next slot takes a free block instead, and pool
-3's third slot waits.
+head are still in flight, the slot takes a free block instead.
 
 Refills
 -------
@@ -135,9 +134,10 @@ The block engine does one job at a time, and the cycles in the lifecycle
 table are its own. Refills come before crossings. A pop is chosen a cycle
 ahead, lowest pool first, so that its head is checked for frees in flight in
 the cycle that claims it. Searches come after pops, lowest pool first, and
-crossings after both. Pool 3's third slot asks for a listed block only while
-the pool's count is 2 or less, so that listed blocks otherwise stay in the
-list and gather frees.
+crossings after both. A slot that asks takes the list head, or a free block
+when the list is empty or its head is held back. Pool 3's third slot asks
+only while the pool's count is 2 or less, so that listed blocks otherwise
+stay in the list and gather frees.
 
 A pool needs its refills fastest when its packets arrive at one beat a cycle
 and its listed blocks hold exactly ``REUSE_THRESHOLD`` free segments. Fresh
@@ -161,32 +161,45 @@ Pool   Segments after r    Fastest packets for the pool        Needed by Largest
 
 With two slots, pool 3 would need the refill by ``r + 11``, when a packet of
 two 1,024-byte segments follows one of 11 beats. The write-back, the pop and
-the fetch cannot be done in that time, so pool 3 keeps a third slot.
+the fetch cannot be done in that time, so pool 3 keeps a third slot, and the
+third slot must hold a block whenever the current one fills. It therefore
+takes a free block on the same terms as the next slot.
 
-``D`` is 1 with the engine idle. A job that starts in the cycle in which the
-slot asks holds the refill for at most 6 cycles (an unlink from the middle of
-a list, the longest job), and a fetch that meets writes to its bitmap macro
-is issued up to 2 cycles late. Crossings and frees therefore delay a refill by
-at most 8 cycles, within every pool's largest ``D``. A busy head costs a next
-slot 2 more cycles for the search that replaces the pop. Each pop of a lower
-pool that waits at the same time adds 2 cycles, or 4 if its own fetch meets
-writes:
+A free block needs no fetch. The search is claimed 4 cycles after it starts,
+and admission sees all of the block's segments 2 cycles after the claim, so
+a search counts 1 cycle more than a pop in ``D``, and a search that replaces
+a busy head's pop 2 cycles more.
 
-====== ========================= ================================= ==========
-Pool   D, crossings and frees    D, with every lower pool waiting  Largest D
-====== ========================= ================================= ==========
-0      8                         8                                 10
-1      8                         10 to 12                          9
-2      8                         12 to 16                          17
-3      8                         14 to 20                          15
-====== ========================= ================================= ==========
+``D`` is 1 for a pop and 2 for a search with the engine idle. A job that
+starts in the cycle in which the slot asks holds the refill for at most 6
+cycles (an unlink from the middle of a list, the longest job), and a fetch
+that meets writes to its bitmap macro is issued up to 2 cycles late.
+Crossings and frees therefore delay a refill by at most 8 cycles, within
+every pool's largest ``D``. Each pop of a lower pool that waits at the same
+time adds 2 cycles, or 4 if its own fetch meets writes, and each search of a
+lower pool adds 6, because the engine skips the cycle after a claim while
+its summary of free words settles:
+
+====== ======================= =============================== =============================== ==========
+Pool   D, crossings and frees  D, every lower pool popping     D, every lower pool searching   Largest D
+====== ======================= =============================== =============================== ==========
+0      8 (pop), 8 (search)     8                               8                               10
+1      8, 8                    10 to 12                        14                              9
+2      8, 8                    12 to 16                        20                              17
+3      8, 8                    14 to 20                        26                              15
+====== ======================= =============================== =============================== ==========
 
 Pools 1 and 3 can miss the bound by up to 3 and 5 cycles when lower pools
-change block within a few cycles of them, during the longest job, with
-fetches that meet writes. The allocator unit testbench's ``refill_bound``
-test builds that case with packets at one beat a cycle in 1,400
-arrangements, and measures a largest ``D`` of 9 for both pools, with no
-reservation refused and no allocation late (``make unit`` on ``d1891a7``).
+pop within a few cycles of them, during the longest job, with fetches that
+meet writes. When the lower pools search instead, pools 1, 2 and 3 can miss
+it by up to 5, 3 and 11 cycles. Searches happen only when a list is empty
+or its head is held back, and the block that a search brings holds four
+times the listed segments, so only a slot whose neighbours were popped from
+the list just before it emptied runs on the listed bound. The allocator unit
+testbench's ``refill_bound`` test builds the popping case with packets at
+one beat a cycle in 1,400 arrangements, and measures a largest ``D`` of 9
+for both pools, with no reservation refused and no allocation late (``make
+unit`` on ``554380b``). The searching case is not built by a test.
 
 Rates
 -----

@@ -733,13 +733,24 @@ Signal               Dir   Meaning
 
 The reorder buffer keeps at least 128 packet records. Each half takes one
 access a cycle, a write of a returned beat or a read for egress, and has a
-write buffer of 4 beats for returned beats that meet a read. The scheduler
-keeps the write buffers from overflowing: it counts the odd-length bursts it
-has issued, plus one for each that starts on an even slot and minus one for
-each that starts on an odd slot, and it issues any window entry but the
-oldest only while the count stays within plus or minus 2. Issued in dequeue
-order, the slots are contiguous and the count never leaves plus or minus 1.
-An egress read of a slot waits until that slot's beat is in the SRAM.
+write buffer of 4 beats for returned beats that meet a read. A half holds
+its ``ready`` low while all four entries will be taken in the next cycle,
+so egress does not read it then and its pending write gets the SRAM port.
+No beat can be lost, because a half takes at most one returned beat a cycle
+and finds a free entry for it in every cycle: with a read, ``ready`` has
+shown that at most three entries are taken, and without one, the cycle's
+write frees an entry or writes the beat itself. This holds for every return
+order, since bursts of different banks may come back in any order and
+``mem_rdata`` is never held back. Egress then waits in slot order until the
+half has written enough of its backlog.
+
+The scheduler keeps runs of one parity short, so that egress keeps full rate
+with bursts in command order. It counts the odd-length bursts it has issued,
+plus one for each that starts on an even slot and minus one for each that
+starts on an odd slot, and it issues any window entry but the oldest only
+while the count stays within plus or minus 2. Issued in dequeue order, the
+slots are contiguous and the count never leaves plus or minus 1. An egress
+read of a slot waits until that slot's beat is in the SRAM.
 
 Reads leave the window out of order only in short bursts. At full rate the
 return stream and egress both carry one beat a cycle, and the memory returns
@@ -765,10 +776,10 @@ Issued in slot order, bursts tile the slots, so the parity count moves by
 one and back. Because the oldest entry is exempt from the parity bound, a
 wait of the oldest can still take the count to plus or minus 3: two
 one-beat bursts pass it at plus 1 and plus 2, and the oldest then issues at
-plus 3. This was possible before the limit too. A write buffer that
-overflowed would lose a returned beat, which the testbench's scoreboard
-reports, and no run has shown one, but the bound of 3 against the buffer's
-4 entries has not been proved.
+plus 3. The reorder unit testbench builds that case in both egress phases,
+and the write buffers hold at most 3 beats in it (``make unit`` on
+``554380b``).
+
 Each half writes the beat of the slot at its read pointer first, whether the
 beat arrives in that cycle or waits in the write buffer, and otherwise the
 lowest buffered entry, then the arriving beat. A beat that reaches its half
