@@ -68,6 +68,7 @@ module bm_reorder_tb;
     logic [8:0]  tag;
     logic [5:0]  first;
     logic [5:0]  beats;
+    logic [3:0]  bank;
     logic [31:0] start;
   } burst_t;
 
@@ -95,6 +96,9 @@ module bm_reorder_tb;
   int  reset_at;
   int  cycle_limit;
   bit  count_bubbles;
+  bit  bank_returns;
+  bit  internals;
+  int  stop_limit;
 
   // Model state
   int          cycle;
@@ -119,6 +123,7 @@ module bm_reorder_tb;
   logic [584:0] held_beat;
   int          bubbles;
   bit          egress_started;
+  int          last_out_cycle;
   int          buffer_peak [2];
   bit          info_low_seen;
   bit          slots_refused;
@@ -194,6 +199,7 @@ module bm_reorder_tb;
     tx_expected     = 1'b0;
     held_valid      = 1'b0;
     egress_started  = 1'b0;
+    last_out_cycle  = cycle;
   endtask
 
   // Make the next packet, its length consistent with its beats
@@ -300,21 +306,51 @@ module bm_reorder_tb;
     pending.delete(pick);
     parity_count += parity_step(entry);
     latency = $urandom_range(latency_max, latency_min);
-    entry.start = (cycle + latency > last_return_end) ? cycle + latency : last_return_end;
-    last_return_end = entry.start + int'(entry.beats);
+    if (bank_returns) begin
+      entry.bank  = 4'($urandom);
+      entry.start = cycle + latency;
+    end else begin
+      entry.start = (cycle + latency > last_return_end) ? cycle + latency : last_return_end;
+      last_return_end = entry.start + int'(entry.beats);
+    end
     issued.push_back(entry);
   endtask
 
-  // Return bursts in issue order, never interleaved
+  // Pick a ready burst among each bank's oldest, at random
+  function automatic int ready_burst();
+    bit seen [16];
+    int ready [$];
+    foreach (issued[index]) begin
+      if (seen[issued[index].bank])
+        continue;
+      seen[issued[index].bank] = 1'b1;
+      if (issued[index].start <= cycle)
+        ready.push_back(index);
+    end
+    if (ready.size() == 0)
+      return -1;
+    return ready[$urandom_range(ready.size() - 1, 0)];
+  endfunction
+
+  // Return bursts in issue order, or in each bank's order with bank_returns,
+  // never interleaved
   task automatic drive_memory();
+    int pick;
     mem_rvalid = 1'b0;
     mem_rlast  = 1'bx;
     mem_rtag   = 'x;
     mem_rdata  = 'x;
-    if (!burst_active && issued.size() != 0 && issued[0].start <= cycle) begin
-      burst = issued.pop_front();
-      burst_beat = 0;
-      burst_active = 1'b1;
+    if (!burst_active && issued.size() != 0) begin
+      if (bank_returns)
+        pick = ready_burst();
+      else
+        pick = (issued[0].start <= cycle) ? 0 : -1;
+      if (pick >= 0) begin
+        burst = issued[pick];
+        issued.delete(pick);
+        burst_beat = 0;
+        burst_active = 1'b1;
+      end
     end
     if (!burst_active)
       return;
@@ -338,12 +374,14 @@ module bm_reorder_tb;
 
   // Check registered outputs against the models
   task automatic check_state();
-    check(rob_free == 10'(model_free), $sformatf("rob_free %0d, expected %0d", rob_free, model_free));
     check(rob_tail == model_tail, $sformatf("rob_tail %0d, expected %0d", rob_tail, model_tail));
-    if (!rob_info_ok)
-      check(records_open >= 128, $sformatf("rob_info_ok low with %0d records", records_open));
-    else
-      check(records_open < 130, $sformatf("rob_info_ok high with %0d records", records_open));
+    if (internals) begin
+      check(rob_free == 10'(model_free), $sformatf("rob_free %0d, expected %0d", rob_free, model_free));
+      if (!rob_info_ok)
+        check(records_open >= 128, $sformatf("rob_info_ok low with %0d records", records_open));
+      else
+        check(records_open < 130, $sformatf("rob_info_ok high with %0d records", records_open));
+    end
     check(ev_tx_packet == tx_expected, "ev_tx_packet does not follow the last beat");
     if (held_valid) begin
       check(out_tvalid == 1'b1, "out_tvalid fell before the beat was taken");
@@ -385,6 +423,7 @@ module bm_reorder_tb;
     if (!(out_tvalid && out_tready))
       return;
     egress_started = 1'b1;
+    last_out_cycle = cycle;
     if (expected.size() == 0) begin
       fail("beat with no packet expected");
       return;
@@ -454,7 +493,8 @@ module bm_reorder_tb;
     end
     forever begin
       check_state();
-      watch_internals();
+      if (internals)
+        watch_internals();
       drive_ready();
       check_egress();
       if (first_beat_cycle < 0 && egress_started)
@@ -476,6 +516,12 @@ module bm_reorder_tb;
       end
       if (packets_sent >= packets_total && expected.size() == 0 && issued.size() == 0 && !burst_active)
         break;
+      if (stop_limit != 0 && expected.size() != 0 && pending.size() == 0 && issued.size() == 0 && !burst_active
+          && cycle - last_out_cycle > stop_limit) begin
+        fail($sformatf("test %s: egress stopped for good, %0d of %0d packets out, no beat for %0d cycles with every beat returned",
+                       name, packets_sent - expected.size(), packets_sent, stop_limit));
+        break;
+      end
       if (cycle - test_start > cycle_limit) begin
         fail($sformatf("test %s timed out with %0d packets still expected", name, expected.size()));
         break;
@@ -492,16 +538,21 @@ module bm_reorder_tb;
       @(negedge clk);
       cycle++;
       check_state();
-      watch_internals();
+      if (internals)
+        watch_internals();
       check_egress();
     end
     check(rob_free == 10'd512, $sformatf("rob_free %0d after the test", rob_free));
     check(out_tvalid == 1'b0, "beat left over after the test");
-    check(dut.u_half_even.buffer_valid == 4'd0 && dut.u_half_odd.buffer_valid == 4'd0, "write buffer left full");
+    if (internals)
+      check(dut.u_half_even.buffer_valid == 4'd0 && dut.u_half_odd.buffer_valid == 4'd0, "write buffer left full");
     if (count_bubbles)
       check(bubbles == 0, $sformatf("%0d egress bubbles with out_tready high", bubbles));
-    $display("test %s: %0d beats in %0d cycles from the first beat, %0d collisions, write buffer peak %0d even %0d odd",
-             name, beats_out - start_beats, cycle - first_beat_cycle, collisions, buffer_peak[0], buffer_peak[1]);
+    if (internals)
+      $display("test %s: %0d beats in %0d cycles from the first beat, %0d collisions, write buffer peak %0d even %0d odd",
+               name, beats_out - start_beats, cycle - first_beat_cycle, collisions, buffer_peak[0], buffer_peak[1]);
+    else
+      $display("test %s: %0d beats in %0d cycles from the first beat", name, beats_out - start_beats, cycle - first_beat_cycle);
   endtask
 
   // Return one-beat packets just in time for their egress turns, with the
@@ -642,6 +693,109 @@ module bm_reorder_tb;
     $display("test %s: %0d beats, %0d cycles of least margin after the backlog", name, beats_out - start_beats, margin_min);
   endtask
 
+  // Return one-beat packets as a controller with a queue per bank may: a run
+  // of one slot parity, then the other parity while egress reads both halves
+  // in turn, then the rest. Slot s is on bank s mod 4, and every bank returns
+  // its slots in command order.
+  task automatic run_parity_run(string name, int first);
+    localparam int SLOTS = 120;
+    localparam int RUN_END = 50;
+    localparam int RETURN_AT = 140;
+    localparam int STOP = 2000;
+
+    int order[$];
+    int serial_of[SLOTS];
+    int bank_last[4];
+    int start_beats;
+    int first_out;
+    int gap;
+    int gap_most;
+    int now;
+    int slot;
+
+    $display("test %s: slots of parity %0d up to %0d, then the other parity, with egress running", name, first, RUN_END);
+    test_start = cycle;
+    start_beats = beats_out;
+    packets_sent = 0;
+    packets_total = SLOTS;
+    apply_reset(3);
+    for (int index = 0; index < SLOTS; index++)
+      sizes.push_back(1);
+
+    // Order the returns and check each bank's order
+    for (int index = first; index < RUN_END; index += 2)
+      order.push_back(index);
+    for (int index = 1 - first; index < SLOTS; index += 2)
+      order.push_back(index);
+    for (int index = RUN_END + first; index < SLOTS; index += 2)
+      order.push_back(index);
+    check(order.size() == SLOTS, $sformatf("%0d slots in the return order", order.size()));
+    foreach (bank_last[bank])
+      bank_last[bank] = -1;
+    foreach (order[index]) begin
+      check(order[index] > bank_last[order[index] % 4], $sformatf("slot %0d returned out of its bank's order", order[index]));
+      bank_last[order[index] % 4] = order[index];
+    end
+
+    first_out = -1;
+    gap = 0;
+    gap_most = 0;
+    forever begin
+      now = cycle - test_start;
+      check_state();
+      out_tready = 1'b1;
+      check_egress();
+      if (beats_out > start_beats) begin
+        if (first_out < 0)
+          first_out = now;
+        gap = (cycle == last_out_cycle) ? 0 : gap + 1;
+        gap_most = (gap > gap_most) ? gap : gap_most;
+      end
+
+      // Reserve one slot a cycle
+      drive_dequeue();
+      if (rob_reserve)
+        serial_of[pending[$].tag] = int'(pending[$].serial);
+      pending.delete();
+
+      // Return one beat a cycle
+      mem_rvalid = 1'b0;
+      mem_rlast  = 1'bx;
+      mem_rtag   = 'x;
+      mem_rdata  = 'x;
+      if (now >= RETURN_AT && now < RETURN_AT + SLOTS) begin
+        slot = order[now - RETURN_AT];
+        mem_rvalid = 1'b1;
+        mem_rlast  = 1'b1;
+        mem_rtag   = 9'(slot);
+        mem_rdata  = beat_data(serial_of[slot], 0);
+      end
+
+      if (now > RETURN_AT && expected.size() == 0)
+        break;
+      if (now >= RETURN_AT + SLOTS && cycle - last_out_cycle > STOP) begin
+        fail($sformatf("test %s: egress stopped for good, %0d of %0d packets out, no beat for %0d cycles with every beat returned",
+                       name, SLOTS - expected.size(), SLOTS, STOP));
+        break;
+      end
+      @(negedge clk);
+      cycle++;
+    end
+
+    // Check that every slot is free again
+    mem_rvalid = 1'b0;
+    repeat (4) begin
+      @(negedge clk);
+      cycle++;
+      check_state();
+      check_egress();
+    end
+    check(rob_free == 10'd512, $sformatf("rob_free %0d after the test", rob_free));
+    check(out_tvalid == 1'b0, "beat left over after the test");
+    $display("test %s: %0d of %0d beats out, egress from cycle %0d to %0d after the first return, longest gap %0d cycles",
+             name, beats_out - start_beats, SLOTS, first_out - RETURN_AT, last_out_cycle - test_start - RETURN_AT, gap_most);
+  endtask
+
   // Defaults for a test: full rate, in order
   task automatic set_defaults();
     beats_min = 1;
@@ -658,12 +812,23 @@ module bm_reorder_tb;
     reset_at = 0;
     cycle_limit = 40000;
     count_bubbles = 1'b0;
+    bank_returns = 1'b0;
+    internals = 1'b1;
+    stop_limit = 0;
   endtask
 
   function automatic bit selected(string name);
     string chosen;
     if (!$value$plusargs("test=%s", chosen))
       return 1'b1;
+    return chosen == name;
+  endfunction
+
+  // Run a test that is left out of the full run, by name
+  function automatic bit named(string name);
+    string chosen;
+    if (!$value$plusargs("test=%s", chosen))
+      return 1'b0;
     return chosen == name;
   endfunction
 
@@ -807,6 +972,34 @@ module bm_reorder_tb;
       ready_percent = 70;
       reset_at = 700;
       run_test("reset");
+    end
+
+    // Returns out of command order across banks. These run only by name,
+    // each as its own run.
+    if (named("parity_run")) begin
+      for (int first = 0; first < 2; first++) begin
+        string parity;
+        parity = (first == 0) ? "even" : "odd";
+        set_defaults();
+        internals = 1'b0;
+        run_parity_run({"parity_run_", parity, "_first"}, first);
+      end
+    end
+
+    // Packets of 1 to 8 beats, bursts returned in each bank's order but in
+    // random order across banks, at latencies of 1 to 100 cycles
+    if (named("bank_order")) begin
+      set_defaults();
+      internals = 1'b0;
+      bank_returns = 1'b1;
+      packets_total = 3000;
+      beats_max = 8;
+      window = 8;
+      latency_min = 1;
+      latency_max = 100;
+      stop_limit = 2000;
+      cycle_limit = 100000;
+      run_test("bank_order");
     end
 
     // Wait a cycle, so that the simulator shows the final counts

@@ -50,12 +50,17 @@ $(foreach window,$(UNIT_WINDOWS),\
   $(eval UNIT_BUILD_OPTIONS_bm_bank_scheduler_window$(window) := -GWINDOW=$(window)))
 
 # Runs as BUILD, BUILD:NAME or BUILD:NAME:PLUSARGS, with commas between
-# plusargs. The register runs cover the crossing at the constraints' bound
-# of one core period, an acknowledge beyond it and other clock ratios.
+# plusargs. The reorder runs by name return bursts out of command order
+# across banks. The register runs cover the crossing at the constraints'
+# bound of one core period, an acknowledge beyond it and other clock ratios.
 UNIT_RUNS := bm_segmenter_tb bm_bank_mapper_tb bm_ingress_tb bm_staging_tb bm_queue_acct_tb \
   bm_desc_out_tb bm_front_tb bm_allocator_tb bm_bank_credit_tb \
   $(addprefix bm_bank_scheduler_window,$(UNIT_WINDOWS)) \
   bm_write_lane_tb bm_read_fifo_tb bm_dequeue_tb bm_reorder_tb bm_backend_tb \
+  bm_reorder_tb:parity_run:+test=parity_run \
+  bm_reorder_tb:bank_order_seed1:+test=bank_order,+seed=1 \
+  bm_reorder_tb:bank_order_seed2:+test=bank_order,+seed=2 \
+  bm_reorder_tb:bank_order_seed3:+test=bank_order,+seed=3 \
   bm_core_regs_tb:seed1:+seed=1 \
   bm_core_regs_tb:seed2:+seed=2 \
   bm_ahb_slave_tb:nominal:+seed=1 \
