@@ -1682,11 +1682,216 @@ module bm_allocator_tb;
     report("refill_bound", errors_before);
   endtask
 
+  // Block in a pool's current slot
+  function automatic int current_block(input int pool);
+    case (pool)
+      0:       return int'(dut.g_pool[0].u_pool.block[dut.g_pool[0].u_pool.current]);
+      1:       return int'(dut.g_pool[1].u_pool.block[dut.g_pool[1].u_pool.current]);
+      2:       return int'(dut.g_pool[2].u_pool.block[dut.g_pool[2].u_pool.current]);
+      default: return int'(dut.g_pool[3].u_pool.block[dut.g_pool[3].u_pool.current]);
+    endcase
+  endfunction
+
+  // Units of the buffer that no live segment holds
+  function automatic int units_free();
+    int units;
+    units = SEGMENTS_TOTAL;
+    foreach (live_pool[position]) begin
+      units -= 64 / width_of(live_pool[position]);
+    end
+    return units;
+  endfunction
+
+  // Each pool in turn runs on an empty list: its last listed block has been
+  // popped, and its current block, also a listed one, fills under the pool's
+  // fastest packets at one beat a cycle. Lower pools change block just before
+  // it, so that pool 1's pop and pool 0's free block search hold the block
+  // engine. With nearly the whole buffer free, admission may refuse none of
+  // the target's packets.
+  task automatic test_empty_list();
+    int threshold [4] = '{16, 8, 2, 1};
+    int errors_before;
+
+    errors_before = errors;
+    $display("TEST empty_list: each pool on an empty list while its current block fills, beside lower pool refills");
+    for (int target = 3; target >= 0; target--) begin
+      int    refused_total;
+      int    offered_total;
+      int    units_least;
+      string first_refusal;
+      string refusing;
+
+      refused_total = 0;
+      refusing      = "";
+      offered_total = 0;
+      units_least   = SEGMENTS_TOTAL;
+      first_refusal = "";
+      for (int arrangement = 0; arrangement < 8; arrangement++) begin
+        int          width;
+        int          listed_a;
+        int          listed_b;
+        int          guard;
+        int          refused;
+        int          lower_refused;
+        int          lower_beats;
+        int          lower_at;
+        int          busy_until;
+        int          packet;
+        int          pattern_beats [$];
+        bit          pattern_two [$];
+
+        reset_dut();
+        while (!init_done) begin
+          step();
+        end
+        width = width_of(target);
+
+        // Fill four blocks of the target pool and list two of them with
+        // exactly REUSE_THRESHOLD free segments
+        allocate(target, 4 * width);
+        listed_a = int'(log_segment[target][0][17:6]);
+        listed_b = int'(log_segment[target][width][17:6]);
+        for (int index = 0; index < threshold[target]; index++) begin
+          queue_free_of(log_segment[target][index], target);
+          queue_free_of(log_segment[target][width + index], target);
+        end
+
+        // Give pool 1 a listed block, so that its next refill is a pop
+        if (target > 1) begin
+          allocate(1, 3 * 32);
+          for (int index = 0; index < 8; index++) begin
+            queue_free_of(log_segment[1][index], 1);
+          end
+        end
+        while (free_queue.size() > 0) begin
+          step();
+        end
+        idle(100);
+
+        // Run the target down to its listed blocks until the list is empty
+        guard = 0;
+        while ((dut.u_block_lists.list_valid[target] || !(current_block(target) inside {listed_a, listed_b}))
+               && guard < 400) begin
+          allocate(target, 1);
+          idle(12);
+          guard++;
+        end
+        while (current_free(target) > 1 && guard < 400) begin
+          allocate(target, 1);
+          guard++;
+        end
+
+        // Leave each lower pool one segment in its current block
+        for (int pool = 0; pool < target; pool++) begin
+          while (current_free(pool) > 1 && guard < 400) begin
+            allocate(pool, 1);
+            guard++;
+          end
+        end
+        idle(20);
+        if (dut.u_block_lists.list_valid[target] || current_free(target) != 1) begin
+          fail($sformatf("empty_list pool %0d: setup left the list %s and %0d free in the current block",
+                         target, dut.u_block_lists.list_valid[target] ? "full" : "empty", current_free(target)));
+        end
+        if (target > 1 && !dut.u_block_lists.list_valid[1]) begin
+          fail($sformatf("empty_list pool %0d: setup left pool 1 without a listed block", target));
+        end
+        if (target > 0 && (dut.u_block_lists.list_valid[0] || current_free(0) != 1)) begin
+          fail($sformatf("empty_list pool %0d: setup left pool 0 with a listed block or %0d free", target,
+                         current_free(0)));
+        end
+
+        // Fastest packets of the target pool, from the plan's refill table
+        case (target)
+          0: begin
+            pattern_beats = '{1};     pattern_two = '{1'b0};
+          end
+          1: begin
+            pattern_beats = '{2};     pattern_two = '{1'b0};
+          end
+          2: begin
+            pattern_beats = '{8};     pattern_two = '{1'b0};
+          end
+          default: begin
+            pattern_beats = '{11, 25}; pattern_two = '{1'b0, 1'b1};
+          end
+        endcase
+
+        // Lower burst: a packet of pools 1 and 0, or of pool 0 alone below
+        // pool 2, ending arrangement - 1 cycles before the target's first
+        // packet. Arrangement 0 has none.
+        lower_beats = (target > 1) ? 3 : 1;
+        lower_at    = (arrangement == 0 || target == 0) ? -100 : -lower_beats - (arrangement - 1);
+
+        // Packets at one beat a cycle. The first takes the last segment of the
+        // current block.
+        refused       = 0;
+        lower_refused = 0;
+        busy_until    = 0;
+        packet        = 0;
+        for (int beat = -12; beat < 80; beat++) begin
+          if (beat == lower_at) begin
+            if (target > 1) begin
+              want_pool_b = 0;
+              offer(1, 1'b1, lower_refused);
+              want_pool_b = -1;
+            end else begin
+              offer(0, 1'b0, lower_refused);
+            end
+          end else if (beat >= 0 && beat >= busy_until) begin
+            int refused_before;
+            int index;
+
+            refused_before = refused;
+            index = packet % pattern_beats.size();
+            offer(target, pattern_two[index], refused);
+            offered_total++;
+            if (refused != refused_before && first_refusal == "") begin
+              first_refusal = $sformatf("arrangement %0d, packet %0d of %0d beats at cycle %0d after the block change",
+                                        arrangement, packet, pattern_beats[index], beat);
+            end
+            busy_until = beat + pattern_beats[index];
+            packet++;
+          end else begin
+            step();
+          end
+          if (units_free() < units_least) begin
+            units_least = units_free();
+          end
+        end
+        idle(40);
+        if (lower_refused != 0) begin
+          fail($sformatf("empty_list pool %0d: the lower burst was refused in arrangement %0d", target, arrangement));
+        end
+        refused_total += refused;
+        if (refused != 0) begin
+          refusing = $sformatf("%s %0d", refusing, arrangement);
+        end
+      end
+      $display("  empty_list: pool %0d, %0d of %0d reservations refused in 8 arrangements%s, at least %0d of %0d units free",
+               target, refused_total, offered_total, (refusing == "") ? "" : {" (in", refusing, ")"}, units_least,
+               SEGMENTS_TOTAL);
+      if (refused_total != 0) begin
+        fail($sformatf("pool %0d refused %0d reservations on an empty list with at least %0d of %0d units free, first at %s",
+                       target, refused_total, units_least, SEGMENTS_TOTAL, first_refusal));
+      end
+    end
+    report("empty_list", errors_before);
+  endtask
+
   // Run one test alone with +test=NAME
   function automatic bit selected(string name);
     string chosen;
     if (!$value$plusargs("test=%s", chosen))
       return 1'b1;
+    return chosen == name;
+  endfunction
+
+  // Run a test that is left out of the full run, by name
+  function automatic bit named(string name);
+    string chosen;
+    if (!$value$plusargs("test=%s", chosen))
+      return 1'b0;
     return chosen == name;
   endfunction
 
@@ -1725,6 +1930,7 @@ module bm_allocator_tb;
     if (selected("list_unlink")) test_list_unlink();
     if (selected("fetch_free")) test_fetch_free();
     if (selected("refill_bound")) test_refill_bound();
+    if (named("empty_list")) test_empty_list();
 
     if (errors == 0) begin
       $display("BENCH PASS after %0d cycles", cycle);
