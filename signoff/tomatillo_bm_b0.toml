@@ -115,12 +115,12 @@ reason = "a level that changes only at reset and initialization, taken into the 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.xfer_addr", "u_ahb_slave.xfer_write", "u_ahb_slave.xfer_wdata"]
-reason = "held from before the request rises until the acknowledge falls, and read by the core only behind its synchronized request"
+reason = "loaded at or before the fabric edge that raises the request and held while it is high, and sampled by the core two or more core cycles after the request's first synchronizer stage over a data path that the constraints bound to one core period"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_regs.xfer_rdata"]
-reason = "held from before the acknowledge rises until the request falls, and read by the fabric only behind its synchronized acknowledge"
+reason = "loaded at or before the core edge that raises the acknowledge and held while it is high, and sampled by the fabric two or more fabric cycles after the acknowledge's first synchronizer stage over a data path that the constraints bound to one core period"
 
 # Scan
 [[inserted]]

@@ -173,7 +173,7 @@ reason = "held from before the request rises until the acknowledge falls, and re
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_regs.xfer_rdata"]
-reason = "held from before the acknowledge rises until the request falls, and read by the fabric only behind its synchronized acknowledge"
+reason = "loaded at or before the core edge that raises the acknowledge and held while it is high, and sampled by the fabric two or more fabric cycles after the acknowledge's first synchronizer stage over a data path that the constraints bound to one core period"
 
 # Scan
 [[inserted]]
