@@ -249,13 +249,17 @@ synchronizers' flip-flops have asynchronous resets and stay out of the
 chains.
 
 The core tree is built from the north-centre clock pin. The SRAM clock pins
-hang on the register tree about 50 ps ahead of the flip-flops that drive
-them, so that their 50 ps input hold is met without hundreds of delay cells.
+hang on the register tree ahead of the flip-flops that drive them, so that
+their 50 ps input hold is met without hundreds of delay cells. The lead is
+aimed at 40 ps at FF, where that hold binds, and ``make cts`` on the
+placement of ``b86c3b6`` gave 55 to 87 ps at SS (run record "Clock tree
+stage").
 
-Hold is repaired at both corners after the clock tree and again on the global
-routes, with 15 ps of margin. The routed block then goes through a hold ECO
-that times FF alone on its extracted wires, as sign-off does, with the port
-budgets taken again on those wires, and adds delay cells with 8 ps of margin.
+Hold is repaired at both corners after the clock tree with 5 ps of margin,
+and again on the global routes with 15 ps. The routed block then goes
+through a hold ECO that times FF alone on its extracted wires, as sign-off
+does, with the port budgets taken again on those wires, and adds delay cells
+with 8 ps of margin.
 The margin comes from the layout of ``087f3bf``: over sign-off's thousand
 worst hold endpoints at FF, the flow's own extraction read hold at most
 3.5 ps better than sign-off did in its run on ``c18cdce`` (run record "Flow
