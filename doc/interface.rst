@@ -197,10 +197,10 @@ Ingress
 -------
 
 A beat is taken in each cycle in which ``in_tvalid`` and ``in_tready`` are
-both high. The first beat after reset, after a beat with ``in_tlast``, or
-after a packet ended by its length, starts a packet and carries its queue and
-length. ``in_tready`` is low during a core reset and its initialization
-sweep, and while the staging buffer or the descriptor queue is nearly full.
+both high. The first beat after reset or after a beat with ``in_tlast``
+starts a packet and carries its queue and length. ``in_tready`` is low
+during a core reset and its initialization sweep, and while the staging
+buffer or the descriptor queue is nearly full.
 
 .. list-table::
    :header-rows: 1
@@ -234,11 +234,16 @@ buffer space in DROP_BUFFER. A dropped packet still enters the block and is
 discarded inside it, so ``in_tready`` is not lowered for it.
 
 Unreserved segments are counted only in the blocks that each pool holds in
-registers, so a packet can be refused while free blocks remain. A pool
-refills an emptied block fast enough for full rate (the plan's Allocator
-section gives the bound), so a packet is refused for buffer space only when
-the buffer's free space, less 512 units and a quarter of every partly used
-block, is below the packet's units.
+registers, and a block serves only the pool that holds it until it is
+entirely free, so a packet can be refused while other pools' blocks have
+room. For this rule a segment is in use from its packet's admission until
+2,048 cycles after its read command is on the port. A block is free when
+none of its segments is in use, and otherwise a partly used block of the
+pool of its segments. Each pool refills an emptied block fast enough for
+full rate (the plan, Allocator), so a packet is refused for buffer space only
+when, at its decision, at most seven blocks are free and one of its pools
+either has no partly used block with more than a quarter of its segments
+free or had a segment freed in the last 2,048 cycles.
 
 Headroom is kept per queue as the queue's limit less its occupancy, in units.
 It falls when a packet is admitted, rises when the packet's descriptor is
