@@ -224,14 +224,15 @@ is low. The pad beats and a cut packet go through admission like any other.
 Admission
 ---------
 
-Each packet of a valid length is admitted or dropped once its first beat
-has arrived. It is admitted when its queue's headroom is at least the
-packet's units (see the table above) and the allocator has unreserved
-segments for both of its segments. Admission then takes the units from the
-headroom and reserves the segments in the same cycle, so a later packet sees
-both. A packet refused for headroom counts in DROP_QUEUE, and one refused for
-buffer space in DROP_BUFFER. A dropped packet still enters the block and is
-discarded inside it, so ``in_tready`` is not lowered for it.
+Each packet of a valid length is admitted or dropped in the third cycle
+after the cycle in which its first beat is taken. It is admitted when its
+queue's headroom is at least the packet's units (see the table above) and
+the allocator has unreserved segments for both of its segments. Admission
+then takes the units from the headroom and reserves the segments in the same
+cycle, so a later packet sees both. A packet refused for headroom counts in
+DROP_QUEUE, one refused for buffer space alone in DROP_BUFFER, and one
+refused for both in DROP_QUEUE only. A dropped packet still enters the block
+and is discarded inside it, so ``in_tready`` is not lowered for it.
 
 Unreserved segments are counted only in the blocks that each pool holds in
 registers, and a block serves only the pool that holds it until it is
@@ -263,13 +264,17 @@ Bits        Field
 55:44       Length in bytes
 43:26       First segment address
 25:8        Second segment address, zero when the packet has one
-7:0         Write tag, counting admitted packets modulo 256
+7:0         Write tag, counting admitted packets modulo 256 from 0 after
+            a core reset
 =========== =====================================================
 
 ``desc_data`` holds still while ``desc_valid`` is high and ``desc_ready`` is
-low. With ``desc_ready`` high and no packet ahead of it, ``desc_valid`` rises
-at most 8 cycles after the cycle in which the packet's first beat was taken.
-The descriptor can leave while the packet is still arriving.
+low. When every earlier descriptor has been accepted by the cycle in which
+a packet's first beat is taken, and ``desc_ready`` is high from that cycle
+on, the packet's descriptor is on ``desc_data`` with ``desc_valid`` high at
+most 8 cycles after it. Every later packet then meets the same bound while
+``desc_ready`` stays high. The descriptor can leave while the packet is
+still arriving.
 
 Dequeue and egress
 ------------------
