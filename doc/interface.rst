@@ -378,9 +378,16 @@ Address         Name       Access Reset      Function
 0x0000          ID         RO     0x424D0001 Block identifier
 0x0004          STATUS     RO     0x1        Bit 0 READY: the sweep has finished
 0x0008          TIMEOUT    RW     256        Bits 15:0, INGRESS_TIMEOUT in
-                                             cycles, 0 turns the timeout off
+                                             cycles, 0 turns the timeout off.
+                                             Each beat taken loads the idle
+                                             count, so a new value applies
+                                             from the first beat taken after
+                                             the write's response
 0x000C          CREDITS    RW     4          Bits 3:0, MEM_CREDITS, commands per
-                                             bank. A change applies at once.
+                                             bank. A new value applies to
+                                             every command on the memory
+                                             ports from the fourth core cycle
+                                             after the write's response.
                                              0 stops every command
 0x0010          RX         RO     0          Packets whose first beat arrived
 0x0014          ADMITTED   RO     0          Packets admitted
