@@ -202,15 +202,20 @@ Reset               Domain         Effect
 ``fabric_rst_n``    ``fabric_clk`` Resets the AHB-Lite slave alone and leaves traffic running. An
                                    access that it interrupts either completes whole or does not
                                    happen. In A0 and B0 this holds while the core's acknowledge
-                                   reaches the slave within one core period. In B1 it holds at
-                                   any crossing delay, and a raised request is always completed
+                                   reaches the slave within one core period and each
+                                   ``fabric_clk`` period is at least 0.8 ns longer than a
+                                   ``core_clk`` period. In B1 it holds at any crossing delay and
+                                   clock ratio
 =================== ============== ===========================================================
 
 ``fabric_clk`` must run for at least three cycles while the core is in
 reset or in its initialization sweep, so that the slave clears a request
 left from power-up before the core can take it. B1 needs this, because its
 request register takes no fabric reset. With both clocks running from
-power-up the sweep alone gives about 150 fabric cycles.
+power-up the sweep alone gives about 150 fabric cycles. Apart from that, and
+from the bound that A0 and B0 need across a fabric reset, either clock may
+run slower than rated in any ratio, and ``fabric_clk`` may stop while no
+AHB-Lite access is in progress.
 
 Hold ``core_rst_n`` low for at least two ``core_clk`` cycles. The traffic
 manager, the ingress source and the memory controller must be reset with

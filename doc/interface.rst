@@ -445,14 +445,32 @@ the default limits, and then ``in_tready`` and ``deq_ready`` may rise and
 STATUS.READY reads 1. The traffic manager, the memory controller and the
 ingress source are reset with ``core_rst_n``, and the source starts again on
 the first beat of a packet. The slice takes the first beat after the
-initialization sweep as a packet's first beat. An AHB-Lite access that the
-core reset meets ends with ERROR. One that the core had already completed,
-with its acknowledge raised just before the reset, may end with either OKAY
-or ERROR, and the registers then read their reset values either way.
+initialization sweep as a packet's first beat. The sweep ends one core cycle
+before ``in_tready`` can first rise.
 
-``fabric_clk`` must run for at least three cycles while the core is in reset
-or in its initialization sweep. The slave clears a request left from power-up
-only when it sees the core's ready flag low.
+An AHB-Lite access near a core reset ends as the table gives, at the rated
+clocks, counting rising edges of ``fabric_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Outcome
+   * - Valid, without its response when ``core_rst_n`` is asserted
+     - ERROR, starting at the third edge after the assertion or later. An access that the core answered before the reset may end with OKAY instead, starting by the fourth edge. The registers then read their reset values either way
+   * - Address phase after the assertion, up to the first edge after the sweep ends
+     - ERROR
+   * - Address phase at the second edge after the sweep ends
+     - OKAY or ERROR
+   * - Address phase at the third edge after the sweep ends or later
+     - Served as usual
+
+Either clock may run slower than rated, in any ratio, except for the bound
+that A0 and B0 need across a fabric reset (below). ``fabric_clk`` may stop
+while no access is in progress, and traffic runs on. It must still run for
+at least three cycles while the core is in reset or in its initialization
+sweep, because the slave clears a request left from power-up only when it
+sees the core's ready flag low.
 
 A fabric reset alone returns the AHB-Lite slave to idle and leaves traffic,
 counters and registers as they are. After ``fabric_rst_n`` is released, the
@@ -461,9 +479,14 @@ access whose address phase is at the third. An access that the fabric reset
 interrupts either completes whole or does not happen, and the next access
 starts once the interrupted handshake has finished. A0 and B0 keep this rule
 while the acknowledge reaches the slave within one core period, the
-constraints' bound. In B1 the slave keeps a raised request across its own
-reset until the core acknowledges it, so the rule holds at any crossing
-delay, and an access whose request was raised always completes whole.
+constraints' bound, and each ``fabric_clk`` period is at least 0.8 ns longer
+than a ``core_clk`` period, as at the rated clocks. B1 keeps it at any
+crossing delay and clock ratio. In B1, with the handshake idle, as it is
+from the fifth rising edge of ``fabric_clk`` after the previous response at
+the rated clocks, an access whose address phase is at rising edge ``A``
+completes whole if ``fabric_rst_n`` is asserted after edge ``A + 2``, and
+does not happen if it is asserted before edge ``A + 1``. Asserted between
+the two, it may do either.
 
 Test
 ----
