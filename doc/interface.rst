@@ -197,10 +197,10 @@ Ingress
 -------
 
 A beat is taken in each cycle in which ``in_tvalid`` and ``in_tready`` are
-both high. The first beat after reset, after a beat with ``in_tlast``, or
-after a packet ended by its length, starts a packet and carries its queue and
-length. ``in_tready`` is low during a core reset and its initialization
-sweep, and while the staging buffer or the descriptor queue is nearly full.
+both high. The first beat after reset or after a beat with ``in_tlast``
+starts a packet and carries its queue and length. ``in_tready`` is low
+during a core reset and its initialization sweep, and while the staging
+buffer or the descriptor queue is nearly full.
 
 .. list-table::
    :header-rows: 1
@@ -224,21 +224,27 @@ is low. The pad beats and a cut packet go through admission like any other.
 Admission
 ---------
 
-Each packet of a valid length is admitted or dropped once its first beat
-has arrived. It is admitted when its queue's headroom is at least the
-packet's units (see the table above) and the allocator has unreserved
-segments for both of its segments. Admission then takes the units from the
-headroom and reserves the segments in the same cycle, so a later packet sees
-both. A packet refused for headroom counts in DROP_QUEUE, and one refused for
-buffer space in DROP_BUFFER. A dropped packet still enters the block and is
-discarded inside it, so ``in_tready`` is not lowered for it.
+Each packet of a valid length is admitted or dropped in the third cycle
+after the cycle in which its first beat is taken. It is admitted when its
+queue's headroom is at least the packet's units (see the table above) and
+the allocator has unreserved segments for both of its segments. Admission
+then takes the units from the headroom and reserves the segments in the same
+cycle, so a later packet sees both. A packet refused for headroom counts in
+DROP_QUEUE, one refused for buffer space alone in DROP_BUFFER, and one
+refused for both in DROP_QUEUE only. A dropped packet still enters the block
+and is discarded inside it, so ``in_tready`` is not lowered for it.
 
 Unreserved segments are counted only in the blocks that each pool holds in
-registers, so a packet can be refused while free blocks remain. A pool
-refills an emptied block fast enough for full rate (the plan's Allocator
-section gives the bound), so a packet is refused for buffer space only when
-the buffer's free space, less 512 units and a quarter of every partly used
-block, is below the packet's units.
+registers, and a block serves only the pool that holds it until it is
+entirely free, so a packet can be refused while other pools' blocks have
+room. For this rule a segment is in use from its packet's admission until
+2,048 cycles after its read command is on the port. A block is free when
+none of its segments is in use, and otherwise a partly used block of the
+pool of its segments. Each pool refills an emptied block fast enough for
+full rate (the plan, Allocator), so a packet is refused for buffer space only
+when, at its decision, at most seven blocks are free and one of its pools
+either has no partly used block with more than a quarter of its segments
+free or had a segment freed in the last 2,048 cycles.
 
 Headroom is kept per queue as the queue's limit less its occupancy, in units.
 It falls when a packet is admitted, rises when the packet's descriptor is
@@ -258,13 +264,17 @@ Bits        Field
 55:44       Length in bytes
 43:26       First segment address
 25:8        Second segment address, zero when the packet has one
-7:0         Write tag, counting admitted packets modulo 256
+7:0         Write tag, counting admitted packets modulo 256 from 0 after
+            a core reset
 =========== =====================================================
 
 ``desc_data`` holds still while ``desc_valid`` is high and ``desc_ready`` is
-low. With ``desc_ready`` high and no packet ahead of it, ``desc_valid`` rises
-at most 8 cycles after the cycle in which the packet's first beat was taken.
-The descriptor can leave while the packet is still arriving.
+low. When every earlier descriptor has been accepted by the cycle in which
+a packet's first beat is taken, and ``desc_ready`` is high from that cycle
+on, the packet's descriptor is on ``desc_data`` with ``desc_valid`` high at
+most 8 cycles after it. Every later packet then meets the same bound while
+``desc_ready`` stays high. The descriptor can leave while the packet is
+still arriving.
 
 Dequeue and egress
 ------------------
@@ -368,9 +378,16 @@ Address         Name       Access Reset      Function
 0x0000          ID         RO     0x424D0001 Block identifier
 0x0004          STATUS     RO     0x1        Bit 0 READY: the sweep has finished
 0x0008          TIMEOUT    RW     256        Bits 15:0, INGRESS_TIMEOUT in
-                                             cycles, 0 turns the timeout off
+                                             cycles, 0 turns the timeout off.
+                                             Each beat taken loads the idle
+                                             count, so a new value applies
+                                             from the first beat taken after
+                                             the write's response
 0x000C          CREDITS    RW     4          Bits 3:0, MEM_CREDITS, commands per
-                                             bank. A change applies at once.
+                                             bank. A new value applies to
+                                             every command on the memory
+                                             ports from the fourth core cycle
+                                             after the write's response.
                                              0 stops every command
 0x0010          RX         RO     0          Packets whose first beat arrived
 0x0014          ADMITTED   RO     0          Packets admitted
@@ -428,14 +445,32 @@ the default limits, and then ``in_tready`` and ``deq_ready`` may rise and
 STATUS.READY reads 1. The traffic manager, the memory controller and the
 ingress source are reset with ``core_rst_n``, and the source starts again on
 the first beat of a packet. The slice takes the first beat after the
-initialization sweep as a packet's first beat. An AHB-Lite access that the
-core reset meets ends with ERROR. One that the core had already completed,
-with its acknowledge raised just before the reset, may end with either OKAY
-or ERROR, and the registers then read their reset values either way.
+initialization sweep as a packet's first beat. The sweep ends one core cycle
+before ``in_tready`` can first rise.
 
-``fabric_clk`` must run for at least three cycles while the core is in reset
-or in its initialization sweep. The slave clears a request left from power-up
-only when it sees the core's ready flag low.
+An AHB-Lite access near a core reset ends as the table gives, at the rated
+clocks, counting rising edges of ``fabric_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Outcome
+   * - Valid, without its response when ``core_rst_n`` is asserted
+     - ERROR, starting at the third edge after the assertion or later. An access that the core answered before the reset may end with OKAY instead, starting by the fourth edge. The registers then read their reset values either way
+   * - Address phase after the assertion, up to the first edge after the sweep ends
+     - ERROR
+   * - Address phase at the second edge after the sweep ends
+     - OKAY or ERROR
+   * - Address phase at the third edge after the sweep ends or later
+     - Served as usual
+
+Either clock may run slower than rated, in any ratio, except for the bound
+that A0 and B0 need across a fabric reset (below). ``fabric_clk`` may stop
+while no access is in progress, and traffic runs on. It must still run for
+at least three cycles while the core is in reset or in its initialization
+sweep, because the slave clears a request left from power-up only when it
+sees the core's ready flag low.
 
 A fabric reset alone returns the AHB-Lite slave to idle and leaves traffic,
 counters and registers as they are. After ``fabric_rst_n`` is released, the
@@ -444,9 +479,14 @@ access whose address phase is at the third. An access that the fabric reset
 interrupts either completes whole or does not happen, and the next access
 starts once the interrupted handshake has finished. A0 and B0 keep this rule
 while the acknowledge reaches the slave within one core period, the
-constraints' bound. In B1 the slave keeps a raised request across its own
-reset until the core acknowledges it, so the rule holds at any crossing
-delay, and an access whose request was raised always completes whole.
+constraints' bound, and each ``fabric_clk`` period is at least 0.8 ns longer
+than a ``core_clk`` period, as at the rated clocks. B1 keeps it at any
+crossing delay and clock ratio. In B1, with the handshake idle, as it is
+from the fifth rising edge of ``fabric_clk`` after the previous response at
+the rated clocks, an access whose address phase is at rising edge ``A``
+completes whole if ``fabric_rst_n`` is asserted after edge ``A + 2``, and
+does not happen if it is asserted before edge ``A + 1``. Asserted between
+the two, it may do either.
 
 Test
 ----
