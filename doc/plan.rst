@@ -1134,21 +1134,23 @@ repair times B0's unchanged nets on B0's own parasitics, so that it has no
 reason to touch them. B0's hold ECO and final stage then run as they are.
 
 The sign-off configuration bounds the change by the patch's size. The patch
-adds 117 cells (106 logic cells and 11 registers) and changes the pins of
-289 nets. The repair of the patched paths may add as many cells again, and
+adds 111 cells (100 logic cells and 11 registers) and changes the pins of
+258 nets. The repair of the patched paths may add as many cells again, and
 the clock pin repair adds at most one buffer to each of B0's 9 slow clock
-nets in each of its 3 rounds, so at most 2 x 117 + 27 = 261 cells are
+nets in each of its 3 rounds, so at most 2 x 111 + 27 = 249 cells are
 added. The router may move two neighbours of each changed net, so at most
-3 x 289 = 867 nets are routed again.
+3 x 258 = 774 nets are routed again.
 
 Every clock pin of a register, clock gate or SRAM must read at most 60 ps
-at TT, the limit that sign-off applies to register clock pins. B0 has three
-clock gate pins over it, at worst 73.0 ps on the flow's extraction. The
-repair first gives a slow net's driver a stronger cell. Where that is not
-enough, it adds a buffer of the leaf buffer's own cell on the leaf buffer's
-input net, halfway to the far slow pins, so that the registers keep their
-depth in the tree and the port registers stay within their bound of the
-mean arrival. It runs once before the reroute, on placement estimates, and
+at TT, the limit that sign-off applies to register clock pins. B0 has 63
+such pins over it on 9 leaf nets, at worst 86.5 ps at a clock gate on the
+flow's extraction. The repair first gives a slow net's driver a stronger
+cell. Where that is not enough, it adds a buffer of the leaf buffer's own
+cell on the leaf buffer's input net, halfway to the far slow pins, so that
+the registers keep their depth in the tree and the port registers stay
+within their bound of the mean arrival. Where no slow pin is far, the
+farther half of the slow pins takes the new buffer, because a cluster of
+clock gates beside its leaf buffer can be slow on load alone. It runs once before the reroute, on placement estimates, and
 once after, on the routed wires. Clock buffer inputs inside the tree and the
 nets that drive moved leaf buffers are measured and listed, not judged.
 B1 also keeps B0's bound of at most 2% more standard-cell area than A0.

@@ -260,8 +260,9 @@ proc b1_centre {inst x y} {
 #
 # - a stronger driver, while there is one;
 # - then, where the strongest driver leaves slow pins, each group of slow
-#   pins beyond the reach (or a quarter of it, if none is farther) gets a
-#   buffer of its own halfway between the driver and the group. Beside a
+#   pins beyond the reach gets a buffer of its own halfway between the
+#   driver and the group. If no slow pin is that far, the farther half
+#   of the slow pins takes one, which takes load off a crowded leaf. Beside a
 #   buffer that is a new one of its master on the same input net, so that
 #   the group keeps its depth in the tree: a new level behind
 #   clkbuf_leaf_4_core_clk put the registers of the reorder return gate
@@ -374,13 +375,21 @@ for {set round 1} {$round <= $::env(B1_CLOCK_ROUNDS) + 1} {incr round} {
     set inst [$driver getInst]
     set stronger [b1_stronger [$inst getMaster]]
 
-    # Where the strongest driver leaves near pins slow, every slow pin
-    # beyond a quarter of the reach counts as far
+    # Split the load where the strongest driver leaves near pins slow
+    # A cluster of clock gates within a few microns of its leaf buffer
+    # read 73.8 ps at SS behind the strongest buffer, so distance alone
+    # does not find every slow pin. The farther half of the slow pins
+    # moves, so that the net keeps sinks and a wire.
     if {![llength $far] && $stronger eq ""} {
-      foreach pin $slow_pins {
-        if {[lindex $pin 3] > $::b1_reach / 4.0} {
-          lappend far $pin
+      set sinks 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr sinks
         }
+      }
+      set half [expr {([llength $slow_pins] + 1) / 2}]
+      if {$sinks > $half} {
+        set far [lrange [lsort -real -decreasing -index 3 $slow_pins] 0 [expr {$half - 1}]]
       }
     }
 

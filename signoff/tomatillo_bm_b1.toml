@@ -18,47 +18,87 @@ gds = "build/b1/final/tomatillo_bm.gds"
 start = "build/b0/final/tomatillo_bm.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  '_084797_', '_084900_', '_084901_', '_084902_', '_084903_', '_084904_', '_084905_', '_084906_', '_084907_',
-  '_084908_', '_084909_', '_084910_', '_084911_', '_084912_', '_084913_', '_084914_', '_084915_', '_084916_',
-  '_084917_', '_084918_', '_084919_', '_084920_', '_084921_', '_084922_', '_084923_', '_084924_', '_084925_',
-  '_084926_', '_084927_', '_084928_', '_084929_', '_084930_', '_084931_', '_084932_', '_084933_', '_084934_',
-  '_084935_', '_084936_', '_084964_', '_084965_', '_084966_', '_084967_', '_084968_', '_088078_', '_098429_',
-  '_098533_', '_098597_', '_098598_', '_098599_', '_098600_', '_098601_', '_098602_', '_098603_', '_098604_',
-  '_098605_', '_098606_', '_098607_', '_098608_', '_098693_', '_098758_', '_105630_', '_105770_', '_105771_',
-  '_105772_', '_106063_', '_106064_', '_106065_', '_106134_', '_106135_', '_106546_', '_106547_', '_106548_',
-  '_106620_', '_106621_', '_106623_', '_106624_', '_113150_', '_113151_', '_113854_', '_113855_',
-  'b1_clock_buffer_0', 'b1_clock_buffer_1', 'b1_clock_buffer_2', 'b1_clock_buffer_3', 'b1_clock_buffer_4',
-  'b1_clock_buffer_5', 'b1_clock_buffer_6', 'clkbuf_leaf_1_core_clk', 'clkbuf_leaf_22_core_clk',
-  'clkbuf_leaf_32_core_clk', 'clkbuf_leaf_4_core_clk', 'clkbuf_leaf_57_core_clk', 'clkbuf_leaf_5__028849_',
-  'hold19610', 'hold19611', 'hold19612', 'hold19613', 'hold19614', 'hold19615', 'hold19616', 'hold19617',
-  'hold19618', 'hold19619', 'hold19620', 'hold19621', 'hold19622', 'hold19623', 'hold19624', 'hold19625',
-  'hold19626', 'hold19627', 'hold19628', 'hold19629', 'hold19630', 'hold19631', 'hold19632', 'hold19633',
-  'hold21514', 'hold21515', 'hold21516', 'hold21517', 'hold21519', 'hold21534', 'hold21540', 'hold21549',
-  'hold21551', 'hold21558', 'hold21564', 'hold21565', 'hold21572', 'hold21577', 'hold21583', 'hold21588',
-  'hold21590', 'hold21616', 'hold29707', 'rebuffer21917', 'rebuffer21921', 'rebuffer21922', 'rebuffer21926',
-  'rebuffer21927', 'rebuffer21928', 'rebuffer21931', 'rebuffer21932', 'rebuffer2246', 'rebuffer25874',
-  'rebuffer3336', 'rebuffer3337', 'rebuffer3356', 'u_ahb_slave.ack_low_seen$_SDFF_PP0_',
-  'u_ahb_slave.address_hold\[12\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[2\]$_DFFE_PP_',
-  'u_ahb_slave.address_hold\[3\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[4\]$_DFFE_PP_',
-  'u_ahb_slave.address_hold\[5\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[6\]$_DFFE_PP_',
-  'u_ahb_slave.address_hold\[7\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[8\]$_DFFE_PP_',
-  'u_ahb_slave.address_hold\[9\]$_DFFE_PP_', 'u_ahb_slave.loaded$_SDFF_PP0_', 'u_ahb_slave.write_hold$_DFFE_PP_',
-  'u_backend.u_dequeue.g_owner\[12\].u_gate.u_icg', 'u_backend.u_reorder.u_half_even.g_entry\[0\].u_gate.u_icg',
-  'u_backend.u_reorder.u_half_even.g_entry\[2\].u_gate.u_icg',
-  'u_backend.u_reorder.u_half_odd.g_entry\[3\].u_gate.u_icg', 'u_backend.u_reorder.u_return_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[113\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[114\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[13\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[163\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[166\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[27\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[7\].u_gate.u_icg', 'u_staging.pair_beat\[194\]$_DFF_P_',
-  'u_staging.pair_beat\[256\]$_DFF_P_', 'u_staging.pair_beat\[257\]$_DFF_P_', 'u_staging.pair_beat\[262\]$_DFF_P_',
-  'u_staging.pair_beat\[264\]$_DFF_P_', 'u_staging.pair_beat\[269\]$_DFF_P_', 'u_staging.pair_beat\[270\]$_DFF_P_',
-  'u_staging.pair_beat\[284\]$_DFF_P_', 'u_staging.pair_beat\[287\]$_DFF_P_', 'u_staging.pair_beat\[289\]$_DFF_P_',
-  'u_staging.pair_beat\[291\]$_DFF_P_', 'u_staging.pair_beat\[294\]$_DFF_P_', 'u_staging.pair_beat\[299\]$_DFF_P_',
-  'u_staging.pair_beat\[303\]$_DFF_P_', 'u_staging.pair_beat\[310\]$_DFF_P_', 'u_staging.pair_beat\[319\]$_DFF_P_',
-  'u_staging.pair_beat\[321\]$_DFF_P_', 'u_staging.pair_beat\[326\]$_DFF_P_', 'u_staging.pair_beat\[328\]$_DFF_P_',
-  'u_staging.pair_beat\[332\]$_DFF_P_', 'u_staging.pair_beat\[333\]$_DFF_P_', 'u_staging.pair_beat\[336\]$_DFF_P_',
-  'u_staging.pair_beat\[339\]$_DFF_P_', 'u_staging.pair_beat\[341\]$_DFF_P_', 'u_staging.pair_beat\[346\]$_DFF_P_',
-  'u_staging.pair_beat\[374\]$_DFF_P_', 'u_staging.pair_beat\[408\]$_DFF_P_', 'u_staging.pair_beat\[411\]$_DFF_P_'
+  '_083786_', '_083986_', '_084407_', '_084408_', '_084409_', '_084410_', '_097296_', '_097359_', '_097360_',
+  '_097361_', '_097362_', '_097363_', '_097364_', '_097365_', '_097366_', '_097367_', '_097368_', '_097369_',
+  '_097370_', '_097371_', '_097372_', '_097373_', '_097374_', '_097375_', '_097376_', '_097377_', '_097405_',
+  '_097406_', '_097407_', '_097408_', '_097409_', '_097410_', '_097411_', '_097412_', '_097413_', '_097414_',
+  '_097415_', '_097416_', '_097417_', '_097418_', '_097419_', '_097420_', '_097421_', '_100465_', '_100466_',
+  '_102566_', '_102769_', '_102770_', '_102771_', '_102772_', '_102773_', '_102774_', '_102775_', '_102776_',
+  '_102777_', '_102778_', '_102779_', '_102780_', '_102781_', '_105390_', '_105391_', '_112188_', '_112189_',
+  '_112214_', '_112215_', '_112216_', '_112474_', '_113346_', '_113347_', '_113348_', '_113738_', '_114750_',
+  '_114751_', '_115228_', '_120656_', '_124927_', '_127359_', 'b1_clock_buffer_0', 'b1_clock_buffer_1',
+  'b1_clock_buffer_10', 'b1_clock_buffer_11', 'b1_clock_buffer_12', 'b1_clock_buffer_13', 'b1_clock_buffer_14',
+  'b1_clock_buffer_15', 'b1_clock_buffer_16', 'b1_clock_buffer_17', 'b1_clock_buffer_18', 'b1_clock_buffer_2',
+  'b1_clock_buffer_3', 'b1_clock_buffer_4', 'b1_clock_buffer_5', 'b1_clock_buffer_6', 'b1_clock_buffer_7',
+  'b1_clock_buffer_8', 'b1_clock_buffer_9', 'clkbuf_leaf_0_core_clk', 'clkbuf_leaf_103_core_clk',
+  'clkbuf_leaf_10_core_clk', 'clkbuf_leaf_110_core_clk', 'clkbuf_leaf_112_core_clk', 'clkbuf_leaf_14_core_clk',
+  'clkbuf_leaf_15_core_clk', 'clkbuf_leaf_17_core_clk', 'clkbuf_leaf_20_core_clk', 'clkbuf_leaf_32_core_clk',
+  'clkbuf_leaf_34_core_clk', 'clkbuf_leaf_35_core_clk', 'clkbuf_leaf_36_core_clk', 'clkbuf_leaf_37_core_clk',
+  'clkbuf_leaf_3_core_clk', 'clkbuf_leaf_68_core_clk', 'clkbuf_leaf_8_core_clk', 'clkbuf_leaf_90_core_clk',
+  'hold19260', 'hold19261', 'hold19262', 'hold19263', 'hold19264', 'hold19265', 'hold19266', 'hold19267',
+  'hold19268', 'hold19269', 'hold19270', 'hold19271', 'hold19272', 'hold19273', 'hold19274', 'hold19275',
+  'hold19276', 'hold19277', 'hold19278', 'hold19279', 'hold19280', 'hold20780', 'hold20781', 'hold20782',
+  'hold20783', 'hold20784', 'hold20785', 'hold20786', 'hold20788', 'hold20805', 'hold20813', 'hold20818',
+  'hold20830', 'hold20834', 'hold20838', 'hold20839', 'hold20873', 'hold20894', 'hold20896', 'hold20906',
+  'rebuffer21105', 'rebuffer21106', 'rebuffer21111', 'rebuffer23277', 'rebuffer23278', 'rebuffer24801',
+  'rebuffer24802', 'rebuffer24911', 'rebuffer24912', 'rebuffer24913', 'rebuffer24914', 'rebuffer3271',
+  'u_ahb_slave.ack_low_seen$_SDFF_PP0_', 'u_ahb_slave.address_hold\[12\]$_DFFE_PP_',
+  'u_ahb_slave.address_hold\[2\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[3\]$_DFFE_PP_',
+  'u_ahb_slave.address_hold\[4\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[5\]$_DFFE_PP_',
+  'u_ahb_slave.address_hold\[6\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[7\]$_DFFE_PP_',
+  'u_ahb_slave.address_hold\[8\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[9\]$_DFFE_PP_',
+  'u_ahb_slave.loaded$_SDFF_PP0_', 'u_ahb_slave.write_hold$_DFFE_PP_',
+  'u_allocator.g_pool\[1\].u_pool.g_bitmap\[0\].g_gated.u_gate.u_icg',
+  'u_allocator.g_pool\[1\].u_pool.g_bitmap\[1\].g_gated.u_gate.u_icg',
+  'u_backend.u_dequeue.g_owner\[6\].u_gate.u_icg', 'u_backend.u_dequeue.g_owner\[7\].u_gate.u_icg',
+  'u_backend.u_reorder.u_half_even.g_entry\[0\].u_gate.u_icg',
+  'u_backend.u_reorder.u_half_even.g_entry\[3\].u_gate.u_icg',
+  'u_backend.u_reorder.u_half_odd.g_entry\[0\].u_gate.u_icg',
+  'u_backend.u_reorder.u_half_odd.g_entry\[1\].u_gate.u_icg',
+  'u_backend.u_reorder.u_half_odd.g_entry\[2\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[10\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[112\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[117\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[124\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[18\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[19\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[2\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[36\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[37\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[3\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[43\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[44\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[48\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[4\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[52\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[53\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[59\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[6\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[75\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[76\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[82\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[83\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[85\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[8\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[92\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[94\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[98\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[99\].u_gate.u_icg', 'u_backend.u_write_lane.g_job\[18\].u_gate.u_icg',
+  'u_backend.u_write_lane.g_job\[30\].u_gate.u_icg', 'u_core_regs.g_counter\[0\].u_counter_gate.u_icg',
+  'u_core_regs.g_counter\[4\].u_counter_gate.u_icg', 'u_core_regs.u_capture_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[144\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[184\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[186\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[187\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[192\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[193\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[194\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[195\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[198\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[200\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[204\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[206\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[207\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[228\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[230\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[231\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[236\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[237\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[238\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[239\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[253\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[254\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[6\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[84\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[85\].u_gate.u_icg', 'u_queue_acct.u_delta_gate.u_icg'
 ]
 reason = "B1 is a functional ECO on B0's routed block: the patch removes the cells of the changed cones that nothing else reads and the register that it drops, and adds registers to the fabric clock's tree and scan chain; the clock pin repair upsizes and moves leaf buffers and adds buffers beside them, so their sinks change driver; the repair of the patched paths resizes cells in place"
 
@@ -67,18 +107,18 @@ reason = "B1 is a functional ECO on B0's routed block: the patch removes the cel
 figure = "die_area_um2"
 max = 93100
 
-# The patch adds 117 cells (106 copied from the patched netlist and 11
-# registers) and changes the pins of 289 nets. Its repair may add as many
+# The patch adds 111 cells (100 copied from the patched netlist and 11
+# registers) and changes the pins of 258 nets. Its repair may add as many
 # cells again, and the router may move two neighbours of each changed net.
 # The clock pin repair adds at most one buffer to each of B0's 9 slow clock
 # nets in each of its 3 rounds.
 [[goal]]
 figure = "cells_added"
-max = 261
+max = 249
 
 [[goal]]
 figure = "nets_rerouted"
-max = 867
+max = 774
 
 # Kit SRAMs with the project's simulation models
 [[macro]]
