@@ -91,7 +91,7 @@
       "+test=backpressure +seed=2",
       "+test=ahb",
       "+test=single",
-      "+test=protocol"
+      "+test=protocol+return_order"
     ]
   },
   "spec": "doc/plan.rst",

@@ -36,6 +36,7 @@ module bm_memory_model
 
   typedef struct {
     longint     id;
+    logic [3:0] bank;
     logic [8:0] tag;
     int         beats;
     bit         ready;
@@ -46,12 +47,18 @@ module bm_memory_model
   // Settings from the test
   int credit_limit;
   bit any_order;
+  int return_order;
+  int latency_spread;
+  int gather_count;
+  int gather_wait;
   longint reordered;
   int hold_bank;
   bit hold_every;
   longint hold_until;
   int credit_delay;
-  longint unsigned rng;
+  // Public, so that Verilator keeps the random state between cycles instead of
+  // turning it into a local that starts from zero in every clocked evaluation
+  longint unsigned rng /*verilator public*/;
 
   // Bank state
   command_t bank_queue [16][$];
@@ -83,6 +90,11 @@ module bm_memory_model
   logic   next_rvalid;
   logic   next_rlast;
   logic [8:0] next_rtag;
+
+  // Runs of one slot parity in the returned stream
+  bit     run_parity;
+  int     run_length;
+  int     longest_run;
 
   // Contents
   logic [511:0] memory [BUFFER_UNITS];
@@ -130,6 +142,8 @@ module bm_memory_model
     returns.delete();
     read_beats.delete();
     streaming = 0;
+    run_parity = 0;
+    run_length = 0;
     next_rvalid = 0;
     next_rlast = 0;
     next_rdata = '0;
@@ -278,6 +292,7 @@ module bm_memory_model
       bank_queue[mem_rd_bank].push_back(command);
       outstanding[mem_rd_bank]++;
       entry.id = command.id;
+      entry.bank = mem_rd_bank;
       entry.tag = mem_rd_tag;
       entry.beats = command.beats;
       entry.ready = 0;
@@ -304,17 +319,22 @@ module bm_memory_model
           // A read into an empty return pipe takes the longest latency, and one that
           // others wait behind the shortest. Any other takes a random latency, but no
           // more than keeps the return stream free of gaps, so that the model itself
-          // never costs the block a beat.
-          latency = 24 + rng_below(rng, 17);
-          if (position == 0 && !streaming) begin
-            latency = (returns.size() == 1) ? 40 : 24;
-          end else if (position == 0) begin
-            if (latency > stream_end + 2 - cycle) latency = stream_end + 2 - cycle;
-          end else if (returns[position - 1].ready) begin
-            if (latency > returns[position - 1].finish + 2 - cycle)
-              latency = returns[position - 1].finish + 2 - cycle;
+          // never costs the block a beat. Out of command order every read takes a
+          // random latency of its own.
+          latency = 24 + rng_below(rng, latency_spread);
+          if (return_order == RETURN_BANK) begin
+            latency = 1 + rng_below(rng, 100);
+          end else if (return_order == RETURN_COMMAND) begin
+            if (position == 0 && !streaming) begin
+              latency = (returns.size() == 1) ? 40 : 24;
+            end else if (position == 0) begin
+              if (latency > stream_end + 2 - cycle) latency = stream_end + 2 - cycle;
+            end else if (returns[position - 1].ready) begin
+              if (latency > returns[position - 1].finish + 2 - cycle)
+                latency = returns[position - 1].finish + 2 - cycle;
+            end
+            if (latency < 24) latency = 24;
           end
-          if (latency < 24) latency = 24;
 
           for (int k = 0; k < active[b].beats; k++)
             read_beats[active[b].id * 16 + k] = memory[unit_index(4'(b), active[b].addr + 14'(k))];
@@ -332,7 +352,60 @@ module bm_memory_model
     end
   endtask
 
+  // A burst may return once it is ready and no older burst of its bank waits
+  function automatic bit returnable(int index);
+    if (!returns[index].ready || cycle < returns[index].ready_cycle) return 0;
+    for (int i = 0; i < index; i++)
+      if (returns[i].bank == returns[index].bank) return 0;
+    return 1;
+  endfunction
+
+  // Move the burst to return next to the front of the return queue, or hold
+  // every burst back this cycle. In bank order any returnable burst goes. In
+  // parity runs the controller waits for gather_count ready bursts, or for one
+  // that has waited gather_wait cycles, and keeps to the slot parity of the
+  // last burst while one is returnable.
+  task automatic pick_return(output bit hold);
+    int candidates [$];
+    int chosen;
+    int ready_count;
+    longint oldest_ready;
+
+    hold = 0;
+    ready_count = 0;
+    oldest_ready = cycle;
+    foreach (returns[i])
+      if (returns[i].ready && cycle >= returns[i].ready_cycle) begin
+        ready_count++;
+        if (returns[i].ready_cycle < oldest_ready) oldest_ready = returns[i].ready_cycle;
+      end
+    foreach (returns[i]) if (returnable(i)) candidates.push_back(i);
+    if (candidates.size() == 0) return;
+
+    chosen = -1;
+    if (return_order == RETURN_BANK) begin
+      chosen = candidates[rng_below(rng, candidates.size())];
+    end else begin
+      if (ready_count < gather_count && cycle - oldest_ready < gather_wait) begin
+        hold = 1;
+        return;
+      end
+      foreach (candidates[k])
+        if (chosen < 0 && returns[candidates[k]].tag[0] == run_parity) chosen = candidates[k];
+      if (chosen < 0) chosen = candidates[0];
+    end
+
+    if (chosen > 0) begin
+      return_t entry;
+      reordered++;
+      entry = returns[chosen];
+      returns.delete(chosen);
+      returns.push_front(entry);
+    end
+  endtask
+
   task automatic stream_returns();
+    bit hold;
     next_rvalid = 0;
     next_rlast = 0;
 
@@ -353,7 +426,17 @@ module bm_memory_model
       end
     end
 
-    if (!streaming && returns.size() != 0 && returns[0].ready && cycle >= returns[0].ready_cycle) begin
+    hold = 0;
+    if (!streaming && return_order != RETURN_COMMAND) pick_return(hold);
+
+    if (!streaming && !hold && returns.size() != 0 && returns[0].ready && cycle >= returns[0].ready_cycle) begin
+      if (returns[0].tag[0] == run_parity) begin
+        run_length++;
+      end else begin
+        run_parity = returns[0].tag[0];
+        run_length = 1;
+      end
+      if (run_length > longest_run) longest_run = run_length;
       streaming = 1;
       stream_beat = 0;
       stream_end = cycle + returns[0].beats - 1;
@@ -384,6 +467,38 @@ module bm_memory_model
     rng = rng_seed(1, 3);
     any_order = 0;
     reordered = 0;
+    longest_run = 0;
+
+    // Draw in-order read latencies from 24 to 23 + latency_spread cycles, all
+    // of 24 unless the run asks for a spread
+    if (!$value$plusargs("latency_spread=%d", latency_spread)) latency_spread = 1;
+    if (latency_spread < 1) begin
+      $display("ERROR memory: latency_spread must be 1 or more, not %0d", latency_spread);
+      errors++;
+      latency_spread = 1;
+    end
+
+    gather_count = 32;
+    gather_wait = 200;
+
+    // Take the order of read returns from the run, in command order unless it
+    // asks for another
+    begin
+      string order;
+      return_order = RETURN_COMMAND;
+      if ($value$plusargs("return_order=%s", order)) begin
+        case (order)
+          "command": return_order = RETURN_COMMAND;
+          "bank":    return_order = RETURN_BANK;
+          "parity":  return_order = RETURN_PARITY;
+          default: begin
+            $display("ERROR memory: return_order must be command, bank or parity, not %s", order);
+            errors++;
+          end
+        endcase
+      end
+    end
+
     hold_bank = -1;
     hold_every = 0;
     hold_until = 0;

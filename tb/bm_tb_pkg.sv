@@ -30,6 +30,11 @@ package bm_tb_pkg;
   localparam int READY_BURSTY = 2;
   localparam int READY_NEVER  = 3;
 
+  // Orders of read returns of the memory model
+  localparam int RETURN_COMMAND = 0;
+  localparam int RETURN_BANK    = 1;
+  localparam int RETURN_PARITY  = 2;
+
   // Admission classes
   localparam int CLASS_NONE  = 0;
   localparam int CLASS_ADMIT = 1;

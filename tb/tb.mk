@@ -34,7 +34,7 @@ sim-top: $(TB_BENCH)
 	@failed=0; total=0; \
 	for run in $(TB_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); \
-	  name=$$(echo $$run | tr -d '+'); \
+	  name=$$(echo $$run | sed -e 's/^+//' -e 's/,+/,/g'); \
 	  log=$(TB_DIR)/$$(echo $$name | tr -c 'A-Za-z0-9_=\n' '_').log; \
 	  start=$$(date +%s.%N); \
 	  status=0; $(TB_BENCH) $$args +period_ns=$(TB_PERIOD) > $$log 2>&1 || status=$$?; \
@@ -42,9 +42,9 @@ sim-top: $(TB_BENCH)
 	  total=$$(echo "$$total + $$seconds" | bc); \
 	  last=$$(grep -v -E '^(FIGURE |SIGNOFF |- |$$)' $$log | tail -1); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E '%Error|%Fatal|BENCH FAIL' $$log; then \
-	    printf '%-28s pass  %6.1f s\n' "$$name" "$$seconds"; \
+	    printf '%-40s pass  %6.1f s\n' "$$name" "$$seconds"; \
 	  else \
-	    printf '%-28s FAIL  %6.1f s  %s\n' "$$name" "$$seconds" "$$(grep -m 1 -E '^ERROR|%Error|BENCH FAIL' $$log || echo "$$last")"; \
+	    printf '%-40s FAIL  %6.1f s  %s\n' "$$name" "$$seconds" "$$(grep -m 1 -E '^ERROR|%Error|BENCH FAIL' $$log || echo "$$last")"; \
 	    failed=$$((failed + 1)); \
 	  fi; \
 	done; \

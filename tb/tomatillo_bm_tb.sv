@@ -1574,17 +1574,77 @@ module tomatillo_bm_tb;
     check_counters();
   endtask
 
+  // Core reset between the phases of a test, so that each gives its own verdict
+  task automatic reset_between(input string what);
+    note($sformatf("core reset before %s", what));
+    assert_core_reset();
+    u_source.clear();
+    tick(20);
+    reset_settings();
+    release_core_reset();
+    wait_ready("core reset");
+  endtask
+
+  // Read bursts returned out of command order, each bank's in order, while
+  // egress runs at full rate
+  task automatic test_return_order();
+    start_up();
+    prompt_traffic_manager(0, 0);
+
+    // Dequeue a stock of one-beat packets oldest first, so that the reads take
+    // slots in order and the memory returns long runs of one slot parity
+    note("240 64-byte packets held, then dequeued one a cycle while the memory returns runs of one slot parity");
+    u_tm.hold_all = 1;
+    for (int i = 0; i < 240; i++) u_source.send_packet(random_below(256), 64);
+    wait_source(4000, "stock of 64-byte packets");
+    wait_quiet(4000, "stock of 64-byte packets");
+    u_memory.return_order = RETURN_PARITY;
+    u_memory.longest_run = 0;
+    u_tm.release_all();
+    wait_quiet(20000, "parity runs");
+    note($sformatf("%0d packets sent, longest run of one slot parity %0d bursts, %0d bursts returned ahead of an older one",
+                   u_scoreboard.tx, u_memory.longest_run, u_memory.reordered));
+    if (u_memory.longest_run < 16) fail("bench: the memory returned no run of 16 bursts of one slot parity");
+    check_counters();
+
+    reset_between("mixed traffic");
+    note("mixed lengths on random queues, bursts of different banks returned in random order, read latency 1 to 100 cycles");
+    u_memory.return_order = RETURN_BANK;
+    u_memory.reordered = 0;
+    u_memory.longest_run = 0;
+    prompt_traffic_manager(4, 1);
+    for (int i = 0; i < 1500; i++) u_source.send_packet(random_below(256), random_length(64, 2048));
+    wait_source(60000, "mixed traffic");
+    wait_quiet(40000, "mixed traffic");
+    note($sformatf("%0d bursts returned ahead of an older one", u_memory.reordered));
+    check_counters();
+
+    reset_between("the 64-byte stream");
+    note("64-byte packets on random queues, bursts of different banks returned in random order");
+    u_memory.return_order = RETURN_BANK;
+    u_memory.reordered = 0;
+    u_memory.longest_run = 0;
+    for (int i = 0; i < 4000; i++) u_source.send_packet(random_below(256), 64);
+    wait_source(40000, "64-byte stream");
+    wait_quiet(40000, "64-byte stream");
+    note($sformatf("%0d bursts returned ahead of an older one, longest run of one slot parity %0d bursts",
+                   u_memory.reordered, u_memory.longest_run));
+    if (u_memory.reordered == 0) fail("bench: no burst was returned out of command order");
+    u_memory.return_order = RETURN_COMMAND;
+    check_counters();
+  endtask
+
   task automatic finish_run();
     note($sformatf("%0d checks failed", total_errors()));
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
-      foreach (failures[kind]) $display("failed %0d times: %s: %s", failures[kind], test, kind);
+      foreach (failures[kind]) $display("failed %0d times: %s: %s", failures[kind], run_name, kind);
       u_scoreboard.report_failures();
       u_memory.report_failures();
       u_ahb.report_failures();
-      $display("BENCH FAIL: %0d checks failed in %s", total_errors(), test);
-      $error("%0d checks failed in %s", total_errors(), test);
+      $display("BENCH FAIL: %0d checks failed in %s", total_errors(), run_name);
+      $error("%0d checks failed in %s", total_errors(), run_name);
     end
     $finish;
   endtask
@@ -1619,11 +1679,48 @@ module tomatillo_bm_tb;
   // Run each test in an initial block of its own, so that Verilator makes a
   // separate function of each. With all the tests in one block, one function
   // took 18 of the bench build's 19 minutes to compile.
-  bit test_started = 1'b0;
+  int running = -1;
   bit test_done = 1'b0;
 
+  function automatic int test_number(input string name);
+    case (name)
+      "workload": return 0;
+      "latency": return 1;
+      "core_reset": return 2;
+      "fabric_reset": return 3;
+      "buffer_full": return 4;
+      "lengths": return 5;
+      "tag_wrap": return 6;
+      "backpressure": return 7;
+      "ahb": return 8;
+      "single": return 9;
+      "protocol": return 10;
+      "return_order": return 11;
+      default: return -1;
+    endcase
+  endfunction
+
+  // Watchdog budget of each test in core cycles
+  function automatic longint test_budget(input int number);
+    case (number)
+      0: return 400000;
+      1: return 60000;
+      2: return 120000;
+      3: return 120000;
+      4: return 400000;
+      5: return 100000;
+      6: return 120000;
+      7: return 300000;
+      8: return 150000;
+      9: return 100000;
+      10: return 100000;
+      11: return 200000;
+      default: return 0;
+    endcase
+  endfunction
+
   initial begin
-    wait (test_started);
+    wait (running == 0);
     if (test == "workload") begin
       test_workload();
       test_done = 1'b1;
@@ -1631,7 +1728,7 @@ module tomatillo_bm_tb;
   end
 
   initial begin
-    wait (test_started);
+    wait (running == 1);
     if (test == "latency") begin
       test_latency();
       test_done = 1'b1;
@@ -1639,7 +1736,7 @@ module tomatillo_bm_tb;
   end
 
   initial begin
-    wait (test_started);
+    wait (running == 2);
     if (test == "core_reset") begin
       test_core_reset();
       test_done = 1'b1;
@@ -1647,7 +1744,7 @@ module tomatillo_bm_tb;
   end
 
   initial begin
-    wait (test_started);
+    wait (running == 3);
     if (test == "fabric_reset") begin
       test_fabric_reset();
       test_done = 1'b1;
@@ -1655,7 +1752,7 @@ module tomatillo_bm_tb;
   end
 
   initial begin
-    wait (test_started);
+    wait (running == 4);
     if (test == "buffer_full") begin
       test_buffer_full();
       test_done = 1'b1;
@@ -1663,7 +1760,7 @@ module tomatillo_bm_tb;
   end
 
   initial begin
-    wait (test_started);
+    wait (running == 5);
     if (test == "lengths") begin
       test_lengths();
       test_done = 1'b1;
@@ -1671,7 +1768,7 @@ module tomatillo_bm_tb;
   end
 
   initial begin
-    wait (test_started);
+    wait (running == 6);
     if (test == "tag_wrap") begin
       test_tag_wrap();
       test_done = 1'b1;
@@ -1679,7 +1776,7 @@ module tomatillo_bm_tb;
   end
 
   initial begin
-    wait (test_started);
+    wait (running == 7);
     if (test == "backpressure") begin
       test_backpressure();
       test_done = 1'b1;
@@ -1687,7 +1784,7 @@ module tomatillo_bm_tb;
   end
 
   initial begin
-    wait (test_started);
+    wait (running == 8);
     if (test == "ahb") begin
       test_ahb();
       test_done = 1'b1;
@@ -1695,7 +1792,7 @@ module tomatillo_bm_tb;
   end
 
   initial begin
-    wait (test_started);
+    wait (running == 9);
     if (test == "single") begin
       test_single();
       test_done = 1'b1;
@@ -1703,19 +1800,32 @@ module tomatillo_bm_tb;
   end
 
   initial begin
-    wait (test_started);
+    wait (running == 10);
     if (test == "protocol") begin
       test_protocol();
       test_done = 1'b1;
     end
   end
 
-  // Start the test that the plusargs name
   initial begin
+    wait (running == 11);
+    if (test == "return_order") begin
+      test_return_order();
+      test_done = 1'b1;
+    end
+  end
+
+  // Start the tests that the plusargs name, in turn. A run can name several
+  // tests joined by '+', because the sign-off takes at most twelve runs.
+  string run_name;
+  string run_tests [$];
+
+  initial begin
+    string name;
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     errors = 0;
-    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("test=%s", run_name)) run_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     #(0.01);
     rng = rng_seed(seed, 0);
@@ -1725,29 +1835,37 @@ module tomatillo_bm_tb;
     u_sink.rng = rng_seed(seed, 4);
     u_ahb.rng = rng_seed(seed, 5);
     reset_settings();
-    $display("%s: seed %0d, core clock %0.3f ns, fabric clock %0.3f ns", test, seed, core_period, FABRIC_PERIOD);
+    $display("%s: seed %0d, core clock %0.3f ns, fabric clock %0.3f ns", run_name, seed, core_period, FABRIC_PERIOD);
 
-    case (test)
-      "workload":     watchdog_cycles = 400000;
-      "latency":      watchdog_cycles = 60000;
-      "core_reset":   watchdog_cycles = 120000;
-      "fabric_reset": watchdog_cycles = 120000;
-      "buffer_full":  watchdog_cycles = 400000;
-      "lengths":      watchdog_cycles = 100000;
-      "tag_wrap":     watchdog_cycles = 120000;
-      "backpressure": watchdog_cycles = 300000;
-      "ahb":          watchdog_cycles = 150000;
-      "single":       watchdog_cycles = 100000;
-      "protocol":     watchdog_cycles = 100000;
-      default: begin
-        fail($sformatf("no test named %s", test));
-        test_done = 1'b1;
+    // Split the run into its tests
+    name = "";
+    for (int i = 0; i <= run_name.len(); i++) begin
+      if (i == run_name.len() || run_name[i] == "+") begin
+        run_tests.push_back(name);
+        name = "";
+      end else begin
+        name = {name, string'(run_name[i])};
       end
-    endcase
-    test_started = 1'b1;
-    wait (test_done);
+    end
 
-    tick(10);
+    test = run_tests[0];
+    foreach (run_tests[i]) begin
+      if (test_number(run_tests[i]) < 0) begin
+        fail($sformatf("no test named %s", run_tests[i]));
+        finish_run();
+      end
+    end
+    foreach (run_tests[i]) watchdog_cycles += test_budget(test_number(run_tests[i]));
+
+    foreach (run_tests[i]) begin
+      test = run_tests[i];
+      if (run_tests.size() > 1) $display("%s: test %0d of %0d", test, i + 1, run_tests.size());
+      test_done = 1'b0;
+      running = test_number(test);
+      wait (test_done);
+      running = -1;
+      tick(10);
+    end
     finish_run();
   end
 
