@@ -328,13 +328,12 @@ Memory controller   Accept at least MEM_CREDITS commands per bank, execute
                     that serves a command from the second cycle after it is
                     on the port, for max(2, beats) cycles, and returns its
                     credit in the last cycle of the service. Against such a
-                    controller, reads and writes on the same four banks need
-                    MEM_CREDITS 5 for full rate, and the reset value of 4
-                    gives 985 to 991 ingress and 989 to 994 egress beats per
-                    1,000 cycles in that traffic (B1's testbench; A0's and
-                    B0's modelled a faster bank). Where the controller
-                    accepts 5 commands per bank, write 5 to CREDITS after
-                    reset. A controller that returns credits later needs
+                    controller, reads and writes on the same four banks miss
+                    full rate: at the reset value of 4, down to 979 ingress
+                    and 989 egress beats per 1,000 cycles in B1's testbench,
+                    and down to 998 at MEM_CREDITS 5 (the interface, Memory
+                    channel). Where the controller accepts 5 commands per
+                    bank, write 5 to CREDITS after reset. A controller that returns credits later needs
                     simulation with the block, because a larger MEM_CREDITS
                     did not make up for a slower return in the testbench
 Configuration bus   Use 32-bit AHB-Lite accesses only, and expect several

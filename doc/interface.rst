@@ -348,19 +348,38 @@ so back-to-back one-beat commands to one bank start two cycles apart. The
 credit returns in the last cycle of the service. A command on the port in
 cycle N to an idle bank is served in cycles N + 2 and N + 3 and returns its
 credit in N + 3. B1's testbench models the memory this way, with read data
-starting 24 to 40 cycles after the read's service starts, one beat per
-cycle, in command order across banks. The testbench of A0 and B0 started a
-bank's next command in the cycle in which the one before completed, one
-cycle early.
+starting 24 cycles after the read's service starts (24 to 40 in its
+same-bank runs), one beat per cycle, in command order across banks. The
+testbench of A0 and B0 started a bank's next command in the cycle in which
+the one before completed, one cycle early. In both, the ``return_order`` run
+returns the bursts of different banks in random order, 1 to 100 cycles after
+their service, and in long runs of one slot parity.
 
 Reads and writes on the same four banks (reads trailing writes by a multiple
-of 64 blocks) keep every one of those banks busy in every cycle. Against
-such a controller, full rate in that traffic needs MEM_CREDITS 5, and a
-controller that accepts 5 commands per bank can be given them by writing 5
-to CREDITS. At the reset value of 4 the block gives 985 to 991 ingress and
-989 to 994 egress beats per 1,000 cycles in that traffic (``make
-b1-rate-seeds``, seeds 1 to 20), and full rate in all other traffic of the
-workload run. The plan (B1 revision) derives the budget.
+of 64 blocks) keep every one of those banks busy in every cycle, and the
+block does not reach full rate in that traffic. The table gives, in beats
+per 1,000 cycles, a floor under every rate that B1's testbench measured. It
+is not a derived bound. All other traffic of the workload run reaches full rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - MEM_CREDITS 4 (reset value)
+     - MEM_CREDITS 5
+   * - The traffic manager returns the oldest held packet in the bank group of
+       the latest write, following each move of the writes after 0 to 127
+       cycles (``make b1-same-bank``, 32 seeds, and 8 seeds of each variant)
+     - 979 in, 998 out
+     - 998 in, 998 out
+   * - The workload run's same-bank phase (``make b1-rate-seeds``, seeds 1 to
+       20)
+     - 985 in, 989 out
+     - 1,000 in and out
+
+Where the controller accepts 5 commands per bank, write 5 to CREDITS to
+narrow the miss. The plan (B1 revision) derives why 4 credits cannot keep
+both streams at full rate.
 
 Registers
 ---------

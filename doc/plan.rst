@@ -173,7 +173,8 @@ which changes what the memory controller must accept. The testbench's
 memory model also starts a bank's next command in the cycle in which the one
 before completes, so two one-beat commands start one cycle apart, not two.
 With the bank time made exactly max(2, beats), the same scratch copy read
-986 to 991 at four credits and 1,000 at five (``runs/same_bank.rst``). More credits do
+986 to 991 at four credits and 1,000 at five (``runs/same_bank.rst``), and
+other same-bank traffic misses at five too (the interface, Memory channel). More credits do
 not simply buy a slower return either: with each credit returned a fixed 12
 cycles after its command, the workload run measures about 920 beats per
 1,000 cycles at MEM_CREDITS 8, where a trace shows every bank holding 7 or 8
@@ -941,11 +942,12 @@ chip enable and pointers, about twelve gate levels on ``core_clk`` that A0 and
 B0 do not have, which a functional ECO on a routed layout cannot time before
 it is built. If the chip's controller starts service one cycle after the
 port, the first-pop write is the change that gives full rate at 4 credits,
-and it belongs in a revision whose synthesis times that path. Until the
-controller's latency is known, full rate in same-bank traffic needs
-MEM_CREDITS 5 and a controller that accepts 5 commands per bank. Software can
-write 5 to CREDITS, and the same-bank shortfall stays listed with this
-derivation as its cause.
+and it belongs in a revision whose synthesis times that path. At 5 credits
+the window widens and the miss narrows, but traffic whose reads follow the
+writes' bank group after a random delay still loses up to 2 beats per 1,000
+cycles (the interface, Memory channel, lists the measured rates). Software can
+write 5 to CREDITS where the controller accepts 5 commands per bank, and the
+same-bank shortfall stays listed with this derivation as its cause.
 
 AHB-Lite handshake across one-domain resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
