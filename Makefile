@@ -148,6 +148,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-b1 || true
 	$(MAKE) --no-print-directory rate-seeds || echo "rate-seeds" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory b1-rate-seeds || echo "b1-rate-seeds" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory b1-same-bank || echo "b1-same-bank" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_MISSES))"; exit 1; fi
 	@echo "make signoff: every revision's sign-off and the project's checks passed"
 
@@ -228,7 +229,7 @@ CI_DIR := build/ci
 
 # Each step is a target ci-step-NAME below. A further suite, such as the unit
 # testbenches, joins as a target of its own and a name in this list.
-CI_STEPS := function function-b1 b1-mutants flow rtl-checks equivalence early floorplan flow-fails layout-checks unit
+CI_STEPS := function function-b1 b1-mutants b1-same-bank flow rtl-checks equivalence early floorplan flow-fails layout-checks unit
 CI_STEP = scripts/ci_step.sh $(CI_DIR)
 
 # Nested runs of make take one target at a time, as the checks expect
@@ -266,6 +267,10 @@ b1-function: b1-src
 # B1's bench on the two mutants that A0's and B0's sign-off left alive
 ci-step-b1-mutants:
 	@$(CI_STEP) b1-mutants -- $(SUBMAKE) b1-mutants-fail
+
+# B1's same-bank rates against their listed floors
+ci-step-b1-same-bank:
+	@$(CI_STEP) b1-same-bank -- $(SUBMAKE) b1-same-bank-fails b1-same-bank
 
 ci-step-flow:
 	@$(CI_STEP) flow -- $(SUBMAKE) ci-flow

@@ -9,7 +9,7 @@ B1_PATCHES := $(sort $(wildcard eco/*.patch))
 # the project runs on it from its own folder
 B1_COPY := Makefile design.json rtl tb sim tools flow scripts checks constraints model tests signoff
 
-.PHONY: b1-src b1-sim b1-sim-top b1-unit b1-rate-seeds b1-same-bank b1-synth
+.PHONY: b1-src b1-sim b1-sim-top b1-unit b1-rate-seeds b1-same-bank b1-same-bank-fails b1-synth
 
 # Build the patched copy in a scratch folder, then bring over only the files
 # whose content changed, so that its targets are redone only for those. CI
@@ -29,7 +29,7 @@ b1-src:
 	python3 scripts/b1_design.py $(B1_SRC)/design.json $(B1_SRC) $(B1_DESIGN)
 
 # Targets of the project on the patched copy, each in the copy's own build folder
-b1-sim b1-sim-top b1-unit b1-rate-seeds b1-same-bank b1-synth: b1-src
+b1-sim b1-sim-top b1-unit b1-rate-seeds b1-same-bank b1-same-bank-fails b1-synth: b1-src
 	$(MAKE) --no-print-directory -C $(B1_SRC) $(patsubst b1-%,%,$@) THREADS=$(THREADS)
 
 # B1's bench must fail on the two mutants that the sign-off's mutant run of
