@@ -273,3 +273,68 @@ the bank credit and scheduler unit testbenches leave the new input
 unconnected; and any RTL change needs A0's and B0's layouts and sign-offs
 again. Not tried: slipping the second of two writes to one bank instead of
 the read.
+
+Reads that follow the writes
+----------------------------
+
+The workload's same-bank phase reads old packets whose blocks trail the
+writes by a multiple of 64, so both streams change blocks at related times.
+B1's bench gained a ``same_bank`` test in which the two change blocks at
+unrelated times: 64-byte packets at one beat a cycle, round robin over 16
+queues, the first 6,000 descriptors held, and from then on the traffic
+manager returns in each cycle the oldest held packet in the bank group of
+the latest write command, following each move of the writes after a random
+0 to 47 cycles. Reads start 24 to 40 cycles after their service. Rates are
+taken over 20,000 cycles after a start of 3,000. ``make b1-same-bank`` runs
+32 seeds at MEM_CREDITS 4 and at 5 and fails below its floors, and ``make
+b1-rate-seeds`` gives the workload's same-bank phase.
+
+On ``2cf4332`` (the mended RTL), in beats per 1,000 cycles:
+
+=============================== ================== ==================
+Traffic                         MEM_CREDITS 4      MEM_CREDITS 5
+=============================== ================== ==================
+Follow after 0 to 47, 32 seeds  in 980.85 to       in 998.65 to
+                                994.55, out 998.80 1,000, out 998.85
+                                to 999.85          to 1,000
+Follow after 0, 8 seeds         in 1,000, out      1,000 and 1,000
+                                999.95 or more
+Follow after 0 to 7, 8 seeds    in 995.05 or more, in 1,000, out
+                                out 999.40 or more 999.65 or more
+Follow after 0 to 127, 8 seeds  in 979.90 or more, in 1,000, out
+                                out 999.40 or more 999.85 or more
+Workload same-bank phase, seeds in 985 to 991, out 1,000 and 1,000
+1 to 20                         989 to 994
+=============================== ================== ==================
+
+Between 62% and 99% of the reads went to a bank written in the 4 cycles
+before, and the traffic manager always had a packet of the followed group.
+The RTL of ``3923b38`` gave the same figures for the 32 seeds. The floors of
+``make b1-same-bank`` are 979 and 998 at MEM_CREDITS 4 and 998 at 5, under
+every figure above; raising the ingress floor at 4 to 981 failed at seed 10
+(980.85). No schedule was derived for this traffic, so the floors are
+measured lows, not a bound.
+
+Reads that half follow the writes
+---------------------------------
+
+With the traffic manager following the writes' group in only half of the
+cycles and returning the oldest held packet of any group in the others
+(``+follow_percent=50``), egress read 969.9 to 977.0 at MEM_CREDITS 4 and
+970.4 to 981.65 at 5 (seeds 1 to 8), with ingress at 1,000 and no bank
+credit stall. At 75% it read 982.75 to 989.65. The reorder buffer's mend
+changed none of these figures: a copy with the half of ``3923b38`` gave
+identical logs, and ``ready`` was never held low for a full write buffer.
+
+A traced copy of the bench counted, for seed 8 at 50% and 4 credits, 602
+lost egress beats and 609 cycles in which the scheduler made no pick because
+its free queue was full, and no other stall. The frees then alternate
+between two blocks, one from each stream. A free merges into the free
+engine's queue only behind the free before it, so about two frees share one
+read-modify-write of a bitmap word (four when one stream frees alone). When
+both blocks lie on one bitmap macro, which takes a read-modify-write every
+two cycles, the four-entry merge queue fills, the allocator stops taking
+frees, and the scheduler holds its reads. Merging a free into any queued
+entry of its word read 998.2 to 999.25 at 50% in a scratch copy, and eight
+queue entries 992.6 to 997.9; neither was synthesized or adopted. The miss
+stays open and is listed.
