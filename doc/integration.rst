@@ -83,12 +83,12 @@ Die                 449.71 um by 225.99 um        449.71 um by 205.47 um
 Core                447.55 um by 223.83 um,       447.55 um by 203.31 um,
                     829 rows of 0.27 um           753 rows of 0.27 um
 Core origin         (1.08, 1.08) um               (1.08, 1.08) um
-Starting            49.97%                        55.02%
+Starting            49.99%                        55.03%
 utilization
 =================== ============================= =============================
 
 B0 keeps A0's width and core origin and loses the 76 rows under the north
-strip, which is 20.52 um high. B1 has B0's die, core and rows. Both utilization figures count the 50,062 um2
+strip, which is 20.52 um high. B1 has B0's die, core and rows. Both utilization figures count the 50,075 um2
 of standard cells and SRAMs in A0's floorplan, on A0's core and on B0's
 core.
 

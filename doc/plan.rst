@@ -343,12 +343,10 @@ Outline
 
 Starting utilization is measured as the floorplan stage measures it: the
 area of every cell of the synthesized netlist and of every SRAM, over the
-core that the rows span. A0's core keeps the outline of the first release,
-829 rows of 8,288 sites, which 50% gave on that release's synthesis, so that
-the outline and the pins stay where the chip has them. Its floorplan holds
-12,841.8 um2 of cells and 37,219.7 um2 of SRAMs, 50,061.5 um2 in all, which
-is 49.97%. B0 keeps the core's width and its south edge, so the core height
-that gives 55% is 50,061.5 / (0.55 x 447.55) = 203.38 um, or 753.24 rows of
+core that the rows span. A0's floorplan holds 12,855.6 um2 of cells and
+37,219.7 um2 of SRAMs, 50,075.3 um2 in all, in a core of 829 rows, which is
+49.99%. B0 keeps the core's width and its south edge, so the core height
+that gives 55% is 50,075.3 / (0.55 x 447.55) = 203.43 um, or 753.45 rows of
 0.27 um. B0 keeps the nearest whole number of rows, 753, and the strip takes
 the other 76 rows, 20.52 um.
 
@@ -359,7 +357,7 @@ Rows                  829                     753
 Core                  447.55 um by 223.83 um  447.55 um by 203.31 um
 Die                   449.71 um by 225.99 um  449.71 um by 205.47 um
 Die area              101,630 um2             92,402 um2
-Starting utilization  49.97%                  55.02%
+Starting utilization  49.99%                  55.03%
 ===================== ======================= =======================
 
 One row moves the utilization by 0.073 points at 55%, so a snap to the

@@ -7,10 +7,8 @@ B0_FREE_BAND := 120
 export B0_FREE_BAND
 
 # Global route edges that may stay over capacity, each resolved by the
-# detailed router, which must end with no violation. B0 of the mended RTL
-# leaves 11, each one track over with free tracks, in the two columns of
-# north pin feeds at x 130.5 and 152.2 um.
-B0_OVERFLOW_EDGES := 11
+# detailed router, which must end with no violation
+B0_OVERFLOW_EDGES := 10
 export B0_OVERFLOW_EDGES
 
 # Slew aimed at on clock pins at the slow corner when the clock trees are

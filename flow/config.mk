@@ -42,11 +42,6 @@ SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF* ICG*
 CORE_UTILIZATION := 50
 CORE_ASPECT := 2.0
 CORE_MARGIN := 1.08
-# The released outline: 829 rows of 8,288 sites, which the utilization and
-# aspect above gave on the first release's synthesis. Later RTL changes keep
-# it, so that the outline and every pin stay where the chip has them.
-CORE_ROWS := 829
-CORE_SITES := 8288
 # The B0 stepping gives a full-width north strip to the traffic manager, at a
 # starting utilization of B0_UTILIZATION. No SRAM may sit in that strip.
 NORTH_KEEPOUT := 20

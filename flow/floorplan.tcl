@@ -44,16 +44,6 @@ set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATIO
 set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
 set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
 set sites [expr {int(ceil($core_width / $site_width))}]
-puts [format "floorplan: %d rows of %d sites for %s%% at an aspect of %s" $rows $sites \
-  $::env(CORE_UTILIZATION) $::env(CORE_ASPECT)]
-
-# Keep the released outline where one is set
-if {$::env(CORE_ROWS) ne ""} {
-  set rows $::env(CORE_ROWS)
-  set sites $::env(CORE_SITES)
-  puts [format "floorplan: the released outline of %d rows of %d sites is kept, %.2f%% utilization" $rows $sites \
-    [expr {100.0 * ($cell_area + $macro_area) / ($rows * $row_height * $sites * $site_width)}]]
-}
 set margin $::env(CORE_MARGIN)
 set core_right [expr {$margin + $sites * $site_width}]
 set core_top [expr {$margin + $rows * $row_height}]

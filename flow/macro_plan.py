@@ -12,9 +12,9 @@ ROW_HEIGHT = 0.270
 # Bands kept for logic between macros and pins
 SOUTH_BAND = 24.0     # write lane, read data registers and memory pins
 EAST_BAND = 24.0      # egress registers and east pins
-STAGING_CHANNEL = 17.0  # ingress port buffers and each staging column's pin channel
+STAGING_CHANNEL = 16.0  # ingress port buffers and each staging column's pin channel
 BACK_GAP = 6.0        # between macro edges without pins, two halos and a row
-CENTRE_GAP = 18.0     # staging to block descriptors, for the write lane's control
+CENTRE_GAP = 20.0     # staging to block descriptors, for the write lane's control
 
 
 def snap(value, step):
@@ -68,9 +68,7 @@ class Plan:
         # Staging: 2 by 2 in the south-west, pins west toward ingress. Each
         # column's channel also takes the ingress port buffers or the other
         # column's traffic, and one of the plain width overflowed at global
-        # route once the ports were buffered. At 16 um the east column's
-        # channel left one edge over by a track; the centre gap gives the
-        # room back, so that the block descriptors stay where they were.
+        # route once the ports were buffered.
         staging = self.group("fakeram7_64x256", 4)
         width, height = staging[0]["w"], staging[0]["h"]
         for index, macro in enumerate(staging):
