@@ -343,21 +343,21 @@ Outline
 
 Starting utilization is measured as the floorplan stage measures it: the
 area of every cell of the synthesized netlist and of every SRAM, over the
-core that the rows span. A0's floorplan holds 12,855.6 um2 of cells and
-37,219.7 um2 of SRAMs, 50,075.3 um2 in all, in a core of 829 rows, which is
-49.99%. B0 keeps the core's width and its south edge, so the core height
-that gives 55% is 50,075.3 / (0.55 x 447.55) = 203.43 um, or 753.45 rows of
-0.27 um. B0 keeps the nearest whole number of rows, 753, and the strip takes
+core that the rows span. A0's floorplan holds 12,841.8 um2 of cells and
+37,219.7 um2 of SRAMs, 50,061.5 um2 in all, in a core of 829 rows of 8,287
+sites, which is 49.98%. B0 keeps the core's width and its south edge, so the
+core height that gives 55% is 50,061.5 / (0.55 x 447.50) = 203.40 um, or
+753.33 rows of 0.27 um. B0 keeps the nearest whole number of rows, 753, and the strip takes
 the other 76 rows, 20.52 um.
 
 ===================== ======================= =======================
 Item                  A0                      B0
 ===================== ======================= =======================
 Rows                  829                     753
-Core                  447.55 um by 223.83 um  447.55 um by 203.31 um
-Die                   449.71 um by 225.99 um  449.71 um by 205.47 um
-Die area              101,630 um2             92,402 um2
-Starting utilization  49.99%                  55.03%
+Core                  447.50 um by 223.83 um  447.50 um by 203.31 um
+Die                   449.66 um by 225.99 um  449.66 um by 205.47 um
+Die area              101,618 um2             92,391 um2
+Starting utilization  49.98%                  55.02%
 ===================== ======================= =======================
 
 One row moves the utilization by 0.073 points at 55%, so a snap to the
