@@ -12,13 +12,12 @@ B1 has B0's outline and pins. The chip places eight blocks, one per port
 group. This page gives what you need to place one of any revision and what
 the chip must provide for it to work as the interface document specifies.
 
-The figures on this page are measured on the layouts of every revision. A0
-is the layout of commit ``95769f2`` (BANK_WINDOW 8), and B0 is the B0 script
-of commit ``3e9ca9b`` run on that A0. A0's views were built by ``make views``
-at commit ``fa639d1``, and B0's by ``make views`` at ``3e9ca9b``; the pin
-tables come from ``make pin-tables`` on the same layouts. B1 is the ECO of
-commit ``37318a8`` on that B0, and its views were built by ``make views`` at
-the same commit.
+The figures on this page are measured on the layouts of release 1.2, in
+which every revision was built again from the mended RTL at commit
+``c811587``. A0 was built from synthesis, B0 by the B0 script on that A0
+and B1 by the ECO on that B0. The views of all three were built by
+``make views`` and the pin tables by ``make pin-tables``, on the same
+layouts at the same commit.
 
 Views
 -----
@@ -47,15 +46,15 @@ The checks compare every view with the netlist and the routed DEF. The LEF
 must have the netlist's 2,538 signal ports with their directions, and VDD and
 VSS on M7. The Liberty must have every port, setup, hold and clock-to-output
 arcs of both clocks, and clock tree paths on both clock pins. The SPEF must
-hold exactly the netlist's nets, which are 97,459 on A0, 100,837 on B0 and
-100,933 on B1.
+hold exactly the netlist's nets, which are 96,643 on A0, 99,414 on B0 and
+99,455 on B1.
 Each mode's SDC is read back in a session with the netlist, and any warning
 fails it. ``make views-check-fails`` shows each check refusing a fault made
 in a copy of the A0 views.
 
 The kit's extraction rules hold a single model, so the slow and the fast SPEF
-carry the same parasitics (199.181 pF in all on A0, 232.511 pF on B0 and
-233.326 pF on B1),
+carry the same parasitics (195.919 pF in all on A0, 223.580 pF on B0 and
+223.998 pF on B1),
 and the two timing models differ only by the corner of the cell libraries.
 The timing models leave out the crossing bounds between the clocks, which are ``-to``
 exceptions and stay inside the block.
@@ -64,11 +63,10 @@ Each SDC holds the mode's constraints and the shared interface constraints
 in one file. Port budgets count from the mean clock arrival at the
 registers, and the SDC names the register that stands for that arrival in
 each domain, chosen on the routed block with both corners' parasitics. These
-registers lie within 0.1 ps of the mean at SS and at FF on A0. On B0 they
-lie within 0.7 ps, and the ``fabric_clk`` register is the farthest, 0.67 ps
-from the mean at FF. On B1 they lie within 0.9 ps, the ``fabric_clk``
-register again the farthest, 0.86 ps from the mean at FF. The SDC ends with
-``set_propagated_clock``, since it describes the routed block.
+registers lie within 0.20 ps of the mean at SS and at FF on A0, within
+0.11 ps on B0 and within 0.29 ps on B1. The farthest is the ``core_clk``
+register at SS on A0 and the ``fabric_clk`` register at SS on B1. The SDC
+ends with ``set_propagated_clock``, since it describes the routed block.
 
 The netlist also lists the block's fill, decap and tap cells, which have no
 ports.
@@ -79,18 +77,19 @@ Outline
 =================== ============================= =============================
 Item                A0                            B0
 =================== ============================= =============================
-Die                 449.71 um by 225.99 um        449.71 um by 205.47 um
-Core                447.55 um by 223.83 um,       447.55 um by 203.31 um,
+Die                 449.66 um by 225.99 um        449.66 um by 205.47 um
+Core                447.50 um by 223.83 um,       447.50 um by 203.31 um,
                     829 rows of 0.27 um           753 rows of 0.27 um
 Core origin         (1.08, 1.08) um               (1.08, 1.08) um
-Starting            49.99%                        55.03%
+Starting            49.98%                        55.02%
 utilization
 =================== ============================= =============================
 
 B0 keeps A0's width and core origin and loses the 76 rows under the north
-strip, which is 20.52 um high. B1 has B0's die, core and rows. Both utilization figures count the 50,075 um2
-of standard cells and SRAMs in A0's floorplan, on A0's core and on B0's
-core.
+strip, which is 20.52 um high. B1 has B0's die, core and rows. Both
+utilization figures count the 50,061.5 um2 of standard cells and SRAMs in
+A0's floorplan, on A0's core and on B0's core. A row holds 8,287 sites of
+0.054 um.
 
 Pins
 ----
@@ -102,12 +101,12 @@ on M7.
 =========== ====== ===== ================================================= ====================== ======================
 Edge        Pins   Layer Ports, in order along the edge                    A0 centres             B0 centres
 =========== ====== ===== ================================================= ====================== ======================
-North       178    M5    From the west: ``scan_in``, scan enable, test     x 122.84 to 299.87 um, x 122.84 to 299.87 um,
+North       178    M5    From the west: ``scan_in``, scan enable, test     x 122.84 to 299.82 um, x 122.84 to 299.82 um,
                          mode, fabric reset and clock, ``ahb_*``, core     y 225.95 um            y 205.43 um
                          clock and reset, ``desc_*``, ``scan_out``
 East        653    M4    From the south: ``out_t*``, then ``deq_*``        y 3.13 to 194.84 um    As A0
-South       1,108  M5    From the west: write commands and ``mem_wdata``   x 3.18 to 446.51 um    As A0
-                         up to x = 214.67 um, then read commands, credits
+South       1,108  M5    From the west: write commands and ``mem_wdata``   x 3.18 to 446.46 um    As A0
+                         up to x = 214.62 um, then read commands, credits
                          and read data
 West        599    M4    From the south: ``in_t*``                         y 3.18 to 194.84 um    As A0
 =========== ====== ===== ================================================= ====================== ======================
@@ -115,6 +114,17 @@ West        599    M4    From the south: ``in_t*``                         y 3.1
 ``doc/pins_a0.csv`` and ``doc/pins_b0.csv`` give every pin's edge, layer and
 centre in each revision. They are generated from the routed DEFs by
 ``scripts/pin_table.py`` (``make pin-tables``).
+
+Release 1.2's die is one site (0.054 um) narrower than the die of releases
+1.0 and 1.1. The west edge stays at x = 0, so the east edge is the one that
+moved. Against the earlier pin tables, all 653 east pins, 89 north pins and
+611 south pins have moved west: the east pins by 0.054 um, the north pins by
+0.048 um and the south pins by 0.048 um or 0.096 um. The west pins and every
+pin's y coordinate are unchanged. If your top level placed an earlier
+release, re-route the connections to the moved pins, which you find by
+comparing the pin tables of the two releases. The reserved M7 strips and the
+M7 supply straps have moved west as well, each by less than 0.05 um (see
+Top-level M7 tracks and Supply pins).
 
 In B0 the north pins move down with the north edge, by the 20.52 um of the
 strip, and keep their x coordinates, order and spacing. The west, east and
@@ -127,8 +137,8 @@ same place on the same layer (``make check-b1-pins``, and
 Top-level M7 tracks
 -------------------
 
-The die's width is divided into 15 strips of equal width, 29.98 um each
-(449.712 um / 15, rounded down to the nanometre). Every third strip,
+The die's width is divided into 15 strips of equal width, 29.977 um each
+(449.658 um / 15, rounded down to the nanometre). Every third strip,
 counted from the west edge, is left to the top level for the
 port-group-to-HBM buses that cross the block. That is one third of the M7
 tracks, about 468 tracks of 64 nm pitch in each strip. The strips run the
@@ -137,14 +147,14 @@ full height of the die, 225.99 um on A0 and 205.47 um on B0 and B1.
 ======= ============================
 Strip   x (um)
 ======= ============================
-1       59.96 to 89.94
-2       149.90 to 179.88
-3       239.84 to 269.82
-4       329.78 to 359.76
-5       419.72 to 449.70
+1       59.954 to 89.931
+2       149.885 to 179.862
+3       239.816 to 269.793
+4       329.747 to 359.724
+5       419.678 to 449.655
 ======= ============================
 
-The fifth strip ends 0.012 um short of the east edge because of the
+The fifth strip ends 0.003 um short of the east edge because of the
 rounding. The block has no M7 metal in these strips, which the checks
 confirm against the routed DEF, and the LEF leaves them open. The LEF
 blocks the rest of M7 around the supply pins. The strips keep their x
@@ -154,14 +164,14 @@ Supply pins
 -----------
 
 VDD and VSS are M7 straps, 20 of each, 0.544 um wide. They run from
-y = 1.071 um to 224.919 um on A0 and to 204.399 um on B0 and B1, and have the same
-x positions in every revision. They stand only in the two free strips of
-each group of three. Each pair of free strips holds eight straps 7.495 um
-apart, in the order VDD, VSS, VDD, VSS, with the west edge of the first at
-x = 3.204, 93.146, 183.088, 273.030 and 362.972 um. The top level connects
-to them from M8. Static IR drop inside the block is held to 3% of the supply
-per rail, and the chip's own drop adds to it, so the chip's grid must keep
-its share of the total budget.
+y = 1.071 um to 224.919 um on A0 and to 204.399 um on B0 and B1, and have the
+same x positions in every revision. They stand only in the two free strips
+of each group of three. Each pair of free strips holds eight straps 7.494 or
+7.495 um apart, in the order VDD, VSS, VDD, VSS, with the west edge of the
+first at x = 3.203, 93.135, 183.067, 272.999 and 362.931 um. The top level
+connects to them from M8. Static IR drop inside the block is held to 3% of
+the supply per rail, and the chip's own drop adds to it, so the chip's grid
+must keep its share of the total budget.
 
 Clocks and resets
 -----------------
@@ -174,19 +184,21 @@ the earliest and the latest register, at an input transition of 0 ps and
 without a driver, and the minimum period of each clock.
 
 =============== ====== ============== ============== ============== ========== ========== ==========
-Clock           Corner A0 insertion    B0 insertion   B1 insertion   A0 minimum B0 minimum B1 minimum
-                       (ps)            (ps)           (ps)           period     period     period
-                                                                     (ps)       (ps)       (ps)
+Clock           Corner A0 insertion   B0 insertion   B1 insertion   A0 minimum B0 minimum B1 minimum
+                       (ps)           (ps)           (ps)           period     period     period
+                                                                    (ps)       (ps)       (ps)
 =============== ====== ============== ============== ============== ========== ========== ==========
-``core_clk``    SS     233.6 to 362.2 222.7 to 416.7 222.7 to 424.5 1,091.2    1,073.3    1,073.3
-``core_clk``    FF     155.8 to 229.5 146.7 to 262.4 146.7 to 269.0 609.1      611.4      614.4
-``fabric_clk``  SS     56.6 to 61.3   55.8 to 65.4   55.8 to 71.8   610.4      685.3      1,037.7
-``fabric_clk``  FF     35.8 to 39.5   34.7 to 42.5   34.7 to 46.2   316.8      350.4      527.3
+``core_clk``    SS     220.4 to 370.9 218.2 to 438.6 218.2 to 413.6 1,072.3    1,079.3    1,090.0
+``core_clk``    FF     147.2 to 234.6 144.8 to 291.3 144.8 to 273.4 612.7      602.0      600.4
+``fabric_clk``  SS     51.7 to 57.1   57.6 to 64.4   57.5 to 68.2   612.5      631.4      942.5
+``fabric_clk``  FF     34.1 to 37.7   37.1 to 42.7   37.0 to 45.4   319.8      341.0      471.9
 =============== ====== ============== ============== ============== ========== ========== ==========
 
-B1's ``fabric_clk`` minimum period is longer than B0's. The patch changes
-only logic of the ``fabric_clk`` domain, so one of its new paths sets it;
-which one was not looked into. It is about half of the 2.0 ns period.
+B1's ``fabric_clk`` minimum period is still longer than B0's, 942.5 ps
+against 631.4 ps at SS and 471.9 ps against 341.0 ps at FF. The patch
+changes only logic of the ``fabric_clk`` domain, so one of its new paths
+sets it. Which path it is was not looked into. It is less than half of the
+2.0 ns period.
 
 Both resets may be asserted at any time. Each is asserted asynchronously
 and released through a two-stage synchronizer in its own domain, so its pin
@@ -255,14 +267,14 @@ both corners.
    Interface       Clock          Setup (ps) Hold, SS   Hold, FF   Output, latest Output,
                                              (ps)       (ps)       (ps)           earliest (ps)
    =============== ============== ========== ========== ========== ============== ==============
-   Ingress         ``core_clk``   176.2      255.8      171.8      621.0          344.2
-   Egress          ``core_clk``   102.9      237.2      168.6      768.0          260.8
-   Dequeue         ``core_clk``   192.8      286.1      180.0      656.3          354.8
-   Descriptors     ``core_clk``   228.6      214.9      156.1      711.2          270.3
-   Memory          ``core_clk``   -4.9       255.0      174.3      637.6          264.4
-   AHB-Lite        ``fabric_clk`` 306.1      2.0        10.5       416.4          109.7
-   Scan            ``core_clk``   -72.9      259.1      165.1      603.0          268.1
-   Scan            ``fabric_clk`` 69.4       -19.9      2.9        290.8          144.4
+   Ingress         ``core_clk``   153.6      269.1      176.9      598.3          330.5
+   Egress          ``core_clk``   143.1      169.6      144.2      759.6          264.9
+   Dequeue         ``core_clk``   108.5      274.6      175.2      707.0          385.8
+   Descriptors     ``core_clk``   165.1      226.0      152.0      600.2          270.5
+   Memory          ``core_clk``   -16.4      264.5      171.5      631.6          267.1
+   AHB-Lite        ``fabric_clk`` 296.8      -1.0       9.8        257.2          96.2
+   Scan            ``core_clk``   -64.6      225.7      167.2      588.1          288.7
+   Scan            ``fabric_clk`` 72.3       -23.1      1.6        233.4          121.1
    =============== ============== ========== ========== ========== ============== ==============
 
 .. table:: B0 port timing
@@ -271,14 +283,14 @@ both corners.
    Interface       Clock          Setup (ps) Hold, SS   Hold, FF   Output, latest Output,
                                              (ps)       (ps)       (ps)           earliest (ps)
    =============== ============== ========== ========== ========== ============== ==============
-   Ingress         ``core_clk``   170.8      260.8      176.5      590.3          326.6
-   Egress          ``core_clk``   97.2       234.2      166.6      760.0          262.8
-   Dequeue         ``core_clk``   150.7      264.5      178.3      728.4          396.1
-   Descriptors     ``core_clk``   225.1      209.3      151.3      736.5          277.6
-   Memory          ``core_clk``   0.2        257.4      176.5      654.5          269.5
-   AHB-Lite        ``fabric_clk`` 342.0      -3.9       6.1        393.2          113.4
-   Scan            ``core_clk``   -29.6      263.1      171.9      652.5          312.5
-   Scan            ``fabric_clk`` 74.4       -22.9      1.7        251.8          131.3
+   Ingress         ``core_clk``   134.8      265.0      172.6      624.2          339.7
+   Egress          ``core_clk``   185.8      140.2      118.0      772.1          263.1
+   Dequeue         ``core_clk``   111.0      265.9      175.1      621.8          344.9
+   Descriptors     ``core_clk``   210.2      196.2      145.2      739.4          305.0
+   Memory          ``core_clk``   -7.8       245.4      167.3      619.6          265.8
+   AHB-Lite        ``fabric_clk`` 326.7      5.6        13.7       265.9          95.2
+   Scan            ``core_clk``   56.0       232.7      165.4      627.6          329.9
+   Scan            ``fabric_clk`` 69.0       -17.9      5.7        251.8          131.3
    =============== ============== ========== ========== ========== ============== ==============
 
 .. table:: B1 port timing
@@ -287,14 +299,14 @@ both corners.
    Interface       Clock          Setup (ps) Hold, SS   Hold, FF   Output, latest Output,
                                              (ps)       (ps)       (ps)           earliest (ps)
    =============== ============== ========== ========== ========== ============== ==============
-   Ingress         ``core_clk``   170.4      260.9      175.1      591.1          326.9
-   Egress          ``core_clk``   114.6      236.1      177.2      777.5          280.3
-   Dequeue         ``core_clk``   150.9      264.5      178.3      728.2          396.0
-   Descriptors     ``core_clk``   224.8      209.7      151.6      738.6          277.7
-   Memory          ``core_clk``   -15.7      250.1      179.3      639.0          263.5
-   AHB-Lite        ``fabric_clk`` 429.7      14.9       20.3       394.7          131.5
-   Scan            ``core_clk``   -27.3      262.3      171.3      651.1          312.8
-   Scan            ``fabric_clk`` 84.3       -30.2      -3.0       252.1          131.4
+   Ingress         ``core_clk``   147.7      266.7      172.7      620.3          346.1
+   Egress          ``core_clk``   183.4      140.4      119.4      774.9          267.3
+   Dequeue         ``core_clk``   111.1      265.9      175.1      629.5          348.7
+   Descriptors     ``core_clk``   210.3      197.7      146.1      739.4          304.9
+   Memory          ``core_clk``   -11.2      249.8      170.3      619.5          265.8
+   AHB-Lite        ``fabric_clk`` 372.1      20.3       19.7       379.2          99.0
+   Scan            ``core_clk``   60.0       231.6      165.1      627.8          329.9
+   Scan            ``fabric_clk`` 71.2       -19.8      4.7        250.2          130.4
    =============== ============== ========== ========== ========== ============== ==============
 
 B1 keeps B0's port budgets. Its figures differ from B0's by the patched
