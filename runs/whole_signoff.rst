@@ -483,3 +483,43 @@ checks in the same target passed: scan shift, SLVT share, B1's pins, frozen
 except list, cell area and clock pins, and the equivalence of B1's final
 netlist with the patched RTL. Not checked in this run: DRC covered 189 of
 the 945 windows.
+
+Release 1.2: A0
+---------------
+
+``make signoff-a0 THREADS=8 SIGNOFF_FLAGS=--record`` ran in the working
+tree at ``fdc1d35``, on the A0 that ``make final`` built from the mended
+RTL (``runs/core_mend.rst``), beside a CI run of ``c811587`` and the
+hand-off views. The sign-off command ended after 3,146 s::
+
+   SIGNOFF PASS tomatillo_bm: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+It wrote A0's 22 figures into ``runs/signoff.csv``. The bench ran the
+twelve runs of ``design.json``, ``protocol+return_order`` among them, and
+the mutant run caught 28 of 30 mutants in its first draw and 17 of 20 in
+control logic. The survivors change the reset value of the scheduler's
+``within_minus_2_2``, the bank credit's ``within_limit`` of a changed
+MEM_CREDITS, the reset values of ``mem_wlast`` and ``read_done``, and hold
+``start_move`` of the block engine at 1 in ``job_lane``. The project's
+checks in the same target passed: xcheck of the final netlist, scan shift
+through all 8 chains, SLVT share 5.1% and starting utilization 50.0%.
+
+=================================== ===================
+Figure                              A0 (``fdc1d35``)
+=================================== ===================
+Setup, func SS                      +91.2 ps
+Hold, func FF                       +8.6 ps
+Hold, func SS                       +20.9 ps
+Clock slew at TT, worst register    34.7 ps
+Port registers from the mean        28.1 ps
+IR drop, worst rail                 1.13%
+DRC beyond stock rules              0 of 207 windows
+Power on the workload (est.)        117.5 mW
+Standard-cell area                  16,151.1 um2
+Placed cells                        92,100
+Coverage, lines and branches        99.6%, 99.4%
+Verdict                             PASS, record
+=================================== ===================
+
+Not checked in this run: DRC covered 207 of the 1,035 windows.
