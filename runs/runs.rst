@@ -961,6 +961,90 @@ and the fix of each change.
      - \-
      - \-
      - ``b1.rst``
+   * - ``554380b``
+     - Reorder buffer and allocator mends, ``make sim``, ``make
+       b1-sim``, ``make rate-seeds``, ``make b1-rate-seeds``, ``make synth``
+     - synthesis and simulation
+     - 77,268 cells synthesized; every run passed but ``ack_margin``
+     - \-
+     - \-
+     - \-
+     - 77,268 synthesized
+     - ``core_mend.rst``
+   * - ``c195acf``
+     - ``return_order``, the unit runs of the mends and ``same_bank`` on
+       the mended RTL
+     - simulation
+     - 12 of 12 top-level runs, 41 of 41 B1 unit runs
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``core_mend.rst``
+   * - ``2cf4332``
+     - ``make b1-same-bank`` and its follow-delay variants
+     - simulation
+     - down to 979.90 in and 998.80 out at 4 credits, 998.65 at 5
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``same_bank.rst``
+   * - ``fdc1d35``
+     - A0 of the mended RTL, core sized for 50% (8,287 sites)
+     - final
+     - +91.3 ps
+     - +10.7 ps
+     - 0
+     - 0 router violations
+     - 92,100
+     - ``core_mend.rst``
+   * - ``3990bdc``
+     - A0 on the released 8,288 sites, 17 um staging channels, and its B0
+     - final
+     - A0 +72.8 ps, B0 +46.9 ps
+     - +9.4 ps, +8.9 ps
+     - A0 0, B0 11 then 18
+     - 0 router violations
+     - B0 area +3.18% against A0
+     - ``core_mend.rst``
+   * - ``3990bdc``
+     - A0 on 8,288 sites, 16 um channels, one edge allowed over, and its B0,
+       in a copy not committed
+     - final
+     - A0 +78.1 ps, B0 +51.1 ps
+     - +11.8 ps, +9.2 ps
+     - A0 1, B0 4 then 5
+     - 0 router violations
+     - B0 area +2.14% against A0
+     - ``core_mend.rst``
+   * - ``fdc1d35``
+     - B0 and B1 of the mended RTL
+     - final
+     - B0 +84.8 ps, B1 +84.5 ps
+     - +8.3 ps, +8.3 ps
+     - B0 1 then 6, B1 41
+     - 0 router violations
+     - B0 +1.23%, B1 +1.33% against A0
+     - ``core_mend.rst``
+   * - ``fdc1d35``
+     - A0 sign-off, ``make signoff-a0 SIGNOFF_FLAGS=--record``
+     - sign-off
+     - +91.2 ps (sign-off)
+     - +8.6 ps (sign-off)
+     - \-
+     - 0 in 207 of 1,035 windows
+     - 92,100
+     - ``whole_signoff.rst``
+   * - ``c811587``
+     - CI on a clean clone
+     - flow through scan stitching
+     - 12 of 12 steps passed in 597 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
