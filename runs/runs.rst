@@ -7,7 +7,7 @@ the stage repairs both), both from the flow's own timing unless the row says
 sign-off. Stages before the clock tree use ideal clocks, and the routed rows
 use the flow's own extraction. Overflow counts gcell edges over their
 adjusted capacity. Cells leave out taps, fill and decap cells, and the core
-is 448.04 um by 224.10 um in every layout run. A dash means that the stage
+is A0's of the row's commit unless the row names another. A dash means that the stage
 does not produce the figure. The records beside this table give the cause
 and the fix of each change.
 
