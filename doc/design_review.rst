@@ -268,10 +268,11 @@ above that.
        Slots 2 and 4 pass, then slot 0 issues as the oldest, which is exempt
        from the parity bound, and the count reaches plus 3 where the plan
        said plus or minus 1.
-     - The plan states plus or minus 3 and that the bound against the write
-       buffer's 4 entries is not proved. The case was possible before the
-       rule too.
-     - The testbench's scoreboard (a lost beat); no directed test
+     - The plan states plus or minus 3. A reorder half now holds ``ready``
+       low while its write buffer is full, so no beat is lost whatever the
+       count; the count only keeps egress at full rate in command order.
+     - ``return_order`` at the top level, ``parity_run`` and
+       ``bank_order`` in the reorder unit testbench
    * - S3
      - minor
      - The threshold of 128 beats was derived at MEM_CREDITS 4 alone. At 8
