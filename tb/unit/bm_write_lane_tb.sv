@@ -307,6 +307,25 @@ module bm_write_lane_tb;
     end
   end
 
+  // Check that mem_wlast stays low between beats, in reset too
+  // The check starts at the second edge, once reset has acted. The write
+  // data flags are held at their reset values for the whole reset, and the
+  // first cycle after it still shows them.
+  int reset_edges = 0;
+  int idle_checked = 0;
+
+  always @(posedge clk) begin
+    if (rst)
+      reset_edges <= reset_edges + 1;
+    if (reset_edges != 0) begin
+      idle_checked++;
+      if (mem_wlast && !mem_wvalid) begin
+        $error("cycle %0d: mem_wlast high without a data beat%s", cycle, rst ? " during reset" : "");
+        errors++;
+      end
+    end
+  end
+
   task automatic wait_idle(input int limit);
     int waited;
     waited = 0;
@@ -435,6 +454,7 @@ module bm_write_lane_tb;
     wait_idle(3000);
     check_written(admitted);
     $display("  %0d admitted packets, written tag %0d", admitted, written_tag);
+    $display("write lane: mem_wlast checked against mem_wvalid in %0d cycles from reset on", idle_checked);
 
     if (errors != 0)
       $fatal(1, "bm_write_lane_tb: FAIL with %0d errors", errors);
