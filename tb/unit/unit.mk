@@ -164,3 +164,35 @@ unit-fails:
 	  grep -q -E "$$finding" $(UNIT_DIR)/unit_fails.log || { cat $(UNIT_DIR)/unit_fails.log; \
 	  echo "unit-fails missed: $$finding"; exit 1; }; done
 	@echo "unit-fails: both bad benches were refused as expected"
+
+# Unit runs that must fail on the mutants that A0's sign-off mutant run left
+# alive, each planted in a copy of the sources from its patch in tests/cases
+UNIT_MUTANTS := within_minus_2_2 within_limit wlast_reset
+UNIT_MUTANT_RUN_within_minus_2_2 := bm_bank_scheduler_window8
+UNIT_MUTANT_FINDING_within_minus_2_2 := expected the second read of bank 3 to wait
+UNIT_MUTANT_RUN_within_limit := bm_bank_credit_tb
+UNIT_MUTANT_FINDING_within_limit := bank 8 refuses a read
+UNIT_MUTANT_RUN_wlast_reset := bm_write_lane_tb
+UNIT_MUTANT_FINDING_wlast_reset := mem_wlast high without a data beat
+UNIT_MUTANT_COPY := Makefile design.json rtl tb sim tools flow scripts checks constraints model tests signoff
+
+# $(call unit_mutant,NAME): plant one mutant and expect its run to fail
+define unit_mutant
+	@echo "== $(UNIT_MUTANT_RUN_$(1)) on the $(1) mutant, expected to fail"
+	@rm -rf $(UNIT_DIR)/mutant_$(1) && mkdir -p $(UNIT_DIR)/mutant_$(1)/build
+	@cp -r $(UNIT_MUTANT_COPY) $(UNIT_DIR)/mutant_$(1)/
+	@patch -p1 -s -d $(UNIT_DIR)/mutant_$(1) < tests/cases/a0_mutant_$(1).patch \
+	  || { echo "unit-mutants-fail: the $(1) mutant does not apply"; exit 1; }
+	@if $(MAKE) --no-print-directory -C $(UNIT_DIR)/mutant_$(1) unit UNIT_RUNS=$(UNIT_MUTANT_RUN_$(1)) \
+	  UNIT_THREADS=$(UNIT_THREADS) > $(UNIT_DIR)/mutant_$(1)/unit.log 2>&1; then \
+	  cat $(UNIT_DIR)/mutant_$(1)/unit.log; echo "unit-mutants-fail: $(UNIT_MUTANT_RUN_$(1)) passed on the $(1) mutant"; exit 1; fi
+	@grep -q "$(UNIT_MUTANT_FINDING_$(1))" $(UNIT_DIR)/mutant_$(1)/unit.log || { cat $(UNIT_DIR)/mutant_$(1)/unit.log; \
+	  echo "unit-mutants-fail: $(UNIT_MUTANT_RUN_$(1)) failed on the $(1) mutant without '$(UNIT_MUTANT_FINDING_$(1))'"; exit 1; }
+	@echo "unit-mutants-fail: $(UNIT_MUTANT_RUN_$(1)) refused the $(1) mutant: $$(grep -m 1 -o '$(UNIT_MUTANT_FINDING_$(1)).*' $(UNIT_DIR)/mutant_$(1)/unit.log)"
+
+endef
+
+.PHONY: unit-mutants-fail
+
+unit-mutants-fail:
+	$(foreach mutant,$(UNIT_MUTANTS),$(call unit_mutant,$(mutant)))
