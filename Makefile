@@ -279,7 +279,7 @@ ci-step-rtl-checks:
 	@$(CI_STEP) rtl-checks -- $(SUBMAKE) xcheck xcheck-fault slvt-share-fails utilization-fails check-floorplan-fails
 
 ci-step-unit:
-	@$(CI_STEP) unit -- $(SUBMAKE) unit-fails unit
+	@$(CI_STEP) unit -- $(SUBMAKE) unit-fails unit-mutants-fail unit
 
 # Steps on the stitched layout
 ci-step-equivalence: ci-step-flow
