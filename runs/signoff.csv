@@ -54,16 +54,16 @@ tomatillo_bm_b1,bench_same_bank_credits_5_egress_beats_per_kcycle,1000
 tomatillo_bm_b1,bench_same_bank_credits_5_ingress_beats_per_kcycle,1000
 tomatillo_bm_b1,bench_same_bank_egress_beats_per_kcycle,989
 tomatillo_bm_b1,bench_same_bank_ingress_beats_per_kcycle,985
-tomatillo_bm_b1,cell_area_um2,16468
-tomatillo_bm_b1,core_area_um2,90991.8
-tomatillo_bm_b1,die_area_um2,92402.3
+tomatillo_bm_b1,cell_area_um2,16366.6
+tomatillo_bm_b1,core_area_um2,90980.8
+tomatillo_bm_b1,die_area_um2,92391.2
 tomatillo_bm_b1,excepted_endpoints,272
 tomatillo_bm_b1,exceptions,10
-tomatillo_bm_b1,hold_slack_ns,0.005811
+tomatillo_bm_b1,hold_slack_ns,0.00709
 tomatillo_bm_b1,max_delays_ns,1.176
 tomatillo_bm_b1,period_ns,1.176
-tomatillo_bm_b1,power_mw,119.607
-tomatillo_bm_b1,setup_slack_ns,0.07936
-tomatillo_bm_b1,synth_cells,77317
+tomatillo_bm_b1,power_mw,118.946
+tomatillo_bm_b1,setup_slack_ns,0.084981
+tomatillo_bm_b1,synth_cells,77312
 tomatillo_bm_b1,timed_endpoints,111662
-tomatillo_bm_b1,wire_length_um,1.28884e+06
+tomatillo_bm_b1,wire_length_um,1.2583e+06
