@@ -523,3 +523,48 @@ Verdict                             PASS, record
 =================================== ===================
 
 Not checked in this run: DRC covered 207 of the 1,035 windows.
+
+Release 1.2: B1
+---------------
+
+``make signoff-b1 THREADS=8 SIGNOFF_FLAGS=--record`` ran in the working
+tree at ``a3e16e7``, on the B1 that ``make b1`` had built from B0 of the
+mended RTL (final DEFs: A0 ``b8bfe7e8``, B0 ``cf156f11``, B1 ``a8bdaccb``,
+by their SHA-256). The sign-off command ended after 2,887 s::
+
+   SIGNOFF PASS tomatillo_bm_b1: 29 passed; not applicable: antenna,
+   rebuilt, levels, faults, record
+
+It wrote B1's figures into ``runs/signoff.csv``. The frozen check held
+ports, pins, pin order, outline, placement and clock trees to B0's routed
+DEF with 170 cells added, 129 removed, 23 resized and 15 moved, all within
+the 246 cells listed, and 565 nets routed again, against bounds of 249 and
+774. The bench ran B1's twelve runs, ``return_order`` among them, and the
+mutant run caught 30 of 30 in its first draw and 18 of 20 in control logic;
+the survivors change the reset values of ``mem_wlast`` and ``read_done``
+(the unit check of ``mem_wlast`` in ``bm_write_lane_tb`` kills the first,
+and no port shows the second). The project's checks in the same target
+passed: scan shift through all 8 chains, SLVT share 5.4%, B1's pins, the frozen
+except list, cell area +1.33% against A0, every register, clock gate and
+SRAM clock pin at most 45.2 ps at TT, and the equivalence of B1's final
+netlist with the patched RTL.
+
+=================================== ===================
+Figure                              B1 (``a3e16e7``)
+=================================== ===================
+Setup, func SS                      +85.0 ps
+Hold, func FF                       +7.1 ps
+Hold, func SS                       +26.1 ps
+Clock slew at TT, worst register    40.5 ps
+Port registers from the mean        47.9 ps
+IR drop, worst rail                 1.28%
+DRC beyond stock rules              0 of 189 windows
+Power on the workload (est.)        118.9 mW
+Standard-cell area                  16,366.6 um2
+Placed cells                        94,912
+Coverage, lines and branches        99.7%, 99.7%
+Same-bank phase, 4 credits          985 in, 989 out
+Verdict                             PASS, record
+=================================== ===================
+
+Not checked in this run: DRC covered 189 of the 945 windows.
