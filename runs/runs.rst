@@ -1045,6 +1045,33 @@ and the fix of each change.
      - \-
      - \-
      - \-
+   * - ``a3e16e7``
+     - B1 sign-off, ``make signoff-b1 SIGNOFF_FLAGS=--record``
+     - sign-off
+     - +85.0 ps (sign-off)
+     - +7.1 ps (sign-off)
+     - \-
+     - 0 in 189 of 945 windows
+     - 94,912
+     - ``whole_signoff.rst``
+   * - ``4f5d1c4``
+     - CI on a clean clone
+     - flow through scan stitching
+     - 12 of 12 steps passed in 484 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``4f5d1c4``
+     - B0 sign-off, ``make signoff-b0 SIGNOFF_FLAGS=--record``
+     - sign-off
+     - +90.1 ps (sign-off)
+     - +8.2 ps (sign-off)
+     - \-
+     - 0 in 189 of 945 windows
+     - 94,871
+     - ``whole_signoff.rst``
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:

@@ -568,3 +568,46 @@ Verdict                             PASS, record
 =================================== ===================
 
 Not checked in this run: DRC covered 189 of the 945 windows.
+
+Release 1.2: B0
+---------------
+
+``make signoff-b0 THREADS=8 SIGNOFF_FLAGS=--record`` ran in the working
+tree at ``4f5d1c4``, whose RTL, top-level bench and layout scripts are
+those of ``fdc1d35``. ``make final`` and ``make b0`` had rebuilt A0 and B0
+from synthesis on a new machine, with final DEFs equal to those of the A0
+and B1 runs above (A0 ``b8bfe7e8``, B0 ``cf156f11``, by their SHA-256).
+The sign-off command ended after 2,763 s::
+
+   SIGNOFF PASS tomatillo_bm_b0: 29 passed; not applicable: antenna,
+   rebuilt, levels, faults, record
+
+It wrote B0's 22 figures into ``runs/signoff.csv``. The frozen check found
+0 changes of ports, logic and north pin order against A0. The bench ran
+the twelve runs of A0's ``design.json``, and the mutant run caught 28 of 30
+in its first draw and 17 of 20 in control logic, with the survivors of A0's
+run: ``within_minus_2_2``'s reset value, ``within_limit`` of a changed
+MEM_CREDITS, the reset values of ``mem_wlast`` and ``read_done``, and
+``start_move`` held at 1 in ``job_lane``. The project's checks in the same
+target passed: scan shift through all 8 chains, SLVT share 5.4%, B0's
+checks against A0 (starting utilization 55.02%, cell area +1.23%, pins)
+and the equivalence of B0's final netlist with the RTL.
+
+=================================== ===================
+Figure                              B0 (``4f5d1c4``)
+=================================== ===================
+Setup, func SS                      +90.1 ps
+Hold, func FF                       +8.2 ps
+Hold, func SS                       +26.1 ps
+Clock slew at TT, worst register    44.2 ps
+Port registers from the mean        48.4 ps
+IR drop, worst rail                 1.28%
+DRC beyond stock rules              0 of 189 windows
+Power on the workload (est.)        118.4 mW
+Standard-cell area                  16,349.0 um2
+Placed cells                        94,871
+Coverage, lines and branches        99.6%, 99.4%
+Verdict                             PASS, record
+=================================== ===================
+
+Not checked in this run: DRC covered 189 of the 945 windows.
