@@ -251,8 +251,8 @@ chains.
 
 The core tree is built from the north-centre clock pin. The SRAM clock pins
 hang on the register tree ahead of the flip-flops that drive them, so that
-their 50 ps input hold is met without hundreds of delay cells. The lead is
-aimed at 40 ps at FF, where that hold binds, and ``make cts`` on the
+their 50 ps input hold is met without hundreds of delay cells. That clock
+lead is aimed at 40 ps at FF, where that hold binds, and ``make cts`` on the
 placement of ``b86c3b6`` gave 55 to 87 ps at SS (run record "Clock tree
 stage").
 
