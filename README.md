@@ -84,9 +84,9 @@ MEM_CREDITS 4, B1's testbench measures down to 979 ingress and 989 egress
 beats per 1,000 cycles, and at 5 down to 998 (interface, Memory channel). A
 mix in which half the reads follow the writes' bank group reads down to 970
 egress beats at either credit count, limited by the free engine. Both stand
-in `signoff/pending` or below with the `ack_margin` row of A0 and B0 and
-the row of B1's unjudged clock buffer inputs, and the other weaknesses below
-stay open too.
+in `signoff/pending`, with the `ack_margin` row of A0 and B0, the refill
+delay that the allocator chapter derives and B1's unjudged clock buffer
+inputs, and the other weaknesses below stay open too.
 
 ## RTL changes
 
@@ -172,7 +172,7 @@ so no timing across a hierarchy is needed.
   bitmap macro, which stops the scheduler's reads (`runs/same_bank.rst`). A
   merge into any queued entry of the same word read 998.2 to 999.25 in a
   scratch copy; it was not synthesized or adopted. No run of the bench
-  judges this traffic.
+  judges this traffic. The figures stand in `signoff/pending`.
 - The workload runs draw every in-order read latency as 24 cycles. At 24 to
   40 the workload's same-bank phase reads 999 egress beats at seed 1 in
   both benches, so the spread stays at one cycle there; the same-bank runs
@@ -180,7 +180,8 @@ so no timing across a hierarchy is needed.
 - With every lower pool searching for a free block at once, pools 1, 2 and
   3 can miss their refill bound by up to 5, 3 and 11 cycles (the plan,
   Allocator). No test builds that case. The allocator bench's `full_next`
-  test no longer starts from an empty third slot.
+  test no longer starts from an empty third slot. The figures stand in
+  `signoff/pending`.
 - A0's and B0's testbench keeps the old memory model, which starts a bank's
   next command a cycle early, and their `ack_margin` unit run fails as a
   listed miss at 3 ns (`signoff/pending`). Both are closed in B1 only,
