@@ -66,7 +66,7 @@ module bm_free_engine (
 
   // Merge queue entries, each with the entries older than itself
   logic [ENTRIES-1:0]                 queue_valid;
-  logic [ENTRIES-1:0]                 queue_fresh;
+  logic [ENTRIES-1:0]                 queue_passed;
   logic [ENTRIES-1:0][ENTRIES-1:0]    queue_older;
   logic [ENTRIES-1:0][1:0]            queue_macro;
   logic [ENTRIES-1:0][7:0]            queue_word;
@@ -176,6 +176,7 @@ module bm_free_engine (
   // Select one operation: fetch, then write-back, then the oldest ready entry
   logic                 fetch_ready;
   logic [3:0]           retire_ready;
+  logic [ENTRIES-1:0]   entry_hold;
   logic [ENTRIES-1:0]   entry_ready;
   logic [ENTRIES-1:0]   entry_select;
   logic [3:0]           retire_select;
@@ -213,11 +214,15 @@ module bm_free_engine (
                              && queue_word[other] == queue_word[entry];
     end
 
-    // Hold an entry that may take the free at F1 in this cycle
+    // Hold an entry that may take the free at F1 in this cycle. An entry that
+    // was held and missed the free is not held again until it takes one, so
+    // frees to slots in its word cannot keep it from the port.
+    assign entry_hold[entry] = free_waiting && queue_valid[entry] && !queue_passed[entry] && queue_count[entry] != 3'd4
+                            && queue_macro[entry] == free_block[1:0] && queue_word[entry] == free_block[11:4];
+
     assign entry_ready[entry] = queue_valid[entry] && move_room
                              && (same_word & queue_older[entry]) == '0
-                             && (queue_count[entry] == 3'd4 || !queue_fresh[entry] || !free_waiting
-                                 || queue_macro[entry] != free_block[1:0] || queue_word[entry] != free_block[11:4])
+                             && !entry_hold[entry]
                              && !port_blocked(queue_macro[entry])
                              && !word_blocked(queue_macro[entry], queue_word[entry]);
 
@@ -227,8 +232,9 @@ module bm_free_engine (
 
   assign entry_taken = entry_select != '0;
 
-  // Merge the free into the entry of its word that took a free last cycle, which
-  // is never selected, or open an entry in a free place
+  // Merge the free into the open entry of its word unless that entry leaves
+  // for the port now, or open an entry in a free place. Every older entry of
+  // the word holds four frees, so the word has at most one open entry.
   logic [1:0]         free_macro;
   logic [7:0]         free_word;
   logic [1:0]         free_lane;
@@ -244,7 +250,7 @@ module bm_free_engine (
   assign offer       = free_valid && free_accept;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_merge_select
-    assign merge_select[entry] = offer && queue_valid[entry] && queue_fresh[entry]
+    assign merge_select[entry] = offer && queue_valid[entry] && !entry_select[entry]
                               && queue_macro[entry] == free_macro && queue_word[entry] == free_word
                               && queue_count[entry] != 3'd4;
   end
@@ -263,11 +269,11 @@ module bm_free_engine (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_valid <= '0;
-      queue_fresh <= '0;
+      queue_valid  <= '0;
+      queue_passed <= '0;
     end else begin
-      queue_valid <= (queue_valid & ~entry_select) | open_select;
-      queue_fresh <= merge_select | open_select;
+      queue_valid  <= (queue_valid & ~entry_select) | open_select;
+      queue_passed <= (entry_hold & ~merge_select) | (queue_passed & ~merge_select & ~open_select);
     end
   end
 
