@@ -234,10 +234,14 @@ module bm_free_engine (
 
   // Merge the free into the open entry of its word unless that entry leaves
   // for the port now, or open an entry in a free place. Every older entry of
-  // the word holds four frees, so the word has at most one open entry.
+  // the word holds four frees, so the word has at most one open entry. The
+  // place of an entry that leaves now can be opened again, and a full queue
+  // still takes a free that merges.
   logic [1:0]         free_macro;
   logic [7:0]         free_word;
   logic [1:0]         free_lane;
+  logic [ENTRIES-1:0] mergeable;
+  logic [ENTRIES-1:0] staying;
   logic [ENTRIES-1:0] merge_select;
   logic [ENTRIES-1:0] open_select;
   logic               merge;
@@ -246,14 +250,17 @@ module bm_free_engine (
   assign free_macro  = free_block[1:0];
   assign free_word   = free_block[11:4];
   assign free_lane   = free_block[3:2];
-  assign free_accept = queue_valid != '1;
-  assign offer       = free_valid && free_accept;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_merge_select
-    assign merge_select[entry] = offer && queue_valid[entry] && !entry_select[entry]
-                              && queue_macro[entry] == free_macro && queue_word[entry] == free_word
-                              && queue_count[entry] != 3'd4;
+    assign mergeable[entry] = queue_valid[entry] && !entry_select[entry]
+                           && queue_macro[entry] == free_macro && queue_word[entry] == free_word
+                           && queue_count[entry] != 3'd4;
   end
+
+  assign staying      = queue_valid & ~entry_select;
+  assign free_accept  = staying != '1 || mergeable != '0;
+  assign offer        = free_valid && free_accept;
+  assign merge_select = mergeable & {ENTRIES{offer}};
 
   assign merge = merge_select != '0;
 
@@ -261,7 +268,7 @@ module bm_free_engine (
     .WIDTH       (ENTRIES),
     .INDEX_WIDTH (2)
   ) u_open (
-    .bits    (~queue_valid & {ENTRIES{offer && !merge}}),
+    .bits    (~staying & {ENTRIES{offer && !merge}}),
     .found   (),
     .one_hot (open_select),
     .index   ()
@@ -272,7 +279,7 @@ module bm_free_engine (
       queue_valid  <= '0;
       queue_passed <= '0;
     end else begin
-      queue_valid  <= (queue_valid & ~entry_select) | open_select;
+      queue_valid  <= staying | open_select;
       queue_passed <= (entry_hold & ~merge_select) | (queue_passed & ~merge_select & ~open_select);
     end
   end
@@ -281,7 +288,7 @@ module bm_free_engine (
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (open_select[entry]) begin
-        queue_older[entry] <= queue_valid & ~entry_select;
+        queue_older[entry] <= staying;
       end else begin
         queue_older[entry] <= queue_older[entry] & ~open_select;
       end
