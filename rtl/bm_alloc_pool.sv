@@ -25,6 +25,7 @@ module bm_alloc_pool #(
   output logic                   free_hit,
   output logic                   free_wait,
   output logic                   free_clear,
+  output logic [2:0]             park_clear,
 
   // Block hand-over
   output logic                   need_pop,
@@ -122,14 +123,15 @@ module bm_alloc_pool #(
   assign alloc_block  = block_of[pick];
   assign alloc_offset = {index[1:0], 4'((6'(index) >> 2) << (6 - INDEX_WIDTH))};
 
-  // Match the free against every slot and the block waiting for its write-back.
-  // A hit clears the bit whether or not it is set, so the bit select stays out
-  // of the bitmap update and the retire decisions: a full slot has every bit set.
+  // Match the free against every slot. A hit clears the bit whether or not it
+  // is set, so the bit select stays out of the bitmap update and the retire
+  // decisions: a full slot has every bit set. A free to a block that waits for
+  // its write-back goes to the free engine, which writes the block back first.
   logic [SLOTS-1:0] match;
   logic [SLOTS-1:0] hit;
   logic [SLOTS-1:0] waiting;
   logic [SLOTS-1:0] used;
-  logic             retire_match;
+  logic [SLOTS-1:0] loading;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_match
     assign match[slot]   = free_valid && state[slot] != EMPTY && block[slot] == free_block;
@@ -144,12 +146,76 @@ module bm_alloc_pool #(
     assign hit_of = hit;
   end
 
-  assign retire_match = free_valid && retire_valid && retire_block == free_block;
-  assign free_hit     = match != '0 || retire_match;
-  assign free_wait    = waiting != '0 || retire_match;
+  // Park frees to a slot that is still fetching, and clear their bits as the
+  // bitmap loads, so that the frees behind them keep moving. A free that meets
+  // the load is cleared with it. A free waits when every place is taken or when
+  // it repeats a parked free.
+  localparam int PARKED = 4;
+
+  logic [PARKED-1:0]                   parked_valid;
+  logic [PARKED-1:0][SLOTS-1:0]        parked_slot;
+  logic [PARKED-1:0][INDEX_WIDTH-1:0]  parked_index;
+  logic [PARKED-1:0]                   parked_load;
+  logic [PARKED-1:0]                   parked_used;
+  logic [PARKED-1:0]                   parked_repeat;
+  logic [PARKED-1:0]                   park_select;
+  logic                                park;
+  logic                                take;
+  logic                                take_used;
+
+  for (genvar place = 0; place < PARKED; place++) begin : g_parked
+    assign parked_load[place]   = parked_valid[place] && (parked_slot[place] & loading) != '0;
+    assign parked_used[place]   = load_bitmap[parked_index[place]];
+    assign parked_repeat[place] = parked_valid[place] && (parked_slot[place] & waiting) != '0
+                               && parked_index[place] == free_index;
+  end
+
+  bm_find_first #(
+    .WIDTH       (PARKED),
+    .INDEX_WIDTH (2)
+  ) u_park (
+    .bits    (~parked_valid),
+    .found   (),
+    .one_hot (park_select),
+    .index   ()
+  );
+
+  assign park      = waiting != '0 && (waiting & loading) == '0 && parked_valid != '1 && parked_repeat == '0;
+  assign take      = (waiting & loading) != '0 && parked_repeat == '0;
+  assign take_used = load_bitmap[free_index];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parked_valid <= '0;
+    end else begin
+      parked_valid <= (parked_valid & ~parked_load) | (park_select & {PARKED{park}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int place = 0; place < PARKED; place++) begin
+      if (park && park_select[place]) begin
+        parked_slot[place]  <= waiting;
+        parked_index[place] <= free_index;
+      end
+    end
+  end
+
+  assign free_hit  = match != '0;
+  assign free_wait = waiting != '0 && !park && !take;
 
   // A free of a clear bit changes nothing
-  assign free_clear = free_hit && !free_wait && used == '0;
+  assign free_clear = hit != '0 && used == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      park_clear <= '0;
+    end else begin
+      park_clear <= 3'(parked_load[0] && !parked_used[0]) + 3'(parked_load[1] && !parked_used[1])
+                  + 3'(parked_load[2] && !parked_used[2]) + 3'(parked_load[3] && !parked_used[3])
+                  + 3'(take && !take_used);
+    end
+  end
 
   // Retire a full current slot once the next one is active, or a full next
   // slot while the current one still has room. One write-back waits at a time.
@@ -230,8 +296,9 @@ module bm_alloc_pool #(
     logic claimed;
     logic loaded;
 
-    assign claimed = target == ROLE_WIDTH'(slot);
-    assign loaded  = load_valid && load_target == ROLE_WIDTH'(slot);
+    assign claimed       = target == ROLE_WIDTH'(slot);
+    assign loaded        = load_valid && load_target == ROLE_WIDTH'(slot);
+    assign loading[slot] = loaded;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -260,6 +327,7 @@ module bm_alloc_pool #(
   assign free_mask = WIDTH'(1) << free_index;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_bitmap
+    logic [WIDTH-1:0] parked_mask;
     logic             set;
     logic             cleared;
     logic             loaded;
@@ -272,8 +340,20 @@ module bm_alloc_pool #(
     assign load    = cleared || loaded;
 
     always_comb begin
+      parked_mask = '0;
+      for (int place = 0; place < PARKED; place++) begin
+        if (parked_valid[place] && parked_slot[place][slot]) begin
+          parked_mask[parked_index[place]] = 1'b1;
+        end
+      end
+      if (take && waiting[slot]) begin
+        parked_mask = parked_mask | free_mask;
+      end
+    end
+
+    always_comb begin
       if (loaded) begin
-        bitmap_next = load_bitmap;
+        bitmap_next = load_bitmap & ~parked_mask;
       end else if (cleared) begin
         bitmap_next = '0;
       end else begin
@@ -324,16 +404,21 @@ module bm_alloc_pool #(
   // early enough to be reserved for an allocation that finds the lane loaded,
   // and the rest once the lane has been counted.
   logic       free_added;
+  logic [2:0] parked_added;
   logic [7:0] load_added;
   logic [7:0] count_kept;
   logic [7:0] count_taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_added <= 1'b0;
-      load_added <= '0;
+      free_added   <= 1'b0;
+      parked_added <= '0;
+      load_added   <= '0;
     end else begin
-      free_added <= (hit & used) != '0;
+      free_added   <= (hit & used) != '0;
+      parked_added <= 3'(parked_load[0] && parked_used[0]) + 3'(parked_load[1] && parked_used[1])
+                    + 3'(parked_load[2] && parked_used[2]) + 3'(parked_load[3] && parked_used[3])
+                    + 3'(take && take_used);
       load_added <= (claim_free ? 8'(WIDTH) : 8'd0)
                   + (early_valid ? 8'(THRESHOLD) : 8'd0)
                   + (add_valid ? 8'(add_count) - 8'(THRESHOLD) : 8'd0);
@@ -341,7 +426,7 @@ module bm_alloc_pool #(
   end
 
   // Work out both outcomes, because the reservation strobe arrives late
-  assign count_kept  = count + 8'(free_added) + load_added;
+  assign count_kept  = count + 8'(free_added) + 8'(parked_added) + load_added;
   assign count_taken = count_kept - 8'(reserve_count);
 
   always_ff @(posedge clk) begin

@@ -96,6 +96,7 @@ module bm_allocator (
   logic [3:0] pool_hit;
   logic [3:0] pool_wait;
   logic [3:0] pool_clear;
+  logic [3:0][2:0] park_clear;
   logic       slot_hit;
   logic       slot_wait;
   logic       engine_accept;
@@ -160,6 +161,7 @@ module bm_allocator (
       .free_hit      (pool_hit[pool]),
       .free_wait     (pool_wait[pool]),
       .free_clear    (pool_clear[pool]),
+      .park_clear    (park_clear[pool]),
       .need_pop      (need_pop[pool]),
       .need_search   (need_search[pool]),
       .slots_active  (slots_active[pool]),
@@ -371,20 +373,20 @@ module bm_allocator (
   end
 
   // Report frees of clear bits one a cycle
-  logic       slot_clear;
-  logic [4:0] clear_pending;
-  logic [4:0] clear_total;
+  logic [4:0] slot_clear;
+  logic [7:0] clear_pending;
+  logic [7:0] clear_total;
 
-  assign clear_total = clear_pending + 5'(slot_clear) + 5'(clear_count);
+  assign clear_total = clear_pending + 8'(slot_clear) + 8'(clear_count);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_clear    <= 1'b0;
+      slot_clear    <= '0;
       clear_pending <= '0;
       ev_free_clear <= 1'b0;
     end else begin
-      slot_clear    <= |pool_clear;
-      clear_pending <= clear_total - 5'(clear_total != '0);
+      slot_clear    <= 5'(|pool_clear) + 5'(park_clear[0]) + 5'(park_clear[1]) + 5'(park_clear[2]) + 5'(park_clear[3]);
+      clear_pending <= clear_total - 8'(clear_total != '0);
       ev_free_clear <= clear_total != '0;
     end
   end

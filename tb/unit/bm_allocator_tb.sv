@@ -1329,8 +1329,8 @@ module bm_allocator_tb;
       end
       queue_free_of(freed, 2);
       step();
-      if (late == 0 && !(dut.head_valid && dut.head_block == 12'(block) && dut.pool_wait[2])) begin
-        fail($sformatf("case 0: the free to block %0d does not wait at F1 while its lane is fetched", block));
+      if (late == 0 && !(dut.head_valid && dut.head_block == 12'(block) && dut.pool_hit[2] && !dut.pool_wait[2])) begin
+        fail($sformatf("case 0: the free to block %0d is not taken by its fetching slot at F1", block));
       end
       idle(12);
 
