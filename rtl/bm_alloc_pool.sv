@@ -30,6 +30,7 @@ module bm_alloc_pool #(
   output logic                   need_pop,
   output logic                   need_search,
   output logic                   slots_active,
+  output logic [7:0]             unreserved,
   input  logic                   claim_fetch,
   input  logic                   claim_free,
   input  logic [11:0]            claim_block,
@@ -224,6 +225,7 @@ module bm_alloc_pool #(
   assign need_pop     = state_of[next] == EMPTY || (state_of[last] == EMPTY && (SLOTS == 2 || count_short));
   assign need_search  = need_pop;
   assign slots_active = state_of[current] == ACTIVE && state_of[next] == ACTIVE;
+  assign unreserved   = count;
 
   // Slot states
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_state

@@ -115,6 +115,7 @@ module bm_allocator (
   logic [3:0]       need_pop;
   logic [3:0]       need_search;
   logic [3:0]       slots_active;
+  logic [3:0][7:0]  unreserved;
   logic [3:0]       claim_fetch;
   logic [3:0]       claim_free;
   logic [11:0]      claim_block;
@@ -163,6 +164,7 @@ module bm_allocator (
       .need_pop      (need_pop[pool]),
       .need_search   (need_search[pool]),
       .slots_active  (slots_active[pool]),
+      .unreserved    (unreserved[pool]),
       .claim_fetch   (claim_fetch[pool]),
       .claim_free    (claim_free[pool]),
       .claim_block   (claim_block),
@@ -307,6 +309,7 @@ module bm_allocator (
     .sweep_done  (sweep_done),
     .need_pop    (need_pop),
     .need_search (need_search),
+    .unreserved  (unreserved),
     .claim_fetch (claim_fetch),
     .claim_free  (claim_free),
     .claim_block (claim_block),

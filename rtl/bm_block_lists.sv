@@ -9,6 +9,7 @@ module bm_block_lists (
   // Blocks for empty slots: from the list, or from the free blocks
   input  logic [3:0]        need_pop,
   input  logic [3:0]        need_search,
+  input  logic [3:0][7:0]   unreserved,
   output logic [3:0]        claim_fetch,
   output logic [3:0]        claim_free,
   output logic [11:0]       claim_block,
@@ -196,23 +197,64 @@ module bm_block_lists (
   assign pop_live = step == IDLE && pop_ready && need_pop[pop_pool] && list_valid[pop_pool] && !pop_held[pop_pool];
   assign pop_busy = pop_live && check_busy;
 
-  // Searches for slots that the list cannot serve, lowest pool first
+  // Time left in each pool at its fastest packets: unreserved segments times
+  // 1, 2, 8 and 11 beats a segment for pools 0 to 3
+  logic [3:0][9:0] time_left;
+
+  always_ff @(posedge clk) begin
+    time_left[0] <= 10'(unreserved[0]);
+    time_left[1] <= {1'b0, unreserved[1], 1'b0};
+    time_left[2] <= {unreserved[2][6:0], 3'b0};
+    time_left[3] <= 10'({unreserved[3], 3'b0}) + 10'({unreserved[3], 1'b0}) + 10'(unreserved[3]);
+  end
+
+  // Order the pools by time left, ties to the lower pool, a cycle ahead
+  logic [3:0][3:0] search_before;
+
+  always_ff @(posedge clk) begin
+    for (int pool = 0; pool < 4; pool++) begin
+      for (int other = 0; other < 4; other++) begin
+        search_before[pool][other] <= (pool < other) ? time_left[pool] <= time_left[other]
+                                                     : time_left[pool] < time_left[other];
+      end
+    end
+  end
+
+  // Searches for slots that the list cannot serve, the pool with the least
+  // time left first. Lowest pool first would let lower pools whose blocks
+  // last longer hold a pool's search behind a search each.
   logic [3:0] search_wanted;
+  logic [3:0] search_chosen;
   logic       search_found;
   logic [1:0] search_first;
   logic [1:0] search_pool;
 
   assign search_wanted = need_search & ~list_valid & {4{summary_ready}};
 
+  for (genvar pool = 0; pool < 4; pool++) begin : g_search_chosen
+    assign search_chosen[pool] = search_wanted[pool] && (~search_wanted | search_before[pool] | (4'b0001 << pool)) == 4'hf;
+  end
+
   bm_find_first #(
     .WIDTH       (4),
     .INDEX_WIDTH (2)
   ) u_search (
-    .bits    (search_wanted),
-    .found   (search_found),
+    .bits    (search_chosen),
+    .found   (),
     .one_hot (),
     .index   (search_first)
   );
+
+  assign search_found = search_wanted != '0;
+
+  // Hold crossings while a refill waits: a pop from the cycle in which its
+  // slot asks, before the pop is chosen, and a search also in the cycle in
+  // which the summary settles, because a crossing started there would hold
+  // every later search for its whole length. Searches wait only while a free
+  // word exists.
+  logic search_pending;
+
+  assign search_pending = (need_search & ~list_valid) != '0 && summary_found;
 
   // Refills come before crossings. A pop whose head still has frees in flight
   // is held back for one job, and the slot then takes a free block instead.
@@ -226,7 +268,7 @@ module bm_block_lists (
   assign start_pop      = pop_live && !check_busy && !fetch_valid;
   assign start_fallback = pop_busy && need_search[pop_pool] && summary_ready;
   assign start_search   = start_fallback || (step == IDLE && !pop_live && search_found);
-  assign start_move     = step == IDLE && !pop_live && !search_found && lane_found;
+  assign start_move     = step == IDLE && !pop_found && !pop_live && !search_pending && lane_found;
   assign start_list     = start_move && kind_next == MOVE_LIST;
   assign first_in_list  = start_list && !list_valid[pool_next];
   assign search_pool    = start_fallback ? pop_pool : search_first;

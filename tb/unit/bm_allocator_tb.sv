@@ -1478,7 +1478,7 @@ module bm_allocator_tb;
   task automatic test_refill_bound();
     int    errors_before;
     int    limits [4] = '{10, 9, 17, 15};
-    int    measured [4] = '{0, 9, 0, 9};
+    int    measured [4] = '{0, 7, 0, 7};
     int    worst [4];
     int    refused_total [4];
     int    trials [4];
@@ -1883,6 +1883,386 @@ module bm_allocator_tb;
     report("empty_list", errors_before);
   endtask
 
+  // First refill of one pool in a run, as D: the claim of a free block less
+  // 2, or the cycle before the fetch of a popped block, from the ask. A
+  // search's block is seen by admission 2 cycles after its claim and a pop's
+  // 4 cycles after its claim, so both are held to one bound.
+  bit          first_watch;
+  int          first_pool;
+  int          first_asked;
+  int          first_claimed;
+  int          first_delay;
+  bit          first_search;
+  int          late_allocations;
+
+  always @(negedge clk) begin
+    if (rst || !first_watch) begin
+      first_asked   = -1;
+      first_claimed = -1;
+    end else if (first_delay < 0) begin
+      if (first_claimed >= 0) begin
+        if (dut.fetch_issue && dut.fetch_pool == 2'(first_pool)) begin
+          first_delay = cycle - first_asked - 1;
+        end
+      end else if (first_asked < 0 && dut.need_pop[first_pool]) begin
+        first_asked = cycle;
+      end else if (first_asked >= 0 && dut.claim_free[first_pool]) begin
+        first_delay  = cycle - first_asked - 2;
+        first_search = 1'b1;
+      end else if (first_asked >= 0 && dut.claim_fetch[first_pool]) begin
+        first_claimed = cycle;
+        first_search  = 1'b0;
+      end
+    end
+  end
+
+  // Count allocations that find no free segment in any slot of their pool
+  always @(negedge clk) begin
+    if (!rst && first_watch && dut.request_valid) begin
+      case (dut.request_pool)
+        2'd0: if (dut.g_pool[0].u_pool.has_free == '0) late_allocations++;
+        2'd1: if (dut.g_pool[1].u_pool.has_free == '0) late_allocations++;
+        2'd2: if (dut.g_pool[2].u_pool.has_free == '0) late_allocations++;
+        default: if (dut.g_pool[3].u_pool.has_free == '0) late_allocations++;
+      endcase
+    end
+  end
+
+  // Free segments and state of one slot by role: 0 current, 1 next, 2 third
+  function automatic int role_slot(input int pool, input int role);
+    case (pool)
+      0: return (role == 0) ? dut.g_pool[0].u_pool.current : dut.g_pool[0].u_pool.next;
+      1: return (role == 0) ? dut.g_pool[1].u_pool.current : dut.g_pool[1].u_pool.next;
+      2: return (role == 0) ? dut.g_pool[2].u_pool.current : dut.g_pool[2].u_pool.next;
+      default: return (role == 0) ? dut.g_pool[3].u_pool.current
+                    : (role == 1) ? dut.g_pool[3].u_pool.next : dut.g_pool[3].u_pool.last;
+    endcase
+  endfunction
+
+  function automatic int slot_free(input int pool, input int slot);
+    case (pool)
+      0: return 64 - $countones(dut.g_pool[0].u_pool.bitmap[slot]);
+      1: return 32 - $countones(dut.g_pool[1].u_pool.bitmap[slot]);
+      2: return 8 - $countones(dut.g_pool[2].u_pool.bitmap[slot]);
+      default: return 4 - $countones(dut.g_pool[3].u_pool.bitmap[slot]);
+    endcase
+  endfunction
+
+  function automatic int slot_block(input int pool, input int slot);
+    case (pool)
+      0: return (dut.g_pool[0].u_pool.state[slot] == 2) ? int'(dut.g_pool[0].u_pool.block[slot]) : -1;
+      1: return (dut.g_pool[1].u_pool.state[slot] == 2) ? int'(dut.g_pool[1].u_pool.block[slot]) : -1;
+      2: return (dut.g_pool[2].u_pool.state[slot] == 2) ? int'(dut.g_pool[2].u_pool.block[slot]) : -1;
+      default: return (dut.g_pool[3].u_pool.state[slot] == 2) ? int'(dut.g_pool[3].u_pool.block[slot]) : -1;
+    endcase
+  endfunction
+
+  // Leave a pool on an empty list with one free segment in its current
+  // block. With listed set, its other slots hold listed blocks of exactly
+  // REUSE_THRESHOLD free segments, otherwise fresh blocks.
+  task automatic prepare_pool(input int pool, input bit listed, output string problem);
+    int threshold [4] = '{16, 8, 2, 1};
+    int width;
+    int slots;
+    int first;
+    int guard;
+    int blocks [$];
+
+    width   = width_of(pool);
+    slots   = (pool == 3) ? 3 : 2;
+    problem = "";
+    if (listed) begin
+      // Fill whole blocks and list the first of them
+      first = log_segment[pool].size();
+      allocate(pool, (slots + 3) * width);
+      for (int position = first; position < log_segment[pool].size() && blocks.size() < slots; position++) begin
+        int block;
+        block = int'(log_segment[pool][position][17:6]);
+        if (block_count[block] == width && !(block inside {blocks})) begin
+          blocks.push_back(block);
+          for (int index = 0; index < threshold[pool]; index++) begin
+            queue_free_of({12'(block), offset_of(index, pool)}, pool);
+          end
+        end
+      end
+      while (free_queue.size() > 0) begin
+        step();
+      end
+      idle(60);
+
+      // Run the slots down to the listed blocks until the list is empty
+      guard = 0;
+      while (guard < 40 && (dut.u_block_lists.list_valid[pool] || !(current_block(pool) inside {blocks})
+                            || slot_block(pool, role_slot(pool, slots - 1)) < 0)) begin
+        if (current_free(pool) > 1) begin
+          allocate(pool, current_free(pool) - 1);
+        end
+        allocate(pool, 1);
+        idle(12);
+        guard++;
+      end
+    end
+    if (current_free(pool) > 1) begin
+      allocate(pool, current_free(pool) - 1);
+    end
+    idle(12);
+
+    // Check the arrangement
+    if (dut.u_block_lists.list_valid[pool] || current_free(pool) != 1) begin
+      problem = $sformatf("pool %0d list %0d, %0d free in the current block", pool,
+                          dut.u_block_lists.list_valid[pool], current_free(pool));
+    end
+    for (int role = 1; role < slots; role++) begin
+      int slot;
+      slot = role_slot(pool, role);
+      if (slot_block(pool, slot) < 0) begin
+        problem = $sformatf("pool %0d slot of role %0d is not active", pool, role);
+      end else if (listed && (!(slot_block(pool, slot) inside {blocks}) || slot_free(pool, slot) != threshold[pool])) begin
+        problem = $sformatf("pool %0d role %0d holds block %0d with %0d free, not a listed block at the threshold",
+                            pool, role, slot_block(pool, slot), slot_free(pool, slot));
+      end else if (!listed && slot_free(pool, slot) != width) begin
+        problem = $sformatf("pool %0d role %0d holds %0d free, not a fresh block", pool, role, slot_free(pool, slot));
+      end
+    end
+  endtask
+
+  // Each pool refills an emptied slot on an empty list, so it searches, while
+  // the emptied slots of every lower pool (of pools 1 to 3 for pool 0) search
+  // in the same cycles. The target's other slots hold listed blocks of
+  // exactly REUSE_THRESHOLD free segments, and its packets come at one beat a
+  // cycle at its fastest. The other pools' packets come just before the
+  // target's first packet, or share it, each filling its pool's current
+  // block. Swept: the order and distance of those packets, fresh or listed
+  // blocks beside the other pools' emptied slots, and a middle unlink (the
+  // longest job) or a run of block releases started around the asks.
+  task automatic test_refill_search();
+    int    limits [4] = '{10, 9, 17, 15};
+    int    errors_before;
+    int    worst [4];
+    int    worst_limit [4];
+    int    refused_total [4];
+    int    late_total [4];
+    int    trials [4];
+    int    over [4];
+    string worst_case [4];
+
+    errors_before = errors;
+    $display("TEST refill_search: each pool searches for a free block in the same cycles as the others");
+    for (int target = 0; target < 4; target++) begin
+      int orders;
+
+      worst[target]         = -1;
+      worst_limit[target]   = 0;
+      worst_case[target]    = "";
+      refused_total[target] = 0;
+      late_total[target]    = 0;
+      trials[target]        = 0;
+      over[target]          = 0;
+      orders = (target == 0) ? 6 : (target == 1) ? 2 : (target == 2) ? 5 : 9;
+      for (int order = 0; order < orders; order++) begin
+        for (int lower_listed = 0; lower_listed < 2; lower_listed++) begin
+          for (int gap = 0; gap < 4; gap++) begin
+            for (int crossing = 0; crossing < 3; crossing++) begin
+              if (crossing == 1 && (target == 0 || target == 3)) continue;
+              for (int cross_at = -20; cross_at <= ((crossing == 0) ? -20 : 6); cross_at += 2) begin
+                int          lower_pool_a [$];
+                int          lower_pool_b [$];
+                int          lower_beats [$];
+                int          lower_start [$];
+                int          first_pool_b;
+                int          first_beats;
+                int          start;
+                int          refused;
+                int          lower_refused;
+                int          busy_until;
+                int          packet;
+                int          limit;
+                string       problem;
+                string       note;
+                string       lower_kind;
+                string       crossing_kind;
+                logic [17:0] middle_rest [$];
+                logic [17:0] release_frees [$];
+
+                // Lower packets before the target's first, as pool, second
+                // pool or -1, and beats, and the target's first packet
+                problem = "";
+                lower_start.delete();
+                middle_rest.delete();
+                release_frees.delete();
+                first_pool_b = -1;
+                case (target * 10 + order)
+                  0:  begin lower_pool_a = '{3};    lower_pool_b = '{-1};     lower_beats = '{11}; end
+                  1:  begin lower_pool_a = '{2, 1}; lower_pool_b = '{-1, -1}; lower_beats = '{8, 2}; end
+                  2:  begin lower_pool_a = '{3, 2}; lower_pool_b = '{-1, 1};  lower_beats = '{11, 10}; end
+                  3:  begin lower_pool_a = '{2, 3}; lower_pool_b = '{1, -1};  lower_beats = '{10, 11}; end
+                  4:  begin lower_pool_a = '{3, 1}; lower_pool_b = '{2, -1};  lower_beats = '{24, 2}; end
+                  5:  begin lower_pool_a = '{3, 2}; lower_pool_b = '{-1, -1}; lower_beats = '{11, 8}; first_pool_b = 1; end
+                  10: begin lower_pool_a = '{0};    lower_pool_b = '{-1};     lower_beats = '{1}; end
+                  11: begin lower_pool_a = {};      lower_pool_b = {};        lower_beats = {};   first_pool_b = 0; end
+                  20: begin lower_pool_a = '{1, 0}; lower_pool_b = '{-1, -1}; lower_beats = '{2, 1}; end
+                  21: begin lower_pool_a = '{0, 1}; lower_pool_b = '{-1, -1}; lower_beats = '{1, 2}; end
+                  22: begin lower_pool_a = '{1};    lower_pool_b = '{0};      lower_beats = '{3}; end
+                  23: begin lower_pool_a = '{1};    lower_pool_b = '{-1};     lower_beats = '{2}; first_pool_b = 0; end
+                  24: begin lower_pool_a = '{0};    lower_pool_b = '{-1};     lower_beats = '{1}; first_pool_b = 1; end
+                  30: begin lower_pool_a = '{2, 1}; lower_pool_b = '{-1, 0};  lower_beats = '{8, 3}; end
+                  31: begin lower_pool_a = '{1, 2}; lower_pool_b = '{0, -1};  lower_beats = '{3, 8}; end
+                  32: begin lower_pool_a = '{2, 0}; lower_pool_b = '{1, -1};  lower_beats = '{10, 1}; end
+                  33: begin lower_pool_a = '{0, 2}; lower_pool_b = '{-1, 1};  lower_beats = '{1, 10}; end
+                  34: begin lower_pool_a = '{2, 1}; lower_pool_b = '{0, -1};  lower_beats = '{9, 2}; end
+                  35: begin lower_pool_a = '{1, 2}; lower_pool_b = '{-1, 0};  lower_beats = '{2, 9}; end
+                  36: begin lower_pool_a = '{2, 1, 0}; lower_pool_b = '{-1, -1, -1}; lower_beats = '{8, 2, 1}; end
+                  37: begin lower_pool_a = '{0, 1, 2}; lower_pool_b = '{-1, -1, -1}; lower_beats = '{1, 2, 8}; end
+                  default: begin lower_pool_a = '{1}; lower_pool_b = '{0}; lower_beats = '{3}; first_pool_b = 2; end
+                endcase
+                first_beats = (target == 0) ? ((first_pool_b >= 0) ? 3 : 1)
+                            : (target == 1) ? ((first_pool_b >= 0) ? 3 : 2)
+                            : (target == 2) ? ((first_pool_b == 0) ? 9 : (first_pool_b == 1) ? 10 : 8)
+                            : ((first_pool_b >= 0) ? 24 : 11);
+                start = -gap;
+                for (int index = lower_beats.size() - 1; index >= 0; index--) begin
+                  start -= lower_beats[index];
+                  lower_start.push_front(start);
+                end
+
+                // Arrange the pools, crossings first, then lower pools, then the target
+                reset_dut();
+                first_watch = 1'b0;
+                while (!init_done) begin
+                  step();
+                end
+                if (crossing == 1) begin
+                  allocate(3, 4 * 6);
+                  for (int block = 0; block < 3; block++) begin
+                    queue_free_of(log_segment[3][4 * block], 3);
+                  end
+                  for (int index = 1; index < 4; index++) begin
+                    middle_rest.push_back(log_segment[3][4 + index]);
+                  end
+                end else if (crossing == 2) begin
+                  int first;
+                  first = (target == 0 || target == 3) ? 0 : log_segment[3].size();
+                  allocate(3, 4 * 14);
+                  for (int position = first; position < log_segment[3].size(); position++) begin
+                    if (block_count[int'(log_segment[3][position][17:6])] == 4 && release_frees.size() < 40) begin
+                      release_frees.push_back(log_segment[3][position]);
+                    end
+                  end
+                end
+                while (free_queue.size() > 0) begin
+                  step();
+                end
+                idle(40);
+                // Pool 0 searches beside pools 1 to 3, the others beside the pools below them
+                for (int pool = (target == 0) ? 1 : 0; pool <= ((target == 0) ? 4 : target); pool++) begin
+                  string pool_problem;
+                  prepare_pool(pool % 4, (pool % 4 == target) || pool == 3 || lower_listed == 1, pool_problem);
+                  if (pool_problem != "" && problem == "") begin
+                    problem = pool_problem;
+                  end
+                end
+                for (int pool = 0; pool <= ((target == 0) ? 3 : target); pool++) begin
+                  if (current_free(pool) != 1 || dut.u_block_lists.list_valid[pool]) begin
+                    problem = $sformatf("pool %0d left with %0d free or a list", pool, current_free(pool));
+                  end
+                end
+                if (problem != "") begin
+                  fail($sformatf("refill_search pool %0d order %0d: arrangement failed: %s", target, order, problem));
+                  continue;
+                end
+
+                // Packets at one beat a cycle
+                first_pool     = target;
+                first_delay    = -1;
+                first_watch    = 1'b1;
+                refused        = 0;
+                lower_refused  = 0;
+                busy_until     = 0;
+                packet         = 0;
+                for (int beat = -30; beat < 60; beat++) begin
+                  if (crossing == 1 && beat == cross_at) begin
+                    foreach (middle_rest[index]) begin
+                      queue_free_of(middle_rest[index], 3);
+                    end
+                  end
+                  if (crossing == 2 && beat >= cross_at && (beat - cross_at) % 4 == 0) begin
+                    for (int count = 0; count < 4 && release_frees.size() > 0; count++) begin
+                      queue_free_of(release_frees.pop_front(), 3);
+                    end
+                  end
+                  if (lower_start.size() > 0 && beat == lower_start[0]) begin
+                    void'(lower_start.pop_front());
+                    want_pool_b = lower_pool_b.pop_front();
+                    offer(lower_pool_a.pop_front(), want_pool_b >= 0, lower_refused);
+                    want_pool_b = -1;
+                    void'(lower_beats.pop_front());
+                  end else if (beat >= 0 && beat >= busy_until) begin
+                    bit two;
+                    int pool_b;
+
+                    // Fastest packets: pool 3 takes two singles, then a double
+                    if (packet == 0) begin
+                      two        = first_pool_b >= 0;
+                      pool_b     = first_pool_b;
+                      busy_until = beat + first_beats;
+                    end else if (target == 3 && packet % 3 == 2) begin
+                      two        = 1'b1;
+                      pool_b     = 3;
+                      busy_until = beat + 25;
+                    end else begin
+                      two        = 1'b0;
+                      pool_b     = -1;
+                      busy_until = beat + ((target == 0) ? 1 : (target == 1) ? 2 : (target == 2) ? 8 : 11);
+                    end
+                    packet++;
+                    want_pool_b = pool_b;
+                    offer(target, two, refused);
+                    want_pool_b = -1;
+                  end else begin
+                    step();
+                  end
+                end
+                first_watch = 1'b0;
+                idle(40);
+                trials[target]++;
+                refused_total[target] += refused + lower_refused;
+                // A first packet that takes a lower pool's segment too is
+                // longer, and the bound grows by its extra beats
+                limit = limits[target] + first_beats - ((target == 0) ? 1 : (target == 1) ? 2 : (target == 2) ? 8 : 11);
+                lower_kind    = lower_listed ? "listed" : "fresh";
+                crossing_kind = (crossing == 0) ? "no crossing" : (crossing == 1) ? "a middle unlink" : "releases";
+                note = $sformatf("order %0d, gap %0d, lower pools %s, %s from beat %0d: D %0d by %s against %0d, %0d refused",
+                                 order, gap, lower_kind, crossing_kind, cross_at, first_delay,
+                                 first_search ? "search" : "pop", limit, refused + lower_refused);
+                if (first_delay > limit || refused + lower_refused > 0) begin
+                  over[target]++;
+                  if (over[target] <= 3) begin
+                    $display("  refill_search: pool %0d missed at %s", target, note);
+                  end
+                end
+                if (first_delay - limit > worst[target] - worst_limit[target] || worst_case[target] == "") begin
+                  worst[target]       = first_delay;
+                  worst_limit[target] = limit;
+                  worst_case[target]  = note;
+                end
+              end
+            end
+          end
+        end
+      end
+      late_total[target] = late_allocations;
+      late_allocations   = 0;
+      $display("  refill_search: pool %0d, %0d cases, %0d beyond the bound, %0d reservations refused, %0d allocations late",
+               target, trials[target], over[target], refused_total[target], late_total[target]);
+      $display("  refill_search: pool %0d nearest the bound: %s", target, worst_case[target]);
+      if (refused_total[target] != 0 || late_total[target] != 0 || over[target] != 0) begin
+        fail($sformatf("pool %0d searching beside lower pools: %0d cases beyond the bound, %0d reservations refused, %0d allocations late",
+                       target, over[target], refused_total[target], late_total[target]));
+      end
+    end
+    report("refill_search", errors_before);
+  endtask
+
   // Run one test alone with +test=NAME
   function automatic bit selected(string name);
     string chosen;
@@ -1935,6 +2315,7 @@ module bm_allocator_tb;
     if (selected("fetch_free")) test_fetch_free();
     if (selected("refill_bound")) test_refill_bound();
     if (named("empty_list")) test_empty_list();
+    if (named("refill_search")) test_refill_search();
 
     if (errors == 0) begin
       $display("BENCH PASS after %0d cycles", cycle);

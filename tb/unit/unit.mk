@@ -51,7 +51,8 @@ $(foreach window,$(UNIT_WINDOWS),\
 
 # Runs as BUILD, BUILD:NAME or BUILD:NAME:PLUSARGS, with commas between
 # plusargs. The reorder runs by name return bursts out of command order
-# across banks, and empty_list runs each allocator pool on an empty list.
+# across banks, empty_list runs each allocator pool on an empty list, and
+# refill_search has each pool search for a block beside the others.
 # The register runs cover the crossing at the constraints' bound of one core
 # period, an acknowledge beyond it and other clock ratios.
 UNIT_RUNS := bm_segmenter_tb bm_bank_mapper_tb bm_ingress_tb bm_staging_tb bm_queue_acct_tb \
@@ -63,6 +64,7 @@ UNIT_RUNS := bm_segmenter_tb bm_bank_mapper_tb bm_ingress_tb bm_staging_tb bm_qu
   bm_reorder_tb:bank_order_seed2:+test=bank_order,+seed=2 \
   bm_reorder_tb:bank_order_seed3:+test=bank_order,+seed=3 \
   bm_allocator_tb:empty_list:+test=empty_list \
+  bm_allocator_tb:refill_search:+test=refill_search \
   bm_core_regs_tb:seed1:+seed=1 \
   bm_core_regs_tb:seed2:+seed=2 \
   bm_ahb_slave_tb:nominal:+seed=1 \
