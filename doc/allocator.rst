@@ -133,8 +133,13 @@ Refills
 The block engine does one job at a time, and the cycles in the lifecycle
 table are its own. Refills come before crossings. A pop is chosen a cycle
 ahead, lowest pool first, so that its head is checked for frees in flight in
-the cycle that claims it. Searches come after pops, lowest pool first, and
-crossings after both. A slot that asks takes the list head, or a free block
+the cycle that claims it. Searches come after pops. They are ordered a cycle
+ahead by each pool's time left at its fastest packets, which is its count of
+unreserved segments times 1, 2, 8 and 11 beats for pools 0 to 3, least time
+first and ties to the lower pool. A crossing starts only while no slot asks
+for a pop and, while a free block exists, none asks for a search. That holds
+also in the cycle after a claim, in which the engine skips searches while its
+summary of free words settles. A slot that asks takes the list head, or a free block
 when the list is empty or its head is held back. Pool 3's third slot asks
 only while the pool's count is 2 or less, so that listed blocks otherwise
 stay in the list and gather frees.
@@ -170,36 +175,55 @@ and admission sees all of the block's segments 2 cycles after the claim, so
 a search counts 1 cycle more than a pop in ``D``, and a search that replaces
 a busy head's pop 2 cycles more.
 
-``D`` is 1 for a pop and 2 for a search with the engine idle. A job that
-starts in the cycle in which the slot asks holds the refill for at most 6
-cycles (an unlink from the middle of a list, the longest job), and a fetch
-that meets writes to its bitmap macro is issued up to 2 cycles late.
-Crossings and frees therefore delay a refill by at most 8 cycles, within
-every pool's largest ``D``. Each pop of a lower pool that waits at the same
-time adds 2 cycles, or 4 if its own fetch meets writes, and each search of a
-lower pool adds 6, because the engine skips the cycle after a claim while
-its summary of free words settles:
+``D`` is 1 for a pop and 2 for a search with the engine idle. A crossing
+that started before the slot asked holds the refill for at most 5 more cycles
+(an unlink from the middle of a list, the longest job), and no crossing
+starts while it waits. A fetch that meets writes to its bitmap macro is
+issued up to 2 cycles late. Other refills add the rest: a pop holds the
+engine for 2 cycles, or 4 if its fetch meets writes, and a search for 6,
+because the cycle after its claim is skipped while the summary settles.
 
-====== ======================= =============================== =============================== ==========
-Pool   D, crossings and frees  D, every lower pool popping     D, every lower pool searching   Largest D
-====== ======================= =============================== =============================== ==========
-0      8 (pop), 8 (search)     8                               8                               10
-1      8, 8                    10 to 12                        14                              9
-2      8, 8                    12 to 16                        20                              17
-3      8, 8                    14 to 20                        26                              15
-====== ======================= =============================== =============================== ==========
+At one beat a cycle, another pool's slot asks beside a pool's own only
+because a packet of that pool ended just before the pool's block filled, or
+took a segment of both. A pop waits only for the job in progress and for
+pops of lower pools that asked after that job started, because pops come
+before searches and no crossing starts while one is wanted. The lower
+pools' packets end before the pool's block fills, so a job that starts after
+their slots asked holds none of their pops, and at most two lower pops (of a
+packet of pools 1 and 0, 3 beats) fall between that job and the pool's own
+pop. With every fetch meeting writes, this gives a largest ``D`` of 7, 9, 12
+and 12 for pools 0 to 3. Pool 1 reaches 10 only when its first packet also
+takes a pool 0 segment, which is a beat longer and moves its bound to 10.
 
-Pools 1 and 3 can miss the bound by up to 3 and 5 cycles when lower pools
-pop within a few cycles of them, during the longest job, with fetches that
-meet writes. When the lower pools search instead, pools 1, 2 and 3 can miss
-it by up to 5, 3 and 11 cycles. Searches happen only when a list is empty
-or its head is held back, and the block that a search brings holds four
-times the listed segments, so only a slot whose neighbours were popped from
-the list just before it emptied runs on the listed bound. The allocator unit
-testbench's ``refill_bound`` test builds the popping case with packets at
-one beat a cycle in 1,400 arrangements, and measures a largest ``D`` of 9
-for both pools, with no reservation refused and no allocation late (``make
-unit`` on ``554380b``). The searching case is not built by a test.
+A search waits only for the job in progress and for searches of pools with
+less time left. A pool on its listed bound has 16 beats left in pools 0 to 2
+and 22 in pool 3 when it asks, and a pool with a fresh block beside its
+emptied slot has 4 times as much, so only another pool on its listed bound
+can come first. The order is taken again each time the engine is free, from
+counts 2 cycles old, so a pool whose packets take its segments during a job
+comes before one whose segments stay unused. The search bound is not derived
+in closed form, and the ``refill_search`` test below measures it.
+
+The allocator unit testbench builds both cases with packets at one beat a
+cycle, sweeping the job in progress, the other pools' packets and the bitmap
+writes over many arrangements. ``refill_bound`` has pools 1 and 3 pop beside
+lower pools' pops, a middle unlink and fetches that meet bitmap writes, in
+1,400 arrangements. ``refill_search`` has each pool search at once with the
+lower pools (pools 1 to 3 for pool 0), which hold fresh or listed blocks
+beside their emptied slots, with a middle unlink or a run of releases, in
+3,424 arrangements. A first packet that also takes a segment of another pool
+is longer, and the test raises that arrangement's bound by the extra beats.
+In both tests no reservation was refused and no allocation was late (``make
+unit`` on ``c955da9``). The table gives the largest ``D`` measured:
+
+====== ================== ======================================= ==========
+Pool   ``refill_bound``   ``refill_search``, nearest to the bound Bound
+====== ================== ======================================= ==========
+0      \-                 7, bound 10                             10
+1      7                  9, bound 9                              9
+2      \-                 15, bound 17                            17
+3      7                  14, bound 15                            15
+====== ================== ======================================= ==========
 
 Rates
 -----

@@ -241,11 +241,10 @@ room. For this rule a segment is in use from its packet's admission until
 2,048 cycles after its read command is on the port. A block is free when
 none of its segments is in use, and otherwise a partly used block of the
 pool of its segments. Each pool refills an emptied block fast enough for
-full rate, apart from the few cycles by which the plan's Allocator section
-says a refill can be late, so a packet is refused for buffer space only
-when, at its decision, at most seven blocks are free and one of its pools
-either has no partly used block with more than a quarter of its segments
-free or had a segment freed in the last 2,048 cycles.
+full rate, so a packet is refused for buffer space only when, at its
+decision, at most seven blocks are free and one of its pools either has no
+partly used block with more than a quarter of its segments free or had a
+segment freed in the last 2,048 cycles.
 
 Headroom is kept per queue as the queue's limit less its occupancy, in units.
 It falls when a packet is admitted, rises when the packet's descriptor is

@@ -45,7 +45,9 @@ to 0.096 um (integration notes, Pins).
   (starting utilization, cell area and pins) and the equivalence of B0's
   final netlist with the RTL.
 - Commits after `fdc1d35` change documents, run records, unit checks and
-  CI steps, not the RTL, the top-level bench or the layout scripts.
+  CI steps, and in the RTL only the free engine (`cdc2457`) and the
+  allocator's block engine (`c955da9`), which no signed-off layout holds
+  yet. The top-level bench and the layout scripts are unchanged.
 
 Closed in release 1.2:
 
@@ -84,9 +86,8 @@ MEM_CREDITS 4, B1's testbench measures down to 979 ingress and 989 egress
 beats per 1,000 cycles, and at 5 down to 998 (interface, Memory channel). A
 mix in which half the reads follow the writes' bank group reads down to 970
 egress beats at either credit count, limited by the free engine. Both stand
-in `signoff/pending`, with the `ack_margin` row of A0 and B0, the refill
-delay that the allocator chapter derives and B1's unjudged clock buffer
-inputs, and the other weaknesses below stay open too.
+in `signoff/pending`, with the `ack_margin` row of A0 and B0 and B1's
+unjudged clock buffer inputs, and the other weaknesses below stay open too.
 
 ## RTL changes
 
@@ -104,8 +105,11 @@ lost egress beat), the bank scheduler lets only bursts of one or two beats
 pass its oldest read, with a window of 8 (`c74e063`, the seed regression
 and the scheduler's review), `bm_reorder_half` holds `ready` low while its
 write buffer is full (`b447f3b`, a beat lost when bursts return out of
-command order), and every allocator slot that asks for a block may take a
-free one (`554380b`, a packet refused with most of the buffer free).
+command order), every allocator slot that asks for a block may take a
+free one (`554380b`, a packet refused with most of the buffer free), and
+the allocator's block engine orders its searches by each pool's time left
+and starts no crossing while a refill waits (`c955da9`, refills late when
+several pools searched at once).
 Releases 1.0 and 1.1 were signed off at `961e557`, `3e9ca9b` and
 `5300b96` (`runs/whole_signoff.rst`).
 
@@ -177,11 +181,8 @@ so no timing across a hierarchy is needed.
   40 the workload's same-bank phase reads 999 egress beats at seed 1 in
   both benches, so the spread stays at one cycle there; the same-bank runs
   draw 24 to 40.
-- With every lower pool searching for a free block at once, pools 1, 2 and
-  3 can miss their refill bound by up to 5, 3 and 11 cycles (the plan,
-  Allocator). No test builds that case. The allocator bench's `full_next`
-  test no longer starts from an empty third slot. The figures stand in
-  `signoff/pending`.
+- The allocator bench's `full_next` test no longer starts from an empty
+  third slot.
 - A0's and B0's testbench keeps the old memory model, which starts a bank's
   next command a cycle early, and their `ack_margin` unit run fails as a
   listed miss at 3 ns (`signoff/pending`). Both are closed in B1 only,
