@@ -26,6 +26,25 @@ module bm_traffic_manager
   int  return_percent;
   int  return_budget;
   int  keep_back;
+
+  // Same-bank returns. Once hold_first descriptors have arrived, the oldest
+  // held packet of the bank group that the writes use is returned, and each
+  // move of the writes is followed after 0 to follow_delay_max cycles. In
+  // 100 - follow_percent of the cycles the oldest packet of any group goes.
+  bit  follow_writes;
+  int  hold_first;
+  int  follow_delay_max;
+  int  follow_percent;
+  int  write_group;
+  int  follow_group;
+  int  last_write_group;
+  int  move_group [$];
+  longint move_due [$];
+  logic [63:0] group_fifo [4][$];
+  longint      group_time [4][$];
+  longint      follow_start;
+  longint      follow_idle;
+
   // Public, so that Verilator keeps the random state between cycles instead of
   // turning it into a local that starts from zero in every clocked evaluation
   longint unsigned rng /*verilator public*/;
@@ -51,6 +70,10 @@ module bm_traffic_manager
       fifo_time[q].delete();
     end
     inject.delete();
+    for (int g = 0; g < 4; g++) begin
+      group_fifo[g].delete();
+      group_time[g].delete();
+    end
     stored = 0;
     presenting = 0;
   endtask
@@ -144,6 +167,39 @@ module bm_traffic_manager
     return chosen;
   endfunction
 
+  function automatic int desc_group(logic [63:0] desc);
+    return int'(seg_bank(desc[43:26]) >> 2);
+  endfunction
+
+  // Follow each move of the writes' bank group after a delay of its own. Once
+  // a later move falls due, the earlier ones are dropped.
+  task automatic follow_step();
+    int due;
+    if (write_group != last_write_group) begin
+      last_write_group = write_group;
+      move_group.push_back(write_group);
+      move_due.push_back(cycle + rng_below(rng, follow_delay_max + 1));
+    end
+    due = -1;
+    foreach (move_due[i]) if (move_due[i] <= cycle) due = i;
+    for (int i = 0; i <= due; i++) begin
+      follow_group = move_group.pop_front();
+      void'(move_due.pop_front());
+    end
+  endtask
+
+  // Pick the group to return from, or -1
+  function automatic int pick_group();
+    int chosen;
+    if (received < hold_first || stored == 0) return -1;
+    if (follow_start < 0) follow_start = cycle;
+    if (rng_below(rng, 100) < follow_percent) return (group_fifo[follow_group].size() != 0) ? follow_group : -1;
+    chosen = -1;
+    for (int g = 0; g < 4; g++)
+      if (group_fifo[g].size() != 0 && (chosen < 0 || group_time[g][0] < group_time[chosen][0])) chosen = g;
+    return chosen;
+  endfunction
+
   function automatic bit next_ready();
     case (ready_mode)
       READY_ALWAYS: return 1;
@@ -172,6 +228,15 @@ module bm_traffic_manager
     return_percent = 100;
     return_budget = -1;
     keep_back = 0;
+    follow_writes = 0;
+    hold_first = 6000;
+    follow_delay_max = 47;
+    follow_percent = 100;
+    write_group = 0;
+    follow_group = 0;
+    last_write_group = 0;
+    follow_start = -1;
+    follow_idle = 0;
     rng = rng_seed(1, 2);
     for (int q = 0; q < 256; q++) hold_queue[q] = 0;
     flush();
@@ -197,8 +262,13 @@ module bm_traffic_manager
       if (desc_valid && desc_ready) begin
         int queue;
         queue = int'(desc_data[63:56]);
-        fifo_data[queue].push_back(desc_data);
-        fifo_time[queue].push_back(cycle + rng_below(rng, delay_max + 1));
+        if (follow_writes) begin
+          group_fifo[desc_group(desc_data)].push_back(desc_data);
+          group_time[desc_group(desc_data)].push_back(cycle);
+        end else begin
+          fifo_data[queue].push_back(desc_data);
+          fifo_time[queue].push_back(cycle + rng_below(rng, delay_max + 1));
+        end
         stored++;
         received++;
       end
@@ -208,7 +278,20 @@ module bm_traffic_manager
         returned++;
       end
 
-      if (!presenting) begin
+      if (follow_writes) follow_step();
+
+      if (!presenting && follow_writes) begin
+        int group;
+        group = pick_group();
+        if (group >= 0) begin
+          present_data = group_fifo[group].pop_front();
+          void'(group_time[group].pop_front());
+          stored--;
+          presenting = 1;
+        end else if (follow_start >= 0) begin
+          follow_idle++;
+        end
+      end else if (!presenting) begin
         if (inject.size() != 0) begin
           present_data = inject.pop_front();
           presenting = 1;

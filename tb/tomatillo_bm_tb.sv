@@ -1815,6 +1815,9 @@ module tomatillo_bm_tb;
     end
   end
 
+  // Tell the traffic manager the bank group of each write command
+  always @(posedge core_clk) if (mem_wr_valid) u_tm.write_group = int'(mem_wr_bank[3:2]);
+
   // Start the tests that the plusargs name, in turn. A run can name several
   // tests joined by '+', because the sign-off takes at most twelve runs.
   string run_name;
