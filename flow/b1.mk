@@ -9,7 +9,7 @@ B1_PATCHES := $(sort $(wildcard eco/*.patch))
 # the project runs on it from its own folder
 B1_COPY := Makefile design.json rtl tb sim tools flow scripts checks constraints model tests signoff
 
-.PHONY: b1-src b1-sim b1-sim-top b1-unit b1-rate-seeds b1-same-bank b1-same-bank-fails b1-synth
+.PHONY: b1-src b1-sim b1-sim-top b1-unit b1-rate-seeds b1-same-bank b1-same-bank-fails b1-half-follow-bench b1-synth half-follow
 
 # Build the patched copy in a scratch folder, then bring over only the files
 # whose content changed, so that its targets are redone only for those. CI
@@ -29,8 +29,16 @@ b1-src:
 	python3 scripts/b1_design.py $(B1_SRC)/design.json $(B1_SRC) $(B1_DESIGN)
 
 # Targets of the project on the patched copy, each in the copy's own build folder
-b1-sim b1-sim-top b1-unit b1-rate-seeds b1-same-bank b1-same-bank-fails b1-synth: b1-src
+b1-sim b1-sim-top b1-unit b1-rate-seeds b1-same-bank b1-same-bank-fails b1-half-follow-bench b1-synth: b1-src
 	$(MAKE) --no-print-directory -C $(B1_SRC) $(patsubst b1-%,%,$@) THREADS=$(THREADS)
+
+# The half_follow test at every seed on A0's and B0's bench, then on B1's,
+# failing at the end if either missed
+half-follow:
+	@status=0; \
+	$(MAKE) --no-print-directory half-follow-bench || status=1; \
+	$(MAKE) --no-print-directory b1-half-follow-bench THREADS=$(THREADS) || status=1; \
+	exit $$status
 
 # B1's bench must fail on the two mutants that the sign-off's mutant run of
 # A0 and B0 left alive, each planted in a copy of the patched sources, as

@@ -10,6 +10,10 @@ TB_FILES := tb/bm_tb_pkg.sv tb/bm_memory_model.sv tb/bm_traffic_manager.sv tb/bm
 TB_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 TB_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
+# half_follow runs here and in make half-follow, not among the sign-off's
+# runs, while its rate stands in signoff/pending as a listed miss
+TB_RUNS += +test=half_follow
+
 .PHONY: sim sim-top
 
 $(TB_BENCH): $(TB_RTL) $(TB_MODELS) $(TB_FILES) tb/tb.mk design.json
@@ -51,3 +55,4 @@ sim-top: $(TB_BENCH)
 	printf 'testbench: %d of %d runs failed, %.1f s in all\n' $$failed $(words $(TB_RUNS)) $$total; \
 	[ $$failed -eq 0 ]
 include tb/rate.mk
+include tb/half_follow.mk

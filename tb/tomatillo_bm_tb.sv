@@ -1634,6 +1634,73 @@ module tomatillo_bm_tb;
     check_counters();
   endtask
 
+  // Half the returns follow the writes' bank group and half take the oldest
+  // held packet, judged against full rate like the workload's mixed window
+  task automatic test_half_follow();
+    longint start;
+    longint in_start;
+    longint out_start;
+    longint in_beats;
+    longint out_beats;
+    longint idle_start;
+    int ingress_rate;
+    int egress_rate;
+
+    start_up();
+    prompt_traffic_manager(0, 0);
+    u_memory.latency_spread = 17;
+    u_tm.follow_writes = 1;
+    u_tm.hold_first = 6000;
+    u_tm.follow_delay_max = 47;
+    u_tm.follow_percent = 50;
+    note($sformatf("MEM_CREDITS %0d, read latency 24 to 40, 64-byte packets to queues 0 to 15 in turn, 6,000 descriptors held",
+                   credits_value));
+    note("then one return a cycle, the oldest held packet or, with even chance, the oldest of the writes' bank group after 0 to 47 cycles");
+
+    background_stop = 0;
+    fork
+      begin
+        int queue;
+        queue = 0;
+        while (!background_stop) begin
+          if (u_source.backlog() < 16)
+            for (int i = 0; i < 16; i++) u_source.send_packet(queue++ % 16, 64);
+          tick();
+        end
+      end
+    join_none
+
+    // Measure 20,000 cycles from 3,000 after the first return
+    start = now();
+    while (u_tm.follow_start < 0 && now() - start < 20000) tick();
+    if (u_tm.follow_start < 0) fail("bench: the traffic manager never began to return packets");
+    note($sformatf("%0d descriptors held, returns began", u_tm.stored));
+    tick(3000);
+    in_start = u_scoreboard.in_beats;
+    out_start = u_scoreboard.out_beats;
+    idle_start = u_tm.follow_idle;
+    measure(20000, ingress_rate, egress_rate);
+    in_beats = u_scoreboard.in_beats - in_start;
+    out_beats = u_scoreboard.out_beats - out_start;
+    $display("half-follow: seed %0d ingress %0.2f egress %0.2f beats per 1,000 cycles, %0d descriptors held, %0d cycles without a return",
+             seed, real'(in_beats) / 20.0, real'(out_beats) / 20.0, u_tm.stored, u_tm.follow_idle - idle_start);
+    if (ingress_rate < FULL_RATE || egress_rate < FULL_RATE) begin
+      $display("half-follow: below full rate of %0d beats per 1,000 cycles", FULL_RATE);
+      fail($sformatf("half-follow rate: %0d ingress and %0d egress beats per 1,000 cycles", ingress_rate, egress_rate));
+    end else begin
+      $display("half-follow: full rate");
+    end
+
+    // Return the rest oldest first
+    background_stop = 1;
+    u_tm.follow_percent = 0;
+    u_tm.hold_first = 0;
+    wait_source(20000, "half-follow stream");
+    wait_quiet(40000, "half-follow stream");
+    u_tm.follow_writes = 0;
+    check_counters();
+  endtask
+
   task automatic finish_run();
     note($sformatf("%0d checks failed", total_errors()));
     if (total_errors() == 0) begin
@@ -1696,6 +1763,7 @@ module tomatillo_bm_tb;
       "single": return 9;
       "protocol": return 10;
       "return_order": return 11;
+      "half_follow": return 12;
       default: return -1;
     endcase
   endfunction
@@ -1715,6 +1783,7 @@ module tomatillo_bm_tb;
       9: return 100000;
       10: return 100000;
       11: return 200000;
+      12: return 100000;
       default: return 0;
     endcase
   endfunction
@@ -1811,6 +1880,14 @@ module tomatillo_bm_tb;
     wait (running == 11);
     if (test == "return_order") begin
       test_return_order();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (running == 12);
+    if (test == "half_follow") begin
+      test_half_follow();
       test_done = 1'b1;
     end
   end
