@@ -222,14 +222,14 @@ check-floorplan-fails:
 #
 # Threads on the 15 cores: the function group's three bench builds, B1's
 # bench build and the two mutant bench builds (one after the other) compile
-# at -j 4 each in their first minutes, the flow and the
-# equivalence check take THREADS (8), and the project's checks CHECK_THREADS
-# (2) each.
+# at -j 4 each in their first minutes, A0's bench of the half-follow step
+# compiles at -j 4 once the same-bank step ends, the flow and the equivalence
+# check take THREADS (8), and the project's checks CHECK_THREADS (2) each.
 CI_DIR := build/ci
 
 # Each step is a target ci-step-NAME below. A further suite, such as the unit
 # testbenches, joins as a target of its own and a name in this list.
-CI_STEPS := function function-b1 b1-mutants b1-same-bank flow rtl-checks equivalence early floorplan flow-fails layout-checks unit
+CI_STEPS := function function-b1 b1-mutants b1-same-bank half-follow flow rtl-checks equivalence early floorplan flow-fails layout-checks unit
 CI_STEP = scripts/ci_step.sh $(CI_DIR)
 
 # Nested runs of make take one target at a time, as the checks expect
@@ -271,6 +271,12 @@ ci-step-b1-mutants:
 # B1's same-bank rates against their listed floors
 ci-step-b1-same-bank:
 	@$(CI_STEP) b1-same-bank -- $(SUBMAKE) b1-same-bank-fails b1-same-bank
+
+# The half_follow test on both benches against full rate. It starts after the
+# same-bank step, which builds B1's bench, so that two steps never build that
+# bench at once.
+ci-step-half-follow: ci-step-b1-same-bank
+	@$(CI_STEP) half-follow -- $(SUBMAKE) half-follow-fails half-follow
 
 ci-step-flow:
 	@$(CI_STEP) flow -- $(SUBMAKE) ci-flow
