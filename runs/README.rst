@@ -37,6 +37,8 @@ Record                     Subject
                            the clock pin repair, the reroute and the checks
 ``ci_time.rst``            The time of ``make ci``, before and after its steps ran
                            side by side and the bench build was split
+``half_follow.rst``        The ``half_follow`` run on both benches, before and after
+                           the free engine's merge change
 ========================== =========================================================
 
 Figures are in ps at SS for setup and over both corners for hold, unless a

@@ -1072,6 +1072,17 @@ and the fix of each change.
      - 0 in 189 of 945 windows
      - 94,871
      - ``whole_signoff.rst``
+   * - ``58396ea``
+     - ``make half-follow`` on the RTL of ``cdc2457`` and, in a scratch
+       copy, with the free engine of ``db05a61``
+     - simulation
+     - egress 998.20 to 999.30 after, 969.75 to 984.65 before; every seed
+       below full rate on both benches
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``half_follow.rst``
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
