@@ -86,8 +86,11 @@ HOLD_MARGIN := 5
 # The SRAM pins are on M4, and the last overflows of the global route sat on
 # the west pin edges of the staging SRAMs (x about 61 um). With M3 at 0.3 or
 # 0.2 and M4 and M5 at 0.25, one or two edges stayed over capacity there;
-# with M4 and M5 at 0.2 the route was clean.
-ROUTE_ADJUSTMENTS := M2 0.45 M3 0.25 M4-M5 0.2 M6-M7 0.1
+# with M4 and M5 at 0.2 the route was clean. The RTL of release 1.3 left one
+# vertical edge over there (x 64 um, y 56 um, 22 wires on 21 tracks) over the
+# staging SRAMs, where only M5 and M7 run vertically, and more M3 did not
+# change its capacity, so M5 gives up 15% of its tracks instead of 20%.
+ROUTE_ADJUSTMENTS := M2 0.45 M3 0.25 M4 0.2 M5 0.15 M6-M7 0.1
 # Decap cells take most of the fill, so that the rows need about a tenth of
 # the instances that the filler cells alone would.
 # Sign-off's extraction read hold at FF 12 ps worse and slew at SS up to
