@@ -22,7 +22,7 @@ END_LINE = re.compile(r"^BENCH (PASS|FAIL)(.*)$", re.M)
 RATE_KIND = "half_follow: half-follow rate:"
 
 
-def run_seed(bench, seed, period, timeout, log_dir):
+def run_seed(bench, seed, period, timeout, log_dir, listed):
     log = log_dir / f"seed_{seed}.log"
     command = [bench, "+test=half_follow", f"+seed={seed}", f"+period_ns={period}"]
     start = time.monotonic()
@@ -37,13 +37,13 @@ def run_seed(bench, seed, period, timeout, log_dir):
         output, _ = process.communicate()
         status = None
     log.write_text(output)
-    result = judge(seed, output, status, timeout)
+    result = judge(seed, output, status, timeout, listed)
     result.update(seconds=time.monotonic() - start, log=str(log))
     return result
 
 
-def judge(seed, output, status, timeout):
-    result = {"seed": seed, "figures": None, "misses": []}
+def judge(seed, output, status, timeout, listed):
+    result = {"seed": seed, "figures": None, "misses": [], "listed": []}
 
     # Find how the run ended
     end = END_LINE.findall(output)
@@ -65,8 +65,10 @@ def judge(seed, output, status, timeout):
         result["figures"] = (float(ingress), float(egress))
         if int(ran_seed) != seed:
             result["misses"].append(f"ran at seed {ran_seed}")
-        for name, value in zip(("ingress", "egress"), result["figures"]):
-            if value < FULL_RATE:
+        for name, value, floor in zip(("ingress", "egress"), result["figures"], listed):
+            if value < FULL_RATE and floor is not None and value >= floor:
+                result["listed"].append(f"{name} {value:.2f}")
+            elif value < FULL_RATE:
                 result["misses"].append(f"{name} {value:.2f}")
 
     # Refuse a run that failed any other check
@@ -88,7 +90,12 @@ def main():
     parser.add_argument("--timeout", type=float, required=True)
     parser.add_argument("--period", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--listed-ingress", type=float, help="listed figure: a lower ingress rate down to it is a listed miss")
+    parser.add_argument("--listed-egress", type=float, help="listed figure: a lower egress rate down to it is a listed miss")
     arguments = parser.parse_args()
+    listed = (arguments.listed_ingress, arguments.listed_egress)
+    if (listed[0] is None) != (listed[1] is None):
+        sys.exit("half-follow: give both listed figures or neither")
 
     bench = pathlib.Path(arguments.bench)
     if not bench.is_file():
@@ -101,19 +108,24 @@ def main():
     print(f"half-follow: {len(seeds)} seeds of {bench} on {arguments.jobs} jobs, logs in {log_dir}", flush=True)
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = [pool.submit(run_seed, str(bench.resolve()), seed, arguments.period, arguments.timeout, log_dir)
-                   for seed in seeds]
+        futures = [pool.submit(run_seed, str(bench.resolve()), seed, arguments.period, arguments.timeout, log_dir,
+                               listed) for seed in seeds]
         for future in concurrent.futures.as_completed(futures):
             result = future.result()
             results.append(result)
-            state = "FAIL" if result["misses"] else "pass"
+            state = "FAIL" if result["misses"] else ("miss (listed)" if result["listed"] else "pass")
             print(f"half-follow: seed {result['seed']} {state} in {result['seconds']:.1f} s", flush=True)
 
     # Print every seed, then the lowest figures and the verdict
     lines = [f"{'seed':>6}  {'ingress':>8}  {'egress':>8}  verdict"]
     for result in sorted(results, key=lambda entry: entry["seed"]):
         cells = [f"{value:.2f}" for value in result["figures"]] if result["figures"] else ["-", "-"]
-        verdict = "FAIL: " + "; ".join(result["misses"]) if result["misses"] else "pass"
+        if result["misses"]:
+            verdict = "FAIL: " + "; ".join(result["misses"])
+        elif result["listed"]:
+            verdict = "miss (listed): " + "; ".join(result["listed"])
+        else:
+            verdict = "pass"
         lines.append(f"{result['seed']:>6}  {cells[0]:>8}  {cells[1]:>8}  {verdict}")
     measured = [result["figures"] for result in results if result["figures"]]
     if measured:
@@ -123,6 +135,9 @@ def main():
     summary = f"half-follow: {len(failed)} of {len(seeds)} seeds failed"
     if failed:
         summary += " (" + " ".join(str(seed) for seed in failed) + ")"
+    missed = sorted(result["seed"] for result in results if result["listed"] and not result["misses"])
+    if missed:
+        summary += f", {len(missed)} below full rate within the listed figures of {listed[0]:g} ingress and {listed[1]:g} egress"
     lines.append(summary)
     text = "\n".join(lines)
     print(text)

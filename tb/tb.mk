@@ -10,9 +10,6 @@ TB_FILES := tb/bm_tb_pkg.sv tb/bm_memory_model.sv tb/bm_traffic_manager.sv tb/bm
 TB_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 TB_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-# half_follow runs here and in make half-follow, not among the sign-off's
-# runs, while its rate stands in signoff/pending as a listed miss
-TB_RUNS += +test=half_follow
 
 .PHONY: sim sim-top
 
@@ -26,10 +23,12 @@ $(TB_BENCH): $(TB_RTL) $(TB_MODELS) $(TB_FILES) tb/tb.mk design.json
 	  $(TB_MODELS) $(TB_RTL) $(TB_FILES) > $(TB_DIR)/build.log 2>&1 \
 	  || { grep -m 20 '%Error' $(TB_DIR)/build.log; exit 1; }
 
-# Run the top-level runs, then the unit testbenches, and fail if either fails
+# Run the top-level runs, the half_follow seeds, then the unit testbenches,
+# and fail if any of them fails
 sim:
 	@status=0; \
 	$(MAKE) --no-print-directory sim-top || status=1; \
+	$(MAKE) --no-print-directory half-follow-bench || status=1; \
 	$(MAKE) --no-print-directory unit || status=1; \
 	exit $$status
 

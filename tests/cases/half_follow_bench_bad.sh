@@ -1,5 +1,5 @@
 #!/bin/sh
-# Stand-in testbench with a planted miss at seeds 2 to 8, which make half-follow-fails expects the regression to refuse
+# Stand-in testbench with a planted miss at seeds 2 to 8, which make half-follow-fails expects the regression to refuse, and a listed miss at seed 9
 
 seed=$(echo "$@" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
 echo "half_follow: seed $seed, stand-in"
@@ -20,6 +20,10 @@ case $seed in
      exit 1 ;;
   8) echo "half-follow: seed 8 ingress 1000.00 egress 1000.00 beats per 1,000 cycles, 6000 descriptors held, 0 cycles without a return"
      exit 3 ;;
+  9) echo "half-follow: seed 9 ingress 1000.00 egress 999.60 beats per 1,000 cycles, 6000 descriptors held, 0 cycles without a return"
+     echo "failed 1 times: half_follow: half-follow rate:  ingress and  egress beats per , cycles"
+     echo "BENCH FAIL: 1 checks failed in half_follow"
+     exit 1 ;;
   *) echo "half-follow: seed $seed ingress 1000.00 egress 1000.00 beats per 1,000 cycles, 6000 descriptors held, 0 cycles without a return" ;;
 esac
 echo "BENCH PASS"
