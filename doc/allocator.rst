@@ -36,11 +36,15 @@ F1      The head free is compared with the blocks of all nine slots and
 ======= ================================================================
 
 At F1 a free to an active slot clears the bit and adds one to the count in
-the next cycle. A free to a slot that is still fetching, or to a block that
-waits for its write-back, waits at F1. Every other free goes to the merge
-queue, and waits at F1 while all four entries are in use. A free whose bit
-is already clear, in a slot or in the bitmap macro, raises ``ev_free_clear``
-and changes nothing.
+the next cycle. A free to a slot that is still fetching is parked in the
+pool, which holds up to four, and its bit is cleared and counted as the
+slot's bitmap loads. A free that reaches F1 in the load cycle is cleared
+with the load. Every other free goes to the merge queue, a free to a block
+that waits for its write-back among them. A free waits at F1 only when its
+pool's four parking places are taken, when it repeats a parked free, or
+when the merge queue is full and holds no open entry of its word. A free
+whose bit is already clear, in a slot, in a parking place or in the bitmap
+macro, raises ``ev_free_clear`` and changes nothing.
 
 The current slot is retired when it is full, the next slot is active, no
 free reaches the current slot in that cycle and no earlier write-back of the
@@ -56,10 +60,15 @@ Bitmap port
 -----------
 
 The merge queue holds four entries of one bitmap word each, with up to four
-frees. A free joins the entry of its word that took a free in the previous
-cycle, or opens one. Such an entry is held back while the free at F1 is for
-its word, unless it is full, so a run of frees to one word costs one
-read-modify-write. P0 takes a fetch, a write-back or the oldest ready entry.
+frees. A free joins the open entry of its word, the one with fewer than four
+frees, unless P0 takes that entry in the same cycle. Otherwise it opens an
+entry, in the place that P0 empties if no other is free, so a word has at
+most one open entry, and it is the youngest of its word. An open entry is
+held back while the free at F1 is for its word, so frees that alternate
+between words still gather four to a read-modify-write. An entry that was
+held and missed the free, because it went to a slot, is not held again
+until it takes one. P0 takes a fetch, a write-back or the oldest ready
+entry, and only the oldest entry of a word is ready.
 
 ===== ======== =================================================================
 Stage Name     Work
@@ -77,9 +86,11 @@ P4    account  Free counts before and after give each lane's crossing, the
                frees that found a clear bit, and a fetched block's count
 ===== ======== =================================================================
 
-A block is written back only when it is full and frees to it wait until the
-write-back is issued, so a write-back crosses no threshold and needs no room
-in the move queue. The crossings of one word are registered as one record and
+A block is written back only when it is full. A free to it may enter the
+merge queue while the write-back waits, but P0 takes the write-back first,
+because a write-back goes ahead of every merge entry and is held back by
+the same P1 and P2 conditions as an entry of its word. A write-back
+therefore crosses no threshold and needs no room in the move queue. The crossings of one word are registered as one record and
 join the move queue of eight records in the cycle after P4.
 
 Block lifecycle
@@ -228,7 +239,8 @@ Pool   ``refill_bound``   ``refill_search``, nearest to the bound Bound
 Rates
 -----
 
-Frees at one a cycle, four to a bitmap word, use half of one macro's port.
+Frees at one a cycle, four to a bitmap word, use half of one macro's port,
+also when two streams of frees alternate between two words of one macro.
 Frees to different words cost one read-modify-write each, at up to one a
 cycle over the four macros. A long run of crossings faster than about one
 in three cycles fills the move queue and holds frees back at F1.
