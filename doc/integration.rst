@@ -343,7 +343,7 @@ Memory controller   Accept at least MEM_CREDITS commands per bank, execute
                     controller, reads and writes on the same four banks miss
                     full rate: at the reset value of 4, down to 979 ingress
                     and 989 egress beats per 1,000 cycles in B1's testbench,
-                    and down to 998 at MEM_CREDITS 5 (the interface, Memory
+                    and down to 997 at MEM_CREDITS 5 (the interface, Memory
                     channel). Where the controller accepts 5 commands per
                     bank, write 5 to CREDITS after reset. A controller that returns credits later needs
                     simulation with the block, because a larger MEM_CREDITS

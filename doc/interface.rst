@@ -357,9 +357,11 @@ their service, and in long runs of one slot parity.
 
 Reads and writes on the same four banks (reads trailing writes by a multiple
 of 64 blocks) keep every one of those banks busy in every cycle, and the
-block does not reach full rate in that traffic. The table gives, in beats
-per 1,000 cycles, a floor under every rate that B1's testbench measured. It
-is not a derived bound. All other traffic of the workload run reaches full rate.
+block does not reach full rate in that traffic. When only half the reads
+follow the writes, the same banks are busy in fewer cycles and the miss is
+at most a beat per 1,000 cycles. The table gives, in beats per 1,000 cycles,
+a floor under every rate that the testbenches measured. It is not a derived
+bound. All other traffic of the workload run reaches full rate.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +373,14 @@ is not a derived bound. All other traffic of the workload run reaches full rate.
        the latest write, following each move of the writes after 0 to 127
        cycles (``make b1-same-bank``, 32 seeds, and 8 seeds of each variant)
      - 979 in, 998 out
-     - 998 in, 998 out
+     - 997 in, 998 out
+   * - In each cycle the traffic manager returns, with even chance, the oldest
+       held packet or the oldest held packet in the bank group of the latest
+       write, following each move of the writes after 0 to 47 cycles (``make
+       half-follow``, 8 seeds on each testbench, at MEM_CREDITS 4; B1's
+       ``same_bank`` run with ``+follow_percent=50`` at 5)
+     - 999 in, 999 out
+     - 999 in, 999 out
    * - The workload run's same-bank phase (``make b1-rate-seeds``, seeds 1 to
        20)
      - 985 in, 989 out
