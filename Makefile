@@ -24,7 +24,7 @@ export TECH_LEF CELL_LEFS SRAM_LEFS SRAM_MASTERS SETRC TRACKS
 export CORE_UTILIZATION B0_UTILIZATION CORE_ASPECT CORE_MARGIN NORTH_KEEPOUT MACRO_CHANNEL MACRO_HALO
 export PIN_CEILING_WEST_EAST M7_STRIPS TAP_CELL TAP_DISTANCE SCAN_CHAINS PLACE_DENSITY
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER HOLD_CELLS SETUP_MARGIN HOLD_MARGIN
-export ROUTE_ADJUSTMENTS ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN ECO_HOLD_MARGIN FILL_CELLS RCX_RULES
+export ROUTE_ADJUSTMENTS ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS RCX_RULES
 
 .PHONY: views unit-slack clock-report synth floorplan place cts route eco final gds layout-image density-image signoff
 .PHONY: ci-flow equivalence early check-floorplan check-floorplan-fails check-flow-fails ci clean-flow FORCE
@@ -95,7 +95,9 @@ $(eval $(call stage,route,$(call stage_db,cts),flow/checks.tcl flow/extracted.tc
   $(ROUTE_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) $(FILL_CELLS) $(HOLD_CELLS) $(SETUP_MARGIN)))
 $(eval $(call stage,eco,$(call stage_db,route),flow/checks.tcl flow/extracted.tcl flow/route_count.tcl $(RCX_RULES),\
   $(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS) $(HOLD_CELLS) $(FILL_CELLS)))
-$(eval $(call stage,final,$(call stage_db,eco),flow/checks.tcl flow/extracted.tcl $(RCX_RULES),$(FILL_CELLS) $(TAP_CELL)))
+$(eval $(call stage,setup_eco,$(call stage_db,eco),flow/checks.tcl flow/extracted.tcl flow/route_count.tcl $(RCX_RULES),\
+  $(ECO_SETUP_MARGIN) $(FILL_CELLS)))
+$(eval $(call stage,final,$(call stage_db,setup_eco),flow/checks.tcl flow/extracted.tcl $(RCX_RULES),$(FILL_CELLS) $(TAP_CELL)))
 
 floorplan: $(call stage_db,grid)
 ci-flow: $(call stage_db,stitch)

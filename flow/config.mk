@@ -102,6 +102,11 @@ ROUTE_SLEW_MARGIN := 10
 # better than sign-off did over its thousand worst endpoints. That difference
 # is measured on one layout only, so the hold ECO keeps twice it in hand.
 ECO_HOLD_MARGIN := 8
+# The routed block of release 1.3 read 7.2 ps of setup slack in the
+# flow after the hold ECO, and sign-off read -0.6 ps on a port path to
+# in_tready that the hold ECO had padded, so a setup ECO after the hold ECO
+# repairs every path within this margin.
+ECO_SETUP_MARGIN := 15
 FILL_CELLS := $(foreach size,x10 x6 x4 x2 x1,$(foreach vt,L R SL,DECAP$(size)_ASAP7_75t_$(vt))) \
               $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
