@@ -13,6 +13,15 @@ export B0_FREE_BAND
 B0_OVERFLOW_EDGES := 16
 export B0_OVERFLOW_EDGES
 
+# Port registers later than this after the mean clock arrival at SS, by the
+# placement's estimate, get stronger clock buffers up B0_PORT_LEVELS levels.
+# The aim keeps 18.8 ps of the specification's 58.8 ps in hand for the
+# routed wires.
+B0_PORT_AIM := 40
+export B0_PORT_AIM
+B0_PORT_LEVELS := 3
+export B0_PORT_LEVELS
+
 # Slew aimed at on clock pins at the slow corner when the clock trees are
 # repaired after the band is placed again (ps)
 B0_CLOCK_SLEW := 40
@@ -56,7 +65,7 @@ endef
 # Outline, repair and route, then A0's hold ECO and final views
 $(eval $(call b0_stage,outline,flow/b0.tcl,$(A0_FINAL_DB),\
   $(A0_FLOORPLAN_DEF) flow/b0_plan.py checks/layout.py flow/checks.tcl flow/extracted.tcl flow/route_count.tcl scripts/clock_report.tcl flow/port_check.tcl $(RCX_RULES),\
-  $(B0_UTILIZATION) $(TAP_CELL) $(MACRO_HALO) $(B0_FREE_BAND) $(B0_OVERFLOW_EDGES) $(B0_LEAF_REACH) $(B0_CLOCK_SLEW) $(B0_CLOCK_SLEW_FAR) $(HOLD_MARGIN) $(PLACE_DENSITY) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(ROUTE_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) $(FILL_CELLS) $(HOLD_CELLS) $(SETUP_MARGIN)))
+  $(B0_UTILIZATION) $(TAP_CELL) $(MACRO_HALO) $(B0_FREE_BAND) $(B0_OVERFLOW_EDGES) $(B0_LEAF_REACH) $(B0_PORT_AIM) $(B0_PORT_LEVELS) $(B0_CLOCK_SLEW) $(B0_CLOCK_SLEW_FAR) $(HOLD_MARGIN) $(PLACE_DENSITY) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(ROUTE_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) $(FILL_CELLS) $(HOLD_CELLS) $(SETUP_MARGIN)))
 $(eval $(call b0_stage,eco,flow/eco.tcl,$(call b0_db,outline),flow/checks.tcl flow/extracted.tcl flow/route_count.tcl $(RCX_RULES),\
   $(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS) $(HOLD_CELLS) $(FILL_CELLS)))
 $(eval $(call b0_stage,final,flow/final.tcl,$(call b0_db,eco),flow/checks.tcl flow/extracted.tcl $(RCX_RULES),$(FILL_CELLS) $(TAP_CELL)))

@@ -945,6 +945,123 @@ if {[llength $far_nets]} {
 }
 puts [format "b0: worst clock pin slew %.1f ps at SS after the clock repair" [worst_clock_slew]]
 
+# The shared and split leaves can leave a branch of port registers late
+# against the clock's mean arrival: on the A0 of release 1.3, split buffers
+# on one branch and a weaker leaf put the ingress and descriptor registers
+# there 85.8 ps after the mean at SS, against the specification's 58.8 ps.
+# Every clock buffer from such a register's leaf up B0_PORT_LEVELS levels
+# takes the strongest buffer of the tree builder's list. Upsizing alone
+# brought that branch to 73.5 ps.
+proc slow_arrival {pin} {
+  with_output_to_variable text {
+    report_arrival -scene slow -digits 3 $pin
+  }
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "b0: no rising core_clk edge at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc port_clock_pins {} {
+  set cells {}
+  foreach paths [list [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] \
+                      [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 4]] {
+    foreach path $paths {
+      foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
+        if {![get_property $point is_port]} {
+          dict set cells [get_full_name [get_property $point instance]] 1
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+proc late_port_pins {aim} {
+  set ports [port_clock_pins]
+  set times {}
+  set port_times {}
+  foreach pin [all_registers -rise_clock core_clk -clock_pins -edge_triggered] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_memory] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set time [slow_arrival $pin]
+    lappend times $time
+    if {[dict exists $ports [get_full_name $cell]]} {
+      lappend port_times [list [get_full_name $pin] $time]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set late {}
+  set worst 0.0
+  foreach entry $port_times {
+    set offset [expr {[lindex $entry 1] - $mean}]
+    set worst [expr {max($worst, $offset)}]
+    if {$offset > $aim} {
+      lappend late [lindex $entry 0]
+    }
+  }
+  return [list $late $worst]
+}
+
+estimate_parasitics -placement
+lassign [late_port_pins $::env(B0_PORT_AIM)] late_pins worst_port
+puts [format "b0: %d port registers over %s ps after the mean clock arrival at SS, at worst %.1f ps" \
+  [llength $late_pins] $::env(B0_PORT_AIM) $worst_port]
+set strongest [lindex $::env(CTS_BUFFERS) end]
+regexp {^(BUF[0-9A-Za-z]+)_ASAP7_75t_[A-Z]+$} $strongest -> strongest_size
+set upsized_buffers {}
+foreach name $late_pins {
+  set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+  set net [[$inst findITerm CLK] getNet]
+  for {set level 0} {$level < $::env(B0_PORT_LEVELS) && $net ne "NULL"} {incr level} {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^BUF[0-9A-Za-z]+(_ASAP7_75t_[A-Z]+)$} $master -> vt] && $master ne "$strongest_size$vt"} {
+      $driver swapMaster [$db findMaster "$strongest_size$vt"]
+      dict set upsized_buffers [$driver getName] 1
+    }
+    set input [clock_input_net $driver]
+    if {$input eq ""} {
+      break
+    }
+    set net [$block findNet $input]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+lassign [late_port_pins $::env(B0_PORT_AIM)] late_pins worst_port
+puts [format "b0: %d clock buffers upsized for port registers, %d still over %s ps, at worst %.1f ps" \
+  [dict size $upsized_buffers] [llength $late_pins] $::env(B0_PORT_AIM) $worst_port]
+
+# A leaf buffer whose port registers are still late takes its clock from
+# the net above its own driver, one buffer stage earlier
+set lifted {}
+foreach name $late_pins {
+  set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+  set leaf [clock_driver [[$inst findITerm CLK] getNet]]
+  if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]] || [dict exists $lifted [$leaf getName]]} {
+    continue
+  }
+  set parent [clock_driver [$block findNet [clock_input_net $leaf]]]
+  if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} {
+    continue
+  }
+  set above [$block findNet [clock_input_net $parent]]
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect $above
+  dict set lifted [$leaf getName] 1
+}
+estimate_parasitics -placement
+lassign [late_port_pins $::env(B0_PORT_AIM)] late_pins worst_port
+puts [format "b0: %d leaf buffers moved one stage up the tree, %d port registers still over %s ps, at worst %.1f ps" \
+  [dict size $lifted] [llength $late_pins] $::env(B0_PORT_AIM) $worst_port]
+
 # Compare each SRAM's clock lead with A0's
 set worst_change 0.0
 set least_lead ""
