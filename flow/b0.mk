@@ -16,10 +16,12 @@ export B0_OVERFLOW_EDGES
 # Port registers later than this after the mean clock arrival at SS, by the
 # placement's estimate, get stronger clock buffers up B0_PORT_LEVELS levels.
 # The aim keeps 18.8 ps of the specification's 58.8 ps in hand for the
-# routed wires.
+# routed wires. Upsizing three levels instead of the leaf alone changed the
+# worst port register by less than 1 ps after the leaves were moved up, and
+# B0's cell area by 0.03 points.
 B0_PORT_AIM := 40
 export B0_PORT_AIM
-B0_PORT_LEVELS := 3
+B0_PORT_LEVELS := 1
 export B0_PORT_LEVELS
 
 # Slew aimed at on clock pins at the slow corner when the clock trees are

@@ -950,8 +950,8 @@ puts [format "b0: worst clock pin slew %.1f ps at SS after the clock repair" [wo
 # on one branch and a weaker leaf put the ingress and descriptor registers
 # there 85.8 ps after the mean at SS, against the specification's 58.8 ps.
 # Every clock buffer from such a register's leaf up B0_PORT_LEVELS levels
-# takes the strongest buffer of the tree builder's list. Upsizing alone
-# brought that branch to 73.5 ps.
+# takes the strongest buffer of the tree builder's list. Upsizing alone, up
+# to three levels, left that branch 73.5 ps late.
 proc slow_arrival {pin} {
   with_output_to_variable text {
     report_arrival -scene slow -digits 3 $pin
