@@ -267,7 +267,12 @@ worst hold endpoints at FF, the flow's own extraction read hold at most
 timing against sign-off timing"). That difference was measured on one
 layout, so the ECO keeps twice it in hand. Because the flow's extraction gives 7% more
 capacitance than sign-off's, expect setup at SS to read 4 to 6 ps worse in
-the flow than at sign-off.
+the flow than at sign-off. A delay cell of the hold ECO can cost a port path
+its setup, as it did on release 1.3's path from ``in_tuser`` to
+``in_tready`` (sign-off read -0.6 ps, the flow 7.2 ps), so a setup ECO
+follows. It times both corners on the extracted wires, since with SS alone
+the port budgets take another register as the mean arrival, and repairs
+every path within 15 ps.
 
 Floorplan
 ---------
@@ -511,6 +516,10 @@ Steps
    the sinks of each group of leaf buffers out by place, upsize clock gates
    that still drive slow nets, split slow leaf buffers among new ones at
    the same depth, and give the gates' nets still slow a subtree.
+#. Bring late port registers back toward the clock's mean arrival: upsize
+   the leaf buffer of every port register more than 40 ps after the mean
+   at SS by the placement's estimate, and move a leaf buffer whose port
+   registers are still late one stage up the tree.
 #. Repair setup and hold on the new placement.
 #. Route globally, repair slew, capacitance, setup and hold at both corners
    on the global routes, and legalize the changed cells.

@@ -39,6 +39,8 @@ Record                     Subject
                            side by side and the bench build was split
 ``half_follow.rst``        The ``half_follow`` run on both benches, before and after
                            the free engine's merge change
+``free_path.rst``          The frees that held back the reads, the three fixes, the
+                           mixed window at seed 17 and the layout of release 1.3
 ========================== =========================================================
 
 Figures are in ps at SS for setup and over both corners for hold, unless a
