@@ -453,18 +453,25 @@ def main():
 
     # B0's nets by structure, preferring the net at a cell's own output to
     # the nets behind its repair and hold buffers, and the port buffers'
-    # outputs to the ports themselves
+    # outputs to the ports themselves. Where a hold buffer stands between a
+    # port and its port buffer, the port buffer's output is the one that
+    # B0's logic reads, so the last repeater of a chain from a port comes
+    # first.
     def preference(net):
         driver = placed.driver.get(net)
         if driver is None:
             return 9
         if driver[0] == "port":
             return 3
-        function = function_of(placed.insts[driver[0]][0])
-        if REPEATER.match(function):
-            source = placed.inputs(driver[0])[0][1]
-            return 1 if placed.driver.get(source, ("",))[0] == "port" else 2
-        return 0
+        if not REPEATER.match(function_of(placed.insts[driver[0]][0])):
+            return 0
+        depth = 0
+        while driver is not None and driver[0] != "port":
+            if not REPEATER.match(function_of(placed.insts[driver[0]][0])):
+                return 2
+            depth += 1
+            driver = placed.driver.get(placed.inputs(driver[0])[0][1])
+        return 2 if driver is None else 1 - depth / 100
 
     by_structure = {}
     by_value = {}
