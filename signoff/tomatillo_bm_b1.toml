@@ -18,87 +18,48 @@ gds = "build/b1/final/tomatillo_bm.gds"
 start = "build/b0/final/tomatillo_bm.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  '_083786_', '_083986_', '_084407_', '_084408_', '_084409_', '_084410_', '_097296_', '_097359_', '_097360_',
-  '_097361_', '_097362_', '_097363_', '_097364_', '_097365_', '_097366_', '_097367_', '_097368_', '_097369_',
-  '_097370_', '_097371_', '_097372_', '_097373_', '_097374_', '_097375_', '_097376_', '_097377_', '_097405_',
-  '_097406_', '_097407_', '_097408_', '_097409_', '_097410_', '_097411_', '_097412_', '_097413_', '_097414_',
-  '_097415_', '_097416_', '_097417_', '_097418_', '_097419_', '_097420_', '_097421_', '_100465_', '_100466_',
-  '_102566_', '_102769_', '_102770_', '_102771_', '_102772_', '_102773_', '_102774_', '_102775_', '_102776_',
-  '_102777_', '_102778_', '_102779_', '_102780_', '_102781_', '_105390_', '_105391_', '_112188_', '_112189_',
-  '_112214_', '_112215_', '_112216_', '_112474_', '_113346_', '_113347_', '_113348_', '_113738_', '_114750_',
-  '_114751_', '_115228_', '_120656_', '_124927_', '_127359_', 'b1_clock_buffer_0', 'b1_clock_buffer_1',
-  'b1_clock_buffer_10', 'b1_clock_buffer_11', 'b1_clock_buffer_12', 'b1_clock_buffer_13', 'b1_clock_buffer_14',
-  'b1_clock_buffer_15', 'b1_clock_buffer_16', 'b1_clock_buffer_17', 'b1_clock_buffer_18', 'b1_clock_buffer_2',
-  'b1_clock_buffer_3', 'b1_clock_buffer_4', 'b1_clock_buffer_5', 'b1_clock_buffer_6', 'b1_clock_buffer_7',
-  'b1_clock_buffer_8', 'b1_clock_buffer_9', 'clkbuf_leaf_0_core_clk', 'clkbuf_leaf_103_core_clk',
-  'clkbuf_leaf_10_core_clk', 'clkbuf_leaf_110_core_clk', 'clkbuf_leaf_112_core_clk', 'clkbuf_leaf_14_core_clk',
-  'clkbuf_leaf_15_core_clk', 'clkbuf_leaf_17_core_clk', 'clkbuf_leaf_20_core_clk', 'clkbuf_leaf_32_core_clk',
-  'clkbuf_leaf_34_core_clk', 'clkbuf_leaf_35_core_clk', 'clkbuf_leaf_36_core_clk', 'clkbuf_leaf_37_core_clk',
-  'clkbuf_leaf_3_core_clk', 'clkbuf_leaf_68_core_clk', 'clkbuf_leaf_8_core_clk', 'clkbuf_leaf_90_core_clk',
-  'hold19260', 'hold19261', 'hold19262', 'hold19263', 'hold19264', 'hold19265', 'hold19266', 'hold19267',
-  'hold19268', 'hold19269', 'hold19270', 'hold19271', 'hold19272', 'hold19273', 'hold19274', 'hold19275',
-  'hold19276', 'hold19277', 'hold19278', 'hold19279', 'hold19280', 'hold20780', 'hold20781', 'hold20782',
-  'hold20783', 'hold20784', 'hold20785', 'hold20786', 'hold20788', 'hold20805', 'hold20813', 'hold20818',
-  'hold20830', 'hold20834', 'hold20838', 'hold20839', 'hold20873', 'hold20894', 'hold20896', 'hold20906',
-  'rebuffer21105', 'rebuffer21106', 'rebuffer21111', 'rebuffer23277', 'rebuffer23278', 'rebuffer24801',
-  'rebuffer24802', 'rebuffer24911', 'rebuffer24912', 'rebuffer24913', 'rebuffer24914', 'rebuffer3271',
-  'u_ahb_slave.ack_low_seen$_SDFF_PP0_', 'u_ahb_slave.address_hold\[12\]$_DFFE_PP_',
-  'u_ahb_slave.address_hold\[2\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[3\]$_DFFE_PP_',
-  'u_ahb_slave.address_hold\[4\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[5\]$_DFFE_PP_',
-  'u_ahb_slave.address_hold\[6\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[7\]$_DFFE_PP_',
-  'u_ahb_slave.address_hold\[8\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[9\]$_DFFE_PP_',
-  'u_ahb_slave.loaded$_SDFF_PP0_', 'u_ahb_slave.write_hold$_DFFE_PP_',
-  'u_allocator.g_pool\[1\].u_pool.g_bitmap\[0\].g_gated.u_gate.u_icg',
-  'u_allocator.g_pool\[1\].u_pool.g_bitmap\[1\].g_gated.u_gate.u_icg',
-  'u_backend.u_dequeue.g_owner\[6\].u_gate.u_icg', 'u_backend.u_dequeue.g_owner\[7\].u_gate.u_icg',
-  'u_backend.u_reorder.u_half_even.g_entry\[0\].u_gate.u_icg',
-  'u_backend.u_reorder.u_half_even.g_entry\[3\].u_gate.u_icg',
-  'u_backend.u_reorder.u_half_odd.g_entry\[0\].u_gate.u_icg',
-  'u_backend.u_reorder.u_half_odd.g_entry\[1\].u_gate.u_icg',
-  'u_backend.u_reorder.u_half_odd.g_entry\[2\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[10\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[112\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[117\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[124\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[18\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[19\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[2\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[36\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[37\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[3\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[43\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[44\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[48\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[4\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[52\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[53\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[59\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[6\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[75\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[76\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[82\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[83\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[85\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[8\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[92\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[94\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[98\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[99\].u_gate.u_icg', 'u_backend.u_write_lane.g_job\[18\].u_gate.u_icg',
-  'u_backend.u_write_lane.g_job\[30\].u_gate.u_icg', 'u_core_regs.g_counter\[0\].u_counter_gate.u_icg',
-  'u_core_regs.g_counter\[4\].u_counter_gate.u_icg', 'u_core_regs.u_capture_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[144\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[184\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[186\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[187\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[192\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[193\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[194\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[195\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[198\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[200\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[204\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[206\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[207\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[228\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[230\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[231\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[236\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[237\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[238\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[239\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[253\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[254\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[6\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[84\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[85\].u_gate.u_icg', 'u_queue_acct.u_delta_gate.u_icg'
+  '_082412_', '_082777_', '_082778_', '_082779_', '_082780_', '_082781_', '_082782_', '_082783_', '_082784_',
+  '_082785_', '_082786_', '_082787_', '_082788_', '_082789_', '_082790_', '_082791_', '_082792_', '_082793_',
+  '_082794_', '_082795_', '_082796_', '_082797_', '_082798_', '_082799_', '_082800_', '_082801_', '_082802_',
+  '_082803_', '_083066_', '_083067_', '_083068_', '_083069_', '_083070_', '_083071_', '_083072_', '_083073_',
+  '_083074_', '_083075_', '_083076_', '_083077_', '_083078_', '_083079_', '_083080_', '_083081_', '_083227_',
+  '_083228_', '_083229_', '_083230_', '_083231_', '_083232_', '_083233_', '_083234_', '_086808_', '_093800_',
+  '_093801_', '_093802_', '_093803_', '_094482_', '_094778_', '_095844_', '_095893_', '_095894_', '_095895_',
+  '_095896_', '_095897_', '_098275_', '_098276_', '_098277_', '_098278_', '_098279_', '_102930_', '_102934_',
+  '_102935_', '_102941_', '_102942_', '_102944_', 'b1_clock_buffer_0', 'b1_clock_buffer_1', 'b1_clock_buffer_2',
+  'b1_clock_buffer_3', 'b1_clock_buffer_4', 'clkbuf_leaf_108_core_clk', 'clkbuf_leaf_22_core_clk',
+  'clkbuf_leaf_45_core_clk', 'clkbuf_leaf_4__029048_', 'clkbuf_leaf_6_core_clk', 'clkbuf_leaf_70_core_clk',
+  'hold17942', 'hold21033', 'hold21034', 'hold21035', 'hold21036', 'hold21037', 'hold21038', 'hold21039',
+  'hold21040', 'hold21041', 'hold21042', 'hold21043', 'hold21044', 'hold21045', 'hold21046', 'hold21047',
+  'hold21048', 'hold21049', 'hold21050', 'hold23956', 'hold23965', 'hold24003', 'hold24006', 'hold24007',
+  'hold24014', 'hold24016', 'hold24021', 'hold24030', 'hold24031', 'hold24041', 'hold24044', 'hold24045',
+  'hold24046', 'hold24047', 'hold24050', 'hold24065', 'rebuffer10957', 'rebuffer17130', 'rebuffer17132',
+  'rebuffer17133', 'rebuffer17135', 'rebuffer17136', 'rebuffer17138', 'rebuffer17577', 'rebuffer24339',
+  'rebuffer3584', 'rebuffer3587', 'rebuffer5017', 'u_ahb_slave.ack_low_seen$_SDFF_PP0_',
+  'u_ahb_slave.address_hold\[12\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[2\]$_DFFE_PP_',
+  'u_ahb_slave.address_hold\[3\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[4\]$_DFFE_PP_',
+  'u_ahb_slave.address_hold\[5\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[6\]$_DFFE_PP_',
+  'u_ahb_slave.address_hold\[7\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[8\]$_DFFE_PP_',
+  'u_ahb_slave.address_hold\[9\]$_DFFE_PP_', 'u_ahb_slave.loaded$_SDFF_PP0_', 'u_ahb_slave.write_hold$_DFFE_PP_',
+  'u_backend.u_reorder.u_records.g_entry\[113\].u_gate.u_icg',
+  'u_backend.u_reorder.u_records.g_entry\[49\].u_gate.u_icg', 'u_backend.u_write_lane.u_chunk_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[107\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[11\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[70\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[75\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[80\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[81\].u_gate.u_icg',
+  'u_staging.pair_beat\[259\]$_DFF_P_', 'u_staging.pair_beat\[263\]$_DFF_P_', 'u_staging.pair_beat\[266\]$_DFF_P_',
+  'u_staging.pair_beat\[268\]$_DFF_P_', 'u_staging.pair_beat\[272\]$_DFF_P_', 'u_staging.pair_beat\[274\]$_DFF_P_',
+  'u_staging.pair_beat\[282\]$_DFF_P_', 'u_staging.pair_beat\[288\]$_DFF_P_', 'u_staging.pair_beat\[292\]$_DFF_P_',
+  'u_staging.pair_beat\[299\]$_DFF_P_', 'u_staging.pair_beat\[303\]$_DFF_P_', 'u_staging.pair_beat\[313\]$_DFF_P_',
+  'u_staging.pair_beat\[315\]$_DFF_P_', 'u_staging.pair_beat\[316\]$_DFF_P_', 'u_staging.pair_beat\[319\]$_DFF_P_',
+  'u_staging.pair_beat\[325\]$_DFF_P_', 'u_staging.pair_beat\[329\]$_DFF_P_', 'u_staging.pair_beat\[330\]$_DFF_P_',
+  'u_staging.pair_beat\[332\]$_DFF_P_', 'u_staging.pair_beat\[333\]$_DFF_P_', 'u_staging.pair_beat\[335\]$_DFF_P_',
+  'u_staging.pair_beat\[336\]$_DFF_P_', 'u_staging.pair_beat\[337\]$_DFF_P_', 'u_staging.pair_beat\[338\]$_DFF_P_',
+  'u_staging.pair_beat\[341\]$_DFF_P_', 'u_staging.pair_beat\[344\]$_DFF_P_', 'u_staging.pair_beat\[349\]$_DFF_P_',
+  'u_staging.pair_beat\[350\]$_DFF_P_', 'u_staging.pair_beat\[351\]$_DFF_P_', 'u_staging.pair_beat\[358\]$_DFF_P_',
+  'u_staging.pair_beat\[360\]$_DFF_P_', 'u_staging.pair_beat\[362\]$_DFF_P_', 'u_staging.pair_beat\[363\]$_DFF_P_',
+  'u_staging.pair_beat\[371\]$_DFF_P_', 'u_staging.pair_beat\[376\]$_DFF_P_', 'u_staging.pair_beat\[381\]$_DFF_P_',
+  'u_staging.pair_beat\[382\]$_DFF_P_', 'u_staging.pair_beat\[384\]$_DFF_P_', 'u_staging.pair_beat\[392\]$_DFF_P_',
+  'u_staging.pair_beat\[395\]$_DFF_P_', 'u_staging.u_low_gate.u_icg'
 ]
 reason = "B1 is a functional ECO on B0's routed block: the patch removes the cells of the changed cones that nothing else reads and the register that it drops, and adds registers to the fabric clock's tree and scan chain; the clock pin repair upsizes and moves leaf buffers and adds buffers beside them, so their sinks change driver; the repair of the patched paths resizes cells in place"
 
