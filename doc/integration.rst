@@ -77,18 +77,18 @@ Outline
 =================== ============================= =============================
 Item                A0                            B0
 =================== ============================= =============================
-Die                 449.66 um by 225.99 um        449.66 um by 205.47 um
-Core                447.50 um by 223.83 um,       447.50 um by 203.31 um,
-                    829 rows of 0.27 um           753 rows of 0.27 um
+Die                 451.06 um by 226.80 um        451.06 um by 206.28 um
+Core                448.90 um by 224.64 um,       448.90 um by 204.12 um,
+                    832 rows of 0.27 um           756 rows of 0.27 um
 Core origin         (1.08, 1.08) um               (1.08, 1.08) um
-Starting            49.98%                        55.02%
+Starting            49.95%                        54.97%
 utilization
 =================== ============================= =============================
 
 B0 keeps A0's width and core origin and loses the 76 rows under the north
 strip, which is 20.52 um high. B1 has B0's die, core and rows. Both
-utilization figures count the 50,061.5 um2 of standard cells and SRAMs in
-A0's floorplan, on A0's core and on B0's core. A row holds 8,287 sites of
+utilization figures count the 50,373.0 um2 of standard cells and SRAMs in
+A0's floorplan, on A0's core and on B0's core. A row holds 8,313 sites of
 0.054 um.
 
 Pins
@@ -137,24 +137,24 @@ same place on the same layer (``make check-b1-pins``, and
 Top-level M7 tracks
 -------------------
 
-The die's width is divided into 15 strips of equal width, 29.977 um each
-(449.658 um / 15, rounded down to the nanometre). Every third strip,
+The die's width is divided into 15 strips of equal width, 30.070 um each
+(451.062 um / 15, rounded down to the nanometre). Every third strip,
 counted from the west edge, is left to the top level for the
 port-group-to-HBM buses that cross the block. That is one third of the M7
-tracks, about 468 tracks of 64 nm pitch in each strip. The strips run the
-full height of the die, 225.99 um on A0 and 205.47 um on B0 and B1.
+tracks, about 470 tracks of 64 nm pitch in each strip. The strips run the
+full height of the die, 226.80 um on A0 and 206.28 um on B0 and B1.
 
 ======= ============================
 Strip   x (um)
 ======= ============================
-1       59.954 to 89.931
-2       149.885 to 179.862
-3       239.816 to 269.793
-4       329.747 to 359.724
-5       419.678 to 449.655
+1       60.140 to 90.210
+2       150.350 to 180.420
+3       240.560 to 270.630
+4       330.770 to 360.840
+5       420.980 to 451.050
 ======= ============================
 
-The fifth strip ends 0.003 um short of the east edge because of the
+The fifth strip ends 0.012 um short of the east edge because of the
 rounding. The block has no M7 metal in these strips, which the checks
 confirm against the routed DEF, and the LEF leaves them open. The LEF
 blocks the rest of M7 around the supply pins. The strips keep their x
@@ -164,11 +164,11 @@ Supply pins
 -----------
 
 VDD and VSS are M7 straps, 20 of each, 0.544 um wide. They run from
-y = 1.071 um to 224.919 um on A0 and to 204.399 um on B0 and B1, and have the
+y = 1.071 um to 225.729 um on A0 and to 205.209 um on B0 and B1, and have the
 same x positions in every revision. They stand only in the two free strips
-of each group of three. Each pair of free strips holds eight straps 7.494 or
-7.495 um apart, in the order VDD, VSS, VDD, VSS, with the west edge of the
-first at x = 3.203, 93.135, 183.067, 272.999 and 362.931 um. The top level
+of each group of three. Each pair of free strips holds eight straps 7.517 or
+7.518 um apart, in the order VDD, VSS, VDD, VSS, with the west edge of the
+first at x = 3.215, 93.427, 183.639, 273.851 and 364.063 um. The top level
 connects to them from M8. Static IR drop inside the block is held to 3% of
 the supply per rail, and the chip's own drop adds to it, so the chip's grid
 must keep its share of the total budget.

@@ -339,36 +339,35 @@ routes the block. The netlist stays A0's, up to the buffers and sizes that
 the repairs change, so B0 is proved equivalent to the A0 RTL and signed off
 at A0's targets. The script measures everything it needs from A0's
 databases, so a new A0 gives a new B0 with no change. The worked figures
-below are those of the A0 layout built by ``make final`` on ``95769f2``
-(``BANK_WINDOW`` of 8, 829 rows), which has the same outline as that of
-``b5685d0``.
+below are those of the A0 layout of release 1.3, built by ``make final`` on
+``ca5b4e2`` (``BANK_WINDOW`` of 8, 832 rows).
 
 Outline
 ~~~~~~~
 
 Starting utilization is measured as the floorplan stage measures it: the
 area of every cell of the synthesized netlist and of every SRAM, over the
-core that the rows span. A0's floorplan holds 12,841.8 um2 of cells and
-37,219.7 um2 of SRAMs, 50,061.5 um2 in all, in a core of 829 rows of 8,287
-sites, which is 49.98%. B0 keeps the core's width and its south edge, so the
-core height that gives 55% is 50,061.5 / (0.55 x 447.50) = 203.40 um, or
-753.33 rows of 0.27 um. B0 keeps the nearest whole number of rows, 753, and the strip takes
+core that the rows span. A0's floorplan holds 13,153.3 um2 of cells and
+37,219.7 um2 of SRAMs, 50,373.0 um2 in all, in a core of 832 rows of 8,313
+sites, which is 49.95%. B0 keeps the core's width and its south edge, so the
+core height that gives 55% is 50,373.0 / (0.55 x 448.90) = 204.02 um, or
+755.63 rows of 0.27 um. B0 keeps the nearest whole number of rows, 756, and the strip takes
 the other 76 rows, 20.52 um.
 
 ===================== ======================= =======================
 Item                  A0                      B0
 ===================== ======================= =======================
-Rows                  829                     753
-Core                  447.50 um by 223.83 um  447.50 um by 203.31 um
-Die                   449.66 um by 225.99 um  449.66 um by 205.47 um
-Die area              101,618 um2             92,391 um2
-Starting utilization  49.98%                  55.02%
+Rows                  832                     756
+Core                  448.90 um by 224.64 um  448.90 um by 204.12 um
+Die                   451.06 um by 226.80 um  451.06 um by 206.28 um
+Die area              102,301 um2             93,045 um2
+Starting utilization  49.95%                  54.97%
 ===================== ======================= =======================
 
 One row moves the utilization by 0.073 points at 55%, so a snap to the
 nearest row leaves it within 0.037 points of the aim, and the B0 check
-accepts 55% within 0.04 points. The highest SRAMs (the bitmaps) end 1.830 um
-below B0's core edge, so no SRAM moves. Their 2 um halos reach 0.17 um past
+accepts 55% within 0.04 points. The highest SRAM (the queue counters) ends
+1.968 um below B0's core edge, so no SRAM moves. Its 2 um halo reaches 0.03 um past
 the edge, where there are no rows, and the script stops if any SRAM reaches
 past the edge itself. On the earlier A0 of ``087f3bf`` the highest SRAM was
 the queue counters', 1.968 um below the edge.
@@ -466,9 +465,9 @@ south of the new edge. Every supply wire and via that lies wholly in the
 strip is removed. A strap that crosses the new edge keeps the end that
 A0's strap has relative to the rails. In A0 each M5 strap ends 23 nm above
 the last rail of its own net (the via pad), and the M7 straps and supply
-pins end 9 nm above the core edge, on the top rail. For 753 rows that puts
-the M5 ends at 204.413 um (VDD) and 204.143 um (VSS) and the M7 ends at
-204.399 um. The last rail of a net is found in the kept rows, so an odd
+pins end 9 nm above the core edge, on the top rail. For 756 rows that puts
+the M5 ends at 204.953 um (VDD) and 205.223 um (VSS) and the M7 ends at
+205.209 um. The last rail of a net is found in the kept rows, so an odd
 number of removed rows moves the ends of one net by a row, not by the strip.
 The M7 blockages keep their x, so the reserved third of the M7 tracks stays
 reserved, and they end at the new die edge.
