@@ -101,12 +101,12 @@ on M7.
 =========== ====== ===== ================================================= ====================== ======================
 Edge        Pins   Layer Ports, in order along the edge                    A0 centres             B0 centres
 =========== ====== ===== ================================================= ====================== ======================
-North       178    M5    From the west: ``scan_in``, scan enable, test     x 122.84 to 299.82 um, x 122.84 to 299.82 um,
-                         mode, fabric reset and clock, ``ahb_*``, core     y 225.95 um            y 205.43 um
+North       178    M5    From the west: ``scan_in``, scan enable, test     x 123.52 to 300.54 um, x 123.52 to 300.54 um,
+                         mode, fabric reset and clock, ``ahb_*``, core     y 226.76 um            y 206.24 um
                          clock and reset, ``desc_*``, ``scan_out``
 East        653    M4    From the south: ``out_t*``, then ``deq_*``        y 3.13 to 194.84 um    As A0
-South       1,108  M5    From the west: write commands and ``mem_wdata``   x 3.18 to 446.46 um    As A0
-                         up to x = 214.62 um, then read commands, credits
+South       1,108  M5    From the west: write commands and ``mem_wdata``   x 3.18 to 447.85 um    As A0
+                         up to x = 215.34 um, then read commands, credits
                          and read data
 West        599    M4    From the south: ``in_t*``                         y 3.18 to 194.84 um    As A0
 =========== ====== ===== ================================================= ====================== ======================
@@ -115,15 +115,16 @@ West        599    M4    From the south: ``in_t*``                         y 3.1
 centre in each revision. They are generated from the routed DEFs by
 ``scripts/pin_table.py`` (``make pin-tables``).
 
-Release 1.2's die is one site (0.054 um) narrower than the die of releases
-1.0 and 1.1. The west edge stays at x = 0, so the east edge is the one that
-moved. Against the earlier pin tables, all 653 east pins, 89 north pins and
-611 south pins have moved west: the east pins by 0.054 um, the north pins by
-0.048 um and the south pins by 0.048 um or 0.096 um. The west pins and every
-pin's y coordinate are unchanged. If your top level placed an earlier
-release, re-route the connections to the moved pins, which you find by
-comparing the pin tables of the two releases. The reserved M7 strips and the
-M7 supply straps have moved west as well, each by less than 0.05 um (see
+Release 1.3's die is 26 sites (1.404 um) wider and 3 rows (0.81 um) taller
+than the die of release 1.2, with the south-west corner in place. Against
+release 1.2's pin tables, all 653 east pins have moved east by 1.404 um,
+all 178 north pins east by 0.672 or 0.720 um and up by 0.81 um (in B0 and
+B1 the north edge and its pins are 0.81 um higher too), and 1,090 of the
+1,108 south pins east by 0.048 to 1.440 um. The west pins and the y
+coordinates of the east and south pins are unchanged. If your top level
+placed an earlier release, re-route the connections to the moved pins,
+which you find by comparing the pin tables of the two releases. The
+reserved M7 strips and the M7 supply straps have moved east as well (see
 Top-level M7 tracks and Supply pins).
 
 In B0 the north pins move down with the north edge, by the 20.52 um of the
