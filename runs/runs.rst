@@ -1083,6 +1083,108 @@ and the fix of each change.
      - \-
      - \-
      - ``half_follow.rst``
+   * - ``0e60431``
+     - ``make half-follow`` with the parked frees and the merge queue's
+       reused places
+     - simulation
+     - ingress 999.55 to 1,000, egress 999.75 to 1,000; 7 of 8 seeds of
+       each bench within the listed 999
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``free_path.rst``
+   * - ``0e60431``
+     - ``make rate-seeds`` and ``make b1-rate-seeds``
+     - simulation
+     - mixed window 999 egress at seed 17, 1,000 at the other 19
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``free_path.rst``
+   * - ``8df1780``
+     - A0 of the mended RTL, first route
+     - global route
+     - \-
+     - \-
+     - 1 edge
+     - \-
+     - \-
+     - ``free_path.rst``
+   * - ``8df1780`` (aa)
+     - As above, M3 adjustment 0.2
+     - global route
+     - \-
+     - \-
+     - 1 edge
+     - \-
+     - \-
+     - ``free_path.rst``
+   * - ``55b2802``
+     - A0, M5 adjustment 0.15
+     - final
+     - +7.2 ps
+     - +8.2 ps
+     - 0
+     - 0
+     - 97,881
+     - ``free_path.rst``
+   * - ``0e60431``
+     - Sign-off of that A0, stopped after the ``rtl`` check
+     - sign-off
+     - -0.6 ps at func SS (sign-off), one endpoint
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``free_path.rst``
+   * - ``ca5b4e2``
+     - A0 with the setup ECO after the hold ECO
+     - final
+     - +52.1 ps
+     - +8.2 ps
+     - 0
+     - 0
+     - 97,881
+     - ``free_path.rst``
+   * - ``0e60431``
+     - B0 on the A0 of ``55b2802``
+     - B0 outline
+     - \-
+     - \-
+     - 4, then 14
+     - \-
+     - \-
+     - ``free_path.rst``
+   * - ``0ff0a94``
+     - B0 with upsizing up three levels and leaves moved up, on the A0 of
+       ``ca5b4e2``
+     - B0 final
+     - \-
+     - \-
+     - 14, then 12
+     - 0
+     - 103,165 (+3.07%)
+     - ``free_path.rst``
+   * - ``bb3eead``
+     - B0 with the leaf buffers alone upsized
+     - B0 final
+     - \-
+     - +8.2 ps (hold ECO)
+     - 11, then 9
+     - 0
+     - 103,331 (+3.04%)
+     - ``free_path.rst``
+   * - ``1f2d980``
+     - B1 on that B0, the patch taking the port buffer behind a hold buffer
+     - B1 final
+     - \-
+     - \-
+     - \-
+     - 0
+     - 103,339
+     - ``free_path.rst``
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
@@ -1123,6 +1225,8 @@ y. The write lane of ``bb1001f`` taking each write's credit with its first
    staging pop, in a scratch copy; not committed.
 z. The memory model's ``+service_latency=1``, with B0's write lane and with
    that of y, in scratch copies; not committed.
+aa. ``ROUTE_ADJUSTMENTS`` with M3 at 0.2; not committed, since the edge's
+    capacity did not change.
 
 Runs before ``9c9297c`` are not in the table, and of the placement runs
 before ``b86c3b6`` only the figure in the message of ``1a48455`` survives:
