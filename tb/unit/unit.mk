@@ -169,13 +169,17 @@ unit-fails:
 
 # Unit runs that must fail on the mutants that A0's sign-off mutant run left
 # alive, each planted in a copy of the sources from its patch in tests/cases
-UNIT_MUTANTS := within_minus_2_2 within_limit wlast_reset
+UNIT_MUTANTS := within_minus_2_2 within_limit wlast_reset free_clear search_order
 UNIT_MUTANT_RUN_within_minus_2_2 := bm_bank_scheduler_window8
 UNIT_MUTANT_FINDING_within_minus_2_2 := expected the second read of bank 3 to wait
 UNIT_MUTANT_RUN_within_limit := bm_bank_credit_tb
 UNIT_MUTANT_FINDING_within_limit := bank 8 refuses a read
 UNIT_MUTANT_RUN_wlast_reset := bm_write_lane_tb
 UNIT_MUTANT_FINDING_wlast_reset := mem_wlast high without a data beat
+UNIT_MUTANT_RUN_free_clear := bm_allocator_tb
+UNIT_MUTANT_FINDING_free_clear := TEST one_word FAIL
+UNIT_MUTANT_RUN_search_order := bm_allocator_tb
+UNIT_MUTANT_FINDING_search_order := TEST random FAIL
 UNIT_MUTANT_COPY := Makefile design.json rtl tb sim tools flow scripts checks constraints model tests signoff
 
 # $(call unit_mutant,NAME): plant one mutant and expect its run to fail
