@@ -611,3 +611,50 @@ Verdict                             PASS, record
 =================================== ===================
 
 Not checked in this run: DRC covered 189 of the 945 windows.
+
+Release 1.3: A0
+---------------
+
+``make signoff-a0 THREADS=8 SIGNOFF_FLAGS=--record`` ran in the working
+tree at ``d954997`` on the A0 that ``make final`` built with the setup ECO
+of ``ca5b4e2``. The sign-off command ended after 5,520 s, of which the
+timing audit took most while a CI run shared the machine::
+
+   SIGNOFF PASS tomatillo_bm: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+It wrote A0's figures into ``runs/signoff.csv``. The bench ran the twelve
+runs of ``design.json``. The mutant run caught 26 of 30 in its first draw
+(at least 85% asked) and 17 of 20 in control logic. Besides the survivors
+of release 1.2 (``within_minus_2_2``'s reset value, ``within_limit`` of a
+changed MEM_CREDITS, the reset values of ``mem_wlast`` and ``read_done``,
+and ``start_move`` held at 1), two survivors sit in the new logic:
+``free_clear`` of a slot hit stuck at 0 and one bit of the block engine's
+search order inverted. The allocator unit bench refuses both (``make
+unit-mutants-fail``). The project's checks in the same target passed:
+xcheck of the final netlist, scan shift through all 8 chains, SLVT share
+5.7% and starting utilization 50.0%.
+
+An earlier run of the same target on ``0e60431``, before the setup ECO,
+failed ``slack`` on one endpoint (-0.6 ps at func SS, ``in_tuser[2]`` to
+``in_tready``) and was stopped after its ``rtl`` check
+(``free_path.rst``).
+
+=================================== ===================
+Figure                              A0 (``d954997``)
+=================================== ===================
+Setup, func SS                      +51.5 ps
+Hold, func FF                       +4.2 ps
+Hold, func SS                       +19.7 ps
+Clock slew at TT, worst register    35.3 ps
+Port registers from the mean        42.6 ps
+IR drop, worst rail                 0.99%
+DRC beyond stock rules              0 of 212 windows
+Power on the workload (est.)        118.7 mW
+Standard-cell area                  16,631.6 um2
+Placed cells                        97,881
+Coverage, lines and branches        99.6%, 99.4%
+Verdict                             PASS, record
+=================================== ===================
+
+Not checked in this run: DRC covered 212 of the 1,058 windows.
