@@ -658,3 +658,42 @@ Verdict                             PASS, record
 =================================== ===================
 
 Not checked in this run: DRC covered 212 of the 1,058 windows.
+
+Release 1.3: B0
+---------------
+
+``make signoff-b0 THREADS=8 SIGNOFF_FLAGS=--record`` ran in the working
+tree at ``d954997`` on the B0 that ``make b0`` cut from the A0 above. The
+sign-off command ended after 6,160 s::
+
+   SIGNOFF PASS tomatillo_bm_b0: 29 passed; not applicable: antenna,
+   rebuilt, levels, faults, record
+
+It wrote B0's figures into ``runs/signoff.csv``. The frozen check found 0
+changes of ports, logic and north pin order against A0. The mutant run
+caught 26 of 30 and 17 of 20 in control logic, with A0's survivors. In the
+same target scan shift through all 8 chains, SLVT share 6.4%, starting
+utilization 54.97%, the pins and the equivalence of B0's final netlist with
+the RTL passed, and B0's check of standard-cell area failed at +3.04%
+against A0 (limit +2%), a listed miss.
+
+=================================== ===================
+Figure                              B0 (``d954997``)
+=================================== ===================
+Setup, func SS                      +36.6 ps
+Hold, func FF                       +6.2 ps
+Hold, func SS                       +27.0 ps
+Clock slew at TT, worst register    43.3 ps
+Port registers from the mean        58.0 ps
+IR drop, worst rail                 1.05%
+DRC beyond stock rules              0 of 194 windows
+Power on the workload (est.)        120.2 mW
+Standard-cell area                  17,136.7 um2
+Placed cells                        103,331
+Coverage, lines and branches        99.6%, 99.4%
+Verdict                             PASS, record
+=================================== ===================
+
+Not checked in this run: DRC covered 194 of the 966 windows. B1 of release
+1.3 was built and its project checks were run, but its whole sign-off was
+not run.

@@ -13,56 +13,53 @@ alone.
 
 ![Layout of tomatillo_bm, revision A0](doc/layout.png)
 
-## Status: release 1.2
+## Status: release 1.3
 
-Release 1.2 is A0, B0 and B1 built again from RTL in which the reorder
-buffer can no longer lose a returned beat and every allocator slot that the
-refill bound counts on can take a free block. Releases 1.0 and 1.1 share
-both defects. `make` builds all three revisions from one commit: A0 from
-synthesis, B0 by its script on A0's routed database, and B1 by the patches
-in `eco/` on B0's. A0's die is one site (0.054 um) narrower than in the
-earlier releases, so the east pins and some north and south pins move by up
-to 0.096 um (integration notes, Pins).
+Release 1.3 is A0, B0 and B1 built again from RTL in which a free no longer
+holds back the bank scheduler's reads and every allocator pool meets its
+refill bound when several pools search for free blocks at once. Releases 1.0
+to 1.2 share both defects. `make` builds all three revisions from one
+commit: A0 from synthesis, B0 by its script on A0's routed database, and B1
+by the patches in `eco/` on B0's. The RTL synthesizes to 13,153 um2 of
+cells, so A0's core is 26 sites wider and 3 rows taller than in release 1.2,
+and every east, north and south pin moves (integration notes, Pins).
 
 - A0: `make signoff-a0 THREADS=8 SIGNOFF_FLAGS=--record` in the working
-  tree at `fdc1d35` ended SIGNOFF PASS with 28 checks in 3,146 s and wrote
+  tree at `d954997` ended SIGNOFF PASS with 28 checks in 5,520 s and wrote
   A0's figures to `runs/signoff.csv`. The project's checks in the same
   target passed: xcheck of the final netlist, scan shift, SLVT share and
   starting utilization.
-- B1: `make signoff-b1 THREADS=8 SIGNOFF_FLAGS=--record` in the working
-  tree at `a3e16e7` ended SIGNOFF PASS with 29 checks in 2,887 s. Among them
-  are bench, coverage, mutants, gate simulation, equivalence with the
-  patched RTL, crossings, frozen against B0's routed DEF, slack in both
-  modes at every corner, clocks, power, IR drop, DRC, LVS and the timing
-  audit. The project's checks in the same target passed: scan shift, SLVT
-  share, B1's pins, frozen except list, cell area, clock pins, and the
-  equivalence of B1's final netlist with the patched RTL.
 - B0: `make signoff-b0 THREADS=8 SIGNOFF_FLAGS=--record` in the working
-  tree at `4f5d1c4`, on the B0 that `make b0` cut from A0 of the mended
-  RTL, ended SIGNOFF PASS with 29 checks in 2,763 s and wrote B0's figures
-  to `runs/signoff.csv`. The project's checks in the same target passed:
-  scan shift through all 8 chains, SLVT share, B0's checks against A0
-  (starting utilization, cell area and pins) and the equivalence of B0's
-  final netlist with the RTL.
-- Commits after `fdc1d35` change documents, run records, unit checks and
-  CI steps, and in the RTL only the free engine (`cdc2457`) and the
-  allocator's block engine (`c955da9`), which no signed-off layout holds
-  yet. The top-level bench and the layout scripts are unchanged.
+  tree at `d954997`, on the B0 that `make b0` cut from that A0, ended
+  SIGNOFF PASS with 29 checks in 6,160 s and wrote B0's figures to
+  `runs/signoff.csv`. The project's checks in the same target passed
+  except one: scan shift through all 8 chains, SLVT share, starting
+  utilization, pins and the equivalence of B0's final netlist with the RTL
+  passed, and B0's standard-cell area is 3.04% above A0's, against the 2%
+  allowed (a listed miss).
+- B1: `make b1` built B1 of release 1.3 on that B0. Its project checks
+  were run: its pins equal B0's (`make check-b1-pins`), the sign-off's
+  frozen except list matches the layouts (`make check-b1-except`), every
+  register, clock gate and SRAM clock pin reads at most 44.4 ps at TT
+  (`make check-b1-clock-pins`), and its standard-cell area is 3.08% above
+  A0's, a listed miss. Its whole sign-off, `make signoff-b1`, was not run
+  on release 1.3, so B1 of release 1.3 is not signed off. B1 of release
+  1.2 (`a3e16e7`) was.
 
-Closed in release 1.2:
+Closed in release 1.3:
 
-- The reorder buffer: a half holds `ready` low while its four write buffer
-  entries are taken, so no returned beat is lost in any order of bursts that
-  the memory channel allows. The top-level run `return_order` and the unit
-  runs `parity_run` and `bank_order` fail on the RTL of release 1.1 and
-  pass on this one (`runs/core_mend.rst`).
-- The allocator: every slot that asks for a block takes a free block when
-  its list cannot serve it, so pool 3 keeps three slots on an empty list.
-  The unit run `empty_list` fails on release 1.1's RTL and passes.
-- The scan chain trace fails on any flip-flop without scan other than the
-  four reset synchronizer stages (`make scan-shift-fails`, in CI).
-- Same-bank traffic is measured in traffic whose reads follow the writes'
-  bank group, and `make b1-same-bank` (in CI) holds the listed rates.
+- The free path: a free joins the open merge queue entry of its word, a
+  pool parks up to four frees to a slot that is still fetching, and a free
+  to a block that waits for its write-back goes to the merge queue behind
+  the write-back. Traffic in which half the reads follow the writes' bank
+  group read 969.75 to 984.65 egress beats per 1,000 cycles on release
+  1.2's RTL and reads 999.75 to 1,000 now (`make half-follow`, in CI, and
+  `runs/free_path.rst`).
+- The refill bound: the block engine orders its searches by each pool's
+  time left and starts no crossing while a refill waits. The allocator
+  bench's `refill_search` run refused reservations in pools 1 to 3 on the
+  allocator of release 1.2 (`cdc2457`) and passes now, and the interface's DROP_BUFFER rule
+  holds without exception (the plan, Allocator).
 
 B1 keeps what release 1.1 added to B0:
 
@@ -78,15 +75,17 @@ B1 keeps what release 1.1 added to B0:
 - The bank credit's `within_limit` and the scheduler's parity preference
   are visible at the ports in B1's bench (`make b1-mutants-fail`, in CI).
 - Every register, clock gate and SRAM clock pin of B1 reads at most
-  45.2 ps at TT (`make check-b1-clock-pins` in B1's sign-off run), and
-  B1's pins are B0's, every one (`make check-b1-pins`, same run).
+  44.4 ps at TT (`make check-b1-clock-pins` on the B1 of `1f2d980`), and
+  B1's pins are B0's, every one (`make check-b1-pins`, same B1).
 
 Open: same-bank traffic stays below full rate. At the reset value of
-MEM_CREDITS 4, B1's testbench measures down to 979 ingress and 989 egress
-beats per 1,000 cycles, and at 5 down to 998 (interface, Memory channel). A
-mix in which half the reads follow the writes' bank group reads down to 970
-egress beats at either credit count, limited by the free engine. Both stand
-in `signoff/pending`, with the `ack_margin` row of A0 and B0 and B1's
+MEM_CREDITS 4, B1's testbench measures down to 981 ingress and 989 egress
+beats per 1,000 cycles, and at 5 down to 998 (interface, Memory channel,
+which lists floors of 979 and 997). Traffic in which half the reads follow
+the writes' bank group stays within a beat per 1,000 cycles of full rate.
+The workload's mixed window lost one beat at seed 17 of 20, and B0's
+standard-cell area is 3.04% over A0's against the 2% allowed. These stand in
+`signoff/pending`, with the `ack_margin` row of A0 and B0 and B1's
 unjudged clock buffer inputs, and the other weaknesses below stay open too.
 
 ## RTL changes
@@ -106,48 +105,52 @@ pass its oldest read, with a window of 8 (`c74e063`, the seed regression
 and the scheduler's review), `bm_reorder_half` holds `ready` low while its
 write buffer is full (`b447f3b`, a beat lost when bursts return out of
 command order), every allocator slot that asks for a block may take a
-free one (`554380b`, a packet refused with most of the buffer free), and
+free one (`554380b`, a packet refused with most of the buffer free), the
+free engine merges a free into the open entry of its word and reuses the
+place of an entry that leaves (`cdc2457`, `50f1f52`), a pool parks frees to
+a fetching slot and a free to a block that waits for its write-back goes to
+the merge queue (`2d40404`), all three for reads held back by frees, and
 the allocator's block engine orders its searches by each pool's time left
 and starts no crossing while a refill waits (`c955da9`, refills late when
 several pools searched at once).
 Releases 1.0 and 1.1 were signed off at `961e557`, `3e9ca9b` and
-`5300b96` (`runs/whole_signoff.rst`).
+`5300b96`, and release 1.2 at `fdc1d35`, `4f5d1c4` and `a3e16e7`
+(`runs/whole_signoff.rst`).
 
 ## Targets
 
 Figures marked (est.) rest on the typical-only SRAM views. Runs are named by
 commit, and `runs/runs.rst` lists every run.
 
-| Target | Limit | A0 (`fdc1d35`) | B0 (`4f5d1c4`) | B1 (`a3e16e7`) |
+| Target | Limit | A0 (`d954997`) | B0 (`d954997`) | B1 (`1f2d980`, not signed off) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks, `--record` | PASS, 29 checks, `--record` | PASS, 29 checks, `--record` |
-| Setup slack, sign-off, func SS | at least 0 | +91.2 ps (est.) | +90.1 ps (est.) | +85.0 ps (est.) |
-| Hold slack, sign-off, func FF | at least 0 | +8.6 ps (est.) | +8.2 ps (est.) | +7.1 ps (est.) |
-| Clock slew at TT, worst register clock pin | at most 60 ps | 34.7 ps | 44.2 ps | 40.5 ps |
-| Clock slew at TT, worst register, clock gate or SRAM clock pin (project's clock report) | at most 60 ps | 53.1 ps (`make b1-clock-report` on A0's final database, `2cf4332`) | 86.5 ps at a clock gate (same target on B0's; not judged for B0) | 45.2 ps (`make check-b1-clock-pins`) |
-| Port registers from the mean clock arrival, `core_clk` at SS | at most 58.8 ps | 28.1 ps | 48.4 ps | 47.9 ps |
-| Static IR drop, worst rail | 3% | 1.13% (est.) | 1.28% (est.) | 1.28% (est.) |
-| DRC | no rule beyond a stock block's | 0 in 207 of 1,035 windows | 0 in 189 of 945 windows | 0 in 189 of 945 windows |
-| LVS | pass | pass | pass | pass |
-| Equivalence | proved against its RTL | A0 RTL: sign-off equiv and rtl | A0 RTL: sign-off equiv and rtl, `make b0-equivalence` | patched RTL: sign-off equiv and rtl, `make b1-equivalence` |
-| Frozen against the start | no change but those listed | \- | against A0 (ports, logic, north pin order): 0 changes | against B0 (ports, pins, pin order, outline, placement, clock trees): 0 changes beyond the 246 cells listed |
-| Cells added, nets rerouted by the ECO | at most 249 and 774 (plan, B1 revision) | \- | \- | 170 and 565 |
-| Ingress and egress rate, judged seed | 1,000 beats per 1,000 cycles | 1,000 and 1,000 | same RTL | 1,000 and 1,000 (specified bank time) |
-| Rate over seeds 1 to 20 (mixed window, drain) | 1,000 beats per 1,000 cycles | 1,000 at every seed (`make rate-seeds` on `2cf4332`) | same RTL | 1,000 at every seed (`make b1-rate-seeds` on `2cf4332`) |
-| Same-bank traffic | 1,000 beats per 1,000 cycles | open: 999 at seeds 6 and 7, 998 at 19 (`make rate-seeds`, faster bank model) | same RTL | open: down to 979 in and 989 out at MEM_CREDITS 4, 998 at 5 (`make b1-same-bank`, `make b1-rate-seeds` on `2cf4332`) |
-| `ack_margin` (acknowledge 1,176 ps, 2, 3 and 5 ns late) | passes | open: fails at 3 ns, a listed miss (`make unit` on `2cf4332`) | same RTL | passes at all four (`make b1-sim` on `c195acf`) |
-| Descriptor latency | at most 8 cycles | 7 | 7 | 7 |
-| Die area | A0 at most 103,000 um2, B0 and B1 at most 93,100 um2 | 101,618 um2 | 92,391 um2 | 92,391 um2 |
-| Starting utilization | A0 50%, B0 55% | 49.98% | 55.02% (`make b0-checks`) | B0's floorplan |
-| Standard-cell area against A0 | at most +2% | \- | +1.23% (`make b0-checks`) | +1.33% (`make check-b1-cell-area`) |
-| Pins on the kept edges | west, east and south at A0's coordinates, north in order and spacing | \- | 599, 653 and 1,108 kept, 178 moved by 20.52 um (`make b0-checks`) | all 2,538 equal to B0's (`make check-b1-pins`) |
-| SLVT share | at most 35% of cells | 5.1% | 5.4% | 5.4% |
-| Placed cells | about 50,000 (ceiling 100,000) | 92,100 routed | 94,871 routed | 94,912 routed |
-| Power on the workload | none set | 117.5 mW (est.) | 118.4 mW (est.) | 118.9 mW (est.) |
-| Coverage | 90% of lines and branches | 99.6% and 99.4% | 99.6% and 99.4% | 99.7% and 99.7% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 30 of 30, 18 of 20 |
-| Scan shift, xcheck | every chain shifts, no unknown control output | pass, pass | pass (8 chains), same RTL | pass (8 chains), pass (`make xcheck` on the patched copy of `6141719`) |
-| CI | passes on a clean clone | passed in 8 minutes on `4f5d1c4` | same | same |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks, `--record` | PASS, 29 checks, `--record` | not run on release 1.3 |
+| Setup slack, sign-off, func SS | at least 0 | +51.5 ps (est.) | +36.6 ps (est.) | not run |
+| Hold slack, sign-off, func FF | at least 0 | +4.2 ps (est.) | +6.2 ps (est.) | not run |
+| Clock slew at TT, worst register clock pin | at most 60 ps | 35.3 ps | 43.3 ps | 44.4 ps at a clock gate, every register, gate and SRAM clock pin (`make check-b1-clock-pins`) |
+| Port registers from the mean clock arrival, `core_clk` at SS | at most 58.8 ps | 42.6 ps | 58.0 ps | not run |
+| Static IR drop, worst rail | 3% | 0.99% (est.) | 1.05% (est.) | not run |
+| DRC | no rule beyond a stock block's | 0 in 212 of 1,058 windows | 0 in 194 of 966 windows | not run |
+| LVS | pass | pass | pass | not run |
+| Equivalence | proved against its RTL | A0 RTL: sign-off equiv and rtl | A0 RTL: sign-off equiv and rtl, `make b0-equivalence` | not run |
+| Frozen against the start | no change but those listed | \- | against A0 (ports, logic, north pin order): 0 changes | except list of 197 cells matches the layouts (`make check-b1-except`); sign-off's frozen check not run |
+| Ingress and egress rate, judged seed | 1,000 beats per 1,000 cycles | 1,000 and 1,000 | same RTL | 1,000 and 1,000 in B1's bench run of CI |
+| Rate over seeds 1 to 20 (mixed window, drain) | 1,000 beats per 1,000 cycles | open: 999 mixed egress at seed 17, 1,000 at the others (`make rate-seeds` on `0e60431`) | same RTL | open: the same (`make b1-rate-seeds` on `0e60431`) |
+| Same-bank traffic | 1,000 beats per 1,000 cycles | open: 999 at seeds 6 and 7, 998 at 19 (`make rate-seeds`, faster bank model) | same RTL | open: down to 981 in and 989 out at MEM_CREDITS 4, 998 at 5 (`make b1-same-bank` on `8df1780`, `make b1-rate-seeds` on `0e60431`) |
+| Half-follow traffic | 1,000 beats per 1,000 cycles | open: 1,000 in, 999.90 out at worst (`make half-follow` on `0e60431`) | same RTL | open: 999.55 in, 999.75 out at worst (same run) |
+| `ack_margin` (acknowledge 1,176 ps, 2, 3 and 5 ns late) | passes | open: fails at 3 ns, a listed miss (`make unit`) | same RTL | passes at all four (`make b1-sim` on `c195acf`) |
+| Descriptor latency | at most 8 cycles | 7 | 7 | 7 (B1's bench in CI) |
+| Die area | A0 at most 103,000 um2, B0 and B1 at most 93,100 um2 | 102,301 um2 | 93,045 um2 | B0's die |
+| Starting utilization | A0 50%, B0 55% | 49.95% | 54.97% (`make b0-checks`) | B0's floorplan |
+| Standard-cell area against A0 | at most +2% | \- | open: +3.04% (`make b0-checks`) | open: +3.08% (`make check-b1-cell-area`) |
+| Pins on the kept edges | west, east and south at A0's coordinates, north in order and spacing | \- | 599, 653 and 1,108 kept, 178 moved by 20.52 um (`make check-b0-pins`) | all 2,538 equal to B0's (`make check-b1-pins`) |
+| SLVT share | at most 35% of cells | 5.7% | 6.4% | not run |
+| Placed cells | about 50,000 (ceiling 100,000) | 97,881 routed, 79,792 synthesized | 103,331 routed | 103,339 routed |
+| Power on the workload | none set | 118.7 mW (est.) | 120.2 mW (est.) | not run |
+| Coverage | 90% of lines and branches | 99.6% and 99.4% | 99.6% and 99.4% | not run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | not run |
+| Scan shift, xcheck | every chain shifts, no unknown control output | pass, pass | pass (8 chains), same RTL | not run |
+| CI | passes on a clean clone | passed in 14 minutes on `b51a9ff` | same | same |
 
 The placed cell count is far above the planned 50,000, and `doc/plan.rst`
 (Budgets) gives the figures and the reasons. The design is flat, one level,
@@ -158,25 +161,35 @@ so no timing across a hierarchy is needed.
 - Same-bank traffic, where reads and writes share four banks that are then
   busy in every cycle, misses full rate. With the traffic manager returning
   the oldest held packet in the bank group of the latest write, B1 reads
-  980.85 to 994.55 ingress and 998.80 to 999.85 egress beats per 1,000
-  cycles at MEM_CREDITS 4 and 998.65 to 1,000 at 5 (`make b1-same-bank` on
-  `2cf4332`, 32 seeds), 979.90 ingress with follows after up to 127 cycles,
-  and 985 to 991 ingress and 989 to 994 egress in the workload's same-bank
-  phase (`make b1-rate-seeds`, same commit). The plan (B1 revision) derives
-  the cause at 4 credits for in-order streams; no bound is derived for other
-  schedules or for 5 credits, so the floors that `make b1-same-bank` holds
-  (979 and 998 at 4, 998 at 5) are measured lows. A0 and B0, on their faster
-  bank model, read 999 at seeds 6 and 7 and 998 at 19 (`make rate-seeds` on
-  `2cf4332`). The figures stand in `signoff/pending`.
+  981.00 to 994.50 ingress and 999.50 to 999.85 egress beats per 1,000
+  cycles at MEM_CREDITS 4 and 998.20 to 1,000 ingress and 999.60 to 1,000
+  egress at 5 (`make b1-same-bank` on `8df1780`, 32 seeds), and 985 to 991
+  ingress and 989 to 994 egress in the workload's same-bank phase (`make
+  b1-rate-seeds` on `0e60431`). The plan (B1 revision) derives the cause at
+  4 credits for in-order streams. At 5, a read picked to a bank one cycle
+  before the write lane claims it can take the bank's last credit, which
+  puts the in-order writes a cycle behind (traced on one seed). No bound is
+  derived, so the floors that `make b1-same-bank` holds (979 and 998 at 4,
+  997 and 998 at 5) are measured lows with a margin. A0 and B0, on their
+  faster bank model, read 999 at seeds 6 and 7 and 998 at 19 (`make
+  rate-seeds` on `0e60431`). The figures stand in `signoff/pending`.
 - When half the reads follow the writes' bank group and half go to the
-  oldest packets, egress reads 969.9 to 981.65 beats per 1,000 cycles at
-  either credit count (8 seeds of B1's `same_bank` test with
-  `+follow_percent=50`), with no bank credit stall. A traced run showed the
-  free engine's merge queue full whenever the two streams' frees share a
-  bitmap macro, which stops the scheduler's reads (`runs/same_bank.rst`). A
-  merge into any queued entry of the same word read 998.2 to 999.25 in a
-  scratch copy; it was not synthesized or adopted. No run of the bench
-  judges this traffic. The figures stand in `signoff/pending`.
+  oldest packets, `make half-follow` on `0e60431` reads 1,000 ingress and
+  999.90 to 1,000 egress beats per 1,000 cycles on A0's and B0's bench, and
+  999.55 to 1,000 and 999.75 to 1,000 on B1's. No free holds a read in
+  these runs; the rest is the same-bank share of the traffic. Seeds within
+  999 count as listed misses (`signoff/pending`, `runs/free_path.rst`).
+- The workload's mixed window reads 999 egress beats at seed 17 (`make
+  rate-seeds` and `make b1-rate-seeds` on `0e60431`), where release 1.2 read
+  1,000. The lost beat falls in a cycle in which read data returned and
+  egress had none of its head packet, with the scheduler's window nearly
+  empty; its cause was not traced. It stands in `signoff/pending`, and both
+  targets fail on that seed.
+- B0's standard-cell area is 3.04% above A0's and B1's 3.08%, against the
+  2% allowed (release 1.2: 1.23%). B0's setup repair on the global routes
+  resizes about 6,300 cells and the hold repair after it adds 2,877 delay
+  cells, most at the staging SRAMs' data inputs. No other repair order was
+  tried. It stands in `signoff/pending`.
 - The workload runs draw every in-order read latency as 24 cycles. At 24 to
   40 the workload's same-bank phase reads 999 egress beats at seed 1 in
   both benches, so the spread stays at one cycle there; the same-bank runs
@@ -203,14 +216,14 @@ so no timing across a hierarchy is needed.
   queues. Probes of the bench runs saw at most 59 cycles from a read
   command to the segment's cleared bit; none measured when a block counts
   free again.
-- In B1, 62 clock buffer inputs inside the tree read over 60 ps at TT, at
-  worst 140.4 ps, and the nets that drive moved or new leaf buffers reach
-  140.4 ps (`make check-b1-clock-pins` on `2cf4332`). The limit applies to
-  register, clock gate and SRAM clock pins, which all pass; A0 has 9 such
-  buffer inputs, at worst 81.4 ps. The figure stands in `signoff/pending`.
-- B1's reroute reads 41 gcell edges over their adjusted capacity around the
-  rerouted nets and B0's up to 6; the detailed router resolves them with no
-  violation in both (`runs/core_mend.rst`).
+- In B1, 56 clock buffer inputs inside the tree read over 60 ps at TT, at
+  worst 244.1 ps at an SRAM clock buffer (`make check-b1-clock-pins` on the
+  B1 of `1f2d980`). The limit applies to register, clock gate and SRAM
+  clock pins, which all pass at 44.4 ps or less. The figure stands in
+  `signoff/pending`.
+- B0's global route leaves up to 14 gcell edges over their adjusted
+  capacity (16 allowed); the detailed router resolves them with no
+  violation (`runs/free_path.rst`).
 - The mutant runs' survivors: in A0's draw, the scheduler's
   `within_minus_2_2` inverted and the bank credit's `within_limit` of bank
   8, which the unit benches kill (`make unit-mutants-fail`, in CI), the
@@ -252,7 +265,7 @@ the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, the same sign-off of B1's lock, design and testbench, B1's mutant and same-bank runs, the layout through scan stitching, equivalence of its netlist with the RTL, the early sign-off, the floorplan and scan check, the project's own checks and the unit testbenches, each also shown failing on a bad input. The steps run side by side, and each keeps its log in `build/ci` |
+| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, the same sign-off of B1's lock, design and testbench, B1's mutant and same-bank runs, the half-follow runs of both benches, the layout through scan stitching, equivalence of its netlist with the RTL, the early sign-off, the floorplan and scan check, the project's own checks and the unit testbenches, each also shown failing on a bad input. The steps run side by side, and each keeps its log in `build/ci` |
 | `make final` | A0 from synthesis to its routed database, DEF, netlist and GDS in `build/flow/final` |
 | `make b0` | B0 cut from A0's routed database, to its database, DEF, netlist and GDS in `build/b0/final` |
 | `make b1` | B1: the patches of `eco/` applied to a copy under `build/b1/src`, synthesized, and brought into B0's routed database by ECO, to its database, DEF, netlist and GDS in `build/b1/final` |
@@ -260,7 +273,8 @@ the Debian package `rumur`.
 | `make b0-checks` | B0 against A0: starting utilization 55%, standard-cell area at most 2% more, and the pins; `make b0-checks-fail` shows each of them, and the B0 stage's port register check, refusing a bad input |
 | `make b1-checks` | B1 against B0 and A0: pins, the sign-off's frozen except list, standard-cell area and every register, clock gate and SRAM clock pin at TT; `make b1-checks-fail` shows the pin and clock pin checks refusing a bad input |
 | `make equivalence`, `make b0-equivalence`, `make b1-equivalence` | Equivalence of the stitched A0 netlist or of B0's final netlist with the RTL, or of B1's final netlist with the patched RTL |
-| `make sim` | The twelve top-level testbench runs in Verilator, then `make unit` |
+| `make sim` | The twelve top-level testbench runs in Verilator, the `half_follow` run at seeds 1 to 8, then `make unit` |
+| `make half-follow` | The `half_follow` run at seeds 1 to 8 on A0's and B0's bench and on B1's, failing on a seed below full rate unless it stays within the listed figures of 999 ingress and egress beats per 1,000 cycles (`signoff/pending`); `make half-follow-fails` shows it refusing a stand-in bench |
 | `make unit` | The unit testbenches of `tb/unit`, built by the simulator four at a time, with a verdict for each run and the time of the whole target |
 | `make rate-seeds` | The workload run at seeds 1 to 20, failing on any seed below full rate in the mixed window or the drain; `BANK_WINDOW=N` builds a bench with another window |
 | `make b1-sim`, `make b1-unit`, `make b1-rate-seeds` | The same targets on B1's patched RTL and testbench; `make b1-mutants-fail` shows B1's bench refusing the two mutants that A0's and B0's sign-off left alive |
