@@ -1185,6 +1185,33 @@ and the fix of each change.
      - 0
      - 103,339
      - ``free_path.rst``
+   * - ``d954997``
+     - A0 sign-off, ``make signoff-a0 SIGNOFF_FLAGS=--record``
+     - sign-off
+     - +51.5 ps at func SS (sign-off)
+     - +4.2 ps at func FF (sign-off)
+     - \-
+     - 0 in 212 windows
+     - 97,881
+     - ``whole_signoff.rst``
+   * - ``d954997``
+     - B0 sign-off, ``make signoff-b0 SIGNOFF_FLAGS=--record``
+     - sign-off
+     - +36.6 ps at func SS (sign-off)
+     - +6.2 ps at func FF (sign-off)
+     - \-
+     - 0 in 194 windows
+     - 103,331
+     - ``whole_signoff.rst``
+   * - ``b51a9ff``
+     - CI on a clean clone
+     - CI
+     - 13 of 13 steps passed in 838 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
