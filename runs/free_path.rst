@@ -109,5 +109,16 @@ rows of 8,287 sites in release 1.2.
   data inputs. The miss stands in ``signoff/pending`` (``b0_cell_area``);
   no run looked for a repair order that adds fewer cells.
 
+- B1's patch on the first B0 of this release stopped with ODB-0362: a hold
+  buffer stands between ``ahb_hwdata[15]`` and its port buffer, the patch
+  took the hold buffer's output as the port's net, and its sweep then tried
+  to delete the unread port buffer, which is dont_touch. The patch now takes
+  the last repeater of a chain from a port (``1f2d980``), and B1 was built
+  with 133 cells added and 280 nets changed. Its frozen except list was
+  written again (``c64cddf``). Its whole sign-off was not run.
+- ``make b1-same-bank`` on ``8df1780`` read 981.00 to 994.50 ingress and
+  999.50 to 999.85 egress at MEM_CREDITS 4 and 998.20 to 1,000 and 999.60
+  to 1,000 at 5 over 32 seeds. The listed ingress floor at 5 is 997.
+
 Not checked: the effect of the setup ECO's resized cell on hold is read by
 the final stage and by sign-off only; no separate run looks at it.

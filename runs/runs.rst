@@ -1157,6 +1157,25 @@ and the fix of each change.
      - \-
      - \-
      - ``free_path.rst``
+   * - ``0e60431``
+     - B0 on the A0 of ``55b2802``, after the overflow allowance of 16
+     - B0 outline
+     - port registers 85.8 ps after the mean at SS (limit 58.8 ps)
+     - \-
+     - 14, then 14
+     - 0
+     - \-
+     - ``free_path.rst``
+   * - ``0e60431`` (bb)
+     - As above, clock buffers up three levels upsized for late port
+       registers
+     - B0 outline
+     - port registers 73.5 ps after the mean at SS
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``free_path.rst``
    * - ``0ff0a94``
      - B0 with upsizing up three levels and leaves moved up, on the A0 of
        ``ca5b4e2``
@@ -1175,6 +1194,25 @@ and the fix of each change.
      - 11, then 9
      - 0
      - 103,331 (+3.04%)
+     - ``free_path.rst``
+   * - ``bb3eead``
+     - B1 on the B0 of ``bb3eead``
+     - B1 patch, stopped
+     - ODB-0362: the sweep tried to delete the dont_touch port buffer of
+       ``ahb_hwdata[15]``
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``free_path.rst``
+   * - ``8df1780``
+     - ``make b1-same-bank``, 32 seeds at MEM_CREDITS 4 and 5
+     - simulation
+     - lowest 981.00 in, 999.50 out at 4; 998.20 in, 999.60 out at 5
+     - \-
+     - \-
+     - \-
+     - \-
      - ``free_path.rst``
    * - ``1f2d980``
      - B1 on that B0, the patch taking the port buffer behind a hold buffer
@@ -1254,6 +1292,8 @@ z. The memory model's ``+service_latency=1``, with B0's write lane and with
    that of y, in scratch copies; not committed.
 aa. ``ROUTE_ADJUSTMENTS`` with M3 at 0.2; not committed, since the edge's
     capacity did not change.
+bb. ``B0_PORT_LEVELS`` of 3 with the upsizing step alone, before the move of
+    leaf buffers up the tree was written; not committed.
 
 Runs before ``9c9297c`` are not in the table, and of the placement runs
 before ``b86c3b6`` only the figure in the message of ``1a48455`` survives:

@@ -80,7 +80,8 @@ B1 keeps what release 1.1 added to B0:
 
 Open: same-bank traffic stays below full rate. At the reset value of
 MEM_CREDITS 4, B1's testbench measures down to 981 ingress and 989 egress
-beats per 1,000 cycles, and at 5 down to 998 (interface, Memory channel,
+beats per 1,000 cycles, and at 5 down to 998 (`make b1-same-bank` on
+`8df1780`, `make b1-rate-seeds` on `0e60431`; interface, Memory channel,
 which lists floors of 979 and 997). Traffic in which half the reads follow
 the writes' bank group stays within a beat per 1,000 cycles of full rate.
 The workload's mixed window lost one beat at seed 17 of 20, and B0's
@@ -134,12 +135,12 @@ commit, and `runs/runs.rst` lists every run.
 | LVS | pass | pass | pass | not run |
 | Equivalence | proved against its RTL | A0 RTL: sign-off equiv and rtl | A0 RTL: sign-off equiv and rtl, `make b0-equivalence` | not run |
 | Frozen against the start | no change but those listed | \- | against A0 (ports, logic, north pin order): 0 changes | except list of 197 cells matches the layouts (`make check-b1-except`); sign-off's frozen check not run |
-| Ingress and egress rate, judged seed | 1,000 beats per 1,000 cycles | 1,000 and 1,000 | same RTL | 1,000 and 1,000 in B1's bench run of CI |
+| Ingress and egress rate, judged seed | 1,000 beats per 1,000 cycles | 1,000 and 1,000 | same RTL | 1,000 and 1,000 (B1's bench in the CI run on `b51a9ff`) |
 | Rate over seeds 1 to 20 (mixed window, drain) | 1,000 beats per 1,000 cycles | open: 999 mixed egress at seed 17, 1,000 at the others (`make rate-seeds` on `0e60431`) | same RTL | open: the same (`make b1-rate-seeds` on `0e60431`) |
 | Same-bank traffic | 1,000 beats per 1,000 cycles | open: 999 at seeds 6 and 7, 998 at 19 (`make rate-seeds`, faster bank model) | same RTL | open: down to 981 in and 989 out at MEM_CREDITS 4, 998 at 5 (`make b1-same-bank` on `8df1780`, `make b1-rate-seeds` on `0e60431`) |
 | Half-follow traffic | 1,000 beats per 1,000 cycles | open: 1,000 in, 999.90 out at worst (`make half-follow` on `0e60431`) | same RTL | open: 999.55 in, 999.75 out at worst (same run) |
 | `ack_margin` (acknowledge 1,176 ps, 2, 3 and 5 ns late) | passes | open: fails at 3 ns, a listed miss (`make unit`) | same RTL | passes at all four (`make b1-sim` on `c195acf`) |
-| Descriptor latency | at most 8 cycles | 7 | 7 | 7 (B1's bench in CI) |
+| Descriptor latency | at most 8 cycles | 7 | 7 | 7 (B1's bench in the CI run on `b51a9ff`) |
 | Die area | A0 at most 103,000 um2, B0 and B1 at most 93,100 um2 | 102,301 um2 | 93,045 um2 | B0's die |
 | Starting utilization | A0 50%, B0 55% | 49.95% | 54.97% (`make b0-checks`) | B0's floorplan |
 | Standard-cell area against A0 | at most +2% | \- | open: +3.04% (`make b0-checks`) | open: +3.08% (`make check-b1-cell-area`) |
@@ -196,6 +197,10 @@ so no timing across a hierarchy is needed.
   draw 24 to 40.
 - The allocator bench's `full_next` test no longer starts from an empty
   third slot.
+- The allocator's Murphi model (`make model`) was not updated for the
+  parked frees or the merge queue's new rule, and was not run on release
+  1.3's RTL. The searching case of the refill bound is measured by the
+  allocator bench's `refill_search` run, not derived.
 - A0's and B0's testbench keeps the old memory model, which starts a bank's
   next command a cycle early, and their `ack_margin` unit run fails as a
   listed miss at 3 ns (`signoff/pending`). Both are closed in B1 only,
