@@ -8,9 +8,11 @@ export B0_FREE_BAND
 
 # Global route edges that may stay over capacity, each resolved by the
 # detailed router, which must end with no violation. On the A0 of release
-# 1.3 the reroute after B0's repair left 14 edges one track over, in one
-# column at x 345 um between y 117 and 136 um and two near the north edge.
-B0_OVERFLOW_EDGES := 16
+# 1.3, with the hold repair padding only the ends that miss, the reroute
+# after B0's repair left 22 edges one track over: 9 in a column at x 342 to
+# 346 um between y 110 and 145 um, and 13 under the north pins between x
+# 249 and 283 um.
+B0_OVERFLOW_EDGES := 24
 export B0_OVERFLOW_EDGES
 
 # Port registers later than this after the mean clock arrival at SS, by the
@@ -67,7 +69,7 @@ endef
 # Outline, repair and route, then A0's hold ECO and final views
 $(eval $(call b0_stage,outline,flow/b0.tcl,$(A0_FINAL_DB),\
   $(A0_FLOORPLAN_DEF) flow/b0_plan.py checks/layout.py flow/checks.tcl flow/extracted.tcl flow/route_count.tcl scripts/clock_report.tcl flow/port_check.tcl $(RCX_RULES),\
-  $(B0_UTILIZATION) $(TAP_CELL) $(MACRO_HALO) $(B0_FREE_BAND) $(B0_OVERFLOW_EDGES) $(B0_LEAF_REACH) $(B0_PORT_AIM) $(B0_PORT_LEVELS) $(B0_CLOCK_SLEW) $(B0_CLOCK_SLEW_FAR) $(HOLD_MARGIN) $(PLACE_DENSITY) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(ROUTE_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) $(FILL_CELLS) $(HOLD_CELLS) $(SETUP_MARGIN)))
+  $(B0_UTILIZATION) $(TAP_CELL) $(MACRO_HALO) $(B0_FREE_BAND) $(B0_OVERFLOW_EDGES) $(B0_LEAF_REACH) $(B0_PORT_AIM) $(B0_PORT_LEVELS) $(B0_CLOCK_SLEW) $(B0_CLOCK_SLEW_FAR) $(HOLD_MARGIN) $(PLACE_DENSITY) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(ROUTE_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) $(FILL_CELLS) $(HOLD_CELLS) $(SETUP_MARGIN) $(ECO_HOLD_OPTIONS)))
 $(eval $(call b0_stage,eco,flow/eco.tcl,$(call b0_db,outline),flow/checks.tcl flow/extracted.tcl flow/route_count.tcl $(RCX_RULES),\
   $(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS) $(HOLD_CELLS) $(FILL_CELLS)))
 $(eval $(call b0_stage,final,flow/final.tcl,$(call b0_db,eco),flow/checks.tcl flow/extracted.tcl $(RCX_RULES),$(FILL_CELLS) $(TAP_CELL)))

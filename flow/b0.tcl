@@ -838,8 +838,9 @@ proc clock_driver {net} {
   return "NULL"
 }
 
-# A clock gate that drives a slow net takes the strongest size of its Vt.
-# Then each net that is still slow gets a subtree from the tree builder,
+# A clock gate that drives a slow net takes the strongest size of its Vt,
+# and goes back to its own size if its net is still slow. Then each net that
+# is still slow gets a subtree from the tree builder,
 # without the non-default rule, which left the global route 33 to 55 edges
 # over capacity along the new edge. A net that also drives buffers, such as
 # an SRAM's clock buffer, keeps A0's tree, because a subtree there took one
@@ -850,12 +851,14 @@ set far_nets [slow_clock_nets]
 puts [format "b0: worst clock pin slew %.1f ps at SS after the leaves were shared out, %d nets over %s ps" \
   [worst_clock_slew] [llength $far_nets] $::env(B0_CLOCK_SLEW_FAR)]
 set upsized 0
+set gate_masters [dict create]
 set db [ord::get_db]
 foreach name $far_nets {
   set driver [clock_driver [$block findNet $name]]
   set master [[$driver getMaster] getName]
   if {[regexp {^ICGx[0-9A-Za-z]+(_ASAP7_75t_[A-Z]+)$} $master -> vt] && $master ne "ICGx8DC$vt"} {
     $driver swapMaster [$db findMaster "ICGx8DC$vt"]
+    dict set gate_masters [$driver getName] $master
     incr upsized
   }
 }
@@ -924,6 +927,19 @@ foreach name $split_nets {
 }
 global_connect
 puts "b0: [llength $split_nets] slow nets of leaf buffers split among $split_buffers new buffers"
+
+# A clock gate whose net is still slow gets a subtree, whose root buffer
+# then drives the sinks, so the gate goes back to its own size
+set restored 0
+foreach name $far_nets {
+  set driver [clock_driver [$block findNet $name]]
+  if {$driver ne "NULL" && [dict exists $gate_masters [$driver getName]]} {
+    $driver swapMaster [$db findMaster [dict get $gate_masters [$driver getName]]]
+    incr restored
+    incr upsized -1
+  }
+}
+puts "b0: $restored clock gates of nets that get a subtree take their own size again"
 puts [format "b0: %d clock gates upsized, worst clock pin slew %.1f ps at SS, %d nets over %s ps" \
   $upsized [worst_clock_slew] [llength $far_nets] $::env(B0_CLOCK_SLEW_FAR)]
 foreach name $far_nets {
@@ -1081,11 +1097,17 @@ if {$least_lead < 0} {
   error "b0: an SRAM is clocked after the registers that feed it"
 }
 
-# Repair setup and hold on the new placement, as the clock tree stage does
+# Repair setup and hold on the new placement, as the clock tree stage does.
+# Both hold repairs here pad only the ends that miss their margin
+# (ECO_HOLD_OPTIONS). Keeping slack in hand at ends that met it took 1,034
+# delay cells on the placement and 2,877 on the global routes of release
+# 1.3's A0, 125 of whose ends missed, and B0's standard-cell area went 3.04%
+# over A0's against the 2% allowed; padding only the missed ends took 225
+# and 205, and the area came to +1.83% (run record B0 outline, Hold repair).
 estimate_parasitics -placement
 repair_timing -setup -skip_remap -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 detailed_placement
 check_placement -verbose
@@ -1094,7 +1116,7 @@ check_placement -verbose
 # for timing, because with them routed first one to eleven edges stayed one
 # track over, and the repairs that follow deal with timing. B0 holds A0's
 # wiring in 9% less area, and no placement or layer setting tried brought
-# the last few edges under capacity (runs/b0.rst), so up to
+# the last few edges under capacity (run record B0 outline), so up to
 # B0_OVERFLOW_EDGES edges may stay over, and the detailed router must then
 # end with no violation.
 foreach {layers share} $::env(ROUTE_ADJUSTMENTS) {
@@ -1132,7 +1154,7 @@ repair_timing -setup -skip_remap -setup_margin $::env(SETUP_MARGIN)
 # 13 edges over capacity, and the hold ECO that follows times FF on the
 # extracted wires with its own margin.
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 # Legalize the new and resized cells with the unchanged ones locked
