@@ -27,15 +27,14 @@ except = [
   '_093801_', '_093802_', '_093803_', '_094482_', '_094778_', '_095844_', '_095893_', '_095894_', '_095895_',
   '_095896_', '_095897_', '_098275_', '_098276_', '_098277_', '_098278_', '_098279_', '_102930_', '_102934_',
   '_102935_', '_102941_', '_102942_', '_102944_', 'b1_clock_buffer_0', 'b1_clock_buffer_1', 'b1_clock_buffer_2',
-  'b1_clock_buffer_3', 'b1_clock_buffer_4', 'clkbuf_leaf_108_core_clk', 'clkbuf_leaf_22_core_clk',
-  'clkbuf_leaf_45_core_clk', 'clkbuf_leaf_4__029048_', 'clkbuf_leaf_6_core_clk', 'clkbuf_leaf_70_core_clk',
-  'hold17942', 'hold21033', 'hold21034', 'hold21035', 'hold21036', 'hold21037', 'hold21038', 'hold21039',
-  'hold21040', 'hold21041', 'hold21042', 'hold21043', 'hold21044', 'hold21045', 'hold21046', 'hold21047',
-  'hold21048', 'hold21049', 'hold21050', 'hold23956', 'hold23965', 'hold24003', 'hold24006', 'hold24007',
-  'hold24014', 'hold24016', 'hold24021', 'hold24030', 'hold24031', 'hold24041', 'hold24044', 'hold24045',
-  'hold24046', 'hold24047', 'hold24050', 'hold24065', 'rebuffer10957', 'rebuffer17130', 'rebuffer17132',
-  'rebuffer17133', 'rebuffer17135', 'rebuffer17136', 'rebuffer17138', 'rebuffer17577', 'rebuffer24339',
-  'rebuffer3584', 'rebuffer3587', 'rebuffer5017', 'u_ahb_slave.ack_low_seen$_SDFF_PP0_',
+  'b1_clock_buffer_3', 'clkbuf_leaf_22_core_clk', 'clkbuf_leaf_45_core_clk', 'clkbuf_leaf_4__029048_',
+  'clkbuf_leaf_6_core_clk', 'hold17942', 'hold21033', 'hold21034', 'hold21035', 'hold21036', 'hold21037',
+  'hold21038', 'hold21039', 'hold21040', 'hold21041', 'hold21042', 'hold21043', 'hold21044', 'hold21045',
+  'hold21046', 'hold21047', 'hold21048', 'hold21049', 'hold21050', 'hold23956', 'hold23965', 'hold24003',
+  'hold24006', 'hold24007', 'hold24014', 'hold24016', 'hold24021', 'hold24030', 'hold24031', 'hold24041',
+  'hold24044', 'hold24045', 'hold24046', 'hold24047', 'hold24050', 'hold24065', 'rebuffer10957', 'rebuffer17130',
+  'rebuffer17132', 'rebuffer17133', 'rebuffer17135', 'rebuffer17136', 'rebuffer17138', 'rebuffer17577',
+  'rebuffer24339', 'rebuffer3584', 'rebuffer3587', 'rebuffer5017', 'u_ahb_slave.ack_low_seen$_SDFF_PP0_',
   'u_ahb_slave.address_hold\[12\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[2\]$_DFFE_PP_',
   'u_ahb_slave.address_hold\[3\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[4\]$_DFFE_PP_',
   'u_ahb_slave.address_hold\[5\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[6\]$_DFFE_PP_',
@@ -43,9 +42,8 @@ except = [
   'u_ahb_slave.address_hold\[9\]$_DFFE_PP_', 'u_ahb_slave.loaded$_SDFF_PP0_', 'u_ahb_slave.write_hold$_DFFE_PP_',
   'u_backend.u_reorder.u_records.g_entry\[113\].u_gate.u_icg',
   'u_backend.u_reorder.u_records.g_entry\[49\].u_gate.u_icg', 'u_backend.u_write_lane.u_chunk_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[107\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[11\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[70\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[75\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[80\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[81\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[103\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[107\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[11\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[153\].u_gate.u_icg',
   'u_staging.pair_beat\[259\]$_DFF_P_', 'u_staging.pair_beat\[263\]$_DFF_P_', 'u_staging.pair_beat\[266\]$_DFF_P_',
   'u_staging.pair_beat\[268\]$_DFF_P_', 'u_staging.pair_beat\[272\]$_DFF_P_', 'u_staging.pair_beat\[274\]$_DFF_P_',
   'u_staging.pair_beat\[282\]$_DFF_P_', 'u_staging.pair_beat\[288\]$_DFF_P_', 'u_staging.pair_beat\[292\]$_DFF_P_',
