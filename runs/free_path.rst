@@ -106,8 +106,10 @@ rows of 8,287 sites in release 1.2.
   with the upsizing of three levels. The global route's setup repair in the
   B0 stage starts from -38.3 ps, resizes about 6,300 cells, and the hold
   repair after it adds 2,877 delay cells, most of them at the staging SRAMs'
-  data inputs. The miss stands in ``signoff/pending`` (``b0_cell_area``);
-  no run looked for a repair order that adds fewer cells.
+  data inputs. Those hold repairs kept slack in hand at ends that already
+  met their margin. Padding only the ends that miss brought B0 to +1.83%
+  and B1 to +1.88% (``24fc68d``, B0 outline record, Hold repair on the A0
+  of release 1.3).
 
 - B1's patch on the first B0 of this release stopped with ODB-0362: a hold
   buffer stands between ``ahb_hwdata[15]`` and its port buffer, the patch

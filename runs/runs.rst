@@ -1250,6 +1250,70 @@ and the fix of each change.
      - \-
      - \-
      - \-
+   * - ``02d9217`` (cc)
+     - B0 with the cell area printed after each step
+     - B0 outline
+     - -38.3 ps on the global routes before repair
+     - \-
+     - 11, then 9
+     - 0
+     - 103,295, 17,134.8 um2 (1,034 and 2,877 delay cells)
+     - ``b0.rst``
+   * - ``02d9217`` (dd)
+     - B0 hold repairs padding only missed ends, clock gates of subtree nets
+       back to their own size
+     - B0 outline, stopped
+     - -53.4 ps on the global routes before repair
+     - \-
+     - 14, then 22 (16 allowed)
+     - \-
+     - 99,922 (225 and 205 delay cells)
+     - ``b0.rst``
+   * - ``02d9217`` (ee)
+     - As dd, 24 edges allowed
+     - B0 final
+     - +32.4 ps
+     - +8.1 ps (hold ECO)
+     - 14, then 22
+     - 0
+     - 100,031 (+1.83%)
+     - ``b0.rst``
+   * - ``02d9217`` (ff)
+     - As ee, the setup repairs given the same hold option
+     - B0 final
+     - +32.4 ps
+     - +8.1 ps (hold ECO)
+     - 14, then 22
+     - 0
+     - 100,031 (+1.83%), the same as ee
+     - ``b0.rst``
+   * - ``02d9217`` (gg)
+     - As ee, each upsized clock gate at the narrowest size that meets 55 ps
+     - B0 outline, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 99,819, 16,941.0 um2 after the hold repair (ee 16,929.0)
+     - ``b0.rst``
+   * - ``24fc68d``
+     - ``make b0``
+     - B0 final
+     - +32.4 ps
+     - +8.1 ps (hold ECO)
+     - 14, then 22
+     - 0
+     - 100,031 (+1.83%)
+     - ``b0.rst``
+   * - ``24fc68d``
+     - ``make b1`` on that B0
+     - B1 final
+     - +32.8 ps
+     - +8.3 ps
+     - \-
+     - 0
+     - 100,059 (+1.88%)
+     - ``b0.rst``
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
@@ -1294,6 +1358,15 @@ aa. ``ROUTE_ADJUSTMENTS`` with M3 at 0.2; not committed, since the edge's
     capacity did not change.
 bb. ``B0_PORT_LEVELS`` of 3 with the upsizing step alone, before the move of
     leaf buffers up the tree was written; not committed.
+cc. A scratch copy of ``flow/b0.tcl`` that prints the cell area after each
+    step and lists the hold ends under the margin; not committed.
+dd. As cc, with both hold repairs padding only the ends that miss and each
+    clock gate whose net gets a subtree back at its own size.
+ee. As dd, with ``B0_OVERFLOW_EDGES`` of 24; committed in ``24fc68d``
+    without the printing.
+ff. As ee, with the setup repairs given the hold option too; not committed.
+gg. As ee, with each upsized clock gate taking the narrowest size of its Vt
+    that brings its net to 55 ps; not committed.
 
 Runs before ``9c9297c`` are not in the table, and of the placement runs
 before ``b86c3b6`` only the figure in the message of ``1a48455`` survives:

@@ -143,7 +143,7 @@ commit, and `runs/runs.rst` lists every run.
 | Descriptor latency | at most 8 cycles | 7 | 7 | 7 (B1's bench in the CI run on `b51a9ff`) |
 | Die area | A0 at most 103,000 um2, B0 and B1 at most 93,100 um2 | 102,301 um2 | 93,045 um2 | B0's die |
 | Starting utilization | A0 50%, B0 55% | 49.95% | 54.97% (`make b0-checks`) | B0's floorplan |
-| Standard-cell area against A0 | at most +2% | \- | open: +3.04% (`make b0-checks`) | open: +3.08% (`make check-b1-cell-area`) |
+| Standard-cell area against A0 | at most +2% | \- | +1.83% (`make b0-checks`) | +1.88% (`make check-b1-cell-area`) |
 | Pins on the kept edges | west, east and south at A0's coordinates, north in order and spacing | \- | 599, 653 and 1,108 kept, 178 moved by 20.52 um (`make check-b0-pins`) | all 2,538 equal to B0's (`make check-b1-pins`) |
 | SLVT share | at most 35% of cells | 5.7% | 6.4% | not run |
 | Placed cells | about 50,000 (ceiling 100,000) | 97,881 routed, 79,792 synthesized | 103,331 routed | 103,339 routed |
@@ -186,11 +186,6 @@ so no timing across a hierarchy is needed.
   egress had none of its head packet, with the scheduler's window nearly
   empty; its cause was not traced. It stands in `signoff/pending`, and both
   targets fail on that seed.
-- B0's standard-cell area is 3.04% above A0's and B1's 3.08%, against the
-  2% allowed (release 1.2: 1.23%). B0's setup repair on the global routes
-  resizes about 6,300 cells and the hold repair after it adds 2,877 delay
-  cells, most at the staging SRAMs' data inputs. No other repair order was
-  tried. It stands in `signoff/pending`.
 - The workload runs draw every in-order read latency as 24 cycles. At 24 to
   40 the workload's same-bank phase reads 999 egress beats at seed 1 in
   both benches, so the spread stays at one cycle there; the same-bank runs
