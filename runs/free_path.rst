@@ -124,3 +124,69 @@ rows of 8,287 sites in release 1.2.
 
 Not checked: the effect of the setup ECO's resized cell on hold is read by
 the final stage and by sign-off only; no separate run looks at it.
+
+Trace of the last lost beats
+----------------------------
+
+A scratch copy of the top-level testbench on the RTL of ``02d9217`` wrote
+one line a cycle with the port handshakes, the memory commands and returns,
+the bank credits, the scheduler's window and the reorder buffer's state,
+and a script traced each window cycle without an egress beat back to the
+read of its head beat. The copy gives the project bench's rate lines at
+every seed compared.
+
+In ``half_follow`` on A0's and B0's bench, reads went out, read data
+returned and ingress took a beat in every cycle of every window. The 10
+egress cycles lost over seeds 1 to 8 are all one event:
+
+=================================== ============
+Cause of the lost egress cycle      Cycles
+=================================== ============
+Head beat returned behind one or    10
+two one-beat reads that passed the
+oldest read, whose bank's last
+credit the write lane had taken
+No read data returned               0
+No read issued                      0
+Reorder half full, egress or        0
+dequeue
+=================================== ============
+
+The write lane takes a bank's credit ahead of reads, and the short-burst
+rule then lets a one-beat read pass the oldest. The memory returns in
+command order, so the oldest beat arrives a cycle or two after egress
+wants it. A pass costs a cycle only when it is deeper than the returned
+beats in hand, and each lost cycle adds one, so after the deepest pass of a
+run later passes cost nothing (seed 3 had 26 more in its window). Holding
+the oldest read instead leaves a gap in the returns, which costs the same
+cycle and builds nothing. With 5 written to CREDITS the passes fell from 16
+to 35 a window to 1 to 8, and 6 of 8 seeds still lost a beat or two. Of
+B1's 20 lost cycles, 18 follow a pass and 2 a gap in the returns.
+
+At seed 17 of the workload, the beat lost at cycle 7,903 is the first of
+slot 505's 8-beat read, which the scheduler held from cycle 7,415 to 7,423
+because bank 15 had four commands outstanding. The one-beat read of slot 1
+passed it. About 500 read beats were in flight, so the returns ran about
+480 cycles behind the reads and the pass could gain no return cycle. A
+scratch change that lets a read pass the oldest only while fewer than 128
+read beats are in flight (a 10-bit count in ``bm_bank_scheduler``, fed by
+the reorder buffer's registered return beat) gave:
+
+=================================== ==================== ====================
+Run                                 RTL of ``02d9217``   With the change
+=================================== ==================== ====================
+``make rate-seeds``, mixed window   999 at seed 17       1,000 at all 20
+``make b1-rate-seeds``, mixed       999 at seed 17       1,000 at all 20
+``make half-follow-bench``          999.90 to 1,000      the same at every
+                                                         seed
+``make unit``                       \-                   listed ``ack_margin``
+                                                         miss only
+=================================== ==================== ====================
+
+The change moves the timing of the later phases: the same-bank phase read
+998 at seed 1 on A0's bench (1,000 before) and 988 egress at worst on B1's
+(989 before). It is not in release 1.3, because it changes core logic that
+would need another layout and sign-off of all three revisions. Not run on
+it: synthesis, timing, equivalence, coverage, mutants, ``make sim`` and
+``make b1-same-bank``. The limit of 128 was reasoned only up to
+MEM_CREDITS 5.

@@ -177,15 +177,23 @@ so no timing across a hierarchy is needed.
 - When half the reads follow the writes' bank group and half go to the
   oldest packets, `make half-follow` on `0e60431` reads 1,000 ingress and
   999.90 to 1,000 egress beats per 1,000 cycles on A0's and B0's bench, and
-  999.55 to 1,000 and 999.75 to 1,000 on B1's. No free holds a read in
-  these runs; the rest is the same-bank share of the traffic. Seeds within
+  999.55 to 1,000 and 999.75 to 1,000 on B1's. A trace of A0's bench at
+  seeds 1 to 8 found each lost egress cycle behind one or two one-beat reads
+  that passed the oldest read while the write lane held its bank's last
+  credit. Returns come in command order, so the oldest beat came back late
+  and the reorder buffer had no beat in hand. Each lost cycle adds a beat in
+  hand, so the loss is a build-up of at most a few beats per run, not a
+  rate. No change that keeps ingress at full rate was found. Seeds within
   999 count as listed misses (`signoff/pending`, `runs/free_path.rst`).
 - The workload's mixed window reads 999 egress beats at seed 17 (`make
   rate-seeds` and `make b1-rate-seeds` on `0e60431`), where release 1.2 read
-  1,000. The lost beat falls in a cycle in which read data returned and
-  egress had none of its head packet, with the scheduler's window nearly
-  empty; its cause was not traced. It stands in `signoff/pending`, and both
-  targets fail on that seed.
+  1,000. A trace put the lost beat on a one-beat read that passed an 8-beat
+  read held for its bank's credit about 480 cycles earlier, with about 500
+  read beats in flight, so the pass gained nothing and only reordered the
+  returns. Allowing a pass only while fewer than 128 read beats are in
+  flight gave 1,000 at all 20 seeds in both benches in a scratch copy, but
+  it changes the scheduler and was not laid out in release 1.3. It stands
+  in `signoff/pending`, and both targets fail on that seed.
 - The workload runs draw every in-order read latency as 24 cycles. At 24 to
   40 the workload's same-bank phase reads 999 egress beats at seed 1 in
   both benches, so the spread stays at one cycle there; the same-bank runs
