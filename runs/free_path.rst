@@ -162,6 +162,11 @@ the oldest read instead leaves a gap in the returns, which costs the same
 cycle and builds nothing. With 5 written to CREDITS the passes fell from 16
 to 35 a window to 1 to 8, and 6 of 8 seeds still lost a beat or two. Of
 B1's 20 lost cycles, 18 follow a pass and 2 a gap in the returns.
+Two changes were considered and not run: holding egress for a few cycles
+after it idles, whose margin the warm-up's return gaps would use up, and
+giving the oldest read a bank's last credit ahead of the write lane, which
+puts each wait on the write stream, so that staging fills and ingress
+loses instead.
 
 At seed 17 of the workload, the beat lost at cycle 7,903 is the first of
 slot 505's 8-beat read, which the scheduler held from cycle 7,415 to 7,423

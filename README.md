@@ -183,7 +183,9 @@ so no timing across a hierarchy is needed.
   credit. Returns come in command order, so the oldest beat came back late
   and the reorder buffer had no beat in hand. Each lost cycle adds a beat in
   hand, so the loss is a build-up of at most a few beats per run, not a
-  rate. No change that keeps ingress at full rate was found. Seeds within
+  rate. The two changes considered, an egress start delay and reads first
+  for a bank's last credit, would by reasoning move the loss elsewhere, and
+  neither was run. Seeds within
   999 count as listed misses (`signoff/pending`, `runs/free_path.rst`).
 - The workload's mixed window reads 999 egress beats at seed 17 (`make
   rate-seeds` and `make b1-rate-seeds` on `0e60431`), where release 1.2 read
