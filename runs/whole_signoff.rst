@@ -694,6 +694,43 @@ Coverage, lines and branches        99.6%, 99.4%
 Verdict                             PASS, record
 =================================== ===================
 
-Not checked in this run: DRC covered 194 of the 966 windows. B1 of release
-1.3 was built and its project checks were run, but its whole sign-off was
-not run.
+Not checked in this run: DRC covered 194 of the 966 windows.
+
+Release 1.3: B0 with the hold repair of 24fc68d
+-----------------------------------------------
+
+The B0 above failed the requirement on standard-cell area, so B0's script
+was changed to pad only the hold ends that miss (``24fc68d``, B0 outline
+record, Hold repair on the A0 of release 1.3) and B0 was cut again from
+the same A0. ``make signoff-b0 THREADS=8 SIGNOFF_FLAGS=--record`` ran in
+the working tree at ``4a7a9a5``. The sign-off command ended after 6,371 s,
+while a CI run shared the machine for its first 15 minutes::
+
+   SIGNOFF PASS tomatillo_bm_b0: 29 passed; not applicable: antenna,
+   rebuilt, levels, faults, record
+
+It wrote B0's figures into ``runs/signoff.csv``. The frozen check found 0
+changes of ports, logic and north pin order against A0. The mutant run
+caught 26 of 30 and 17 of 20 in control logic, with A0's survivors. In the
+same target scan shift through all 8 chains, SLVT share 7.5%, starting
+utilization 54.97%, standard-cell area +1.83% against A0, the pins and the
+equivalence of B0's final netlist with the RTL passed.
+
+=================================== =================== ===================
+Figure                              B0 (``d954997``)    B0 (``4a7a9a5``)
+=================================== =================== ===================
+Setup, func SS                      +36.6 ps            +29.5 ps
+Hold, func FF                       +6.2 ps             +4.5 ps
+Hold, func SS                       +27.0 ps            +23.1 ps
+Clock slew at TT, worst register    43.3 ps             43.5 ps
+Port registers from the mean        58.0 ps             55.3 ps
+IR drop, worst rail                 1.05%               1.05%
+DRC beyond stock rules              0 of 194 windows    0 of 194 windows
+Power on the workload (est.)        120.2 mW            120.0 mW
+Standard-cell area                  17,136.7 um2        16,935.7 um2
+Placed cells                        103,331             100,031
+Coverage, lines and branches        99.6%, 99.4%        99.6%, 99.4%
+Verdict                             PASS, record        PASS, record
+=================================== =================== ===================
+
+Not checked in this run: DRC covered 194 of the 966 windows.

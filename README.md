@@ -30,21 +30,19 @@ and every east, north and south pin moves (integration notes, Pins).
   target passed: xcheck of the final netlist, scan shift, SLVT share and
   starting utilization.
 - B0: `make signoff-b0 THREADS=8 SIGNOFF_FLAGS=--record` in the working
-  tree at `d954997`, on the B0 that `make b0` cut from that A0, ended
-  SIGNOFF PASS with 29 checks in 6,160 s and wrote B0's figures to
-  `runs/signoff.csv`. The project's checks in the same target passed
-  except one: scan shift through all 8 chains, SLVT share, starting
-  utilization, pins and the equivalence of B0's final netlist with the RTL
-  passed, and B0's standard-cell area is 3.04% above A0's, against the 2%
-  allowed (a listed miss).
-- B1: `make b1` built B1 of release 1.3 on that B0. Its project checks
-  were run: its pins equal B0's (`make check-b1-pins`), the sign-off's
-  frozen except list matches the layouts (`make check-b1-except`), every
-  register, clock gate and SRAM clock pin reads at most 44.4 ps at TT
-  (`make check-b1-clock-pins`), and its standard-cell area is 3.08% above
-  A0's, a listed miss. Its whole sign-off, `make signoff-b1`, was not run
-  on release 1.3, so B1 of release 1.3 is not signed off. B1 of release
-  1.2 (`a3e16e7`) was.
+  tree at `4a7a9a5`, on the B0 that `make b0` cut from that A0 with the
+  hold repair of `24fc68d`, ended SIGNOFF PASS with 29 checks in 6,371 s
+  and wrote B0's figures to `runs/signoff.csv`. The project's checks in the
+  same target passed: scan shift through all 8 chains, SLVT share, starting
+  utilization, standard-cell area (+1.83% against A0), pins and the
+  equivalence of B0's final netlist with the RTL.
+- B1: `make b1` built B1 of release 1.3 on that B0 (`24fc68d`). Its
+  project checks pass: its pins equal B0's (`make check-b1-pins`), the
+  sign-off's frozen except list of 192 cells matches the layouts (`make
+  check-b1-except`), every register, clock gate and SRAM clock pin reads
+  at most 45.6 ps at TT (`make check-b1-clock-pins`), and its standard-cell
+  area is 1.88% above A0's. B1 of release 1.3 is not signed off
+  (`signoff/pending`). B1 of release 1.2 (`a3e16e7`) was.
 
 Closed in release 1.3:
 
@@ -75,7 +73,7 @@ B1 keeps what release 1.1 added to B0:
 - The bank credit's `within_limit` and the scheduler's parity preference
   are visible at the ports in B1's bench (`make b1-mutants-fail`, in CI).
 - Every register, clock gate and SRAM clock pin of B1 reads at most
-  44.4 ps at TT (`make check-b1-clock-pins` on the B1 of `1f2d980`), and
+  45.6 ps at TT (`make check-b1-clock-pins` on the B1 of `24fc68d`), and
   B1's pins are B0's, every one (`make check-b1-pins`, same B1).
 
 Open: same-bank traffic stays below full rate. At the reset value of
@@ -84,8 +82,7 @@ beats per 1,000 cycles, and at 5 down to 998 (`make b1-same-bank` on
 `8df1780`, `make b1-rate-seeds` on `0e60431`; interface, Memory channel,
 which lists floors of 979 and 997). Traffic in which half the reads follow
 the writes' bank group stays within a beat per 1,000 cycles of full rate.
-The workload's mixed window lost one beat at seed 17 of 20, and B0's
-standard-cell area is 3.04% over A0's against the 2% allowed. These stand in
+The workload's mixed window lost one beat at seed 17 of 20. These stand in
 `signoff/pending`, with the `ack_margin` row of A0 and B0 and B1's
 unjudged clock buffer inputs, and the other weaknesses below stay open too.
 
@@ -123,18 +120,18 @@ Releases 1.0 and 1.1 were signed off at `961e557`, `3e9ca9b` and
 Figures marked (est.) rest on the typical-only SRAM views. Runs are named by
 commit, and `runs/runs.rst` lists every run.
 
-| Target | Limit | A0 (`d954997`) | B0 (`d954997`) | B1 (`1f2d980`, not signed off) |
+| Target | Limit | A0 (`d954997`) | B0 (`4a7a9a5`) | B1 (`24fc68d`, not signed off) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS, 28 checks, `--record` | PASS, 29 checks, `--record` | not run on release 1.3 |
-| Setup slack, sign-off, func SS | at least 0 | +51.5 ps (est.) | +36.6 ps (est.) | not run |
-| Hold slack, sign-off, func FF | at least 0 | +4.2 ps (est.) | +6.2 ps (est.) | not run |
-| Clock slew at TT, worst register clock pin | at most 60 ps | 35.3 ps | 43.3 ps | 44.4 ps at a clock gate, every register, gate and SRAM clock pin (`make check-b1-clock-pins`) |
-| Port registers from the mean clock arrival, `core_clk` at SS | at most 58.8 ps | 42.6 ps | 58.0 ps | not run |
+| Setup slack, sign-off, func SS | at least 0 | +51.5 ps (est.) | +29.5 ps (est.) | not run |
+| Hold slack, sign-off, func FF | at least 0 | +4.2 ps (est.) | +4.5 ps (est.) | not run |
+| Clock slew at TT, worst register clock pin | at most 60 ps | 35.3 ps | 43.5 ps | 45.6 ps at a clock gate, every register, gate and SRAM clock pin (`make check-b1-clock-pins`) |
+| Port registers from the mean clock arrival, `core_clk` at SS | at most 58.8 ps | 42.6 ps | 55.3 ps | not run |
 | Static IR drop, worst rail | 3% | 0.99% (est.) | 1.05% (est.) | not run |
 | DRC | no rule beyond a stock block's | 0 in 212 of 1,058 windows | 0 in 194 of 966 windows | not run |
 | LVS | pass | pass | pass | not run |
 | Equivalence | proved against its RTL | A0 RTL: sign-off equiv and rtl | A0 RTL: sign-off equiv and rtl, `make b0-equivalence` | not run |
-| Frozen against the start | no change but those listed | \- | against A0 (ports, logic, north pin order): 0 changes | except list of 197 cells matches the layouts (`make check-b1-except`); sign-off's frozen check not run |
+| Frozen against the start | no change but those listed | \- | against A0 (ports, logic, north pin order): 0 changes | except list of 192 cells matches the layouts (`make check-b1-except`); sign-off's frozen check not run |
 | Ingress and egress rate, judged seed | 1,000 beats per 1,000 cycles | 1,000 and 1,000 | same RTL | 1,000 and 1,000 (B1's bench in the CI run on `b51a9ff`) |
 | Rate over seeds 1 to 20 (mixed window, drain) | 1,000 beats per 1,000 cycles | open: 999 mixed egress at seed 17, 1,000 at the others (`make rate-seeds` on `0e60431`) | same RTL | open: the same (`make b1-rate-seeds` on `0e60431`) |
 | Same-bank traffic | 1,000 beats per 1,000 cycles | open: 999 at seeds 6 and 7, 998 at 19 (`make rate-seeds`, faster bank model) | same RTL | open: down to 981 in and 989 out at MEM_CREDITS 4, 998 at 5 (`make b1-same-bank` on `8df1780`, `make b1-rate-seeds` on `0e60431`) |
@@ -145,9 +142,9 @@ commit, and `runs/runs.rst` lists every run.
 | Starting utilization | A0 50%, B0 55% | 49.95% | 54.97% (`make b0-checks`) | B0's floorplan |
 | Standard-cell area against A0 | at most +2% | \- | +1.83% (`make b0-checks`) | +1.88% (`make check-b1-cell-area`) |
 | Pins on the kept edges | west, east and south at A0's coordinates, north in order and spacing | \- | 599, 653 and 1,108 kept, 178 moved by 20.52 um (`make check-b0-pins`) | all 2,538 equal to B0's (`make check-b1-pins`) |
-| SLVT share | at most 35% of cells | 5.7% | 6.4% | not run |
-| Placed cells | about 50,000 (ceiling 100,000) | 97,881 routed, 79,792 synthesized | 103,331 routed | 103,339 routed |
-| Power on the workload | none set | 118.7 mW (est.) | 120.2 mW (est.) | not run |
+| SLVT share | at most 35% of cells | 5.7% | 7.5% | not run |
+| Placed cells | about 50,000 (ceiling 100,000) | 97,881 routed, 79,792 synthesized | 100,031 routed | 100,059 routed |
+| Power on the workload | none set | 118.7 mW (est.) | 120.0 mW (est.) | not run |
 | Coverage | 90% of lines and branches | 99.6% and 99.4% | 99.6% and 99.4% | not run |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | not run |
 | Scan shift, xcheck | every chain shifts, no unknown control output | pass, pass | pass (8 chains), same RTL | not run |
@@ -226,14 +223,14 @@ so no timing across a hierarchy is needed.
   queues. Probes of the bench runs saw at most 59 cycles from a read
   command to the segment's cleared bit; none measured when a block counts
   free again.
-- In B1, 56 clock buffer inputs inside the tree read over 60 ps at TT, at
-  worst 244.1 ps at an SRAM clock buffer (`make check-b1-clock-pins` on the
-  B1 of `1f2d980`). The limit applies to register, clock gate and SRAM
-  clock pins, which all pass at 44.4 ps or less. The figure stands in
+- In B1, 54 clock buffer inputs inside the tree read over 60 ps at TT, at
+  worst 249.2 ps at an SRAM clock buffer (`make check-b1-clock-pins` on the
+  B1 of `24fc68d`). The limit applies to register, clock gate and SRAM
+  clock pins, which all pass at 45.6 ps or less. The figure stands in
   `signoff/pending`.
-- B0's global route leaves up to 14 gcell edges over their adjusted
-  capacity (16 allowed); the detailed router resolves them with no
-  violation (`runs/free_path.rst`).
+- B0's global route leaves 22 gcell edges one track over their adjusted
+  capacity (24 allowed); the detailed router resolves them with no
+  violation (`runs/b0.rst`).
 - The mutant runs' survivors: in A0's draw, the scheduler's
   `within_minus_2_2` inverted and the bank credit's `within_limit` of bank
   8, which the unit benches kill (`make unit-mutants-fail`, in CI), the
