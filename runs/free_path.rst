@@ -117,7 +117,9 @@ rows of 8,287 sites in release 1.2.
   to delete the unread port buffer, which is dont_touch. The patch now takes
   the last repeater of a chain from a port (``1f2d980``), and B1 was built
   with 133 cells added and 280 nets changed. Its frozen except list was
-  written again (``c64cddf``). Its whole sign-off was not run.
+  written again (``c64cddf``). That B1 was not signed off: it was built
+  again on the B0 of ``24fc68d`` and signed off there (record of the whole
+  runs, Release 1.3: B1).
 - ``make b1-same-bank`` on ``8df1780`` read 981.00 to 994.50 ingress and
   999.50 to 999.85 egress at MEM_CREDITS 4 and 998.20 to 1,000 and 999.60
   to 1,000 at 5 over 32 seeds. The listed ingress floor at 5 is 997.

@@ -1314,6 +1314,33 @@ and the fix of each change.
      - 0
      - 100,059 (+1.88%)
      - ``b0.rst``
+   * - ``45e34ab``
+     - CI on a clean clone
+     - CI
+     - 13 of 13 steps passed in 744 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``4a7a9a5``
+     - B0 sign-off, ``make signoff-b0 SIGNOFF_FLAGS=--record``
+     - sign-off
+     - +29.5 ps at func SS (sign-off)
+     - +4.5 ps at func FF (sign-off)
+     - \-
+     - 0 in 194 windows
+     - 100,031
+     - ``whole_signoff.rst``
+   * - ``7853484``
+     - B1 sign-off, ``make signoff-b1 SIGNOFF_FLAGS=--record``
+     - sign-off
+     - +29.9 ps at func SS (sign-off)
+     - +5.4 ps at func FF (sign-off)
+     - \-
+     - 0 in 194 windows
+     - 100,059
+     - ``whole_signoff.rst``
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:

@@ -46,24 +46,24 @@ tomatillo_bm_b0,wire_length_um,1.28048e+06
 tomatillo_bm_b1,bench_descriptor_latency_cycles,7
 tomatillo_bm_b1,bench_egress_beats_per_kcycle,1000
 tomatillo_bm_b1,bench_ingress_beats_per_kcycle,1000
-tomatillo_bm_b1,bench_same_bank_credit_after_12_credits_4_egress_beats_per_kcycle,465
-tomatillo_bm_b1,bench_same_bank_credit_after_12_credits_4_ingress_beats_per_kcycle,469
-tomatillo_bm_b1,bench_same_bank_credit_after_12_credits_8_egress_beats_per_kcycle,920
-tomatillo_bm_b1,bench_same_bank_credit_after_12_credits_8_ingress_beats_per_kcycle,918
+tomatillo_bm_b1,bench_same_bank_credit_after_12_credits_4_egress_beats_per_kcycle,462
+tomatillo_bm_b1,bench_same_bank_credit_after_12_credits_4_ingress_beats_per_kcycle,485
+tomatillo_bm_b1,bench_same_bank_credit_after_12_credits_8_egress_beats_per_kcycle,914
+tomatillo_bm_b1,bench_same_bank_credit_after_12_credits_8_ingress_beats_per_kcycle,913
 tomatillo_bm_b1,bench_same_bank_credits_5_egress_beats_per_kcycle,1000
 tomatillo_bm_b1,bench_same_bank_credits_5_ingress_beats_per_kcycle,1000
 tomatillo_bm_b1,bench_same_bank_egress_beats_per_kcycle,989
 tomatillo_bm_b1,bench_same_bank_ingress_beats_per_kcycle,985
-tomatillo_bm_b1,cell_area_um2,16366.6
-tomatillo_bm_b1,core_area_um2,90980.8
-tomatillo_bm_b1,die_area_um2,92391.2
+tomatillo_bm_b1,cell_area_um2,16944.6
+tomatillo_bm_b1,core_area_um2,91629.9
+tomatillo_bm_b1,die_area_um2,93045.1
 tomatillo_bm_b1,excepted_endpoints,272
 tomatillo_bm_b1,exceptions,10
-tomatillo_bm_b1,hold_slack_ns,0.00709
+tomatillo_bm_b1,hold_slack_ns,0.005389
 tomatillo_bm_b1,max_delays_ns,1.176
 tomatillo_bm_b1,period_ns,1.176
-tomatillo_bm_b1,power_mw,118.946
-tomatillo_bm_b1,setup_slack_ns,0.084981
-tomatillo_bm_b1,synth_cells,77312
-tomatillo_bm_b1,timed_endpoints,111662
-tomatillo_bm_b1,wire_length_um,1.2583e+06
+tomatillo_bm_b1,power_mw,120.293
+tomatillo_bm_b1,setup_slack_ns,0.029892
+tomatillo_bm_b1,synth_cells,79749
+tomatillo_bm_b1,timed_endpoints,112444
+tomatillo_bm_b1,wire_length_um,1.28257e+06

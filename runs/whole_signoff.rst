@@ -734,3 +734,48 @@ Verdict                             PASS, record        PASS, record
 =================================== =================== ===================
 
 Not checked in this run: DRC covered 194 of the 966 windows.
+
+Release 1.3: B1
+---------------
+
+``make signoff-b1 THREADS=8 SIGNOFF_FLAGS=--record`` ran in the working
+tree at ``7853484``, on the B1 that ``make b1`` patched onto the B0 above.
+The sign-off command ended after 5,493 s::
+
+   SIGNOFF PASS tomatillo_bm_b1: 29 passed; not applicable: antenna,
+   rebuilt, levels, faults, record
+
+It wrote B1's figures into ``runs/signoff.csv``. The frozen check held
+ports, pins, pin order, outline, placement and clock trees to B0's routed
+DEF with 153 cells added, 125 removed, 10 resized and 7 moved, all within
+the 192 cells listed, and 545 nets routed again, against bounds of 249 and
+774. The mutant run caught 27 of 30 and 17 of 20 in control logic. Its
+survivors are ``free_clear`` of a slot hit stuck at 0 and a bit of the
+block engine's search order (both killed by ``make unit-mutants-fail``),
+the reset values of ``mem_wlast`` and ``read_done``, ``start_move`` held at
+1, and bit 0 of the free buffer's write index in ``bm_allocator`` stuck at
+0, which no test was shown to kill. The project's checks in the same
+target passed: scan shift through all 8 chains, SLVT share 7.5%, B1's
+pins, the frozen except list, cell area +1.88% against A0, every register,
+clock gate and SRAM clock pin at most 45.6 ps at TT, and the equivalence
+of B1's final netlist with the patched RTL.
+
+=================================== ===================
+Figure                              B1 (``7853484``)
+=================================== ===================
+Setup, func SS                      +29.9 ps
+Hold, func FF                       +5.4 ps
+Hold, func SS                       +23.1 ps
+Clock slew at TT, worst register    40.9 ps
+Port registers from the mean        55.4 ps
+IR drop, worst rail                 1.06%
+DRC beyond stock rules              0 of 194 windows
+Power on the workload (est.)        120.3 mW
+Standard-cell area                  16,944.6 um2
+Placed cells                        100,059
+Coverage, lines and branches        99.7%, 99.7%
+Same-bank phase, 4 credits          985 in, 989 out
+Verdict                             PASS, record
+=================================== ===================
+
+Not checked in this run: DRC covered 194 of the 966 windows.

@@ -36,13 +36,16 @@ and every east, north and south pin moves (integration notes, Pins).
   same target passed: scan shift through all 8 chains, SLVT share, starting
   utilization, standard-cell area (+1.83% against A0), pins and the
   equivalence of B0's final netlist with the RTL.
-- B1: `make b1` built B1 of release 1.3 on that B0 (`24fc68d`). Its
-  project checks pass: its pins equal B0's (`make check-b1-pins`), the
-  sign-off's frozen except list of 192 cells matches the layouts (`make
-  check-b1-except`), every register, clock gate and SRAM clock pin reads
-  at most 45.6 ps at TT (`make check-b1-clock-pins`), and its standard-cell
-  area is 1.88% above A0's. B1 of release 1.3 is not signed off
-  (`signoff/pending`). B1 of release 1.2 (`a3e16e7`) was.
+- B1: `make signoff-b1 THREADS=8 SIGNOFF_FLAGS=--record` in the working
+  tree at `7853484`, on the B1 that `make b1` patched onto that B0, ended
+  SIGNOFF PASS with 29 checks in 5,493 s and wrote B1's figures to
+  `runs/signoff.csv`. Its frozen check found no change outside the except
+  list of 192 cells, with 153 cells added and 545 nets routed again
+  (bounds 249 and 774). The project's checks in the same target passed:
+  scan shift, SLVT share, pins equal to B0's, the except list, standard-cell
+  area (+1.88% against A0), every register, clock gate and SRAM clock pin
+  at most 45.6 ps at TT, and the equivalence of B1's final netlist with the
+  patched RTL.
 
 Closed in release 1.3:
 
@@ -112,26 +115,26 @@ the allocator's block engine orders its searches by each pool's time left
 and starts no crossing while a refill waits (`c955da9`, refills late when
 several pools searched at once).
 Releases 1.0 and 1.1 were signed off at `961e557`, `3e9ca9b` and
-`5300b96`, and release 1.2 at `fdc1d35`, `4f5d1c4` and `a3e16e7`
-(`runs/whole_signoff.rst`).
+`5300b96`, release 1.2 at `fdc1d35`, `4f5d1c4` and `a3e16e7`, and release
+1.3 at `d954997`, `4a7a9a5` and `7853484` (`runs/whole_signoff.rst`).
 
 ## Targets
 
 Figures marked (est.) rest on the typical-only SRAM views. Runs are named by
 commit, and `runs/runs.rst` lists every run.
 
-| Target | Limit | A0 (`d954997`) | B0 (`4a7a9a5`) | B1 (`24fc68d`, not signed off) |
+| Target | Limit | A0 (`d954997`) | B0 (`4a7a9a5`) | B1 (`7853484`) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks, `--record` | PASS, 29 checks, `--record` | not run on release 1.3 |
-| Setup slack, sign-off, func SS | at least 0 | +51.5 ps (est.) | +29.5 ps (est.) | not run |
-| Hold slack, sign-off, func FF | at least 0 | +4.2 ps (est.) | +4.5 ps (est.) | not run |
-| Clock slew at TT, worst register clock pin | at most 60 ps | 35.3 ps | 43.5 ps | 45.6 ps at a clock gate, every register, gate and SRAM clock pin (`make check-b1-clock-pins`) |
-| Port registers from the mean clock arrival, `core_clk` at SS | at most 58.8 ps | 42.6 ps | 55.3 ps | not run |
-| Static IR drop, worst rail | 3% | 0.99% (est.) | 1.05% (est.) | not run |
-| DRC | no rule beyond a stock block's | 0 in 212 of 1,058 windows | 0 in 194 of 966 windows | not run |
-| LVS | pass | pass | pass | not run |
-| Equivalence | proved against its RTL | A0 RTL: sign-off equiv and rtl | A0 RTL: sign-off equiv and rtl, `make b0-equivalence` | not run |
-| Frozen against the start | no change but those listed | \- | against A0 (ports, logic, north pin order): 0 changes | except list of 192 cells matches the layouts (`make check-b1-except`); sign-off's frozen check not run |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks, `--record` | PASS, 29 checks, `--record` | PASS, 29 checks, `--record` |
+| Setup slack, sign-off, func SS | at least 0 | +51.5 ps (est.) | +29.5 ps (est.) | +29.9 ps (est.) |
+| Hold slack, sign-off, func FF | at least 0 | +4.2 ps (est.) | +4.5 ps (est.) | +5.4 ps (est.) |
+| Clock slew at TT, worst register clock pin | at most 60 ps | 35.3 ps | 43.5 ps | 40.9 ps; 45.6 ps at a clock gate over every register, gate and SRAM clock pin (`make check-b1-clock-pins`) |
+| Port registers from the mean clock arrival, `core_clk` at SS | at most 58.8 ps | 42.6 ps | 55.3 ps | 55.4 ps |
+| Static IR drop, worst rail | 3% | 0.99% (est.) | 1.05% (est.) | 1.06% (est.) |
+| DRC | no rule beyond a stock block's | 0 in 212 of 1,058 windows | 0 in 194 of 966 windows | 0 in 194 of 966 windows |
+| LVS | pass | pass | pass | pass |
+| Equivalence | proved against its RTL | A0 RTL: sign-off equiv and rtl | A0 RTL: sign-off equiv and rtl, `make b0-equivalence` | patched RTL: sign-off equiv and rtl, `make b1-equivalence` |
+| Frozen against the start | no change but those listed | \- | against A0 (ports, logic, north pin order): 0 changes | against B0: 0 changes outside the except list of 192 cells, 153 cells added, 545 nets routed again (bounds 249 and 774) |
 | Ingress and egress rate, judged seed | 1,000 beats per 1,000 cycles | 1,000 and 1,000 | same RTL | 1,000 and 1,000 (B1's bench in the CI run on `b51a9ff`) |
 | Rate over seeds 1 to 20 (mixed window, drain) | 1,000 beats per 1,000 cycles | open: 999 mixed egress at seed 17, 1,000 at the others (`make rate-seeds` on `0e60431`) | same RTL | open: the same (`make b1-rate-seeds` on `0e60431`) |
 | Same-bank traffic | 1,000 beats per 1,000 cycles | open: 999 at seeds 6 and 7, 998 at 19 (`make rate-seeds`, faster bank model) | same RTL | open: down to 981 in and 989 out at MEM_CREDITS 4, 998 at 5 (`make b1-same-bank` on `8df1780`, `make b1-rate-seeds` on `0e60431`) |
@@ -142,13 +145,13 @@ commit, and `runs/runs.rst` lists every run.
 | Starting utilization | A0 50%, B0 55% | 49.95% | 54.97% (`make b0-checks`) | B0's floorplan |
 | Standard-cell area against A0 | at most +2% | \- | +1.83% (`make b0-checks`) | +1.88% (`make check-b1-cell-area`) |
 | Pins on the kept edges | west, east and south at A0's coordinates, north in order and spacing | \- | 599, 653 and 1,108 kept, 178 moved by 20.52 um (`make check-b0-pins`) | all 2,538 equal to B0's (`make check-b1-pins`) |
-| SLVT share | at most 35% of cells | 5.7% | 7.5% | not run |
+| SLVT share | at most 35% of cells | 5.7% | 7.5% | 7.5% |
 | Placed cells | about 50,000 (ceiling 100,000) | 97,881 routed, 79,792 synthesized | 100,031 routed | 100,059 routed |
-| Power on the workload | none set | 118.7 mW (est.) | 120.0 mW (est.) | not run |
-| Coverage | 90% of lines and branches | 99.6% and 99.4% | 99.6% and 99.4% | not run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | not run |
-| Scan shift, xcheck | every chain shifts, no unknown control output | pass, pass | pass (8 chains), same RTL | not run |
-| CI | passes on a clean clone | passed in 14 minutes on `b51a9ff` | same | same |
+| Power on the workload | none set | 118.7 mW (est.) | 120.0 mW (est.) | 120.3 mW (est.) |
+| Coverage | 90% of lines and branches | 99.6% and 99.4% | 99.6% and 99.4% | 99.7% and 99.7% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 |
+| Scan shift, xcheck | every chain shifts, no unknown control output | pass, pass | pass (8 chains), same RTL | pass (8 chains); xcheck not run |
+| CI | passes on a clean clone | passed in 12 minutes on `45e34ab` | same | same |
 
 The placed cell count is far above the planned 50,000, and `doc/plan.rst`
 (Budgets) gives the figures and the reasons. The design is flat, one level,
@@ -238,8 +241,14 @@ so no timing across a hierarchy is needed.
   value of `read_done` and `start_move` held at 1 in the block engine's
   `job_lane`, which no port shows (read in the RTL and checked by
   simulation, not proved). The sign-off's mutant check runs the top-level
-  bench alone, so its counts do not move. B1's draw left the `mem_wlast`
-  and `read_done` reset values.
+  bench alone, so its counts do not move. A0's draw of release 1.3 also
+  left `free_clear` of a slot hit stuck at 0 and a bit of the block
+  engine's search order, which the allocator unit bench kills (`make
+  unit-mutants-fail`). B1's draw of release 1.3 left those two, the
+  `mem_wlast` and `read_done` reset values, `start_move` held at 1, and
+  one more: bit 0 of the free buffer's write index (`buffer_count -
+  free_taken` in `bm_allocator`) stuck at 0. No test has been shown to
+  kill that one.
 - B1's `fabric_clk` minimum period is 942.5 ps at SS against B0's 631.4 ps
   (the views of `c811587`), within the 2.0 ns period; the path was not
   looked into.
