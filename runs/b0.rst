@@ -470,3 +470,8 @@ fuller: the placement's 14 edges before the repair were 11 in the first
 B0. The stage's final timing reads setup 4.9 ps lower than the first
 B0's, and the port registers of ``core_clk`` lie within 52.2 ps of their
 mean at SS on the stage's own clock report (52.0 ps before).
+
+B1, patched onto this B0 by ``make b1`` on ``24fc68d``, reads +1.88%
+against A0 (``make check-b1-cell-area``), setup +32.8 ps and hold +8.3 ps
+at its final stage. Its frozen except list was written again for it
+(192 cells, ``173d2aa``).

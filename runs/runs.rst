@@ -1332,6 +1332,27 @@ and the fix of each change.
      - 0 in 194 windows
      - 100,031
      - ``whole_signoff.rst``
+   * - ``02d9217`` (hh)
+     - Trace of ``half_follow`` at seeds 1 to 8, A0's and B1's benches
+     - simulation
+     - 10 lost egress cycles on A0's bench, each behind a pass of the
+       oldest read; 18 of B1's 20 the same
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``free_path.rst``
+   * - ``02d9217`` (ii)
+     - Pass limit of 128 read beats in flight in the bank scheduler
+     - simulation
+     - ``make rate-seeds`` and ``make b1-rate-seeds`` 1,000 at all 20
+       seeds; same-bank phase 998 at seed 1 (A0's bench), 988 egress at
+       worst (B1's)
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``free_path.rst``
    * - ``7853484``
      - B1 sign-off, ``make signoff-b1 SIGNOFF_FLAGS=--record``
      - sign-off
@@ -1341,6 +1362,15 @@ and the fix of each change.
      - 0 in 194 windows
      - 100,059
      - ``whole_signoff.rst``
+   * - ``61ccce1``
+     - CI on a clean clone
+     - CI
+     - 13 of 13 steps passed in 668 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
@@ -1394,6 +1424,13 @@ ee. As dd, with ``B0_OVERFLOW_EDGES`` of 24; committed in ``24fc68d``
 ff. As ee, with the setup repairs given the hold option too; not committed.
 gg. As ee, with each upsized clock gate taking the narrowest size of its Vt
     that brings its net to 55 ps; not committed.
+hh. A scratch copy of the top-level testbench that writes the ports, memory
+    commands, credits, scheduler window and reorder buffer state each cycle,
+    with a script that traces each lost egress cycle; not committed.
+ii. A scratch change to ``bm_bank_scheduler``, ``bm_reorder`` and
+    ``bm_backend`` with a check in the scheduler's unit bench; not
+    committed, because it changes core logic after the layouts were signed
+    off.
 
 Runs before ``9c9297c`` are not in the table, and of the placement runs
 before ``b86c3b6`` only the figure in the message of ``1a48455`` survives:

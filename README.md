@@ -151,7 +151,7 @@ commit, and `runs/runs.rst` lists every run.
 | Coverage | 90% of lines and branches | 99.6% and 99.4% | 99.6% and 99.4% | 99.7% and 99.7% |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 |
 | Scan shift, xcheck | every chain shifts, no unknown control output | pass, pass | pass (8 chains), same RTL | pass (8 chains); xcheck not run |
-| CI | passes on a clean clone | passed in 12 minutes on `45e34ab` | same | same |
+| CI | passes on a clean clone | passed in 11 minutes on `61ccce1` | same | same |
 
 The placed cell count is far above the planned 50,000, and `doc/plan.rst`
 (Budgets) gives the figures and the reasons. The design is flat, one level,
@@ -177,8 +177,8 @@ so no timing across a hierarchy is needed.
 - When half the reads follow the writes' bank group and half go to the
   oldest packets, `make half-follow` on `0e60431` reads 1,000 ingress and
   999.90 to 1,000 egress beats per 1,000 cycles on A0's and B0's bench, and
-  999.55 to 1,000 and 999.75 to 1,000 on B1's. A trace of A0's bench at
-  seeds 1 to 8 found each lost egress cycle behind one or two one-beat reads
+  999.55 to 1,000 and 999.75 to 1,000 on B1's. A trace of A0's bench on
+  the RTL of `02d9217` at seeds 1 to 8 (run table row hh) found each lost egress cycle behind one or two one-beat reads
   that passed the oldest read while the write lane held its bank's last
   credit. Returns come in command order, so the oldest beat came back late
   and the reorder buffer had no beat in hand. Each lost cycle adds a beat in
@@ -189,11 +189,12 @@ so no timing across a hierarchy is needed.
   999 count as listed misses (`signoff/pending`, `runs/free_path.rst`).
 - The workload's mixed window reads 999 egress beats at seed 17 (`make
   rate-seeds` and `make b1-rate-seeds` on `0e60431`), where release 1.2 read
-  1,000. A trace put the lost beat on a one-beat read that passed an 8-beat
+  1,000. A trace on the RTL of `02d9217` put the lost beat on a one-beat read that passed an 8-beat
   read held for its bank's credit about 480 cycles earlier, with about 500
   read beats in flight, so the pass gained nothing and only reordered the
   returns. Allowing a pass only while fewer than 128 read beats are in
-  flight gave 1,000 at all 20 seeds in both benches in a scratch copy, but
+  flight gave 1,000 at all 20 seeds in both benches in a scratch copy of
+  `02d9217` (run table row ii), but
   it changes the scheduler and was not laid out in release 1.3. It stands
   in `signoff/pending`, and both targets fail on that seed.
 - The workload runs draw every in-order read latency as 24 cycles. At 24 to
@@ -232,8 +233,8 @@ so no timing across a hierarchy is needed.
   clock pins, which all pass at 45.6 ps or less. The figure stands in
   `signoff/pending`.
 - B0's global route leaves 22 gcell edges one track over their adjusted
-  capacity (24 allowed); the detailed router resolves them with no
-  violation (`runs/b0.rst`).
+  capacity (24 allowed, `make b0` on `24fc68d`); the detailed router
+  resolves them with no violation (`runs/b0.rst`).
 - The mutant runs' survivors: in A0's draw, the scheduler's
   `within_minus_2_2` inverted and the bank credit's `within_limit` of bank
   8, which the unit benches kill (`make unit-mutants-fail`, in CI), the
@@ -241,14 +242,14 @@ so no timing across a hierarchy is needed.
   value of `read_done` and `start_move` held at 1 in the block engine's
   `job_lane`, which no port shows (read in the RTL and checked by
   simulation, not proved). The sign-off's mutant check runs the top-level
-  bench alone, so its counts do not move. A0's draw of release 1.3 also
+  bench alone, so its counts do not move. A0's draw of release 1.3 (sign-off at `d954997`) also
   left `free_clear` of a slot hit stuck at 0 and a bit of the block
   engine's search order, which the allocator unit bench kills (`make
-  unit-mutants-fail`). B1's draw of release 1.3 left those two, the
+  unit-mutants-fail`). B1's draw of release 1.3 (sign-off at `7853484`) left those two, the
   `mem_wlast` and `read_done` reset values, `start_move` held at 1, and
   one more: bit 0 of the free buffer's write index (`buffer_count -
   free_taken` in `bm_allocator`) stuck at 0. No test has been shown to
-  kill that one.
+  kill that one, and it stands in `signoff/pending`.
 - B1's `fabric_clk` minimum period is 942.5 ps at SS against B0's 631.4 ps
   (the views of `c811587`), within the 2.0 ns period; the path was not
   looked into.
