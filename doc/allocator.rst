@@ -46,15 +46,22 @@ when the merge queue is full and holds no open entry of its word. A free
 whose bit is already clear, in a slot, in a parking place or in the bitmap
 macro, raises ``ev_free_clear`` and changes nothing.
 
-The current slot is retired when it is full, the next slot is active, no
-free reaches the current slot in that cycle and no earlier write-back of the
-pool is waiting. The next slot becomes current (in pool 3 the third becomes
-next), the block goes to the pool's write-back register, and the emptied slot
-asks for a block in the next cycle. A full next slot is retired on the same
-terms while the current one still has room. That happens when a free reaches
-the current block in the cycle in which a two-segment reservation fills it
-and the next block, and without it the pool would keep a full next block and
-refuse every two-segment packet.
+The current slot is retired when it is full, the next slot is active and no
+earlier write-back of the pool is waiting. The next slot becomes current (in
+pool 3 the third becomes next), the block goes to the pool's write-back
+register, and the emptied slot asks for a block in the next cycle. A free
+that reaches a slot in the cycle in which it is retired matches no slot and
+goes to the merge queue, behind the block's write-back. A free therefore
+never holds back a retirement. If it did, each allocation made while the
+full block waited would take a segment of the next block, and a stream of
+frees to the full block would spend the next block before its refill was
+asked for.
+
+A full next slot is retired on the same terms while the current one still
+has room. That happens when a free reaches the full current block while an
+earlier write-back of the pool waits, so that the current block gains room
+after the allocations have filled the next one. Without it the pool would
+keep a full next block and refuse every two-segment packet.
 
 Bitmap port
 -----------

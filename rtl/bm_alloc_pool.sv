@@ -95,7 +95,6 @@ module bm_alloc_pool #(
   logic [ROLES-1:0]                   has_free_of;
   logic [ROLES-1:0][INDEX_WIDTH-1:0] position_of;
   logic [ROLES-1:0][11:0]             block_of;
-  logic [ROLES-1:0]                   hit_of;
   logic [ROLES-1:0][1:0]              state_of;
 
   if (ROLES > SLOTS) begin : g_padded
@@ -125,26 +124,22 @@ module bm_alloc_pool #(
   assign alloc_offset = {index[1:0], 4'((6'(index) >> 2) << (6 - INDEX_WIDTH))};
 
   // Match the free against every slot. A hit clears the bit whether or not it
-  // is set, so the bit select stays out of the bitmap update and the retire
-  // decisions: a full slot has every bit set. A free to a block that waits for
-  // its write-back goes to the free engine, which writes the block back first.
+  // is set, so the bit select stays out of the bitmap update: a full slot has
+  // every bit set. A free to a slot that retires in this cycle matches no
+  // slot. It goes to the free engine, like a free to a block that waits for
+  // its write-back, and the engine writes the block back first.
   logic [SLOTS-1:0] match;
   logic [SLOTS-1:0] hit;
   logic [SLOTS-1:0] waiting;
   logic [SLOTS-1:0] used;
   logic [SLOTS-1:0] loading;
+  logic [SLOTS-1:0] retiring;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_match
-    assign match[slot]   = free_valid && state[slot] != EMPTY && block[slot] == free_block;
+    assign match[slot]   = free_valid && state[slot] != EMPTY && block[slot] == free_block && !retiring[slot];
     assign waiting[slot] = match[slot] && state[slot] == FETCHING;
     assign hit[slot]     = match[slot] && state[slot] == ACTIVE;
     assign used[slot]    = match[slot] && bitmap[slot][free_index];
-  end
-
-  if (ROLES > SLOTS) begin : g_padded_hit
-    assign hit_of = {1'b0, hit};
-  end else begin : g_exact_hit
-    assign hit_of = hit;
   end
 
   // Park frees to a slot that is still fetching, and clear their bits as the
@@ -220,12 +215,16 @@ module bm_alloc_pool #(
 
   // Retire a full current slot once the next one is active, or a full next
   // slot while the current one still has room. One write-back waits at a time.
+  // A free that reaches the slot does not hold it back (see the match above).
   logic advance;
   logic retire_next;
 
-  assign advance     = !has_free_of[current] && !hit_of[current] && state_of[next] == ACTIVE && !retire_valid;
-  assign retire_next = has_free_of[current] && !has_free_of[next] && !hit_of[next] && state_of[next] == ACTIVE
-                    && !retire_valid;
+  assign advance     = !has_free_of[current] && state_of[next] == ACTIVE && !retire_valid;
+  assign retire_next = has_free_of[current] && !has_free_of[next] && state_of[next] == ACTIVE && !retire_valid;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_retiring
+    assign retiring[slot] = (advance && current == ROLE_WIDTH'(slot)) || (retire_next && next == ROLE_WIDTH'(slot));
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
