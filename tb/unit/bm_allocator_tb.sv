@@ -540,7 +540,8 @@ module bm_allocator_tb;
       fail($sformatf("freed index 2 not handed out next, got %05h", log_segment[1][6]));
     end
 
-    // Fill the block, and free one of its segments as it fills
+    // Fill the block, and free one of its segments as it fills. The block is
+    // retired all the same, and the free follows it to the bitmap macro.
     allocate(1, 25);
     want_pool = 1;
     step();
@@ -549,8 +550,8 @@ module bm_allocator_tb;
     step();
     idle(3);
     allocate(1, 1);
-    if (log_segment[1][log_segment[1].size() - 1] != {block, offset_of(9, 1)}) begin
-      fail($sformatf("block retired although a free reached it, next got %05h",
+    if (log_segment[1][log_segment[1].size() - 1][17:6] == block) begin
+      fail($sformatf("full block kept because a free reached it, next got %05h",
                      log_segment[1][log_segment[1].size() - 1]));
     end
 
@@ -558,7 +559,7 @@ module bm_allocator_tb;
     begin
       logic [11:0] second;
 
-      allocate(1, 32 - 1);
+      allocate(1, 32 - 2);
       second = log_segment[1][log_segment[1].size() - 1][17:6];
       want_pool = 1;
       queue_free_of({second, offset_of(4, 1)}, 1);

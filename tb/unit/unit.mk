@@ -49,6 +49,14 @@ $(foreach window,$(UNIT_WINDOWS),\
   $(eval UNIT_FILES_bm_bank_scheduler_window$(window) := $(UNIT_FILES_bm_bank_scheduler_tb))\
   $(eval UNIT_BUILD_OPTIONS_bm_bank_scheduler_window$(window) := -GWINDOW=$(window)))
 
+# The pool bench for each pool, with its own width and slots
+UNIT_POOLS := 0 1 2 3
+$(foreach pool,$(UNIT_POOLS),\
+  $(eval UNIT_BENCH_bm_alloc_pool_pool$(pool) := tb/unit/bm_alloc_pool_tb.sv)\
+  $(eval UNIT_TOP_bm_alloc_pool_pool$(pool) := bm_alloc_pool_tb)\
+  $(eval UNIT_FILES_bm_alloc_pool_pool$(pool) := rtl/bm_alloc_pool.sv rtl/bm_find_first.sv $(UNIT_GATE))\
+  $(eval UNIT_BUILD_OPTIONS_bm_alloc_pool_pool$(pool) := -GPOOL=$(pool)))
+
 # Runs as BUILD, BUILD:NAME or BUILD:NAME:PLUSARGS, with commas between
 # plusargs. The reorder runs by name return bursts out of command order
 # across banks, empty_list runs each allocator pool on an empty list, and
@@ -56,7 +64,7 @@ $(foreach window,$(UNIT_WINDOWS),\
 # The register runs cover the crossing at the constraints' bound of one core
 # period, an acknowledge beyond it and other clock ratios.
 UNIT_RUNS := bm_segmenter_tb bm_bank_mapper_tb bm_ingress_tb bm_staging_tb bm_queue_acct_tb \
-  bm_desc_out_tb bm_front_tb bm_allocator_tb bm_bank_credit_tb \
+  bm_desc_out_tb bm_front_tb bm_allocator_tb $(addprefix bm_alloc_pool_pool,$(UNIT_POOLS)) bm_bank_credit_tb \
   $(addprefix bm_bank_scheduler_window,$(UNIT_WINDOWS)) \
   bm_write_lane_tb bm_read_fifo_tb bm_dequeue_tb bm_reorder_tb bm_backend_tb \
   bm_reorder_tb:parity_run:+test=parity_run \
@@ -168,8 +176,9 @@ unit-fails:
 	@echo "unit-fails: both bad benches were refused as expected"
 
 # Unit runs that must fail on the mutants that A0's sign-off mutant run left
-# alive, each planted in a copy of the sources from its patch in tests/cases
-UNIT_MUTANTS := within_minus_2_2 within_limit wlast_reset free_clear search_order
+# alive, and on the allocator's old retire rule, each planted in a copy of the
+# sources from its patch in tests/cases
+UNIT_MUTANTS := within_minus_2_2 within_limit wlast_reset free_clear search_order held_retire
 UNIT_MUTANT_RUN_within_minus_2_2 := bm_bank_scheduler_window8
 UNIT_MUTANT_FINDING_within_minus_2_2 := expected the second read of bank 3 to wait
 UNIT_MUTANT_RUN_within_limit := bm_bank_credit_tb
@@ -180,6 +189,8 @@ UNIT_MUTANT_RUN_free_clear := bm_allocator_tb
 UNIT_MUTANT_FINDING_free_clear := TEST one_word FAIL
 UNIT_MUTANT_RUN_search_order := bm_allocator_tb
 UNIT_MUTANT_FINDING_search_order := TEST random FAIL
+UNIT_MUTANT_RUN_held_retire := bm_alloc_pool_pool0
+UNIT_MUTANT_FINDING_held_retire := TEST refill_fastest FAIL
 UNIT_MUTANT_COPY := Makefile design.json rtl tb sim tools flow scripts checks constraints model tests signoff
 
 # $(call unit_mutant,NAME): plant one mutant and expect its run to fail
