@@ -41,6 +41,8 @@ export B0_LEAF_REACH
 B0_CLOCK_SLEW_FAR := 55
 export B0_CLOCK_SLEW_FAR
 
+include tools/b0.mk
+
 A0_FINAL_DB := $(call stage_db,final)
 A0_FINAL_DEF := $(BUILD)/final/$(DESIGN).def
 A0_FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
@@ -53,7 +55,7 @@ b0_db = $(B0_BUILD)/$(1)/$(DESIGN).odb
 # build/b0/NAME when the content of its inputs or its settings change
 define b0_stage
 $(B0_BUILD)/$(1).sum: $(3) FORCE
-	@$$(STAMP) $$@ $(3) $(2) $(4) $$(STAGE_COMMON) -- $$(PNR_TOOL) $$(THREADS) $$(LIBS_SLOW) $$(DONT_USE_CELLS) $(5)
+	@$$(STAMP) $$@ $(3) $(2) $(4) $$(STAGE_COMMON) tools/b0.mk -- $$(PNR_TOOL) $$(THREADS) $$(LIBS_SLOW) $$(DONT_USE_CELLS) $(5)
 
 $(call b0_db,$(1)): $(B0_BUILD)/$(1).sum
 	@echo "== b0 $(1)"
@@ -69,7 +71,7 @@ endef
 # Outline, repair and route, then A0's hold ECO and final views
 $(eval $(call b0_stage,outline,flow/b0.tcl,$(A0_FINAL_DB),\
   $(A0_FLOORPLAN_DEF) flow/b0_plan.py checks/layout.py flow/checks.tcl flow/extracted.tcl flow/route_count.tcl scripts/clock_report.tcl flow/port_check.tcl $(RCX_RULES),\
-  $(B0_UTILIZATION) $(TAP_CELL) $(MACRO_HALO) $(B0_FREE_BAND) $(B0_OVERFLOW_EDGES) $(B0_LEAF_REACH) $(B0_PORT_AIM) $(B0_PORT_LEVELS) $(B0_CLOCK_SLEW) $(B0_CLOCK_SLEW_FAR) $(HOLD_MARGIN) $(PLACE_DENSITY) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(ROUTE_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) $(FILL_CELLS) $(HOLD_CELLS) $(SETUP_MARGIN) $(ECO_HOLD_OPTIONS)))
+  $(B0_UTILIZATION) $(TAP_CELL) $(MACRO_HALO) $(B0_FREE_BAND) $(B0_OVERFLOW_EDGES) $(B0_LEAF_REACH) $(B0_PORT_AIM) $(B0_PORT_LEVELS) $(B0_CLOCK_SLEW) $(B0_CLOCK_SLEW_FAR) $(HOLD_MARGIN) $(PLACE_DENSITY) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(ROUTE_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) $(FILL_CELLS) $(HOLD_CELLS) $(SETUP_MARGIN) $(ECO_HOLD_OPTIONS) $(B0_SETUP_OPTIONS)))
 $(eval $(call b0_stage,eco,flow/eco.tcl,$(call b0_db,outline),flow/checks.tcl flow/extracted.tcl flow/route_count.tcl $(RCX_RULES),\
   $(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS) $(HOLD_CELLS) $(FILL_CELLS)))
 $(eval $(call b0_stage,final,flow/final.tcl,$(call b0_db,eco),flow/checks.tcl flow/extracted.tcl $(RCX_RULES),$(FILL_CELLS) $(TAP_CELL)))

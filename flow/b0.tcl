@@ -1099,13 +1099,14 @@ if {$least_lead < 0} {
 
 # Repair setup and hold on the new placement, as the clock tree stage does.
 # Both hold repairs here pad only the ends that miss their margin
-# (ECO_HOLD_OPTIONS). Keeping slack in hand at ends that met it took 1,034
-# delay cells on the placement and 2,877 on the global routes of release
-# 1.3's A0, 125 of whose ends missed, and B0's standard-cell area went 3.04%
-# over A0's against the 2% allowed; padding only the missed ends took 225
-# and 205, and the area came to +1.83% (run record B0 outline, Hold repair).
+# (ECO_HOLD_OPTIONS), and both setup repairs change only the cells of
+# failing paths (B0_SETUP_OPTIONS). Keeping hold slack in hand at ends that
+# met it took 1,034 delay cells on the placement and 2,877 on the global
+# routes of release 1.3's A0. On release 1.4's A0, setup repairs that sized
+# every cell left B0 3.12% over A0's standard-cell area, and repairs of the
+# failing paths alone 2.21% (run record B0 outline, Cell area of release 1.4).
 estimate_parasitics -placement
-repair_timing -setup -skip_remap -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -skip_remap -setup_margin $::env(SETUP_MARGIN) {*}$::env(B0_SETUP_OPTIONS)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
@@ -1147,7 +1148,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_remap -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -skip_remap -setup_margin $::env(SETUP_MARGIN) {*}$::env(B0_SETUP_OPTIONS)
 
 # Repair hold on the global routes with the clock tree stage's margin, not
 # the routing stage's. At 15 ps the repair added 3,462 delay cells and left
