@@ -137,8 +137,12 @@ module bm_alloc_pool_tb #(
   int               fetch_claimed [$];
   logic [WIDTH-1:0] fetch_bitmap [$];
 
-  // Write-back seen and not yet issued
+  // Write-back seen and not yet issued, and a hold on its issue
   bit               writeback_open;
+  bit               writeback_held;
+
+  // Blocks of the allocations, in order
+  int               allocated_block [$];
 
   // Figures of one case
   int               block_a;
@@ -260,6 +264,8 @@ module bm_alloc_pool_tb #(
     fetch_claimed.delete();
     fetch_bitmap.delete();
     writeback_open   = 1'b0;
+    writeback_held   = 1'b0;
+    allocated_block.delete();
     reserve_segments = 0;
     free_wanted      = 1'b0;
     r                = -1;
@@ -409,7 +415,7 @@ module bm_alloc_pool_tb #(
     end
 
     // Issue the write-back at once unless a fetch takes the port
-    retire_issue = retire_valid && !fetch_issued;
+    retire_issue = retire_valid && !fetch_issued && !writeback_held;
 
     #0.1;
 
@@ -433,6 +439,7 @@ module bm_alloc_pool_tb #(
           fail($sformatf("allocation of block %0d index %0d, not its lowest free segment", block, index));
         end
         slot_bits[block][index] = 1'b1;
+        allocated_block.push_back(block);
         if (block == block_a && slot_bits[block] == '1 && r < 0 && cycle >= base) begin
           r = reserved;
           $display("  cycle %0d: r, the reservation that took A's last segment, count %0d after it",
@@ -490,6 +497,43 @@ module bm_alloc_pool_tb #(
     idle(4);
     if (int'(unreserved) != count) begin
       fail($sformatf("%s: count %0d, expected %0d", where, unreserved, count));
+    end
+  endtask
+
+  // Free segments of the blocks in the slots
+  function automatic int held_free();
+    int total;
+
+    total = 0;
+    foreach (held[block]) begin
+      total += $countones(~slot_bits[block]);
+    end
+    return total;
+  endfunction
+
+  // Wait for the allocations and refills, then hold the count to the slots
+  task automatic settle_slots(input string where);
+    int waited;
+
+    // Let a block that fills in these cycles retire and ask
+    idle(4);
+    waited = 0;
+    while ((alloc_due.size() > 0 || fetch_claimed.size() > 0 || ask_cycle.size() > 0 || need_pop) && waited < 100) begin
+      step();
+      waited++;
+    end
+    idle(4);
+    if (int'(unreserved) != held_free()) begin
+      fail($sformatf("%s: count %0d, but the slots hold %0d free segments", where, unreserved, held_free()));
+    end
+  endtask
+
+  task automatic report_case(input string name, input int errors_before);
+    if (errors == errors_before) begin
+      $display("TEST %s PASS", name);
+    end else begin
+      $display("TEST %s FAIL (%0d errors)", name, errors - errors_before);
+      misses++;
     end
   endtask
 
@@ -617,12 +661,110 @@ module bm_alloc_pool_tb #(
     $display("  %s: r at cycle %0d, A retired at %s, asked at %s, lowest count %0d at %s, %0d of %0d packets refused, %0d frees hit a slot, %0d went to the free engine",
              name, r - base, (retired_a < 0) ? "never" : after_r(retired_a - 1), after_r(asked_after_r),
              lowest_count, after_r(lowest_at), refused, packets, frees_hit, frees_away);
-    if (errors == errors_before) begin
-      $display("TEST %s PASS", name);
-    end else begin
-      $display("TEST %s FAIL (%0d errors)", name, errors - errors_before);
-      misses++;
+    report_case(name, errors_before);
+  endtask
+
+  // A full next block is retired while the current one has room, and a free
+  // to it in that cycle must go to the free engine behind its write-back.
+  // A's write-back is held, so that the next block fills beside the full
+  // current one and a free then gives the current one room.
+  task automatic run_next_retire(input string name, input int first_block);
+    int errors_before;
+    int filled [$];
+    int current_block;
+    int next_slot_block;
+    int index;
+    int waited;
+    int away_before;
+
+    errors_before = errors;
+    bound_delay   = 1'b0;
+    $display("TEST %s: pool %0d, a free reaches the full next block in the cycle in which it is retired", name, POOL);
+    reset_pool();
+    next_block = first_block + 16;
+    build_start(first_block);
+    frees_hit  = 0;
+    frees_away = 0;
+
+    // Fill A and hold its write-back
+    writeback_held = 1'b1;
+    for (int count = 0; count < WIDTH; count++) begin
+      reserve_segments = 1;
+      step();
     end
+    settle_slots("A filled");
+    if (held.exists(block_a) || !retire_valid || int'(retire_block) != block_a) begin
+      fail($sformatf("A (block %0d) does not wait for its write-back", block_a));
+    end
+
+    // Take every free segment, in the order in which the pool picks them
+    allocated_block.delete();
+    while (pool_free_one) begin
+      reserve_segments = 1;
+      step();
+    end
+    settle_slots("slots full");
+    foreach (allocated_block[position]) begin
+      if (filled.size() == 0 || filled[filled.size() - 1] != allocated_block[position]) begin
+        filled.push_back(allocated_block[position]);
+      end
+    end
+    if (filled.size() < 2 || held_free() != 0) begin
+      fail($sformatf("the slots were not filled: %0d blocks took allocations, %0d segments left",
+                     filled.size(), held_free()));
+      report_case(name, errors_before);
+      return;
+    end
+    current_block   = filled[0];
+    next_slot_block = filled[1];
+    $display("  cycle %0d: current block %0d and next block %0d full, write-back of A (block %0d) held",
+             cycle - base, current_block, next_slot_block, block_a);
+
+    // Give the current block room
+    index             = lowest_set(slot_bits[current_block]);
+    free_wanted       = 1'b1;
+    free_wanted_block = current_block;
+    free_wanted_index = index;
+    step();
+    if (slot_bits[current_block] == '1) begin
+      fail($sformatf("the free of block %0d index %0d did not reach the current slot", current_block, index));
+    end
+    idle(2);
+
+    // Issue A's write-back, then free into the next block as it retires
+    writeback_held = 1'b0;
+    waited         = 0;
+    while (retire_valid && waited < 10) begin
+      step();
+      waited++;
+    end
+    index             = lowest_set(slot_bits[next_slot_block]);
+    away_before       = frees_away;
+    free_wanted       = 1'b1;
+    free_wanted_block = next_slot_block;
+    free_wanted_index = index;
+    $display("  cycle %0d: A's write-back issued, free of block %0d index %0d", cycle - base, next_slot_block, index);
+    step();
+    if (!retire_valid || int'(retire_block) != next_slot_block) begin
+      fail($sformatf("the full next block %0d was not retired in the cycle of the free", next_slot_block));
+    end
+    if (frees_away == away_before) begin
+      fail($sformatf("the free of block %0d index %0d was taken by a slot in the block's retiring cycle",
+                     next_slot_block, index));
+    end else begin
+      $display("  cycle %0d: block %0d waits for its write-back, and its free went to the free engine",
+               cycle - base, next_slot_block);
+    end
+
+    // The emptied slot refills, and the count matches the slots
+    settle_slots("after the retirement");
+    idle(20);
+    if (writeback_open || retire_valid) begin
+      fail("a write-back was never issued");
+    end
+    $display("  %s: count %0d after the refills, %0d frees hit a slot, %0d went to the free engine", name,
+             unreserved, frees_hit, frees_away);
+    report_case(name, errors_before);
   endtask
 
   // Watchdog
@@ -642,6 +784,9 @@ module bm_alloc_pool_tb #(
     // at the bound, each time with a listed block of REUSE_THRESHOLD free segments
     run_case("refill_fastest", 1'b0, 100);
     run_case("refill_at_bound", 1'b1, 1100);
+
+    // Free into the full next block as it retires beside a current block with room
+    run_next_retire("next_retire_free", 2100);
 
     if (errors == 0) begin
       $display("BENCH PASS after %0d cycles", cycle);

@@ -1396,6 +1396,76 @@ module bm_allocator_tb;
     report("fetch_free", errors_before);
   endtask
 
+  // Frees to full pool 2 blocks in different words of one bitmap macro, one a
+  // cycle. Each takes a read-modify-write of its own, so the merge queue fills
+  // and the head free waits at F1. A free that enters while the head waits must
+  // take the buffer's second entry, and both must reach their lanes.
+  task automatic test_free_buffer();
+    int          errors_before;
+    int          blocks [$];
+    int          behind;
+    int          sent;
+    logic [63:0] lane;
+
+    errors_before = errors;
+    $display("TEST free_buffer: frees to different words of one macro, one a cycle, enter behind a waiting free");
+    reset_dut();
+    wait_ready("free_buffer");
+    allocate(2, 8 * 400);
+    idle(40);
+
+    // Find one full, written-back pool 2 block in each word of macro 0
+    for (int word = 0; word < 256; word++) begin
+      for (int lane_index = 0; lane_index < 4; lane_index++) begin
+        int block;
+
+        block = word * 16 + lane_index * 4;
+        if (block_pool[block] == 2 && block_count[block] == 8 && !held[block]) begin
+          blocks.push_back(block);
+          break;
+        end
+      end
+    end
+    $display("  free_buffer: %0d words of macro 0 hold a full pool 2 block", blocks.size());
+    if (blocks.size() < 16) begin
+      fail("too few full words for the free buffer test");
+    end
+
+    // Free segment 3 of each block, one a cycle while free_ready allows
+    foreach (blocks[position]) begin
+      queue_free_of({12'(blocks[position]), offset_of(3, 2)}, 2);
+    end
+    start_phase();
+    behind = 0;
+    while (free_queue.size() > 0) begin
+      sent = frees_sent;
+      step();
+
+      // Count a free that left two in the buffer, so it took the second entry
+      if (frees_sent != sent && !free_ready) begin
+        behind++;
+      end
+    end
+    idle(100);
+    $display("  free_buffer: %0d frees in %0d cycles, %0d entered behind a waiting free", frees_sent,
+             frees_sent + free_stalls, behind);
+    if (behind == 0) begin
+      fail("no free entered the buffer behind a waiting one");
+    end
+
+    // Check that every free reached its lane, and no other bit changed
+    foreach (blocks[position]) begin
+      lane = lane_of(blocks[position]);
+      if (lane[7:0] != 8'b1111_0111) begin
+        fail($sformatf("lane of block %0d is %b after the free of its segment 3, expected 11110111",
+                       blocks[position], lane[7:0]));
+      end
+    end
+    check_clears("free_buffer");
+    audit("free_buffer");
+    report("free_buffer", errors_before);
+  endtask
+
   // Refill delay D of one pool: from the cycle in which a slot asks for a
   // block to the cycle before its fetch is issued, or to the claim of a free
   // block, which needs no fetch. The monitor also notes what held the refill.
@@ -2314,6 +2384,7 @@ module bm_allocator_tb;
     if (selected("full_next")) test_full_next();
     if (selected("list_unlink")) test_list_unlink();
     if (selected("fetch_free")) test_fetch_free();
+    if (selected("free_buffer")) test_free_buffer();
     if (selected("refill_bound")) test_refill_bound();
     if (named("empty_list")) test_empty_list();
     if (named("refill_search")) test_refill_search();

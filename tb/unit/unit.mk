@@ -175,10 +175,10 @@ unit-fails:
 	  echo "unit-fails missed: $$finding"; exit 1; }; done
 	@echo "unit-fails: both bad benches were refused as expected"
 
-# Unit runs that must fail on the mutants that A0's sign-off mutant run left
+# Unit runs that must fail on the mutants that the sign-off mutant runs left
 # alive, and on the allocator's old retire rule, each planted in a copy of the
 # sources from its patch in tests/cases
-UNIT_MUTANTS := within_minus_2_2 within_limit wlast_reset free_clear search_order held_retire
+UNIT_MUTANTS := within_minus_2_2 within_limit wlast_reset free_clear search_order held_retire held_next buffer_index
 UNIT_MUTANT_RUN_within_minus_2_2 := bm_bank_scheduler_window8
 UNIT_MUTANT_FINDING_within_minus_2_2 := expected the second read of bank 3 to wait
 UNIT_MUTANT_RUN_within_limit := bm_bank_credit_tb
@@ -191,6 +191,10 @@ UNIT_MUTANT_RUN_search_order := bm_allocator_tb
 UNIT_MUTANT_FINDING_search_order := TEST random FAIL
 UNIT_MUTANT_RUN_held_retire := bm_alloc_pool_pool0
 UNIT_MUTANT_FINDING_held_retire := TEST refill_fastest FAIL
+UNIT_MUTANT_RUN_held_next := bm_alloc_pool_pool0
+UNIT_MUTANT_FINDING_held_next := TEST next_retire_free FAIL
+UNIT_MUTANT_RUN_buffer_index := bm_allocator_tb
+UNIT_MUTANT_FINDING_buffer_index := TEST free_buffer FAIL
 UNIT_MUTANT_COPY := Makefile design.json rtl tb sim tools flow scripts checks constraints model tests signoff
 
 # $(call unit_mutant,NAME): plant one mutant and expect its run to fail
