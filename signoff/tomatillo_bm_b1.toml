@@ -18,46 +18,45 @@ gds = "build/b1/final/tomatillo_bm.gds"
 start = "build/b0/final/tomatillo_bm.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  '_082412_', '_082777_', '_082778_', '_082779_', '_082780_', '_082781_', '_082782_', '_082783_', '_082784_',
-  '_082785_', '_082786_', '_082787_', '_082788_', '_082789_', '_082790_', '_082791_', '_082792_', '_082793_',
-  '_082794_', '_082795_', '_082796_', '_082797_', '_082798_', '_082799_', '_082800_', '_082801_', '_082802_',
-  '_082803_', '_083066_', '_083067_', '_083068_', '_083069_', '_083070_', '_083071_', '_083072_', '_083073_',
-  '_083074_', '_083075_', '_083076_', '_083077_', '_083078_', '_083079_', '_083080_', '_083081_', '_083227_',
-  '_083228_', '_083229_', '_083230_', '_083231_', '_083232_', '_083233_', '_083234_', '_086808_', '_093800_',
-  '_093801_', '_093802_', '_093803_', '_094482_', '_094778_', '_095844_', '_095893_', '_095894_', '_095895_',
-  '_095896_', '_095897_', '_098275_', '_098276_', '_098277_', '_098278_', '_098279_', '_102930_', '_102934_',
-  '_102935_', '_102941_', '_102942_', '_102944_', 'b1_clock_buffer_0', 'b1_clock_buffer_1', 'b1_clock_buffer_2',
-  'b1_clock_buffer_3', 'clkbuf_leaf_22_core_clk', 'clkbuf_leaf_45_core_clk', 'clkbuf_leaf_4__029048_',
-  'clkbuf_leaf_6_core_clk', 'hold17942', 'hold21033', 'hold21034', 'hold21035', 'hold21036', 'hold21037',
-  'hold21038', 'hold21039', 'hold21040', 'hold21041', 'hold21042', 'hold21043', 'hold21044', 'hold21045',
-  'hold21046', 'hold21047', 'hold21048', 'hold21049', 'hold21050', 'hold23956', 'hold23965', 'hold24003',
-  'hold24006', 'hold24007', 'hold24014', 'hold24016', 'hold24021', 'hold24030', 'hold24031', 'hold24041',
-  'hold24044', 'hold24045', 'hold24046', 'hold24047', 'hold24050', 'hold24065', 'rebuffer10957', 'rebuffer17130',
-  'rebuffer17132', 'rebuffer17133', 'rebuffer17135', 'rebuffer17136', 'rebuffer17138', 'rebuffer17577',
-  'rebuffer24339', 'rebuffer3584', 'rebuffer3587', 'rebuffer5017', 'u_ahb_slave.ack_low_seen$_SDFF_PP0_',
-  'u_ahb_slave.address_hold\[12\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[2\]$_DFFE_PP_',
-  'u_ahb_slave.address_hold\[3\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[4\]$_DFFE_PP_',
-  'u_ahb_slave.address_hold\[5\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[6\]$_DFFE_PP_',
-  'u_ahb_slave.address_hold\[7\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[8\]$_DFFE_PP_',
-  'u_ahb_slave.address_hold\[9\]$_DFFE_PP_', 'u_ahb_slave.loaded$_SDFF_PP0_', 'u_ahb_slave.write_hold$_DFFE_PP_',
-  'u_backend.u_reorder.u_records.g_entry\[113\].u_gate.u_icg',
-  'u_backend.u_reorder.u_records.g_entry\[49\].u_gate.u_icg', 'u_backend.u_write_lane.u_chunk_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[103\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[107\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[11\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[153\].u_gate.u_icg',
-  'u_staging.pair_beat\[259\]$_DFF_P_', 'u_staging.pair_beat\[263\]$_DFF_P_', 'u_staging.pair_beat\[266\]$_DFF_P_',
-  'u_staging.pair_beat\[268\]$_DFF_P_', 'u_staging.pair_beat\[272\]$_DFF_P_', 'u_staging.pair_beat\[274\]$_DFF_P_',
-  'u_staging.pair_beat\[282\]$_DFF_P_', 'u_staging.pair_beat\[288\]$_DFF_P_', 'u_staging.pair_beat\[292\]$_DFF_P_',
-  'u_staging.pair_beat\[299\]$_DFF_P_', 'u_staging.pair_beat\[303\]$_DFF_P_', 'u_staging.pair_beat\[313\]$_DFF_P_',
-  'u_staging.pair_beat\[315\]$_DFF_P_', 'u_staging.pair_beat\[316\]$_DFF_P_', 'u_staging.pair_beat\[319\]$_DFF_P_',
-  'u_staging.pair_beat\[325\]$_DFF_P_', 'u_staging.pair_beat\[329\]$_DFF_P_', 'u_staging.pair_beat\[330\]$_DFF_P_',
-  'u_staging.pair_beat\[332\]$_DFF_P_', 'u_staging.pair_beat\[333\]$_DFF_P_', 'u_staging.pair_beat\[335\]$_DFF_P_',
-  'u_staging.pair_beat\[336\]$_DFF_P_', 'u_staging.pair_beat\[337\]$_DFF_P_', 'u_staging.pair_beat\[338\]$_DFF_P_',
-  'u_staging.pair_beat\[341\]$_DFF_P_', 'u_staging.pair_beat\[344\]$_DFF_P_', 'u_staging.pair_beat\[349\]$_DFF_P_',
-  'u_staging.pair_beat\[350\]$_DFF_P_', 'u_staging.pair_beat\[351\]$_DFF_P_', 'u_staging.pair_beat\[358\]$_DFF_P_',
-  'u_staging.pair_beat\[360\]$_DFF_P_', 'u_staging.pair_beat\[362\]$_DFF_P_', 'u_staging.pair_beat\[363\]$_DFF_P_',
-  'u_staging.pair_beat\[371\]$_DFF_P_', 'u_staging.pair_beat\[376\]$_DFF_P_', 'u_staging.pair_beat\[381\]$_DFF_P_',
-  'u_staging.pair_beat\[382\]$_DFF_P_', 'u_staging.pair_beat\[384\]$_DFF_P_', 'u_staging.pair_beat\[392\]$_DFF_P_',
-  'u_staging.pair_beat\[395\]$_DFF_P_', 'u_staging.u_low_gate.u_icg'
+  '_082373_', '_082386_', '_083288_', '_083289_', '_083366_', '_083367_', '_083368_', '_083369_', '_083370_',
+  '_083371_', '_083372_', '_083417_', '_083522_', '_083529_', '_083530_', '_083531_', '_083579_', '_083581_',
+  '_083582_', '_083583_', '_083584_', '_083585_', '_083586_', '_096662_', '_096663_', '_096664_', '_098765_',
+  '_098910_', '_098911_', '_098912_', '_099349_', '_099421_', '_099422_', '_100893_', '_100894_', '_100895_',
+  '_101719_', '_101720_', '_101721_', '_101722_', '_101723_', '_101724_', '_101725_', '_101726_', '_101727_',
+  '_104532_', '_105434_', '_105435_', '_105436_', '_106534_', '_106535_', '_106536_', '_106537_', '_106538_',
+  '_106539_', '_106540_', '_106541_', '_106542_', '_106543_', '_106544_', '_106545_', '_106546_', '_108461_',
+  '_108593_', '_108594_', '_108595_', '_109921_', '_110913_', '_110914_', '_110915_', '_110916_', '_110917_',
+  '_110918_', '_110919_', '_110920_', '_110921_', 'b1_clock_buffer_0', 'b1_clock_buffer_1', 'b1_clock_buffer_2',
+  'b1_clock_buffer_3', 'b1_clock_buffer_4', 'b1_clock_buffer_5', 'b1_clock_buffer_6', 'b1_clock_buffer_7',
+  'clkbuf_leaf_0_core_clk', 'clkbuf_leaf_116_core_clk', 'clkbuf_leaf_118_core_clk', 'clkbuf_leaf_28_core_clk',
+  'clkbuf_leaf_60_core_clk', 'clkbuf_leaf_70_core_clk', 'clkbuf_leaf_71_core_clk', 'hold20365', 'hold20366',
+  'hold20367', 'hold20368', 'hold20369', 'hold20370', 'hold20371', 'hold20372', 'hold20373', 'hold21940',
+  'hold21941', 'hold21942', 'hold21943', 'hold21944', 'hold21945', 'hold21946', 'hold21947', 'hold21948',
+  'hold21949', 'hold21950', 'hold21951', 'hold21952', 'hold21953', 'hold21954', 'hold21955', 'hold21956',
+  'hold21957', 'hold21959', 'hold21961', 'hold21993', 'hold21997', 'hold22007', 'hold22023', 'hold22027',
+  'hold22028', 'hold22045', 'rebuffer11136', 'rebuffer11390', 'rebuffer22251', 'rebuffer24431', 'rebuffer24432',
+  'rebuffer3793', 'rebuffer5276', 'u_ahb_slave.ack_low_seen$_SDFF_PP0_', 'u_ahb_slave.address_hold\[12\]$_DFFE_PP_',
+  'u_ahb_slave.address_hold\[2\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[3\]$_DFFE_PP_',
+  'u_ahb_slave.address_hold\[4\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[5\]$_DFFE_PP_',
+  'u_ahb_slave.address_hold\[6\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[7\]$_DFFE_PP_',
+  'u_ahb_slave.address_hold\[8\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[9\]$_DFFE_PP_',
+  'u_ahb_slave.loaded$_SDFF_PP0_', 'u_ahb_slave.write_hold$_DFFE_PP_',
+  'u_backend.u_reorder.u_half_even.g_entry\[0\].u_gate.u_icg',
+  'u_backend.u_reorder.u_half_even.g_entry\[2\].u_gate.u_icg',
+  'u_backend.u_reorder.u_half_odd.g_entry\[0\].u_gate.u_icg', 'u_backend.u_reorder.u_return_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[105\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[107\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[108\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[144\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[146\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[182\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[183\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[39\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[40\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[41\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[44\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[45\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[47\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[52\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[53\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[64\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[65\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[70\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[71\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[92\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[93\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[94\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[95\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[96\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[98\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[99\].u_gate.u_icg'
 ]
 reason = "B1 is a functional ECO on B0's routed block: the patch removes the cells of the changed cones that nothing else reads and the register that it drops, and adds registers to the fabric clock's tree and scan chain; the clock pin repair upsizes and moves leaf buffers and adds buffers beside them, so their sinks change driver; the repair of the patched paths resizes cells in place"
 
@@ -66,18 +65,18 @@ reason = "B1 is a functional ECO on B0's routed block: the patch removes the cel
 figure = "die_area_um2"
 max = 93100
 
-# The patch adds 111 cells (100 copied from the patched netlist and 11
-# registers) and changes the pins of 258 nets. Its repair may add as many
+# The patch adds 114 cells (103 copied from the patched netlist and 11
+# registers) and changes the pins of 257 nets. Its repair may add as many
 # cells again, and the router may move two neighbours of each changed net.
 # The clock pin repair adds at most one buffer to each of B0's 9 slow clock
 # nets in each of its 3 rounds.
 [[goal]]
 figure = "cells_added"
-max = 249
+max = 255
 
 [[goal]]
 figure = "nets_rerouted"
-max = 774
+max = 771
 
 # Kit SRAMs with the project's simulation models
 [[macro]]
