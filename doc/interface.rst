@@ -359,9 +359,11 @@ Reads and writes on the same four banks (reads trailing writes by a multiple
 of 64 blocks) keep every one of those banks busy in every cycle, and the
 block does not reach full rate in that traffic. When only half the reads
 follow the writes, the same banks are busy in fewer cycles and the miss is
-at most a beat per 1,000 cycles. The table gives, in beats per 1,000 cycles,
-a floor under every rate that the testbenches measured. It is not a derived
-bound. All other traffic of the workload run reaches full rate.
+smaller, but it builds up over long runs. The table gives, in beats per
+1,000 cycles, a floor under every rate that the testbenches measured. In the
+first two rows the rate is taken over the window that the row names, from
+3,000 cycles after the traffic manager's first return. The floors are not
+derived bounds. All other traffic of the workload run reaches full rate.
 
 .. list-table::
    :header-rows: 1
@@ -370,21 +372,27 @@ bound. All other traffic of the workload run reaches full rate.
      - MEM_CREDITS 4 (reset value)
      - MEM_CREDITS 5
    * - The traffic manager returns the oldest held packet in the bank group of
-       the latest write, following each move of the writes after 0 to 127
-       cycles (``make b1-same-bank``, 32 seeds, and 8 seeds of each variant)
-     - 979 in, 998 out
-     - 997 in, 998 out
+       the latest write, following each move of the writes after 0 to 47
+       cycles (``make b1-same-bank``, 32 seeds over 100,000 cycles, and 6 of
+       them with ``BANK_WINDOW=32``)
+     - 950 in, 963 out
+     - 998 in, 999 out
    * - In each cycle the traffic manager returns, with even chance, the oldest
        held packet or the oldest held packet in the bank group of the latest
        write, following each move of the writes after 0 to 47 cycles (``make
-       half-follow``, 8 seeds on each testbench, at MEM_CREDITS 4; B1's
-       ``same_bank`` run with ``+follow_percent=50`` at 5)
-     - 999 in, 999 out
+       half-follow``, 8 seeds on each testbench over 300,000 cycles)
+     - 997 in, 999 out
      - 999 in, 999 out
    * - The workload run's same-bank phase (``make b1-rate-seeds``, seeds 1 to
        20)
      - 985 in, 989 out
      - 1,000 in and out
+
+At MEM_CREDITS 4 the loss comes late and in spells, so a shorter part of
+a run or a longer run can read lower. In the first row's traffic, single
+20,000-cycle parts read down to 885 in and 886 out, and 300,000 cycles read
+down to 934 in and 938 out. In the second row's traffic, B1's testbench read
+down to 996 in over 1,000,000 cycles.
 
 Where the controller accepts 5 commands per bank, write 5 to CREDITS to
 narrow the miss. The plan (B1 revision) derives why 4 credits cannot keep

@@ -41,6 +41,8 @@ Record                     Subject
                            the free engine's merge change
 ``free_path.rst``          The frees that held back the reads, the three fixes, the
                            mixed window at seed 17 and the layout of release 1.3
+``long_window.rst``        Same-bank and half-follow rates over 100,000 to
+                           1,000,000 cycles, the late loss and the listed floors
 ========================== =========================================================
 
 Figures are in ps at SS for setup and over both corners for hold, unless a

@@ -6,6 +6,7 @@ module tomatillo_bm_tb;
   localparam real FABRIC_PERIOD = 2.0;
   localparam int  DRAIN_PER_QUEUE = 96;
   localparam int  FULL_RATE = 1000;
+  localparam int  RATE_PART = 20000;
 
   // Clocks and resets
   logic core_clk;
@@ -481,6 +482,43 @@ module tomatillo_bm_tb;
     tick(cycles);
     ingress_rate = int'((u_scoreboard.in_beats - in_start) * 1000 / cycles);
     egress_rate = int'((u_scoreboard.out_beats - out_start) * 1000 / cycles);
+  endtask
+
+  // Length of a rate run's window in cycles, from +window_cycles=N
+  function automatic longint window_cycles();
+    longint cycles;
+    if (!$value$plusargs("window_cycles=%d", cycles)) cycles = RATE_PART;
+    return cycles;
+  endfunction
+
+  // Count the beats of a window in parts of 20,000 cycles and print each
+  // part's rates, so that a loss late in a long window shows
+  task automatic measure_parts(input string name, input longint cycles, output longint in_beats,
+                               output longint out_beats);
+    longint in_start;
+    longint out_start;
+    longint done;
+    int part;
+    in_start = u_scoreboard.in_beats;
+    out_start = u_scoreboard.out_beats;
+    done = 0;
+    part = 0;
+    while (done < cycles) begin
+      longint length;
+      longint in_part;
+      longint out_part;
+      length = (cycles - done < RATE_PART) ? cycles - done : RATE_PART;
+      in_part = u_scoreboard.in_beats;
+      out_part = u_scoreboard.out_beats;
+      tick(int'(length));
+      part++;
+      $display("%s: part %0d cycles %0d to %0d ingress %0.2f egress %0.2f", name, part, done, done + length,
+               real'(u_scoreboard.in_beats - in_part) * 1000.0 / real'(length),
+               real'(u_scoreboard.out_beats - out_part) * 1000.0 / real'(length));
+      done += length;
+    end
+    in_beats = u_scoreboard.in_beats - in_start;
+    out_beats = u_scoreboard.out_beats - out_start;
   endtask
 
   // Count the cycles of a window in which each dequeue and egress signal is
@@ -1637,17 +1675,25 @@ module tomatillo_bm_tb;
   // Half the returns follow the writes' bank group and half take the oldest
   // held packet, judged against full rate like the workload's mixed window
   task automatic test_half_follow();
+    int credits;
+    longint window;
     longint start;
-    longint in_start;
-    longint out_start;
     longint in_beats;
     longint out_beats;
     longint idle_start;
     int ingress_rate;
     int egress_rate;
 
+    if (!$value$plusargs("mem_credits=%d", credits)) credits = DEFAULT_CREDITS;
+    window = window_cycles();
+    if (window <= 0) begin
+      fail($sformatf("bench: a window of %0d cycles", window));
+      window = RATE_PART;
+    end
+
     start_up();
     prompt_traffic_manager(0, 0);
+    if (credits != DEFAULT_CREDITS) credits_write(credits);
     u_memory.latency_spread = 17;
     u_tm.follow_writes = 1;
     u_tm.hold_first = 6000;
@@ -1670,20 +1716,19 @@ module tomatillo_bm_tb;
       end
     join_none
 
-    // Measure 20,000 cycles from 3,000 after the first return
+    // Measure the window from 3,000 cycles after the first return
     start = now();
     while (u_tm.follow_start < 0 && now() - start < 20000) tick();
     if (u_tm.follow_start < 0) fail("bench: the traffic manager never began to return packets");
-    note($sformatf("%0d descriptors held, returns began", u_tm.stored));
+    note($sformatf("%0d descriptors held, returns began, measuring %0d cycles", u_tm.stored, window));
     tick(3000);
-    in_start = u_scoreboard.in_beats;
-    out_start = u_scoreboard.out_beats;
     idle_start = u_tm.follow_idle;
-    measure(20000, ingress_rate, egress_rate);
-    in_beats = u_scoreboard.in_beats - in_start;
-    out_beats = u_scoreboard.out_beats - out_start;
-    $display("half-follow: seed %0d ingress %0.2f egress %0.2f beats per 1,000 cycles, %0d descriptors held, %0d cycles without a return",
-             seed, real'(in_beats) / 20.0, real'(out_beats) / 20.0, u_tm.stored, u_tm.follow_idle - idle_start);
+    measure_parts("half-follow", window, in_beats, out_beats);
+    ingress_rate = int'(in_beats * 1000 / window);
+    egress_rate = int'(out_beats * 1000 / window);
+    $display("half-follow: seed %0d credits %0d window %0d ingress %0.2f egress %0.2f beats per 1,000 cycles, %0d descriptors held, %0d cycles without a return",
+             seed, credits_value, window, real'(in_beats) * 1000.0 / real'(window),
+             real'(out_beats) * 1000.0 / real'(window), u_tm.stored, u_tm.follow_idle - idle_start);
     if (ingress_rate < FULL_RATE || egress_rate < FULL_RATE) begin
       $display("half-follow: below full rate of %0d beats per 1,000 cycles", FULL_RATE);
       fail($sformatf("half-follow rate: %0d ingress and %0d egress beats per 1,000 cycles", ingress_rate, egress_rate));
@@ -1783,7 +1828,7 @@ module tomatillo_bm_tb;
       9: return 100000;
       10: return 100000;
       11: return 200000;
-      12: return 100000;
+      12: return 80000 + window_cycles();
       default: return 0;
     endcase
   endfunction

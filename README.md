@@ -80,11 +80,12 @@ B1 keeps what release 1.1 added to B0:
   B1's pins are B0's, every one (`make check-b1-pins`, same B1).
 
 Open: same-bank traffic stays below full rate. At the reset value of
-MEM_CREDITS 4, B1's testbench measures down to 981 ingress and 989 egress
-beats per 1,000 cycles, and at 5 down to 998 (`make b1-same-bank` on
-`8df1780`, `make b1-rate-seeds` on `0e60431`; interface, Memory channel,
-which lists floors of 979 and 997). Traffic in which half the reads follow
-the writes' bank group stays within a beat per 1,000 cycles of full rate.
+MEM_CREDITS 4, B1's testbench measures down to 950 ingress and 963 egress
+beats per 1,000 cycles over 100,000 cycles, and at 5 down to 998 ingress
+and 999 egress (`make b1-same-bank` on the RTL of `3cc136b`; interface,
+Memory channel, which lists these floors). Traffic in which half the reads
+follow the writes' bank group loses up to 2.5 ingress beats per 1,000 cycles
+over 300,000 cycles at 4, and the loss builds up over longer runs.
 The workload's mixed window lost one beat at seed 17 of 20. These stand in
 `signoff/pending`, with the `ack_margin` row of A0 and B0 and B1's
 unjudged clock buffer inputs, and the other weaknesses below stay open too.
@@ -137,8 +138,8 @@ commit, and `runs/runs.rst` lists every run.
 | Frozen against the start | no change but those listed | \- | against A0 (ports, logic, north pin order): 0 changes | against B0: 0 changes outside the except list of 192 cells, 153 cells added, 545 nets routed again (bounds 249 and 774) |
 | Ingress and egress rate, judged seed | 1,000 beats per 1,000 cycles | 1,000 and 1,000 | same RTL | 1,000 and 1,000 (B1's bench in the CI run on `b51a9ff`) |
 | Rate over seeds 1 to 20 (mixed window, drain) | 1,000 beats per 1,000 cycles | open: 999 mixed egress at seed 17, 1,000 at the others (`make rate-seeds` on `0e60431`) | same RTL | open: the same (`make b1-rate-seeds` on `0e60431`) |
-| Same-bank traffic | 1,000 beats per 1,000 cycles | open: 999 at seeds 6 and 7, 998 at 19 (`make rate-seeds`, faster bank model) | same RTL | open: down to 981 in and 989 out at MEM_CREDITS 4, 998 at 5 (`make b1-same-bank` on `8df1780`, `make b1-rate-seeds` on `0e60431`) |
-| Half-follow traffic | 1,000 beats per 1,000 cycles | open: 1,000 in, 999.90 out at worst (`make half-follow` on `0e60431`) | same RTL | open: 999.55 in, 999.75 out at worst (same run) |
+| Same-bank traffic | 1,000 beats per 1,000 cycles | open: 999 at seeds 6 and 7, 998 at 19 (`make rate-seeds`, faster bank model) | same RTL | open: down to 950.66 in and 963.75 out over 100,000 cycles at MEM_CREDITS 4, 998.02 in and 999.88 out at 5 (`make b1-same-bank` on the RTL of `3cc136b`), 985 in and 989 out in the workload (`make b1-rate-seeds` on `0e60431`) |
+| Half-follow traffic | 1,000 beats per 1,000 cycles | open: 999.40 in, 999.98 out at worst over 300,000 cycles at MEM_CREDITS 4, 1,000 in, 999.99 out at 5 (`make half-follow` on the RTL of `3cc136b`) | same RTL | open: 997.59 in, 999.96 out at 4, 999.81 in, 999.97 out at 5 (same run) |
 | `ack_margin` (acknowledge 1,176 ps, 2, 3 and 5 ns late) | passes | open: fails at 3 ns, a listed miss (`make unit`) | same RTL | passes at all four (`make b1-sim` on `c195acf`) |
 | Descriptor latency | at most 8 cycles | 7 | 7 | 7 (B1's bench in the CI run on `b51a9ff`) |
 | Die area | A0 at most 103,000 um2, B0 and B1 at most 93,100 um2 | 102,301 um2 | 93,045 um2 | B0's die |
@@ -162,31 +163,41 @@ so no timing across a hierarchy is needed.
 - Same-bank traffic, where reads and writes share four banks that are then
   busy in every cycle, misses full rate. With the traffic manager returning
   the oldest held packet in the bank group of the latest write, B1 reads
-  981.00 to 994.50 ingress and 999.50 to 999.85 egress beats per 1,000
-  cycles at MEM_CREDITS 4 and 998.20 to 1,000 ingress and 999.60 to 1,000
-  egress at 5 (`make b1-same-bank` on `8df1780`, 32 seeds), and 985 to 991
-  ingress and 989 to 994 egress in the workload's same-bank phase (`make
-  b1-rate-seeds` on `0e60431`). The plan (B1 revision) derives the cause at
-  4 credits for in-order streams. At 5, a read picked to a bank one cycle
-  before the write lane claims it can take the bank's last credit, which
-  puts the in-order writes a cycle behind (traced on one seed). No bound is
-  derived, so the floors that `make b1-same-bank` holds (979 and 998 at 4,
-  997 and 998 at 5) are measured lows with a margin. A0 and B0, on their
-  faster bank model, read 999 at seeds 6 and 7 and 998 at 19 (`make
-  rate-seeds` on `0e60431`). The figures stand in `signoff/pending`.
+  950.66 to 992.36 ingress and 963.75 to 999.96 egress beats per 1,000
+  cycles over 100,000 cycles at MEM_CREDITS 4, and 998.02 to 1,000 ingress
+  and 999.88 to 1,000 egress at 5 (`make b1-same-bank` on the RTL of
+  `3cc136b`, 32 seeds). At 4 the loss comes late. Four seeds fall, after
+  60,000 cycles or more, into spells of 100,000 to 160,000 cycles at about
+  884 ingress and egress, so 300,000 cycles read down to 934. In the
+  workload's same-bank phase B1 reads 985 to 991 ingress and 989 to 994
+  egress (`make b1-rate-seeds` on `0e60431`). The plan (B1 revision)
+  derives the cause at 4 credits for in-order streams. At 5, a read picked
+  to a bank one cycle before the write lane claims it can take the bank's
+  last credit, which puts the in-order writes a cycle behind (traced on one
+  seed). No bound is derived, so the floors that `make b1-same-bank` holds
+  (950 and 963 at 4, 998 and 999 at 5) are the lowest figures measured over
+  its window. A0 and B0, on their faster bank model, read 999 at seeds 6
+  and 7 and 998 at 19 (`make rate-seeds` on `0e60431`). The figures stand
+  in `signoff/pending` and `runs/long_window.rst`.
 - When half the reads follow the writes' bank group and half go to the
-  oldest packets, `make half-follow` on `0e60431` reads 1,000 ingress and
-  999.90 to 1,000 egress beats per 1,000 cycles on A0's and B0's bench, and
-  999.55 to 1,000 and 999.75 to 1,000 on B1's. A trace of A0's bench on
-  the RTL of `02d9217` at seeds 1 to 8 (run table row hh) found each lost egress cycle behind one or two one-beat reads
-  that passed the oldest read while the write lane held its bank's last
-  credit. Returns come in command order, so the oldest beat came back late
-  and the reorder buffer had no beat in hand. Each lost cycle adds a beat in
-  hand, so the loss is a build-up of at most a few beats per run, not a
-  rate. The two changes considered, an egress start delay and reads first
-  for a bank's last credit, would by reasoning move the loss elsewhere, and
-  neither was run. Seeds within
-  999 count as listed misses (`signoff/pending`, `runs/free_path.rst`).
+  oldest packets, `make half-follow` on the RTL of `3cc136b` reads, over
+  300,000 cycles at MEM_CREDITS 4, 999.40 to 999.70 ingress and 999.98 to
+  999.99 egress beats per 1,000 cycles on A0's and B0's bench, and 997.59
+  to 998.44 and 999.96 to 999.97 on B1's. At 5 it reads at least 999.81
+  ingress and 999.97 egress. The ingress loss builds up over the run, and
+  1,000,000 cycles on B1's bench read down to 996.64. Each lost ingress
+  cycle falls in a stall of 9 to 11 cycles in which admission holds, mostly
+  with the write lane's job queue nearly full, so the writes fall behind
+  the reads on the shared banks (a probe of one seed). A trace of A0's
+  bench on the RTL of `02d9217` at seeds 1 to 8 (run table row hh) found
+  each lost egress cycle behind one or two one-beat reads that passed the
+  oldest read while the write lane held its bank's last credit. Returns
+  come in command order, so the oldest beat came back late and the reorder
+  buffer had no beat in hand. The two changes
+  considered, an egress start delay and reads first for a bank's last
+  credit, would by reasoning move the loss elsewhere, and neither was run.
+  Seeds within 997 ingress and 999 egress at 4, and 999 at 5, count as
+  listed misses (`signoff/pending`, `runs/long_window.rst`).
 - The workload's mixed window reads 999 egress beats at seed 17 (`make
   rate-seeds` and `make b1-rate-seeds` on `0e60431`), where release 1.2 read
   1,000. A trace on the RTL of `02d9217` put the lost beat on a one-beat read that passed an 8-beat
@@ -290,12 +301,12 @@ the Debian package `rumur`.
 | `make b0-checks` | B0 against A0: starting utilization 55%, standard-cell area at most 2% more, and the pins; `make b0-checks-fail` shows each of them, and the B0 stage's port register check, refusing a bad input |
 | `make b1-checks` | B1 against B0 and A0: pins, the sign-off's frozen except list, standard-cell area and every register, clock gate and SRAM clock pin at TT; `make b1-checks-fail` shows the pin and clock pin checks refusing a bad input |
 | `make equivalence`, `make b0-equivalence`, `make b1-equivalence` | Equivalence of the stitched A0 netlist or of B0's final netlist with the RTL, or of B1's final netlist with the patched RTL |
-| `make sim` | The twelve top-level testbench runs in Verilator, the `half_follow` run at seeds 1 to 8, then `make unit` |
-| `make half-follow` | The `half_follow` run at seeds 1 to 8 on A0's and B0's bench and on B1's, failing on a seed below full rate unless it stays within the listed figures of 999 ingress and egress beats per 1,000 cycles (`signoff/pending`); `make half-follow-fails` shows it refusing a stand-in bench |
+| `make sim` | The twelve top-level testbench runs in Verilator, the `half_follow` run at seeds 1 to 8 at MEM_CREDITS 4 and 5, then `make unit` |
+| `make half-follow` | The `half_follow` run at seeds 1 to 8 at MEM_CREDITS 4 and 5 over 300,000 cycles (`HALF_FOLLOW_WINDOW`), on A0's and B0's bench and on B1's, failing on a seed below full rate unless it stays within the listed figures of `signoff/pending` (997 ingress and 999 egress beats per 1,000 cycles at 4, 999 at 5); it prints the rates of each 20,000-cycle part too, and `make half-follow-fails` shows it refusing a stand-in bench |
 | `make unit` | The unit testbenches of `tb/unit`, built by the simulator four at a time, with a verdict for each run and the time of the whole target |
 | `make rate-seeds` | The workload run at seeds 1 to 20, failing on any seed below full rate in the mixed window or the drain; `BANK_WINDOW=N` builds a bench with another window |
 | `make b1-sim`, `make b1-unit`, `make b1-rate-seeds` | The same targets on B1's patched RTL and testbench; `make b1-mutants-fail` shows B1's bench refusing the two mutants that A0's and B0's sign-off left alive |
-| `make b1-same-bank` | B1's `same_bank` test at 32 seeds at MEM_CREDITS 4 and 5, failing below the listed floors; `make b1-same-bank-fails` shows it refusing a stand-in bench |
+| `make b1-same-bank` | B1's `same_bank` test at 32 seeds at MEM_CREDITS 4 and 5 over 100,000 cycles (`SAME_BANK_WINDOW`), failing below the listed floors; it prints the rates of each 20,000-cycle part too, and `make b1-same-bank-fails` shows it refusing a stand-in bench |
 | `make model` | The Murphi protocol models, the AHB-Lite handshake among them (outside CI); `make model-faults` shows each check catching its fault |
 | `make views` | The hand-off views of A0, B0 and B1, each checked: GDS, LEF, the netlist, a timing model and SPEF for each corner and an SDC for each mode, in `build/views/a0`, `build/views/b0` and `build/views/b1` |
 | `make pin-tables` | The pin tables `doc/pins_a0.csv`, `doc/pins_b0.csv` and `doc/pins_b1.csv` from the final DEFs |
