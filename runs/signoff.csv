@@ -8,19 +8,19 @@ tomatillo_bm,bench_same_bank_credit_after_12_credits_8_egress_beats_per_kcycle,9
 tomatillo_bm,bench_same_bank_credit_after_12_credits_8_ingress_beats_per_kcycle,918
 tomatillo_bm,bench_same_bank_egress_beats_per_kcycle,1000
 tomatillo_bm,bench_same_bank_ingress_beats_per_kcycle,1000
-tomatillo_bm,cell_area_um2,16631.6
-tomatillo_bm,core_area_um2,100841
-tomatillo_bm,die_area_um2,102301
+tomatillo_bm,cell_area_um2,16436.7
+tomatillo_bm,core_area_um2,100853
+tomatillo_bm,die_area_um2,102313
 tomatillo_bm,excepted_endpoints,272
 tomatillo_bm,exceptions,10
-tomatillo_bm,hold_slack_ns,0.004208
+tomatillo_bm,hold_slack_ns,0.007064
 tomatillo_bm,max_delays_ns,1.176
 tomatillo_bm,period_ns,1.176
-tomatillo_bm,power_mw,118.702
-tomatillo_bm,setup_slack_ns,0.05154
-tomatillo_bm,synth_cells,79792
+tomatillo_bm,power_mw,118.206
+tomatillo_bm,setup_slack_ns,0.080063
+tomatillo_bm,synth_cells,79989
 tomatillo_bm,timed_endpoints,112404
-tomatillo_bm,wire_length_um,1.16418e+06
+tomatillo_bm,wire_length_um,1.14784e+06
 tomatillo_bm_b0,bench_descriptor_latency_cycles,7
 tomatillo_bm_b0,bench_egress_beats_per_kcycle,1000
 tomatillo_bm_b0,bench_ingress_beats_per_kcycle,1000
