@@ -12,12 +12,12 @@ B1 has B0's outline and pins. The chip places eight blocks, one per port
 group. This page gives what you need to place one of any revision and what
 the chip must provide for it to work as the interface document specifies.
 
-The figures on this page are measured on the layouts of release 1.2, in
-which every revision was built again from the mended RTL at commit
-``c811587``. A0 was built from synthesis, B0 by the B0 script on that A0
+The figures on this page are measured on the layouts of release 1.4, in
+which every revision was built again from the RTL of commit ``3cc136b``.
+A0 was built from synthesis, B0 by the B0 script of ``96b831d`` on that A0
 and B1 by the ECO on that B0. The views of all three were built by
 ``make views`` and the pin tables by ``make pin-tables``, on the same
-layouts at the same commit.
+layouts at ``860d8b1``.
 
 Views
 -----
@@ -77,8 +77,8 @@ Outline
 =================== ============================= =============================
 Item                A0                            B0
 =================== ============================= =============================
-Die                 451.06 um by 226.80 um        451.06 um by 206.28 um
-Core                448.90 um by 224.64 um,       448.90 um by 204.12 um,
+Die                 451.12 um by 226.80 um        451.12 um by 206.28 um
+Core                448.96 um by 224.64 um,       448.96 um by 204.12 um,
                     832 rows of 0.27 um           756 rows of 0.27 um
 Core origin         (1.08, 1.08) um               (1.08, 1.08) um
 Starting            49.95%                        54.97%
@@ -88,7 +88,7 @@ utilization
 B0 keeps A0's width and core origin and loses the 76 rows under the north
 strip, which is 20.52 um high. B1 has B0's die, core and rows. Both
 utilization figures count the 50,373.0 um2 of standard cells and SRAMs in
-A0's floorplan, on A0's core and on B0's core. A row holds 8,313 sites of
+A0's floorplan, on A0's core and on B0's core. A row holds 8,314 sites of
 0.054 um.
 
 Pins
@@ -115,17 +115,16 @@ West        599    M4    From the south: ``in_t*``                         y 3.1
 centre in each revision. They are generated from the routed DEFs by
 ``scripts/pin_table.py`` (``make pin-tables``).
 
-Release 1.3's die is 26 sites (1.404 um) wider and 3 rows (0.81 um) taller
-than the die of release 1.2, with the south-west corner in place. Against
-release 1.2's pin tables, all 653 east pins have moved east by 1.404 um,
-all 178 north pins east by 0.672 or 0.720 um and up by 0.81 um (in B0 and
-B1 the north edge and its pins are 0.81 um higher too), and 1,090 of the
-1,108 south pins east by 0.048 to 1.440 um. The west pins and the y
-coordinates of the east and south pins are unchanged. If your top level
-placed an earlier release, re-route the connections to the moved pins,
-which you find by comparing the pin tables of the two releases. The
-reserved M7 strips and the M7 supply straps have moved east as well (see
-Top-level M7 tracks and Supply pins).
+Release 1.4's die is one site (0.054 um) wider than the die of release 1.3,
+with the south-west corner in place. Against release 1.3's pin tables, all
+653 east pins have moved east by 0.054 um, 119 of the 178 north pins east by
+0.048 um, and 609 of the 1,108 south pins east by 0.048 or 0.096 um. The
+west pins and the y coordinates of every pin are unchanged, in each
+revision. If your top level placed an earlier release, re-route the
+connections to the moved pins, which you find by comparing the pin tables
+of the two releases. The reserved M7 strips, the M7 supply straps and the
+clock pins have moved east as well (see Top-level M7 tracks, Supply pins
+and Clocks and resets).
 
 In B0 the north pins move down with the north edge, by the 20.52 um of the
 strip, and keep their x coordinates, order and spacing. The west, east and
@@ -138,8 +137,8 @@ same place on the same layer (``make check-b1-pins``, and
 Top-level M7 tracks
 -------------------
 
-The die's width is divided into 15 strips of equal width, 30.070 um each
-(451.062 um / 15, rounded down to the nanometre). Every third strip,
+The die's width is divided into 15 strips of equal width, 30.074 um each
+(451.116 um / 15, rounded down to the nanometre). Every third strip,
 counted from the west edge, is left to the top level for the
 port-group-to-HBM buses that cross the block. That is one third of the M7
 tracks, about 470 tracks of 64 nm pitch in each strip. The strips run the
@@ -148,14 +147,14 @@ full height of the die, 226.80 um on A0 and 206.28 um on B0 and B1.
 ======= ============================
 Strip   x (um)
 ======= ============================
-1       60.140 to 90.210
-2       150.350 to 180.420
-3       240.560 to 270.630
-4       330.770 to 360.840
-5       420.980 to 451.050
+1       60.148 to 90.222
+2       150.370 to 180.444
+3       240.592 to 270.666
+4       330.814 to 360.888
+5       421.036 to 451.110
 ======= ============================
 
-The fifth strip ends 0.012 um short of the east edge because of the
+The fifth strip ends 0.006 um short of the east edge because of the
 rounding. The block has no M7 metal in these strips, which the checks
 confirm against the routed DEF, and the LEF leaves them open. The LEF
 blocks the rest of M7 around the supply pins. The strips keep their x
@@ -167,9 +166,9 @@ Supply pins
 VDD and VSS are M7 straps, 20 of each, 0.544 um wide. They run from
 y = 1.071 um to 225.729 um on A0 and to 205.209 um on B0 and B1, and have the
 same x positions in every revision. They stand only in the two free strips
-of each group of three. Each pair of free strips holds eight straps 7.517 or
-7.518 um apart, in the order VDD, VSS, VDD, VSS, with the west edge of the
-first at x = 3.215, 93.427, 183.639, 273.851 and 364.063 um. The top level
+of each group of three. Each pair of free strips holds eight straps 7.518 or
+7.519 um apart, in the order VDD, VSS, VDD, VSS, with the west edge of the
+first at x = 3.215, 93.438, 183.661, 273.884 and 364.107 um. The top level
 connects to them from M8. Static IR drop inside the block is held to 3% of
 the supply per rail, and the chip's own drop adds to it, so the chip's grid
 must keep its share of the total budget.
@@ -178,8 +177,8 @@ Clocks and resets
 -----------------
 
 ``core_clk`` runs at 850 MHz and ``fabric_clk`` at 500 MHz, asynchronous to
-each other. Both clock pins are on the north edge, at x = 224.84 um for
-``core_clk`` and x = 133.84 um for ``fabric_clk`` in every revision. The
+each other. Both clock pins are on the north edge, at x = 225.56 um for
+``core_clk`` and x = 134.56 um for ``fabric_clk`` in every revision. The
 timing models carry the insertion delay of each clock tree from its pin to
 the earliest and the latest register, at an input transition of 0 ps and
 without a driver, and the minimum period of each clock.
@@ -189,17 +188,17 @@ Clock           Corner A0 insertion   B0 insertion   B1 insertion   A0 minimum B
                        (ps)           (ps)           (ps)           period     period     period
                                                                     (ps)       (ps)       (ps)
 =============== ====== ============== ============== ============== ========== ========== ==========
-``core_clk``    SS     220.4 to 370.9 218.2 to 438.6 218.2 to 413.6 1,072.3    1,079.3    1,090.0
-``core_clk``    FF     147.2 to 234.6 144.8 to 291.3 144.8 to 273.4 612.7      602.0      600.4
-``fabric_clk``  SS     51.7 to 57.1   57.6 to 64.4   57.5 to 68.2   612.5      631.4      942.5
-``fabric_clk``  FF     34.1 to 37.7   37.1 to 42.7   37.0 to 45.4   319.8      341.0      471.9
+``core_clk``    SS     236.0 to 362.2 228.1 to 410.3 228.1 to 410.3 1,096.6    1,151.2    1,157.1
+``core_clk``    FF     158.1 to 235.8 150.6 to 283.4 150.5 to 283.4 614.2      652.2      653.1
+``fabric_clk``  SS     50.1 to 54.3   50.2 to 64.9   50.4 to 67.5   581.8      606.7      1,000.3
+``fabric_clk``  FF     33.1 to 35.8   31.7 to 45.4   31.8 to 47.2   309.6      331.8      525.1
 =============== ====== ============== ============== ============== ========== ========== ==========
 
-B1's ``fabric_clk`` minimum period is still longer than B0's, 942.5 ps
-against 631.4 ps at SS and 471.9 ps against 341.0 ps at FF. The patch
+B1's ``fabric_clk`` minimum period is longer than B0's, 1,000.3 ps
+against 606.7 ps at SS and 525.1 ps against 331.8 ps at FF. The patch
 changes only logic of the ``fabric_clk`` domain, so one of its new paths
-sets it. Which path it is was not looked into. It is less than half of the
-2.0 ns period.
+sets it. Which path it is was not looked into. It is half of the 2.0 ns
+period.
 
 Both resets may be asserted at any time. Each is asserted asynchronously
 and released through a two-stage synchronizer in its own domain, so its pin
@@ -268,14 +267,14 @@ both corners.
    Interface       Clock          Setup (ps) Hold, SS   Hold, FF   Output, latest Output,
                                              (ps)       (ps)       (ps)           earliest (ps)
    =============== ============== ========== ========== ========== ============== ==============
-   Ingress         ``core_clk``   153.6      269.1      176.9      598.3          330.5
-   Egress          ``core_clk``   143.1      169.6      144.2      759.6          264.9
-   Dequeue         ``core_clk``   108.5      274.6      175.2      707.0          385.8
-   Descriptors     ``core_clk``   165.1      226.0      152.0      600.2          270.5
-   Memory          ``core_clk``   -16.4      264.5      171.5      631.6          267.1
-   AHB-Lite        ``fabric_clk`` 296.8      -1.0       9.8        257.2          96.2
-   Scan            ``core_clk``   -64.6      225.7      167.2      588.1          288.7
-   Scan            ``fabric_clk`` 72.3       -23.1      1.6        233.4          121.1
+   Ingress         ``core_clk``   166.3      277.0      180.4      565.4          324.1
+   Egress          ``core_clk``   173.8      226.9      163.6      759.2          280.9
+   Dequeue         ``core_clk``   172.8      250.2      177.5      713.4          384.0
+   Descriptors     ``core_clk``   225.8      241.5      166.6      685.8          289.4
+   Memory          ``core_clk``   9.1        284.9      187.3      645.4          273.5
+   AHB-Lite        ``fabric_clk`` 325.3      -3.5       7.4        257.7          98.2
+   Scan            ``core_clk``   -67.0      237.6      177.0      602.9          287.4
+   Scan            ``fabric_clk`` 70.9       -22.2      2.8        230.5          120.3
    =============== ============== ========== ========== ========== ============== ==============
 
 .. table:: B0 port timing
@@ -284,14 +283,14 @@ both corners.
    Interface       Clock          Setup (ps) Hold, SS   Hold, FF   Output, latest Output,
                                              (ps)       (ps)       (ps)           earliest (ps)
    =============== ============== ========== ========== ========== ============== ==============
-   Ingress         ``core_clk``   134.8      265.0      172.6      624.2          339.7
-   Egress          ``core_clk``   185.8      140.2      118.0      772.1          263.1
-   Dequeue         ``core_clk``   111.0      265.9      175.1      621.8          344.9
-   Descriptors     ``core_clk``   210.2      196.2      145.2      739.4          305.0
-   Memory          ``core_clk``   -7.8       245.4      167.3      619.6          265.8
-   AHB-Lite        ``fabric_clk`` 326.7      5.6        13.7       265.9          95.2
-   Scan            ``core_clk``   56.0       232.7      165.4      627.6          329.9
-   Scan            ``fabric_clk`` 69.0       -17.9      5.7        251.8          131.3
+   Ingress         ``core_clk``   157.8      282.8      185.9      670.2          368.5
+   Egress          ``core_clk``   154.1      235.0      166.5      816.6          324.6
+   Dequeue         ``core_clk``   118.1      229.4      152.2      750.2          418.9
+   Descriptors     ``core_clk``   273.2      264.4      178.0      772.8          315.7
+   Memory          ``core_clk``   6.3        283.8      186.0      749.4          307.3
+   AHB-Lite        ``fabric_clk`` 383.0      -5.2       8.6        277.3          108.2
+   Scan            ``core_clk``   -39.9      244.5      179.2      669.0          347.7
+   Scan            ``fabric_clk`` 78.8       -25.2      3.8        251.1          133.4
    =============== ============== ========== ========== ========== ============== ==============
 
 .. table:: B1 port timing
@@ -300,14 +299,14 @@ both corners.
    Interface       Clock          Setup (ps) Hold, SS   Hold, FF   Output, latest Output,
                                              (ps)       (ps)       (ps)           earliest (ps)
    =============== ============== ========== ========== ========== ============== ==============
-   Ingress         ``core_clk``   147.7      266.7      172.7      620.3          346.1
-   Egress          ``core_clk``   183.4      140.4      119.4      774.9          267.3
-   Dequeue         ``core_clk``   111.1      265.9      175.1      629.5          348.7
-   Descriptors     ``core_clk``   210.3      197.7      146.1      739.4          304.9
-   Memory          ``core_clk``   -11.2      249.8      170.3      619.5          265.8
-   AHB-Lite        ``fabric_clk`` 372.1      20.3       19.7       379.2          99.0
-   Scan            ``core_clk``   60.0       231.6      165.1      627.8          329.9
-   Scan            ``fabric_clk`` 71.2       -19.8      4.7        250.2          130.4
+   Ingress         ``core_clk``   157.8      282.8      187.9      670.2          368.5
+   Egress          ``core_clk``   151.7      234.9      166.4      819.5          326.6
+   Dequeue         ``core_clk``   118.0      229.5      152.3      750.3          419.0
+   Descriptors     ``core_clk``   273.1      258.6      177.0      772.9          315.8
+   Memory          ``core_clk``   -0.6       276.4      181.0      749.4          307.3
+   AHB-Lite        ``fabric_clk`` 425.6      12.3       16.5       323.0          108.9
+   Scan            ``core_clk``   -44.4      239.5      179.2      672.6          348.6
+   Scan            ``fabric_clk`` 81.6       -26.1      3.0        254.0          135.0
    =============== ============== ========== ========== ========== ============== ==============
 
 B1 keeps B0's port budgets. Its figures differ from B0's by the patched
@@ -342,9 +341,10 @@ Memory controller   Accept at least MEM_CREDITS commands per bank, execute
                     on the port, for max(2, beats) cycles, and returns its
                     credit in the last cycle of the service. Against such a
                     controller, reads and writes on the same four banks miss
-                    full rate: at the reset value of 4, down to 979 ingress
-                    and 989 egress beats per 1,000 cycles in B1's testbench,
-                    and down to 997 at MEM_CREDITS 5 (the interface, Memory
+                    full rate: at the reset value of 4, down to 950 ingress
+                    and 963 egress beats per 1,000 cycles over 100,000 cycles
+                    in B1's testbench and lower over longer runs, and down to
+                    998 at MEM_CREDITS 5 (the interface, Memory
                     channel). Where the controller accepts 5 commands per
                     bank, write 5 to CREDITS after reset. A controller that returns credits later needs
                     simulation with the block, because a larger MEM_CREDITS

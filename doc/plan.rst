@@ -339,28 +339,28 @@ routes the block. The netlist stays A0's, up to the buffers and sizes that
 the repairs change, so B0 is proved equivalent to the A0 RTL and signed off
 at A0's targets. The script measures everything it needs from A0's
 databases, so a new A0 gives a new B0 with no change. The worked figures
-below are those of the A0 layout of release 1.3, built by ``make final`` on
-``ca5b4e2`` (``BANK_WINDOW`` of 8, 832 rows).
+below are those of the A0 layout of release 1.4, built by ``make final`` on
+``3cc136b`` (``BANK_WINDOW`` of 8, 832 rows).
 
 Outline
 ~~~~~~~
 
 Starting utilization is measured as the floorplan stage measures it: the
 area of every cell of the synthesized netlist and of every SRAM, over the
-core that the rows span. A0's floorplan holds 13,153.3 um2 of cells and
-37,219.7 um2 of SRAMs, 50,373.0 um2 in all, in a core of 832 rows of 8,313
+core that the rows span. A0's floorplan holds 13,159.4 um2 of cells and
+37,219.7 um2 of SRAMs, 50,379.1 um2 in all, in a core of 832 rows of 8,314
 sites, which is 49.95%. B0 keeps the core's width and its south edge, so the
-core height that gives 55% is 50,373.0 / (0.55 x 448.90) = 204.02 um, or
-755.63 rows of 0.27 um. B0 keeps the nearest whole number of rows, 756, and the strip takes
+core height that gives 55% is 50,379.1 / (0.55 x 448.96) = 204.03 um, or
+755.65 rows of 0.27 um. B0 keeps the nearest whole number of rows, 756, and the strip takes
 the other 76 rows, 20.52 um.
 
 ===================== ======================= =======================
 Item                  A0                      B0
 ===================== ======================= =======================
 Rows                  832                     756
-Core                  448.90 um by 224.64 um  448.90 um by 204.12 um
-Die                   451.06 um by 226.80 um  451.06 um by 206.28 um
-Die area              102,301 um2             93,045 um2
+Core                  448.96 um by 224.64 um  448.96 um by 204.12 um
+Die                   451.12 um by 226.80 um  451.12 um by 206.28 um
+Die area              102,313 um2             93,056 um2
 Starting utilization  49.95%                  54.97%
 ===================== ======================= =======================
 

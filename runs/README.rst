@@ -43,6 +43,8 @@ Record                     Subject
                            mixed window at seed 17 and the layout of release 1.3
 ``long_window.rst``        Same-bank and half-follow rates over 100,000 to
                            1,000,000 cycles, the late loss and the listed floors
+``retire_mend.rst``        The allocator's retire rule, the pool-alone bench, the
+                           layout of release 1.4 and B0's cell area
 ========================== =========================================================
 
 Figures are in ps at SS for setup and over both corners for hold, unless a

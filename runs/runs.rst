@@ -1371,6 +1371,91 @@ and the fix of each change.
      - \-
      - \-
      - \-
+   * - ``3cc136b``
+     - A0 with the retire mend, ``make final THREADS=8``
+     - synthesis to GDS
+     - +79.4 ps (flow); the setup ECO changed nothing
+     - +9.4 ps (flow)
+     - 0
+     - 0 router violations
+     - 79,979 synthesized, 95,786 routed
+     - ``retire_mend.rst``
+   * - ``3cc136b``
+     - A0 sign-off, ``make signoff-a0 SIGNOFF_FLAGS=--record``
+     - sign-off
+     - +80.1 ps at func SS (sign-off)
+     - +7.1 ps at func FF (sign-off)
+     - \-
+     - 0 in 212 windows
+     - 95,786
+     - ``whole_signoff.rst``
+   * - ``3cc136b``
+     - B0 by release 1.3's script on that A0
+     - final
+     - -27.9 ps before repair, +33.0 ps final (flow)
+     - -45.7 ps before repair, +7.6 ps final (flow)
+     - 1 edge after the repairs
+     - 0 router violations
+     - 100,857 (+3.12%)
+     - ``retire_mend.rst``
+   * - ``96b831d``
+     - B0 with both setup repairs on failing paths' cells alone
+     - final
+     - -113.2 ps before repair, +24.0 ps final (flow)
+     - -51.0 ps before repair, +8.3 ps final (flow)
+     - 2 edges after the repairs
+     - 0 router violations
+     - 99,951 (+2.21%)
+     - ``retire_mend.rst``
+   * - ``96b831d`` (jj)
+     - As ``96b831d``, without the hold repair on the placement
+     - final
+     - -93.6 ps before repair (flow)
+     - -70.8 ps before repair, -21.2 ps before the hold ECO, +8.1 ps
+       after (flow)
+     - 4 edges after the repairs
+     - \-
+     - +2.13%
+     - ``retire_mend.rst``
+   * - ``96b831d`` (kk)
+     - As jj, port register aim of 30 ps
+     - final
+     - +36.8 ps final (flow)
+     - -19.4 ps before the hold ECO, +8.2 ps after (flow)
+     - \-
+     - \-
+     - +2.17%
+     - ``retire_mend.rst``
+   * - ``96b831d`` (ll)
+     - As ``96b831d``, with a weaker leaf buffer over registers whose
+       output port misses hold
+     - placement, stopped
+     - \-
+     - 696 of 718 output ports still missing hold after 21 leaves
+     - \-
+     - \-
+     - \-
+     - ``retire_mend.rst``
+   * - ``96b831d``
+     - B1 on that B0, ``make b1``
+     - final
+     - +18.8 ps before repair, +18.9 ps final (flow)
+     - -29.6 ps before repair, +8.3 ps final (flow)
+     - 14 edges, as B0's route leaves them
+     - 0 router violations
+     - 99,988 (+2.28%)
+     - ``retire_mend.rst``
+   * - ``3cc136b`` RTL
+     - Same-bank over 100,000 cycles and half-follow over 300,000, at
+       MEM_CREDITS 4 and 5 (bench of ``860d8b1``)
+     - simulation
+     - same-bank 950.66 in, 963.75 out at 4; half-follow 997.59 in at 4
+       (B1's bench)
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``long_window.rst``
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
@@ -1431,6 +1516,13 @@ ii. A scratch change to ``bm_bank_scheduler``, ``bm_reorder`` and
     ``bm_backend`` with a check in the scheduler's unit bench; not
     committed, because it changes core logic after the layouts were signed
     off.
+jj. ``flow/b0.tcl`` of ``96b831d`` without the hold repair on the
+    placement, in a scratch worktree; not committed.
+kk. As jj, with ``B0_PORT_AIM`` of 30; not committed.
+ll. ``flow/b0.tcl`` of ``96b831d`` with a step that gives the leaf buffer of
+    each register whose output port misses hold the next weaker size of
+    ``CTS_BUFFERS``, in a scratch worktree; stopped after the placement and
+    not committed.
 
 Runs before ``9c9297c`` are not in the table, and of the placement runs
 before ``b86c3b6`` only the figure in the message of ``1a48455`` survives:

@@ -1,0 +1,162 @@
+Retire mend
+===========
+
+A defect of the allocator that A0, B0 and B1 of releases 1.0 to 1.3 share
+was mended in the RTL of A0 (``3cc136b``), and all three revisions were
+built again from it for release 1.4: A0 from synthesis, B0 by its script on
+A0's routed database, B1 by the patches of ``eco/`` on B0's. This record
+gives the cause, the tests and the layout runs.
+
+Cause
+-----
+
+``bm_alloc_pool`` retired a full current slot only in a cycle in which no
+free reached it. A free to the full block cleared a bit for the next cycle,
+so the block stayed current, and each allocation made while it read full
+went to the next slot. A stream of frees to the full block therefore spent
+the next block before the pool asked for a refill, and the refill bound of
+the allocator chapter (Refills) no longer held. At full rate, with five
+credits and reads that follow the writes for half of the returns, a 64-byte
+packet was refused for buffer space with nearly every block free. The rule
+that retires a full next slot had the same condition.
+
+The slot is now retired on the full, active and write-back terms alone. A
+free that reaches a slot in the cycle in which it is retired matches no
+slot and goes to the merge queue, where P0 takes the block's write-back
+ahead of it, as it already did for a free to a block that waits for its
+write-back. No register was added.
+
+Tests
+-----
+
+``bm_alloc_pool_tb`` drives one pool alone, for each pool with its own
+width, ``REUSE_THRESHOLD`` and fastest packets: A is current with every
+segment free, a listed block B with ``REUSE_THRESHOLD`` free segments is
+next, reservations come at the pool's fastest rate, and once A reads full a
+free of one of A's segments arrives in every cycle in which it reads full.
+The bench plays the block engine, claims every ask the next cycle
+(``refill_fastest``) or at the chapter's largest ``D`` (``refill_at_bound``),
+judges refusals by the DROP_BUFFER rule, and wants A retired by ``r + 2``
+and the ask by ``r + 3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pool
+     - RTL of ``1dc44d4``
+     - RTL of ``3cc136b``
+   * - 0
+     - A never retired; count 0 at ``r + 31``, 65 of 224 packets refused
+     - A retired at ``r + 2``, ask at ``r + 3``; lowest count 10 (1 at the
+       bound)
+   * - 1
+     - A never retired, ask at ``r + 32``; 8 of 57 packets refused (9 at
+       the bound)
+     - A retired at ``r + 2``, ask at ``r + 3``; lowest count 5 (1 at the
+       bound)
+   * - 2
+     - A never retired, no ask; no refusal at its packet spacing
+     - A retired at ``r + 2``, ask at ``r + 3``; lowest count 2 (0 at the
+       bound, no refusal)
+   * - 3
+     - A never retired, ask at ``r + 26``; no refusal
+     - A retired at ``r + 2``, ask at ``r + 3``; lowest count 1 (0 at the
+       bound, no refusal)
+
+The allocator bench's ``same_cycle`` test wanted the old rule and now
+wants a full block retired although a free reaches it; it fails on the RTL
+before the mend. The old rule is the unit mutant ``held_retire`` in ``make
+unit-mutants-fail``.
+
+A0's sign-off mutant run on the mended RTL left the next slot's retiring
+term stuck at 0 alive, and B1's draw of release 1.3 bit 0 of the free
+buffer's write index. The pool bench's ``next_retire_free`` (a free to the
+next block in the cycle in which it retires, with the current block given
+room while an earlier write-back waits) and the allocator bench's
+``free_buffer`` (a second free entering the F0 buffer behind a held one)
+now refuse both (mutants ``held_next`` and ``buffer_index``, ``c6b719c``).
+
+Layout
+------
+
+A0 was built from synthesis on ``3cc136b`` with ``make final THREADS=8``:
+79,979 synthesized cells, 13,159.4 um2 of cells in the floorplan, 6 um2
+more than release 1.3, so the core is one site wider (832 rows of 8,314
+sites) and the die 451.116 um by 226.80 um (integration notes, Pins). The
+flow ended with +79.4 ps of setup and +9.4 ps of hold, no global route
+overflow and no router violation. The setup ECO found nothing to repair,
+so A0 has 16,436.7 um2 of standard cells against release 1.3's 16,631.6.
+
+B0 cell area
+~~~~~~~~~~~~
+
+B0 cut from that A0 by the script of release 1.3 came to +3.12% of A0's
+standard-cell area, against at most 2%. Both setup repairs of the script
+had sized every cell together (11,725 and 4,530 cells resized), most on
+paths that met, as the layout tool's message said. Each trial below is a
+whole ``make b0`` on the same A0:
+
+====================================================== ======== ==============
+Trial                                                  Area     Status
+====================================================== ======== ==============
+Release 1.3's script                                   +3.12%   \-
+Setup repairs change only failing paths' cells         +2.21%   ``96b831d``
+As above, without the hold repair on the placement     +2.13%   not committed
+As above, port register aim 30 ps instead of 40        +2.17%   not committed
+Weaker leaf buffer for launch registers of failing     stopped  not committed
+output hold (21 leaves)
+====================================================== ======== ==============
+
+The weaker leaves left 696 of 718 output ports missing hold on the
+placement, so that trial was stopped there. Delay cells by the endpoint
+they pad, A0 against B0 of ``96b831d``'s script:
+
+============================= ===== =====
+Endpoint                      A0    B0
+============================= ===== =====
+``mem_wdata`` ports           204   1,053
+``return_data`` registers     957   1,019
+``stage_push_data`` registers 515   383
+``out_tdata`` ports           65    346
+``out_tkeep`` ports           121   195
+All delay cells               3,263 4,745
+============================= ===== =====
+
+Most of B0's growth is hold padding at the output ports of the south and
+east edges, which keep their A0 coordinates and cells. A scratch timing
+session on each final database (placement estimates, FF, propagated
+clocks) measured the clock arrival of the registers that launch onto those
+ports against the mean arrival of all 25,392 core registers:
+
+=========================== ================ ================
+Launch registers            A0, median (ps)  B0, median (ps)
+=========================== ================ ================
+``mem_wdata``               +6.8             +2.2
+``out_tdata``               -3.4             -8.6
+``out_tkeep``               -3.3             -9.2
+=========================== ================ ================
+
+The mean is the same within 0.3 ps, but B0's registers below y = 40 um are
+clocked 3.8 ps earlier than A0's and those above y = 160 um later. Each of
+the 512 bits of ``mem_wdata`` and ``out_tdata``, which met hold narrowly in
+A0, then needs about one more delay cell. What moves the south registers
+earlier was not traced. B0 stays 2.21% over A0 and B1 2.28%
+(``b0_cell_area`` in ``signoff/pending``).
+
+B1
+~~
+
+The patch copies 103 cells and 11 registers and changes the pins of 257
+nets. ``make b1-except`` lists 176 cells, and the change bounds follow the
+rule in B1's configuration: 255 cells added and 771 nets routed again.
+B1's pins equal B0's, and every register, clock gate and SRAM clock pin
+reads at most 45.5 ps at TT; 126 clock buffer inputs read over 60 ps, at
+worst 185.5 ps (not judged, ``b1_clock_buffer_inputs``).
+
+Not run
+-------
+
+The Murphi allocator model was not updated for the new retire rule. The
+pool bench does not check the merge queue's order for a free that follows
+its block to the write-back; the allocator bench's audit covers the block
+coming back whole.
