@@ -91,57 +91,11 @@ B0 cell area
 ~~~~~~~~~~~~
 
 B0 cut from that A0 by the script of release 1.3 came to +3.12% of A0's
-standard-cell area, against at most 2%. Both setup repairs of the script
-had sized every cell together (11,725 and 4,530 cells resized), most on
-paths that met, as the layout tool's message said. Each trial below is a
-whole ``make b0`` on the same A0:
-
-====================================================== ======== ==============
-Trial                                                  Area     Status
-====================================================== ======== ==============
-Release 1.3's script                                   +3.12%   \-
-Setup repairs change only failing paths' cells         +2.21%   ``96b831d``
-As above, without the hold repair on the placement     +2.13%   not committed
-As above, port register aim 30 ps instead of 40        +2.17%   not committed
-Weaker leaf buffer for launch registers of failing     stopped  not committed
-output hold (21 leaves)
-====================================================== ======== ==============
-
-The weaker leaves left 696 of 718 output ports missing hold on the
-placement, so that trial was stopped there. Delay cells by the endpoint
-they pad, A0 against B0 of ``96b831d``'s script:
-
-============================= ===== =====
-Endpoint                      A0    B0
-============================= ===== =====
-``mem_wdata`` ports           204   1,053
-``return_data`` registers     957   1,019
-``stage_push_data`` registers 515   383
-``out_tdata`` ports           65    346
-``out_tkeep`` ports           121   195
-All delay cells               3,263 4,745
-============================= ===== =====
-
-Most of B0's growth is hold padding at the output ports of the south and
-east edges, which keep their A0 coordinates and cells. A scratch timing
-session on each final database (placement estimates, FF, propagated
-clocks) measured the clock arrival of the registers that launch onto those
-ports against the mean arrival of all 25,392 core registers:
-
-=========================== ================ ================
-Launch registers            A0, median (ps)  B0, median (ps)
-=========================== ================ ================
-``mem_wdata``               +6.8             +2.2
-``out_tdata``               -3.4             -8.6
-``out_tkeep``               -3.3             -9.2
-=========================== ================ ================
-
-The mean is the same within 0.3 ps, but B0's registers below y = 40 um are
-clocked 3.8 ps earlier than A0's and those above y = 160 um later. Each of
-the 512 bits of ``mem_wdata`` and ``out_tdata``, which met hold narrowly in
-A0, then needs about one more delay cell. What moves the south registers
-earlier was not traced. B0 stays 2.21% over A0 and B1 2.28%
-(``b0_cell_area`` in ``signoff/pending``).
+standard-cell area, against at most 2%. With both setup repairs changing
+only the cells of failing paths (``96b831d``) it came to +2.21%, and B1 to
++2.28%, still over (``b0_cell_area`` in ``signoff/pending``). The trials and
+the cause found so far are in the B0 outline record (Cell area of release
+1.4).
 
 B1
 ~~

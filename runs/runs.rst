@@ -1397,7 +1397,7 @@ and the fix of each change.
      - 1 edge after the repairs
      - 0 router violations
      - 100,857 (+3.12%)
-     - ``retire_mend.rst``
+     - ``b0.rst``
    * - ``96b831d``
      - B0 with both setup repairs on failing paths' cells alone
      - final
@@ -1406,7 +1406,7 @@ and the fix of each change.
      - 2 edges after the repairs
      - 0 router violations
      - 99,951 (+2.21%)
-     - ``retire_mend.rst``
+     - ``b0.rst``
    * - ``96b831d`` (jj)
      - As ``96b831d``, without the hold repair on the placement
      - final
@@ -1416,7 +1416,7 @@ and the fix of each change.
      - 4 edges after the repairs
      - \-
      - +2.13%
-     - ``retire_mend.rst``
+     - ``b0.rst``
    * - ``96b831d`` (kk)
      - As jj, port register aim of 30 ps
      - final
@@ -1425,7 +1425,7 @@ and the fix of each change.
      - \-
      - \-
      - +2.17%
-     - ``retire_mend.rst``
+     - ``b0.rst``
    * - ``96b831d`` (ll)
      - As ``96b831d``, with a weaker leaf buffer over registers whose
        output port misses hold
@@ -1435,7 +1435,7 @@ and the fix of each change.
      - \-
      - \-
      - \-
-     - ``retire_mend.rst``
+     - ``b0.rst``
    * - ``96b831d``
      - B1 on that B0, ``make b1``
      - final
