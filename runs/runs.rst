@@ -1405,7 +1405,7 @@ and the fix of each change.
      - -51.0 ps before repair, +8.3 ps final (flow)
      - 2 edges after the repairs
      - 0 router violations
-     - 99,951 (+2.21%)
+     - 99,929 (+2.21%)
      - ``b0.rst``
    * - ``96b831d`` (jj)
      - As ``96b831d``, without the hold repair on the placement
@@ -1443,7 +1443,7 @@ and the fix of each change.
      - -29.6 ps before repair, +8.3 ps final (flow)
      - 14 edges, as B0's route leaves them
      - 0 router violations
-     - 99,988 (+2.28%)
+     - 99,966 (+2.28%)
      - ``retire_mend.rst``
    * - ``3cc136b`` RTL
      - Same-bank over 100,000 cycles and half-follow over 300,000, at

@@ -13,54 +13,41 @@ alone.
 
 ![Layout of tomatillo_bm, revision A0](doc/layout.png)
 
-## Status: release 1.3
+## Status: release 1.4
 
-Release 1.3 is A0, B0 and B1 built again from RTL in which a free no longer
-holds back the bank scheduler's reads and every allocator pool meets its
-refill bound when several pools search for free blocks at once. Releases 1.0
-to 1.2 share both defects. `make` builds all three revisions from one
+Release 1.4 is A0, B0 and B1 built again from RTL in which a free that
+reaches a full allocator slot no longer holds back its retirement
+(`3cc136b`). Releases 1.0 to 1.3 share that defect: a stream of frees to
+the full block let allocations spend the next block before the refill was
+asked for, and a 64-byte packet could be refused for buffer space with
+nearly every block free. `make` builds all three revisions from one
 commit: A0 from synthesis, B0 by its script on A0's routed database, and B1
-by the patches in `eco/` on B0's. The RTL synthesizes to 13,153 um2 of
-cells, so A0's core is 26 sites wider and 3 rows taller than in release 1.2,
-and every east, north and south pin moves (integration notes, Pins).
+by the patches in `eco/` on B0's. The RTL synthesizes to 13,159 um2 of
+cells, so A0's core is one site wider than in release 1.3, and the east
+pins and some north and south pins move by up to 0.096 um (integration
+notes, Pins). The new layout runs the same stages, B0 script and B1
+patches as release 1.3, so no ECO script or patch fell out of use.
 
-- A0: `make signoff-a0 THREADS=8 SIGNOFF_FLAGS=--record` in the working
-  tree at `d954997` ended SIGNOFF PASS with 28 checks in 5,520 s and wrote
-  A0's figures to `runs/signoff.csv`. The project's checks in the same
-  target passed: xcheck of the final netlist, scan shift, SLVT share and
-  starting utilization.
-- B0: `make signoff-b0 THREADS=8 SIGNOFF_FLAGS=--record` in the working
-  tree at `4a7a9a5`, on the B0 that `make b0` cut from that A0 with the
-  hold repair of `24fc68d`, ended SIGNOFF PASS with 29 checks in 6,371 s
-  and wrote B0's figures to `runs/signoff.csv`. The project's checks in the
-  same target passed: scan shift through all 8 chains, SLVT share, starting
-  utilization, standard-cell area (+1.83% against A0), pins and the
-  equivalence of B0's final netlist with the RTL.
-- B1: `make signoff-b1 THREADS=8 SIGNOFF_FLAGS=--record` in the working
-  tree at `7853484`, on the B1 that `make b1` patched onto that B0, ended
-  SIGNOFF PASS with 29 checks in 5,493 s and wrote B1's figures to
-  `runs/signoff.csv`. Its frozen check found no change outside the except
-  list of 192 cells, with 153 cells added and 545 nets routed again
-  (bounds 249 and 774). The project's checks in the same target passed:
-  scan shift, SLVT share, pins equal to B0's, the except list, standard-cell
-  area (+1.88% against A0), every register, clock gate and SRAM clock pin
-  at most 45.6 ps at TT, and the equivalence of B1's final netlist with the
-  patched RTL.
+- A0: `make signoff-a0 THREADS=8 SIGNOFF_FLAGS=--record`, started in the
+  working tree at `3cc136b`, ended SIGNOFF PASS with 28 checks in 3,237 s
+  and wrote A0's figures to `runs/signoff.csv`. The project's checks in the
+  same target passed: xcheck of the final netlist, scan shift, SLVT share
+  and starting utilization.
+B0_STATUS
+B1_STATUS
 
-Closed in release 1.3:
+Closed in release 1.4:
 
-- The free path: a free joins the open merge queue entry of its word, a
-  pool parks up to four frees to a slot that is still fetching, and a free
-  to a block that waits for its write-back goes to the merge queue behind
-  the write-back. Traffic in which half the reads follow the writes' bank
-  group read 969.75 to 984.65 egress beats per 1,000 cycles on release
-  1.2's RTL and reads 999.75 to 1,000 now (`make half-follow`, in CI, and
-  `runs/free_path.rst`).
-- The refill bound: the block engine orders its searches by each pool's
-  time left and starts no crossing while a refill waits. The allocator
-  bench's `refill_search` run refused reservations in pools 1 to 3 on the
-  allocator of release 1.2 (`cdc2457`) and passes now, and the interface's DROP_BUFFER rule
-  holds without exception (the plan, Allocator).
+- The retire rule: a full slot is retired whether or not a free reaches
+  it, and a free that meets the retirement goes to the merge queue behind
+  the block's write-back. The pool-alone bench (`bm_alloc_pool_tb`, in
+  `make unit`) builds the failing case for each pool with its own
+  `REUSE_THRESHOLD` and fastest packets; it refused packets or never
+  retired the block in all four pools on release 1.3's RTL and passes now
+  (`runs/retire_mend.rst`).
+- The rates of same-bank and half-follow traffic are measured over 100,000
+  and 300,000 cycles, at MEM_CREDITS 4 and 5, and the listed figures are
+  those that hold over those windows (`runs/long_window.rst`).
 
 B1 keeps what release 1.1 added to B0:
 
@@ -114,7 +101,9 @@ a fetching slot and a free to a block that waits for its write-back goes to
 the merge queue (`2d40404`), all three for reads held back by frees, and
 the allocator's block engine orders its searches by each pool's time left
 and starts no crossing while a refill waits (`c955da9`, refills late when
-several pools searched at once).
+several pools searched at once), and a free no longer holds back the
+retirement of a full allocator slot (`3cc136b`, a packet refused with
+nearly every block free).
 Releases 1.0 and 1.1 were signed off at `961e557`, `3e9ca9b` and
 `5300b96`, release 1.2 at `fdc1d35`, `4f5d1c4` and `a3e16e7`, and release
 1.3 at `d954997`, `4a7a9a5` and `7853484` (`runs/whole_signoff.rst`).
@@ -199,14 +188,15 @@ so no timing across a hierarchy is needed.
   Seeds within 997 ingress and 999 egress at 4, and 999 at 5, count as
   listed misses (`signoff/pending`, `runs/long_window.rst`).
 - The workload's mixed window reads 999 egress beats at seed 17 (`make
-  rate-seeds` and `make b1-rate-seeds` on `0e60431`), where release 1.2 read
-  1,000. A trace on the RTL of `02d9217` put the lost beat on a one-beat read that passed an 8-beat
+  rate-seeds` and `make b1-rate-seeds` on the RTL of `3cc136b`, as on
+  `0e60431`), where release 1.2 read 1,000. A trace on the RTL of `02d9217` put the lost beat on a one-beat read that passed an 8-beat
   read held for its bank's credit about 480 cycles earlier, with about 500
   read beats in flight, so the pass gained nothing and only reordered the
   returns. Allowing a pass only while fewer than 128 read beats are in
   flight gave 1,000 at all 20 seeds in both benches in a scratch copy of
   `02d9217` (run table row ii), but
-  it changes the scheduler and was not laid out in release 1.3. It stands
+  it changes the scheduler and is not in the layouts of release 1.3 or
+  1.4. It stands
   in `signoff/pending`, and both targets fail on that seed.
 - The workload runs draw every in-order read latency as 24 cycles. At 24 to
   40 the workload's same-bank phase reads 999 egress beats at seed 1 in
@@ -215,8 +205,8 @@ so no timing across a hierarchy is needed.
 - The allocator bench's `full_next` test no longer starts from an empty
   third slot.
 - The allocator's Murphi model (`make model`) was not updated for the
-  parked frees or the merge queue's new rule, and was not run on release
-  1.3's RTL. The searching case of the refill bound is measured by the
+  parked frees, the merge queue's new rule or the retire rule, and was not
+  run on release 1.3's or 1.4's RTL. The searching case of the refill bound is measured by the
   allocator bench's `refill_search` run, not derived.
 - A0's and B0's testbench keeps the old memory model, which starts a bank's
   next command a cycle early, and their `ack_margin` unit run fails as a
@@ -238,32 +228,39 @@ so no timing across a hierarchy is needed.
   queues. Probes of the bench runs saw at most 59 cycles from a read
   command to the segment's cleared bit; none measured when a block counts
   free again.
-- In B1, 54 clock buffer inputs inside the tree read over 60 ps at TT, at
-  worst 249.2 ps at an SRAM clock buffer (`make check-b1-clock-pins` on the
-  B1 of `24fc68d`). The limit applies to register, clock gate and SRAM
-  clock pins, which all pass at 45.6 ps or less. The figure stands in
+- In B1, 126 clock buffer inputs inside the tree read over 60 ps at TT, at
+  worst 185.5 ps at a split buffer of B0's clock repair (`make
+  check-b1-clock-pins` on the B1 of `96b831d`). The limit applies to
+  register, clock gate and SRAM clock pins, which all pass at 45.5 ps or
+  less. The figure stands in
   `signoff/pending`.
-- B0's global route leaves 22 gcell edges one track over their adjusted
-  capacity (24 allowed, `make b0` on `24fc68d`); the detailed router
-  resolves them with no violation (`runs/b0.rst`).
-- The mutant runs' survivors: in A0's draw, the scheduler's
-  `within_minus_2_2` inverted and the bank credit's `within_limit` of bank
-  8, which the unit benches kill (`make unit-mutants-fail`, in CI), the
-  reset value of `mem_wlast`, which a unit check now kills, and the reset
-  value of `read_done` and `start_move` held at 1 in the block engine's
-  `job_lane`, which no port shows (read in the RTL and checked by
-  simulation, not proved). The sign-off's mutant check runs the top-level
-  bench alone, so its counts do not move. A0's draw of release 1.3 (sign-off at `d954997`) also
-  left `free_clear` of a slot hit stuck at 0 and a bit of the block
-  engine's search order, which the allocator unit bench kills (`make
-  unit-mutants-fail`). B1's draw of release 1.3 (sign-off at `7853484`) left those two, the
-  `mem_wlast` and `read_done` reset values, `start_move` held at 1, and
-  one more: bit 0 of the free buffer's write index (`buffer_count -
-  free_taken` in `bm_allocator`) stuck at 0. No test has been shown to
-  kill that one, and it stands in `signoff/pending`.
-- B1's `fabric_clk` minimum period is 942.5 ps at SS against B0's 631.4 ps
-  (the views of `c811587`), within the 2.0 ns period; the path was not
-  looked into.
+- B0's standard-cell area is 2.21% over A0's and B1's 2.28%, against at
+  most 2% (`make b0-checks` and `make check-b1-cell-area` on `96b831d`).
+  The A0 of the retire mend needed no setup ECO and has 195 um2 less cell
+  area than release 1.3's, while the cut adds about as much as before, most
+  of it delay cells on the hold paths to the `mem_wdata`, `out_tdata` and
+  `out_tkeep` ports, whose launch registers B0 clocks about 5 ps earlier
+  against the mean arrival than A0 does. What moves them earlier was not
+  traced. It stands in `signoff/pending` (`runs/retire_mend.rst`).
+- B0's global route leaves 2 gcell edges over their adjusted capacity
+  after the repairs (24 allowed, `make b0` on `96b831d`); the detailed
+  router resolves them with no violation.
+- The mutant runs' survivors. A0's draw of release 1.4 (sign-off started
+  at `3cc136b`) left 4 of 30 and 4 of 20 in control logic: the scheduler's
+  `within_minus_2_2` reset value, the bank credit's `within_limit` of bank
+  8, `free_clear` of a slot hit stuck at 0, a bit of the block engine's
+  search order, the next slot's retiring term stuck at 0, the reset values
+  of `mem_wlast` and `read_done`, and `start_move` held at 1 in the block
+  engine's `job_lane`. Unit checks kill the first six (`make
+  unit-mutants-fail`, in CI), the retiring term's since `c6b719c`, as well
+  as the free buffer's write index mutant that B1's draw of release 1.3
+  left. The reset value of `read_done` and `start_move` held at 1 are not
+  visible at any port (read in the RTL and checked by simulation, not
+  proved). The sign-off's mutant check runs the top-level bench alone, so
+  its counts do not move.MUTANTS_B0B1
+- B1's `fabric_clk` minimum period is 1,000.3 ps at SS against B0's
+  606.7 ps (the views of `860d8b1`), half of the 2.0 ns period; the path
+  was not looked into.
 - The scheduler's parity count is not proved to stay within plus or minus
   3; the reorder halves no longer depend on it to keep their beats, only
   for full rate in command order.
@@ -280,7 +277,7 @@ so no timing across a hierarchy is needed.
 - `doc/integration.rst`: every revision's outline, pins, supply, clocks and port timing, and what the chip must provide
 - `doc/design_review.rst`: the review findings and the tests that cover them
 - `runs/`: the run table and a record of each run that decided something,
-  the whole sign-off runs in `runs/whole_signoff.rst`, the B0 runs in `runs/b0.rst`, the B1 runs in `runs/b1.rst` and the reorder buffer and allocator mends of release 1.2 in `runs/core_mend.rst`
+  the whole sign-off runs in `runs/whole_signoff.rst`, the B0 runs in `runs/b0.rst`, the B1 runs in `runs/b1.rst`, the reorder buffer and allocator mends of release 1.2 in `runs/core_mend.rst`, the retire mend and layout of release 1.4 in `runs/retire_mend.rst`, and the rates over long windows in `runs/long_window.rst`
 - `eco/`: B1's patches to the RTL and the testbench
 
 ## Building
