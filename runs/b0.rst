@@ -496,10 +496,15 @@ As above, without the hold repair on the placement     +2.13%   row jj
 As above, port register aim 30 ps instead of 40        +2.17%   row kk
 Weaker leaf buffer for launch registers of failing     stopped  row ll
 output hold (21 leaves)
+A buffer ahead of those leaf buffers (23 leaves)       +2.05%   row mm
 ====================================================== ======== ==============
 
 The weaker leaves left 696 of 718 output ports missing hold on the
-placement, so that trial was stopped there. Delay cells by the endpoint
+placement, so that trial was stopped there. A buffer of the tree's smallest
+size ahead of each of the 23 leaf buffers left 609 of them missing, came to
++2.05%, and ended with -11.5 ps of setup from
+``u_queue_acct.decide_headroom[4]`` to ``write_headroom[19]`` in the flow's
+final timing, so it was not adopted either. Delay cells by the endpoint
 they pad, A0 against B0 of ``96b831d``'s script:
 
 ============================= ===== =====

@@ -1436,6 +1436,16 @@ and the fix of each change.
      - \-
      - \-
      - ``b0.rst``
+   * - ``c7ab903`` (mm)
+     - As ``96b831d``, with a buffer ahead of the leaf buffers of registers
+       whose output port misses hold
+     - final
+     - -11.5 ps final (flow)
+     - -20.0 ps before the hold ECO, +7.4 ps final (flow)
+     - \-
+     - \-
+     - +2.05%
+     - ``b0.rst``
    * - ``96b831d``
      - B1 on that B0, ``make b1``
      - final
@@ -1523,6 +1533,10 @@ ll. ``flow/b0.tcl`` of ``96b831d`` with a step that gives the leaf buffer of
     each register whose output port misses hold the next weaker size of
     ``CTS_BUFFERS``, in a scratch worktree; stopped after the placement and
     not committed.
+mm. ``flow/b0.tcl`` of ``c7ab903`` with a step that inserts a buffer of the
+    smallest size of ``CTS_BUFFERS`` ahead of the leaf buffer of each
+    register whose output port misses hold, in a scratch worktree; not
+    committed.
 
 Runs before ``9c9297c`` are not in the table, and of the placement runs
 before ``b86c3b6`` only the figure in the message of ``1a48455`` survives:

@@ -779,3 +779,44 @@ Verdict                             PASS, record
 =================================== ===================
 
 Not checked in this run: DRC covered 194 of the 966 windows.
+
+Release 1.4: A0
+---------------
+
+``make signoff-a0 THREADS=8 SIGNOFF_FLAGS=--record`` started in the working
+tree at ``3cc136b``, on the A0 that ``make final`` built from the RTL of the
+retire mend (``runs/retire_mend.rst``). Commits to the unit benches, the
+flow's B0 stages and the documents landed while it ran; its bench, mutant
+and coverage checks had finished before the top-level testbench changed in
+``860d8b1``. The sign-off command's last check ended after 3,237 s::
+
+   SIGNOFF PASS tomatillo_bm: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+It wrote A0's figures into ``runs/signoff.csv``. The bench ran the twelve
+runs of ``design.json``. The mutant run caught 26 of 30 in its first draw
+and 16 of 20 in control logic. Besides the survivors of release 1.3, one
+sits in the new logic: the next slot's retiring term stuck at 0, which the
+pool bench's ``next_retire_free`` now refuses (``make unit-mutants-fail``,
+``c6b719c``). The project's checks in the same target passed: xcheck of the
+final netlist, scan shift through all 8 chains, SLVT share 5.2% and
+starting utilization 50.0%.
+
+=================================== ===================
+Figure                              A0 (``3cc136b``)
+=================================== ===================
+Setup, func SS                      +80.1 ps
+Hold, func FF                       +7.1 ps
+Hold, func SS                       +18.9 ps
+Clock slew at TT, worst register    36.3 ps
+Port registers from the mean        22.0 ps
+IR drop, worst rail                 1.09%
+DRC beyond stock rules              0 of 212 windows
+Power on the workload (est.)        118.2 mW
+Standard-cell area                  16,436.7 um2
+Placed cells                        95,786
+Coverage, lines and branches        99.6%, 99.4%
+Verdict                             PASS, record
+=================================== ===================
+
+Not checked in this run: DRC covered 212 of the 1,058 windows.
