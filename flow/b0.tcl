@@ -1097,15 +1097,25 @@ if {$least_lead < 0} {
   error "b0: an SRAM is clocked after the registers that feed it"
 }
 
+# Read the constraints again before the repairs, so that the port budgets
+# count from the mean clock arrival of B0's trees. The reference register
+# that the constraints chose on A0's database at the start is no longer at
+# the mean after the cut, and on release 1.4's A0 the repairs then padded
+# the hold of more than 1,000 output ports that met it, which left B0 2.21%
+# over A0's standard-cell area (run record B0 outline, Cell area of release
+# 1.4).
+estimate_parasitics -placement
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # Repair setup and hold on the new placement, as the clock tree stage does.
 # Both hold repairs here pad only the ends that miss their margin
 # (ECO_HOLD_OPTIONS), and both setup repairs change only the cells of
 # failing paths (B0_SETUP_OPTIONS). Keeping hold slack in hand at ends that
 # met it took 1,034 delay cells on the placement and 2,877 on the global
-# routes of release 1.3's A0. On release 1.4's A0, setup repairs that sized
-# every cell left B0 3.12% over A0's standard-cell area, and repairs of the
-# failing paths alone 2.21% (run record B0 outline, Cell area of release 1.4).
-estimate_parasitics -placement
+# routes of release 1.3's A0, and setup repairs that sized every cell left
+# B0 3.12% over A0's area on release 1.4's.
 repair_timing -setup -skip_remap -setup_margin $::env(SETUP_MARGIN) {*}$::env(B0_SETUP_OPTIONS)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
@@ -1134,6 +1144,8 @@ if {$edges > $::env(B0_OVERFLOW_EDGES)} {
 }
 puts "b0: global route over capacity on $edges gcell edges"
 estimate_parasitics -global_routing
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 with_output_to_variable slack { report_worst_slack -max -digits 1 }
 puts "b0: before repair, [string trim $slack] ps"
 with_output_to_variable slack { report_worst_slack -min -digits 1 }
