@@ -28,34 +28,37 @@ except = [
   '_108593_', '_108594_', '_108595_', '_109921_', '_110913_', '_110914_', '_110915_', '_110916_', '_110917_',
   '_110918_', '_110919_', '_110920_', '_110921_', 'b1_clock_buffer_0', 'b1_clock_buffer_1', 'b1_clock_buffer_2',
   'b1_clock_buffer_3', 'b1_clock_buffer_4', 'b1_clock_buffer_5', 'b1_clock_buffer_6', 'b1_clock_buffer_7',
-  'clkbuf_leaf_0_core_clk', 'clkbuf_leaf_116_core_clk', 'clkbuf_leaf_118_core_clk', 'clkbuf_leaf_28_core_clk',
-  'clkbuf_leaf_60_core_clk', 'clkbuf_leaf_70_core_clk', 'clkbuf_leaf_71_core_clk', 'hold20365', 'hold20366',
-  'hold20367', 'hold20368', 'hold20369', 'hold20370', 'hold20371', 'hold20372', 'hold20373', 'hold21940',
-  'hold21941', 'hold21942', 'hold21943', 'hold21944', 'hold21945', 'hold21946', 'hold21947', 'hold21948',
-  'hold21949', 'hold21950', 'hold21951', 'hold21952', 'hold21953', 'hold21954', 'hold21955', 'hold21956',
-  'hold21957', 'hold21959', 'hold21961', 'hold21993', 'hold21997', 'hold22007', 'hold22023', 'hold22027',
-  'hold22028', 'hold22045', 'rebuffer11136', 'rebuffer11390', 'rebuffer22251', 'rebuffer24431', 'rebuffer24432',
-  'rebuffer3793', 'rebuffer5276', 'u_ahb_slave.ack_low_seen$_SDFF_PP0_', 'u_ahb_slave.address_hold\[12\]$_DFFE_PP_',
+  'b1_clock_buffer_8', 'clkbuf_leaf_0_core_clk', 'clkbuf_leaf_116_core_clk', 'clkbuf_leaf_118_core_clk',
+  'clkbuf_leaf_28_core_clk', 'clkbuf_leaf_60_core_clk', 'clkbuf_leaf_70_core_clk', 'clkbuf_leaf_71_core_clk',
+  'clkbuf_leaf_76_core_clk', 'hold20365', 'hold20366', 'hold20367', 'hold20368', 'hold20369', 'hold20370',
+  'hold20371', 'hold20372', 'hold20373', 'hold21940', 'hold21941', 'hold21942', 'hold21943', 'hold21944',
+  'hold21945', 'hold21946', 'hold21947', 'hold21948', 'hold21949', 'hold21950', 'hold21951', 'hold21952',
+  'hold21953', 'hold21954', 'hold21955', 'hold21956', 'hold21957', 'hold21959', 'hold21961', 'hold21993',
+  'hold21997', 'hold22007', 'hold22023', 'hold22027', 'hold22028', 'hold22045', 'rebuffer11136', 'rebuffer11390',
+  'rebuffer22251', 'rebuffer24431', 'rebuffer24432', 'rebuffer3793', 'rebuffer5276',
+  'u_ahb_slave.ack_low_seen$_SDFF_PP0_', 'u_ahb_slave.address_hold\[12\]$_DFFE_PP_',
   'u_ahb_slave.address_hold\[2\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[3\]$_DFFE_PP_',
   'u_ahb_slave.address_hold\[4\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[5\]$_DFFE_PP_',
   'u_ahb_slave.address_hold\[6\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[7\]$_DFFE_PP_',
   'u_ahb_slave.address_hold\[8\]$_DFFE_PP_', 'u_ahb_slave.address_hold\[9\]$_DFFE_PP_',
   'u_ahb_slave.loaded$_SDFF_PP0_', 'u_ahb_slave.write_hold$_DFFE_PP_',
+  'u_allocator.g_pool\[1\].u_pool.g_bitmap\[1\].g_gated.u_gate.u_icg',
   'u_backend.u_reorder.u_half_even.g_entry\[0\].u_gate.u_icg',
   'u_backend.u_reorder.u_half_even.g_entry\[2\].u_gate.u_icg',
   'u_backend.u_reorder.u_half_odd.g_entry\[0\].u_gate.u_icg', 'u_backend.u_reorder.u_return_gate.u_icg',
   'u_queue_acct.u_array.g_queue\[105\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[107\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[108\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[144\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[146\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[182\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[183\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[39\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[40\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[41\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[44\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[45\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[47\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[52\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[53\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[64\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[65\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[70\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[71\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[92\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[93\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[94\].u_gate.u_icg',
-  'u_queue_acct.u_array.g_queue\[95\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[96\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[108\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[111\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[144\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[146\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[182\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[183\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[39\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[40\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[41\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[44\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[45\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[47\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[52\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[53\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[64\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[65\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[70\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[71\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[92\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[93\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[94\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[95\].u_gate.u_icg',
+  'u_queue_acct.u_array.g_queue\[96\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[97\].u_gate.u_icg',
   'u_queue_acct.u_array.g_queue\[98\].u_gate.u_icg', 'u_queue_acct.u_array.g_queue\[99\].u_gate.u_icg'
 ]
 reason = "B1 is a functional ECO on B0's routed block: the patch removes the cells of the changed cones that nothing else reads and the register that it drops, and adds registers to the fabric clock's tree and scan chain; the clock pin repair upsizes and moves leaf buffers and adds buffers beside them, so their sinks change driver; the repair of the patched paths resizes cells in place"
@@ -68,11 +71,11 @@ max = 93100
 # The patch adds 114 cells (103 copied from the patched netlist and 11
 # registers) and changes the pins of 257 nets. Its repair may add as many
 # cells again, and the router may move two neighbours of each changed net.
-# The clock pin repair adds at most one buffer to each of B0's 9 slow clock
+# The clock pin repair adds at most one buffer to each of B0's 10 slow clock
 # nets in each of its 3 rounds.
 [[goal]]
 figure = "cells_added"
-max = 255
+max = 258
 
 [[goal]]
 figure = "nets_rerouted"
