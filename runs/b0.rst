@@ -497,6 +497,7 @@ As above, port register aim 30 ps instead of 40        +2.17%   row kk
 Weaker leaf buffer for launch registers of failing     stopped  row ll
 output hold (21 leaves)
 A buffer ahead of those leaf buffers (23 leaves)       +2.05%   row mm
+Constraints read again before the repairs              +0.96%   ``ba920d6``
 ====================================================== ======== ==============
 
 The weaker leaves left 696 of 718 output ports missing hold on the
@@ -519,22 +520,28 @@ All delay cells               3,263 4,745
 ============================= ===== =====
 
 Most of B0's growth is hold padding at the output ports of the south and
-east edges, which keep their A0 coordinates and cells. A scratch timing
-session on each final database (placement estimates, FF, propagated
-clocks) measured the clock arrival of the registers that launch onto those
-ports against the mean arrival of all 25,392 core registers:
+east edges, which keep their A0 coordinates and cells. The clock arrival
+of their launch registers moved only a few ps against the mean (a scratch
+timing session on the final databases, placement estimates at FF: median
+``mem_wdata`` launch register +2.2 ps against A0's +6.8 ps). The hold slack
+at those ports on the extracted wires of the final databases showed that
+the padding was not needed:
 
-=========================== ================ ================
-Launch registers            A0, median (ps)  B0, median (ps)
-=========================== ================ ================
-``mem_wdata``               +6.8             +2.2
-``out_tdata``               -3.4             -8.6
-``out_tkeep``               -3.3             -9.2
-=========================== ================ ================
+=========================== =================== ===================
+Ports                       A0, worst hold (ps) B0, worst hold (ps)
+=========================== =================== ===================
+``mem_wdata``               +29.5               +73.0
+``out_tdata``               +43.0               +78.8
+``out_tkeep``               +46.7               +99.0
+=========================== =================== ===================
 
-The mean is the same within 0.3 ps, but B0's registers below y = 40 um are
-clocked 3.8 ps earlier than A0's and those above y = 160 um later. Each of
-the 512 bits of ``mem_wdata`` and ``out_tdata``, which met hold narrowly in
-A0, then needs about one more delay cell. What moves the south registers
-earlier was not traced. B0 stays 2.21% over A0 and B1 2.28%
-(``b0_cell_area`` in ``signoff/pending``).
+Cause. The script read the constraints once, on A0's routed database. The
+port budgets count from a reference register that the constraints choose
+at the clock's mean arrival, and after the cut and the clock repairs that
+register was no longer at B0's mean, so on the placement the output ports
+seemed to miss hold by up to 44 ps. Fix. The script reads the constraints
+again after the clock repairs and after the global route (``ba920d6``), as
+the routed stages already do after extraction. A trial on the same A0
+padded 204 ``mem_wdata`` ends, as A0 does, with 3,265 delay cells in all,
+and B0 came to +0.96% of A0's standard-cell area, with +42.0 ps of setup
+and +8.2 ps of hold in the flow.

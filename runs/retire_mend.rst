@@ -92,20 +92,23 @@ B0 cell area
 
 B0 cut from that A0 by the script of release 1.3 came to +3.12% of A0's
 standard-cell area, against at most 2%. With both setup repairs changing
-only the cells of failing paths (``96b831d``) it came to +2.21%, and B1 to
-+2.28%, still over (``b0_cell_area`` in ``signoff/pending``). The trials and
-the cause found so far are in the B0 outline record (Cell area of release
-1.4).
+only the cells of failing paths (``96b831d``) it came to +2.21%. Most of
+the rest was hold padding at output ports that met hold: the script read
+the constraints once, on A0's database, so the port budgets counted from a
+register that was no longer at B0's mean clock arrival. With the
+constraints read again before the repairs (``ba920d6``) B0 is +0.96% and B1
++1.03%. The trials are in the B0 outline record (Cell area of release 1.4).
 
 B1
 ~~
 
-The patch copies 103 cells and 11 registers and changes the pins of 257
-nets. ``make b1-except`` lists 176 cells, and the change bounds follow the
-rule in B1's configuration: 255 cells added and 771 nets routed again.
-B1's pins equal B0's, and every register, clock gate and SRAM clock pin
-reads at most 45.5 ps at TT; 126 clock buffer inputs read over 60 ps, at
-worst 185.5 ps (not judged, ``b1_clock_buffer_inputs``).
+B1 on the B0 of ``ba920d6``: the patch copies 103 cells and 11 registers
+and changes the pins of 257 nets. ``make b1-except`` lists 181 cells, and
+the change bounds follow the rule in B1's configuration: 258 cells added
+(B0 now has 10 slow clock nets) and 771 nets routed again. B1's pins equal
+B0's, and every register, clock gate and SRAM clock pin reads at most
+46.4 ps at TT; 118 clock buffer inputs read over 60 ps, at worst 186.1 ps
+(not judged, ``b1_clock_buffer_inputs``).
 
 Not run
 -------

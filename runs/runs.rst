@@ -1455,6 +1455,24 @@ and the fix of each change.
      - 0 router violations
      - 99,966 (+2.28%)
      - ``retire_mend.rst``
+   * - ``ba920d6``
+     - B0 with the constraints read again before the repairs
+     - final
+     - -94.8 ps before repair, +42.0 ps final (flow)
+     - -50.5 ps before repair, +8.2 ps final (flow)
+     - 4 edges after the repairs
+     - 0 router violations
+     - 97,464 (+0.96%)
+     - ``b0.rst``
+   * - ``ba920d6``
+     - B1 on that B0, ``make b1``
+     - final
+     - +37.0 ps before repair, +41.2 ps final (flow)
+     - -12.8 ps before repair, +8.3 ps final (flow)
+     - \-
+     - 0 router violations
+     - 97,509 (+1.03%)
+     - ``retire_mend.rst``
    * - ``3cc136b`` RTL
      - Same-bank over 100,000 cycles and half-follow over 300,000, at
        MEM_CREDITS 4 and 5 (bench of ``860d8b1``)
@@ -1471,68 +1489,106 @@ A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
 
 a. SRAM clock pins hung straight on tree nets.
+
 b. A ``BUFx4`` of its own for each SRAM clock pin.
+
 c. ``BUFx12f`` SRAM buffers, the tap measured on each try, hold margin 15 ps.
+
 d. Hold margin 5 ps, and ports that drive nothing dropped from the
    constraint check.
+
 e. Scan chains ordered by clock leaf.
+
 f. SRAM clock lead aimed at 50 ps at FF.
+
 g. Layer adjustment 0.25 on every layer.
+
 h. Bitmap SRAMs facing west, each with its own channel.
+
 i. As h, with the adjustments set by layer.
+
 j. Hold margin 15 ps and slew margin 10% after global route.
+
 k. As j, with a kept buffer on every port and staging channels of 12 um.
+
 l. Two M7 straps of each net in every free strip, committed in ``3c9321d``.
+
 m. A scratch copy of the testbench that measures the same-bank phase in
    four windows and prints the port signals each cycle; not committed.
+
 n. A scratch build of the testbench that dumps a waveform over a window of
    cycles; not committed.
+
 o. ``ROUTE_HOLD_MARGIN`` of 25 in a copy of the build folder; not adopted.
+
 p. A scratch build of the testbench that prints the memory ports, the
    model's banks, the credit counts, the scheduler and the write lane each
    cycle of the same-bank phase; not committed.
+
 q. As p, with plusargs for MEM_CREDITS in the same-bank phase and for a model
    that keeps a bank for exactly max(2, beats) cycles; not committed.
+
 r. ``repair_clock_tree`` after the band's placement in ``flow/b0.tcl``.
+
 s. Subtrees from the tree builder under every slow clock net, in place of r.
+
 t. As s, with ``-apply_ndr none``.
+
 u. Leaf buffers sharing their sinks and drivers moving to them before t.
+
 v. As u, with clock gates moved first and their clock pins counted.
+
 w. As v, with slow clock gates upsized and nets that drive buffers left
    out of the subtrees; committed in ``b9ef1ab`` at 55 ps and 30 um.
+
 x. The write lane and bank credit change of the same-bank record's second
    attempt, on a branch that was deleted; not on main.
+
 y. The write lane of ``bb1001f`` taking each write's credit with its first
    staging pop, in a scratch copy; not committed.
+
 z. The memory model's ``+service_latency=1``, with B0's write lane and with
    that of y, in scratch copies; not committed.
+
 aa. ``ROUTE_ADJUSTMENTS`` with M3 at 0.2; not committed, since the edge's
     capacity did not change.
+
 bb. ``B0_PORT_LEVELS`` of 3 with the upsizing step alone, before the move of
     leaf buffers up the tree was written; not committed.
+
 cc. A scratch copy of ``flow/b0.tcl`` that prints the cell area after each
     step and lists the hold ends under the margin; not committed.
+
 dd. As cc, with both hold repairs padding only the ends that miss and each
     clock gate whose net gets a subtree back at its own size.
+
 ee. As dd, with ``B0_OVERFLOW_EDGES`` of 24; committed in ``24fc68d``
     without the printing.
+
 ff. As ee, with the setup repairs given the hold option too; not committed.
+
 gg. As ee, with each upsized clock gate taking the narrowest size of its Vt
     that brings its net to 55 ps; not committed.
+
 hh. A scratch copy of the top-level testbench that writes the ports, memory
     commands, credits, scheduler window and reorder buffer state each cycle,
     with a script that traces each lost egress cycle; not committed.
+
 ii. A scratch change to ``bm_bank_scheduler``, ``bm_reorder`` and
     ``bm_backend`` with a check in the scheduler's unit bench; not
     committed, because it changes core logic after the layouts were signed
     off.
+
 jj. ``flow/b0.tcl`` of ``96b831d`` without the hold repair on the
     placement, in a scratch worktree; not committed.
+
 kk. As jj, with ``B0_PORT_AIM`` of 30; not committed.
+
 ll. ``flow/b0.tcl`` of ``96b831d`` with a step that gives the leaf buffer of
     each register whose output port misses hold the next weaker size of
     ``CTS_BUFFERS``, in a scratch worktree; stopped after the placement and
     not committed.
+
 mm. ``flow/b0.tcl`` of ``c7ab903`` with a step that inserts a buffer of the
     smallest size of ``CTS_BUFFERS`` ahead of the leaf buffer of each
     register whose output port misses hold, in a scratch worktree; not
