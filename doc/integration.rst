@@ -14,10 +14,10 @@ the chip must provide for it to work as the interface document specifies.
 
 The figures on this page are measured on the layouts of release 1.4, in
 which every revision was built again from the RTL of commit ``3cc136b``.
-A0 was built from synthesis, B0 by the B0 script of ``96b831d`` on that A0
+A0 was built from synthesis, B0 by the B0 script of ``ba920d6`` on that A0
 and B1 by the ECO on that B0. The views of all three were built by
 ``make views`` and the pin tables by ``make pin-tables``, on the same
-layouts at ``860d8b1``.
+layouts at ``eaee248``.
 
 Views
 -----
@@ -188,17 +188,17 @@ Clock           Corner A0 insertion   B0 insertion   B1 insertion   A0 minimum B
                        (ps)           (ps)           (ps)           period     period     period
                                                                     (ps)       (ps)       (ps)
 =============== ====== ============== ============== ============== ========== ========== ==========
-``core_clk``    SS     236.0 to 362.2 228.1 to 410.3 228.1 to 410.3 1,096.6    1,151.2    1,157.1
-``core_clk``    FF     158.1 to 235.8 150.6 to 283.4 150.5 to 283.4 614.2      652.2      653.1
-``fabric_clk``  SS     50.1 to 54.3   50.2 to 64.9   50.4 to 67.5   581.8      606.7      1,000.3
-``fabric_clk``  FF     33.1 to 35.8   31.7 to 45.4   31.8 to 47.2   309.6      331.8      525.1
+``core_clk``    SS     236.0 to 362.2 227.4 to 414.6 227.4 to 414.6 1,096.6    1,123.4    1,121.1
+``core_clk``    FF     158.1 to 235.8 150.0 to 286.3 150.0 to 286.3 614.2      648.0      639.6
+``fabric_clk``  SS     50.1 to 54.3   50.2 to 65.1   50.4 to 67.8   581.8      628.5      1,011.9
+``fabric_clk``  FF     33.1 to 35.8   31.7 to 45.6   31.8 to 47.5   309.6      343.0      529.7
 =============== ====== ============== ============== ============== ========== ========== ==========
 
-B1's ``fabric_clk`` minimum period is longer than B0's, 1,000.3 ps
-against 606.7 ps at SS and 525.1 ps against 331.8 ps at FF. The patch
+B1's ``fabric_clk`` minimum period is longer than B0's, 1,011.9 ps
+against 628.5 ps at SS and 529.7 ps against 343.0 ps at FF. The patch
 changes only logic of the ``fabric_clk`` domain, so one of its new paths
-sets it. Which path it is was not looked into. It is half of the 2.0 ns
-period.
+sets it. Which path it is was not looked into. It is about half of
+the 2.0 ns period.
 
 Both resets may be asserted at any time. Each is asserted asynchronously
 and released through a two-stage synchronizer in its own domain, so its pin
@@ -283,14 +283,14 @@ both corners.
    Interface       Clock          Setup (ps) Hold, SS   Hold, FF   Output, latest Output,
                                              (ps)       (ps)       (ps)           earliest (ps)
    =============== ============== ========== ========== ========== ============== ==============
-   Ingress         ``core_clk``   157.8      282.8      185.9      670.2          368.5
-   Egress          ``core_clk``   154.1      235.0      166.5      816.6          324.6
-   Dequeue         ``core_clk``   118.1      229.4      152.2      750.2          418.9
-   Descriptors     ``core_clk``   273.2      264.4      178.0      772.8          315.7
-   Memory          ``core_clk``   6.3        283.8      186.0      749.4          307.3
-   AHB-Lite        ``fabric_clk`` 383.0      -5.2       8.6        277.3          108.2
-   Scan            ``core_clk``   -39.9      244.5      179.2      669.0          347.7
-   Scan            ``fabric_clk`` 78.8       -25.2      3.8        251.1          133.4
+   Ingress         ``core_clk``   164.8      281.0      184.9      572.8          327.1
+   Egress          ``core_clk``   156.1      226.4      162.5      775.5          267.4
+   Dequeue         ``core_clk``   116.7      230.2      148.3      710.5          393.7
+   Descriptors     ``core_clk``   254.0      206.1      160.8      749.3          299.0
+   Memory          ``core_clk``   7.9        282.2      185.0      637.2          271.8
+   AHB-Lite        ``fabric_clk`` 384.4      -4.9       6.9        289.1          111.7
+   Scan            ``core_clk``   30.4       220.9      166.9      664.4          310.8
+   Scan            ``fabric_clk`` 79.2       -25.3      3.9        253.3          134.9
    =============== ============== ========== ========== ========== ============== ==============
 
 .. table:: B1 port timing
@@ -299,14 +299,14 @@ both corners.
    Interface       Clock          Setup (ps) Hold, SS   Hold, FF   Output, latest Output,
                                              (ps)       (ps)       (ps)           earliest (ps)
    =============== ============== ========== ========== ========== ============== ==============
-   Ingress         ``core_clk``   157.8      282.8      187.9      670.2          368.5
-   Egress          ``core_clk``   151.7      234.9      166.4      819.5          326.6
-   Dequeue         ``core_clk``   118.0      229.5      152.3      750.3          419.0
-   Descriptors     ``core_clk``   273.1      258.6      177.0      772.9          315.8
-   Memory          ``core_clk``   -0.6       276.4      181.0      749.4          307.3
-   AHB-Lite        ``fabric_clk`` 425.6      12.3       16.5       323.0          108.9
-   Scan            ``core_clk``   -44.4      239.5      179.2      672.6          348.6
-   Scan            ``fabric_clk`` 81.6       -26.1      3.0        254.0          135.0
+   Ingress         ``core_clk``   164.8      281.0      184.9      572.8          327.1
+   Egress          ``core_clk``   154.7      226.4      162.5      777.4          268.6
+   Dequeue         ``core_clk``   116.7      230.2      148.2      710.5          393.7
+   Descriptors     ``core_clk``   253.9      199.0      152.5      749.3          299.0
+   Memory          ``core_clk``   1.5        275.8      181.3      637.3          271.9
+   AHB-Lite        ``fabric_clk`` 434.6      13.2       16.4       317.9          111.3
+   Scan            ``core_clk``   11.6       228.2      169.1      670.9          310.8
+   Scan            ``fabric_clk`` 79.0       -24.1      4.6        255.3          136.1
    =============== ============== ========== ========== ========== ============== ==============
 
 B1 keeps B0's port budgets. Its figures differ from B0's by the patched
