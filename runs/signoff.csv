@@ -30,19 +30,19 @@ tomatillo_bm_b0,bench_same_bank_credit_after_12_credits_8_egress_beats_per_kcycl
 tomatillo_bm_b0,bench_same_bank_credit_after_12_credits_8_ingress_beats_per_kcycle,918
 tomatillo_bm_b0,bench_same_bank_egress_beats_per_kcycle,1000
 tomatillo_bm_b0,bench_same_bank_ingress_beats_per_kcycle,1000
-tomatillo_bm_b0,cell_area_um2,16935.7
-tomatillo_bm_b0,core_area_um2,91629.9
-tomatillo_bm_b0,die_area_um2,93045.1
+tomatillo_bm_b0,cell_area_um2,16594.3
+tomatillo_bm_b0,core_area_um2,91640.9
+tomatillo_bm_b0,die_area_um2,93056.2
 tomatillo_bm_b0,excepted_endpoints,272
 tomatillo_bm_b0,exceptions,10
-tomatillo_bm_b0,hold_slack_ns,0.004487
+tomatillo_bm_b0,hold_slack_ns,0.005443
 tomatillo_bm_b0,max_delays_ns,1.176
 tomatillo_bm_b0,period_ns,1.176
-tomatillo_bm_b0,power_mw,120.01
-tomatillo_bm_b0,setup_slack_ns,0.029519
-tomatillo_bm_b0,synth_cells,79792
+tomatillo_bm_b0,power_mw,119.205
+tomatillo_bm_b0,setup_slack_ns,0.050134
+tomatillo_bm_b0,synth_cells,79989
 tomatillo_bm_b0,timed_endpoints,112404
-tomatillo_bm_b0,wire_length_um,1.28048e+06
+tomatillo_bm_b0,wire_length_um,1.27583e+06
 tomatillo_bm_b1,bench_descriptor_latency_cycles,7
 tomatillo_bm_b1,bench_egress_beats_per_kcycle,1000
 tomatillo_bm_b1,bench_ingress_beats_per_kcycle,1000
