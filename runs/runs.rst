@@ -1473,6 +1473,24 @@ and the fix of each change.
      - 0 router violations
      - 97,509 (+1.03%)
      - ``retire_mend.rst``
+   * - ``eaee248``
+     - B0 sign-off, ``make signoff-b0 SIGNOFF_FLAGS=--record``
+     - sign-off
+     - +50.1 ps at func SS (sign-off)
+     - +5.4 ps at func FF (sign-off)
+     - \-
+     - 0 in 194 windows
+     - 97,464
+     - ``whole_signoff.rst``
+   * - ``7d7272a``
+     - CI on a clean clone
+     - CI
+     - 13 of 13 steps passed in 678 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - ``3cc136b`` RTL
      - Same-bank over 100,000 cycles and half-follow over 300,000, at
        MEM_CREDITS 4 and 5 (bench of ``860d8b1``)

@@ -820,3 +820,43 @@ Verdict                             PASS, record
 =================================== ===================
 
 Not checked in this run: DRC covered 212 of the 1,058 windows.
+
+Release 1.4: B0
+---------------
+
+``make signoff-b0 THREADS=8 SIGNOFF_FLAGS=--record`` ran in the working
+tree at ``eaee248``, on the B0 that ``make b0`` cut from the A0 above with
+the script of ``ba920d6``, which reads the constraints again before its
+repairs (B0 outline record, Cell area of release 1.4). A first run on the
+B0 of ``96b831d``, 2.21% over A0's cell area, was stopped after about 40
+minutes when that fix replaced it. The sign-off command's last check ended
+after 3,299 s::
+
+   SIGNOFF PASS tomatillo_bm_b0: 29 passed; not applicable: antenna,
+   rebuilt, levels, faults, record
+
+It wrote B0's figures into ``runs/signoff.csv``. The frozen check found 0
+changes of ports, logic and north pin order against A0. The mutant run
+caught 26 of 30 and 16 of 20 in control logic, with A0's survivors. In the
+same target scan shift through all 8 chains, SLVT share 5.7%, starting
+utilization 54.97%, standard-cell area +0.96% against A0, the pins and the
+equivalence of B0's final netlist with the RTL passed.
+
+=================================== ===================
+Figure                              B0 (``eaee248``)
+=================================== ===================
+Setup, func SS                      +50.1 ps
+Hold, func FF                       +5.4 ps
+Hold, func SS                       +22.8 ps
+Clock slew at TT, worst register    46.4 ps
+Port registers from the mean        50.5 ps
+IR drop, worst rail                 1.00%
+DRC beyond stock rules              0 of 194 windows
+Power on the workload (est.)        119.2 mW
+Standard-cell area                  16,594.3 um2
+Placed cells                        97,464
+Coverage, lines and branches        99.6%, 99.4%
+Verdict                             PASS, record
+=================================== ===================
+
+Not checked in this run: DRC covered 194 of the 966 windows.
