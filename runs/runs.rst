@@ -1482,6 +1482,15 @@ and the fix of each change.
      - 0 in 194 windows
      - 97,464
      - ``whole_signoff.rst``
+   * - ``82f7699``
+     - B1 sign-off, ``make signoff-b1 SIGNOFF_FLAGS=--record``
+     - sign-off
+     - +48.9 ps at func SS (sign-off)
+     - +5.9 ps at func FF (sign-off)
+     - \-
+     - 0 in 194 windows
+     - 97,509
+     - ``whole_signoff.rst``
    * - ``7d7272a``
      - CI on a clean clone
      - CI

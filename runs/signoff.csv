@@ -54,16 +54,16 @@ tomatillo_bm_b1,bench_same_bank_credits_5_egress_beats_per_kcycle,1000
 tomatillo_bm_b1,bench_same_bank_credits_5_ingress_beats_per_kcycle,1000
 tomatillo_bm_b1,bench_same_bank_egress_beats_per_kcycle,989
 tomatillo_bm_b1,bench_same_bank_ingress_beats_per_kcycle,985
-tomatillo_bm_b1,cell_area_um2,16944.6
-tomatillo_bm_b1,core_area_um2,91629.9
-tomatillo_bm_b1,die_area_um2,93045.1
+tomatillo_bm_b1,cell_area_um2,16605.9
+tomatillo_bm_b1,core_area_um2,91640.9
+tomatillo_bm_b1,die_area_um2,93056.2
 tomatillo_bm_b1,excepted_endpoints,272
 tomatillo_bm_b1,exceptions,10
-tomatillo_bm_b1,hold_slack_ns,0.005389
+tomatillo_bm_b1,hold_slack_ns,0.00585
 tomatillo_bm_b1,max_delays_ns,1.176
 tomatillo_bm_b1,period_ns,1.176
-tomatillo_bm_b1,power_mw,120.293
-tomatillo_bm_b1,setup_slack_ns,0.029892
-tomatillo_bm_b1,synth_cells,79749
+tomatillo_bm_b1,power_mw,119.537
+tomatillo_bm_b1,setup_slack_ns,0.048883
+tomatillo_bm_b1,synth_cells,80015
 tomatillo_bm_b1,timed_endpoints,112444
-tomatillo_bm_b1,wire_length_um,1.28257e+06
+tomatillo_bm_b1,wire_length_um,1.27754e+06

@@ -860,3 +860,44 @@ Verdict                             PASS, record
 =================================== ===================
 
 Not checked in this run: DRC covered 194 of the 966 windows.
+
+Release 1.4: B1
+---------------
+
+``make signoff-b1 THREADS=8 SIGNOFF_FLAGS=--record`` ran in the working
+tree at ``82f7699``, on the B1 that ``make b1`` patched onto the B0 above.
+The sign-off command's last check ended after 2,987 s::
+
+   SIGNOFF PASS tomatillo_bm_b1: 29 passed; not applicable: antenna,
+   rebuilt, levels, faults, record
+
+It wrote B1's figures into ``runs/signoff.csv``. The frozen check found no
+change outside the except list of 181 cells, with 165 cells added and 563
+nets routed again against the bounds of 258 and 771. The mutant run caught
+27 of 30 and 16 of 20 in control logic; its seven survivors are those of
+A0's draw without ``within_minus_2_2`` and ``within_limit``, which B1's
+bench kills, and with bit 0 of the free buffer's write index stuck at 0,
+which the allocator bench's ``free_buffer`` test kills. In the same target
+scan shift through all 8 chains, SLVT share 5.7%, pins equal to B0's, the
+except list, standard-cell area +1.03% against A0, every register, clock
+gate and SRAM clock pin at most 46.4 ps at TT, and the equivalence of B1's
+final netlist with the patched RTL passed.
+
+=================================== ===================
+Figure                              B1 (``82f7699``)
+=================================== ===================
+Setup, func SS                      +48.9 ps
+Hold, func FF                       +5.9 ps
+Hold, func SS                       +21.3 ps
+Clock slew at TT, worst register    39.6 ps
+Port registers from the mean        50.6 ps
+IR drop, worst rail                 1.00%
+DRC beyond stock rules              0 of 194 windows
+Power on the workload (est.)        119.5 mW
+Standard-cell area                  16,605.9 um2
+Placed cells                        97,509
+Coverage, lines and branches        99.7%, 99.7%
+Verdict                             PASS, record
+=================================== ===================
+
+Not checked in this run: DRC covered 194 of the 966 windows.

@@ -26,15 +26,35 @@ by the patches in `eco/` on B0's. The RTL synthesizes to 13,159 um2 of
 cells, so A0's core is one site wider than in release 1.3, and the east
 pins and some north and south pins move by up to 0.096 um (integration
 notes, Pins). The new layout runs the same stages, B0 script and B1
-patches as release 1.3, so no ECO script or patch fell out of use.
+patches as release 1.3, so no ECO script or patch fell out of use. B0's
+script now repairs setup on failing paths alone and reads the constraints
+again before its repairs, so that the port budgets count from B0's own
+mean clock arrival (`96b831d`, `ba920d6`); without that, B0 came to 3.12%
+over A0's standard-cell area against the 2% allowed, and now to 0.96%
+(`runs/b0.rst`).
 
 - A0: `make signoff-a0 THREADS=8 SIGNOFF_FLAGS=--record`, started in the
   working tree at `3cc136b`, ended SIGNOFF PASS with 28 checks in 3,237 s
   and wrote A0's figures to `runs/signoff.csv`. The project's checks in the
   same target passed: xcheck of the final netlist, scan shift, SLVT share
   and starting utilization.
-B0_STATUS
-B1_STATUS
+- B0: `make signoff-b0 THREADS=8 SIGNOFF_FLAGS=--record` in the working
+  tree at `eaee248`, on the B0 that `make b0` cut from that A0, ended
+  SIGNOFF PASS with 29 checks in 3,299 s and wrote B0's figures to
+  `runs/signoff.csv`. The project's checks in the same target passed: scan
+  shift through all 8 chains, SLVT share, starting utilization,
+  standard-cell area (+0.96% against A0), pins and the equivalence of B0's
+  final netlist with the RTL.
+- B1: `make signoff-b1 THREADS=8 SIGNOFF_FLAGS=--record` in the working
+  tree at `82f7699`, on the B1 that `make b1` patched onto that B0, ended
+  SIGNOFF PASS with 29 checks in 2,987 s and wrote B1's figures to
+  `runs/signoff.csv`. Its frozen check found no change outside the except
+  list of 181 cells, with 165 cells added and 563 nets routed again
+  (bounds 258 and 771). The project's checks in the same target passed:
+  scan shift, SLVT share, pins equal to B0's, the except list,
+  standard-cell area (+1.03% against A0), every register, clock gate and
+  SRAM clock pin at most 46.4 ps at TT, and the equivalence of B1's final
+  netlist with the patched RTL.
 
 Closed in release 1.4:
 
@@ -63,7 +83,7 @@ B1 keeps what release 1.1 added to B0:
 - The bank credit's `within_limit` and the scheduler's parity preference
   are visible at the ports in B1's bench (`make b1-mutants-fail`, in CI).
 - Every register, clock gate and SRAM clock pin of B1 reads at most
-  45.6 ps at TT (`make check-b1-clock-pins` on the B1 of `24fc68d`), and
+  46.4 ps at TT (`make check-b1-clock-pins` on the B1 of `ba920d6`), and
   B1's pins are B0's, every one (`make check-b1-pins`, same B1).
 
 Open: same-bank traffic stays below full rate. At the reset value of
@@ -106,42 +126,43 @@ retirement of a full allocator slot (`3cc136b`, a packet refused with
 nearly every block free).
 Releases 1.0 and 1.1 were signed off at `961e557`, `3e9ca9b` and
 `5300b96`, release 1.2 at `fdc1d35`, `4f5d1c4` and `a3e16e7`, and release
-1.3 at `d954997`, `4a7a9a5` and `7853484` (`runs/whole_signoff.rst`).
+1.3 at `d954997`, `4a7a9a5` and `7853484`, and release 1.4 at `3cc136b`,
+`eaee248` and `82f7699` (`runs/whole_signoff.rst`).
 
 ## Targets
 
 Figures marked (est.) rest on the typical-only SRAM views. Runs are named by
 commit, and `runs/runs.rst` lists every run.
 
-| Target | Limit | A0 (`d954997`) | B0 (`4a7a9a5`) | B1 (`7853484`) |
+| Target | Limit | A0 (`3cc136b`) | B0 (`eaee248`) | B1 (`82f7699`) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS, 28 checks, `--record` | PASS, 29 checks, `--record` | PASS, 29 checks, `--record` |
-| Setup slack, sign-off, func SS | at least 0 | +51.5 ps (est.) | +29.5 ps (est.) | +29.9 ps (est.) |
-| Hold slack, sign-off, func FF | at least 0 | +4.2 ps (est.) | +4.5 ps (est.) | +5.4 ps (est.) |
-| Clock slew at TT, worst register clock pin | at most 60 ps | 35.3 ps | 43.5 ps | 40.9 ps; 45.6 ps at a clock gate over every register, gate and SRAM clock pin (`make check-b1-clock-pins`) |
-| Port registers from the mean clock arrival, `core_clk` at SS | at most 58.8 ps | 42.6 ps | 55.3 ps | 55.4 ps |
-| Static IR drop, worst rail | 3% | 0.99% (est.) | 1.05% (est.) | 1.06% (est.) |
+| Setup slack, sign-off, func SS | at least 0 | +80.1 ps (est.) | +50.1 ps (est.) | +48.9 ps (est.) |
+| Hold slack, sign-off, func FF | at least 0 | +7.1 ps (est.) | +5.4 ps (est.) | +5.9 ps (est.) |
+| Clock slew at TT, worst register clock pin | at most 60 ps | 36.3 ps | 46.4 ps | 39.6 ps; 46.4 ps at a clock gate over every register, gate and SRAM clock pin (`make check-b1-clock-pins`) |
+| Port registers from the mean clock arrival, `core_clk` at SS | at most 58.8 ps | 22.0 ps | 50.5 ps | 50.6 ps |
+| Static IR drop, worst rail | 3% | 1.09% (est.) | 1.00% (est.) | 1.00% (est.) |
 | DRC | no rule beyond a stock block's | 0 in 212 of 1,058 windows | 0 in 194 of 966 windows | 0 in 194 of 966 windows |
 | LVS | pass | pass | pass | pass |
 | Equivalence | proved against its RTL | A0 RTL: sign-off equiv and rtl | A0 RTL: sign-off equiv and rtl, `make b0-equivalence` | patched RTL: sign-off equiv and rtl, `make b1-equivalence` |
-| Frozen against the start | no change but those listed | \- | against A0 (ports, logic, north pin order): 0 changes | against B0: 0 changes outside the except list of 192 cells, 153 cells added, 545 nets routed again (bounds 249 and 774) |
-| Ingress and egress rate, judged seed | 1,000 beats per 1,000 cycles | 1,000 and 1,000 | same RTL | 1,000 and 1,000 (B1's bench in the CI run on `b51a9ff`) |
-| Rate over seeds 1 to 20 (mixed window, drain) | 1,000 beats per 1,000 cycles | open: 999 mixed egress at seed 17, 1,000 at the others (`make rate-seeds` on `0e60431`) | same RTL | open: the same (`make b1-rate-seeds` on `0e60431`) |
-| Same-bank traffic | 1,000 beats per 1,000 cycles | open: 999 at seeds 6 and 7, 998 at 19 (`make rate-seeds`, faster bank model) | same RTL | open: down to 950.66 in and 963.75 out over 100,000 cycles at MEM_CREDITS 4, 998.02 in and 999.88 out at 5 (`make b1-same-bank` on the RTL of `3cc136b`), 985 in and 989 out in the workload (`make b1-rate-seeds` on `0e60431`) |
+| Frozen against the start | no change but those listed | \- | against A0 (ports, logic, north pin order): 0 changes | against B0: 0 changes outside the except list of 181 cells, 165 cells added, 563 nets routed again (bounds 258 and 771) |
+| Ingress and egress rate, judged seed | 1,000 beats per 1,000 cycles | 1,000 and 1,000 (sign-off bench) | same RTL | 1,000 and 1,000 (sign-off bench) |
+| Rate over seeds 1 to 20 (mixed window, drain) | 1,000 beats per 1,000 cycles | open: 999 mixed egress at seed 17, 1,000 at the others (`make rate-seeds` on the RTL of `3cc136b`) | same RTL | open: the same (`make b1-rate-seeds` on the RTL of `3cc136b`) |
+| Same-bank traffic | 1,000 beats per 1,000 cycles | open: 999 at seeds 6 and 7, 998 at 19 (`make rate-seeds`, faster bank model, same run) | same RTL | open: down to 950.66 in and 963.75 out over 100,000 cycles at MEM_CREDITS 4, 998.02 in and 999.88 out at 5 (`make b1-same-bank` on the RTL of `3cc136b`), 985 in and 989 out in the workload (`make b1-rate-seeds` on the RTL of `3cc136b`) |
 | Half-follow traffic | 1,000 beats per 1,000 cycles | open: 999.40 in, 999.98 out at worst over 300,000 cycles at MEM_CREDITS 4, 1,000 in, 999.99 out at 5 (`make half-follow` on the RTL of `3cc136b`) | same RTL | open: 997.59 in, 999.96 out at 4, 999.81 in, 999.97 out at 5 (same run) |
 | `ack_margin` (acknowledge 1,176 ps, 2, 3 and 5 ns late) | passes | open: fails at 3 ns, a listed miss (`make unit`) | same RTL | passes at all four (`make b1-sim` on `c195acf`) |
-| Descriptor latency | at most 8 cycles | 7 | 7 | 7 (B1's bench in the CI run on `b51a9ff`) |
-| Die area | A0 at most 103,000 um2, B0 and B1 at most 93,100 um2 | 102,301 um2 | 93,045 um2 | B0's die |
+| Descriptor latency | at most 8 cycles | 7 | 7 | 7 |
+| Die area | A0 at most 103,000 um2, B0 and B1 at most 93,100 um2 | 102,313 um2 | 93,056 um2 | B0's die |
 | Starting utilization | A0 50%, B0 55% | 49.95% | 54.97% (`make b0-checks`) | B0's floorplan |
-| Standard-cell area against A0 | at most +2% | \- | +1.83% (`make b0-checks`) | +1.88% (`make check-b1-cell-area`) |
+| Standard-cell area against A0 | at most +2% | \- | +0.96% (`make b0-checks`) | +1.03% (`make check-b1-cell-area`) |
 | Pins on the kept edges | west, east and south at A0's coordinates, north in order and spacing | \- | 599, 653 and 1,108 kept, 178 moved by 20.52 um (`make check-b0-pins`) | all 2,538 equal to B0's (`make check-b1-pins`) |
-| SLVT share | at most 35% of cells | 5.7% | 7.5% | 7.5% |
-| Placed cells | about 50,000 (ceiling 100,000) | 97,881 routed, 79,792 synthesized | 100,031 routed | 100,059 routed |
-| Power on the workload | none set | 118.7 mW (est.) | 120.0 mW (est.) | 120.3 mW (est.) |
+| SLVT share | at most 35% of cells | 5.2% | 5.7% | 5.7% |
+| Placed cells | about 50,000 (ceiling 100,000) | 95,786 routed, 79,989 synthesized | 97,464 routed | 97,509 routed |
+| Power on the workload | none set | 118.2 mW (est.) | 119.2 mW (est.) | 119.5 mW (est.) |
 | Coverage | 90% of lines and branches | 99.6% and 99.4% | 99.6% and 99.4% | 99.7% and 99.7% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 |
-| Scan shift, xcheck | every chain shifts, no unknown control output | pass, pass | pass (8 chains), same RTL | pass (8 chains); xcheck not run |
-| CI | passes on a clean clone | passed in 11 minutes on `61ccce1` | same | same |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 | 27 of 30, 16 of 20 |
+| Scan shift, xcheck | every chain shifts, no unknown control output | pass (8 chains), pass | pass (8 chains), same RTL | pass (8 chains); xcheck not run |
+| CI | passes on a clean clone | passed in 11 minutes on `7d7272a` | same | same |
 
 The placed cell count is far above the planned 50,000, and `doc/plan.rst`
 (Budgets) gives the figures and the reasons. The design is flat, one level,
@@ -159,14 +180,14 @@ so no timing across a hierarchy is needed.
   60,000 cycles or more, into spells of 100,000 to 160,000 cycles at about
   884 ingress and egress, so 300,000 cycles read down to 934. In the
   workload's same-bank phase B1 reads 985 to 991 ingress and 989 to 994
-  egress (`make b1-rate-seeds` on `0e60431`). The plan (B1 revision)
+  egress (`make b1-rate-seeds` on the RTL of `3cc136b`). The plan (B1 revision)
   derives the cause at 4 credits for in-order streams. At 5, a read picked
   to a bank one cycle before the write lane claims it can take the bank's
   last credit, which puts the in-order writes a cycle behind (traced on one
   seed). No bound is derived, so the floors that `make b1-same-bank` holds
   (950 and 963 at 4, 998 and 999 at 5) are the lowest figures measured over
   its window. A0 and B0, on their faster bank model, read 999 at seeds 6
-  and 7 and 998 at 19 (`make rate-seeds` on `0e60431`). The figures stand
+  and 7 and 998 at 19 (`make rate-seeds` on the RTL of `3cc136b`). The figures stand
   in `signoff/pending` and `runs/long_window.rst`.
 - When half the reads follow the writes' bank group and half go to the
   oldest packets, `make half-follow` on the RTL of `3cc136b` reads, over
@@ -234,16 +255,8 @@ so no timing across a hierarchy is needed.
   register, clock gate and SRAM clock pins, which all pass at 45.5 ps or
   less. The figure stands in
   `signoff/pending`.
-- B0's standard-cell area is 2.21% over A0's and B1's 2.28%, against at
-  most 2% (`make b0-checks` and `make check-b1-cell-area` on `96b831d`).
-  The A0 of the retire mend needed no setup ECO and has 195 um2 less cell
-  area than release 1.3's, while the cut adds about as much as before, most
-  of it delay cells on the hold paths to the `mem_wdata`, `out_tdata` and
-  `out_tkeep` ports, whose launch registers B0 clocks about 5 ps earlier
-  against the mean arrival than A0 does. What moves them earlier was not
-  traced. It stands in `signoff/pending` (`runs/retire_mend.rst`).
-- B0's global route leaves 2 gcell edges over their adjusted capacity
-  after the repairs (24 allowed, `make b0` on `96b831d`); the detailed
+- B0's global route leaves 4 gcell edges over their adjusted capacity
+  after the repairs (24 allowed, `make b0` on `ba920d6`); the detailed
   router resolves them with no violation.
 - The mutant runs' survivors. A0's draw of release 1.4 (sign-off started
   at `3cc136b`) left 4 of 30 and 4 of 20 in control logic: the scheduler's
@@ -257,10 +270,14 @@ so no timing across a hierarchy is needed.
   left. The reset value of `read_done` and `start_move` held at 1 are not
   visible at any port (read in the RTL and checked by simulation, not
   proved). The sign-off's mutant check runs the top-level bench alone, so
-  its counts do not move.MUTANTS_B0B1
-- B1's `fabric_clk` minimum period is 1,000.3 ps at SS against B0's
-  606.7 ps (the views of `860d8b1`), half of the 2.0 ns period; the path
-  was not looked into.
+  its counts do not move. B0's draw (sign-off at `eaee248`) left the same
+  eight. B1's draw left seven: the same without `within_minus_2_2` and
+  `within_limit`, which B1's bench kills, and with bit 0 of the free
+  buffer's write index stuck at 0, which the allocator bench's
+  `free_buffer` test kills.
+- B1's `fabric_clk` minimum period is 1,011.9 ps at SS against B0's
+  628.5 ps (the views of `eaee248`), about half of the 2.0 ns period; the
+  path was not looked into.
 - The scheduler's parity count is not proved to stay within plus or minus
   3; the reorder halves no longer depend on it to keep their beats, only
   for full rate in command order.
