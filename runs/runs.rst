@@ -1500,6 +1500,15 @@ and the fix of each change.
      - \-
      - \-
      - \-
+   * - ``8f4ac57``
+     - CI on a clean clone
+     - CI
+     - 13 of 13 steps passed in 685 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - ``3cc136b`` RTL
      - Same-bank over 100,000 cycles and half-follow over 300,000, at
        MEM_CREDITS 4 and 5 (bench of ``860d8b1``)

@@ -162,7 +162,7 @@ commit, and `runs/runs.rst` lists every run.
 | Coverage | 90% of lines and branches | 99.6% and 99.4% | 99.6% and 99.4% | 99.7% and 99.7% |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 | 27 of 30, 16 of 20 |
 | Scan shift, xcheck | every chain shifts, no unknown control output | pass (8 chains), pass | pass (8 chains), same RTL | pass (8 chains); xcheck not run |
-| CI | passes on a clean clone | passed in 11 minutes on `7d7272a` | same | same |
+| CI | passes on a clean clone | passed in 11 minutes on `8f4ac57` | same | same |
 
 The placed cell count is far above the planned 50,000, and `doc/plan.rst`
 (Budgets) gives the figures and the reasons. The design is flat, one level,
