@@ -345,8 +345,12 @@ Memory controller   Accept at least MEM_CREDITS commands per bank, execute
                     and 963 egress beats per 1,000 cycles over 100,000 cycles
                     in B1's testbench and lower over longer runs, and down to
                     998 at MEM_CREDITS 5 (the interface, Memory
-                    channel). Where the controller accepts 5 commands per
-                    bank, write 5 to CREDITS after reset. A controller that returns credits later needs
+                    channel). When half the reads follow the writes,
+                    ingress reads down to 997 beats per 1,000 cycles over
+                    300,000 cycles at 4, lower over longer runs, and 999 at
+                    5, with egress at 999 or more. Where the controller
+                    accepts 5 commands per bank, write 5 to CREDITS after
+                    reset. A controller that returns credits later needs
                     simulation with the block, because a larger MEM_CREDITS
                     did not make up for a slower return in the testbench
 Configuration bus   Use 32-bit AHB-Lite accesses only, and expect several
