@@ -110,6 +110,16 @@ B0's, and every register, clock gate and SRAM clock pin reads at most
 46.4 ps at TT; 118 clock buffer inputs read over 60 ps, at worst 186.1 ps
 (not judged, ``b1_clock_buffer_inputs``).
 
+Rates
+-----
+
+``make rate-seeds`` and ``make b1-rate-seeds`` on the mended RTL read what
+they read on ``0e60431``: 999 mixed egress beats per 1,000 cycles at seed
+17 in both benches and 1,000 at the others; in the workload's same-bank
+phase 999 at seeds 6 and 7 and 998 at 19 on A0's bench, and down to 985
+ingress and 989 egress on B1's. The long-window rates are in
+``long_window.rst``.
+
 Not run
 -------
 

@@ -1511,15 +1511,87 @@ and the fix of each change.
      - \-
    * - ``3cc136b`` RTL
      - Same-bank over 100,000 cycles and half-follow over 300,000, at
-       MEM_CREDITS 4 and 5 (bench of ``860d8b1``)
+       MEM_CREDITS 4 and 5 (bench of ``860d8b1``), and over 300,000 and
+       1,000,000 cycles with ``+window_cycles``
      - simulation
-     - same-bank 950.66 in, 963.75 out at 4; half-follow 997.59 in at 4
-       (B1's bench)
+     - same-bank 950.66 in, 963.75 out at 4 (934.47 in over 300,000);
+       half-follow 997.59 in at 4 on B1's bench (996.64 over 1,000,000)
      - \-
      - \-
      - \-
      - \-
      - ``long_window.rst``
+   * - ``3cc136b`` RTL (nn)
+     - Probe of ``in_tready``, ``admit_hold`` and the write lane's job queue
+       at same-bank seed 9 and half-follow seed 7, MEM_CREDITS 4
+     - simulation
+     - every lost ingress cycle in a stall of 9 to 11 cycles under
+       ``admit_hold``, most with the job queue within 12 entries of full
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``long_window.rst``
+   * - ``1dc44d4`` and ``3cc136b`` RTL
+     - ``bm_alloc_pool_tb`` at pools 0 to 3, before and after the retire mend
+       (bench of ``f6aeb34``)
+     - simulation
+     - before: A never retired in every pool, pool 0 refused 65 of 224
+       packets, pool 1 8 of 57; after: all pass, A retired at ``r + 2``
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``retire_mend.rst``
+   * - ``3cc136b`` RTL
+     - ``make rate-seeds`` and ``make b1-rate-seeds``, seeds 1 to 20
+     - simulation
+     - 999 mixed egress at seed 17 in both; same-bank phase 999 at seeds 6
+       and 7 and 998 at 19 (A0's bench), 985 in and 989 out at worst
+       (B1's)
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``retire_mend.rst``
+   * - ``96b831d`` (oo)
+     - Hold slack at the ``mem_wdata``, ``out_tdata`` and ``out_tkeep``
+       ports on the extracted wires of A0's and B0's final databases
+     - timing, scratch session
+     - \-
+     - worst +29.5, +43.0, +46.7 ps in A0; +73.0, +78.8, +99.0 ps in B0
+     - \-
+     - \-
+     - \-
+     - ``b0.rst``
+   * - ``970f268``
+     - B0 sign-off on the B0 of ``96b831d``, stopped after about 40
+       minutes when ``ba920d6`` replaced that B0
+     - sign-off, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 99,929
+     - ``whole_signoff.rst``
+   * - ``eaee248``
+     - ``make views THREADS=8`` on the layouts of ``ba920d6``
+     - views
+     - every view check passed for A0, B0 and B1
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``integration.rst`` (doc)
+   * - ``550aa39``
+     - CI on a clean clone
+     - CI
+     - 13 of 13 steps passed in 992 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 A row whose commit carries a letter ran on changes that were not committed
 as they stood. Each change went into the commit that followed it:
@@ -1629,6 +1701,14 @@ mm. ``flow/b0.tcl`` of ``c7ab903`` with a step that inserts a buffer of the
     smallest size of ``CTS_BUFFERS`` ahead of the leaf buffer of each
     register whose output port misses hold, in a scratch worktree; not
     committed.
+
+nn. A scratch copy of the top-level testbench of ``860d8b1`` that counts
+    ``in_tready``, ``admit_hold`` and the write lane's job queue each
+    cycle; not committed.
+
+oo. A timing session outside the flow that reads each final database and
+    its SPEF at both corners and reports the hold slack of the output
+    ports; not committed.
 
 Runs before ``9c9297c`` are not in the table, and of the placement runs
 before ``b86c3b6`` only the figure in the message of ``1a48455`` survives:

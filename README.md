@@ -23,7 +23,7 @@ asked for, and a 64-byte packet could be refused for buffer space with
 nearly every block free. `make` builds all three revisions from one
 commit: A0 from synthesis, B0 by its script on A0's routed database, and B1
 by the patches in `eco/` on B0's. The RTL synthesizes to 13,159 um2 of
-cells, so A0's core is one site wider than in release 1.3, and the east
+cells (`make final` on `3cc136b`), so A0's core is one site wider than in release 1.3, and the east
 pins and some north and south pins move by up to 0.096 um (integration
 notes, Pins). The new layout runs the same stages, B0 script and B1
 patches as release 1.3, so no ECO script or patch fell out of use. B0's
@@ -63,8 +63,9 @@ Closed in release 1.4:
   the block's write-back. The pool-alone bench (`bm_alloc_pool_tb`, in
   `make unit`) builds the failing case for each pool with its own
   `REUSE_THRESHOLD` and fastest packets; it refused packets or never
-  retired the block in all four pools on release 1.3's RTL and passes now
-  (`runs/retire_mend.rst`).
+  retired the block in all four pools on release 1.3's RTL (`1dc44d4`) and
+  passes on the mended RTL (`make unit` on `c6b719c`, and in CI;
+  `runs/retire_mend.rst`).
 - The rates of same-bank and half-follow traffic are measured over 100,000
   and 300,000 cycles, at MEM_CREDITS 4 and 5, and the listed figures are
   those that hold over those windows (`runs/long_window.rst`).
@@ -92,8 +93,10 @@ beats per 1,000 cycles over 100,000 cycles, and at 5 down to 998 ingress
 and 999 egress (`make b1-same-bank` on the RTL of `3cc136b`; interface,
 Memory channel, which lists these floors). Traffic in which half the reads
 follow the writes' bank group loses up to 2.5 ingress beats per 1,000 cycles
-over 300,000 cycles at 4, and the loss builds up over longer runs.
-The workload's mixed window lost one beat at seed 17 of 20. These stand in
+over 300,000 cycles at 4 (`make half-follow` on the RTL of `3cc136b`), and
+the loss builds up over longer runs. The workload's mixed window lost one
+beat at seed 17 of 20 (`make rate-seeds` and `make b1-rate-seeds` on the
+RTL of `3cc136b`). These stand in
 `signoff/pending`, with the `ack_margin` row of A0 and B0 and B1's
 unjudged clock buffer inputs, and the other weaknesses below stay open too.
 
@@ -195,10 +198,13 @@ so no timing across a hierarchy is needed.
   999.99 egress beats per 1,000 cycles on A0's and B0's bench, and 997.59
   to 998.44 and 999.96 to 999.97 on B1's. At 5 it reads at least 999.81
   ingress and 999.97 egress. The ingress loss builds up over the run, and
-  1,000,000 cycles on B1's bench read down to 996.64. Each lost ingress
+  1,000,000 cycles on B1's bench read down to 996.64 (runs with
+  `+window_cycles=1000000` on the bench of `860d8b1`, run table and
+  `runs/long_window.rst`). Each lost ingress
   cycle falls in a stall of 9 to 11 cycles in which admission holds, mostly
   with the write lane's job queue nearly full, so the writes fall behind
-  the reads on the shared banks (a probe of one seed). A trace of A0's
+  the reads on the shared banks (a probe of one seed in a scratch copy of
+  the bench of `860d8b1`, run table row nn). A trace of A0's
   bench on the RTL of `02d9217` at seeds 1 to 8 (run table row hh) found
   each lost egress cycle behind one or two one-beat reads that passed the
   oldest read while the write lane held its bank's last credit. Returns
@@ -220,9 +226,9 @@ so no timing across a hierarchy is needed.
   1.4. It stands
   in `signoff/pending`, and both targets fail on that seed.
 - The workload runs draw every in-order read latency as 24 cycles. At 24 to
-  40 the workload's same-bank phase reads 999 egress beats at seed 1 in
-  both benches, so the spread stays at one cycle there; the same-bank runs
-  draw 24 to 40.
+  40 the workload's same-bank phase read 999 egress beats at seed 1 in
+  both benches on the RTL of release 1.2 (`runs/core_mend.rst`), so the
+  spread stays at one cycle there; the same-bank runs draw 24 to 40.
 - The allocator bench's `full_next` test no longer starts from an empty
   third slot.
 - The allocator's Murphi model (`make model`) was not updated for the
@@ -249,10 +255,10 @@ so no timing across a hierarchy is needed.
   queues. Probes of the bench runs saw at most 59 cycles from a read
   command to the segment's cleared bit; none measured when a block counts
   free again.
-- In B1, 126 clock buffer inputs inside the tree read over 60 ps at TT, at
-  worst 185.5 ps at a split buffer of B0's clock repair (`make
-  check-b1-clock-pins` on the B1 of `96b831d`). The limit applies to
-  register, clock gate and SRAM clock pins, which all pass at 45.5 ps or
+- In B1, 118 clock buffer inputs inside the tree read over 60 ps at TT, at
+  worst 186.1 ps at a split buffer of B0's clock repair (`make
+  check-b1-clock-pins` on the B1 of `ba920d6`). The limit applies to
+  register, clock gate and SRAM clock pins, which all pass at 46.4 ps or
   less. The figure stands in
   `signoff/pending`.
 - B0's global route leaves 4 gcell edges over their adjusted capacity
